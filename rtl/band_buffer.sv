@@ -163,22 +163,37 @@ module band_buffer
   logic        write_running;
   logic        read_running;
 
+  // The SDRAM domain's reset is asserted at once and released through two
+  // flops here, so that its fanout starts beside the controller and the
+  // incoming net drives only these two
+  logic [1:0]  sdram_reset_pipe;
+  logic        sdram_local_rst_n;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n)
+      sdram_reset_pipe <= '0;
+    else
+      sdram_reset_pipe <= {sdram_reset_pipe[0], 1'b1};
+  end
+
+  assign sdram_local_rst_n = sdram_reset_pipe[1];
+
   async_fifo #(.WIDTH(37), .DEPTH_LOG2(4)) command_fifo (
     .write_clk(clk), .write_rst_n(rst_n), .write_valid(command_push), .write_ready(command_push_ready),
     .write_data(command_word), .write_free(),
-    .read_clk(sdram_clk), .read_rst_n(sdram_rst_n), .read_valid(ctrl_command_valid),
+    .read_clk(sdram_clk), .read_rst_n(sdram_local_rst_n), .read_valid(ctrl_command_valid),
     .read_ready(ctrl_command_ready), .read_data(ctrl_command), .read_running(command_running)
   );
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2($clog2(WRITE_DEPTH))) write_fifo (
     .write_clk(clk), .write_rst_n(rst_n), .write_valid(data_push), .write_ready(data_push_ready),
     .write_data(data_word), .write_free(data_free),
-    .read_clk(sdram_clk), .read_rst_n(sdram_rst_n), .read_valid(ctrl_write_valid),
+    .read_clk(sdram_clk), .read_rst_n(sdram_local_rst_n), .read_valid(ctrl_write_valid),
     .read_ready(ctrl_write_ready), .read_data(ctrl_write_data), .read_running(write_running)
   );
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) read_fifo (
-    .write_clk(sdram_clk), .write_rst_n(sdram_rst_n), .write_valid(ctrl_read_valid),
+    .write_clk(sdram_clk), .write_rst_n(sdram_local_rst_n), .write_valid(ctrl_read_valid),
     .write_ready(ctrl_read_ready), .write_data(ctrl_read_data), .write_free(),
     .read_clk(clk), .read_rst_n(rst_n), .read_valid(read_fifo_valid), .read_ready(read_fifo_pop),
     .read_data(read_fifo_word), .read_running(read_running)
@@ -199,7 +214,7 @@ module band_buffer
 
   // A FIFO whose core side is in reset shows nothing to the controller
   sdram_controller controller (
-    .clk(sdram_clk), .rst_n(sdram_rst_n),
+    .clk(sdram_clk), .rst_n(sdram_local_rst_n),
     .command_valid(ctrl_command_valid && command_running), .command_ready(ctrl_command_ready),
     .command(ctrl_command),
     .write_valid(ctrl_write_valid && write_running), .write_ready(ctrl_write_ready),

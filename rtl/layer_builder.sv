@@ -171,10 +171,16 @@ module layer_builder
   logic [15:0] code_value;
   logic        code_taken;
 
+  // Run count of the line, clamped, taken in TAKE_COUNT
+  logic        count_load;
+  logic [11:0] count_value;
+
   logic        can_start;
-  assign can_start  = !processing && !line_jobs && job_count <= 4'd6;
-  assign code_valid = take_state == TAKE_CODES && skid_valid && head_tag == 4'd4;
-  assign code_value = code_half ? head_word[31:16] : head_word[15:0];
+  assign can_start   = !processing && !line_jobs && job_count <= 4'd6;
+  assign code_valid  = take_state == TAKE_CODES && skid_valid && head_tag == 4'd4;
+  assign code_value  = code_half ? head_word[31:16] : head_word[15:0];
+  assign count_load  = take_state == TAKE_COUNT && head_pop;
+  assign count_value = head_word[11:0] > 12'(MAX_RUNS) ? 12'(MAX_RUNS) : head_word[11:0];
 
   always_comb begin
     head_pop            = color_take;
@@ -333,8 +339,8 @@ module layer_builder
 
         TAKE_COUNT: begin
           if (head_pop) begin
-            run_total  <= head_word[11:0] > 12'(MAX_RUNS) ? 12'(MAX_RUNS) : head_word[11:0];
-            code_left  <= head_word[11:0] > 12'(MAX_RUNS) ? 12'(MAX_RUNS) : head_word[11:0];
+            run_total  <= count_value;
+            code_left  <= count_value;
             code_half  <= 1'b0;
             if (head_word[11:0] == '0)
               take_state <= TAKE_COLOR;
@@ -567,9 +573,19 @@ module layer_builder
   // Runs
   logic        previous_fg;
   logic        run_keep;
-  logic [11:0] run_index;
+  logic [11:0] runs_pending;
+  logic        runs_left;
   logic [31:0] keep_shift;
   logic [5:0]  keep_left;
+  logic        keep_any;
+
+  // Flags that keep compares out of the issue decision: pixels left in the
+  // line, and room in the mask bank and the background RAM. Room only grows
+  // during a line, so room_ok may lag a cycle, and it leaves one block to
+  // spare because the pixel may move on meanwhile. It starts each line low,
+  // until it has been worked out for that line.
+  logic        pixel_more;
+  logic        room_ok;
 
   // Background row still to be sent, for the write guard
   logic        bg_busy;
@@ -592,18 +608,18 @@ module layer_builder
   assign pixel_fg    = fg_current[0];
   assign pixel_paper = paper_current[0];
   assign run_start   = pixel_fg && !previous_fg;
-  assign needs_keep  = run_start && run_index < run_total;
-  assign have_keep   = keep_left != '0;
+  assign needs_keep  = run_start && runs_left;
+  assign have_keep   = keep_any;
   assign new_keep    = keep_shift[0];
   assign pixel_mask  = pixel_fg && (run_start ? needs_keep && new_keep : run_keep);
   assign block       = pixel_x[12:1];
-  assign guard_ok    = line_odd ? !bg_busy : (!bg_busy || bg_send_pixel > block);
+  assign guard_ok    = line_odd ? !bg_busy : (!bg_busy || {1'b0, bg_send_pixel} > {1'b0, block} + 13'd1);
   assign color_ok    = color_phase == 2'd3 || (skid_valid && head_tag == 4'd1);
-  assign issue       = processing && pixel_x != 13'(LINE_WIDTH) && current_valid && color_ok && guard_ok
-                       && !bank_busy[mask_bank] && (!needs_keep || have_keep);
+  assign issue       = processing && pixel_more && current_valid && color_ok && room_ok
+                       && (!needs_keep || have_keep);
   assign color_take  = issue && color_phase != 2'd3;
   assign keep_use    = issue && needs_keep;
-  assign keep_pop    = keep_count != '0 && (keep_left == '0 || (keep_left == 6'd1 && keep_use));
+  assign keep_pop    = keep_count != '0 && (!keep_any || (keep_left == 6'd1 && keep_use));
 
   always_comb begin
     case (color_phase)
@@ -649,10 +665,16 @@ module layer_builder
       fetch_step       <= '0;
       previous_fg      <= 1'b0;
       run_keep         <= 1'b0;
-      run_index        <= '0;
+      runs_pending     <= '0;
+      runs_left        <= 1'b0;
       keep_shift       <= '0;
       keep_left        <= '0;
+      keep_any         <= 1'b0;
+      pixel_more       <= 1'b0;
+      room_ok          <= 1'b0;
     end else begin
+      room_ok <= guard_ok && !bank_busy[mask_bank];
+
       // Plane words
       case (fetch_step)
         2'd0: if (plane_read) fetch_step <= 2'd1;
@@ -694,19 +716,30 @@ module layer_builder
         if (color_phase != 2'd3)
           color_words_left <= color_words_left - 12'd1;
         previous_fg <= pixel_fg;
-        if (run_start) begin
-          run_index <= run_index + 12'd1;
-          run_keep  <= needs_keep && new_keep;
+        pixel_more  <= pixel_x != 13'(LINE_WIDTH - 1);
+        if (run_start)
+          run_keep <= needs_keep && new_keep;
+        if (needs_keep) begin
+          runs_pending <= runs_pending - 12'd1;
+          runs_left    <= runs_pending != 12'd1;
         end
+      end
+
+      // The run count arrives before any pixel of its line
+      if (count_load) begin
+        runs_pending <= count_value;
+        runs_left    <= count_value != '0;
       end
 
       // Keep bits wait in a shift register, refilled a word ahead of use
       if (keep_pop) begin
         keep_shift <= keep_fifo[keep_read];
         keep_left  <= 6'd32;
+        keep_any   <= 1'b1;
       end else if (keep_use) begin
         keep_shift <= keep_shift >> 1;
         keep_left  <= keep_left - 6'd1;
+        keep_any   <= keep_left != 6'd1;
       end
 
       // Line start and end
@@ -720,8 +753,12 @@ module layer_builder
         fetch_group      <= '0;
         fetch_step       <= '0;
         previous_fg      <= 1'b0;
-        run_index        <= '0;
+        runs_pending     <= '0;
+        runs_left        <= 1'b0;
         keep_left        <= '0;
+        keep_any         <= 1'b0;
+        pixel_more       <= 1'b1;
+        room_ok          <= 1'b0;
       end
       if (line_abort) begin
         processing       <= 1'b0;

@@ -111,6 +111,7 @@ module sdram_controller #(
   logic        current_write;
   logic [22:0] current_address;
   logic [11:0] current_left;
+  logic        current_last;
   logic        current_hit;
   logic        current_ready;
   logic        word_blocked;
@@ -165,6 +166,7 @@ module sdram_controller #(
   logic [36:0] head_command;
   logic [36:0] head_input;
   logic        head_small;
+  logic        head_last;
   logic [12:0] head_after_row;
   logic [13:0] head_next_block;
   logic        second_valid;
@@ -212,6 +214,7 @@ module sdram_controller #(
     // What a load needs is worked out as the command enters the head
     if (load || !head_valid) begin
       head_small      <= head_input[11:0] <= 12'(PREPARE_WORDS);
+      head_last       <= head_input[11:0] == 12'd1;
       head_after_row  <= {1'b0, head_input[11:0]} - (13'd512 - {4'd0, head_input[20:12]});
       head_next_block <= head_input[34:21] + 14'd1;
     end
@@ -230,7 +233,7 @@ module sdram_controller #(
                       && (!current_write || (data_valid && turn_wait.ok));
   assign row_end    = &current_address[8:0];
   assign load       = state == RUN && head_valid
-                      && (!current_valid || (issue_word && current_left == 12'd1));
+                      && (!current_valid || (issue_word && current_last));
 
   assign data_take = issue_word && current_write;
 
@@ -352,6 +355,7 @@ module sdram_controller #(
       current_write  <= 1'b0;
       current_address <= '0;
       current_left   <= '0;
+      current_last   <= 1'b0;
       current_hit    <= 1'b0;
       current_ready  <= 1'b0;
       word_blocked   <= 1'b1;
@@ -515,14 +519,16 @@ module sdram_controller #(
         current_write   <= head_command[36:35] == OP_WRITE;
         current_address <= head_command[34:12];
         current_left    <= head_command[11:0];
+        current_last    <= head_last;
         current_small   <= head_small;
         after_row       <= head_after_row;
         next_block      <= head_next_block;
       end else if (issue_word) begin
         current_address <= word_next;
         current_left    <= current_left - 12'd1;
+        current_last    <= current_left == 12'd2;
         current_small   <= current_left <= 12'(PREPARE_WORDS + 1);
-        if (current_left == 12'd1)
+        if (current_last)
           current_valid <= 1'b0;
         if (row_end) begin
           after_row  <= after_row - 13'd512;

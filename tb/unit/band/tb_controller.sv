@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 
-// SDRAM controller, PHY and part against a shadow memory, with random
-// commands that crowd a few blocks, end at row ends and come after gaps
+// Random commands through the SDRAM controller, PHY and part against a shadow memory
 module tb_controller;
   parameter real LOOP_NS = 3.0;
 
