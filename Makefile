@@ -3,7 +3,8 @@ PYTHON ?= python3
 BUILD  := build
 JOBS   ?= 8
 
-.PHONY: test model-build model-test pages-test pins-test docs-check unit synth pack \
+.PHONY: test model-build model-test pages-test pins-test docs-check unit unit-pixel unit-engine \
+        unit-band unit-rx synth pack \
         top-test mutants model quality pnr release clean
 
 # CI checks, in the order of the README
@@ -32,10 +33,18 @@ docs-check:
 	! $(PYTHON) tools/check_docs.py tests/cases/docs/malformed.rst >/dev/null
 
 # Unit testbenches against the model
-unit: model-build
+unit: unit-pixel unit-engine unit-band unit-rx
+
+unit-pixel: model-build
 	$(PYTHON) tb/unit/pixel/run.py --lint --work $(BUILD)/unit/pixel
+
+unit-engine: model-build
 	$(PYTHON) tb/unit/component_engine/run.py
+
+unit-band: model-build
 	$(PYTHON) tb/unit/band/run.py --lint --work $(BUILD)/unit/band
+
+unit-rx:
 	bash tb/unit/rx/run.sh
 
 # Top-level testbench through the pins, with its listed misses

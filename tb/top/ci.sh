@@ -1,26 +1,56 @@
 #!/bin/bash
-# Runs the top-level tests of tests/cases/top/ci.txt and checks each against its listed outcome
+# Runs the top-level tests of tests/cases/top/ci.txt side by side and checks each against its listed outcome
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+mkdir -p build/top
+jobs=${TOP_JOBS:-6}
+
+names=()
+expected=()
+while read -r name outcome; do
+    [[ -z "$name" || "$name" == \#* ]] && continue
+    [[ $outcome == pass || $outcome == miss ]] || { echo "top: ci.txt: cannot read '$name $outcome'"; exit 1; }
+    names+=("$name")
+    expected+=("$outcome")
+done < tests/cases/top/ci.txt
+(( ${#names[@]} )) || { echo "top: ci.txt lists no test"; exit 1; }
+
+# The first test builds the simulators while the others wait on the build lock
+for name in "${names[@]}"; do
+    while (( $(jobs -rp | wc -l) >= jobs )); do
+        wait -n
+    done
+    rm -f "build/top/ci_$name.status"
+    ( bash tb/top/run.sh "$name" > "build/top/ci_$name.log" 2>&1; echo $? > "build/top/ci_$name.status" ) &
+done
+wait
 
 passed=0
 failed=0
 misses=()
-while read -r name expected; do
-    [[ -z "$name" || "$name" == \#* ]] && continue
+for index in "${!names[@]}"; do
+    name=${names[$index]}
     log=build/top/ci_$name.log
-    mkdir -p build/top
-    if bash tb/top/run.sh "$name" > "$log" 2>&1; then outcome=pass; else outcome=miss; fi
-    if [[ $outcome == "$expected" ]]; then
+    status=$(cat "build/top/ci_$name.status" 2>/dev/null || echo none)
+    # A miss is a test that ran and found a mismatch, never a run that broke
+    if [[ $status == 0 ]] && grep -q "passed$" "$log"; then
+        outcome=pass
+    elif [[ $status == 1 ]] && grep -q -E "tb_(top|xcheck): FAIL" "$log"; then
+        outcome=miss
+    else
+        outcome="broken (status $status)"
+    fi
+    grep -h "finished in" "$log" | sed "s/^run.sh:/top:/"
+    if [[ $outcome == "${expected[$index]}" ]]; then
         passed=$((passed + 1))
         [[ $outcome == miss ]] && misses+=("$name")
         echo "top: $name $outcome, as listed"
     else
         failed=$((failed + 1))
-        echo "top: $name $outcome, listed as $expected (log $log)"
+        echo "top: $name $outcome, listed as ${expected[$index]} (log $log)"
         tail -5 "$log"
     fi
-done < tests/cases/top/ci.txt
+done
 (( ${#misses[@]} )) && echo "top: listed misses still failing: ${misses[*]}"
 echo "top: $passed passed, $failed failed"
 (( failed == 0 ))

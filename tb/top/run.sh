@@ -64,6 +64,10 @@ if [[ -n "$regs" ]]; then
 fi
 cat "$work/front.regs" "$work/back.regs" > "$work/regs.txt"
 
+# One test at a time builds the model, pages and simulator in the shared build folder
+exec 9> "$build/build.lock"
+flock 9
+
 # Model
 model=build/model/guiro_model
 if [[ ! -x $model || -n $(find model -newer $model -type f | head -1) ]]; then
@@ -110,10 +114,6 @@ done
 sources+=(tb/models/ecp5_sim.sv tb/models/lvds_source.sv tb/models/sdram_model.sv
           tb/models/ft_bridge_model.sv tb/top/spi_flash_model.sv)
 stamp() { find "${sources[@]}" tb/top/tb_top.sv tb/top/tb_xcheck.sv tb/top/run.sh -newer "$1" | head -1; }
-
-# One build at a time in the shared build folder
-exec 9> "$build/build.lock"
-flock 9
 
 log=$work/sim.log
 case "$simulator" in
