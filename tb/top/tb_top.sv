@@ -504,26 +504,65 @@ module tb_top;
     end
   endtask
 
+  // Register file numbers are decimal, or hexadecimal after 0x, as the model
+  // reads them. We convert them here because $sscanf with %h would take a
+  // decimal 24 as 0x24 and read the x of 0x as a digit.
+  function automatic bit parse_number(input string text, input longint limit, output longint value);
+    bit  hex;
+    int  first;
+    int  digit;
+    byte symbol;
+    value = 0;
+    hex   = text.len() > 2 && text.getc(0) == "0" && (text.getc(1) == "x" || text.getc(1) == "X");
+    first = hex ? 2 : 0;
+    if (text.len() == first || text.len() - first > 20)
+      return 1'b0;
+    for (int i = first; i < text.len(); i++) begin
+      symbol = text.getc(i);
+      if (symbol >= "0" && symbol <= "9")
+        digit = int'(symbol) - int'("0");
+      else if (hex && symbol >= "a" && symbol <= "f")
+        digit = int'(symbol) - int'("a") + 10;
+      else if (hex && symbol >= "A" && symbol <= "F")
+        digit = int'(symbol) - int'("A") + 10;
+      else
+        return 1'b0;
+      value = value * (hex ? 16 : 10) + longint'(digit);
+      if (value > limit)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic apply_registers(input string path);
-    int          file;
-    int          code;
-    string       text;
-    string       command;
-    logic [31:0] address;
-    logic [31:0] data;
-    logic [1:0]  status;
+    int     file;
+    int     code;
+    string  text;
+    string  command;
+    string  address_text;
+    string  data_text;
+    string  rest;
+    longint address;
+    longint data;
+    logic [1:0] status;
     file = $fopen(path, "r");
     if (file == 0)
       fail($sformatf("cannot open %s", path));
     while ($fgets(text, file) > 0) begin
-      code = $sscanf(text, "%s %h %h", command, address, data);
-      if (code <= 0)
+      // A blank line is told by its first field alone, because $sscanf in
+      // our Verilator returns -1 for a line that runs out of fields early.
+      if ($sscanf(text, "%s", command) != 1)
         continue;
-      if (code != 3 || command != "write")
+      code = $sscanf(text, "%s %s %s %s", command, address_text, data_text, rest);
+      if (code == 4 || $sscanf(text, "%s %s %s", command, address_text, data_text) != 3 || command != "write")
         fail($sformatf("%s: cannot read '%s'", path, text));
-      host_write(address[15:0], data, status);
+      if (!parse_number(address_text, 64'hFFFF, address))
+        fail($sformatf("%s: bad address '%s'", path, address_text));
+      if (!parse_number(data_text, 64'hFFFF_FFFF, data))
+        fail($sformatf("%s: bad data '%s'", path, data_text));
+      host_write(address[15:0], data[31:0], status);
       if (status != 2'd0)
-        fail($sformatf("write of %h to %h: status %0d", data, address, status));
+        fail($sformatf("write of %h to %h: status %0d", data[31:0], address[15:0], status));
     end
     $fclose(file);
   endtask
