@@ -59,6 +59,8 @@ mkdir -p "$work"
 if [[ -n "$regs" ]]; then
     grep -v -E '^\s*(#|$)' "$regs" | sed 's/#.*//' > "$work/front.regs"
     while read -r command address data; do
+        # A decimal address such as 0280 must not be read as octal
+        [[ $address == 0[xX]* ]] || address=10#$address
         printf '%s 0x%03X %s\n' "$command" $(( address + 0x100 )) "$data"
     done < "$work/front.regs" > "$work/back.regs"
 fi
