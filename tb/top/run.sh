@@ -139,6 +139,8 @@ case "$simulator" in
                 --top-module tb_top -Mdir "$build/verilator" "${sources[@]}" tb/top/tb_top.sv \
                 > "$build/verilator.log" 2>&1 \
                 || { tail -20 "$build/verilator.log"; echo "run.sh: Verilator build failed"; exit 1; }
+            # make leaves the binary alone when no generated file changed
+            touch "$binary"
         fi
         run=("$binary" "+dir=$root/$work" "${plusargs[@]}" "${extra[@]}")
         ;;
