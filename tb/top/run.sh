@@ -59,6 +59,8 @@ mkdir -p "$work"
 if [[ -n "$regs" ]]; then
     grep -v -E '^\s*(#|$)' "$regs" | sed 's/#.*//' > "$work/front.regs"
     while read -r command address data; do
+        # A decimal address such as 0280 must not be read as octal
+        [[ $address == 0[xX]* ]] || address=10#$address
         printf '%s 0x%03X %s\n' "$command" $(( address + 0x100 )) "$data"
     done < "$work/front.regs" > "$work/back.regs"
 fi
@@ -137,6 +139,8 @@ case "$simulator" in
                 --top-module tb_top -Mdir "$build/verilator" "${sources[@]}" tb/top/tb_top.sv \
                 > "$build/verilator.log" 2>&1 \
                 || { tail -20 "$build/verilator.log"; echo "run.sh: Verilator build failed"; exit 1; }
+            # make leaves the binary alone when no generated file changed
+            touch "$binary"
         fi
         run=("$binary" "+dir=$root/$work" "${plusargs[@]}" "${extra[@]}")
         ;;
