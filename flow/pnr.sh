@@ -17,10 +17,12 @@ mkdir -p "$out"
 for seed in $seeds; do
     run=$out/seed$seed
     mkdir -p "$run"
-    ( nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf "$lpf" --json "$netlist" \
+    # The status is written whatever nextpnr returns, so set -e must not end the subshell first
+    ( status=0
+      nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf "$lpf" --json "$netlist" \
           --placer "$placer" --seed "$seed" --report "$run/report.json" --write "$run/routed.json" \
-          --textcfg "$run/guiro_mrc.config" --log "$run/nextpnr.log" > /dev/null 2>&1
-      echo $? > "$run/status" ) &
+          --textcfg "$run/guiro_mrc.config" --log "$run/nextpnr.log" > /dev/null 2>&1 || status=$?
+      echo $status > "$run/status" ) &
 done
 wait
 
