@@ -549,11 +549,15 @@ Every crossing is one of three structures: an asynchronous FIFO with
 Gray-coded pointers, a request and acknowledge handshake, or a two-flop
 synchronizer for a level. The bound on the routed delay is for the data
 and pointer paths from the launching register to the first capturing
-register.
+register. The row of a FIFO or a handshake also covers its return path (the
+read pointer or the acknowledge), which is bounded by one period of the clock
+that it returns to. After place and route, the largest routed delay of each
+pair of clocks is held to the smallest bound of the rows that cover the pair,
+and a pair with a path but no row fails.
 
-=== ============================ ================ ====================== ==================
+=== ============================ ================ ====================== ====================
 #   Signals                      From, to         Structure              Bound
-=== ============================ ================ ====================== ==================
+=== ============================ ================ ====================== ====================
 1   front pixel stream           front_sclk, core async FIFO, 512 x 30   1 core period
 2   back pixel stream            back_sclk, core  async FIFO, 512 x 30   1 core period
 3   front lock, page open        front_sclk, core two-flop               1 core period
@@ -571,15 +575,18 @@ register.
 14  core restarted flag          ref, ft_clk      two-flop               1 ft_clk period
 15  core restart acknowledged    ft_clk, ref      two-flop               1 ref period
 16  sensor, bridge edge counts   each, ref        Gray counter sampled   1 ref period
-17  resets                       ref, each        async assert, two-flop --
+17  resets                       ref, each        async assert, two-flop 1 destination period
                                                   release
-18  read data, after capture     shifted, sdram   same PLL, fixed phase  setup and hold
-=== ============================ ================ ====================== ==================
+18  read data, after capture     shifted, sdram   same PLL, fixed phase  no path
+=== ============================ ================ ====================== ====================
 
 The receivers' ``IDDR71B`` cells move data from the edge clock to the divided
-clock themselves. Crossing 18 is between two outputs of one PLL at a fixed phase, so it is not
-asynchronous. nextpnr reports such paths by their delay alone, so the flow
-checks their routed delay against the budget in the I/O timing document.
+clock themselves. Row 18 is kept for the two SDRAM clocks, which are outputs
+of one PLL at a fixed phase. Read data is captured on ``sdram_clk`` itself,
+and ``sdram_clk_shift`` drives only the output DDR cell of the forwarded clock
+pin, whose inputs are constant, so no path may run between the two. A reset
+request is bounded like any other synchronizer input, because its release is
+taken by two flops in the target domain.
 
 Resets
 ~~~~~~
