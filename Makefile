@@ -26,10 +26,11 @@ pages-test:
 pins-test:
 	bash tests/pinplan_test.sh
 
-# Documents parse without warnings
+# Documents parse without warnings, and the crossing table reads
 docs-check:
 	$(PYTHON) tools/check_docs.py doc/*.rst
 	! $(PYTHON) tools/check_docs.py tests/cases/docs/malformed.rst >/dev/null
+	$(PYTHON) tests/pnr_crossings_test.py
 
 # Unit testbenches against the model
 unit: model-build

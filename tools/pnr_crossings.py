@@ -105,6 +105,11 @@ def read_crossings(path=INTERFACE):
         })
     if not crossings:
         raise CheckError("crossing table has no rows")
+
+    # Every bound must read, not only those of pairs that have a path
+    for crossing in crossings:
+        sink = next(iter(periods)) if crossing["sink"] == ANY_CLOCK else crossing["sink"]
+        bound_of(crossing, sink, periods)
     return crossings, periods
 
 
@@ -216,6 +221,10 @@ def check(reports, interface=INTERFACE):
             if bound is None:
                 verdict = " UNLISTED"
                 failures.append(f"{path}: {source} -> {sink} ({delay:.2f} ns) is not in the crossing table")
+            elif bound == 0.0:
+                verdict = " FORBIDDEN"
+                failures.append(f"{path}: {source} -> {sink} has a path of {delay:.2f} ns, "
+                                f"and the table allows none (rows {', '.join(rows)})")
             elif delay > bound:
                 verdict = " OVER"
                 failures.append(f"{path}: {source} -> {sink} takes {delay:.2f} ns, over its bound of "

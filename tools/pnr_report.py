@@ -6,18 +6,22 @@ import re
 import sys
 from pathlib import Path
 
+import pnr_crossings
+
 # Every clock that must be reported, with its target in MHz
 CLOCKS = {
     "core_clk": 90.0, "sdram_clk": 133.33, "sdram_clk_shift": 133.33, "ft_clk": 100.0,
     "ref_clk": 25.0, "front_sclk": 40.0, "back_sclk": 40.0,
 }
-FREQUENCY = re.compile(r"Max frequency for clock '(?:posedge |negedge )?([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+FREQUENCY = re.compile(r"Max frequency for clock\s+'(?:posedge |negedge )?([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+NO_PATHS = re.compile(r"Clock '([^']+)' has no interior paths")
 HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 UTILISATION = re.compile(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
-CROSSING = re.compile(r"Max delay (.+) -> (.+): ([0-9.]+) ns")
 
 
 def clock_name(net):
+    # nextpnr names a promoted clock $glbnet$NAME, with $TRELLIS_IO_IN after a clock pin
+    net = net.removeprefix("$glbnet$")
     for name in CLOCKS:
         if net == name or net.endswith("." + name) or net.startswith(name + "$"):
             return name
@@ -34,6 +38,8 @@ def read_run(folder):
 
     # nextpnr prints the figures after placement and again after routing: keep the last
     clocks = {}
+    for match in NO_PATHS.finditer(text):
+        clocks[clock_name(match.group(1))] = None
     for match in FREQUENCY.finditer(text):
         clocks[clock_name(match.group(1))] = (float(match.group(2)), float(match.group(4)), match.group(3))
     holds = [int(count) for count in HOLD_COUNT.findall(text)]
@@ -41,11 +47,12 @@ def read_run(folder):
     utilisation = {}
     for match in UTILISATION.finditer(text):
         utilisation[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-    crossings = [(match.group(1), match.group(2), float(match.group(3))) for match in CROSSING.finditer(text)]
     routed = "Routing complete" in text or "Router2 time" in text or "Finished routing" in text
+    report = folder / "report.json"
     return {
         "name": folder.name, "status": status, "clocks": clocks, "holds": holds[-1] if holds else None,
-        "hold_errors": hold_errors, "utilisation": utilisation, "crossings": crossings, "routed": routed,
+        "hold_errors": hold_errors, "utilisation": utilisation, "routed": routed,
+        "report": report if report.exists() else None,
     }
 
 
@@ -55,6 +62,10 @@ def met(run):
     for name, target in CLOCKS.items():
         if name not in run["clocks"]:
             return False
+
+        # A clock that times no register pair, such as the forwarded SDRAM clock, has nothing to meet
+        if run["clocks"][name] is None:
+            continue
         achieved, _, verdict = run["clocks"][name]
         if verdict != "PASS" or achieved < target:
             return False
@@ -74,8 +85,12 @@ def main():
     for name, target in CLOCKS.items():
         cells = []
         for run in runs:
-            figure = run["clocks"].get(name)
-            cells.append("missing" if figure is None else f"{figure[0]:.1f} {figure[2]}")
+            if name not in run["clocks"]:
+                cells.append("missing")
+            elif run["clocks"][name] is None:
+                cells.append("no paths")
+            else:
+                cells.append(f"{run['clocks'][name][0]:.1f} {run['clocks'][name][2]}")
         print(f"| {name} | {target} | " + " | ".join(cells) + " |")
     print("| hold violations | 0 | " + " | ".join(
         "?" if run["holds"] is None and not run["hold_errors"] else str(max(run["holds"] or 0, run["hold_errors"]))
@@ -92,18 +107,23 @@ def main():
             if used:
                 print(f"| {name} | {used} | {available} |")
         print()
-    if first["crossings"]:
-        print("Cross-clock paths (" + first["name"] + "), worst routed delay:\n")
-        worst = {}
-        for source, sink, delay in first["crossings"]:
-            key = (source, sink)
-            worst[key] = max(delay, worst.get(key, 0.0))
-        for (source, sink), delay in sorted(worst.items()):
-            print(f"- {source} -> {sink}: {delay:.2f} ns")
-        print()
+    print("Largest routed delay between two clocks, in ns, against the crossing table:\n")
+    crossings_met = False
+    if first["report"] is None:
+        print(f"{first['name']}: no report.json, so the crossings are not checked")
+    else:
+        try:
+            failures = pnr_crossings.check([run["report"] for run in runs if run["report"]])
+            crossings_met = not any(failure.startswith(str(first["report"])) for failure in failures)
+            for failure in failures:
+                print(f"crossings: FAIL {failure}")
+        except pnr_crossings.CheckError as error:
+            print(f"crossings: ERROR {error}")
+    print()
     passing = [run["name"] for run in runs if met(run)]
-    verdict = met(first) and len(passing) >= 2
+    verdict = met(first) and len(passing) >= 2 and crossings_met
     print(f"Seeds meeting every clock and hold: {', '.join(passing) or 'none'}")
+    print("Crossings of the committed seed: " + ("within their bounds" if crossings_met else "NOT within their bounds"))
     print("pnr: " + ("met on the committed seed and another" if verdict else "NOT met"))
     return 0 if verdict else 1
 

@@ -1,0 +1,101 @@
+"""Tests of the clock crossing check on nextpnr reports."""
+
+import os
+import subprocess
+import sys
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
+
+import pnr_crossings  # noqa: E402
+
+TOOL = os.path.join(ROOT, "tools", "pnr_crossings.py")
+CASES = os.path.join(ROOT, "tests", "cases", "pnr")
+
+# Bad reports and the message that each must give
+BAD_REPORTS = {
+    "over_bound.json": "core_clk -> sdram_clk takes 7.79 ns, over its bound of 7.50 ns",
+    "reverse_over.json": "core_clk -> front_sclk takes 25.70 ns, over its bound of 25.00 ns",
+    "unlisted.json": "front_sclk -> back_sclk (3.20 ns) is not in the crossing table",
+    "shifted.json": "sdram_clk_shift -> sdram_clk has a path of 1.40 ns, and the table allows none",
+    "no_section.json": "no critical_paths section",
+    "no_crossing.json": "no path between different clocks, but the table lists",
+    "unknown_clock.json": "clock 'posedge $glbnet$pixel_clk' is not in the Clocks table",
+    "unparsed.json": "critical path 0: unparsed entry",
+    "truncated.json": "cannot read",
+    "missing.json": "cannot read",
+}
+
+# Bad crossing tables, each read with a report that is otherwise fine
+BAD_TABLES = {
+    "bad_bound.rst": "crossing 5: bound 'about 7 ns' is not understood",
+    "no_table.rst": "no section 'Clock crossings'",
+    "misaligned.rst": "does not fit the columns",
+}
+
+
+def run(*arguments):
+    return subprocess.run([sys.executable, TOOL, *arguments], capture_output=True, text=True, timeout=60)
+
+
+class CrossingTable(unittest.TestCase):
+    def test_interface_table(self):
+        crossings, periods = pnr_crossings.read_crossings()
+        self.assertEqual([crossing["number"] for crossing in crossings], [str(n) for n in range(1, 19)])
+        self.assertAlmostEqual(periods["sdram_clk"], 7.5, places=2)
+        by_number = {crossing["number"]: crossing for crossing in crossings}
+        self.assertEqual((by_number["8"]["source"], by_number["8"]["structure"]), ("core_clk", "as 5 to 7"))
+        self.assertEqual(by_number["16"]["source"], "each")
+        self.assertEqual(by_number["18"]["source"], "sdram_clk_shift")
+
+    def test_bounds(self):
+        crossings, periods = pnr_crossings.read_crossings()
+        cases = {
+            ("front_sclk", "core_clk"): 1000 / 90,
+            ("core_clk", "front_sclk"): 25.0,
+            ("ref_clk", "sdram_clk"): 7.5,
+            ("ft_clk", "ref_clk"): 40.0,
+            ("sdram_clk_shift", "sdram_clk"): 0.0,
+        }
+        for (source, sink), expected in cases.items():
+            bound, rows = pnr_crossings.pair_bound(source, sink, crossings, periods)
+            self.assertAlmostEqual(bound, expected, places=2, msg=f"{source} -> {sink}")
+            self.assertTrue(rows)
+        self.assertEqual(pnr_crossings.pair_bound("front_sclk", "back_sclk", crossings, periods), (None, []))
+
+
+class Reports(unittest.TestCase):
+    def test_good_report(self):
+        result = run(os.path.join(CASES, "good.json"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("| core_clk | front_sclk | 1 | 25.00 | 20.00 |", result.stdout)
+        self.assertIn("| core_clk | sdram_clk | 5, 6, 7, 8 | 7.50 | 7.49 |", result.stdout)
+        self.assertIn("- sdram_clk -> <async>: 6.40 ns", result.stdout)
+        self.assertNotIn("| core_clk | core_clk |", result.stdout)
+        self.assertIn("crossings: every pair within its bound", result.stdout)
+
+    def test_bad_reports(self):
+        for name, message in BAD_REPORTS.items():
+            with self.subTest(name=name):
+                result = run(os.path.join(CASES, name))
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+                self.assertIn(message, result.stdout)
+                self.assertEqual(result.stderr, "")
+
+    def test_one_bad_report_of_two(self):
+        result = run(os.path.join(CASES, "good.json"), os.path.join(CASES, "over_bound.json"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("7.49 | 7.79 OVER |", result.stdout)
+        self.assertIn("crossings: 1 failure(s)", result.stdout)
+
+    def test_bad_tables(self):
+        for name, message in BAD_TABLES.items():
+            with self.subTest(name=name):
+                result = run("--interface", os.path.join(CASES, name), os.path.join(CASES, "over_bound.json"))
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+                self.assertIn(message, result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
