@@ -1,128 +1,177 @@
 I/O timing budgets
 ==================
 
-Two external interfaces are budgeted here: each side's SDR SDRAM at 133.33 MHz (7.5 ns) and the USB FIFO bridge at 100 MHz (10 ns). Both are built from registers in the I/O cells, so their pin timing is fixed by the silicon and not by placement. The LPF cannot give nextpnr input or output delays, so nextpnr never checks these paths, and the margins below are worked out by hand. Every device and board figure is assumed.
+Two external interfaces are budgeted here: each side's SDR SDRAM at 133.33 MHz (7.5 ns) and the USB FIFO bridge at 100 MHz (10 ns). Both are built from registers in the I/O cells, so their pin timing is fixed by the silicon and not by placement. The LPF cannot give nextpnr input or output delays, so nextpnr never checks these paths, and the margins below are worked out by hand.
 
-A margin is what is left after the setup or hold requirement is met, and it must not be negative. Times are in ns.
+A margin is what is left after the setup or hold requirement is met, and it must not be negative. Times are in ns. Where a delay has a range, setup is checked with its largest value and hold with its smallest.
 
-Assumed figures
----------------
+Figures
+-------
 
-======================================================  ============  =============
-Figure                                                  Grade 8       Grade 7 bound
-======================================================  ============  =============
-SDRAM tAC, data valid after CK at CL 3, max             5.4           5.4
-SDRAM tOH, data hold after CK, min                      2.5           2.5
-SDRAM tIS, setup of command, address, DQM and DQ        1.5           1.5
-SDRAM tIH, hold of the same                             0.8           0.8
-Bridge clock to output (DATA, BE, TXE_N, RXF_N)         1.0 to 7.0    1.0 to 7.0
-Bridge setup (DATA, BE, WR_N, RD_N, OE_N)               1.0           1.0
-Bridge hold                                             0.0           0.0
-Board flight time of one net                            0.2 to 0.5    0.2 to 0.5
-Board mismatch, clock to signal, one interface          0.2           0.2
-sdram_clk duty-cycle error                              0.2           0.2
-Jitter and clock-tree skew, per check                   0.15          0.15
-Output skew of two I/O registers on one clock           0.3           0.3
-ECP5 clock to pad, PLL clock (tCOPLL), max              3.5           4.1
-ECP5 clock to pad, any clock, min                       2.0           2.0
-ECP5 input setup and hold, PLL clock (tSUPLL, tHPLL)    0.7, 0.0      0.85, 0.0
-ECP5 clock to pad, primary clock pin (tCO), max         5.4           6.8
-ECP5 input setup and hold, primary clock pin            0.0, 2.7      0.0, 3.3
-ECP5 the same with the input delay (tSU_DEL, tH_DEL)    1.2, 0.0      1.46, 0.0
-======================================================  ============  =============
+The ECP5 I/O cell delays come from the Project Trellis timing database that is installed with nextpnr, in its ECP5 cell tables for speed grades 8 and 7. The tables were extracted from the SDF timing written by the vendor's tools, and nextpnr's ECP5 chip database is built from them, so these are the tools' own figures and not assumptions. Each entry gives a minimum, typical and maximum value in ps, and we use the minimum and the maximum.
 
-The SDRAM figures are those of a 256 Mbit (8M x 32) part of the -7 class at CL 3, and the bridge figures those of an FT601-class 32-bit FIFO bridge. Neither data sheet was at hand.
+=======================================  ===============================  ==============  ==============
+Figure                                   Database entry                   Grade 8         Grade 7
+=======================================  ===============================  ==============  ==============
+Output DDR cell, clock to output         IOLOGIC ODDRX1F, CLK to IOLDO    0.739 to 0.743  0.861 to 0.865
+LVCMOS33 output buffer                   PIO LVCMOS33, PADDO to PAD       1.819 to 2.193  1.903 to 2.433
+LVCMOS33 output enable                   PIO LVCMOS33, PADDT to PAD       2.113 to 2.542  2.158 to 2.783
+LVCMOS33 input buffer                    PIO LVCMOS33, PAD to PADDI       0.921 to 0.970  0.956 to 1.055
+Input DDR cell, setup and hold of D      IOLOGIC IDDRX1F, DI against CLK  0.305, 0.197    0.353, 0.215
+Tristate register, clock to output       IOLOGIC TSREG, CLK to IOLTO      0.763           0.898
+=======================================  ===============================  ==============  ==============
 
-The ECP5 figures are the External Switching Characteristics of the ECP5 and ECP5-5G Family Data Sheet as quoted by a secondary summary, which gives each figure as a range over speed grades 8 to 6. We did not read the data sheet itself. We take the grade 8 end and bound grade 7 with the grade 6 end, which is pessimistic. The summary gives no minimum clock to pad time, so 2.0 ns is our guess. The SDRAM clocks come from the LR PLL, and we read the with-PLL figures as referred to the clock edge at the I/O cells.
+The database has no clock network delays, no delay for the short wires between the I/O logic and its buffer, and no figures for DELAYG, so everything else below is assumed.
+
+===========================================================  ============  ============
+Assumed figure                                               Grade 8       Grade 7
+===========================================================  ============  ============
+SDRAM tAC, data valid after CK at CL 3, max                  5.4           5.4
+SDRAM tOH, data hold after CK, min                           2.5           2.5
+SDRAM tIS, setup of command, address, DQM and DQ             1.5           1.5
+SDRAM tIH, hold of the same                                  0.8           0.8
+SDRAM tHZ, data released after CK, max                       5.4           5.4
+Bridge clock to output (DATA, BE, TXE_N, RXF_N)              1.0 to 7.0    1.0 to 7.0
+Bridge setup (DATA, BE, WR_N, RD_N, OE_N)                    1.0           1.0
+Bridge hold                                                  0.0           0.0
+Board flight time of one net                                 0.2 to 0.5    0.2 to 0.5
+Board mismatch, clock to signal, one interface               0.2           0.2
+Duty-cycle error of the forwarded SDRAM clock                0.2           0.2
+Jitter and clock skew at the I/O cells, per check            0.15          0.15
+Output skew of two I/O cells with the same path              0.3           0.3
+Wire between I/O logic and buffer                            0 to 0.1      0 to 0.1
+ECP5 clock to pad from a primary clock pin (tCO), max        5.4           6.8
+ECP5 input setup and hold, primary clock pin                 0.0, 2.7      0.0, 3.3
+ECP5 the same with the input delay (tSU_DEL, tH_DEL)         1.2, 0.0      1.46, 0.0
+===========================================================  ============  ============
+
+The SDRAM figures are those of the assumed 256 Mbit (8M x 32) part of the -7 class at CL 3, and the bridge figures those of an FT601-class 32-bit FIFO bridge. Neither data sheet was at hand. The last three ECP5 rows are the External Switching Characteristics of the ECP5 and ECP5-5G Family Data Sheet as quoted by a secondary summary, which gives each figure as a range over speed grades 8 to 6. We did not read the data sheet itself, so we take the grade 8 end and bound grade 7 with the grade 6 end. They are needed only for the bridge, whose clock enters the fabric without a PLL.
 
 SDRAM
 -----
 
-The controller drives commands, addresses and DQM from output registers (ODDRX1F with both inputs tied together) on sdram_clk. The SDRAM clock is forwarded by an ODDRX1F on sdram_clk with D0 at 0 and D1 at 1, so it rises at the falling edge of sdram_clk, half a period after the commands leave. An I/O cell has one clock for its input and output registers (nextpnr refuses a DQ pin with an ODDRX1F on sdram_clk and an IDDRX1F on sdram_clk_shift), so each DQ pin runs both directions on sdram_clk_shift, which lags sdram_clk by the phase φ.
+Every SDRAM pin except the clock leaves from an output DDR cell (ODDRX1F with both inputs tied together) or enters an input DDR cell (IDDRX1F, rising-edge half only), all on ``sdram_clk``. The clock pin leaves from an ODDRX1F on ``sdram_clk_shift`` driven 0 then 1, so the SDRAM sees a rising edge at each falling edge of ``sdram_clk_shift``.
 
-==============================  ==========================  ===============
-Pins                            I/O cell                    Clock
-==============================  ==========================  ===============
-sdram_clk                       ODDRX1F, D0 = 0, D1 = 1     sdram_clk
-cke, cs_n, ras_n, cas_n, we_n   ODDRX1F, D0 = D1            sdram_clk
-ba, a, dqm                      ODDRX1F, D0 = D1            sdram_clk
-dq, write                       ODDRX1F, D0 = D1            sdram_clk_shift
-dq, read                        IDDRX1F, Q0                 sdram_clk_shift
-==============================  ==========================  ===============
+=============================  =========================  ===============
+Pins                           I/O cell                   Clock
+=============================  =========================  ===============
+sdram_clk                      ODDRX1F, D0 = 0, D1 = 1    sdram_clk_shift
+cke, cs_n, ras_n, cas_n, we_n  ODDRX1F, D0 = D1           sdram_clk
+ba, a, dqm                     ODDRX1F, D0 = D1           sdram_clk
+dq, write                      ODDRX1F, D0 = D1           sdram_clk
+dq, read                       IDDRX1F, Q0                sdram_clk
+dq, output enable              fabric flop ``drive``      sdram_clk
+=============================  =========================  ===============
 
-Write direction
-~~~~~~~~~~~~~~~
+Both clocks come from the LR PLL, whose VCO runs at 666.67 MHz (1.5 ns, 72 degrees of the output clock). ``sdram_clk`` is CLKOP at CPHASE 4, which is the zero phase for a divider of 5. ``sdram_clk_shift`` is CLKOS at CPHASE 3 and FPHASE 5, which is one VCO cycle earlier and five eighths of one later, so it leads by 3/8 of a VCO cycle (0.5625 ns, 27 degrees). The forwarded rising edge therefore leaves its I/O cell 3.75 − 0.5625 = 3.19 after the ``sdram_clk`` edge that launched the command and data beside it.
 
-Clock and data both leave through output registers, so only their skew counts, not the clock to pad time itself. Data launched at a rising edge of sdram_clk (or φ later for DQ) is taken by the SDRAM at the forwarded edge half a period later, and held until the next launch half a period after that.
+All times below are taken from that ``sdram_clk`` edge at the I/O cells. Both PLL outputs reach the I/O cells through the primary clock network, so their insertion delays cancel, and only their skew is left, which is part of the jitter figure.
 
-==================================  =============  ============  ==========  =========
-Term                                Command setup  Command hold  DQ setup    DQ hold
-==================================  =============  ============  ==========  =========
-Half period                         3.75           3.75          3.75        3.75
-Duty-cycle error                    −0.20          −0.20         −0.20       −0.20
-DQ launch phase, φ = 27°            \              \             −0.56       +0.56
-Output skew                         −0.30          −0.30         −0.30       −0.30
-Board mismatch                      −0.20          −0.20         −0.20       −0.20
-Jitter and clock-tree skew          −0.15          −0.15         −0.15       −0.15
-SDRAM tIS or tIH                    −1.50          −0.80         −1.50       −0.80
-Margin                              1.40           2.10          0.84        2.66
-==================================  =============  ============  ==========  =========
+Commands and write data
+~~~~~~~~~~~~~~~~~~~~~~~
 
-These margins do not depend on the speed grade.
+The clock and every other output pass the same kind of I/O cell and buffer, so their delays cancel and only the assumed skews count. The SDRAM takes a command or a write word at the forwarded edge 3.19 after its launch, and the next launch follows 4.31 after that edge.
 
-Read direction
-~~~~~~~~~~~~~~
+================================  ==========  ==========
+Term                              Setup       Hold
+================================  ==========  ==========
+Launch to forwarded edge          3.19
+Forwarded edge to next launch                 4.31
+Duty-cycle error                  −0.20       −0.20
+Output skew                       −0.30       −0.30
+Board mismatch                    −0.20       −0.20
+Jitter and clock skew             −0.15       −0.15
+SDRAM tIS or tIH                  −1.50       −0.80
+Margin                            0.84        2.66
+================================  ==========  ==========
 
-Here the absolute clock to pad time counts, because the forwarded clock leaves through an output buffer and the data comes back to a register clocked inside the FPGA. Times run from the rising edge of sdram_clk whose falling edge makes the forwarded rising edge.
+These margins are the same at both grades. They hold for commands, addresses and DQM on every cycle, and for write data when the DQ output enable is already on, which is not the case for the first word of a write run (see below).
 
-.. list-table::
-   :header-rows: 1
+Read data
+~~~~~~~~~
 
-   * - Event
-     - Grade 8
-     - Grade 7 bound
-   * - Forwarded edge leaves the ODDRX1F (3.75 ± 0.20)
-     - 3.55 to 3.95
-     - 3.55 to 3.95
-   * - Forwarded edge at the SDRAM (+ clock to pad, + flight 0.2 to 0.5)
-     - 5.75 to 7.95
-     - 5.75 to 8.55
-   * - Read word valid at the FPGA from (latest edge + tAC 5.4 + flight 0.5)
-     - 13.85
-     - 14.45
-   * - Read word valid at the FPGA until (earliest edge + 7.5 + tOH 2.5 + flight 0.2)
-     - 15.95
-     - 15.95
+A READ leaves at the launch edge at 0, and the SDRAM takes it at the forwarded edge E0. With CAS latency 3 the word is valid from tAC after E2 until tOH after E3, and it reaches the input register after the board and the input buffer. It is captured by the ``sdram_clk`` edge four periods after the launch, at 30.00.
 
-The read word is therefore valid at the FPGA from 13.85 to 15.95 at grade 8 (2.10 wide) and from 14.45 to 15.95 at the grade 7 bound (1.50 wide). It is captured by the sdram_clk_shift edge two periods after the launching edge, at 15.00 + φ. Setup margin is 15.00 + φ − 13.85 − 0.70 − 0.15 = 0.30 + φ, and hold margin is 15.95 − 15.00 − φ − 0.15 = 0.80 − φ at grade 8. The phase step of CLKOS is an eighth of a VCO period, which is 0.1875 ns (9°) with the LR PLL's VCO at 666.67 MHz.
+=============================================================================  =======  =======
+Event                                                                          Grade 8  Grade 7
+=============================================================================  =======  =======
+Clock pin delay (ODDRX1F, wire, output buffer), min                            2.56     2.76
+Clock pin delay, max                                                           3.04     3.40
+Latest E2 at the SDRAM (15.00 + 3.19 + 0.20 + max pin delay + flight 0.5)      21.92    22.29
+Word valid at the input register from (+ tAC 5.4 + flight 0.5 + input max)     28.89    29.34
+Earliest E3 at the SDRAM (22.50 + 3.19 − 0.20 + min pin delay + flight 0.2)    28.25    28.45
+Word valid at the input register until (+ tOH 2.5 + flight 0.2 + input min)    31.87    32.11
+Setup margin (30.00 − valid from − IDDRX1F setup − 0.15)                       0.65     0.16
+Hold margin (valid until − 30.00 − IDDRX1F hold − 0.15)                        1.52     1.74
+=============================================================================  =======  =======
 
-===========  ======  ==========  =========  ==========  =========  ==========  =========
-φ            ns      Read setup  Read hold  Read setup  Read hold  DQ write    DQ write
-                     grade 8     grade 8    grade 7     grade 7    setup       hold
-===========  ======  ==========  =========  ==========  =========  ==========  =========
-0°           0       0.30        0.80       −0.45       0.80       1.40        2.10
-9°           0.1875  0.49        0.61       −0.26       0.61       1.21        2.29
-18°          0.375   0.68        0.43       −0.08       0.43       1.03        2.48
-27°          0.5625  0.86        0.24       0.11        0.24       0.84        2.66
-36°          0.75    1.05        0.05       0.30        0.05       0.65        2.85
-45°          0.9375  1.24        −0.14      0.49        −0.14      0.46        3.04
-===========  ======  ==========  =========  ==========  =========  ==========  =========
+The input delay is the LVCMOS33 input buffer and the wire to the input register, 0.92 to 1.07 at grade 8 and 0.96 to 1.16 at grade 7.
 
-We pick φ = 27°, three steps. Only 27° and 36° keep both read margins positive at grade 8 and at the grade 7 bound, so that the same setting carries over to the grade 7 part, and 27° has the larger smallest margin (0.11 against 0.05). The write margins stay above 0.8. At grade 8 alone one step would balance the margins better (0.49 and 0.61), because the centre of the grade 8 window lies at 12°, and without any shift the setup margin would be only 0.30.
+Read latency
+~~~~~~~~~~~~
 
-At the grade 7 bound the window centre moves to 30°, and 27° leaves 0.11 of setup. That is too thin to rely on, so we recommend that the controller trains the read phase at start-up with the PLL's dynamic phase shift (write a pattern, sweep CLKOS, keep the middle of the passing steps). Training takes the clock to pad and board spread out of the read budget.
+``READ_LATENCY`` in the SDRAM controller is 8. A READ chosen in cycle t is in the pin registers at edge t + 1 and leaves the ODDRX1F at edge t + 2. Its word is captured at edge t + 6, leaves the IDDRX1F at t + 7 and the PHY's register at t + 8, which is when ``read_valid`` is raised.
 
-Two more rules follow from the DQ clock. Write data crosses from sdram_clk logic into the DQ registers, and read data crosses back into sdram_clk logic. We have not seen nextpnr account for the phase between the two PLL outputs (it lists these paths by delay alone), so paths out of the DQ registers need φ more setup slack than nextpnr reports, and paths into them need a minimum delay of φ beyond their hold requirement. Bus turnaround follows the SDRAM's DQM rules and leaves at least one idle cycle on DQ, so the DQ output enable is not budgeted here.
+The capture edge fixes the round trip that the board may have. We call round trip the clock pin delay, both flights and the input delay, which is everything in the loop except the SDRAM itself. The word must be valid before the capture edge less setup, with tAC, and still valid after it plus hold, with tOH.
+
+========================================  =============  =============
+Round trip                                Grade 8        Grade 7
+========================================  =============  =============
+Accepted with READ_LATENCY = 8            2.36 to 5.76   2.38 to 5.71
+Accepted with READ_LATENCY = 7            none           none
+Accepted with READ_LATENCY = 9            9.86 to 13.26  9.88 to 13.21
+Estimate from the figures above           3.88 to 5.11   4.12 to 5.55
+========================================  =============  =============
+
+With 7 the round trip would have to be below −1.74, and with 9 it would have to be at least 9.86, which is about 5 ns longer than ours, so only 8 works. The estimate leaves 0.65 at the long end and 1.52 at the short end at grade 8, and 0.16 and 1.74 at grade 7. These are the read margins of the table above. Clock and data nets longer than about 0.58 ns each would break the grade 7 read setup first.
+
+Clock phase
+~~~~~~~~~~~
+
+The phase of ``sdram_clk_shift`` moves the forwarded edge, so it trades command and write setup against read setup. Each step of FPHASE is an eighth of a VCO cycle (0.1875 ns, 9 degrees).
+
+=========  =======  ==========  =========  ==========  =========  ==========  =========
+Lead       FPHASE   Read setup  Read hold  Read setup  Read hold  Write       Write
+                    grade 8     grade 8    grade 7     grade 7    setup       hold
+=========  =======  ==========  =========  ==========  =========  ==========  =========
+18°        6        0.46        1.71       −0.03       1.93       1.03        2.48
+27°        5        0.65        1.52       0.16        1.74       0.84        2.66
+36°        4        0.84        1.33       0.34        1.56       0.65        2.85
+45°        3        1.03        1.14       0.53        1.37       0.46        3.04
+54°        2        1.21        0.96       0.72        1.18       0.28        3.23
+=========  =======  ==========  =========  ==========  =========  ==========  =========
+
+The RTL uses 27°, which leaves every margin positive at both grades, with 0.16 of read setup at grade 7 as the smallest. We recommend 45° (CLKOS_FPHASE 3) once the DQ output enable below is raised a cycle early, because its smallest margin over both grades is then 0.46, on write setup, and the same setting serves both parts. With the enable in the tristate registers instead, the first write word loses another 0.37 and 36° is the better choice. A read phase trained at start-up with the PLL's dynamic phase shift would take the pin delay and board spread out of the read budget, but it is not built.
+
+DQ output enable
+~~~~~~~~~~~~~~~~
+
+The DQ output enable is not in the I/O cells. ``drive`` is a fabric flop on ``sdram_clk`` that follows the controller's ``pin_dq_oe`` one cycle later, so it rises at the same edge that launches the first word of a write run. In the first whole-design place and route, nextpnr reported 6.36 and 6.91 (seeds 1 and 2 of the heap placer) from ``drive`` to the tristate input of a DQ pad.
+
+===========================================================  =======  =======
+Term                                                         Grade 8  Grade 7
+===========================================================  =======  =======
+Enable at the pad, routed 6.91 + PADDT to PAD max            9.45     9.69
+Data at the pad, ODDRX1F + PADDO to PAD max, no wire         2.94     3.30
+Enable later than data                                       6.52     6.40
+Setup margin of the first word, 0.84 less the above          −5.68    −5.56
+===========================================================  =======  =======
+
+The SDRAM therefore takes the first word of every write run while its pads are still undriven, and this stays open until the RTL changes. Only the first word is hit, because ``drive`` stays on through a run. Grade 7 uses the grade 8 routed delay, because we have no grade 7 route. The enable can be raised one cycle ahead of the first WRITE. A WRITE follows a READ by CAS latency plus two cycles, and the last read word is released tHZ after E3, which is close to that earlier edge at the pads, so the read to write spacing should then grow by one cycle to avoid a short overlap of the two drivers. Alternatively, the enable can be taken from the tristate register of each DQ I/O cell (TSREG), which puts it at the pad at most 0.37 after the data at grade 8 and 0.38 at grade 7, leaving 0.47 and 0.45 of setup without changing the spacing.
+
+The turn from writes to reads is safe. The SDRAM drives the bus no earlier than two cycles after the next READ, long after ``drive`` falls.
+
+Since nothing but the forwarded clock pin is clocked by ``sdram_clk_shift``, no path may run between the two SDRAM clocks, and the routed crossing check fails if one appears.
 
 USB FIFO bridge
 ---------------
 
-ft_clk comes from the bridge on PCLKT6_1 and drives the primary clock network without a PLL, because all four PLLs are in use. Inputs are captured by input registers and outputs launched by output registers, all on the rising edge of ft_clk. The figures that apply are the pin to pin figures of a primary clock pin.
+``ft_clk`` comes from the bridge on PCLKT6_1 and drives the primary clock network without a PLL, because all four PLLs are in use. Every input passes an input delay cell (DELAYG in SCLK_ZEROHOLD mode) into an input DDR cell (IDDRX1F, rising-edge half only), and every output leaves from an output DDR cell (ODDRX1F with both inputs tied together), all on the rising edge of ``ft_clk``. The data bus and byte enables share one output enable, ``release_bus``, which is a fabric flop. The figures that apply are the pin to pin figures of a primary clock pin, because the clock network delay is not in the timing database.
 
 Inputs
 ~~~~~~
 
-The bridge's outputs change 1.0 to 7.0 after its clock, and with 0.2 of board mismatch they change 0.80 to 7.20 after ft_clk at the FPGA pin. A word is therefore valid from 7.20 to 10.80, which is 3.60 wide and ends just after the next rising edge. For the rising edge at 10.00 the setup margin is 10.00 − 7.20 − tSU − 0.15 and the hold margin is 10.80 − 10.00 − tH − 0.15.
+The bridge's outputs change 1.0 to 7.0 after its clock, and with 0.2 of board mismatch they change 0.80 to 7.20 after ``ft_clk`` at the FPGA pin. A word is therefore valid from 7.20 to 10.80, which is 3.60 wide and ends just after the next rising edge. For the rising edge at 10.00 the setup margin is 10.00 − 7.20 − tSU − 0.15 and the hold margin is 10.80 − 10.00 − tH − 0.15.
 
 ============================================  =====  =====  =============  ============
 Capture                                       tSU    tH     Setup margin   Hold margin
@@ -133,33 +182,51 @@ Rising edge, DELAYG, grade 7 bound            1.46   0.0    1.19           0.65
 Falling edge at 5.00, no delay, grade 8       0.0    2.7    −2.35          \
 ============================================  =====  =====  =============  ============
 
-The primary clock reaches the input registers late, which is the 2.7 of hold, and the bridge's data changes 0.80 after the edge, so the plain input register fails hold. The falling edge does not help, because it lies 2.20 before the word becomes valid. We capture on the rising edge with the input delay cell in front of every input register (DELAYG in SCLK_ZEROHOLD mode), which trades the hold requirement for 1.2 of setup.
+The primary clock reaches the input registers late, which is the 2.7 of hold, and the bridge's data changes 0.80 after the edge, so the plain input register fails hold. The falling edge does not help, because it lies 2.20 before the word becomes valid. The RTL captures on the rising edge behind DELAYG, which trades the hold requirement for 1.2 of setup.
 
 Outputs
 ~~~~~~~
 
-Data launched at a rising edge of ft_clk reaches the bridge after the clock's flight from the bridge, the FPGA's clock to pad time and the data's flight back: 0.2 + 2.0 + 0.2 = 2.40 at the earliest and 0.5 + 5.4 + 0.5 = 6.40 at the latest (7.80 at the grade 7 bound). The bridge takes it at its next clock edge.
+Data launched at a rising edge of ``ft_clk`` reaches the bridge after the clock's flight from the bridge, the FPGA's clock to pad time and the data's flight back. The bridge takes it at its next clock edge. At the latest that is 0.5 + 5.4 + 0.5 = 6.40 (7.80 at the grade 7 bound). At the earliest, the clock to pad time is at least the clock pin's input buffer, the ODDRX1F and the output buffer from the database, 0.921 + 0.739 + 1.819 = 3.48 at grade 8 and 3.72 at grade 7, with nothing counted for the clock network. The earliest arrival is thus 0.2 + 3.48 + 0.2 = 3.88 (4.12 at grade 7).
 
 ==========================================  =======  =============
 Margin                                      Grade 8  Grade 7 bound
 ==========================================  =======  =============
 Setup, 10.00 − latest arrival − 1.0 − 0.15  2.45     1.05
-Hold, earliest arrival − 0.0 − 0.15         2.25     2.25
+Hold, earliest arrival − 0.0 − 0.15         3.73     3.97
 ==========================================  =======  =============
+
+Bus enable
+~~~~~~~~~~
+
+The link turns the bus around with idle cycles, but the enable rises in the same cycle as the first word of a write run (``pin_drive`` and the first low ``pin_wr_n`` both come with the first cycle of the write state), so that word leaves its pads late. nextpnr reported 3.13 and 2.40 (seeds 1 and 2 of the first whole-design run) from ``release_bus`` to the tristate input of a data pad.
+
+===========================================================  =======  =======
+Term                                                         Seed 1   Seed 2
+===========================================================  =======  =======
+Enable later than data at grade 8 (routed + 2.542 − 2.936)   2.74     2.01
+Setup margin of the first word, grade 8 (2.45 − the above)   −0.29    0.44
+Enable later than data at grade 7 (routed + 2.783 − 3.298)   2.62     1.89
+Setup margin of the first word, grade 7 bound (1.05 − same)  −1.57    −0.84
+===========================================================  =======  =======
+
+The grade 7 rows use the grade 8 routed delays. The first word after each turnaround can therefore be taken wrong by the bridge, and this stays open until the RTL changes. The fixes are those of the SDRAM enable. The bus can be driven one cycle ahead of the first word, when ``ft_oe_n`` has been high for a cycle (the bridge's release time is not among our figures), or the I/O cells' tristate registers can be used.
 
 Results
 -------
 
-=====================================  =============  ============  =============  ============
-Path                                   Setup grade 8  Hold grade 8  Setup grade 7  Hold grade 7
-=====================================  =============  ============  =============  ============
-SDRAM command and address              1.40           2.10          1.40           2.10
-SDRAM write DQ, φ = 27°                0.84           2.66          0.84           2.66
-SDRAM read DQ, φ = 27°                 0.86           0.24          0.11           0.24
-Bridge inputs, DELAYG                  1.45           0.65          1.19           0.65
-Bridge outputs                         2.45           2.25          1.05           2.25
-=====================================  =============  ============  =============  ============
+==========================================  =============  ============  =============  ============
+Path                                        Setup grade 8  Hold grade 8  Setup grade 7  Hold grade 7
+==========================================  =============  ============  =============  ============
+SDRAM command and address                   0.84           2.66          0.84           2.66
+SDRAM write DQ, enable on                   0.84           2.66          0.84           2.66
+SDRAM write DQ, first word of a run         −5.68          2.66          −5.56          2.66
+SDRAM read DQ                               0.65           1.52          0.16           1.74
+Bridge inputs, DELAYG                       1.45           0.65          1.19           0.65
+Bridge outputs, enable on                   2.45           3.73          1.05           3.97
+Bridge data, first word, seed 1 route       −0.29          3.73          −1.57          3.97
+==========================================  =============  ============  =============  ============
 
-Every margin is positive at grade 8 and at the grade 7 bound with φ = 27°. The SDRAM read path at grade 7 is the weakest, with 0.11 of setup, and stays open until the read phase is trained or better figures are found.
+With the bus enables on, every margin is positive at both grades with the clock 27 degrees early, and the grade 7 read setup of 0.16 is the smallest. The first word of a write run fails on the SDRAMs at both grades, and on the bridge at grade 7 and on one of the two routed seeds at grade 8, because the output enables come from fabric flops that rise with that word. The grade 7 bridge margins use the grade 6 end of the data sheet summary and are pessimistic.
 
 The sensor receivers align their own sampling phase, and the flash runs far below these rates, so neither is budgeted here.
