@@ -97,5 +97,25 @@ class Reports(unittest.TestCase):
                 self.assertIn(message, result.stdout)
 
 
+class PlaceAndRouteSummary(unittest.TestCase):
+    def summary(self, *seeds):
+        folders = [os.path.join(CASES, "run", seed) for seed in seeds]
+        return subprocess.run([sys.executable, os.path.join(ROOT, "tools", "pnr_report.py"), *folders],
+                              capture_output=True, text=True, timeout=60)
+
+    def test_committed_seed_within_bounds(self):
+        result = self.summary("seed1", "seed2")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("| core_clk | 90.0 | 92.3 PASS | 92.3 PASS |", result.stdout)
+        self.assertIn("| sdram_clk_shift | 133.33 | no paths | no paths |", result.stdout)
+        self.assertIn("Crossings of the committed seed: within their bounds", result.stdout)
+
+    def test_committed_seed_over_bound(self):
+        result = self.summary("seed2", "seed1")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("Crossings of the committed seed: NOT within their bounds", result.stdout)
+        self.assertIn("pnr: NOT met", result.stdout)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -237,8 +237,8 @@ def check(reports, interface=INTERFACE):
     if pin_pairs:
         print("\nPaths to or from pins without a clock, not crossings:\n")
         for pair in pin_pairs:
-            figures = [f"{pins[pair]:.2f}" if pair in pins else "no path" for _, _, pins in results]
-            print(f"- {pair[0]} -> {pair[1]}: " + ", ".join(figures) + " ns")
+            figures = [f"{pins[pair]:.2f} ns" if pair in pins else "no path" for _, _, pins in results]
+            print(f"- {pair[0]} -> {pair[1]}: " + ", ".join(figures))
     return failures
 
 
