@@ -32,6 +32,8 @@ BAD_TABLES = {
     "bad_bound.rst": "crossing 5: bound 'about 7 ns' is not understood",
     "no_table.rst": "no section 'Clock crossings'",
     "misaligned.rst": "does not fit the columns",
+    "dangling.rst": "crossing 5: bound refers to row 3, which is not listed",
+    "missing.rst": "cannot read",
 }
 
 

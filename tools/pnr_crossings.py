@@ -83,7 +83,10 @@ def clock_of(name, periods, where):
 
 def read_crossings(path=INTERFACE):
     """Rows of the crossing table as dicts: number, source, sink, structure, bound text."""
-    text = Path(path).read_text()
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise CheckError(f"{path}: cannot read: {error}")
     periods = read_clocks(text)
     header, rows = simple_table(section_lines(text, "Clock crossings"), "crossing table")
     try:
@@ -107,9 +110,13 @@ def read_crossings(path=INTERFACE):
         raise CheckError("crossing table has no rows")
 
     # Every bound must read, not only those of pairs that have a path
+    numbers = [crossing["number"] for crossing in crossings]
     for crossing in crossings:
         sink = next(iter(periods)) if crossing["sink"] == ANY_CLOCK else crossing["sink"]
         bound_of(crossing, sink, periods)
+        for reference in re.findall(r"\d+", crossing["bound"]) if crossing["bound"].startswith("as ") else []:
+            if reference not in numbers:
+                raise CheckError(f"crossing {crossing['number']}: bound refers to row {reference}, which is not listed")
     return crossings, periods
 
 
