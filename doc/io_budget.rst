@@ -146,7 +146,7 @@ The RTL uses 27°, which leaves every margin positive at both grades, with 0.16 
 DQ output enable
 ~~~~~~~~~~~~~~~~
 
-The DQ output enable is not in the I/O cells. ``drive`` is a fabric flop on ``sdram_clk`` that follows the controller's ``pin_dq_oe`` one cycle later, so it rises at the same edge that launches the first word of a write run. In the first whole-design place and route, nextpnr reported 6.36 and 6.91 (seeds 1 and 2 of the heap placer) from ``drive`` to the tristate input of a DQ pad.
+The DQ output enable is not in the I/O cells. ``drive`` is a fabric flop on ``sdram_clk`` that follows the controller's ``pin_dq_oe`` one cycle later, so it rises at the same edge that launches the first word of a write run. In the first whole-design place and route, nextpnr reported 6.36 and 6.91 (seeds 1 and 2 of the heap placer) from ``drive`` to the tristate input of a DQ pad, and a second run gave 5.60 to 6.54 on four seeds.
 
 ===========================================================  =======  =======
 Term                                                         Grade 8  Grade 7
@@ -199,7 +199,7 @@ Hold, earliest arrival − 0.0 − 0.15         3.73     3.97
 Bus enable
 ~~~~~~~~~~
 
-The link turns the bus around with idle cycles, but the enable rises in the same cycle as the first word of a write run (``pin_drive`` and the first low ``pin_wr_n`` both come with the first cycle of the write state), so that word leaves its pads late. nextpnr reported 3.13 and 2.40 (seeds 1 and 2 of the first whole-design run) from ``release_bus`` to the tristate input of a data pad.
+The link turns the bus around with idle cycles, but the enable rises in the same cycle as the first word of a write run (``pin_drive`` and the first low ``pin_wr_n`` both come with the first cycle of the write state), so that word leaves its pads late. nextpnr reported 3.13 and 2.40 (seeds 1 and 2 of the first whole-design run) from ``release_bus`` to the tristate input of a data pad, and the second run gave 2.27 to 3.07.
 
 ===========================================================  =======  =======
 Term                                                         Seed 1   Seed 2
