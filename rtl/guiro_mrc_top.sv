@@ -263,6 +263,7 @@ module guiro_mrc_top
 
   host_pins bridge_pins (
     .ft_clk      (ft_clk),
+    .rst_n       (ft_rst_n),
     .pin_data    (pin_data),
     .pin_drive   (pin_drive),
     .pin_wr_n    (pin_wr_n),

@@ -6,6 +6,7 @@
 // from a fabric flop, because the bus always turns around with an idle cycle.
 module host_pins (
   input  logic        ft_clk,
+  input  logic        rst_n,
 
   input  logic [31:0] pin_data,
   input  logic        pin_drive,
@@ -30,8 +31,12 @@ module host_pins (
   // Bus enable
   logic release_bus;
 
-  always_ff @(posedge ft_clk)
-    release_bus <= !pin_drive;
+  always_ff @(posedge ft_clk or negedge rst_n) begin
+    if (!rst_n)
+      release_bus <= 1'b1;
+    else
+      release_bus <= !pin_drive;
+  end
 
   // Data bus
   for (genvar i = 0; i < 32; i++) begin : g_data
@@ -60,10 +65,17 @@ module host_pins (
     BB enable_pad (.I(out_bit), .T(release_bus), .O(in_bit), .B(ft_be[i]));
   end
 
-  // Strobes
-  ODDRX1F write_out (.SCLK(ft_clk), .RST(1'b0), .D0(pin_wr_n), .D1(pin_wr_n), .Q(ft_wr_n));
-  ODDRX1F read_out (.SCLK(ft_clk), .RST(1'b0), .D0(pin_rd_n), .D1(pin_rd_n), .Q(ft_rd_n));
-  ODDRX1F enable_out (.SCLK(ft_clk), .RST(1'b0), .D0(pin_oe_n), .D1(pin_oe_n), .Q(ft_oe_n));
+  // Strobes. The bridge clock stops before a bridge reset and comes back
+  // while the link is still in reset, so a strobe register that held its
+  // last value would write or read one word at the first edge with nobody
+  // behind it. The reset therefore presets all three to their idle level.
+  logic strobe_preset;
+
+  assign strobe_preset = !rst_n;
+
+  OFS1P3BX write_out (.SCLK(ft_clk), .SP(1'b1), .PD(strobe_preset), .D(pin_wr_n), .Q(ft_wr_n));
+  OFS1P3BX read_out (.SCLK(ft_clk), .SP(1'b1), .PD(strobe_preset), .D(pin_rd_n), .Q(ft_rd_n));
+  OFS1P3BX enable_out (.SCLK(ft_clk), .SP(1'b1), .PD(strobe_preset), .D(pin_oe_n), .Q(ft_oe_n));
 
   // Status inputs
   logic txe_delayed;

@@ -419,6 +419,26 @@ module OFS1P3DX #(
       Q <= D;
 endmodule
 
+// Output register with clock enable and asynchronous preset
+module OFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic SCLK,
+  input  logic SP,
+  input  logic PD,
+  input  logic D,
+  output logic Q
+);
+  // Set by GSR at configuration
+  initial Q = 1'b1;
+
+  always @(posedge SCLK or posedge PD)
+    if (PD)
+      Q <= 1'b1;
+    else if (SP)
+      Q <= D;
+endmodule
+
 // Input register with clock enable and asynchronous preset
 module IFS1P3BX #(
   parameter string GSR = "ENABLED"

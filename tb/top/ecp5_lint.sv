@@ -53,6 +53,12 @@ module OFS1P3DX #(parameter string GSR = "ENABLED") (
   assign Q = '0;
 endmodule
 
+module OFS1P3BX #(parameter string GSR = "ENABLED") (
+  input logic SCLK, SP, PD, D, output logic Q
+);
+  assign Q = '0;
+endmodule
+
 module IFS1P3BX #(parameter string GSR = "ENABLED") (
   input logic SCLK, SP, PD, D, output logic Q
 );

@@ -283,8 +283,10 @@ module tb_top;
   // Host: the received word stream. Zeros between packets are fillers. A
   // packet that ends inside the 2,048 zeros before a restart packet was cut
   // by a link restart and is dropped, so every packet is held until the next
-  // header shows that it was whole, or until the link has been idle for 2 us,
-  // which the zeros of a restart never are.
+  // header shows that it was whole. A held packet is also let go once the
+  // link has been idle for 2 us, but not between a bridge or core reset and
+  // the restart packet that follows it, because a stalling bridge can leave
+  // gaps that long inside the zeros.
   localparam int RESTART_ZEROS = 2048;
 
   longint      stream_index = 0;
@@ -296,6 +298,7 @@ module tb_top;
   bit          held_valid = 1'b0;
   int          restarts = 0;
   int          cut_packets = 0;
+  bit          restart_pending = 1'b1;
   logic [31:0] replies [$];
   logic [31:0] flash_packets [$];
 
@@ -340,6 +343,8 @@ module tb_top;
       packet.push_back(word);
       packet_left--;
     end else if (word != '0) begin
+      if (word[31:28] == PKT_RESTART)
+        restart_pending = 1'b0;
       if (held_valid) begin
         if (word[31:28] == PKT_RESTART && held_end >= stream_index - RESTART_ZEROS) begin
           cut_packets++;
@@ -411,6 +416,16 @@ module tb_top;
     link_checked++;
   endtask
 
+  // No strobe reaches the bridge while the link is in reset
+  int strobe_failures = 0;
+
+  always @(posedge ft_clk) begin
+    if (dut.ft_rst_n !== 1'b1 && {ft_wr_n, ft_rd_n, ft_oe_n} !== 3'b111) begin
+      strobe_failures++;
+      fail($sformatf("strobes wr_n %b, rd_n %b, oe_n %b with the link in reset", ft_wr_n, ft_rd_n, ft_oe_n));
+    end
+  end
+
   realtime     last_word_time = 0.0;
   logic [31:0] data_word;
 
@@ -425,7 +440,9 @@ module tb_top;
       end
       if (dut.ft_rst_n !== 1'b1)
         link_words.delete();
-      if (held_valid && $realtime - last_word_time > 2000.0) begin
+      if (dut.ft_rst_n !== 1'b1 || dut.core_rst_n !== 1'b1)
+        restart_pending = 1'b1;
+      if (held_valid && !restart_pending && $realtime - last_word_time > 2000.0) begin
         commit(held);
         held_valid = 1'b0;
       end
@@ -696,8 +713,13 @@ module tb_top;
         wait_pages();
       end
 
-      // Bridge clock stopped in mid-page
+      // Bridge clock stopped in mid-page. One register read waits in the
+      // bridge through the reset and another reaches it in the first cycle
+      // after the reset ends, and both must be answered.
       "link_reset": begin
+        logic [7:0]  early_tag;
+        logic [7:0]  late_tag;
+        logic [31:0] value;
         fork
           send_pages(0);
           send_pages(1);
@@ -706,8 +728,26 @@ module tb_top;
             $display("tb_top: bridge clock stopped at %0t", $realtime);
             bridge.clock_running = 1'b0;
             #4000.0;
+            if (dut.ft_rst_n !== 1'b0)
+              fail("the stopped bridge clock did not reset the link");
+            tag++;
+            early_tag = tag;
+            bridge.send_word({4'd2, early_tag, 4'd0, 16'h000C});
             bridge.clock_running = 1'b1;
+            @(posedge dut.ft_rst_n);
+            tag++;
+            late_tag = tag;
+            bridge.send_word({4'd2, late_tag, 4'd0, 16'h000C});
+            $display("tb_top: link out of reset at %0t, register read sent", $realtime);
             wait (restarts > 1);
+            wait_reply(early_tag, status, value);
+            if (status != 2'd0 || value != 32'h0001_0000)
+              fail($sformatf("read waiting through the bridge reset: status %0d, data %h", status, value));
+            wait_reply(late_tag, status, value);
+            if (status != 2'd0 || value != 32'h0001_0000)
+              fail($sformatf("read in the first cycle after the bridge reset: status %0d, data %h", status,
+                             value));
+            $display("tb_top: both reads around the bridge reset answered");
           end
         join
         wait_pages();
@@ -873,6 +913,7 @@ module tb_top;
              bridge.words_in, bridge.refused, restarts, cut_packets);
     $display("tb_top: %0d words checked against the scheduler's output, %0d wrong", link_checked,
              link_failures);
+    $display("tb_top: %0d strobes seen with the link in reset", strobe_failures);
     if ($test$plusargs("check_queues"))
       $display("tb_top: side packets checked against the layer builders' output, %0d wrong",
                queue_failures);
