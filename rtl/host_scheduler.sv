@@ -141,7 +141,11 @@ module host_scheduler
 
   assign header        = side_word[side];
   assign header_open   = sched_open[side] && sched_page[side] == header.page;
-  assign header_killed = killed[side] && killed_page[side] == header.page;
+  // A page start is never part of a killed page. The killed page's own end
+  // can go down with the queue in a bridge reset, and its page number comes
+  // back four pages later.
+  assign header_killed = killed[side] && killed_page[side] == header.page
+                         && header.kind != PKT_PAGE_START;
   assign header_ends   = header.kind == PKT_PAGE_END || header.kind == PKT_ERROR;
 
   always_comb begin
@@ -359,6 +363,7 @@ module host_scheduler
                   sched_any[side]   <= 1'b1;
                   sched_page[side]  <= header.page;
                   sched_lines[side] <= '0;
+                  killed[side]      <= 1'b0;
                 end
                 PKT_MASK:
                   sched_lines[side] <= sched_lines[side] + 1'b1;

@@ -713,9 +713,10 @@ module tb_top;
         wait_pages();
       end
 
-      // Bridge clock stopped in mid-page. One register read waits in the
-      // bridge through the reset and another reaches it in the first cycle
-      // after the reset ends, and both must be answered.
+      // Bridge clock stopped in mid-page, or with +event_page_end just as the
+      // first front page's end packet enters the link's queue. One register
+      // read waits in the bridge through the reset and another reaches it in
+      // the first cycle after the reset ends, and both must be answered.
       "link_reset": begin
         logic [7:0]  early_tag;
         logic [7:0]  late_tag;
@@ -724,7 +725,14 @@ module tb_top;
           send_pages(0);
           send_pages(1);
           begin
-            wait (mask_lines[0] == event_line);
+            if ($test$plusargs("event_page_end")) begin
+              do
+                @(posedge dut.core_clk);
+              while (!(dut.link.g_side[0].writer.header_push
+                       && dut.link.g_side[0].writer.header.kind == PKT_PAGE_END));
+            end else begin
+              wait (mask_lines[0] == event_line);
+            end
             $display("tb_top: bridge clock stopped at %0t", $realtime);
             bridge.clock_running = 1'b0;
             #4000.0;
