@@ -299,6 +299,8 @@ module tb_top;
   int          restarts = 0;
   int          cut_packets = 0;
   bit          restart_pending = 1'b1;
+  bit          link_in_reset = 1'b1;
+  bit          core_in_reset = 1'b1;
   logic [31:0] replies [$];
   logic [31:0] flash_packets [$];
 
@@ -440,8 +442,10 @@ module tb_top;
       end
       if (dut.ft_rst_n !== 1'b1)
         link_words.delete();
-      if (dut.ft_rst_n !== 1'b1 || dut.core_rst_n !== 1'b1)
+      if ((dut.ft_rst_n !== 1'b1 && !link_in_reset) || (dut.core_rst_n !== 1'b1 && !core_in_reset))
         restart_pending = 1'b1;
+      link_in_reset = dut.ft_rst_n !== 1'b1;
+      core_in_reset = dut.core_rst_n !== 1'b1;
       if (held_valid && !restart_pending && $realtime - last_word_time > 2000.0) begin
         commit(held);
         held_valid = 1'b0;
