@@ -214,6 +214,7 @@ module host_link
   host_port port (
     .clk          (ft_clk),
     .rst_n        (ft_rst_n),
+    .power_rst_n  (ft_power_rst_n),
     .tx_valid     (port_valid),
     .tx_ready     (port_ready),
     .tx_word      (port_word),

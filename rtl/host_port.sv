@@ -11,6 +11,7 @@ module host_port #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  power_rst_n,
 
   // Words to the host, with a commit event each
   input  logic                  tx_valid,
@@ -70,7 +71,8 @@ module host_port #(
   // Words in flight. A word put out in cycle t meets the bridge at edge
   // t + 2, and the input register (IDDRX1F) shows ft_txe_n of that edge in
   // cycle t + 3, so three stages hold the ring index of each word.
-  logic [2:0]      sent_valid;
+  logic            pin_word_valid;
+  logic [2:1]      sent_valid;
   logic [2:0][3:0] sent_index;
   logic            present;
   logic            refused;
@@ -80,6 +82,33 @@ module host_port #(
   assign accepted = sent_valid[2] && !pin_txe_n;
   assign refused  = sent_valid[2] && pin_txe_n;
   assign present  = state == BUS_WRITE && !refused && send != fill && !pin_txe_n && !turn_wanted;
+
+  // The two words put out after a refused one are refused too, because
+  // ft_txe_n stays high for at least three cycles once it rises (assumed of
+  // the bridge, and checked by its model), so their stages are cleared.
+  //
+  // A bridge reset stops the clock with two words already at the bridge and
+  // their answers in the input register, so the two older stages and their
+  // indices run on the power reset: when the clock comes back, their commit
+  // events still reach the scheduler's record of what the host has. The
+  // word of the first stage sits in the output registers, where the reset's
+  // preset on ft_wr_n takes it back, so that stage is cleared by the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pin_word_valid <= 1'b0;
+    else
+      pin_word_valid <= present;
+  end
+
+  always_ff @(posedge clk or negedge power_rst_n) begin
+    if (!power_rst_n) begin
+      sent_valid <= '0;
+      sent_index <= '0;
+    end else begin
+      sent_valid <= refused ? 2'b00 : {sent_valid[1], pin_word_valid};
+      sent_index <= {sent_index[1:0], send};
+    end
+  end
 
   // Reads: a word arrives four cycles after ft_rd_n was put out low, when
   // ft_rxf_n was low at the edge that it met
@@ -108,8 +137,6 @@ module host_port #(
       fill       <= '0;
       send       <= '0;
       commit     <= '0;
-      sent_valid <= '0;
-      sent_index <= '0;
       state      <= BUS_IDLE;
       wait_count <= '0;
       burst      <= '0;
@@ -121,22 +148,14 @@ module host_port #(
       if (tx_valid && tx_ready)
         fill <= fill + 1'b1;
 
-      // Answers from the bridge. The two words put out after a refused one
-      // are refused too, because ft_txe_n stays high for at least three
-      // cycles once it rises (assumed of the bridge, and checked by its
-      // model). All three go again, so the stages behind it are cleared.
-      sent_valid    <= {sent_valid[1:0], present};
-      sent_index[0] <= send;
-      sent_index[1] <= sent_index[0];
-      sent_index[2] <= sent_index[1];
+      // Answers from the bridge. A refused word and the two put out after
+      // it go again (see the stages below).
       if (present)
         send <= send + 1'b1;
       if (accepted)
         commit <= sent_index[2] + 1'b1;
-      if (refused) begin
-        send       <= sent_index[2];
-        sent_valid <= '0;
-      end
+      if (refused)
+        send <= sent_index[2];
 
       read_stage <= {read_stage[2:0], read_low};
       rxf_before <= pin_rxf_n;

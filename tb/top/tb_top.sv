@@ -236,6 +236,11 @@ module tb_top;
                side, header.page, words[1][3:0], words[2], mask_lines[side]);
       error_codes.push_back(int'(words[1][3:0]));
       if (page_open[side]) begin
+        // Error 7 counts the lines that reached the host
+        if (words[1][3:0] == 4'(ERR_LINK_RST)
+            && (int'(header.line) != mask_lines[side] || int'(words[2]) != mask_lines[side]))
+          fail($sformatf("side %0d: error 7 gives %0d lines (header %0d) where the host has %0d", side,
+                         words[2], header.line, mask_lines[side]));
         skip_page(side);
         page_open[side] = 1'b0;
         pages_errored[side]++;
@@ -245,6 +250,9 @@ module tb_top;
         // A page whose start the link lost
         skip_page(side);
         pages_errored[side]++;
+      end else if (words[1][3:0] == 4'(ERR_LINK_RST)) begin
+        fail($sformatf("side %0d: error 7 for page %0d, which the host has whole or never saw start", side,
+                       header.page));
       end
       return;
     end
