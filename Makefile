@@ -57,6 +57,9 @@ synth:
 	mkdir -p $(BUILD)/synth
 	SYNTH_OUT=$(BUILD)/synth/guiro_mrc yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	grep -E "LUT4|CCU2C|DP16KD|MULT18|TRELLIS_FF|EHXPLLL" $(BUILD)/synth/guiro_mrc.stat
+	$(PYTHON) tools/side_check.py $(BUILD)/synth/guiro_mrc.json
+	! $(PYTHON) tools/side_check.py tests/cases/synth/crossed.json > /dev/null
+	! $(PYTHON) tools/side_check.py tests/cases/synth/crossed_hierarchy.json > /dev/null
 
 pack:
 	bash flow/pack.sh $(BUILD)/synth/guiro_mrc.json
