@@ -497,12 +497,12 @@ Refresh interval            7.8 us at most 1,040
 Power-up wait               200 us         26,667
 =========================== ============== ================
 
-The clock is forwarded through an output DDR cell, so that it leaves the pin
-with the same delay as the address and data, which leave from I/O registers.
-Read data is captured in input registers on the phase-shifted PLL output
-(``sdram_clk_shift``) and then moved to ``sdram_clk``. An ECP5 I/O cell has
-one clock, so the data pins' output registers run on ``sdram_clk_shift``
-too. The I/O budget below gives the phase.
+Commands, addresses and write data leave from output DDR cells and read data
+is captured in input DDR cells, all on ``sdram_clk``, because an ECP5 I/O cell
+has one clock. The clock pin leaves from an output DDR cell on the
+phase-shifted PLL output (``sdram_clk_shift``), which leads ``sdram_clk`` by 27
+degrees, so that the part samples each word near its middle. The I/O budget
+works the margins and the read latency that this gives.
 
 USB FIFO bridge
 ---------------
@@ -514,7 +514,9 @@ driving ``ft_data``, ``ft_be`` = 1111 and ``ft_wr_n`` low in the same cycle.
 It reads by driving ``ft_oe_n`` low when ``ft_rxf_n`` is low, then ``ft_rd_n``
 low, and takes one word each cycle in which ``ft_rd_n`` and ``ft_rxf_n`` were
 both low on the edge before. The bus turns around with one idle cycle each
-way.
+way. While the bridge domain is in reset, ``ft_wr_n``, ``ft_rd_n`` and
+``ft_oe_n`` are held high by their output registers' preset and the bus is
+released, so the bridge can take no word when its clock returns.
 
 Clocks
 ------
@@ -529,7 +531,7 @@ back_eclk       140 MHz    back_rx_clk into the UR PLL  back IDDR71B edge clock
 back_sclk       40 MHz     CLKDIVF of back_eclk by 3.5  back receiver
 core_clk        90 MHz     LL PLL from ref_clk          both pipelines, registers
 sdram_clk       133.33 MHz LR PLL from ref_clk          both SDRAM controllers
-sdram_clk_shift 133.33 MHz LR PLL, phase-shifted output SDRAM data I/O registers
+sdram_clk_shift 133.33 MHz LR PLL, 27 degrees early     forwarded SDRAM clock pins
 ft_clk          100 MHz    the bridge                   host link, flash transactions
 =============== ========== ============================ ===============================
 
@@ -541,6 +543,10 @@ UR (back)        40 MHz  2         7         4         560 MHz
 LL (core)        25 MHz  5         18        7         630 MHz
 LR (SDRAM)       25 MHz  3         16        5         667 MHz
 ================ ======= ========= ========= ========= ========
+
+The LR PLL also drives ``sdram_clk_shift`` from CLKOS, with the same divider
+of 5 at CPHASE 3 and FPHASE 5 against CLKOP's CPHASE 4. That is one VCO cycle
+earlier and five eighths of one later, a lead of 0.5625 ns (27 degrees).
 
 Clock crossings
 ~~~~~~~~~~~~~~~
