@@ -6,7 +6,7 @@ module tb_top;
 
   localparam int WIDTH         = LINE_WIDTH;
   localparam int PERIOD_CLOCKS = LINE_PERIOD;
-  localparam int MAX_ROWS      = 64;
+  localparam int MAX_ROWS      = 1280;
 
   // Settings from the run script
   string dir;
@@ -15,6 +15,9 @@ module tb_top;
   int    timeout_us;
   int    allowed_errors;
   int    event_line;
+  int    limit_ms;
+  int    forced_wanted;
+  int    drain_wanted;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir))
@@ -29,6 +32,12 @@ module tb_top;
       allowed_errors = 0;
     if (!$value$plusargs("event_line=%d", event_line))
       event_line = 4;
+    if (!$value$plusargs("limit_ms=%d", limit_ms))
+      limit_ms = 200;
+    if (!$value$plusargs("forced=%d", forced_wanted))
+      forced_wanted = 0;
+    if (!$value$plusargs("drain_lines=%d", drain_wanted))
+      drain_wanted = 0;
   end
 
   // Board
@@ -185,6 +194,23 @@ module tb_top;
   // Pages of each side: image and its sequence number
   string page_image [2][$];
 
+  // The sensor sources keep MAX_ROWS lines and would cut a taller page short
+  task automatic check_height(input string path);
+    int file;
+    int width;
+    int height;
+    int maximum;
+    file = $fopen(path, "rb");
+    if (file == 0)
+      fail($sformatf("cannot open %s", path));
+    if ($fscanf(file, "P6 %d %d %d", width, height, maximum) != 3)
+      fail($sformatf("%s has no P6 header", path));
+    $fclose(file);
+    if (height > MAX_ROWS)
+      fail($sformatf("%s has %0d lines, more than the %0d that the sensor sources hold", path, height,
+                     MAX_ROWS));
+  endtask
+
   task automatic load_list(input int side, input string path);
     int    file;
     int    code;
@@ -194,8 +220,10 @@ module tb_top;
       fail($sformatf("cannot open %s", path));
     while (!$feof(file)) begin
       code = $fscanf(file, "%s\n", image);
-      if (code == 1)
+      if (code == 1) begin
+        check_height(image);
         page_image[side].push_back(image);
+      end
     end
     $fclose(file);
   endtask
@@ -208,6 +236,7 @@ module tb_top;
   int  pages_done [2] = '{0, 0};
   int  pages_errored [2] = '{0, 0};
   int  mask_lines [2] = '{0, 0};
+  int  forced_records [2] = '{0, 0};
   int  error_codes [$];
 
   function automatic bit at_page_start(input int side, input int packet);
@@ -269,6 +298,9 @@ module tb_top;
       end
       PKT_MASK:
         mask_lines[side]++;
+      PKT_RECORD:
+        if (words[1][30])
+          forced_records[side]++;
       PKT_PAGE_END: begin
         page_open[side] = 1'b0;
         pages_done[side]++;
@@ -384,6 +416,35 @@ module tb_top;
     for (int side = 0; side < 2; side++)
       if (dut.side_valid[side] && dut.side_ready[side])
         layer_words[side].push_back(dut.side_word[side]);
+  end
+
+  // Core cycles in which the link held back a layer builder, by the page
+  // that the layer builder was sending. The count follows packet lengths,
+  // so it is only meant for runs without a reset.
+  localparam int HELD_PAGES = 4;
+
+  longint held_cycles [2][HELD_PAGES];
+  int     layer_page [2] = '{-1, -1};
+  int     layer_left [2] = '{0, 0};
+
+  initial
+    foreach (held_cycles[side, page])
+      held_cycles[side][page] = 0;
+
+  always @(posedge dut.core_clk) begin
+    for (int side = 0; side < 2; side++) begin
+      if (dut.side_valid[side] && !dut.side_ready[side] && layer_page[side] inside {[0:HELD_PAGES - 1]})
+        held_cycles[side][layer_page[side]]++;
+      if (dut.side_valid[side] && dut.side_ready[side]) begin
+        if (layer_left[side] == 0) begin
+          layer_left[side] = int'(dut.side_word[side][10:0]);
+          if (dut.side_word[side][31:28] == PKT_PAGE_START)
+            layer_page[side]++;
+        end else begin
+          layer_left[side]--;
+        end
+      end
+    end
   end
 
   task automatic check_queue(input int side, input logic [31:0] words [$]);
@@ -550,6 +611,29 @@ module tb_top;
   int front_lines_sent = 0;
   int gap_line = -1;
   real gap_ns = 0.0;
+  int drain_left = -1;
+
+  // Lines of a side's page in the model's packets
+  function automatic int model_page_lines(input int side, input int page);
+    logic [31:0] header;
+    int pages = 0;
+    foreach (expected_start[side][packet]) begin
+      header = expected_words[side][expected_start[side][packet]];
+      if (header[31:28] == PKT_PAGE_END) begin
+        if (pages == page)
+          return int'(header[24:11]);
+        pages++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Lines of the page before this one that the host has yet to get
+  function automatic int lines_to_come(input int side, input int page);
+    if (page == 0 || pages_done[side] + pages_errored[side] >= page)
+      return 0;
+    return model_page_lines(side, page - 1) - (page_open[side] ? mask_lines[side] : 0);
+  endfunction
 
   task automatic send_page(input int side, input int page);
     if (side == 0) begin
@@ -558,7 +642,9 @@ module tb_top;
       front_source.idle(64);
       for (int row = 0; row < front_source.rows; row++) begin
         if (front_lines_sent == gap_line) begin
-          $display("tb_top: front sensor clock stopped for %0.0f ns at %0t", gap_ns, $realtime);
+          drain_left = lines_to_come(0, page);
+          $display("tb_top: front sensor clock stopped for %0.0f ns at %0t, %0d lines of the page before still to come",
+                   gap_ns, $realtime, drain_left);
           front_source.send_line(row, WIDTH, 0, gap_ns);
         end else begin
           front_source.send_line(row, WIDTH);
@@ -726,6 +812,9 @@ module tb_top;
         wait_pages();
         if (error_codes.size() != 1 || error_codes[0] != int'(ERR_CLOCK))
           fail("the front page did not end with error 3 alone");
+        if (drain_left < drain_wanted)
+          fail($sformatf("%0d lines of the page before were still to come at the clock stop, not %0d",
+                         drain_left, drain_wanted));
       end
 
       // Core reset while both sides send a page, then a page on each side
@@ -867,8 +956,16 @@ module tb_top;
     // Figures
     if (bridge.errors != 0)
       fail($sformatf("the bridge model saw %0d protocol errors", bridge.errors));
+    if (forced_records[0] < forced_wanted)
+      fail($sformatf("%0d front records with the forced flag, not %0d", forced_records[0], forced_wanted));
     $display("tb_top: front %0d pages, %0d errored; back %0d pages, %0d errored", pages_done[0],
              pages_errored[0], pages_done[1], pages_errored[1]);
+    $display("tb_top: records with the forced flag: front %0d, back %0d", forced_records[0],
+             forced_records[1]);
+    for (int side = 0; side < 2; side++)
+      $display("tb_top: %s layer builder held by the link for %0d, %0d, %0d and %0d core cycles on its first pages",
+               side ? "back" : "front", held_cycles[side][0], held_cycles[side][1], held_cycles[side][2],
+               held_cycles[side][3]);
     $display("tb_top: %0d words to the host, %0d refused by stalls, %0d restarts, %0d cut packets",
              bridge.words_in, bridge.refused, restarts, cut_packets);
     $display("tb_top: %0d words checked against the scheduler's output, %0d wrong", link_checked,
@@ -884,8 +981,9 @@ module tb_top;
   end
 
   initial begin
-    #(64'd200_000_000);
-    fail("simulation limit of 200 ms reached");
+    #1;
+    #(real'(limit_ms) * 1.0e6);
+    fail($sformatf("simulation limit of %0d ms reached", limit_ms));
   end
 
 endmodule
