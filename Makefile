@@ -4,7 +4,7 @@ BUILD  := build
 JOBS   ?= 8
 
 .PHONY: test model-build model-test pages-test pins-test docs-check unit synth pack \
-        top-test mutants model quality pnr release clean
+        top-test top-long mutants model quality pnr release clean
 
 # CI checks, in the order of the README
 test:
@@ -55,7 +55,10 @@ pack:
 mutants: model-build
 	$(PYTHON) tools/mutants.py run --work $(BUILD)/mutants
 
-# Outside CI: protocol models, quality run, place and route
+# Outside CI: full-height top-level pages, protocol models, quality run, place and route
+top-long: model-build
+	TOP_TIMEOUT=10800 bash tb/top/ci.sh tests/cases/top/long.txt
+
 model:
 	bash formal/murphi/run.sh $(BUILD)/murphi
 

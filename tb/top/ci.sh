@@ -1,7 +1,9 @@
 #!/bin/bash
-# Runs the top-level tests of tests/cases/top/ci.txt and checks each against its listed outcome
+# Runs the top-level tests of a list (tests/cases/top/ci.txt by default) and checks each against its listed outcome
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+list=${1:-tests/cases/top/ci.txt}
+[[ -f $list ]] || { echo "top: missing list $list"; exit 1; }
 
 passed=0
 failed=0
@@ -20,7 +22,7 @@ while read -r name expected; do
         echo "top: $name $outcome, listed as $expected (log $log)"
         tail -5 "$log"
     fi
-done < tests/cases/top/ci.txt
+done < "$list"
 (( ${#misses[@]} )) && echo "top: listed misses still failing: ${misses[*]}"
 echo "top: $passed passed, $failed failed"
 (( failed == 0 ))

@@ -133,7 +133,7 @@ case "$simulator" in
         binary=$build/verilator/Vtb_top
         if [[ ! -x $binary || -n $(stamp "$binary") ]]; then
             echo "run.sh: building the Verilator model"
-            verilator --binary --timing -O2 -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            verilator --binary --timing -O2 -j "${JOBS:-8}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 --top-module tb_top -Mdir "$build/verilator" "${sources[@]}" tb/top/tb_top.sv \
                 > "$build/verilator.log" 2>&1 \
                 || { tail -20 "$build/verilator.log"; echo "run.sh: Verilator build failed"; exit 1; }
@@ -157,7 +157,7 @@ flock -u 9
 
 start=$(date +%s)
 status=0
-timeout 3600 "${run[@]}" > "$log" 2>&1 || status=$?
+timeout "${TOP_TIMEOUT:-3600}" "${run[@]}" > "$log" 2>&1 || status=$?
 echo "run.sh: $name finished in $(( $(date +%s) - start )) s with status $status (log $log)"
 grep -E "tb_(top|xcheck): (PASS|FAIL)|sdram_model: ERROR|ft_bridge_model: ERROR" "$log" | head -5 || true
 if (( status != 0 )) || ! grep -q -E "tb_(top|xcheck): PASS" "$log"; then
