@@ -82,8 +82,8 @@ side_pages() {
     for page in "$@"; do
         IFS=: read -r page_name lines sequence top <<< "$page"
         sequence=${sequence:-$index}
-        local folder=$build/pages/${page_name}_$lines${top:+_$top}
-        mkdir -p "$build/pages"
+        local folder=$build/page_images/${page_name}_$lines${top:+_$top}
+        mkdir -p "$build/page_images"
         if [[ ! -f $folder/$page_name.ppm ]]; then
             python3 -m tools.pages make --name "$page_name" --out "$folder" --height "$lines" \
                 ${top:+--top "$top"} \
