@@ -34,7 +34,14 @@ First review
      - Model test of a rule taller than 1,024 lines (forced flag,
        continuation, no error), and the engine unit testbench's tall and comb
        pages (6 and 35 forced decisions, equal to the model). Top-level case
-       at full height: open.
+       tall_rule, run by make top-long outside CI: the top 1,100 lines of a
+       mixed page, whose full-height rule beside the text the model decides
+       at line 1,024 with the forced flag. It fails after 588 s. At 43.0 ms,
+       when the band's line slots reach SDRAM row 1,024, the SDRAM model
+       sees a read or write to an idle bank. The controller puts the row
+       address on the pins with a single-bank PRECHARGE, and with A10 high
+       the part precharges every bank. The 340-line case upper_rows fails
+       the same way, and both are listed misses.
    * - R2
      - One label per run empties a 16-bit pool in 218 lines of text, a speck
        field in 51 lines, and a 133 lpi photo needs 66,560 labels. Later
@@ -57,8 +64,13 @@ First review
      - Tickets return per component, as a set, 1,152 engine lines after the
        decision, and in the order they were handed out.
      - Band protocol model (ticket reuse after the last read), and the engine
-       unit testbench's returns page, where the pool wraps. Testbench case
-       with a merge and ticket reuse under a host stall: open.
+       unit testbench's returns page, where the pool wraps. Top-level case
+       ticket_reuse: ten components of the first front page took separate
+       tickets that then merged, and the third page takes 122 tickets from
+       the same pool again while the bridge stalls (the front layer builder
+       is held back for 1.4 ms of that page). It passes in 298 s. Reuse
+       within one page needs more than 1,152 lines and is not run at the
+       top level.
    * - R4
      - Labels were freed when lines left the band, which depends on bridge
        stalls, the other side's traffic and refresh. The same page with and
@@ -110,7 +122,11 @@ First review
      - Slots, records and tickets are tagged with their page, and only the
        failed page is cleared.
      - Band protocol model (error on one page while another drains).
-       Top-level case: open.
+       Top-level case drain_error: a full-height rule keeps the first front
+       page in the band until its end, and 29 of its 40 lines have yet to
+       reach the host when the front clock stops in line 2 of the second
+       page. The first page comes out whole, the second ends with error 3
+       and the third is whole. It passes in 218 s.
    * - R9
      - A bridge reset alone resets one half of the core-to-bridge FIFO, so
        words are sent twice or a body word is read as a header.
