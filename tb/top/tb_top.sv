@@ -18,6 +18,7 @@ module tb_top;
   int    limit_ms;
   int    forced_wanted;
   int    drain_wanted;
+  int    errors_wanted;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir))
@@ -38,6 +39,8 @@ module tb_top;
       forced_wanted = 0;
     if (!$value$plusargs("drain_lines=%d", drain_wanted))
       drain_wanted = 0;
+    if (!$value$plusargs("error_packets=%d", errors_wanted))
+      errors_wanted = -1;
   end
 
   // Board
@@ -270,8 +273,9 @@ module tb_top;
         pages_errored[side]++;
       end else if (at_page_start(side, cursor[side])
                    && expected_words[side][expected_start[side][cursor[side]]][26:25] == header.page
-                   && words[1][3:0] == 4'(ERR_LINK_RST)) begin
-        // A page whose start the link lost
+                   && words[1][3:0] inside {4'(ERR_LINK_RST), 4'(ERR_STALL)}) begin
+        // A page whose start the link lost, or one that ended at its start
+        // because its pool was still held
         skip_page(side);
         pages_errored[side]++;
       end
@@ -956,6 +960,8 @@ module tb_top;
     // Figures
     if (bridge.errors != 0)
       fail($sformatf("the bridge model saw %0d protocol errors", bridge.errors));
+    if (errors_wanted >= 0 && error_codes.size() != errors_wanted)
+      fail($sformatf("%0d error packets, not %0d", error_codes.size(), errors_wanted));
     if (forced_records[0] < forced_wanted)
       fail($sformatf("%0d front records with the forced flag, not %0d", forced_records[0], forced_wanted));
     $display("tb_top: front %0d pages, %0d errored; back %0d pages, %0d errored", pages_done[0],
