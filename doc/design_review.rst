@@ -68,7 +68,10 @@ First review
        ticket_reuse: ten components of the first front page took separate
        tickets that then merged, and the third page takes 122 tickets from
        the same pool again while the bridge stalls (the front layer builder
-       is held back for 1.4 ms of that page). It passes in 298 s. Reuse
+       is held back for 1.4 ms of that page). It passes in 332 s. In
+       ticket_hold the bridge refuses most words, the first page still holds
+       the pool when the third starts, and the third ends at its start with
+       error 4 while the first two are whole. It passes in 358 s. Reuse
        within one page needs more than 1,152 lines and is not run at the
        top level.
    * - R4
@@ -126,7 +129,7 @@ First review
        page in the band until its end, and 29 of its 40 lines have yet to
        reach the host when the front clock stops in line 2 of the second
        page. The first page comes out whole, the second ends with error 3
-       and the third is whole. It passes in 218 s.
+       and the third is whole. It passes in 202 s.
    * - R9
      - A bridge reset alone resets one half of the core-to-bridge FIFO, so
        words are sent twice or a body word is read as a header.
