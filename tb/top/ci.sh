@@ -1,7 +1,9 @@
 #!/bin/bash
-# Runs the top-level tests of tests/cases/top/ci.txt side by side and checks each against its listed outcome
+# Runs the top-level tests of a list (tests/cases/top/ci.txt by default) side by side and checks each against its listed outcome
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+list=${1:-tests/cases/top/ci.txt}
+[[ -f $list ]] || { echo "top: missing list $list"; exit 1; }
 mkdir -p build/top
 jobs=${TOP_JOBS:-6}
 
@@ -9,11 +11,11 @@ names=()
 expected=()
 while read -r name outcome; do
     [[ -z "$name" || "$name" == \#* ]] && continue
-    [[ $outcome == pass || $outcome == miss ]] || { echo "top: ci.txt: cannot read '$name $outcome'"; exit 1; }
+    [[ $outcome == pass || $outcome == miss ]] || { echo "top: $list: cannot read '$name $outcome'"; exit 1; }
     names+=("$name")
     expected+=("$outcome")
-done < tests/cases/top/ci.txt
-(( ${#names[@]} )) || { echo "top: ci.txt lists no test"; exit 1; }
+done < "$list"
+(( ${#names[@]} )) || { echo "top: $list lists no test"; exit 1; }
 
 # The first test builds the simulators while the others wait on the build lock
 for name in "${names[@]}"; do
