@@ -317,7 +317,9 @@ module sdram_controller #(
             decide         = candidate_ok;
             decide_command = candidate_precharge ? CMD_PRECHARGE : CMD_ACTIVE;
             decide_bank    = candidate_bank;
-            decide_address = {1'b0, candidate_row};
+            // A10 high on a PRECHARGE closes every bank, so a single-bank
+            // precharge drives the address low whatever the row
+            decide_address = candidate_precharge ? '0 : {1'b0, candidate_row};
           end
         end
       end

@@ -85,12 +85,14 @@ module tb_controller;
   int          gap;
 
   function automatic logic [22:0] pick_address(output logic [11:0] length);
-    // Eight blocks: two rows of two banks, and two more rows of bank 0
-    logic [13:0] blocks [8] = '{14'h0100, 14'h0101, 14'h0104, 14'h0105, 14'h0200, 14'h0300, 14'h0102, 14'h0400};
+    // Ten blocks: two rows of two banks, two more rows of bank 0, and two
+    // rows from 1,024 up, whose A10 is set
+    logic [13:0] blocks [10] = '{14'h0100, 14'h0101, 14'h0104, 14'h0105, 14'h0200, 14'h0300, 14'h0102, 14'h0400,
+                                 14'h1101, 14'h3FFD};
     logic [13:0] block;
     int          offset;
     int          choice;
-    block  = blocks[$urandom_range(7)];
+    block  = blocks[$urandom_range(9)];
     choice = $urandom_range(99);
     if (choice < 30) begin
       // End exactly at the end of the block
