@@ -297,11 +297,27 @@ module color_unit
   logic [29:0] vertical_tap [5];
   logic [23:0] center_tap [3];
 
+  // Pixel flag of stage 6, registered in two kept copies because it enables
+  // over 200 flip-flops
+  logic [1:0] shift_6;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : shift_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        shift_6[copy] <= 1'b0;
+      else
+        shift_6[copy] <= valid[5] && step[5].pixel;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (valid[6] && step[6].pixel) begin
+    if (shift_6[0]) begin
       vertical_tap[0] <= vertical_6;
       for (int i = 1; i < 5; i++)
         vertical_tap[i] <= vertical_tap[i-1];
+    end
+    if (shift_6[1]) begin
       center_tap[0] <= center_6;
       center_tap[1] <= center_tap[0];
       center_tap[2] <= center_tap[1];

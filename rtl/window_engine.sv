@@ -280,12 +280,26 @@ module window_engine
       step[i] <= step[i-1];
   end
 
-  logic        pixel_2, pixel_4, pixel_5, pixel_6;
+  logic        pixel_2, pixel_5, pixel_6;
 
   assign pixel_2 = valid[2] && step[2].pixel;
-  assign pixel_4 = valid[4] && step[4].pixel;
   assign pixel_5 = valid[5] && step[5].pixel;
   assign pixel_6 = valid[6] && step[6].pixel;
+
+  // Pixel flag of stage 4, which enables the shift registers below (about
+  // 1,100 flip-flops). It is registered in four copies, one per group, and
+  // each copy is kept, or Yosys would merge them again.
+  logic [3:0] shift_4;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : shift_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        shift_4[copy] <= 1'b0;
+      else
+        shift_4[copy] <= valid[3] && step[3].pixel;
+    end
+  end
 
   // Input beat
   logic [8:0]  sample_1, sample_2;
@@ -378,15 +392,23 @@ module window_engine
   logic [15:0] rgb565_tap [17];
 
   always_ff @(posedge clk) begin
-    if (pixel_4) begin
-      sum_tap[0]    <= column_sum_4;
-      luma_tap[0]   <= center_rows_4;
-      paper_tap[0]  <= paper_4;
-      rgb565_tap[0] <= rgb565_4;
+    if (shift_4[0]) begin
+      sum_tap[0] <= column_sum_4;
       for (int i = 1; i < 34; i++)
         sum_tap[i] <= sum_tap[i-1];
-      for (int i = 1; i < 18; i++)
+    end
+    if (shift_4[1]) begin
+      luma_tap[0] <= center_rows_4;
+      for (int i = 1; i < 9; i++)
         luma_tap[i] <= luma_tap[i-1];
+    end
+    if (shift_4[2]) begin
+      for (int i = 9; i < 18; i++)
+        luma_tap[i] <= luma_tap[i-1];
+    end
+    if (shift_4[3]) begin
+      paper_tap[0]  <= paper_4;
+      rgb565_tap[0] <= rgb565_4;
       for (int i = 1; i < 17; i++) begin
         paper_tap[i]  <= paper_tap[i-1];
         rgb565_tap[i] <= rgb565_tap[i-1];
