@@ -541,14 +541,32 @@ module component_merge
   // cycle early, against each value those slots can take after the operation
   // ahead, whose own decisions then pick the result
   logic         match_last, match_survivor;
-  logic [9:0]   incoming;
   logic         equal_survivor, equal_ahead, equal_new, write_to_survivor;
   logic         s2_absorbed_last;
 
-  assign incoming       = s2_accept ? found_now.address : s2_snooped.address;
-  assign equal_survivor = incoming == survivor_slot;
-  assign equal_ahead    = incoming == s2_held.address;
-  assign equal_new      = incoming == ready_slot[ready_first];
+  // The slot coming into S2 is the find output's or S2's own, or the parent
+  // that the last write moved either of them to. All three candidates are
+  // compared with the three slots side by side, so the address select no
+  // longer sits in front of the compares.
+  logic [9:0] moved_to, new_slot;
+  logic       found_moved, held_moved;
+  logic [2:0] found_equal, held_equal, moved_equal, equal;
+
+  assign moved_to    = last_entry.payload.number[9:0];
+  assign new_slot    = ready_slot[ready_first];
+  assign found_moved = last_valid && last_address == found_held.address && last_entry.kind == LINK_ABSORBED;
+  assign held_moved  = last_valid && last_address == s2_held.address && last_entry.kind == LINK_ABSORBED;
+  assign found_equal = {found_held.address == new_slot, found_held.address == s2_held.address,
+                        found_held.address == survivor_slot};
+  assign held_equal  = {s2_held.address == new_slot, 1'b1, s2_held.address == survivor_slot};
+  assign moved_equal = {moved_to == new_slot, moved_to == s2_held.address, moved_to == survivor_slot};
+
+  always_comb begin
+    if (s2_accept) equal = found_moved ? moved_equal : found_equal;
+    else equal = held_moved ? moved_equal : held_equal;
+  end
+
+  assign {equal_new, equal_ahead, equal_survivor} = equal;
 
   always_comb begin
     survivor_entry.kind    = LINK_OPEN;
@@ -900,9 +918,11 @@ module component_merge
   // Statistics writes of the last two cycles, which the read has missed.
   // Whether they hit the slot read is found one stage early.
   // Each select is kept in four copies, one per group of fields, because a
-  // single flip-flop driving all 231 bits costs up to 2 ns of routing.
+  // single flip-flop driving all 231 bits costs up to 2 ns of routing. Each
+  // copy has a kept process of its own, because Yosys merges equal
+  // flip-flops even when the signal is kept.
   logic        written_1;
-  (* keep *) logic [3:0] hit_1, hit_2;
+  logic [3:0]  hit_1, hit_2;
   logic [9:0]  written_address_1;
   stats_t      written_data_1, written_data_2;
 
@@ -911,8 +931,14 @@ module component_merge
     written_address_1 <= stats_write_address;
     written_data_1    <= stats_write_data;
     written_data_2    <= written_data_1;
-    hit_1             <= {4{stats_write && stats_write_address == s3a.slot}};
-    hit_2             <= {4{written_1 && written_address_1 == s3a.slot}};
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : hit_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      hit_1[copy] <= stats_write && stats_write_address == s3a.slot;
+      hit_2[copy] <= written_1 && written_address_1 == s3a.slot;
+    end
   end
 
   stats_t      acc;

@@ -51,30 +51,51 @@ module ticket_pools
 
   logic [12:0] oldest [2];
   logic [12:0] next   [2];
+  logic [12:0] out    [2];
   logic [12:0] out_count;
+  logic        give_back;
 
-  assign out_count   = next[pool] - oldest[pool];
+  // Each pool also counts its tickets out (next minus oldest) in a register
+  // of its own, so that the hand-out test in the merge loop is a register bit
+  // behind the pool select rather than a 13-bit subtraction
+  assign out_count   = out[pool];
   assign available   = !out_count[12];
   assign next_ticket = {1'b1, next[pool]};
 
-  // Write queue
+  // Write queue. Whether it drains (queued != 0) is registered, once for
+  // the logic and once more for the shift of its 372 flip-flops.
   union_write_t queue [QUEUE];
-  logic [3:0]   queued;
-  logic         drain;
+  logic [3:0]   queued, queued_next;
+  logic         drain, shift;
   logic [3:0]   after_drain;
-  assign drain       = queued != '0;
   assign after_drain = queued - 4'(drain);
+  assign queued_next = after_drain + 4'(join_valid) + 4'(decision_valid);
   assign join_room   = queued <= 4'(QUEUE - 6);
-  assign writes_idle = queued == '0;
+  assign writes_idle = !drain;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) queued <= '0;
-    else if (clear) queued <= '0;
-    else queued <= after_drain + 4'(join_valid) + 4'(decision_valid);
+    if (!rst_n) begin
+      queued <= '0;
+      drain  <= 1'b0;
+    end else if (clear) begin
+      queued <= '0;
+      drain  <= 1'b0;
+    end else begin
+      queued <= queued_next;
+      drain  <= queued_next != '0;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) shift <= 1'b0;
+    else if (clear) shift <= 1'b0;
+    else shift <= queued_next != '0;
   end
 
   always_ff @(posedge clk) begin
-    if (drain) begin
+    if (shift) begin
       for (int index = 0; index < QUEUE - 1; index++) queue[index] <= queue[index + 1];
     end
     if (join_valid) queue[after_drain] <= join_write;
@@ -130,6 +151,8 @@ module ticket_pools
   always_ff @(posedge clk) latest <= line - 14'd1152;
   assign old_enough  = line >= 14'd1152 && walked.line <= latest;
   assign return_busy = return_state != RETURN_IDLE;
+  assign give_back   = return_state == RETURN_EVALUATE
+                    && (walked.lap != walk_lap || (walked.root && walked.decided && old_enough));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,6 +161,7 @@ module ticket_pools
       for (int index = 0; index < 2; index++) begin
         oldest[index] <= '0;
         next[index]   <= '0;
+        out[index]    <= '0;
       end
       peak <= '0;
     end else if (clear) begin
@@ -148,9 +172,11 @@ module ticket_pools
       if (page_start) begin
         oldest[pool] <= '0;
         next[pool]   <= '0;
+        out[pool]    <= '0;
         peak         <= '0;
       end else begin
         if (take) next[pool] <= next[pool] + 1'b1;
+        out[pool] <= out[pool] + 13'(take) - 13'(give_back);
         if (16'(out_count) > peak) peak <= 16'(out_count);
       end
 

@@ -84,7 +84,7 @@ def build_verilator():
     newest = max(path.stat().st_mtime for path in sources)
     if binary.exists() and binary.stat().st_mtime > newest:
         return binary
-    run(["verilator", "--binary", "--timing", "-O3", "-Wno-fatal", "-j", "8", "--top-module",
+    run(["verilator", "--binary", "--timing", "-O3", "-Wno-fatal", "-j", "4", "--top-module",
          "tb_component_engine", "-Mdir", str(out), str(HERE / "lint.vlt")] + [str(path) for path in sources],
         log=BUILD / "verilator.log")
     return binary
