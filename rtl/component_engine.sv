@@ -83,7 +83,9 @@ module component_engine
   run_entry_t  run_entry;
   logic        fifo_pop, fifo_overflow;
   logic        head_valid;
-  run_entry_t  head;
+  run_entry_t  head, lower_head;
+  logic [2:0]  head_tag;
+  entry_kind_t head_kind;
   logic [10:0] fifo_level;
   logic        discarding;
   logic        dropped_end;
@@ -114,8 +116,17 @@ module component_engine
     .level       (fifo_level),
     .pop         (fifo_pop),
     .head_valid,
-    .head
+    .head,
+    .head_tag
   );
+
+  // The kind comes from its own register in the FIFO
+  assign head_kind = entry_kind_t'(head_tag);
+
+  always_comb begin
+    lower_head      = head;
+    lower_head.kind = head_kind;
+  end
 
   // ---------------------------------------------------------------------------
   // Hold: a ring of labels and a table of the held lines
@@ -127,8 +138,6 @@ module component_engine
   logic [4:0]  hold_lines;
   logic [13:0] hold_runs;
   logic [12:0] hold_tail;
-  logic [3:0]  hold_newest;
-  assign hold_newest = hold_first + 4'(hold_lines) - 4'd1;
 
   logic        label_valid;
   label_t      label;
@@ -176,10 +185,12 @@ module component_engine
   loop_op_t    scan_op;
   logic        op_room;
 
+  // Count and hold address of the newest held line, which the scan takes
+  // as its upper runs. They are registers beside the hold table and follow
+  // each change to it, because a read of the table at the newest line
+  // (first plus count minus one) made the scan start too slow.
   logic [11:0] upper_count;
   logic [12:0] upper_hold;
-  assign upper_count = hold_lines != '0 ? hold_count[hold_newest] : '0;
-  assign upper_hold  = hold_start[hold_newest];
 
   component_scan scan (
     .clk, .rst_n, .clear,
@@ -192,7 +203,7 @@ module component_engine
     .lower_ring,
     .lower_count,
     .head_valid,
-    .head,
+    .head              (lower_head),
     .pop               (scan_pop),
     .ring_write,
     .ring_write_address,
@@ -516,8 +527,8 @@ module component_engine
   logic        page_open, before_end;
   logic [13:0] written_limit;
 
-  assign head_end   = head_valid && head.kind == ENTRY_PAGE_END;
-  assign head_abort = head_valid && head.kind == ENTRY_PAGE_ABORT;
+  assign head_end   = head_valid && head_kind == ENTRY_PAGE_END;
+  assign head_abort = head_valid && head_kind == ENTRY_PAGE_ABORT;
   assign page_open  = state != ST_INIT && state != ST_IDLE && state != ST_ABORT && state != ST_DROP;
   assign before_end = page_open && !final_phase && state != ST_DONE;
 
@@ -542,7 +553,7 @@ module component_engine
   assign fifo_pop = scan_pop
                  || (state == ST_IDLE && head_valid)
                  || (state == ST_LINE_WAIT && head_valid
-                     && (head.kind == ENTRY_LINE_START || head.kind == ENTRY_PAGE_END))
+                     && (head_kind == ENTRY_LINE_START || head_kind == ENTRY_PAGE_END))
                  || (abort_now && head_abort && before_end)
                  || (state == ST_DROP && head_valid);
 
@@ -566,6 +577,8 @@ module component_engine
       hold_runs        <= '0;
       hold_first       <= '0;
       hold_tail        <= '0;
+      upper_count      <= '0;
+      upper_hold       <= '0;
       upper_ring       <= '0;
       forced_count     <= '0;
       forced_issued    <= '0;
@@ -621,10 +634,11 @@ module component_engine
             hold_runs        <= '0;
             hold_first       <= '0;
             hold_tail        <= '0;
+            upper_count      <= '0;
             upper_ring       <= '0;
             forced_count     <= '0;
             forced_issued    <= '0;
-            if (head_valid && head.kind == ENTRY_PAGE_START) begin
+            if (head_valid && head_kind == ENTRY_PAGE_START) begin
               if (pool_drained[sequence_number[0]]) begin
                 page_start <= 1'b1;
                 state      <= ST_LINE_WAIT;
@@ -642,7 +656,7 @@ module component_engine
               release_line   <= '0;
               peak_hold_runs <= '0;
             end
-            if (head_valid && head.kind == ENTRY_LINE_START) state <= ST_RETURNS;
+            if (head_valid && head_kind == ENTRY_LINE_START) state <= ST_RETURNS;
             else if (head_end) begin
               state      <= ST_FINAL_SCAN;
               scan_start <= 1'b1;
@@ -690,6 +704,8 @@ module component_engine
                 hold_start[hold_first + 4'(hold_lines)] <= hold_tail;
                 hold_count[hold_first + 4'(hold_lines)] <= lower_count;
                 hold_lines <= hold_lines + 1'b1;
+                upper_count <= lower_count;
+                upper_hold  <= hold_tail;
                 hold_runs  <= hold_runs + 14'(lower_count);
                 hold_tail  <= hold_tail + 13'(lower_count);
                 if (hold_runs + 14'(lower_count) > peak_hold_runs)
@@ -732,12 +748,14 @@ module component_engine
                 write_active     <= 1'b0;
                 hold_first       <= hold_first + 1'b1;
                 hold_lines       <= hold_lines - 1'b1;
+                if (hold_lines == 5'd1) upper_count <= '0;
               end
             end else if (write_issued == write_total) begin
               write_settle <= 1'b1;
               write_active <= 1'b0;
               hold_first   <= hold_first + 1'b1;
               hold_lines   <= hold_lines - 1'b1;
+              if (hold_lines == 5'd1) upper_count <= '0;
               hold_runs    <= hold_runs - 14'(write_total);
             end else if (op_room) begin
               write_reading <= 1'b1;
@@ -771,7 +789,7 @@ module component_engine
 
           // Take the rest of the aborted page out of the run FIFO
           ST_DROP: begin
-            if (head_valid && (head.kind == ENTRY_PAGE_END || head.kind == ENTRY_PAGE_ABORT)) begin
+            if (head_valid && (head_kind == ENTRY_PAGE_END || head_kind == ENTRY_PAGE_ABORT)) begin
               state <= ST_ABORT;
             end else if (!head_valid && !discarding && fifo_level == '0 && dropped_end) begin
               state <= ST_ABORT;

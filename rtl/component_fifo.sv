@@ -1,7 +1,8 @@
 // Block RAM FIFO with its oldest entry in a register
 module component_fifo #(
   parameter int DEPTH = 1024,
-  parameter int WIDTH = 118
+  parameter int WIDTH = 118,
+  parameter int TAG   = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -13,7 +14,8 @@ module component_fifo #(
 
   input  logic                   pop,
   output logic                   head_valid,
-  output logic [WIDTH-1:0]       head
+  output logic [WIDTH-1:0]       head,
+  output logic [TAG-1:0]         head_tag
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
@@ -72,7 +74,24 @@ module component_fifo #(
     if (reading) queue[queue_last] <= read_data;
   end
 
-  assign head_valid   = queued != 3'd0;
+  // Head valid and the top TAG bits of the head (the entry kind), registered.
+  // The controller decides on them in the same cycle as it pops, and through
+  // the ring's select they were too slow for its clock enables.
+  logic [TAG-1:0] second_tag;
+  logic           popping;
+  assign second_tag = queue[queue_first + 2'd1][WIDTH-1 -: TAG];
+  assign popping    = pop && queued != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) head_valid <= 1'b0;
+    else head_valid <= after_pop + 3'(reading) != 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (popping && after_pop != 3'd0) head_tag <= second_tag;
+    else if (popping || queued == 3'd0) head_tag <= read_data[WIDTH-1 -: TAG];
+  end
+
   assign head         = queue[queue_first];
   assign level        = stored + (ADDRESS_BITS+1)'(reading) + (ADDRESS_BITS+1)'(queued);
 

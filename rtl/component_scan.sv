@@ -53,6 +53,7 @@ module component_scan
   endfunction
 
   logic        active;
+  logic        any_left;     // left != 0, kept as a register
   logic [11:0] upper_start;
   logic [12:0] hold_start;
   logic [11:0] upper_total, fetched, left;
@@ -81,8 +82,12 @@ module component_scan
   always_ff @(posedge clk) begin
     ring_q <= ring_read_data;
     hold_q <= hold_read_data;
+
+    // The move is decided late, so the slot of an arriving run is found for
+    // both cases and the move only picks (here and in the lower window)
     for (int index = 0; index < WINDOW; index++) begin
-      if (arriving && upper_after == 3'(index)) begin
+      if (advance_upper ? arriving && upper_held == 3'(index + 1)
+                        : arriving && upper_held == 3'(index)) begin
         upper_x0[index]    <= ring_q[25:13];
         upper_x1p[index]   <= 14'(ring_q[12:0]);
         upper_label[index] <= hold_q;
@@ -113,7 +118,8 @@ module component_scan
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < WINDOW; index++) begin
-      if (pop && head_run && lower_after == 3'(index)) begin
+      if (take_lower ? pop && head_run && lower_held == 3'(index + 1)
+                     : pop && head_run && lower_held == 3'(index)) begin
         lower_x0[index]  <= head.x0;
         lower_x1p[index] <= 14'(head.x1) + 14'd1;
       end else if (take_lower && index < WINDOW - 1) begin
@@ -171,12 +177,11 @@ module component_scan
   end
 
   // The four cases, from registered flags
-  logic any_left, c_valid, lower_over, ready;
+  logic c_valid, lower_over, ready;
   logic emit;
   loop_op_t next_op;
 
   always_comb begin
-    any_left   = left != '0;
     c_valid    = lower_held != '0;
     lower_over = lower_ended && lower_held == '0;
     ready      = active && op_room;
@@ -256,6 +261,7 @@ module component_scan
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active     <= 1'b0;
+      any_left   <= 1'b0;
       reading    <= 1'b0;
       arriving   <= 1'b0;
       upper_held <= '0;
@@ -275,6 +281,7 @@ module component_scan
       hold_start  <= upper_hold;
       upper_total <= upper_count;
       left        <= upper_count;
+      any_left    <= upper_count != '0;
       lower_ring  <= ring_add(upper_ring, upper_count);
       lower_count <= '0;
       sums_first  <= '0;
@@ -294,8 +301,9 @@ module component_scan
       lower_held <= lower_after + 3'(pop && head_run);
       if (fetch) fetched <= fetched + 1'b1;
       if (advance_upper) begin
-        left    <= left - 1'b1;
-        touched <= 1'b0;
+        left     <= left - 1'b1;
+        any_left <= left != 12'd1;
+        touched  <= 1'b0;
       end else if (emit && next_op.kind == OP_TOUCH) begin
         touched <= 1'b1;
       end
