@@ -1046,11 +1046,28 @@ module component_merge
   assign due = use_run && s3.late && !next_acc.queued
             && ((use_acc && acc.y0 == s3.top) || (use_data && data.y0 == s3.top));
 
+  // Accumulator enable, taken from S3a a cycle early in two kept copies,
+  // each for half of the 231 bits
+  logic [1:0] acc_take;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : acc_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) acc_take[copy] <= 1'b0;
+      else if (clear) acc_take[copy] <= 1'b0;
+      else acc_take[copy] <= s3a_valid && (s3a.load || s3a.absorb || s3a.create || s3a.fold);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (s3_valid && (s3.load || s3.absorb || s3.create || s3.fold)) begin
-      acc        <= next_acc;
+    if (acc_take[0]) begin
+      {acc.x0, acc.x1, acc.y0, acc.y1, acc.xtop, acc.n, acc.s, acc.cont}
+        <= {next_acc.x0, next_acc.x1, next_acc.y0, next_acc.y1, next_acc.xtop, next_acc.n, next_acc.s,
+            next_acc.cont};
       acc.queued <= next_acc.queued || due;
     end
+    if (acc_take[1])
+      {acc.csum, acc.rsum, acc.gsum, acc.bsum} <= {next_acc.csum, next_acc.rsum, next_acc.gsum, next_acc.bsum};
     if (s3_valid && (s3.load || s3.create)) acc_slot <= s3.slot;
   end
 
