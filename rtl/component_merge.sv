@@ -872,7 +872,11 @@ module component_merge
   } step_t;
 
   logic   s3a_valid, s3_valid;
-  step_t  s3a, s3;
+  step_t  s3a;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The accumulator enable reads absorb and fold in S3a, so S3 leaves them
+  step_t  s3;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

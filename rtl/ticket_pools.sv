@@ -102,31 +102,26 @@ module ticket_pools
     if (decision_valid) queue[after_drain + 4'(join_valid)] <= decision_write;
   end
 
-  // Union tables
-  logic [11:0] a_address, b_address;
-  logic [1:0]  a_write;
-  logic [17:0] a_read [2];
-  logic [17:0] b_read [2];
+  // Union tables, one memory with the pool as the top address bit
+  logic [12:0] a_address, b_address;
+  logic [17:0] a_read, b_read;
   logic [11:0] walk_address;
   logic        b_pool;
   logic [11:0] b_next;
 
   union_write_t oldest_write;
   assign oldest_write = queue[0];
-  assign a_address    = drain ? oldest_write.number : walk_address;
+  assign a_address    = drain ? {oldest_write.pool, oldest_write.number} : {pool, walk_address};
 
-  for (genvar index = 0; index < 2; index++) begin : table_of
-    assign a_write[index] = drain && oldest_write.pool == 1'(index);
-    ticket_union_ram union_table (
-      .clk,
-      .a_write     (a_write[index]),
-      .a_address,
-      .a_write_data(oldest_write.entry),
-      .a_read_data (a_read[index]),
-      .b_address,
-      .b_read_data (b_read[index])
-    );
-  end
+  ticket_union_ram union_table (
+    .clk,
+    .a_write     (drain),
+    .a_address,
+    .a_write_data(oldest_write.entry),
+    .a_read_data (a_read),
+    .b_address,
+    .b_read_data (b_read)
+  );
 
   // Return engine
   typedef enum logic [2:0] {
@@ -142,10 +137,8 @@ module ticket_pools
   logic          old_enough;
   logic [13:0]   latest;
 
-  // Table outputs go through a register before any logic. It sits behind the
-  // pool select, which keeps Yosys from folding it into the block RAM and
-  // copying the table.
-  always_ff @(posedge clk) walked <= a_read[pool];
+  // Table outputs go through a register before any logic
+  always_ff @(posedge clk) walked <= a_read;
 
   // The newest decision line that returns at this line, taken once per line
   always_ff @(posedge clk) latest <= line - 14'd1152;
@@ -232,9 +225,9 @@ module ticket_pools
   logic [1:0]   fetched;
 
   assign tres_req_ready = !looking;
-  assign b_address      = looking ? b_next : tres_ticket;
+  assign b_address      = looking ? {b_pool, b_next} : {tres_pool, tres_ticket};
 
-  always_ff @(posedge clk) looked <= b_read[b_pool];
+  always_ff @(posedge clk) looked <= b_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
