@@ -413,9 +413,13 @@ forced queue    1,024 x 10         1024x18          1
 hold            8,192 x 11         8192x2, 6 wide   6
 run ring        3,072 x 26         mixed            5
 run FIFO        1,024 x 118        1024x18, 7 wide  7
-union tables    2 x 4,096 x 18     2048x9, 2 by 2   8
-total                                               43
+union tables    2 x 4,096 x 18     8192x2, 9 wide   9
+total                                               44
 =============== ================== ================ =====
+
+The two union tables are one memory with the pool as its top address bit,
+cut into slices of two bits with one block RAM each, so that neither port
+has a multiplexer behind the block RAMs.
 
 The run ring holds the upper runs not yet passed and the lower runs already
 taken. Runs on one line are at least two columns apart, so when the scan is
