@@ -606,8 +606,12 @@ module window_engine
         strokes    <= stroke_count;
       end
     end else if (emit_9) begin
-      foreground_count <= foreground_count + 32'(foreground_9);
-      stroke_count     <= stroke_count + 32'(stroke_9);
+      // The flags enable the counts rather than feed their adders, which
+      // keeps the stroke compares out of the 32-bit carry chain
+      if (foreground_9)
+        foreground_count <= foreground_count + 32'd1;
+      if (stroke_9)
+        stroke_count <= stroke_count + 32'd1;
     end
   end
 
