@@ -111,11 +111,15 @@ We also looked for high-fanout enables in the synthesized netlists:
 The four copies of the forwarding selects were written with a kept signal,
 but Yosys merged the flip-flops into one all the same. A copy only survives
 when its process carries the keep attribute, so every duplicated register
-is now written in a kept process of its own. The resets were left as they
-are. Inside each unit Yosys inverts `rst_n` in one LUT that drives the LSR of
-677 flip-flops in the engine and 224 in the window engine. A local reset
-register would delay the release by a cycle, which the reset rules at the
-ports would have to allow, so we did not add one.
+is now written in a kept process of its own.
+
+Gates of about 135 enables each remain in the merge loop's ready queue and
+S1 (`queue_take`, `found_free`). They are the loop's own stall decisions, and
+a register would delay them by a cycle. The resets were left as they are.
+Inside each unit Yosys inverts `rst_n` in one LUT that drives the LSR of 705
+flip-flops in the engine (677 before) and 224 in the window engine. A local
+reset register would delay the release by a cycle, which the reset rules at
+the ports would have to allow, so we did not add one.
 
 ### Results
 
