@@ -95,7 +95,7 @@ when both bits of a slice are read on port B (otherwise it put the slice in
 LUT RAM), so the entry is stored with root and keep side by side.
 
 None of this changes the merge loop's stages or forwarding, so the Murphi
-model was left as it was. The engine testbench gives the same cycle counts
+models were left as they were (`make model` still passes its 14 checks). The engine testbench gives the same cycle counts
 as before (checkerboard 7,714 cycles a line, budget 11,664).
 
 We also looked for high-fanout enables in the synthesized netlists:
@@ -196,8 +196,8 @@ The engine testbench passes all seven cases in Verilator and the `text` and
 `checker` cases in Icarus. The pixel testbench passes its five cases in
 Verilator (with lint) at 27f16b9 and the `default` case in Icarus at
 c52ce27. Each testbench was seen to fail on a corrupted expected file
-(`--corrupt`). At c52ce27 the top-level `lint` and `pages` tests pass, and
-`custom` fails at the same mask word (side 1, packet 1, word 53) as it did
+(`--corrupt`). The top-level `pages` test passes at 27f16b9. At c52ce27
+`lint` and `pages` pass, and `custom` fails at the same mask word (side 1, packet 1, word 53) as it did
 before these changes, where it is a listed miss. `make synth` at c52ce27
 reports 180 DP16KD and 39,099 LUT4 for the whole design.
 
