@@ -541,14 +541,32 @@ module component_merge
   // cycle early, against each value those slots can take after the operation
   // ahead, whose own decisions then pick the result
   logic         match_last, match_survivor;
-  logic [9:0]   incoming;
   logic         equal_survivor, equal_ahead, equal_new, write_to_survivor;
   logic         s2_absorbed_last;
 
-  assign incoming       = s2_accept ? found_now.address : s2_snooped.address;
-  assign equal_survivor = incoming == survivor_slot;
-  assign equal_ahead    = incoming == s2_held.address;
-  assign equal_new      = incoming == ready_slot[ready_first];
+  // The slot coming into S2 is the find output's or S2's own, or the parent
+  // that the last write moved either of them to. All three candidates are
+  // compared with the three slots side by side, so the address select no
+  // longer sits in front of the compares.
+  logic [9:0] moved_to, new_slot;
+  logic       found_moved, held_moved;
+  logic [2:0] found_equal, held_equal, moved_equal, equal;
+
+  assign moved_to    = last_entry.payload.number[9:0];
+  assign new_slot    = ready_slot[ready_first];
+  assign found_moved = last_valid && last_address == found_held.address && last_entry.kind == LINK_ABSORBED;
+  assign held_moved  = last_valid && last_address == s2_held.address && last_entry.kind == LINK_ABSORBED;
+  assign found_equal = {found_held.address == new_slot, found_held.address == s2_held.address,
+                        found_held.address == survivor_slot};
+  assign held_equal  = {s2_held.address == new_slot, 1'b1, s2_held.address == survivor_slot};
+  assign moved_equal = {moved_to == new_slot, moved_to == s2_held.address, moved_to == survivor_slot};
+
+  always_comb begin
+    if (s2_accept) equal = found_moved ? moved_equal : found_equal;
+    else equal = held_moved ? moved_equal : held_equal;
+  end
+
+  assign {equal_new, equal_ahead, equal_survivor} = equal;
 
   always_comb begin
     survivor_entry.kind    = LINK_OPEN;
@@ -854,7 +872,11 @@ module component_merge
   } step_t;
 
   logic   s3a_valid, s3_valid;
-  step_t  s3a, s3;
+  step_t  s3a;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The accumulator enable reads absorb and fold in S3a, so S3 leaves them
+  step_t  s3;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -900,9 +922,11 @@ module component_merge
   // Statistics writes of the last two cycles, which the read has missed.
   // Whether they hit the slot read is found one stage early.
   // Each select is kept in four copies, one per group of fields, because a
-  // single flip-flop driving all 231 bits costs up to 2 ns of routing.
+  // single flip-flop driving all 231 bits costs up to 2 ns of routing. Each
+  // copy has a kept process of its own, because Yosys merges equal
+  // flip-flops even when the signal is kept.
   logic        written_1;
-  (* keep *) logic [3:0] hit_1, hit_2;
+  logic [3:0]  hit_1, hit_2;
   logic [9:0]  written_address_1;
   stats_t      written_data_1, written_data_2;
 
@@ -911,8 +935,14 @@ module component_merge
     written_address_1 <= stats_write_address;
     written_data_1    <= stats_write_data;
     written_data_2    <= written_data_1;
-    hit_1             <= {4{stats_write && stats_write_address == s3a.slot}};
-    hit_2             <= {4{written_1 && written_address_1 == s3a.slot}};
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : hit_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      hit_1[copy] <= stats_write && stats_write_address == s3a.slot;
+      hit_2[copy] <= written_1 && written_address_1 == s3a.slot;
+    end
   end
 
   stats_t      acc;
@@ -1020,11 +1050,28 @@ module component_merge
   assign due = use_run && s3.late && !next_acc.queued
             && ((use_acc && acc.y0 == s3.top) || (use_data && data.y0 == s3.top));
 
+  // Accumulator enable, taken from S3a a cycle early in two kept copies,
+  // each for half of the 231 bits
+  logic [1:0] acc_take;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : acc_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) acc_take[copy] <= 1'b0;
+      else if (clear) acc_take[copy] <= 1'b0;
+      else acc_take[copy] <= s3a_valid && (s3a.load || s3a.absorb || s3a.create || s3a.fold);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (s3_valid && (s3.load || s3.absorb || s3.create || s3.fold)) begin
-      acc        <= next_acc;
+    if (acc_take[0]) begin
+      {acc.x0, acc.x1, acc.y0, acc.y1, acc.xtop, acc.n, acc.s, acc.cont}
+        <= {next_acc.x0, next_acc.x1, next_acc.y0, next_acc.y1, next_acc.xtop, next_acc.n, next_acc.s,
+            next_acc.cont};
       acc.queued <= next_acc.queued || due;
     end
+    if (acc_take[1])
+      {acc.csum, acc.rsum, acc.gsum, acc.bsum} <= {next_acc.csum, next_acc.rsum, next_acc.gsum, next_acc.bsum};
     if (s3_valid && (s3.load || s3.create)) acc_slot <= s3.slot;
   end
 
