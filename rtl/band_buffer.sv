@@ -267,6 +267,7 @@ module band_buffer
   logic [3:0]  page_used;
   logic [3:0]  page_tag;
   logic [13:0] page_first [4];
+  logic [13:0] page_second [4];
   logic [14:0] page_lines [4];
   logic [3:0]  page_color_end;
   logic [14:0] page_code_lines [4];
@@ -300,8 +301,8 @@ module band_buffer
   logic [1:0]  engine_entry;
   logic        engine_valid;
 
-  // The engine works on the window stream's page or finishes the one before
-  assign window_seq   = window_next_seq - 3'd1;
+  // The engine works on the window stream's page or finishes the one before.
+  // window_seq is kept in a register as window_next_seq - 1.
   assign engine_seq   = (window_seq[0] == eng_page_odd) ? window_seq : window_seq - 3'd1;
   assign engine_entry = engine_seq[1:0];
   assign engine_valid = page_used[engine_entry] && page_tag[engine_entry] == engine_seq[2];
@@ -615,6 +616,7 @@ module band_buffer
       paper_word          <= '0;
       plane_chunk_address <= '0;
       window_next_seq     <= '0;
+      window_seq          <= '1;
     end else begin
       if (window_valid && window_beat.kind == BEAT_PAGE_START) begin
         window_in_page     <= 1'b1;
@@ -623,6 +625,7 @@ module band_buffer
                               && page_tag[window_next_seq[1:0]] == window_next_seq[2];
         window_slot        <= page_first[window_next_seq[1:0]];
         window_next_seq    <= window_next_seq + 3'd1;
+        window_seq         <= window_next_seq;
         window_x           <= '0;
         window_line        <= '0;
       end else if (window_valid && window_beat.kind != BEAT_PIXEL) begin
@@ -679,6 +682,9 @@ module band_buffer
   logic        beat_ready;
   logic        beat_second_valid;
   code_beat_t  beat_second;
+  code_beat_t  beat_next;
+  logic        beat_same;
+  logic        beat_first;
 
   logic        code_in_line;
   logic        code_continues;
@@ -686,7 +692,7 @@ module band_buffer
   logic        code_parity;
   logic [1:0]  code_entry;
   logic        code_drop;
-  logic [13:0] code_slot;
+  logic [13:0] code_slot_next;
   logic [11:0] code_count;
   logic [15:0] code_low;
   logic [4:0]  code_chunk_words;
@@ -741,30 +747,39 @@ module band_buffer
     end
   end
 
+  // A beat is compared with the line it will follow as it enters beat_in, so
+  // the compare stays out of the take decision. Once a beat is taken, the
+  // code line is that beat's line.
+  assign beat_next = beat_second_valid ? beat_second : code_beat;
+
   always_ff @(posedge clk) begin
-    if (code_take || !beat_valid)
-      beat_in <= beat_second_valid ? beat_second : code_beat;
+    if (code_take || !beat_valid) begin
+      beat_in    <= beat_next;
+      beat_first <= beat_next.line == '0;
+      if (code_take)
+        beat_same <= beat_next.line == beat_in.line && beat_next.page_odd == beat_in.page_odd;
+      else
+        beat_same <= beat_next.line == code_line && beat_next.page_odd == code_parity;
+    end
     if (code_valid && code_ready && beat_valid && !code_take)
       beat_second <= code_beat;
   end
 
-
   // A beat of another line or page starts a new line, so a line that an abort
   // cut short leaves nothing behind
-  assign code_continues = code_in_line && beat_in.line == code_line && beat_in.page_odd == code_parity;
+  assign code_continues = code_in_line && beat_same;
   assign beat_count     = code_continues ? code_count : '0;
 
   always_comb begin
     beat_entry = entry_of(beat_in.page_odd);
+    beat_slot  = beat_first ? page_first[beat_entry] : code_slot_next;
     if (code_continues) begin
       beat_drop          = code_drop || page_aborted[code_entry];
-      beat_slot          = code_slot;
       beat_base          = code_line_base;
       beat_chunk_words   = code_chunk_words;
       beat_chunk_address = code_chunk_address;
     end else begin
       beat_drop          = !entry_valid(beat_in.page_odd) || page_aborted[beat_entry];
-      beat_slot          = beat_in.line == '0 ? page_first[beat_entry] : next_slot(code_slot);
       beat_base          = slot_base(beat_slot);
       beat_chunk_words   = '0;
       beat_chunk_address = beat_base + 23'(SLOT_CODES);
@@ -812,7 +827,7 @@ module band_buffer
       code_parity        <= 1'b0;
       code_entry         <= '0;
       code_drop          <= 1'b0;
-      code_slot          <= '0;
+      code_slot_next     <= next_slot('0);
       code_count         <= '0;
       code_low           <= '0;
       code_chunk_words   <= '0;
@@ -835,7 +850,7 @@ module band_buffer
           code_parity    <= beat_in.page_odd;
           code_entry     <= beat_entry;
           code_drop      <= beat_drop;
-          code_slot      <= beat_slot;
+          code_slot_next <= beat_first ? page_second[beat_entry] : next_slot(code_slot_next);
           code_line_base <= beat_base;
         end
         code_low   <= beat_in.code;
@@ -1572,6 +1587,7 @@ module band_buffer
       page_finished_lines <= '0;
       for (int e = 0; e < 4; e++) begin
         page_first[e]       <= '0;
+        page_second[e]      <= next_slot('0);
         page_lines[e]       <= '0;
         page_code_lines[e]  <= '0;
         page_release[e]     <= '0;
@@ -1611,6 +1627,7 @@ module band_buffer
           page_used[color_next_seq[1:0]]        <= 1'b1;
           page_tag[color_next_seq[1:0]]         <= color_next_seq[2];
           page_first[color_next_seq[1:0]]       <= alloc_slot;
+          page_second[color_next_seq[1:0]]      <= next_slot(alloc_slot);
           page_lines[color_next_seq[1:0]]       <= '0;
           page_color_end[color_next_seq[1:0]]   <= 1'b0;
           page_code_lines[color_next_seq[1:0]]  <= '0;

@@ -174,7 +174,9 @@ module sdram_controller #(
   logic        data_valid;
   logic [31:0] data_head;
   logic        data_second_valid;
-  logic [31:0] data_second;
+  logic [31:0] data_slot [2];
+  logic        data_write_slot;
+  logic        data_read_slot;
   logic        data_take;
 
   logic running;
@@ -191,6 +193,8 @@ module sdram_controller #(
       second_valid      <= 1'b0;
       data_valid        <= 1'b0;
       data_second_valid <= 1'b0;
+      data_write_slot   <= 1'b0;
+      data_read_slot    <= 1'b0;
     end else begin
       running <= 1'b1;
       if (load || !head_valid) begin
@@ -205,6 +209,10 @@ module sdram_controller #(
       end else if (write_valid && write_ready) begin
         data_second_valid <= 1'b1;
       end
+      if (write_valid && write_ready)
+        data_write_slot <= !data_write_slot;
+      if (data_take)
+        data_read_slot <= !data_read_slot;
     end
   end
 
@@ -220,11 +228,13 @@ module sdram_controller #(
     end
     if (command_valid && command_ready && (second_valid || (head_valid && !load)))
       second_command <= command;
-    if (data_take || !data_valid)
-      data_head <= data_second_valid ? data_second : write_data;
-    if (write_valid && write_ready && (data_second_valid || (data_valid && !data_take)))
-      data_second <= write_data;
+    // Write data goes from the FIFO's block RAM straight into a slot, with
+    // no mux on the way, because the RAM's output is late
+    if (write_valid && write_ready)
+      data_slot[data_write_slot] <= write_data;
   end
+
+  assign data_head = data_slot[data_read_slot];
 
   // --------------------------------------------------------------------------
   // Word path
