@@ -574,6 +574,8 @@ register.
 17  resets                       ref, each        async assert, two-flop --
                                                   release
 18  read data, after capture     shifted, sdram   same PLL, fixed phase  setup and hold
+19  band FIFO peer resets        core and sdram,  async assert, two-flop --
+                                 both ways        release
 === ============================ ================ ====================== ==================
 
 The receivers' ``IDDR71B`` cells move data from the edge clock to the divided
@@ -584,17 +586,26 @@ checks their routed delay against the budget in the I/O timing document.
 Resets
 ~~~~~~
 
-============ ============================================ ===================
+============ ============================================ ===========================
 Domain reset Asserted by                                  Released
-============ ============================================ ===================
+============ ============================================ ===========================
 ref          power-on counter after configuration         after 16 ref cycles
 front sensor ref reset, UL PLL unlocked, front clock lost sync to front_sclk
 back sensor  ref reset, UR PLL unlocked, back clock lost  sync to back_sclk
 core         ref reset, LL PLL unlocked                   sync to core_clk
-sdram        ref reset, LR PLL unlocked                   sync to sdram_clk
+sdram        ref reset, LR PLL unlocked                   sync to sdram_clk, per side
 bridge       ref reset, bridge clock lost                 sync to ft_clk
-============ ============================================ ===================
+============ ============================================ ===========================
 
 Every reset is asserted asynchronously and released through two flops in its
 own clock. The effects of each reset alone are in the specification under
 Resets of one domain.
+
+The SDRAM reset leaves the reset sequencer as a ref_clk level, and each band
+buffer releases it through its own two flops beside its controller, so no
+sdram_clk reset net crosses the die between the two SDRAMs. Each FIFO between
+core_clk and sdram_clk holds both its sides in the AND of the two domain
+resets and releases each side through two flops of that side's clock
+(crossing 19). The core reset reaches those FIFOs from a pair of flops of
+their own in the band buffer, so that the path from it into the sdram_clk
+flops stays short.

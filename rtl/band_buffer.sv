@@ -134,6 +134,15 @@ module band_buffer
     return slot == 14'(LAST_BLOCK) ? 14'(FIRST_BLOCK) : slot + 14'(SLOT_BLOCKS);
   endfunction
 
+  // The run codes of a slot start at a fixed offset in one of its blocks, so
+  // the code writer keeps that block number and needs no adder for it
+  localparam int CODES_BLOCK  = SLOT_CODES / 512;
+  localparam int CODES_OFFSET = SLOT_CODES % 512;
+
+  function automatic logic [13:0] next_codes(input logic [13:0] block);
+    return block == 14'(LAST_BLOCK + CODES_BLOCK) ? 14'(FIRST_BLOCK + CODES_BLOCK) : block + 14'(SLOT_BLOCKS);
+  endfunction
+
   // --------------------------------------------------------------------------
   // SDRAM domain crossings
 
@@ -154,6 +163,9 @@ module band_buffer
   logic        ctrl_write_valid;
   logic        ctrl_write_ready;
   logic [31:0] ctrl_write_data;
+  logic        write_fifo_ready;
+  logic        write_stage_valid;
+  logic [31:0] write_stage_data;
   logic        ctrl_read_valid;
   logic        ctrl_read_ready;
   logic [31:0] ctrl_read_data;
@@ -163,9 +175,9 @@ module band_buffer
   logic        write_running;
   logic        read_running;
 
-  // The SDRAM domain's reset is asserted at once and released through two
-  // flops here, so that its fanout starts beside the controller and the
-  // incoming net drives only these two
+  // The SDRAM domain's reset request is asserted at once and released
+  // through two flops here, so that its fanout starts beside the controller
+  // and the incoming net, which comes from ref_clk, drives only these two
   logic [1:0]  sdram_reset_pipe;
   logic        sdram_local_rst_n;
 
@@ -178,24 +190,59 @@ module band_buffer
 
   assign sdram_local_rst_n = sdram_reset_pipe[1];
 
+  // Each FIFO holds both its sides in the AND of the two resets, so the core
+  // reset reaches flops in sdram_clk. We give the FIFOs their own release of
+  // the core reset, beside them, so that this path starts near its end and
+  // not at the far end of the core reset net.
+  logic [1:0]  fifo_reset_pipe;
+  logic        fifo_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fifo_reset_pipe <= '0;
+    else
+      fifo_reset_pipe <= {fifo_reset_pipe[0], 1'b1};
+  end
+
+  assign fifo_rst_n = fifo_reset_pipe[1];
+
   async_fifo #(.WIDTH(37), .DEPTH_LOG2(4)) command_fifo (
-    .write_clk(clk), .write_rst_n(rst_n), .write_valid(command_push), .write_ready(command_push_ready),
+    .write_clk(clk), .write_rst_n(fifo_rst_n), .write_valid(command_push), .write_ready(command_push_ready),
     .write_data(command_word), .write_free(),
     .read_clk(sdram_clk), .read_rst_n(sdram_local_rst_n), .read_valid(ctrl_command_valid),
     .read_ready(ctrl_command_ready), .read_data(ctrl_command), .read_running(command_running)
   );
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2($clog2(WRITE_DEPTH))) write_fifo (
-    .write_clk(clk), .write_rst_n(rst_n), .write_valid(data_push), .write_ready(data_push_ready),
+    .write_clk(clk), .write_rst_n(fifo_rst_n), .write_valid(data_push), .write_ready(data_push_ready),
     .write_data(data_word), .write_free(data_free),
     .read_clk(sdram_clk), .read_rst_n(sdram_local_rst_n), .read_valid(ctrl_write_valid),
-    .read_ready(ctrl_write_ready), .read_data(ctrl_write_data), .read_running(write_running)
+    .read_ready(write_fifo_ready), .read_data(ctrl_write_data), .read_running(write_running)
   );
+
+  // Write data leaves the FIFO's block RAM late in the cycle, so it waits in
+  // a register of its own, beside the RAM, before the controller takes it.
+  // A FIFO whose core side is in reset shows nothing to the controller.
+  assign write_fifo_ready = !write_stage_valid || ctrl_write_ready;
+
+  always_ff @(posedge sdram_clk or negedge sdram_local_rst_n) begin
+    if (!sdram_local_rst_n)
+      write_stage_valid <= 1'b0;
+    else if (!write_running)
+      write_stage_valid <= 1'b0;
+    else if (write_fifo_ready)
+      write_stage_valid <= ctrl_write_valid;
+  end
+
+  always_ff @(posedge sdram_clk) begin
+    if (write_fifo_ready)
+      write_stage_data <= ctrl_write_data;
+  end
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) read_fifo (
     .write_clk(sdram_clk), .write_rst_n(sdram_local_rst_n), .write_valid(ctrl_read_valid),
     .write_ready(ctrl_read_ready), .write_data(ctrl_read_data), .write_free(),
-    .read_clk(clk), .read_rst_n(rst_n), .read_valid(read_fifo_valid), .read_ready(read_fifo_pop),
+    .read_clk(clk), .read_rst_n(fifo_rst_n), .read_valid(read_fifo_valid), .read_ready(read_fifo_pop),
     .read_data(read_fifo_word), .read_running(read_running)
   );
 
@@ -217,8 +264,8 @@ module band_buffer
     .clk(sdram_clk), .rst_n(sdram_local_rst_n),
     .command_valid(ctrl_command_valid && command_running), .command_ready(ctrl_command_ready),
     .command(ctrl_command),
-    .write_valid(ctrl_write_valid && write_running), .write_ready(ctrl_write_ready),
-    .write_data(ctrl_write_data),
+    .write_valid(write_stage_valid), .write_ready(ctrl_write_ready),
+    .write_data(write_stage_data),
     .read_valid(ctrl_read_valid), .read_data(ctrl_read_data), .read_ready(ctrl_read_ready),
     .initialized(ctrl_initialized), .overflow(),
     .pin_cke(pin_cke), .pin_cs_n(pin_cs_n), .pin_ras_n(pin_ras_n), .pin_cas_n(pin_cas_n),
@@ -268,6 +315,8 @@ module band_buffer
   logic [3:0]  page_tag;
   logic [13:0] page_first [4];
   logic [13:0] page_second [4];
+  logic [13:0] page_codes [4];
+  logic [13:0] page_second_codes [4];
   logic [14:0] page_lines [4];
   logic [3:0]  page_color_end;
   logic [14:0] page_code_lines [4];
@@ -285,6 +334,8 @@ module band_buffer
   // Ring state
   logic [13:0] alloc_slot;
   logic [10:0] in_use;
+  logic [10:0] in_use_kept;
+  logic [10:0] in_use_added;
   logic [10:0] release_pending;
   logic [15:0] ring_records;
   logic        record_taken;
@@ -296,25 +347,26 @@ module band_buffer
   // Sequence numbers of the streams (next page to start)
   logic [2:0]  color_next_seq;
   logic [2:0]  window_next_seq;
-  logic [2:0]  window_seq;
   logic [2:0]  engine_seq;
   logic [1:0]  engine_entry;
   logic        engine_valid;
 
   // The engine works on the window stream's page or finishes the one before.
-  // window_seq is kept in a register as window_next_seq - 1.
-  assign engine_seq   = (window_seq[0] == eng_page_odd) ? window_seq : window_seq - 3'd1;
+  // parity_seq holds the page of each parity among those two, so it changes
+  // only when the window stream starts a page.
+  logic [2:0]  parity_seq [2];
+  logic [2:0]  parity_seq_next [2];
+
+  assign engine_seq   = parity_seq[eng_page_odd];
   assign engine_entry = engine_seq[1:0];
   assign engine_valid = page_used[engine_entry] && page_tag[engine_entry] == engine_seq[2];
 
   function automatic logic [1:0] entry_of(input logic odd);
-    return (window_seq[0] == odd) ? window_seq[1:0] : window_seq[1:0] - 2'd1;
+    return parity_seq[odd][1:0];
   endfunction
 
   function automatic logic entry_valid(input logic odd);
-    logic [2:0] seq;
-    seq = (window_seq[0] == odd) ? window_seq : window_seq - 3'd1;
-    return page_used[seq[1:0]] && page_tag[seq[1:0]] == seq[2];
+    return page_used[parity_seq[odd][1:0]] && page_tag[parity_seq[odd][1:0]] == parity_seq[odd][2];
   endfunction
 
   // Latest color page of each parity
@@ -347,6 +399,8 @@ module band_buffer
   logic        color_lost;
   logic [1:0]  color_entry;
   logic [12:0] color_x;
+  logic        color_x_first;
+  logic        color_x_last;
   logic        color_active;
   logic [23:0] color_hold;
   logic [5:0]  color_chunk_words;
@@ -380,7 +434,7 @@ module band_buffer
   logic [23:0] rgb;
 
   assign pixel      = color_valid && color_beat.kind == BEAT_PIXEL && color_in_page && !color_lost;
-  assign line_start = pixel && color_x == '0;
+  assign line_start = pixel && color_x_first;
   assign stage_room = color_stage_count <= 7'd63 && color_chunk_count <= 3'd2;
   assign rgb        = color_beat.rgb;
 
@@ -443,7 +497,7 @@ module band_buffer
         endcase
         if (color_chunk_words == 6'(COLOR_CHUNK - 1)) begin
           color_chunk_push = 1'b1;
-          color_chunk      = make_chunk(color_chunk_address, 6'(COLOR_CHUNK), color_x == 13'(LINE_WIDTH - 1),
+          color_chunk      = make_chunk(color_chunk_address, 6'(COLOR_CHUNK), color_x_last,
                                         color_entry);
         end
       end
@@ -461,6 +515,8 @@ module band_buffer
       color_lost          <= 1'b0;
       color_entry         <= '0;
       color_x             <= '0;
+      color_x_first       <= 1'b1;
+      color_x_last        <= 1'b0;
       color_active        <= 1'b0;
       color_hold          <= '0;
       color_chunk_words   <= '0;
@@ -473,6 +529,8 @@ module band_buffer
         color_entry    <= color_next_seq[1:0];
         color_next_seq <= color_next_seq + 3'd1;
         color_x        <= '0;
+        color_x_first  <= 1'b1;
+        color_x_last   <= 1'b0;
         color_active   <= 1'b0;
       end
 
@@ -480,10 +538,14 @@ module band_buffer
         color_in_page <= 1'b0;
         color_active  <= 1'b0;
         color_x       <= '0;
+        color_x_first <= 1'b1;
+        color_x_last  <= 1'b0;
       end
 
       if (pixel) begin
-        color_x <= color_x == 13'(LINE_WIDTH - 1) ? '0 : color_x + 13'd1;
+        color_x       <= color_x_last ? '0 : color_x + 13'd1;
+        color_x_first <= color_x_last;
+        color_x_last  <= color_x == 13'(LINE_WIDTH - 2);
         case (color_x[1:0])
           2'd0:    color_hold <= rgb;
           2'd1:    color_hold <= {8'd0, rgb[23:8]};
@@ -495,7 +557,7 @@ module band_buffer
           color_chunk_address <= slot_base(alloc_slot);
           color_chunk_words   <= '0;
         end
-        if (color_x == 13'(LINE_WIDTH - 1))
+        if (color_x_last)
           color_active <= 1'b0;
       end
 
@@ -522,7 +584,7 @@ module band_buffer
 
   assign page_start     = color_valid && color_beat.kind == BEAT_PAGE_START;
   assign page_start_odd = color_next_seq[0];
-  assign color_line     = color_x == '0 ? 14'(page_lines[color_entry]) : 14'(page_lines[color_entry] - 15'd1);
+  assign color_line     = color_x_first ? 14'(page_lines[color_entry]) : 14'(page_lines[color_entry] - 15'd1);
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(6)) color_stage (
     .clk, .rst_n, .clear(sdram_lost), .push(color_stage_push), .push_data(color_stage_word),
@@ -603,6 +665,14 @@ module band_buffer
     end
   end
 
+  always_comb begin
+    parity_seq_next = parity_seq;
+    if (window_valid && window_beat.kind == BEAT_PAGE_START) begin
+      parity_seq_next[window_next_seq[0]]  = window_next_seq;
+      parity_seq_next[!window_next_seq[0]] = window_next_seq - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_in_page      <= 1'b0;
@@ -616,8 +686,11 @@ module band_buffer
       paper_word          <= '0;
       plane_chunk_address <= '0;
       window_next_seq     <= '0;
-      window_seq          <= '1;
+      parity_seq[0]       <= 3'd6;
+      parity_seq[1]       <= 3'd7;
     end else begin
+      parity_seq <= parity_seq_next;
+
       if (window_valid && window_beat.kind == BEAT_PAGE_START) begin
         window_in_page     <= 1'b1;
         window_entry       <= window_next_seq[1:0];
@@ -625,7 +698,6 @@ module band_buffer
                               && page_tag[window_next_seq[1:0]] == window_next_seq[2];
         window_slot        <= page_first[window_next_seq[1:0]];
         window_next_seq    <= window_next_seq + 3'd1;
-        window_seq         <= window_next_seq;
         window_x           <= '0;
         window_line        <= '0;
       end else if (window_valid && window_beat.kind != BEAT_PIXEL) begin
@@ -685,6 +757,7 @@ module band_buffer
   code_beat_t  beat_next;
   logic        beat_same;
   logic        beat_first;
+  logic [2:0]  beat_seq;
 
   logic        code_in_line;
   logic        code_continues;
@@ -693,6 +766,7 @@ module band_buffer
   logic [1:0]  code_entry;
   logic        code_drop;
   logic [13:0] code_slot_next;
+  logic [13:0] code_codes_next;
   logic [11:0] code_count;
   logic [15:0] code_low;
   logic [4:0]  code_chunk_words;
@@ -724,6 +798,7 @@ module band_buffer
   logic [22:0] beat_base;
   logic [4:0]  beat_chunk_words;
   logic [22:0] beat_chunk_address;
+  logic [22:0] beat_next_address;
   logic        beat_word;
   logic [11:0] beat_count;
 
@@ -749,12 +824,14 @@ module band_buffer
 
   // A beat is compared with the line it will follow as it enters beat_in, so
   // the compare stays out of the take decision. Once a beat is taken, the
-  // code line is that beat's line.
+  // code line is that beat's line. beat_seq follows parity_seq for the page
+  // of the beat.
   assign beat_next = beat_second_valid ? beat_second : code_beat;
 
   always_ff @(posedge clk) begin
     if (code_take || !beat_valid) begin
       beat_in    <= beat_next;
+      beat_seq   <= parity_seq_next[beat_next.page_odd];
       beat_first <= beat_next.line == '0;
       if (code_take)
         beat_same <= beat_next.line == beat_in.line && beat_next.page_odd == beat_in.page_odd;
@@ -763,6 +840,8 @@ module band_buffer
     end
     if (code_valid && code_ready && beat_valid && !code_take)
       beat_second <= code_beat;
+    if (beat_valid && !code_take)
+      beat_seq <= parity_seq_next[beat_in.page_odd];
   end
 
   // A beat of another line or page starts a new line, so a line that an abort
@@ -771,52 +850,57 @@ module band_buffer
   assign beat_count     = code_continues ? code_count : '0;
 
   always_comb begin
-    beat_entry = entry_of(beat_in.page_odd);
+    beat_entry = beat_seq[1:0];
     beat_slot  = beat_first ? page_first[beat_entry] : code_slot_next;
     if (code_continues) begin
       beat_drop          = code_drop || page_aborted[code_entry];
       beat_base          = code_line_base;
       beat_chunk_words   = code_chunk_words;
       beat_chunk_address = code_chunk_address;
+      beat_next_address  = code_chunk_address + 23'(6'(code_chunk_words) + 6'd1);
     end else begin
-      beat_drop          = !entry_valid(beat_in.page_odd) || page_aborted[beat_entry];
+      beat_drop          = !(page_used[beat_entry] && page_tag[beat_entry] == beat_seq[2]) || page_aborted[beat_entry];
       beat_base          = slot_base(beat_slot);
       beat_chunk_words   = '0;
-      beat_chunk_address = beat_base + 23'(SLOT_CODES);
+      beat_chunk_address = {beat_first ? page_codes[beat_entry] : code_codes_next, 9'(CODES_OFFSET)};
+      beat_next_address  = {beat_first ? page_codes[beat_entry] : code_codes_next, 9'(CODES_OFFSET + 1)};
     end
   end
 
-  always_comb begin
-    code_stage_push  = 1'b0;
-    code_stage_word  = '0;
-    chunk_out_push  = 1'b0;
-    chunk_out       = '0;
-    beat_word        = 1'b0;
+  // The word and chunk are worked out whether or not the beat is taken, so
+  // that only the pushes wait for the take decision
+  logic beat_chunk_end;
 
+  assign beat_word      = !beat_drop && !beat_in.empty && (beat_count[0] || beat_in.last);
+  assign beat_chunk_end = beat_word && (beat_chunk_words == 5'(CODE_CHUNK - 1) || beat_in.last);
+
+  always_comb begin
     // The words of a line that was cut short still get their chunk
+    if (code_cut)
+      chunk_out = make_chunk(code_chunk_address, 6'(code_chunk_words), 1'b0, code_entry);
+    else if (count_pending)
+      chunk_out = make_chunk(code_line_base + 23'(SLOT_RUNS), 6'd1, 1'b1, code_entry);
+    else
+      chunk_out = make_chunk(beat_chunk_address, 6'(beat_chunk_words) + 6'd1, 1'b0,
+                             code_continues ? code_entry : beat_entry);
+
+    if (count_pending)
+      code_stage_word = {20'd0, count_value};
+    else if (beat_count[0])
+      code_stage_word = {beat_in.code, code_low};
+    else
+      code_stage_word = {16'd0, beat_in.code};
+
+    code_stage_push = 1'b0;
+    chunk_out_push  = 1'b0;
     if (code_cut) begin
       chunk_out_push = chunk_room;
-      chunk_out      = make_chunk(code_chunk_address, 6'(code_chunk_words), 1'b0, code_entry);
     end else if (count_pending) begin
       code_stage_push = 1'b1;
-      code_stage_word = {20'd0, count_value};
-      chunk_out_push = 1'b1;
-      chunk_out      = make_chunk(code_line_base + 23'(SLOT_RUNS), 6'd1, 1'b1, code_entry);
-    end else if (code_take && !beat_drop && !beat_in.empty) begin
-      if (beat_count[0]) begin
-        beat_word       = 1'b1;
-        code_stage_word = {beat_in.code, code_low};
-      end else if (beat_in.last) begin
-        beat_word       = 1'b1;
-        code_stage_word = {16'd0, beat_in.code};
-      end
+      chunk_out_push  = 1'b1;
+    end else if (code_take) begin
       code_stage_push = beat_word;
-      if (beat_word && (beat_chunk_words == 5'(CODE_CHUNK - 1) || beat_in.last)) begin
-        chunk_out_push = 1'b1;
-        chunk_out      = make_chunk(beat_chunk_address, 6'(beat_chunk_words) + 6'd1, 1'b0, beat_entry);
-        if (code_continues)
-          chunk_out.entry = code_entry;
-      end
+      chunk_out_push  = beat_chunk_end;
     end
   end
 
@@ -828,6 +912,7 @@ module band_buffer
       code_entry         <= '0;
       code_drop          <= 1'b0;
       code_slot_next     <= next_slot('0);
+      code_codes_next    <= next_slot('0) + 14'(CODES_BLOCK);
       code_count         <= '0;
       code_low           <= '0;
       code_chunk_words   <= '0;
@@ -850,7 +935,8 @@ module band_buffer
           code_parity    <= beat_in.page_odd;
           code_entry     <= beat_entry;
           code_drop      <= beat_drop;
-          code_slot_next <= beat_first ? page_second[beat_entry] : next_slot(code_slot_next);
+          code_slot_next  <= beat_first ? page_second[beat_entry] : next_slot(code_slot_next);
+          code_codes_next <= beat_first ? page_second_codes[beat_entry] : next_codes(code_codes_next);
           code_line_base <= beat_base;
         end
         code_low   <= beat_in.code;
@@ -858,7 +944,7 @@ module band_buffer
         if (beat_word) begin
           if (chunk_out_push) begin
             code_chunk_words   <= '0;
-            code_chunk_address <= beat_chunk_address + 23'(beat_chunk_words) + 23'd1;
+            code_chunk_address <= beat_next_address;
           end else begin
             code_chunk_words   <= beat_chunk_words + 5'd1;
             code_chunk_address <= beat_chunk_address;
@@ -1097,6 +1183,7 @@ module band_buffer
     READ_COLOR,
     READ_RECORD_CHECK,
     READ_RECORD_FETCH,
+    READ_RECORD_LOOK,
     READ_RECORD_EMIT,
     READ_PAGE_END,
     READ_ERROR,
@@ -1118,15 +1205,23 @@ module band_buffer
   logic [11:0] job_left;
   logic [9:0]  outstanding;
   logic [11:0] job_chunk;
+  logic [9:0]  outstanding_added;
   logic [11:0] run_count;
   logic [11:0] code_words;
   logic        reader_command;
   logic        reader_command_done;
   logic [36:0] reader_command_word;
 
+  // The chunk of the next read command is kept beside job_left, so that no
+  // compare sits between a command and the counts it updates
+  function automatic logic [11:0] chunk_of(input logic [11:0] left);
+    return left >= 12'(READ_CHUNK) ? 12'(READ_CHUNK) : left;
+  endfunction
+
   // Bottom line of the next record, read ahead of the record itself
   logic        look_valid;
   logic [13:0] look_bottom;
+  logic        look_below;
   logic [15:0] record_limit;
 
   // Output skid
@@ -1151,11 +1246,11 @@ module band_buffer
   // Lines the reader may take. The arbiter serves color before planes before
   // codes, and a line's codes can only be staged after its planes and color,
   // so a line whose codes are written has all its words in the SDRAM.
-  // It is registered, so the reader sees a release a cycle late.
+  // Both limits are registered before the compare, so the reader sees a
+  // release two cycles late.
   logic [14:0] read_release;
+  logic [14:0] read_code_lines;
   logic [14:0] released;
-
-  assign read_release = page_done[read_entry] ? page_lines[read_entry] : page_release[read_entry];
 
   logic        line_available;
   logic        line_last;
@@ -1167,6 +1262,8 @@ module band_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       released       <= '0;
+      read_release   <= '0;
+      read_code_lines <= '0;
       read_aborted   <= 1'b0;
       read_error     <= '0;
       read_error_lines <= '0;
@@ -1175,9 +1272,11 @@ module band_buffer
       line_last      <= 1'b0;
       page_complete  <= 1'b0;
     end else begin
-      released       <= page_code_lines[read_entry] < read_release ? page_code_lines[read_entry] : read_release;
-      line_available <= read_line_index < released;
-      line_last      <= page_color_end[read_entry] && read_line_index == page_lines[read_entry] - 15'd1;
+      read_release    <= page_done[read_entry] ? page_lines[read_entry] : page_release[read_entry];
+      read_code_lines <= page_code_lines[read_entry];
+      released        <= read_code_lines < read_release ? read_code_lines : read_release;
+      line_available  <= read_line_index < released;
+      line_last       <= page_color_end[read_entry] && read_line_index + 15'd1 == page_lines[read_entry];
       page_complete  <= page_done[read_entry] && read_line_index == page_lines[read_entry];
 
       // The reader's page, a cycle late
@@ -1193,7 +1292,6 @@ module band_buffer
 
   assign read_entry   = read_seq[1:0];
   assign out_room     = out_count <= 3'd2;
-  assign job_chunk    = job_left >= 12'(READ_CHUNK) ? 12'(READ_CHUNK) : job_left;
   assign code_words   = run_count > 12'(MAX_RUNS) ? 12'(MAX_RUNS / 2) : (run_count + 12'd1) >> 1;
   always_comb
     for (int e = 0; e < 4; e++)
@@ -1202,7 +1300,7 @@ module band_buffer
   assign fetching     = read_state == READ_PLANES || read_state == READ_CODES || read_state == READ_COLOR
                         || read_state == READ_RECORD_EMIT;
   assign mid_line     = fetching || read_state == READ_COUNT || read_state == READ_RECORD_CHECK
-                        || read_state == READ_RECORD_FETCH
+                        || read_state == READ_RECORD_FETCH || read_state == READ_RECORD_LOOK
                         || read_state == READ_RECORD_EMIT;
 
   // The writers cannot stall, so the reader waits while more than
@@ -1216,7 +1314,10 @@ module band_buffer
       write_backlog_low <= data_free >= 10'(WRITE_DEPTH - WRITE_BACKLOG);
   end
 
-  assign reader_command      = job_left != '0 && 10'(READ_DEPTH) - outstanding >= 10'(job_chunk)
+  // A read command waits for room for a whole chunk, whatever its length, so
+  // the credit check is a compare with a constant
+  assign outstanding_added  = outstanding + 10'(job_chunk);
+  assign reader_command      = job_chunk != '0 && outstanding <= 10'(READ_DEPTH - READ_CHUNK)
                                && sdram_ready && write_backlog_low;
   assign reader_command_word = {2'b10, job_address, job_chunk};
 
@@ -1283,7 +1384,7 @@ module band_buffer
       READ_RECORD_FETCH: read_fifo_pop = read_fifo_valid;
 
       READ_RECORD_CHECK: begin
-        if (look_valid ? look_bottom > read_line_index[13:0]
+        if (look_valid ? look_below
                        : (record_read == record_limit && job_left == '0))
           line_finish = 1'b1;
       end
@@ -1324,21 +1425,35 @@ module band_buffer
       color_job_pending <= 1'b0;
       job_address       <= '0;
       job_left          <= '0;
+      job_chunk         <= '0;
       outstanding       <= '0;
       look_valid        <= 1'b0;
       look_bottom       <= '0;
+      look_below        <= 1'b0;
     end else begin
       // Credit for read data in flight
-      outstanding <= outstanding + (reader_command_done ? 10'(job_chunk) : 10'd0) - 10'(read_fifo_pop);
+      case ({reader_command_done, read_fifo_pop})
+        2'b10:   outstanding <= outstanding_added;
+        2'b11:   outstanding <= outstanding_added - 10'd1;
+        2'b01:   outstanding <= outstanding - 10'd1;
+        default: ;
+      endcase
 
       if (reader_command_done) begin
         job_address <= job_address + 23'(job_chunk);
         job_left    <= job_left - job_chunk;
+        job_chunk   <= chunk_of(job_left - job_chunk);
       end else if (job_left == '0 && color_job_pending) begin
         job_address       <= read_base;
         job_left          <= 12'(COLOR_WORDS);
+        job_chunk         <= chunk_of(12'(COLOR_WORDS));
         color_job_pending <= 1'b0;
       end
+
+      // The look-ahead record's bottom against the line, kept in a register.
+      // read_line_index moves several cycles before the next check, and a
+      // new bottom waits a cycle in READ_RECORD_LOOK.
+      look_below <= look_bottom > read_line_index[13:0];
 
       case (read_state)
         READ_IDLE: begin
@@ -1365,6 +1480,7 @@ module band_buffer
             read_base   <= slot_base(read_slot);
             job_address <= slot_base(read_slot) + 23'(SLOT_FG);
             job_left    <= 12'(2 * PLANE_WORDS + 1);
+            job_chunk   <= chunk_of(12'(2 * PLANE_WORDS + 1));
             read_state  <= READ_PLANES;
           end else if (page_complete) begin
             read_state <= READ_PAGE_END;
@@ -1386,6 +1502,7 @@ module band_buffer
           if (run_count != '0) begin
             job_address <= read_base + 23'(SLOT_CODES);
             job_left    <= code_words;
+            job_chunk   <= chunk_of(code_words);
             read_left   <= code_words;
             read_state  <= READ_CODES;
           end else begin
@@ -1422,10 +1539,12 @@ module band_buffer
             if (look_valid) begin
               job_address <= {5'd0, record_read[14:0], 3'd0};
               job_left    <= 12'd8;
+              job_chunk   <= 12'd8;
               read_state  <= READ_RECORD_EMIT;
             end else if (record_read != record_limit) begin
               job_address <= {5'd0, record_read[14:0], 3'd1};
               job_left    <= 12'd1;
+              job_chunk   <= 12'd1;
               read_state  <= READ_RECORD_FETCH;
             end
           end
@@ -1435,9 +1554,12 @@ module band_buffer
           if (read_fifo_pop) begin
             look_bottom <= read_fifo_word[29:16];
             look_valid  <= 1'b1;
-            read_state  <= READ_RECORD_CHECK;
+            read_state  <= READ_RECORD_LOOK;
           end
         end
+
+        // look_below catches up with the bottom just read
+        READ_RECORD_LOOK: read_state <= READ_RECORD_CHECK;
 
         READ_RECORD_EMIT: begin
           if (read_fifo_pop) begin
@@ -1473,6 +1595,7 @@ module band_buffer
 
       if (sdram_lost) begin
         job_left          <= '0;
+        job_chunk         <= '0;
         color_job_pending <= 1'b0;
         outstanding       <= '0;
         look_valid <= 1'b0;
@@ -1588,6 +1711,8 @@ module band_buffer
       for (int e = 0; e < 4; e++) begin
         page_first[e]       <= '0;
         page_second[e]      <= next_slot('0);
+        page_codes[e]       <= 14'(CODES_BLOCK);
+        page_second_codes[e] <= next_slot('0) + 14'(CODES_BLOCK);
         page_lines[e]       <= '0;
         page_code_lines[e]  <= '0;
         page_release[e]     <= '0;
@@ -1597,7 +1722,6 @@ module band_buffer
         page_read[e]        <= '0;
       end
     end else begin
-      logic [10:0] slots;
       logic [10:0] freed;
       logic        rollback;
       logic [10:0] held;
@@ -1606,7 +1730,6 @@ module band_buffer
       logic [3:0]  abort_code [4];
       logic        stall_now;
 
-      slots           = in_use;
       freed           = '0;
       rollback        = 1'b0;
       held            = color_held;
@@ -1628,6 +1751,8 @@ module band_buffer
           page_tag[color_next_seq[1:0]]         <= color_next_seq[2];
           page_first[color_next_seq[1:0]]       <= alloc_slot;
           page_second[color_next_seq[1:0]]      <= next_slot(alloc_slot);
+          page_codes[color_next_seq[1:0]]       <= alloc_slot + 14'(CODES_BLOCK);
+          page_second_codes[color_next_seq[1:0]] <= next_slot(alloc_slot) + 14'(CODES_BLOCK);
           page_lines[color_next_seq[1:0]]       <= '0;
           page_color_end[color_next_seq[1:0]]   <= 1'b0;
           page_code_lines[color_next_seq[1:0]]  <= '0;
@@ -1648,7 +1773,6 @@ module band_buffer
       // Line allocation
       if (color_allocate) begin
         page_lines[color_entry] <= page_lines[color_entry] + 15'd1;
-        slots      = slots + 11'd1;
         held       = held + 11'd1;
         alloc_slot <= next_slot(alloc_slot);
       end
@@ -1708,8 +1832,9 @@ module band_buffer
       end
 
       // Reader progress
+      // A line and a page never finish in the same cycle (two reader states)
       if (line_finish) begin
-        freed = freed + 11'd1;
+        freed = 11'd1;
         if (read_entry == color_entry)
           held = held - 11'd1;
       end
@@ -1718,7 +1843,7 @@ module band_buffer
       if (page_finish) begin
         page_used[read_entry]     <= 1'b0;
         abort_pending[read_entry] <= 1'b0;
-        freed       = freed + finish_free;
+        freed       = finish_free;
         if (page_records[read_entry])
           record_read <= page_record_end[read_entry];
         page_finished       <= !page_aborted[read_entry];
@@ -1742,7 +1867,6 @@ module band_buffer
             page_records[e] <= 1'b0;
           end
         end
-        slots       = '0;
         freed       = '0;
         rollback    = 1'b0;
         held        = '0;
@@ -1751,7 +1875,12 @@ module band_buffer
 
       // Slots given back count a cycle later, which only delays the next page;
       // a line start sees the ring as full only with nothing on its way back.
-      in_use          <= sdram_lost ? '0 : slots - release_pending;
+      if (sdram_lost)
+        in_use <= '0;
+      else if (color_allocate)
+        in_use <= in_use_added;
+      else
+        in_use <= in_use_kept;
       release_pending <= freed + (rollback ? held : '0);
       ring_records    <= record_write - record_read;
       record_taken    <= sdram_lost || (page_finish && page_records[read_entry])
@@ -1763,6 +1892,10 @@ module band_buffer
       finish_free <= sdram_lost ? '0 : 11'(page_lines[read_entry] - read_line_index);
     end
   end
+
+  // Both counts are ready before the allocation is decided
+  assign in_use_kept  = in_use - release_pending;
+  assign in_use_added = in_use - release_pending + 11'd1;
 
   assign slots_in_use    = in_use;
   assign records_in_ring = ring_records;

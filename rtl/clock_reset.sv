@@ -345,11 +345,10 @@ module clock_reset (
     .rst_n     (core_rst_n)
   );
 
-  sync_reset sdram_reset (
-    .clk       (sdram_clk),
-    .request_n (sdram_hold_n),
-    .rst_n     (sdram_rst_n)
-  );
+  // Each band buffer releases the SDRAM reset through its own two flops in
+  // sdram_clk, beside its controller, so no SDRAM reset net crosses the die
+  // in sdram_clk
+  assign sdram_rst_n = sdram_hold_n;
 
   sync_reset ft_reset (
     .clk       (ft_clk),

@@ -85,12 +85,19 @@ module sdram_controller #(
     return value;
   endfunction
 
+  // The flags come from the count before the step, so no compare waits on
+  // the decrement
   function automatic wait_t wait_step(input logic [3:0] count);
     wait_t next;
     next.count = count == '0 ? '0 : count - 4'd1;
-    next.ok    = next.count == '0;
-    next.soon  = next.count <= 4'd1;
+    next.ok    = count <= 4'd1;
+    next.soon  = count <= 4'd2;
     return next;
+  endfunction
+
+  // The row after the current one is needed when the words left run past it
+  function automatic logic row_crossing(input logic [12:0] words_after);
+    return !words_after[12] && words_after != '0;
   endfunction
 
   // Init
@@ -104,6 +111,7 @@ module sdram_controller #(
 
   init_state_t state;
   logic [14:0] init_count;
+  logic        init_done;
   logic [1:0]  init_refreshes;
 
   // Current command
@@ -118,6 +126,7 @@ module sdram_controller #(
   logic        stale;
   logic        current_small;
   logic [12:0] after_row;
+  logic        crossing;
   logic [13:0] next_block;
   logic        next_hit;
   logic        head_hit;
@@ -147,7 +156,13 @@ module sdram_controller #(
   logic [3:0]  slow_command;
   logic [1:0]  slow_bank;
   logic [12:0] slow_address;
-  logic        slow_all;
+
+  // The slow command decoded as it is registered, one flag a bank, so the
+  // timing rules do not decode it again
+  logic [3:0]  slow_activate;
+  logic [3:0]  slow_close;
+  logic        slow_refresh;
+  logic        slow_mode;
 
   logic [1:0]  current_bank;
   logic [11:0] current_row;
@@ -174,7 +189,7 @@ module sdram_controller #(
   logic        data_valid;
   logic [31:0] data_head;
   logic        data_second_valid;
-  logic [31:0] data_slot [2];
+  logic [1:0][31:0] data_slot;
   logic        data_write_slot;
   logic        data_read_slot;
   logic        data_take;
@@ -223,7 +238,7 @@ module sdram_controller #(
     if (load || !head_valid) begin
       head_small      <= head_input[11:0] <= 12'(PREPARE_WORDS);
       head_last       <= head_input[11:0] == 12'd1;
-      head_after_row  <= {1'b0, head_input[11:0]} - (13'd512 - {4'd0, head_input[20:12]});
+      head_after_row  <= 13'(head_input[11:0]) + 13'(head_input[20:12]) - 13'd512;
       head_next_block <= head_input[34:21] + 14'd1;
     end
     if (command_valid && command_ready && (second_valid || (head_valid && !load)))
@@ -250,7 +265,6 @@ module sdram_controller #(
   // --------------------------------------------------------------------------
   // Slow commands, decided a cycle before they go
 
-  logic        crossing;
   logic        prepare;
   logic [1:0]  prepare_bank;
   logic [11:0] prepare_row;
@@ -283,7 +297,6 @@ module sdram_controller #(
   logic        candidate_precharge;
   logic [1:0]  candidate_bank;
   logic [11:0] candidate_row;
-  assign crossing          = !after_row[12] && after_row != '0;
   assign prepare_bank_next = crossing ? next_block[1:0] : head_command[22:21];
   assign prepare_row_next  = crossing ? next_block[13:2] : head_command[34:23];
   assign prepare_hit       = crossing ? next_hit : head_hit;
@@ -300,18 +313,18 @@ module sdram_controller #(
 
     case (state)
       INIT_PRECHARGE: begin
-        decide         = init_count == '0;
+        decide         = init_done;
         decide_command = CMD_PRECHARGE;
         decide_all     = 1'b1;
       end
 
       INIT_REFRESH: begin
-        decide         = init_count == '0;
+        decide         = init_done;
         decide_command = CMD_REFRESH;
       end
 
       INIT_MODE: begin
-        decide         = init_count == '0;
+        decide         = init_done;
         decide_command = CMD_MODE;
         decide_bank    = 2'd0;
         decide_address = MODE;
@@ -346,7 +359,7 @@ module sdram_controller #(
   logic        init_go;
 
   // An init command goes when its wait is over, the same test as its decision
-  assign init_go = init_count == '0 && !slow_valid;
+  assign init_go = init_done && !slow_valid;
 
   assign word_next = current_address + 23'd1;
 
@@ -354,13 +367,17 @@ module sdram_controller #(
     if (!rst_n) begin
       state          <= INIT_WAIT;
       init_count     <= 15'(INIT_CYCLES);
+      init_done      <= INIT_CYCLES == 0;
       init_refreshes <= '0;
       initialized    <= 1'b0;
       slow_valid     <= 1'b0;
       slow_command   <= CMD_NOP;
       slow_bank      <= '0;
       slow_address   <= '0;
-      slow_all       <= 1'b0;
+      slow_activate  <= '0;
+      slow_close     <= '0;
+      slow_refresh   <= 1'b0;
+      slow_mode      <= 1'b0;
       current_valid  <= 1'b0;
       current_write  <= 1'b0;
       current_address <= '0;
@@ -372,6 +389,7 @@ module sdram_controller #(
       stale          <= 1'b1;
       current_small  <= 1'b0;
       after_row      <= '0;
+      crossing       <= 1'b0;
       next_block     <= '0;
       next_hit       <= 1'b0;
       head_hit       <= 1'b0;
@@ -434,38 +452,38 @@ module sdram_controller #(
       open_after = bank_open;
       for (int b = 0; b < 4; b++)
         row_after[b] = bank_row[b];
-      if (slow_valid) begin
-        case (slow_command)
-          CMD_ACTIVE: begin
-            open_after[slow_bank] = 1'b1;
-            row_after[slow_bank]  = slow_address[11:0];
-            rcd_next[slow_bank]   = wait_start(T_RCD);
-            ras_next[slow_bank]   = wait_start(T_RAS);
-            rc_next[slow_bank]    = wait_start(T_RC);
-            rrd_next              = wait_start(T_RRD);
-          end
-          CMD_PRECHARGE: begin
-            for (int b = 0; b < 4; b++) begin
-              if (slow_all || slow_bank == 2'(b)) begin
-                open_after[b] = 1'b0;
-                rp_next[b]    = wait_start(T_RP);
-              end
-            end
-          end
-          CMD_REFRESH: begin
-            command_next = wait_start(T_RFC);
-            for (int b = 0; b < 4; b++)
-              rc_next[b] = wait_start(T_RFC);
-          end
-          CMD_MODE: command_next = wait_start(T_MRD);
-          default: ;
-        endcase
+      for (int b = 0; b < 4; b++) begin
+        if (slow_activate[b]) begin
+          open_after[b] = 1'b1;
+          row_after[b]  = slow_address[11:0];
+          rcd_next[b]   = wait_start(T_RCD);
+          ras_next[b]   = wait_start(T_RAS);
+          rc_next[b]    = wait_start(T_RC);
+          rrd_next      = wait_start(T_RRD);
+        end
+        if (slow_close[b]) begin
+          open_after[b] = 1'b0;
+          rp_next[b]    = wait_start(T_RP);
+        end
       end
+      if (slow_refresh) begin
+        command_next = wait_start(T_RFC);
+        for (int b = 0; b < 4; b++)
+          rc_next[b] = wait_start(T_RFC);
+      end
+      if (slow_mode)
+        command_next = wait_start(T_MRD);
+      // A write keeps the soon flag of its bank. With tWR of two cycles the
+      // count it starts is one that soon already covers, and this keeps the
+      // PRECHARGE flags below off the word decision.
       if (issue_word) begin
-        if (current_write)
-          wr_next[current_bank] = wait_start(T_WR);
-        else
+        if (current_write) begin
+          wr_next[current_bank].count = wait_start(T_WR).count;
+          wr_next[current_bank].ok    = wait_start(T_WR).ok;
+          wr_next[current_bank].soon  = wr_next[current_bank].soon && wait_start(T_WR).soon;
+        end else begin
           turn_next = wait_start(READ_TO_WRITE);
+        end
       end
 
       bank_open    <= open_after;
@@ -521,7 +539,13 @@ module sdram_controller #(
       slow_command <= decide && !slow_valid ? decide_command : CMD_NOP;
       slow_bank    <= decide_bank;
       slow_address <= decide_address;
-      slow_all     <= decide_all;
+      for (int b = 0; b < 4; b++) begin
+        slow_activate[b] <= decide && !slow_valid && decide_command == CMD_ACTIVE && decide_bank == 2'(b);
+        slow_close[b]    <= decide && !slow_valid && decide_command == CMD_PRECHARGE
+                            && (decide_all || decide_bank == 2'(b));
+      end
+      slow_refresh <= decide && !slow_valid && decide_command == CMD_REFRESH;
+      slow_mode    <= decide && !slow_valid && decide_command == CMD_MODE;
 
       // Current command, its row and the rows that follow it
       if (load) begin
@@ -532,6 +556,7 @@ module sdram_controller #(
         current_last    <= head_last;
         current_small   <= head_small;
         after_row       <= head_after_row;
+        crossing        <= row_crossing(head_after_row);
         next_block      <= head_next_block;
       end else if (issue_word) begin
         current_address <= word_next;
@@ -542,6 +567,7 @@ module sdram_controller #(
           current_valid <= 1'b0;
         if (row_end) begin
           after_row  <= after_row - 13'd512;
+          crossing   <= row_crossing(after_row - 13'd512);
           next_block <= next_block + 14'd1;
         end
       end
@@ -559,7 +585,7 @@ module sdram_controller #(
 
       // Flags of the word path for the next cycle
       current_ready <= rcd_wait[current_bank].soon
-                       && !(slow_valid && slow_command == CMD_ACTIVE && slow_bank == current_bank);
+                       && !slow_activate[current_bank];
       word_blocked  <= state != RUN || (decide && !slow_valid) || refresh_due
                        || (state == RUN && refresh_timer == 11'(REFRESH_INTERVAL));
       stale       <= slow_valid || (issue_word && row_end)
@@ -571,26 +597,30 @@ module sdram_controller #(
         if (refresh_timer == 11'(REFRESH_INTERVAL))
           refresh_due <= 1'b1;
       end
-      if (slow_valid && slow_command == CMD_REFRESH && state == RUN) begin
+      if (slow_refresh && state == RUN) begin
         refresh_due   <= 1'b0;
         refresh_timer <= '0;
       end
 
       // Init sequence
-      if (init_count != '0)
+      if (init_count != '0) begin
         init_count <= init_count - 15'd1;
+        init_done  <= init_count == 15'd1;
+      end
       case (state)
-        INIT_WAIT: if (init_count == '0) state <= INIT_PRECHARGE;
+        INIT_WAIT: if (init_done) state <= INIT_PRECHARGE;
         INIT_PRECHARGE: begin
           if (init_go) begin
             state      <= INIT_REFRESH;
             init_count <= 15'(T_RP + 1);
+            init_done  <= 1'b0;
           end
         end
         INIT_REFRESH: begin
           if (init_go) begin
             init_refreshes <= init_refreshes + 2'd1;
             init_count     <= 15'(T_RFC + 1);
+            init_done      <= 1'b0;
             if (init_refreshes == 2'd1)
               state <= INIT_MODE;
           end

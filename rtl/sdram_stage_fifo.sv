@@ -18,6 +18,11 @@ module sdram_stage_fifo #(
   logic [WIDTH-1:0]      memory [1 << DEPTH_LOG2];
   logic [DEPTH_LOG2-1:0] write_pointer;
   logic [DEPTH_LOG2-1:0] read_pointer;
+  logic [DEPTH_LOG2:0]   count_up;
+  logic [DEPTH_LOG2:0]   count_down;
+
+  assign count_up   = count + 1'b1;
+  assign count_down = count - 1'b1;
 
   always_ff @(posedge clk) begin
     if (push)
@@ -38,7 +43,12 @@ module sdram_stage_fifo #(
         write_pointer <= write_pointer + 1'b1;
       if (pop)
         read_pointer <= read_pointer + 1'b1;
-      count <= count + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(pop);
+
+      // Both counts are ready before push and pop are known
+      if (push && !pop)
+        count <= count_up;
+      else if (pop && !push)
+        count <= count_down;
     end
   end
 
