@@ -354,20 +354,12 @@ module band_buffer
   // The engine works on the window stream's page or finishes the one before.
   // parity_seq holds the page of each parity among those two, so it changes
   // only when the window stream starts a page.
-  logic [2:0]  parity_seq [2];
-  logic [2:0]  parity_seq_next [2];
+  logic [1:0][2:0] parity_seq;
+  logic [1:0][2:0] parity_seq_next;
 
   assign engine_seq   = parity_seq[eng_page_odd];
   assign engine_entry = engine_seq[1:0];
   assign engine_valid = page_used[engine_entry] && page_tag[engine_entry] == engine_seq[2];
-
-  function automatic logic [1:0] entry_of(input logic odd);
-    return parity_seq[odd][1:0];
-  endfunction
-
-  function automatic logic entry_valid(input logic odd);
-    return page_used[parity_seq[odd][1:0]] && page_tag[parity_seq[odd][1:0]] == parity_seq[odd][2];
-  endfunction
 
   // Latest color page of each parity
   logic [1:0]  color_seq;
@@ -993,6 +985,7 @@ module band_buffer
   // --------------------------------------------------------------------------
   // Records and page done
 
+  logic [2:0]  record_seq;
   logic [1:0]  record_entry;
   logic        record_drop;
   logic        record_full;
@@ -1003,8 +996,10 @@ module band_buffer
   logic [2:0]  done_word;
   logic        done_finish;
 
-  assign record_entry   = entry_of(rec_page_odd);
-  assign record_drop    = !entry_valid(rec_page_odd) || page_aborted[record_entry];
+  assign record_seq     = parity_seq[rec_page_odd];
+  assign record_entry   = record_seq[1:0];
+  assign record_drop    = !(page_used[record_entry] && page_tag[record_entry] == record_seq[2])
+                          || page_aborted[record_entry];
   assign record_full    = ring_records == 16'(RECORD_RING) && !record_taken;
   assign record_request = rec_valid && !record_drop && !record_full && sdram_ready;
 

@@ -435,6 +435,7 @@ module sdram_controller #(
       wait_t       rrd_next;
       wait_t       turn_next;
       wait_t       command_next;
+      wait_t       write_wait;
 
       // Timing rules run down
       rrd_next     = wait_step(rrd_wait.count);
@@ -478,9 +479,9 @@ module sdram_controller #(
       // PRECHARGE flags below off the word decision.
       if (issue_word) begin
         if (current_write) begin
-          wr_next[current_bank].count = wait_start(T_WR).count;
-          wr_next[current_bank].ok    = wait_start(T_WR).ok;
-          wr_next[current_bank].soon  = wr_next[current_bank].soon && wait_start(T_WR).soon;
+          write_wait            = wait_start(T_WR);
+          write_wait.soon       = write_wait.soon && wr_next[current_bank].soon;
+          wr_next[current_bank] = write_wait;
         end else begin
           turn_next = wait_start(READ_TO_WRITE);
         end
