@@ -12,8 +12,10 @@ about the pins. The scripts stayed in the build folder because of
 `--timing-allow-fail`.
 
 The figures before the work come from commit faf4c58 and those after it
-from commit 3904aab. The layer builder was
-not changed, so its figures from faf4c58 hold for 3904aab too.
+from commit ac5b98d, with those of 3904aab beside them. The two hold the
+same logic (ac5b98d only rewrites three constructs that Icarus does not
+take), so the spread between them is what placement alone does. The layer
+builder was not changed, so its figures from faf4c58 hold for ac5b98d too.
 
 ## Causes and fixes
 
@@ -77,14 +79,21 @@ setup     0.29  1.96 Source read_fifo.write_sync_rst_TRELLIS_FF_Q.LSR
 
 Band buffer, MHz (target 120 for core_clk, 175 for sdram_clk):
 
-| Placer, seed | core_clk before | core_clk after | sdram_clk before | sdram_clk after |
-|---|---|---|---|---|
-| heap 1 | 87.7 | 115.1 | 157.6 | 177.9 |
-| heap 2 | 89.8 | 106.3 | 160.4 | 179.7 |
-| heap 3 | 93.2 | 105.0 | 146.3 | 177.8 |
-| heap 4 | 94.8 | 106.2 | 160.3 | 175.5 |
-| static 1 | | 115.5 | | 191.7 |
-| static 2 | | 116.0 | | 177.8 |
+| Placer, seed | core_clk faf4c58 | core_clk 3904aab | core_clk ac5b98d | sdram_clk faf4c58 | sdram_clk 3904aab | sdram_clk ac5b98d |
+|---|---|---|---|---|---|---|
+| heap 1 | 87.7 | 115.1 | 100.7 | 157.6 | 177.9 | 160.6 |
+| heap 2 | 89.8 | 106.3 | 106.9 | 160.4 | 179.7 | 172.2 |
+| heap 3 | 93.2 | 105.0 | 106.9 | 146.3 | 177.8 | 175.4 |
+| heap 4 | 94.8 | 106.2 | 108.6 | 160.3 | 175.5 | 173.1 |
+| static 1 | | 115.5 | 108.0 | | 191.7 | 187.8 |
+| static 2 | | 116.0 | 112.2 | | 177.8 | 189.8 |
+| static 3 | | | 111.2 | | | 182.5 |
+| static 4 | | | 107.0 | | | 189.2 |
+
+With the static placer the SDRAM domain of ac5b98d meets 175 MHz on all
+four seeds, by 7 to 15 MHz. With the heap placer it meets it on one seed
+of ac5b98d and on all four of 3904aab, so on that placer it is not a
+robust pass.
 
 The layer builder (faf4c58, unchanged since) reached 128.4, 126.4, 129.0
 and 129.6 MHz on heap seeds 1 to 4, so it meets 120 MHz on all four. The
@@ -95,36 +104,45 @@ units.
 | Band buffer (synth_ecp5) | LUT4 | CCU2C | Flip-flops | DP16KD | TRELLIS_DPR16X4 |
 |---|---|---|---|---|---|
 | before | 4,738 | 477 | 2,359 | 2 | 140 |
-| after | 4,914 | 490 | 2,635 | 2 | 140 |
+| after (ac5b98d) | 4,847 | 490 | 2,635 | 2 | 140 |
 
-Worst paths after, from the reports:
+Worst paths after, from the reports (the cell names are the ones Yosys
+made up, so each line says what the path does):
 
 ```
-sdram_clk, heap 4: clk-to-q 4.10 write_fifo.memory.0.0.DOB -> setup 5.70 write_stage_data (4.10 logic, 1.60 routing)
-core_clk, heap 3:  out_skid count -> reader and page table -> 9.53 ns (2.02 logic, 7.51 routing)
-core_clk, heap 4:  color writer pixel decision -> color chunk FIFO -> 9.41 ns (2.03 logic, 7.39 routing)
+3904aab heap 4, sdram_clk: write_fifo.memory.0.0.DOB clk-to-q 4.10 -> write_stage_data setup at 5.70 ns (1.60 routing)
+ac5b98d heap 2, sdram_clk: write_fifo read side fetch -> block RAM read port, 5.81 ns (4.24 routing)
+ac5b98d heap 1, sdram_clk: controller refresh and slow command decision, 6.22 ns (1.60 logic, 4.62 routing)
+3904aab heap 4, core_clk: color writer pixel decision -> color chunk FIFO, 9.41 ns (2.03 logic, 7.39 routing)
+ac5b98d heap 1, core_clk: code chunk FIFO -> reader output skid, 9.93 ns (2.02 logic, 7.91 routing)
 ```
 
 ## What is not met or not checked
 
-core_clk in the band buffer misses 120 MHz. The best seed reaches 116.0 MHz
-and the heap seeds 105 to 115 MHz. Three attempts went into it: the code
+core_clk in the band buffer misses 120 MHz. On ac5b98d the seeds reach 100.7
+to 112.2 MHz, and the best figure of the same logic is 116.0 MHz (3904aab,
+static seed 2). Three attempts went into it: the code
 writer's compares and address adders, the reader's credit, counts and
 record check, and the color writer's line flags with the page table's
 parallel counts. A fourth, which gave each stage FIFO a registered room
 flag in place of its count compare, reached 99.3 and 104.5 MHz on heap
-seeds 1 and 3 and was not kept. What limits it now is routing, three
+seeds 1 and 3 and was not kept. A fifth, which put the color and plane
+chunks through a register on their way to their FIFOs as the code chunks
+already go, reached 110.0 and 117.2 MHz on heap seeds 1 and 2 and was not
+kept either, because it moves when the writers see their FIFOs fill. What
+limits it now is routing, three
 quarters of each worst path, through cones of eight to ten LUTs that join
 the stage FIFO counts, the page table's four-entry arrays and the arbiter.
 
-sdram_clk meets 175 MHz on all four heap seeds, but with little margin. The
-block RAM's clock to output leaves about 1.5 ns for the route to the first
-register, and on earlier netlists the FIFO's own fetch logic into the read
-port of that RAM (inside `async_fifo`, which was not changed) reached
-5.8 ns.
+On the heap placer sdram_clk is close to 175 MHz and moves with placement.
+The block RAM's clock to output leaves about 1.5 ns for the route to the first
+register, and the FIFO's own fetch logic into the read port of that RAM
+(inside `async_fifo`, which was not changed) reaches 5.8 ns.
 
-Not run: a whole-design place and route, so the routed crossing delays and
-the per-side SDRAM reset are not yet checked on the full die; the
-top-level testbench with the new reset wiring; the band unit testbench under
-Icarus. The band testbench was seen to fail on a corrupted expected word
-(`--corrupt`, case short: word 3402 caught).
+The band unit testbench passes all 11 cases under Verilator on every commit
+here, and case short under Icarus on ac5b98d. It was seen to fail on a
+corrupted expected word (`--corrupt`, case short, word 3402 caught). The
+top-level tests lint, pages and core_reset pass on 3904aab with the new
+reset wiring, and the whole design still synthesizes (39,292 LUT4, 178
+DP16KD). Icarus runs of the other band cases and the other top-level tests
+were not made.
