@@ -44,7 +44,7 @@ def run(*arguments):
 class CrossingTable(unittest.TestCase):
     def test_interface_table(self):
         crossings, periods = pnr_crossings.read_crossings()
-        self.assertEqual([crossing["number"] for crossing in crossings], [str(n) for n in range(1, 19)])
+        self.assertEqual([crossing["number"] for crossing in crossings], [str(n) for n in range(1, 21)])
         self.assertAlmostEqual(periods["sdram_clk"], 7.5, places=2)
         by_number = {crossing["number"]: crossing for crossing in crossings}
         self.assertEqual((by_number["8"]["source"], by_number["8"]["structure"]), ("core_clk", "as 5 to 7"))
@@ -72,7 +72,7 @@ class Reports(unittest.TestCase):
         result = run(os.path.join(CASES, "good.json"))
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("| core_clk | front_sclk | 1 | 25.00 | 20.00 |", result.stdout)
-        self.assertIn("| core_clk | sdram_clk | 5, 6, 7, 8 | 7.50 | 7.49 |", result.stdout)
+        self.assertIn("| core_clk | sdram_clk | 5, 6, 7, 8, 19 | 7.50 | 7.49 |", result.stdout)
         self.assertIn("- sdram_clk -> <async>: 6.40 ns", result.stdout)
         self.assertNotIn("| core_clk | core_clk |", result.stdout)
         self.assertIn("crossings: every pair within its bound", result.stdout)

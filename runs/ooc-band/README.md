@@ -1,0 +1,148 @@
+# Band buffer, SDRAM controller and layer builder out of context
+
+The band buffer (with its SDRAM controller, crossing FIFOs and stage FIFOs)
+and the layer builder were each synthesized alone with `synth_ecp5` and
+placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--out-of-context --seed N --timing-allow-fail`. A pre-pack script set
+core_clk (`clk`) to 120 MHz and `sdram_clk` to 175 MHz, a third above 90 and
+133.33 MHz, so both domains were timed in one run. An out-of-context run has
+no I/O cells, so `sdram_phy` was replaced in the build folder by a stand-in
+that puts the same signals through fabric flops, and the figures say nothing
+about the pins. The scripts stayed in the build folder because of
+`--timing-allow-fail`.
+
+The figures before the work come from commit faf4c58 and those after it
+from commit ac5b98d, with those of 3904aab beside them. The two hold the
+same logic (ac5b98d only rewrites three constructs that Icarus does not
+take), so the spread between them is what placement alone does. The layer
+builder was not changed, so its figures from faf4c58 hold for ac5b98d too.
+
+## Causes and fixes
+
+In the band's core_clk logic the worst paths were decision cones that ran
+through carry chains. The code writer compared each beat's line with the
+current line and worked out the next slot and the chunk address behind it,
+the reader checked its read credit with a subtract and compare and then
+updated three counts with chained adders, the record check compared the
+look-ahead record's bottom line on its way into the page table, and the
+page table's slot counts added the allocation and the release in series.
+We moved each compare or add off the decision. The beat's line is compared
+as the beat enters its buffer, the next slot and the code block of each page
+are kept in registers, the read credit is checked against a whole chunk with
+the chunk size in a register, the counts are picked from values worked out in
+parallel, the record compare and the release limits are registered (the
+reader spends one more cycle per fetched record and sees a release two
+cycles after it happens), the first and last pixel of a color line are flags,
+and the page of each parity is a register. The stage FIFO counts are picked
+from precomputed values in the same way. Each step kept the band unit
+testbench passing (11 cases against the model's packets, 20 controller
+seeds with the SDRAM model's timing checks).
+
+In the sdram_clk domain the write data left the FIFO's block RAM (4.1 to
+4.3 ns clock to output) into a mux in front of the controller's data
+register, and the controller's timing rules decoded the slow command and
+subtracted before comparing. The write data now goes from the RAM into a
+register of its own and then into two slots with no mux, each wait flag
+comes from the count before the step, the row crossing and the init count
+are registered, and the slow command is decoded into one flag a bank when
+it is registered.
+
+The 7.80 ns core_clk to sdram_clk crossing of the first whole-design run
+was not a pointer or data path. Each crossing FIFO holds both its sides in
+the AND of the two domain resets, so the core reset from `clock_reset`
+reached the sdram_clk synchronizer flops of the FIFO on the far side of the
+die through two LUTs (heap seed 2, from that run's log):
+
+```
+clk-to-q  0.40  0.40 Source clocks.core_reset.first_TRELLIS_FF_DI.Q
+routing   4.28  4.67 Net clocks.core_reset.first_TRELLIS_FF_DI_Q (25,85) -> (88,52)
+routing   2.23  7.08 Net ... (88,52) -> (119,67)
+setup     0.29  7.80 Sink g_sides.back.band.read_fifo.write_sync_rst_TRELLIS_FF_Q.LSR
+```
+
+The band buffer now gives its FIFOs a release of the core reset from two
+flops of their own, so that path starts beside the FIFOs. The SDRAM reset
+leaves `clock_reset` as a ref_clk level and each band buffer releases it
+through its own two flops, so no sdram_clk reset net crosses the die
+between the two SDRAMs. The Gray pointer and data paths were already
+registered on both sides. Out of context the worst crossing paths are now
+these reset paths (1.5 to 1.9 ns each way):
+
+```
+clk-to-q  0.40  0.40 Source fifo_reset_pipe_TRELLIS_FF_DI.Q
+routing   0.66  1.05 Net fifo_reset_pipe_TRELLIS_FF_DI_Q[0] (19,12) -> (20,12)
+routing   0.44  1.67 Net fifo_reset_pipe_TRELLIS_FF_DI_Q_LUT4_C_Z (20,12) -> (21,12)
+setup     0.29  1.96 Source read_fifo.write_sync_rst_TRELLIS_FF_Q.LSR
+```
+
+## Figures
+
+Band buffer, MHz (target 120 for core_clk, 175 for sdram_clk):
+
+| Placer, seed | core_clk faf4c58 | core_clk 3904aab | core_clk ac5b98d | sdram_clk faf4c58 | sdram_clk 3904aab | sdram_clk ac5b98d |
+|---|---|---|---|---|---|---|
+| heap 1 | 87.7 | 115.1 | 100.7 | 157.6 | 177.9 | 160.6 |
+| heap 2 | 89.8 | 106.3 | 106.9 | 160.4 | 179.7 | 172.2 |
+| heap 3 | 93.2 | 105.0 | 106.9 | 146.3 | 177.8 | 175.4 |
+| heap 4 | 94.8 | 106.2 | 108.6 | 160.3 | 175.5 | 173.1 |
+| static 1 | | 115.5 | 108.0 | | 191.7 | 187.8 |
+| static 2 | | 116.0 | 112.2 | | 177.8 | 189.8 |
+| static 3 | | | 111.2 | | | 182.5 |
+| static 4 | | | 107.0 | | | 189.2 |
+
+With the static placer the SDRAM domain of ac5b98d meets 175 MHz on all
+four seeds, by 7 to 15 MHz. With the heap placer it meets it on one seed
+of ac5b98d and on all four of 3904aab, so on that placer it is not a
+robust pass.
+
+The layer builder (faf4c58, unchanged since) reached 128.4, 126.4, 129.0
+and 129.6 MHz on heap seeds 1 to 4, so it meets 120 MHz on all four. The
+static placer was stopped on it after about ten minutes with block RAM
+overlap still at 43%, as the earlier out-of-context record found for other
+units.
+
+| Band buffer (synth_ecp5) | LUT4 | CCU2C | Flip-flops | DP16KD | TRELLIS_DPR16X4 |
+|---|---|---|---|---|---|
+| before | 4,738 | 477 | 2,359 | 2 | 140 |
+| after (ac5b98d) | 4,847 | 490 | 2,635 | 2 | 140 |
+
+Worst paths after, from the reports (the cell names are the ones Yosys
+made up, so each line says what the path does):
+
+```
+3904aab heap 4, sdram_clk: write_fifo.memory.0.0.DOB clk-to-q 4.10 -> write_stage_data setup at 5.70 ns (1.60 routing)
+ac5b98d heap 2, sdram_clk: write_fifo read side fetch -> block RAM read port, 5.81 ns (4.24 routing)
+ac5b98d heap 1, sdram_clk: controller refresh and slow command decision, 6.22 ns (1.60 logic, 4.62 routing)
+3904aab heap 4, core_clk: color writer pixel decision -> color chunk FIFO, 9.41 ns (2.03 logic, 7.39 routing)
+ac5b98d heap 1, core_clk: code chunk FIFO -> reader output skid, 9.93 ns (2.02 logic, 7.91 routing)
+```
+
+## What is not met or not checked
+
+core_clk in the band buffer misses 120 MHz. On ac5b98d the seeds reach 100.7
+to 112.2 MHz, and the best figure of the same logic is 116.0 MHz (3904aab,
+static seed 2). Three attempts went into it: the code
+writer's compares and address adders, the reader's credit, counts and
+record check, and the color writer's line flags with the page table's
+parallel counts. A fourth, which gave each stage FIFO a registered room
+flag in place of its count compare, reached 99.3 and 104.5 MHz on heap
+seeds 1 and 3 and was not kept. A fifth, which put the color and plane
+chunks through a register on their way to their FIFOs as the code chunks
+already go, reached 110.0 and 117.2 MHz on heap seeds 1 and 2 and was not
+kept either, because it moves when the writers see their FIFOs fill. What
+limits it now is routing, three
+quarters of each worst path, through cones of eight to ten LUTs that join
+the stage FIFO counts, the page table's four-entry arrays and the arbiter.
+
+On the heap placer sdram_clk is close to 175 MHz and moves with placement.
+The block RAM's clock to output leaves about 1.5 ns for the route to the first
+register, and the FIFO's own fetch logic into the read port of that RAM
+(inside `async_fifo`, which was not changed) reaches 5.8 ns.
+
+The band unit testbench passes all 11 cases under Verilator on every commit
+here, and case short under Icarus on ac5b98d. It was seen to fail on a
+corrupted expected word (`--corrupt`, case short, word 3402 caught). The
+top-level tests lint, pages and core_reset pass on 3904aab with the new
+reset wiring, and the whole design still synthesizes (39,292 LUT4, 178
+DP16KD). Icarus runs of the other band cases and the other top-level tests
+were not made.
