@@ -42,6 +42,8 @@ def read_run(folder):
         clocks[clock_name(match.group(1))] = None
     for match in FREQUENCY.finditer(text):
         clocks[clock_name(match.group(1))] = (float(match.group(2)), float(match.group(4)), match.group(3))
+    # nextpnr prints the hold count only when it is not zero, so a routed log
+    # without the line is read as no violation
     holds = [int(count) for count in HOLD_COUNT.findall(text)]
     hold_errors = len(re.findall(r"ERROR: Hold(/min)? time violation", text))
     utilisation = {}
@@ -93,7 +95,8 @@ def main():
                 cells.append(f"{run['clocks'][name][0]:.1f} {run['clocks'][name][2]}")
         print(f"| {name} | {target} | " + " | ".join(cells) + " |")
     print("| hold violations | 0 | " + " | ".join(
-        "?" if run["holds"] is None and not run["hold_errors"] else str(max(run["holds"] or 0, run["hold_errors"]))
+        "none printed" if run["holds"] is None and not run["hold_errors"]
+        else str(max(run["holds"] or 0, run["hold_errors"]))
         for run in runs) + " |")
     print("| routed, exit 0 | yes | " + " | ".join(
         f"{'yes' if run['routed'] else 'no'}, {run['status']}" for run in runs) + " |")
