@@ -95,7 +95,7 @@ First review
        components, and a 16-bit color delay in the window engine. The
        specification counts the block RAM of every unit.
      - Block RAM derivation in the specification. Synthesis of the whole
-       design at 007f733 uses 178 of 208 EBR.
+       design uses 180 of 208 EBR (synthesis for the third place and route).
    * - R6
      - The page-end drain ignored the next page's writes, which leave 245 or
        210 MB/s for reading, so the drain takes up to 103 ms, not 66.
@@ -138,8 +138,11 @@ First review
        resets, both ports stay not ready until both are out of reset, and
        writers restart at a packet boundary.
      - Receiver unit testbench: sensor and core resets in mid-line with an
-       access in the first cycle after. Top-level core_reset and soft_reset
-       pass in CI. link_reset fails and is a listed miss.
+       access in the first cycle after. Top-level core_reset, soft_reset,
+       link_reset, link_reset_late and link_page_end pass in CI. link_reset
+       sends one register read that waits in the bridge through the reset
+       and another at the rising edge of the bridge reset, and checks that
+       no bridge strobe is low while the link is in reset.
    * - R10
      - A one-pixel checkerboard has 2,560 runs and 5,119 overlaps a line. At
        two cycles an operation the loop takes 10,238 of 11,664 cycles, so the
@@ -182,8 +185,8 @@ Second reading
        decision and read after their bottom line. The band traffic and the
        drain include them, and line slots run out first on text pages.
      - Band protocol model (record ring read after the bottom line's mask).
-       Band unit testbench case with a stalled consumer: written, not yet
-       passing.
+       Band unit testbench cases stalled and host_stall, with a stalled
+       consumer, pass in CI.
    * - S3
      - A bridge reset in mid-packet leaves the host expecting the rest of a
        packet that never comes, and it loses packet framing for good.
@@ -191,8 +194,12 @@ Second reading
      - After every link restart, the link sends 2,048 zero words (a zero
        header is a one-word filler) and a restart packet that voids any
        partial packet.
-     - Top-level case link_reset: it fails (the bridge model sees a word
-       that the link did not send) and is a listed miss.
+     - Top-level cases link_reset (bridge clock stopped after the sixth mask
+       line), link_reset_late (after the tenth, with 20% stalls) and
+       link_page_end (stopped as a page end enters the link, four pages
+       after it): the host drops the cut packet at the restart packet, open
+       pages end with error 7 giving the lines the host holds, and the pages
+       after them are whole. All three pass in CI.
    * - S4
      - Tickets held over from page 1 leave page 2 short, so page 2 takes early
        decisions that it would not take alone, and the output differs from
