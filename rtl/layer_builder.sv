@@ -79,39 +79,45 @@ module layer_builder
     return {kind, side, page, line, length};
   endfunction
 
-  // Input skid, with its head always in the first register
-  logic [35:0] skid [4];
+  // Input skid, with its head always in the first register. Each entry
+  // carries its tag decoded one-hot (tags above 8 leave it clear), so that
+  // the intake decisions start from single flops.
+  logic [40:0] skid [4];
   logic [2:0]  skid_count;
   logic        skid_valid;
-  logic [3:0]  head_tag;
+  logic [8:0]  head_kind;
   logic [31:0] head_word;
   logic        head_pop;
   logic        skid_push;
+  logic [40:0] skid_entry;
 
   assign line_ready = skid_count <= 3'd2;
   assign skid_push  = line_valid && line_ready;
-  assign skid_valid = skid_count != '0;
-  assign head_tag   = skid[0][35:32];
+  assign head_kind  = skid[0][40:32];
   assign head_word  = skid[0][31:0];
+  assign skid_entry = {9'(line_tag <= 4'd8 ? 9'd1 << line_tag : 9'd0), line_word};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (head_pop) begin
         if (skid_push && 3'(i) == skid_count - 3'd1)
-          skid[i] <= {line_tag, line_word};
+          skid[i] <= skid_entry;
         else if (i < 3)
           skid[i] <= skid[i + 1];
       end else if (skid_push && 3'(i) == skid_count) begin
-        skid[i] <= {line_tag, line_word};
+        skid[i] <= skid_entry;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       skid_count <= '0;
-    else
+      skid_valid <= 1'b0;
+    end else begin
       skid_count <= skid_count + 3'(skid_push) - 3'(head_pop);
+      skid_valid <= skid_push || skid_count > 3'd1 || (skid_count == 3'd1 && !head_pop);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -135,8 +141,9 @@ module layer_builder
   logic        line_last;
   logic        line_odd;
   logic        planes_loaded;
-  logic [11:0] run_total;
+  logic [8:0]  plane_address;
   logic [11:0] code_left;
+  logic        code_last;
   logic        code_half;
   logic [13:0] record_line;
 
@@ -146,6 +153,7 @@ module layer_builder
   logic        line_finished;
   logic        line_jobs;
   logic [11:0] color_words_left;
+  logic        color_words_more;
   logic        color_take;
 
   // Jobs from the intake
@@ -177,9 +185,10 @@ module layer_builder
 
   logic        can_start;
   assign can_start   = !processing && !line_jobs && job_count <= 4'd6;
-  assign code_valid  = take_state == TAKE_CODES && skid_valid && head_tag == 4'd4;
+  assign code_valid  = take_state == TAKE_CODES && skid_valid && head_kind[4];
   assign code_value  = code_half ? head_word[31:16] : head_word[15:0];
   assign count_load  = take_state == TAKE_COUNT && head_pop;
+  assign plane_write_address = plane_address;
   assign count_value = head_word[11:0] > 12'(MAX_RUNS) ? 12'(MAX_RUNS) : head_word[11:0];
 
   always_comb begin
@@ -188,46 +197,35 @@ module layer_builder
     intake_job_data     = '0;
     record_push         = 1'b0;
     plane_write         = 1'b0;
-    plane_write_address = '0;
     line_abort          = 1'b0;
     line_begin          = 1'b0;
 
     case (take_state)
       TAKE_IDLE: begin
         if (skid_valid && can_start) begin
-          case (head_tag)
-            4'd0: begin
-              head_pop   = 1'b1;
-              line_begin = 1'b1;
-            end
-            4'd5, 4'd7: begin
-              head_pop    = record_count <= 6'd24;
-              record_push = head_pop;
-            end
-            4'd6: begin
-              head_pop        = 1'b1;
-              intake_job      = 1'b1;
-              intake_job_data = make_job(JOB_PAGE_START,
-                                         header_word(PKT_PAGE_START, head_word[1:0], 14'd0, 11'd2), head_word);
-            end
-            4'd8: begin
-              head_pop        = 1'b1;
-              intake_job      = 1'b1;
-              intake_job_data = make_job(JOB_ERROR,
-                                         header_word(PKT_ERROR, page_number, head_word[29:16], 11'd2), head_word);
-            end
-            default: head_pop = 1'b1;
-          endcase
+          head_pop = 1'b1;
+          if (head_kind[0]) begin
+            line_begin = 1'b1;
+          end else if (head_kind[5] || head_kind[7]) begin
+            head_pop    = record_count <= 6'd24;
+            record_push = head_pop;
+          end else if (head_kind[6]) begin
+            intake_job      = 1'b1;
+            intake_job_data = make_job(JOB_PAGE_START,
+                                       header_word(PKT_PAGE_START, head_word[1:0], 14'd0, 11'd2), head_word);
+          end else if (head_kind[8]) begin
+            intake_job      = 1'b1;
+            intake_job_data = make_job(JOB_ERROR,
+                                       header_word(PKT_ERROR, page_number, head_word[29:16], 11'd2), head_word);
+          end
         end
       end
 
       TAKE_PLANES: begin
         if (skid_valid) begin
-          if (head_tag == (take_index < 9'(PLANE_WORDS) ? 4'd2 : 4'd3)) begin
-            head_pop            = 1'b1;
-            plane_write         = 1'b1;
-            plane_write_address = take_index < 9'(PLANE_WORDS) ? {1'b0, take_index[7:0]}
-                                                               : {1'b1, 8'(take_index - 9'(PLANE_WORDS))};
+          if (plane_address[8] ? head_kind[3] : head_kind[2]) begin
+            head_pop    = 1'b1;
+            plane_write = 1'b1;
           end else begin
             line_abort = 1'b1;
           end
@@ -236,7 +234,7 @@ module layer_builder
 
       TAKE_COUNT: begin
         if (skid_valid) begin
-          if (head_tag == 4'd4)
+          if (head_kind[4])
             head_pop = 1'b1;
           else
             line_abort = 1'b1;
@@ -245,8 +243,8 @@ module layer_builder
 
       TAKE_CODES: begin
         if (skid_valid) begin
-          if (head_tag == 4'd4) begin
-            head_pop = code_taken && (code_half || code_left == 12'd1);
+          if (head_kind[4]) begin
+            head_pop = code_taken && (code_half || code_last);
           end else begin
             line_abort = 1'b1;
           end
@@ -254,12 +252,12 @@ module layer_builder
       end
 
       TAKE_COLOR: begin
-        if (skid_valid && head_tag != 4'd1 && color_words_left != '0)
+        if (skid_valid && !head_kind[1] && color_words_more)
           line_abort = 1'b1;
       end
 
       TAKE_RECORD, TAKE_PAGE_END: begin
-        if (skid_valid && head_tag != (take_state == TAKE_RECORD ? 4'd5 : 4'd7)) begin
+        if (skid_valid && !(take_state == TAKE_RECORD ? head_kind[5] : head_kind[7])) begin
           line_abort = 1'b1;
         end else if (skid_valid && record_count <= 6'd31) begin
           head_pop    = 1'b1;
@@ -290,8 +288,9 @@ module layer_builder
       line_last     <= 1'b0;
       line_odd      <= 1'b0;
       planes_loaded <= 1'b0;
-      run_total     <= '0;
+      plane_address <= '0;
       code_left     <= '0;
+      code_last     <= 1'b0;
       code_half     <= 1'b0;
       record_line   <= '0;
     end else begin
@@ -299,38 +298,35 @@ module layer_builder
         TAKE_IDLE: begin
           take_index <= '0;
           if (head_pop) begin
-            case (head_tag)
-              4'd0: begin
-                page_odd      <= head_word[31];
-                line_last     <= head_word[30];
-                line_number   <= head_word[13:0];
-                line_odd      <= head_word[0];
-                planes_loaded <= 1'b0;
-                run_total     <= '0;
-                take_state    <= TAKE_PLANES;
-              end
-              4'd5: begin
-                take_index <= 9'd1;
-                take_state <= TAKE_RECORD;
-              end
-              4'd6: begin
-                page_number <= head_word[1:0];
-                page_odd <= head_word[0];
-              end
-              4'd7: begin
-                take_index  <= 9'd1;
-                record_line <= head_word[13:0];
-                take_state  <= TAKE_PAGE_END;
-              end
-              default: ;
-            endcase
+            if (head_kind[0]) begin
+              page_odd      <= head_word[31];
+              line_last     <= head_word[30];
+              line_number   <= head_word[13:0];
+              line_odd      <= head_word[0];
+              planes_loaded <= 1'b0;
+              plane_address <= '0;
+              take_state    <= TAKE_PLANES;
+            end
+            if (head_kind[5]) begin
+              take_index <= 9'd1;
+              take_state <= TAKE_RECORD;
+            end
+            if (head_kind[6]) begin
+              page_number <= head_word[1:0];
+              page_odd    <= head_word[0];
+            end
+            if (head_kind[7]) begin
+              take_index  <= 9'd1;
+              record_line <= head_word[13:0];
+              take_state  <= TAKE_PAGE_END;
+            end
           end
         end
 
         TAKE_PLANES: begin
           if (head_pop) begin
-            take_index <= take_index + 9'd1;
-            if (take_index == 9'(2 * PLANE_WORDS - 1)) begin
+            plane_address <= plane_address == 9'(PLANE_WORDS - 1) ? 9'd256 : plane_address + 9'd1;
+            if (plane_address == 9'(256 + PLANE_WORDS - 1)) begin
               planes_loaded <= 1'b1;
               take_state    <= TAKE_COUNT;
             end
@@ -339,8 +335,8 @@ module layer_builder
 
         TAKE_COUNT: begin
           if (head_pop) begin
-            run_total  <= count_value;
             code_left  <= count_value;
+            code_last  <= head_word[11:0] == 12'd1;
             code_half  <= 1'b0;
             if (head_word[11:0] == '0)
               take_state <= TAKE_COLOR;
@@ -353,13 +349,14 @@ module layer_builder
           if (code_taken) begin
             code_half <= !code_half;
             code_left <= code_left - 12'd1;
-            if (code_left == 12'd1)
+            code_last <= code_left == 12'd2;
+            if (code_last)
               take_state <= TAKE_COLOR;
           end
         end
 
         TAKE_COLOR: begin
-          if (color_words_left == '0)
+          if (!color_words_more)
             take_state <= TAKE_IDLE;
         end
 
@@ -430,14 +427,15 @@ module layer_builder
 
   logic        is_ticket;
   logic        resolve_room;
+  logic        asked_step;
 
   assign is_ticket      = code_value[15];
-  assign resolve_room   = pending_count <= 5'd14 && asked <= 4'd6;
   assign tres_req_valid = code_valid && is_ticket && resolve_room;
   assign tres_pool      = page_odd;
   assign tres_ticket    = code_value[11:0];
   assign code_taken     = code_valid && resolve_room && (!is_ticket || tres_req_ready);
   assign answer_store   = tres_rsp_valid && answer_skip == '0;
+  assign asked_step     = tres_req_valid && tres_req_ready;
 
   // Keep bits, 32 to a word
   logic [31:0] keep_fifo [128];
@@ -446,18 +444,47 @@ module layer_builder
   logic [7:0]  keep_count;
   logic [31:0] keep_pack;
   logic [4:0]  keep_fill;
-  logic [11:0] keep_resolved;
+  logic        keep_fill_last;
+  logic [11:0] runs_open;
+  logic        keep_last;
   logic        keep_bit;
   logic        keep_ready;
   logic        keep_push;
   logic        keep_pop;
   logic        keep_flush;
 
-  assign keep_ready  = pending_count != '0 && (!pending[pending_read][1] || answer_count != '0);
+  // Counts are compared a cycle ahead into flags, so that the keep path starts
+  // from flops: pending_any, answer_any and keep_stored mark a non-empty FIFO,
+  // resolve_room the room for one more code, and keep_last the line's last run
+  logic        pending_any;
+  logic        answer_any;
+  logic        keep_stored;
+
+  assign keep_ready  = pending_any && (!pending[pending_read][1] || answer_any);
   assign keep_bit    = pending[pending_read][1] ? answer[answer_read] : pending[pending_read][0];
   assign pending_pop = keep_ready;
   assign answer_pop  = keep_ready && pending[pending_read][1];
-  assign keep_push   = keep_ready && (keep_fill == 5'd31 || keep_resolved + 12'd1 == run_total);
+  assign keep_push   = keep_ready && (keep_fill_last || keep_last);
+
+  // Room for a code after this step, from the counts before it
+  logic room_pending;
+  logic room_asked;
+
+  always_comb begin
+    if (code_taken == pending_pop)
+      room_pending = pending_count <= 5'd14;
+    else if (code_taken)
+      room_pending = pending_count <= 5'd13;
+    else
+      room_pending = pending_count <= 5'd15;
+
+    if (asked_step == answer_pop)
+      room_asked = asked <= 4'd6;
+    else if (asked_step)
+      room_asked = asked <= 4'd5;
+    else
+      room_asked = asked <= 4'd7;
+  end
 
   always_ff @(posedge clk) begin
     if (code_taken)
@@ -482,8 +509,14 @@ module layer_builder
       keep_read     <= '0;
       keep_count    <= '0;
       keep_pack     <= '0;
-      keep_fill     <= '0;
-      keep_resolved <= '0;
+      keep_fill      <= '0;
+      keep_fill_last <= 1'b0;
+      runs_open      <= '0;
+      keep_last      <= 1'b0;
+      resolve_room   <= 1'b1;
+      pending_any    <= 1'b0;
+      answer_any     <= 1'b0;
+      keep_stored    <= 1'b0;
     end else begin
       if (code_taken)
         pending_write <= pending_write + 4'd1;
@@ -496,18 +529,26 @@ module layer_builder
       if (answer_pop)
         answer_read <= answer_read + 3'd1;
       answer_count <= answer_count + 4'(answer_store) - 4'(answer_pop);
-      asked        <= asked + 4'(tres_req_valid && tres_req_ready) - 4'(answer_pop);
+      asked        <= asked + 4'(asked_step) - 4'(answer_pop);
       if (tres_rsp_valid && answer_skip != '0)
         answer_skip <= answer_skip - 4'd1;
 
+      resolve_room <= room_pending && room_asked;
+      pending_any <= code_taken || (pending_pop ? pending_count != 5'd1 : pending_any);
+      answer_any  <= answer_store || (answer_pop ? answer_count != 4'd1 : answer_any);
+      keep_stored <= keep_push || (keep_pop ? keep_count != 8'd1 : keep_stored);
+
       if (keep_ready) begin
-        keep_resolved <= keep_resolved + 12'd1;
+        runs_open <= runs_open - 12'd1;
+        keep_last <= runs_open == 12'd2;
         if (keep_push) begin
-          keep_pack <= '0;
-          keep_fill <= '0;
+          keep_pack      <= '0;
+          keep_fill      <= '0;
+          keep_fill_last <= 1'b0;
         end else begin
-          keep_pack <= keep_pack | (32'(keep_bit) << keep_fill);
-          keep_fill <= keep_fill + 5'd1;
+          keep_pack      <= keep_pack | (32'(keep_bit) << keep_fill);
+          keep_fill      <= keep_fill + 5'd1;
+          keep_fill_last <= keep_fill == 5'd30;
         end
       end
       if (keep_push)
@@ -516,8 +557,15 @@ module layer_builder
         keep_read <= keep_read + 7'd1;
       keep_count <= keep_count + 8'(keep_push) - 8'(keep_pop);
 
-      if (line_begin)
-        keep_resolved <= '0;
+      // Runs of the line still to be resolved, from its run count
+      if (count_load) begin
+        runs_open <= count_value;
+        keep_last <= head_word[11:0] == 12'd1;
+      end
+      if (line_begin) begin
+        runs_open <= '0;
+        keep_last <= 1'b0;
+      end
 
       // A line that ends early leaves no codes or answers behind
       if (keep_flush) begin
@@ -526,11 +574,16 @@ module layer_builder
         answer_read   <= answer_write + 3'(answer_store);
         answer_count  <= '0;
         asked         <= '0;
-        answer_skip   <= asked - answer_count + 4'(tres_req_valid && tres_req_ready) - 4'(answer_store);
+        answer_skip   <= asked - answer_count + 4'(asked_step) - 4'(answer_store);
         keep_read     <= keep_write + 7'(keep_push);
         keep_count    <= '0;
         keep_pack     <= '0;
         keep_fill     <= '0;
+        keep_fill_last <= 1'b0;
+        resolve_room  <= 1'b1;
+        pending_any   <= 1'b0;
+        answer_any    <= 1'b0;
+        keep_stored   <= 1'b0;
       end
     end
   end
@@ -577,6 +630,7 @@ module layer_builder
   logic        runs_left;
   logic [31:0] keep_shift;
   logic [5:0]  keep_left;
+  logic        keep_left_one;
   logic        keep_any;
 
   // Flags that keep compares out of the issue decision: pixels left in the
@@ -614,12 +668,12 @@ module layer_builder
   assign pixel_mask  = pixel_fg && (run_start ? needs_keep && new_keep : run_keep);
   assign block       = pixel_x[12:1];
   assign guard_ok    = line_odd ? !bg_busy : (!bg_busy || {1'b0, bg_send_pixel} > {1'b0, block} + 13'd1);
-  assign color_ok    = color_phase == 2'd3 || (skid_valid && head_tag == 4'd1);
+  assign color_ok    = color_phase == 2'd3 || (skid_valid && head_kind[1]);
   assign issue       = processing && pixel_more && current_valid && color_ok && room_ok
                        && (!needs_keep || have_keep);
   assign color_take  = issue && color_phase != 2'd3;
   assign keep_use    = issue && needs_keep;
-  assign keep_pop    = keep_count != '0 && (!keep_any || (keep_left == 6'd1 && keep_use));
+  assign keep_pop    = keep_stored && (!keep_any || (keep_left_one && keep_use));
 
   always_comb begin
     case (color_phase)
@@ -669,8 +723,10 @@ module layer_builder
       runs_left        <= 1'b0;
       keep_shift       <= '0;
       keep_left        <= '0;
+      keep_left_one    <= 1'b0;
       keep_any         <= 1'b0;
       pixel_more       <= 1'b0;
+      color_words_more <= 1'b0;
       room_ok          <= 1'b0;
     end else begin
       room_ok <= guard_ok && !bank_busy[mask_bank];
@@ -713,8 +769,10 @@ module layer_builder
           2'd2:    color_hold <= head_word[31:8];
           default: color_hold <= '0;
         endcase
-        if (color_phase != 2'd3)
+        if (color_phase != 2'd3) begin
           color_words_left <= color_words_left - 12'd1;
+          color_words_more <= color_words_left != 12'd1;
+        end
         previous_fg <= pixel_fg;
         pixel_more  <= pixel_x != 13'(LINE_WIDTH - 1);
         if (run_start)
@@ -733,19 +791,22 @@ module layer_builder
 
       // Keep bits wait in a shift register, refilled a word ahead of use
       if (keep_pop) begin
-        keep_shift <= keep_fifo[keep_read];
-        keep_left  <= 6'd32;
-        keep_any   <= 1'b1;
+        keep_shift    <= keep_fifo[keep_read];
+        keep_left     <= 6'd32;
+        keep_left_one <= 1'b0;
+        keep_any      <= 1'b1;
       end else if (keep_use) begin
-        keep_shift <= keep_shift >> 1;
-        keep_left  <= keep_left - 6'd1;
-        keep_any   <= keep_left != 6'd1;
+        keep_shift    <= keep_shift >> 1;
+        keep_left     <= keep_left - 6'd1;
+        keep_left_one <= keep_left == 6'd2;
+        keep_any      <= !keep_left_one;
       end
 
       // Line start and end
       if (line_begin) begin
         processing       <= 1'b1;
         color_words_left <= 12'(COLOR_WORDS);
+        color_words_more <= 1'b1;
         pixel_x          <= '0;
         color_phase      <= '0;
         current_valid    <= 1'b0;
@@ -756,6 +817,7 @@ module layer_builder
         runs_pending     <= '0;
         runs_left        <= 1'b0;
         keep_left        <= '0;
+        keep_left_one    <= 1'b0;
         keep_any         <= 1'b0;
         pixel_more       <= 1'b1;
         room_ok          <= 1'b0;
@@ -763,6 +825,7 @@ module layer_builder
       if (line_abort) begin
         processing       <= 1'b0;
         color_words_left <= '0;
+        color_words_more <= 1'b0;
       end else if (line_finished) begin
         processing <= 1'b0;
         mask_bank  <= !mask_bank;
@@ -1017,9 +1080,26 @@ module layer_builder
   logic        line_job_second;
   logic        line_has_row;
 
+  // Intake jobs reach the FIFO a cycle late, from a register, so that the
+  // intake decision does not drive the FIFO's write enables. One job in this
+  // register is not yet in job_count, which the eight entries leave room for.
+  logic        intake_job_held;
+  job_t        intake_job_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_job_held <= 1'b0;
+      intake_job_hold <= '0;
+    end else begin
+      intake_job_held <= intake_job;
+      if (intake_job)
+        intake_job_hold <= intake_job_data;
+    end
+  end
+
   always_comb begin
-    job_push = line_jobs || intake_job;
-    job_in   = line_jobs ? line_job[line_job_second] : intake_job_data;
+    job_push = line_jobs || intake_job_held;
+    job_in   = line_jobs ? line_job[line_job_second] : intake_job_hold;
   end
 
   always_ff @(posedge clk) begin
@@ -1307,10 +1387,29 @@ module layer_builder
     end
   end
 
-  assign out_valid    = out_count != '0;
-  assign out_word     = out_fifo[out_read][31:0];
-  assign out_first    = out_fifo[out_read][32];
-  assign out_pop      = out_valid && out_ready;
+  // Output register. The host link sits far from the side, so the word and
+  // valid leave flops here and the FIFO is read only into this register. It
+  // is reset with the FIFO, so a reset never leaves part of a packet in it.
+  logic        slice_valid;
+  logic [32:0] slice_data;
+  logic        slice_load;
+
+  assign slice_load = !slice_valid || out_ready;
+  assign out_pop    = out_count != '0 && slice_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+      slice_data  <= '0;
+    end else if (slice_load) begin
+      slice_valid <= out_count != '0;
+      slice_data  <= out_fifo[out_read];
+    end
+  end
+
+  assign out_valid    = slice_valid;
+  assign out_word     = slice_data[31:0];
+  assign out_first    = slice_data[32];
   assign current_line = line_number;
 
 endmodule
