@@ -146,3 +146,94 @@ top-level tests lint, pages and core_reset pass on 3904aab with the new
 reset wiring, and the whole design still synthesizes (39,292 LUT4, 178
 DP16KD). Icarus runs of the other band cases and the other top-level tests
 were not made.
+
+## Layer builder depth
+
+In the whole-design runs the worst core_clk path of every seed sat in a
+layer builder. It started at the skid's head tag, ran through about ten LUTs
+that Yosys had shared between the intake decision, the plane RAM address,
+the keep FIFO and the pixel issue, and ended on the clock enable of a job
+FIFO entry. It reached 72 to 76 MHz, with three quarters of it routing.
+
+We cut the cones at their decisions rather than at the placement. The skid
+now carries each tag decoded one-hot and a registered valid flag, so every
+tag test is a single flop. The plane RAM address has its own counter in
+place of a compare and subtract on the take index. The run, code and color
+word counts feed flags that are worked out a cycle ahead (`code_last`,
+`color_words_more`, `keep_last`, `keep_fill_last`, `keep_left_one`), and the
+FIFO counts of the keep path give `pending_any`, `answer_any`, `keep_stored`
+and the ticket room flag `resolve_room` from the counts before each step.
+An intake job waits one cycle in a register before it is written to the job
+FIFO, which keeps the intake decision off the FIFO's write enables. The job
+FIFO has eight entries and the intake checks for six, so the job in that
+register is always covered. The packets leave through an output register
+that is reset together with the output FIFO, so the word and valid seen by
+the host link's side writer come from flops.
+
+Each step kept the band unit testbench passing (11 of 11 cases against the
+model's packets, with lint).
+
+### Figures
+
+Out of context at `--freq 150` (heap placer, seeds 1 to 4), before on
+45613aa and after on the commit that holds this section:
+
+| Heap seed | MHz before | MHz after |
+|---|---|---|
+| 1 | 128.4 | 122.8 |
+| 2 | 126.4 | 129.7 |
+| 3 | 129.0 | 124.4 |
+| 4 | 129.6 | 122.0 |
+
+LUT levels in front of each flop and RAM input of the `synth_ecp5`
+netlist (a carry cell counts as one level, a PFUMX as none), endpoints
+grouped by name:
+
+| Depth | Endpoints before | Endpoints after |
+|---|---|---|
+| 7 | 9 | 1 |
+| 6 | 92 | 12 |
+| 5 | 35 | 25 |
+
+| synth_ecp5 | LUT4 | Flip-flops | DP16KD | TRELLIS_DPR16X4 |
+|---|---|---|---|---|
+| before | 2,280 | 1,549 | 7 | 108 |
+| after | 2,385 | 1,668 | 7 | 108 |
+
+The out-of-context critical path is the same path before and after, on all
+eight runs. It is the background RAM read, a block RAM output (4.1 to 4.3 ns
+clock to output) through the three LUTs of the bank mux into the sender's
+data register (heap seed 4, after):
+
+```
+clk-to-q  4.26  4.26 Source bg_ram.0.1.DOA6
+logic     0.18  5.10 Source bg_ram.0.4_DOA6_LUT4_Z_1.F
+logic     0.18  6.24 Source bg_read_data_LUT4_Z_7_D_LUT4_Z.F
+routing   1.45  7.70 Net bg_read_data_LUT4_Z_7_D[2] (48,18) -> (52,9)
+setup     0.00  8.19 Sink late_mask_LUT4_D_Z_LUT4_Z_21_C_TRELLIS_FF_Q.M
+4.64 ns logic, 3.56 ns routing
+```
+
+So the out-of-context figure says nothing about the deep cones, and the
+spread of 122 to 130 MHz is placement of that mux. The deep cones are
+judged from the netlist counts above.
+
+### What is not met or not checked
+
+One endpoint still has seven levels. It runs from `code_half` through the
+ticket flag of the current code and the request handshake into the
+`answer_skip` load on a line flush, which adds `asked - answer_count` and
+the two handshakes of that cycle. Keeping the difference in a register of
+its own would take it to five. The twelve endpoints at six levels are the
+skid shift and count behind `head_pop`, which joins the pixel issue and the
+intake decision.
+
+The ready from `host_side_writer` is still combinational. It comes from the
+crossing FIFO's room and the writer's packet state and drives the output
+register's load and the output FIFO's pop. A registered ready needs storage
+for one more word on the writer's side, which a soft or core reset of the
+side would not clear, so it was left.
+
+The whole design was not placed and routed with these changes, so the
+full-device figure is still the 72 to 76 MHz above. The static placer was
+not run on the layer builder.
