@@ -171,7 +171,9 @@ that is reset together with the output FIFO, so the word and valid seen by
 the host link's side writer come from flops.
 
 Each step kept the band unit testbench passing (11 of 11 cases against the
-model's packets, with lint).
+model's packets, with lint), and it still catches a corrupted expected word
+(`--corrupt`, case short, word 3402). On the final RTL the top-level tests
+pages, stalls and soft_reset pass under Verilator.
 
 ### Figures
 
