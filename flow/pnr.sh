@@ -19,7 +19,8 @@ for seed in $seeds; do
     mkdir -p "$run"
     # The status is written whatever nextpnr returns, so set -e must not end the subshell first
     ( status=0
-      nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf "$lpf" --json "$netlist" \
+      # FLOORPLAN names a --pre-place script such as flow/floorplan.py
+      nextpnr-ecp5 ${FLOORPLAN:+--pre-place "$FLOORPLAN"} --85k --package CABGA554 --speed "$speed" --lpf "$lpf" --json "$netlist" \
           --placer "$placer" --seed "$seed" --report "$run/report.json" --write "$run/routed.json" \
           --textcfg "$run/guiro_mrc.config" --log "$run/nextpnr.log" > /dev/null 2>&1 || status=$?
       echo $status > "$run/status" ) &
