@@ -52,7 +52,10 @@ module sdram_controller #(
   localparam int T_WR          = 2;
   localparam int T_RFC         = 9;
   localparam int T_MRD         = 2;
-  localparam int READ_TO_WRITE = CAS_LATENCY + 2;
+  // The DQ enable reaches the pads a cycle ahead of a WRITE, which with
+  // CAS latency plus two would overlap the release of the last read word
+  // (tHZ after it), so a WRITE waits a cycle more
+  localparam int READ_TO_WRITE = CAS_LATENCY + 3;
   localparam int PREPARE_WORDS = 16;
 
   // Burst length 1, sequential, CAS latency 3, burst writes
@@ -643,6 +646,16 @@ module sdram_controller #(
   // --------------------------------------------------------------------------
   // Pin registers, placed in the I/O cells by the PHY
 
+  // The PHY registers the DQ enable once more beside its pads, so pin_dq_oe
+  // leaves here unregistered. It is the next value of the write flag joined
+  // with its present value, which puts the enable at the pads a cycle before
+  // the first word of a write run and holds it to the end of the last.
+  logic write_next;
+  logic write_pins;
+
+  assign write_next = !slow_valid && issue_word && current_write;
+  assign pin_dq_oe  = write_next || write_pins;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_cke    <= 1'b0;
@@ -653,23 +666,21 @@ module sdram_controller #(
       pin_ba     <= '0;
       pin_a      <= '0;
       pin_dqm    <= '1;
-      pin_dq_oe  <= 1'b0;
+      write_pins <= 1'b0;
     end else begin
-      pin_cke <= 1'b1;
-      pin_dqm <= '0;
+      pin_cke    <= 1'b1;
+      pin_dqm    <= '0;
+      write_pins <= write_next;
       if (slow_valid) begin
         {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= slow_command;
         pin_ba    <= slow_bank;
         pin_a     <= slow_address;
-        pin_dq_oe <= 1'b0;
       end else if (issue_word) begin
         {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= current_write ? CMD_WRITE : CMD_READ;
         pin_ba    <= current_bank;
         pin_a     <= {4'b0000, current_address[8:0]};
-        pin_dq_oe <= current_write;
       end else begin
         {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= CMD_NOP;
-        pin_dq_oe <= 1'b0;
       end
     end
   end

@@ -50,14 +50,6 @@ module sdram_phy (
     ODDRX1F control_register (.SCLK(clk), .RST(1'b0), .D0(control[i]), .D1(control[i]), .Q(control_pin[i]));
   end
 
-  // The drive enable changes only with a gap of idle cycles around it, so it
-  // comes from the fabric and not from an I/O register.
-  logic drive;
-
-  always_ff @(posedge clk) begin
-    drive <= dq_oe;
-  end
-
   // Data
   logic [31:0] data_out;
   logic [31:0] captured;
@@ -73,7 +65,21 @@ module sdram_phy (
                               .Q1(falling));
   end
 
-  assign sdram_dq = drive ? data_out : 'z;
+  // Drive enable a byte lane. dq_oe comes a cycle ahead of the data, so the
+  // pads are driven from the cycle before the first word of a write run to
+  // the end of its last word. The process is kept because Yosys would
+  // otherwise merge the four registers into one that cannot sit by all the
+  // lanes, and this path to the pads is not timed by nextpnr.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic drive;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      drive <= dq_oe;
+    end
+
+    assign sdram_dq[8*lane +: 8] = drive ? data_out[8*lane +: 8] : 'z;
+  end
 
   always_ff @(posedge clk) begin
     dq_in <= captured;

@@ -84,6 +84,9 @@ module sdram_model #(
   int          change_head;
   int          change_tail;
 
+  // Whether the FPGA was seen driving DQ at the last edge
+  bit          fpga_drove;
+
   task automatic change(input real delay, input logic [31:0] value, input logic enable);
     change_time[change_tail % 8]   = $realtime + delay;
     change_value[change_tail % 8]  = value;
@@ -91,13 +94,32 @@ module sdram_model #(
     change_tail++;
   endtask
 
+  // The part must never drive DQ while the FPGA does. The FPGA shows on the
+  // bus while the part is off, and as a difference from the part's own word
+  // while it is on. A driver that overlaps only the start or the end of the
+  // part's word is also caught at the part's own turns.
   initial forever begin
+    logic was_driving;
+
     wait (change_head != change_tail);
     if (change_time[change_head % 8] > $realtime)
       #(change_time[change_head % 8] - $realtime);
+    was_driving = drive_enable;
+    if (!was_driving && change_enable[change_head % 8] && shows_driver(dq))
+      fail($sformatf("the part starts to drive DQ while the FPGA drives %h", dq));
     drive_value  = change_value[change_head % 8];
     drive_enable = change_enable[change_head % 8];
     change_head++;
+    if (was_driving && !drive_enable) begin
+      #0.001;
+      if (shows_driver(dq))
+        fail($sformatf("the FPGA drives DQ (%h) before the part has released it", dq));
+    end
+  end
+
+  always @(dq) begin
+    if (drive_enable && dq !== drive_value)
+      fail($sformatf("the FPGA and the part drive DQ together: %h against the part's %h", dq, drive_value));
   end
 
   assign dq = drive_enable ? drive_value : 32'bz;
@@ -106,6 +128,15 @@ module sdram_model #(
     $display("sdram_model: ERROR at %0t ns: %s", $realtime, message);
     $fatal(1, "sdram_model: timing or protocol violation");
   endtask
+
+  // An undriven bus reads as zero in a two-state simulator, so a driver
+  // shows only by its ones (or by x in a four-state one)
+  function automatic bit shows_driver(input logic [31:0] value);
+    for (int i = 0; i < 32; i++)
+      if (value[i] === 1'b1 || value[i] === 1'bx)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic since(input real reference, input real limit, input string what);
     if ($realtime - reference < limit - EPSILON)
@@ -129,6 +160,7 @@ module sdram_model #(
     counting        = 0;
     drive_enable    = 1'b0;
     drive_value     = '0;
+    fpga_drove      = 1'b0;
     word_out        = 0;
     change_head     = 0;
     change_tail     = 0;
@@ -235,6 +267,12 @@ module sdram_model #(
           end else begin
             if (edge_count - last_read_edge <= CAS)
               fail("WRITE while read data is still on the bus");
+            // The FPGA's drivers turn on slowly, so the bus must already be
+            // driven at the edge before the first word of a write run. An
+            // all-zero word cannot be told from an idle bus, so it is not
+            // checked.
+            if (edge_count - last_write_edge > 1 && !fpga_drove && shows_driver(dq))
+              fail($sformatf("WRITE of %h with DQ not driven by the FPGA at the edge before", dq));
             for (int i = 0; i < 4; i++)
               if (!dqm[i])
                 memory[address][8*i +: 8] = dq[8*i +: 8];
@@ -312,6 +350,8 @@ module sdram_model #(
         default: fail($sformatf("unknown command %b", command));
       endcase
     end
+
+    fpga_drove = !drive_enable && shows_driver(dq);
   end
 
 endmodule
