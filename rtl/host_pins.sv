@@ -3,7 +3,8 @@
 // Every bridge output leaves from an output register, and every input passes
 // an input delay cell (SCLK_ZEROHOLD) into an input register, all on ft_clk,
 // so the pin timing is that of the I/O budget. The data bus enable comes
-// from a fabric flop, because the bus always turns around with an idle cycle.
+// from a fabric flop that changes a cycle ahead of the first word of a write
+// run, because nextpnr does not pack it into the I/O cells' tristate register.
 module host_pins (
   input  logic        ft_clk,
   input  logic        rst_n,
@@ -28,14 +29,28 @@ module host_pins (
   inout  wire  [1:0]  ft_gpio
 );
 
-  // Bus enable
+  // Bus enable. pin_drive rises with the first word, too late for the slow
+  // turn-on of the pad drivers, so the bus is also taken in the last idle
+  // cycle before the write state. That is the second cycle with pin_oe_n
+  // high after a read, or the first cycle after reset, as the port runs
+  // them. The bridge then has a whole cycle after ft_oe_n rises to let go.
   logic release_bus;
+  logic oe_high_before;
+  logic oe_high_earlier;
+  logic take_bus;
+
+  assign take_bus = pin_drive || (pin_oe_n && oe_high_before && !oe_high_earlier);
 
   always_ff @(posedge ft_clk or negedge rst_n) begin
-    if (!rst_n)
-      release_bus <= 1'b1;
-    else
-      release_bus <= !pin_drive;
+    if (!rst_n) begin
+      release_bus     <= 1'b1;
+      oe_high_before  <= 1'b1;
+      oe_high_earlier <= 1'b0;
+    end else begin
+      release_bus     <= !take_bus;
+      oe_high_before  <= pin_oe_n;
+      oe_high_earlier <= oe_high_before;
+    end
   end
 
   // Data bus

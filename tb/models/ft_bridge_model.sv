@@ -48,6 +48,7 @@ module ft_bridge_model #(
   logic        stalled = 1'b1;
   int          stall_left = 8;
   bit          refused_before = 1'b0;
+  bit          host_drove = 1'b0;
 
   assign ft_data = !ft_oe_n ? data_out : 'z;
   assign ft_be   = !ft_oe_n ? 4'hF : 'z;
@@ -71,6 +72,10 @@ module ft_bridge_model #(
       if (ft_wr_n === 1'b0) begin
         if (!ft_oe_n)
           fail("ft_wr_n low while the bridge drives the bus");
+        // The device's pad drivers turn on slowly, so the bus must already
+        // be driven at the edge before each word
+        if (!host_drove)
+          fail($sformatf("word %h with the bus not driven at the edge before", ft_data));
         if (!ft_txe_n) begin
           if (refused_before)
             fail("word taken right after a refused one");
@@ -107,6 +112,9 @@ module ft_bridge_model #(
       ft_txe_n <= stalled;
       ft_rxf_n <= to_send.size() == 0;
     end
+    // The device drives its byte enables as 1111 exactly when it drives the
+    // data, which shows its drive in a two-state simulator too
+    host_drove = ft_oe_n === 1'b1 && ft_be === 4'hF;
   end
 
   // Host tasks
