@@ -50,35 +50,35 @@ module sdram_phy (
     ODDRX1F control_register (.SCLK(clk), .RST(1'b0), .D0(control[i]), .D1(control[i]), .Q(control_pin[i]));
   end
 
-  // Data
-  logic [31:0] data_out;
+  // Data, with a drive enable a byte lane. dq_oe comes a cycle ahead of the
+  // data, so the pads are driven from the cycle before the first word of a
+  // write run to the end of its last word. Each process is kept because
+  // Yosys would otherwise merge the four registers into one that cannot sit
+  // by all the lanes, and the path to the pads is not timed by nextpnr. The
+  // register holds the tristate level itself, so that no inverter is placed
+  // between it and a pad.
   logic [31:0] captured;
 
-  for (genvar i = 0; i < 32; i++) begin : g_data
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Only the rising-edge half of the input DDR cell is used
-    logic falling;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    ODDRX1F data_register (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(data_out[i]));
-    IDDRX1F capture_register (.SCLK(clk), .RST(1'b0), .D(sdram_dq[i]), .Q0(captured[i]),
-                              .Q1(falling));
-  end
-
-  // Drive enable a byte lane. dq_oe comes a cycle ahead of the data, so the
-  // pads are driven from the cycle before the first word of a write run to
-  // the end of its last word. The process is kept because Yosys would
-  // otherwise merge the four registers into one that cannot sit by all the
-  // lanes, and this path to the pads is not timed by nextpnr.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic drive;
+    logic released;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      drive <= dq_oe;
+      released <= !dq_oe;
     end
 
-    assign sdram_dq[8*lane +: 8] = drive ? data_out[8*lane +: 8] : 'z;
+    for (genvar i = 8 * lane; i < 8 * lane + 8; i++) begin : g_data
+      logic out_bit;
+      logic in_bit;
+      /* verilator lint_off UNUSEDSIGNAL */
+      // Only the rising-edge half of the input DDR cell is used
+      logic falling;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      ODDRX1F data_register (.SCLK(clk), .RST(1'b0), .D0(dq_out[i]), .D1(dq_out[i]), .Q(out_bit));
+      BB data_pad (.I(out_bit), .T(released), .O(in_bit), .B(sdram_dq[i]));
+      IDDRX1F capture_register (.SCLK(clk), .RST(1'b0), .D(in_bit), .Q0(captured[i]), .Q1(falling));
+    end
   end
 
   always_ff @(posedge clk) begin
