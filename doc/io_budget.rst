@@ -60,7 +60,7 @@ cke, cs_n, ras_n, cas_n, we_n  ODDRX1F, D0 = D1           sdram_clk
 ba, a, dqm                     ODDRX1F, D0 = D1           sdram_clk
 dq, write                      ODDRX1F, D0 = D1           sdram_clk
 dq, read                       IDDRX1F, Q0                sdram_clk
-dq, output enable              fabric flop ``drive``      sdram_clk
+dq, output enable              fabric flops ``released``  sdram_clk
 =============================  =========================  ===============
 
 Both clocks come from the LR PLL, whose VCO runs at 666.67 MHz (1.5 ns, 72 degrees of the output clock). ``sdram_clk`` is CLKOP at CPHASE 4, which is the zero phase for a divider of 5. ``sdram_clk_shift`` is CLKOS at CPHASE 3 and FPHASE 5, which is one VCO cycle earlier and five eighths of one later, so it leads by 3/8 of a VCO cycle (0.5625 ns, 27 degrees). The forwarded rising edge therefore leaves its I/O cell 3.75 − 0.5625 = 3.19 after the ``sdram_clk`` edge that launched the command and data beside it.
@@ -85,7 +85,7 @@ SDRAM tIS or tIH                  −1.50       −0.80
 Margin                            0.84        2.66
 ================================  ==========  ==========
 
-These margins are the same at both grades. They hold for commands, addresses and DQM on every cycle, and for write data when the DQ output enable is already on, which is not the case for the first word of a write run (see below).
+These margins are the same at both grades. They hold for commands, addresses and DQM on every cycle, and for every write word, because the DQ output enable is on a cycle before the first word of a write run (see below).
 
 Read data
 ~~~~~~~~~
@@ -141,32 +141,48 @@ Lead       FPHASE   Read setup  Read hold  Read setup  Read hold  Write       Wr
 54°        2        1.21        0.96       0.72        1.18       0.28        3.23
 =========  =======  ==========  =========  ==========  =========  ==========  =========
 
-The RTL uses 27°, which leaves every margin positive at both grades, with 0.16 of read setup at grade 7 as the smallest. We recommend 45° (CLKOS_FPHASE 3) once the DQ output enable below is raised a cycle early, because its smallest margin over both grades is then 0.46, on write setup, and the same setting serves both parts. With the enable in the tristate registers instead, the first write word loses another 0.37 and 36° is the better choice. A read phase trained at start-up with the PLL's dynamic phase shift would take the pin delay and board spread out of the read budget, but it is not built.
+The RTL uses 27°, which leaves every margin positive at both grades, with 0.16 of read setup at grade 7 as the smallest. We recommend 45° (CLKOS_FPHASE 3), because with the DQ output enable raised a cycle early its smallest margin over both grades is 0.46, on write setup, and the same setting serves both parts. A read phase trained at start-up with the PLL's dynamic phase shift would take the pin delay and board spread out of the read budget, but it is not built.
 
 DQ output enable
 ~~~~~~~~~~~~~~~~
 
-The DQ output enable is not in the I/O cells. ``drive`` is a fabric flop on ``sdram_clk`` that follows the controller's ``pin_dq_oe`` one cycle later, so it rises at the same edge that launches the first word of a write run. In the first whole-design place and route, nextpnr reported 6.36 and 6.91 (seeds 1 and 2 of the heap placer) from ``drive`` to the tristate input of a DQ pad, and a second run gave 5.60 to 6.54 on four seeds.
+The DQ output enable is not in the I/O cells. Each byte lane has its own fabric flop ``released`` on ``sdram_clk``, kept apart in synthesis so that it can be placed by its eight pads. It holds the tristate level, and in the packed netlist it is a TRELLIS_FF whose output goes to the T inputs of its lane's eight pads with no logic between them. The controller hands the PHY the next value of its write flag joined with the present one, so ``released`` falls at the edge before the one that launches the first word of a write run and rises at the edge after the last word has left. The path into ``released`` is an ordinary ``sdram_clk`` path that nextpnr times, but the path from ``released`` to the pads is not timed.
+
+The first word is taken correctly if the enable is at its pads before that word starts to change them. The enable has a whole cycle more than the data, so the routed delay from ``released`` to the tristate input of a pad must stay below the following bound.
 
 ===========================================================  =======  =======
 Term                                                         Grade 8  Grade 7
 ===========================================================  =======  =======
-Enable at the pad, routed 6.91 + PADDT to PAD max            9.45     9.69
-Data at the pad, ODDRX1F + PADDO to PAD max, no wire         2.94     3.30
-Enable later than data                                       6.52     6.40
-Setup margin of the first word, 0.84 less the above          −5.68    −5.56
+Earliest data change, 7.50 + ODDRX1F + PADDO to PAD min      10.06    10.26
+Enable at the pad after the routed delay, PADDT to PAD max   2.54     2.78
+Largest routed delay from ``released`` to a pad              7.52     7.48
 ===========================================================  =======  =======
 
-The SDRAM therefore takes the first word of every write run while its pads are still undriven, and this stays open until the RTL changes. Only the first word is hit, because ``drive`` stays on through a run. Grade 7 uses the grade 8 routed delay, because we have no grade 7 route. The enable can be raised one cycle ahead of the first WRITE. A WRITE follows a READ by CAS latency plus two cycles, and the last read word is released tHZ after E3, which is close to that earlier edge at the pads, so the read to write spacing should then grow by one cycle to avoid a short overlap of the two drivers. Alternatively, the enable can be taken from the tristate register of each DQ I/O cell (TSREG), which puts it at the pad at most 0.37 after the data at grade 8 and 0.38 at grade 7, leaving 0.47 and 0.45 of setup without changing the spacing.
+With a single flop for all 32 pads and an inverter before each pad, the first whole-design place and route gave 6.36 and 6.91 (seeds 1 and 2 of the heap placer) and a second run 5.60 to 6.54 on four seeds. A flop a byte lane drives only eight pads, and we assume that its route is no longer than those, which leaves at least 0.61 at grade 8 and 0.57 at grade 7. No place and route has been run since the change, so the lane routes are not measured. Within the bound, the first word of a run has the same 0.84 of setup and 2.66 of hold as every other command and word.
 
-The turn from writes to reads is safe. The SDRAM drives the bus no earlier than two cycles after the next READ, long after ``drive`` falls.
+The early enable means that the FPGA drives the bus a cycle sooner after a READ. We take the READ's launch as 0, as above. The latest E3 at the SDRAM is 22.50 + 3.19 + 0.20 + 3.04 + 0.5 = 29.43 at grade 8 (29.79 at grade 7), and the part lets go of the bus tHZ later, at 34.83 (35.19), which reaches the FPGA's pads after the 0.5 flight at 35.33 (35.69). A WRITE chosen ``READ_TO_WRITE`` cycles after the READ is launched 7.5 ``READ_TO_WRITE`` after it, and ``released`` falls one cycle before that. At its earliest, the enable reaches the pads after PADDT to PAD min (2.11 at grade 8, 2.16 at grade 7) and no routed delay.
+
+==============================================  =======  =======
+``READ_TO_WRITE``                               Grade 8  Grade 7
+==============================================  =======  =======
+5, enable at 30.00, earliest drive at the pads  32.11    32.16
+5, margin to the release of the bus             −3.22    −3.53
+6, enable at 37.50, earliest drive at the pads  39.61    39.66
+6, margin to the release of the bus             4.28     3.97
+==============================================  =======  =======
+
+``READ_TO_WRITE`` is therefore CAS latency plus three, one cycle more than before, which costs a cycle at each turn from reads to writes. The last read word is captured at 30.00, before the enable reaches the pads in either case.
+
+The turn from writes to reads is safe. ``released`` rises at the edge after the last write word has left, and the SDRAM drives the bus no earlier than tLZ after E2 of the next READ, which is at least two cycles later.
+
+nextpnr 0.11.1 does not pack a fabric flop that drives the T input of a pad into the tristate register of the I/O cell. In a small design with an ODDRX1F and a BB, it left the flop as a TRELLIS_FF both with and without an asynchronous preset, so the tristate register (TSREG in the table above) is not an option with the installed tools.
 
 Since nothing but the forwarded clock pin is clocked by ``sdram_clk_shift``, no path may run between the two SDRAM clocks, and the routed crossing check fails if one appears.
 
 USB FIFO bridge
 ---------------
 
-``ft_clk`` comes from the bridge on PCLKT6_1 and drives the primary clock network without a PLL, because all four PLLs are in use. Every input passes an input delay cell (DELAYG in SCLK_ZEROHOLD mode) into an input DDR cell (IDDRX1F, rising-edge half only), and every output leaves from an output DDR cell (ODDRX1F with both inputs tied together), all on the rising edge of ``ft_clk``. The data bus and byte enables share one output enable, ``release_bus``, which is a fabric flop. The figures that apply are the pin to pin figures of a primary clock pin, because the clock network delay is not in the timing database.
+``ft_clk`` comes from the bridge on PCLKT6_1 and drives the primary clock network without a PLL, because all four PLLs are in use. Every input passes an input delay cell (DELAYG in SCLK_ZEROHOLD mode) into an input DDR cell (IDDRX1F, rising-edge half only), and every output leaves from an output DDR cell (ODDRX1F with both inputs tied together), all on the rising edge of ``ft_clk``. The data bus and byte enables share one output enable, ``release_bus``, which is a fabric flop, for the reason given for the SDRAM enable. The figures that apply are the pin to pin figures of a primary clock pin, because the clock network delay is not in the timing database.
 
 Inputs
 ~~~~~~
@@ -199,18 +215,21 @@ Hold, earliest arrival − 0.0 − 0.15         3.73     3.97
 Bus enable
 ~~~~~~~~~~
 
-The link turns the bus around with idle cycles, but the enable rises in the same cycle as the first word of a write run (``pin_drive`` and the first low ``pin_wr_n`` both come with the first cycle of the write state), so that word leaves its pads late. nextpnr reported 3.13 and 2.40 (seeds 1 and 2 of the first whole-design run) from ``release_bus`` to the tristate input of a data pad, and the second run gave 2.27 to 3.07.
+The link turns the bus around with idle cycles. ``release_bus`` falls at the edge before the first word of a write run leaves, a cycle ahead of it. The link's port drives ``pin_drive`` only from the first cycle of its write state, so the pin block also takes the bus in the cycle before that state, which is the second cycle with ``pin_oe_n`` high after a read, or the first cycle after reset. This follows the port's two idle cycles after a read, and the bridge model checks it, because a write word whose bus was not driven at the edge before is an error there.
 
-===========================================================  =======  =======
-Term                                                         Seed 1   Seed 2
-===========================================================  =======  =======
-Enable later than data at grade 8 (routed + 2.542 − 2.936)   2.74     2.01
-Setup margin of the first word, grade 8 (2.45 − the above)   −0.29    0.44
-Enable later than data at grade 7 (routed + 2.783 − 3.298)   2.62     1.89
-Setup margin of the first word, grade 7 bound (1.05 − same)  −1.57    −0.84
-===========================================================  =======  =======
+In the packed netlist ``release_bus`` is a TRELLIS_FF that drives the T inputs of all 36 pads directly. nextpnr reported 3.13 and 2.40 (seeds 1 and 2 of the first whole-design run) from it to the tristate input of a data pad, and the second run gave 2.27 to 3.07. With a cycle of lead, the enable reaches the pads well before the first word.
 
-The grade 7 rows use the grade 8 routed delays. The first word after each turnaround can therefore be taken wrong by the bridge, and this stays open until the RTL changes. The fixes are those of the SDRAM enable. The bus can be driven one cycle ahead of the first word, when ``ft_oe_n`` has been high for a cycle (the bridge's release time is not among our figures), or the I/O cells' tristate registers can be used.
+===========================================================  =======  =============
+Term                                                         Grade 8  Grade 7 bound
+===========================================================  =======  =============
+Enable at the pad, routed 3.13 + PADDT to PAD max            5.67     5.91
+Earliest data change, 10.00 + ODDRX1F + PADDO to PAD min     12.56    12.76
+Lead of the enable                                           6.89     6.85
+===========================================================  =======  =============
+
+The first word therefore has the output margins above, 2.45 of setup at grade 8 and 1.05 at the grade 7 bound. The grade 7 rows use the grade 8 routed delay.
+
+The cost is time for the bridge to let go of the bus. ``ft_oe_n`` rises at the edge after the last read cycle of the drain, and the FPGA now drives one cycle after that edge instead of two. ``ft_oe_n`` reaches the bridge at most 5.4 + 0.5 = 5.90 after the edge (7.30 at the grade 7 bound), and the FPGA's drive reaches the bridge at least 10.00 + 2.27 + 2.11 + 0.2 = 14.58 after it (14.63 at grade 7), with the smallest routed delay reported and nothing for the clock network. The bridge must therefore release its data within 8.68 of seeing ``ft_oe_n`` high, or 7.33 at the grade 7 bound. Its release time is not among our figures, so this is assumed.
 
 Results
 -------
@@ -220,13 +239,13 @@ Path                                        Setup grade 8  Hold grade 8  Setup g
 ==========================================  =============  ============  =============  ============
 SDRAM command and address                   0.84           2.66          0.84           2.66
 SDRAM write DQ, enable on                   0.84           2.66          0.84           2.66
-SDRAM write DQ, first word of a run         −5.68          2.66          −5.56          2.66
+SDRAM write DQ, first word of a run         0.84           2.66          0.84           2.66
 SDRAM read DQ                               0.65           1.52          0.16           1.74
 Bridge inputs, DELAYG                       1.45           0.65          1.19           0.65
 Bridge outputs, enable on                   2.45           3.73          1.05           3.97
-Bridge data, first word, seed 1 route       −0.29          3.73          −1.57          3.97
+Bridge data, first word                     2.45           3.73          1.05           3.97
 ==========================================  =============  ============  =============  ============
 
-With the bus enables on, every margin is positive at both grades with the clock 27 degrees early, and the grade 7 read setup of 0.16 is the smallest. The first word of a write run fails on the SDRAMs at both grades, and on the bridge at grade 7 and on one of the two routed seeds at grade 8, because the output enables come from fabric flops that rise with that word. The grade 7 bridge margins use the grade 6 end of the data sheet summary and are pessimistic.
+Every margin is positive at both grades with the clock 27 degrees early, and the grade 7 read setup of 0.16 is the smallest. The first word of a write run has the margins of the others as long as the routed delay from each enable flop to its pads stays below 7.48 on the SDRAMs, which no place and route has measured since the enables moved a cycle ahead, and as long as the bridge releases its data within 7.33 of ``ft_oe_n`` rising. The grade 7 bridge margins use the grade 6 end of the data sheet summary and are pessimistic.
 
 The sensor receivers align their own sampling phase, and the flash runs far below these rates, so neither is budgeted here.
