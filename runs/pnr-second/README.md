@@ -56,3 +56,17 @@ top edge, from the command group in bank 0 to the byte lanes in bank 1.
 2. Shorten the layer builder's intake decision, timed alone out of context.
 3. Give each DQ byte lane its own output enable register.
 4. Try region constraints that keep each side in its own half of the die.
+
+## Region constraints, tried and dropped
+
+`flow/floorplan.py` constrains each side's color unit, window engine,
+component engine, band buffer and layer builder to its own half of the die
+(front upper, back lower) before placement. A first version that also
+constrained the register blocks failed to place: the legalizer found no
+site for `g_sides.back.rx_regs.hit_LUT4_Z`, a decoder LUT that both sides
+share. Without the register blocks, heap seed 1 on the same netlist placed
+in 28 minutes of HeAP (against 10) and routed at 68.1 MHz on core_clk and
+105.3 MHz on sdram_clk, against 75.8 and 135.3 without regions. Its worst
+core_clk path ran from a register decoder near the back sensor through the
+back layer builder's output into the host link's side writer at the lower
+left. The flow does not use the regions.
