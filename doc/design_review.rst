@@ -36,12 +36,12 @@ First review
        pages (6 and 35 forced decisions, equal to the model). Top-level case
        tall_rule, run by make top-long outside CI: the top 1,100 lines of a
        mixed page, whose full-height rule beside the text the model decides
-       at line 1,024 with the forced flag. It fails after 588 s. At 43.0 ms,
-       when the band's line slots reach SDRAM row 1,024, the SDRAM model
-       sees a read or write to an idle bank. The controller puts the row
-       address on the pins with a single-bank PRECHARGE, and with A10 high
-       the part precharges every bank. The 340-line case upper_rows fails
-       the same way, and both are listed misses.
+       at line 1,024 with the forced flag. It first failed after 588 s, when
+       the band's line slots reached SDRAM row 1,024: the controller put the
+       row on the address pins with a single-bank PRECHARGE, and with A10
+       high the part closed every bank. With A10 driven low it passes at
+       45613aa in 2,925 s, with one forced record, no error and every packet
+       equal to the model, and so does the 340-line upper_rows.
    * - R2
      - One label per run empties a 16-bit pool in 218 lines of text, a speck
        field in 51 lines, and a 133 lpi photo needs 66,560 labels. Later
