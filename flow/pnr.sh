@@ -7,7 +7,8 @@ netlist=${1:?netlist}
 out=${2:?output folder}
 speed=${3:-8}
 seeds=${SEEDS:-"1 2 3 4"}
-placer=${PLACER:-static}
+# The static placer does not finish this design (block RAM overlap stays near 20%)
+placer=${PLACER:-heap}
 lpf=constr/guiro_mrc.lpf
 mkdir -p "$out"
 

@@ -7,9 +7,9 @@ background with the text filled in, and a record for each kept component to
 the host over a 32-bit USB FIFO bridge, bit-exact with the project's own C++
 model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
-The synthesis, packing and place-and-route figures below come from commit
-007f733, and the test results from commit 09d959e, which changes only the
-band buffer and SDRAM controller since. Other figures name their run.
+The place-and-route figures below come from commit 45613aa
+(runs/pnr-third), and the test results from the commit named in each row.
+Other figures name their run.
 
 ## Status
 
@@ -21,35 +21,45 @@ band buffer and SDRAM controller since. Other figures name their run.
 | Quality pages trigger no table rule | no slot overflow or early decision on 34 pages, peak 581 slots | runs/quality |
 | Model at full size | a 5,120 x 6,600 page in 3.4 to 4.3 s | doc/model.rst |
 | Pin plan | 188 of 259 I/O, each with pin, bank and I/O standard, checked by tools/pinplan.py | `make pins-test` |
-| Whole design synthesizes and packs | 57,654 of 83,640 LUT cells, 178 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O | `make synth pack` at 007f733 |
+| Whole design synthesizes and packs | 39,641 LUT4, 4,850 CCU2C, 58,031 of 83,640 LUT cells, 180 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O | runs/pnr-third |
+| No logic shared between the sides | no net of one side's pipeline reaches the other's | `make synth` (tools/side_check.py) |
+| sdram_clk at grade 8 | 147.5, 149.5, 166.9 and 160.0 MHz against 133.33 on four heap seeds | runs/pnr-third |
+| Sensor clocks and ref_clk at grade 8 | pass on four of four seeds | runs/pnr-third |
+| Clock crossings, routed | every pair within its bound of the crossing table on four of four seeds | runs/pnr-third, tools/pnr_crossings.py |
+| Component engine, window engine, color unit alone | 120 MHz out of context on four of four seeds | runs/ooc, second round |
 | Component loop, worst line | one-pixel checkerboard: 7,714 of 11,664 core cycles a line | engine unit testbench |
+| R1 at full height | a 1,100-line page with a rule taller than 1,024 lines ends without an error, forced flag set, equal to the model | `make top-long`, tall_rule at 45613aa |
 | Protocol models | band ordering and merge loop pass, ten planted faults each caught | `make model`, doc/protocol_models.rst |
 | Planted bugs | four caught (one in the LPF), one listed as equivalent | `make mutants`, tests/mutants.csv |
 
 The top-level testbench drives the real top level through its pins (LVDS
 sources with drifting clocks, two SDRAM models that check the part's timing,
-a bridge model that stalls, a host driver), and its pages, stalls,
-clock_loss, core_reset and soft_reset tests give packets equal to the
-model's, bit for bit, on both sides, on short pages at full line width. The
-register test (including error replies with a stopped sensor clock and with
-the core in reset) and the four-state run under Icarus pass too.
+bus contention and the write enable's lead, a bridge model that stalls, a
+host driver). Its 14 CI tests pass: lint, registers (including error replies
+with a stopped sensor clock and with the core in reset), the four-state run
+under Icarus, and pages, stalls, clock_loss, core_reset, soft_reset, custom
+(non-default settings on every block), link_reset, link_reset_late,
+link_page_end, drain_error (R8) and ticket_reuse (R3), each giving packets
+equal to the model's, bit for bit, on both sides, on short pages at full
+line width. Outside CI, tall_rule, upper_rows and ticket_hold pass.
 
 Unit testbenches that match the model bit for bit: the color unit and window
-engine (five register cases), the component engine (seven pages including the
+engine (five register cases), the component engine (eight pages including the
 checkerboard, a rule taller than 1,024 lines and ticket exhaustion), the band
-buffer with the layer builder (ten cases, with stalls and several pages), and
-the receiver against its source pages (40 checks, with clock gaps, losses and
-resets in mid-line).
+buffer with the layer builder (eleven cases, with stalls, several pages and a
+saturated SDRAM) and a random-command test of the SDRAM controller on 20
+seeds, and the receiver against its source pages (40 checks, with clock
+gaps, losses and resets in mid-line).
 
 ### Open
 
 | Requirement | Where it stands |
 |---|---|
-| Timing closure at grade 8 | not met. After routing, the first place and route (runs/pnr-first, heap seeds 1 and 2) reaches core_clk 73.9 and 75.7 MHz against 90, and sdram_clk 104.7 and 97.0 MHz against 133.33. ft_clk, the sensor clocks and ref_clk pass. The static placer does not finish placing the whole design |
-| Top-level testbench against the model | custom (non-default registers) and link_reset fail, kept as listed misses |
+| core_clk at grade 8 | not met: 76.8, 78.7, 82.8 and 75.3 MHz against 90 (runs/pnr-third), limited by the front layer builder's intake decision, which has been shortened since |
+| ft_clk at grade 8 | 103.7, 100.3 and 106.5 MHz pass on three seeds, 96.1 fails on the fourth (runs/pnr-third) |
 | Grade 7 | not started |
 | Full-length Verilator runs, line coverage, netlist simulation, 150 ms latency measurement | not run |
-| Review cases | R1 at full height, R3 under a host stall, R6, R8 and S2 at top level, and grade 7 for R10 are open; see doc/design_review.rst |
+| Review cases | R6 and grade 7 for R10 are open; see doc/design_review.rst |
 
 ## Build and test
 
@@ -61,8 +71,9 @@ It runs the document check, the pin plan checker, the page generator tests,
 the model's unit tests, the unit testbenches (pixel units, component engine,
 band, receiver), the top-level tests with their listed outcomes, synthesis of
 the whole design, packing for the LFE5U-85F in CABGA554, and the planted bugs.
-It takes about 40 minutes on this machine, above the 20 we aim at, mostly in
-the top-level tests and synthesis. Each stage's log is in build/ci.
+The quick checks run first, then the unit testbenches, the top-level tests
+(six at a time), synthesis with packing and the planted bugs side by side.
+Each stage's log is in build/ci.
 
 Outside CI:
 
@@ -70,7 +81,8 @@ Outside CI:
 |---|---|
 | `make model` | the two Murphi models (needs Debian's rumur) |
 | `make quality` | the model on the held-out page set at full size, scored |
-| `make pnr` | place and route of the whole design on four seeds side by side |
+| `make top-long` | the long top-level tests of tests/cases/top/long.txt (about 50 minutes) |
+| `make pnr` | place and route of the whole design on four heap-placer seeds side by side (the static placer does not finish it) |
 
 ## Documents
 
@@ -107,106 +119,134 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. Timing is not closed at grade 8. In the first place and route of the whole
-   design (runs/pnr-first), core_clk and sdram_clk are far below their
-   targets. Only one attempt has been made, so this is not yet a target
-   missed three times.
-2. nextpnr's static placer did not finish placing the whole design, nor most
-   seeds of the color unit and the window engine alone: block RAM overlap
-   stays at 20 to 22%. The heap placer finishes.
-3. The component engine alone meets 120 MHz out of context on two of four
-   seeds (118.4 to 121.4 MHz), and reaches about 107 MHz at grade 7
-   (runs/ooc).
-4. nextpnr times no path on the 140 MHz edge clocks, which only the IDDR71B
-   gearboxes use, and reports the paths between sdram_clk and sdram_clk_shift
-   by delay only. The routed bounds of the clock crossings are not checked
-   yet.
-5. The SDRAM clock is now forwarded from the shifted PLL output 27 degrees
-   early and read data is captured on sdram_clk, because an ECP5 I/O cell has
-   one clock. doc/io_budget.rst still works the margins for a capture clock
-   27 degrees late. The read margins are the same either way, but the write
-   and command setup margins shrink by 0.56 ns (0.84 to 0.28 ns for write
-   data with the assumed figures), and the document has not been redone.
-6. All ECP5 I/O timing figures in doc/io_budget.rst are assumed, not taken
-   from a data sheet, and the grade 7 read margin is 0.11 ns.
+1. core_clk is not closed at grade 8. Three whole-design runs reached at
+   best 75.7, 83.8 and 82.8 MHz against 90 (runs/pnr-first, pnr-second,
+   pnr-third). Each run's worst path was read and its cause fixed before
+   the next: the die-crossing SDRAM reset, registers merged across the
+   sides, and the layer builder's deep intake decision, which still limits
+   the third run. The layer builder now has at most six LUT levels on all
+   but one endpoint (runs/ooc-band), but no whole-design run has taken that
+   change yet.
+2. ft_clk failed on one of four seeds of the third run (96.1 MHz): a
+   seven-level path from the link scheduler's side pick into a side skid's
+   enable.
+3. The band buffer's core_clk logic alone reaches 100.7 to 112.2 MHz out of
+   context against 120 (runs/ooc-band), after five attempts recorded there.
+   Its sdram_clk logic meets 175 MHz on four of four static seeds but only
+   one of four heap seeds, and the layer builder alone is held to 122 to 130
+   MHz by the bank mux after its background RAM's output.
+4. nextpnr's static placer does not finish the whole design, the layer
+   builder, or most seeds of the color unit and window engine: block RAM
+   overlap stays at 20 to 43%. The flow uses the heap placer. Region
+   constraints for the two sides made the result worse and are not used
+   (runs/pnr-second).
+5. nextpnr-ecp5 0.11 prints a hold violation count only when it is not
+   zero, and no run printed one. Whether it analyses hold on every path was
+   not tested on a design with a known hold violation.
+6. nextpnr times no path on the 140 MHz edge clocks, which only the IDDR71B
+   gearboxes use. It reports only the worst path of each clock pair, so a
+   crossing pair within its bound says nothing about the paths behind the
+   worst one, and a reset path can hide a pointer path.
+7. The ECP5 I/O cell delays in doc/io_budget.rst come from the Trellis
+   timing tables; the clock network, delay cells, board and all SDRAM and
+   bridge figures are assumed. The DQ and bridge bus enables now rise a
+   cycle before the first word, but their routes from the lane registers to
+   the pads were not measured after that change, and the bridge must
+   release the bus within about 8.7 ns (7.3 ns at grade 7) of ft_oe_n
+   rising, which is an assumed figure. The budget recommends a 45 degree
+   SDRAM clock lead, and the RTL still has 27.
+8. `READ_LATENCY` (8) accepts a board round trip of 2.36 to 5.76 ns at grade
+   8. The SDRAM model's loop delay of 3.0 ns is inside it, so simulation
+   never tests the window's edges.
+9. The early bridge bus enable relies on the port's two idle cycles after a
+   read. If that count changes, the bridge model's first-word check fails.
 
 **Verification**
 
-7. Two top-level tests fail and are kept in tests/cases/top/ci.txt as
-   listed misses. custom, with non-default settings on every block, gives a
-   mask word that differs from the model's in one bit on the back side's
-   first page; an earlier run of it showed the color stream differing from
-   the first pixel, which is not explained yet. link_reset fails because the
-   bridge model takes a word that the link never sent.
-8. The top-level tests run short pages (12 to 16 lines) only, one after the
-   other, and must not share a build folder when run side by side: two
-   tests that make the same page at once have broken each other.
-9. Not built or not run: the OSCG watch of ref_clk, full-length Verilator
-   runs, line coverage, netlist simulation, the 150 ms latency measurement
-   and most of the review's top-level cases (doc/design_review.rst).
-10. The model has no clock, so it never reports a full record ring or any
+10. The top-level tests run short pages (12 to 40 lines) in CI. tall_rule
+    (1,100 lines) runs outside CI in about 50 minutes. ticket_hold passes
+    only because the host falls behind the scan; a faster link would make
+    the first page drain before the third starts.
+11. Not built or not run: the OSCG watch of ref_clk, full-length Verilator
+    runs, line coverage, netlist simulation, the 150 ms latency measurement,
+    ticket reuse within one page at the top level, and the line count of
+    error 8.
+12. The model has no clock, so it never reports a full record ring or any
     host-stall error. The top-level checker accepts an errored page as a
     prefix of the model's packets followed by the error packet.
-11. The model's unit tests use reference arithmetic written from the same
+13. The model's unit tests use reference arithmetic written from the same
     specification as the model, so a misreading shared by both would not
     show. They do not cover threshold writes between the load pulse and the
     page start, a joined ticket outliving its survivor's reused ticket, a
     ticket return stopped by an open component, or lines of 2,560 runs.
-12. The component engine's testbench does not exercise its abort paths,
-    multi-page runs or ticket lookups alongside engine work, and only the
-    checkerboard case ran under Icarus. A find costs three cycles a hop, and
-    chains are not bounded, so an adversarial merge pattern could exceed the
-    line budget.
-13. The protocol models leave out the ticket return engine, the layer
+14. The component engine's testbench does not exercise its abort paths or
+    multi-page runs, and it is not known whether a union-table lookup ever
+    meets a write to the same address in the same cycle. A find costs three
+    cycles a hop and chains are not bounded, so an adversarial merge pattern
+    could exceed the line budget. The engine's per-pool ticket count equals
+    next minus oldest only because a page start and a ticket return never
+    come in the same cycle, which no assertion checks. Its page cycle count
+    differs between Icarus and Verilator (2,336,984 against 2,336,794).
+15. The protocol models leave out the ticket return engine, the layer
     builder's lookups, resets, SDRAM timing and clock domains, and the merge
     model has no liveness check. Their ten counterexample cases in
     tests/cases/murphi are descriptions that no testbench reads yet.
-14. The receiver's rule that a lost clock or an unlocked PLL gives error 3,
+16. The receiver's rule that a lost clock or an unlocked PLL gives error 3,
     and the rule that line valid already high at a page start gives error 2,
-    are the receiver's own choices. Error 10 (page too long) is not simulated.
-    The simulation models of the PLL, IDDRX1F and delay cells are
+    are the receiver's own choices. Error 10 (page too long) is not
+    simulated. The simulation models of the PLL, IDDRX1F and delay cells are
     approximations.
+17. The testbench's host uses the design's internal resets to know when to
+    hold a packet until the restart packet; the specification does not say
+    how a real host can tell. An asynchronous bridge reset that lands on a
+    bridge sampling edge with the clock running can still leave one word's
+    delivery unknown, and the error 7 line count relies on the link reset
+    lasting at least two ft_clk edges.
+18. The SDRAM model under Verilator reads an undriven bus as zero, so an
+    all-zero first write word is not checked for the early enable, and
+    contention is seen only where the FPGA's word has ones that the part's
+    lacks, or at the part's own turn-on and release.
+19. Several timing fixes rely on Yosys keeping registers duplicated in
+    their own processes (`(* keep *)` on the process), and the union table
+    keeps its root and keep bits side by side so that Yosys builds the
+    lookup bypass. A change to either could silently merge the copies or
+    move a slice to LUT RAM; the EBR and LUT counts would show it.
 
 **Quality**
 
-15. The photo figure on the held-out set uses two thirds of its bar, and 94%
+20. The photo figure on the held-out set uses two thirds of its bar, and 94%
     of it comes from two pages with light coarse screens. A set with more
     such photos would miss. Leave-one-page-out on the tuning set gives 1.1%.
-16. The tuned vote rejects diagram hatching with the dot networks: line art
+21. The tuned vote rejects diagram hatching with the dot networks: line art
     kept falls from 99.99% to 90.72% of its pixels on the tuning set. Full
     stops of 8 to 9 pt type (about 63 pixels) fall under VOTE_MIN_PIXELS.
-17. FLOOR at 180 makes the mask about a pixel bolder, and turns the
+22. FLOOR at 180 makes the mask about a pixel bolder, and turns the
     descreened stress checkerboard into solid foreground.
-18. Both held-out sets have now been scored, so a further retune needs fresh
+23. Both held-out sets have now been scored, so a further retune needs fresh
     held-out pages. Page bytes were checked only with numpy 2.4.6 and Pillow
     13.0.0, which tools/requirements.txt pins.
 
 **Resources and design limits**
 
-19. Units exceed the requirement's estimates: the component engine uses 43
-    EBR (28 estimated), 8 MULT18 (3) and about 11,200 logic cells (8,000),
+24. Units exceed the requirement's estimates: the component engine uses 44
+    EBR (28 estimated), 9 MULT18 (3) and about 11,200 logic cells (8,000),
     and the window engine 20 EBR (14), because it carries the two-line color
-    delay. The whole design uses 178 EBR against 152 estimated.
-20. A page with more than 32 kept components a line for over 1,024 lines
+    delay. The whole design uses 180 EBR against 152 estimated.
+25. A page with more than 32 kept components a line for over 1,024 lines
     fills the record ring and ends with the host-stall error without a stall.
-21. The color and window units ignore input while they flush their delayed
+26. The color and window units ignore input while they flush their delayed
     lines at a page end, so the front end must leave at least four line
     periods between sheets (assumed).
-22. A sensor clock that was never connected raises no lost-clock bit, and
+27. A sensor clock that was never connected raises no lost-clock bit, and
     the power-on core reset does not set the core-restarted flag.
-23. The PROGRAMN pulse may end when configuration starts and the pin goes to
+28. The PROGRAMN pulse may end when configuration starts and the pin goes to
     high impedance; this was not checked on a part.
-24. Banks 4 and 6 have no spare pins apart from W2.
-25. The SDRAM controller can reuse a stale row hit when a command ends
-    exactly at a block end, which gives a PRECHARGE one cycle after a WRITE
-    to the same bank (a tWR violation). A random-command testbench of the
-    controller alone (tb/unit/band/tb_controller.sv) shows it. When the
-    SDRAM is saturated, queued reads can also starve the writers until color
-    staging overflows and the page ends with the host-stall error. Fixes for
-    both are written but not yet tested through CI, so they are not in this
-    version.
-26. `READ_LATENCY` (8) is right only for a clock-to-data loop time of 1.6 to
-    6.4 ns at the SDRAM pins. The SDRAM model's loop delay sets it in
-    simulation.
-27. The band's core part alone reaches about 95 to 105 MHz against 120 out
-    of context, and its SDRAM part 133 to 150 MHz against 175.
+29. Banks 4 and 6 have no spare pins apart from W2.
+30. The band block's pool-held error bit (register 2, bit 2) is never set:
+    a page start that finds its ticket pool held sets the late-ticket bit
+    instead.
+31. The reader of the band now waits for room for a whole 128-word chunk and
+    spends one more cycle per fetched record, and the SDRAM controller's
+    read-to-write turnaround is one cycle longer (about 0.6% more cycles a
+    word in the random controller test). The drain budget of the
+    specification was not recomputed for these.
