@@ -76,42 +76,72 @@ module async_fifo #(
   end
   /* verilator lint_on SYNCASYNCNET */
 
+  function automatic logic [DEPTH_LOG2:0] gray_of(input logic [DEPTH_LOG2:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
   // Write side
   logic [DEPTH_LOG2:0] write_binary;
+  logic [DEPTH_LOG2:0] write_binary_plus;
   logic [DEPTH_LOG2:0] write_gray;
+  logic [DEPTH_LOG2:0] write_gray_plus;
   logic [DEPTH_LOG2:0] read_gray;
   logic [DEPTH_LOG2:0] read_gray_sync [2];
+  logic [DEPTH_LOG2:0] read_gray_full;
+  logic [DEPTH_LOG2:0] read_binary_decoded;
   logic [DEPTH_LOG2:0] read_binary_seen;
+  logic [DEPTH_LOG2:0] free_words;
+  logic [DEPTH_LOG2:0] free_words_less;
   logic                full;
   logic                push;
 
+  // The pointer seen next cycle is decoded and compared a cycle early, from
+  // the first synchronizer flop, so that full and the free count leave
+  // registers and push only picks between results.
   always_comb begin
-    read_binary_seen[DEPTH_LOG2] = read_gray_sync[1][DEPTH_LOG2];
+    read_binary_decoded[DEPTH_LOG2] = read_gray_sync[0][DEPTH_LOG2];
     for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-      read_binary_seen[i] = read_binary_seen[i + 1] ^ read_gray_sync[1][i];
+      read_binary_decoded[i] = read_binary_decoded[i + 1] ^ read_gray_sync[0][i];
   end
 
-  assign full        = write_gray == {~read_gray_sync[1][DEPTH_LOG2 -: 2], read_gray_sync[1][DEPTH_LOG2-2:0]};
-  assign write_ready = write_peer[1] && !full;
-  assign push        = write_valid && write_ready;
+  assign read_gray_full  = {~read_gray_sync[0][DEPTH_LOG2 -: 2], read_gray_sync[0][DEPTH_LOG2-2:0]};
+  assign write_ready     = write_peer[1] && !full;
+  assign push            = write_valid && write_ready;
+
+  // Adding DEPTH only flips the top bit
+  assign free_words      = (read_binary_seen - write_binary) ^ (DEPTH_LOG2 + 1)'(DEPTH);
+  assign free_words_less = (read_binary_seen + ~write_binary) ^ (DEPTH_LOG2 + 1)'(DEPTH);
 
   always_ff @(posedge write_clk or negedge write_local_n) begin
     if (!write_local_n) begin
       write_binary      <= '0;
+      write_binary_plus <= (DEPTH_LOG2 + 1)'(1);
       write_gray        <= '0;
+      write_gray_plus   <= (DEPTH_LOG2 + 1)'(1);
       read_gray_sync[0] <= '0;
       read_gray_sync[1] <= '0;
+      read_binary_seen  <= '0;
+      full              <= 1'b0;
       write_free        <= '0;
     end else begin
       read_gray_sync[0] <= read_gray;
       read_gray_sync[1] <= read_gray_sync[0];
+      read_binary_seen  <= read_binary_decoded;
       if (push) begin
-        write_binary <= write_binary + 1'b1;
-        write_gray   <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
+        write_binary      <= write_binary_plus;
+        write_binary_plus <= write_binary_plus + 1'b1;
+        write_gray        <= write_gray_plus;
+        write_gray_plus   <= gray_of(write_binary_plus + 1'b1);
+        full              <= write_gray_plus == read_gray_full;
+      end else begin
+        full              <= write_gray == read_gray_full;
       end
-      write_free <= write_peer[1]
-                    ? (DEPTH_LOG2 + 1)'(DEPTH) - (write_binary - read_binary_seen) - (DEPTH_LOG2 + 1)'(push)
-                    : '0;
+      if (!write_peer[1])
+        write_free <= '0;
+      else if (push)
+        write_free <= free_words_less;
+      else
+        write_free <= free_words;
     end
   end
 
@@ -121,38 +151,49 @@ module async_fifo #(
   end
 
   // Read side
-  logic [DEPTH_LOG2:0] read_binary;
+  logic [DEPTH_LOG2-1:0] read_binary;
+  logic [DEPTH_LOG2:0]   read_binary_plus;
+  logic [DEPTH_LOG2:0] read_gray_plus;
   logic [DEPTH_LOG2:0] write_gray_sync [2];
   logic                stored;
   logic                fetch;
 
-  assign stored       = read_gray != write_gray_sync[1];
+  // stored is compared a cycle early in the same way, so that the block
+  // RAM's read enable is one LUT from registers and read_ready
   assign fetch        = read_peer[1] && stored && (!read_valid || read_ready);
   assign read_running = read_peer[1];
 
   always_ff @(posedge read_clk or negedge read_local_n) begin
     if (!read_local_n) begin
       read_binary        <= '0;
+      read_binary_plus   <= (DEPTH_LOG2 + 1)'(1);
       read_gray          <= '0;
+      read_gray_plus     <= (DEPTH_LOG2 + 1)'(1);
       write_gray_sync[0] <= '0;
       write_gray_sync[1] <= '0;
+      stored             <= 1'b0;
       read_valid         <= 1'b0;
     end else begin
       write_gray_sync[0] <= write_gray;
       write_gray_sync[1] <= write_gray_sync[0];
       if (fetch) begin
-        read_binary <= read_binary + 1'b1;
-        read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
-        read_valid  <= 1'b1;
-      end else if (read_ready) begin
-        read_valid <= 1'b0;
+        read_binary      <= read_binary_plus[DEPTH_LOG2-1:0];
+        read_binary_plus <= read_binary_plus + 1'b1;
+        read_gray        <= read_gray_plus;
+        read_gray_plus   <= gray_of(read_binary_plus + 1'b1);
+        stored           <= read_gray_plus != write_gray_sync[0];
+        read_valid       <= 1'b1;
+      end else begin
+        stored <= read_gray != write_gray_sync[0];
+        if (read_ready)
+          read_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge read_clk) begin
     if (fetch)
-      read_data <= memory[read_binary[DEPTH_LOG2-1:0]];
+      read_data <= memory[read_binary];
   end
 
 endmodule
