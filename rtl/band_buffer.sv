@@ -336,10 +336,13 @@ module band_buffer
   logic [10:0] in_use;
   logic [10:0] in_use_kept;
   logic [10:0] in_use_added;
-  logic [10:0] release_pending;
+  logic [10:0] release_freed;
+  logic [10:0] release_rolled;
   logic [15:0] ring_records;
   logic        record_taken;
   logic [10:0] color_held;
+  logic [10:0] color_held_up;
+  logic [10:0] color_held_down;
   logic [10:0] finish_free;
   logic [15:0] record_write;
   logic [15:0] record_read;
@@ -462,7 +465,7 @@ module band_buffer
         color_abort        = 1'b1;
         color_abort_code   = ERR_SDRAM_RST;
         color_abort_notify = 1'b1;
-      end else if (in_use == 11'(RING_SLOTS) && release_pending == '0) begin
+      end else if (in_use == 11'(RING_SLOTS) && release_freed == '0 && release_rolled == '0) begin
         color_abort        = 1'b1;
         color_abort_code   = ERR_STALL;
         color_abort_notify = 1'b1;
@@ -1236,6 +1239,9 @@ module band_buffer
   logic        page_finish;
   logic        mid_line;
   logic        fetching;
+
+  // Entry of the page the reader is on, one-hot, from the end of
+  // READ_PAGE_START to the end of READ_FINISH
   logic [3:0]  reader_on;
 
   // Lines the reader may take. The arbiter serves color before planes before
@@ -1288,9 +1294,6 @@ module band_buffer
   assign read_entry   = read_seq[1:0];
   assign out_room     = out_count <= 3'd2;
   assign code_words   = run_count > 12'(MAX_RUNS) ? 12'(MAX_RUNS / 2) : (run_count + 12'd1) >> 1;
-  always_comb
-    for (int e = 0; e < 4; e++)
-      reader_on[e] = read_entry == 2'(e) && read_state != READ_IDLE && read_state != READ_PAGE_START;
 
   assign fetching     = read_state == READ_PLANES || read_state == READ_CODES || read_state == READ_COLOR
                         || read_state == READ_RECORD_EMIT;
@@ -1425,6 +1428,7 @@ module band_buffer
       look_valid        <= 1'b0;
       look_bottom       <= '0;
       look_below        <= 1'b0;
+      reader_on         <= '0;
     end else begin
       // Credit for read data in flight
       case ({reader_command_done, read_fifo_pop})
@@ -1458,6 +1462,7 @@ module band_buffer
 
         READ_PAGE_START: begin
           if (out_push) begin
+            reader_on       <= 4'b0001 << read_entry;
             read_line_index <= '0;
             read_slot       <= page_first[read_entry];
             read_state      <= READ_SETTLE;
@@ -1580,6 +1585,7 @@ module band_buffer
         end
 
         READ_FINISH: begin
+          reader_on  <= '0;
           look_valid <= 1'b0;
           read_seq   <= read_seq + 32'd1;
           read_state <= READ_IDLE;
@@ -1690,7 +1696,8 @@ module band_buffer
       abort_pending    <= '0;
       alloc_slot       <= 14'(FIRST_BLOCK);
       in_use           <= '0;
-      release_pending  <= '0;
+      release_freed    <= '0;
+      release_rolled   <= '0;
       ring_records     <= '0;
       record_taken     <= 1'b0;
       color_held       <= '0;
@@ -1727,7 +1734,7 @@ module band_buffer
 
       freed           = '0;
       rollback        = 1'b0;
-      held            = color_held;
+      held            = '0;
       abort_now       = '0;
       notify_now      = '0;
       stall_now       = 1'b0;
@@ -1741,7 +1748,6 @@ module band_buffer
       // Page start on the color stream
       if (color_valid && color_beat.kind == BEAT_PAGE_START) begin
         if (color_start) begin
-          held                                  = '0;
           page_used[color_next_seq[1:0]]        <= 1'b1;
           page_tag[color_next_seq[1:0]]         <= color_next_seq[2];
           page_first[color_next_seq[1:0]]       <= alloc_slot;
@@ -1768,7 +1774,6 @@ module band_buffer
       // Line allocation
       if (color_allocate) begin
         page_lines[color_entry] <= page_lines[color_entry] + 15'd1;
-        held       = held + 11'd1;
         alloc_slot <= next_slot(alloc_slot);
       end
 
@@ -1826,12 +1831,17 @@ module band_buffer
         abort_pending[engine_entry] <= 1'b0;
       end
 
+      // Slots of the newest page, picked from counts worked out beforehand
+      case ({color_allocate, line_finish && read_entry == color_entry})
+        2'b10:   held = color_start ? 11'd1 : color_held_up;
+        2'b01:   held = color_start ? '1 : color_held_down;
+        default: held = color_start ? '0 : color_held;
+      endcase
+
       // Reader progress
       // A line and a page never finish in the same cycle (two reader states)
       if (line_finish) begin
         freed = 11'd1;
-        if (read_entry == color_entry)
-          held = held - 11'd1;
       end
       if (line_done && !handed_empty)
         page_read[handed_head] <= page_read[handed_head] + 15'd1;
@@ -1876,7 +1886,8 @@ module band_buffer
         in_use <= in_use_added;
       else
         in_use <= in_use_kept;
-      release_pending <= freed + (rollback ? held : '0);
+      release_freed   <= freed;
+      release_rolled  <= rollback ? held : '0;
       ring_records    <= record_write - record_read;
       record_taken    <= sdram_lost || (page_finish && page_records[read_entry])
                          || (read_state == READ_RECORD_EMIT && read_fifo_pop && read_index == 9'd7);
@@ -1889,8 +1900,10 @@ module band_buffer
   end
 
   // Both counts are ready before the allocation is decided
-  assign in_use_kept  = in_use - release_pending;
-  assign in_use_added = in_use - release_pending + 11'd1;
+  assign in_use_kept  = in_use - release_freed - release_rolled;
+  assign in_use_added = in_use - release_freed - release_rolled + 11'd1;
+  assign color_held_up   = color_held + 11'd1;
+  assign color_held_down = color_held - 11'd1;
 
   assign slots_in_use    = in_use;
   assign records_in_ring = ring_records;
