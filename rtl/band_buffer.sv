@@ -285,8 +285,12 @@ module band_buffer
   // SDRAM state in core_clk (crossing 9 and the domain reset)
   logic [1:0] initialized_sync;
   logic [1:0] sdram_reset_sync;
-  logic       sdram_resetting;
   logic       sdram_lost;
+  logic       sdram_lost_color;
+  logic       sdram_lost_plane;
+  logic       sdram_lost_code;
+  logic       sdram_lost_arbiter;
+  logic       sdram_lost_reader;
   logic       sdram_ready;
 
   // The SDRAM reset is sampled here as a level, not used as a reset
@@ -295,16 +299,65 @@ module band_buffer
     if (!rst_n) begin
       initialized_sync <= '0;
       sdram_reset_sync <= '0;
-      sdram_resetting  <= 1'b0;
     end else begin
       initialized_sync <= {initialized_sync[0], ctrl_initialized};
       sdram_reset_sync <= {sdram_reset_sync[0], sdram_rst_n};
-      sdram_resetting  <= !sdram_reset_sync[1];
     end
   end
   /* verilator lint_on SYNCASYNCNET */
 
-  assign sdram_lost        = !sdram_reset_sync[1] && !sdram_resetting;
+
+  // The loss of the SDRAM is a register, set one cycle after the sampled
+  // reset request falls, and it starts set as the core leaves reset. It has
+  // several hundred loads, so each group of loads gets its own copy, each in
+  // a kept process so that Yosys does not merge the copies back into one.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost <= 1'b1;
+    else
+      sdram_lost <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_color <= 1'b1;
+    else
+      sdram_lost_color <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_plane <= 1'b1;
+    else
+      sdram_lost_plane <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_code <= 1'b1;
+    else
+      sdram_lost_code <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_arbiter <= 1'b1;
+    else
+      sdram_lost_arbiter <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_reader <= 1'b1;
+    else
+      sdram_lost_reader <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
   assign sdram_ready       = initialized_sync[1] && sdram_reset_sync[1] && read_running;
   assign sdram_initialized = sdram_ready;
 
@@ -570,7 +623,7 @@ module band_buffer
         color_chunk_words <= '0;
       end
 
-      if (sdram_lost) begin
+      if (sdram_lost_color) begin
         color_active      <= 1'b0;
         color_chunk_words <= '0;
       end
@@ -582,12 +635,12 @@ module band_buffer
   assign color_line     = color_x_first ? 14'(page_lines[color_entry]) : 14'(page_lines[color_entry] - 15'd1);
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(6)) color_stage (
-    .clk, .rst_n, .clear(sdram_lost), .push(color_stage_push), .push_data(color_stage_word),
+    .clk, .rst_n, .clear(sdram_lost_color), .push(color_stage_push), .push_data(color_stage_word),
     .pop(color_stage_pop), .head(color_stage_head), .empty(), .count(color_stage_count)
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) color_chunks (
-    .clk, .rst_n, .clear(sdram_lost), .push(color_chunk_push), .push_data(color_chunk),
+    .clk, .rst_n, .clear(sdram_lost_color), .push(color_chunk_push), .push_data(color_chunk),
     .pop(color_chunk_pop), .head(color_chunk_head), .empty(color_chunk_empty), .count(color_chunk_count)
   );
 
@@ -637,7 +690,7 @@ module band_buffer
     plane_chunk_push = 1'b0;
     plane_chunk      = '0;
     plane_abort      = 1'b0;
-    plane_stop       = window_active && (page_aborted[window_entry] || sdram_lost
+    plane_stop       = window_active && (page_aborted[window_entry] || sdram_lost_plane
                        || (window_valid && window_beat.kind != BEAT_PIXEL));
 
     if (window_pixel && window_active && !plane_stop && window_x[4:0] == 5'd31) begin
@@ -726,17 +779,17 @@ module band_buffer
   end
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) fg_stage (
-    .clk, .rst_n, .clear(sdram_lost), .push(plane_push), .push_data(fg_next),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_push), .push_data(fg_next),
     .pop(fg_stage_pop), .head(fg_stage_head), .empty(), .count(fg_stage_count)
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) paper_stage (
-    .clk, .rst_n, .clear(sdram_lost), .push(plane_push), .push_data(paper_next),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_push), .push_data(paper_next),
     .pop(paper_stage_pop), .head(paper_stage_head), .empty(), .count()
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) plane_chunks (
-    .clk, .rst_n, .clear(sdram_lost), .push(plane_chunk_push), .push_data(plane_chunk),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_chunk_push), .push_data(plane_chunk),
     .pop(plane_chunk_pop), .head(plane_chunk_head), .empty(plane_chunk_empty), .count(plane_chunk_count)
   );
 
@@ -792,18 +845,20 @@ module band_buffer
   logic [13:0] beat_slot;
   logic [22:0] beat_base;
   logic [4:0]  beat_chunk_words;
+  logic [5:0]  beat_chunk_length;
+  logic [5:0]  code_chunk_length;
   logic [22:0] beat_chunk_address;
   logic [22:0] beat_next_address;
   logic        beat_word;
   logic [11:0] beat_count;
 
   // Chunks reach their FIFO a cycle late, through a register
-  assign chunk_room = code_chunk_count + 3'(code_chunk_push) <= 3'd2;
+  assign chunk_room = code_chunk_push ? code_chunk_count <= 3'd1 : code_chunk_count <= 3'd2;
   assign code_cut   = beat_valid && code_in_line && !code_continues && code_chunk_words != '0;
-  assign beat_ready = !count_pending && !code_cut && code_stage_count <= 6'd30 && chunk_room && !sdram_lost;
+  assign beat_ready = !count_pending && !code_cut && code_stage_count <= 6'd30 && chunk_room && !sdram_lost_code;
   assign code_take  = beat_valid && beat_ready;
 
-  assign code_ready = !beat_second_valid && !sdram_lost;
+  assign code_ready = !beat_second_valid && !sdram_lost_code;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -844,6 +899,8 @@ module band_buffer
   assign code_continues = code_in_line && beat_same;
   assign beat_count     = code_continues ? code_count : '0;
 
+  assign code_chunk_length = 6'(code_chunk_words) + 6'd1;
+
   always_comb begin
     beat_entry = beat_seq[1:0];
     beat_slot  = beat_first ? page_first[beat_entry] : code_slot_next;
@@ -851,12 +908,14 @@ module band_buffer
       beat_drop          = code_drop || page_aborted[code_entry];
       beat_base          = code_line_base;
       beat_chunk_words   = code_chunk_words;
+      beat_chunk_length  = code_chunk_length;
       beat_chunk_address = code_chunk_address;
-      beat_next_address  = code_chunk_address + 23'(6'(code_chunk_words) + 6'd1);
+      beat_next_address  = code_chunk_address + 23'(code_chunk_length);
     end else begin
       beat_drop          = !(page_used[beat_entry] && page_tag[beat_entry] == beat_seq[2]) || page_aborted[beat_entry];
       beat_base          = slot_base(beat_slot);
       beat_chunk_words   = '0;
+      beat_chunk_length  = 6'd1;
       beat_chunk_address = {beat_first ? page_codes[beat_entry] : code_codes_next, 9'(CODES_OFFSET)};
       beat_next_address  = {beat_first ? page_codes[beat_entry] : code_codes_next, 9'(CODES_OFFSET + 1)};
     end
@@ -876,7 +935,7 @@ module band_buffer
     else if (count_pending)
       chunk_out = make_chunk(code_line_base + 23'(SLOT_RUNS), 6'd1, 1'b1, code_entry);
     else
-      chunk_out = make_chunk(beat_chunk_address, 6'(beat_chunk_words) + 6'd1, 1'b0,
+      chunk_out = make_chunk(beat_chunk_address, beat_chunk_length, 1'b0,
                              code_continues ? code_entry : beat_entry);
 
     if (count_pending)
@@ -941,7 +1000,7 @@ module band_buffer
             code_chunk_words   <= '0;
             code_chunk_address <= beat_next_address;
           end else begin
-            code_chunk_words   <= beat_chunk_words + 5'd1;
+            code_chunk_words   <= 5'(beat_chunk_length);
             code_chunk_address <= beat_chunk_address;
           end
         end else if (!code_continues) begin
@@ -958,7 +1017,7 @@ module band_buffer
         end
       end
 
-      if (sdram_lost) begin
+      if (sdram_lost_code) begin
         code_drop     <= 1'b1;
         count_pending <= 1'b0;
       end
@@ -970,18 +1029,18 @@ module band_buffer
       code_chunk_push <= 1'b0;
       code_chunk      <= '0;
     end else begin
-      code_chunk_push <= chunk_out_push && !sdram_lost;
+      code_chunk_push <= chunk_out_push && !sdram_lost_code;
       code_chunk      <= chunk_out;
     end
   end
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) code_stage (
-    .clk, .rst_n, .clear(sdram_lost), .push(code_stage_push), .push_data(code_stage_word),
+    .clk, .rst_n, .clear(sdram_lost_code), .push(code_stage_push), .push_data(code_stage_word),
     .pop(code_stage_pop), .head(code_stage_head), .empty(), .count(code_stage_count)
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) code_chunks (
-    .clk, .rst_n, .clear(sdram_lost), .push(code_chunk_push), .push_data(code_chunk),
+    .clk, .rst_n, .clear(sdram_lost_code), .push(code_chunk_push), .push_data(code_chunk),
     .pop(code_chunk_pop), .head(code_chunk_head), .empty(code_chunk_empty), .count(code_chunk_count)
   );
 
@@ -1155,7 +1214,7 @@ module band_buffer
         default: arbiter_state <= ARBITER_IDLE;
       endcase
 
-      if (sdram_lost) begin
+      if (sdram_lost_arbiter) begin
         arbiter_state <= ARBITER_IDLE;
         moved         <= '0;
       end
@@ -1331,7 +1390,7 @@ module band_buffer
     if (!rst_n) begin
       command_push <= 1'b0;
       command_word <= '0;
-    end else if (sdram_lost) begin
+    end else if (sdram_lost_arbiter) begin
       command_push <= 1'b0;
     end else if (command_slot_free) begin
       command_push <= writer_command || reader_command;
@@ -1402,7 +1461,7 @@ module band_buffer
       default: ;
     endcase
 
-    if (sdram_lost) begin
+    if (sdram_lost_reader) begin
       out_push      = out_push && !fetching && read_state != READ_DECIDE;
       read_fifo_pop = 1'b0;
       handed_push   = 1'b0;
@@ -1594,7 +1653,7 @@ module band_buffer
         default: read_state <= READ_IDLE;
       endcase
 
-      if (sdram_lost) begin
+      if (sdram_lost_reader) begin
         job_left          <= '0;
         job_chunk         <= '0;
         color_job_pending <= 1'b0;
@@ -1617,7 +1676,7 @@ module band_buffer
   assign out_pop    = line_valid && line_ready;
 
   sdram_stage_fifo #(.WIDTH(2), .DEPTH_LOG2(2)) handed (
-    .clk, .rst_n, .clear(sdram_lost), .push(handed_push), .push_data(read_entry),
+    .clk, .rst_n, .clear(sdram_lost_reader), .push(handed_push), .push_data(read_entry),
     .pop(line_done && !handed_empty), .head(handed_head), .empty(handed_empty), .count()
   );
 
