@@ -380,6 +380,7 @@ module band_buffer
   logic [13:0] page_error_lines [4];
   logic [15:0] page_record_end [4];
   logic [14:0] page_read [4];
+  logic [14:0] page_read_next [4];
   logic [3:0]  abort_pending;
   logic [3:0]  page_records;
   logic [31:0] counters [32];
@@ -498,9 +499,7 @@ module band_buffer
     color_abort_code   = ERR_NONE;
     color_abort_notify = 1'b0;
     color_stage_push   = 1'b0;
-    color_stage_word   = '0;
     color_chunk_push   = 1'b0;
-    color_chunk        = '0;
     stop_line          = 1'b0;
 
     if (color_valid && color_in_page && !color_lost
@@ -538,23 +537,26 @@ module band_buffer
         stop_line          = 1'b1;
       end else begin
         color_stage_push = 1'b1;
-        case (color_x[1:0])
-          2'd1:    color_stage_word = {rgb[7:0], color_hold[23:0]};
-          2'd2:    color_stage_word = {rgb[15:0], color_hold[15:0]};
-          default: color_stage_word = {rgb[23:0], color_hold[7:0]};
-        endcase
-        if (color_chunk_words == 6'(COLOR_CHUNK - 1)) begin
+        if (color_chunk_words == 6'(COLOR_CHUNK - 1))
           color_chunk_push = 1'b1;
-          color_chunk      = make_chunk(color_chunk_address, 6'(COLOR_CHUNK), color_x_last,
-                                        color_entry);
-        end
       end
     end
 
-    if (stop_line && color_active && color_chunk_words != '0) begin
+    if (stop_line && color_active && color_chunk_words != '0)
       color_chunk_push = 1'b1;
-      color_chunk      = make_chunk(color_chunk_address, color_chunk_words, 1'b0, color_entry);
-    end
+  end
+
+  // The word and chunk do not wait for the push decision
+  always_comb begin
+    case (color_x[1:0])
+      2'd1:    color_stage_word = {rgb[7:0], color_hold[23:0]};
+      2'd2:    color_stage_word = {rgb[15:0], color_hold[15:0]};
+      default: color_stage_word = {rgb[23:0], color_hold[7:0]};
+    endcase
+    if (stop_line)
+      color_chunk = make_chunk(color_chunk_address, color_chunk_words, 1'b0, color_entry);
+    else
+      color_chunk = make_chunk(color_chunk_address, 6'(COLOR_CHUNK), color_x_last, color_entry);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -688,7 +690,6 @@ module band_buffer
   always_comb begin
     plane_push       = 1'b0;
     plane_chunk_push = 1'b0;
-    plane_chunk      = '0;
     plane_abort      = 1'b0;
     plane_stop       = window_active && (page_aborted[window_entry] || sdram_lost_plane
                        || (window_valid && window_beat.kind != BEAT_PIXEL));
@@ -699,18 +700,19 @@ module band_buffer
         plane_stop  = 1'b1;
       end else begin
         plane_push = 1'b1;
-        if (plane_chunk_words == 4'(PLANE_CHUNK - 1)) begin
+        if (plane_chunk_words == 4'(PLANE_CHUNK - 1))
           plane_chunk_push = 1'b1;
-          plane_chunk      = make_chunk(plane_chunk_address, 6'(PLANE_CHUNK), window_x == 13'(LINE_WIDTH - 1),
-                                        window_entry);
-        end
       end
     end
 
-    if (plane_stop && plane_chunk_words != '0) begin
+    if (plane_stop && plane_chunk_words != '0)
       plane_chunk_push = 1'b1;
-      plane_chunk      = make_chunk(plane_chunk_address, 6'(plane_chunk_words), 1'b0, window_entry);
-    end
+
+    if (plane_stop)
+      plane_chunk = make_chunk(plane_chunk_address, 6'(plane_chunk_words), 1'b0, window_entry);
+    else
+      plane_chunk = make_chunk(plane_chunk_address, 6'(PLANE_CHUNK), window_x == 13'(LINE_WIDTH - 1),
+                               window_entry);
   end
 
   always_comb begin
@@ -1902,8 +1904,9 @@ module band_buffer
       if (line_finish) begin
         freed = 11'd1;
       end
-      if (line_done && !handed_empty)
-        page_read[handed_head] <= page_read[handed_head] + 15'd1;
+      for (int e = 0; e < 4; e++)
+        if (line_done && !handed_empty && handed_head == 2'(e))
+          page_read[e] <= page_read_next[e];
       if (page_finish) begin
         page_used[read_entry]     <= 1'b0;
         abort_pending[read_entry] <= 1'b0;
@@ -1957,6 +1960,12 @@ module band_buffer
       finish_free <= sdram_lost ? '0 : 11'(page_lines[read_entry] - read_line_index);
     end
   end
+
+  // Each page's next read count is ready before the finished line's page is
+  // known
+  always_comb
+    for (int e = 0; e < 4; e++)
+      page_read_next[e] = page_read[e] + 15'd1;
 
   // Both counts are ready before the allocation is decided
   assign in_use_kept  = in_use - release_freed - release_rolled;
