@@ -1111,9 +1111,19 @@ module band_buffer
   logic           writer_command_done;
   logic [36:0]    writer_command_word;
 
+  // The word does not wait for the push decision
+  always_comb begin
+    case (source)
+      SOURCE_COLOR: data_word = color_stage_head;
+      SOURCE_FG:    data_word = fg_stage_head;
+      SOURCE_PAPER: data_word = paper_stage_head;
+      SOURCE_CODE:  data_word = code_stage_head;
+      default:      data_word = word_of(rec, moved[2:0]);
+    endcase
+  end
+
   always_comb begin
     data_push       = 1'b0;
-    data_word       = '0;
     color_stage_pop = 1'b0;
     fg_stage_pop    = 1'b0;
     paper_stage_pop = 1'b0;
@@ -1121,23 +1131,11 @@ module band_buffer
     if (arbiter_state == ARBITER_MOVE && data_push_ready) begin
       data_push = 1'b1;
       case (source)
-        SOURCE_COLOR: begin
-          data_word       = color_stage_head;
-          color_stage_pop = 1'b1;
-        end
-        SOURCE_FG: begin
-          data_word    = fg_stage_head;
-          fg_stage_pop = 1'b1;
-        end
-        SOURCE_PAPER: begin
-          data_word       = paper_stage_head;
-          paper_stage_pop = 1'b1;
-        end
-        SOURCE_CODE: begin
-          data_word      = code_stage_head;
-          code_stage_pop = 1'b1;
-        end
-        default: data_word = word_of(rec, moved[2:0]);
+        SOURCE_COLOR: color_stage_pop = 1'b1;
+        SOURCE_FG:    fg_stage_pop    = 1'b1;
+        SOURCE_PAPER: paper_stage_pop = 1'b1;
+        SOURCE_CODE:  code_stage_pop  = 1'b1;
+        default: ;
       endcase
     end
   end
