@@ -146,3 +146,127 @@ top-level tests lint, pages and core_reset pass on 3904aab with the new
 reset wiring, and the whole design still synthesizes (39,292 LUT4, 178
 DP16KD). Icarus runs of the other band cases and the other top-level tests
 were not made.
+
+## Band core paths, second round
+
+This round aimed at the structure of the core_clk logic, not at single
+paths. Every change keeps the band's output bit-exact and the latency of
+every port unchanged, since each new register holds a value worked out a
+cycle early from the same inputs that the old logic used in the cycle
+itself. The runs used the same out-of-context flow as above with the heap
+placer only, seeds 1 to 4 side by side, `clk` at 120 MHz and `sdram_clk` at
+175 MHz. The figures before come from commit 45613aa, whose band logic is
+that of ac5b98d except for the controller's PRECHARGE address.
+
+### Causes and fixes
+
+On 45613aa the worst core_clk path of every seed ended in the page table's
+slot bookkeeping, from `read_seq` on three seeds and from `color_next_seq`
+on the fourth (9.1 to 9.5 ns, two thirds to three quarters of it routing). The reader's
+state decoded which page the reader was on, and that flag decided whether
+an abort gave back the newest page's slots. The slot count that decision
+picked then went through an adder of the release count and another in
+front of the in-use count. The reader's page is now a one-hot register, set
+as the reader leaves READ_PAGE_START and cleared in READ_FINISH. The newest
+page's slot count is picked from the count and its two neighbours, worked
+out beforehand. The freed and rolled-back slots are two registers, and the
+in-use count subtracts both from registers alone.
+
+The SDRAM loss was one LUT behind two flops with several hundred loads (the
+clears of every stage FIFO, the writers, the arbiter, the reader and the
+page table). It is now a register. The register is set in the cycle after
+the sampled reset request falls, and it is set out of reset as before. Six
+copies feed six groups of loads, each copy in its own always_ff with
+`(* keep *)`. The netlist keeps all six flops.
+
+The stage words and chunks (color, fg, paper and code) and the arbiter's
+word into the write FIFO were zero unless pushed, so their data paths ran
+through the push decision into the LUT RAMs and the block RAM. They are now
+worked out whatever the decision, and only the write enables wait for it.
+The code writer's chunk room was an add and a compare on the chunk count.
+It is now a pick between two compares by the registered push. The chunk
+length is worked out from the registered word count. Each page's read count
+is incremented ahead of the lookup of the finished line's page.
+
+In the crossing FIFO the full flag, the not-empty flag (`stored`) and the
+binary value of the other side's pointer were decoded and compared in the
+cycle of use. They are now registers, worked out from the first
+synchronizer flop and from registered next values of the own pointer, so
+push and fetch only pick between results. This takes the compare out of
+the block RAM's read enable on the sdram_clk side.
+
+### Figures
+
+Band buffer, core_clk in MHz after routing (target 120). The first change
+column holds both ea20bc0 (crossing FIFO) and eaa24a9 (slot bookkeeping).
+
+| Heap seed | 45613aa | eaa24a9 | 3435621 | 10d2582 | 08dee9e |
+|---|---|---|---|---|---|
+| 1 | 109.8 | 128.6 | 132.1 | 137.5 | 140.0 |
+| 2 | 106.9 | 126.0 | 129.7 | 135.2 | 137.0 |
+| 3 | 105.7 | 125.3 | 138.5 | 136.0 | 138.0 |
+| 4 | 107.0 | 128.1 | 110.2 | 132.6 | 138.5 |
+
+sdram_clk in MHz after routing (target 175):
+
+| Heap seed | 45613aa | eaa24a9 | 10d2582 | 08dee9e |
+|---|---|---|---|---|
+| 1 | 173.2 | 175.5 | 180.0 | 162.5 |
+| 2 | 172.8 | 176.4 | 168.4 | 182.3 |
+| 3 | 173.5 | 177.4 | 181.4 | 173.9 |
+| 4 | 168.8 | 176.9 | 175.2 | 174.3 |
+
+LUT levels in front of each core_clk flip-flop and RAM port, counted on
+the synthesized netlist, where a LUT4 or CCU2C counts one and a PFUMX or
+L6MUX21 counts 0.3. Endpoints are grouped by their process and the start
+of their deepest path.
+
+| Band buffer (synth_ecp5) | Deepest | Groups at 8 or more | at 7 or more | above 6 | LUT4 | CCU2C | Flip-flops | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| 45613aa | 10.3 | 21 | 32 | 44 | 4,830 | 490 | 2,635 | 2 |
+| eaa24a9 | 6.9 | 0 | 0 | 21 | 5,444 | 489 | 2,721 | 2 |
+| 3435621 | 6.7 | 0 | 0 | 15 | 5,734 | 489 | 2,726 | 2 |
+| 10d2582 | 6.9 | 0 | 0 | 24 | 5,243 | 513 | 2,726 | 2 |
+| 08dee9e | 6.6 | 0 | 0 | 12 | 5,439 | 513 | 2,726 | 2 |
+
+The worst core_clk paths of 08dee9e are six or seven LUTs at 7.1 to 7.3
+ns, of which 5.4 to 5.8 ns is routing. On three seeds they run from the
+code writer's state or its chunk FIFO's count through the take decision to
+the write enable of the code stage's LUT RAM or the code writer's
+registers. On seed 2 the path runs from the page table through a carry
+chain into the reader's process.
+
+### What is not met or not checked
+
+sdram_clk still misses 175 MHz on three of the four seeds of 08dee9e,
+as it did on all four of 45613aa. Seed 1 misses at 162.5 MHz on the
+release of the SDRAM domain's reset. That path runs from
+`sdram_reset_pipe` through one LUT to the LSR of a controller flop across
+the die (5.29 ns of 6.15 ns is routing). It did not show on the other
+seeds or commits, and giving the controller its own copy of the release
+flops was not tried. Seeds 3 and 4 miss by about 1 MHz on the write FIFO's
+block RAM clock to output (4.26 ns) and the route to `write_stage_data`
+(1.47 to 1.49 ns). The controller's command decision limits some other
+runs (seed 2 of 10d2582, 168.4 MHz) and was not changed here.
+
+The LUT count is not steady. ABC maps nearly the same logic to between
+5,051 and 5,734 LUT4 (a one-line variant of eaa24a9 gave 5,051), so the
+growth over 45613aa is between 5% and 19%. It should be checked again in
+the whole-design synthesis.
+
+The page table lookups that decide a push (`page_aborted`, `page_used` and
+`page_tag` at the color, window, code and record entries) were not split
+from their use. A register of the looked-up value would see an abort a
+cycle late, which moves where a line stops, and a register of the next
+value only moves the depth in front of it. The arbiter's grant was not
+computed a cycle ahead either. It already starts from registered chunk
+counts and `data_free`, and a grant from the previous cycle's requests
+would change the order of the writes. The stage FIFOs' room flags were not
+made registers, because the compares they would replace are one LUT each
+(a single count bit for two of them).
+
+The band unit testbench (11 cases and 20 controller seeds, Verilator)
+passed after each commit, and caught a corrupted expected word (case short,
+word 3402). The top-level tests pages and stalls passed on 10d2582 and
+08dee9e. No Icarus run, no static placer run and no whole-design place and
+route were made in this round.
