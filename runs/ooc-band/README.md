@@ -268,5 +268,7 @@ made registers, because the compares they would replace are one LUT each
 The band unit testbench (11 cases and 20 controller seeds, Verilator)
 passed after each commit, and caught a corrupted expected word (case short,
 word 3402). The top-level tests pages and stalls passed on 10d2582 and
-08dee9e. No Icarus run, no static placer run and no whole-design place and
-route were made in this round.
+08dee9e. On 08dee9e case short also passed under Icarus, and `make synth`
+synthesized the whole design (40,122 LUT4, 180 DP16KD) with its side
+check passing. Other Icarus cases, the static placer and a whole-design
+place and route were not run in this round.
