@@ -285,8 +285,12 @@ module band_buffer
   // SDRAM state in core_clk (crossing 9 and the domain reset)
   logic [1:0] initialized_sync;
   logic [1:0] sdram_reset_sync;
-  logic       sdram_resetting;
   logic       sdram_lost;
+  logic       sdram_lost_color;
+  logic       sdram_lost_plane;
+  logic       sdram_lost_code;
+  logic       sdram_lost_arbiter;
+  logic       sdram_lost_reader;
   logic       sdram_ready;
 
   // The SDRAM reset is sampled here as a level, not used as a reset
@@ -295,16 +299,65 @@ module band_buffer
     if (!rst_n) begin
       initialized_sync <= '0;
       sdram_reset_sync <= '0;
-      sdram_resetting  <= 1'b0;
     end else begin
       initialized_sync <= {initialized_sync[0], ctrl_initialized};
       sdram_reset_sync <= {sdram_reset_sync[0], sdram_rst_n};
-      sdram_resetting  <= !sdram_reset_sync[1];
     end
   end
   /* verilator lint_on SYNCASYNCNET */
 
-  assign sdram_lost        = !sdram_reset_sync[1] && !sdram_resetting;
+
+  // The loss of the SDRAM is a register, set one cycle after the sampled
+  // reset request falls, and it starts set as the core leaves reset. It has
+  // several hundred loads, so each group of loads gets its own copy, each in
+  // a kept process so that Yosys does not merge the copies back into one.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost <= 1'b1;
+    else
+      sdram_lost <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_color <= 1'b1;
+    else
+      sdram_lost_color <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_plane <= 1'b1;
+    else
+      sdram_lost_plane <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_code <= 1'b1;
+    else
+      sdram_lost_code <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_arbiter <= 1'b1;
+    else
+      sdram_lost_arbiter <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sdram_lost_reader <= 1'b1;
+    else
+      sdram_lost_reader <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+  end
   assign sdram_ready       = initialized_sync[1] && sdram_reset_sync[1] && read_running;
   assign sdram_initialized = sdram_ready;
 
@@ -327,6 +380,7 @@ module band_buffer
   logic [13:0] page_error_lines [4];
   logic [15:0] page_record_end [4];
   logic [14:0] page_read [4];
+  logic [14:0] page_read_next [4];
   logic [3:0]  abort_pending;
   logic [3:0]  page_records;
   logic [31:0] counters [32];
@@ -336,10 +390,13 @@ module band_buffer
   logic [10:0] in_use;
   logic [10:0] in_use_kept;
   logic [10:0] in_use_added;
-  logic [10:0] release_pending;
+  logic [10:0] release_freed;
+  logic [10:0] release_rolled;
   logic [15:0] ring_records;
   logic        record_taken;
   logic [10:0] color_held;
+  logic [10:0] color_held_up;
+  logic [10:0] color_held_down;
   logic [10:0] finish_free;
   logic [15:0] record_write;
   logic [15:0] record_read;
@@ -442,9 +499,7 @@ module band_buffer
     color_abort_code   = ERR_NONE;
     color_abort_notify = 1'b0;
     color_stage_push   = 1'b0;
-    color_stage_word   = '0;
     color_chunk_push   = 1'b0;
-    color_chunk        = '0;
     stop_line          = 1'b0;
 
     if (color_valid && color_in_page && !color_lost
@@ -462,7 +517,7 @@ module band_buffer
         color_abort        = 1'b1;
         color_abort_code   = ERR_SDRAM_RST;
         color_abort_notify = 1'b1;
-      end else if (in_use == 11'(RING_SLOTS) && release_pending == '0) begin
+      end else if (in_use == 11'(RING_SLOTS) && release_freed == '0 && release_rolled == '0) begin
         color_abort        = 1'b1;
         color_abort_code   = ERR_STALL;
         color_abort_notify = 1'b1;
@@ -482,23 +537,26 @@ module band_buffer
         stop_line          = 1'b1;
       end else begin
         color_stage_push = 1'b1;
-        case (color_x[1:0])
-          2'd1:    color_stage_word = {rgb[7:0], color_hold[23:0]};
-          2'd2:    color_stage_word = {rgb[15:0], color_hold[15:0]};
-          default: color_stage_word = {rgb[23:0], color_hold[7:0]};
-        endcase
-        if (color_chunk_words == 6'(COLOR_CHUNK - 1)) begin
+        if (color_chunk_words == 6'(COLOR_CHUNK - 1))
           color_chunk_push = 1'b1;
-          color_chunk      = make_chunk(color_chunk_address, 6'(COLOR_CHUNK), color_x_last,
-                                        color_entry);
-        end
       end
     end
 
-    if (stop_line && color_active && color_chunk_words != '0) begin
+    if (stop_line && color_active && color_chunk_words != '0)
       color_chunk_push = 1'b1;
-      color_chunk      = make_chunk(color_chunk_address, color_chunk_words, 1'b0, color_entry);
-    end
+  end
+
+  // The word and chunk do not wait for the push decision
+  always_comb begin
+    case (color_x[1:0])
+      2'd1:    color_stage_word = {rgb[7:0], color_hold[23:0]};
+      2'd2:    color_stage_word = {rgb[15:0], color_hold[15:0]};
+      default: color_stage_word = {rgb[23:0], color_hold[7:0]};
+    endcase
+    if (stop_line)
+      color_chunk = make_chunk(color_chunk_address, color_chunk_words, 1'b0, color_entry);
+    else
+      color_chunk = make_chunk(color_chunk_address, 6'(COLOR_CHUNK), color_x_last, color_entry);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -567,7 +625,7 @@ module band_buffer
         color_chunk_words <= '0;
       end
 
-      if (sdram_lost) begin
+      if (sdram_lost_color) begin
         color_active      <= 1'b0;
         color_chunk_words <= '0;
       end
@@ -579,12 +637,12 @@ module band_buffer
   assign color_line     = color_x_first ? 14'(page_lines[color_entry]) : 14'(page_lines[color_entry] - 15'd1);
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(6)) color_stage (
-    .clk, .rst_n, .clear(sdram_lost), .push(color_stage_push), .push_data(color_stage_word),
+    .clk, .rst_n, .clear(sdram_lost_color), .push(color_stage_push), .push_data(color_stage_word),
     .pop(color_stage_pop), .head(color_stage_head), .empty(), .count(color_stage_count)
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) color_chunks (
-    .clk, .rst_n, .clear(sdram_lost), .push(color_chunk_push), .push_data(color_chunk),
+    .clk, .rst_n, .clear(sdram_lost_color), .push(color_chunk_push), .push_data(color_chunk),
     .pop(color_chunk_pop), .head(color_chunk_head), .empty(color_chunk_empty), .count(color_chunk_count)
   );
 
@@ -632,9 +690,8 @@ module band_buffer
   always_comb begin
     plane_push       = 1'b0;
     plane_chunk_push = 1'b0;
-    plane_chunk      = '0;
     plane_abort      = 1'b0;
-    plane_stop       = window_active && (page_aborted[window_entry] || sdram_lost
+    plane_stop       = window_active && (page_aborted[window_entry] || sdram_lost_plane
                        || (window_valid && window_beat.kind != BEAT_PIXEL));
 
     if (window_pixel && window_active && !plane_stop && window_x[4:0] == 5'd31) begin
@@ -643,18 +700,19 @@ module band_buffer
         plane_stop  = 1'b1;
       end else begin
         plane_push = 1'b1;
-        if (plane_chunk_words == 4'(PLANE_CHUNK - 1)) begin
+        if (plane_chunk_words == 4'(PLANE_CHUNK - 1))
           plane_chunk_push = 1'b1;
-          plane_chunk      = make_chunk(plane_chunk_address, 6'(PLANE_CHUNK), window_x == 13'(LINE_WIDTH - 1),
-                                        window_entry);
-        end
       end
     end
 
-    if (plane_stop && plane_chunk_words != '0) begin
+    if (plane_stop && plane_chunk_words != '0)
       plane_chunk_push = 1'b1;
-      plane_chunk      = make_chunk(plane_chunk_address, 6'(plane_chunk_words), 1'b0, window_entry);
-    end
+
+    if (plane_stop)
+      plane_chunk = make_chunk(plane_chunk_address, 6'(plane_chunk_words), 1'b0, window_entry);
+    else
+      plane_chunk = make_chunk(plane_chunk_address, 6'(PLANE_CHUNK), window_x == 13'(LINE_WIDTH - 1),
+                               window_entry);
   end
 
   always_comb begin
@@ -723,17 +781,17 @@ module band_buffer
   end
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) fg_stage (
-    .clk, .rst_n, .clear(sdram_lost), .push(plane_push), .push_data(fg_next),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_push), .push_data(fg_next),
     .pop(fg_stage_pop), .head(fg_stage_head), .empty(), .count(fg_stage_count)
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) paper_stage (
-    .clk, .rst_n, .clear(sdram_lost), .push(plane_push), .push_data(paper_next),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_push), .push_data(paper_next),
     .pop(paper_stage_pop), .head(paper_stage_head), .empty(), .count()
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) plane_chunks (
-    .clk, .rst_n, .clear(sdram_lost), .push(plane_chunk_push), .push_data(plane_chunk),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_chunk_push), .push_data(plane_chunk),
     .pop(plane_chunk_pop), .head(plane_chunk_head), .empty(plane_chunk_empty), .count(plane_chunk_count)
   );
 
@@ -789,18 +847,20 @@ module band_buffer
   logic [13:0] beat_slot;
   logic [22:0] beat_base;
   logic [4:0]  beat_chunk_words;
+  logic [5:0]  beat_chunk_length;
+  logic [5:0]  code_chunk_length;
   logic [22:0] beat_chunk_address;
   logic [22:0] beat_next_address;
   logic        beat_word;
   logic [11:0] beat_count;
 
   // Chunks reach their FIFO a cycle late, through a register
-  assign chunk_room = code_chunk_count + 3'(code_chunk_push) <= 3'd2;
+  assign chunk_room = code_chunk_push ? code_chunk_count <= 3'd1 : code_chunk_count <= 3'd2;
   assign code_cut   = beat_valid && code_in_line && !code_continues && code_chunk_words != '0;
-  assign beat_ready = !count_pending && !code_cut && code_stage_count <= 6'd30 && chunk_room && !sdram_lost;
+  assign beat_ready = !count_pending && !code_cut && code_stage_count <= 6'd30 && chunk_room && !sdram_lost_code;
   assign code_take  = beat_valid && beat_ready;
 
-  assign code_ready = !beat_second_valid && !sdram_lost;
+  assign code_ready = !beat_second_valid && !sdram_lost_code;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -841,6 +901,8 @@ module band_buffer
   assign code_continues = code_in_line && beat_same;
   assign beat_count     = code_continues ? code_count : '0;
 
+  assign code_chunk_length = 6'(code_chunk_words) + 6'd1;
+
   always_comb begin
     beat_entry = beat_seq[1:0];
     beat_slot  = beat_first ? page_first[beat_entry] : code_slot_next;
@@ -848,12 +910,14 @@ module band_buffer
       beat_drop          = code_drop || page_aborted[code_entry];
       beat_base          = code_line_base;
       beat_chunk_words   = code_chunk_words;
+      beat_chunk_length  = code_chunk_length;
       beat_chunk_address = code_chunk_address;
-      beat_next_address  = code_chunk_address + 23'(6'(code_chunk_words) + 6'd1);
+      beat_next_address  = code_chunk_address + 23'(code_chunk_length);
     end else begin
       beat_drop          = !(page_used[beat_entry] && page_tag[beat_entry] == beat_seq[2]) || page_aborted[beat_entry];
       beat_base          = slot_base(beat_slot);
       beat_chunk_words   = '0;
+      beat_chunk_length  = 6'd1;
       beat_chunk_address = {beat_first ? page_codes[beat_entry] : code_codes_next, 9'(CODES_OFFSET)};
       beat_next_address  = {beat_first ? page_codes[beat_entry] : code_codes_next, 9'(CODES_OFFSET + 1)};
     end
@@ -873,7 +937,7 @@ module band_buffer
     else if (count_pending)
       chunk_out = make_chunk(code_line_base + 23'(SLOT_RUNS), 6'd1, 1'b1, code_entry);
     else
-      chunk_out = make_chunk(beat_chunk_address, 6'(beat_chunk_words) + 6'd1, 1'b0,
+      chunk_out = make_chunk(beat_chunk_address, beat_chunk_length, 1'b0,
                              code_continues ? code_entry : beat_entry);
 
     if (count_pending)
@@ -938,7 +1002,7 @@ module band_buffer
             code_chunk_words   <= '0;
             code_chunk_address <= beat_next_address;
           end else begin
-            code_chunk_words   <= beat_chunk_words + 5'd1;
+            code_chunk_words   <= 5'(beat_chunk_length);
             code_chunk_address <= beat_chunk_address;
           end
         end else if (!code_continues) begin
@@ -955,7 +1019,7 @@ module band_buffer
         end
       end
 
-      if (sdram_lost) begin
+      if (sdram_lost_code) begin
         code_drop     <= 1'b1;
         count_pending <= 1'b0;
       end
@@ -967,18 +1031,18 @@ module band_buffer
       code_chunk_push <= 1'b0;
       code_chunk      <= '0;
     end else begin
-      code_chunk_push <= chunk_out_push && !sdram_lost;
+      code_chunk_push <= chunk_out_push && !sdram_lost_code;
       code_chunk      <= chunk_out;
     end
   end
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) code_stage (
-    .clk, .rst_n, .clear(sdram_lost), .push(code_stage_push), .push_data(code_stage_word),
+    .clk, .rst_n, .clear(sdram_lost_code), .push(code_stage_push), .push_data(code_stage_word),
     .pop(code_stage_pop), .head(code_stage_head), .empty(), .count(code_stage_count)
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) code_chunks (
-    .clk, .rst_n, .clear(sdram_lost), .push(code_chunk_push), .push_data(code_chunk),
+    .clk, .rst_n, .clear(sdram_lost_code), .push(code_chunk_push), .push_data(code_chunk),
     .pop(code_chunk_pop), .head(code_chunk_head), .empty(code_chunk_empty), .count(code_chunk_count)
   );
 
@@ -1047,9 +1111,19 @@ module band_buffer
   logic           writer_command_done;
   logic [36:0]    writer_command_word;
 
+  // The word does not wait for the push decision
+  always_comb begin
+    case (source)
+      SOURCE_COLOR: data_word = color_stage_head;
+      SOURCE_FG:    data_word = fg_stage_head;
+      SOURCE_PAPER: data_word = paper_stage_head;
+      SOURCE_CODE:  data_word = code_stage_head;
+      default:      data_word = word_of(rec, moved[2:0]);
+    endcase
+  end
+
   always_comb begin
     data_push       = 1'b0;
-    data_word       = '0;
     color_stage_pop = 1'b0;
     fg_stage_pop    = 1'b0;
     paper_stage_pop = 1'b0;
@@ -1057,23 +1131,11 @@ module band_buffer
     if (arbiter_state == ARBITER_MOVE && data_push_ready) begin
       data_push = 1'b1;
       case (source)
-        SOURCE_COLOR: begin
-          data_word       = color_stage_head;
-          color_stage_pop = 1'b1;
-        end
-        SOURCE_FG: begin
-          data_word    = fg_stage_head;
-          fg_stage_pop = 1'b1;
-        end
-        SOURCE_PAPER: begin
-          data_word       = paper_stage_head;
-          paper_stage_pop = 1'b1;
-        end
-        SOURCE_CODE: begin
-          data_word      = code_stage_head;
-          code_stage_pop = 1'b1;
-        end
-        default: data_word = word_of(rec, moved[2:0]);
+        SOURCE_COLOR: color_stage_pop = 1'b1;
+        SOURCE_FG:    fg_stage_pop    = 1'b1;
+        SOURCE_PAPER: paper_stage_pop = 1'b1;
+        SOURCE_CODE:  code_stage_pop  = 1'b1;
+        default: ;
       endcase
     end
   end
@@ -1152,7 +1214,7 @@ module band_buffer
         default: arbiter_state <= ARBITER_IDLE;
       endcase
 
-      if (sdram_lost) begin
+      if (sdram_lost_arbiter) begin
         arbiter_state <= ARBITER_IDLE;
         moved         <= '0;
       end
@@ -1236,6 +1298,9 @@ module band_buffer
   logic        page_finish;
   logic        mid_line;
   logic        fetching;
+
+  // Entry of the page the reader is on, one-hot, from the end of
+  // READ_PAGE_START to the end of READ_FINISH
   logic [3:0]  reader_on;
 
   // Lines the reader may take. The arbiter serves color before planes before
@@ -1288,9 +1353,6 @@ module band_buffer
   assign read_entry   = read_seq[1:0];
   assign out_room     = out_count <= 3'd2;
   assign code_words   = run_count > 12'(MAX_RUNS) ? 12'(MAX_RUNS / 2) : (run_count + 12'd1) >> 1;
-  always_comb
-    for (int e = 0; e < 4; e++)
-      reader_on[e] = read_entry == 2'(e) && read_state != READ_IDLE && read_state != READ_PAGE_START;
 
   assign fetching     = read_state == READ_PLANES || read_state == READ_CODES || read_state == READ_COLOR
                         || read_state == READ_RECORD_EMIT;
@@ -1328,7 +1390,7 @@ module band_buffer
     if (!rst_n) begin
       command_push <= 1'b0;
       command_word <= '0;
-    end else if (sdram_lost) begin
+    end else if (sdram_lost_arbiter) begin
       command_push <= 1'b0;
     end else if (command_slot_free) begin
       command_push <= writer_command || reader_command;
@@ -1399,7 +1461,7 @@ module band_buffer
       default: ;
     endcase
 
-    if (sdram_lost) begin
+    if (sdram_lost_reader) begin
       out_push      = out_push && !fetching && read_state != READ_DECIDE;
       read_fifo_pop = 1'b0;
       handed_push   = 1'b0;
@@ -1425,6 +1487,7 @@ module band_buffer
       look_valid        <= 1'b0;
       look_bottom       <= '0;
       look_below        <= 1'b0;
+      reader_on         <= '0;
     end else begin
       // Credit for read data in flight
       case ({reader_command_done, read_fifo_pop})
@@ -1458,6 +1521,7 @@ module band_buffer
 
         READ_PAGE_START: begin
           if (out_push) begin
+            reader_on       <= 4'b0001 << read_entry;
             read_line_index <= '0;
             read_slot       <= page_first[read_entry];
             read_state      <= READ_SETTLE;
@@ -1580,6 +1644,7 @@ module band_buffer
         end
 
         READ_FINISH: begin
+          reader_on  <= '0;
           look_valid <= 1'b0;
           read_seq   <= read_seq + 32'd1;
           read_state <= READ_IDLE;
@@ -1588,7 +1653,7 @@ module band_buffer
         default: read_state <= READ_IDLE;
       endcase
 
-      if (sdram_lost) begin
+      if (sdram_lost_reader) begin
         job_left          <= '0;
         job_chunk         <= '0;
         color_job_pending <= 1'b0;
@@ -1611,7 +1676,7 @@ module band_buffer
   assign out_pop    = line_valid && line_ready;
 
   sdram_stage_fifo #(.WIDTH(2), .DEPTH_LOG2(2)) handed (
-    .clk, .rst_n, .clear(sdram_lost), .push(handed_push), .push_data(read_entry),
+    .clk, .rst_n, .clear(sdram_lost_reader), .push(handed_push), .push_data(read_entry),
     .pop(line_done && !handed_empty), .head(handed_head), .empty(handed_empty), .count()
   );
 
@@ -1690,7 +1755,8 @@ module band_buffer
       abort_pending    <= '0;
       alloc_slot       <= 14'(FIRST_BLOCK);
       in_use           <= '0;
-      release_pending  <= '0;
+      release_freed    <= '0;
+      release_rolled   <= '0;
       ring_records     <= '0;
       record_taken     <= 1'b0;
       color_held       <= '0;
@@ -1727,7 +1793,7 @@ module band_buffer
 
       freed           = '0;
       rollback        = 1'b0;
-      held            = color_held;
+      held            = '0;
       abort_now       = '0;
       notify_now      = '0;
       stall_now       = 1'b0;
@@ -1741,7 +1807,6 @@ module band_buffer
       // Page start on the color stream
       if (color_valid && color_beat.kind == BEAT_PAGE_START) begin
         if (color_start) begin
-          held                                  = '0;
           page_used[color_next_seq[1:0]]        <= 1'b1;
           page_tag[color_next_seq[1:0]]         <= color_next_seq[2];
           page_first[color_next_seq[1:0]]       <= alloc_slot;
@@ -1768,7 +1833,6 @@ module band_buffer
       // Line allocation
       if (color_allocate) begin
         page_lines[color_entry] <= page_lines[color_entry] + 15'd1;
-        held       = held + 11'd1;
         alloc_slot <= next_slot(alloc_slot);
       end
 
@@ -1826,15 +1890,21 @@ module band_buffer
         abort_pending[engine_entry] <= 1'b0;
       end
 
+      // Slots of the newest page, picked from counts worked out beforehand
+      case ({color_allocate, line_finish && read_entry == color_entry})
+        2'b10:   held = color_start ? 11'd1 : color_held_up;
+        2'b01:   held = color_start ? '1 : color_held_down;
+        default: held = color_start ? '0 : color_held;
+      endcase
+
       // Reader progress
       // A line and a page never finish in the same cycle (two reader states)
       if (line_finish) begin
         freed = 11'd1;
-        if (read_entry == color_entry)
-          held = held - 11'd1;
       end
-      if (line_done && !handed_empty)
-        page_read[handed_head] <= page_read[handed_head] + 15'd1;
+      for (int e = 0; e < 4; e++)
+        if (line_done && !handed_empty && handed_head == 2'(e))
+          page_read[e] <= page_read_next[e];
       if (page_finish) begin
         page_used[read_entry]     <= 1'b0;
         abort_pending[read_entry] <= 1'b0;
@@ -1876,7 +1946,8 @@ module band_buffer
         in_use <= in_use_added;
       else
         in_use <= in_use_kept;
-      release_pending <= freed + (rollback ? held : '0);
+      release_freed   <= freed;
+      release_rolled  <= rollback ? held : '0;
       ring_records    <= record_write - record_read;
       record_taken    <= sdram_lost || (page_finish && page_records[read_entry])
                          || (read_state == READ_RECORD_EMIT && read_fifo_pop && read_index == 9'd7);
@@ -1888,9 +1959,17 @@ module band_buffer
     end
   end
 
+  // Each page's next read count is ready before the finished line's page is
+  // known
+  always_comb
+    for (int e = 0; e < 4; e++)
+      page_read_next[e] = page_read[e] + 15'd1;
+
   // Both counts are ready before the allocation is decided
-  assign in_use_kept  = in_use - release_pending;
-  assign in_use_added = in_use - release_pending + 11'd1;
+  assign in_use_kept  = in_use - release_freed - release_rolled;
+  assign in_use_added = in_use - release_freed - release_rolled + 11'd1;
+  assign color_held_up   = color_held + 11'd1;
+  assign color_held_down = color_held - 11'd1;
 
   assign slots_in_use    = in_use;
   assign records_in_ring = ring_records;
