@@ -19,6 +19,7 @@ module tb_top;
   int    forced_wanted;
   int    drain_wanted;
   int    errors_wanted;
+  int    band_errors_wanted;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir))
@@ -41,6 +42,8 @@ module tb_top;
       drain_wanted = 0;
     if (!$value$plusargs("error_packets=%d", errors_wanted))
       errors_wanted = -1;
+    if (!$value$plusargs("band_errors=%h", band_errors_wanted))
+      band_errors_wanted = -1;
   end
 
   // Board
@@ -1063,6 +1066,16 @@ module tb_top;
       fail($sformatf("%0d error packets, not %0d", error_codes.size(), errors_wanted));
     if (forced_records[0] < forced_wanted)
       fail($sformatf("%0d front records with the forced flag, not %0d", forced_records[0], forced_wanted));
+
+    // Late ticket and pool held bits of the front band block
+    if (band_errors_wanted >= 0) begin
+      logic [31:0] value;
+      expect_read(16'h0172, 2'd0, value);
+      $display("tb_top: front band error register %h", value);
+      if (value[2:1] != band_errors_wanted[2:1])
+        fail($sformatf("front band error register %h, expected bit 1 (late ticket) %0d and bit 2 (pool held) %0d",
+                       value, band_errors_wanted[1], band_errors_wanted[2]));
+    end
     $display("tb_top: front %0d pages, %0d errored; back %0d pages, %0d errored", pages_done[0],
              pages_errored[0], pages_done[1], pages_errored[1]);
     $display("tb_top: records with the forced flag: front %0d, back %0d", forced_records[0],
