@@ -34,6 +34,7 @@ module component_engine
   output page_counters_t    page_counters,
   output logic              eng_abort_valid,
   output logic [3:0]        eng_abort_code,
+  output logic              eng_pool_held,
   input  logic              band_abort,
   input  logic [1:0][14:0]  read_line,
   input  logic [1:0]        pool_drained,
@@ -573,6 +574,7 @@ module component_engine
       page_done_valid  <= 1'b0;
       eng_abort_valid  <= 1'b0;
       eng_abort_code   <= ERR_STALL;
+      eng_pool_held    <= 1'b0;
       hold_lines       <= '0;
       hold_runs        <= '0;
       hold_first       <= '0;
@@ -600,6 +602,7 @@ module component_engine
       release_all      <= 1'b0;
       control_op_valid <= 1'b0;
       eng_abort_valid  <= 1'b0;
+      eng_pool_held    <= 1'b0;
       forced_reading   <= forced_fetch;
       write_reading    <= 1'b0;
 
@@ -644,6 +647,7 @@ module component_engine
                 state      <= ST_LINE_WAIT;
               end else begin
                 eng_abort_valid <= 1'b1;
+                eng_pool_held   <= 1'b1;
                 clear           <= 1'b1;
                 state           <= ST_DROP;
               end

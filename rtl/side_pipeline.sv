@@ -178,6 +178,7 @@ module side_pipeline
   page_counters_t   page_counters;
   logic             eng_abort_valid;
   logic [3:0]       eng_abort_code;
+  logic             eng_pool_held;
   logic             band_abort;
   logic [1:0][14:0] read_line;
   logic [1:0]       pool_drained;
@@ -211,6 +212,7 @@ module side_pipeline
     .page_counters   (page_counters),
     .eng_abort_valid (eng_abort_valid),
     .eng_abort_code  (eng_abort_code),
+    .eng_pool_held   (eng_pool_held),
     .band_abort      (band_abort),
     .read_line       (read_line),
     .pool_drained    (pool_drained),
@@ -426,8 +428,8 @@ module side_pipeline
     .enable              (band_enable),
     .sdram_initialized   (sdram_initialized),
     .band_full_event     (band_full_event),
-    .late_ticket_event   (eng_abort_valid),
-    .pool_held_event     (1'b0),
+    .late_ticket_event   (eng_abort_valid && !eng_pool_held),
+    .pool_held_event     (eng_pool_held),
     .stall_event         (stall_event),
     .page_finished       (page_finished),
     .page_finished_lines (page_finished_lines),
