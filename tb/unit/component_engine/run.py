@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the component engine against the model on the cases of tests/cases/engine."""
+"""Runs the component engine against the model on the cases of tests/cases/engine, and a page whose pool is held."""
 
 import argparse
 import array
@@ -226,7 +226,8 @@ def run_case(case, simulator, binary, corrupt):
                  f"+vote={folder / 'vote.txt'}", f"+tickets={folder / 'tickets.txt'}",
                  f"+height={case['height']}",
                  f"+pace={1 if 'pace' in case['options'] else 0}",
-                 f"+stall={1 if 'stall' in case['options'] else 0}", f"+report={folder / 'lines.txt'}"]
+                 f"+stall={1 if 'stall' in case['options'] else 0}", f"+report={folder / 'lines.txt'}",
+                 f"+held={1 if 'held' in case['options'] else 0}"]
     start = time.perf_counter()
     if simulator == "icarus":
         result = subprocess.run(["vvp", "-n", str(binary)] + arguments, capture_output=True, text=True)
@@ -258,6 +259,8 @@ def main():
             if shutil.which(tool) is None:
                 raise RunError(f"{tool} is not installed")
         cases = read_cases(CASES / "cases.txt")
+        cases.append({"name": "held", "source": ("strokes", None), "height": 16, "regs": CASES / "raw.regs",
+                      "options": {"pace", "held"}})
         known = {case["name"] for case in cases}
         unknown = [name for name in arguments.names if name not in known]
         if unknown:

@@ -6,6 +6,7 @@ module tb_component_engine;
   localparam int LINE_CYCLES  = 11664;
 
   // Controller states that count as work on a line (order of state_t)
+  localparam int ST_IDLE     = 1;
   localparam int ST_RETURNS  = 3;
   localparam int ST_LINE_END = 9;
   localparam int ST_SCAN     = 6;
@@ -13,6 +14,11 @@ module tb_component_engine;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   always #5 clk = !clk;
+
+  // With +held the even pool is still held, so the page must end at its start
+  int held;
+  int held_events = 0;
+  initial if (!$value$plusargs("held=%d", held)) held = 0;
 
   logic              window_valid;
   window_beat_t      window;
@@ -26,7 +32,7 @@ module tb_component_engine;
   logic [14:0]       release_line;
   logic              page_done_valid, page_done_ready;
   page_counters_t    page_counters;
-  logic              eng_abort_valid;
+  logic              eng_abort_valid, eng_pool_held;
   logic [3:0]        eng_abort_code;
   logic              tres_req_valid, tres_req_ready, tres_rsp_valid, tres_keep;
   logic [11:0]       tres_ticket;
@@ -39,10 +45,10 @@ module tb_component_engine;
     .rec_valid, .rec_ready, .rec, .rec_page_odd,
     .eng_page_odd, .release_line,
     .page_done_valid, .page_done_ready, .page_counters,
-    .eng_abort_valid, .eng_abort_code,
+    .eng_abort_valid, .eng_abort_code, .eng_pool_held,
     .band_abort     (1'b0),
     .read_line      ({15'h7fff, 15'h7fff}),
-    .pool_drained   (2'b11),
+    .pool_drained   (held != 0 ? 2'b10 : 2'b11),
     .tres_req_valid,
     .tres_req_ready,
     .tres_pool      (1'b0),
@@ -125,6 +131,8 @@ module tb_component_engine;
     window_valid <= 1'b0;
   endtask
 
+  logic stream_done = 1'b0;
+
   initial begin
     longint line_start;
     int     bytes [5];
@@ -148,6 +156,7 @@ module tb_component_engine;
       if (pace != 0) while (cycle < line_start + LINE_CYCLES) @(posedge clk);
     end
     beat(BEAT_PAGE_END, 1'b0, 8'd0, 8'd0, 16'd0);
+    stream_done = 1'b1;
   end
 
   // Band side: take codes and records, with random holds when asked
@@ -258,6 +267,14 @@ module tb_component_engine;
     logic [11:0] ticket;
     tres_req_valid = 1'b0;
     tres_ticket    = '0;
+    if (held != 0) begin
+      wait (stream_done);
+      while (int'(dut.state) != ST_IDLE || dut.fifo_level != '0) @(posedge clk);
+      repeat (100) @(posedge clk);
+      if (held_events != 1) fail($sformatf("%0d held-pool events, not 1", held_events));
+      $display("PASS: page with its pool held ended at its start, late ticket clear");
+      $finish;
+    end
     wait (page_done);
     tickets_file = open_file(tickets_name, "r");
     looked_up = 0;
@@ -303,7 +320,22 @@ module tb_component_engine;
       if ($fscanf(records_file, "%h", extra) == 1) fail("model has more records than the engine sent");
       page_done = 1'b1;
     end
-    if (eng_abort_valid) fail("engine ended the page with an error");
+    if (held == 0) begin
+      if (eng_abort_valid) fail("engine ended the page with an error");
+      if (eng_pool_held) fail("engine reported a held pool with both pools drained");
+    end
+  end
+
+  // Held pool: one abort, flagged as a held pool, and no output of the page
+  always @(posedge clk) begin
+    if (rst_n && held != 0) begin
+      if (eng_abort_valid != eng_pool_held)
+        fail($sformatf("abort %0d with held-pool flag %0d", eng_abort_valid, eng_pool_held));
+      if (eng_abort_valid && eng_abort_code != 4'(ERR_STALL))
+        fail($sformatf("held pool ends the page with error %0d", eng_abort_code));
+      if (eng_pool_held) held_events = held_events + 1;
+      if (code_valid || rec_valid || page_done_valid) fail("output from a page whose pool is held");
+    end
   end
 
   // Time-out
