@@ -259,8 +259,10 @@ def main():
             if shutil.which(tool) is None:
                 raise RunError(f"{tool} is not installed")
         cases = read_cases(CASES / "cases.txt")
-        cases.append({"name": "held", "source": ("strokes", None), "height": 16, "regs": CASES / "raw.regs",
-                      "options": {"pace", "held"}})
+        # The held case compares no dump with the model, so a corrupted one cannot fail it
+        if not arguments.corrupt:
+            cases.append({"name": "held", "source": ("strokes", None), "height": 16, "regs": CASES / "raw.regs",
+                          "options": {"pace", "held"}})
         known = {case["name"] for case in cases}
         unknown = [name for name in arguments.names if name not in known]
         if unknown:

@@ -272,7 +272,7 @@ module tb_component_engine;
       while (int'(dut.state) != ST_IDLE || dut.fifo_level != '0) @(posedge clk);
       repeat (100) @(posedge clk);
       if (held_events != 1) fail($sformatf("%0d held-pool events, not 1", held_events));
-      $display("PASS: page with its pool held ended at its start, late ticket clear");
+      $display("PASS: page with its pool held ended at its start with error 4 and the held-pool flag");
       $finish;
     end
     wait (page_done);
