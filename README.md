@@ -45,7 +45,8 @@ line width. Outside CI, tall_rule, upper_rows and ticket_hold pass.
 
 Unit testbenches that match the model bit for bit: the color unit and window
 engine (five register cases), the component engine (eight pages including the
-checkerboard, a rule taller than 1,024 lines and ticket exhaustion), the band
+checkerboard, a rule taller than 1,024 lines and ticket exhaustion, and a
+page start that finds its ticket pool held), the band
 buffer with the layer builder (eleven cases, with stalls, several pages and a
 saturated SDRAM) and a random-command test of the SDRAM controller on 20
 seeds, and the receiver against its source pages (40 checks, with clock
@@ -73,6 +74,7 @@ band, receiver), the top-level tests with their listed outcomes, synthesis of
 the whole design, packing for the LFE5U-85F in CABGA554, and the planted bugs.
 The quick checks run first, then the unit testbenches, the top-level tests
 (six at a time), synthesis with packing and the planted bugs side by side.
+On a clean clone of commit e3284d1 it took about 11 minutes on this machine.
 Each stage's log is in build/ci.
 
 Outside CI:
@@ -242,9 +244,10 @@ Each item says what is missing or weak and why. Figures name their run.
 28. The PROGRAMN pulse may end when configuration starts and the pin goes to
     high impedance; this was not checked on a part.
 29. Banks 4 and 6 have no spare pins apart from W2.
-30. The band block's pool-held error bit (register 2, bit 2) is never set:
-    a page start that finds its ticket pool held sets the late-ticket bit
-    instead.
+30. Bit 1 of the band block's error register (late ticket) is also set when
+    the component engine's run FIFO overflows, which the interface document
+    does not say, and only the front side's band error bits are read back by
+    a test.
 31. The reader of the band now waits for room for a whole 128-word chunk and
     spends one more cycle per fetched record, and the SDRAM controller's
     read-to-write turnaround is one cycle longer (about 0.6% more cycles a
