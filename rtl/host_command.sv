@@ -65,7 +65,6 @@ module host_command
 
   assign queue_head  = queue[queue_read];
   assign queue_valid = queue_count != '0;
-  assign rx_room     = queue_count <= 5'(QUEUE_DEPTH - 6);
 
   always_ff @(posedge clk) begin
     if (rx_valid)
@@ -77,12 +76,20 @@ module host_command
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      rx_room     <= 1'b1;
     end else begin
       if (rx_valid)
         queue_write <= queue_write + 1'b1;
       if (queue_pop)
         queue_read <= queue_read + 1'b1;
       queue_count <= queue_count + 5'(rx_valid) - 5'(queue_pop);
+
+      // Room after this cycle, from compares of the count before it
+      case ({rx_valid, queue_pop})
+        2'b10:   rx_room <= queue_count <= 5'(QUEUE_DEPTH - 7);
+        2'b01:   rx_room <= queue_count <= 5'(QUEUE_DEPTH - 5);
+        default: rx_room <= queue_count <= 5'(QUEUE_DEPTH - 6);
+      endcase
     end
   end
 
@@ -125,6 +132,7 @@ module host_command
   logic [31:0]    result;
   logic [12:0]    timer;
   logic [6:0]     word_index;
+  logic           first_word;
   logic [6:0]     flash_words;
 
   always_comb begin
@@ -144,7 +152,8 @@ module host_command
     local_word  = '0;
     local_last  = 1'b0;
     if (state == COMMAND_REPLY) begin
-      local_last = word_index == 7'd2;
+      // A reply is three words, so its last word is the one with index bit 1
+      local_last = word_index[1];
       case (word_index[1:0])
         2'd0:    local_word = {PKT_REPLY, 17'd0, 11'd2};
         2'd1:    local_word = {4'd0, tag, 2'd0, status, command_address};
@@ -152,7 +161,7 @@ module host_command
       endcase
     end else begin
       local_last = word_index == flash_words;
-      local_word = word_index == '0 ? {PKT_FLASH, 3'd0, 6'd0, tag, 4'd0, flash_words} : flash_word;
+      local_word = first_word ? {PKT_FLASH, 3'd0, 6'd0, tag, 4'd0, flash_words} : flash_word;
     end
   end
 
@@ -167,6 +176,7 @@ module host_command
       result          <= '0;
       timer           <= '0;
       word_index      <= '0;
+      first_word      <= 1'b1;
       flash_words     <= '0;
       flash_start     <= 1'b0;
       flash_index     <= '0;
@@ -180,6 +190,7 @@ module host_command
       case (state)
         COMMAND_IDLE: begin
           word_index <= '0;
+          first_word <= 1'b1;
           if (queue_valid) begin
             op              <= queue_head[31:28];
             tag             <= queue_head[27:20];
@@ -251,6 +262,7 @@ module host_command
         COMMAND_REPLY: begin
           if (local_ready) begin
             word_index <= word_index + 1'b1;
+            first_word <= 1'b0;
             if (local_last)
               state <= COMMAND_IDLE;
           end
@@ -266,6 +278,7 @@ module host_command
         default: begin
           if (local_ready) begin
             word_index  <= word_index + 1'b1;
+            first_word  <= 1'b0;
             flash_index <= word_index[5:0];
             if (local_last)
               state <= COMMAND_IDLE;

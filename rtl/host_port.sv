@@ -44,7 +44,9 @@ module host_port #(
   logic [3:0]            send;
   logic [3:0]            commit;
 
-  assign tx_ready = fill - commit != 4'd8;
+  // The ring is full when the two counts differ by eight, which is a compare
+  // and not a subtraction
+  assign tx_ready = fill[2:0] != commit[2:0] || fill[3] == commit[3];
 
   always_ff @(posedge clk) begin
     if (tx_valid && tx_ready) begin
@@ -66,6 +68,7 @@ module host_port #(
   logic [1:0] wait_count;
   logic [5:0] burst;
   logic [5:0] written;
+  logic       written_full;
   logic       oe_settled;
 
   // Words in flight. A word put out in cycle t meets the bridge at edge
@@ -117,7 +120,7 @@ module host_port #(
   logic       read_low;
 
   // Writes get at least 63 words between two read bursts
-  assign turn_wanted = !pin_rxf_n && rx_room && (send == fill || written == '1);
+  assign turn_wanted = !pin_rxf_n && rx_room && (send == fill || written_full);
   assign read_low    = state == BUS_READ && oe_settled && !pin_rxf_n && rx_room && burst != '1;
   assign rx_valid    = read_stage[3] && !rxf_before;
   assign rx_word     = pin_data_in;
@@ -134,16 +137,17 @@ module host_port #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill       <= '0;
-      send       <= '0;
-      commit     <= '0;
-      state      <= BUS_IDLE;
-      wait_count <= '0;
-      burst      <= '0;
-      written    <= '0;
-      oe_settled <= 1'b0;
-      read_stage <= '0;
-      rxf_before <= 1'b1;
+      fill         <= '0;
+      send         <= '0;
+      commit       <= '0;
+      state        <= BUS_IDLE;
+      wait_count   <= '0;
+      burst        <= '0;
+      written      <= '0;
+      written_full <= 1'b0;
+      oe_settled   <= 1'b0;
+      read_stage   <= '0;
+      rxf_before   <= 1'b1;
     end else begin
       if (tx_valid && tx_ready)
         fill <= fill + 1'b1;
@@ -163,8 +167,10 @@ module host_port #(
       // Turnaround
       case (state)
         BUS_WRITE: begin
-          if (present && written != '1)
-            written <= written + 1'b1;
+          if (present && !written_full) begin
+            written      <= written + 1'b1;
+            written_full <= written == 6'd62;
+          end
           if (turn_wanted) begin
             state      <= BUS_RELEASE;
             wait_count <= 2'd3;
@@ -180,8 +186,9 @@ module host_port #(
         end
         // ft_oe_n goes low a cycle ahead of ft_rd_n
         BUS_READ: begin
-          oe_settled <= 1'b1;
-          written    <= '0;
+          oe_settled   <= 1'b1;
+          written      <= '0;
+          written_full <= 1'b0;
           if (read_low)
             burst <= burst + 1'b1;
           if (oe_settled && !read_low) begin

@@ -62,7 +62,7 @@ module host_scheduler
   logic [1:0]       taken_any;
   logic [1:0][1:0]  taken_page;
   logic [1:0][13:0] taken_lines;
-  logic [31:0]      restart_count;
+  logic [31:0]      restart_number;
   logic [1:0]       commit_side;
 
   assign commit_side = {commit_event[2], !commit_event[2]};
@@ -97,6 +97,7 @@ module host_scheduler
   // Scheduler
   pick_state_t      state;
   logic [10:0]      count;
+  logic [10:0]      body_count;
   logic             restart_due;
   logic             link_errors_due;
   logic             core_seen;
@@ -107,10 +108,11 @@ module host_scheduler
   logic [1:0][13:0] error_lines;
   logic             error_side;
   logic             side;
+  logic             word_side;
   logic             next_side;
-  logic             dropping;
   logic [1:0]       body_kind;
   logic [1:0]       body_page;
+  logic             body_last;
 
   // Pages as scheduled
   logic [1:0]       sched_open;
@@ -132,37 +134,72 @@ module host_scheduler
   // only make the reference domain raise the flag a second time.
   assign restart_ack = core_handled && !restart_due && error_due == '0 && side_running == 2'b11;
 
-  // Head of the chosen side's FIFO
-  packet_header_t header;
-  logic           header_open;
-  logic           header_killed;
-  logic           header_ends;
-  logic [1:0]     header_event;
+  // Head of each side's FIFO
+  packet_header_t [1:0] head;
+  logic [1:0]           head_open;
+  logic [1:0]           head_killed;
+  logic [1:0]           head_lost;
+  logic [1:0]           head_ends;
+  logic [1:0]           head_empty;
+  logic [1:0]           head_single;
+  logic [1:0][1:0]      head_event;
 
-  assign header        = side_word[side];
-  assign header_open   = sched_open[side] && sched_page[side] == header.page;
   // A page start is never part of a killed page. The killed page's own end
   // can go down with the queue in a bridge reset, and its page number comes
-  // back four pages later.
-  assign header_killed = killed[side] && killed_page[side] == header.page
-                         && header.kind != PKT_PAGE_START;
-  assign header_ends   = header.kind == PKT_PAGE_END || header.kind == PKT_ERROR;
+  // back four pages later. A packet of a page whose start never reached the
+  // bridge is replaced by error 7, because the host has lost the beginning
+  // of that page.
+  for (genvar s = 0; s < 2; s++) begin : g_head
+    assign head[s]        = side_word[s];
+    assign head_open[s]   = sched_open[s] && sched_page[s] == head[s].page;
+    assign head_killed[s] = killed[s] && killed_page[s] == head[s].page
+                            && head[s].kind != PKT_PAGE_START;
+    assign head_lost[s]   = !head_killed[s] && !head_open[s] && head[s].kind != PKT_PAGE_START
+                            && head[s].kind != PKT_ERROR;
+    assign head_ends[s]   = head[s].kind == PKT_PAGE_END || head[s].kind == PKT_ERROR;
+    assign head_empty[s]  = head[s].length == '0;
+    assign head_single[s] = head[s].length == 11'd1;
 
-  always_comb begin
-    case (header.kind)
-      PKT_PAGE_START:          header_event = EVENT_START;
-      PKT_MASK:                header_event = EVENT_MASK;
-      PKT_PAGE_END, PKT_ERROR: header_event = EVENT_END;
-      default:                 header_event = EVENT_NONE;
-    endcase
+    always_comb begin
+      case (head[s].kind)
+        PKT_PAGE_START:          head_event[s] = EVENT_START;
+        PKT_MASK:                head_event[s] = EVENT_MASK;
+        PKT_PAGE_END, PKT_ERROR: head_event[s] = EVENT_END;
+        default:                 head_event[s] = EVENT_NONE;
+      endcase
+    end
   end
 
-  // A packet of a page whose start never reached the bridge is replaced by
-  // error 7, because the host has lost the beginning of that page
-  logic header_lost;
+  // Decisions on the chosen header. Both sides' are registered while the
+  // scheduler picks, because a head does not move before the header state
+  // takes it, and the chosen side's are read from the registers.
+  packet_header_t  header;
+  logic [1:0]      decided_open;
+  logic [1:0]      decided_killed;
+  logic [1:0]      decided_lost;
+  logic [1:0]      decided_drop;
+  logic [1:0]      decided_ends;
+  logic [1:0]      decided_empty;
+  logic [1:0]      decided_single;
+  logic [1:0][1:0] decided_event;
+  logic            header_open;
+  logic            header_killed;
+  logic            header_lost;
+  logic            header_drop;
+  logic            header_ends;
+  logic            header_empty;
+  logic            header_single;
+  logic [1:0]      header_event;
 
-  assign header_lost = !header_killed && !header_open && header.kind != PKT_PAGE_START
-                       && header.kind != PKT_ERROR;
+  assign header        = side_word[word_side];
+  assign header_open   = decided_open[side];
+  assign header_killed = decided_killed[side];
+  assign header_lost   = decided_lost[side];
+  assign header_drop   = decided_drop[side];
+  assign header_ends   = decided_ends[side];
+  assign header_empty  = decided_empty[side];
+  assign header_single = decided_single[side];
+  assign header_event  = decided_event[side];
 
   // Sides waiting with a packet
   logic [1:0] side_wanted;
@@ -193,7 +230,7 @@ module host_scheduler
       ZEROS: tx_valid = 1'b1;
       RESTART: begin
         tx_valid = 1'b1;
-        tx_word  = count[0] ? restart_count + 1'b1 : {PKT_RESTART, 17'd0, 11'd1};
+        tx_word  = count[0] ? restart_number : {PKT_RESTART, 17'd0, 11'd1};
       end
       ERROR: begin
         tx_valid = 1'b1;
@@ -207,39 +244,36 @@ module host_scheduler
         local_ready = tx_ready;
       end
       SIDE_HEADER: begin
-        if (header_killed || header_lost) begin
-          side_ready[side] = 1'b1;
-        end else begin
-          tx_valid         = side_valid[side];
-          tx_word          = header;
-          side_ready[side] = tx_ready;
-          if (header.length == '0)
-            tx_event = {header_event, side, header.page};
-        end
+        tx_valid         = side_valid[side] && !header_drop;
+        tx_word          = header;
+        side_ready[side] = header_drop || tx_ready;
+        if (header_empty && !header_drop)
+          tx_event = {header_event, side, header.page};
       end
       SIDE_BODY: begin
-        if (dropping) begin
-          side_ready[side] = 1'b1;
-        end else begin
-          tx_valid         = side_valid[side];
-          tx_word          = side_word[side];
-          side_ready[side] = tx_ready;
-          if (count == 11'd1)
-            tx_event = {body_kind, side, body_page};
-        end
+        tx_valid         = side_valid[side] && !header_drop;
+        tx_word          = side_word[word_side];
+        side_ready[side] = header_drop || tx_ready;
+        if (body_last && !header_drop)
+          tx_event = {body_kind, side, body_page};
       end
       default: ;
     endcase
   end
 
-  logic word_out;
+  // The link's own words are always valid, so they leave on tx_ready alone.
+  // A dropped packet leaves at one word a cycle, the others as the port
+  // takes them, and the drop decision holds from the pick to the packet's
+  // end.
+  logic side_take;
 
-  assign word_out = tx_valid && tx_ready;
+  assign side_take = side_valid[side] && (header_drop || tx_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= PICK;
       count           <= '0;
+      body_count      <= '0;
       restart_due     <= 1'b1;
       link_errors_due <= 1'b1;
       core_handled    <= 1'b0;
@@ -248,9 +282,8 @@ module host_scheduler
       error_page      <= '0;
       error_lines     <= '0;
       error_side      <= 1'b0;
-      side            <= 1'b0;
       next_side       <= 1'b0;
-      dropping        <= 1'b0;
+      body_last       <= 1'b0;
       body_kind       <= '0;
       body_page       <= '0;
       sched_open      <= '0;
@@ -293,13 +326,12 @@ module host_scheduler
             state <= LOCAL;
           end else if (side_wanted != '0) begin
             state     <= SIDE_HEADER;
-            side      <= side_pick;
             next_side <= !side_pick;
           end
         end
 
         ZEROS: begin
-          if (word_out) begin
+          if (tx_ready) begin
             count <= count + 1'b1;
             if (count == 11'(RESTART_ZEROS - 1)) begin
               state <= RESTART;
@@ -309,7 +341,7 @@ module host_scheduler
         end
 
         RESTART: begin
-          if (word_out) begin
+          if (tx_ready) begin
             count <= count + 1'b1;
             if (count[0]) begin
               state       <= PICK;
@@ -319,7 +351,7 @@ module host_scheduler
         end
 
         ERROR: begin
-          if (word_out) begin
+          if (tx_ready) begin
             count <= count + 1'b1;
             if (count[1:0] == 2'd2) begin
               state                 <= PICK;
@@ -329,17 +361,17 @@ module host_scheduler
         end
 
         LOCAL: begin
-          if (word_out && local_last)
+          if (local_valid && tx_ready && local_last)
             state <= PICK;
         end
 
         SIDE_HEADER: begin
-          if (side_valid[side] && side_ready[side]) begin
-            count     <= header.length;
-            body_kind <= header_event;
-            body_page <= header.page;
-            dropping  <= header_killed || header_lost;
-            if (header.length == '0)
+          if (side_take) begin
+            body_count <= header.length;
+            body_last  <= header_single;
+            body_kind  <= header_event;
+            body_page  <= header.page;
+            if (header_empty)
               state <= PICK;
             else
               state <= SIDE_BODY;
@@ -357,17 +389,17 @@ module host_scheduler
                 killed_page[side] <= header.page;
               end
             end else begin
-              case (header.kind)
-                PKT_PAGE_START: begin
+              case (header_event)
+                EVENT_START: begin
                   sched_open[side]  <= 1'b1;
                   sched_any[side]   <= 1'b1;
                   sched_page[side]  <= header.page;
                   sched_lines[side] <= '0;
                   killed[side]      <= 1'b0;
                 end
-                PKT_MASK:
+                EVENT_MASK:
                   sched_lines[side] <= sched_lines[side] + 1'b1;
-                PKT_PAGE_END, PKT_ERROR:
+                EVENT_END:
                   if (header_open)
                     sched_open[side] <= 1'b0;
                 default: ;
@@ -377,9 +409,10 @@ module host_scheduler
         end
 
         SIDE_BODY: begin
-          if (side_valid[side] && side_ready[side]) begin
-            count <= count - 1'b1;
-            if (count == 11'd1)
+          if (side_take) begin
+            body_count <= body_count - 1'b1;
+            body_last  <= body_count == 11'd2;
+            if (body_last)
               state <= PICK;
           end
         end
@@ -415,12 +448,55 @@ module host_scheduler
     end
   end
 
-  // Restart count, kept through a bridge reset
+  // Restart packet number, kept through a bridge reset. It holds the number
+  // of the next restart packet, so that no adder sits in the word path.
   always_ff @(posedge clk or negedge power_rst_n) begin
     if (!power_rst_n)
-      restart_count <= '0;
-    else if (state == RESTART && word_out && count[0])
-      restart_count <= restart_count + 1'b1;
+      restart_number <= 32'd1;
+    else if (state == RESTART && tx_ready && count[0])
+      restart_number <= restart_number + 1'b1;
+  end
+
+  // Chosen side. It follows the pick in every cycle of the pick state, and
+  // the word mux has a copy of its own to keep its fanout off the control.
+  // Both processes are kept, or synthesis merges the two registers.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      side <= 1'b0;
+    else if (state == PICK)
+      side <= side_pick;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      word_side <= 1'b0;
+    else if (state == PICK)
+      word_side <= side_pick;
+  end
+
+  // Header decisions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided_open   <= '0;
+      decided_killed <= '0;
+      decided_lost   <= '0;
+      decided_drop   <= '0;
+      decided_ends   <= '0;
+      decided_empty  <= '0;
+      decided_single <= '0;
+      decided_event  <= '0;
+    end else if (state == PICK) begin
+      decided_open   <= head_open;
+      decided_killed <= head_killed;
+      decided_lost   <= head_lost;
+      decided_drop   <= head_killed | head_lost;
+      decided_ends   <= head_ends;
+      decided_empty  <= head_empty;
+      decided_single <= head_single;
+      decided_event  <= head_event;
+    end
   end
 
 endmodule

@@ -37,10 +37,12 @@ module host_slice #(
     end
   end
 
+  // The skid entry follows the input whenever it is empty, so that its
+  // enable does not wait for out_ready from the consumer's logic
   always_ff @(posedge clk) begin
     if (!out_valid || out_ready)
       out_data <= skid_valid ? skid_data : in_data;
-    if (in_valid && in_ready && out_valid && !out_ready)
+    if (!skid_valid)
       skid_data <= in_data;
   end
 
