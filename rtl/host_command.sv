@@ -146,23 +146,25 @@ module host_command
     endcase
   end
 
-  // Packet words
+  // Packet words. The flash buffer's word comes last, through a single mux,
+  // because its distributed RAM read is already two levels deep.
+  logic [31:0] lead_word;
+
   always_comb begin
     local_valid = state == COMMAND_REPLY || state == COMMAND_FLASH_SEND;
-    local_word  = '0;
-    local_last  = 1'b0;
     if (state == COMMAND_REPLY) begin
       // A reply is three words, so its last word is the one with index bit 1
       local_last = word_index[1];
       case (word_index[1:0])
-        2'd0:    local_word = {PKT_REPLY, 17'd0, 11'd2};
-        2'd1:    local_word = {4'd0, tag, 2'd0, status, command_address};
-        default: local_word = result;
+        2'd0:    lead_word = {PKT_REPLY, 17'd0, 11'd2};
+        2'd1:    lead_word = {4'd0, tag, 2'd0, status, command_address};
+        default: lead_word = result;
       endcase
     end else begin
       local_last = word_index == flash_words;
-      local_word = first_word ? {PKT_FLASH, 3'd0, 6'd0, tag, 4'd0, flash_words} : flash_word;
+      lead_word  = {PKT_FLASH, 3'd0, 6'd0, tag, 4'd0, flash_words};
     end
+    local_word = state != COMMAND_REPLY && !first_word ? flash_word : lead_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
