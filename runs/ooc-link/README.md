@@ -98,8 +98,9 @@ address, 7.85 ns on seed 1. It still meets 120 MHz.
 
 The top-level tests pages, stalls, link_reset, link_reset_late,
 link_page_end, registers, core_reset, soft_reset and lint pass on the new
-logic. pages and stalls end at the same simulated time as before the change
-(5,534,229 ns and 20,208,354 ns), as expected of an unchanged packet stream.
+logic. They compare every packet with the model, so the packet stream is
+unchanged for those cases. We did not run them on the logic before the
+change, so cycle timing was not compared.
 
 ## Not met and not checked
 
