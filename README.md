@@ -27,6 +27,8 @@ Other figures name their run.
 | Sensor clocks and ref_clk at grade 8 | pass on four of four seeds | runs/pnr-third |
 | Clock crossings, routed | every pair within its bound of the crossing table on four of four seeds | runs/pnr-third, tools/pnr_crossings.py |
 | Component engine, window engine, color unit alone | 120 MHz out of context on four of four seeds | runs/ooc, second round |
+| Band buffer core_clk logic alone | 137 to 140 MHz out of context against 120, four of four seeds | runs/ooc-band |
+| Host link alone | ft_clk 150 to 157 MHz against 133, core_clk 127 to 130 against 120, four of four seeds | runs/ooc-link |
 | Component loop, worst line | one-pixel checkerboard: 7,714 of 11,664 core cycles a line | engine unit testbench |
 | R1 at full height | a 1,100-line page with a rule taller than 1,024 lines ends without an error, forced flag set, equal to the model | `make top-long`, tall_rule at 45613aa |
 | Protocol models | band ordering and merge loop pass, ten planted faults each caught | `make model`, doc/protocol_models.rst |
@@ -74,7 +76,7 @@ band, receiver), the top-level tests with their listed outcomes, synthesis of
 the whole design, packing for the LFE5U-85F in CABGA554, and the planted bugs.
 The quick checks run first, then the unit testbenches, the top-level tests
 (six at a time), synthesis with packing and the planted bugs side by side.
-On a clean clone of commit e3284d1 it took about 11 minutes on this machine.
+On a clean clone of commit dfd5193 it took about 12 minutes on this machine.
 Each stage's log is in build/ci.
 
 Outside CI:
@@ -131,12 +133,15 @@ Each item says what is missing or weak and why. Figures name their run.
    change yet.
 2. ft_clk failed on one of four seeds of the third run (96.1 MHz): a
    seven-level path from the link scheduler's side pick into a side skid's
-   enable.
-3. The band buffer's core_clk logic alone reaches 100.7 to 112.2 MHz out of
-   context against 120 (runs/ooc-band), after five attempts recorded there.
-   Its sdram_clk logic meets 175 MHz on four of four static seeds but only
-   one of four heap seeds, and the layer builder alone is held to 122 to 130
-   MHz by the bank mux after its background RAM's output.
+   enable. The link's ft_clk logic was shortened since and reaches 150 to
+   157 MHz alone out of context (runs/ooc-link), but one register input is
+   still seven LUT levels deep in the flattened netlist, and no
+   whole-design run has taken that change yet.
+3. The band buffer's core_clk logic alone now reaches 137 to 140 MHz out of
+   context, but its sdram_clk logic misses 175 MHz on three of four heap
+   seeds, by 1 to 13 MHz (runs/ooc-band). The layer builder alone is held
+   to 122 to 130 MHz by the bank mux after its background RAM's output, and
+   one of its endpoints still has seven LUT levels.
 4. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region
