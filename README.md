@@ -8,8 +8,8 @@ the host over a 32-bit USB FIFO bridge, bit-exact with the project's own C++
 model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
 The place-and-route figures below come from commit 45613aa
-(runs/pnr-third), and the test results from the commit named in each row.
-Other figures name their run.
+(runs/pnr-third), and the CI test results from a clean clone of commit
+dfd5193. Other figures name their run.
 
 ## Status
 
