@@ -1,10 +1,11 @@
 // Core side of the register command handshake and the register bus
 //
 // The host link holds a command steady and raises request in ft_clk. Once
-// the request is seen here, the command goes out on the bus for one cycle,
-// the ORed answer of the blocks is taken in the cycle after, and acknowledge
-// is raised with the reply held steady until request falls again. An address
-// that no block answers gives status 1 and data 0.
+// the request is seen here, the command goes out on the bus for one cycle
+// and the ORed answers of the blocks are gathered for ANSWER_CYCLES cycles,
+// because the sides register the bus on the way in and on the way out.
+// Acknowledge is then raised with the reply held steady until request falls
+// again. An address that no block answers gives status 1 and data 0.
 module reg_bus
   import guiro_pkg::*;
 (
@@ -32,8 +33,17 @@ module reg_bus
     BUS_HELD
   } bus_state_t;
 
+  // A block answers one cycle after it sees the request, and a side's
+  // blocks see it one cycle late and answer one cycle late
+  localparam int ANSWER_CYCLES = 3;
+
   bus_state_t state;
   logic       request_seen;
+  reg_rsp_t   gathered;
+  reg_rsp_t   answer;
+  logic [1:0] wait_count;
+
+  assign answer = gathered | (rsp.ack ? rsp : '0);
 
   sync_level request_sync (
     .clk    (clk),
@@ -46,6 +56,8 @@ module reg_bus
     if (!rst_n) begin
       state        <= BUS_IDLE;
       req          <= '0;
+      gathered     <= '0;
+      wait_count   <= '0;
       acknowledge  <= 1'b0;
       reply_status <= '0;
       reply_data   <= '0;
@@ -64,25 +76,31 @@ module reg_bus
               command_done <= 1'b1;
               state        <= BUS_HELD;
             end else begin
-              req.valid <= 1'b1;
-              req.write <= command_write;
-              req.addr  <= command_address[11:0];
-              req.wdata <= command_data;
-              state     <= BUS_WAIT;
+              req.valid  <= 1'b1;
+              req.write  <= command_write;
+              req.addr   <= command_address[11:0];
+              req.wdata  <= command_data;
+              gathered   <= '0;
+              wait_count <= '0;
+              state      <= BUS_WAIT;
             end
           end
           if (!request_seen)
             acknowledge <= 1'b0;
         end
 
-        // The blocks answer in the cycle after the request
+        // Exactly one block answers, in one of the cycles after the request
         BUS_WAIT: begin
           if (!req.valid) begin
-            reply_status <= rsp.ack && !rsp.error ? 2'd0 : 2'd1;
-            reply_data   <= rsp.ack ? rsp.rdata : '0;
-            acknowledge  <= 1'b1;
-            command_done <= 1'b1;
-            state        <= BUS_HELD;
+            gathered   <= answer;
+            wait_count <= wait_count + 2'd1;
+            if (wait_count == 2'(ANSWER_CYCLES - 1)) begin
+              reply_status <= answer.ack && !answer.error ? 2'd0 : 2'd1;
+              reply_data   <= answer.rdata;
+              acknowledge  <= 1'b1;
+              command_done <= 1'b1;
+              state        <= BUS_HELD;
+            end
           end
         end
 

@@ -339,6 +339,17 @@ module side_pipeline
   );
 
   // Register blocks
+  // The bus comes from the link at the far corner of the die, so each side
+  // takes it into a register first and the link waits for the extra cycles
+  reg_req_t side_req;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      side_req <= '0;
+    else
+      side_req <= req;
+  end
+
   reg_rsp_t [8:0] block_rsp;
   reg_rsp_t       vote_rsp;
   reg_rsp_t       status_rsp;
@@ -352,7 +363,7 @@ module side_pipeline
   regs_rx #(.SIDE(int'(SIDE))) rx_regs (
     .clk          (clk),
     .rst_n        (rst_n),
-    .req          (req),
+    .req          (side_req),
     .rsp          (block_rsp[0]),
     .soft_reset   (soft_bits[0]),
     .enable       (rx_enable),
@@ -370,7 +381,7 @@ module side_pipeline
   regs_color #(.SIDE(int'(SIDE))) color_regs (
     .clk        (clk),
     .rst_n      (rst_n),
-    .req        (req),
+    .req        (side_req),
     .rsp        (block_rsp[1]),
     .soft_reset (soft_bits[1]),
     .cfg        (matrix_cfg),
@@ -382,7 +393,7 @@ module side_pipeline
   regs_descreen #(.SIDE(int'(SIDE))) descreen_regs (
     .clk        (clk),
     .rst_n      (rst_n),
-    .req        (req),
+    .req        (side_req),
     .rsp        (block_rsp[2]),
     .soft_reset (soft_bits[2]),
     .cfg        (descreen_cfg),
@@ -394,7 +405,7 @@ module side_pipeline
   regs_threshold #(.SIDE(int'(SIDE))) threshold_regs (
     .clk        (clk),
     .rst_n      (rst_n),
-    .req        (req),
+    .req        (side_req),
     .rsp        (block_rsp[3]),
     .soft_reset (soft_bits[3]),
     .cfg        (threshold_cfg),
@@ -407,7 +418,7 @@ module side_pipeline
   regs_stroke #(.SIDE(int'(SIDE))) stroke_regs (
     .clk           (clk),
     .rst_n         (rst_n),
-    .req           (req),
+    .req           (side_req),
     .rsp           (block_rsp[4]),
     .soft_reset    (soft_bits[4]),
     .cfg           (stroke_cfg),
@@ -422,7 +433,7 @@ module side_pipeline
   regs_band #(.BLOCK(BLOCK_BASE + 8'h07)) band_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .request             (req),
+    .request             (side_req),
     .response            (block_rsp[7]),
     .soft_reset          (soft_bits[7]),
     .enable              (band_enable),
@@ -441,7 +452,7 @@ module side_pipeline
   regs_layer #(.BLOCK(BLOCK_BASE + 8'h08)) layer_regs (
     .clk             (clk),
     .rst_n           (rst_n),
-    .request         (req),
+    .request         (side_req),
     .response        (block_rsp[8]),
     .soft_reset      (soft_bits[8]),
     .enable          (layer_enable),
@@ -479,9 +490,9 @@ module side_pipeline
 
   assign vote_block   = BLOCK_BASE + 8'h05;
   assign status_block = BLOCK_BASE + 8'h06;
-  assign vote_index   = req.addr[3:0];
-  assign vote_hit     = req.valid && req.addr[11:4] == vote_block;
-  assign status_hit   = req.valid && req.addr[11:4] == status_block;
+  assign vote_index   = side_req.addr[3:0];
+  assign vote_hit     = side_req.valid && side_req.addr[11:4] == vote_block;
+  assign status_hit   = side_req.valid && side_req.addr[11:4] == status_block;
   assign soft_bits[5] = vote_control[0];
   assign soft_bits[6] = status_control[0];
 
@@ -514,24 +525,24 @@ module side_pipeline
       done_pages     <= '0;
       engine_line    <= '0;
     end else begin
-      if (vote_hit && req.write) begin
+      if (vote_hit && side_req.write) begin
         case (vote_index)
-          4'd0:    vote_control <= req.wdata[1:0];
+          4'd0:    vote_control <= side_req.wdata[1:0];
           4'd8: begin
-            vote_pixels   <= req.wdata[22:0];
-            vote_max_edge <= req.wdata[31:23];
+            vote_pixels   <= side_req.wdata[22:0];
+            vote_max_edge <= side_req.wdata[31:23];
           end
-          4'd9:    vote_size    <= {req.wdata[26:16], 3'd0, req.wdata[12:0]};
-          4'd10:   vote_levels  <= req.wdata[24:0];
+          4'd9:    vote_size    <= {side_req.wdata[26:16], 3'd0, side_req.wdata[12:0]};
+          4'd10:   vote_levels  <= side_req.wdata[24:0];
           4'd11: begin
-            vote_area     <= req.wdata[23:0];
-            vote_min_edge <= req.wdata[31:24];
+            vote_area     <= side_req.wdata[23:0];
+            vote_min_edge <= side_req.wdata[31:24];
           end
           default: ;
         endcase
       end
-      if (status_hit && req.write && vote_index == 4'd0)
-        status_control <= req.wdata[1:0];
+      if (status_hit && side_req.write && vote_index == 4'd0)
+        status_control <= side_req.wdata[1:0];
 
       if (page_done_valid && page_done_ready) begin
         counters_seen  <= 1'b1;
@@ -592,21 +603,30 @@ module side_pipeline
     end else begin
       vote_rsp.ack     <= vote_hit;
       vote_rsp.error   <= vote_hit && !engine_known;
-      vote_rsp.rdata   <= vote_hit && !req.write ? engine_data : '0;
+      vote_rsp.rdata   <= vote_hit && !side_req.write ? engine_data : '0;
       status_rsp.ack   <= status_hit;
       status_rsp.error <= status_hit && !engine_known;
-      status_rsp.rdata <= status_hit && !req.write ? engine_data : '0;
+      status_rsp.rdata <= status_hit && !side_req.write ? engine_data : '0;
     end
   end
 
   assign block_rsp[5] = vote_rsp;
   assign block_rsp[6] = status_rsp;
 
-  // Answers of all blocks
+  // Answers of all blocks, registered on their way back to the link
+  reg_rsp_t side_rsp;
+
   always_comb begin
-    rsp = '0;
+    side_rsp = '0;
     for (int b = 0; b < 9; b++)
-      rsp = rsp | block_rsp[b];
+      side_rsp = side_rsp | block_rsp[b];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rsp <= '0;
+    else
+      rsp <= side_rsp;
   end
 
 endmodule
