@@ -7,8 +7,8 @@ background with the text filled in, and a record for each kept component to
 the host over a 32-bit USB FIFO bridge, bit-exact with the project's own C++
 model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
-The place-and-route figures below come from commit 45613aa
-(runs/pnr-third), and the CI test results from a clean clone of commit
+The place-and-route figures below come from commit 38fb8bd
+(runs/pnr-fourth), and the CI test results from a clean clone of commit
 dfd5193. Other figures name their run.
 
 ## Status
@@ -21,10 +21,11 @@ dfd5193. Other figures name their run.
 | Quality pages trigger no table rule | no slot overflow or early decision on 34 pages, peak 581 slots | runs/quality |
 | Model at full size | a 5,120 x 6,600 page in 3.4 to 4.3 s | doc/model.rst |
 | Pin plan | 188 of 259 I/O, each with pin, bank and I/O standard, checked by tools/pinplan.py | `make pins-test` |
-| Whole design synthesizes and packs | 39,641 LUT4, 4,850 CCU2C, 58,031 of 83,640 LUT cells, 180 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O | runs/pnr-third |
+| Whole design synthesizes and packs | 40,227 LUT4, 4,901 CCU2C, 180 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O | runs/pnr-fourth |
 | No logic shared between the sides | no net of one side's pipeline reaches the other's | `make synth` (tools/side_check.py) |
-| sdram_clk at grade 8 | 147.5, 149.5, 166.9 and 160.0 MHz against 133.33 on four heap seeds | runs/pnr-third |
-| Sensor clocks and ref_clk at grade 8 | pass on four of four seeds | runs/pnr-third |
+| sdram_clk at grade 8 | 152.3, 166.4, 159.9 and 158.4 MHz against 133.33 on four heap seeds | runs/pnr-fourth |
+| ft_clk at grade 8 | 133.9, 102.4, 110.2 and 113.2 MHz against 100 on four heap seeds | runs/pnr-fourth |
+| Sensor clocks and ref_clk at grade 8 | pass on four of four seeds | runs/pnr-fourth |
 | Clock crossings, routed | every pair within its bound of the crossing table on four of four seeds | runs/pnr-third, tools/pnr_crossings.py |
 | Component engine, window engine, color unit alone | 120 MHz out of context on four of four seeds | runs/ooc, second round |
 | Band buffer core_clk logic alone | 137 to 140 MHz out of context against 120, four of four seeds | runs/ooc-band |
@@ -58,8 +59,7 @@ gaps, losses and resets in mid-line).
 
 | Requirement | Where it stands |
 |---|---|
-| core_clk at grade 8 | not met: 76.8, 78.7, 82.8 and 75.3 MHz against 90 (runs/pnr-third), limited by the front layer builder's intake decision, which has been shortened since |
-| ft_clk at grade 8 | 103.7, 100.3 and 106.5 MHz pass on three seeds, 96.1 fails on the fourth (runs/pnr-third) |
+| core_clk at grade 8 | not met: 79.9, 79.6, 79.8 and 86.2 MHz against 90 (runs/pnr-fourth), limited on every seed by the register bus crossing the die, which commit b7426e6 registers at each side; no whole-design run has taken that change yet |
 | Grade 7 | not started |
 | Full-length Verilator runs, line coverage, netlist simulation, 150 ms latency measurement | not run |
 | Review cases | R6 and grade 7 for R10 are open; see doc/design_review.rst |
@@ -123,20 +123,17 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. core_clk is not closed at grade 8. Three whole-design runs reached at
-   best 75.7, 83.8 and 82.8 MHz against 90 (runs/pnr-first, pnr-second,
-   pnr-third). Each run's worst path was read and its cause fixed before
+1. core_clk is not closed at grade 8. Four whole-design runs reached at
+   best 75.7, 83.8, 82.8 and 86.2 MHz against 90 (runs/pnr-first to
+   pnr-fourth). Each run's worst path was read and its cause fixed before
    the next: the die-crossing SDRAM reset, registers merged across the
-   sides, and the layer builder's deep intake decision, which still limits
-   the third run. The layer builder now has at most six LUT levels on all
-   but one endpoint (runs/ooc-band), but no whole-design run has taken that
-   change yet.
-2. ft_clk failed on one of four seeds of the third run (96.1 MHz): a
-   seven-level path from the link scheduler's side pick into a side skid's
-   enable. The link's ft_clk logic was shortened since and reaches 150 to
-   157 MHz alone out of context (runs/ooc-link), but one register input is
-   still seven LUT levels deep in the flattened netlist, and no
-   whole-design run has taken that change yet.
+   sides, the layer builder's deep intake decision, and now the register
+   bus, whose fix (b7426e6) has not been placed and routed yet.
+2. The link's ft_clk logic was shortened after the fourth run and reaches
+   150 to 157 MHz alone out of context (runs/ooc-link), but one register
+   input is still seven LUT levels deep in the flattened netlist, and no
+   whole-design run has taken that change yet. Its core_clk side lost 10 to
+   20 MHz alone (127 to 130 MHz) from a different mapping.
 3. The band buffer's core_clk logic alone now reaches 137 to 140 MHz out of
    context, but its sdram_clk logic misses 175 MHz on three of four heap
    seeds, by 1 to 13 MHz (runs/ooc-band). The layer builder alone is held
