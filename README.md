@@ -9,7 +9,7 @@ model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
 The place-and-route figures below come from commit 38fb8bd
 (runs/pnr-fourth), and the CI test results from a clean clone of commit
-dfd5193. Other figures name their run.
+b7426e6. Other figures name their run.
 
 ## Status
 
@@ -76,7 +76,7 @@ band, receiver), the top-level tests with their listed outcomes, synthesis of
 the whole design, packing for the LFE5U-85F in CABGA554, and the planted bugs.
 The quick checks run first, then the unit testbenches, the top-level tests
 (six at a time), synthesis with packing and the planted bugs side by side.
-On a clean clone of commit dfd5193 it took about 12 minutes on this machine.
+On a clean clone of commit b7426e6 it took about 12 minutes on this machine.
 Each stage's log is in build/ci.
 
 Outside CI:
