@@ -15,7 +15,9 @@ yosys read_verilog -lib $cells/cells_ff.vh $cells/cells_io.vh
 yosys read_slang -v $cells/cells_bb.v -G GOLDEN=$golden --top guiro_mrc_top {*}$sources
 # Each side keeps its own hierarchy. Flattened, the two SDRAM controllers'
 # equal initialization registers were merged into one that crossed the die.
+# KEEP_HIERARCHY may name more modules to keep, as patterns.
+set keep [expr {[info exists ::env(KEEP_HIERARCHY)] ? $::env(KEEP_HIERARCHY) : "side_pipeline*"}]
 yosys hierarchy -top guiro_mrc_top
-yosys setattr -mod -set keep_hierarchy 1 side_pipeline*
+yosys setattr -mod -set keep_hierarchy 1 {*}$keep
 yosys synth_ecp5 -top guiro_mrc_top -json $out.json
 yosys tee -o $out.stat stat
