@@ -123,12 +123,14 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. core_clk is not closed at grade 8. Four whole-design runs reached at
-   best 75.7, 83.8, 82.8 and 86.2 MHz against 90 (runs/pnr-first to
-   pnr-fourth). Each run's worst path was read and its cause fixed before
+1. core_clk is not closed at grade 8. Five whole-design runs reached at
+   best 75.7, 83.8, 82.8, 86.2 and 87.7 MHz against 90 (runs/pnr-first to
+   pnr-fifth). Each run's worst path was read and its cause fixed before
    the next: the die-crossing SDRAM reset, registers merged across the
-   sides, the layer builder's deep intake decision, and now the register
-   bus, whose fix (b7426e6) has not been placed and routed yet.
+   sides, the layer builder's deep intake decision, and the register bus,
+   whose fix (b7426e6) has not been placed and routed yet. The page-done
+   handshake between each component engine and its band buffer limits the
+   best seed of the fifth run and is not fixed.
 2. The link's ft_clk logic was shortened after the fourth run and reaches
    150 to 157 MHz alone out of context (runs/ooc-link), but one register
    input is still seven LUT levels deep in the flattened netlist, and no
