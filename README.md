@@ -26,7 +26,7 @@ b7426e6. Other figures name their run.
 | sdram_clk at grade 8 | 152.3, 166.4, 159.9 and 158.4 MHz against 133.33 on four heap seeds | runs/pnr-fourth |
 | ft_clk at grade 8 | 133.9, 102.4, 110.2 and 113.2 MHz against 100 on four heap seeds | runs/pnr-fourth |
 | Sensor clocks and ref_clk at grade 8 | pass on four of four seeds | runs/pnr-fourth |
-| Clock crossings, routed | every pair within its bound of the crossing table on four of four seeds | runs/pnr-third, tools/pnr_crossings.py |
+| Clock crossings, routed | every pair within its bound of the crossing table on four of four seeds | runs/pnr-fourth, tools/pnr_crossings.py |
 | Component engine, window engine, color unit alone | 120 MHz out of context on four of four seeds | runs/ooc, second round |
 | Band buffer core_clk logic alone | 137 to 140 MHz out of context against 120, four of four seeds | runs/ooc-band |
 | Host link alone | ft_clk 150 to 157 MHz against 133, core_clk 127 to 130 against 120, four of four seeds | runs/ooc-link |
@@ -49,8 +49,8 @@ line width. Outside CI, tall_rule, upper_rows and ticket_hold pass.
 Unit testbenches that match the model bit for bit: the color unit and window
 engine (five register cases), the component engine (eight pages including the
 checkerboard, a rule taller than 1,024 lines and ticket exhaustion, and a
-page start that finds its ticket pool held), the band
-buffer with the layer builder (eleven cases, with stalls, several pages and a
+page start that finds its ticket pool held), the band buffer with the layer
+builder (eleven cases, with stalls, several pages and a
 saturated SDRAM) and a random-command test of the SDRAM controller on 20
 seeds, and the receiver against its source pages (40 checks, with clock
 gaps, losses and resets in mid-line).
