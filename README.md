@@ -7,9 +7,9 @@ background with the text filled in, and a record for each kept component to
 the host over a 32-bit USB FIFO bridge, bit-exact with the project's own C++
 model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
-The place-and-route figures below come from commit 38fb8bd
-(runs/pnr-fourth), and the CI test results from a clean clone of commit
-b7426e6. Other figures name their run.
+The place-and-route figures below come from commit b7426e6
+(runs/pnr-sixth) unless a row names another run, and the CI test results
+from a clean clone of commit 908355c. Other figures name their run.
 
 ## Status
 
@@ -21,12 +21,11 @@ b7426e6. Other figures name their run.
 | Quality pages trigger no table rule | no slot overflow or early decision on 34 pages, peak 581 slots | runs/quality |
 | Model at full size | a 5,120 x 6,600 page in 3.4 to 4.3 s | doc/model.rst |
 | Pin plan | 188 of 259 I/O, each with pin, bank and I/O standard, checked by tools/pinplan.py | `make pins-test` |
-| Whole design synthesizes and packs | 40,227 LUT4, 4,901 CCU2C, 180 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O | runs/pnr-fourth |
+| Whole design synthesizes and packs | 40,302 LUT4, 4,927 CCU2C, 180 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O | runs/pnr-sixth |
 | No logic shared between the sides | no net of one side's pipeline reaches the other's | `make synth` (tools/side_check.py) |
-| sdram_clk at grade 8 | 152.3, 166.4, 159.9 and 158.4 MHz against 133.33 on four heap seeds | runs/pnr-fourth |
-| ft_clk at grade 8 | 133.9, 102.4, 110.2 and 113.2 MHz against 100 on four heap seeds | runs/pnr-fourth |
-| Sensor clocks and ref_clk at grade 8 | pass on four of four seeds | runs/pnr-fourth |
-| Clock crossings, routed | every pair within its bound of the crossing table on four of four seeds | runs/pnr-fourth, tools/pnr_crossings.py |
+| Every clock at grade 8 on two seeds | seeds 2 and 3: core_clk 92.9 and 95.3 MHz against 90, sdram_clk 162.6 and 157.4 against 133.33, ft_clk 134.0 and 129.2 against 100, sensor clocks and ref_clk pass, no hold violation printed | runs/pnr-sixth |
+| sdram_clk and ft_clk at grade 8 | pass on four of four seeds | runs/pnr-fourth |
+| Clock crossings, routed | every pair within its bound of the crossing table on every seed of the fourth and sixth runs | runs/pnr-fourth, runs/pnr-sixth, tools/pnr_crossings.py |
 | Component engine, window engine, color unit alone | 120 MHz out of context on four of four seeds | runs/ooc, second round |
 | Band buffer core_clk logic alone | 137 to 140 MHz out of context against 120, four of four seeds | runs/ooc-band |
 | Host link alone | ft_clk 150 to 157 MHz against 133, core_clk 127 to 130 against 120, four of four seeds | runs/ooc-link |
@@ -59,7 +58,7 @@ gaps, losses and resets in mid-line).
 
 | Requirement | Where it stands |
 |---|---|
-| core_clk at grade 8 | not met: 79.9, 79.6, 79.8 and 86.2 MHz against 90 (runs/pnr-fourth), limited on every seed by the register bus crossing the die, which commit b7426e6 registers at each side; no whole-design run has taken that change yet |
+| Grade 8 release rule | not met: seed 1, the first of flow/pnr.sh, misses core_clk at 82.9 MHz, and seed 4 of the sixth run had not finished when this was written (runs/pnr-sixth) |
 | Grade 7 | not started |
 | Full-length Verilator runs, line coverage, netlist simulation, 150 ms latency measurement | not run |
 | Review cases | R6 and grade 7 for R10 are open; see doc/design_review.rst |
@@ -76,7 +75,7 @@ band, receiver), the top-level tests with their listed outcomes, synthesis of
 the whole design, packing for the LFE5U-85F in CABGA554, and the planted bugs.
 The quick checks run first, then the unit testbenches, the top-level tests
 (six at a time), synthesis with packing and the planted bugs side by side.
-On a clean clone of commit b7426e6 it took about 12 minutes on this machine.
+On a clean clone of commit 908355c it took about 12 minutes on this machine.
 Each stage's log is in build/ci.
 
 Outside CI:
@@ -123,19 +122,21 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. core_clk is not closed at grade 8. Five whole-design runs reached at
-   best 75.7, 83.8, 82.8, 86.2 and 87.7 MHz against 90 (runs/pnr-first to
-   pnr-fifth). Each run's worst path was read and its cause fixed before
-   the next: the die-crossing SDRAM reset, registers merged across the
-   sides, the layer builder's deep intake decision, and the register bus,
-   whose fix (b7426e6) has not been placed and routed yet. The page-done
-   handshake between each component engine and its band buffer limits the
-   best seed of the fifth run and is not fixed.
-2. The link's ft_clk logic was shortened after the fourth run and reaches
-   150 to 157 MHz alone out of context (runs/ooc-link), but one register
-   input is still seven LUT levels deep in the flattened netlist, and no
-   whole-design run has taken that change yet. Its core_clk side lost 10 to
-   20 MHz alone (127 to 130 MHz) from a different mapping.
+1. core_clk meets 90 MHz on two of the three reported seeds of the sixth
+   run (92.9 and 95.3 MHz) and misses on seed 1 (82.9). Six whole-design
+   runs reached at best 75.7, 83.8, 82.8, 86.2, 87.7 and 95.3 MHz
+   (runs/pnr-first to pnr-sixth). Each run's worst path was read and its
+   cause fixed before the next: the die-crossing SDRAM reset, registers
+   merged across the sides, the layer builder's deep intake decision and
+   the register bus. Seed 1 is limited by the ready passed combinationally
+   between the band buffer's output skid and the front layer builder's
+   intake, across a layer builder spread over half the die, and the fifth
+   run's best seed by the page-done handshake between engine and band
+   buffer. Neither is fixed.
+2. One ft_clk register input of the link is still seven LUT levels deep in
+   the flattened netlist, although the link reaches 150 to 157 MHz alone
+   (runs/ooc-link) and 129 to 134 MHz in the sixth run. Its core_clk side
+   lost 10 to 20 MHz alone (127 to 130 MHz) from a different mapping.
 3. The band buffer's core_clk logic alone now reaches 137 to 140 MHz out of
    context, but its sdram_clk logic misses 175 MHz on three of four heap
    seeds, by 1 to 13 MHz (runs/ooc-band). The layer builder alone is held
