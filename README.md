@@ -23,8 +23,8 @@ from a clean clone of commit 908355c. Other figures name their run.
 | Pin plan | 188 of 259 I/O, each with pin, bank and I/O standard, checked by tools/pinplan.py | `make pins-test` |
 | Whole design synthesizes and packs | 40,302 LUT4, 4,927 CCU2C, 180 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O | runs/pnr-sixth |
 | No logic shared between the sides | no net of one side's pipeline reaches the other's | `make synth` (tools/side_check.py) |
-| Every clock at grade 8 on two seeds | seeds 2 and 3: core_clk 92.9 and 95.3 MHz against 90, sdram_clk 162.6 and 157.4 against 133.33, ft_clk 134.0 and 129.2 against 100, sensor clocks and ref_clk pass, no hold violation printed | runs/pnr-sixth |
-| sdram_clk and ft_clk at grade 8 | pass on four of four seeds | runs/pnr-fourth |
+| Every clock at grade 8 on three of four seeds | seeds 2, 3 and 4: core_clk 92.9, 95.3 and 93.7 MHz against 90, and sdram_clk, ft_clk, the sensor clocks and ref_clk pass; no hold violation printed | runs/pnr-sixth |
+| sdram_clk and ft_clk at grade 8 | pass on four of four seeds | runs/pnr-sixth |
 | Clock crossings, routed | every pair within its bound of the crossing table on every seed of the fourth and sixth runs | runs/pnr-fourth, runs/pnr-sixth, tools/pnr_crossings.py |
 | Component engine, window engine, color unit alone | 120 MHz out of context on four of four seeds | runs/ooc, second round |
 | Band buffer core_clk logic alone | 137 to 140 MHz out of context against 120, four of four seeds | runs/ooc-band |
@@ -58,7 +58,7 @@ gaps, losses and resets in mid-line).
 
 | Requirement | Where it stands |
 |---|---|
-| Grade 8 release rule | not met: seed 1, the first of flow/pnr.sh, misses core_clk at 82.9 MHz, and seed 4 of the sixth run had not finished when this was written (runs/pnr-sixth) |
+| Grade 8 release rule | not met: seed 1, the first of flow/pnr.sh and so its committed seed, misses core_clk at 82.9 MHz (runs/pnr-sixth) |
 | Grade 7 | not started |
 | Full-length Verilator runs, line coverage, netlist simulation, 150 ms latency measurement | not run |
 | Review cases | R6 and grade 7 for R10 are open; see doc/design_review.rst |
@@ -122,8 +122,8 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. core_clk meets 90 MHz on two of the three reported seeds of the sixth
-   run (92.9 and 95.3 MHz) and misses on seed 1 (82.9). Six whole-design
+1. core_clk meets 90 MHz on three of four seeds of the sixth run (92.9,
+   95.3 and 93.7 MHz) and misses on seed 1 (82.9). Six whole-design
    runs reached at best 75.7, 83.8, 82.8, 86.2, 87.7 and 95.3 MHz
    (runs/pnr-first to pnr-sixth). Each run's worst path was read and its
    cause fixed before the next: the die-crossing SDRAM reset, registers
