@@ -107,6 +107,26 @@ module host_command
     .synced (acknowledge_seen)
   );
 
+  // Answer fields, copied every cycle. The core holds them from the cycle it
+  // raises the acknowledge, which the state machine sees two cycles later, so
+  // the copies have settled by then. The copies keep core_clk registers out of
+  // the state logic, whose paths are then timed on clk alone.
+  logic        answer_sequence;
+  logic [1:0]  answer_status;
+  logic [31:0] answer_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_sequence <= 1'b0;
+      answer_status   <= '0;
+      answer_data     <= '0;
+    end else begin
+      answer_sequence <= reply_sequence;
+      answer_status   <= reply_status;
+      answer_data     <= reply_data;
+    end
+  end
+
   // Flash engine
   logic        flash_start;
   logic        flash_done;
@@ -246,9 +266,9 @@ module host_command
 
         COMMAND_WAIT: begin
           timer <= timer + 1'b1;
-          if (acknowledge_seen && reply_sequence == command_sequence) begin
-            status  <= reply_status;
-            result  <= reply_data;
+          if (acknowledge_seen && answer_sequence == command_sequence) begin
+            status  <= answer_status;
+            result  <= answer_data;
             request <= 1'b0;
             timer   <= '0;
             state   <= COMMAND_RELEASE;
