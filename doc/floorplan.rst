@@ -41,37 +41,36 @@ Placement of the committed flow
 
 The flow places with nextpnr's heap placer and no constraint besides the LPF
 and the PLL sites, and the placer finds the left and right halves by itself.
-The table gives, for seed 1 of the eighth place and route, which is the
-committed seed and meets every clock, the middle 80% of each unit's cells in
-X and in Y and the median cell. It was made by ``python3
-tools/placement_units.py ROUTED.json`` on the routed design that
-``flow/pnr.sh`` wrote for commit de6d273 (runs/pnr-eighth). Against seed 1
-of the sixth run (commit b7426e6), the medians of the color units, window
-engines, band buffers and component engines moved by at most 6 tiles, that
-of the back layer builder by 9 rows, the front receiver's by 12 rows and the
-host link's by 14 columns.
+The table gives, for seed 1 of the second release run, which is the
+committed seed and meets every clock and the hold check, the middle 80% of
+each unit's cells in X and in Y and the median cell. It was made by
+``python3 tools/placement_units.py ROUTED.json`` on the routed design that
+``flow/pnr.sh`` wrote for commit cff7fb6 (runs/release-1.0-second). Against
+seed 1 of the eighth run (commit de6d273), the medians of the color units,
+window engines, band buffers, front layer builder and component engines
+moved by at most 6 tiles, and that of the back layer builder by 11 rows.
 
 ======================================  =====  =============  =============  ===========
 Unit                                    Cells  X, middle 80%  Y, middle 80%  Median X, Y
 ======================================  =====  =============  =============  ===========
-back component engine                   19413  72 to 115      36 to 84       89, 54
-front component engine                  19400  11 to 58       21 to 60       36, 38
-back band buffer and SDRAM controller   10211  96 to 122      56 to 89       110, 75
-front band buffer and SDRAM controller  9878   9 to 60        3 to 23        30, 11
-back layer builder                      5163   66 to 88       20 to 43       74, 29
-front layer builder                     5128   37 to 63       71 to 90       53, 81
-back window engine                      4238   73 to 105      3 to 24        88, 11
-front window engine                     4236   15 to 36       69 to 89       23, 80
-host link, bridge pins and flash        3614   3 to 65        44 to 90       10, 79
-back color unit                         3514   99 to 119      5 to 20        109, 12
-front register blocks and side logic    3513   16 to 47       36 to 74       39, 55
-front color unit                        3500   4 to 41        49 to 66       13, 60
-cells that nextpnr named itself         3132   14 to 112      7 to 87        63, 47
-back register blocks and side logic     2897   73 to 111      13 to 33       99, 20
-back receiver                           1030   100 to 123     3 to 21        120, 11
-register bus, system and link blocks    971    31 to 66       63 to 81       63, 67
-front receiver                          728    3 to 9         16 to 46       5, 20
-clocks and resets                       477    5 to 69        44 to 92       65, 89
+front component engine                  20258  12 to 57       17 to 61       40, 37
+back component engine                   19672  76 to 117      29 to 84       92, 50
+back band buffer and SDRAM controller   9616   93 to 120      59 to 89       106, 76
+front band buffer and SDRAM controller  9019   9 to 60        3 to 25        26, 11
+back layer builder                      5220   65 to 77       25 to 59       71, 40
+front layer builder                     5177   40 to 63       72 to 90       53, 84
+back window engine                      4238   67 to 92       3 to 19        82, 11
+front window engine                     4199   16 to 40       65 to 90       25, 78
+front register blocks and side logic    4141   19 to 44       19 to 76       34, 53
+back register blocks and side logic     4000   75 to 108      14 to 59       98, 21
+host link, bridge pins and flash        3744   3 to 59        47 to 88       10, 79
+back color unit                         3526   96 to 118      4 to 18        108, 9
+front color unit                        3510   4 to 26        49 to 69       13, 62
+cells that nextpnr named itself         3219   13 to 112      7 to 86        62, 45
+register bus, system and link blocks    942    25 to 68       60 to 75       65, 66
+front receiver                          710    2 to 8         16 to 27       5, 20
+back receiver                           709    119 to 123     3 to 20        121, 12
+clocks and resets                       473    5 to 69        40 to 92       67, 78
 ======================================  =====  =============  =============  ===========
 
 Both receivers sit against their sensor banks, and both band buffers against
@@ -92,14 +91,14 @@ read:
   the back receiver, and its band buffer at the lower right, so the back pixel
   streams run down the right edge.
 
-The picture below is seed 1 of the eighth run, the committed seed. It was
+The picture below is seed 1 of the second release run, the committed seed. It was
 drawn by ``tools/placement_png.py`` from that seed's routed design: the front
 side is blue with its component engine dark blue, the back side red with its
 component engine dark red, the host link with its register block and the
 flash logic green, and the rest grey.
 
-.. image:: ../runs/pnr-eighth/placement.png
-   :alt: Placement of seed 1 of the eighth place and route
+.. image:: ../runs/release-1.0-second/placement.png
+   :alt: Placement of seed 1 of the second release run
 
 Pre-place constraints
 ---------------------
