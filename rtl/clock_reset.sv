@@ -8,8 +8,8 @@
 // flops. A core reset after the core has run sets the core-restarted flag,
 // which stays until the host link acknowledges it. The internal oscillator
 // watches ref_clk: while ref_clk is lost it holds the reference domain, and
-// with it every other domain, in reset, and on its return the device starts
-// as at power-on, with the loss kept in a flag of the oscillator's own.
+// with it every domain but the bridge, in reset, and on its return the device
+// starts as at power-on, with the loss kept in a flag of the oscillator's own.
 module clock_reset (
   input  logic       ref_clk,
   input  logic       front_rx_clk,
@@ -52,6 +52,7 @@ module clock_reset (
   output logic [7:0] back_edges,
   output logic [7:0] bridge_edges,
   output logic       reference_lost,
+  output logic       reference_stopped,
 
   // Core restart handshake with the host link
   output logic       core_restarted,
@@ -256,7 +257,8 @@ module clock_reset (
     ref_lost_ever <= ref_lost_ever || ref_quiet[4];
   end
 
-  assign reference_lost = ref_lost_ever;
+  assign reference_lost    = ref_lost_ever;
+  assign reference_stopped = ref_lost;
 
   // A loss clears the power-on count at once, and the count starts again
   // two ref_clk edges after the watch sees the clock return
@@ -384,7 +386,6 @@ module clock_reset (
       back_fault   <= 1'b1;
       core_hold_n  <= 1'b0;
       sdram_hold_n <= 1'b0;
-      ft_hold_n    <= 1'b0;
       front_hold_n <= 1'b0;
       back_hold_n  <= 1'b0;
     end else begin
@@ -392,10 +393,28 @@ module clock_reset (
       back_fault   <= !back_good || !pll_locked[3];
       core_hold_n  <= pll_locked[0];
       sdram_hold_n <= pll_locked[1];
-      ft_hold_n    <= bridge_good;
       front_hold_n <= !front_fault;
       back_hold_n  <= !back_fault;
     end
+  end
+
+  // The bridge hold is reset only at configuration and keeps its value while
+  // ref_clk is lost, so the link can still tell the host. After a reference
+  // reset the first window starts late and counts short, so it is skipped.
+  logic bridge_counted;
+
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n)
+      bridge_counted <= 1'b0;
+    else if (bridge_window)
+      bridge_counted <= 1'b1;
+  end
+
+  always_ff @(posedge ref_clk or negedge power_rst_n) begin
+    if (!power_rst_n)
+      ft_hold_n <= 1'b0;
+    else if (bridge_window && bridge_counted)
+      ft_hold_n <= bridge_edges >= 8'(BRIDGE_LOW) && bridge_edges <= 8'(BRIDGE_HIGH);
   end
 
   sync_reset core_reset (

@@ -96,6 +96,7 @@ module guiro_mrc_top
   logic [7:0] back_edges;
   logic [7:0] bridge_edges;
   logic       reference_lost;
+  logic       reference_stopped;
   logic       core_restarted;
   logic       restart_ack;
 
@@ -133,6 +134,7 @@ module guiro_mrc_top
     .back_edges        (back_edges),
     .bridge_edges      (bridge_edges),
     .reference_lost    (reference_lost),
+    .reference_stopped (reference_stopped),
     .core_restarted    (core_restarted),
     .restart_ack       (restart_ack)
   );
@@ -247,6 +249,7 @@ module guiro_mrc_top
     .ft_power_rst_n   (ft_power_rst_n),
     .core_restarted   (core_restarted),
     .restart_ack      (restart_ack),
+    .reference_stopped (reference_stopped),
     .pin_data         (pin_data),
     .pin_drive        (pin_drive),
     .pin_wr_n         (pin_wr_n),

@@ -20,6 +20,7 @@ module host_command
 
   // Register handshake with core_clk
   input  logic        core_running,
+  input  logic        reference_down,
   output logic        request,
   output logic        command_write,
   output logic [15:0] command_address,
@@ -126,6 +127,12 @@ module host_command
       answer_data     <= reply_data;
     end
   end
+
+  // A reply with status 3 carries the lost reference clock in bit 17, where
+  // system register 2 has it, because the core cannot answer then
+  logic [31:0] reset_result;
+
+  assign reset_result = {14'd0, reference_down, 17'd0};
 
   // Flash engine
   logic        flash_start;
@@ -253,7 +260,7 @@ module host_command
           timer <= '0;
           if (!core_running) begin
             status <= STATUS_IN_RESET;
-            result <= '0;
+            result <= reset_result;
             state  <= COMMAND_REPLY;
           end else begin
             // The bit flips with the request, after the command words have
@@ -274,7 +281,7 @@ module host_command
             state   <= COMMAND_RELEASE;
           end else if (!core_running || timer == 13'(WAIT_LIMIT - 1)) begin
             status  <= core_running ? STATUS_TIMEOUT : STATUS_IN_RESET;
-            result  <= '0;
+            result  <= core_running ? '0 : reset_result;
             request <= 1'b0;
             timer   <= '0;
             state   <= COMMAND_RELEASE;

@@ -4,7 +4,9 @@
 // asynchronous FIFO. In ft_clk the scheduler orders them with the link's own
 // packets, the port moves words over the bridge, and the command unit carries
 // out what the host sends. Register commands leave here as a request and
-// acknowledge handshake toward the register bus in core_clk.
+// acknowledge handshake toward the register bus in core_clk. While ref_clk is
+// lost the core is held in reset but ft_clk runs on, so the link ends the
+// open pages and answers commands by itself.
 module host_link
   import guiro_pkg::*;
 (
@@ -42,6 +44,7 @@ module host_link
 
   input  logic        core_restarted,
   output logic        restart_ack,
+  input  logic        reference_stopped,
 
   output logic [31:0] pin_data,
   output logic        pin_drive,
@@ -78,6 +81,16 @@ module host_link
       link_lost   <= link_before && !link_up;
     end
   end
+
+  // Lost reference clock, from the oscillator's watch
+  logic reference_down;
+
+  sync_level reference_sync (
+    .clk    (ft_clk),
+    .rst_n  (ft_rst_n),
+    .level  (reference_stopped),
+    .synced (reference_down)
+  );
 
   // Side queues
   logic [1:0]  fifo_push_valid;
@@ -192,6 +205,7 @@ module host_link
     .local_word     (local_word),
     .local_last     (local_last),
     .core_restarted (core_restarted),
+    .reference_down (reference_down),
     .restart_ack    (restart_ack),
     .tx_valid       (tx_valid),
     .tx_ready       (tx_ready),
@@ -243,6 +257,7 @@ module host_link
     .rx_word          (rx_word),
     .rx_room          (rx_room),
     .core_running     (&fifo_running),
+    .reference_down   (reference_down),
     .request          (request),
     .command_write    (command_write),
     .command_address  (command_address),

@@ -28,8 +28,9 @@ module host_scheduler
   input  logic [31:0] local_word,
   input  logic        local_last,
 
-  // Core restart
+  // Core restart, and a lost ref_clk that holds the core in reset
   input  logic        core_restarted,
+  input  logic        reference_down,
   output logic        restart_ack,
 
   // Port
@@ -183,9 +184,16 @@ module host_scheduler
     .synced (core_seen)
   );
 
-  // Core restart, taken between packets of the link itself
-  assign core_cut = core_seen && !core_handled
-                    && (state == PICK || state == SIDE_HEADER || state == SIDE_BODY);
+  // Core restart, taken between packets of the link itself. A lost ref_clk
+  // stops the reference domain, which then cannot raise the core-restarted
+  // flag, so the oscillator's lost level counts as one. Both levels overlap
+  // when the clock returns, and the acknowledge waits for a running core in
+  // any case, so one loss gives one restart.
+  logic core_gone;
+
+  assign core_gone = core_seen || reference_down;
+  assign core_cut  = core_gone && !core_handled
+                     && (state == PICK || state == SIDE_HEADER || state == SIDE_BODY);
 
   // The acknowledge is raised once both error 8 packets are out and the core
   // runs again. While the core PLL is still unlocked, an acknowledge would
@@ -340,6 +348,18 @@ module host_scheduler
 
   assign cutting_mask = state == SIDE_BODY && body_kind == EVENT_MASK && !header_drop
                         && !(side_take && body_last);
+
+  // A restart packet with nothing after it already tells the host that the
+  // link started again. A core restart that comes then, as after a lost
+  // ref_clk whose core reset cut a side packet, sends no second sequence.
+  logic restart_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      restart_fresh <= 1'b0;
+    else if (tx_valid && tx_ready)
+      restart_fresh <= state == RESTART && count[0];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -522,14 +542,15 @@ module host_scheduler
       endcase
 
       // Core restart: cut the side packet that the FIFO reset took away, then
-      // the restart sequence and error 8 on each side. Packets of the link
-      // itself are finished first. When a bridge reset came too (a lost
-      // ref_clk resets both), error 8 takes the place of an error 7 not yet
-      // sent, with its page and lines, so that the host gets one error for
-      // the page and the count of lines that reached it.
+      // the restart sequence, unless one has just gone out, and error 8 on
+      // each side. Packets of the link
+      // itself are finished first. When a bridge reset came too, error 8
+      // takes the place of an error 7 not yet sent, with its page and lines,
+      // so that the host gets one error for the page and the count of lines
+      // that reached it.
       if (core_cut) begin
         core_handled    <= 1'b1;
-        restart_due     <= 1'b1;
+        restart_due     <= restart_due || !restart_fresh;
         link_errors_due <= 1'b0;
         state           <= PICK;
         for (int s = 0; s < 2; s++) begin
@@ -547,7 +568,7 @@ module host_scheduler
           sched_page[s]  <= '0;
           killed[s]      <= 1'b0;
         end
-      end else if (!core_seen && core_handled && restart_ack) begin
+      end else if (!core_gone && core_handled && restart_ack) begin
         core_handled <= 1'b0;
       end
 

@@ -69,13 +69,14 @@ def run(*arguments):
 class CrossingTable(unittest.TestCase):
     def test_interface_table(self):
         crossings, periods = pnr_crossings.read_crossings()
-        self.assertEqual([crossing["number"] for crossing in crossings], [str(n) for n in range(1, 25)])
+        self.assertEqual([crossing["number"] for crossing in crossings], [str(n) for n in range(1, 26)])
         self.assertAlmostEqual(periods["sdram_clk"], 7.5, places=2)
         by_number = {crossing["number"]: crossing for crossing in crossings}
         self.assertEqual((by_number["8"]["source"], by_number["8"]["structure"]), ("core_clk", "as 5 to 7"))
         self.assertEqual(by_number["16"]["source"], "each")
         self.assertEqual(by_number["18"]["source"], "sdram_clk_shift")
         self.assertEqual((by_number["24"]["source"], by_number["24"]["sink"]), ("ft_clk", "core_clk"))
+        self.assertEqual((by_number["25"]["source"], by_number["25"]["sink"]), ("osc_clk", "ft_clk"))
 
     def test_bounds(self):
         crossings, periods = pnr_crossings.read_crossings()

@@ -902,6 +902,7 @@ module tb_top #(
   endtask
 
 `include "flash_update.svh"
+`include "reference_lost.svh"
 
   // Register file numbers are decimal, or hexadecimal after 0x, as the model
   // reads them. We convert them here because $sscanf with %h would take a
@@ -1178,9 +1179,11 @@ module tb_top #(
     domain_cut = 1'b1;
     #(domain_ns);
 `ifdef DUT_PIPELINES
-    if (domain == "reference" && (dut.core_rst_n !== 1'b0 || dut.ft_rst_n !== 1'b0 || dut.front_rst_n !== 1'b0
+    if (domain == "reference" && (dut.core_rst_n !== 1'b0 || dut.front_rst_n !== 1'b0
                                   || dut.back_rst_n !== 1'b0 || dut.sdram_rst_n !== 1'b0))
       fail("a domain left reset while ref_clk was lost");
+    if (domain == "reference" && dut.ft_rst_n !== 1'b1)
+      fail("the bridge domain was reset while ref_clk was lost");
 `endif
     domain_cause(1'b0);
     do
@@ -1705,6 +1708,9 @@ module tb_top #(
 
       "flash_update":
         flash_update();
+
+      "reference_lost":
+        reference_lost();
 
       // Soft reset of the front side in mid-page, then one page a side
       "soft_reset": begin

@@ -54,6 +54,7 @@ module rx_tb;
   logic [7:0] back_edges;
   logic [7:0] bridge_edges;
   logic       reference_lost;
+  logic       reference_stopped;
   logic       core_restarted;
   logic       restart_ack = 1'b0;
   logic       front_eclk;
@@ -93,6 +94,7 @@ module rx_tb;
     .back_edges        (back_edges),
     .bridge_edges      (bridge_edges),
     .reference_lost    (reference_lost),
+    .reference_stopped (reference_stopped),
     .core_restarted    (core_restarted),
     .restart_ack       (restart_ack)
   );
@@ -664,8 +666,8 @@ module rx_tb;
     passed++;
 
     // Reference clock lost, at both ends of the oscillator's assumed range:
-    // every domain is held in reset, and the device starts again as at
-    // power-on with the loss and the core restart flagged
+    // every domain but the bridge is held in reset, and the device starts
+    // again as at power-on with the loss and the core restart flagged
     for (int trial = 0; trial < 2; trial++) begin
       realtime stopped;
       realtime lost_after;
@@ -682,9 +684,10 @@ module rx_tb;
       if (lost_after < 1000.0 || lost_after > 2600.0)
         $fatal(1, "FAIL: ref_clk called lost %0.0f ns after it stopped", lost_after);
       #100.0;
-      if ({core_rst_n, sdram_rst_n, ft_rst_n, front_rst_n} !== 4'b0000 || power_rst_n !== 1'b1)
-        $fatal(1, "FAIL: resets with ref_clk lost: core %b sdram %b bridge %b front %b power %b", core_rst_n,
-               sdram_rst_n, ft_rst_n, front_rst_n, power_rst_n);
+      if ({core_rst_n, sdram_rst_n, ft_rst_n, front_rst_n} !== 4'b0010 || power_rst_n !== 1'b1
+          || reference_stopped !== 1'b1)
+        $fatal(1, "FAIL: resets with ref_clk lost: core %b sdram %b bridge %b front %b power %b, stopped %b",
+               core_rst_n, sdram_rst_n, ft_rst_n, front_rst_n, power_rst_n, reference_stopped);
       #10000.0;
       ref_running = 1'b1;
       stopped = $realtime;
