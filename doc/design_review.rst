@@ -296,16 +296,19 @@ happen in the design.
        runs, so the host gets no error record, no register reply and no
        restart packet until ``ref_clk`` returns.
      - medium
-     - Happens (clock_reset.sv: ``ft_hold_n`` is cleared by the reference
-       reset, and the bridge watch counts on ``ref_clk``). Not fixed. The
-       fix keeps the bridge domain out of the loss: its watch moves to the
-       oscillator, the watch's lost level reaches ``ft_clk`` through two
-       flops, and on it the scheduler sends error 8 for each side from its
-       own page records and the link answers register commands with status
-       3, as it does for a core in reset. It changes the reset sequencer
-       and the error 7 and 8 rules of the scheduler, so it waits for its own
-       review and the whole CI list.
-     - none. reference_alone covers only a ``ref_clk`` that returns.
+     - Happened (clock_reset.sv: ``ft_hold_n`` was cleared by the reference
+       reset). Fixed. The bridge domain's hold register is now reset only at
+       configuration and keeps its value while ``ref_clk`` is away, and the
+       watch's lost level reaches ``ft_clk`` through two flops (crossing
+       25). The link takes that level as a core restart: it sends the
+       restart sequence and error 8 for each side from its own page
+       records, and answers register commands with status 3 and bit 17 set.
+       The bridge watch still counts on ``ref_clk``, so it does not run
+       during the loss, and its first window after the return is skipped.
+     - reference_lost stops ``ref_clk`` for good with a page open on each
+       side. It fails on the design before the fix (no error packet within
+       100 us of the loss) and passes in CI. reference_alone checks that a
+       returning clock adds no second error.
    * - D2
      - The host erases a sector and sends a reboot at once. The reboot goes
        ahead while the flash is busy, so the configuration engine reads a

@@ -185,7 +185,10 @@ link guarantees the following:
 * A packet is cut only by a bridge reset or by a core reset that clears a
   side's queue under it. After either, the next words are the restart
   sequence: 2,048 zero words, then a restart packet (header 0x80000001 and
-  the restart count).
+  the restart count). A core restart also sends the sequence, unless the
+  last word out was the count word of a restart packet, as when a lost
+  ``ref_clk`` cuts a side packet and the link learns of the loss during the
+  sequence that the cut started.
 * The host receives exactly 2,048 zero words between the last word of a cut
   packet that reached it and the restart header. The link counts the words
   of the restart sequence that the bridge takes, as it counts the mask lines
@@ -265,7 +268,9 @@ Op     Name          Header bits                                 Payload
 Every write and read gets a reply packet. Its first payload word has the tag
 (27:20), a status (17:16: 0 done, 1 no such register, 2 timeout, 3 core in
 reset) and the address (15:0), and its second word the data read (0 for a
-write). Commands are carried out one at a time in the order received. A flash
+write). A reply with status 3 has bit 17 of its data word set while
+``ref_clk`` is lost, and is otherwise 0. Commands are carried out one at a
+time in the order received. A flash
 command selects the flash, sends the bytes, reads the requested number of bytes
 while sending zeros, releases the select and returns a flash packet. The host
 runs the flash protocol (erase, program, status poll) itself with these
@@ -712,9 +717,10 @@ Host commands
      - Reply with status 3 and no access, so a write is not carried out. A
        command that is waiting for the core when the reset starts also gets
        status 3, and a write that reached the bus before the reset is lost
-       with the registers.
+       with the registers. While ``ref_clk`` is lost the reply's data word
+       is 0x00020000, and otherwise 0.
      - host_command.sv
-     - registers
+     - registers, reference_lost
    * - Register command in the first cycle after a core, SDRAM or sensor
        reset ends
      - The link treats the core as in reset (status 3) until it sees both
@@ -817,7 +823,15 @@ Link and packets
      - As in the specification under Resets of one domain: error 8 takes the
        place of an error 7 not yet sent.
      - host_scheduler.sv
-     - reference_alone
+     - none (a lost ``ref_clk`` no longer resets the bridge domain)
+   * - ``ref_clk`` lost for good while both sides have a page open
+     - The link sends the restart sequence and error 8 on each side with the
+       mask lines that reached the host, answers every register command with
+       status 3 and bit 17 set, and sends nothing more of those pages (see
+       the specification under Lost reference clock). The clock's return
+       adds no second restart or error.
+     - clock_reset.sv, host_scheduler.sv, host_command.sv
+     - reference_lost, reference_alone (a clock that returns after 20 us)
 
 Band and SDRAM
 ~~~~~~~~~~~~~~
@@ -1084,6 +1098,7 @@ no row fails (see Checks after place and route below).
                                                   release
 23  reference clock lost flag    osc_clk, core    two-flop               1 core period
 24  bridge reset, link up        ft_clk, core     two-flop               1 core period
+25  reference clock lost         osc_clk, ft_clk  two-flop               1 ft_clk period
 === ============================ ================ ====================== ====================
 
 The receivers' ``IDDR71B`` cells move data from the edge clock to the divided
@@ -1200,15 +1215,17 @@ front sensor ref reset, UL PLL unlocked, front clock lost sync to front_sclk
 back sensor  ref reset, UR PLL unlocked, back clock lost  sync to back_sclk
 core         ref reset, LL PLL unlocked                   sync to core_clk
 sdram        ref reset, LR PLL unlocked                   sync to sdram_clk, per side
-bridge       ref reset, bridge clock lost                 sync to ft_clk
+bridge       configuration, bridge clock lost while       sync to ft_clk
+             ref_clk runs
 ============ ============================================ ===========================
 
 Every reset is asserted asynchronously and released through two flops in its
 own clock. The effects of each reset alone are in the specification under
 Resets of one domain, and the watch of ``ref_clk`` under Lost reference
-clock. The host link's restart count and page records, the core-restarted
-flag and the bridge's reset pin follow a reset of their own that only
-configuration asserts.
+clock. A lost ``ref_clk`` resets every domain but the bridge. The host
+link's restart count and page records, the bridge domain's hold register,
+the core-restarted flag and the bridge's reset pin follow a reset of their
+own that only configuration asserts.
 
 The SDRAM reset leaves the reset sequencer as a ref_clk level, and each band
 buffer releases it through its own two flops beside its controller, so no
@@ -1253,7 +1270,8 @@ sdram        LR PLL locked                            3 ``ref_clk`` edges, then 
                                                       (200 us) of SDRAM initialization before the
                                                       band's SDRAM-initialized bit is set
 bridge       a 1 us window with 95 to 105 ``ft_clk``  end of the first good window (up to 2 us),
-             edges                                    2 ``ref_clk`` edges, then 2 ``ft_clk`` edges
+             edges, not the first window after a      1 ``ref_clk`` edge, then 2 ``ft_clk`` edges
+             reference reset
 sensor       UL or UR PLL locked and a 1 us window    end of the first good window, 3 ``ref_clk``
              with 38 to 42 ``sclk`` edges             edges, then 2 ``sclk`` edges, then 8,192 good
                                                       words (about 205 us) before the receiver locks
@@ -1288,8 +1306,8 @@ Three resets inside the core domain act on part of it:
 - Each crossing FIFO between ``core_clk`` and ``sdram_clk`` resets both its
   sides from the AND of the core and SDRAM resets, each released through two
   flops of its own side (rows 19 and 20 of the crossing table).
-- The host link's restart count and page records, the core-restarted flag
-  and the ``ft_reset_n`` pin follow ``power_rst_n``, which falls only at
-  configuration. It reaches ``ft_clk`` through a two-flop release of its own
+- The host link's restart count and page records, the bridge domain's hold
+  register, the core-restarted flag and the ``ft_reset_n`` pin follow
+  ``power_rst_n``, which falls only at configuration. It reaches ``ft_clk`` through a two-flop release of its own
   (row 17). The watch of ``ref_clk`` and its flag have no reset at all and
   start from their configuration values.

@@ -544,10 +544,11 @@ core                 Everything but the reference domain restarts. The
                      all of its unfinished pages, before any new page start.
                      Each SDRAM controller drops the commands and words that
                      it took from its FIFOs and not yet carried out.
-reference            Everything restarts as at power-on. When the reset comes
-                     from a lost ``ref_clk``, the host link's page records
-                     and the core-restarted flag live through it, so each
-                     side's open page ends with error 8 as after a core reset.
+reference            Everything but the bridge domain restarts as at
+                     power-on. When the reset comes from a lost ``ref_clk``,
+                     the link ends each side's open page with error 8 as
+                     after a core reset, while the clock is still away (see
+                     Lost reference clock).
 ==================== ===========================================================
 
 The sequencer resets a sensor domain only together with a fault, a lost
@@ -563,9 +564,8 @@ bit.
 
 Errors 7 and 8 give in their line fields the mask lines that reached the
 host, so a mask packet that the reset cut off is not counted. When a bridge
-reset and a core restart meet, as after a lost ``ref_clk``, and error 7 for
-a page has not been sent yet, error 8 takes its place with its page and
-line count. If error 7 has already gone out, the side's error 8 names the
+reset and a core restart meet, and error 7 for a page has not been sent
+yet, error 8 takes its place with its page and line count. If error 7 has already gone out, the side's error 8 names the
 next page number with 0 lines.
 
 Every crossing FIFO is cleared on both sides when either of its domains
@@ -591,19 +591,51 @@ changes the sample every 2.6 to 3.6 oscillator cycles, so it is never called
 lost.
 
 While ``ref_clk`` is lost, the reference domain is held in reset, and with it
-every other domain, since each domain reset is asserted from the reference
-domain. That includes the bridge domain, although ``ft_clk`` keeps running, so
-as long as ``ref_clk`` stays away the host gets no packet and no register
-reply. The watch releases the hold two ``ref_clk`` edges after it sees the
-clock again, and the power-on count then runs as after configuration, so the
+the core, SDRAM and sensor domains, whose resets are asserted from it. The
+core and SDRAM PLLs have lost their input too, so neither side can go on. A
+clock that dies for good must still not leave the host waiting, so the rule
+is that the host learns of the loss from the link alone:
+
+* The bridge domain stays out of reset and keeps running on ``ft_clk``.
+* The link sends the restart sequence and then error 8 on each side, as
+  after a core reset. The 2,048 zeros take 20.5 us when the bridge takes
+  every word, so the errors reach the host about 23 us after the clock
+  stops (22.5 us in the reference_lost test at commit a8e771d). Each error gives the side's open page and the mask lines that
+  reached the host, or the next page number with 0 lines when no page was
+  open. As after a core reset, it ends that page and every later page of the
+  side whose start the link has not sent, and no packet of those pages
+  follows.
+* Every register command is answered by the link with status 3 and no
+  access, and the data word of such a reply has bit 17 set while
+  ``ref_clk`` is lost (the bit that system register 2 keeps). Flash and
+  reboot commands are carried out as usual, so the host can still reload
+  the device.
+* Nothing is sent twice or split. A side packet that the core reset cut is
+  dropped by the host under the framing rule, and the return of the clock
+  adds no second restart sequence or error.
+
+The bridge domain's hold register in the reference domain is reset only at
+configuration, so it keeps its value while ``ref_clk`` is away. The watch's
+lost level reaches ``ft_clk`` through two flops, and the link takes it as a
+core restart. Note that nothing watches ``ft_clk`` during the loss, because
+the bridge monitor counts on ``ref_clk``, so a bridge clock that stops then
+resets no domain, and the link simply waits for it.
+
+The watch releases the hold two ``ref_clk`` edges after it sees the clock
+again, and the power-on count then runs as after configuration, so the
 reference domain leaves reset within about 1.5 us of the clock's return, and
-the other domains follow as their PLLs lock and their clocks count good. The
-flops of the watch, the power-on flag, the core-restarted flag, and the host
-link's restart count and page records are reset only at configuration. The
-host therefore sees a restart packet that continues the count, error 8 on each
-side, and bit 17 of system register 2, which stays set until the next
-configuration. The bridge's reset pin is driven only at configuration, so the
-bridge itself is not reset by the loss.
+the core, SDRAM and sensor domains follow as their PLLs lock and their
+clocks count good. The reference domain raises the core-restarted flag as it
+leaves reset, and the link takes it as the restart that it has already
+handled, because it waits for the core to run before it acknowledges. The
+first 1 us window of the bridge monitor after a reference reset starts late
+and counts short, so it is skipped, and a running ``ft_clk`` keeps the
+bridge domain out of reset through the return. The flops of the watch, the
+power-on flag, the bridge domain's hold, the core-restarted flag, and the
+host link's restart count and page records are reset only at configuration.
+Bit 17 of system register 2 stays set until the next configuration. The
+bridge's reset pin is driven only at configuration, so the bridge itself is
+not reset by the loss.
 
 Register access
 ~~~~~~~~~~~~~~~

@@ -74,7 +74,7 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 34 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 35 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
@@ -84,7 +84,8 @@ while error 9 waits for room), link_reset, link_reset_late, link_page_end,
 drain_error (R8), ticket_reuse (R3), too_long (error 10), the domain tests
 core_alone, sdram_alone, front_sensor_alone and reference_alone (a reset of
 one domain alone in mid-page, with a register read and the next page in the
-first cycle after it ends), the link cut tests cut_header, cut_payload,
+first cycle after it ends), reference_lost (ref_clk stopped for good in
+mid-page, D1), the link cut tests cut_header, cut_payload,
 cut_boundary, cut_zeros and cut_nested (the bridge clock stopped after the
 header, inside the payload or after the last word of each packet type, on
 all-zero payloads and inside the restart zeros), and flash_update and
@@ -278,10 +279,17 @@ Each item says what is missing or weak and why. Figures name their run.
     band ends the draining page with error 9, but the next page gets
     neither a page start nor an error, so its sheet is lost silently
     (soft_tail, a listed miss; design review D4).
-14. While ref_clk is lost, the bridge domain is held in reset too although
-    ft_clk runs, so a board oscillator that dies for good leaves the host
-    with no error record and no register reply (design review D1). Only a
-    clock that returns was simulated (reference_alone).
+14. A lost ref_clk now leaves the bridge domain running, and the link ends
+    each side's open page with error 8 and answers register commands with
+    status 3 and bit 17 set (design review D1, reference_lost). Three gaps
+    remain. The bridge monitor counts on ref_clk, so nothing watches ft_clk
+    during the loss, and a bridge clock that stops then resets no domain.
+    Error 8 names one page a side, so a page that was wholly in the band
+    behind the open one gets no record of its own, as after a core reset.
+    The PLL model stops its outputs 1.5 input periods after the last edge,
+    so what a real PLL's drifting outputs do to the core and the SDRAMs in
+    the 1.4 to 2.5 us before the watch calls the clock lost is not
+    simulated. reference_lost has one open page a side and no stall.
 15. A reboot goes ahead while the flash is busy, commands queued behind it
     still run, and nothing in the logic stops an erase or program of the
     golden image or the jump page at 0x800000 and above; both are host
@@ -310,9 +318,10 @@ Each item says what is missing or weak and why. Figures name their run.
     reset is retried for 15 sensor clocks only.
 20. A sensor clock that was never connected raises no lost-clock bit, and
     the power-on core reset does not set the core-restarted flag. After a
-    lost ref_clk, or a core reset that meets a bridge reset, a side whose
-    error 7 already went out gets error 8 for the next page number with 0
-    lines; only the other order was seen in a run.
+    core reset that meets a bridge reset, a side whose error 7 already went
+    out gets error 8 for the next page number with 0 lines. No test in the
+    lists makes the two resets meet since a lost ref_clk stopped resetting
+    the bridge domain.
 21. The host's framing rule holds only if the bridge passes on every word
     that it takes and the link counts those words exactly. A bridge reset
     asserted with the bridge clock running can leave one word's delivery
@@ -381,7 +390,7 @@ Each item says what is missing or weak and why. Figures name their run.
     idle, but 1,295 s, 1,655 s and 1,702 s on clean clones of eb12455 and
     4790628 and in the release run, with other runs on the machine. The longest stages
     are the planted bugs (each rebuilding a simulator), the top-level list of
-    34 tests and the engine testbench with its thirteen broken copies, about
+    35 tests and the engine testbench with its thirteen broken copies, about
     17 to 24 minutes each side by side.
 
 **Quality**
