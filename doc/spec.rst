@@ -600,11 +600,11 @@ is that the host learns of the loss from the link alone:
 * The link sends the restart sequence and then error 8 on each side, as
   after a core reset. The 2,048 zeros take 20.5 us when the bridge takes
   every word, so the errors reach the host about 23 us after the clock
-  stops (22.5 us in the reference_lost test at commit a8e771d). Each error gives the side's open page and the mask lines that
-  reached the host, or the next page number with 0 lines when no page was
-  open. As after a core reset, it ends that page and every later page of the
-  side whose start the link has not sent, and no packet of those pages
-  follows.
+  stops (22.5 us in the reference_lost test at commit a8e771d). Each error
+  gives the side's open page and the mask lines that reached the host, or
+  the next page number with 0 lines when no page was open. As after a core
+  reset, it ends that page and every later page of the side whose start the
+  link has not sent, and no packet of those pages follows.
 * Every register command is answered by the link with status 3 and no
   access, and the data word of such a reply has bit 17 set while
   ``ref_clk`` is lost (the bit that system register 2 keeps). Flash and
@@ -631,8 +631,8 @@ handled, because it waits for the core to run before it acknowledges. The
 first 1 us window of the bridge monitor after a reference reset starts late
 and counts short, so it is skipped, and a running ``ft_clk`` keeps the
 bridge domain out of reset through the return. The flops of the watch, the
-power-on flag, the bridge domain's hold, the core-restarted flag, and the
-host link's restart count and page records are reset only at configuration.
+power-on flag, the core-restarted flag, and the host link's restart count
+and page records are reset only at configuration, like the bridge hold.
 Bit 17 of system register 2 stays set until the next configuration. The
 bridge's reset pin is driven only at configuration, so the bridge itself is
 not reset by the loss.
