@@ -15,7 +15,13 @@ which makes short documents at the rated rate come out whole. The unit
 testbenches, the CI list, short_docs and ticket_hold passed on it at 84747a7,
 and CI passed on a clean clone of eb12455, but that design has not been
 placed and routed. Later commits change only documents, run
-records, test lists and the coverage script.
+records, test lists and the coverage script, except a8e771d, which keeps
+the bridge domain running while ref_clk is lost (design review D1,
+runs/reference-lost). At ac6e928 the top-level CI list gave its 35 listed
+outcomes (`TOP_JOBS=2 bash tb/top/ci.sh`), the receiver and clock unit
+testbench passed and `make synth` passed with 41,432 LUT4 and 184 EBR, but
+the whole of `make test` was not run and that design has not been placed
+and routed.
 
 ## Release 1.0
 

@@ -34,10 +34,13 @@ takes it as a core restart. Register replies with status 3 carry the level in
 bit 17.
 
 The first run of the fix, before it was committed, failed on its own check:
-the host saw two restart sequences. The core reset cut a side packet, which
-started a restart sequence, and the lost level arrived while the zeros were
-going out, so the core restart sent a second sequence after the first. The
-ordinary core reset did the same. The scheduler now skips the core restart's
+the host saw two restart sequences. The core PLL stops its output when its
+input goes, about 2 us before the watch calls the clock lost, so the scheduler
+was inside a side packet, waiting for its next word, when the core reset
+cleared the queue. That cut started a restart sequence, the lost level reached
+the scheduler while the zeros were going out, and the core restart then sent a
+second sequence. The core reset of core_reset cut no packet and gives one
+restart packet on cff7fb6 as well. The scheduler now skips the core restart's
 sequence when the last word out was a restart packet's count word.
 
 ## After the fix
@@ -58,7 +61,10 @@ sequence when the last word out was a restart packet's count word.
 | a8e771d | error 8 on each side, 22.5 us after the stop | 1 | status 3, 0x00020000 |
 
 reference_lost took 73 s of wall time. reference_alone (a 20 us loss) and
-core_reset passed on a8e771d, each now with one restart packet after the
-reset. Not checked: a loss while a page drains with a later page in the band,
+core_reset passed on a8e771d, each with one restart packet after the reset.
+At ac6e928 the top-level CI list (`JOBS=2 TOP_JOBS=2 bash tb/top/ci.sh`)
+gave all 35 listed outcomes, with soft_tail and checker_end still failing as
+listed misses, and `make synth` passed with its side and divided clock
+checks. Not checked: a loss while a page drains with a later page in the band,
 a loss while the bridge stalls or while a flash command runs, and what a real
 PLL's outputs do before the watch calls its input lost.
