@@ -58,6 +58,15 @@
         if (pages_done[0] != 0 || pages_done[1] != 0)
           fail("a page ended before both sides had sent their event lines");
         restarts_before = restarts;
+        // +hide_loss keeps the lost level from the link, as the design did
+        // before the bridge domain ran on through the loss, and must fail
+        if ($test$plusargs("hide_loss")) begin
+`ifdef DUT_PIPELINES
+          force dut.link.reference_down = 1'b0;
+`else
+          fail("hide_loss needs the design's internal names");
+`endif
+        end
         ref_running     = 1'b0;
         stopped         = $realtime;
         $display("tb_top: ref_clk stopped for good at %0t, host has %0d front and %0d back mask lines", stopped,

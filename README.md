@@ -18,7 +18,9 @@ placed and routed. Later commits change only documents, run
 records, test lists and the coverage script, except a8e771d, which keeps
 the bridge domain running while ref_clk is lost (design review D1,
 runs/reference-lost). At ac6e928 the top-level CI list gave its 35 listed
-outcomes (`TOP_JOBS=2 bash tb/top/ci.sh`), the receiver and clock unit
+outcomes (`TOP_JOBS=2 bash tb/top/ci.sh`), reference_lost_hidden, listed
+after it, failed with its message beside reference_lost and reference_alone
+passing again, the receiver and clock unit
 testbench passed and `make synth` passed with 41,432 LUT4 and 184 EBR, but
 the whole of `make test` was not run and that design has not been placed
 and routed.
@@ -80,7 +82,7 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 35 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 36 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
@@ -95,9 +97,10 @@ mid-page, D1), the link cut tests cut_header, cut_payload,
 cut_boundary, cut_zeros and cut_nested (the bridge clock stopped after the
 header, inside the payload or after the last word of each packet type, on
 all-zero payloads and inside the restart zeros), and flash_update and
-flash_update_golden. Four tests must fail with their own message, because
-they feed a check a bad input: too_long_bad, cut_no_drop, latency_check and
-flash_short_pulse. Two are listed misses: soft_tail (known issue 13) and
+flash_update_golden. Five tests must fail with their own message, because
+they feed a check a bad input: too_long_bad, cut_no_drop, latency_check,
+flash_short_pulse and reference_lost_hidden (the lost level kept from the
+link). Two are listed misses: soft_tail (known issue 13) and
 checker_end (known issue 11).
 
 The long list (tests/cases/top/long.txt, `make top-long`) has tall_rule,
@@ -396,7 +399,7 @@ Each item says what is missing or weak and why. Figures name their run.
     idle, but 1,295 s, 1,655 s and 1,702 s on clean clones of eb12455 and
     4790628 and in the release run, with other runs on the machine. The longest stages
     are the planted bugs (each rebuilding a simulator), the top-level list of
-    35 tests and the engine testbench with its thirteen broken copies, about
+    36 tests and the engine testbench with its thirteen broken copies, about
     17 to 24 minutes each side by side.
 
 **Quality**

@@ -34,7 +34,7 @@ takes it as a core restart. Register replies with status 3 carry the level in
 bit 17.
 
 The first run of the fix, before it was committed, failed on its own check:
-the host saw two restart sequences. The core PLL stops its output when its
+the host saw two restart sequences. The PLL model stops its output when its
 input goes, about 2 us before the watch calls the clock lost, so the scheduler
 was inside a side packet, waiting for its next word, when the core reset
 cleared the queue. That cut started a restart sequence, the lost level reached
@@ -65,6 +65,11 @@ core_reset passed on a8e771d, each with one restart packet after the reset.
 At ac6e928 the top-level CI list (`JOBS=2 TOP_JOBS=2 bash tb/top/ci.sh`)
 gave all 35 listed outcomes, with soft_tail and checker_end still failing as
 listed misses, and `make synth` passed with its side and divided clock
-checks. Not checked: a loss while a page drains with a later page in the band,
+checks. reference_lost_hidden, added to the list after that run, forces the
+link's synchronized lost level low as the stop comes and fails as listed:
+
+    tb_top: FAIL at 4437590 ns: 0 error packets within 100 us of the loss of ref_clk, not 2
+
+reference_lost and reference_alone passed again beside it. Not checked: a loss while a page drains with a later page in the band,
 a loss while the bridge stalls or while a flash command runs, and what a real
 PLL's outputs do before the watch calls its input lost.
