@@ -12,18 +12,17 @@ of commit ca2d9a7, made with `make release` on a clean clone
 (runs/release-1.0). After it, commit eb12455 changed the design: a page's
 tickets now resolve into a verdict table at its page end (design review T1),
 which makes short documents at the rated rate come out whole. The unit
-testbenches, the CI list, short_docs and ticket_hold passed on it at 84747a7,
-and CI passed on a clean clone of eb12455, but that design has not been
-placed and routed. Later commits change only documents, run
-records, test lists and the coverage script, except a8e771d, which keeps
-the bridge domain running while ref_clk is lost (design review D1,
+testbenches, the CI list, short_docs and ticket_hold passed on it at
+84747a7, and CI passed on a clean clone of eb12455, but that design has not
+been placed and routed. Commit a8e771d changed it again so that the bridge
+domain keeps running while ref_clk is lost (design review D1,
 runs/reference-lost). At ac6e928 the top-level CI list gave its 35 listed
-outcomes (`TOP_JOBS=2 bash tb/top/ci.sh`), reference_lost_hidden, listed
-after it, failed with its message beside reference_lost and reference_alone
-passing again, the receiver and clock unit
-testbench passed and `make synth` passed with 41,432 LUT4 and 184 EBR, but
-the whole of `make test` was not run and that design has not been placed
-and routed.
+outcomes (`TOP_JOBS=2 bash tb/top/ci.sh`), the receiver and clock unit
+testbench passed, and `make synth` passed with 41,432 LUT4 and 184 EBR.
+reference_lost_hidden, listed later, failed with its message at 26749c4. The
+whole of `make test` was not run on that design, and it has not been placed
+and routed. Other later commits change only documents, run records, test
+lists and the coverage script.
 
 ## Release 1.0
 
