@@ -1,0 +1,114 @@
+# Units out of context at grade 7
+
+Commit cff7fb6. Each unit was synthesized alone with `synth_ecp5` (read_slang
+of every file in rtl/, top set to the unit) and placed and routed with
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer heap \
+      --seed N --freq 120 --json UNIT.json --report UNIT.report.json
+
+on seeds 1 to 3, two or three processes side by side. The band buffer got
+`--pre-pack` with `clk` at 120 MHz and `sdram_clk` and `sdram_forward_clk`
+at 175 MHz in place of `--freq`, and a fabric stand-in for `sdram_phy`,
+because an out-of-context run has no I/O cells (as in runs/ooc-band). The
+same netlists were run at `--speed 8` on some seeds, so the two grades can be
+compared without any change to the logic. The scripts stayed in the build
+folder. Without `--timing-allow-fail` nextpnr returns an error on a failing
+seed after it has routed and printed its figures, which is all we read.
+
+## Results
+
+MHz after routing:
+
+| Unit | Clock | Target | Grade 8 | Grade 7, seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| component_engine | clk | 120 | 123.5, 123.4, 121.9 | 107.1 | 111.8 | 108.5 |
+| window_engine | clk | 120 | 124.6 | 110.6 | 111.4 | 110.2 |
+| color_unit | clk | 120 | 126.1 | 109.0 | 112.4 | 113.3 |
+| layer_builder | clk | 120 | 126.9 | 111.7 | 106.7 | 105.3 |
+| band_buffer | clk | 120 | 122.5 | 118.7 | 114.2 | 113.6 |
+| band_buffer | sdram_clk | 175 | 171.2 | 147.1 | 151.4 | 158.5 |
+
+The grade 8 column is seed 1 (and seeds 2 and 3 for the engine) of the same
+netlist. On the seeds run at both grades, the grade 7 figure is 9 to 14%
+lower, except the band's core_clk on seed 1 (3%). No unit reaches its
+target at grade 7 on any seed. At grade 8 the band's sdram_clk missed 175 MHz
+on seed 1 as well, as it did in runs/ooc-band.
+
+| Unit (synth_ecp5) | LUT4 | CCU2C | Flip-flops | DP16KD | MULT18X18D | DPR16X4 |
+|---|---|---|---|---|---|---|
+| component_engine | 7,864 | 1,024 | 8,500 | 46 | 9 | 204 |
+| window_engine | 1,467 | 282 | 2,412 | 20 | 2 | 0 |
+| color_unit | 1,423 | 259 | 1,873 | 15 | 27 | 0 |
+| layer_builder | 2,362 | 179 | 1,683 | 7 | 3 | 108 |
+| band_buffer | 5,283 | 513 | 3,055 | 2 | 0 | 140 |
+
+## Worst paths
+
+The window engine, color unit and layer builder end in the same path on
+every seed: a line or background block RAM (5.05 ns clock to output at grade
+7, 4.26 ns at grade 8) through the three LUTs of the bank multiplexer into
+the read register. Window engine, seed 1:
+
+```
+clk-to-q  5.05  5.05 Source luma_lines.memory.0.0.DOB8
+logic     0.21  6.12 Source luma_lines.memory.0.8_DOB8_LUT4_Z_1.F
+logic     0.21  7.84 Source luma_lines.memory_data_LUT4_Z_8_D_LUT4_Z.F
+logic     0.21  8.92 Source luma_lines.memory_data_LUT4_Z_8.F
+setup     0.00  9.04 Source luma_lines.read_data_TRELLIS_FF_Q_13.DI
+5.67 ns logic, 3.37 ns routing
+```
+
+The component engine ends on seeds 1 and 3 in the hold write-out rule
+(`write_due`), from `hold_first` through the line table in LUT RAM and the
+compare with `line` on a carry chain, and on seed 2 in the merge loop's S1,
+as at grade 8 (seeds 1 and 2 at grade 8 end in the same S1 path at 8.10 ns):
+
+```
+clk-to-q  0.46  0.46 Source hold_first_TRELLIS_FF_Q.Q
+logic     0.21  2.09 Source hold_line.0.1$DPRAM_COMB0.F
+logic     0.40  3.40 Source hold_line.0.0_DO_1_LUT4_D_Z_CCU2C_A0_..._CCU2_COMB0.FCO
+setup     0.00  9.34 Source hold_first_TRELLIS_FF_Q_CE_..._TRELLIS_FF_Q_1.DI
+2.72 ns logic, 6.62 ns routing
+
+clk-to-q  0.46  0.46 Source merge.queue_held[0]_LUT4_C_Z_TRELLIS_FF_Q.Q
+routing   2.82  3.28 Net merge.queue_held[0]_LUT4_C_Z[1] (27,9) -> (61,24)
+setup     0.00  8.94 Source merge.s1_held_TRELLIS_FF_Q_10.M
+1.97 ns logic, 6.98 ns routing
+```
+
+The band's `core_clk` paths are five to seven LUTs with 6.7 to 7.2 ns of
+routing, from the record count and the chunk push decisions into the
+arbiter, the write FIFO and the stall flag. Its `sdram_clk` path on seeds 1
+and 2 has no logic at all:
+
+```
+clk-to-q  5.05  5.05 Source write_fifo.memory.0.0.DOB10
+routing   1.75  6.80 Net ... (35,22) -> (35,9)
+setup     0.00  6.80 Source write_stage_data_TRELLIS_FF_Q_28.M
+```
+
+Seed 3 ends in the controller's command decision (`head_command` to
+`head_small`, six LUTs, 6.31 ns).
+
+## Speed grade tables
+
+The Trellis database's `speed_7` and `speed_8` cells.json and
+interconnect.json, largest of the three values of each entry:
+
+| Delay | Grade 8, ps | Grade 7, ps |
+|---|---|---|
+| LUT4 input to F | 180 | 208 |
+| flip-flop CLK to Q | 395 | 460 |
+| carry FCI to FCO | 56 | 63 |
+| DP16KD CLK to DO, no output register | 4,099 to 4,263 | 4,854 to 5,046 |
+| DP16KD CLK to DO, output register | 718 to 738 | 837 to 856 |
+| MULT18X18D A to P, no register | 3,066 | 3,497 |
+| routing, median of 309 wire classes | | x 1.16 |
+
+What the figures mean for the design is in the Grade 7 document.
+
+## Not run
+
+The static placer, a fourth seed, the receivers and the host link (which
+need wrappers for their I/O cells), and the engine at a lower `--freq` for
+its own clock. None of the changes planned in the Grade 7 document was built.
