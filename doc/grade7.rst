@@ -154,7 +154,9 @@ beyond a tenth.
 
 One engine on a slower clock keeps all of the engine's logic as it is and
 only adds the crossings. The measured engine reaches 107.1 to 111.8 MHz at
-grade 7. With the team's third of margin that allows a clock up to 80 MHz.
+grade 7 on seeds 1 to 3. With the team's third of margin that allows a
+clock up to 80 MHz, and the same seeds routed against 105 MHz give the same
+figures and pass.
 
 Clock
 ~~~~~
@@ -184,8 +186,11 @@ The two clocks come from one VCO, so 8 cycles of ``core_clk`` and 7 of
 ``loop_clk`` take exactly 88.9 ns, and their edges can come as close as one
 VCO period (1.59 ns). We do not time them as related clocks. Every path
 between them goes through one of the crossing structures, as for unrelated
-clocks, and the crossing check holds it to its bound. ``loop_clk`` takes one
-more global clock, nine of the device's sixteen.
+clocks, and the crossing check holds it to its bound. The hold check after
+place and route already treats two PLL outputs as separate roots, so it
+leaves these paths to the crossing table as well. The LPF gets a
+``FREQUENCY`` line of 78.75 MHz for ``loop_clk``, and ``loop_clk`` takes
+one more global clock, nine of the device's sixteen.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -207,16 +212,18 @@ available at 78.75 MHz                   10,206
 left                                     2,492 (24%)
 ======================================== =============
 
-The 7,714 cycles are the engine testbench's figure for the checkerboard
-case (Component engine, Measured figures). They count cycles of the engine's
-clock, so they hold at any frequency. They were measured before the page-end
-walk and not again on cff7fb6. At 90 MHz the same line takes 66% of the
-line. For comparison, a loop that needed two cycles per operation would need
+The 7,714 cycles are the engine testbench's figure for line 2 of the
+checkerboard case, measured again on cff7fb6 (``run.py checker``, with the
+engine on one clock). They count cycles of the engine's clock, so they hold
+at any frequency. At 90 MHz the same line takes 66% of the line. For comparison, a loop that needed two cycles per operation would need
 2 x 7,679 = 15,358 cycles, more than the 11,664 of a line at 90 MHz, which is
 design review finding R10. At 70 MHz the line would have 9,072 cycles and the
 checkerboard would take 85% of them.
 
-The run FIFO lets a slow line borrow time from the next ones as before. The
+The run FIFO lets a slow line borrow time from the next ones as before. On
+the checkerboard it peaked at 547 of its 1,024 entries at 90 MHz, and with
+the slower loop the peak will be higher, which only the two-clock testbench
+can show. The
 engine's unbounded finds (the comb of the Cycle budget section of the
 component engine document) stay unbounded, and each of their cycles now
 takes 14% longer (90 / 78.75), so such a page overruns a little sooner and
