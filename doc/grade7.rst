@@ -10,9 +10,8 @@ Everything else keeps its clock: the pipelines and the layer builders run at
 page rate and packets are those of grade 8. To close at grade 7, the other
 units need the output register of each wide block RAM read and some cone
 splitting in the band buffer, as worked out below. None of this is built
-yet. The figures
-come from the out-of-context runs in runs/ooc-grade7, made on commit
-cff7fb6.
+yet. The figures come from the out-of-context runs of runs/ooc-grade7, made
+on commit cff7fb6.
 
 What grade 7 costs
 ------------------
@@ -55,8 +54,9 @@ Each unit was placed and routed alone with the heap placer, as at grade 8
 third above its clock out of context, 120 MHz for ``core_clk``, because
 the full device takes much of that back. At grade 8 the units reached 120 to
 140 MHz alone and ``core_clk`` reached 91.5 to 94.8 MHz in the release run.
-The SDRAM domain was judged against 175 MHz, the target of the earlier band
-runs.
+The SDRAM domain was judged against 175 MHz and ``ft_clk`` against 133 MHz,
+the targets of the earlier band and link runs. The host link ran in a
+wrapper that puts its pin signals through fabric flops, on two seeds.
 
 =================== ========= ============ ======================== =====================================
 Unit                Clock     Target, MHz  Grade 7, seeds 1 to 3    Worst path at grade 7
@@ -67,9 +67,12 @@ color unit          core_clk  120          109.0, 112.4, 113.3      line buffer 
 layer builder       core_clk  120          111.7, 106.7, 105.3      background block RAM, bank mux
 band buffer         core_clk  120          118.7, 114.2, 113.6      push decisions, page table
 band buffer         sdram_clk 175          147.1, 151.4, 158.5      write FIFO block RAM to stage register
+host link           core_clk  120          118.2, 116.8             side writer count to queue block RAM
+host link           ft_clk    133          121.1, 133.7             scheduler word, queue block RAM
 =================== ========= ============ ======================== =====================================
 
-No unit closes at grade 7 as it stands. The pixel units and the layer
+No unit meets its target on every seed at grade 7 as it stands. Only the
+host link's ``ft_clk`` does, on one of two seeds. The pixel units and the layer
 builder all end in the same kind of path. A line of 5,120 pixels is several
 block RAMs deep, Yosys puts a multiplexer of three LUT levels behind them,
 and the register after it sees 5.05 ns of clock to output plus 3.3 to 4.1
@@ -77,6 +80,11 @@ ns of multiplexer and routing. The band's ``core_clk`` logic misses by a
 little in cones of six or seven LUTs that are four fifths routing, and its
 SDRAM side misses on a plain route from the write FIFO's block RAM into the
 controller's stage register, 5.05 ns of clock to output and 1.75 ns of wire.
+
+The host link's ``core_clk`` ends in the side writer's remaining count, a
+carry chain, on its way into the queue's block RAM (8.5 ns, nine logic
+steps). Its ``ft_clk`` ends either in the scheduler's word cone or on the
+queue's block RAM output (5.25 ns) into the head register.
 
 The component engine ends in two places. On seeds 1 and 3 it is the
 controller's hold write-out rule, from ``hold_first`` through the line table
@@ -100,7 +108,11 @@ color unit         registers, ahead of the bank multiplexer
 layer builder      the same for the background RAM                        none
 band, core_clk     split the remaining push decisions from the page       a few percent of LUT4
                    table lookups and the arbiter grant
-band, sdram_clk    the write FIFO's block RAM with its output register    none
+band, sdram_clk    the write FIFO's block RAM with its output register,   a few LUT4
+                   and the controller's command decision split
+host link          the queue's block RAM with its output register, the    a few LUT4
+                   scheduler's word cone and the side writer's count
+                   split
 ================== ====================================================== =========================
 
 A DP16KD has its own output register (REGMODE OUTREG), which cuts the
@@ -119,8 +131,11 @@ unit's).
 
 The write FIFO of the band can use the same output register. The FIFO's read
 side then fetches two words ahead instead of one and its port keeps its
-timing, so the controller does not change. The controller's command decision
-(seed 3, 6.31 ns) is the next path there and is already at 158 MHz.
+timing. That leaves the controller's command decision, from
+``head_command`` through six LUTs to ``head_small`` (6.31 ns, 158.5 MHz on
+seed 3), below 175 MHz as well. It was already the limit of some grade 8
+runs, and its decode must be worked out a cycle ahead like the slow command
+flags.
 
 The band's ``core_clk`` logic is the hardest of these, because three
 rounds at grade 8 already took the easy cuts (runs/ooc-band). What remains
@@ -129,28 +144,29 @@ arbiter's grant. A registered lookup sees an abort one cycle late, which
 moves where an aborted line stops, and that must be shown harmless in the
 band's unit testbench.
 
-None of these changes has been made or measured. Out of context they only
-show that a unit may close. The full device is the real test (see Open
-points).
+None of these changes has been made or measured. Even when they are, an
+out-of-context figure only shows that a unit may close, and the full device
+is the real test (see Open points).
 
 The component engine on its own clock
 -------------------------------------
 
-The plan offered two ways out for the engine: a loop on its own clock, fast
-enough for one operation a cycle, or two loop engines that split the work of
-a line. We take the clock.
+There are two ways to give the engine's loop the time it needs at grade 7:
+a clock of its own that is slow enough to close and still fast enough for
+one operation a cycle, or two loop engines that split the work of a line.
+We take the clock.
 
-Two loop engines would split each line, for example at its middle column.
-Every component that crosses the split would then need a merge between the
-two engines, the survivor is the leftmost open component over the whole
-line, closes come out in order of ``xlast`` and records in the order of the
-line procedure, so both engines' results would have to be merged in that
-order. The slot pool would be split as well, and the rule that applies when
-slots run short would then depend on which half a component started in,
-which changes the model. The second engine would also bring its own
-statistics, link, free ring and forced queue tables (17 block RAMs) and a
-second merge loop, which is most of the engine's 7,864 LUT4. Both are far
-beyond a tenth.
+Two loop engines would split each line, for example at its middle column. A
+component that crosses the split would need a merge between the engines.
+The survivor is the leftmost open component of the whole line, closes come
+out in order of ``xlast`` and records in the order of the line procedure,
+so the two engines' results would have to be merged back into that order.
+The slot pool would be split as well. The rule for running short of slots
+would then depend on the half in which a component started, and the model
+would change. The second engine would also bring its own statistics, link,
+free ring and forced queue (17 block RAMs, 63 in all against the 50 that a
+tenth allows) and a second merge loop, which is most of the engine's 7,864
+LUT4.
 
 One engine on a slower clock keeps all of the engine's logic as it is and
 only adds the crossings. The measured engine reaches 107.1 to 111.8 MHz at
@@ -404,9 +420,9 @@ Open points
   the release run, limited by the front layer builder's background path,
   whose two ends were placed about 45 rows apart. A sixth more on every
   delay takes that margin and more.
-- The receivers and the host link were not run out of context at grade 7.
-  The host link reached 129.7 to 136.1 MHz on ``ft_clk`` at grade 8
-  against 133 MHz, so it will need work too.
+- The receivers were not run out of context at grade 7. At grade 8 they
+  reached 164 to 169 MHz against 40 MHz, and 140 to 146 MHz on their
+  ``core_clk`` side, so they are not expected to limit.
 - The SDRAM read window at grade 7 is derived in the I/O budget document
   but not simulated.
 - The argument that port B never meets a port A write of the same entry is

@@ -10,6 +10,9 @@ on seeds 1 to 3, two or three processes side by side. The band buffer got
 `--pre-pack` with `clk` at 120 MHz and `sdram_clk` and `sdram_forward_clk`
 at 175 MHz in place of `--freq`, and a fabric stand-in for `sdram_phy`,
 because an out-of-context run has no I/O cells (as in runs/ooc-band). The
+host link ran in a wrapper that puts its pin signals through fabric flops on
+`ft_clk`, with `ft_clk` at 133 MHz and `core_clk` at 120 MHz (as in
+runs/ooc-link), on seeds 1 and 2. The
 same netlists were run at `--speed 8` on some seeds, so the two grades can be
 compared without any change to the logic. The scripts stayed in the build
 folder. Without `--timing-allow-fail` nextpnr returns an error on a failing
@@ -27,6 +30,8 @@ MHz after routing:
 | layer_builder | clk | 120 | 126.9 | 111.7 | 106.7 | 105.3 |
 | band_buffer | clk | 120 | 122.5 | 118.7 | 114.2 | 113.6 |
 | band_buffer | sdram_clk | 175 | 171.2 | 147.1 | 151.4 | 158.5 |
+| host_link | core_clk | 120 | 133.8 | 118.2 | 116.8 | not run |
+| host_link | ft_clk | 133 | 149.2 | 121.1 | 133.7 | not run |
 
 The engine was also routed at grade 7 with `--freq 105`, a third above the
 78.75 MHz that the Grade 7 document gives it. Seeds 1 to 3 gave the same
@@ -34,8 +39,9 @@ The engine was also routed at grade 7 with `--freq 105`, a third above the
 
 The grade 8 column is seed 1 (and seeds 2 and 3 for the engine) of the same
 netlist. On the seeds run at both grades, the grade 7 figure is 9 to 14%
-lower, except the band's core_clk on seed 1 (3%). No unit reaches its
-target at grade 7 on any seed. At grade 8 the band's sdram_clk missed 175 MHz
+lower, except the host link's ft_clk on seed 1 (19%) and the band's
+core_clk on seed 1 (3%). Only the host link's
+ft_clk reaches its target at grade 7, on one of two seeds. At grade 8 the band's sdram_clk missed 175 MHz
 on seed 1 as well, as it did in runs/ooc-band.
 
 | Unit (synth_ecp5) | LUT4 | CCU2C | Flip-flops | DP16KD | MULT18X18D | DPR16X4 |
@@ -45,6 +51,7 @@ on seed 1 as well, as it did in runs/ooc-band.
 | color_unit | 1,423 | 259 | 1,873 | 15 | 27 | 0 |
 | layer_builder | 2,362 | 179 | 1,683 | 7 | 3 | 108 |
 | band_buffer | 5,283 | 513 | 3,055 | 2 | 0 | 140 |
+| host_link in its wrapper | 1,850 | 168 | 1,259 | 2 | 0 | 50 |
 
 ## Worst paths
 
@@ -93,6 +100,12 @@ setup     0.00  6.80 Source write_stage_data_TRELLIS_FF_Q_28.M
 
 Seed 3 ends in the controller's command decision (`head_command` to
 `head_small`, six LUTs, 6.31 ns).
+
+The host link's `core_clk` ends on both seeds in the side writer's
+`remaining_next` (a carry chain) on its way into the queue's block RAM
+data input, 8.5 ns in nine logic steps. Its `ft_clk` ends on seed 1 in the
+scheduler's word (`local_last` to `tx_word`, 8.26 ns) and on seed 2 in the
+queue's block RAM output (5.25 ns) into the head's `out_data`.
 
 ## Checkerboard line work
 
