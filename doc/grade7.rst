@@ -5,7 +5,7 @@ On the grade 7 part the component engine runs its line work on a clock of
 its own, ``loop_clk`` at 78.75 MHz, made by a second output of the core PLL.
 Only the run extractor and the ticket lookups of the layer builder stay on
 ``core_clk``, and the run FIFO becomes the crossing into the new domain.
-Everything else keeps its clock: the pipelines and the layer builders run at
+Everything else keeps its clock. The pipelines and the layer builders run at
 90 MHz, the SDRAM controllers at 133.33 MHz, and the pins, interface clocks,
 page rate and packets are those of grade 8. To close at grade 7, the other
 units need the output register of each wide block RAM read and some cone
@@ -125,9 +125,17 @@ instead of two: the block RAM, its output register, and the bank multiplexer
 into ``read_data``, with the bank select delayed to match. The path into
 ``read_data`` shrinks from about 9 ns to under 5 ns. The users present the
 read address one cycle earlier, so the data and the output do not change.
-Registers in the fabric behind each bank would do the same at the cost of
-flip-flops (170 and 160 in the window engine's two buffers, 240 in the color
-unit's).
+We tried the same read with fabric registers behind each bank in place of
+the output register, on a copy of the line buffer in the build folder (the
+users not moved, so only its timing means anything). The color unit then
+reached 122.1 and 123.2 MHz at grade 7 on seeds 1 and 2, and its worst path
+became the color matrix's multiplier, fed from ``page_cfg`` without an input
+register (8.1 ns). But the copy cost 194 LUT4 (14%) and 446 flip-flops where
+we expected 240 registers and a few LUTs, which is more than a tenth, and in
+the window engine Yosys put both buffers of the copy into logic (19,742
+LUT4). We did not find out why. The output register in the block RAM is
+therefore the form to build, and its cost must be measured like its
+timing.
 
 The write FIFO of the band can use the same output register. The FIFO's read
 side then fetches two words ahead instead of one and its port keeps its
@@ -139,8 +147,8 @@ flags.
 
 The band's ``core_clk`` logic is the hardest of these, because three
 rounds at grade 8 already took the easy cuts (runs/ooc-band). What remains
-is listed there: the page table lookups that decide each push, and the
-arbiter's grant. A registered lookup sees an abort one cycle late, which
+is listed there, namely the page table lookups that decide each push and
+the arbiter's grant. A registered lookup sees an abort one cycle late, which
 moves where an aborted line stops, and that must be shown harmless in the
 band's unit testbench.
 
@@ -177,7 +185,7 @@ figures and pass.
 Clock
 ~~~~~
 
-The core PLL runs its VCO at 630 MHz: ``ref_clk`` of 25 MHz divided by
+The core PLL runs its VCO at 630 MHz. ``ref_clk`` of 25 MHz divided by
 ``CLKI_DIV`` 5 gives 5 MHz at the phase detector, and the feedback from
 ``CLKOP`` (divided by 7, 90 MHz) with ``CLKFB_DIV`` 18 locks 5 x 18 = 90 MHz,
 so the VCO runs at 90 x 7 = 630 MHz, inside the range of 400 to 800 MHz. Its
@@ -372,20 +380,21 @@ The rule is that no unit grows by more than a tenth. The engine now takes
 7,864 LUT4 and 46 block RAMs (Yosys ``synth_ecp5`` alone, cff7fb6), so it
 may reach 8,650 LUT4 and 50 block RAMs. The queue and FIFO rows below are
 Yosys figures of today's modules and of the project's ``async_fifo`` at the
-same sizes, synthesized alone. The others are estimates.
+same sizes, synthesized alone. Today's queues take 32 LUT4 each and the
+asynchronous FIFOs 59 and 58. The other rows are estimates.
 
-================================================= ========= ========== =========
-Item                                              LUT4      Flip-flops Block RAM
-================================================= ========= ========== =========
-engine today                                      7,864     8,500      46
-code queue to async FIFO, 16 x 33 (32 to 59 LUT4) +27       +87        0
-record queue to async FIFO, 16 x 257 (32 to 58)   +26       +311       0
-run FIFO with Gray pointers, 6 bits wider         +110      +80        0
-handshakes, toggles and their registers           about 50  about 330  0
-union table port B bypass removed                 about -20 0          0
-total                                             8,057     9,308      46
-growth                                            2.5%      9.5%       0
-================================================= ========= ========== =========
+========================================= ========= ========== =========
+Item                                      LUT4      Flip-flops Block RAM
+========================================= ========= ========== =========
+engine today                              7,864     8,500      46
+code queue to async FIFO, 16 x 33         +27       +87        0
+record queue to async FIFO, 16 x 257      +26       +311       0
+run FIFO with Gray pointers, 6 bits wider +110      +80        0
+handshakes, toggles and their registers   about 50  about 330  0
+union table port B bypass removed         about -20 0          0
+total                                     8,057     9,308      46
+growth                                    2.5%      9.5%       0
+========================================= ========= ========== =========
 
 The run FIFO row takes the whole pointer logic of a 1,024 x 124
 ``async_fifo`` (107 LUT4 and 139 flip-flops, 7 block RAMs) as its bound,
@@ -403,7 +412,7 @@ Every decision of the engine depends only on the page and the registers,
 never on when an operation runs, so the codes, records and counters of
 every page that ends normally stay those of the model. The clock changes
 only when things happen. As today, timing decides only where an errored
-page stops: an overrun (error 11) or a late reader (error 4) can come at
+page stops. An overrun (error 11) or a late reader (error 4) can come at
 another line than at 90 MHz, and the testbench accepts an errored page as a
 prefix of the model's packets followed by the error. The voting settings
 are the one visible change, as said above.

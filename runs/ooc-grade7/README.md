@@ -56,9 +56,9 @@ on seed 1 as well, as it did in runs/ooc-band.
 ## Worst paths
 
 The window engine, color unit and layer builder end in the same path on
-every seed: a line or background block RAM (5.05 ns clock to output at grade
-7, 4.26 ns at grade 8) through the three LUTs of the bank multiplexer into
-the read register. Window engine, seed 1:
+every seed. A line or background block RAM (5.05 ns clock to output at grade
+7, 4.26 ns at grade 8) feeds the three LUTs of the bank multiplexer, and
+they feed the read register. Window engine, seed 1:
 
 ```
 clk-to-q  5.05  5.05 Source luma_lines.memory.0.0.DOB8
@@ -106,6 +106,28 @@ The host link's `core_clk` ends on both seeds in the side writer's
 data input, 8.5 ns in nine logic steps. Its `ft_clk` ends on seed 1 in the
 scheduler's word (`local_last` to `tx_word`, 8.26 ns) and on seed 2 in the
 queue's block RAM output (5.25 ns) into the head's `out_data`.
+
+## Line buffer trial
+
+A copy of `line_buffer.sv` in the build folder registered each bank's block
+RAM output before the bank multiplexer, a three-cycle read whose users were
+not moved, so only the timing of the run means anything. The color unit with
+it reached 122.1 and 123.2 MHz on grade 7 seeds 1 and 2 (109.0 and 112.4
+before), and its worst path moved to the color matrix's multiplier:
+
+```
+from page_cfg_TRELLIS_FF_Q_18.Q to outer_9[0]_TRELLIS_FF_Q_2.M, 8.19 ns, 3.96 ns logic, 4.23 ns routing
+```
+
+| color_unit (synth_ecp5) | LUT4 | Flip-flops | DP16KD | PFUMX | L6MUX21 |
+|---|---|---|---|---|---|
+| cff7fb6 | 1,423 | 1,873 | 15 | 267 | 94 |
+| with the copy | 1,617 | 2,319 | 15 | 269 | 94 |
+
+That is 194 LUT4 and 446 flip-flops more, where 5 x 48 registers and the
+bank select were expected. The window engine with the same copy lost all
+its block RAMs to logic (19,742 LUT4, no DP16KD) and was not routed. Neither
+was looked into further.
 
 ## Checkerboard line work
 
