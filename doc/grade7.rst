@@ -103,9 +103,10 @@ What each unit needs
 Unit               Change                                                 Growth
 ================== ====================================================== =========================
 component engine   its own clock, below                                   below
-window engine,     the line buffers' block RAMs with their output         none
-color unit         registers, ahead of the bank multiplexer
-layer builder      the same for the background RAM                        none
+window engine,     the line buffers' block RAMs with their output         to be measured
+color unit         registers, ahead of the bank multiplexer, and in the
+                   window engine the ``radius`` carry chain
+layer builder      the same for the background RAM                        to be measured
 band, core_clk     split the remaining push decisions from the page       a few percent of LUT4
                    table lookups and the arbiter grant
 band, sdram_clk    the write FIFO's block RAM with its output register,   a few LUT4
@@ -127,15 +128,16 @@ into ``read_data``, with the bank select delayed to match. The path into
 read address one cycle earlier, so the data and the output do not change.
 We tried the same read with fabric registers behind each bank in place of
 the output register, on a copy of the line buffer in the build folder (the
-users not moved, so only its timing means anything). The color unit then
-reached 122.1 and 123.2 MHz at grade 7 on seeds 1 and 2, and its worst path
-became the color matrix's multiplier, fed from ``page_cfg`` without an input
-register (8.1 ns). But the copy cost 194 LUT4 (14%) and 446 flip-flops where
-we expected 240 registers and a few LUTs, which is more than a tenth, and in
-the window engine Yosys put both buffers of the copy into logic (19,742
-LUT4). We did not find out why. The output register in the block RAM is
-therefore the form to build, and its cost must be measured like its
-timing.
+users not moved, so only its timing means anything). At grade 7 the color
+unit then reached 127.8 and 125.9 MHz on seeds 1 and 2, with the color
+matrix's multiplier as its worst path (fed from ``page_cfg`` without an
+input register, 7.8 to 8.0 ns). The window engine reached 114.4 and 119.7
+MHz, limited by a carry chain from ``radius`` into ``head_step_6`` (10 to 14
+logic steps), so it needs that path cut as well. The flip-flops grew as
+expected (245 and 335), but the LUT4 grew by 189 (13%) and 270 (18%), more
+than a tenth, and we did not find out why. The output register inside the
+block RAM is therefore the form to build, and its LUT4 count must be
+measured like its timing.
 
 The write FIFO of the band can use the same output register. The FIFO's read
 side then fetches two words ahead instead of one and its port keeps its

@@ -111,23 +111,27 @@ queue's block RAM output (5.25 ns) into the head's `out_data`.
 
 A copy of `line_buffer.sv` in the build folder registered each bank's block
 RAM output before the bank multiplexer, a three-cycle read whose users were
-not moved, so only the timing of the run means anything. The color unit with
-it reached 122.1 and 123.2 MHz on grade 7 seeds 1 and 2 (109.0 and 112.4
-before), and its worst path moved to the color matrix's multiplier:
+not moved, so only the timing of the run means anything. The first copy kept
+the bank registers in unpacked arrays, which Yosys took for memories. It
+gave the color unit 122.1 and 123.2 MHz but put the window engine's buffers
+into logic (19,742 LUT4, no DP16KD), so we discarded it. The second keeps
+each bank's registers inside its generate block. Grade 7, seeds 1 and 2:
 
-```
-from page_cfg_TRELLIS_FF_Q_18.Q to outer_9[0]_TRELLIS_FF_Q_2.M, 8.19 ns, 3.96 ns logic, 4.23 ns routing
-```
+| Unit | cff7fb6 (MHz) | With the copy (MHz) | Worst path with the copy |
+|---|---|---|---|
+| color_unit | 109.0, 112.4 | 127.8, 125.9 | `page_cfg` into the matrix multiplier, 7.8 to 8.0 ns |
+| window_engine | 110.6, 111.4 | 114.4, 119.7 | `radius` into `head_step_6`, carry chain, 8.4 to 8.7 ns |
 
-| color_unit (synth_ecp5) | LUT4 | Flip-flops | DP16KD | PFUMX | L6MUX21 |
-|---|---|---|---|---|---|
-| cff7fb6 | 1,423 | 1,873 | 15 | 267 | 94 |
-| with the copy | 1,617 | 2,319 | 15 | 269 | 94 |
+| synth_ecp5 | LUT4 | Flip-flops | DP16KD |
+|---|---|---|---|
+| color_unit, cff7fb6 | 1,423 | 1,873 | 15 |
+| color_unit, with the copy | 1,612 | 2,118 | 15 |
+| window_engine, cff7fb6 | 1,467 | 2,412 | 20 |
+| window_engine, with the copy | 1,737 | 2,747 | 20 |
 
-That is 194 LUT4 and 446 flip-flops more, where 5 x 48 registers and the
-bank select were expected. The window engine with the same copy lost all
-its block RAMs to logic (19,742 LUT4, no DP16KD) and was not routed. Neither
-was looked into further.
+The flip-flops grew by the bank registers and selects. The LUT4 grew by
+13% and 18%, which the registers do not explain, and we did not find the
+cause.
 
 ## Checkerboard line work
 
