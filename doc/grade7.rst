@@ -135,7 +135,10 @@ input register, 7.8 to 8.0 ns). The window engine reached 114.4 and 119.7
 MHz, limited by a carry chain from ``radius`` into ``head_step_6`` (10 to 14
 logic steps), so it needs that path cut as well. The flip-flops grew as
 expected (245 and 335), but the LUT4 grew by 189 (13%) and 270 (18%), more
-than a tenth, and we did not find out why. The output register inside the
+than a tenth. In the copy a LUT sits between each block RAM output bit and
+its bank register and picks a registered write word instead, which looks
+like Yosys's handling of a read that meets a write, and today's netlist has
+no such LUTs. The output register inside the
 block RAM is therefore the form to build, and its LUT4 count must be
 measured like its timing.
 

@@ -130,8 +130,12 @@ each bank's registers inside its generate block. Grade 7, seeds 1 and 2:
 | window_engine, with the copy | 1,737 | 2,747 | 20 |
 
 The flip-flops grew by the bank registers and selects. The LUT4 grew by
-13% and 18%, which the registers do not explain, and we did not find the
-cause.
+13% and 18%, which the registers do not explain. In the color unit 240 LUTs
+take a block RAM output with the copy (one per bank and bit, each choosing
+between the block RAM and a registered write word before the bank register),
+against 144 in today's netlist, where they are the bank multiplexer. That
+looks like Yosys's handling of a read that meets a write, but we did not
+confirm it.
 
 ## Checkerboard line work
 
