@@ -126,6 +126,10 @@ instead of two: the block RAM, its output register, and the bank multiplexer
 into ``read_data``, with the bank select delayed to match. The path into
 ``read_data`` shrinks from about 9 ns to under 5 ns. The users present the
 read address one cycle earlier, so the data and the output do not change.
+A hand-made instance also leaves a read that meets a write of the same
+address to the block RAM itself, so the users must be shown never to do
+that in one cycle.
+
 We tried the same read with fabric registers behind each bank in place of
 the output register, on a copy of the line buffer in the build folder (the
 users not moved, so only its timing means anything). At grade 7 the color
@@ -138,9 +142,8 @@ expected (245 and 335), but the LUT4 grew by 189 (13%) and 270 (18%), more
 than a tenth. In the copy a LUT sits between each block RAM output bit and
 its bank register and picks a registered write word instead, which looks
 like Yosys's handling of a read that meets a write, and today's netlist has
-no such LUTs. The output register inside the
-block RAM is therefore the form to build, and its LUT4 count must be
-measured like its timing.
+no such LUTs. The output register inside the block RAM is therefore the
+form to build, and its LUT4 count must be measured like its timing.
 
 The write FIFO of the band can use the same output register. The FIFO's read
 side then fetches two words ahead instead of one and its port keeps its
@@ -442,3 +445,5 @@ Open points
 - The argument that port B never meets a port A write of the same entry is
   reasoned, not model-checked, and the merge model does not cover the
   crossing.
+- The plan adds a clock domain and its crossings, and it has not been
+  through the design review that every change of architecture gets.
