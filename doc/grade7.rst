@@ -105,7 +105,8 @@ Unit               Change                                                 Growth
 component engine   its own clock, below                                   below
 window engine,     the line buffers' block RAMs with their output         to be measured
 color unit         registers, ahead of the bank multiplexer, and in the
-                   window engine the ``radius`` carry chain
+                   window engine the ``radius`` carry chain and registers
+                   around the ``start_sum`` multiplier
 layer builder      the same for the background RAM                        to be measured
 band, core_clk     split the remaining push decisions from the page       a few percent of LUT4
                    table lookups and the arbiter grant
@@ -432,11 +433,19 @@ that design review finding R10 asks for.
 Open points
 -----------
 
-- The whole design has not been placed and routed at grade 7 with any of
-  these changes. At grade 8 ``core_clk`` kept only 2 to 5% over 90 MHz in
-  the release run, limited by the front layer builder's background path,
-  whose two ends were placed about 45 rows apart. A sixth more on every
-  delay takes that margin and more.
+- The whole design of cff7fb6, unchanged, was placed and routed at grade 7
+  on seed 1 (``flow/pnr.sh`` with speed 7). ``core_clk`` reached 84.1 MHz
+  against 90, ``sdram_clk`` 137.7 against 133.33, ``ft_clk`` 111.4 against
+  100, the sensor clocks 129.6 and 127.0 against 40, and the hold check and
+  the crossing check passed (worst hold slack 0.015 ns). The worst
+  ``core_clk`` path is not one of the out-of-context limits. It is the front
+  window engine's ``start_sum``, a multiplier without registers whose site
+  nextpnr put about 50 rows away from both its source and its register
+  (11.90 ns, 7.94 ns of it routing). The multiplier needs its own input and
+  output registers, so that each of the two routes has a cycle, and the
+  whole design must be routed again once the changes above are in. At grade
+  8 the release run had ``core_clk`` at 91.5 to 94.8 MHz, limited by the
+  front layer builder's background path.
 - The receivers were not run out of context at grade 7. At grade 8 they
   reached 164 to 169 MHz against 40 MHz, and 140 to 146 MHz on their
   ``core_clk`` side, so they are not expected to limit.

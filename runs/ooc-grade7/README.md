@@ -148,6 +148,58 @@ work: worst 7714 cycles on line 2, worst span 14113 cycles on line 2, budget 116
 run FIFO peak 547 entries, page took 575271 cycles, 89256 released tickets found decided
 ```
 
+## Whole design at grade 7
+
+The whole design of cff7fb6 was synthesized with `flow/synth.tcl` (41,299
+LUT4, 5,183 CCU2C, 184 DP16KD, 82 MULT18X18D, 40,380 flip-flops) and placed
+and routed with `SEEDS=1 bash flow/pnr.sh NETLIST OUT 7`, with nothing
+changed for grade 7. `tools/pnr_report.py` printed:
+
+```
+| core_clk | 90.0 | 84.1 FAIL |
+| sdram_clk | 133.33 | 137.7 PASS |
+| ft_clk | 100.0 | 111.4 PASS |
+| ref_clk | 25.0 | 96.2 PASS |
+| front_sclk | 40.0 | 129.6 PASS |
+| back_sclk | 40.0 | 127.0 PASS |
+| worst hold slack (ns), tools/pnr_hold.py | 0 | 0.015 |
+Crossings of the committed seed: within their bounds
+pnr: NOT met
+```
+
+The pad enables were within their bounds (SDRAM 0.64 to 5.39 ns against
+6.87). The worst `core_clk` path runs from the front window engine's
+`sum_tap` at (32,85) through the `start_sum` multiplier at (49,34) and back
+to its register at (40,75):
+
+```
+clk-to-q  0.46  0.46 Source g_sides.front.window.sum_tap[0]_TRELLIS_FF_Q_5.Q
+routing   4.41  4.87 Net g_sides.front.window.sum_tap[0][4] (32,85) -> (49,34)
+logic     3.50  8.36 Source g_sides.front.window.start_sum_TRELLIS_FF_Q_DI_MULT18X18D_P9.P7
+routing   3.53 11.90 Net g_sides.front.window.start_sum_TRELLIS_FF_Q_DI[7] (49,34) -> (40,75)
+3.96 ns logic, 7.94 ns routing
+```
+
+`sdram_clk` ends in the front controller's refresh decision (7.26 ns, 5.61
+ns routing) and `ft_clk` in the link queue's block RAM output into the
+head register (8.98 ns). Against the release run at grade 8 (runs/release-1.0,
+the same seed of ca2d9a7):
+
+| Clock | Grade 8, release run, seed 1 | Grade 7, cff7fb6, seed 1 |
+|---|---|---|
+| core_clk | 91.5 | 84.1 |
+| sdram_clk | 173.8 | 137.7 |
+| ft_clk | 124.8 | 111.4 |
+| ref_clk | 122.2 | 96.2 |
+| front_sclk | 157.9 | 129.6 |
+| back_sclk | 124.6 | 127.0 |
+| worst hold slack, ns | -0.009 | 0.015 |
+
+The two designs differ by the commits after ca2d9a7 (the page-end ticket
+walk among them), so the table compares grades only roughly. The hold
+check's better slack at grade 7 is not a gain of the grade: the short path
+of the release run sat at a command port register that cff7fb6 changed.
+
 ## Speed grade tables
 
 The Trellis database's `speed_7` and `speed_8` cells.json and
