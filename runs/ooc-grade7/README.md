@@ -197,8 +197,9 @@ the same seed of ca2d9a7):
 
 The two designs differ by the commits after ca2d9a7 (the page-end ticket
 walk among them), so the table compares grades only roughly. The hold
-check's better slack at grade 7 is not a gain of the grade: the short path
-of the release run sat at a command port register that cff7fb6 changed.
+check's better slack at grade 7 is not a gain of the grade. The shortest
+path of the release run sat in the command port, which later commits
+changed.
 
 ## Speed grade tables
 
