@@ -1,7 +1,8 @@
 # Units out of context at grade 7
 
-Commit cff7fb6. Each unit was synthesized alone with `synth_ecp5` (read_slang
-of every file in rtl/, top set to the unit) and placed and routed with
+Commit cff7fb6. Each unit was synthesized alone with `synth_ecp5`
+(read_slang of every file in rtl/, top set to the unit) and placed and
+routed with
 
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer heap \
       --seed N --freq 120 --json UNIT.json --report UNIT.report.json
@@ -12,11 +13,11 @@ at 175 MHz in place of `--freq`, and a fabric stand-in for `sdram_phy`,
 because an out-of-context run has no I/O cells (as in runs/ooc-band). The
 host link ran in a wrapper that puts its pin signals through fabric flops on
 `ft_clk`, with `ft_clk` at 133 MHz and `core_clk` at 120 MHz (as in
-runs/ooc-link), on seeds 1 and 2. The
-same netlists were run at `--speed 8` on some seeds, so the two grades can be
-compared without any change to the logic. The scripts stayed in the build
-folder. Without `--timing-allow-fail` nextpnr returns an error on a failing
-seed after it has routed and printed its figures, which is all we read.
+runs/ooc-link), on seeds 1 and 2. The same netlists were run at `--speed 8`
+on some seeds, so the two grades can be compared without any change to the
+logic. The scripts stayed in the build folder. Without `--timing-allow-fail`
+nextpnr returns an error on a failing seed after it has routed and printed
+its figures, which is all we read.
 
 ## Results
 
@@ -39,10 +40,10 @@ The engine was also routed at grade 7 with `--freq 105`, a third above the
 
 The grade 8 column is seed 1 (and seeds 2 and 3 for the engine) of the same
 netlist. On the seeds run at both grades, the grade 7 figure is 9 to 14%
-lower, except the host link's ft_clk on seed 1 (19%) and the band's
-core_clk on seed 1 (3%). Only the host link's
-ft_clk reaches its target at grade 7, on one of two seeds. At grade 8 the band's sdram_clk missed 175 MHz
-on seed 1 as well, as it did in runs/ooc-band.
+lower, except the host link's ft_clk on seed 1 (19%) and the band's core_clk
+on seed 1 (3%). Only the host link's ft_clk reaches its target at grade 7,
+on one of two seeds. At grade 8 the band's sdram_clk missed 175 MHz on seed
+1 as well, as it did in runs/ooc-band.
 
 | Unit (synth_ecp5) | LUT4 | CCU2C | Flip-flops | DP16KD | MULT18X18D | DPR16X4 |
 |---|---|---|---|---|---|---|
