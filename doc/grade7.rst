@@ -200,8 +200,8 @@ The core PLL runs its VCO at 630 MHz. ``ref_clk`` of 25 MHz divided by
 so the VCO runs at 90 x 7 = 630 MHz, inside the range of 400 to 800 MHz. Its
 ``CLKOS`` output is unused. With ``CLKOS_DIV`` 8 (``CLKOS_CPHASE`` 7,
 ``CLKOS_FPHASE`` 0) it gives 630 / 8 = 78.75 MHz, a period of 12.70 ns, with
-no change to the VCO or to ``core_clk``. All four PLLs stay as they are and
-no fifth is needed.
+no change to the VCO or to ``core_clk``. The other three PLLs stay as they
+are, and no fifth is needed.
 
 ============= ======= ======================= =================
 Output        Divider Frequency               Used for
