@@ -434,18 +434,21 @@ Open points
 -----------
 
 - The whole design of cff7fb6, unchanged, was placed and routed at grade 7
-  on seed 1 (``flow/pnr.sh`` with speed 7). ``core_clk`` reached 84.1 MHz
-  against 90, ``sdram_clk`` 137.7 against 133.33, ``ft_clk`` 111.4 against
-  100, the sensor clocks 129.6 and 127.0 against 40, and the hold check and
-  the crossing check passed (worst hold slack 0.015 ns). The worst
-  ``core_clk`` path is not one of the out-of-context limits. It is the front
-  window engine's ``start_sum``, a multiplier without registers whose site
-  nextpnr put about 50 rows away from both its source and its register
-  (11.90 ns, 7.94 ns of it routing). The multiplier needs its own input and
-  output registers, so that each of the two routes has a cycle, and the
-  whole design must be routed again once the changes above are in. At grade
-  8 the release run had ``core_clk`` at 91.5 to 94.8 MHz, limited by the
-  front layer builder's background path.
+  on seeds 1 and 2. ``core_clk`` reached 84.1 and 80.0 MHz against 90,
+  ``sdram_clk`` 137.7 and 136.8 against 133.33, ``ft_clk`` 111.4 and 117.1
+  against 100, and the sensor clocks at least 120 against 40. On seed 1
+  (``flow/pnr.sh`` with speed 7) the hold check and the crossing check
+  passed, with a worst hold slack of 0.015 ns. The worst ``core_clk`` paths
+  are not the out-of-context limits. On seed 1 it is the front window
+  engine's ``start_sum``, a multiplier without registers whose site nextpnr
+  put about 50 rows away from both its source and its register (11.90 ns,
+  7.94 ns of it routing). The multiplier needs its own input and output
+  registers, so that each of the two routes has a cycle. On seed 2 it is the
+  front layer builder's background path from ``s3_odd`` to
+  ``bg_write_data`` (12.51 ns, 7.99 ns routing), the same path that limited
+  grade 8 (known issue 2 of the README), so that path needs a register
+  where it crosses the die. The whole design must be routed again once the
+  changes above are in.
 - The receivers were not run out of context at grade 7. At grade 8 they
   reached 164 to 169 MHz against 40 MHz, and 140 to 146 MHz on their
   ``core_clk`` side, so they are not expected to limit.

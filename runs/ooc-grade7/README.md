@@ -181,7 +181,15 @@ routing   3.53 11.90 Net g_sides.front.window.start_sum_TRELLIS_FF_Q_DI[7] (49,3
 3.96 ns logic, 7.94 ns routing
 ```
 
-`sdram_clk` ends in the front controller's refresh decision (7.26 ns, 5.61
+Seed 2 was routed with nextpnr alone (the same options as `flow/pnr.sh`,
+without its hold, crossing and pad checks). It gave `core_clk` 79.95 MHz,
+`sdram_clk` 136.84, `ft_clk` 117.10, `front_sclk` 136.33, `back_sclk` 120.09
+and `ref_clk` 92.96. Its worst `core_clk` path is the front layer builder's
+background path of known issue 2, from `s3_odd` to `bg_write_data`, 12.51 ns
+with 7.99 ns of routing. Its `sdram_clk` ends on the release of the SDRAM
+reset (`sdram_reset_pipe` to the read FIFO's push LSR, 6.28 ns routing).
+
+On seed 1, `sdram_clk` ends in the front controller's refresh decision (7.26 ns, 5.61
 ns routing) and `ft_clk` in the link queue's block RAM output into the
 head register (8.98 ns). Against the release run at grade 8 (runs/release-1.0,
 the same seed of ca2d9a7):
