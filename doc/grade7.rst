@@ -445,9 +445,9 @@ Open points
   7.94 ns of it routing). The multiplier needs its own input and output
   registers, so that each of the two routes has a cycle. On seed 2 it is the
   front layer builder's background path from ``s3_odd`` to
-  ``bg_write_data`` (12.51 ns, 7.99 ns routing), the same path that limited
-  grade 8 (known issue 2 of the README), so that path needs a register
-  where it crosses the die. The whole design must be routed again once the
+  ``bg_write_data`` (12.51 ns, 7.99 ns routing), the path that already
+  limited some grade 8 runs (runs/pnr-eighth), so it needs a register where
+  it crosses the die. The whole design must be routed again once the
   changes above are in.
 - The receivers were not run out of context at grade 7. At grade 8 they
   reached 164 to 169 MHz against 40 MHz, and 140 to 146 MHz on their

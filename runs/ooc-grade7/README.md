@@ -185,7 +185,8 @@ Seed 2 was routed with nextpnr alone (the same options as `flow/pnr.sh`,
 without its hold, crossing and pad checks). It gave `core_clk` 79.95 MHz,
 `sdram_clk` 136.84, `ft_clk` 117.10, `front_sclk` 136.33, `back_sclk` 120.09
 and `ref_clk` 92.96. Its worst `core_clk` path is the front layer builder's
-background path of known issue 2, from `s3_odd` to `bg_write_data`, 12.51 ns
+background path that limited seed 3 of runs/pnr-eighth, from `s3_odd` to
+`bg_write_data`, 12.51 ns
 with 7.99 ns of routing. Its `sdram_clk` ends on the release of the SDRAM
 reset (`sdram_reset_pipe` to the read FIFO's push LSR, 6.28 ns routing).
 
