@@ -205,6 +205,7 @@ module guiro_mrc_top
   logic [1:0]  side_first;
   logic [1:0]  soft_request;
   logic [1:0]  quiet;
+  logic [1:0]  page_taken;
   logic        link_up;
   logic        link_lost;
   logic [1:0]  packet_queued;
@@ -229,6 +230,7 @@ module guiro_mrc_top
     .side_first       (side_first),
     .soft_request     (soft_request),
     .quiet            (quiet),
+    .page_taken       (page_taken),
     .link_up          (link_up),
     .link_lost        (link_lost),
     .packet_queued    (packet_queued),
@@ -320,6 +322,7 @@ module guiro_mrc_top
     assign side_word[1] = '0;
     assign side_first   = '0;
     assign soft_request = '0;
+    assign page_taken   = '0;
     assign front_eclk   = 1'b0;
     assign front_sclk   = 1'b0;
     assign back_eclk    = 1'b0;
@@ -357,6 +360,7 @@ module guiro_mrc_top
       .packet_first    (side_first[0]),
       .soft_request    (soft_request[0]),
       .quiet           (quiet[0]),
+      .page_taken      (page_taken[0]),
       .pll_clk         (front_pll_clk),
       .eclk_stop       (front_eclk_stop),
       .divider_rst     (front_divider_rst),
@@ -391,6 +395,7 @@ module guiro_mrc_top
       .packet_first    (side_first[1]),
       .soft_request    (soft_request[1]),
       .quiet           (quiet[1]),
+      .page_taken      (page_taken[1]),
       .pll_clk         (back_pll_clk),
       .eclk_stop       (back_eclk_stop),
       .divider_rst     (back_divider_rst),

@@ -18,6 +18,7 @@ module host_link
   input  logic [1:0]  side_first,
   input  logic [1:0]  soft_request,
   output logic [1:0]  quiet,
+  input  logic [1:0]  page_taken,
 
   output logic        link_up,
   output logic        link_lost,
@@ -103,6 +104,7 @@ module host_link
       .link_up         (link_up),
       .soft_request    (soft_request[s]),
       .quiet           (quiet[s]),
+      .page_taken      (page_taken[s]),
       .in_valid        (side_valid[s]),
       .in_ready        (side_ready[s]),
       .in_word         (side_word[s]),

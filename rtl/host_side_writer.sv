@@ -4,8 +4,11 @@
 // FIFO toward ft_clk. A bridge reset clears that FIFO under a packet, so when
 // the link is seen to drop the rest of the packet is thrown away and the next
 // one starts clean. A soft reset request is let through only at a packet
-// boundary (quiet), and the page that was open here then ends with error 9,
-// which stays owed until it is sent even when the request falls meanwhile.
+// boundary (quiet). We count the pages that the side's receiver has taken and
+// that no page end or error has closed yet, and at the boundary every one of
+// them becomes owed an error 9, the open page first and the pages behind it
+// with 0 lines, numbered on. The errors stay owed until sent, even when the
+// request falls meanwhile.
 module host_side_writer
   import guiro_pkg::*;
 #(
@@ -17,6 +20,7 @@ module host_side_writer
   input  logic        link_up,
   input  logic        soft_request,
   output logic        quiet,
+  input  logic        page_taken,
 
   // Packets from the layer builder
   input  logic        in_valid,
@@ -36,13 +40,19 @@ module host_side_writer
   logic [10:0] remaining;
   logic        dropping;
   logic        link_before;
-  logic        page_open;
   logic [1:0]  page;
   logic [13:0] lines;
   logic [1:0]  error_step;
-  logic        error_owed;
   logic        sending_error;
+  logic        error_done;
   logic        header_push;
+
+  // Pages taken and not closed, and error 9 packets owed
+  logic [2:0]  pages_open;
+  logic [2:0]  errors_owed;
+  logic        quiet_before;
+  logic        owing;
+  logic        renumber;
 
   /* verilator lint_off UNUSEDSIGNAL */
   // Only the kind, page and length of a header matter here
@@ -51,7 +61,8 @@ module host_side_writer
 
   assign header = in_word;
 
-  // Error 9 for the page open here, three words
+  // Error 9, three words. The page and lines are those of the open page, and
+  // 0 lines for a page whose start packet was never sent.
   logic [31:0] error_word;
 
   always_comb begin
@@ -62,10 +73,14 @@ module host_side_writer
     endcase
   end
 
-  // The units are reset in the cycle after quiet, so from then on the error
-  // is owed even if the request falls before the FIFO has room for it
+  // The units are reset in the cycle after quiet, so from then on the errors
+  // are owed even if the request falls before the FIFO has room for them.
+  // page_taken is a register in the side, so a page taken in the quiet cycle
+  // shows a cycle later, and the count is moved once more then.
   assign quiet         = remaining == '0 && !dropping && soft_request;
-  assign sending_error = (quiet && page_open) || error_owed;
+  assign owing         = quiet || quiet_before;
+  assign sending_error = (quiet && pages_open != '0) || errors_owed != '0;
+  assign error_done    = sending_error && fifo_ready && error_step == 2'd2 && !(link_before && !link_up);
 
   // Words of a packet pass as the FIFO takes them. A header waits for the
   // link, so nothing starts while the FIFO is held in reset, and a word that
@@ -104,16 +119,38 @@ module host_side_writer
       remaining_next = remaining - 1'b1;
   end
 
+  // Page counts
+  logic       page_closed;
+  logic [2:0] owed_next;
+
+  assign page_closed = header_push && (header.kind == PKT_PAGE_END || header.kind == PKT_ERROR);
+  assign owed_next   = errors_owed + (owing ? pages_open + 3'(page_taken) : '0) - 3'(error_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pages_open   <= '0;
+      errors_owed  <= '0;
+      quiet_before <= 1'b0;
+      renumber     <= 1'b0;
+    end else begin
+      quiet_before <= quiet;
+      errors_owed  <= owed_next;
+      renumber     <= (owing || renumber) && owed_next != '0;
+      if (owing)
+        pages_open <= '0;
+      else
+        pages_open <= pages_open + 3'(page_taken) - 3'(page_closed);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining       <= '0;
       dropping        <= 1'b0;
       link_before     <= 1'b0;
-      page_open       <= 1'b0;
       page            <= '0;
       lines           <= '0;
       error_step      <= '0;
-      error_owed      <= 1'b0;
       packet_queued   <= 1'b0;
       soft_page_ended <= 1'b0;
     end else begin
@@ -128,34 +165,39 @@ module host_side_writer
       else if (link_before && !link_up)
         dropping <= 1'b1;
 
+      // Page and lines of the next error, moved on by every page that closes
       if (header_push) begin
         case (header.kind)
           PKT_PAGE_START: begin
-            page_open <= 1'b1;
-            page      <= header.page;
-            lines     <= '0;
+            page  <= header.page;
+            lines <= '0;
           end
           PKT_MASK:
             lines <= lines + 1'b1;
-          PKT_PAGE_END, PKT_ERROR:
-            page_open <= 1'b0;
+          PKT_PAGE_END, PKT_ERROR: begin
+            page  <= header.page + 1'b1;
+            lines <= '0;
+          end
           default: ;
         endcase
       end
 
       // Error 9, sent again whole when the link drops under it
-      if (quiet && page_open)
-        error_owed <= 1'b1;
-      if (link_before && !link_up) begin
+      if (link_before && !link_up)
         error_step <= '0;
-      end else if (sending_error && fifo_ready) begin
+      else if (sending_error && fifo_ready)
         error_step <= error_step == 2'd2 ? 2'd0 : error_step + 1'b1;
-        if (error_step == 2'd2) begin
-          page_open       <= 1'b0;
-          error_owed      <= 1'b0;
-          soft_page_ended <= 1'b1;
-        end
+
+      if (error_done) begin
+        page            <= page + 1'b1;
+        lines           <= '0;
+        soft_page_ended <= 1'b1;
       end
+
+      // The side numbers its pages from 0 again after the reset, once every
+      // page of before has had its error
+      if ((owing || renumber) && owed_next == '0)
+        page <= '0;
     end
   end
 

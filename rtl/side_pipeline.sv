@@ -25,6 +25,7 @@ module side_pipeline
   output logic        packet_first,
   output logic        soft_request,
   input  logic        quiet,
+  output logic        page_taken,
 
   // Sensor domain
   input  logic        pll_clk,
@@ -107,6 +108,15 @@ module side_pipeline
     .page_aborted (rx_page_aborted),
     .abort_code   (rx_abort_code)
   );
+
+  // Page starts for the link writer's count. The register is on the core
+  // reset, so a start taken in the cycle before the hold still reaches it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      page_taken <= 1'b0;
+    else
+      page_taken <= rx_valid && rx_beat.kind == BEAT_PAGE_START;
+  end
 
   // Color unit
   color_cfg_t  matrix_cfg;

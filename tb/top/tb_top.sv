@@ -33,6 +33,7 @@ module tb_top #(
   int    page_gap;
   int    reused_wanted;
   int    overlap_wanted [2];
+  int    walk_page;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir))
@@ -67,6 +68,8 @@ module tb_top #(
       overlap_wanted[0] = 0;
     if (!$value$plusargs("pool_overlap_back=%d", overlap_wanted[1]))
       overlap_wanted[1] = 0;
+    if (!$value$plusargs("walk_page=%d", walk_page))
+      walk_page = 1;
   end
 
   // Board
@@ -392,14 +395,17 @@ module tb_top #(
         pages_errored[side]++;
       end else if (at_page_start(side, cursor[side])
                    && expected_words[side][expected_start[side][cursor[side]]][26:25] == header.page
-                   && words[1][3:0] inside {4'(ERR_LINK_RST), 4'(ERR_STALL)}) begin
-        // A page whose start the link lost, or one that ended at its start
-        // because its pool was still held
+                   && words[1][3:0] inside {4'(ERR_LINK_RST), 4'(ERR_STALL), 4'(ERR_SOFT_RST)}) begin
+        // A page whose start the link lost, one that ended at its start
+        // because its pool was still held, or one behind a soft reset
+        if (words[1][3:0] == 4'(ERR_SOFT_RST) && (header.line != '0 || words[2] != '0))
+          fail($sformatf("side %0d: error 9 gives %0d lines (header %0d) for page %0d, whose start was not sent",
+                         side, words[2], header.line, header.page));
         skip_page(side);
         pages_errored[side]++;
-      end else if (words[1][3:0] == 4'(ERR_LINK_RST)) begin
-        fail($sformatf("side %0d: error 7 for page %0d, which the host has whole or never saw start", side,
-                       header.page));
+      end else if (words[1][3:0] inside {4'(ERR_LINK_RST), 4'(ERR_SOFT_RST)}) begin
+        fail($sformatf("side %0d: error %0d for page %0d, which the host has whole or never saw start", side,
+                       words[1][3:0], header.page));
       end
       return;
     end
@@ -1337,6 +1343,16 @@ module tb_top #(
 `endif
 
 `ifndef NETLIST
+  // Page whose walk the front soft reset hold cut, seen in the cycle before
+  // the hold starts
+  int walk_cut_page = -1;
+
+`ifdef DUT_PIPELINES
+  always @(posedge dut.core_clk)
+    if (dut.g_sides.front.quiet && !dut.g_sides.front.soft_held && dut.g_sides.front.engine.tickets.walk_pending)
+      walk_cut_page = int'(dut.g_sides.front.engine.tickets.walk_page);
+`endif
+
   // Soft reset pulse of the front side at a packet boundary with the front
   // queue full. The bridge runs slowly until the front writer is in a long
   // packet with its FIFO full, and the bit is set there. Its reply leaves at
@@ -1773,6 +1789,30 @@ module tb_top #(
             || error_codes[1] != int'(ERR_SOFT_RST))
           fail("the soft reset did not end both front pages with error 9");
       end
+
+`ifdef DUT_PIPELINES
+      // Soft reset of the front side while the page-end walk of front page
+      // walk_page runs, with the page before still draining
+      "soft_walk": begin
+        fork
+          send_pages(0);
+          send_pages(1);
+          begin
+            wait (dut.g_sides.front.engine.tickets.walk_pending
+                  && dut.g_sides.front.engine.tickets.walk_page == 2'(walk_page));
+            host_write(16'h0100, 32'h3, status);
+            wait (error_codes.size() >= 1);
+            host_write(16'h0100, 32'h2, status);
+          end
+        join
+        wait_pages();
+        if (walk_cut_page != walk_page)
+          fail($sformatf("the soft reset cut the walk of page %0d, not of page %0d", walk_cut_page, walk_page));
+        if (error_codes.size() != 2 || error_codes[0] != int'(ERR_SOFT_RST)
+            || error_codes[1] != int'(ERR_SOFT_RST))
+          fail("the soft reset did not end both front pages with error 9");
+      end
+`endif
 
       // One domain reset alone in mid-traffic
       "domain_reset": begin
