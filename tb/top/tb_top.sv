@@ -34,6 +34,7 @@ module tb_top #(
   int    reused_wanted;
   int    overlap_wanted [2];
   int    walk_page;
+  int    walk_delay_us;
 
   initial begin
     if (!$value$plusargs("dir=%s", dir))
@@ -70,6 +71,8 @@ module tb_top #(
       overlap_wanted[1] = 0;
     if (!$value$plusargs("walk_page=%d", walk_page))
       walk_page = 1;
+    if (!$value$plusargs("walk_delay_us=%d", walk_delay_us))
+      walk_delay_us = 0;
   end
 
   // Board
@@ -1792,7 +1795,9 @@ module tb_top #(
 
 `ifdef DUT_PIPELINES
       // Soft reset of the front side while the page-end walk of front page
-      // walk_page runs, with the page before still draining
+      // walk_page runs, with the page before still draining. walk_delay_us
+      // sets the bit that much later, so that the check of the cut walk can
+      // be seen to fail.
       "soft_walk": begin
         fork
           send_pages(0);
@@ -1800,6 +1805,7 @@ module tb_top #(
           begin
             wait (dut.g_sides.front.engine.tickets.walk_pending
                   && dut.g_sides.front.engine.tickets.walk_page == 2'(walk_page));
+            #(real'(walk_delay_us) * 1000.0);
             host_write(16'h0100, 32'h3, status);
             wait (error_codes.size() >= 1);
             host_write(16'h0100, 32'h2, status);
