@@ -356,19 +356,21 @@ happen in the design.
        gets a packet. Its page start waits in the band behind page N, so
        the sheet vanishes and the side's next page starts again at page 0.
      - medium
-     - Happens. Not fixed, because it needs a new count across the side
-       and a change to the error 9 logic of the link writer. The fix
-       counts in the link writer the receiver's page starts that no page
-       start packet has announced yet, and after the open page's error 9
-       sends error 9 with 0 lines for each of them, numbered on from the
-       open page, as error 4 already does for a page that ends at its start.
-       The testbench then accepts error 9 for a page whose start it did not
-       see.
-     - soft_tail, listed as a miss: the front soft reset bit is set in line
-       2 of the second front page, while the first drains behind its
-       full-height rule. The first page ends with error 9 after 11 of its 40
-       lines, and the next front packet is the third page's start (page 0)
-       where the second page's start (page 1) is due.
+     - Happened up to commit cff7fb6, and fixed in 439c91f. The link
+       writer counts the receiver's page starts that no page end or error
+       packet has closed, because that count survives the reset of the
+       side's units. At the packet boundary where the soft reset takes
+       effect, each counted page is owed error 9. The open page gets it with
+       its lines, and each page behind it with 0 lines, numbered on from the
+       open page. The testbench accepts error 9 with 0 lines for a page
+       whose start it did not see, and fails any other error 9 for such a
+       page.
+     - soft_tail in CI: the front soft reset bit is set in line 2 of the
+       second front page, while the first drains behind its full-height
+       rule. Before the fix the first page ended with error 9 after 10 of
+       its 40 lines, and the next front packet was the third page's start
+       (page 0) where the second page's was due. At 439c91f the second page
+       ends with error 9 and 0 lines, and the third is whole from page 0.
    * - D5
      - Once the merge loop lags, the color sums of a run would be read from
        a color line buffer that the next line has already refilled, and
@@ -558,8 +560,8 @@ Review of the page-end walk
 ---------------------------
 
 The fix of T1 was reviewed from the requirements and the changed plan alone.
-The findings below are the reviewer's cases. They have not yet been worked
-through the RTL, and none is fixed.
+The findings below are the reviewer's cases. Only W2 has been worked through
+the RTL and fixed.
 
 .. list-table::
    :header-rows: 1
@@ -585,10 +587,20 @@ through the RTL, and none is fixed.
      - A soft reset of the side during a page-end walk stops the walk, and
        the page that ended gets neither its remaining lines nor an error.
      - medium
-     - Give error 9 to every page of the side with lines in the band, as
-       design review D4 asks, or keep the walk out of the soft reset. Not
-       checked against the RTL.
-     - none; soft_tail shows the related loss of D4
+     - Happened up to cff7fb6 when the walk's page was behind the page open
+       on the link, as read in the RTL. That page lost its record as in D4,
+       while a page open on the link already got error 9. soft_walk was not
+       run on that RTL. Fixed with D4 in 439c91f. A page that has ended in
+       the engine but not on the link is still in the link writer's count,
+       so it gets error 9 whether its walk has ended or not. The walk's
+       state and the pool pointers are reset with the units, so the next
+       page starts with free pools.
+     - soft_walk in CI: the front soft reset bit is set as the walk of the
+       second front page begins, while the first page still drains, and the
+       testbench checks that the hold began during that walk. Both pages end
+       with error 9, the second with 0 lines, and the third is whole from
+       page 0. soft_walk_late sets the bit after the walk and must fail that
+       check.
    * - W3
      - The bound of 49,152 cycles for the walk assumes a fixed number of
        cycles a ticket. A staircase of merges that builds a long chain in

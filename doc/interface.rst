@@ -161,7 +161,10 @@ the page received when the error was seen. For errors 7 and 8 these are the
 mask lines that reached the host, and for the others the lines that the
 band had taken. The color unit holds a line back for its descreen window,
 so error 10 on a page cut after line ``n`` gives ``n - 1``. Its codes are listed in the
-specification under Page and error handling.
+specification under Page and error handling. A page whose start packet was
+never sent can still end with an error packet, for example error 9 for a page
+that was in the band behind the open page at a soft reset. Such an error 9
+carries 0 lines and the page's own number, one above the page before.
 
 Output order
 ~~~~~~~~~~~~
@@ -303,8 +306,9 @@ Reg   Name        Meaning
 ===== =========== =========================================================
 
 Setting the soft reset bit in any block of a side holds that side's whole
-pipeline in reset until every such bit is clear again. An open page of that
-side ends with error 9, even when the bit is cleared again at once. Registers
+pipeline in reset until every such bit is clear again. Every page of that
+side that has started and not yet ended then ends with error 9, even when the
+bit is cleared again at once. Registers
 keep their values through a soft reset. A write to a read-only register or
 field is ignored. A read from a register that is not listed returns 0 with
 status 1.
@@ -372,8 +376,8 @@ Reg  Contents                                                      Reset
 
 The counters count in ``core_clk`` and wrap at 2\ :sup:`32`. A packet is
 counted when its header enters the side's crossing FIFO, so a packet that a
-bridge reset drops is counted too, and the error 9 packet that the link
-makes itself is not. Register 11 counts every command that the
+bridge reset drops is counted too, and the error 9 packets that the link
+makes itself are not. Register 11 counts every command that the
 bus answered, with status 0 or 1, and not those answered by the link with
 status 2 or 3. The enable and soft reset bits of this block have no effect.
 Registers 12 to 15 are not listed.
@@ -583,6 +587,10 @@ drains                                    earlier page's page-end walk is done, 
 A fifth page starts while four are in     The fifth page ends with error 4 at its start.
 the band
 Soft reset bit set during a page          The page ends with error 9.
+Soft reset bit set while a page drains    The draining page ends with error 9, and every
+                                          later page of the side that has started follows
+                                          with error 9 and 0 lines. The next sheet starts
+                                          as page 0.
 Reboot while pages are open               The reboot goes ahead. Open pages get no record.
 Reboot queued behind a flash command      The reboot waits for the transaction to end, so the
                                           flash is deselected for the whole PROGRAMN pulse.
@@ -667,17 +675,19 @@ Every rule below follows from that.
        the side's link writer at which a soft reset bit of the side is set,
        until one cycle after the last such bit is clear. While a bit is set no
        new packet starts. If the bits are cleared before a boundary is
-       reached, nothing is reset and the page goes on. Otherwise the open page
-       ends with error 9, the rest of that sheet is not taken, and the next
-       sheet starts clean. The register blocks keep their values throughout.
+       reached, nothing is reset and the page goes on. Otherwise every page of
+       the side that has started and not ended gets error 9, the rest of the
+       sheet is not taken, and the next sheet starts clean as page 0. The register blocks keep their values throughout.
        The error packet needs room in the link's FIFO, which is full while the
-       host stalls. The writer owes the error from the boundary on, so bits
-       cleared before its first word has gone in still give error 9, after
-       the units have left reset. Until the error is out, the writer holds
+       host stalls. The writer owes the errors from the boundary on, so bits
+       cleared before the first word has gone in still give error 9, after
+       the units have left reset. Until the errors are out, the writer holds
        back the next page's start packet.
      - side_pipeline.sv, host_side_writer.sv
      - soft_reset (bit left set for the rest of the page), soft_pulse (bit
-       cleared with error 9 waiting in front of a full FIFO)
+       cleared with error 9 waiting in front of a full FIFO), soft_tail (a
+       page draining and the next in the band), soft_walk (the next page in
+       its page-end walk)
    * - Paper white written while an earlier page drains
      - The layer builder keeps one paper white for even and one for odd
        page numbers, each taken at the band's page start, so a draining page
@@ -805,7 +815,7 @@ Link and packets
      - host_scheduler.sv
      - pages, stalls
    * - Soft reset request while a side's packet is in flight
-     - The packet finishes first, and error 9 follows it when a page is open.
+     - The packet finishes first, and the error 9 packets follow it.
      - host_side_writer.sv
      - soft_reset
    * - Core restart while the link still acknowledges the previous one
@@ -1284,7 +1294,10 @@ Three resets inside the core domain act on part of it:
 - A side's units (but not its register blocks) are reset while its soft reset
   is held. The hold is set at the first packet boundary of the side's link
   writer after a soft reset bit of the side is set, and clears one
-  ``core_clk`` cycle after the last such bit is cleared.
+  ``core_clk`` cycle after the last such bit is cleared. The flop that
+  passes the receiver's page starts to the link writer's count stays on the
+  core reset, so a page start taken in the cycle before the hold still
+  reaches the count.
 - Each crossing FIFO between ``core_clk`` and ``sdram_clk`` resets both its
   sides from the AND of the core and SDRAM resets, each released through two
   flops of its own side (rows 19 and 20 of the crossing table).

@@ -454,8 +454,8 @@ A page starts on a rising edge of page valid seen while the receiver is
 locked, and ends on the falling edge. Registers are sampled at the page start.
 While a soft reset bit of the side is set, or the receiver's enable bit is
 clear, page valid is ignored and no page starts. The page sequence number is 0
-after a core reset and counts every page start of the side, and its lowest bit
-selects the page's ticket pool.
+after a core or soft reset and counts every page start of the side, and its
+lowest bit selects the page's ticket pool.
 
 The output of a page is a page start packet, then for every line ``y``: the
 mask line ``y``, the background row ``y >> 1`` when ``y`` is odd or the last
@@ -495,10 +495,21 @@ so a page built to defeat its finds can end this way. Error 11 is not a host
 stall, and the band's host-stall counter does not count it.
 
 A soft reset bit takes effect at the next packet boundary of the side's
-output. There the side's units are reset and the open page ends with error 9.
-The error is sent even when every bit is cleared again before the link has
-room for it, for example while the host stalls, and the side's next page
-start waits behind it.
+output. There the side's units are reset, and every page that the side's
+receiver has started and that has not ended yet gets error 9. The page open
+on the link comes first, with the lines sent so far, and each page behind it
+follows with 0 lines, numbered on from the one before. That includes a page
+whose lines are still in the band, one in its page-end walk and one whose
+start is still on its way through the units. Nothing more of these pages is
+sent. For example, when page 4 drains behind a tall component and page 5 is
+in the band, the host gets error 9 for page 4 and then error 9 with 0 lines
+for page 5, and the next sheet starts as page 0.
+
+The units that knew these pages are reset with them, so the link writer
+keeps its own count of the receiver's page starts that no page end or error
+packet has closed yet. The errors are sent even when every bit is cleared
+again before the link has room for them, for example while the host stalls,
+and the side's next page start waits behind them.
 
 Errors seen with a running sensor clock (1, 2, 10) travel as a marker through
 the pixel FIFO, in order with the pixels. A lost clock or a sensor reset stops

@@ -65,7 +65,6 @@ hold check by 9 ps.
 | Grade 7 | not started | known issue 1 |
 | Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end) | known issues 10 and 11 |
 | Full-length runs in a release | the run needs about 7 hours and was left out of the release run | known issue 24 |
-| Soft reset while a page drains | the next page's sheet is lost with no record (soft_tail, a listed miss) | known issue 13 |
 
 ## Tests
 
@@ -74,13 +73,15 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 34 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 36 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
 away from reset on every block), clock_loss, clock_gap (a 1.5 us stop in
 mid-line, R7), core_reset, soft_reset, soft_pulse (a soft reset bit cleared
-while error 9 waits for room), link_reset, link_reset_late, link_page_end,
+while error 9 waits for room), soft_tail (a soft reset while one page drains
+and the next is in the band, D4), soft_walk (a soft reset during the next
+page's page-end walk, W2), link_reset, link_reset_late, link_page_end,
 drain_error (R8), ticket_reuse (R3), too_long (error 10), the domain tests
 core_alone, sdram_alone, front_sensor_alone and reference_alone (a reset of
 one domain alone in mid-page, with a register read and the next page in the
@@ -88,10 +89,10 @@ first cycle after it ends), the link cut tests cut_header, cut_payload,
 cut_boundary, cut_zeros and cut_nested (the bridge clock stopped after the
 header, inside the payload or after the last word of each packet type, on
 all-zero payloads and inside the restart zeros), and flash_update and
-flash_update_golden. Four tests must fail with their own message, because
-they feed a check a bad input: too_long_bad, cut_no_drop, latency_check and
-flash_short_pulse. Two are listed misses: soft_tail (known issue 13) and
-checker_end (known issue 11).
+flash_update_golden. Five tests must fail with their own message, because
+they feed a check a bad input: too_long_bad, cut_no_drop, latency_check,
+flash_short_pulse and soft_walk_late. One is a listed miss: checker_end
+(known issue 11).
 
 The long list (tests/cases/top/long.txt, `make top-long`) has tall_rule,
 upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
@@ -267,17 +268,22 @@ Each item says what is missing or weak and why. Figures name their run.
     2,560 runs a line therefore cannot end a page.
 12. The page-end ticket walk of eb12455 (design review T1) makes short
     documents come out whole, but its review found cases that are not yet
-    worked through the RTL (W1 to W4 in doc/design_review.rst): a fifth page
-    while a long page drains (the band holds four pages, so it ends with
-    error 4 although the host keeps up), a soft reset during a walk, a walk
-    made long by chains of joined tickets, and runs queued behind a page
-    start that waits for a walk. The walk's bound of 49,152 cycles is
-    reasoned, not measured (the longest seen was 4,993), and the band's
-    protocol model still has the old rule.
-13. A soft reset while one page of the side drains and the next is in the
-    band ends the draining page with error 9, but the next page gets
-    neither a page start nor an error, so its sheet is lost silently
-    (soft_tail, a listed miss; design review D4).
+    worked through the RTL (W1, W3 and W4 in doc/design_review.rst): a fifth
+    page while a long page drains (the band holds four pages, so it ends
+    with error 4 although the host keeps up), a walk made long by chains of
+    joined tickets, and runs queued behind a page start that waits for a
+    walk. The walk's bound of 49,152 cycles is reasoned, not measured (the
+    longest seen was 4,993), and the band's protocol model still has the
+    old rule.
+13. At a soft reset, the link writer gives error 9 to the pages that its own
+    count holds, the receiver's page starts that no page end or error has
+    closed (design review D4 and W2). The count assumes that every page the
+    receiver takes reaches the link. A page start that the color unit or
+    window engine drops while it replays its delayed lines (a sheet gap
+    shorter than that of known issue 18) would leave the count one high, and
+    the next soft reset would send one error 9 with 0 lines for a page that
+    never existed. This is reasoned from the RTL, and no test builds it. The
+    count is three bits wide and is not checked for overflow.
 14. While ref_clk is lost, the bridge domain is held in reset too although
     ft_clk runs, so a board oscillator that dies for good leaves the host
     with no error record and no register reply (design review D1). Only a
