@@ -371,6 +371,7 @@ happen in the design.
        its 40 lines, and the next front packet was the third page's start
        (page 0) where the second page's was due. At 439c91f the second page
        ends with error 9 and 0 lines, and the third is whole from page 0.
+       The CI list gave every listed outcome at b3f98b3 (runs/soft-tail).
    * - D5
      - Once the merge loop lags, the color sums of a run would be read from
        a color line buffer that the next line has already refilled, and

@@ -14,7 +14,11 @@ tickets now resolve into a verdict table at its page end (design review T1),
 which makes short documents at the rated rate come out whole. The unit
 testbenches, the CI list, short_docs and ticket_hold passed on it at 84747a7,
 and CI passed on a clean clone of eb12455, but that design has not been
-placed and routed. Later commits change only documents, run
+placed and routed. Commit 439c91f changed how a soft reset ends a side's
+pages (design review D4 and W2), in the link writer and one flop of each
+side. The CI list of top-level tests gave every listed outcome at b3f98b3
+(`TOP_JOBS=2 bash tb/top/ci.sh`, runs/soft-tail), but that change has not
+been placed and routed. Other later commits change only documents, run
 records, test lists and the coverage script.
 
 ## Release 1.0

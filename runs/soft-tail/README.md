@@ -63,5 +63,10 @@ waiting for the 15 cores. soft_walk with its 56-line first page simulates
 about as long as soft_tail (12.8 ms against 12.3 ms), so it stays in the CI
 list.
 
+The whole CI list gave its listed outcome for each of its 36 tests at
+b3f98b3: soft_tail and soft_walk pass, soft_walk_late fails with its own
+message, and checker_end is still the one listed miss. It took about 55
+minutes with two tests at a time on the loaded machine.
+
 soft_walk was not run on cff7fb6. No synthesis, out-of-context or
 whole-design place and route was run on the changed link writer.
