@@ -308,8 +308,8 @@ Reg   Name        Meaning
 Setting the soft reset bit in any block of a side holds that side's whole
 pipeline in reset until every such bit is clear again. Every page of that
 side that has started and not yet ended then ends with error 9, even when the
-bit is cleared again at once. Registers
-keep their values through a soft reset. A write to a read-only register or
+bit is cleared again at once. Registers keep their values through a soft
+reset. A write to a read-only register or
 field is ignored. A read from a register that is not listed returns 0 with
 status 1.
 
@@ -677,12 +677,13 @@ Every rule below follows from that.
        new packet starts. If the bits are cleared before a boundary is
        reached, nothing is reset and the page goes on. Otherwise every page of
        the side that has started and not ended gets error 9, the rest of the
-       sheet is not taken, and the next sheet starts clean as page 0. The register blocks keep their values throughout.
-       The error packet needs room in the link's FIFO, which is full while the
-       host stalls. The writer owes the errors from the boundary on, so bits
-       cleared before the first word has gone in still give error 9, after
-       the units have left reset. Until the errors are out, the writer holds
-       back the next page's start packet.
+       sheet is not taken, and the next sheet starts clean as page 0. The
+       register blocks keep their values throughout. The error packets need
+       room in the link's FIFO, which is full while the host stalls. The
+       writer owes the errors from the boundary on, so bits cleared before
+       the first word has gone in still give error 9, after the units have
+       left reset. Until the errors are out, the writer holds back the next
+       page's start packet.
      - side_pipeline.sv, host_side_writer.sv
      - soft_reset (bit left set for the rest of the page), soft_pulse (bit
        cleared with error 9 waiting in front of a full FIFO), soft_tail (a

@@ -68,5 +68,10 @@ b3f98b3: soft_tail and soft_walk pass, soft_walk_late fails with its own
 message, and checker_end is still the one listed miss. It took about 55
 minutes with two tests at a time on the loaded machine.
 
+`make unit-band` at b3f98b3 linted its 9 units clean, gave the eight read
+loop window runs as listed, passed 14 of 14 cases and caught 3 of 3 broken
+copies. Its testbench does not contain the link writer. The component engine
+was not changed, so `make unit-engine` was not run.
+
 soft_walk was not run on cff7fb6. No synthesis, out-of-context or
 whole-design place and route was run on the changed link writer.
