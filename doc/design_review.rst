@@ -590,12 +590,13 @@ the RTL and fixed.
      - medium
      - Happened up to cff7fb6 when the walk's page was behind the page open
        on the link, as read in the RTL. That page lost its record as in D4,
-       while a page open on the link already got error 9. soft_walk was not
-       run on that RTL. Fixed with D4 in 439c91f. A page that has ended in
-       the engine but not on the link is still in the link writer's count,
-       so it gets error 9 whether its walk has ended or not. The walk's
-       state and the pool pointers are reset with the units, so the next
-       page starts with free pools.
+       while a page open on the link already got error 9. soft_walk on that
+       RTL lost the page in its walk in the same way (runs/soft-tail). Fixed
+       with D4 in 439c91f. A page that has ended in the engine but not on
+       the link is still in the link writer's count, so it gets error 9
+       whether its walk has ended or not. The walk's state and the pool
+       pointers are reset with the units, so the next page starts with free
+       pools.
      - soft_walk in CI: the front soft reset bit is set as the walk of the
        second front page begins, while the first page still drains, and the
        testbench checks that the hold began during that walk. Both pages end

@@ -52,6 +52,7 @@ that walk. soft_walk_late sets the bit 200 us later and must fail that check.
 | Test | Commit | Outcome | Front errors | Wall time |
 |---|---|---|---|---|
 | soft_tail | cff7fb6 | fail, second page lost | 9 on page 0 after 10 lines | 156 s |
+| soft_walk, first page of 56 lines | cff7fb6 with the testbench of b3f98b3 | fail, second page lost | 9 on page 0 after 34 lines | 147 s |
 | soft_tail | 439c91f | pass, third sheet whole as page 0 | 9 on page 0 after 10 lines, 9 on page 1 after 0 lines | 201 s |
 | soft_walk, first page of 100 lines | 439c91f | pass, third sheet whole as page 0 | 9 on page 0 after 35 lines, 9 on page 1 after 0 lines | 300 s |
 | soft_walk, first page of 56 lines | b3f98b3 | pass, third sheet whole as page 0 | 9 on page 0 after 34 lines, 9 on page 1 after 0 lines | 281 s |
@@ -73,5 +74,13 @@ loop window runs as listed, passed 14 of 14 cases and caught 3 of 3 broken
 copies. Its testbench does not contain the link writer. The component engine
 was not changed, so `make unit-engine` was not run.
 
-soft_walk was not run on cff7fb6. No synthesis, out-of-context or
-whole-design place and route was run on the changed link writer.
+The soft_walk run on the old RTL stopped as soft_tail did, with the third
+sheet's page start (header 10000002) where the second page's record was due
+(model 12000002), at 10,324,810 ns. The page in its walk had no record, which
+is review case W2.
+
+`make synth` and `make pack` passed at b3f98b3. The tools' totals were
+41,244 LUT4, 5,209 CCU2C, 184 DP16KD, 82 MULT18X18D and 40,394 flip-flops,
+and tools/side_check.py found no net of one side reaching the other. No
+out-of-context or whole-design place and route was run on the changed link
+writer, so its effect on core_clk is not known.
