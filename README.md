@@ -197,7 +197,9 @@ Each item says what is missing or weak and why. Figures name their run.
    (runs/release-1.0, runs/pnr-eighth). The committed seed's limit in the
    seventh run was the window engine's color line buffer, whose block RAM
    output crosses the die before its read mux. The design of eb12455 (the
-   page-end ticket walk) has not been placed and routed.
+   page-end ticket walk) has not been placed and routed, and neither has
+   the link writer's page count of 439c91f, which adds a few flops and a
+   3-bit adder behind the soft reset request.
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region

@@ -79,8 +79,19 @@ sheet's page start (header 10000002) where the second page's record was due
 (model 12000002), at 10,324,810 ns. The page in its walk had no record, which
 is review case W2.
 
-`make synth` and `make pack` passed at b3f98b3. The tools' totals were
-41,244 LUT4, 5,209 CCU2C, 184 DP16KD, 82 MULT18X18D and 40,394 flip-flops,
-and tools/side_check.py found no net of one side reaching the other. No
-out-of-context or whole-design place and route was run on the changed link
-writer, so its effect on core_clk is not known.
+`make synth` passed on both commits and `make pack` at b3f98b3, and
+tools/side_check.py found no net of one side reaching the other. The part of
+the design outside the two side pipelines, which holds the link writers,
+grew by 72 LUT4 and 12 flip-flops:
+
+| `make synth` | cff7fb6 | b3f98b3 |
+|---|---|---|
+| Outside the sides, LUT4 and flip-flops | 2,275 and 1,917 | 2,347 and 1,929 |
+| Front side, LUT4 and flip-flops | 19,495 and 19,232 | 19,418 and 19,233 |
+| Whole design, LUT4 | 41,299 | 41,244 |
+| Whole design, CCU2C | 5,183 | 5,209 |
+| Whole design, flip-flops | 40,380 | 40,394 |
+| Whole design, DP16KD and MULT18X18D | 184 and 82 | 184 and 82 |
+
+No out-of-context or whole-design place and route was run on the changed
+link writer, so its effect on core_clk is not known.
