@@ -288,8 +288,13 @@ Each item says what is missing or weak and why. Figures name their run.
     window engine drops while it replays its delayed lines (a sheet gap
     shorter than that of known issue 18) would leave the count one high, and
     the next soft reset would send one error 9 with 0 lines for a page that
-    never existed. This is reasoned from the RTL, and no test builds it. The
-    count is three bits wide and is not checked for overflow.
+    never existed. The errors of one soft reset are numbered on from the
+    open page, and the numbering returns to page 0 only when the last of them
+    is out. If a second soft reset comes while the first one's errors still
+    wait for a stalled link, and a new sheet has started in between, that
+    sheet's error 9 carries the next old number instead of page 0. Both
+    cases are reasoned from the RTL, and no test builds them. The count is
+    three bits wide and is not checked for overflow.
 14. While ref_clk is lost, the bridge domain is held in reset too although
     ft_clk runs, so a board oscillator that dies for good leaves the host
     with no error record and no register reply (design review D1). Only a
