@@ -12,17 +12,7 @@ of commit ca2d9a7, made with `make release` on a clean clone
 (runs/release-1.0). After it, commit eb12455 changed the design: a page's
 tickets now resolve into a verdict table at its page end (design review T1),
 which makes short documents at the rated rate come out whole. The unit
-testbenches, the CI list, short_docs and ticket_hold passed on it at
-84747a7, and CI passed on a clean clone of eb12455, but that design has not
-been placed and routed. Commit a8e771d changed it again so that the bridge
-domain keeps running while ref_clk is lost (design review D1,
-runs/reference-lost). At ac6e928 the top-level CI list gave its 35 listed
-outcomes (`TOP_JOBS=2 bash tb/top/ci.sh`), the receiver and clock unit
-testbench passed, and `make synth` passed with 41,432 LUT4 and 184 EBR.
-reference_lost_hidden, listed later, failed with its message at 26749c4. The
-whole of `make test` was not run on that design, and it has not been placed
-and routed. Other later commits change only documents, run records, test
-lists and the coverage script.
+INTRO-TO-REWRITE
 
 ## Release 1.0
 
@@ -72,7 +62,6 @@ hold check by 9 ps.
 | Grade 7 | not started | known issue 1 |
 | Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end) | known issues 10 and 11 |
 | Full-length runs in a release | the run needs about 7 hours and was left out of the release run | known issue 24 |
-| Soft reset while a page drains | the next page's sheet is lost with no record (soft_tail, a listed miss) | known issue 13 |
 
 ## Tests
 
@@ -87,7 +76,9 @@ replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
 away from reset on every block), clock_loss, clock_gap (a 1.5 us stop in
 mid-line, R7), core_reset, soft_reset, soft_pulse (a soft reset bit cleared
-while error 9 waits for room), link_reset, link_reset_late, link_page_end,
+while error 9 waits for room), soft_tail (a soft reset while one page drains
+and the next is in the band, D4), soft_walk (a soft reset during the next
+page's page-end walk, W2), link_reset, link_reset_late, link_page_end,
 drain_error (R8), ticket_reuse (R3), too_long (error 10), the domain tests
 core_alone, sdram_alone, front_sensor_alone and reference_alone (a reset of
 one domain alone in mid-page, with a register read and the next page in the
@@ -98,9 +89,9 @@ header, inside the payload or after the last word of each packet type, on
 all-zero payloads and inside the restart zeros), and flash_update and
 flash_update_golden. Five tests must fail with their own message, because
 they feed a check a bad input: too_long_bad, cut_no_drop, latency_check,
-flash_short_pulse and reference_lost_hidden (the lost level kept from the
-link). Two are listed misses: soft_tail (known issue 13) and
-checker_end (known issue 11).
+soft_walk_late and reference_lost_hidden (the lost level kept from the
+link). flash_short_pulse cuts the reboot pulse and passes only when the
+pulse check reports it. One is a listed miss: checker_end (known issue 11).
 
 The long list (tests/cases/top/long.txt, `make top-long`) has tall_rule,
 upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
@@ -201,7 +192,9 @@ Each item says what is missing or weak and why. Figures name their run.
    (runs/release-1.0, runs/pnr-eighth). The committed seed's limit in the
    seventh run was the window engine's color line buffer, whose block RAM
    output crosses the die before its read mux. The design of eb12455 (the
-   page-end ticket walk) has not been placed and routed.
+   page-end ticket walk) has not been placed and routed, and neither has
+   the link writer's page count of 439c91f, which adds a few flops and a
+   3-bit adder behind the soft reset request.
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region
@@ -276,17 +269,27 @@ Each item says what is missing or weak and why. Figures name their run.
     2,560 runs a line therefore cannot end a page.
 12. The page-end ticket walk of eb12455 (design review T1) makes short
     documents come out whole, but its review found cases that are not yet
-    worked through the RTL (W1 to W4 in doc/design_review.rst): a fifth page
-    while a long page drains (the band holds four pages, so it ends with
-    error 4 although the host keeps up), a soft reset during a walk, a walk
-    made long by chains of joined tickets, and runs queued behind a page
-    start that waits for a walk. The walk's bound of 49,152 cycles is
-    reasoned, not measured (the longest seen was 4,993), and the band's
-    protocol model still has the old rule.
-13. A soft reset while one page of the side drains and the next is in the
-    band ends the draining page with error 9, but the next page gets
-    neither a page start nor an error, so its sheet is lost silently
-    (soft_tail, a listed miss; design review D4).
+    worked through the RTL (W1, W3 and W4 in doc/design_review.rst): a fifth
+    page while a long page drains (the band holds four pages, so it ends
+    with error 4 although the host keeps up), a walk made long by chains of
+    joined tickets, and runs queued behind a page start that waits for a
+    walk. The walk's bound of 49,152 cycles is reasoned, not measured (the
+    longest seen was 4,993), and the band's protocol model still has the
+    old rule.
+13. At a soft reset, the link writer gives error 9 to the pages that its own
+    count holds, the receiver's page starts that no page end or error has
+    closed (design review D4 and W2). The count assumes that every page the
+    receiver takes reaches the link. A page start that the color unit or
+    window engine drops while it replays its delayed lines (a sheet gap
+    shorter than that of known issue 18) would leave the count one high, and
+    the next soft reset would send one error 9 with 0 lines for a page that
+    never existed. The errors of one soft reset are numbered on from the
+    open page, and the numbering returns to page 0 only when the last of them
+    is out. If a second soft reset comes while the first one's errors still
+    wait for a stalled link, and a new sheet has started in between, that
+    sheet's error 9 carries the next old number instead of page 0. Both
+    cases are reasoned from the RTL, and no test builds them. The count is
+    three bits wide and is not checked for overflow.
 14. A lost ref_clk now leaves the bridge domain running, and the link ends
     each side's open page with error 8 and answers register commands with
     status 3 and bit 17 set (design review D1, reference_lost). Three gaps
