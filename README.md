@@ -7,48 +7,47 @@ background with the text filled in, and a record for each kept component to
 the host over a 32-bit USB FIFO bridge, bit-exact with the project's own C++
 model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
-Unless a row names another run, the figures below come from the release run
-of commit ca2d9a7, made with `make release` on a clean clone
-(runs/release-1.0). After it, commit eb12455 changed the design: a page's
-tickets now resolve into a verdict table at its page end (design review T1),
-which makes short documents at the rated rate come out whole. The unit
-INTRO-TO-REWRITE
+Unless a row names another run, the figures below come from the second
+release run, of commit cff7fb6, made with `make release` on a clean clone
+(runs/release-1.0-second). POST-RELEASE
 
 ## Release 1.0
 
-The release run placed and routed both images on four seeds, ran CI's tests,
-the protocol models, the quality run and the flash image build. Its long
-top-level tests and line coverage were stopped to leave the machine to place
-and route, its netlist build failed on an include path, and the full-length
-run (about 7 hours) was left out. The rows below say where those figures
-come from instead. The grade 8 release rule is not met: every clock meets
-its target on all four seeds, but the committed seed misses the project's
-hold check by 9 ps.
+The release run placed and routed both images on four seeds and ran CI's
+tests, the protocol models, the quality run, the long top-level tests, line
+coverage, the netlist smoke test and the flash image build. The full-length
+run (about 7 hours) was left out. The grade 8 release rule is met: every
+clock and the hold check on all four seeds of the whole design and of the
+golden image. The first release run, of ca2d9a7 (runs/release-1.0), had
+missed the hold check by 9 ps on the committed seed, and cff7fb6 fixed the
+cause. The protocol models timed out under the run's load and passed when
+run again, and the photo bar is missed.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock at grade 8 | core_clk 91.5, 93.2, 94.8 and 94.2 MHz against 90 on seeds 1 to 4; sdram_clk 153.6 to 173.8 against 133.33; ft_clk 116.0 to 127.0 against 100; sensor clocks and ref_clk pass | release run, `make pnr` |
-| Hold at grade 8 on two seeds | seeds 3 and 4 meet the hold check (worst slack 0.027 and 0.042 ns with an assumed 0.30 ns of global skew); seeds 1 and 2 miss it by 9 ps | release run, tools/pnr_hold.py |
-| Release rule at the eighth run | the committed seed and seeds 2 and 4 met every clock and the hold check at de6d273 (core_clk 97.2, 92.9, 94.5 MHz) | runs/pnr-eighth |
-| Golden image at grade 8 | four of four seeds meet every clock and the hold check: core_clk 195.3 to 221.2 MHz, ft_clk 176.9 to 187.1, ref_clk 224.0 to 262.7; crossings within bounds | release run, `make pnr-golden` |
+| Every clock at grade 8 | core_clk 95.8, 93.9, 95.0 and 96.1 MHz against 90 on seeds 1 to 4; sdram_clk 147.7 to 167.9 against 133.33; ft_clk 115.8 to 145.8 against 100; sensor clocks and ref_clk pass | release run, `make pnr` |
+| Hold at grade 8 | four of four seeds meet the hold check, worst slack 0.027, 0.042, 0.042 and 0.042 ns with an assumed 0.30 ns of global skew | release run, tools/pnr_hold.py |
+| Release rule | the committed seed and the three others meet every clock and the hold check | release run, `make pnr` |
+| Golden image at grade 8 | four of four seeds meet every clock and the hold check: core_clk 184.5 to 203.1 MHz, ft_clk 165.5 to 182.2, ref_clk 223.4 to 257.0; crossings within bounds | release run, `make pnr-golden` |
 | Clock crossings, routed | every crossing endpoint of the committed seed within its bound of the crossing table, rows 1 to 24 | release run, tools/pnr_crossings.py |
-| Bus enables to their pads | DQ lane enables at most 4.19 ns against 6.87, bridge bus enable at most 2.48 ns against 9.37, four of four seeds | release run, tools/pad_enables.py |
-| Whole design synthesizes and packs | 41,310 LUT4, 5,157 CCU2C, 180 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O; packed | release run, `make synth pack` |
+| Bus enables to their pads | DQ lane enables at most 4.84 ns against 6.87, bridge bus enable at most 1.95 ns against 9.37, four of four seeds | release run, tools/pad_enables.py |
+| Whole design synthesizes and packs | 41,299 LUT4, 5,183 CCU2C, 184 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O; packed | release run, `make synth pack` |
 | No logic shared between the sides | no net of one side's pipeline reaches the other's | `make synth` (tools/side_check.py) |
 | Gearbox words on their own divided clock | each of the 8 IDDR71B words reaches registers on its own sensor clock only, and the edge clocks reach no fabric | `make synth` (tools/divided_clock_check.py) |
 | Pin plan | 188 of 259 I/O, each with pin, bank and I/O standard, the bank counts read from the Trellis database | `make pins-test` |
-| CI | 18 of 18 stages pass, 34 top-level tests with their listed outcomes, 8 planted bugs caught and one listed as equivalent | release run, `make test`; 925 s on a clean clone of 4d5e0e9 with the machine otherwise idle |
+| CI | 18 of 18 stages pass, 34 top-level tests with their listed outcomes, 8 planted bugs caught and one listed as equivalent | release run, `make test` (57 minutes on the loaded machine) |
 | Four-state run | no unknown control output after reset (Icarus) | xcheck in `make test` |
-| Protocol models | band ordering and merge loop pass, and ten planted faults are each caught | release run, `make model` |
+| Protocol models | band ordering and merge loop pass, and ten planted faults are each caught; band.tickets in 75 s | `make model` after the release run, in its checkout (in the run it timed out at 300 s under the load) |
 | Flash image | update image at 0, golden image at 0x800000, jump page at 0xFFFF00, checked; the checker fails on twelve bad images | release run, `make flash`; `make flash-test` |
 | Field update in simulation | an update image written, read back and rebooted through the host's flash commands, on the whole design and on the golden build | flash_update, flash_update_golden in CI |
-| Netlist smoke test | the release run's netlist gives the model's packets on a 4-line page a side (8 mask lines, built in 945 s, run in 224 s), run after the release run with the build fixed | runs/release-1.0 |
-| Line coverage of rtl/ by the top-level tests | 95.6% of rtl/ lines (bar 90%) over 25 tests, the receiver lowest at 88.1%, on the RTL of eb12455 | runs/release-1.0, `make coverage` |
-| R6, 150 ms from the last scanned line to the last mask line | 82.7 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes | drain_worst at 7326ada (runs/full-length) |
+| Netlist smoke test | the release run's netlist gives the model's packets on a 4-line page a side | release run, `make netlist-smoke` |
+| Line coverage of rtl/ by the top-level tests | 95.6% of rtl/ lines (bar 90%) | release run, `make coverage` |
+| Long top-level tests | tall_rule, upper_rows, ticket_hold, flash_update_typical, drain_worst, short_docs and ticket_reuse_page pass | release run, `make top-long` |
+| R6, 150 ms from the last scanned line to the last mask line | 74.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes | release run, drain_worst |
 | Rated rate at full size | the first 6,600-line pages of both sides at the line rate: 7,735 lines/s and 34.7 MB/s on the back side, 33.4 MB/s on the front, last mask lines 1.0 and 34.7 ms after their last scanned lines | full_length at ca1eb90, not finished (runs/full-length) |
-| R1 at full height | a 1,100-line page with a rule taller than 1,024 lines ends without an error, forced flag set, equal to the model | tall_rule, `make top-long`, at 45613aa and at later commits |
+| R1 at full height | a 1,100-line page with a rule taller than 1,024 lines ends without an error, forced flag set, equal to the model | release run, tall_rule |
 | Quality pages trigger no table rule | no slot overflow or early decision on the 58 tuning and held-out pages, peak 620 slots | runs/quality |
 | Glyph and line-art bars | 99.91% of glyph pixels (bar 95%) and 100.00% of line-art pixels (bar 95%) kept on the fourth held-out set | release run, `make quality` |
 | Model at full size | a 5,120 x 6,600 page in 3.4 to 4.3 s | doc/model.rst |
@@ -58,8 +57,7 @@ hold check by 9 ps.
 | Requirement | Best figure | Cause |
 |---|---|---|
 | Photo bar on held-out pages | 0.327% on the second held-out set; 0.508% and 0.823% (bar 0.5%) on the third and fourth, with the values of the third and fourth attempts that also keep line art | each held-out set held a photo case that the tuning set did not; see known issue 34 |
-| Grade 8 release rule | setup met on four of four seeds; the committed seed misses the hold check by 9 ps at the command port's acknowledge synchronizer | the assumed skew of the hold check and a short path that came with the register answers' sequence bit; known issue 4 |
-| Grade 7 | not started | known issue 1 |
+| Grade 7 | the whole design of cff7fb6 reaches core_clk 84.1 and 80.0 MHz against 90 on two seeds, and no unit reaches its out-of-context target; a plan is written (doc/grade7.rst) but not built | known issue 1 |
 | Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end) | known issues 10 and 11 |
 | Full-length runs in a release | the run needs about 7 hours and was left out of the release run | known issue 24 |
 
