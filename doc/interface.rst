@@ -1068,7 +1068,9 @@ synchronizer for a level. The bound on the routed delay is for the data
 and pointer paths from the launching register to the first capturing
 register. The row of a FIFO or a handshake also covers its return path (the
 read pointer or the acknowledge), which is bounded by one period of the clock
-that it returns to. After place and route, the largest routed delay of each
+that it returns to. No path may take more than one period of its launching
+clock either, so that a Gray-coded pointer or count never has two changes in
+flight. After place and route, the largest routed delay of each
 pair of clocks, and of every register input that the pair reaches, is held to
 the smallest bound of the rows that cover the pair, and a pair with a path but
 no row fails (see Checks after place and route below).

@@ -16,7 +16,7 @@ CASES = os.path.join(ROOT, "tests", "cases", "pnr")
 # Bad reports and the message that each must give
 BAD_REPORTS = {
     "over_bound.json": "core_clk -> sdram_clk takes 7.79 ns, over its bound of 7.50 ns",
-    "reverse_over.json": "core_clk -> front_sclk takes 25.70 ns, over its bound of 25.00 ns",
+    "reverse_over.json": "core_clk -> front_sclk takes 12.00 ns, over its bound of 11.11 ns",
     "unlisted.json": "front_sclk -> back_sclk (3.20 ns) is not in the crossing table",
     "shifted.json": "sdram_clk_shift -> sdram_clk has a path of 1.40 ns, and the table allows none",
     "no_section.json": "no critical_paths section",
@@ -82,9 +82,9 @@ class CrossingTable(unittest.TestCase):
         crossings, periods = pnr_crossings.read_crossings()
         cases = {
             ("front_sclk", "core_clk"): 1000 / 90,
-            ("core_clk", "front_sclk"): 25.0,
+            ("core_clk", "front_sclk"): 1000 / 90,
             ("ref_clk", "sdram_clk"): 7.5,
-            ("ft_clk", "ref_clk"): 40.0,
+            ("ft_clk", "ref_clk"): 10.0,
             ("sdram_clk_shift", "sdram_clk"): 0.0,
             ("osc_clk", "ref_clk"): 40.0,
             ("osc_clk", "core_clk"): 1000 / 90,
@@ -100,7 +100,7 @@ class Reports(unittest.TestCase):
     def test_good_report(self):
         result = run(os.path.join(CASES, "good.json"))
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
-        self.assertIn("| core_clk | front_sclk | 1 | 25.00 | 20.00 |", result.stdout)
+        self.assertIn("| core_clk | front_sclk | 1 | 11.11 | 10.00 |", result.stdout)
         self.assertIn("| core_clk | sdram_clk | 5, 6, 7, 8, 19 | 7.50 | 7.49 |", result.stdout)
         self.assertIn("- sdram_clk -> <async>: 6.40 ns", result.stdout)
         self.assertNotIn("| core_clk | core_clk |", result.stdout)
@@ -134,7 +134,7 @@ class Endpoints(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("| seed1 | core_clk | sdram_clk | 5, 6, 7, 8, 19 | 7.50 | 7.20 | sdram.sync_TRELLIS_FF_Q.M |",
                       result.stdout)
-        self.assertIn("| seed1 | core_clk | front_sclk | 1 | 25.00 | 19.60 | front.sync_TRELLIS_FF_Q.M |", result.stdout)
+        self.assertIn("| seed1 | core_clk | front_sclk | 1 | 11.11 | 9.60 | front.sync_TRELLIS_FF_Q.M |", result.stdout)
 
     def test_bad_detail(self):
         for (report, latency), message in BAD_DETAIL.items():

@@ -159,6 +159,10 @@ def pair_bound(source, sink, crossings, periods):
             candidates.append(forward if not forward else periods[sink])
         for candidate in candidates:
             rows.append(crossing["number"])
+            if candidate:
+                # A Gray pointer may change only one bit in flight, so no
+                # path is allowed more than one period of its launching clock
+                candidate = min(candidate, periods.get(source, candidate))
             if candidate is not None:
                 bound = candidate if bound is None else min(bound, candidate)
     if rows and bound is None:
