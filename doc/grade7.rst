@@ -216,14 +216,23 @@ of context, and only one seed reaches it. It would also tie the engine to the
 SDRAM PLL's lock and reset.
 
 The two clocks come from one VCO, so 8 cycles of ``core_clk`` and 7 of
-``loop_clk`` take exactly 88.9 ns, and their edges can come as close as one
-VCO period (1.59 ns). We do not time them as related clocks. Every path
-between them goes through one of the crossing structures, as for unrelated
-clocks, and the crossing check holds it to its bound. The hold check after
-place and route already treats two PLL outputs as separate roots, so it
-leaves these paths to the crossing table as well. The LPF gets a
-``FREQUENCY`` line of 78.75 MHz for ``loop_clk``, and ``loop_clk`` takes
+``loop_clk`` take exactly 88.9 ns. Every edge of either clock falls on a whole
+VCO period (1.59 ns), and the distance from an edge of one to an edge of the
+other takes every multiple of 1.59 ns, zero included. The edges therefore
+coincide once every 88.9 ns, whatever the phase setting of ``CLKOS``. We do
+not time them as related clocks. Every path between them goes through one
+of the crossing structures, as for unrelated clocks, and the crossing check
+holds it to its bound, so no timing argument rests on the phase. The hold
+check after place and route already treats two PLL outputs as separate
+roots, so it leaves these paths to the crossing table as well. The LPF gets
+a ``FREQUENCY`` line of 78.75 MHz for ``loop_clk``, and ``loop_clk`` takes
 one more global clock, nine of the device's sixteen.
+
+The phase does matter in simulation. With coincident edges the order of
+same-time events can hide a race in the crossing logic, and a testbench
+whose clock ratio drifts spends almost no time at that phase. The engine
+testbench therefore runs both ways, with the exact 8 to 7 ratio and
+coincident edges, and with a drifting ratio.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -254,29 +263,77 @@ design review finding R10. At 70 MHz the line would have 9,072 cycles and the
 checkerboard would take 85% of them.
 
 The run FIFO lets a slow line borrow time from the next ones as before. On
-the checkerboard it peaked at 547 of its 1,024 entries at 90 MHz, and with
-the slower loop the peak will be higher, which only the two-clock testbench
-can show. The
-engine's unbounded finds (the comb of the Cycle budget section of the
-component engine document) stay unbounded, and each of their cycles now
-takes 14% longer (90 / 78.75), so such a page overruns a little sooner and
-still ends with error 11. The run FIFO overflow at the end of a
-checkerboard page gets worse in the same proportion, because the window
-engine flushes its delayed lines at one pixel per ``core_clk`` cycle.
+the checkerboard it peaked at 547 of its 1,024 entries at 90 MHz. An
+occupancy estimate that charges one cycle an overlap, one a written run and
+35 a line gives 545 entries at 90 MHz and 628 at 78.75 MHz. Only the
+two-clock testbench can confirm the second figure.
+
+Page end and long lines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two kinds of page already strain the run FIFO at 90 MHz, and both get worse
+on the slower clock. The plan fixes the first and not the second.
+
+At a page end the color unit flushes its last line and the window engine
+its two delayed lines, each at one pixel per ``core_clk`` cycle, so a line
+of runs arrives in 57.6 us instead of 129.6 us. On a page whose last lines
+carry many runs the engine falls behind at about three cycles a run. The
+grade 8 design already overflows there (checker_end, a listed miss). The
+same estimate, which counts only the window engine's two lines, gives these
+peaks:
+
+=============================== ================= ===================
+Runs a line in the last lines   Peak at 90 MHz    Peak at 78.75 MHz
+=============================== ================= ===================
+2,000                           427               1,000
+2,100                           577               1,261, overflow
+2,200                           961               1,671, overflow
+2,560 (checkerboard)            2,491, overflow   2,560, overflow
+=============================== ================= ===================
+
+A page that ends in lines of 2,100 runs would thus come out whole at grade
+8 and end with error 11 at grade 7. These are estimates. The known issues
+put the grade 8 limit near 1,900 runs a line, lower than the estimate, so
+the limit at each grade has to be measured.
+
+To remove the case, the color unit and the window engine pace their flush
+at the sensor rate, four beats in nine ``core_clk`` cycles with the usual
+gap of 64 pixel times at each line end. A flushed line then takes one line
+period like a scanned one, and the run FIFO sees a page end as ordinary
+lines (628 entries at most by the estimate). Both units are the same at
+both grades, so the pacing comes to grade 8 as well, where it should end
+the checker_end overflow. The flush of the three lines takes 389 us instead
+of 173 us. That fits in the four line periods (518 us) that the front end
+is assumed to leave between sheets, and it adds 216 us to the last line's
+latency. The change is a counter and a few LUT4 in each unit.
+
+The finds stay unbounded (the comb of the Cycle budget section of the
+component engine document). A page whose lines need between 10,206 and
+11,664 engine cycles keeps up at 90 MHz and falls behind at 78.75 MHz. Take
+a comb that needs 11,000 cycles a line. It falls 794 cycles (10.1 us) behind
+on every line, about 265 runs of backlog at three cycles a run, so the run
+FIFO overflows within a few lines and the page ends with error 11. At grade
+8 the same page comes out whole. The plan does not meet the grade 8
+behaviour for such pages. Only a bound on the finds would, and the bound
+that was tried apart from this design holds a line only at about 76,000
+cycles, which does not reach this range. The range goes into the known
+issues with its cause. The checkerboard, with the most runs a line can
+have, needs 7,714 cycles, and of the pages we have measured only the
+crafted combs need more than 10,206.
 
 At a page end the engine writes out what its hold keeps, at most 8,192
-runs. That takes 104 us at 78.75 MHz instead of 91 us at 90 MHz, and the
-13 us come out of the 47 ms margin of the last-line latency.
+runs. That takes 104 us at 78.75 MHz instead of 91 us at 90 MHz, which
+adds 13 us to the last line's latency.
 
 Where the clock boundary lies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run extractor stays on ``core_clk``, because the window stream never
-stalls and brings one beat per ``core_clk`` cycle while the window engine
-flushes at a page end. Everything from the run FIFO's read side to the
-output queues moves to ``loop_clk``: the controller, the scan generator, the
-hold, the run ring, the forced queue, the merge loop, the vote, and the
-ticket pools with their return engine and union table port A. The layer
+stalls and can bring a beat in any ``core_clk`` cycle. Everything from the
+run FIFO's read side to the output queues moves to ``loop_clk``: the
+controller, the scan generator, the hold, the run ring, the forced queue,
+the merge loop, the vote, and the ticket pools with their return engine and
+union table port A. The layer
 builder's lookups stay on ``core_clk``: port B of the union tables, the
 lookup walker, the page-end walk and the verdict tables. Port B already only
 reads, and a DP16KD takes a separate clock on each port, so the union tables
@@ -300,41 +357,79 @@ counters, engine abort
 band abort, read lines       core, loop  handshake
 walk request, walk done      both ways   toggle, two flops, one pair per pool
 union table entries          loop, core  written on port A, read on port B
-engine reset                 core, loop  asserted at once, released by two flops
+engine reset, one a side     core, loop  asserted at once, released by two flops
 ============================ =========== ==============================================
 
 The voting block, ``VOTE_MIN_EDGE``, ``VOTE_MAX_EDGE`` and
 ``VOTE_DOT_PIXELS`` take 121 bits. They ride in the page start entry, whose
 115 bits of run fields are unused, widened by 6 bits. That still fits the
-126 bits of the run FIFO's seven block RAMs. The settings are then sampled
-when the page start beat passes the extractor, not when the controller
-takes the entry. A register write that falls between those two moments
-applies to the page after, which the interface document must say.
+126 bits of the run FIFO's seven block RAMs. The extractor samples them as
+the page start beat passes it, that is, when the window engine passes the
+page start on. This is the point at which the interface document already has
+the component engine take block 0x15 (Requests that meet, Registers), and
+it lies on ``core_clk`` ahead of the run FIFO, so the grade cannot move it.
+
+Today's RTL samples the block later, when the controller takes the page
+start entry from the run FIFO, which can be a run FIFO backlog and a
+page-end walk after that point. A register write in between reaches the
+page at grade 8 today, and the interface document gives it to the next
+page. At grade 7 the backlog takes longer, so the two moments would drift
+further apart. The plan therefore moves the sampling to the extractor at
+both grades, and both then follow the interface document. Every other
+parameter of a page is already taken on ``core_clk`` ahead of the engine.
 
 The two output queues become crossing FIFOs of the same depth, so the stall
 conditions of the merge loop keep their thresholds. They read the write
 side's count, which lags the band's pops by the pointer synchronizer and is
-never too low. Today the release line moves only while the record queue is
-empty, so that the band has every record before it may hand a line to the
-layer builder. The write side of the record FIFO must therefore see it
-empty only after the band has taken the last record. ``async_fifo`` moves
-its read pointer when it reads a word out to its port, before the band has
-taken it, so the record FIFO must send back a pointer that counts a record
-only when the band takes it. The
-release then crosses by handshake, and the order holds. Page done and the abort wait for both
-queues as now. The band already takes the lower of its written code lines
-and the release line, so run codes that arrive after a release do no harm.
+never too low. ``async_fifo`` reads a word into an output register and
+moves its read pointer then, before the band has taken the word, so its
+write side can see an empty FIFO while the last entry still waits for the
+band. The two output FIFOs therefore leave out that register and show their
+head straight from their distributed RAM, as today's queues do. The read
+pointer then moves only when the band takes an entry, and it is the pointer
+that goes back to the write side.
 
-The union tables need an argument in place of the bypass. Today port B takes
-a port A write of the same cycle through a bypass in logic. With two clocks
-a block RAM gives no defined data when both ports meet one address, so the
+Today the release line moves only while the record queue is empty, so that
+the band has every record before it may hand a line to the layer builder,
+and page done leaves the engine only after both queues are empty. With
+read pointers that count only taken entries, these orders hold across the
+clocks. The release crosses by handshake once the record FIFO is empty.
+Page done and the abort cross once both FIFOs are empty, so neither can
+reach the band ahead of the page's last code, even while the band holds its
+code intake (a refresh or a full write FIFO is enough). The band already takes the lower of its written
+code lines and the release line, so run codes that arrive after a release
+do no harm.
+
+At an abort the engine today clears both queues at once. The read side of a
+crossing FIFO cannot be cleared from the write side, so at grade 7 the
+engine stops writing and waits until the band has taken what is queued, at
+most 16 entries of each. Those codes and records belong to lines that the
+band has not yet handed to the layer builder, and the band must drop them
+with the rest of the aborted page. The wait ends only if the band never
+holds its intake waiting for the engine. Both points have to be shown in
+the engine and band testbench.
+
+The vote's decisions reach ``core_clk`` in one way only. The vote writes
+each decision, keep bit included, into the pool's union table on port A.
+The layer builder's lookup walker reads the keep bit of a released line's
+ticket on port B, and at a page end the page-end walk reads the page's
+tickets still out on port B and writes the verdict tables from them. The
+walk and the verdict tables are both on ``core_clk``, so the union table
+entries (rows 33 and 34 below) are the only path that carries a verdict
+between the clocks.
+
+These entries need an argument in place of the bypass. Today port B takes a
+port A write of the same cycle through a bypass in logic. With two clocks a
+block RAM gives no defined data when both ports meet one address, so the
 design must keep them apart:
 
 - The layer builder looks up only tickets of released lines. Every
   component on such a line is decided before the release is set, and no
   entry on the way from its ticket to its root is written again until the
   ticket is returned, which waits for the reader to pass its decision line.
-  The release reaches ``core_clk`` by handshake, at least two ``core_clk``
+  The release handshake starts only once the union write queue is empty, as
+  page done already waits today, so each decision of a released line is in
+  the block RAM. The release reaches ``core_clk`` at least two ``core_clk``
   cycles after the last write.
 - The page-end walk starts on a toggle that the controller sends after its
   union write queue is empty, and the pool is not written again before the
@@ -348,39 +443,51 @@ it late, which only makes it wait longer before a return.
 Resets
 ~~~~~~
 
-``loop_clk`` has no reset of its own. The engine's reset (the core reset or
-the side's soft reset) is asserted in both domains at once and released by
-two flops of each clock. The crossing FIFOs hold both ports not ready until
-both sides are out of reset, as every crossing FIFO does today. A reset of
-one domain alone therefore does exactly what a core or soft reset does now.
-The loss of the core PLL's lock stops both clocks together.
+``loop_clk`` has no reset of its own. Each side's engine has its own reset
+(the core reset or that side's soft reset), so there is one reset crossing a
+side. It is asserted in both domains at once and released by two flops of
+each clock. The crossing FIFOs hold both ports not ready until both sides
+are out of reset, as every crossing FIFO does today. A reset of one domain
+alone therefore does exactly what a core or soft reset does now. The loss
+of the core PLL's lock stops both clocks together.
 
 Crossing table
 ~~~~~~~~~~~~~~
 
-These rows join the crossing table of the interface document:
+These rows join the crossing table of the interface document, after its
+row 25:
 
 === ============================ ================ ====================== ====================
 #   Signals                      From, to         Structure              Bound
 === ============================ ================ ====================== ====================
-25  front run entries and voting core, loop       async FIFO,            1 loop period
+26  front run entries and voting core, loop       async FIFO,            1 core period
     settings                                      1,024 x 124
-26  front run codes              loop, core       async FIFO, 16 x 33    1 core period
-27  front records                loop, core       async FIFO, 16 x 257   1 core period
-28  front release line, page     loop, core       handshake              1 core period
+27  front run codes              loop, core       async FIFO, 16 x 33    1 core period
+28  front records                loop, core       async FIFO, 16 x 257   1 core period
+29  front release line, page     loop, core       handshake              1 core period
     done, engine abort
-29  front band abort, read lines core, loop       handshake              1 loop period
-30  front walk request           loop, core       toggle, two-flop       1 core period
-31  front walk done              core, loop       toggle, two-flop       1 loop period
-32  front union table entries    loop, core       block RAM, one port    no fabric path
-                                                  on each clock
-33  back, as rows 25 to 32       as 25 to 32      as 25 to 32            as 25 to 32
-34  engine reset                 core, loop       async assert, two-flop 1 loop period
+30  front band abort, read lines core, loop       handshake              1 core period
+31  front walk request           loop, core       toggle, two-flop       1 core period
+32  front walk done              core, loop       toggle, two-flop       1 core period
+33  front union table entries,   loop, core       block RAM, one port    no path
+    with the keep bits                            on each clock
+34  back, as rows 26 to 33       as 26 to 33      as 26 to 33            as 26 to 33
+35  front engine reset           core, loop       async assert, two-flop 1 core period
+                                                  release
+36  back engine reset            core, loop       async assert, two-flop 1 core period
                                                   release
 === ============================ ================ ====================== ====================
 
-A loop period is 12.70 ns and a core period 11.11 ns. The crossing check
-needs no change beyond the new clock and rows.
+Every row between the two clocks is bounded at one core period (11.11 ns),
+the shorter of the two. A Gray pointer is safe only while the skew of its
+bits stays below the period of the clock that launches it. The run FIFO's
+write pointer is launched by ``core_clk``, and with a bound of one loop
+period (12.70 ns) a bit routed at 12.0 ns beside one at 0.5 ns would pass
+and could show the reader a pointer two entries ahead. The crossing check
+takes the smallest bound of the rows that cover a pair of clocks, so both
+directions are then held to 11.11 ns. It needs no change beyond the new
+clock, its short name ``loop`` and the rows, and a case of its own test
+with a ``core_clk`` to ``loop_clk`` path of 12.0 ns must fail.
 
 Cost
 ~~~~
@@ -396,23 +503,32 @@ asynchronous FIFOs 59 and 58. The other rows are estimates.
 Item                                      LUT4      Flip-flops Block RAM
 ========================================= ========= ========== =========
 engine today                              7,864     8,500      46
-code queue to async FIFO, 16 x 33         +27       +87        0
-record queue to async FIFO, 16 x 257      +26       +311       0
-run FIFO with Gray pointers, 6 bits wider +110      +80        0
+code queue to async FIFO, 16 x 33         +27       +54        0
+record queue to async FIFO, 16 x 257      +26       +54        0
+run FIFO with Gray pointers, 6 bits wider +110      +163       0
 handshakes, toggles and their registers   about 50  about 330  0
 union table port B bypass removed         about -20 0          0
-total                                     8,057     9,308      46
-growth                                    2.5%      9.5%       0
+total                                     8,057     9,101      46
+growth                                    2.5%      7.1%       0
 ========================================= ========= ========== =========
 
 The run FIFO row takes the whole pointer logic of a 1,024 x 124
 ``async_fifo`` (107 LUT4 and 139 flip-flops, 7 block RAMs) as its bound,
-since the head ring of today's FIFO stays. The queues keep their distributed
-RAM (9 and 65 DPR16X4), and the carry cells grow by about 40. Flip-flops are
-not among the measures of the specification's unit table, but they grow by
-almost a tenth, most of it the records' output register and the page
-counters held for their handshake. LUT4 and block RAM stay well inside the
-rule.
+since the head ring of today's FIFO stays, and its four entries grow by
+6 bits each (24 flip-flops). The queues keep their distributed RAM (9 and 65
+DPR16X4), and the carry cells grow by about 40.
+
+The FIFO rows leave out the output registers (33 and 257 flip-flops) that
+``async_fifo`` puts behind its distributed RAM, for the ordering reason
+above. With them the total would be 9,391 (10.5%). Flip-flops are not among
+the measures of the specification's unit table, but the engine has more of
+them than LUT4, and an ECP5 slice holds two of each, so its slice count
+follows the flip-flops. We keep them inside a tenth as well. Whether the
+band's read of the distributed RAM meets ``core_clk``, and the totals
+themselves, must be measured by synthesizing the engine after the change.
+The color unit and the window engine grow by the few LUT4 of their flush
+pacing. LUT4 and block
+RAM stay well inside the rule.
 
 What stays bit-exact
 ~~~~~~~~~~~~~~~~~~~~
@@ -424,11 +540,47 @@ only when things happen. As today, timing decides only where an errored
 page stops. An overrun (error 11) or a late reader (error 4) can come at
 another line than at 90 MHz, and the testbench accepts an errored page as a
 prefix of the model's packets followed by the error. The voting settings
-are the one visible change, as said above.
+are taken at the same point at both grades.
 
-The engine's testbench must run with two clocks whose ratio drifts, and
-report the checkerboard's cycles per line on ``loop_clk``, which is the test
-that design review finding R10 asks for.
+One set of pages still differs. A page whose lines need between 10,206 and
+11,664 engine cycles for long enough ends with error 11 at grade 7 and comes
+out whole at grade 8 (Page end and long lines).
+
+Tests
+~~~~~
+
+None of these tests exists yet. Each must be written with the change it
+covers:
+
+===================================== ===================================================
+Test                                  Must show
+===================================== ===================================================
+engine testbench, two clocks          the checkerboard's cycles a line on ``loop_clk``
+                                      (design review finding R10) and its run FIFO peak,
+                                      with a drifting ratio and with the exact 8 to 7
+                                      ratio and coincident edges, on the checkerboard and
+                                      on a page with resets
+engine testbench, page ends           pages ending in lines of 2,100 runs and of the
+                                      checkerboard, fed at the paced flush rate, end
+                                      without error 11 at both clock rates
+engine testbench, comb                a comb of 11,000 cycles a line, to measure where
+                                      grade 7 overruns
+engine and band testbench             code intake held off for 100 ns at every page end
+                                      and at an abort: page-end record, written code
+                                      lines and slot contents equal to the model, and the
+                                      abort's wait ends
+top-level, voting block writes        a write of block 0x15 a few cycles before and
+                                      after the page start beat passes the extractor,
+                                      on both grades, each page equal to the model run
+                                      with the settings the interface document gives it
+top-level, sheets four line periods   the paced flush ends before the next sheet, and
+apart                                 checker_end passes on both grades
+crossing check test                   a ``core_clk`` to ``loop_clk`` path of 12.0 ns fails,
+                                      and the routed netlist has no path between the two
+                                      clocks outside rows 26 to 36
+engine synthesis                      LUT4, flip-flops and block RAM within a tenth of the
+                                      figures above
+===================================== ===================================================
 
 Open points
 -----------
@@ -457,5 +609,6 @@ Open points
 - The argument that port B never meets a port A write of the same entry is
   reasoned, not model-checked, and the merge model does not cover the
   crossing.
-- The plan adds a clock domain and its crossings, and it has not been
-  through the design review that every change of architecture gets.
+- The plan was reviewed from the requirements and the plan alone
+  (design review, Review of the grade 7 plan). The fixes of its seven
+  findings are written in above, but none is built or measured.
