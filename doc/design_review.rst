@@ -627,3 +627,116 @@ the RTL and fixed.
      - low
      - The synthesized design uses 184 DP16KD (make synth at 84747a7).
      - make synth
+
+Review of the grade 7 plan
+--------------------------
+
+The grade 7 plan was reviewed from the requirements and the plan alone, and
+the findings are cases worked through the plan, since nothing of it is
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 33 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A page whose last lines have 2,100 runs and 4,199 overlaps each ends
+       whole at 90 MHz, but at 78.75 MHz the page-end flush at one pixel a
+       cycle peaks at about 1,261 entries of the run FIFO's 1,024 and the
+       page ends with error 11. A comb that needs 11,000 engine cycles a line
+       keeps up at 90 MHz and falls 794 cycles behind a line at 78.75 MHz,
+       and it overflows within a few lines. The peaks come from an occupancy
+       estimate, not a run.
+     - medium
+     - The color unit and the window engine pace their page-end flush at the
+       sensor rate at both grades, so a flushed line takes a line period and
+       the run FIFO peaks as on ordinary lines (628 entries by the estimate).
+       The flush then takes 389 us of the four line periods between sheets.
+       The finds stay unbounded, so a page whose lines need 10,206 to 11,664
+       engine cycles still ends with error 11 at grade 7 and not at grade 8.
+       The plan does not meet grade 8 there, and the range is a known issue.
+     - none yet. Two-clock engine testbench cases must be written: page ends
+       of 2,100-run lines and of the checkerboard at the paced rate without
+       error 11, and a comb of 11,000 cycles a line to measure where grade 7
+       overruns. checker_end must pass on both grades.
+   * - G2
+     - The plan moves the sampling of the voting block from the controller's
+       take of the page start entry to the extractor. A load 30 us after the
+       page start beat of page N+1 passes the extractor, behind a backlog of
+       about 1,000 entries, reaches page N+1 at grade 8 and page N+2 at
+       grade 7.
+     - medium
+     - The engine takes block 0x15 as the page start beat passes the
+       extractor at both grades, which is the point that the interface
+       document already gives (Requests that meet, Registers). It lies on
+       ``core_clk`` ahead of the run FIFO, so the grade cannot move it.
+       Today's RTL takes the block later, and the interface document now
+       says so.
+     - none yet. A top-level test must write block 0x15 a few cycles before
+       and after that point, on both grades, and compare each page with the
+       model run with the settings that the interface document gives it.
+   * - G3
+     - ``async_fifo`` moves its read pointer when a word enters its output
+       register. The last code of a page sits there while the band holds its
+       code intake for more than about 90 ns (a refresh or a full write FIFO),
+       and page done or an engine abort reaches the band first.
+     - medium
+     - Both output FIFOs show their head straight from their distributed RAM,
+       as today's queues do, so their read pointer moves only when the band
+       takes an entry. Page done and the abort leave the engine only when
+       both FIFOs are empty by that pointer. At an abort the engine stops
+       writing and waits for at most 16 entries of each, which the band must
+       drop with the page.
+     - none yet. An engine and band testbench must hold off code intake for
+       100 ns at every page end and at an abort, and check the page-end
+       record, the written code lines, the slot contents and the end of the
+       abort's wait.
+   * - G4
+     - The run FIFO's write pointer is launched by ``core_clk`` (11.11 ns)
+       but bounded at one loop period (12.70 ns). Bits routed at 12.0 ns and
+       0.5 ns pass, and a ``loop_clk`` edge between 11.61 and 12.0 ns sees a
+       pointer two entries ahead of what was written.
+     - low
+     - Every row between ``core_clk`` and ``loop_clk`` is bounded at one core
+       period (11.11 ns), and the crossing rows are numbered 26 to 36 after
+       the interface document's 25.
+     - none yet. A case of the crossing check's test with a ``core_clk`` to
+       ``loop_clk`` path of 12.0 ns must be written and must fail.
+   * - G5
+     - The vote moves to ``loop_clk`` and the verdict tables stay on
+       ``core_clk``, and no listed crossing carries a verdict. The engine
+       reset is listed once for two sides with their own soft resets.
+     - medium
+     - The verdicts cross only as keep bits of union table entries (rows 33
+       and 34). The lookup walker and the page-end walk read them on port B,
+       and the walk writes the verdict tables on ``core_clk``. The release
+       handshake waits for an empty union write queue, as page done does.
+       The engine reset has a row a side (35 and 36).
+     - none yet. The crossing check of the routed grade 7 design must find
+       no path between the two clocks outside rows 26 to 36, and the union
+       table's assertion must run in every test.
+   * - G6
+     - The plan says the two clocks' edges come no closer than 1.59 ns. Both
+       fall on whole VCO periods, so they coincide every 88.9 ns, and a
+       testbench with a drifting ratio almost never holds that phase.
+     - low
+     - The statement is corrected. The engine testbench also runs with the
+       exact 8 to 7 ratio and coincident edges.
+     - none yet. The two-clock engine testbench must run locked clocks at
+       phase 0 on the checkerboard and on a page with resets, beside the
+       drifting run.
+   * - G7
+     - The run FIFO row adds 80 flip-flops against its own bound of 139. With
+       139 the engine's flip-flops reach 9,367, 10.2% above 8,500, and its
+       slice count grows with them.
+     - low
+     - Recounted with the bound and the wider head ring (+163). The output
+       FIFOs leave out their output registers for G3, which saves 290
+       flip-flops, so the estimate is 9,101 (7.1%) and 8,057 LUT4 (2.5%).
+     - none yet. The engine must be synthesized after the change and its
+       LUT4, flip-flops and block RAM compared with the grade 8 figures.
