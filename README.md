@@ -57,7 +57,7 @@ run again, and the photo bar is missed.
 | Requirement | Best figure | Cause |
 |---|---|---|
 | Photo bar on held-out pages | 0.327% on the second held-out set; 0.508% and 0.823% (bar 0.5%) on the third and fourth, with the values of the third and fourth attempts that also keep line art | each held-out set held a photo case that the tuning set did not; see known issue 34 |
-| Grade 7 | the whole design of cff7fb6 reaches core_clk 84.1 and 80.0 MHz against 90 on two seeds, and no unit reaches its out-of-context target; a plan is written (doc/grade7.rst) but not built | known issue 1 |
+| Grade 7 | the whole design of cff7fb6 reaches core_clk 84.1 and 80.0 MHz against 90 on two seeds, and no unit reaches its out-of-context target; a plan is written (doc/grade7.rst) and reviewed, but not built | known issue 1 |
 | Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end) | known issues 10 and 11 |
 | Full-length runs in a release | the run needs about 7 hours and was left out of the release run | known issue 24 |
 
@@ -180,9 +180,16 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. Grade 7 is not started. The component loop will not close at 90 MHz on
-   grade 7, and the plan's answer (its own clock or two loop engines, with
-   the worst line's cycle count) is not designed.
+1. Grade 7 is planned but not built. Unchanged, the whole design of cff7fb6
+   reaches core_clk 84.1 and 80.0 MHz against 90 at grade 7 on seeds 1 and
+   2, with sdram_clk at 137.7 and 136.8 MHz, and no unit reaches its
+   out-of-context target (runs/ooc-grade7). The plan (doc/grade7.rst) gives
+   the component engine's loop its own 78.75 MHz clock. It was reviewed,
+   and the seven findings (G1 to G7 in doc/design_review.rst, Review of the
+   grade 7 plan) are fixed in the plan only, except part of G1: a
+   page whose lines need 10,206 to 11,664 engine cycles ends with error 11
+   at grade 7 and comes out whole at grade 8, because the finds are not
+   bounded. None of the plan's tests exists yet.
 2. core_clk has little margin: the committed seed of the release run
    reaches 91.5 MHz against 90, and seed 3 of the eighth run missed at 89.4
    MHz. Both are limited by the front layer builder's background path, whose
