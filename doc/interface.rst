@@ -653,12 +653,13 @@ Every rule below follows from that.
        that lands between the page starts of two units therefore applies to
        the page in the later units only. The host should change the settings
        of a side only between sheets. The span between the first and the last
-       unit's page start has not been measured. The component engine of
-       today's RTL takes block 0x15 later than this, when its controller
-       takes the page start from the run FIFO, so a write that comes up to a
-       run FIFO backlog and a page-end walk after the window engine's page
-       start still reaches that page. The Grade 7 document moves the take to
-       the point given here at both grades.
+       unit's page start has not been measured. The component engine
+       takes block 0x15 later than this, when its controller takes the page
+       start from the run FIFO, so a write that comes up to a run FIFO
+       backlog and a page-end walk after the window engine's page start
+       still reaches that page. The grade 7 plan (Grade 7, section Where
+       the clock boundary lies) moves the take to the point given here at
+       both grades.
      - color_unit.sv, window_engine.sv, component_engine.sv, regs_layer.sv,
        side_pipeline.sv
      - none (custom writes only before its first page)
