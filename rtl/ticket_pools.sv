@@ -6,10 +6,12 @@
 // root on port A at the start of a line, and port B walks the layer builder's
 // lookups. Bit 12 of the hand-out counter is the ticket's lap, so a chain that
 // reaches a parent handed out again ends there, because that parent's old set
-// was decided and returned long enough ago. When a page ends, port B resolves
-// each of its tickets still out into a keep bit in the page's verdict table,
-// and from then on the page's lookups read that table, so the pool is free
-// for the page two after while this page is still read.
+// was decided and returned long enough ago. A return walk that passes more
+// than one joined ticket goes down the chain a second time and points each
+// ticket on it that is still out at the root. When a page ends, port B
+// resolves each of its tickets still out into a keep bit in the page's
+// verdict table, and from then on the page's lookups read that table, so the
+// pool is free for the page two after while this page is still read.
 module ticket_pools
   import guiro_pkg::*;
   import component_pkg::*;
@@ -118,22 +120,25 @@ module ticket_pools
   logic [11:0] b_next;
 
   union_write_t oldest_write;
+  union_entry_t shortcut;
+  logic         shortcut_write;
   assign oldest_write = queue[0];
   assign a_address    = drain ? {oldest_write.pool, oldest_write.number} : {pool, walk_address};
 
   ticket_union_ram union_table (
     .clk,
-    .a_write     (drain),
+    .a_write     (drain || shortcut_write),
     .a_address,
-    .a_write_data(oldest_write.entry),
+    .a_write_data(drain ? oldest_write.entry : shortcut),
     .a_read_data (a_read),
     .b_address,
     .b_read_data (b_read)
   );
 
   // Return engine
-  typedef enum logic [2:0] {
-    RETURN_IDLE, RETURN_CHECK, RETURN_READ, RETURN_WAIT, RETURN_EVALUATE
+  typedef enum logic [3:0] {
+    RETURN_IDLE, RETURN_CHECK, RETURN_READ, RETURN_WAIT, RETURN_EVALUATE,
+    SHORTEN_READ, SHORTEN_WAIT, SHORTEN_EVALUATE, SHORTEN_WRITE
   } return_state_t;
   return_state_t return_state;
   logic [7:0]    returned;
@@ -145,6 +150,15 @@ module ticket_pools
   logic          old_enough;
   logic [13:0]   latest;
 
+  // Path compression after a long return walk
+  logic          walk_deep, walk_first, walk_resume;
+  logic [12:0]   chain_start;
+  logic [11:0]   root_address;
+  logic          root_lap;
+  logic [11:0]   parent_address;
+  logic          parent_lap;
+  logic          still_out;
+
   // Table outputs go through a register before any logic
   always_ff @(posedge clk) walked <= a_read;
 
@@ -154,6 +168,17 @@ module ticket_pools
   assign return_busy = return_state != RETURN_IDLE;
   assign give_back   = return_state == RETURN_EVALUATE
                     && (walked.lap != walk_lap || (walked.root && walked.decided && old_enough));
+
+  // A joined ticket is rewritten only while it is out, because an index
+  // behind oldest can be handed out again and get a fresh root meanwhile. An
+  // out ticket that is joined has no other writer.
+  assign shortcut_write = return_state == SHORTEN_WRITE && !drain && still_out;
+  always_comb begin
+    shortcut         = '0;
+    shortcut.lap     = walk_lap;
+    shortcut.decided = root_lap;
+    shortcut.line    = {2'd0, root_address};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,12 +219,18 @@ module ticket_pools
           end else if (!drain) begin
             walk_address <= oldest[pool][11:0];
             walk_lap     <= oldest[pool][12];
+            chain_start  <= oldest[pool];
+            walk_first   <= 1'b1;
+            walk_deep    <= 1'b0;
             return_state <= RETURN_READ;
           end
         end
         RETURN_READ: if (!drain) return_state <= RETURN_WAIT;
         RETURN_WAIT: return_state <= RETURN_EVALUATE;
         RETURN_EVALUATE: begin
+          root_address <= walk_address;
+          root_lap     <= walk_lap;
+          walk_resume  <= walked.decided && old_enough;
           if (walked.lap != walk_lap) begin
             oldest[pool] <= oldest[pool] + 1'b1;
             returned     <= returned + 1'b1;
@@ -213,10 +244,41 @@ module ticket_pools
             end else begin
               return_state <= RETURN_IDLE;
             end
+
+            // Down the chain again from its start
+            if (walk_deep) begin
+              walk_address <= chain_start[11:0];
+              walk_lap     <= chain_start[12];
+              return_state <= SHORTEN_READ;
+            end
           end else begin
             walk_address <= walked.line[11:0];
             walk_lap     <= walked.decided;
+            walk_first   <= 1'b0;
+            walk_deep    <= !walk_first;
             return_state <= RETURN_READ;
+          end
+        end
+
+        // Compression: the same three-cycle read, then a write of the entry
+        // with the root as its parent
+        SHORTEN_READ: if (!drain) return_state <= SHORTEN_WAIT;
+        SHORTEN_WAIT: return_state <= SHORTEN_EVALUATE;
+        SHORTEN_EVALUATE: begin
+          parent_address <= walked.line[11:0];
+          parent_lap     <= walked.decided;
+          still_out      <= 13'({walk_lap, walk_address} - oldest[pool]) < out_count;
+          if (walked.root || walked.lap != walk_lap || walk_address == root_address
+              || walked.line[11:0] == root_address)
+            return_state <= walk_resume ? RETURN_CHECK : RETURN_IDLE;
+          else
+            return_state <= SHORTEN_WRITE;
+        end
+        SHORTEN_WRITE: begin
+          if (!drain) begin
+            walk_address <= parent_address;
+            walk_lap     <= parent_lap;
+            return_state <= SHORTEN_READ;
           end
         end
         default: return_state <= RETURN_IDLE;

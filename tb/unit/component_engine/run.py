@@ -57,6 +57,9 @@ def read_cases(path):
         elif rest[:1] == ["blobs"] and len(rest) >= 2:
             case["source"] = ("blobs", int(rest[1]))
             rest = rest[2:]
+        elif rest[:1] == ["ladder"] and len(rest) >= 3:
+            case["source"] = ("ladder", (int(rest[1]), int(rest[2])))
+            rest = rest[3:]
         elif rest[:1] == ["murphi"] and len(rest) >= 2:
             case["source"] = ("murphi", rest[1])
             rest = rest[2:]
@@ -222,6 +225,38 @@ def murphi_page(name, height, page):
             out.write(chain_page.render(rows[y % len(rows)]))
 
 
+def ladder_rows(dots, blocks):
+    """Rows of a comb whose root is absorbed into one dot after another, each dot with a ticket of its own.
+
+    Teeth stand every eight columns below a bar. Each block has a line of teeth
+    alone, then a dot of 13 lines between every pair of teeth, so that each dot
+    is still open when its first line leaves the hold and takes a ticket, and
+    then a line of bridges,
+    each from a dot to the tooth on its right. The dot is left of the tooth, so
+    it survives, and the comb's ticket, then each dot's in turn, is joined to
+    the next. The chain of joined tickets grows by one for every dot, and its
+    root is the last ticket handed out.
+    """
+    width = 8 * dots
+    rows = [[(0, width)]]
+    teeth = [(8 * i, 8 * i) for i in range(dots + 1)]
+    for _ in range(blocks):
+        rows += [teeth] + [sorted(teeth + [(8 * i + 4, 8 * i + 4) for i in range(dots)])] * 13
+        rows.append([(0, 0)] + [(8 * i + 4, 8 * i + 8) for i in range(dots)])
+    return rows, teeth
+
+
+def write_ladder(page, height, dots, blocks):
+    rows, teeth = ladder_rows(dots, blocks)
+    if not 1 <= dots <= 638:
+        raise RunError("a ladder has 1 to 638 dots a block")
+    with open(page, "wb") as out:
+        out.write(b"P6\n%d %d\n255\n" % (5120, height))
+        for y in range(height):
+            runs = rows[y] if y < len(rows) else teeth
+            out.write(chain_page.render(runs))
+
+
 def make_page(case, folder):
     kind, name = case["source"]
     page = folder / "page.ppm"
@@ -235,6 +270,9 @@ def make_page(case, folder):
             out.write(b"P6\n%d %d\n255\n" % (5120, case["height"]))
             for y in range(case["height"]):
                 out.write(chain_page.render(rows[y % 8]))
+        return page
+    if kind == "ladder":
+        write_ladder(page, case["height"], *name)
         return page
     if kind in ("strokes", "combs"):
         run([sys.executable, str(HERE / "strokes.py"), "--height", str(case["height"]), "--out", str(page)]
