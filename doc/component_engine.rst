@@ -396,6 +396,19 @@ A walk that meets a parent whose lap differs from the one stored in the join
 stops there and returns the ticket, because that parent's old set was decided
 and returned, so its decision line passed the test already.
 
+A walk that ends at a root after more than one joined ticket goes down the
+same chain a second time, four cycles a ticket and one more for the write,
+and points each ticket on it that is still out directly at that root (path
+compression). Tickets behind ``oldest`` are left as they are, because their
+index can be handed out again while the second pass runs, and the fresh root
+written then must not be overwritten. A joined ticket that is out has no
+other writer, since joins and decisions write only roots and a hand-out only
+the ticket at ``next``. The chains of joined tickets come from merges in
+which the survivor is absorbed again later, as in a staircase, and without
+the second pass the return engine walked the whole chain for every ticket
+that returned and, while the oldest ticket's component stayed open, once
+every line. The chained case below shows both.
+
 Port B serves the layer builder: one request at a time is walked to its root,
 three cycles a step, and answered with the keep bit. When a page ends, port B
 first resolves the page's tickets still out into its verdict table (a done
@@ -408,6 +421,21 @@ a keep bit of 0, because no line that names it is read any more. After the
 walk, the page's lookups take three cycles in the verdict table, and its
 pool is free for the page two after. A page start waits while the walk of
 its pool runs, and page done waits for the walk of the page before.
+
+Because a chain ends at the first ticket already done, the walk follows and
+marks every ticket once, however the tickets were joined. A ticket costs 6
+cycles as a link of a chain (3 to follow it and 3 to mark it) and 5 as the
+start of one (the step to it, the read that finds it done or a root, and the
+mark), so the walk ends within 4,096 + 11 x 4,096 = 49,152 cycles of the
+page end. In the ladder case, 4,088 tickets out form one chain whose root
+was handed out last, which makes the first chain as long as it can be, and
+the walk takes 49,060 cycles (4,098 + 6 x 4,087 + 5 + 5 x 4,087).
+
+Lookups on port B do not shorten chains. Before the page-end walk, a lookup
+costs three cycles for every joined ticket between its ticket and the root.
+A chain that the return engine has not walked yet, for example one whose
+oldest ticket is younger than that of a component still open, is walked in
+full by every lookup that names it.
 
 In the engine's unit testbench (commit 6cfc06b) the walk of the report page
 (189 tickets out) takes 5,115 cycles and that of a full pool of 4,096 tickets
@@ -471,7 +499,7 @@ Per line the controller spends:
 ============================= =====================================================
 Step                          Cycles
 ============================= =====================================================
-1 returns                     about 10, plus 5 per ticket returned and 4 per hop
+1 returns                     about 10, plus 5 per ticket returned, 4 per hop and 5 per ticket shortened
 2 forced                      entries in the forced queue, usually 0
 3 scan                        touches + untouched upper runs + untouched lower runs
 4 closes                      0, they are PASS operations of the scan
@@ -568,6 +596,9 @@ late        short strokes, reader 1,200 lines 1,168  4,273        138         er
             behind
 behind      blobs, records held 40 lines      120    38           2           equal
 ending      blobs, records held at the end    120    38           2           equal
+ladder      ladder, 61 dots in 67 blocks,     1,012  22,692       34          equal
+            drained
+chained     ladder, 20 dots in 67 blocks      2,400  2,635        42          equal
 =========== ================================= ====== ============ =========== ==========
 
 The checkerboard needs 7,714 cycles on its worst line, 66% of the 11,664
@@ -580,8 +611,20 @@ In absorbed and reloaded the codes are held back while lines 11 to 18
 arrive, so the pattern's second repetition waits in the run FIFO and its
 operations reach the loop back to back (the worst work there is that wait).
 The figures come from ``make unit-engine`` at the commit that adds the
-chain, overrun, probe, absorbed and reloaded cases, and for the last three
-rows at the commit that adds them.
+chain, overrun, probe, absorbed and reloaded cases, and for the rows from
+late down at the commits that add them.
+
+The ladder is a comb whose ticket is joined to one dot after another, so its
+4,088 tickets form one chain (see Tickets for its walk of 49,060 cycles).
+Its bridge lines walk slot chains as the comb does, up to 22,692 cycles a
+line, so it is fed line by line (``drain``). Before the return engine
+shortened the chains it walked, the same lines needed up to 34,984 cycles,
+because the oldest ticket's chain was walked in full at every line. In
+chained the comb is forced at line 1,024, and its 1,340 joined tickets return
+from line 2,176 on, 128 a line. Without the second pass, line 2,176 needed
+490,762 cycles and the page ended with error 11 at line 2,221, and the broken
+copy no_return_shortcut checks that it still does. With it the line needs
+2,635 cycles.
 
 The testbench also checks the release. 2,000 cycles after ``release_line``
 passes a line, every ticket that the line's codes name must resolve to a
@@ -623,8 +666,9 @@ the return engine runs only in step 1 of a line.
 case to fail with the text given. Four disable what the assertions check and
 are caught by the assertions, eight plant the faults of the protocol model
 counterexamples (see the protocol models document) and are caught by the
-model comparison or the release checks, and one runs the overrun expectation
-on a page that does not overrun.
+model comparison or the release checks, one runs the overrun expectation
+on a page that does not overrun, and one turns off the return engine's second
+pass.
 
 Synthesized alone (Yosys ``synth_ecp5``) the engine takes 43 DP16KD, 8
 MULT18X18D, 7,682 LUT4, 885 CCU2C, 211 distributed RAM blocks and 8,215

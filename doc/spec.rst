@@ -393,9 +393,12 @@ never holds more pages than that.
 
 The walk clears the table's 4,096 done bits, and then follows each ticket
 still out to its root or to a ticket already marked done, and marks every
-ticket on that chain done with the verdict. A ticket is marked once, so the
-walk reads the union table at most ``n + 2 * 4,096`` times for ``n`` tickets
-out, and it takes at most 49,152 cycles (0.55 ms, 4.2 line periods). With
+ticket on that chain done with the verdict. A chain ends at the first ticket
+already done, so every ticket is followed and marked once, however long the
+chains of joined tickets are. The walk reads the union table at most
+``n + 2 * 4,096`` times for ``n`` tickets out, and it takes at most 49,152
+cycles (0.55 ms, 4.2 line periods), 4,096 to clear the done bits and at most
+11 for each ticket. With
 page valid low for four line periods between sheets, the page two after
 reaches the engine about seven line periods after a page ends (one line
 between two gaps, less the two lines that the window engine flushes at the
