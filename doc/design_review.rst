@@ -558,8 +558,9 @@ Review of the page-end walk
 ---------------------------
 
 The fix of T1 was reviewed from the requirements and the changed plan alone.
-The findings below are the reviewer's cases. They have not yet been worked
-through the RTL, and none is fixed.
+The findings below are the reviewer's cases. W1, W3 and W4 were then worked
+through the RTL, and the last two columns say what that showed. W2 has not
+been.
 
 .. list-table::
    :header-rows: 1
@@ -575,12 +576,22 @@ through the RTL, and none is fixed.
        24-line pages. The fifth page's walk writes the verdict table of page
        number modulo four that the first page still reads, and the first
        page's later runs resolve to the fifth page's decisions with no error.
-     - high, if the band takes a fifth page
-     - The band holds four pages, and a page that finds no free page entry
-       ends with error 4, which would keep the table from being reused but
-       is itself an error with a host that keeps up. Eight verdict tables and
-       a 3-bit page tag would remove both. Not checked against the RTL.
-     - none
+     - high
+     - Not fixed. In the RTL the fifth page finds page entry 0 still held by
+       the first and is refused by the band, but nothing else is told. The
+       engine starts it all the same and clears the done flag of verdict
+       table 0, so the first page's later lookups go to the union table,
+       whose pool the third and fifth pages have taken since. In five_pages
+       the front side's first page sent mask line 212 with a word of 0 where
+       the model has 0x000007F8, at 65.7 ms, with no error packet before it.
+       The refused page gets no record either, and the reader waits for its
+       sequence number. A fix needs the band model's rule for a full page
+       list (the page counted on the newest entry, and sent as a page start
+       and error 4), and the engine must neither clear nor walk the verdict
+       table of a page that the band refused. Eight page entries and verdict
+       tables would let this case pass, but pages of a few lines can still
+       fill any list, so the rule is needed all the same.
+     - Top-level case five_pages (make top-long), a listed miss
    * - W2
      - A soft reset of the side during a page-end walk stops the walk, and
        the page that ended gets neither its remaining lines nor an error.
@@ -595,15 +606,36 @@ through the RTL, and none is fixed.
        the union table makes every lookup of the walk follow the chain, so a
        walk can last several line periods and the next page waits.
      - medium
-     - Point joined tickets at their root when they are joined, or compress
-       during the walk, and state the bound with that rule.
-     - none; the longest walk measured was 4,993 cycles (short_docs)
+     - The walk's bound holds. A chain ends at the first ticket already
+       done, so the walk follows and marks every ticket once, at most 11
+       cycles a ticket and 49,152 cycles in all (specification, Tickets).
+       The case is real for the return engine, which walked the whole chain
+       for every ticket it returned, and once a line for the oldest ticket
+       while its component stayed open. A comb joined to 1,340 dots in turn
+       needed 490,762 cycles for the returns of line 2,176 and ended with
+       error 11. A return walk now goes down the chain a second time and
+       points every ticket on it that is still out at the root. Lookups of
+       the layer builder before a page end do not shorten chains, so a chain
+       that the return engine has not walked yet costs them three cycles a
+       hop (component engine document, Tickets).
+     - Engine cases ladder (4,088 tickets in one chain, root handed out last,
+       walk of 49,060 cycles) and chained (2,635 cycles on line 2,176, equal
+       to the model), and the broken copy no_return_shortcut
    * - W4
      - A page start that waits for a walk queues its runs, and a halftone
        page behind a full pool could fill the run FIFO and end with error 11.
      - low
-     - Gate only the page's first ticket, which comes no earlier than the
-       hold depth, not its start.
+     - Not fixed, and no test was built. Page done waits for the walk of the
+       page before, so a page start finds a walk of its own pool running only
+       after the page between ended with an error. Otherwise the wait falls
+       on the page done of the page between, and it lasts at most the rest of
+       one walk. The next page's runs queue behind it only when the engine is
+       more than about five line periods behind the scan at a page end,
+       because the page between and its two gaps of page valid low take at
+       least nine line periods and the walk at most 4.2. Only pages that
+       already break the line budget leave the engine that far behind
+       (component engine document, Cycle budget). Gating the first hand-out
+       of a page instead of its start would remove the wait.
      - none
    * - W5
      - Two more EBR a side bring the plan's count to 200 of 208.

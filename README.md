@@ -14,8 +14,11 @@ tickets now resolve into a verdict table at its page end (design review T1),
 which makes short documents at the rated rate come out whole. The unit
 testbenches, the CI list, short_docs and ticket_hold passed on it at 84747a7,
 and CI passed on a clean clone of eb12455, but that design has not been
-placed and routed. Later commits change only documents, run
-records, test lists and the coverage script.
+placed and routed. Commit 259b36c then made the ticket return engine shorten
+the chains of joined tickets that it walks (design review W3). The engine
+alone was placed out of context after it (runs/ooc, return engine with path compression), and the
+whole design was not placed and routed. The other later commits change only
+documents, run records, test lists and the coverage script.
 
 ## Release 1.0
 
@@ -63,7 +66,7 @@ hold check by 9 ps.
 | Photo bar on held-out pages | 0.327% on the second held-out set; 0.508% and 0.823% (bar 0.5%) on the third and fourth, with the values of the third and fourth attempts that also keep line art | each held-out set held a photo case that the tuning set did not; see known issue 34 |
 | Grade 8 release rule | setup met on four of four seeds; the committed seed misses the hold check by 9 ps at the command port's acknowledge synchronizer | the assumed skew of the hold check and a short path that came with the register answers' sequence bit; known issue 4 |
 | Grade 7 | not started | known issue 1 |
-| Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end) | known issues 10 and 11 |
+| Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end); a page that starts while the page four before is still read spoils that page's mask with no error and is lost itself (five_pages) | known issues 10, 11 and 12 |
 | Full-length runs in a release | the run needs about 7 hours and was left out of the release run | known issue 24 |
 | Soft reset while a page drains | the next page's sheet is lost with no record (soft_tail, a listed miss) | known issue 13 |
 
@@ -95,9 +98,11 @@ checker_end (known issue 11).
 
 The long list (tests/cases/top/long.txt, `make top-long`) has tall_rule,
 upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
-(pages of 200, 24, 200 and 24 lines at the rated rate, no stall) and
-ticket_reuse_page (tickets handed out twice within one 1,280-line page).
-Each passed at the commit that added it; short_docs and ticket_hold
+(pages of 200, 24, 200 and 24 lines at the rated rate, no stall),
+ticket_reuse_page (tickets handed out twice within one 1,280-line page) and
+five_pages (a 400-line page held to its end and four 24-line pages, design
+review W1), a listed miss (known issue 12).
+The others passed at the commit that added each; short_docs and ticket_hold
 passed again on the merged design at 84747a7, and short_docs failed on the
 design before the page-end walk (third page ended with error 4). They were
 not rerun on the final commit. tests/cases/top/tests.txt also has back_sdram_alone,
@@ -106,12 +111,12 @@ they were added, and netlist_smoke. The full-length run is in
 tests/cases/top/full.txt.
 
 Unit testbenches match the model bit for bit: the color unit and window
-engine (five register cases), the component engine (eighteen cases, among them
+engine (five register cases), the component engine (twenty cases, among them
 the checkerboard, a rule taller than 1,024 lines, ticket exhaustion, a find
 chain measured line by line, pages that must end with error 11 or error 4,
-records held back by the band and the patterns of the merge model's
-counterexamples, with thirteen broken copies of the engine that must each
-fail), the band buffer with the layer builder (fourteen cases with stalls,
+records held back by the band, the patterns of the merge model's
+counterexamples and a chain of 4,088 joined tickets, with fourteen broken
+copies of the engine that must each fail), the band buffer with the layer builder (fourteen cases with stalls,
 several pages, a saturated SDRAM and engine aborts in mid code line, three
 broken copies), a random-command test of the SDRAM controller on 20 seeds
 and at both ends of the read loop window and just outside each, and the
@@ -266,14 +271,29 @@ Each item says what is missing or weak and why. Figures name their run.
     cycle (checker_end, a listed miss). The specification's worst case of
     2,560 runs a line therefore cannot end a page.
 12. The page-end ticket walk of eb12455 (design review T1) makes short
-    documents come out whole, but its review found cases that are not yet
-    worked through the RTL (W1 to W4 in doc/design_review.rst): a fifth page
-    while a long page drains (the band holds four pages, so it ends with
-    error 4 although the host keeps up), a soft reset during a walk, a walk
-    made long by chains of joined tickets, and runs queued behind a page
-    start that waits for a walk. The walk's bound of 49,152 cycles is
-    reasoned, not measured (the longest seen was 4,993), and the band's
-    protocol model still has the old rule.
+    documents come out whole, but its review found four cases (W1 to W4 in
+    doc/design_review.rst). W1 is not fixed. When a page starts while the
+    page four before is still being read, the band refuses it at its start
+    but tells no other unit. The engine starts the page all the same and
+    clears the done flag of the verdict table that the older page still
+    reads, so that page's later runs resolve through a pool that newer pages
+    have taken, and its mask comes out wrong with no error. In five_pages (a
+    400-line page held to its end, then four 24-line pages, no stall) mask
+    line 212 of the first front page differs from the model. The refused
+    page gets no record, and the band's reader then waits for its sequence
+    number (read in the RTL). The band model's rule for a full page list
+    (the page counted and sent as a page start with error 4) is not in the
+    RTL. W2, a soft reset during a walk, has not been worked through. The
+    walk's bound of 49,152 cycles holds (49,060 in the engine's ladder case),
+    and the return engine now shortens the chains it walks, but the layer
+    builder's lookups before a page end still follow a chain of joined
+    tickets hop by hop until the return engine has walked it. Joins in a
+    staircase behind an older component that stays open, whose lines are
+    released before the page ends, could slow the reader until the band
+    fills (not built). W4 needs an engine about five line periods behind at
+    a page end and was not built. The band's protocol model still has the
+    old pool rule, and neither protocol model has the return engine's
+    second pass.
 13. A soft reset while one page of the side drains and the next is in the
     band ends the draining page with error 9, but the next page gets
     neither a page start nor an error, so its sheet is lost silently
@@ -381,7 +401,7 @@ Each item says what is missing or weak and why. Figures name their run.
     idle, but 1,295 s, 1,655 s and 1,702 s on clean clones of eb12455 and
     4790628 and in the release run, with other runs on the machine. The longest stages
     are the planted bugs (each rebuilding a simulator), the top-level list of
-    34 tests and the engine testbench with its thirteen broken copies, about
+    34 tests and the engine testbench with its fourteen broken copies, about
     17 to 24 minutes each side by side.
 
 **Quality**
