@@ -268,11 +268,13 @@ module ticket_pools
           parent_address <= walked.line[11:0];
           parent_lap     <= walked.decided;
           still_out      <= 13'({walk_lap, walk_address} - oldest[pool]) < out_count;
-          if (walked.root || walked.lap != walk_lap || walk_address == root_address
-              || walked.line[11:0] == root_address)
-            return_state <= walk_resume ? RETURN_CHECK : RETURN_IDLE;
-          else
+          if (!(walked.root || walked.lap != walk_lap || walk_address == root_address
+                || walked.line[11:0] == root_address))
             return_state <= SHORTEN_WRITE;
+          else if (walk_resume)
+            return_state <= RETURN_CHECK;
+          else
+            return_state <= RETURN_IDLE;
         end
         SHORTEN_WRITE: begin
           if (!drain) begin
