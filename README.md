@@ -15,10 +15,11 @@ which makes short documents at the rated rate come out whole. The unit
 testbenches, the CI list, short_docs and ticket_hold passed on it at 84747a7,
 and CI passed on a clean clone of eb12455, but that design has not been
 placed and routed. Commit 259b36c then made the ticket return engine shorten
-the chains of joined tickets that it walks (design review W3). The engine
-alone was placed out of context after it (runs/ooc, return engine with path compression), and the
-whole design was not placed and routed. The other later commits change only
-documents, run records, test lists and the coverage script.
+the chains of joined tickets that it walks (design review W3, runs/walk-review).
+The engine alone was placed out of context after it (runs/ooc, return engine
+with path compression), and the whole design was not placed and routed. The
+other later commits change only documents, run records, test lists and the
+coverage script.
 
 ## Release 1.0
 
@@ -101,8 +102,8 @@ upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
 (pages of 200, 24, 200 and 24 lines at the rated rate, no stall),
 ticket_reuse_page (tickets handed out twice within one 1,280-line page) and
 five_pages (a 400-line page held to its end and four 24-line pages, design
-review W1), a listed miss (known issue 12).
-The others passed at the commit that added each; short_docs and ticket_hold
+review W1), which is a listed miss (known issue 12). The others passed at
+the commit that added each; short_docs and ticket_hold
 passed again on the merged design at 84747a7, and short_docs failed on the
 design before the page-end walk (third page ended with error 4). They were
 not rerun on the final commit. tests/cases/top/tests.txt also has back_sdram_alone,
@@ -116,9 +117,9 @@ the checkerboard, a rule taller than 1,024 lines, ticket exhaustion, a find
 chain measured line by line, pages that must end with error 11 or error 4,
 records held back by the band, the patterns of the merge model's
 counterexamples and a chain of 4,088 joined tickets, with fourteen broken
-copies of the engine that must each fail), the band buffer with the layer builder (fourteen cases with stalls,
-several pages, a saturated SDRAM and engine aborts in mid code line, three
-broken copies), a random-command test of the SDRAM controller on 20 seeds
+copies of the engine that must each fail), the band buffer with the layer
+builder (fourteen cases with stalls, several pages, a saturated SDRAM and
+engine aborts in mid code line, three broken copies), a random-command test of the SDRAM controller on 20 seeds
 and at both ends of the read loop window and just outside each, and the
 receiver against its source pages (44 checks).
 
