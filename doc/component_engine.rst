@@ -690,4 +690,8 @@ grade 7 the worst path runs from S2 into the statistics table's read address.
 These figures are of the first version. With error 11 and the record-queue
 release the engine takes 7,834 LUT4 and 8,360 flip-flops, and the heap
 placer reaches 130.1, 124.8 and 131.6 MHz on seeds 1 to 3 at grade 8
-(runs/ooc, third round).
+(runs/ooc, third round). With the return engine's second pass (commit
+259b36c) it takes 8,154 LUT4, 1,037 CCU2C and 8,544 flip-flops, and the heap
+placer reaches 123.7, 128.8 and 123.8 MHz on seeds 1 to 3, against 123.5 and
+123.4 MHz on seeds 1 and 2 just before the change (runs/ooc, return engine
+with path compression).

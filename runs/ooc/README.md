@@ -271,3 +271,28 @@ and subtractions. None of the four critical paths passes through the vote:
 they start in the merge loop's ready queue and accumulator take and, on seed 2
 before, in the run FIFO. The spread between seeds is larger than the change.
 Seeds 3 and 4, the static placer and grade 7 were not run.
+
+## Return engine with path compression
+
+The component engine was synthesized alone at cff7fb6 (before) and at
+259b36c (the return engine's second pass, whose logic 0283554 keeps and only
+writes differently for Icarus), with `read_slang` of its twelve files and
+`synth_ecp5 -top component_engine`, then placed and routed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120
+--placer heap --timing-allow-fail`, two seeds side by side on a loaded
+machine and seed 3 of 259b36c afterwards. As before, the script stayed in
+the build folder.
+
+| Engine | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | LUT4 | CCU2C | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| cff7fb6 | 123.5 | 123.4 | not run | 7,864 | 1,024 | 8,500 | 46 | 9 |
+| 259b36c | 123.7 | 128.8 | 123.8 | 8,154 | 1,037 | 8,544 | 46 | 9 |
+
+The second pass costs 290 LUT4, 13 CCU2C and 44 flip-flops, part of which
+may be the spread between ABC runs (known issue 9). No critical path of
+259b36c passes through the ticket pools. Seed 1 ends in the controller, from
+`hold_first` into the operation queue's push, with 5.69 of its 8.08 ns in
+routing, and seed 2 in the vote, from the sampled voting block into
+`stroke_limit`, and seed 3 in the scan, from the run ring's block RAM into
+`ring_q`. All three seeds of 259b36c meet 120 MHz. Seed 3 of
+cff7fb6, seed 4, the static placer and grade 7 were not run.

@@ -110,3 +110,22 @@ of N. No test was built, and the rule was not changed.
 | `bash tb/top/run.sh five_pages` | cff7fb6 RTL | fail at 65.7 ms after 1,145 s, as above |
 | `python3 tb/unit/component_engine/run.py ladder chained` | cff7fb6 RTL | ladder equal (drained), chained error 11 |
 | `python3 tb/unit/component_engine/run.py` | 259b36c | 20 of 20 cases equal to the model or ending with their listed error |
+| `TOP_JOBS=2 bash tb/top/ci.sh` | 259b36c, from core_reset on 0283554 | 33 of 34 as listed (soft_tail and checker_end still failing as listed misses); xcheck did not build, because Icarus wants a cast for an enum taken from a conditional |
+| `bash tb/top/run.sh xcheck` | 0283554 | pass in 47 s |
+| `tb/top/ci.sh` on lint, registers, pages, stalls and clock_loss | 0283554 | 5 of 5 pass |
+| `make unit-engine` | 0283554 | 20 of 20 cases, 14 of 14 broken copies caught, no_return_shortcut by chained with error 11 at line 2,221 |
+| `make unit-band` | 0283554 | 14 of 14 cases, the eight read window runs as listed, 3 of 3 broken copies caught |
+| engine out of context, heap seeds 1 to 3 | 259b36c | see runs/ooc, return engine with path compression |
+
+CI ran with other work on the machine. The verilator model of the CI run was
+rebuilt at core_reset, when 0283554 landed, so the five tests before it were
+run again on that commit. five_pages was not run again after 259b36c,
+because the second pass does not touch the band or the verdict tables.
+
+## Not checked
+
+- The second pass is in neither protocol model, and the Icarus unit run of
+  the engine was not made.
+- The layer builder's lookups through a chain that the return engine has not
+  walked (W3) and the wait of W4 have no test.
+- `make synth` of the whole design and place and route were not run.
