@@ -119,8 +119,8 @@ of N. No test was built, and the rule was not changed.
 
 CI ran with other work on the machine. The verilator model of the CI run was
 rebuilt at core_reset, when 0283554 landed, so the five tests before it were
-run again on that commit. five_pages was not run again after 259b36c,
-because the second pass does not touch the band or the verdict tables.
+run again on that commit. five_pages run again on 0283554 stops at the same
+packet, word and time as on cff7fb6, so it is still a miss.
 
 ## Not checked
 
