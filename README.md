@@ -192,16 +192,13 @@ Each item says what is missing or weak and why. Figures name their run.
    page whose lines need 10,206 to 11,664 engine cycles ends with error 11
    at grade 7 and comes out whole at grade 8, because the finds are not
    bounded. None of the plan's tests exists yet.
-2. core_clk has little margin: the committed seed of the release run
-   reaches 91.5 MHz against 90, and seed 3 of the eighth run missed at 89.4
-   MHz. Both are limited by the front layer builder's background path, whose
-   odd-row stage and background write data sit about 45 rows apart
-   (runs/release-1.0, runs/pnr-eighth). The committed seed's limit in the
-   seventh run was the window engine's color line buffer, whose block RAM
-   output crosses the die before its read mux. The design of eb12455 (the
-   page-end ticket walk) has not been placed and routed, and neither has
-   the link writer's page count of 439c91f, which adds a few flops and a
-   3-bit adder behind the soft reset request.
+2. core_clk has a margin of 4 to 7%: 95.8, 93.9, 95.0 and 96.1 MHz against
+   90 in the second release run (runs/release-1.0-second), 91.5 MHz on the
+   committed seed of the first, and seed 3 of the eighth run missed at 89.4
+   MHz. The committed seed is limited by the front layer builder's
+   background path, from its odd-row stage through a multiplier to the
+   background write data, whose ends sit far apart (runs/release-1.0,
+   runs/pnr-eighth). PNR-NINTH
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region
@@ -213,20 +210,26 @@ Each item says what is missing or weak and why. Figures name their run.
    one. It also gives the global clock network no delay. The flow's own hold
    check (tools/pnr_hold.py, doc/interface.rst, Checks after place and
    route) replaces its count, but it assumes 0.30 ns of skew on a global
-   clock, a figure that no tool or document at hand gives. In the release
-   run seeds 1 and 2 miss it by 9 ps at one ft_clk register of the command
-   port's acknowledge synchronizer, reached through a carry cell and a LUT
-   (least arrival 0.773 ns), logic that came with the sequence bit on
-   register answers; seeds 3 and 4 meet it by 27 and 42 ps. So the release
-   rule is not met at ca2d9a7, and whether the path really fails depends on
-   the assumed skew. No fix was tried: the next step is to move that
-   register's input off the carry chain or give it a route of its own.
+   clock, a figure that no tool or document at hand gives, so every seed's
+   pass rests on that figure. The least slack of the second release run is
+   27 ps on seed 1, at a block RAM address input of the link's output queue
+   that its own counter feeds. In the first release run seeds 1 and 2 missed
+   by 9 ps at the command port's wait timer, whose inputs also read the
+   core's answer fields, so the check knew no launch clock for them and gave
+   them no launch clock delay. Commit cff7fb6 copies those fields into
+   ft_clk registers first, and the timer then has ft_clk alone as its launch
+   clock (runs/release-1.0-second). An input that several clocks reach is
+   still counted with no launch clock delay (38 ft_clk inputs on seed 1).
    Paths from and to pins are left to the I/O budgets, and paths between
    opposite clock edges get no half-period credit.
 5. The per-endpoint crossing check reads nextpnr's detailed report, which
    names only the first launch clock of a net. A register input that several
    clocks reach is therefore held to the smallest bound into its clock (378
-   such inputs on seed 1 of the sixth run). The edge clock to sensor clock
+   such inputs on seed 1 of the sixth run). Each path is also held to one
+   period of its launching clock since c37433c, which the second release
+   run's four seeds pass when checked again; before, a pointer launched on a
+   faster clock than its reader's was held only to the reader's period. The
+   edge clock to sensor clock
    transfer inside the IDDR71B gearboxes is timed by no tool; only its
    netlist boundary is checked (tools/divided_clock_check.py).
 6. The ECP5 I/O cell and flop delays in doc/io_budget.rst come from the
@@ -297,7 +300,12 @@ Each item says what is missing or weak and why. Figures name their run.
     fills (not built). W4 needs an engine about five line periods behind at
     a page end and was not built. The band's protocol model still has the
     old pool rule, and neither protocol model has the return engine's
-    second pass.
+    second pass. The band tags pages with a 3-bit sequence over four page
+    entries, so eight or more page starts while one page drains could alias
+    a refused page's codes to the draining page (read in the RTL, not
+    built). The engine case ladder also shows chains of absorbed slots
+    costing up to about 22,700 cycles on a line with only 61 dots a block,
+    the mechanism of item 10 on a milder page.
 13. At a soft reset, the link writer gives error 9 to the pages that its own
     count holds, the receiver's page starts that no page end or error has
     closed (design review D4 and W2). The count assumes that every page the
@@ -348,7 +356,11 @@ Each item says what is missing or weak and why. Figures name their run.
     initialized again (about 200 us after an SDRAM reset) ends with error 6.
     The host must read the lock and SDRAM-initialized bits before it lets a
     sheet start. A page start refused by the pixel FIFO after a core or soft
-    reset is retried for 15 sensor clocks only.
+    reset is retried for 15 sensor clocks only. The component engine takes
+    its voting settings when its controller takes the page start from the
+    run FIFO, later than the register table of doc/interface.rst says, so a
+    write shortly after a page start can still reach that page; the host
+    must change a side's settings only between sheets.
 20. A sensor clock that was never connected raises no lost-clock bit, and
     the power-on core reset does not set the core-restarted flag. After a
     core reset that meets a bridge reset, a side whose error 7 already went
