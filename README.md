@@ -68,7 +68,7 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 36 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 38 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
@@ -432,11 +432,12 @@ Each item says what is missing or weak and why. Figures name their run.
     simulation assertion, not in the data, because no case built like the
     engine holds a cut line's beat beside a line of the same number.
 33. CI took 925 s on a clean clone of 4d5e0e9 with the machine otherwise
-    idle, but 1,295 s, 1,655 s and 1,702 s on clean clones of eb12455 and
-    4790628 and in the release run, with other runs on the machine. The longest stages
-    are the planted bugs (each rebuilding a simulator), the top-level list of
-    36 tests and the engine testbench with its fourteen broken copies, about
-    17 to 24 minutes each side by side.
+    idle, 1,322 s on a clean clone of ddb6138 beside a place and route run,
+    and 57 minutes in the second release run, which ran every release item
+    at once. The longest stages are the planted bugs (each rebuilding a
+    simulator), the top-level list of 38 tests and the engine testbench with
+    its fourteen broken copies, 17 to 19 minutes each side by side on
+    ddb6138.
 
 **Quality**
 
