@@ -9,7 +9,16 @@ model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
 Unless a row names another run, the figures below come from the second
 release run, of commit cff7fb6, made with `make release` on a clean clone
-(runs/release-1.0-second). POST-RELEASE
+(runs/release-1.0-second). Three function fixes followed the release: the
+bridge domain keeps running while ref_clk is lost (design review D1), a soft
+reset gives error 9 to every started page of the side (D4 and W2), and the
+ticket return engine shortens the chains of joined tickets that it walks
+(W3). soft_tail, a listed miss at the release commit, now passes. The
+design with them, commit ddb6138, meets every clock and the hold check on
+four of four seeds, and so does its golden image (runs/pnr-ninth), and CI
+passed on a clean clone of it. The other release items were not run on that
+commit. Later commits change documents, run records and test lists, and the
+crossing check holds each path to its launching clock's period as well.
 
 ## Release 1.0
 
@@ -198,7 +207,10 @@ Each item says what is missing or weak and why. Figures name their run.
    MHz. The committed seed is limited by the front layer builder's
    background path, from its odd-row stage through a multiplier to the
    background write data, whose ends sit far apart (runs/release-1.0,
-   runs/pnr-eighth). PNR-NINTH
+   runs/pnr-eighth). On ddb6138 (runs/pnr-ninth) the seeds reach 95.6,
+   96.2, 94.7 and 97.0 MHz, and the committed seed is limited in the back
+   component engine, from the run FIFO's head tag through the ticket pools'
+   walk selection to the FIFO's read enable.
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region
