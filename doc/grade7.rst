@@ -53,7 +53,7 @@ Each unit was placed and routed alone with the heap placer, as at grade 8
 (runs/ooc and runs/ooc-band). As there, a unit closes when it reaches a
 third above its clock out of context, 120 MHz for ``core_clk``, because
 the full device takes much of that back. At grade 8 the units reached 120 to
-140 MHz alone and ``core_clk`` reached 91.5 to 94.8 MHz in the release run.
+140 MHz alone and ``core_clk`` reached 93.9 to 96.1 MHz in the second release run.
 The SDRAM domain was judged against 175 MHz and ``ft_clk`` against 133 MHz,
 the targets of the earlier band and link runs. The host link ran in a
 wrapper that puts its pin signals through fabric flops, on two seeds.
