@@ -42,6 +42,7 @@ module band_buffer
   input  logic [3:0]        eng_abort_code,
   output logic              band_abort,
   output logic [1:0][14:0]  read_line,
+  output logic [7:0]        page_refused,
 
   // Layer builder
   output logic              line_valid,
@@ -368,6 +369,7 @@ module band_buffer
 
   logic [3:0]  page_used;
   logic [3:0]  page_tag;
+  logic [29:0] page_number [4];
   logic [13:0] page_first [4];
   logic [13:0] page_second [4];
   logic [13:0] page_codes [4];
@@ -404,7 +406,7 @@ module band_buffer
   logic [15:0] record_read;
 
   // Sequence numbers of the streams (next page to start)
-  logic [2:0]  color_next_seq;
+  logic [31:0] color_next_seq;
   logic [2:0]  window_next_seq;
   logic [2:0]  engine_seq;
   logic [1:0]  engine_entry;
@@ -418,7 +420,8 @@ module band_buffer
 
   assign engine_seq   = parity_seq[eng_page_odd];
   assign engine_entry = engine_seq[1:0];
-  assign engine_valid = page_used[engine_entry] && page_tag[engine_entry] == engine_seq[2];
+  assign engine_valid = page_used[engine_entry] && page_tag[engine_entry] == engine_seq[2]
+                        && !page_refused[engine_seq];
 
   // Latest color page of each parity
   logic [1:0]  color_seq;
@@ -435,8 +438,11 @@ module band_buffer
     end
   end
 
-  assign read_line[0] = page_read[parity_entry[0]];
-  assign read_line[1] = page_read[parity_entry[1]];
+  // A refused page reads as a page with nothing read yet
+  logic [1:0] parity_refused;
+
+  assign read_line[0] = parity_refused[0] ? '0 : page_read[parity_entry[0]];
+  assign read_line[1] = parity_refused[1] ? '0 : page_read[parity_entry[1]];
 
   // --------------------------------------------------------------------------
   // Color writer
@@ -567,12 +573,18 @@ module band_buffer
       color_chunk_words   <= '0;
       color_chunk_address <= '0;
       color_next_seq      <= '0;
+      page_refused        <= '0;
+      parity_refused      <= '0;
     end else begin
+      // A page that finds its entry still held is refused. Only its sequence
+      // number is kept, and the reader sends it as a page start and error 4.
       if (color_valid && color_beat.kind == BEAT_PAGE_START) begin
         color_in_page  <= 1'b1;
         color_lost     <= page_used[color_next_seq[1:0]];
         color_entry    <= color_next_seq[1:0];
-        color_next_seq <= color_next_seq + 3'd1;
+        color_next_seq <= color_next_seq + 32'd1;
+        page_refused[color_next_seq[2:0]]   <= page_used[color_next_seq[1:0]];
+        parity_refused[color_next_seq[0]]   <= page_used[color_next_seq[1:0]];
         color_x        <= '0;
         color_x_first  <= 1'b1;
         color_x_last   <= 1'b0;
@@ -740,7 +752,8 @@ module band_buffer
         window_in_page     <= 1'b1;
         window_entry       <= window_next_seq[1:0];
         window_entry_valid <= page_used[window_next_seq[1:0]]
-                              && page_tag[window_next_seq[1:0]] == window_next_seq[2];
+                              && page_tag[window_next_seq[1:0]] == window_next_seq[2]
+                              && !page_refused[window_next_seq];
         window_slot        <= page_first[window_next_seq[1:0]];
         window_next_seq    <= window_next_seq + 3'd1;
         window_x           <= '0;
@@ -774,6 +787,15 @@ module band_buffer
         window_active <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // The engine takes a page's refused flag as the page start leaves its run
+  // FIFO, so the color stream must have started the page first
+  always_ff @(posedge clk) begin
+    if (window_valid && window_beat.kind == BEAT_PAGE_START && window_next_seq == color_next_seq[2:0])
+      $fatal(1, "assertion: window page start of sequence %0d before its color page start", window_next_seq);
+  end
+`endif
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) fg_stage (
     .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_push), .push_data(fg_next),
@@ -1368,6 +1390,13 @@ module band_buffer
   logic [3:0]  read_error;
   logic [13:0] read_error_lines;
 
+  // Whether the page of read_seq holds its entry, or was refused at its
+  // start. Both are registered, so the reader waits a cycle after each page.
+  logic        read_found;
+  logic        read_started;
+  logic        read_settled;
+  logic        read_lost;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       released       <= '0;
@@ -1380,7 +1409,13 @@ module band_buffer
       line_available <= 1'b0;
       line_last      <= 1'b0;
       page_complete  <= 1'b0;
+      read_found     <= 1'b0;
+      read_started   <= 1'b0;
+      read_settled   <= 1'b0;
     end else begin
+      read_found      <= page_used[read_entry] && page_number[read_entry] == read_seq[31:2];
+      read_started    <= color_next_seq != read_seq;
+      read_settled    <= read_state == READ_IDLE;
       read_release    <= page_done[read_entry] ? page_lines[read_entry] : page_release[read_entry];
       read_code_lines <= page_code_lines[read_entry];
       released        <= read_code_lines < read_release ? read_code_lines : read_release;
@@ -1502,10 +1537,13 @@ module band_buffer
 
       READ_ERROR: begin
         out_push = out_room;
-        out_data = {4'd8, 2'b00, read_error_lines, 12'd0, read_error};
+        if (read_lost)
+          out_data = {4'd8, 2'b00, 14'd0, 12'd0, 4'(ERR_STALL)};
+        else
+          out_data = {4'd8, 2'b00, read_error_lines, 12'd0, read_error};
       end
 
-      READ_FINISH: page_finish = 1'b1;
+      READ_FINISH: page_finish = !read_lost;
 
       default: ;
     endcase
@@ -1544,6 +1582,7 @@ module band_buffer
       look_bottom       <= '0;
       look_below        <= 1'b0;
       reader_on         <= '0;
+      read_lost         <= 1'b0;
     end else begin
       // Credit for read data in flight
       case ({reader_command_done, read_fifo_pop})
@@ -1571,12 +1610,19 @@ module band_buffer
 
       case (read_state)
         READ_IDLE: begin
-          if (page_used[read_entry] && page_tag[read_entry] == read_seq[2])
+          if (read_settled && read_found) begin
             read_state <= READ_PAGE_START;
+          end else if (read_settled && read_started) begin
+            read_lost  <= 1'b1;
+            read_state <= READ_PAGE_START;
+          end
         end
 
+        // A refused page owns no entry, so it goes straight to its error
         READ_PAGE_START: begin
-          if (out_push) begin
+          if (out_push && read_lost) begin
+            read_state <= READ_ERROR;
+          end else if (out_push) begin
             reader_on       <= 4'b0001 << read_entry;
             read_line_index <= '0;
             read_slot       <= page_first[read_entry];
@@ -1702,6 +1748,7 @@ module band_buffer
         READ_FINISH: begin
           reader_on  <= '0;
           look_valid <= 1'b0;
+          read_lost  <= 1'b0;
           read_seq   <= read_seq + 32'd1;
           read_state <= READ_IDLE;
         end
@@ -1849,6 +1896,7 @@ module band_buffer
         page_error_lines[e] <= '0;
         page_record_end[e]  <= '0;
         page_read[e]        <= '0;
+        page_number[e]      <= '0;
       end
     end else begin
       logic [10:0] freed;
@@ -1877,6 +1925,7 @@ module band_buffer
         if (color_start) begin
           page_used[color_next_seq[1:0]]        <= 1'b1;
           page_tag[color_next_seq[1:0]]         <= color_next_seq[2];
+          page_number[color_next_seq[1:0]]      <= color_next_seq[31:2];
           page_first[color_next_seq[1:0]]       <= alloc_slot;
           page_second[color_next_seq[1:0]]      <= next_slot(alloc_slot);
           page_codes[color_next_seq[1:0]]       <= alloc_slot + 14'(CODES_BLOCK);
@@ -1894,6 +1943,7 @@ module band_buffer
           abort_pending[color_next_seq[1:0]]    <= 1'b0;
         end else begin
           lost_page_event <= 1'b1;
+          stall_now = 1'b1;
         end
       end
 

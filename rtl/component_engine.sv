@@ -37,6 +37,7 @@ module component_engine
   output logic [3:0]        eng_abort_code,
   input  logic              band_abort,
   input  logic [1:0][14:0]  read_line,
+  input  logic [7:0]        page_refused,
 
   // Ticket resolution
   input  logic              tres_req_valid,
@@ -78,6 +79,8 @@ module component_engine
   logic        page_end;
   logic        pool_ready;
   logic        walk_busy;
+  logic [7:0]  refused_held;
+  logic        skipping;
 
   // ---------------------------------------------------------------------------
   // Runs
@@ -600,7 +603,10 @@ module component_engine
       peak_hold_runs   <= '0;
       label_index      <= '0;
       line_min_y0      <= '1;
+      refused_held     <= '0;
+      skipping         <= 1'b0;
     end else begin
+      refused_held     <= page_refused;
       clear            <= 1'b0;
       init_start       <= 1'b0;
       page_start       <= 1'b0;
@@ -650,9 +656,17 @@ module component_engine
             upper_ring       <= '0;
             forced_count     <= '0;
             forced_issued    <= '0;
+            // A page that the band refused is taken out of the run FIFO
+            // untouched. Its start would clear the done flag of a verdict
+            // table that an older page still reads.
             if (head_valid && head_kind == ENTRY_PAGE_START && pool_ready) begin
-              page_start <= 1'b1;
-              state      <= ST_LINE_WAIT;
+              if (refused_held[sequence_number[2:0]]) begin
+                skipping <= 1'b1;
+                state    <= ST_DROP;
+              end else begin
+                page_start <= 1'b1;
+                state      <= ST_LINE_WAIT;
+              end
             end
           end
 
@@ -799,12 +813,19 @@ module component_engine
             state           <= ST_INIT;
           end
 
-          // Take the rest of the aborted page out of the run FIFO
+          // Take the rest of an aborted or refused page out of the run FIFO
           ST_DROP: begin
             if (head_valid && (head_kind == ENTRY_PAGE_END || head_kind == ENTRY_PAGE_ABORT)) begin
-              state <= ST_ABORT;
+              skipping <= 1'b0;
+              if (skipping) begin
+                sequence_number <= sequence_number + 1'b1;
+                state           <= ST_IDLE;
+              end else begin
+                state <= ST_ABORT;
+              end
             end else if (!head_valid && !discarding && fifo_level == '0 && dropped_end) begin
-              state <= ST_ABORT;
+              skipping <= 1'b0;
+              state    <= ST_ABORT;
             end
           end
 

@@ -191,6 +191,7 @@ module side_pipeline
   logic [3:0]       eng_abort_code;
   logic             band_abort;
   logic [1:0][14:0] read_line;
+  logic [7:0]       page_refused;
   logic             tres_req_valid;
   logic             tres_req_ready;
   logic [1:0]       tres_page;
@@ -224,6 +225,7 @@ module side_pipeline
     .eng_abort_code  (eng_abort_code),
     .band_abort      (band_abort),
     .read_line       (read_line),
+    .page_refused    (page_refused),
     .tres_req_valid  (tres_req_valid),
     .tres_req_ready  (tres_req_ready),
     .tres_page       (tres_page),
@@ -277,6 +279,7 @@ module side_pipeline
     .eng_abort_code      (eng_abort_code),
     .band_abort          (band_abort),
     .read_line           (read_line),
+    .page_refused        (page_refused),
     .line_valid          (line_valid),
     .line_ready          (line_ready),
     .line_tag            (line_tag),

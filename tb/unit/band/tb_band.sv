@@ -128,7 +128,7 @@ module tb_band;
     .eng_abort_valid, .eng_abort_code(4'(ERR_STALL)), .band_abort, .read_line,
     .line_valid, .line_ready, .line_tag, .line_word, .line_done,
     .page_start, .page_start_odd, .sdram_initialized, .slots_in_use, .records_in_ring,
-    .band_full_event, .stall_event, .lost_page_event(), .color_line,
+    .band_full_event, .stall_event, .lost_page_event(), .page_refused(), .color_line,
     .page_finished, .page_finished_lines,
     .sdram_clk, .sdram_forward_clk(forward_clk), .sdram_rst_n,
     .sdram_clk_out, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,

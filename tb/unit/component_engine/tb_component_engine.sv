@@ -65,6 +65,7 @@ module tb_component_engine;
     .eng_abort_valid, .eng_abort_code,
     .band_abort     (1'b0),
     .read_line      ({read_line, read_line}),
+    .page_refused   (8'd0),
     .tres_req_valid,
     .tres_req_ready,
     .tres_page,
