@@ -422,6 +422,14 @@ walk, the page's lookups take three cycles in the verdict table, and its
 pool is free for the page two after. A page start waits while the walk of
 its pool runs, and page done waits for the walk of the page before.
 
+A page that the band refused at its start (``page_refused``, specification,
+Band buffer, Page list) is not started. The controller goes from ``ST_IDLE``
+to ``ST_DROP``, takes the page's entries out of the run FIFO up to its end or
+abort entry, counts its sequence number and returns to ``ST_IDLE`` without
+the table init of an abort. The ticket pools see no page start, so the done
+flag of verdict table ``n mod 4``, which the page four before still reads,
+stays set, and no walk follows.
+
 Because a chain ends at the first ticket already done, the walk follows and
 marks every ticket once, however the tickets were joined. A ticket costs 6
 cycles as a link of a chain (3 to follow it and 3 to mark it) and 5 as the

@@ -582,21 +582,23 @@ through the RTL, and the last two columns say what that showed.
        number modulo four that the first page still reads, and the first
        page's later runs resolve to the fifth page's decisions with no error.
      - high
-     - Not fixed. In the RTL the fifth page finds page entry 0 still held by
-       the first and is refused by the band, but nothing else is told. The
-       engine starts it all the same and clears the done flag of verdict
-       table 0, so the first page's later lookups go to the union table,
-       whose pool the third and fifth pages have taken since. In five_pages
-       the front side's first page sent mask line 212 with a word of 0 where
-       the model has 0x000007F8, at 65.7 ms, with no error packet before it.
-       The refused page gets no record either, and the reader waits for its
-       sequence number. A fix needs the band model's rule for a full page
-       list (the page counted on the newest entry, and sent as a page start
-       and error 4), and the engine must neither clear nor walk the verdict
-       table of a page that the band refused. Eight page entries and verdict
-       tables would let this case pass, but pages of a few lines can still
-       fill any list, so the rule is needed all the same.
-     - Top-level case five_pages (make top-long), a listed miss
+     - Fixed by the band model's rule for a full page list. Up to this fix
+       the fifth page was refused by the band alone. The engine started it
+       all the same and cleared the done flag of verdict table 0, so the
+       first page's later lookups went to the union table, whose pool the
+       third and fifth pages had taken since. In five_pages the front
+       side's first page sent mask line 212 with a word of 0 where the
+       model has 0x000007F8, at 65.7 ms, with no error packet before it.
+       Now the band flags the refused page by its sequence number, the
+       engine takes its runs out of the run FIFO without a page start or a
+       walk, and the band's reader, which finds pages by their full
+       sequence number, sends its page start and error 4 with 0 lines in
+       its turn (specification, Band buffer, Page list). Eight entries
+       would only move the limit, since pages of a few lines can fill any
+       list while a long page drains.
+     - Top-level cases five_pages (make top-long) and five_short (CI): the
+       fifth front page ends with error 4 and 0 lines, the only error
+       packet, and the other four pages are whole and equal to the model
    * - W2
      - A soft reset of the side during a page-end walk stops the walk, and
        the page that ended gets neither its remaining lines nor an error.

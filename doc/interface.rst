@@ -166,6 +166,16 @@ never sent can still end with an error packet, for example error 9 for a page
 that was in the band behind the open page at a soft reset. Such an error 9
 carries 0 lines and the page's own number, one above the page before.
 
+Each side's band holds at most four pages. A page that starts while the page
+four before it is still being sent is refused at its start, with no host
+stall needed (specification, Band buffer, Page list). The host then gets, in
+that page's place in the order, its page start packet and error 4 with 0
+lines, and the pages before and after it come out whole. For example, a
+400-line page beside a full-height rule drains for about 200 line periods,
+so with four 24-line pages four line periods apart behind it, the fifth page
+ends this way. The refusal counts in band register 15 (host-stall errors)
+and sets neither bit of band register 2.
+
 Output order
 ~~~~~~~~~~~~
 

@@ -45,6 +45,7 @@ eng_abort_valid         out     1               one-cycle pulse, the engine ende
 eng_abort_code          out     4               error code (ERR_STALL or ERR_OVERRUN)
 band_abort              in      1               one-cycle pulse, the band ended the engine's page
 read_line               in      2 x 15          per parity, lines of that page read by the layer builder
+page_refused            in      8               per sequence number modulo 8, the band refused the page
 ======================= ======= =============== ========================================================
 
 After ``eng_abort_valid`` or ``band_abort``, the engine drops the rest of the
@@ -63,6 +64,20 @@ so the first code of the next page comes at least that long after the cut.
 A record of the page that the band's arbiter was already moving when the
 page was aborted is written to the SDRAM but not counted in the ring,
 because the reader may have ended the page before the write completes.
+
+The band sets a page's ``page_refused`` bit at the page's color page start,
+a cycle before the window stream can start the same page, which a simulation
+assertion in the band checks. The engine registers the bits and reads the one
+of its own sequence number when the page start reaches the head of its run
+FIFO, at least three cycles after the window beat. For a refused page the
+engine gives the ticket pools no page start and walks nothing, takes the
+page's entries out of the run FIFO up to its end or abort, and counts its
+sequence number. The band's plane writer ignores the page, ``read_line`` of
+its parity reads 0 until the next page of that parity, and the band's reader
+sends its page start and error 4 when its turn comes. The bits are reused
+every eight pages, so the engine must not fall eight page starts behind the
+color stream. It is at most one page behind the window stream (see
+``parity_seq`` in the band).
 
 Records and codes travel on separate streams, so ``release_line`` stays below
 the bottom line of every record that the band has not yet taken, and page

@@ -217,7 +217,12 @@ state, and the others were open or stated in a way that fails.
   limit. A page that finds the list full ends at its start and is counted on
   the newest entry, and the layer builder sends a page start and error 4 for
   each page counted there. The pages set uses two entries and one counted
-  page.
+  page. The RTL keeps no count. It flags a refused page by its sequence
+  number, and the band's reader, which finds each page by its full sequence
+  number, sends the page start and error 4 for every number that holds no
+  entry once the color stream has started it. The engine skips the refused
+  page without a page start, so it clears and walks no verdict table. This
+  form of the rule is not modeled.
 * After an error clears the page that the layer builder is reading, it drops
   the line, waits for the answers of the lookups it has sent, and discards
   them. A ticket may be handed out again while such an answer is on its way.

@@ -389,7 +389,7 @@ and the layer builder resolves the rest of the page's tickets from that table.
 The pool is free for the page two after as soon as the walk ends, however
 long the page takes to leave the band. There is a verdict table for each of the band's
 four pages, indexed by the low two bits of the sequence number, and the band
-never holds more pages than that.
+never holds more pages than that (see Band buffer, Page list).
 
 The walk clears the table's 4,096 done bits, and then follows each ticket
 still out to its root or to a ticket already marked done, and marks every
@@ -478,7 +478,7 @@ Code         Cause                                              Seen by
 1 LOCK       receiver lost lock or realigned during a page      receiver
 2 LINE       a line shorter or longer than 5,120 pixels          receiver
 3 CLOCK      the sensor clock was lost during a page             core (monitor)
-4 STALL      band full, late ticket return                       band, engine
+4 STALL      band full, page list full, late ticket return       band, engine
 5 SENSOR_RST the sensor domain was reset during a page            core
 6 SDRAM_RST  the SDRAM domain was reset                          core
 7 LINK_RST   the bridge domain was reset with lines undelivered  host link
@@ -728,6 +728,27 @@ stall, which is a limit of this design.
 At a page end all open components are decided, and the page's lines drain as
 fast as the SDRAM and the host allow, while the next page is written.
 
+Page list
+~~~~~~~~~
+
+The band holds at most four pages. Page ``n`` takes entry ``n mod 4`` of the
+band's page table and keeps it until its last packet has gone to the layer
+builder, and the verdict table ``n mod 4`` is its own for the same time. A
+page that starts while its entry still holds an older page is refused at its
+start. The band writes nothing of it, the engine takes its runs out of the run
+FIFO without starting it, and no unit touches a table, pool or slot of another
+page. In its place in the page order the side sends the refused page's page
+start and error 4 with 0 lines, and the page after it starts clean. The older
+pages come out whole.
+
+For example, a 400-line page beside a rule drains for about 200 line periods
+after its end. Three 24-line pages four line periods apart are scanned
+meanwhile and wait in the band behind it, and the fifth page, which needs
+entry 0, starts while the first page is still being read. The fifth page ends
+with error 4 and the first four come out whole. The refusal needs no host
+stall, so pages of a few lines each behind a page that drains long can meet
+it. It counts as a host-stall error in the band's counter.
+
 A soft reset holds the band's core side but not the SDRAM controller, which
 finishes the read jobs that it has already taken, up to 512 words. The band
 drops every word that arrives with no read outstanding, so these words never
@@ -747,7 +768,7 @@ them out settled these rules, which the sections above rely on:
   has not yet taken, and page done waits for the page's last record as well
   as its last code, because records and codes travel on separate streams.
 * The band keeps a bounded list of pages. A page that finds the list full
-  ends at its start with the host-stall error.
+  ends at its start with the host-stall error (see Page list).
 * When the layer builder's current page ends with an error, it drops the
   line it is building and discards the answers of its ticket lookups still
   in flight. ``read_line`` of a parity is cleared when its pool drains or is

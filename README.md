@@ -58,7 +58,7 @@ run again, and the photo bar is missed.
 |---|---|---|
 | Photo bar on held-out pages | 0.327% on the second held-out set; 0.508% and 0.823% (bar 0.5%) on the third and fourth, with the values of the third and fourth attempts that also keep line art | each held-out set held a photo case that the tuning set did not; see known issue 34 |
 | Grade 7 | the whole design of cff7fb6 reaches core_clk 84.1 and 80.0 MHz against 90 on two seeds, and no unit reaches its out-of-context target; a plan is written (doc/grade7.rst) and reviewed, but not built | known issue 1 |
-| Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end); a page that starts while the page four before is still read spoils that page's mask with no error and is lost itself (five_pages) | known issues 10, 11 and 12 |
+| Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end) | known issues 10 and 11 |
 | Full-length runs in a release | the run needs about 7 hours and was left out of the release run | known issue 24 |
 
 ## Tests
@@ -68,7 +68,7 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 36 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 37 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
@@ -77,7 +77,9 @@ mid-line, R7), core_reset, soft_reset, soft_pulse (a soft reset bit cleared
 while error 9 waits for room), soft_tail (a soft reset while one page drains
 and the next is in the band, D4), soft_walk (a soft reset during the next
 page's page-end walk, W2), link_reset, link_reset_late, link_page_end,
-drain_error (R8), ticket_reuse (R3), too_long (error 10), the domain tests
+drain_error (R8), ticket_reuse (R3), too_long (error 10), five_short (a
+72-line page held to its end and four 4-line pages, whose fifth page finds
+the band's page list full and must end with error 4 and 0 lines), the domain tests
 core_alone, sdram_alone, front_sensor_alone and reference_alone (a reset of
 one domain alone in mid-page, with a register read and the next page in the
 first cycle after it ends), reference_lost (ref_clk stopped for good in
@@ -96,10 +98,11 @@ upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
 (pages of 200, 24, 200 and 24 lines at the rated rate, no stall),
 ticket_reuse_page (tickets handed out twice within one 1,280-line page) and
 five_pages (a 400-line page held to its end and four 24-line pages, design
-review W1), which is a listed miss (known issue 12). The others passed at
+review W1, whose fifth page must end with error 4 and 0 lines). The others passed at
 the commit that added each; short_docs and ticket_hold
 passed again on the merged design at 84747a7, and short_docs failed on the
-design before the page-end walk (third page ended with error 4). They were
+design before the page-end walk (third page ended with error 4). five_pages
+passes since the full page list rule (runs/five-pages). The others were
 not rerun on the final commit. tests/cases/top/tests.txt also has back_sdram_alone,
 front_sdram_alone, back_sensor_alone and back_clock_loss, which passed when
 they were added, and netlist_smoke. The full-length run is in
@@ -113,7 +116,7 @@ records held back by the band, the patterns of the merge model's
 counterexamples and a chain of 4,088 joined tickets, with fourteen broken
 copies of the engine that must each fail), the band buffer with the layer
 builder (fourteen cases with stalls, several pages, a saturated SDRAM and
-engine aborts in mid code line, three broken copies), a random-command test of the SDRAM controller on 20 seeds
+engine aborts in mid code line, four broken copies), a random-command test of the SDRAM controller on 20 seeds
 and at both ends of the read loop window and just outside each, and the
 receiver against its source pages (44 checks).
 
@@ -275,19 +278,23 @@ Each item says what is missing or weak and why. Figures name their run.
     cycle (checker_end, a listed miss). The specification's worst case of
     2,560 runs a line therefore cannot end a page.
 12. The page-end ticket walk of eb12455 (design review T1) makes short
-    documents come out whole, but its review found four cases (W1 to W4 in
-    doc/design_review.rst). W1 is not fixed. When a page starts while the
-    page four before is still being read, the band refuses it at its start
-    but tells no other unit. The engine starts the page all the same and
-    clears the done flag of the verdict table that the older page still
-    reads, so that page's later runs resolve through a pool that newer pages
-    have taken, and its mask comes out wrong with no error. In five_pages (a
-    400-line page held to its end, then four 24-line pages, no stall) mask
-    line 212 of the first front page differs from the model. The refused
-    page gets no record, and the band's reader then waits for its sequence
-    number (read in the RTL). The band model's rule for a full page list
-    (the page counted and sent as a page start with error 4) is not in the
-    RTL. W2, a soft reset during a walk, is fixed with design review D4. The
+    documents come out whole, and its review found four cases (W1 to W4 in
+    doc/design_review.rst). W1 is fixed by the full page list rule
+    (specification, Band buffer, Page list). The band holds four pages, so
+    a page that starts while the page four before is still being sent ends
+    at its start with error 4 and 0 lines, with no host stall. In five_pages
+    (a 400-line page held to its end, then four 24-line pages, no stall) the
+    fifth front page ends this way and the first four are whole. A user will
+    see this error on runs of short sheets behind one that drains long. We
+    did not build the alternative of holding the page back until an entry
+    frees. The refused page's own receiver errors are not reported, since
+    error 4 replaces them. The engine learns of a refusal from flags reused
+    every eight pages, which holds while it is fewer than eight page starts
+    behind the color stream. A simulation assertion checks only that each
+    flag is set before the window stream starts its page. Neither protocol
+    model has the RTL's form of the rule (a refused page found by its
+    sequence number), and no unit testbench refuses a page. W2, a soft
+    reset during a walk, is fixed with design review D4. The
     walk's bound of 49,152 cycles holds (49,060 in the engine's ladder case),
     and the return engine now shortens the chains it walks, but the layer
     builder's lookups before a page end still follow a chain of joined
@@ -424,7 +431,8 @@ Each item says what is missing or weak and why. Figures name their run.
     4790628 and in the release run, with other runs on the machine. The longest stages
     are the planted bugs (each rebuilding a simulator), the top-level list of
     36 tests and the engine testbench with its fourteen broken copies, about
-    17 to 24 minutes each side by side.
+    17 to 24 minutes each side by side. five_short has since made the list 37
+    tests, and it runs for about 200 s on its own.
 
 **Quality**
 
