@@ -598,7 +598,9 @@ through the RTL, and the last two columns say what that showed.
        list while a long page drains.
      - Top-level cases five_pages (make top-long) and five_short (CI): the
        fifth front page ends with error 4 and 0 lines, the only error
-       packet, and the other four pages are whole and equal to the model
+       packet, and the other four pages are whole and equal to the model.
+       Both pass on the RTL of 9da53e7, in 1,249 s and 201 s
+       (runs/five-pages).
    * - W2
      - A soft reset of the side during a page-end walk stops the walk, and
        the page that ended gets neither its remaining lines nor an error.

@@ -100,10 +100,10 @@ ticket_reuse_page (tickets handed out twice within one 1,280-line page) and
 five_pages (a 400-line page held to its end and four 24-line pages, design
 review W1, whose fifth page must end with error 4 and 0 lines). The others passed at
 the commit that added each; short_docs and ticket_hold
-passed again on the merged design at 84747a7, and short_docs failed on the
-design before the page-end walk (third page ended with error 4). five_pages
-passes since the full page list rule (runs/five-pages). The others were
-not rerun on the final commit. tests/cases/top/tests.txt also has back_sdram_alone,
+passed again on the merged design at 84747a7 and with the full page list
+rule at 79a85a4, and short_docs failed on the design before the page-end
+walk (third page ended with error 4). five_pages passes since the full page
+list rule (runs/five-pages). The others were not rerun on the final commit. tests/cases/top/tests.txt also has back_sdram_alone,
 front_sdram_alone, back_sensor_alone and back_clock_loss, which passed when
 they were added, and netlist_smoke. The full-length run is in
 tests/cases/top/full.txt.

@@ -51,6 +51,9 @@ is the same case on a 72-line page and four 4-line pages, for CI.
 | `bash tb/top/run.sh five_short` | 9da53e7 RTL | pass in 201 s: front pages 0 to 3 whole (72, 4, 4 and 4 lines), the fifth ends with error 4 after 0 lines |
 | `make unit-engine` | 9da53e7 | 20 of 20 cases equal or ending with their listed error, 14 of 14 broken copies caught |
 | `make unit-band` | 9da53e7 and the new broken copy | 14 of 14 cases, loop window runs as listed, 4 of 4 broken copies caught (color_start_uncounted by the new ordering assertion) |
+| `TOP_JOBS=2 bash tb/top/ci.sh` | 79a85a4 (RTL of 9da53e7) | 39 of 39 as listed, five_short pass in 241 s, checker_end still a listed miss |
+| `bash tb/top/run.sh short_docs` | 79a85a4 | pass in 1,063 s, all four pages of each side whole |
+| `bash tb/top/run.sh ticket_hold` | 79a85a4 | pass in 754 s, 3 of 3 front pages and 1 back page whole |
 
 From the passing five_pages log:
 
