@@ -68,7 +68,7 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 37 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 39 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
@@ -431,8 +431,8 @@ Each item says what is missing or weak and why. Figures name their run.
     4790628 and in the release run, with other runs on the machine. The longest stages
     are the planted bugs (each rebuilding a simulator), the top-level list of
     36 tests and the engine testbench with its fourteen broken copies, about
-    17 to 24 minutes each side by side. five_short has since made the list 37
-    tests, and it runs for about 200 s on its own.
+    17 to 24 minutes each side by side. The list now has 39 entries with
+    five_short, which ran for 241 s in CI at 79a85a4.
 
 **Quality**
 
