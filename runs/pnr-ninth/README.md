@@ -29,8 +29,8 @@ pad_enables: 4 of 4 routed designs pass
 
 The crossing check now also holds each path to one period of its launching
 clock (c37433c), and every seed passes it. The new crossing of the lost
-reference level into ft_clk (row 25) takes at most 0.78 ns on the committed
-seed against 10 ns.
+reference level into ft_clk (row 25) takes at most 0.91 to 0.94 ns on the
+four seeds against 10 ns.
 
 The committed seed's core_clk limit moved from the front layer builder to
 the back component engine: the run FIFO's head tag, through the ticket
