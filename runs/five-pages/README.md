@@ -55,6 +55,27 @@ is the same case on a 72-line page and four 4-line pages, for CI.
 | `bash tb/top/run.sh short_docs` | 79a85a4 | pass in 1,063 s, all four pages of each side whole |
 | `bash tb/top/run.sh ticket_hold` | 79a85a4 | pass in 754 s, 3 of 3 front pages and 1 back page whole |
 
+`make synth` of the whole design at 79a85a4 passes with the side check
+(42,155 LUT4, 5,241 CCU2C, 184 DP16KD, 82 MULT18, 4 PLL). It was not
+packed, placed or routed.
+
+The engine was timed out of context as in runs/ooc: `read_slang` of rtl/
+with `--top component_engine`, `synth_ecp5`, then `nextpnr-ecp5 --85k
+--package CABGA554 --speed 8 --out-of-context --freq 120 --placer heap
+--timing-allow-fail`. Seeds 1 and 2 ran side by side beside the whole-design
+synthesis and seed 3 after it. The script stayed in the build folder.
+
+| Engine | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | LUT4 | CCU2C | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| ddb6138 | not placed | not placed | not placed | 8,033 | 1,037 | 8,544 | 46 | 9 |
+| 9da53e7 | 124.5 | 125.1 | 124.3 | 7,936 | 1,037 | 8,553 | 46 | 9 |
+
+All three seeds meet 120 MHz. Each ends in the same place, the clock enable
+of the sampled voting block, reached from the run FIFO's overflow or head
+through `abort_now` and the controller's state, with about 6.5 of 8.0 ns in
+routing. No critical path passes through the refused flags. The 97 fewer
+LUT4 are within the spread between ABC runs (known issue 9).
+
 From the passing five_pages log:
 
     tb_top: side 0 page 0 complete, 400 lines, 821 packets checked
