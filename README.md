@@ -204,7 +204,12 @@ Each item says what is missing or weak and why. Figures name their run.
    output crosses the die before its read mux. The design of eb12455 (the
    page-end ticket walk) has not been placed and routed, and neither has
    the link writer's page count of 439c91f, which adds a few flops and a
-   3-bit adder behind the soft reset request.
+   3-bit adder behind the soft reset request. The full page list rule of
+   9da53e7 is not placed and routed either. It adds a gate to `read_line`,
+   which goes from band registers to the engine's late-return compare with
+   no flop between, and a 30-bit compare to the band reader's idle state.
+   The engine alone meets 120 MHz out of context on three seeds
+   (runs/five-pages).
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region
