@@ -213,7 +213,7 @@ Each item says what is missing or weak and why. Figures name their run.
    runs/pnr-eighth). On ddb6138 (runs/pnr-ninth) the seeds reach 95.6,
    96.2, 94.7 and 97.0 MHz, and the committed seed is limited in the back
    component engine, from the run FIFO's head tag through the ticket pools'
-   walk selection to the FIFO's read enable.
+   walk selection to the FIFO's read enable. PNR-TENTH
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region
