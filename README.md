@@ -9,16 +9,24 @@ model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
 Unless a row names another run, the figures below come from the second
 release run, of commit cff7fb6, made with `make release` on a clean clone
-(runs/release-1.0-second). Three function fixes followed the release: the
-bridge domain keeps running while ref_clk is lost (design review D1), a soft
-reset gives error 9 to every started page of the side (D4 and W2), and the
-ticket return engine shortens the chains of joined tickets that it walks
-(W3). soft_tail, a listed miss at the release commit, now passes. The
-design with them, commit ddb6138, meets every clock and the hold check on
-four of four seeds, and so does its golden image (runs/pnr-ninth), and CI
-passed on a clean clone of it. The other release items were not run on that
-commit. Later commits change documents, run records and test lists, and the
-crossing check holds each path to its launching clock's period as well.
+(runs/release-1.0-second). Four function fixes followed the release:
+
+- The bridge domain keeps running while ref_clk is lost (design review D1).
+- A soft reset gives error 9 to every started page of the side (D4 and W2).
+  soft_tail, a listed miss at the release commit, now passes.
+- The ticket return engine shortens the chains of joined tickets that it
+  walks (W3).
+- A page that finds its band page entry still held ends at its start with
+  error 4 and leaves the older page alone (W1). At the release commit such a
+  page spoiled the older page's mask with no error (five_pages,
+  runs/walk-review).
+
+The design with the first three, commit ddb6138, meets every clock and the
+hold check on four of four seeds, and so does its golden image
+(runs/pnr-ninth). PNR-TENTH-INTRO The other release items were not run
+after the release commit. Later commits change documents, run records and
+test lists, and the crossing check holds each path to its launching clock's
+period as well.
 
 ## Release 1.0
 
