@@ -23,7 +23,11 @@ release run, of commit cff7fb6, made with `make release` on a clean clone
 
 The design with the first three, commit ddb6138, meets every clock and the
 hold check on four of four seeds, and so does its golden image
-(runs/pnr-ninth). PNR-TENTH-INTRO The other release items were not run
+(runs/pnr-ninth). With the fourth fix as well (the RTL of d5e4c56), the
+committed seed misses core_clk at 88.9 MHz and seed 3 misses sdram_clk at
+131.9 MHz, while seeds 2 and 4 meet every clock and the hold check
+(runs/pnr-tenth), so the grade 8 release rule is not met at the head of
+main. CI passed on a clean clone of 4c8f591 in 1,244 s. The other release items were not run
 after the release commit. Later commits change documents, run records and
 test lists, and the crossing check holds each path to its launching clock's
 period as well.
@@ -221,7 +225,9 @@ Each item says what is missing or weak and why. Figures name their run.
    runs/pnr-eighth). On ddb6138 (runs/pnr-ninth) the seeds reach 95.6,
    96.2, 94.7 and 97.0 MHz, and the committed seed is limited in the back
    component engine, from the run FIFO's head tag through the ticket pools'
-   walk selection to the FIFO's read enable. PNR-TENTH
+   walk selection to the FIFO's read enable. With the full page list rule
+   (runs/pnr-tenth) seed 1 falls to 88.9 MHz, and the release rule is not
+   met at the head of main. Its limiting path was not read.
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region
