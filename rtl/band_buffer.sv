@@ -441,8 +441,16 @@ module band_buffer
   // A refused page reads as a page with nothing read yet
   logic [1:0] parity_refused;
 
-  assign read_line[0] = parity_refused[0] ? '0 : page_read[parity_entry[0]];
-  assign read_line[1] = parity_refused[1] ? '0 : page_read[parity_entry[1]];
+  // Registered, because the engine's late-return compare sits behind it. The
+  // engine sees the reader as if it were a cycle slower.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_line <= '0;
+    end else begin
+      read_line[0] <= parity_refused[0] ? '0 : page_read[parity_entry[0]];
+      read_line[1] <= parity_refused[1] ? '0 : page_read[parity_entry[1]];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Color writer
