@@ -24,13 +24,16 @@ release run, of commit cff7fb6, made with `make release` on a clean clone
 The design with the first three, commit ddb6138, meets every clock and the
 hold check on four of four seeds, and so does its golden image
 (runs/pnr-ninth). With the fourth fix as well (the RTL of d5e4c56), the
-committed seed misses core_clk at 88.9 MHz and seed 3 misses sdram_clk at
-131.9 MHz, while seeds 2 and 4 meet every clock and the hold check
-(runs/pnr-tenth), so the grade 8 release rule is not met at the head of
-main. CI passed on a clean clone of 4c8f591 in 1,244 s. The other release items were not run
-after the release commit. Later commits change documents, run records and
-test lists, and the crossing check holds each path to its launching clock's
-period as well.
+committed seed missed core_clk at 88.9 MHz (runs/pnr-tenth), on the front
+side's unregistered soft reset request into the host link. Commit eafa9c5
+registers the read line that the band gives the engine. With it, every clock
+and the hold check are met on four of four seeds, core_clk 99.1, 95.1, 92.4
+and 94.2 MHz (runs/pnr-eleventh), so the grade 8 release rule is met again.
+That register does not touch the tenth run's limiting path, so seed 1 passes
+on a changed placement, and known issue 2 keeps the path. The golden image's
+RTL has not changed since ddb6138. CI passed on a clean clone of eafa9c5 in
+1,236 s.
+The other release items were not run after the release commit.
 
 ## Release 1.0
 
@@ -226,8 +229,13 @@ Each item says what is missing or weak and why. Figures name their run.
    96.2, 94.7 and 97.0 MHz, and the committed seed is limited in the back
    component engine, from the run FIFO's head tag through the ticket pools'
    walk selection to the FIFO's read enable. With the full page list rule
-   (runs/pnr-tenth) seed 1 falls to 88.9 MHz, and the release rule is not
-   met at the head of main. Its limiting path was not read.
+   (runs/pnr-tenth) seed 1 fell to 88.9 MHz, limited by the front side's
+   soft reset request: the OR of nine register bits crosses into the host
+   link's side writer and runs through six more LUTs to the side queue's
+   write data, 9.10 ns of routing. That path is still unregistered. The next
+   commit registered the band's read line instead, on a guess made before the
+   path was read, and all four seeds meet again with core_clk at 99.1, 95.1,
+   92.4 and 94.2 MHz (runs/pnr-eleventh), seed 1 on a changed placement.
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region

@@ -21,3 +21,12 @@ pnr: NOT met
 ```
 
 Before the rule, at ddb6138 (runs/pnr-ninth), every seed met every clock and the hold check.
+
+## Limiting path, read later
+
+A repeat of this run on the same RTL gave seed 1 the same 88.9 MHz. Its
+core_clk path is the front side's soft reset request, the OR of nine
+register bits, which crosses into the host link's side writer and runs
+through six more LUTs to the side queue's write data (11.25 ns, 9.10 ns of it
+routing). The fix that followed (runs/pnr-eleventh) registered the band's
+read line instead, on a guess made before this path was read.
