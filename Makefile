@@ -6,7 +6,8 @@ MUTANT_JOBS ?= 2
 
 .PHONY: test model-build model-test pages-test pins-test docs-check pnr-check flash-test coverage-test \
         framing-test unit unit-pixel unit-engine unit-band unit-rx synth pack synth-golden pack-golden top-test \
-        top-long full-length mutants model quality pnr pnr-golden flash coverage netlist-smoke release clean
+        top-long full-length mutants model quality pnr pnr-golden flash coverage netlist-smoke release clean \
+        units units-test
 
 # CI checks, in the order of the README
 test:
@@ -100,6 +101,14 @@ synth-golden:
 
 pack-golden:
 	GOLDEN=1 bash flow/pack.sh $(BUILD)/synth-golden/guiro_mrc.json
+
+# Each unit alone against the baseline table; the check fails on a grown or unreadable count
+units:
+	bash flow/unit_table.sh $(BUILD)/units
+
+units-test:
+	! $(PYTHON) tools/unit_table.py --baseline tests/cases/units/baseline.csv tests/cases/units/grown.stat > /dev/null
+	! $(PYTHON) tools/unit_table.py tests/cases/units/empty.stat > /dev/null 2>&1
 
 # Planted bugs must each be caught
 mutants: model-build

@@ -12,8 +12,8 @@ run_stage() {
 }
 
 # The model is built once here, so that the parallel stages never build it at the same time
-quick=(docs-check pins-test pnr-check pages-test flash-test framing-test coverage-test model-test)
-parallel=(unit-pixel unit-engine unit-band unit-rx top-test mutants "synth pack" "synth-golden pack-golden")
+quick=(docs-check pins-test pnr-check pages-test flash-test framing-test coverage-test units-test model-test)
+parallel=(unit-pixel unit-engine unit-band unit-rx top-test mutants "synth pack" "synth-golden pack-golden" units)
 rm -f build/ci/*.status
 
 for stage in "${quick[@]}"; do
