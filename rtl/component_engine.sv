@@ -11,6 +11,9 @@ module component_engine
   import component_pkg::*;
 (
   input  logic              clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              loop_clk,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              rst_n,
 
   input  logic              window_valid,

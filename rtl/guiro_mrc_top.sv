@@ -64,6 +64,7 @@ module guiro_mrc_top
   // which gives each of them its frequency, so the edge clocks are kept as
   // nets of the top level although nothing here reads them.
   logic       core_clk;
+  logic       loop_clk;
   logic       sdram_clk;
   logic       sdram_clk_shift;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -99,6 +100,9 @@ module guiro_mrc_top
   logic       reference_stopped;
   logic       core_restarted;
   logic       restart_ack;
+
+  // The component engines' loop clock
+  assign loop_clk = core_clk;
 
   clock_reset clocks (
     .ref_clk           (ref_clk),
@@ -354,6 +358,7 @@ module guiro_mrc_top
   end else begin : g_sides
     side_pipeline #(.SIDE(1'b0), .BAND_SLOTS(BAND_SLOTS)) front (
       .clk             (core_clk),
+      .loop_clk        (loop_clk),
       .rst_n           (core_rst_n),
       .req             (req),
       .rsp             (front_rsp),
@@ -389,6 +394,7 @@ module guiro_mrc_top
 
     side_pipeline #(.SIDE(1'b1), .BAND_SLOTS(BAND_SLOTS)) back (
       .clk             (core_clk),
+      .loop_clk        (loop_clk),
       .rst_n           (core_rst_n),
       .req             (req),
       .rsp             (back_rsp),

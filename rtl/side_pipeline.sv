@@ -14,6 +14,7 @@ module side_pipeline
 ) (
   // Core domain
   input  logic        clk,
+  input  logic        loop_clk,
   input  logic        rst_n,
 
   input  reg_req_t    req,
@@ -202,6 +203,7 @@ module side_pipeline
 
   component_engine engine (
     .clk             (clk),
+    .loop_clk        (loop_clk),
     .rst_n           (unit_rst_n),
     .window_valid    (window_valid),
     .window          (window_beat),

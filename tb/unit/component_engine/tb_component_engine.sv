@@ -56,7 +56,7 @@ module tb_component_engine;
   assign counter_bits = page_counters;
 
   component_engine dut (
-    .clk, .rst_n,
+    .clk, .loop_clk(clk), .rst_n,
     .window_valid, .window, .vote_cfg, .vote_min_edge, .vote_max_edge, .vote_dot_pixels,
     .code_valid, .code_ready, .code_beat,
     .rec_valid, .rec_ready, .rec, .rec_page_odd,
