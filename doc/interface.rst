@@ -694,7 +694,7 @@ Every rule below follows from that.
    * - Soft reset bit set and cleared within one page
      - The side's units are held in reset from the first packet boundary of
        the side's link writer at which a soft reset bit of the side is set,
-       until one cycle after the last such bit is clear. While a bit is set no
+       until two cycles after the last such bit is clear. While a bit is set no
        new packet starts. If the bits are cleared before a boundary is
        reached, nothing is reset and the page goes on. Otherwise every page of
        the side that has started and not ended gets error 9, the rest of the
@@ -1329,12 +1329,24 @@ stops. A lost PLL lock asserts its domain's reset three ``ref_clk`` edges after
 Three resets inside the core domain act on part of it:
 
 - A side's units (but not its register blocks) are reset while its soft reset
-  is held. The hold is set at the first packet boundary of the side's link
-  writer after a soft reset bit of the side is set, and clears one
-  ``core_clk`` cycle after the last such bit is cleared. The flop that
-  passes the receiver's page starts to the link writer's count stays on the
-  core reset, so a page start taken in the cycle before the hold still
-  reaches the count.
+  is held. The OR of the side's soft reset bits is registered once, and
+  both the link writer and the hold see only that request. The hold is set
+  in the cycle after the first packet boundary of the writer at which the
+  request is up, and clears two ``core_clk`` cycles after the last bit is
+  cleared. The flop that passes the receiver's page starts to the link
+  writer's count stays on the core reset, so a page start taken in the
+  cycle before the hold still reaches the count.
+
+  The register costs one cycle at each end, and nothing that happens in
+  that cycle can tell it apart from a register write that reached the bus
+  one cycle later. When a bit is set, the writer can still start one more
+  packet, as it could have before a later write. When the last bit is
+  cleared, the units stay in reset one cycle longer, and a page start from
+  the receiver in that cycle is ignored as it would be in the cycle before.
+  The writer's quiet and the hold move together, so the units are still
+  reset only at a packet boundary and the owed error 9 packets are counted
+  from the same boundary. The request follows the bits cycle for cycle, so
+  even a bit set for a single cycle reaches the writer unchanged.
 - Each crossing FIFO between ``core_clk`` and ``sdram_clk`` resets both its
   sides from the AND of the core and SDRAM resets, each released through two
   flops of its own side (rows 19 and 20 of the crossing table).

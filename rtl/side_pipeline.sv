@@ -61,14 +61,22 @@ module side_pipeline
   logic       unit_rst_n;
   logic       soft_held;
 
-  assign soft_request = |soft_bits;
-  assign unit_rst_n   = rst_n && !soft_held;
+  assign unit_rst_n = rst_n && !soft_held;
 
+  // The request is registered, because the nine bits are spread over the
+  // side's register blocks and the link writer sits across the die. The hold
+  // and the writer's quiet both see the registered request, so the hold
+  // still begins in the cycle after quiet. The extra cycle is the same as a
+  // register write that reaches the bus one cycle later, which the
+  // asynchronous command handshake allows anyway.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      soft_held <= 1'b0;
-    else
-      soft_held <= soft_request && (quiet || soft_held);
+    if (!rst_n) begin
+      soft_request <= 1'b0;
+      soft_held    <= 1'b0;
+    end else begin
+      soft_request <= |soft_bits;
+      soft_held    <= soft_request && (quiet || soft_held);
+    end
   end
 
   // Receiver
