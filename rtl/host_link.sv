@@ -144,15 +144,40 @@ module host_link
       .read_running (fifo_running[s])
     );
 
-    // The block RAM's output is slow, so the scheduler sees each FIFO
-    // through a register slice, which a core reset empties with the FIFO
+    // The block RAM's clock to output takes two thirds of an ft_clk cycle,
+    // so its word goes straight into a register with nothing in between, the
+    // output register of the block RAM that Yosys does not map. Its enable
+    // comes from flops alone, because the slice behind it is ready whenever
+    // its skid entry is empty. A core reset empties both with the FIFO.
+    logic        stage_valid;
+    logic        stage_load;
+    logic        stage_ready;
+    logic [31:0] stage_word;
+
+    assign stage_load    = !stage_valid || stage_ready;
+    assign fifo_ready[s] = stage_load;
+
+    always_ff @(posedge ft_clk or negedge ft_rst_n) begin
+      if (!ft_rst_n)
+        stage_valid <= 1'b0;
+      else if (!fifo_running[s])
+        stage_valid <= 1'b0;
+      else if (stage_load)
+        stage_valid <= fifo_valid[s];
+    end
+
+    always_ff @(posedge ft_clk) begin
+      if (stage_load)
+        stage_word <= fifo_word[s];
+    end
+
     host_slice #(.WIDTH(32)) head (
       .clk       (ft_clk),
       .rst_n     (ft_rst_n),
       .flush     (!fifo_running[s]),
-      .in_valid  (fifo_valid[s]),
-      .in_ready  (fifo_ready[s]),
-      .in_data   (fifo_word[s]),
+      .in_valid  (stage_valid),
+      .in_ready  (stage_ready),
+      .in_data   (stage_word),
       .out_valid (head_valid[s]),
       .out_ready (head_ready[s]),
       .out_data  (head_word[s])

@@ -38,6 +38,8 @@ module host_side_writer
 );
 
   logic [10:0] remaining;
+  logic        remaining_zero;
+  logic        remaining_one;
   logic        dropping;
   logic        link_before;
   logic [1:0]  page;
@@ -77,7 +79,7 @@ module host_side_writer
   // are owed even if the request falls before the FIFO has room for them.
   // page_taken is a register in the side, so a page taken in the quiet cycle
   // shows a cycle later, and the count is moved once more then.
-  assign quiet         = remaining == '0 && !dropping && soft_request;
+  assign quiet         = remaining_zero && !dropping && soft_request;
   assign owing         = quiet || quiet_before;
   assign sending_error = (quiet && pages_open != '0) || errors_owed != '0;
   assign error_done    = sending_error && fifo_ready && error_step == 2'd2 && !(link_before && !link_up);
@@ -93,7 +95,7 @@ module host_side_writer
 
     if (dropping) begin
       in_ready = 1'b1;
-    end else if (remaining != '0) begin
+    end else if (!remaining_zero) begin
       fifo_valid = in_valid;
       in_ready   = fifo_ready;
     end else if (sending_error) begin
@@ -108,14 +110,22 @@ module host_side_writer
     end
   end
 
-  // Words left after this cycle
+  // Words left after this cycle. Whether none are left is kept in a flop of
+  // its own, worked out without the count's carry chain, because it picks
+  // the word that goes into the FIFO's block RAM.
   logic [10:0] remaining_next;
+  logic        word_taken;
+  logic        zero_next;
+
+  assign remaining_one = remaining == 11'd1;
+  assign word_taken    = !remaining_zero && in_valid && in_ready;
+  assign zero_next     = header_push ? header.length == '0 : remaining_zero || (remaining_one && word_taken);
 
   always_comb begin
     remaining_next = remaining;
     if (header_push)
       remaining_next = header.length;
-    else if (remaining != '0 && in_valid && in_ready)
+    else if (word_taken)
       remaining_next = remaining - 1'b1;
   end
 
@@ -146,6 +156,7 @@ module host_side_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining       <= '0;
+      remaining_zero  <= 1'b1;
       dropping        <= 1'b0;
       link_before     <= 1'b0;
       page            <= '0;
@@ -158,9 +169,10 @@ module host_side_writer
       packet_queued   <= header_push;
       soft_page_ended <= 1'b0;
       remaining       <= remaining_next;
+      remaining_zero  <= zero_next;
 
       // A link that drops under a packet takes the rest of the packet with it
-      if (remaining_next == '0)
+      if (zero_next)
         dropping <= 1'b0;
       else if (link_before && !link_up)
         dropping <= 1'b1;
