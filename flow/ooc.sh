@@ -39,7 +39,7 @@ for seed in $seeds; do
     fi
     for clock in $clocks; do
         name=${clock%%=*}
-        line=$(grep "Max frequency for clock '$name'" "$log" | tail -1)
+        line=$(grep -E "Max frequency for clock +'$name'" "$log" | tail -1 || true)
         [[ -n $line ]] || { echo "seed $seed: $name not timed"; continue; }
         echo "seed $seed: $name ${line#*: }"
     done
