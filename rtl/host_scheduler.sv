@@ -349,14 +349,6 @@ module host_scheduler
   assign cutting_mask = state == SIDE_BODY && body_kind == EVENT_MASK && !header_drop
                         && !(side_take && body_last);
 
-  // The line count less the cut mask line is worked out ahead, so that the
-  // cut only picks it and does not run through the subtraction's carry
-  logic [1:0][13:0] sched_lines_less;
-
-  for (genvar s = 0; s < 2; s++) begin : g_lines
-    assign sched_lines_less[s] = sched_lines[s] - 1'b1;
-  end
-
   // A restart packet with nothing after it already tells the host that the
   // link started again. A core restart that comes then, as after a lost
   // ref_clk whose core reset cut a side packet, sends no second sequence.
@@ -569,8 +561,7 @@ module host_scheduler
             error_lines[s] <= taken_open[s] ? taken_lines[s] : '0;
           end else if (!(error_due[s] && error_code[s] == 4'(ERR_LINK_RST))) begin
             error_page[s]  <= sched_open[s] ? sched_page[s] : sched_page[s] + 2'(sched_any[s]);
-            error_lines[s] <= !sched_open[s] ? '0
-                              : cutting_mask && side == 1'(s) ? sched_lines_less[s] : sched_lines[s];
+            error_lines[s] <= !sched_open[s] ? '0 : sched_lines[s] - 14'(cutting_mask && side == 1'(s));
           end
           sched_open[s]  <= 1'b0;
           sched_any[s]   <= 1'b0;
