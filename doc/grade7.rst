@@ -84,7 +84,11 @@ controller's stage register, 5.05 ns of clock to output and 1.75 ns of wire.
 The host link's ``core_clk`` ends in the side writer's remaining count, a
 carry chain, on its way into the queue's block RAM (8.5 ns, nine logic
 steps). Its ``ft_clk`` ends either in the scheduler's word cone or on the
-queue's block RAM output (5.25 ns) into the head register.
+queue's block RAM output (5.25 ns) into the head register. The link's cuts
+are now built and meet both targets on three seeds (runs/ooc-grade7-link).
+Yosys maps no DP16KD output register, so the queue's block RAM feeds a
+fabric register with no logic in between, and the scheduler's cone was left
+as it was because splitting it made ABC grow the link by up to 15% in LUT4.
 
 The component engine ends in two places. On seeds 1 and 3 it is the
 controller's hold write-out rule, from ``hold_first`` through the line table
@@ -112,9 +116,11 @@ band, core_clk     split the remaining push decisions from the page       a few 
                    table lookups and the arbiter grant
 band, sdram_clk    the write FIFO's block RAM with its output register,   a few LUT4
                    and the controller's command decision split
-host link          the queue's block RAM with its output register, the    a few LUT4
-                   scheduler's word cone and the side writer's count
-                   split
+host link          built: a fabric register straight behind each          3.1% LUT4, no block RAM
+                   queue's block RAM, and the side writer's empty count   (runs/ooc-grade7-link)
+                   in a flop of its own. ``core_clk`` reaches 139.9 to
+                   148.2 MHz and ``ft_clk`` 135.4 to 137.4 MHz on seeds
+                   1 to 3, ``ft_clk`` now limited in the command unit
 ================== ====================================================== =========================
 
 A DP16KD has its own output register (REGMODE OUTREG), which cuts the
