@@ -26,7 +26,13 @@ those figures are not directly comparable.
 | ft_clk | 133 | 131.6, 133.2, 135.5 | 135.4, 136.6, 137.4 |
 
 Both clocks meet their targets on all three seeds after the change, and
-flow/ooc.sh exits 0.
+flow/ooc.sh exits 0. The same two netlists routed at `--speed 8` (speed
+argument 8 of flow/ooc.sh) give:
+
+| Clock, grade 8 | Before, seeds 1 to 3 | After, seeds 1 to 3 |
+|---|---|---|
+| core_clk | 136.3, 141.3, 143.5 | 165.2, 167.8, 166.3 |
+| ft_clk | 149.6, 155.8, 151.7 | 166.9, 156.7, 163.4 |
 
 | synth_ecp5 | LUT4 | CCU2C | Flip-flops | DP16KD | DPR16X4 |
 |---|---|---|---|---|---|
@@ -120,8 +126,7 @@ cut_no_drop and reference_lost_hidden fail with their listed messages.
 
 ## Not run
 
-The whole design at either grade, seeds beyond 3, the link at grade 8, and
-the other units of `flow/unit_table.sh`, whose files did not change (only
+The whole design at either grade, seeds beyond 3, and the other units of `flow/unit_table.sh`, whose files did not change (only
 host_link was synthesized for the table). The output register's LUT4-free
 form was checked only in the netlist of the link, not in the flattened whole
 design.
