@@ -1,7 +1,7 @@
 // Clocks, domain resets, clock monitors and the core-restarted flag
 //
-// The four PLLs make the sensor edge clocks, core_clk and the two SDRAM
-// clocks. Everything else runs on ref_clk: a power-on counter, the monitors
+// The four PLLs make the sensor edge clocks, core_clk, loop_clk and the two
+// SDRAM clocks. Everything else runs on ref_clk: a power-on counter, the monitors
 // that count sclk and ft_clk edges in 1 us windows, the start-up of each
 // receiver's edge clock and divider, and one reset request per domain, which
 // is asserted at once in the target domain and released through two of its
@@ -20,6 +20,7 @@ module clock_reset (
 
   // Clocks
   output logic       core_clk,
+  output logic       loop_clk,
   output logic       sdram_clk,
   output logic       sdram_clk_shift,
   output logic       front_pll_clk,
@@ -152,6 +153,9 @@ module clock_reset (
     .CLKINTFB     ()
   );
 
+  // core_clk and loop_clk share the 630 MHz VCO, so 8 core_clk cycles and 7
+  // loop_clk cycles take exactly 88.9 ns and their rising edges meet once in
+  // that time. Every path between them still goes through a crossing.
   (* BEL = "X2/Y94/EHXPLL_LL" *)
   EHXPLLL #(
     .CLKI_DIV     (5),
@@ -159,6 +163,10 @@ module clock_reset (
     .CLKOP_DIV    (7),
     .CLKOP_CPHASE (6),
     .CLKOP_FPHASE (0),
+    .CLKOS_ENABLE ("ENABLED"),
+    .CLKOS_DIV    (8),
+    .CLKOS_CPHASE (7),
+    .CLKOS_FPHASE (0),
     .FEEDBK_PATH  ("CLKOP")
   ) core_pll (
     .CLKI         (ref_clk),
@@ -176,7 +184,7 @@ module clock_reset (
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (core_feedback),
-    .CLKOS        (),
+    .CLKOS        (loop_clk),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (core_lock),

@@ -101,9 +101,6 @@ module guiro_mrc_top
   logic       core_restarted;
   logic       restart_ack;
 
-  // The component engines' loop clock
-  assign loop_clk = core_clk;
-
   clock_reset clocks (
     .ref_clk           (ref_clk),
     .front_rx_clk      (front_rx_clk),
@@ -112,6 +109,7 @@ module guiro_mrc_top
     .front_sclk        (front_sclk),
     .back_sclk         (back_sclk),
     .core_clk          (core_clk),
+    .loop_clk          (loop_clk),
     .sdram_clk         (sdram_clk),
     .sdram_clk_shift   (sdram_clk_shift),
     .front_pll_clk     (front_pll_clk),

@@ -3,7 +3,9 @@
 
 // PLL: output periods follow the measured input period, and CLKOP (the
 // feedback output) rises with every CLKI_DIV-th input edge. Phase settings
-// count VCO cycles from CLKOx_DIV - 1, plus eighths of a VCO cycle.
+// count VCO cycles from CLKOx_DIV - 1, plus eighths of a VCO cycle. Every
+// output edge lies on one VCO grid, so outputs of unequal dividers keep
+// their phase to each other across input edges.
 module EHXPLLL #(
   parameter int    CLKI_DIV         = 1,
   parameter int    CLKFB_DIV        = 1,
@@ -70,6 +72,9 @@ module EHXPLLL #(
   localparam int  LOCK_PERIODS = 16;
   localparam real TOLERANCE    = 0.01;
 
+  // VCO cycles after which every output has run a whole number of periods
+  localparam int  VCO_WRAP = CLKOP_DIV * CLKOS_DIV * CLKOS2_DIV * CLKOS3_DIV;
+
   function automatic int feedback_divider();
     case (FEEDBK_PATH)
       "CLKOS", "INT_OS":   return CLKOS_DIV;
@@ -100,6 +105,7 @@ module EHXPLLL #(
   real reference_period = 0.0;
   real vco_period = 0.0;
   real last_reference = -1.0;
+  int  vco_offset = 0;
 
   assign REFCLK   = CLKI;
   assign INTLOCK  = LOCK;
@@ -128,9 +134,14 @@ module EHXPLLL #(
           end else begin
             stable = 0;
           end
+          // The grid starts at the first feedback edge. A later edge moves
+          // the anchor by whole feedback periods, which the offset takes
+          // back modulo a whole period of every output, so that a CLKOS of
+          // another divider keeps its phase to CLKOP.
+          vco_offset       = running ? (vco_offset + CLKFB_DIV * feedback_divider()) % VCO_WRAP : 0;
           reference_period = period;
           vco_period       = period / real'(CLKFB_DIV * feedback_divider());
-          anchor           = $realtime - feedback_phase() * vco_period;
+          anchor           = $realtime - (feedback_phase() + real'(vco_offset)) * vco_period;
           running          = 1'b1;
           LOCK             = stable >= LOCK_PERIODS;
         end
@@ -187,6 +198,8 @@ module EHXPLLL #(
   for (genvar n = 0; n < 4; n++) begin : g_output
     logic clock = 1'b0;
 
+    // An edge's time is taken from its count of half VCO cycles, so edges
+    // of two outputs that meet on the grid get exactly the same time
     initial begin : run
       real    half;
       real    first;
@@ -201,7 +214,7 @@ module EHXPLLL #(
           half  = vco_period * real'(divider_of(n)) / 2.0;
           first = anchor + phase_of(n) * vco_period;
           index = longint'($floor(($realtime - first) / half + 0.5)) + 1;
-          next  = first + real'(index) * half;
+          next  = first + real'(index * longint'(divider_of(n))) * (vco_period / 2.0);
           #(next - $realtime);
           if (running)
             clock = !index[0];
