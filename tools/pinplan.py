@@ -33,6 +33,7 @@ BANK_CONTENTS = {
 FREQUENCIES = [
     ("PORT", "ref_clk", 25.0),
     ("NET", "core_clk", 90.0),
+    ("NET", "loop_clk", 78.75),
     ("PORT", "front_rx_clk", 40.0),
     ("NET", "front_eclk", 140.0),
     ("NET", "front_sclk", 40.0),
@@ -328,7 +329,7 @@ def write_lpf(placement):
         "SYSCONFIG " + " ".join(f"{key}={value}" for key, value in SYSCONFIG) + ";",
     ]
     sections = [
-        ("Reference clock and core", ["ref_clk"], ["ref_clk", "core_clk", "osc_clk"]),
+        ("Reference clock and core", ["ref_clk"], ["ref_clk", "core_clk", "loop_clk", "osc_clk"]),
         ("Front sensor", ["front_rx_clk", "front_rx_data"], ["front_rx_clk", "front_eclk", "front_sclk"]),
         ("Back sensor", ["back_rx_clk", "back_rx_data"], ["back_rx_clk", "back_eclk", "back_sclk"]),
         ("SDRAM clocks", [], ["sdram_clk", "sdram_clk_shift"]),

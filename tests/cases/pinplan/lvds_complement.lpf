@@ -6,6 +6,7 @@ SYSCONFIG MASTER_SPI_PORT=DISABLE SLAVE_SPI_PORT=DISABLE SLAVE_PARALLEL_PORT=DIS
 # Reference clock and core
 FREQUENCY PORT "ref_clk" 25 MHz;
 FREQUENCY NET "core_clk" 90 MHz;
+FREQUENCY NET "loop_clk" 78.75 MHz;
 FREQUENCY NET "osc_clk" 11.2 MHz;
 LOCATE COMP "ref_clk"            SITE "W25";  IOBUF PORT "ref_clk"            IO_TYPE=LVCMOS33;
 
