@@ -1051,6 +1051,8 @@ front_sclk      40 MHz     CLKDIVF of front_eclk by 3.5 front receiver
 back_eclk       140 MHz    back_rx_clk into the UR PLL  back IDDR71B edge clock
 back_sclk       40 MHz     CLKDIVF of back_eclk by 3.5  back receiver
 core_clk        90 MHz     LL PLL from ref_clk          both pipelines, registers
+loop_clk        78.75 MHz  LL PLL CLKOS, same VCO       line work of both component
+                                                        engines
 sdram_clk       133.33 MHz LR PLL from ref_clk          both SDRAM controllers
 sdram_clk_shift 133.33 MHz LR PLL, 45 degrees early     forwarded SDRAM clock pins
 ft_clk          100 MHz    the bridge                   host link, flash transactions
@@ -1075,6 +1077,23 @@ The LR PLL also drives ``sdram_clk_shift`` from CLKOS, with the same divider
 of 5 at CPHASE 3 and FPHASE 3 against CLKOP's CPHASE 4. That is one VCO cycle
 earlier and three eighths of one later, a lead of 0.9375 ns (45 degrees).
 
+The LL PLL drives ``loop_clk`` from CLKOS, 630 MHz divided by 8 at CPHASE 7
+and FPHASE 0. Both of its outputs have their phase setting at the divider
+less one, so they start on the same VCO edge, and 8 ``core_clk`` periods and
+7 ``loop_clk`` periods both take 88.9 ns. Their rising edges meet once in
+that span, and between meetings the distance from an edge of one to the
+next edge of the other takes every multiple of the 1.59 ns VCO period. We do
+not time the two as related clocks. Every signal between them goes through
+a crossing of the table below. The top-level testbench checks in every test
+that its PLL model keeps both outputs on that grid (tb/top/loop_clock.svh).
+
+With ``loop_clk`` the design needs nine global clocks of the device's
+sixteen: ``ref_clk``, ``core_clk``, ``loop_clk``, ``sdram_clk``,
+``sdram_clk_shift``, ``ft_clk``, ``osc_clk`` and the two sensor clocks. The
+edge clocks run on the banks' edge clock trees. nextpnr promotes a clock to a
+global network only once it clocks registers, and the pack log of ``make
+pack`` names each one that it promotes ("promoting clock net").
+
 Clock crossings
 ~~~~~~~~~~~~~~~
 
@@ -1089,7 +1108,8 @@ clock either, so that a Gray-coded pointer or count never has two changes in
 flight. After place and route, the largest routed delay of each
 pair of clocks, and of every register input that the pair reaches, is held to
 the smallest bound of the rows that cover the pair, and a pair with a path but
-no row fails (see Checks after place and route below).
+no row fails (see Checks after place and route below). A "no path" row
+forbids a pair only when no other row bounds it.
 
 === ============================ ================ ====================== ====================
 #   Signals                      From, to         Structure              Bound
@@ -1128,7 +1148,50 @@ no row fails (see Checks after place and route below).
 23  reference clock lost flag    osc_clk, core    two-flop               1 core period
 24  bridge reset, link up        ft_clk, core     two-flop               1 core period
 25  reference clock lost         osc_clk, ft_clk  two-flop               1 ft_clk period
+26  front run entries and voting core, loop       async FIFO,            1 core period
+    settings                                      1,024 x 124
+27  front run codes              loop, core       async FIFO, 16 x 33    1 core period
+28  front records                loop, core       async FIFO, 16 x 257   1 core period
+29  front release line, page     loop, core       handshake              1 core period
+    done, engine abort
+30  front band abort, read lines core, loop       handshake              1 core period
+31  front walk request           loop, core       toggle, two-flop       1 core period
+32  front walk done              core, loop       toggle, two-flop       1 core period
+33  front union table entries,   loop, core       block RAM, one port    no path
+    with the keep bits                            on each clock
+34  back, as rows 26 to 33       as 26 to 33      as 26 to 33            as 26 to 33
+35  front engine reset           core, loop       async assert, two-flop 1 core period
+                                                  release
+36  back engine reset            core, loop       async assert, two-flop 1 core period
+                                                  release
+37  front page start with its    loop, core       toggle, two-flop, held 1 core period
+    page tag                                      data
+38  front overrun abort entry,   core, loop       in the run FIFO of 26  1 core period
+    error 11
+39  front page_refused flags     core, loop       two-flop               1 core period
+40  front page-end walk pool     loop, core       held with the walk     1 core period
+    values                                        request of 31
+41  back, as rows 37 to 40       as 37 to 40      as 37 to 40            as 37 to 40
 === ============================ ================ ====================== ====================
+
+Rows 26 to 41 carry the component engine's line work to ``loop_clk`` and
+back. Every one of them is bounded at one ``core_clk`` period (11.11 ns), the
+shorter of the two periods, because a Gray pointer that ``core_clk``
+launches, such as the run FIFO's write pointer, is safe only while the skew
+of its bits stays below that period. A row that names other rows (34 and 41)
+stands for the same pairs of clocks, structures and bounds on the back side.
+The page start reaches ``core_clk`` with its page tag, so that the layer
+builder's lookups clear the verdicts of the page that last had that tag
+(design review G9). An overrun is reported one entry early and travels as an
+abort entry with error 11 in the run FIFO's spare place, so the controller
+aborts in order with the runs (G10). The ``page_refused`` flags are set long
+before the engine reads them, and the pool values of a page-end walk are held
+from the walk request until its done toggle returns. The union table entries
+of row 33 have no timing path, because port A of the block RAM is written on
+``loop_clk`` and port B read on ``core_clk``. Their safety rests on the order
+of the release and walk handshakes instead (Grade 7, section Where the clock
+boundary lies). The "no path" of row 33 does not forbid the pair, which the
+other rows bound.
 
 The receivers' ``IDDR71B`` cells move data from the edge clock to the divided
 clock themselves. Row 18 is kept for the two SDRAM clocks, which are outputs
@@ -1249,7 +1312,13 @@ bridge       configuration, bridge clock lost while       sync to ft_clk
 ============ ============================================ ===========================
 
 Every reset is asserted asynchronously and released through two flops in its
-own clock. The effects of each reset alone are in the specification under
+own clock. ``loop_clk`` has no domain reset of its own. Each side's
+component engine is reset by the core reset or by that side's soft reset
+hold, and this engine reset is asserted in ``core_clk`` and ``loop_clk`` at
+once and released through two flops of each clock (crossings 35 and 36).
+The crossing FIFOs between the two clocks keep both their ports not ready
+until both sides are out of reset. A loss of the LL PLL's lock stops both
+clocks together and resets the core domain, and with it both engines. The effects of each reset alone are in the specification under
 Resets of one domain, and the watch of ``ref_clk`` under Lost reference
 clock. A lost ``ref_clk`` resets every domain but the bridge. The host
 link's restart count and page records, the bridge domain's hold register,
@@ -1277,8 +1346,9 @@ is that of the LPF.
 Besides the dividers, the PLLs set these phases. Each sensor PLL feeds back
 from CLKOP (CPHASE 3) and sends the edge clock from CLKOS with the same
 divider at CPHASE 4, one VCO cycle (1.79 ns, 90 degrees of 140 MHz) later, so
-that the gearboxes sample each bit near its middle. The core PLL has only
-CLKOP (CPHASE 6). Every PLL has ``FEEDBK_PATH`` CLKOP, and its ``RST``,
+that the gearboxes sample each bit near its middle. The core PLL feeds back
+from CLKOP (CPHASE 6) and drives ``loop_clk`` from CLKOS (divider 8, CPHASE
+7). Every PLL has ``FEEDBK_PATH`` CLKOP, and its ``RST``,
 ``STDBY`` and phase-step inputs are tied off, so a PLL relocks only by
 itself.
 
@@ -1293,7 +1363,8 @@ Domain       Held until                               Release after the cause ha
 ============ ======================================== ==============================================
 ref          the watch sees ``ref_clk``, power-on     2 ``ref_clk`` edges for the watch, then the
              count done                               power-on count of 16 ``ref_clk`` cycles
-core         LL PLL locked                            3 ``ref_clk`` edges, then 2 ``core_clk`` edges
+core         LL PLL locked                            3 ``ref_clk`` edges, then 2 ``core_clk`` edges,
+                                                      and 2 ``loop_clk`` edges for the engines
 sdram        LR PLL locked                            3 ``ref_clk`` edges, then 2 ``sdram_clk`` edges
                                                       in each band buffer, then 26,700 cycles
                                                       (200 us) of SDRAM initialization before the

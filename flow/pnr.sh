@@ -15,7 +15,8 @@ mkdir -p "$out"
 [[ -f $netlist ]] || { echo "pnr.sh: no netlist $netlist"; exit 1; }
 
 # The golden build has no receivers, so the LPF loses their edge and divided
-# clocks, as in flow/pack.sh, and the report does not ask for them
+# clocks, as in flow/pack.sh. The report asks for every clock of the LPF but
+# those, the SDRAM clocks and loop_clk, which clock no register there.
 report_options=()
 if [[ ${GOLDEN:-0} == 1 ]]; then
     lpf=$out/guiro_mrc.lpf

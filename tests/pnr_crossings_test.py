@@ -17,6 +17,7 @@ CASES = os.path.join(ROOT, "tests", "cases", "pnr")
 BAD_REPORTS = {
     "over_bound.json": "core_clk -> sdram_clk takes 7.79 ns, over its bound of 7.50 ns",
     "reverse_over.json": "core_clk -> front_sclk takes 12.00 ns, over its bound of 11.11 ns",
+    "loop_over.json": "core_clk -> loop_clk takes 12.00 ns, over its bound of 11.11 ns",
     "unlisted.json": "front_sclk -> back_sclk (3.20 ns) is not in the crossing table",
     "shifted.json": "sdram_clk_shift -> sdram_clk has a path of 1.40 ns, and the table allows none",
     "no_section.json": "no critical_paths section",
@@ -33,6 +34,7 @@ BAD_TABLES = {
     "no_table.rst": "no section 'Clock crossings'",
     "misaligned.rst": "does not fit the columns",
     "dangling.rst": "crossing 5: bound refers to row 3, which is not listed",
+    "dangling_copy.rst": "crossing 8: 'as 5 to 7' names rows that are not listed",
     "missing.rst": "cannot read",
 }
 
@@ -69,14 +71,25 @@ def run(*arguments):
 class CrossingTable(unittest.TestCase):
     def test_interface_table(self):
         crossings, periods = pnr_crossings.read_crossings()
-        self.assertEqual([crossing["number"] for crossing in crossings], [str(n) for n in range(1, 26)])
+        numbers = [crossing["number"] for crossing in crossings]
+        self.assertEqual(sorted(set(numbers), key=int), [str(n) for n in range(1, 42)])
         self.assertAlmostEqual(periods["sdram_clk"], 7.5, places=2)
+        self.assertAlmostEqual(periods["loop_clk"], 1000 / 78.75, places=3)
         by_number = {crossing["number"]: crossing for crossing in crossings}
         self.assertEqual((by_number["8"]["source"], by_number["8"]["structure"]), ("core_clk", "as 5 to 7"))
         self.assertEqual(by_number["16"]["source"], "each")
         self.assertEqual(by_number["18"]["source"], "sdram_clk_shift")
         self.assertEqual((by_number["24"]["source"], by_number["24"]["sink"]), ("ft_clk", "core_clk"))
         self.assertEqual((by_number["25"]["source"], by_number["25"]["sink"]), ("osc_clk", "ft_clk"))
+        self.assertEqual((by_number["26"]["source"], by_number["26"]["sink"]), ("core_clk", "loop_clk"))
+        self.assertEqual((by_number["37"]["source"], by_number["37"]["sink"]), ("loop_clk", "core_clk"))
+
+        # The back rows stand for the front rows that they name
+        back = [crossing for crossing in crossings if crossing["number"] == "34"]
+        self.assertEqual([crossing["copy_of"] for crossing in back], [str(n) for n in range(26, 34)])
+        self.assertEqual([crossing["bound"] for crossing in back][-1], "no path")
+        self.assertEqual([crossing["copy_of"] for crossing in crossings if crossing["number"] == "41"],
+                         ["37", "38", "39", "40"])
 
     def test_bounds(self):
         crossings, periods = pnr_crossings.read_crossings()
@@ -88,12 +101,21 @@ class CrossingTable(unittest.TestCase):
             ("sdram_clk_shift", "sdram_clk"): 0.0,
             ("osc_clk", "ref_clk"): 40.0,
             ("osc_clk", "core_clk"): 1000 / 90,
+            ("core_clk", "loop_clk"): 1000 / 90,
+            ("loop_clk", "core_clk"): 1000 / 90,
         }
         for (source, sink), expected in cases.items():
             bound, rows = pnr_crossings.pair_bound(source, sink, crossings, periods)
             self.assertAlmostEqual(bound, expected, places=2, msg=f"{source} -> {sink}")
             self.assertTrue(rows)
         self.assertEqual(pnr_crossings.pair_bound("front_sclk", "back_sclk", crossings, periods), (None, []))
+
+        # The union table's "no path" (rows 33 and 34) does not forbid a pair that other rows bound
+        bound, rows = pnr_crossings.pair_bound("loop_clk", "core_clk", crossings, periods)
+        self.assertIn("33", rows)
+        self.assertAlmostEqual(bound, 1000 / 90, places=2)
+        self.assertEqual(pnr_crossings.pair_bound("sdram_clk_shift", "sdram_clk", crossings, periods), (0.0, ["18"]))
+        self.assertEqual(pnr_crossings.pair_bound("loop_clk", "sdram_clk", crossings, periods), (None, []))
 
 
 class Reports(unittest.TestCase):
@@ -105,6 +127,13 @@ class Reports(unittest.TestCase):
         self.assertIn("- sdram_clk -> <async>: 6.40 ns", result.stdout)
         self.assertNotIn("| core_clk | core_clk |", result.stdout)
         self.assertIn("crossings: every pair within its bound", result.stdout)
+
+    def test_loop_within_bound(self):
+        result = run(os.path.join(CASES, "loop_within.json"))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("| core_clk | loop_clk | 26, 27, 28, 29, 30, 32, 34, 35, 36, 38, 39, 41 | 11.11 | 10.90 |", result.stdout)
+        self.assertIn("| loop_clk | core_clk | 26, 27, 28, 29, 30, 31, 33, 34, 37, 40, 41 | 11.11 | 11.00 |",
+                      result.stdout)
 
     def test_bad_reports(self):
         for name, message in BAD_REPORTS.items():
@@ -211,6 +240,19 @@ class PlaceAndRouteSummary(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("| hold violations | 0 | none printed | 1 |", result.stdout)
         self.assertIn("Seeds meeting every clock and hold: seed1\n", result.stdout)
+
+    def test_loop_clock_missed(self):
+        result = self.summary("seed1", "seed6")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("| loop_clk | 78.75 | 101.5 PASS | 76.2 FAIL |", result.stdout)
+        self.assertIn("Seeds meeting every clock and hold: seed1\n", result.stdout)
+        self.assertIn("pnr: NOT met", result.stdout)
+
+    def test_loop_clock_missing(self):
+        result = self.summary("seed1", "seed7")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("| loop_clk | 78.75 | 101.5 PASS | missing |", result.stdout)
+        self.assertIn("pnr: NOT met", result.stdout)
 
     def test_hold_not_checked(self):
         result = self.summary("seed1", "seed4")

@@ -39,6 +39,7 @@ route late_capture $designs/one_clock.lpf || failures=$((failures + 1))
 route late_launch $designs/one_clock.lpf || failures=$((failures + 1))
 route gated_capture $designs/gated_capture.lpf || failures=$((failures + 1))
 route two_clocks $designs/two_clocks.lpf || failures=$((failures + 1))
+route pll_outputs $designs/pll_outputs.lpf || failures=$((failures + 1))
 
 # nextpnr's own verdicts are shown, not required: it misses the first and flags the second, which has none
 for name in late_capture late_launch gated_capture; do
@@ -61,8 +62,17 @@ expect 1 "two clocks over a 2 ns bound" \
     python3 tools/pnr_crossings.py --interface $designs/two_clocks_tight.rst "$work/two_clocks/report.json" \
     --latency "$work/two_clocks/clock_latency.json"
 
+# Two outputs of one PLL are separate roots, so the hold check leaves their
+# paths to the crossing table, which must pass them
+expect 0 "two PLL outputs pass hold, their paths left to the crossing table" \
+    bash -c "python3 tools/pnr_hold.py $work/pll_outputs/report.json $work/pll_outputs/clock_latency.json \
+             | grep -E '^[1-9][0-9]* endpoints launched from an unrelated clock'"
+expect 0 "two PLL outputs within their crossing table" \
+    python3 tools/pnr_crossings.py --interface $designs/pll_outputs.rst "$work/pll_outputs/report.json" \
+    --latency "$work/pll_outputs/clock_latency.json"
+
 if (( failures )); then
     echo "pnr_small: $failures FAILED"
     exit 1
 fi
-echo "pnr_small: 6 cases passed"
+echo "pnr_small: 8 cases passed"

@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 INTERFACE = ROOT / "doc" / "interface.rst"
 
 # Short clock names used in the crossing table
-ALIASES = {"core": "core_clk", "sdram": "sdram_clk", "ref": "ref_clk", "shifted": "sdram_clk_shift"}
+ALIASES = {"core": "core_clk", "loop": "loop_clk", "sdram": "sdram_clk", "ref": "ref_clk", "shifted": "sdram_clk_shift"}
 ANY_CLOCK = "each"
 
 # A FIFO or a handshake also has a path back, the read pointer or the acknowledge
@@ -96,8 +96,13 @@ def read_crossings(path=INTERFACE):
     except ValueError:
         raise CheckError(f"crossing table: header {header} lacks '#', 'From, to', 'Structure' or 'Bound'")
     crossings = []
+    copies = []
     for row in rows:
         number = row[columns["#"]]
+        # A row such as "back, as rows 26 to 33" stands for the pairs, structures and bounds of those rows
+        if re.fullmatch(r"as \d+( to \d+)?", row[columns["From, to"]]):
+            copies.append((number, row[columns["From, to"]]))
+            continue
         ends = [part.strip() for part in row[columns["From, to"]].split(",")]
         if len(ends) != 2:
             raise CheckError(f"crossing {number}: '{row[columns['From, to']]}' is not 'from, to'")
@@ -107,7 +112,15 @@ def read_crossings(path=INTERFACE):
             "sink": clock_of(ends[1], periods, f"crossing {number}"),
             "structure": row[columns["Structure"]],
             "bound": row[columns["Bound"]],
+            "copy_of": None,
         })
+    for number, text in copies:
+        first, last = (int(value) for value in (re.findall(r"\d+", text) * 2)[:2])
+        found = [crossing for crossing in crossings if crossing["number"].isdigit()
+                 and first <= int(crossing["number"]) <= last and crossing["copy_of"] is None]
+        if len(found) != last - first + 1:
+            raise CheckError(f"crossing {number}: '{text}' names rows that are not listed")
+        crossings += [{**crossing, "number": number, "copy_of": crossing["number"]} for crossing in found]
     if not crossings:
         raise CheckError("crossing table has no rows")
 
@@ -146,8 +159,11 @@ def covers(end, clock):
 
 
 def pair_bound(source, sink, crossings, periods):
-    """Smallest bound of any row that covers the pair, with the rows used; None when no row does."""
+    """Smallest bound of any row that covers the pair, with the rows used; None when no row does.
+
+    A "no path" row gives 0, which forbids the pair, only when no other row bounds it."""
     bound = None
+    forbidden = False
     rows = []
     for crossing in crossings:
         candidates = []
@@ -158,13 +174,20 @@ def pair_bound(source, sink, crossings, periods):
             forward = bound_of(crossing, source, periods)
             candidates.append(forward if not forward else periods[sink])
         for candidate in candidates:
-            rows.append(crossing["number"])
+            if crossing["number"] not in rows:
+                rows.append(crossing["number"])
+            if candidate == 0.0:
+                forbidden = True
+                continue
             if candidate:
                 # A Gray pointer may change only one bit in flight, so no
                 # path is allowed more than one period of its launching clock
                 candidate = min(candidate, periods.get(source, candidate))
             if candidate is not None:
                 bound = candidate if bound is None else min(bound, candidate)
+    if bound is None and forbidden:
+        bound = 0.0
+    rows.sort(key=lambda number: int(number) if number.isdigit() else 0)
     if rows and bound is None:
         raise CheckError(f"{source} -> {sink}: rows {', '.join(rows)} give no bound of their own")
     return bound, rows

@@ -11,7 +11,7 @@ import pnr_hold
 
 # Every clock that must be reported, with its target in MHz
 CLOCKS = {
-    "core_clk": 90.0, "sdram_clk": 133.33, "sdram_clk_shift": 133.33, "ft_clk": 100.0,
+    "core_clk": 90.0, "loop_clk": 78.75, "sdram_clk": 133.33, "sdram_clk_shift": 133.33, "ft_clk": 100.0,
     "ref_clk": 25.0, "front_sclk": 40.0, "back_sclk": 40.0,
 }
 FREQUENCY = re.compile(r"Max frequency for clock\s+'(?:posedge |negedge )?([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
@@ -93,10 +93,10 @@ def main():
     parser.add_argument("runs", nargs="+")
     parser.add_argument("--speed", default="8")
     parser.add_argument("--golden", action="store_true",
-                        help="the golden build, whose sensor and SDRAM clocks clock no register")
+                        help="the golden build, whose sensor, SDRAM and loop clocks clock no register")
     arguments = parser.parse_args()
     if arguments.golden:
-        for name in ("sdram_clk", "sdram_clk_shift", "front_sclk", "back_sclk"):
+        for name in ("loop_clk", "sdram_clk", "sdram_clk_shift", "front_sclk", "back_sclk"):
             del CLOCKS[name]
     runs = [read_run(Path(folder)) for folder in arguments.runs]
     for run in runs:
