@@ -56,15 +56,20 @@ mkdir -p "$work"
 
 # Register files: the test's file holds front-side addresses, and the back
 # side gets the same writes one block group higher (0x1Bx becomes 0x2Bx)
+side_regs() {
+    local file=$1 label=$2
+    grep -v -E '^\s*(#|$)' "$file" | sed 's/#.*//' | while read -r command address data; do
+        # A decimal address such as 0280 must not be read as octal
+        [[ $address == 0[xX]* ]] || address=10#$address
+        [[ $label == back ]] && address=$(( address + 0x100 ))
+        printf '%s 0x%03X %s\n' "$command" $(( address )) "$data"
+    done
+}
 : > "$work/front.regs"
 : > "$work/back.regs"
 if [[ -n "$regs" ]]; then
-    grep -v -E '^\s*(#|$)' "$regs" | sed 's/#.*//' > "$work/front.regs"
-    while read -r command address data; do
-        # A decimal address such as 0280 must not be read as octal
-        [[ $address == 0[xX]* ]] || address=10#$address
-        printf '%s 0x%03X %s\n' "$command" $(( address + 0x100 )) "$data"
-    done < "$work/front.regs" > "$work/back.regs"
+    side_regs "$regs" front > "$work/front.regs"
+    side_regs "$regs" back > "$work/back.regs"
 fi
 cat "$work/front.regs" "$work/back.regs" > "$work/regs.txt"
 
@@ -87,9 +92,18 @@ side_pages() {
     local index=0
     : > "$work/$label.list"
     : > "$work/$label.bin"
+    cp "$work/$label.regs" "$work/${label}_settings.regs"
     for page in "$@"; do
-        IFS=: read -r page_name lines sequence top <<< "$page"
+        IFS=: read -r page_name lines sequence top page_regs <<< "$page"
         sequence=${sequence:-$index}
+        # A page's own register file is written by the testbench ahead of
+        # that page and stays in force for the pages after it
+        if [[ -n $page_regs ]]; then
+            [[ -f tests/cases/top/$page_regs ]] || { echo "run.sh: missing register file tests/cases/top/$page_regs"; exit 1; }
+            side_regs "tests/cases/top/$page_regs" "$label" > "$work/${label}_$index.page.regs"
+            cp "$work/${label}_settings.regs" "$work/${label}_${index}_before.regs"
+            cat "$work/${label}_$index.page.regs" >> "$work/${label}_settings.regs"
+        fi
         local folder=$build/page_images/${page_name}_$lines${top:+_$top}
         mkdir -p "$build/page_images"
         if [[ ! -f $folder/$page_name.ppm ]]; then
@@ -98,10 +112,22 @@ side_pages() {
                 > "$folder.log" 2>&1 || { echo "run.sh: page generator failed (log $folder.log)"; exit 1; }
         fi
         local model_args=(--page "$folder/$page_name.ppm" --side "$side" --sequence "$sequence"
-                          --packets "$work/${label}_$index.bin")
-        [[ -s $work/$label.regs ]] && model_args+=(--regs "$work/$label.regs")
+                          --packets "$work/${label}_$index.bin" --summary)
+        if [[ -s $work/${label}_settings.regs ]]; then
+            cp "$work/${label}_settings.regs" "$work/${label}_$index.regs"
+            model_args+=(--regs "$work/${label}_$index.regs")
+        fi
         "$model" "${model_args[@]}" > "$work/${label}_$index.log" 2>&1 \
             || { echo "run.sh: model failed on $page (log $work/${label}_$index.log)"; exit 1; }
+        # The page under the settings before its own writes, which the
+        # testbench requires to differ
+        if [[ -n $page_regs ]]; then
+            local before_args=(--page "$folder/$page_name.ppm" --side "$side" --sequence "$sequence"
+                               --packets "$work/${label}_${index}_before.bin")
+            [[ -s $work/${label}_${index}_before.regs ]] && before_args+=(--regs "$work/${label}_${index}_before.regs")
+            "$model" "${before_args[@]}" > "$work/${label}_${index}_before.log" 2>&1 \
+                || { echo "run.sh: model failed on $page (log $work/${label}_${index}_before.log)"; exit 1; }
+        fi
         cat "$work/${label}_$index.bin" >> "$work/$label.bin"
         echo "$root/$folder/$page_name.ppm" >> "$work/$label.list"
         index=$((index + 1))

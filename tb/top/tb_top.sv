@@ -912,6 +912,8 @@ module tb_top #(
 
 `include "flash_update.svh"
 `include "reference_lost.svh"
+`include "loop_clock.svh"
+`include "page_settings.svh"
 
   // Register file numbers are decimal, or hexadecimal after 0x, as the model
   // reads them. We convert them here because $sscanf with %h would take a
@@ -1727,6 +1729,16 @@ module tb_top #(
 
       "flash_update":
         flash_update();
+
+`ifdef DUT_PIPELINES
+      "settings": begin
+        fork
+          send_settings_pages(0);
+          send_settings_pages(1);
+        join
+        wait_pages();
+      end
+`endif
 
       "reference_lost":
         reference_lost();

@@ -415,6 +415,13 @@ def checkerboard(layout):
     layout.add(Checker((0, 0, layout.width, layout.height)))
 
 
+@recipe("checker_band", HALFTONE, stress=True)
+def checker_band(layout):
+    # One-pixel checkerboard over the left 4,000 columns: 2,000 runs a line
+    layout.scan = None
+    layout.add(Checker((0, 0, 4000, layout.height)))
+
+
 @recipe("tall", LINE_ART, stress=True)
 def tall(layout):
     layout.scan = None
