@@ -92,7 +92,7 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 39 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 47 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
@@ -111,11 +111,17 @@ mid-page, D1), the link cut tests cut_header, cut_payload,
 cut_boundary, cut_zeros and cut_nested (the bridge clock stopped after the
 header, inside the payload or after the last word of each packet type, on
 all-zero payloads and inside the restart zeros), and flash_update and
-flash_update_golden. Five tests must fail with their own message, because
+flash_update_golden, vote_before (a voting block write 5 core_clk cycles
+ahead of the engine page start takes effect on that page) and page_tags (six
+13-line ticketed pages a side, across the reuse of page tags, design review
+G9). Every Verilator test also checks that loop_clk and core_clk keep their
+edges on one VCO grid. Nine tests must fail with their own message, because
 they feed a check a bad input: too_long_bad, cut_no_drop, latency_check,
-soft_walk_late and reference_lost_hidden (the lost level kept from the
-link). flash_short_pulse cuts the reboot pulse and passes only when the
-pulse check reports it. One is a listed miss: checker_end (known issue 11).
+soft_walk_late, reference_lost_hidden (the lost level kept from the
+link), loop_grid_bad, vote_unchanged_bad, vote_aim_bad and page_tags_bad.
+flash_short_pulse cuts the reboot pulse and passes only when the
+pulse check reports it. Three are listed misses: checker_end and sheet_gap
+(known issue 11) and vote_after (known issue 19).
 
 The long list (tests/cases/top/long.txt, `make top-long`) has tall_rule,
 upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
@@ -218,7 +224,13 @@ Each item says what is missing or weak and why. Figures name their run.
    grade 7 plan) are fixed in the plan only, except part of G1: a
    page whose lines need 10,206 to 11,664 engine cycles ends with error 11
    at grade 7 and comes out whole at grade 8, because the finds are not
-   bounded. None of the plan's tests exists yet.
+   bounded. The core PLL now drives loop_clk at 78.75 MHz, with its LPF
+   line, crossing rows, checks and top-level tests, but the component engine
+   does not run on it yet. On 434562a loop_clk clocks no register, so
+   `make pack` promotes eight global clocks, and `make pnr` would report
+   loop_clk as missing and the rule as not met (not run). A copy of that
+   packed netlist with 64 flip-flops on loop_clk, made in the build folder
+   and not kept, promoted nine.
 2. core_clk has a margin of 4 to 7%: 95.8, 93.9, 95.0 and 96.1 MHz against
    90 in the second release run (runs/release-1.0-second), 91.5 MHz on the
    committed seed of the first, and seed 3 of the eighth run missed at 89.4
@@ -313,7 +325,8 @@ Each item says what is missing or weak and why. Figures name their run.
     1,900 runs each also overflows the engine's run FIFO at the page end,
     when the window engine flushes its two delayed lines at one pixel a
     cycle (checker_end, a listed miss). The specification's worst case of
-    2,560 runs a line therefore cannot end a page.
+    2,560 runs a line therefore cannot end a page. Pages of 2,000 runs a
+    line end with error 11 as well (sheet_gap, a listed miss, on 434562a).
 12. The page-end ticket walk of eb12455 (design review T1) makes short
     documents come out whole, and its review found four cases (W1 to W4 in
     doc/design_review.rst). W1 is fixed by the full page list rule
@@ -401,7 +414,10 @@ Each item says what is missing or weak and why. Figures name their run.
     its voting settings when its controller takes the page start from the
     run FIFO, later than the register table of doc/interface.rst says, so a
     write shortly after a page start can still reach that page; the host
-    must change a side's settings only between sheets.
+    must change a side's settings only between sheets. With an empty run
+    FIFO a write that lands 1 core_clk cycle after the window engine's page
+    start still reaches that page (vote_after, a listed miss), and one that
+    lands 5 cycles after does not (vote_after_late, in the long list).
 20. A sensor clock that was never connected raises no lost-clock bit, and
     the power-on core reset does not set the core-restarted flag. After a
     core reset that meets a bridge reset, a side whose error 7 already went
