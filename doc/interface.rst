@@ -1288,11 +1288,14 @@ example core_clk to back_sclk, runs/pnr-detail). Paths from or to pins are
 listed but not bounded here, because the I/O budgets cover them.
 
 The checks are seen to fail in ``make pnr-check`` (tests/pnr_small_test.sh),
-which routes four small designs in a few seconds. ``late_capture`` and
+which routes five small designs in a few seconds. ``late_capture`` and
 ``gated_capture`` (a clock gated by a LUT with a registered enable, about 0.2
 ns short) must fail hold, and nextpnr prints neither. ``late_launch`` must
 pass it. A two-clock design must pass its crossing table and fail a 2 ns
-bound. Bad reports and latency files in tests/cases/pnr fail the unit tests of
+bound. A design with the LL PLL's two outputs must pass hold with the paths
+between them left to the crossing table, because ``flow/clock_latency.py``
+takes each PLL output as a root of its own, and must pass its table. Bad
+reports and latency files in tests/cases/pnr fail the unit tests of
 both tools, and a missing Trellis table fails the hold check.
 
 Resets
