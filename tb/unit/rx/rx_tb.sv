@@ -28,6 +28,7 @@ module rx_tb;
 
   // Clocks and resets
   logic       core_clk;
+  logic       loop_clk;
   logic       sdram_clk;
   logic       sdram_clk_shift;
   logic       front_pll_clk;
@@ -68,6 +69,7 @@ module rx_tb;
     .front_sclk        (front_sclk),
     .back_sclk         (1'b0),
     .core_clk          (core_clk),
+    .loop_clk          (loop_clk),
     .sdram_clk         (sdram_clk),
     .sdram_clk_shift   (sdram_clk_shift),
     .front_pll_clk     (front_pll_clk),
