@@ -185,15 +185,19 @@ module component_merge
   logic              fetching;
   logic              fetch;
 
-  assign fetch = !init_busy && prefetch != free_end && ready_count + 3'(fetching) < 3'd4;
+  // The relink pass below reads the ring too, so the prefetch waits for it
+  logic              relink_busy, relink_read;
+  logic [10:0]       relink_position;
+
+  assign fetch = !init_busy && !relink_busy && prefetch != free_end && ready_count + 3'(fetching) < 3'd4;
 
   component_ram #(.DEPTH(1024), .WIDTH(10)) free_ring (
     .clk,
     .write_enable (ring_write),
     .write_address(ring_write_address),
     .write_data   (ring_write_slot),
-    .read_enable  (fetch),
-    .read_address (prefetch[9:0]),
+    .read_enable  (fetch || relink_read),
+    .read_address (relink_read ? relink_position[9:0] : prefetch[9:0]),
     .read_data    (ring_read_slot)
   );
 
@@ -266,6 +270,127 @@ module component_merge
 
   logic slot_free;
   assign slot_free = head != free_end;
+
+  // ---------------------------------------------------------------------------
+  // Relink pass. After a scan that absorbed a root, the slots waiting on the
+  // ring are walked from the newest back to free end, and each absorbed slot
+  // whose parent is absorbed too is pointed at the parent's parent. A parent
+  // was a root when its child was absorbed, so it retired later and has been
+  // relinked already, and after the pass every slot that a held label, the
+  // forced queue or an upper run can name is at most one hop from its root.
+  // The pass reads two copies of the link table's parents, one entry a
+  // cycle, and runs while the loop is empty, so the loop's ports see only
+  // its writes.
+
+  typedef struct packed {
+    logic       absorbed;
+    logic [9:0] parent;
+  } parent_t;
+
+  parent_t     slot_parent, parent_parent, link_parent;
+  logic [9:0]  relink_slot_address, relink_parent_address;
+
+  assign link_parent = {link_write_entry.kind == LINK_ABSORBED, link_write_entry.payload.number[9:0]};
+
+  component_ram #(.DEPTH(1024), .WIDTH($bits(parent_t))) slot_parents (
+    .clk,
+    .write_enable (link_write),
+    .write_address(link_write_address),
+    .write_data   (link_parent),
+    .read_enable  (1'b1),
+    .read_address (relink_slot_address),
+    .read_data    (slot_parent)
+  );
+
+  component_ram #(.DEPTH(1024), .WIDTH($bits(parent_t))) parent_parents (
+    .clk,
+    .write_enable (link_write),
+    .write_address(link_write_address),
+    .write_data   (link_parent),
+    .read_enable  (1'b1),
+    .read_address (relink_parent_address),
+    .read_data    (parent_parent)
+  );
+
+  logic        relink_flush, absorbed_line;
+  logic [10:0] relink_left;
+  logic [6:1]  relink_valid;
+  logic [9:0]  relink_slot [2:6];
+  logic [9:0]  relink_parent [4:6];
+  parent_t     relink_entry;
+  logic        relink_write;
+  logic [9:0]  relink_write_slot, relink_root;
+  logic        previous_valid;
+  logic [9:0]  previous_address;
+  parent_t     previous_parent, chosen;
+
+  assign relink_read           = relink_left != '0;
+  assign relink_slot_address   = relink_slot[2];
+  assign relink_parent_address = relink_parent[4];
+  assign relink_busy           = relink_flush || relink_read || relink_valid != '0 || relink_write;
+
+  // Writes of the last three cycles, which the parent read has missed: the
+  // pass's own write, the last write and the one before it
+  always_comb begin
+    chosen = relink_entry;
+    if (previous_valid && previous_address == relink_parent[6]) chosen = previous_parent;
+    if (last_valid && last_address == relink_parent[6])
+      chosen = {last_entry.kind == LINK_ABSORBED, last_entry.payload.number[9:0]};
+    if (relink_write && relink_write_slot == relink_parent[6]) chosen = {1'b1, relink_root};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relink_flush   <= 1'b0;
+      absorbed_line  <= 1'b0;
+      relink_left    <= '0;
+      relink_valid   <= '0;
+      relink_write   <= 1'b0;
+      previous_valid <= 1'b0;
+    end else if (clear) begin
+      relink_flush   <= 1'b0;
+      absorbed_line  <= 1'b0;
+      relink_left    <= '0;
+      relink_valid   <= '0;
+      relink_write   <= 1'b0;
+      previous_valid <= 1'b0;
+    end else begin
+      relink_flush <= s2_fire && flush;
+      if (relink_flush) begin
+        absorbed_line <= 1'b0;
+        if (absorbed_line) begin
+          relink_left     <= tail - free_end;
+          relink_position <= tail - 11'd1;
+        end
+      end else if (s2_fire && absorb) begin
+        absorbed_line <= 1'b1;
+      end
+      if (relink_read) begin
+        relink_left     <= relink_left - 1'b1;
+        relink_position <= relink_position - 1'b1;
+      end
+      relink_valid   <= {relink_valid[5:4], relink_valid[3] && slot_parent.absorbed, relink_valid[2:1],
+                         relink_read};
+      relink_write   <= relink_valid[6] && chosen.absorbed;
+      previous_valid <= last_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    relink_slot[2]    <= ring_read_slot;
+    relink_slot[3]    <= relink_slot[2];
+    relink_slot[4]    <= relink_slot[3];
+    relink_parent[4]  <= slot_parent.parent;
+    relink_slot[5]    <= relink_slot[4];
+    relink_parent[5]  <= relink_parent[4];
+    relink_slot[6]    <= relink_slot[5];
+    relink_parent[6]  <= relink_parent[5];
+    relink_entry      <= parent_parent;
+    relink_write_slot <= relink_slot[6];
+    relink_root       <= chosen.parent;
+    previous_address  <= last_address;
+    previous_parent   <= {last_entry.kind == LINK_ABSORBED, last_entry.payload.number[9:0]};
+  end
 
   // ---------------------------------------------------------------------------
   // Issue: one link read a cycle, for the next operation or for a hop
@@ -586,7 +711,7 @@ module component_merge
   typedef enum logic [1:0] {DECIDE_NONE, DECIDE_CLOSE, DECIDE_FORCED, DECIDE_EARLY} decide_t;
 
   logic         open_root, decided_root;
-  logic         take_survivor, absorb, switch_out;
+  logic         take_survivor, absorb, swap, switch_out;
   logic         run_end, has_survivor, new_component, overflow_run;
   decide_t      decide;
   logic         write_code, hand_out;
@@ -644,6 +769,11 @@ module component_merge
     endcase
   end
 
+  // The survivor's slot goes to a root that already has a run on the line,
+  // which encloses every component touched before it, so that no find of the
+  // rest of the line walks through a slot absorbed there. Tickets and codes
+  // follow the specification's survivor, whose ticket stays in the cache.
+  assign swap          = absorb && entry.mark == line[0];
   assign has_survivor  = run_survivor || take_survivor;
   assign new_component = run_end && !has_survivor && slot_free;
   assign overflow_run  = run_end && !has_survivor && !slot_free;
@@ -669,7 +799,7 @@ module component_merge
     else if (s2_accept) s2_valid <= found_valid && found_state == FOUND_READY;
   end
 
-  // Link table writes
+  // Link table writes. The relink pass writes only while the loop is empty.
   always_comb begin
     link_write         = 1'b0;
     link_write_address = root;
@@ -680,6 +810,12 @@ module component_merge
         link_write         = 1'b1;
         link_write_address = survivor_slot;
         link_write_entry   = survivor_entry;
+      end else if (swap) begin
+        link_write                      = 1'b1;
+        link_write_address              = survivor_slot;
+        link_write_entry.kind           = LINK_ABSORBED;
+        link_write_entry.payload        = '0;
+        link_write_entry.payload.number = {2'd0, root};
       end else if (absorb) begin
         link_write                      = 1'b1;
         link_write_entry.kind           = LINK_ABSORBED;
@@ -693,14 +829,21 @@ module component_merge
         link_write_entry.payload = next_ticket;
       end
     end
+    if (relink_write) begin
+      link_write                      = 1'b1;
+      link_write_address              = relink_write_slot;
+      link_write_entry                = '0;
+      link_write_entry.kind           = LINK_ABSORBED;
+      link_write_entry.payload.number = {2'd0, relink_root};
+    end
   end
 
   // The compares of the next operation in S2, picked by this one's decisions
   always_ff @(posedge clk) begin
     if (s2_accept) begin
-      match_last <= link_write && (write_to_survivor ? equal_survivor : equal_ahead);
+      match_last <= link_write && (write_to_survivor || swap ? equal_survivor : equal_ahead);
       if (s2_fire && flush) match_survivor <= 1'b0;
-      else if (s2_fire && take_survivor && !cached) match_survivor <= equal_ahead;
+      else if (s2_fire && (take_survivor && !cached || swap)) match_survivor <= equal_ahead;
       else if (s2_fire && new_component) match_survivor <= equal_new;
       else match_survivor <= survivor_valid && equal_survivor;
     end else begin
@@ -710,7 +853,7 @@ module component_merge
   end
 
   assign retire      = s2_fire && (absorb || decide != DECIDE_NONE);
-  assign retire_slot = root;
+  assign retire_slot = swap ? survivor_slot : root;
   assign allocate    = s2_fire && new_component;
   assign ticket_take = s2_fire && hand_out;
 
@@ -818,6 +961,7 @@ module component_merge
           survivor_mark   <= entry.mark;
         end
         if (absorb && !survivor_ticket.valid) survivor_ticket <= entry.payload;
+        if (swap) survivor_slot <= root;
         if (s2_op.kind == OP_TOUCH && (s2_op.label.reject || decided_root)) run_cont <= 1'b1;
 
         if (run_end) begin
@@ -847,6 +991,7 @@ module component_merge
   typedef struct packed {
     logic        load;
     logic        absorb;
+    logic        swap;
     logic        create;
     logic        fold;
     logic        run_end;
@@ -894,6 +1039,7 @@ module component_merge
   always_ff @(posedge clk) begin
     s3a.load          <= take_survivor && !cached;
     s3a.absorb        <= absorb;
+    s3a.swap          <= swap;
     s3a.create        <= new_component;
     s3a.fold          <= run_end && has_survivor;
     s3a.run_end       <= run_end;
@@ -1072,7 +1218,7 @@ module component_merge
     end
     if (acc_take[1])
       {acc.csum, acc.rsum, acc.gsum, acc.bsum} <= {next_acc.csum, next_acc.rsum, next_acc.gsum, next_acc.bsum};
-    if (s3_valid && (s3.load || s3.create)) acc_slot <= s3.slot;
+    if (s3_valid && (s3.load || s3.create || s3.swap)) acc_slot <= s3.slot;
   end
 
   assign stats_write         = s3_valid && s3.writeback;
@@ -1101,8 +1247,8 @@ module component_merge
 
   always_ff @(posedge clk) begin
     label.reject    <= s3.overflow;
-    label.slot      <= s3.create || s3.load ? s3.slot : acc_slot;
-    forced_slot     <= s3.create || s3.load ? s3.slot : acc_slot;
+    label.slot      <= s3.create || s3.load || s3.swap ? s3.slot : acc_slot;
+    forced_slot     <= s3.create || s3.load || s3.swap ? s3.slot : acc_slot;
     run_y0          <= next_acc.y0;
     decision.stats  <= data;
     decision.slot   <= s3.slot;
@@ -1126,12 +1272,14 @@ module component_merge
       $fatal(1, "assertion: link read met a write to slot %0d and kept the old entry", read_held_2.address);
     if (!clear && found_state == FOUND_EVALUATE && hop_collided_2 && !found_override)
       $fatal(1, "assertion: hop read met a write to slot %0d and kept the old entry", found_held.address);
+    if (!clear && relink_busy && issue)
+      $fatal(1, "assertion: an operation entered the loop during the relink pass");
   end
 `endif
 
   assign idle = !read_1 && !read_2 && queued == '0 && !s1_valid && !found_valid && !s2_valid
              && !s3a_valid && !s3_valid && !label_valid && !forced_push && !run_done && !decision_valid
              && !code_valid && !join_valid && !retiring && !waiting && !decided && in_flight == '0
-             && !init_busy;
+             && !init_busy && !relink_busy;
 
 endmodule

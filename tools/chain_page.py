@@ -12,6 +12,9 @@
 # merged into it. Bridge i+1 then reaches the comb through every dot before
 # it, because each dot was merged into the next and no find compresses its
 # path. Bridge i costs about i hops, and a line of k bridges about k*k/2.
+#
+# With --text the comb is drawn once, its bridges on line --bridge, beside a
+# text-like field of short two-pixel strokes that gives --text runs a line.
 
 import argparse
 import sys
@@ -29,6 +32,23 @@ def block_lines(dots):
     return [bar, comb, with_dots, bridges, []]
 
 
+def stroke_runs(count, start):
+    """Runs of a field of strokes 10 lines tall with 4 blank lines between, 14 columns apart."""
+    return [[(start + 14 * i, start + 14 * i + 1) for i in range(count)] if y % 14 < 10 else []
+            for y in range(14)]
+
+
+def text_page(out, height, dots, text, bridge):
+    comb = block_lines(dots)[:4]
+    start = PITCH * dots + 16
+    field = stroke_runs(text, start)
+    for y in range(height):
+        runs = list(field[y % 14])
+        if bridge - 3 <= y <= bridge:
+            runs = comb[y - bridge + 3] + runs
+        out.write(render(runs))
+
+
 def render(runs):
     line = bytearray(b"\xff" * (WIDTH * 3))
     for x0, x1 in runs:
@@ -40,6 +60,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--height", type=int, required=True)
     parser.add_argument("--dots", type=int, required=True, help="dots between the teeth, 1 to 1,279")
+    parser.add_argument("--text", type=int, default=0, help="runs a line of a stroke field beside one comb")
+    parser.add_argument("--bridge", type=int, default=0, help="line of the comb's bridges, with --text")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if not 1 <= arguments.height <= 16383:
@@ -48,6 +70,18 @@ def main():
     if not 1 <= arguments.dots <= (WIDTH - 1) // PITCH:
         print("error: dots must be 1 to 1279", file=sys.stderr)
         return 2
+
+    if arguments.text:
+        if PITCH * arguments.dots + 16 + 14 * arguments.text > WIDTH:
+            print("error: the comb and the stroke field do not fit in a line", file=sys.stderr)
+            return 2
+        if not 3 <= arguments.bridge < arguments.height:
+            print("error: the bridge line must be 3 to height - 1", file=sys.stderr)
+            return 2
+        with open(arguments.out, "wb") as out:
+            out.write(b"P6\n%d %d\n255\n" % (WIDTH, arguments.height))
+            text_page(out, arguments.height, arguments.dots, arguments.text, arguments.bridge)
+        return 0
 
     block = [render(runs) for runs in block_lines(arguments.dots)]
     with open(arguments.out, "wb") as out:

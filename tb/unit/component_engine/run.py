@@ -54,6 +54,9 @@ def read_cases(path):
         elif rest[:1] == ["chain"] and len(rest) >= 2:
             case["source"] = ("chain", int(rest[1]))
             rest = rest[2:]
+            if rest[:1] == ["text"] and len(rest) >= 3:
+                case["text"] = (int(rest[1]), int(rest[2]))
+                rest = rest[3:]
         elif rest[:1] == ["blobs"] and len(rest) >= 2:
             case["source"] = ("blobs", int(rest[1]))
             rest = rest[2:]
@@ -74,7 +77,7 @@ def read_cases(path):
             if key in ("hold", "records") and value.replace("-", "", 1).isdigit() and "-" in value:
                 case[key] = tuple(int(line) for line in value.split("-"))
                 continue
-            if option.startswith(("error=", "lag=")) and option.split("=")[1].isdigit():
+            if option.startswith(("error=", "lag=", "period=", "limit=")) and option.split("=")[1].isdigit():
                 case[option.split("=")[0]] = int(option.split("=")[1])
                 continue
             if option not in ("pace", "stall", "drain", "probe", "fault"):
@@ -279,8 +282,9 @@ def make_page(case, folder):
             + (["--combs"] if kind == "combs" else []))
         return page
     if kind == "chain":
+        text = ["--text", str(case["text"][0]), "--bridge", str(case["text"][1])] if "text" in case else []
         run([sys.executable, str(ROOT / "tools" / "chain_page.py"), "--height", str(case["height"]),
-             "--dots", str(name), "--out", str(page)])
+             "--dots", str(name), "--out", str(page)] + text)
         return page
     command = [sys.executable, "-m", "tools.pages", "make", "--name", name, "--out", str(folder),
                "--height", str(case["height"])]
@@ -402,7 +406,7 @@ def run_case(case, simulator, binary, corrupt, folder=None):
     arguments = [f"+window={folder / 'window.bin'}", f"+codes={folder / 'codes.txt'}",
                  f"+records={folder / 'records.txt'}", f"+counters={folder / 'counters.txt'}",
                  f"+vote={folder / 'vote.txt'}", f"+tickets={folder / 'tickets.txt'}",
-                 f"+height={case['height']}",
+                 f"+height={case['height']}", f"+period={case.get('period', 11664)}",
                  f"+pace={1 if 'pace' in case['options'] else 0}",
                  f"+stall={1 if 'stall' in case['options'] else 0}", f"+report={folder / 'lines.txt'}",
                  f"+drain={1 if 'drain' in case['options'] else 0}",
@@ -420,6 +424,15 @@ def run_case(case, simulator, binary, corrupt, folder=None):
     output = result.stdout + result.stderr
     (folder / f"{simulator}.log").write_text(output)
     passed = result.returncode == 0 and "PASS:" in output
+    # A case with a limit also fails when its worst line takes longer
+    if "limit" in case:
+        worst = [int(text.split()[2]) for text in output.splitlines() if text.startswith("work: worst ")]
+        if len(worst) != 1:
+            passed = False
+            output += "FAIL: no work figure to hold against the limit\n"
+        elif worst[0] > case["limit"]:
+            passed = False
+            output += f"FAIL: worst work {worst[0]} cycles, above the limit of {case['limit']}\n"
     lines = [text for text in output.splitlines()
              if text.startswith(("PASS:", "FAIL:", "work:", "walk:", "run FIFO", "link table", "assertion"))
              or "assertion:" in text]

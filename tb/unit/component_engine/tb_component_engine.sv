@@ -78,6 +78,7 @@ module tb_component_engine;
   // Files and options
   string window_name, codes_name, records_name, counters_name, vote_name, report_name, tickets_name;
   int    height, pace, stall, drain, hold_from, hold_to, feeding, records_from, records_to;
+  int    line_cycles;
   int    window_file, codes_file, records_file, counters_file, report_file;
   longint cycle = 0;
 
@@ -110,6 +111,7 @@ module tb_component_engine;
     if (!$value$plusargs("tickets=%s", tickets_name)) $fatal(1, "+tickets= is needed");
     if (!$value$plusargs("height=%d", height)) $fatal(1, "+height= is needed");
     if (!$value$plusargs("pace=%d", pace)) pace = 1;
+    if (!$value$plusargs("period=%d", line_cycles)) line_cycles = LINE_CYCLES;
     if (!$value$plusargs("stall=%d", stall)) stall = 0;
     if (!$value$plusargs("drain=%d", drain)) drain = 0;
     if (!$value$plusargs("hold_from=%d", hold_from)) hold_from = -1;
@@ -139,7 +141,9 @@ module tb_component_engine;
     vote_dot_pixels       = words[2][31:25];
   end
 
-  // Window beats, at the line rate of 5,120 pixels in 11,664 cycles when paced
+  // Window beats, at the line rate of 5,120 pixels in 11,664 cycles when paced.
+  // +period gives another line period in engine cycles (10,206 is the line at
+  // 78.75 MHz), and the pixels keep their place in the 5,184 clocks of a line.
   task automatic beat(input beat_kind_t kind, input logic last, input logic [7:0] flags,
                       input logic [7:0] contrast, input logic [15:0] rgb565);
     window_valid    <= 1'b1;
@@ -181,10 +185,10 @@ module tb_component_engine;
           bytes[b] = $fgetc(window_file);
           if (bytes[b] < 0) fail($sformatf("window dump ends at line %0d", y));
         end
-        if (pace != 0) while (cycle < line_start + longint'(x) * 9 / 4) @(posedge clk);
+        if (pace != 0) while (cycle < line_start + longint'(x) * line_cycles / 5184) @(posedge clk);
         beat(BEAT_PIXEL, x == WIDTH - 1, 8'(bytes[0]), 8'(bytes[1]), {8'(bytes[3]), 8'(bytes[2])});
       end
-      if (pace != 0) while (cycle < line_start + LINE_CYCLES) @(posedge clk);
+      if (pace != 0) while (cycle < line_start + line_cycles) @(posedge clk);
     end
     beat(BEAT_PAGE_END, 1'b0, 8'd0, 8'd0, 16'd0);
     stream_done = 1'b1;
@@ -447,7 +451,7 @@ module tb_component_engine;
 
   task automatic report_figures();
     $display("work: worst %0d cycles on line %0d, worst span %0d cycles on line %0d, budget %0d",
-             worst_work, worst_line, worst_span, worst_span_line, LINE_CYCLES);
+             worst_work, worst_line, worst_span, worst_span_line, line_cycles);
     $display("run FIFO peak %0d entries, page took %0d cycles, %0d released tickets found decided",
              fifo_peak, cycle, tickets_checked);
     $display("link table collisions: %0d reads, %0d hops, all overridden; union table lookups: %0d, all bypassed",
