@@ -312,7 +312,7 @@ module component_merge
     .read_data    (parent_parent)
   );
 
-  logic        relink_flush, absorbed_line;
+  logic        relink_flush, absorbed_line, flush_fired, absorb_fired;
   logic [10:0] relink_left;
   logic [6:1]  relink_valid;
   logic [9:0]  relink_slot [2:6];
@@ -355,14 +355,14 @@ module component_merge
       relink_write   <= 1'b0;
       previous_valid <= 1'b0;
     end else begin
-      relink_flush <= s2_fire && flush;
+      relink_flush <= flush_fired;
       if (relink_flush) begin
         absorbed_line <= 1'b0;
         if (absorbed_line) begin
           relink_left     <= tail - free_end;
           relink_position <= tail - 11'd1;
         end
-      end else if (s2_fire && absorb) begin
+      end else if (absorb_fired) begin
         absorbed_line <= 1'b1;
       end
       if (relink_read) begin
@@ -852,6 +852,8 @@ module component_merge
     end
   end
 
+  assign flush_fired  = s2_fire && flush;
+  assign absorb_fired = s2_fire && absorb;
   assign retire      = s2_fire && (absorb || decide != DECIDE_NONE);
   assign retire_slot = swap ? survivor_slot : root;
   assign allocate    = s2_fire && new_component;

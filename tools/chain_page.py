@@ -49,6 +49,21 @@ def text_page(out, height, dots, text, bridge):
         out.write(render(runs))
 
 
+def rake_rows(teeth):
+    """Rows of a rake whose root changes slot every third line.
+
+    A bar carries one-pixel teeth every four columns down the page. In each
+    period of three lines a dot appears at column 0, and a run from column 1
+    to the first tooth joins it to the rake on the next line. The dot is the
+    leftmost open component that the run touches and the rake has no run on
+    that line yet, so the rake's root is absorbed into the dot's slot. Every
+    label of the teeth then lies one slot further from its root for every
+    period since its line, until a pass points it at the root again.
+    """
+    comb = [(PITCH * i, PITCH * i) for i in range(1, teeth + 1)]
+    return [[(PITCH, PITCH * teeth)], [(0, 0)] + comb, [(1, PITCH)] + comb[1:], comb]
+
+
 def render(runs):
     line = bytearray(b"\xff" * (WIDTH * 3))
     for x0, x1 in runs:
@@ -62,6 +77,7 @@ def main():
     parser.add_argument("--dots", type=int, required=True, help="dots between the teeth, 1 to 1,279")
     parser.add_argument("--text", type=int, default=0, help="runs a line of a stroke field beside one comb")
     parser.add_argument("--bridge", type=int, default=0, help="line of the comb's bridges, with --text")
+    parser.add_argument("--rake", action="store_true", help="a rake whose root moves every third line")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if not 1 <= arguments.height <= 16383:
@@ -70,6 +86,14 @@ def main():
     if not 1 <= arguments.dots <= (WIDTH - 1) // PITCH:
         print("error: dots must be 1 to 1279", file=sys.stderr)
         return 2
+
+    if arguments.rake:
+        rows = [render(runs) for runs in rake_rows(arguments.dots)]
+        with open(arguments.out, "wb") as out:
+            out.write(b"P6\n%d %d\n255\n" % (WIDTH, arguments.height))
+            for y in range(arguments.height):
+                out.write(rows[0] if y == 0 else rows[1 + (y - 1) % 3])
+        return 0
 
     if arguments.text:
         if PITCH * arguments.dots + 16 + 14 * arguments.text > WIDTH:

@@ -11,13 +11,14 @@ const
   -- size sets
   CONFIG_MERGES: 0;
   CONFIG_FORCED: 1;
+  CONFIG_SWAPS: 2;
 
   CONFIG: 0;
   FAULT: 0;
 
   -- sizes
   WIDTH: 5;
-  LINES: 3;
+  LINES: CONFIG = CONFIG_SWAPS ? 4 : 3;
   RUNS: 3;
   SLOTS: 3;
   TICKETS: 2;
@@ -25,7 +26,7 @@ const
 
   -- delays in lines and cycles
   HOLD: 1;
-  HORIZON: CONFIG = CONFIG_MERGES ? 3 : 2;
+  HORIZON: CONFIG = CONFIG_MERGES ? 3 : (CONFIG = CONFIG_FORCED ? 2 : 4);
   VOTE_STAGES: 5;
 
   -- queue depths and limits
@@ -37,6 +38,12 @@ const
   FAULT_NO_ENTRY_BYPASS: 1;
   FAULT_NO_STATS_BYPASS: 2;
   FAULT_EARLY_CODE: 3;
+  FAULT_NO_RELINK: 4;
+  FAULT_NO_SWAP: 5;
+
+  -- hops a find may walk: one after the relink pass, three in a scan
+  HOPS_SCAN: 3;
+  HOPS_AFTER_PASS: 1;
 
   -- codes
   CODE_REJECT: 0;
@@ -90,6 +97,7 @@ type
     op: op_t;
     phase: find_phase_t;
     at: slot_t;
+    hops: slots_t;
     data: link_t;
     root: label_t;
     entry: link_t;
@@ -204,6 +212,7 @@ var
   last_stats_valid: boolean;
   last_stats_slot: slot_t;
   last_stats_data: stats_t;
+  absorbed_line: boolean;
 
   -- queues to the band and the union tables
   union_queue: array[0..UNION_DEPTH-1] of union_write_t;
@@ -429,6 +438,54 @@ begin
   ring_push(ref_ring, absorbed);
 end;
 
+-- The survivor's slot goes to a root that already has a run on the line. The
+-- tickets follow the specification's survivor, as in ref_absorb.
+procedure ref_swap(outer: slot_t; survivor: slot_t);
+begin
+  ref_stats[outer] := merged(ref_stats[survivor], ref_stats[outer]);
+  if ref_link[outer].has_ticket then
+    if ref_link[survivor].has_ticket then
+      ref_union[ref_link[outer].ticket].kind := UNION_JOINED;
+      ref_union[ref_link[outer].ticket].parent := ref_link[survivor].ticket;
+      undefine ref_union[ref_link[outer].ticket].decided;
+      undefine ref_union[ref_link[outer].ticket].keep;
+      ref_link[outer].ticket := ref_link[survivor].ticket;
+    end;
+  elsif ref_link[survivor].has_ticket then
+    ref_link[outer].has_ticket := true;
+    ref_link[outer].ticket := ref_link[survivor].ticket;
+  end;
+  ref_link[survivor].kind := LINK_ABSORBED;
+  ref_link[survivor].parent := outer;
+  undefine ref_link[survivor].has_ticket;
+  undefine ref_link[survivor].ticket;
+  undefine ref_link[survivor].xlast;
+  undefine ref_link[survivor].mark;
+  ring_push(ref_ring, survivor);
+end;
+
+-- Relink pass: the slots waiting on the ring, newest first, each absorbed
+-- slot pointed at its parent's parent. The parent must be a root or already
+-- point at one.
+procedure relink(var l: array[slot_t] of link_t; r: ring_t);
+var
+  s: slot_t;
+  p: slot_t;
+begin
+  for i := SLOTS-1 to 0 by -1 do
+    if i >= r.free & i < r.used then
+      s := r.entry[i].slot;
+      if l[s].kind = LINK_ABSORBED then
+        p := l[s].parent;
+        if l[p].kind = LINK_ABSORBED then
+          assert l[l[p].parent].kind != LINK_ABSORBED "relink pass met a parent two hops from its root";
+          l[s].parent := l[p].parent;
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- The forced decisions of the reference do not use the forced queue. They
 -- take every open component at the horizon in increasing (y0, xtop).
 function next_forced(): label_t;
@@ -498,7 +555,12 @@ begin
               if survivor = SLOTS then
                 survivor := root;
               elsif root != survivor then
-                ref_absorb(root, survivor);
+                if ref_link[root].mark = mark_of(line) then
+                  ref_swap(root, survivor);
+                  survivor := root;
+                else
+                  ref_absorb(root, survivor);
+                end;
               end;
             end;
           end;
@@ -543,6 +605,8 @@ begin
       end;
     end;
   end;
+
+  relink(ref_link, ref_ring);
 
   -- write-out of the held line
   for p: run_t do
@@ -1000,8 +1064,34 @@ begin
           elsif root != cache_slot then
             if entry.has_ticket & cache_entry.has_ticket & union_used = UNION_DEPTH then
               stall := true;
+            elsif entry.mark = mark_of(line) & FAULT != FAULT_NO_SWAP then
+              cover "survivor's slot moves to a root with a run on the line" true; -- swaps
+              absorbed_line := true;
+              link_write := true;
+              link_write_slot := cache_slot;
+              undefine link_write_entry;
+              link_write_entry.kind := LINK_ABSORBED;
+              link_write_entry.parent := root;
+              ring_push(ring, cache_slot);
+              next3.read := true;
+              next3.read_slot := root;
+              next3.read_data := stats[root];
+              next3.use := USE_ADD;
+              if entry.has_ticket then
+                if cache_entry.has_ticket then
+                  undefine fresh;
+                  fresh.kind := UNION_JOINED;
+                  fresh.parent := cache_entry.ticket;
+                  push_union(entry.ticket, fresh);
+                else
+                  cache_entry.has_ticket := true;
+                  cache_entry.ticket := entry.ticket;
+                end;
+              end;
+              cache_slot := root;
             else
               cover "absorb" true;
+              absorbed_line := true;
               link_write := true;
               link_write_slot := root;
               undefine link_write_entry;
@@ -1180,6 +1270,13 @@ begin
         next1.entry.kind := LINK_OPEN;
       elsif entry.kind = LINK_ABSORBED then
         cover "find walks a hop" true;
+        cover "find walks two hops" stage1.hops = 1; -- swaps
+        if stage1.op.kind = OP_WRITE | stage1.op.kind = OP_FORCE then
+          assert stage1.hops < HOPS_AFTER_PASS "find walks more hops than its bound";
+        else
+          assert stage1.hops < HOPS_SCAN "find walks more hops than its bound";
+        end;
+        next1.hops := stage1.hops + 1;
         next1.at := entry.parent;
         next1.phase := FIND_READ;
       else
@@ -1212,6 +1309,7 @@ begin
     if stage0.op.label < SLOTS & (stage0.op.kind = OP_TOUCH | stage0.op.kind = OP_PASS
                                   | stage0.op.kind = OP_FORCE | stage0.op.kind = OP_WRITE) then
       next1.at := stage0.op.label;
+      next1.hops := 0;
       next1.data := link[stage0.op.label];
       next1.phase := FIND_LOOK;
     else
@@ -1320,6 +1418,7 @@ begin
   last_stats_valid := false;
   undefine last_stats_slot;
   undefine last_stats_data;
+  absorbed_line := false;
 
   undefine union_queue;
   union_used := 0;
@@ -1375,6 +1474,11 @@ begin
     forced.last := SLOTS;
     phase := PHASE_SCAN;
   case PHASE_SCAN:
+    -- The relink pass runs while the loop is empty, so it is one step here
+    if absorbed_line & FAULT != FAULT_NO_RELINK then
+      relink(link, ring);
+    end;
+    absorbed_line := false;
     issue := 0;
     phase := PHASE_WRITE;
   case PHASE_WRITE:

@@ -78,11 +78,12 @@ check() {
     if [ "$result" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 }
 
-# Models, each in two size sets
+# Models, each in its size sets
 check band pages 0 ""
 check band tickets 0 ""
 check merge merges 0 ""
 check merge forced 0 ""
+check merge swaps 0 ""
 
 # Planted faults and the failure that each must give
 check band tickets 1 "ticket reused while a line that names it is unread"
@@ -95,6 +96,8 @@ check band pages 7 "record left over at the page end"
 check merge forced 1 "code differs from the reference"
 check merge merges 2 "statistics differ from the reference"
 check merge forced 3 "read of undefined value in keep"
+check merge swaps 4 "find walks more hops than its bound"
+check merge swaps 5 "find walks more hops than its bound"
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

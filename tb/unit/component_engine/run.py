@@ -54,6 +54,9 @@ def read_cases(path):
         elif rest[:1] == ["chain"] and len(rest) >= 2:
             case["source"] = ("chain", int(rest[1]))
             rest = rest[2:]
+            if rest[:1] == ["rake"]:
+                case["rake"] = True
+                rest = rest[1:]
             if rest[:1] == ["text"] and len(rest) >= 3:
                 case["text"] = (int(rest[1]), int(rest[2]))
                 rest = rest[3:]
@@ -283,6 +286,7 @@ def make_page(case, folder):
         return page
     if kind == "chain":
         text = ["--text", str(case["text"][0]), "--bridge", str(case["text"][1])] if "text" in case else []
+        text += ["--rake"] if case.get("rake") else []
         run([sys.executable, str(ROOT / "tools" / "chain_page.py"), "--height", str(case["height"]),
              "--dots", str(name), "--out", str(page)] + text)
         return page
