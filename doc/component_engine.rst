@@ -183,9 +183,11 @@ next, or runs down a column, therefore needs no statistics read and no write
 per run. The cache is empty at the start of every scan, so forced decisions,
 closes and write-out always find their roots in the tables.
 
-A cached survivor is never absorbed or decided while cached. It has a run on
-the current line, so it cannot close, and a root can only be absorbed by a
-survivor.
+A cached survivor is never decided while cached. It has a run on the current
+line, so it cannot close. It is absorbed only in the operation that puts
+another root in its place (see TOUCH and RUN in S2), and that write's parent
+is the new survivor, so a holder that follows the write still lands on the
+cached slot.
 
 TOUCH and RUN in S2
 ~~~~~~~~~~~~~~~~~~~
@@ -202,6 +204,13 @@ For each TOUCH, with root ``R``:
   statistics are read and added in S3, and its ticket is handled. When both
   have tickets, the union table gets ``parent[T_R] = T_S``. When only ``R``
   has one, the survivor takes it.
+* When ``R`` already has a run on the line (``mark`` of line ``y``), the
+  slots change roles: the cached survivor's slot is absorbed with ``R`` as
+  parent and goes onto the free ring, ``R``'s statistics are added to the
+  accumulator, and ``R`` becomes the cached survivor. The tickets are handled
+  exactly as in the case above, because the survivor's ticket stays in the
+  cache. The specification's survivor decides the ticket and every code, and
+  which slot holds the merged component is the engine's own choice.
 
 At the run's end (the last TOUCH, or a RUN), the run is added to the
 survivor, which gets ``xlast = x1`` and ``mark = y``. A run without a
@@ -263,6 +272,31 @@ picked from compares of the raw values, so the use bits only steer the final
 selection. At the end of a run S3 writes the run's label into the hold,
 updates the line's lowest ``y0`` and may push the survivor onto the forced
 queue. Labels, queue pushes and decisions leave S3 through registers.
+
+Relink pass
+~~~~~~~~~~~
+
+An absorbed slot points at the root that absorbed it, and that root can be
+absorbed in turn. After every scan that absorbed a root, the loop walks the
+slots that wait on the free ring (free end to tail, retired in the last 13
+lines) from the newest to the oldest, and points every absorbed slot whose
+parent is absorbed too at the parent's parent. A parent was a root when its
+child was absorbed, so it retired later, was visited earlier in the walk and
+already points at a root. After the pass every slot that a held label, an
+upper run or the forced queue can name is at most one hop from its root.
+
+The pass reads two copies of the link table that hold only the absorbed bit
+and the parent (11 bits), written with every link write. Each cycle it reads
+one ring entry, the slot's copy entry two cycles later and its parent's
+entry two cycles after that, so it takes one cycle a waiting slot and about
+eight more to empty its pipeline. Its parent read can miss the pass's own
+writes of the last three cycles, which it takes from the last-write
+registers instead. It writes the link table through S2's write port while
+the loop is empty: it starts two cycles after FLUSH leaves S2, once the last
+retired slot is on the ring, and the loop's ``idle`` stays low until it ends,
+so the controller's step 5 waits for it. A scan that absorbed nothing leaves
+every chain as it was and runs no pass. An assertion stops the simulation if
+an operation enters the loop during the pass.
 
 Generator
 ---------
@@ -483,7 +517,8 @@ run ring        3,072 x 26         mixed            5
 run FIFO        1,024 x 118        1024x18, 7 wide  7
 union tables    2 x 4,096 x 18     8192x2, 9 wide   9
 verdict tables  4 x 4,096 x 2      16384x1, 2 wide  2
-total                                               46
+link parents    2 x 1,024 x 11     1024x18          2
+total                                               48
 =============== ================== ================ =====
 
 The two union tables are one memory with the pool as its top address bit,
@@ -511,27 +546,28 @@ Step                          Cycles
 2 forced                      entries in the forced queue, usually 0
 3 scan                        touches + untouched upper runs + untouched lower runs
 4 closes                      0, they are PASS operations of the scan
+relink pass                   waiting slots + about 8, after a scan that absorbed a root
 5 write-out                   runs written
 each hop of a find            3
+early decision                about 10 (S2 waits for the vote)
 phase changes                 about 12 cycles each, four a line
 ============================= =====================================================
 
 The one-pixel checkerboard has 2,560 runs and 5,119 touches a line, every
 upper run is touched, and the hold limit writes out 2,560 runs a line. That
-is about 7,700 cycles, against 11,664.
+is about 7,700 cycles, and 8,742 on a line that runs the relink pass over
+1,024 waiting slots, against 10,206 at 78.75 MHz.
 
-Every row of the table is bounded by the runs of a few lines except the hops,
-and the hops have no bound, as follows. An absorbed slot points at the root
-that absorbed it, and nothing ever rewrites that pointer: a find does not
-compress its path, the survivor is chosen by position (the specification's
-leftmost open component, so neither by size nor by age), and no step
-relabels the absorbed slots of a line. A chain of absorbed slots therefore
-grows by one each time its root is absorbed, and every find that starts
-below the end of the chain walks all of it.
+Hops of a find
+~~~~~~~~~~~~~~
 
-One line can grow a chain and walk it over and over. Take a comb whose teeth
-are four columns apart, with a one-pixel dot between each pair of teeth on
-the line above the bridges (tools/chain_page.py draws it):
+Before the two changes of the merge loop (the survivor's slot and the relink
+pass), the hops had no bound. The survivor is the specification's leftmost
+open component, and an absorbed slot kept pointing at the root that absorbed
+it, so a chain of absorbed slots grew by one each time its root was absorbed,
+and every find that started below its end walked all of it. Take a comb whose
+teeth are four columns apart, with a one-pixel dot between each pair of teeth
+on the line above the bridges (tools/chain_page.py draws it):
 
 .. code-block:: text
 
@@ -540,99 +576,181 @@ the line above the bridges (tools/chain_page.py draws it):
    line y-1   # o # o #      teeth and dots, each dot a component of its own
    line y       ###  ###     bridge i joins dot i and tooth i+1
 
-Bridge ``i`` touches dot ``i`` first, so the dot's slot survives and the
-comb's root is absorbed into it. Every tooth of line ``y-1`` carries the
-comb's first slot as its label, so bridge ``i + 1`` finds the comb through
-dot 0, dot 1 and so on up to dot ``i``, and then absorbs dot ``i`` into dot
-``i + 1``. Bridge ``i`` costs about ``i`` hops, and a line of ``k`` bridges
-about ``k*k/2`` hops, or ``3*k*k/2`` cycles. The chain is limited only by the
-slots, because the dots that find no slot are rejected and end it. With
-1,000 dots the line of bridges needs about 1.5 million cycles, and the
-write-out of the same labels twelve lines later walks the chain again.
+Bridge ``i`` touches dot ``i`` first, so the dot's slot survived and the
+comb's root was absorbed into it. Bridge ``i + 1`` then found the comb
+through dot 0, dot 1 and so on up to dot ``i``, so a line of ``k`` bridges
+cost about ``3*k*k/2`` cycles, 1.5 million with 1,000 dots, and the write-out
+of the teeth twelve lines later walked the chain again for every tooth.
 
-The run FIFO lets a slow line borrow the time of the lines after it, but an
-overrun as long as this fills it, and the page ends with error 11. On any
-page the engine therefore either keeps up with at most 1,024 entries of
-backlog or ends the page with a defined error. Of the pages we have
-measured, only these chains need more than the budget on a line of their
-own.
+Now the slot of a root that already has a run on line ``y`` survives, and the
+relink pass runs after each scan. A find then walks at most these links:
 
-A bound would need two changes, which we have not made. The slot that
-survives should be the outermost of the components that the run joins, that
-is, one that already has a run on the current line when there is one. By the
-planarity of 8-connected components, such a component is never absorbed
-again on that line while it still has upper runs to the right of the scan,
-so a find of an upper run takes at most one hop more than at the start of
-the line. The survivor's ticket would stay as the specification chooses it,
-so the codes would not change. Second, after each scan the slots absorbed on
-that line would be walked in reverse order and pointed at their final roots,
-which costs one operation per absorb and leaves every label of the line at
-most one hop from its root. Finds of write-out labels twelve lines old could
-still walk one hop for every line on which their component was absorbed, so
-the write-out would need either the same compression on its walks or a
-bound of its own. This argument has not been checked by a model or a test.
+* Forced and write-out finds, and the upper runs at the start of a scan, are
+  at most one hop from their root, because the pass has just run and the
+  forced step absorbs nothing.
+* In the scan a root with a run on the line is absorbed only by a swap, into
+  a root ``R`` with a run on the line that the same run touches further
+  right. ``R``'s first run on the line lies left of the absorbed root's, and
+  ``R`` reaches the run from above to the right, so by the planarity of
+  8-connected components ``R`` encloses the absorbed component together with
+  every upper run that the run touched before ``R``. No later run of the line
+  touches an upper run of that component, so no later find walks the link.
+* A root without a run on the line can be absorbed into the run's survivor,
+  and that survivor, when it has no run on the line yet, can be absorbed by a
+  swap into a root that has one. That root then has a run on the line and
+  falls under the case above.
+
+A scan find therefore walks at most three links (the one left from the pass
+and two made in its own line), and any other find one. The model of the
+loop asserts both limits (protocol models document, Merge model).
+
+Line bound
+~~~~~~~~~~
+
+With ``U`` and ``L`` the runs of lines ``y-1`` and ``y``, every scan
+operation advances the upper run, the lower run or both, so a scan issues at
+most ``U + L <= 5,120`` operations, every one a find at most. The pass visits
+at most the 1,024 slots. Leaving out the return engine's ticket walks, the
+forced queue and early decisions, which the finds do not change, a line
+costs at most:
+
+=============================== ===================== ==========
+Term                            Rule                  Cycles
+=============================== ===================== ==========
+scan operations                 ``U + L``             5,120
+scan hops                       3 x 3 x 5,120         46,080
+relink pass                     1,024 + 8             1,032
+write-out                       2,560                 2,560
+write-out hops                  3 x 2,560             7,680
+phase changes                   4 x 12                48
+total                                                 62,520
+=============================== ===================== ==========
+
+That is 6.1 line periods at 78.75 MHz. The run FIFO absorbs a line of ``T``
+cycles only while the runs that arrive meanwhile fit in it. With ``e``
+entries a line (runs plus two) and a period ``P``, the backlog after such a
+line is about ``(T - P) e / P``, so it must hold ``T <= P (1 + 1,024 / e)``.
+At ``P = 10,206`` that allows 44,800 cycles beside 300-run lines and 14,285
+beside the checkerboard's 2,562 entries. The bound passes both, so the
+derivation does not show that every page that is whole at 90 MHz is whole at
+78.75 MHz. Without hops the same terms come to 8,760 cycles, which leaves
+1,446 cycles a line, or 482 hops, for returns, forced and early decisions at
+the line rate. Every page we have measured stays inside that (Measured
+figures), the slowest being the checkerboard at 8,742 on a line with the
+pass, but a page with hundreds of scan finds of two or three hops on every
+line would not.
+
+We see no count of hops on a line that is both provable and small enough, so
+the change that would fit is to make a find of up to three links cost no
+cycle. Three chained reads of parent copies like those of the relink pass,
+between issue and S1, would give S1 a label's entry with its parent's,
+grandparent's and great-grandparent's entries, one operation a cycle, and
+with the limits above every find would end there. The scan would then cost
+its operations alone, 8,760 cycles a line in the terms above, within 10,206.
+It needs one more 1,024 x 11 copy (49 block RAMs against 46 before the
+relink pass) and a bypass of the last three link writes at each level, which
+the merge model would have to check. We have not built it.
+
+The return engine's term is not changed by the finds. Its second pass keeps
+the chain of the oldest ticket short while that ticket's component stays
+open, but a chain of joined tickets that no return has walked yet is walked
+in full when its oldest ticket comes up, up to 9 cycles a ticket, and 4,096
+joined tickets could cost about 37,000 cycles on one line. We have not built
+a page that does this.
 
 Measured figures
 ----------------
 
-The unit testbench feeds the model's window dump at the line rate (5,120
-beats in 11,664 cycles) and compares every code beat, record and page counter
-with the model. After the page-end walk it looks up, in the page's verdict
-table, every ticket still out at the page end that the page handed out once,
-against the model's mask. Work is counted from step 1 to the end of step 5 of
-a line, less the cycles in which the scan waits for runs that have not
-arrived.
+The unit testbench feeds the model's window dump at the line rate and
+compares every code beat, record and page counter with the model. A line
+takes 11,664 engine cycles (90 MHz), or the period that the case gives
+(``period=10,206`` is the line at 78.75 MHz), and each pixel keeps its place
+in the line's 5,184 clocks. After the page-end walk the testbench looks up,
+in the page's verdict table, every ticket still out at the page end that the
+page handed out once, against the model's mask. Work is counted from step 1
+to the end of step 5 of a line, less the cycles in which the scan waits for
+runs that have not arrived. A case with ``limit=`` also fails when its worst
+line takes longer.
 
-=========== ================================= ====== ============ =========== ==========
-Case        Page                              Lines  Worst work   Run FIFO    Result
-                                                     (cycles)     peak
-=========== ================================= ====== ============ =========== ==========
-text        report page                       200    399          2           equal
-checker     one-pixel checkerboard            48     7,714        547         equal
-tall        full-height rules                 1,200  69           2           equal
-comb        comb of 31 teeth, 1,600 tall      1,700  154          2           equal
-tickets     short strokes, pool runs dry      400    4,273        138         equal
-returns     short strokes, tickets return     1,500  4,304        139         equal
-specks      speck field, band stalls          64     2,159        60          equal
-levels      mixed page, other limits          200    270          2           equal
-chain       comb with 1,000 dots, drained     5      1,500,406    909         equal
-overrun     the same comb at the line rate    15     2,021        1,028       error 11
-probe       report page, lookups at writes    60     399          2           equal
-absorbed    merge counterexample 1 pattern    40     70,634       437         equal
-reloaded    merge counterexample 2 pattern    40     70,231       348         equal
-late        short strokes, reader 1,200 lines 1,168  4,273        138         error 4
-            behind
-behind      blobs, records held 40 lines      120    38           2           equal
-ending      blobs, records held at the end    120    38           2           equal
-ladder      ladder, 61 dots in 67 blocks,     1,012  22,692       34          equal
-            drained
-chained     ladder, 20 dots in 67 blocks      2,400  2,635        42          equal
-=========== ================================= ====== ============ =========== ==========
+In the table, "before" is the engine without the survivor's slot rule and
+the relink pass (commit dd6509e for the new cases, and the earlier commits
+named below for the others), and "after" is the engine of commit 229a619.
+Both come from ``tb/unit/component_engine/run.py``. A result is "equal" when
+every output matches the model, or the error that ends the page.
 
-The checkerboard needs 7,714 cycles on its worst line, 66% of the 11,664
-available, and leaves the run FIFO at 547 of 1,024 entries. The chain case
-feeds each line only when the engine has finished the last (``drain``), so
-that its line of bridges is measured whole: 1,500,406 cycles, 129 times the
-budget. At the line rate the same page fills the run FIFO and ends with
-error 11 before any code leaves the hold, which the overrun case expects.
-In absorbed and reloaded the codes are held back while lines 11 to 18
-arrive, so the pattern's second repetition waits in the run FIFO and its
-operations reach the loop back to back (the worst work there is that wait).
-The figures come from ``make unit-engine`` at the commit that adds the
-chain, overrun, probe, absorbed and reloaded cases, and for the rows from
-late down at the commits that add them.
+============= ====================================================== ===== ====== ====================== ======================
+Case          Page                                                   Lines Period Before: work,          After: work,
+                                                                                  FIFO, result           FIFO, result
+============= ====================================================== ===== ====== ====================== ======================
+text          report page                                            200   11,664 399, 2, equal          399, 2, equal
+dots          newspaper page                                         160   11,664 not listed             927, 2, equal
+checker       one-pixel checkerboard                                 48    11,664 7,714, 547, equal      8,742, 775, equal
+checker_slow  the same                                               48    10,206 7,714, 630, equal      8,742, 890, equal
+tall          full-height rules                                      1,200 11,664 69, 2, equal           69, 2, equal
+comb          comb of 31 teeth, 1,600 tall                           1,700 11,664 154, 2, equal          154, 2, equal
+tickets       short strokes, pool runs dry                           400   11,664 4,273, 138, equal      4,273, 138, equal
+returns       short strokes, tickets return                          1,500 11,664 4,304, 139, equal      4,304, 139, equal
+specks        speck field, band stalls                               64    11,664 2,159, 60, equal       2,923, 96, equal
+levels        mixed page, other limits                               200   11,664 270, 2, equal          282, 2, equal
+chain         comb with 1,000 dots, drained                          5     drain  1,500,406, 909, equal  3,026, 2, equal
+chain_rate    the same comb at the line rate                         15    11,664 2,021, 1,028, error 11 5,075, 326, equal
+overrun       checkerboard, too fast                                 48    6,000  not run                6,167, 1,028, error 11
+probe         report page, lookups at writes                         60    11,664 399, 2, equal          399, 2, equal
+absorbed      merge counterexample 1 pattern                         40    11,664 70,634, 437, equal     70,634, 437, equal
+absorbed_slow the same                                               40    10,206 61,867, 437, equal     61,867, 437, equal
+reloaded      merge counterexample 2 pattern                         40    11,664 70,231, 348, equal     70,231, 348, equal
+reloaded_slow the same                                               40    10,206 61,464, 351, equal     61,464, 351, equal
+late          short strokes, reader 1,200 lines behind               1,168 11,664 4,273, 138, error 4    4,273, 138, error 4
+behind        blobs, records held 40 lines                           120   11,664 38, 2, equal           38, 2, equal
+ending        blobs, records held at the end                         120   11,664 38, 2, equal           38, 2, equal
+ladder        ladder, 61 dots in 67 blocks, drained                  1,012 drain  22,692, 34, equal      653, 25, equal
+chained       ladder, 20 dots in 67 blocks                           2,400 11,664 2,635, 42, equal       2,635, 21, equal
+combs         two interleaved combs, unpaced                         24    none   not listed             551, 149, equal
+g11           300 runs a line, a comb of 80 dots bridged on line 620 660   11,664 29,710, 971, equal     1,188, 43, equal
+g11_slow      the same                                               660   10,206 error 11               1,206, 54, equal
+rake          rake of 1,279 teeth whose root moves every third line  200   11,664 10,285, 985, equal     2,616, 133, equal
+rake_slow     the same                                               200   10,206 error 11               2,616, 154, equal
+============= ====================================================== ===== ====== ====================== ======================
+
+The chain case feeds each line only when the engine has finished the last
+(``drain``), so that its line of bridges is measured whole. It needed
+1,500,406 cycles, 129 times the budget, and now needs 3,026, because each
+dot is absorbed into the comb's slot, which already has a run on the line.
+The ladder, also drained, walked slot chains on its bridge lines in the same
+way and now needs 653 cycles a line. The line period does not change a
+drained case. At the line rate the comb used to fill the run FIFO and end
+with error 11 before any code left the hold, which the case overrun then
+expected. It now comes out whole (chain_rate), so overrun keeps the error 11
+path with a checkerboard fed every 6,000 cycles.
+
+g11 is a text-like page on which one heavy line decides between the two
+clock rates: 300 runs a line of short strokes, and one comb whose bridges lie
+on line 620. Before, the bridge line, the line
+after it and the write-out of the comb's teeth twelve lines later took up to
+29,710 cycles a line, which left 971 entries in the run FIFO at 90 MHz and
+overflowed it at 78.75 MHz. Now the worst line is 1,206 cycles at either
+rate. The rake is the page that needs the relink pass most: the rake's root
+moves to a new slot every third line, and without the pass each label of its
+1,279 teeth walks one slot more for each move since its line was scanned. At
+78.75 MHz that page ended with error 11, and now its worst line is 2,616
+cycles. We could not build a page that comes near the line bound of the
+Cycle budget. The largest figures after the change are the checkerboard's
+8,742 cycles on the lines that run the pass over a full ring of waiting
+slots, which leave 890 entries in the run FIFO at 78.75 MHz against 630
+before, and the waits of absorbed and reloaded, where the codes are held
+back while lines 11 to 18 arrive and the operations of the pattern's second
+repetition reach the loop back to back. Those waits do not depend on the
+finds.
 
 The ladder is a comb whose ticket is joined to one dot after another, so its
 4,088 tickets form one chain (see Tickets for its walk of 49,060 cycles).
-Its bridge lines walk slot chains as the comb does, up to 22,692 cycles a
-line, so it is fed line by line (``drain``). Before the return engine
-shortened the chains it walked, the same lines needed up to 34,984 cycles,
-because the oldest ticket's chain was walked in full at every line. In
-chained the comb is forced at line 1,024, and its 1,340 joined tickets return
-from line 2,176 on, 128 a line. Without the second pass, line 2,176 needed
-490,762 cycles and the page ended with error 11 at line 2,221, and the broken
-copy no_return_shortcut checks that it still does. With it the line needs
-2,635 cycles.
+Before the return engine shortened the chains it walked, its lines needed up
+to 34,984 cycles, because the oldest ticket's chain was walked in full at
+every line. In chained the comb is forced at line 1,024, and its 1,340
+joined tickets return from line 2,176 on, 128 a line. Without the second
+pass, line 2,176 needed 490,762 cycles and the page ended with error 11 at
+line 2,221, and the broken copy no_return_shortcut checks that it still
+does. With it the line needs 2,635 cycles.
 
 The testbench also checks the release. 2,000 cycles after ``release_line``
 passes a line, every ticket that the line's codes name must resolve to a
@@ -660,6 +778,9 @@ write                              cycle returns the written entry
 page start while tickets return    no page start while the return engine is busy or
                                    a ticket is handed out, because the page start
                                    clears the pool's counters and would lose both
+operation during the relink pass   no operation enters the loop while the relink
+                                   pass runs, because the pass owns the link
+                                   table's write port and its bypass
 ================================== ==================================================
 
 The testbench also counts these collisions. In the cases above the link
@@ -676,7 +797,13 @@ are caught by the assertions, eight plant the faults of the protocol model
 counterexamples (see the protocol models document) and are caught by the
 model comparison or the release checks, one runs the overrun expectation
 on a page that does not overrun, and one turns off the return engine's second
-pass.
+pass. Two remove the bound on the finds. no_outer_survivor keeps the
+specification's survivor in its slot, and the chain case's line of bridges
+goes back to 1.5 million cycles, above the case's limit. no_relink_pass
+never starts the pass, and the rake at 78.75 MHz ends with error 11 again.
+The limits of the chain and rake cases (4,000 and 3,300 cycles) sit about a
+quarter above the figures measured with the bound, so they catch a return of
+the chains, and they are not the line bound of the Cycle budget.
 
 Synthesized alone (Yosys ``synth_ecp5``) the engine takes 43 DP16KD, 8
 MULT18X18D, 7,682 LUT4, 885 CCU2C, 211 distributed RAM blocks and 8,215
@@ -703,3 +830,12 @@ placer reaches 130.1, 124.8 and 131.6 MHz on seeds 1 to 3 at grade 8
 placer reaches 123.7, 128.8 and 123.8 MHz on seeds 1 to 3, against 123.5 and
 123.4 MHz on seeds 1 and 2 just before the change (runs/ooc, return engine
 with path compression).
+
+With the survivor's slot rule and the relink pass (commit 229a619) the engine
+takes 8,289 LUT4, 1,059 CCU2C, 48 DP16KD, 9 MULT18X18D and 8,712
+flip-flops, 4.4% more LUT4 and 4.3% more block RAM than the unit baseline
+(runs/unit-baseline). At grade 7 with the target at 105 MHz the heap placer
+reaches 110.9, 106.4 and 105.7 MHz on seeds 1 to 3, against 107.1, 111.8 and
+108.5 MHz before (runs/ooc-grade7-finds). The worst paths of seeds 2 and 3
+run into the ticket pools' walk reset, and that of seed 1 into S1, none
+through the pass.

@@ -21,8 +21,8 @@ failed=0
 printf '%-28s %-7s %10s %11s %8s  %s\n' check result states rules seconds message
 
 # Arguments: model, size set, fault, and the message that the fault must
-# give (empty for no fault). The source loses the covers tagged for the other
-# size set.
+# give (empty for no fault). The source loses the covers tagged only for
+# other size sets.
 check() {
     local model=$1 config=$2 fault=$3 expect=$4
     local name=$model.$config
@@ -38,7 +38,7 @@ check() {
     local log=$build/$name.log
     local result message states rules seconds status start end
     sed -e "s/^  FAULT: 0;/  FAULT: $fault;/" -e "s/^  CONFIG: 0;/  CONFIG: $constant;/" \
-        -e "/^ *cover .*-- [a-z]*\$/{/-- $config\$/!d}" "$here/$model.m" > "$source"
+        -e "/^ *cover .*-- [a-z][a-z ]*\$/{/-- \(.* \)\{0,1\}$config\( .*\)\{0,1\}\$/!d}" "$here/$model.m" > "$source"
     if ! grep -q "^  FAULT: $fault;" "$source" || ! grep -q "^  CONFIG: $constant;" "$source"; then
         result=FAIL; message="fault or size set not set"
     elif ! rumur --quiet "${threads[@]}" --output "$build/$name.c" "$source" > "$build/$name.rumur.log" 2>&1; then
@@ -96,8 +96,8 @@ check band pages 7 "record left over at the page end"
 check merge forced 1 "code differs from the reference"
 check merge merges 2 "statistics differ from the reference"
 check merge forced 3 "read of undefined value in keep"
-check merge swaps 4 "find walks more hops than its bound"
-check merge swaps 5 "find walks more hops than its bound"
+check merge swaps 4 "merge went to another survivor"
+check merge swaps 5 "free ring differs from the reference"
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
