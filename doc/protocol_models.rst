@@ -103,7 +103,10 @@ ring, Tickets, Vote): the scan generator with its lookahead, the stages
 ``S0`` to ``S3``, the link and statistics tables with a read latency of one
 cycle, the last-write registers of both bypasses, the survivor cache, the
 five-stage vote, the union write queue, the forced queue, the hold and the
-free ring with its line marks. ``S2`` stalls before a decision, on a full code
+free ring with its line marks. An absorb whose touched root already has a
+run on the line swaps the two slots, and after a scan that absorbed a root
+the relink pass walks the waiting slots of the free ring from the newest, as
+one step while the loop is empty. ``S2`` stalls before a decision, on a full code
 FIFO and on a full union queue, and a write-out with an early decision waits
 for its vote. Every line is chosen freely as a mask of five pixels, so a line
 has up to three runs, and the band takes codes and records at any cycle.
@@ -116,54 +119,75 @@ entries, the statistics of open components, the keep bits, the free ring, the
 forced queue, the hold labels and the union table must match the reference,
 every slot in use must belong to exactly one open component, and every
 decision, vote and code must have come out in the reference's order. The
-statistics are ``n`` modulo 8, ``y0`` and ``xtop``.
+statistics are ``n`` modulo 8, ``y0`` and ``xtop``. The reference makes the
+same swap and runs the same pass after its closes, so the link entries match
+slot for slot, while its tickets follow the specification's survivor. Every
+find asserts its hop limit of the component engine document (Cycle budget,
+Hops of a find), one hop for a forced or write-out find and three in a scan,
+and the pass asserts that every parent it reads is a root or points at one.
 
-======================================== ========== ========== ============
-Size                                     Merges set Forced set Design
-======================================== ========== ========== ============
-Line width                               5          5          5,120
-Lines per page                           3          3          16,383
-Slots                                    3          3          1,024
-Tickets                                  2          2          4,096
-Hold                                     1 line     1 line     12 lines
-Horizon                                  3 lines    2 lines    1,024 lines
-Vote                                     5 cycles   5 cycles   5 cycles
-Union write queue                        4          4          4
-Code FIFO                                1          1          16
-Decisions in flight and records waiting  2          2          16
-======================================== ========== ========== ============
+======================================== ========== ========== ========== ============
+Size                                     Merges set Forced set Swaps set  Design
+======================================== ========== ========== ========== ============
+Line width                               5          5          5          5,120
+Lines per page                           3          3          4          16,383
+Slots                                    3          3          3          1,024
+Tickets                                  2          2          2          4,096
+Hold                                     1 line     1 line     1 line     12 lines
+Horizon                                  3 lines    2 lines    4 lines    1,024 lines
+Vote                                     5 cycles   5 cycles   5 cycles   5 cycles
+Union write queue                        4          4          4          4
+Code FIFO                                1          1          1          16
+Decisions in flight and records waiting  2          2          2          16
+Band stalls                              any cycle  any cycle  none       any cycle
+======================================== ========== ========== ========== ============
 
 The merges set lets a component of three lines merge before its horizon, so
 it has joined tickets and the write-back followed by a reload. The forced set
 has forced decisions. One set with four lines has both, but it took 26 to
 46 million states and up to four minutes on a loaded machine, so we split it.
+A swap needs four lines: a bar, two legs, a dot between the legs on the third
+line, and on the fourth a run on the left leg and a run that touches the dot
+and the right leg. The swaps set has them, and to stay within five minutes
+its band takes every code and record in the cycle after it is sent. With the
+band's stalls as well it passed 19 million states and timed out.
 
 The merge model leaves out the run extractor, the return engine and the
 layer builder's lookups on port B, the prefetch of two free slots, and the
 statistics other than ``n``, ``y0`` and ``xtop``. The union queue never
-fills at these sizes, so its stall is not reached. Each page starts from
+fills at these sizes, so its stall is not reached. The relink pass is one
+step, so its pipeline and its bypass of the last three link writes are not
+modeled (the engine's rake case and the broken copy no_relink_pass cover
+them in simulation), and no find walks two hops at these sizes, so the hop
+limits are checked only at one hop. Each page starts from
 cleared tables.
 
 Results
 -------
 
 The figures are from the last run of ``formal/murphi/run.sh`` on the
-15-thread development machine, shared with other jobs. Times are wall-clock
-seconds and vary with the load. Over three runs the pages set took 108 to 143
-seconds, most of it in the liveness proof.
+15-thread development machine, shared with other jobs, after the merge model
+gained the survivor's slot rule and the relink pass. Times are wall-clock
+seconds and vary with the load. Over three earlier runs the pages set took
+108 to 143 seconds, most of it in the liveness proof. The swaps set took 191
+seconds with the load average between 15 and 30, which leaves it the least
+room under the five-minute limit.
 
-============= ========= ========== ======= =========
-Check         States    Rules      Seconds Result
-============= ========= ========== ======= =========
-band, pages   721,286   4,373,062  142.9   no error
-band, tickets 1,281,076 5,058,678  69.6    no error
-merge, merges 2,290,159 4,443,677  10.8    no error
-merge, forced 3,285,563 6,576,503  12.5    no error
-============= ========= ========== ======= =========
+============= ========== ========== ======= =========
+Check         States     Rules      Seconds Result
+============= ========== ========== ======= =========
+band, pages   721,286    4,373,062  130.0   no error
+band, tickets 1,281,076  5,058,678  119.8   no error
+merge, merges 2,290,159  4,443,677  36.0    no error
+merge, forced 3,285,563  6,576,503  48.9    no error
+merge, swaps  13,654,756 17,489,607 191.1   no error
+============= ========== ========== ======= =========
 
 A planted fault is selected by the model's ``FAULT`` constant, and the run
 script expects each one to fail with the message below. The faults run on one
-thread, so each gives the shortest trace.
+thread, so each gives the shortest trace, except those of the swaps set,
+which take more than five minutes on one thread and run on all threads. Each
+of those gave the same message in three runs.
 
 ====== ===== ============================================= =================================================
 Model  Fault Change                                        Failure
@@ -180,6 +204,8 @@ merge  1     no link bypass on entry to ``S2``             code differs from the
 merge  2     no statistics bypass                          statistics differ from the reference
 merge  3     the code of an early decision does not wait   read of undefined value in keep
              for its vote
+merge  4     no relink pass                                merge went to another survivor
+merge  5     the survivor keeps its slot                   free ring differs from the reference
 ====== ===== ============================================= =================================================
 
 Two more changes were tried on the merge model, in both size sets, and were

@@ -30,9 +30,13 @@ check() {
     constant=CONFIG_$(echo "$config" | tr a-z A-Z)
 
     # A planted fault runs on one thread, which gives the shortest trace and
-    # the same first error on every run.
+    # the same first error on every run. The swaps set's faults need more
+    # than five minutes on one thread, so they keep all threads.
     local threads=()
-    if [ "$fault" != 0 ]; then name=$name.fault$fault; threads=(--threads 1); fi
+    if [ "$fault" != 0 ]; then
+        name=$name.fault$fault
+        if [ "$config" != swaps ]; then threads=(--threads 1); fi
+    fi
 
     local source=$build/$name.m
     local log=$build/$name.log
