@@ -674,7 +674,7 @@ line takes longer.
 
 In the table, "before" is the engine without the survivor's slot rule and
 the relink pass (commit dd6509e for the new cases, and the earlier commits
-named below for the others), and "after" is the engine of commit 229a619.
+named below for the others), and "after" is the engine of commit 0b4a2e8.
 Both come from ``tb/unit/component_engine/run.py``. A result is "equal" when
 every output matches the model, or the error that ends the page.
 
@@ -831,7 +831,7 @@ placer reaches 123.7, 128.8 and 123.8 MHz on seeds 1 to 3, against 123.5 and
 123.4 MHz on seeds 1 and 2 just before the change (runs/ooc, return engine
 with path compression).
 
-With the survivor's slot rule and the relink pass (commit 229a619) the engine
+With the survivor's slot rule and the relink pass (commit 0b4a2e8) the engine
 takes 8,289 LUT4, 1,059 CCU2C, 48 DP16KD, 9 MULT18X18D and 8,712
 flip-flops, 4.4% more LUT4 and 4.3% more block RAM than the unit baseline
 (runs/unit-baseline). At grade 7 with the target at 105 MHz the heap placer

@@ -1,6 +1,6 @@
 # Component engine with bounded finds, out of context at grade 7
 
-Commit 229a619 (the engine's RTL of that commit). The engine now moves the
+Commit 0b4a2e8 (the engine's RTL of that commit). The engine now moves the
 survivor's slot to a root that already has a run on the line and runs a
 relink pass after every scan that absorbed a root (component engine
 document, Merge loop, Relink pass). The pass reads two new 1,024 x 11
