@@ -21,8 +21,8 @@ failed=0
 printf '%-28s %-7s %10s %11s %8s  %s\n' check result states rules seconds message
 
 # Arguments: model, size set, fault, and the message that the fault must
-# give (empty for no fault). The source loses the covers tagged for the other
-# size set.
+# give (empty for no fault). The source loses the covers tagged only for
+# other size sets.
 check() {
     local model=$1 config=$2 fault=$3 expect=$4
     local name=$model.$config
@@ -30,15 +30,19 @@ check() {
     constant=CONFIG_$(echo "$config" | tr a-z A-Z)
 
     # A planted fault runs on one thread, which gives the shortest trace and
-    # the same first error on every run.
+    # the same first error on every run. The swaps set's faults need more
+    # than five minutes on one thread, so they keep all threads.
     local threads=()
-    if [ "$fault" != 0 ]; then name=$name.fault$fault; threads=(--threads 1); fi
+    if [ "$fault" != 0 ]; then
+        name=$name.fault$fault
+        if [ "$config" != swaps ]; then threads=(--threads 1); fi
+    fi
 
     local source=$build/$name.m
     local log=$build/$name.log
     local result message states rules seconds status start end
     sed -e "s/^  FAULT: 0;/  FAULT: $fault;/" -e "s/^  CONFIG: 0;/  CONFIG: $constant;/" \
-        -e "/^ *cover .*-- [a-z]*\$/{/-- $config\$/!d}" "$here/$model.m" > "$source"
+        -e "/^ *cover .*-- [a-z][a-z ]*\$/{/-- \(.* \)\{0,1\}$config\( .*\)\{0,1\}\$/!d}" "$here/$model.m" > "$source"
     if ! grep -q "^  FAULT: $fault;" "$source" || ! grep -q "^  CONFIG: $constant;" "$source"; then
         result=FAIL; message="fault or size set not set"
     elif ! rumur --quiet "${threads[@]}" --output "$build/$name.c" "$source" > "$build/$name.rumur.log" 2>&1; then
@@ -78,11 +82,12 @@ check() {
     if [ "$result" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 }
 
-# Models, each in two size sets
+# Models, each in its size sets
 check band pages 0 ""
 check band tickets 0 ""
 check merge merges 0 ""
 check merge forced 0 ""
+check merge swaps 0 ""
 
 # Planted faults and the failure that each must give
 check band tickets 1 "ticket reused while a line that names it is unread"
@@ -95,6 +100,8 @@ check band pages 7 "record left over at the page end"
 check merge forced 1 "code differs from the reference"
 check merge merges 2 "statistics differ from the reference"
 check merge forced 3 "read of undefined value in keep"
+check merge swaps 4 "merge went to another survivor"
+check merge swaps 5 "free ring differs from the reference"
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
