@@ -438,9 +438,9 @@ module layer_builder
   assign asked_step   = ask_valid && ask_ready;
 
   // Lookups leave through a register slice, so the intake decision that asks
-  // stays apart from the engine's union RAM address. The engine takes three
-  // cycles a lookup, so the slice's one word in two cycles keeps up.
-  stream_slice #(.WIDTH(14), .SPARE(1'b0)) ask_slice (
+  // stays apart from the engine's union RAM address. The ticket pools take a
+  // lookup a cycle, so the slice keeps its spare word.
+  stream_slice #(.WIDTH(14), .SPARE(1'b1)) ask_slice (
     .clk, .rst_n,
     .in_valid (ask_valid),
     .in_ready (ask_ready),

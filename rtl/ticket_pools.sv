@@ -297,7 +297,7 @@ module ticket_pools
   end
 `endif
 
-  // Port B: the page-end walk, and the layer builder's lookups one at a time
+  // Port B: the page-end walk, and the layer builder's lookups
   //
   // The walk first clears the done bits of the page's verdict table. It then
   // takes the page's tickets still out in hand-out order, follows each one's
@@ -307,7 +307,7 @@ module ticket_pools
   // The write queue drains an entry a cycle, so the page's last decisions
   // are in the union table long before the 4,096-cycle clear ends.
   typedef enum logic [2:0] {
-    B_IDLE, B_LOOK, B_TABLE, B_CLEAR, B_NEXT, B_FIND, B_MARK
+    B_IDLE, B_CLEAR, B_NEXT, B_FIND, B_MARK
   } port_b_state_t;
   port_b_state_t b_state;
 
@@ -335,10 +335,23 @@ module ticket_pools
   logic [1:0]   verdict_word;
   logic [1:0]   verdict;
 
+  // Lookups in flight, the oldest first: {page, ticket}
+  localparam int LOOKUPS = 4;
+  logic [13:0] lookup_queue [LOOKUPS];
+  logic [2:0]  lookup_count;
+  logic        lookup_room;
+  logic        lookup_take;
+  logic [1:0]  lookup_next;
+  logic        lookup_issue;
+  logic        read_valid, read_table;
+  logic        looked_valid, looked_table;
+  logic        lookup_hop;
+  logic        lookup_pop;
+
   assign walk_busy       = walk_pending;
-  assign tres_req_ready  = b_state == B_IDLE && !walk_pending;
-  assign b_address       = b_state == B_IDLE ? {tres_page[0], tres_ticket} : {b_pool, b_next};
-  assign verdict_address = b_state == B_IDLE ? {tres_page, tres_ticket} : {b_page, b_next};
+  assign tres_req_ready  = lookup_room && b_state == B_IDLE && !walk_pending;
+  assign b_address       = b_state == B_IDLE ? lookup_queue[lookup_next][12:0] : {b_pool, b_next};
+  assign verdict_address = b_state == B_IDLE ? lookup_queue[lookup_next] : {b_page, b_next};
   assign verdict_write   = b_state == B_CLEAR || (b_state == B_MARK && (b_next == walk_stop || fetched == 2'd2));
 
   always_ff @(posedge clk) begin
@@ -349,6 +362,51 @@ module ticket_pools
   always_ff @(posedge clk) begin
     looked  <= b_read;
     verdict <= verdict_word;
+  end
+
+  // Lookups, one issued a cycle while port B is idle. The union table and
+  // the verdict table are read side by side, and two cycles later the
+  // oldest lookup is answered from one of them, or takes a hop to its parent.
+  // A hop rewrites the oldest lookup and issues every lookup in flight again,
+  // so the answers stay in request order and a hop costs three cycles.
+  assign lookup_take  = tres_req_valid && tres_req_ready;
+  assign lookup_next  = 2'(read_valid) + 2'(looked_valid);
+  assign lookup_issue = b_state == B_IDLE && 3'(lookup_next) < lookup_count;
+  assign lookup_hop   = looked_valid && !looked_table && !looked.root;
+  assign lookup_pop   = looked_valid && !lookup_hop;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < LOOKUPS; index++) begin
+      if (lookup_take && 3'(index) == lookup_count - 3'(lookup_pop))
+        lookup_queue[index] <= {tres_page, tres_ticket};
+      else if (lookup_pop && index < LOOKUPS - 1)
+        lookup_queue[index] <= lookup_queue[index + 1];
+    end
+    if (lookup_hop)
+      lookup_queue[0][11:0] <= looked.line[11:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_count   <= '0;
+      lookup_room    <= 1'b1;
+      read_valid     <= 1'b0;
+      read_table     <= 1'b0;
+      looked_valid   <= 1'b0;
+      looked_table   <= 1'b0;
+      tres_rsp_valid <= 1'b0;
+      tres_keep      <= 1'b0;
+    end else begin
+      lookup_count <= lookup_count + 3'(lookup_take) - 3'(lookup_pop);
+      lookup_room  <= lookup_count + 3'(lookup_take) - 3'(lookup_pop) < 3'(LOOKUPS);
+      read_valid   <= lookup_issue && !lookup_hop;
+      read_table   <= resolved[lookup_queue[lookup_next][13:12]];
+      looked_valid <= read_valid && !lookup_hop;
+      looked_table <= read_table;
+
+      tres_rsp_valid <= lookup_pop;
+      tres_keep      <= looked_table ? verdict[0] : looked.keep;
+    end
   end
 
   // Whether the engine's pool is free, registered, because it gates the
@@ -364,11 +422,9 @@ module ticket_pools
     if (!rst_n) begin
       b_state        <= B_IDLE;
       fetched        <= '0;
-      tres_rsp_valid <= 1'b0;
       walk_pending   <= 1'b0;
       resolved       <= '0;
     end else begin
-      tres_rsp_valid <= 1'b0;
 
       // A page's lookups read the union table until its walk has ended
       if (page_start) resolved[page] <= 1'b0;
@@ -381,39 +437,12 @@ module ticket_pools
       end
 
       case (b_state)
+        // A walk waits for the lookups in flight
         B_IDLE: begin
-          b_page  <= walk_pending ? walk_page : tres_page;
-          b_pool  <= walk_pending ? walk_pool : tres_page[0];
-          b_next  <= walk_pending ? '0 : tres_ticket;
-          fetched <= 2'd1;
-          if (walk_pending) b_state <= B_CLEAR;
-          else if (tres_req_valid && resolved[tres_page]) b_state <= B_TABLE;
-          else if (tres_req_valid) b_state <= B_LOOK;
-        end
-
-        // Lookup through the union table, three cycles a hop
-        B_LOOK: begin
-          if (fetched != 2'd2) begin
-            fetched <= fetched + 1'b1;
-          end else if (looked.root) begin
-            b_state        <= B_IDLE;
-            tres_rsp_valid <= 1'b1;
-            tres_keep      <= looked.keep;
-          end else begin
-            b_next  <= looked.line[11:0];
-            fetched <= '0;
-          end
-        end
-
-        // Lookup in the verdict table of a walked page
-        B_TABLE: begin
-          if (fetched != 2'd2) begin
-            fetched <= fetched + 1'b1;
-          end else begin
-            b_state        <= B_IDLE;
-            tres_rsp_valid <= 1'b1;
-            tres_keep      <= verdict[0];
-          end
+          b_page <= walk_page;
+          b_pool <= walk_pool;
+          b_next <= '0;
+          if (walk_pending && lookup_count == '0) b_state <= B_CLEAR;
         end
 
         // Walk

@@ -17,7 +17,7 @@ CASES = ROOT / "tests" / "cases" / "band"
 WIDTH = 5120
 MAX_LINES = 64
 
-RTL = ["guiro_pkg.sv", "async_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv", "sdram_controller.sv",
+RTL = ["guiro_pkg.sv", "component_pkg.sv", "ticket_union_ram.sv", "ticket_pools.sv", "async_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv", "sdram_controller.sv",
        "sdram_phy.sv", "band_buffer.sv", "layer_builder.sv", "regs_band.sv", "regs_layer.sv"]
 TESTBENCH = [ROOT / "tb" / "models" / "ecp5_sim.sv", ROOT / "tb" / "models" / "sdram_model.sv",
              HERE / "stub_engine.sv", HERE / "tb_band.sv"]
@@ -25,6 +25,7 @@ UNITS = {
     "band_buffer": ["guiro_pkg.sv", "async_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv",
                     "sdram_controller.sv", "sdram_phy.sv", "band_buffer.sv"],
     "layer_builder": ["guiro_pkg.sv", "stream_slice.sv", "layer_builder.sv"],
+    "ticket_pools": ["guiro_pkg.sv", "component_pkg.sv", "ticket_union_ram.sv", "ticket_pools.sv"],
     "stream_slice": ["stream_slice.sv"],
     "sdram_controller": ["sdram_controller.sv"],
     "sdram_phy": ["sdram_phy.sv"],
@@ -42,7 +43,7 @@ class RunError(Exception):
 
 
 def read_cases(path):
-    """Each case has options (plusargs), parameters and pages."""
+    """Each case has options (plusargs), parameters, an optional register file for the model and pages."""
     cases = {}
     current = None
     for number, text in enumerate(path.read_text().splitlines(), 1):
@@ -51,13 +52,18 @@ def read_cases(path):
             continue
         where = f"{path.name}:{number}"
         if words[0] == "case" and len(words) == 2:
-            current = cases.setdefault(words[1], {"options": [], "params": [], "pages": []})
+            current = cases.setdefault(words[1], {"options": [], "params": [], "pages": [], "regs": None})
         elif current is None:
             raise RunError(f"{where}: line outside a case")
         elif words[0] == "option":
             current["options"] += words[1:]
         elif words[0] == "param" and len(words) == 2:
             current["params"].append(words[1])
+        elif words[0] == "regs" and len(words) == 2:
+            regs = path.parent / words[1]
+            if not regs.is_file():
+                raise RunError(f"{where}: no register file {regs}")
+            current["regs"] = regs
         elif words[0] == "page" and len(words) == 3:
             height = int(words[2])
             if not 1 <= height <= MAX_LINES:
@@ -111,13 +117,15 @@ def packets_of(words):
     return packets
 
 
-def page_files(model, directory, number, ppm, height):
+def page_files(model, directory, number, ppm, height, regs):
     """Runs the model on one page and writes the testbench's files for it."""
     stem = directory / f"model_{number}"
     command = [str(model), "--page", str(ppm), "--sequence", str(number),
                "--packets", f"{stem}.packets", "--dump-color", f"{stem}.color",
                "--dump-window", f"{stem}.window", "--dump-codes", str(directory / f"codes_{number}.txt"),
                "--dump-records", str(directory / f"records_{number}.txt")]
+    if regs:
+        command += ["--regs", str(regs)]
     if run(command, f"{stem}.log", 600) != 0:
         raise RunError(f"model failed on {ppm} (log {stem}.log)")
     color = Path(f"{stem}.color").read_bytes()
@@ -177,7 +185,7 @@ def build_case(name, case, model, work):
     expected = []
     for number, (page, height) in enumerate(case["pages"]):
         ppm = make_page(work, page, height)
-        expected += page_files(model, directory, number, ppm, height)
+        expected += page_files(model, directory, number, ppm, height, case["regs"])
     heights = [height for _, height in case["pages"]]
     (directory / "pages.txt").write_text(f"{len(heights)}\n" + "\n".join(map(str, heights)) + "\n")
     (directory / "expected.hex").write_text("".join(f"{word:08x}\n" for word in expected))

@@ -1,8 +1,10 @@
 `timescale 1ns / 1ps
 
-// Component engine stand-in that replays the model's codes and records
+// Component engine stand-in that replays the model's codes and records, with
+// the engine's own ticket pools answering the layer builder's lookups
 module stub_engine
   import guiro_pkg::*;
+  import component_pkg::*;
 #(
   parameter int MAX_LINES   = 64,
   parameter int MAX_CODES   = 64 * 2560,
@@ -53,8 +55,19 @@ module stub_engine
   int cut_page;
   int cut_line;
 
+  // +all_tickets writes every keep and reject code as a ticket, and
+  // +chain=N makes those tickets chains of N joined tickets, the run at
+  // position r of its line taking the ticket r mod N hops from its root
+  bit all_tickets;
+  int chain_length;
+
   initial begin
     string text;
+    all_tickets = $test$plusargs("all_tickets");
+    if (!$value$plusargs("chain=%d", chain_length))
+      chain_length = 1;
+    if (chain_length < 1 || chain_length > 256)
+      $fatal(1, "stub_engine: +chain=%0d, 1 to 256 expected", chain_length);
     if (!$value$plusargs("case=%s", directory))
       $fatal(1, "stub_engine: +case=DIR is needed");
     abort_page = -1;
@@ -75,6 +88,10 @@ module stub_engine
   logic [31:0] records [MAX_RECORDS][8];
   logic [31:0] counters [8];
   bit          keep_table [4][4096];
+
+  // Union table entries of the page, written through port A at its start
+  union_entry_t union_entries [TICKETS];
+  int           union_total;
 
   // Progress of the page
   int  page;
@@ -149,9 +166,56 @@ module stub_engine
     file = $fopen(name, "r");
     if (file == 0)
       $fatal(1, "stub_engine: cannot open %s", name);
-    while ($fscanf(file, "%h %d", line, count) == 2)
+    // Tickets that no code names are handed out too, as rejected roots
+    for (int ticket = 0; ticket < TICKETS; ticket++) begin
+      union_entries[ticket]         = '0;
+      union_entries[ticket].root    = 1'b1;
+      union_entries[ticket].decided = 1'b1;
+    end
+    union_total = 0;
+    while ($fscanf(file, "%h %d", line, count) == 2) begin
       keep_table[number % 4][line] = count != 0;
+      union_entries[line]         = '0;
+      union_entries[line].root    = 1'b1;
+      union_entries[line].decided = 1'b1;
+      union_entries[line].keep    = count != 0;
+      if (line + 1 > union_total)
+        union_total = line + 1;
+    end
     $fclose(file);
+
+    // Resolved codes become tickets: reject chains first, then keep chains
+    if (all_tickets) begin
+      int base;
+      int position;
+      base = union_total;
+      if (base + 2 * chain_length > TICKETS)
+        $fatal(1, "stub_engine: page %0d needs more than %0d tickets", number, TICKETS);
+      for (int keep = 0; keep < 2; keep++)
+        for (int depth = 0; depth < chain_length; depth++) begin
+          int ticket;
+          ticket = base + keep * chain_length + depth;
+          union_entries[ticket] = '0;
+          keep_table[number % 4][ticket] = keep != 0;
+          if (depth == 0) begin
+            union_entries[ticket].root    = 1'b1;
+            union_entries[ticket].decided = 1'b1;
+            union_entries[ticket].keep    = keep != 0;
+          end else begin
+            union_entries[ticket].line = 14'(ticket - 1);
+          end
+        end
+      union_total = base + 2 * chain_length;
+      for (int index = 0; index < line_count; index++) begin
+        position = 0;
+        for (int code = code_start[index]; code < code_start[index + 1]; code++) begin
+          if (!codes[code][15])
+            codes[code] = 16'h8000 | 16'(base + (codes[code] == 16'h0001 ? chain_length : 0)
+                                         + position % chain_length);
+          position++;
+        end
+      end
+    end
   endtask
 
   function automatic int record_bottom(input int index);
@@ -179,6 +243,18 @@ module stub_engine
   // Codes, records, release and page done
   logic [14:0] codes_done;
 
+  // Ticket pools: page start and end, and the page's union table writes
+  logic         pools_start;
+  logic         pools_end;
+  logic [1:0]   pools_page;
+  logic         pools_walking;
+  logic         union_join;
+  logic         union_decision;
+  union_write_t union_write;
+  logic         union_room;
+  logic         ticket_take;
+  int           union_next;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       page            = 0;
@@ -195,10 +271,40 @@ module stub_engine
       codes_done      = '0;
       pages_done      <= 0;
       aborts_seen     <= 0;
+      pools_start     <= 1'b0;
+      pools_end       <= 1'b0;
+      pools_page      <= '0;
+      union_join      <= 1'b0;
+      union_decision  <= 1'b0;
+      ticket_take     <= 1'b0;
+      union_next      = 0;
+      union_total     = 0;
     end else begin
-      // A page begins once the window stream has started it
-      if (!active && window_pages > page) begin
+      pools_start    <= 1'b0;
+      pools_end      <= 1'b0;
+      union_join     <= 1'b0;
+      union_decision <= 1'b0;
+      ticket_take    <= 1'b0;
+
+      // The page's tickets are handed out and their entries written one a
+      // cycle, after the page start has reached the pools
+      if (active && !pools_start && union_next < union_total && union_room) begin
+        union_write.pool   <= page[0];
+        union_write.number <= 12'(union_next);
+        union_write.entry  <= union_entries[union_next];
+        union_join         <= !union_entries[union_next].root;
+        union_decision     <= union_entries[union_next].root;
+        ticket_take        <= 1'b1;
+        union_next++;
+      end
+
+      // A page begins once the window stream has started it and no walk
+      // reads the union tables
+      if (!active && window_pages > page && !pools_walking) begin
         load_page(page);
+        pools_start    <= 1'b1;
+        pools_page     <= 2'(page);
+        union_next     = 0;
         active         = 1;
         aborted        = 0;
         window_ended   = 0;
@@ -245,7 +351,7 @@ module stub_engine
       if (active && !aborted) begin
         // Codes leave the hold a fixed number of lines after their window line
         if (!(code_valid && !code_ready)) begin
-          if (next_code_line < line_count
+          if (next_code_line < line_count && union_next == union_total
               && (window_ended || next_code_line <= window_lines_page() - 1 - hold_lines)
               && $urandom_range(99) < ready_percent) begin
             code_valid         <= 1'b1;
@@ -284,6 +390,7 @@ module stub_engine
         end
 
         if (page_done_valid && page_done_ready) begin
+          pools_end       <= 1'b1;
           page_done_valid <= 1'b0;
           release_line    <= 15'(line_count);
           active          = 0;
@@ -330,25 +437,43 @@ module stub_engine
     return window_lines - page_first_line;
   endfunction
 
-  // Ticket lookups, answered three cycles later
-  logic [3:0] answer_pipe;
-  logic [3:0] keep_pipe;
+  // The engine's ticket pools, with the page's union table and, after its
+  // page-end walk, its verdict table
+  ticket_pools pools (
+    .clk, .rst_n,
+    .clear         (1'b0),
+    .page_start    (pools_start),
+    .page_end      (pools_end),
+    .pool          (pools_page[0]),
+    .page          (pools_page),
+    .pool_ready    (),
+    .walk_busy     (pools_walking),
+    .available     (),
+    .next_ticket   (),
+    .take          (ticket_take),
+    .peak          (),
+    .join_valid    (union_join),
+    .join_write    (union_write),
+    .decision_valid(union_decision),
+    .decision_write(union_write),
+    .join_room     (union_room),
+    .writes_idle   (),
+    .return_start  (1'b0),
+    .line          ('0),
+    .read_line     ('0),
+    .return_busy   (),
+    .return_late   (),
+    .tres_req_valid,
+    .tres_req_ready,
+    .tres_page,
+    .tres_ticket,
+    .tres_rsp_valid,
+    .tres_keep
+  );
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      tres_req_ready <= 1'b0;
-      answer_pipe    <= '0;
-      keep_pipe      <= '0;
-    end else begin
-      tres_req_ready <= $urandom_range(99) < 80;
-      answer_pipe    <= {answer_pipe[2:0], tres_req_valid && tres_req_ready};
-      keep_pipe      <= {keep_pipe[2:0], keep_table[reading_page][tres_ticket]};
-      if (tres_req_valid && tres_req_ready && tres_page != reading_page)
-        $fatal(1, "stub_engine: ticket lookup for page %0d while page %0d is read", tres_page, reading_page);
-    end
+    if (rst_n && tres_req_valid && tres_req_ready && tres_page != reading_page)
+      $fatal(1, "stub_engine: ticket lookup for page %0d while page %0d is read", tres_page, reading_page);
   end
-
-  assign tres_rsp_valid = answer_pipe[2];
-  assign tres_keep      = keep_pipe[2];
 
 endmodule

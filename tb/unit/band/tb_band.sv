@@ -571,9 +571,25 @@ module tb_band;
   longint line_start_cycle;
   longint line_cycles_total;
   longint line_cycles_min;
+  longint line_cycles_max;
+  longint line_cycles_worst;
+  longint line_walk_cycles;
   int     lines_built;
+
+  // +line_limit=N fails a line that takes the layer builder more than N
+  // cycles, not counting those in which the page-end walk holds port B
+  int line_limit;
+  initial if (!$value$plusargs("line_limit=%d", line_limit)) line_limit = 0;
   longint sdram_cycles_start;
   longint sdram_words_start;
+
+  longint lookups_asked = 0;
+  longint lookups_answered = 0;
+
+  always @(posedge clk) begin
+    lookups_asked    <= lookups_asked + longint'(tres_req_valid && tres_req_ready);
+    lookups_answered <= lookups_answered + longint'(tres_rsp_valid);
+  end
 
   // SDRAM cycles in which the controller had a transfer waiting
   longint sdram_demand = 0;
@@ -587,14 +603,28 @@ module tb_band;
       lines_built       <= 0;
       line_cycles_total <= 0;
       line_cycles_min   <= 1 << 30;
+      line_cycles_max   <= 0;
+      line_cycles_worst <= 0;
     end else begin
-      if (layer.line_begin)
+      if (layer.line_begin) begin
         line_start_cycle <= cycle;
+        line_walk_cycles <= 0;
+      end else if (engine.pools.b_state != 0) begin
+        line_walk_cycles <= line_walk_cycles + 1;
+      end
       if (line_done) begin
         lines_built       <= lines_built + 1;
         line_cycles_total <= line_cycles_total + (cycle - line_start_cycle);
         if (cycle - line_start_cycle < line_cycles_min)
           line_cycles_min <= cycle - line_start_cycle;
+        if (cycle - line_start_cycle > line_cycles_worst)
+          line_cycles_worst <= cycle - line_start_cycle;
+        if (cycle - line_start_cycle - line_walk_cycles > line_cycles_max)
+          line_cycles_max <= cycle - line_start_cycle - line_walk_cycles;
+        if (line_limit > 0 && cycle - line_start_cycle - line_walk_cycles > line_limit)
+          fail($sformatf("layer builder line %0d took %0d cycles besides %0d of the walk, over %0d",
+                         layer.line_number, cycle - line_start_cycle - line_walk_cycles, line_walk_cycles,
+                         line_limit));
       end
     end
   end
@@ -619,8 +649,10 @@ module tb_band;
              sdram_demand);
     $display("band: efficiency %0.3f, %0d refreshes", real'(sdram_part.words_moved) / real'(sdram_demand),
              sdram_part.refreshes);
-    $display("layer builder: %0d lines, %0.1f cycles a line on average, %0d at best",
-             lines_built, real'(line_cycles_total) / real'(lines_built), line_cycles_min);
+    $display("layer builder: %0d lines, %0.1f cycles a line on average, %0d at best, %0d at worst",
+             lines_built, real'(line_cycles_total) / real'(lines_built), line_cycles_min, line_cycles_worst);
+    $display("layer builder: %0d cycles at worst besides the page-end walks", line_cycles_max);
+    $display("layer builder: %0d lookups, %0d answers", lookups_asked, lookups_answered);
     $display("tb_band: %0d words checked, %0d error packets, %0d cycles", received, errors_seen, cycle);
     $display("PASS");
     $finish;
