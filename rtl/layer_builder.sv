@@ -919,8 +919,12 @@ module layer_builder
       mask_read_data <= mask_ram[mask_read_address];
   end
 
-  // Background RAM: partial sums {count, blue, green, red} or block values
-  logic [28:0] bg_ram [2560];
+  // Background RAM: partial sums {count, blue, green, red} or block values,
+  // in five banks of 512 words. Each bank reads through its block RAM's
+  // output register, and the bank multiplexer behind it feeds the reader's
+  // own register, so a word read in cycle t is in bg_read_data in cycle t + 2.
+  localparam int BG_BANKS = 5;
+
   logic        bg_write;
   logic [11:0] bg_write_address;
   logic [28:0] bg_write_data;
@@ -929,15 +933,46 @@ module layer_builder
   logic [28:0] bg_read_data;
   logic        send_read;
   logic [11:0] send_read_address;
+  logic [2:0]  read_bank [2];
+  logic [35:0] bank_data [BG_BANKS];
 
   assign bg_read         = process_read || send_read;
   assign bg_read_address = process_read ? block : send_read_address;
+  assign bg_read_data    = bank_data[read_bank[1]][28:0];
+
+  // Writes leave registers, because the pixel pipeline and the banks are
+  // placed apart. A write lands a cycle later, which no read depends on:
+  // an odd line reads the sums of the line before, and the sender of a row
+  // stays ahead of the even line that overwrites it.
+  logic        bank_write;
+  logic [11:0] bank_write_address;
+  logic [28:0] bank_write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bank_write <= 1'b0;
+    else
+      bank_write <= bg_write;
+  end
 
   always_ff @(posedge clk) begin
-    if (bg_write)
-      bg_ram[bg_write_address] <= bg_write_data;
+    bank_write_address <= bg_write_address;
+    bank_write_data    <= bg_write_data;
     if (bg_read)
-      bg_read_data <= bg_ram[bg_read_address];
+      read_bank[0] <= bg_read_address[11:9];
+    read_bank[1] <= read_bank[0];
+  end
+
+  for (genvar bank = 0; bank < BG_BANKS; bank++) begin : g_bank
+    background_bank bank_ram (
+      .clk,
+      .write        (bank_write && bank_write_address[11:9] == 3'(bank)),
+      .write_address(bank_write_address[8:0]),
+      .write_data   ({7'd0, bank_write_data}),
+      .read         (bg_read && bg_read_address[11:9] == 3'(bank)),
+      .read_address (bg_read_address[8:0]),
+      .read_data    (bank_data[bank])
+    );
   end
 
   // Stage 3: block totals. The partial sums of a block were read with its
@@ -948,7 +983,7 @@ module layer_builder
   logic [9:0]  s3_sum [3];
   logic [10:0] s3_odd [3];
   logic [28:0] partial;
-  logic        partial_pending;
+  logic [1:0]  partial_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -956,14 +991,14 @@ module layer_builder
       s3_block        <= '0;
       s3_count        <= '0;
       partial         <= '0;
-      partial_pending <= 1'b0;
+      partial_pending <= '0;
       for (int c = 0; c < 3; c++) begin
         s3_sum[c] <= '0;
         s3_odd[c] <= '0;
       end
     end else begin
-      partial_pending <= process_read;
-      if (partial_pending)
+      partial_pending <= {partial_pending[0], process_read};
+      if (partial_pending[1])
         partial <= bg_read_data;
       s3_valid <= s2_valid && (line_odd || line_last) && !line_abort;
       if (s2_valid) begin
@@ -979,23 +1014,54 @@ module layer_builder
     end
   end
 
-  // Stages 4 and 5: rounded mean, then the block to the left or the first
-  // block above where no pixel counts. Division by 6 is a multiply by
-  // 683/4096, which is exact for every sum of three pixels.
+  // Stage 4: the mean of three pixels. Division by 6 is a multiply by
+  // 683/4096, which is exact for every sum of three pixels. The products get
+  // a register stage of their own because the multipliers sit in their own
+  // column of the die, away from the rest of the pipeline.
+  logic        third_valid;
+  logic [11:0] third_block;
+  logic [2:0]  third_count;
+  logic [9:0]  third_sum [3];
+  logic [7:0]  third_mean [3];
+
   /* verilator lint_off UNUSEDSIGNAL */
   // Only the quotient bits of each intermediate are kept
-  function automatic logic [7:0] block_mean(input logic [9:0] sum, input logic [10:0] odd,
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      third_valid <= 1'b0;
+      third_block <= '0;
+      third_count <= '0;
+      for (int c = 0; c < 3; c++) begin
+        third_sum[c] <= '0;
+        third_mean[c] <= '0;
+      end
+    end else begin
+      third_valid <= s3_valid && !line_abort;
+      if (s3_valid) begin
+        third_block <= s3_block;
+        third_count <= s3_count;
+        for (int c = 0; c < 3; c++) begin
+          logic [20:0] scaled;
+          scaled       = 21'(s3_odd[c]) * 21'd683;
+          third_sum[c] <= s3_sum[c];
+          third_mean[c] <= scaled[19:12];
+        end
+      end
+    end
+  end
+
+  // Stages 5 and 6: rounded mean, then the block to the left or the first
+  // block above where no pixel counts
+  function automatic logic [7:0] block_mean(input logic [9:0] sum, input logic [7:0] mean_of_three,
                                             input logic [2:0] count);
-    logic [20:0] scaled;
-    logic [9:0]  half;
-    logic [9:0]  quarter;
-    scaled  = 21'(odd) * 21'd683;
+    logic [9:0] half;
+    logic [9:0] quarter;
     half    = sum + 10'd1;
     quarter = sum + 10'd2;
     case (count)
       3'd1:    return sum[7:0];
       3'd2:    return half[8:1];
-      3'd3:    return scaled[19:12];
+      3'd3:    return mean_of_three;
       default: return quarter[9:2];
     endcase
   endfunction
@@ -1020,12 +1086,12 @@ module layer_builder
       mean_empty <= 1'b0;
       mean_value <= '0;
     end else begin
-      mean_valid <= s3_valid && !line_abort;
-      if (s3_valid) begin
-        mean_block <= s3_block;
-        mean_empty <= s3_count == '0;
+      mean_valid <= third_valid && !line_abort;
+      if (third_valid) begin
+        mean_block <= third_block;
+        mean_empty <= third_count == '0;
         for (int c = 0; c < 3; c++)
-          mean_value[8*c +: 8] <= block_mean(s3_sum[c], s3_odd[c], s3_count);
+          mean_value[8*c +: 8] <= block_mean(third_sum[c], third_mean[c], third_count);
       end
     end
   end
@@ -1073,7 +1139,8 @@ module layer_builder
   // Line end: all pixels through the pipeline and room for two jobs
   logic pipeline_empty;
 
-  assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !mean_valid && !s4_valid;
+  assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !third_valid && !mean_valid && !s4_valid
+                          && !bank_write;
   assign line_finished  = processing && pixel_x == 13'(LINE_WIDTH) && pipeline_empty
                           && job_count <= 4'd6 && !line_jobs;
   assign line_done      = line_finished;
@@ -1172,9 +1239,9 @@ module layer_builder
   logic [11:0] send_length;
   logic        sending_bank;
 
-  // Three stages in front of an eight-word output FIFO: the RAM read, a bare
-  // register on each RAM's data, which leaves a block RAM late, and the
-  // packing
+  // Three stages in front of an eight-word output FIFO: the RAM read, the
+  // mask RAM's bare data register or the background bank's output register,
+  // and the packing
   logic [32:0] out_fifo [8];
   logic [2:0]  out_write;
   logic [2:0]  out_read;
@@ -1195,7 +1262,6 @@ module layer_builder
   logic        late_bg;
   logic [1:0]  late_phase;
   logic [31:0] late_mask_data;
-  logic [23:0] late_bg_data;
   logic        held_valid;
   logic [32:0] held_word;
   logic        held_mask;
@@ -1329,7 +1395,6 @@ module layer_builder
       late_bg        <= 1'b0;
       late_phase     <= '0;
       late_mask_data <= '0;
-      late_bg_data   <= '0;
       held_valid <= 1'b0;
       held_word  <= '0;
       held_mask  <= 1'b0;
@@ -1343,13 +1408,12 @@ module layer_builder
       late_bg        <= stage_bg;
       late_phase     <= stage_phase;
       late_mask_data <= mask_read_data;
-      late_bg_data   <= bg_read_data[23:0];
       held_valid     <= late_valid;
       held_word      <= late_word;
       held_mask      <= late_mask;
       held_bg        <= late_bg;
       held_phase     <= late_phase;
-      held_data      <= late_mask ? late_mask_data : {8'd0, late_bg_data};
+      held_data      <= late_mask ? late_mask_data : {8'd0, bg_read_data[23:0]};
     end
   end
 
@@ -1426,3 +1490,103 @@ module layer_builder
   assign current_line = line_number;
 
 endmodule
+
+// One bank of the background RAM, 512 x 36, read through the output register
+/* verilator lint_off DECLFILENAME */
+module background_bank (
+  input  logic        clk,
+  input  logic        write,
+  input  logic [8:0]  write_address,
+  input  logic [35:0] write_data,
+  input  logic        read,
+  input  logic [8:0]  read_address,
+  output logic [35:0] read_data
+);
+
+`ifdef SYNTHESIS
+  // Yosys maps no block RAM with its output register, so the bank is a
+  // DP16KD in the 36-bit pseudo dual port mode that Yosys itself uses, with
+  // REGMODE OUTREG on both halves of the read word
+  DP16KD #(
+    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+    .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+    .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+    .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+    .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+    .GSR("DISABLED")
+  ) memory (
+    .CLKA(clk), .CEA(write), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0), .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+    .CLKB(clk), .CEB(read), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0), .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+    // Byte enables on ADA3:0 and the word address on 13:5
+    .ADA0(1'b1), .ADA1(1'b1), .ADA2(1'b1), .ADA3(1'b1), .ADA4(1'b0),
+    .ADA5(write_address[0]), .ADA6(write_address[1]), .ADA7(write_address[2]), .ADA8(write_address[3]), .ADA9(write_address[4]), .ADA10(write_address[5]), .ADA11(write_address[6]), .ADA12(write_address[7]), .ADA13(write_address[8]),
+    .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0), .ADB4(1'b0),
+    .ADB5(read_address[0]), .ADB6(read_address[1]), .ADB7(read_address[2]), .ADB8(read_address[3]), .ADB9(read_address[4]), .ADB10(read_address[5]), .ADB11(read_address[6]), .ADB12(read_address[7]), .ADB13(read_address[8]),
+    .DIA0(write_data[0]), .DIA1(write_data[1]), .DIA2(write_data[2]), .DIA3(write_data[3]), .DIA4(write_data[4]), .DIA5(write_data[5]),
+    .DIA6(write_data[6]), .DIA7(write_data[7]), .DIA8(write_data[8]), .DIA9(write_data[9]), .DIA10(write_data[10]), .DIA11(write_data[11]),
+    .DIA12(write_data[12]), .DIA13(write_data[13]), .DIA14(write_data[14]), .DIA15(write_data[15]), .DIA16(write_data[16]), .DIA17(write_data[17]),
+    .DIB0(write_data[18]), .DIB1(write_data[19]), .DIB2(write_data[20]), .DIB3(write_data[21]), .DIB4(write_data[22]), .DIB5(write_data[23]),
+    .DIB6(write_data[24]), .DIB7(write_data[25]), .DIB8(write_data[26]), .DIB9(write_data[27]), .DIB10(write_data[28]), .DIB11(write_data[29]),
+    .DIB12(write_data[30]), .DIB13(write_data[31]), .DIB14(write_data[32]), .DIB15(write_data[33]), .DIB16(write_data[34]), .DIB17(write_data[35]),
+    .DOA0(read_data[0]), .DOA1(read_data[1]), .DOA2(read_data[2]), .DOA3(read_data[3]), .DOA4(read_data[4]), .DOA5(read_data[5]),
+    .DOA6(read_data[6]), .DOA7(read_data[7]), .DOA8(read_data[8]), .DOA9(read_data[9]), .DOA10(read_data[10]), .DOA11(read_data[11]),
+    .DOA12(read_data[12]), .DOA13(read_data[13]), .DOA14(read_data[14]), .DOA15(read_data[15]), .DOA16(read_data[16]), .DOA17(read_data[17]),
+    .DOB0(read_data[18]), .DOB1(read_data[19]), .DOB2(read_data[20]), .DOB3(read_data[21]), .DOB4(read_data[22]), .DOB5(read_data[23]),
+    .DOB6(read_data[24]), .DOB7(read_data[25]), .DOB8(read_data[26]), .DOB9(read_data[27]), .DOB10(read_data[28]), .DOB11(read_data[29]),
+    .DOB12(read_data[30]), .DOB13(read_data[31]), .DOB14(read_data[32]), .DOB15(read_data[33]), .DOB16(read_data[34]), .DOB17(read_data[35])
+  );
+`else
+  logic [35:0] memory [512];
+  logic [35:0] latched;
+
+  always_ff @(posedge clk) begin
+    if (write)
+      memory[write_address] <= write_data;
+    if (read)
+      latched <= memory[read_address];
+    read_data <= latched;
+  end
+  /* verilator lint_on DECLFILENAME */
+
+  // The two ports of a block RAM give no defined word when they meet on one
+  // address, so the layer builder must never read a word in its write cycle
+  always_ff @(posedge clk) begin
+    if (write && read && write_address == read_address)
+      $fatal(1, "assertion: background bank read and written at word %0d in one cycle", write_address);
+  end
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// The block RAM primitive, a black box for read_slang, which does not read
+// the cell library
+(* blackbox *)
+module DP16KD #(
+  parameter int    DATA_WIDTH_A        = 18,
+  parameter int    DATA_WIDTH_B        = 18,
+  parameter string REGMODE_A           = "NOREG",
+  parameter string REGMODE_B           = "NOREG",
+  parameter string RESETMODE           = "SYNC",
+  parameter string ASYNC_RESET_RELEASE = "SYNC",
+  parameter string CSDECODE_A          = "0b000",
+  parameter string CSDECODE_B          = "0b000",
+  parameter string WRITEMODE_A         = "NORMAL",
+  parameter string WRITEMODE_B         = "NORMAL",
+  parameter string GSR                 = "ENABLED"
+) (
+    input  logic CLKA, CEA, OCEA, WEA, RSTA, CSA0, CSA1, CSA2, CLKB, CEB,
+    input  logic OCEB, WEB, RSTB, CSB0, CSB1, CSB2, ADA0, ADA1, ADA2, ADA3,
+    input  logic ADA4, ADA5, ADA6, ADA7, ADA8, ADA9, ADA10, ADA11, ADA12, ADA13,
+    input  logic ADB0, ADB1, ADB2, ADB3, ADB4, ADB5, ADB6, ADB7, ADB8, ADB9,
+    input  logic ADB10, ADB11, ADB12, ADB13, DIA0, DIA1, DIA2, DIA3, DIA4, DIA5,
+    input  logic DIA6, DIA7, DIA8, DIA9, DIA10, DIA11, DIA12, DIA13, DIA14, DIA15,
+    input  logic DIA16, DIA17, DIB0, DIB1, DIB2, DIB3, DIB4, DIB5, DIB6, DIB7,
+    input  logic DIB8, DIB9, DIB10, DIB11, DIB12, DIB13, DIB14, DIB15, DIB16, DIB17,
+    output logic DOA0, DOA1, DOA2, DOA3, DOA4, DOA5, DOA6, DOA7, DOA8, DOA9,
+    output logic DOA10, DOA11, DOA12, DOA13, DOA14, DOA15, DOA16, DOA17, DOB0, DOB1,
+    output logic DOB2, DOB3, DOB4, DOB5, DOB6, DOB7, DOB8, DOB9, DOB10, DOB11,
+    output logic DOB12, DOB13, DOB14, DOB15, DOB16, DOB17
+);
+endmodule
+`endif
