@@ -409,17 +409,25 @@ the second pass the return engine walked the whole chain for every ticket
 that returned and, while the oldest ticket's component stayed open, once
 every line. The chained case below shows both.
 
-Port B serves the layer builder: one request at a time is walked to its root,
-three cycles a step, and answered with the keep bit. When a page ends, port B
+Port B serves the layer builder. Up to four lookups are in flight, and a new
+one is issued every cycle that port B is free of the walk. The union table and
+the verdict table are read side by side, and two cycles after its issue the
+oldest lookup is answered with the keep bit of its root, or of the verdict
+table once its page has been walked. A lookup whose entry is a joined ticket
+takes its parent as its new ticket, and it and every younger lookup in flight
+are issued again, so the answers leave in request order and each hop costs
+three cycles. A fully ticketed line of 2,560 lookups at their roots therefore
+takes about as long as a line of resolved codes. When a page ends, port B
 first resolves the page's tickets still out into its verdict table (a done
 and a keep bit a ticket, one table for each of the four pages that the band
 can hold). The walk clears the table's done bits in 4,096 cycles, then
 follows each ticket from ``oldest`` to ``next`` to its root or to a ticket
 already done, and goes down the same chain a second time to mark each ticket
 on it done with the verdict. A parent whose lap differs ends the chain with
-a keep bit of 0, because no line that names it is read any more. After the
-walk, the page's lookups take three cycles in the verdict table, and its
-pool is free for the page two after. A page start waits while the walk of
+a keep bit of 0, because no line that names it is read any more. The walk
+starts once the lookups in flight have been answered, and no lookup is taken
+while it runs. After the walk, the page's lookups read the verdict table, and
+its pool is free for the page two after. A page start waits while the walk of
 its pool runs, and page done waits for the walk of the page before.
 
 A page that the band refused at its start (``page_refused``, specification,

@@ -107,7 +107,9 @@ window engine,     the line buffers' block RAMs with their output         to be 
 color unit         registers, ahead of the bank multiplexer, and in the
                    window engine the ``radius`` carry chain and registers
                    around the ``start_sum`` multiplier
-layer builder      the same for the background RAM                        to be measured
+layer builder      built: five background banks behind their output       -39 LUT4, block RAM and
+                   registers, the three-pixel products and the bank       multipliers unchanged
+                   writes registered (runs/ooc-grade7-layer)
 band, core_clk     split the remaining push decisions from the page       a few percent of LUT4
                    table lookups and the arbiter grant
 band, sdram_clk    the write FIFO's block RAM with its output register,   a few LUT4
@@ -599,7 +601,9 @@ Open points
   front layer builder's background path from ``s3_odd`` to
   ``bg_write_data`` (12.51 ns, 7.99 ns routing), the path that already
   limited some grade 8 runs (runs/pnr-eighth), so it needs a register where
-  it crosses the die. The whole design must be routed again once the
+  it crosses the die. The layer builder now registers the multipliers'
+  products and the background writes (runs/ooc-grade7-layer), which is not
+  yet routed in the whole design. The whole design must be routed again once the
   changes above are in.
 - The receivers were not run out of context at grade 7. At grade 8 they
   reached 164 to 169 MHz against 40 MHz, and 140 to 146 MHz on their

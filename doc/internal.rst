@@ -98,11 +98,11 @@ Handshake      Slice in      Slice                              Added latency
 line stream    band buffer   two words, one word a cycle        1 cycle
 rec stream     band buffer   one record, one every two cycles   1 cycle
 page done      band buffer   valid and ready registered         2 cycles
-ticket lookup  layer builder one request, one every two cycles  1 cycle
+ticket lookup  layer builder two requests, one a cycle           1 cycle
 ============== ============= ================================== ===============
 
-A record takes at least eight cycles to move into the SDRAM write FIFO and a
-lookup at least three cycles to walk, so the one-entry slices cost no rate.
+A record takes at least eight cycles to move into the SDRAM write FIFO, so
+its one-entry slice costs no rate.
 
 The band registers ``page_done_valid`` on its way in, and ``page_done_ready``
 is a one-cycle pulse from a flop. The engine therefore sees its page done
@@ -137,7 +137,14 @@ tres_keep              out     1     the ticket's component is kept
 The layer builder only asks about tickets of released lines, so every answer
 is a decision. A lookup for a page whose page-end walk has ended reads the
 page's verdict table, and any other lookup walks the union table of the
-page's pool. Requests are not taken while a walk runs.
+page's pool. The ticket pools take a request in every cycle that
+``tres_req_ready`` is high and answer in request order, four cycles after
+the request for a ticket at its root or in the verdict table, and three
+cycles later for each hop from a joined ticket to its parent. Up to four
+requests are in flight, and ``tres_req_ready`` is low while four are. A
+page-end walk starts once the lookups in flight have been answered, and no
+request is taken while it runs. The layer builder keeps at most eight
+lookups outstanding and an answer slot for each.
 
 Band to layer builder
 ---------------------

@@ -836,13 +836,14 @@ each record.
 
 The layer builder takes a line's 321 plane and count words at one a cycle,
 then one run code a cycle, then the 5,120 pixels at one a cycle, and eight
-words for each record. A code that carries a ticket waits for its lookup,
-which the ticket pools answer one at a time in 3 cycles a hop. It starts a
-line only once the pixels of the line before have left its pipeline, so a
-line of ``R`` runs, ``N`` of them with tickets, and ``K`` records costs about
-5,441 + ``R`` + 2 ``N`` + 8 ``K`` core cycles. Text lines carry few tickets,
-and a line period of 11,664 core cycles holds this many lines of resolved
-codes:
+words for each record. A code that carries a ticket is looked up in the
+ticket pools, which take a lookup every cycle and answer in request order, so
+a ticket at its root costs no more than a resolved code. Each hop from a
+joined ticket to its parent adds 3 cycles. The layer builder starts a line
+only once the pixels of the line before have left its pipeline, so a line of
+``R`` runs with ``H`` hops in all and ``K`` records costs about 5,441 + ``R``
++ 3 ``H`` + 8 ``K`` core cycles. A line period of 11,664 core cycles holds
+this many lines without hops:
 
 ============================ ====== ======= =========== ==================
 Line                         Runs   Records Core cycles Lines a line period
@@ -898,11 +899,20 @@ and 83.4 ms for the drain. With the front side alone the test measured
 first. With both sides draining at once it measured 82.7 ms on each side. Because the 71.2% comes
 from the same run, the match checks the arithmetic, not the share.
 
-The layer builder sets the pace when most runs of a line carry tickets. A
-one-pixel checkerboard is one open component, so every one of its 2,560 runs
-a line carries a ticket, and the line takes about 13,100 cycles (146 us),
-more than a line time. If the last 1,039 lines of a page were such lines, the
-layer builder alone would need 151 ms, and the 150 ms target would be missed.
-A run of the layer builder alone, with lookups answered as the ticket pools
-answer a root, gave 13,126 cycles for such a line and 8,009 for a line of
-2,560 resolved codes (runs/review-changed-plan).
+A one-pixel checkerboard is one open component, so once its first lines
+have merged, each of its 2,560 runs a line carries the component's ticket.
+The band and layer builder testbench (``tb/unit/band/run.py``, case
+checker_tickets, with the engine's own ticket pools answering) measures
+8,024 to 8,037 core cycles for such a line, 69% of a line period and within
+the 10,500 cycles (90%) that the testbench allows it. Before the lookups were
+pipelined the same case took 13,142 cycles a line, more than a line period,
+so 1,039 such lines would have needed 151 ms. Now the SDRAM sets the pace
+here as well. With the next page writing 5,441 words a line, 6,859 words a
+line period are left for reading, 1.26 lines of 5,441 words, and 1,039 held
+lines drain in about 107 ms.
+
+The page-end walk holds the lookups while it runs, at most 49,152 cycles
+(0.55 ms), once a page. The line being read at that time takes that much
+longer (11,790 cycles in checker_tickets, whose walk is short). Chains of
+joined tickets cost 3 cycles a hop before the walk, and case checker_chains
+(chains of four) reaches 14,944 cycles on a line.

@@ -912,6 +912,7 @@ module tb_top #(
 
 `include "flash_update.svh"
 `include "reference_lost.svh"
+`include "ticket_lines.svh"
 
   // Register file numbers are decimal, or hexadecimal after 0x, as the model
   // reads them. We convert them here because $sscanf with %h would take a
@@ -1942,6 +1943,7 @@ module tb_top #(
         fail($sformatf("pool overlap: %0d %s page starts took the pool of a page still in the band, not %0d",
                        pool_overlaps[side], side ? "back" : "front", overlap_wanted[side]));
 `endif
+    ticketed_lines_check();
     for (int side = 0; side < 2; side++)
       $display("tb_top: %s layer builder held by the link for %0d, %0d, %0d and %0d core cycles on its first pages",
                side ? "back" : "front", held_cycles[side][0], held_cycles[side][1], held_cycles[side][2],
