@@ -82,7 +82,7 @@ run again, and the photo bar is missed.
 |---|---|---|
 | Photo bar on held-out pages | 0.327% on the second held-out set; 0.508% and 0.823% (bar 0.5%) on the third and fourth, with the values of the third and fourth attempts that also keep line art | each held-out set held a photo case that the tuning set did not; see known issue 34 |
 | Grade 7 | the whole design of cff7fb6 reaches core_clk 84.1 and 80.0 MHz against 90 on two seeds, and no unit reaches its out-of-context target; a plan is written (doc/grade7.rst) and reviewed, but not built | known issue 1 |
-| Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; fully ticketed lines take about 13,100 of the 11,664 cycles a line; a checkerboard page end overflows the run FIFO (checker_end) | known issues 10 and 11 |
+| Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; a checkerboard page end overflows the run FIFO (checker_end), so ticket_drain, the top-level drain of fully ticketed lines, has not run to its end | known issues 10 and 11 |
 | Full-length runs in a release | the run needs about 7 hours and was left out of the release run | known issue 24 |
 
 ## Tests
@@ -122,7 +122,9 @@ upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
 (pages of 200, 24, 200 and 24 lines at the rated rate, no stall),
 ticket_reuse_page (tickets handed out twice within one 1,280-line page) and
 five_pages (a 400-line page held to its end and four 24-line pages, design
-review W1, whose fifth page must end with error 4 and 0 lines). The others passed at
+review W1, whose fifth page must end with error 4 and 0 lines) and
+ticket_drain (a 1,039-line checkerboard page held to its end and drained
+while the next page writes, known issue 11). The others passed at
 the commit that added each; short_docs and ticket_hold
 passed again on the merged design at 84747a7 and with the full page list
 rule at 79a85a4, and short_docs failed on the design before the page-end
@@ -139,8 +141,9 @@ chain measured line by line, pages that must end with error 11 or error 4,
 records held back by the band, the patterns of the merge model's
 counterexamples and a chain of 4,088 joined tickets, with fourteen broken
 copies of the engine that must each fail), the band buffer with the layer
-builder (fourteen cases with stalls, several pages, a saturated SDRAM and
-engine aborts in mid code line, four broken copies), a random-command test of the SDRAM controller on 20 seeds
+builder (sixteen cases with stalls, several pages, a saturated SDRAM,
+engine aborts in mid code line and fully ticketed checkerboard lines, whose
+lookups the engine's own ticket pools answer, six broken copies), a random-command test of the SDRAM controller on 20 seeds
 and at both ends of the read loop window and just outside each, and the
 receiver against its source pages (44 checks).
 
@@ -218,7 +221,9 @@ Each item says what is missing or weak and why. Figures name their run.
    grade 7 plan) are fixed in the plan only, except part of G1: a
    page whose lines need 10,206 to 11,664 engine cycles ends with error 11
    at grade 7 and comes out whole at grade 8, because the finds are not
-   bounded. None of the plan's tests exists yet.
+   bounded. None of the plan's tests exists yet. The layer builder's part of
+   the plan is built, and it reaches 120.9, 125.5 and 125.6 MHz out of
+   context at grade 7 on seeds 1 to 3 (runs/ooc-grade7-layer).
 2. core_clk has a margin of 4 to 7%: 95.8, 93.9, 95.0 and 96.1 MHz against
    90 in the second release run (runs/release-1.0-second), 91.5 MHz on the
    committed seed of the first, and seed 3 of the eighth run missed at 89.4
@@ -304,16 +309,27 @@ Each item says what is missing or weak and why. Figures name their run.
     cycles, its merge model was not updated, it cost the engine 5 to 19 MHz
     out of context (111.5 to 125.0 MHz against 120), and it was not
     reviewed, so it is not in this design.
-11. The layer builder answers a ticketed run code in about 3 cycles, so a
-    line whose 2,560 runs all carry tickets (a one-pixel checkerboard) takes
-    about 13,100 core cycles, more than the 11,664 of a line period, and a
-    page whose last 1,039 lines are such lines would drain in about 151 ms
-    (design review D10; a run of the layer builder alone under Icarus,
-    runs/review-changed-plan). A page whose last lines have more than about
-    1,900 runs each also overflows the engine's run FIFO at the page end,
-    when the window engine flushes its two delayed lines at one pixel a
-    cycle (checker_end, a listed miss). The specification's worst case of
-    2,560 runs a line therefore cannot end a page.
+11. The ticket pools take a layer builder lookup every cycle and answer in
+    order, so a fully ticketed line of a one-pixel checkerboard takes 8,024
+    to 8,037 core cycles in the band and layer builder testbench (case
+    checker_tickets, commit f81f254), against 13,142 before (the same case
+    on dd6509e). Three costs remain. Each hop from a joined ticket to its
+    parent costs 3 cycles, and a lookup walks a chain in full until the
+    return engine has shortened it (14,944 cycles on a line of chains of
+    four in checker_chains). The page-end walk holds every lookup while it
+    runs, up to 49,152 cycles once a page, so the line read meanwhile takes
+    that much longer. The walk also starts only once the lookups in flight
+    are answered. A page whose last lines have more than about 1,900 runs
+    each overflows the engine's run FIFO at the page end, when the window
+    engine flushes its two delayed lines at one pixel a cycle (checker_end,
+    a listed miss), so the top-level test ticket_drain, whose 1,039-line
+    checkerboard page ends that way, fails at that page end on this design
+    and gives no drain figure. The specification's estimate for its drain is
+    about 107 ms, set by the SDRAM. The model's checkerboard also gives fewer
+    fully ticketed lines than the specification's worst case: its first
+    component is decided on the 1,024-line horizon, the lines near its
+    first line and near that decision carry partly resolved codes, and a
+    page of 1,039 lines has 994 lines whose 2,560 runs all carry tickets.
 12. The page-end ticket walk of eb12455 (design review T1) makes short
     documents come out whole, and its review found four cases (W1 to W4 in
     doc/design_review.rst). W1 is fixed by the full page list rule
@@ -499,3 +515,20 @@ Each item says what is missing or weak and why. Figures name their run.
 36. All four held-out sets have now been scored, so a further retune needs
     new held-out pages. Page bytes were checked only with numpy 2.4.6 and
     Pillow 13.0.0, which tools/requirements.txt pins.
+
+**Grade 7 changes**
+
+37. The layer builder instantiates its five background banks as DP16KD
+    cells with REGMODE OUTREG under `SYNTHESIS`, with a black box
+    declaration of DP16KD in the same file, because read_slang does not read
+    the cell library and Yosys maps no block RAM with its output register.
+    Simulation uses a behavioral model of the same two-cycle read with an
+    assertion against a read of a word in its write cycle. Only nextpnr's
+    acceptance of the cell was checked, not its behaviour: the netlist
+    model of tb/models/ecp5_netlist_sim.sv stops on any output register, so
+    `make netlist-smoke` fails until that model has one. A second black box
+    declaration of DP16KD elsewhere in rtl/ would clash with this one.
+38. The pipelined lookups cost the component engine 318 LUT4 and 62
+    flip-flops (8,187 and 8,615 against 7,869 and 8,553 for dd6509e,
+    synthesized alone), 4.0% of its baseline, which the engine's own grade 7
+    changes must share with the rule of a tenth (runs/ooc-grade7-layer).
