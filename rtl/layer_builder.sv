@@ -923,6 +923,9 @@ module layer_builder
   // in five banks of 512 words. Each bank reads through its block RAM's
   // output register, and the bank multiplexer behind it feeds the reader's
   // own register, so a word read in cycle t is in bg_read_data in cycle t + 2.
+  // The banks read in every cycle, so that the sender's room decision does
+  // not reach their clock enables, and bg_read only marks the reads that
+  // are used.
   localparam int BG_BANKS = 5;
 
   logic        bg_write;
@@ -958,8 +961,7 @@ module layer_builder
   always_ff @(posedge clk) begin
     bank_write_address <= bg_write_address;
     bank_write_data    <= bg_write_data;
-    if (bg_read)
-      read_bank[0] <= bg_read_address[11:9];
+    read_bank[0] <= bg_read_address[11:9];
     read_bank[1] <= read_bank[0];
   end
 
@@ -969,7 +971,7 @@ module layer_builder
       .write        (bank_write && bank_write_address[11:9] == 3'(bank)),
       .write_address(bank_write_address[8:0]),
       .write_data   ({7'd0, bank_write_data}),
-      .read         (bg_read && bg_read_address[11:9] == 3'(bank)),
+      .used         (bg_read && bg_read_address[11:9] == 3'(bank)),
       .read_address (bg_read_address[8:0]),
       .read_data    (bank_data[bank])
     );
@@ -1498,7 +1500,7 @@ module background_bank (
   input  logic        write,
   input  logic [8:0]  write_address,
   input  logic [35:0] write_data,
-  input  logic        read,
+  input  logic        used,
   input  logic [8:0]  read_address,
   output logic [35:0] read_data
 );
@@ -1516,7 +1518,7 @@ module background_bank (
     .GSR("DISABLED")
   ) memory (
     .CLKA(clk), .CEA(write), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0), .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
-    .CLKB(clk), .CEB(read), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0), .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+    .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0), .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
     // Byte enables on ADA3:0 and the word address on 13:5
     .ADA0(1'b1), .ADA1(1'b1), .ADA2(1'b1), .ADA3(1'b1), .ADA4(1'b0),
     .ADA5(write_address[0]), .ADA6(write_address[1]), .ADA7(write_address[2]), .ADA8(write_address[3]), .ADA9(write_address[4]), .ADA10(write_address[5]), .ADA11(write_address[6]), .ADA12(write_address[7]), .ADA13(write_address[8]),
@@ -1542,16 +1544,15 @@ module background_bank (
   always_ff @(posedge clk) begin
     if (write)
       memory[write_address] <= write_data;
-    if (read)
-      latched <= memory[read_address];
+    latched   <= memory[read_address];
     read_data <= latched;
   end
   /* verilator lint_on DECLFILENAME */
 
   // The two ports of a block RAM give no defined word when they meet on one
-  // address, so the layer builder must never read a word in its write cycle
+  // address, so the layer builder must never use a word read in its write cycle
   always_ff @(posedge clk) begin
-    if (write && read && write_address == read_address)
+    if (write && used && write_address == read_address)
       $fatal(1, "assertion: background bank read and written at word %0d in one cycle", write_address);
   end
 `endif

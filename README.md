@@ -222,7 +222,7 @@ Each item says what is missing or weak and why. Figures name their run.
    page whose lines need 10,206 to 11,664 engine cycles ends with error 11
    at grade 7 and comes out whole at grade 8, because the finds are not
    bounded. None of the plan's tests exists yet. The layer builder's part of
-   the plan is built, and it reaches 120.9, 125.5 and 125.6 MHz out of
+   the plan is built, and it reaches 120.2, 121.4 and 123.2 MHz out of
    context at grade 7 on seeds 1 to 3 (runs/ooc-grade7-layer).
 2. core_clk has a margin of 4 to 7%: 95.8, 93.9, 95.0 and 96.1 MHz against
    90 in the second release run (runs/release-1.0-second), 91.5 MHz on the
