@@ -107,7 +107,7 @@ window engine,     the line buffers' block RAMs with their output         to be 
 color unit         registers, ahead of the bank multiplexer, and in the
                    window engine the ``radius`` carry chain and registers
                    around the ``start_sum`` multiplier
-layer builder      built: five background banks behind their output       -39 LUT4, block RAM and
+layer builder      built: five background banks behind their output       -91 LUT4, block RAM and
                    registers, the three-pixel products and the bank       multipliers unchanged
                    writes registered (runs/ooc-grade7-layer)
 band, core_clk     split the remaining push decisions from the page       a few percent of LUT4
