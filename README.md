@@ -82,7 +82,7 @@ run again, and the photo bar is missed.
 |---|---|---|
 | Photo bar on held-out pages | 0.327% on the second held-out set; 0.508% and 0.823% (bar 0.5%) on the third and fourth, with the values of the third and fourth attempts that also keep line art | each held-out set held a photo case that the tuning set did not; see known issue 34 |
 | Grade 7 | the whole design of cff7fb6 reaches core_clk 84.1 and 80.0 MHz against 90 on two seeds, and no unit reaches its out-of-context target; a plan is written (doc/grade7.rst) and reviewed, but not built | known issue 1 |
-| Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; a checkerboard page end overflows the run FIFO (checker_end), so ticket_drain, the top-level drain of fully ticketed lines, has not run to its end | known issues 10 and 11 |
+| Every line comes out on any page | a crafted comb needs 1,500,406 cycles on one line and ends with error 11; a checkerboard page end overflows the run FIFO (checker_end), so ticket_drain, the top-level drain of fully ticketed lines, has not run to its end; the specification estimates its drain at about 107 ms | known issues 10 and 11 |
 | Full-length runs in a release | the run needs about 7 hours and was left out of the release run | known issue 24 |
 
 ## Tests
@@ -322,9 +322,13 @@ Each item says what is missing or weak and why. Figures name their run.
     are answered. A page whose last lines have more than about 1,900 runs
     each overflows the engine's run FIFO at the page end, when the window
     engine flushes its two delayed lines at one pixel a cycle (checker_end,
-    a listed miss), so the top-level test ticket_drain, whose 1,039-line
-    checkerboard page ends that way, fails at that page end on this design
-    and gives no drain figure. The specification's estimate for its drain is
+    a listed miss). The top-level test ticket_drain, whose 1,039-line
+    checkerboard page ends that way, must therefore be expected to fail at
+    that page end until the window engine paces its flush, and it gives no
+    drain figure yet. Its one run (the lookups of 1950acd, before the
+    background banks) was cut by the one-hour default timeout of
+    tb/top/run.sh before its first page ended; `make top-long` allows three
+    hours. The specification's estimate for its drain is
     about 107 ms, set by the SDRAM. The model's checkerboard also gives fewer
     fully ticketed lines than the specification's worst case: its first
     component is decided on the 1,024-line horizon, the lines near its
