@@ -909,7 +909,8 @@ pipelined the same case took 13,142 cycles a line, more than a line period,
 so 1,039 such lines would have needed 151 ms. Now the SDRAM sets the pace
 here as well. With the next page writing 5,441 words a line, 6,859 words a
 line period are left for reading, 1.26 lines of 5,441 words, and 1,039 held
-lines drain in about 107 ms.
+lines drain in about 107 ms. The long top-level test ticket_drain checks this
+on a 1,039-line checkerboard page and has not yet run to its end.
 
 The page-end walk holds the lookups while it runs, at most 49,152 cycles
 (0.55 ms), once a page. The line being read at that time takes that much
