@@ -425,7 +425,6 @@ module ticket_pools
       walk_pending   <= 1'b0;
       resolved       <= '0;
     end else begin
-
       // A page's lookups read the union table until its walk has ended
       if (page_start) resolved[page] <= 1'b0;
       if (page_end) begin
