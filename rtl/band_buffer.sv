@@ -164,9 +164,6 @@ module band_buffer
   logic        ctrl_write_valid;
   logic        ctrl_write_ready;
   logic [31:0] ctrl_write_data;
-  logic        write_fifo_ready;
-  logic        write_stage_valid;
-  logic [31:0] write_stage_data;
   logic        ctrl_read_valid;
   logic        ctrl_read_ready;
   logic [31:0] ctrl_read_data;
@@ -214,31 +211,14 @@ module band_buffer
     .read_ready(ctrl_command_ready), .read_data(ctrl_command), .read_running(command_running)
   );
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2($clog2(WRITE_DEPTH))) write_fifo (
+  // The write FIFO's block RAM has its output register on, so its words
+  // reach the controller from a register beside the RAM.
+  sdram_write_fifo write_fifo (
     .write_clk(clk), .write_rst_n(fifo_rst_n), .write_valid(data_push), .write_ready(data_push_ready),
     .write_data(data_word), .write_free(data_free),
     .read_clk(sdram_clk), .read_rst_n(sdram_local_rst_n), .read_valid(ctrl_write_valid),
-    .read_ready(write_fifo_ready), .read_data(ctrl_write_data), .read_running(write_running)
+    .read_ready(ctrl_write_ready), .read_data(ctrl_write_data), .read_running(write_running)
   );
-
-  // Write data leaves the FIFO's block RAM late in the cycle, so it waits in
-  // a register of its own, beside the RAM, before the controller takes it.
-  // A FIFO whose core side is in reset shows nothing to the controller.
-  assign write_fifo_ready = !write_stage_valid || ctrl_write_ready;
-
-  always_ff @(posedge sdram_clk or negedge sdram_local_rst_n) begin
-    if (!sdram_local_rst_n)
-      write_stage_valid <= 1'b0;
-    else if (!write_running)
-      write_stage_valid <= 1'b0;
-    else if (write_fifo_ready)
-      write_stage_valid <= ctrl_write_valid;
-  end
-
-  always_ff @(posedge sdram_clk) begin
-    if (write_fifo_ready)
-      write_stage_data <= ctrl_write_data;
-  end
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) read_fifo (
     .write_clk(sdram_clk), .write_rst_n(sdram_local_rst_n), .write_valid(ctrl_read_valid),
@@ -267,8 +247,8 @@ module band_buffer
     .clk(sdram_clk), .rst_n(sdram_local_rst_n), .flush(!command_running || !write_running),
     .command_valid(ctrl_command_valid && command_running), .command_ready(ctrl_command_ready),
     .command(ctrl_command),
-    .write_valid(write_stage_valid), .write_ready(ctrl_write_ready),
-    .write_data(write_stage_data),
+    .write_valid(ctrl_write_valid), .write_ready(ctrl_write_ready),
+    .write_data(ctrl_write_data),
     .read_valid(ctrl_read_valid), .read_data(ctrl_read_data), .read_ready(ctrl_read_ready),
     .initialized(ctrl_initialized), .overflow(),
     .pin_cke(pin_cke), .pin_cs_n(pin_cs_n), .pin_ras_n(pin_ras_n), .pin_cas_n(pin_cas_n),

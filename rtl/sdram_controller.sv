@@ -117,6 +117,7 @@ module sdram_controller #(
   } init_state_t;
 
   init_state_t state;
+  logic        in_run;
   logic [14:0] init_count;
   logic        init_done;
   logic [1:0]  init_refreshes;
@@ -183,16 +184,21 @@ module sdram_controller #(
   logic        load;
 
   // Two-entry buffers in front of the command and write FIFOs, so that no
-  // FIFO read logic hangs off the word decision
+  // FIFO read logic hangs off the word decision. A command always enters
+  // the second entry, where what a load needs is worked out, and moves to
+  // the head as a whole.
   logic        head_valid;
   logic [36:0] head_command;
-  logic [36:0] head_input;
   logic        head_small;
   logic        head_last;
   logic [12:0] head_after_row;
   logic [13:0] head_next_block;
   logic        second_valid;
   logic [36:0] second_command;
+  logic        second_small;
+  logic        second_last;
+  logic [12:0] second_after_row;
+  logic [13:0] second_next_block;
   logic        data_valid;
   logic [31:0] data_head;
   logic        data_second_valid;
@@ -205,7 +211,6 @@ module sdram_controller #(
 
   // Nothing is taken while the controller is held in reset
   assign command_ready = running && !second_valid;
-  assign head_input    = second_valid ? second_command : command;
   assign write_ready   = running && !data_second_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -227,12 +232,12 @@ module sdram_controller #(
         data_write_slot   <= 1'b0;
         data_read_slot    <= 1'b0;
       end else begin
-        if (load || !head_valid) begin
-          head_valid   <= second_valid || (command_valid && command_ready);
-          second_valid <= second_valid && command_valid && command_ready;
-        end else if (command_valid && command_ready) begin
+        if (load || !head_valid)
+          head_valid <= second_valid;
+        if (command_valid && command_ready)
           second_valid <= 1'b1;
-        end
+        else if (load || !head_valid)
+          second_valid <= 1'b0;
         if (data_take || !data_valid) begin
           data_valid        <= data_second_valid || (write_valid && write_ready);
           data_second_valid <= data_second_valid && write_valid && write_ready;
@@ -248,19 +253,22 @@ module sdram_controller #(
   end
 
   always_ff @(posedge clk) begin
-    if (load || !head_valid)
-      head_command <= head_input;
-    // What a load needs is worked out as the command enters the head
-    if (load || !head_valid) begin
-      head_small      <= head_input[11:0] <= 12'(PREPARE_WORDS);
-      head_last       <= head_input[11:0] == 12'd1;
-      head_after_row  <= 13'(head_input[11:0]) + 13'(head_input[20:12]) - 13'd512;
-      head_next_block <= head_input[34:21] + 14'd1;
+    if (command_valid && command_ready) begin
+      second_command    <= command;
+      second_small      <= command[11:0] <= 12'(PREPARE_WORDS);
+      second_last       <= command[11:0] == 12'd1;
+      second_after_row  <= 13'(command[11:0]) + 13'(command[20:12]) - 13'd512;
+      second_next_block <= command[34:21] + 14'd1;
     end
-    if (command_valid && command_ready && (second_valid || (head_valid && !load)))
-      second_command <= command;
-    // Write data goes from the FIFO's block RAM straight into a slot, with
-    // no mux on the way, because the RAM's output is late
+    if (load || !head_valid) begin
+      head_command    <= second_command;
+      head_small      <= second_small;
+      head_last       <= second_last;
+      head_after_row  <= second_after_row;
+      head_next_block <= second_next_block;
+    end
+    // Write data goes from the FIFO's output register straight into a slot,
+    // with no mux on the way
     if (write_valid && write_ready)
       data_slot[data_write_slot] <= write_data;
   end
@@ -273,7 +281,7 @@ module sdram_controller #(
   assign issue_word = current_valid && current_hit && !stale && current_ready && !word_blocked
                       && (!current_write || (data_valid && turn_wait.ok));
   assign row_end    = &current_address[8:0];
-  assign load       = state == RUN && head_valid
+  assign load       = in_run && head_valid
                       && (!current_valid || (issue_word && current_last));
 
   assign data_take = issue_word && current_write;
@@ -313,6 +321,9 @@ module sdram_controller #(
   logic        candidate_precharge;
   logic [1:0]  candidate_bank;
   logic [11:0] candidate_row;
+  logic [3:0]  candidate_activate;
+  logic [3:0]  candidate_close;
+  logic        run_go;
   assign prepare_bank_next = crossing ? next_block[1:0] : head_command[22:21];
   assign prepare_row_next  = crossing ? next_block[13:2] : head_command[34:23];
   assign prepare_hit       = crossing ? next_hit : head_hit;
@@ -378,12 +389,14 @@ module sdram_controller #(
 
   // An init command goes when its wait is over, the same test as its decision
   assign init_go = init_done && !slow_valid;
+  assign run_go  = in_run && candidate_stable && !slow_valid;
 
   assign word_next = current_address + 23'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= INIT_WAIT;
+      in_run         <= 1'b0;
       init_count     <= 15'(INIT_CYCLES);
       init_done      <= INIT_CYCLES == 0;
       init_refreshes <= '0;
@@ -429,6 +442,8 @@ module sdram_controller #(
       candidate_precharge     <= 1'b0;
       candidate_bank          <= '0;
       candidate_row           <= '0;
+      candidate_activate      <= '0;
+      candidate_close         <= '0;
       rrd_wait       <= wait_start(0);
       turn_wait      <= wait_start(0);
       command_wait   <= wait_start(0);
@@ -545,12 +560,20 @@ module sdram_controller #(
         candidate_ok        <= bank_open[current_bank] ? may_precharge[current_bank] : may_activate[current_bank];
         candidate_bank      <= current_bank;
         candidate_row       <= current_row;
+        for (int b = 0; b < 4; b++) begin
+          candidate_activate[b] <= !bank_open[current_bank] && current_bank == 2'(b);
+          candidate_close[b]    <= bank_open[current_bank] && current_bank == 2'(b);
+        end
       end else begin
         candidate_valid     <= prepare;
         candidate_precharge <= bank_open[prepare_bank];
         candidate_ok        <= bank_open[prepare_bank] ? may_precharge[prepare_bank] : may_activate[prepare_bank];
         candidate_bank      <= prepare_bank;
         candidate_row       <= prepare_row;
+        for (int b = 0; b < 4; b++) begin
+          candidate_activate[b] <= prepare && !bank_open[prepare_bank] && prepare_bank == 2'(b);
+          candidate_close[b]    <= prepare && bank_open[prepare_bank] && prepare_bank == 2'(b);
+        end
       end
 
       // Next slow command
@@ -558,13 +581,17 @@ module sdram_controller #(
       slow_command <= decide && !slow_valid ? decide_command : CMD_NOP;
       slow_bank    <= decide_bank;
       slow_address <= decide_address;
+      // The flags a bank come from the candidate decoded a cycle earlier,
+      // the same decisions as decide and decide_command make
       for (int b = 0; b < 4; b++) begin
-        slow_activate[b] <= decide && !slow_valid && decide_command == CMD_ACTIVE && decide_bank == 2'(b);
-        slow_close[b]    <= decide && !slow_valid && decide_command == CMD_PRECHARGE
-                            && (decide_all || decide_bank == 2'(b));
+        slow_activate[b] <= run_go && !candidate_refresh && candidate_ok && candidate_activate[b];
+        slow_close[b]    <= (state == INIT_PRECHARGE && init_done && !slow_valid)
+                            || (run_go && (candidate_refresh ? candidate_refresh_ok && candidate_precharge_all
+                                                             : candidate_ok && candidate_close[b]));
       end
-      slow_refresh <= decide && !slow_valid && decide_command == CMD_REFRESH;
-      slow_mode    <= decide && !slow_valid && decide_command == CMD_MODE;
+      slow_refresh <= (state == INIT_REFRESH && init_done && !slow_valid)
+                      || (run_go && candidate_refresh && candidate_refresh_ok && !candidate_precharge_all);
+      slow_mode    <= state == INIT_MODE && init_done && !slow_valid;
 
       // Current command, its row and the rows that follow it
       if (load) begin
@@ -607,18 +634,18 @@ module sdram_controller #(
       // Flags of the word path for the next cycle
       current_ready <= rcd_wait[current_bank].soon
                        && !slow_activate[current_bank];
-      word_blocked  <= state != RUN || (decide && !slow_valid) || refresh_due
-                       || (state == RUN && refresh_timer == 11'(REFRESH_INTERVAL));
+      word_blocked  <= !in_run || (decide && !slow_valid) || refresh_due
+                       || (in_run && refresh_timer == 11'(REFRESH_INTERVAL));
       stale       <= slow_valid || (issue_word && row_end)
                      || (load && head_command[34:21] != current_address[22:9]);
 
       // Refresh timer
-      if (state == RUN) begin
+      if (in_run) begin
         refresh_timer <= refresh_timer + 11'd1;
         if (refresh_timer == 11'(REFRESH_INTERVAL))
           refresh_due <= 1'b1;
       end
-      if (slow_refresh && state == RUN) begin
+      if (slow_refresh && in_run) begin
         refresh_due   <= 1'b0;
         refresh_timer <= '0;
       end
@@ -649,6 +676,7 @@ module sdram_controller #(
         INIT_MODE: begin
           if (init_go) begin
             state         <= RUN;
+            in_run        <= 1'b1;
             refresh_timer <= '0;
             initialized   <= 1'b1;
           end
@@ -657,6 +685,34 @@ module sdram_controller #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // The slow command flags must be those of the decision they stand for
+  logic [3:0] expect_activate;
+  logic [3:0] expect_close;
+  logic       expect_refresh;
+  logic       expect_mode;
+  logic       expect_known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_known <= 1'b0;
+    end else begin
+      expect_known <= 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        expect_activate[b] <= decide && !slow_valid && decide_command == CMD_ACTIVE && decide_bank == 2'(b);
+        expect_close[b]    <= decide && !slow_valid && decide_command == CMD_PRECHARGE
+                              && (decide_all || decide_bank == 2'(b));
+      end
+      expect_refresh <= decide && !slow_valid && decide_command == CMD_REFRESH;
+      expect_mode    <= decide && !slow_valid && decide_command == CMD_MODE;
+      if (expect_known && (slow_activate != expect_activate || slow_close != expect_close
+                           || slow_refresh != expect_refresh || slow_mode != expect_mode))
+        $fatal(1, "assertion: slow command flags %b %b %b %b, decision %b %b %b %b", slow_activate, slow_close,
+               slow_refresh, slow_mode, expect_activate, expect_close, expect_refresh, expect_mode);
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Pin registers, placed in the I/O cells by the PHY

@@ -82,15 +82,22 @@ module DP16KD #(
 
   assign wide_in = {data_in_b, data_in_a};
 
+  // A 36-bit port's output register, loaded on port B's clock and enable
+  logic [35:0] wide_register;
+  logic [35:0] wide_shown;
+
+  assign wide_shown = REGMODE_B == "OUTREG" ? wide_register : wide_out;
+
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? wide_out[17:0] : data_out_a;
+          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? wide_shown[17:0] : data_out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? wide_out[35:18] : data_out_b;
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? wide_shown[35:18] : data_out_b;
 
   // Unmodelled modes stop the simulation rather than give a wrong word
   initial begin
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "DP16KD %m: output registers are not modelled");
+    if ((REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
+        && !(DATA_WIDTH_B == 36 && REGMODE_A == "OUTREG" && REGMODE_B == "OUTREG"))
+      $fatal(1, "DP16KD %m: output registers are modelled only on a 36-bit port");
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD %m: chip select decode is not modelled");
     if ((DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36))
@@ -200,6 +207,13 @@ module DP16KD #(
           write_word(DATA_WIDTH_B, address_b, {18'd0, data_in_b});
       end
     end
+  end
+
+  always @(posedge clock_b or posedge reset_b) begin
+    if (reset_b || RSTB)
+      wide_register <= '0;
+    else if (OCEB)
+      wide_register <= wide_out;
   end
 endmodule
 

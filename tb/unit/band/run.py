@@ -17,12 +17,12 @@ CASES = ROOT / "tests" / "cases" / "band"
 WIDTH = 5120
 MAX_LINES = 64
 
-RTL = ["guiro_pkg.sv", "async_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv", "sdram_controller.sv",
+RTL = ["guiro_pkg.sv", "async_fifo.sv", "sdram_write_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv", "sdram_controller.sv",
        "sdram_phy.sv", "band_buffer.sv", "layer_builder.sv", "regs_band.sv", "regs_layer.sv"]
 TESTBENCH = [ROOT / "tb" / "models" / "ecp5_sim.sv", ROOT / "tb" / "models" / "sdram_model.sv",
              HERE / "stub_engine.sv", HERE / "tb_band.sv"]
 UNITS = {
-    "band_buffer": ["guiro_pkg.sv", "async_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv",
+    "band_buffer": ["guiro_pkg.sv", "async_fifo.sv", "sdram_write_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv",
                     "sdram_controller.sv", "sdram_phy.sv", "band_buffer.sv"],
     "layer_builder": ["guiro_pkg.sv", "stream_slice.sv", "layer_builder.sv"],
     "stream_slice": ["stream_slice.sv"],
@@ -30,6 +30,7 @@ UNITS = {
     "sdram_phy": ["sdram_phy.sv"],
     "sdram_stage_fifo": ["sdram_stage_fifo.sv"],
     "async_fifo": ["async_fifo.sv"],
+    "sdram_write_fifo": ["sdram_write_fifo.sv"],
     "regs_band": ["guiro_pkg.sv", "regs_band.sv"],
     "regs_layer": ["guiro_pkg.sv", "regs_layer.sv"],
 }
@@ -254,8 +255,8 @@ def lint(work):
     print(f"lint: {len(UNITS)} units clean")
 
 
-def compile_controller(work):
-    directory = work / "controller"
+def compile_controller(work, grade=8):
+    directory = work / ("controller" if grade == 8 else f"controller_grade{grade}")
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)
@@ -263,7 +264,7 @@ def compile_controller(work):
                ROOT / "rtl" / "sdram_phy.sv", ROOT / "tb" / "models" / "sdram_model.sv", HERE / "tb_controller.sv"]
     command = ["verilator", "--binary", "--timing", "-O2", "-j", "4", "--top-module", "tb_controller",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", str(directory), "-o", "tb_controller",
-               f"-GLEAD_NS={forward_lead()}", str(HERE / "lint.vlt")] + [str(path) for path in sources]
+               f"-GLEAD_NS={forward_lead()}", f"-GGRADE={grade}", str(HERE / "lint.vlt")] + [str(path) for path in sources]
     if run(command, directory / "compile.log", 1800) != 0:
         raise RunError(f"controller test compile failed (log {directory / 'compile.log'})")
     return directory
@@ -371,36 +372,38 @@ def run_faults(cases, names, model, work):
 
 
 def loop_window(work, seeds):
-    """The random controller test at the loop delays of tests/cases/band/loop.txt. A delay listed as
-    pass must pass on every seed, and one listed as fail must end on every seed in a wrong read word."""
-    delays = []
-    path = CASES / "loop.txt"
-    for number, text in enumerate(path.read_text().splitlines(), 1):
-        words = text.split("#", 1)[0].split()
-        if not words:
-            continue
-        try:
-            delay = float(words[0])
-        except ValueError:
-            delay = None
-        if len(words) != 2 or delay is None or words[1] not in ("pass", "fail"):
-            raise RunError(f"{path.name}:{number}: cannot read {text.strip()!r}")
-        delays.append((delay, words[1]))
-    if not delays:
-        raise RunError(f"{path.name} lists no loop delay")
-    directory = compile_controller(work)
-    print(f"loop: forwarded clock lead {forward_lead():.4f} ns")
+    """The random controller test at the loop delays of tests/cases/band/loop.txt (grade 8) and loop7.txt
+    (grade 7). A delay listed as pass must pass on every seed, and one listed as fail must end on every
+    seed in a wrong read word."""
     failures = 0
-    for delay, expected in delays:
-        for seed in range(1, seeds + 1):
-            passed, verdict = controller_run(directory, seed, delay, f"loop{delay}_")
-            if expected == "pass":
-                good = passed
-            else:
-                good = not passed and verdict.startswith("FAIL: read word")
-            print(f"loop {delay} ns seed {seed}: {'pass' if passed else 'fail'}, listed as {expected}"
-                  f"{'' if good else ' (WRONG)'}: {verdict}")
-            failures += not good
+    for grade, name in ((8, "loop.txt"), (7, "loop7.txt")):
+        delays = []
+        path = CASES / name
+        for number, text in enumerate(path.read_text().splitlines(), 1):
+            words = text.split("#", 1)[0].split()
+            if not words:
+                continue
+            try:
+                delay = float(words[0])
+            except ValueError:
+                delay = None
+            if len(words) != 2 or delay is None or words[1] not in ("pass", "fail"):
+                raise RunError(f"{path.name}:{number}: cannot read {text.strip()!r}")
+            delays.append((delay, words[1]))
+        if not delays:
+            raise RunError(f"{path.name} lists no loop delay")
+        directory = compile_controller(work, grade)
+        print(f"loop, grade {grade}: forwarded clock lead {forward_lead():.4f} ns")
+        for delay, expected in delays:
+            for seed in range(1, seeds + 1):
+                passed, verdict = controller_run(directory, seed, delay, f"loop{delay}_")
+                if expected == "pass":
+                    good = passed
+                else:
+                    good = not passed and verdict.startswith("FAIL: read word")
+                print(f"loop {delay} ns grade {grade} seed {seed}: {'pass' if passed else 'fail'}, listed as "
+                      f"{expected}{'' if good else ' (WRONG)'}: {verdict}")
+                failures += not good
     return failures
 
 

@@ -3,6 +3,14 @@
 // Random commands through the SDRAM controller, PHY and part against a shadow memory
 module tb_controller;
   parameter real LEAD_NS = 0.9375;
+  // Speed grade of the read capture. The model's capture span takes the
+  // IDDRX1F setup and hold of that grade (0.305 and 0.197 ns at grade 8,
+  // 0.353 and 0.215 ns at grade 7), each with 0.35 ns of duty-cycle error
+  // and jitter, as the I/O budget derives them.
+  parameter int  GRADE   = 8;
+
+  localparam real CAPTURE_SETUP = (GRADE == 7 ? 0.353 : 0.305) + 0.35;
+  localparam real CAPTURE_HOLD  = (GRADE == 7 ? 0.215 : 0.197) + 0.35;
 
   int          seed;
   int          total;
@@ -69,7 +77,7 @@ module tb_controller;
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
 
-  sdram_model part (
+  sdram_model #(.T_CAPTURE_SETUP(CAPTURE_SETUP), .T_CAPTURE_HOLD(CAPTURE_HOLD)) part (
     .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq), .reinit(1'b0)
   );
