@@ -369,6 +369,14 @@ module band_buffer
   logic [3:0]  page_records;
   logic [31:0] counters [32];
 
+  // Abort requests on their way to the page table
+  logic [3:0]  abort_held;
+  logic [3:0]  notify_held;
+  logic [3:0]  code_held [4];
+  logic        band_full_held;
+  logic        engine_abort_held;
+  logic [1:0]  engine_entry_held;
+
   // Ring state
   logic [13:0] alloc_slot;
   logic [10:0] in_use;
@@ -471,6 +479,7 @@ module band_buffer
   logic        stage_room;
   logic        stop_line;
   logic [23:0] rgb;
+  logic        color_aborted;
 
   assign pixel      = color_valid && color_beat.kind == BEAT_PIXEL && color_in_page && !color_lost;
   assign line_start = pixel && color_x_first;
@@ -501,7 +510,7 @@ module band_buffer
       end
     end
 
-    if (line_start && !page_aborted[color_entry]) begin
+    if (line_start && !color_aborted) begin
       if (!sdram_ready) begin
         color_abort        = 1'b1;
         color_abort_code   = ERR_SDRAM_RST;
@@ -515,7 +524,7 @@ module band_buffer
       end
     end
 
-    if (color_active && page_aborted[color_entry])
+    if (color_active && color_aborted)
       stop_line = 1'b1;
 
     if (pixel && color_active && !stop_line && color_x[1:0] != 2'd0) begin
@@ -563,7 +572,16 @@ module band_buffer
       color_next_seq      <= '0;
       page_refused        <= '0;
       parity_refused      <= '0;
+      color_aborted       <= 1'b0;
     end else begin
+      // The page's abort flag as the page table will hold it next cycle,
+      // from the abort requests already registered for it. An SDRAM loss
+      // reaches it a cycle late, when sdram_ready is already low.
+      if (color_valid && color_beat.kind == BEAT_PAGE_START)
+        color_aborted <= 1'b0;
+      else
+        color_aborted <= page_aborted[color_entry] || (abort_held[color_entry] && page_used[color_entry]);
+
       // A page that finds its entry still held is refused. Only its sequence
       // number is kept, and the reader sends it as a page start and error 4.
       if (color_valid && color_beat.kind == BEAT_PAGE_START) begin
@@ -1089,6 +1107,8 @@ module band_buffer
 
   logic [2:0]  record_seq;
   logic [1:0]  record_entry;
+  logic        record_seen;
+  logic        record_dropped;
   logic        record_drop;
   logic        record_full;
   logic        record_request;
@@ -1104,19 +1124,31 @@ module band_buffer
 
   assign record_seq     = parity_seq[record_odd];
   assign record_entry   = record_seq[1:0];
-  assign record_drop    = !(page_used[record_entry] && page_tag[record_entry] == record_seq[2])
-                          || page_aborted[record_entry];
   assign record_full    = ring_records == 16'(RECORD_RING) && !record_taken;
-  assign record_request = record_valid && !record_drop && !record_full && sdram_ready;
+  assign record_request = record_valid && record_seen && !record_drop && !record_full && sdram_ready;
+
+  // The page table lookup of a record is registered, so a record is decided
+  // from its second cycle in the slice. An abort that reaches the page table
+  // after that is caught by record_accept, and the record is not counted.
+  assign record_drop = record_seen && record_dropped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_seen    <= 1'b0;
+      record_dropped <= 1'b0;
+    end else begin
+      record_seen    <= record_valid && !record_ready;
+      record_dropped <= !(page_used[record_entry] && page_tag[record_entry] == record_seq[2])
+                        || page_aborted[record_entry] || abort_held[record_entry];
+    end
+  end
 
   // Page done is registered both ways. done_seen is the engine's valid a cycle
   // late, and the ready is a one-cycle pulse from a flop, so the valid the
   // engine still shows in the pulse's cycle is not taken as a new page done.
   // The counters are captured only once the record slice is empty, because
   // page done must follow the page's last record.
-  assign done_entry   = engine_entry;
   assign done_open    = done_seen && !page_done_ready;
-  assign done_wanted  = engine_valid && !page_aborted[done_entry];
   assign done_capture = done_open && done_wanted && !record_valid;
   assign done_skip    = done_open && !done_wanted;
   assign done_finish  = done_capture && done_word == 3'd7;
@@ -1126,9 +1158,15 @@ module band_buffer
       done_seen       <= 1'b0;
       done_word       <= '0;
       page_done_ready <= 1'b0;
+      done_entry      <= '0;
+      done_wanted     <= 1'b0;
     end else begin
       done_seen       <= page_done_valid && !page_done_ready;
       page_done_ready <= done_finish || done_skip;
+      // The engine keeps its page while page done waits, so the lookup is
+      // registered, with the abort requests already on their way
+      done_entry      <= engine_entry;
+      done_wanted     <= engine_valid && !page_aborted[engine_entry] && !abort_held[engine_entry];
       if (done_capture)
         done_word <= done_word + 3'd1;
       else if (!done_open)
@@ -1790,12 +1828,6 @@ module band_buffer
   logic engine_abort;
 
   // Abort requests are registered before they reach the page table
-  logic [3:0]  abort_held;
-  logic [3:0]  notify_held;
-  logic [3:0]  code_held [4];
-  logic        band_full_held;
-  logic        engine_abort_held;
-  logic [1:0]  engine_entry_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1844,7 +1876,7 @@ module band_buffer
     end
   end
 
-  assign record_abort = record_valid && !record_drop && record_full;
+  assign record_abort = record_valid && record_seen && !record_drop && record_full;
   assign engine_abort = eng_abort_valid && engine_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -47,9 +47,11 @@ module stub_engine
   string directory;
 
   // +engine_abort=PAGE,LINE ends that page as a late ticket return would,
-  // and +engine_cut=PAGE,LINE ends it once three codes of that code line are out
+  // +engine_abort_delay=CYCLES holds that abort back by so many cycles, and
+  // +engine_cut=PAGE,LINE ends it once three codes of that code line are out
   int abort_page;
   int abort_line;
+  int abort_wait;
   int cut_page;
   int cut_line;
 
@@ -61,6 +63,8 @@ module stub_engine
     if ($value$plusargs("engine_abort=%s", text))
       if ($sscanf(text, "%d,%d", abort_page, abort_line) != 2)
         $fatal(1, "stub_engine: +engine_abort=PAGE,LINE expected, got %s", text);
+    abort_wait = 0;
+    void'($value$plusargs("engine_abort_delay=%d", abort_wait));
     cut_page = -1;
     if ($value$plusargs("engine_cut=%s", text))
       if ($sscanf(text, "%d,%d", cut_page, cut_line) != 2)
@@ -219,8 +223,13 @@ module stub_engine
         aborts_seen <= aborts_seen + 1;
       end
       if (active && !aborted && page == abort_page && window_lines_page() >= abort_line) begin
-        aborted = 1;
-        eng_abort_valid <= 1'b1;
+        if (abort_wait == 0) begin
+          aborted = 1;
+          eng_abort_valid <= 1'b1;
+          $display("stub_engine: page %0d aborted at %0t", page, $time);
+        end else begin
+          abort_wait--;
+        end
       end
 
       // Handshakes of the last cycle

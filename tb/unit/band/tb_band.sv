@@ -227,6 +227,13 @@ module tb_band;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Where the color writer stands when the engine aborts, so that the abort
+  // cases can show which pixel of a word and which word of a chunk they hit
+  always @(posedge clk)
+    if (eng_abort_valid)
+      $display("tb_band: engine abort at cycle %0d, color pixel %0d, word %0d of its chunk, line %0s",
+               cycle, band.color_x, band.color_chunk_words, band.color_active ? "open" : "closed");
+
   initial begin
     repeat (4) @(posedge clk);
     #0.5;
