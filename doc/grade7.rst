@@ -108,10 +108,10 @@ color unit         registers, ahead of the bank multiplexer, and in the
                    window engine the ``radius`` carry chain and registers
                    around the ``start_sum`` multiplier
 layer builder      the same for the background RAM                        to be measured
-band, core_clk     split the remaining push decisions from the page       a few percent of LUT4
-                   table lookups and the arbiter grant
-band, sdram_clk    the write FIFO's block RAM with its output register,   a few LUT4
-                   and the controller's command decision split
+band, core_clk     split the remaining push decisions from the page       built, 8% LUT4 with the
+                   table lookups and the arbiter grant                    SDRAM side, not met
+band, sdram_clk    the write FIFO's block RAM with its output register,   built, counted above,
+                   and the controller's command decision split            not met
 host link          the queue's block RAM with its output register, the    a few LUT4
                    scheduler's word cone and the side writer's count
                    split
@@ -146,24 +146,33 @@ like Yosys's handling of a read that meets a write, and today's netlist has
 no such LUTs. The output register inside the block RAM is therefore the
 form to build, and its LUT4 count must be measured like its timing.
 
-The write FIFO of the band can use the same output register. The FIFO's read
-side then fetches two words ahead instead of one and its port keeps its
-timing. That leaves the controller's command decision, from
-``head_command`` through six LUTs to ``head_small`` (6.31 ns, 158.5 MHz on
-seed 3), below 175 MHz as well. It was already the limit of some grade 8
-runs, and its decode must be worked out a cycle ahead like the slow command
-flags.
+The band buffer's changes are built (runs/ooc-grade7-band). Its write FIFO
+is a module of its own that instantiates its DP16KD with the output
+register, and its read side keeps two words in flight, one in the block
+RAM's read stage and one in the output register, so the controller takes
+each word 0.86 ns after the clock. A command enters the controller's second
+entry, where its load flags (``head_small`` among them) are worked out, and
+moves to the head as a whole, and the slow command flags of each bank are
+decoded from the candidate a cycle ahead. In ``core_clk`` the color
+writer's abort flag, the record drop and the page done wish are registered
+page table lookups. Each takes in the abort requests already on their way
+to the page table, so an aborted color line stops at the same pixel as
+before, and a record waits one more cycle before it is written. The band's
+unit testbench aborts a page at nineteen points of a color line, and every
+case gives the model's packets and every slot back.
 
-The band's ``core_clk`` logic is the hardest of these, because three
-rounds at grade 8 already took the easy cuts (runs/ooc-band). What remains
-is listed there, namely the page table lookups that decide each push and
-the arbiter's grant. A registered lookup sees an abort one cycle late, which
-moves where an aborted line stops, and that must be shown harmless in the
-band's unit testbench.
+Neither band clock reaches its target. On seeds 1 to 3 ``sdram_clk`` went
+from 146.4, 145.9 and 139.3 MHz to 154.0, 152.9 and 166.2 MHz against 175,
+and its limit is now the controller's word decision into the load enables
+of its command entries. ``core_clk`` stayed at 104 to 111 MHz against 120,
+the spread of placement alone, with its worst paths spread over the
+arbiter's word into the write FIFO's block RAM, the line allocation and the
+record path, three quarters routing each. The LUT4 count grew by 8.1% over
+the unit baseline, inside the band's ABC noise of 5 to 19%.
 
-None of these changes has been made or measured. Even when they are, an
-out-of-context figure only shows that a unit may close, and the full device
-is the real test (see Open points).
+Apart from the band buffer's, none of these changes has been made or
+measured. Even when they are, an out-of-context figure only shows that a
+unit may close, and the full device is the real test (see Open points).
 
 The component engine on its own clock
 -------------------------------------
@@ -604,8 +613,10 @@ Open points
 - The receivers were not run out of context at grade 7. At grade 8 they
   reached 164 to 169 MHz against 40 MHz, and 140 to 146 MHz on their
   ``core_clk`` side, so they are not expected to limit.
-- The SDRAM read window at grade 7 is derived in the I/O budget document
-  but not simulated.
+- The SDRAM read window at grade 7 is simulated in the controller's random
+  test at both ends and just outside each (I/O budget document, Read
+  latency), but the top-level tests run only the SDRAM model's default loop
+  delay.
 - The argument that port B never meets a port A write of the same entry is
   reasoned, not model-checked, and the merge model does not cover the
   crossing.

@@ -126,7 +126,18 @@ Estimate from the figures above           3.88 to 5.11    4.12 to 5.55
 
 With 7 the round trip would have to be below −1.37, and with 9 it would have to be at least 10.23, which is about 5 ns longer than ours, so only 8 works. The estimate leaves 1.03 at the long end and 1.14 at the short end at grade 8, and 0.53 and 1.37 at grade 7. These are the read margins of the table above. Clock and data nets longer than about 0.76 ns each would break the grade 7 read setup first.
 
-The SDRAM model of the testbenches works with the same window. Its loop delay is the round trip, 4.5 ns by default (inside the estimate of both grades), and the plusarg ``+sdram_loop=NS`` sets another. Outside the span in which the input register may take a word, the model drives the word's inverse. That span runs from tAC + loop + 0.655 after E2 to tOH + loop − 0.547 after E3, where 0.655 and 0.547 are the grade 8 setup and hold of IDDRX1F, each with the duty-cycle error and the jitter. So the model accepts exactly the grade 8 window above, and a capture outside it takes a wrong word. In 1 ps steps near each end, the random controller test passed at 2.735 and 6.132 ns and failed at 2.734 and 6.133 ns (runs/io-budget). ``make unit-band`` runs that test at the loop delays of ``tests/cases/band/loop.txt``, 2.75 and 6.12, which must pass, and 2.72 and 6.15, which must end in a wrong read word. The grade 7 window is not simulated.
+The SDRAM model of the testbenches works with the same window. Its loop delay is the round trip, 4.5 ns by default (inside the estimate of both grades), and the plusarg ``+sdram_loop=NS`` sets another. Outside the span in which the input register may take a word, the model drives the word's inverse. That span runs from tAC + loop + 0.655 after E2 to tOH + loop − 0.547 after E3, where 0.655 and 0.547 are the grade 8 setup and hold of IDDRX1F, each with the duty-cycle error and the jitter. So the model accepts exactly the grade 8 window above, and a capture outside it takes a wrong word. In 1 ps steps near each end, the random controller test passed at 2.735 and 6.132 ns and failed at 2.734 and 6.133 ns (runs/io-budget).
+
+The controller testbench gives the model the setup and hold of its grade, 0.703 and 0.565 at grade 7 (0.353 and 0.215 from the table at the top, each with the same assumed 0.35 of duty-cycle error and jitter), so the model then accepts the grade 7 window. ``make unit-band`` runs the test at both grades on two seeds each:
+
+=====  ==============================  ===================  ============================
+Grade  List                            Must pass            Must end in a wrong read word
+=====  ==============================  ===================  ============================
+8      ``tests/cases/band/loop.txt``   2.75 and 6.12 ns     2.72 and 6.15 ns
+7      ``tests/cases/band/loop7.txt``  2.76 and 6.08 ns     2.74 and 6.10 ns
+=====  ==============================  ===================  ============================
+
+Both failing delays of grade 7 lie inside the grade 8 window, so a model left at the grade 8 figures would let them pass. On commit 6c740a8 every listed delay gave its listed outcome on both seeds (``tb/unit/band/run.py --loop-window 2``). In 1 ps steps at grade 7 on seed 1, the test passed at 2.753 and 6.084 ns and failed at 2.752 and 6.085 ns (runs/ooc-grade7-band).
 
 Clock phase
 ~~~~~~~~~~~

@@ -728,6 +728,21 @@ stall, which is a limit of this design.
 At a page end all open components are decided, and the page's lines drain as
 fast as the SDRAM and the host allow, while the next page is written.
 
+An abort request, from the engine or from the band itself, reaches the
+band's page table a cycle after it is made. The color writer and the page
+done handshake read the page's abort flag from a register that already takes
+in the requests on their way, so a color line stops at the same pixel as if
+the table were read directly: the first pixel two cycles after the request.
+A line that starts in the cycle between gives its slot back with the rest of
+the page. A record is written to the ring from its second cycle in the band,
+once the lookup of its page is registered. A record whose page aborts after
+that is still written but not counted, so the reader never hands it to a
+page. The band testbench aborts a page at nineteen points of a color line
+(cases ``abort_phase_a`` to ``abort_phase_s``: every pixel of a color word,
+the last word of a chunk, and each cycle around a line start), and each case
+must give the model's packets up to the error, a whole next page, and every
+slot and record back.
+
 Page list
 ~~~~~~~~~
 

@@ -1,0 +1,169 @@
+# Band buffer out of context at grade 7
+
+The band buffer with its SDRAM controller was synthesized alone and placed
+and routed at grade 7 on heap seeds 1 to 3, with `clk` (core_clk) at 120 MHz
+and `sdram_clk` and `sdram_forward_clk` at 175 MHz, a third above their
+clocks:
+
+    UNIT=band_buffer UNIT_EXTRA="-Wno-duplicate-definition flow/ooc/sdram_pins_fabric.sv" \
+      SYNTH_OUT=build/band/band_buffer yosys -q -l build/band/synth.log -c flow/unit_synth.tcl
+    SEEDS="1 2 3" bash flow/ooc.sh build/band/band_buffer.json build/band/ooc 7 \
+      "clk=120 sdram_clk=175 sdram_forward_clk=175"
+
+An out-of-context run has no I/O cells, so flow/ooc/sdram_pins_fabric.sv
+replaces the SDRAM pin cells (ODDRX1F, IDDRX1F, BB) by fabric flops and a
+loopback mux. The library copies of these cells come from Yosys's cell
+library, and the warning switch lets the stand-ins take their place. The
+forwarded clock's cell has constant inputs and becomes a toggle flop, so
+that `sdram_forward_clk` is timed as well; its figure (850 to 1,009 MHz)
+means nothing else. The stand-in was changed twice during the work (the first two did
+not leave a flop on the forwarded clock, and ooc.sh then stops without a
+summary), so the columns below use two versions of it. Columns a2 and a3
+hold the same RTL and differ only in the stand-in, and their spread is what
+placement alone does here.
+
+## Causes and fixes
+
+On the SDRAM side the write FIFO's block RAM drove the controller's stage
+register straight from its output, 5.05 ns clock to output and 1.8 ns of
+wire. The write FIFO is now a module of its own (rtl/sdram_write_fifo.sv)
+that instantiates its DP16KD with REGMODE OUTREG, because Yosys maps no
+output register. Its read side keeps two words in flight, one in the RAM's
+read stage and one in its output register, each held while the stage after
+it is full, and the controller takes the word from the output register
+(0.86 ns clock to output). The band's own stage register is gone. The
+controller's command decision was the next limit. A command now always
+enters the controller's second entry, where its load flags (`head_small`,
+`head_last`, the row and block sums) are worked out, and moves to the head
+as a whole. The slow command flags a bank are decoded from the candidate a
+cycle earlier, and a simulation assertion checks every cycle that they
+equal the decision they stand for.
+
+In core_clk the worst paths ran from the page table through the push
+decisions. The color writer's abort flag, the record drop and the page done
+wish are now registers. Each takes in the abort requests already registered
+for the page table, so the color writer still stops a line at the same
+pixel. A record is decided from its second cycle in the band, one cycle later
+than before, and an abort after that is caught where it was before (the
+record is written but not counted). Attempt a4 registered the arbiter's word
+and push on their way into the write FIFO's block RAM, with a chunk then
+starting only with room for 33 words. It made core_clk worse and was not
+kept.
+
+## Figures
+
+MHz after routing, heap seeds 1 to 3:
+
+| Run | RTL | Stand-in | core_clk (120) | sdram_clk (175) |
+|---|---|---|---|---|
+| before | dd6509e | loopback, no forwarded-clock flop | 103.7, 105.6, 110.6 | 146.4, 145.9, 139.3 |
+| a1 | write FIFO output register, controller second entry, registered lookups | the same | 99.5, 106.6, 103.1 | 149.3, 148.0, 164.5 |
+| a2 | 6c740a8 (a1 and the decoded slow command flags) | the same | 103.8, 107.8, 111.0 | 164.6, 157.9, 159.5 |
+| a3 | 6c740a8 | 4639473 | 110.5, 104.0, 109.0 | 154.0, 152.9, 166.2 |
+| a4, not kept | 6c740a8 with the arbiter's word registered | 4639473 | 100.7, A4S2CLK, 96.3 | 158.5, A4S2SDRAM, 153.0 |
+
+The grade 7 record (runs/ooc-grade7, cff7fb6, another stand-in) had core_clk
+at 118.7, 114.2 and 113.6 MHz and sdram_clk at 147.1, 151.4 and 158.5 MHz.
+Our before column, from dd6509e with our stand-in, is 5 to 13 MHz lower on
+core_clk, and the difference was not traced.
+
+Cell counts of `flow/unit_synth.tcl` without the stand-in, against the
+unit baseline (5,379 LUT4, 2 DP16KD at 278ff0b, and the same at dd6509e):
+
+| RTL | LUT4 | CCU2C | Flip-flops | DP16KD | DPR16X4 |
+|---|---|---|---|---|---|
+| dd6509e | 5,379 | 529 | 3,169 | 2 | 140 |
+| 6c740a8 | 5,813 (+8.1%) | 529 | 3,178 | 2 | 140 |
+
+The band's LUT4 count moves by 5 to 19% between ABC runs on small changes
+(README, known issue 9), so a growth of 8% says little about the logic.
+The flip-flops grew by 9: the stage register's 33 went, and the second
+entry's flags, the decoded slow flags and the registered lookups came.
+
+## Worst paths
+
+sdram_clk, a3 seed 3 (6.02 ns, 1.85 ns of it logic): from a controller flop
+through six LUTs of the word decision (`issue_word`, `load`, `prepare_next`)
+to the head entry's load enable.
+
+```
+clk-to-q  0.46  0.46 Source controller.refresh_due_LUT4_A_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_3.Q
+logic     0.21  2.31 Source controller.prepare_next_LUT4_Z_C_LUT4_Z.F
+routing   1.21  4.73 Net controller.head_last_LUT4_D_Z_PFUMX_ALUT_Z_TRELLIS_FF_DI_Q_LUT4_C_Z_LUT4_D_Z[1] (62,7) -> ...
+setup     0.00  6.02 ... controller.head_last_..._TRELLIS_FF_Q.CE
+```
+
+core_clk, a3 seeds 1 and 2 (9.05 and 9.62 ns): the arbiter's source mux
+into the write FIFO's block RAM data input, whose setup is 0.20 ns and
+whose route is long. Seed 3 (9.17 ns) ends on the ring's `alloc_slot`
+enable, from the color writer's entry through the line allocation.
+
+```
+logic     0.21  6.70 Source data_word_LUT4_Z_15.F
+setup     0.20  9.05 Source write_fifo.memory.DIA14
+```
+
+In a4 the worst core_clk paths moved elsewhere and grew: on seed 1 from
+the record count through the arbiter's decision into the new push register's
+enable (9.94 ns, 8.23 ns routing), on seed 3 from the color writer into the
+record slice (10.39 ns, 8.51 ns routing).
+
+## What is not met or not checked
+
+Neither clock reaches its target on any seed. sdram_clk gained 8 to 27 MHz
+and is limited by the controller's word decision into the load enables of
+the command entries, six LUTs with about two thirds routing. core_clk did
+not move beyond placement noise. Its limits are spread over the arbiter's
+word into the block RAM, the line allocation and the record path, each with
+three quarters routing. Two attempts were made on sdram_clk (the output
+register with the command entry flags, then the decoded slow flags) and
+two on core_clk (the registered lookups, and the arbiter's word in a4), so
+neither clock has had the three attempts that the rule asks for. Columns a2
+and a3 are one attempt measured twice.
+
+The block RAM's output register in its 36-bit mode is taken to follow port
+B's clock and output enable for all 36 bits, as nextpnr's timing model and
+the PDPW16KD primitive (which has only the read side's enable) imply. OCEA
+is tied high, as nextpnr ties it for that primitive. This was not checked on
+a part. The netlist simulation model (tb/models/ecp5_netlist_sim.sv) now
+models that register, but `make netlist-smoke` was not run.
+
+The abort cases were seen to fail on a broken copy whose color writer never
+sees its page's abort (`color_abort_ignored` in tests/cases/band/faults.txt:
+"the band still holds 2 slots and 0 records" in abort_phase_k). A copy with
+a plain registered lookup, a cycle late and without the pending requests,
+passed all seven abort cases it was run on (abort_phase_b to abort_phase_h,
+around a line start), so the testbench does not tell that form from the
+committed one. The committed form was kept because it needs no argument
+about a line that starts in the cycle between. `--corrupt` on abort_phase_d
+flipped an expected word after the abort, which the prefix rule for an
+errored page does not compare, so that check says nothing here.
+
+## Grade 7 read window
+
+The controller's random test now also runs at grade 7, with the model's
+capture span taken from the grade 7 IDDRX1F setup and hold
+(`tests/cases/band/loop7.txt`, `tb/unit/band/run.py --loop-window 2`). On
+6c740a8 2.76 and 6.08 ns passed and 2.74 and 6.10 ns ended in a wrong read
+word on seeds 1 and 2, and 2.72, 2.75, 6.12 and 6.15 ns at grade 8 gave
+their listed outcomes as before. In 1 ps steps on seed 1 with the grade 7
+binary of that run:
+
+```
+2.752: FAIL: read word 661 is f38fc58f, expected ee4cf4a6
+2.753: tb_controller: 8000 commands, 200798 words written, 200557 read, 532946 cycles, 504 refreshes
+6.084: tb_controller: 8000 commands, 200798 words written, 200557 read, 532946 cycles, 504 refreshes
+6.085: FAIL: read word 661 is 11b30b59, expected ee4cf4a6
+```
+
+so the simulated window is 2.753 to 6.084 ns, the I/O budget's 2.75 to 6.08.
+
+## Tests
+
+On 6c740a8, `tb/unit/band/run.py --lint --loop-window 2` passed lint, the
+loop windows of both grades and all 33 band cases (the 14 before and the 19
+abort cases), and `--faults` caught the four broken copies of the band
+(before color_abort_ignored was added). TOPTESTS
+
+The static placer, a fourth seed and a whole-design place and route with
+these changes were not run.
