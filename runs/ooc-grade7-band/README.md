@@ -15,11 +15,13 @@ replaces the SDRAM pin cells (ODDRX1F, IDDRX1F, BB) by fabric flops and a
 loopback mux. The library copies of these cells come from Yosys's cell
 library, and the warning switch lets the stand-ins take their place. The
 forwarded clock's cell has constant inputs and becomes a toggle flop, so
-that `sdram_forward_clk` is timed as well; its figure (850 to 1,009 MHz)
-means nothing else. The stand-in was changed twice during the work (the first two did
-not leave a flop on the forwarded clock, and ooc.sh then stops without a
-summary), so the columns below use two versions of it. Columns a2 and a3
-hold the same RTL and differ only in the stand-in, and their spread is what
+that `sdram_forward_clk` is timed as well. Its figure (850 to 1,129 MHz)
+means nothing else. The before column was run with a first version of the
+stand-ins, a1 and a2 with a second, and a3 and a4 with the committed one.
+Only the committed one leaves a flop on the forwarded clock. Without it,
+flow/ooc.sh stops at the untimed clock without writing its summary, so the
+earlier figures were read from the nextpnr logs. Columns a2 and a3 hold the
+same RTL and differ only in the stand-ins, and their spread is what
 placement alone does here.
 
 ## Causes and fixes
@@ -56,11 +58,11 @@ MHz after routing, heap seeds 1 to 3:
 
 | Run | RTL | Stand-in | core_clk (120) | sdram_clk (175) |
 |---|---|---|---|---|
-| before | dd6509e | loopback, no forwarded-clock flop | 103.7, 105.6, 110.6 | 146.4, 145.9, 139.3 |
-| a1 | write FIFO output register, controller second entry, registered lookups | the same | 99.5, 106.6, 103.1 | 149.3, 148.0, 164.5 |
-| a2 | 6c740a8 (a1 and the decoded slow command flags) | the same | 103.8, 107.8, 111.0 | 164.6, 157.9, 159.5 |
+| before | dd6509e | first | 103.7, 105.6, 110.6 | 146.4, 145.9, 139.3 |
+| a1 | write FIFO output register, controller second entry, registered lookups | second | 99.5, 106.6, 103.1 | 149.3, 148.0, 164.5 |
+| a2 | 6c740a8 (a1 and the decoded slow command flags) | second | 103.8, 107.8, 111.0 | 164.6, 157.9, 159.5 |
 | a3 | 6c740a8 | 4639473 | 110.5, 104.0, 109.0 | 154.0, 152.9, 166.2 |
-| a4, not kept | 6c740a8 with the arbiter's word registered | 4639473 | 100.7, A4S2CLK, 96.3 | 158.5, A4S2SDRAM, 153.0 |
+| a4, not kept | 6c740a8 with the arbiter's word registered | 4639473 | 100.7, 106.7, 96.3 | 158.5, 153.5, 153.0 |
 
 The grade 7 record (runs/ooc-grade7, cff7fb6, another stand-in) had core_clk
 at 118.7, 114.2 and 113.6 MHz and sdram_clk at 147.1, 151.4 and 158.5 MHz.
@@ -77,6 +79,8 @@ unit baseline (5,379 LUT4, 2 DP16KD at 278ff0b, and the same at dd6509e):
 
 The band's LUT4 count moves by 5 to 19% between ABC runs on small changes
 (README, known issue 9), so a growth of 8% says little about the logic.
+With the stand-ins, the RTL of 6c740a8 gave 5,951 LUT4 in a2 and 6,053 in
+a3, whose stand-ins differ by a few cells.
 The flip-flops grew by 9: the stage register's 33 went, and the second
 entry's flags, the decoded slow flags and the registered lookups came.
 
@@ -163,7 +167,16 @@ so the simulated window is 2.753 to 6.084 ns, the I/O budget's 2.75 to 6.08.
 On 6c740a8, `tb/unit/band/run.py --lint --loop-window 2` passed lint, the
 loop windows of both grades and all 33 band cases (the 14 before and the 19
 abort cases), and `--faults` caught the four broken copies of the band
-(before color_abort_ignored was added). TOPTESTS
+(before color_abort_ignored was added). On the final RTL (6c740a8, which
+f2a48fb and a52f93d do not change) `--faults` caught all five broken copies,
+color_abort_ignored by abort_phase_k, and the top-level tests lint, xcheck
+pages, stalls, sdram_alone and drain_error passed. `make synth` synthesized
+the whole design with its side and gearbox checks passing, and both write
+FIFOs' block RAMs have REGMODE OUTREG. A command now spends a cycle more in
+the controller when it finds the controller idle; the band cases' SDRAM
+efficiency was not compared with the figures before the change. The other
+top-level tests, the planted bugs, packing, `make netlist-smoke` and the
+Icarus runs of the band cases were not run.
 
 The static placer, a fourth seed and a whole-design place and route with
 these changes were not run.
