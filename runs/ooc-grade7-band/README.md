@@ -169,11 +169,11 @@ loop windows of both grades and all 33 band cases (the 14 before and the 19
 abort cases), and `--faults` caught the four broken copies of the band
 (before color_abort_ignored was added). On the final RTL (6c740a8, which
 f2a48fb and a52f93d do not change) `--faults` caught all five broken copies,
-color_abort_ignored by abort_phase_k, and the top-level tests lint, xcheck
+color_abort_ignored by abort_phase_k, and the top-level tests lint, xcheck,
 pages, stalls, sdram_alone and drain_error passed. `make synth` synthesized
 the whole design with its side and gearbox checks passing, and both write
 FIFOs' block RAMs have REGMODE OUTREG. A command now spends a cycle more in
-the controller when it finds the controller idle; the band cases' SDRAM
+the controller when it finds the controller idle. The band cases' SDRAM
 efficiency was not compared with the figures before the change. The other
 top-level tests, the planted bugs, packing, `make netlist-smoke` and the
 Icarus runs of the band cases were not run.
