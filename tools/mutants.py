@@ -1,5 +1,21 @@
 #!/usr/bin/env python3
-"""Planted bugs: draw them into a table, apply them to a copy, and check that CI catches each."""
+"""Planted bugs: draw them into a table, apply them to a copy, and check that CI catches each.
+
+The table (tests/mutants.csv) is committed before any run, and draws only add
+rows. A row names its line by an anchor text and its occurrence, so the fault
+follows the line when it moves, and the anchor is updated when the line is
+renamed or rewritten. The note marks two kinds of row that no check judges.
+A note starting "equivalent" lists a fault shown to change no behaviour, and
+another row is drawn in its place. A note starting "does not build" lists a
+copy that its check's build refuses.
+
+Each copy is built before its check runs, with the build that the check runs
+first. A copy that does not build fails the run unless its row is marked so,
+and a marked row that builds fails it too. A copy that builds is caught when
+its check exits non-zero and missed when the check passes; a time-out fails.
+Every check must pass on the unchanged design first. The bad tables of
+tests/cases/mutants must each fail with the text of their first line.
+"""
 
 import argparse
 import csv
@@ -122,10 +138,10 @@ def write_table(rows):
             writer.writerow({key: row.get(key, "") for key in FIELDS})
 
 
-def read_rows():
-    if not TABLE.exists():
+def read_rows(path=TABLE):
+    if not path.exists():
         return []
-    lines = [line for line in TABLE.read_text().splitlines() if not line.startswith("#")]
+    lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
     return list(csv.DictReader(lines))
 
 
@@ -187,15 +203,89 @@ def draw(arguments):
     print(f"added {added} rows to {TABLE.relative_to(ROOT)}")
 
 
-def run(arguments):
-    rows = read_rows()
-    if not rows:
-        raise SystemExit("no planted bugs in the table")
-    selected = [row for row in rows if not arguments.only or row["id"] in arguments.only]
-    work = Path(arguments.work)
+# Builds. Every planted copy is built before its check runs, with the build
+# that the check itself runs first, so that a copy the compiler refuses is
+# reported as not building and never as caught. The testbench scripts are
+# loaded from the copy and their own build functions called, so that the
+# flags cannot drift apart. Files that no simulator reads are built by kind.
+
+def python_build(script, body):
+    return [sys.executable, "-c",
+            "import importlib.util, sys\n"
+            "from pathlib import Path\n"
+            f"spec = importlib.util.spec_from_file_location('check', '{script}')\n"
+            "check = importlib.util.module_from_spec(spec)\n"
+            "spec.loader.exec_module(check)\n"
+            "try:\n"
+            + "".join(f"    {line}\n" for line in body) +
+            "except check.RunError as error:\n"
+            "    sys.exit(f'build failed: {error}')\n"]
+
+
+def check_option(words, option, default):
+    return words[words.index(option) + 1] if option in words[:-1] else default
+
+
+CHECK_BUILDS = {
+    "tb/unit/pixel/run.py": lambda words: python_build("tb/unit/pixel/run.py", [
+        f"work = Path('{check_option(words, '--work', 'build/pixel/unit')}').resolve()",
+        "work.mkdir(parents=True, exist_ok=True)",
+        "check.compile_simulator('verilator', work)"]),
+    "tb/unit/band/run.py": lambda words: python_build("tb/unit/band/run.py", [
+        f"work = Path('{check_option(words, '--work', 'build/band/unit')}').resolve()",
+        "work.mkdir(parents=True, exist_ok=True)",
+        "cases = check.read_cases(check.CASES / 'cases.txt')",
+        "for params in sorted({tuple(case['params']) for case in cases.values()}):",
+        "    check.compile_simulator('verilator', list(params), work)"]),
+    "tb/unit/component_engine/run.py": lambda words: python_build("tb/unit/component_engine/run.py", [
+        "check.BUILD.mkdir(parents=True, exist_ok=True)",
+        "check.build_verilator()"]),
+    "tb/unit/rx/run.sh": lambda words: ["env", "RX_BUILD_ONLY=1"] + words,
+    "tb/top/run.sh": lambda words: ["env", "TOP_BUILD_ONLY=1"] + words,
+}
+
+FILE_BUILDS = {
+    ".py": lambda path: [sys.executable, "-m", "py_compile", path],
+    # The LPF goes to nextpnr only at place and route; its build here is the
+    # pin plan tool's parser, which refuses a statement that it cannot read
+    ".lpf": lambda path: [sys.executable, "-c",
+                          "import sys\n"
+                          "from pathlib import Path\n"
+                          "sys.path.insert(0, 'tools')\n"
+                          "import pinplan\n"
+                          f"errors = pinplan.parse_lpf(Path('{path}')).errors\n"
+                          "sys.exit('\\n'.join(errors) if errors else 0)\n"],
+}
+
+
+def check_script(check):
+    words = check.split()
+    scripts = [word for word in words if word.endswith((".py", ".sh"))]
+    return words, scripts[0] if scripts else None
+
+
+def build_command(row):
+    words, script = check_script(row["check"])
+    if script in CHECK_BUILDS:
+        return CHECK_BUILDS[script](words)
+    suffix = Path(row["file"]).suffix
+    if suffix in FILE_BUILDS:
+        return FILE_BUILDS[suffix](row["file"])
+    return None
+
+
+def equivalent(row):
+    return row["note"].startswith("equivalent")
+
+
+def not_building(row):
+    return row["note"].startswith("does not build")
+
+
+def judge(rows, arguments, work):
+    """Builds every row's copy, then checks those that build; returns the rows that fail the run."""
     model = ROOT / "build" / "model" / "guiro_model"
-    if not model.exists():
-        raise SystemExit("build the model first (make model-build): the checks compare with it")
+    work.mkdir(parents=True, exist_ok=True)
 
     def make_copy(name):
         copy = work / name
@@ -206,54 +296,132 @@ def run(arguments):
         shutil.copy2(model, copy / "build" / "model" / "guiro_model")
         return copy
 
-    def timed(check, copy):
+    def timed(command, copy, log):
         start = time.time()
-        result = subprocess.run(check, shell=True, cwd=copy, capture_output=True, text=True,
-                                timeout=arguments.timeout)
-        return result, time.time() - start
+        try:
+            result = subprocess.run(command, shell=isinstance(command, str), cwd=copy, capture_output=True,
+                                    text=True, timeout=arguments.timeout)
+            status, output = result.returncode, result.stdout + result.stderr
+        except subprocess.TimeoutExpired:
+            status, output = None, f"timed out after {arguments.timeout} s"
+        log.write_text(output)
+        return status, output, time.time() - start
 
-    # Each check must pass on the unchanged design, or a catch means nothing
-    def baseline(index, check):
-        copy = make_copy(f"baseline_{index}")
-        result, seconds = timed(check, copy)
-        shutil.rmtree(copy)
-        return check, result, seconds
+    if not model.exists():
+        raise SystemExit("build the model first (make model-build): the checks compare with it")
+    for row in rows:
+        if equivalent(row):
+            print(f"mutant {row['id']}: listed as {row['note']}")
+        elif build_command(row) is None:
+            raise SystemExit(f"mutant {row['id']}: no build is known for '{row['check']}' on {row['file']}")
+    active = [row for row in rows if not equivalent(row)]
+    failures = []
 
-    checks = sorted({row["check"] for row in selected if not row["note"].startswith("equivalent")})
-    with ThreadPoolExecutor(arguments.jobs) as pool:
-        for check, result, seconds in pool.map(baseline, range(len(checks)), checks):
-            if result.returncode != 0:
-                print(result.stdout[-2000:] + result.stderr[-2000:])
-                raise SystemExit(f"baseline fails for '{check}': a planted bug could not be judged")
-            print(f"baseline passes: '{check}' in {seconds:.0f} s")
+    def fail(row, verdict):
+        print(f"mutant {row['id']}: {verdict}")
+        failures.append((row["id"], verdict))
 
-    def planted(row):
+    # Build every copy
+    def build(row):
         copy = make_copy(f"mutant_{row['id']}")
         target = copy / row["file"]
         mutated, number = mutate_text(row, target.read_text())
         target.write_text(mutated)
-        result, seconds = timed(row["check"], copy)
-        shutil.rmtree(copy)
-        return row, number, result, seconds
+        status, output, seconds = timed(build_command(row), copy, work / f"mutant_{row['id']}_build.log")
+        if status != 0 or not_building(row):
+            shutil.rmtree(copy)
+        return row, number, status, output, seconds
 
-    caught = 0
-    missed = []
-    for row in selected:
-        if row["note"].startswith("equivalent"):
-            print(f"mutant {row['id']}: listed as {row['note']}")
-    active = [row for row in selected if not row["note"].startswith("equivalent")]
+    built = []
     with ThreadPoolExecutor(arguments.jobs) as pool:
-        for row, number, result, seconds in pool.map(planted, active):
-            verdict = "caught" if result.returncode != 0 else "MISSED"
-            print(f"mutant {row['id']}: {row['operator']} at {row['file']}:{number}: {verdict} "
-                  f"by '{row['check']}' in {seconds:.0f} s")
-            if result.returncode != 0:
-                caught += 1
+        for row, number, status, output, seconds in pool.map(build, active):
+            row["where"] = f"{row['operator']} at {row['file']}:{number}"
+            row["build_seconds"] = seconds
+            if status == 0 and not_building(row):
+                fail(row, f"{row['where']} builds in {seconds:.0f} s, but the table lists it as not "
+                          "building, so no check judges its fault")
+            elif status == 0:
+                built.append(row)
+            elif status is None:
+                fail(row, f"{row['where']}: build timed out after {seconds:.0f} s")
             else:
-                missed.append(row["id"])
-    print(f"mutants: {caught} passed, {len(missed)} failed")
-    if missed:
-        print("missed: " + ", ".join(missed))
+                lines = [text.strip() for text in output.splitlines() if text.strip()]
+                errors = [text for text in lines if text.startswith("%Error")] or lines[-1:]
+                message = f" ({errors[0][:160]})" if errors else ""
+                if not_building(row):
+                    print(f"mutant {row['id']}: {row['where']} does not build, as listed, "
+                          f"in {seconds:.0f} s{message}")
+                else:
+                    fail(row, f"{row['where']} does not build in {seconds:.0f} s, and the table does not "
+                              f"list it as not building{message}")
+
+    # Each check must pass on the unchanged design, or a catch means nothing
+    def baseline(index, check):
+        copy = make_copy(f"baseline_{index}")
+        status, output, seconds = timed(check, copy, work / f"baseline_{index}.log")
+        shutil.rmtree(copy)
+        return check, status, output, seconds
+
+    checks = sorted({row["check"] for row in built})
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        for check, status, output, seconds in pool.map(baseline, range(len(checks)), checks):
+            if status != 0:
+                print(output[-4000:])
+                raise SystemExit(f"baseline fails for '{check}': a planted bug could not be judged")
+            print(f"baseline passes: '{check}' in {seconds:.0f} s")
+
+    # Check every copy that builds
+    def check(row):
+        copy = work / f"mutant_{row['id']}"
+        status, output, seconds = timed(row["check"], copy, work / f"mutant_{row['id']}.log")
+        shutil.rmtree(copy)
+        return row, status, seconds
+
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        for row, status, seconds in pool.map(check, built):
+            times = f"built in {row['build_seconds']:.0f} s, checked in {seconds:.0f} s"
+            if status is None:
+                fail(row, f"{row['where']}: '{row['check']}' timed out, {times}")
+            elif status == 0:
+                fail(row, f"{row['where']}: MISSED by '{row['check']}', {times}")
+            else:
+                print(f"mutant {row['id']}: {row['where']}: caught by '{row['check']}', {times}")
+    return failures
+
+
+def read_expected(path):
+    """A bad table's first line names the failure that it must give: '# expect: TEXT'."""
+    first = path.read_text().splitlines()[:1]
+    if not first or not first[0].startswith("# expect: "):
+        raise SystemExit(f"{path.relative_to(ROOT)}: first line must be '# expect: TEXT'")
+    return first[0][len("# expect: "):]
+
+
+def run(arguments):
+    work = Path(arguments.work)
+
+    # Bad tables first, each of which must fail with its own reason
+    if not arguments.only and not arguments.table:
+        bad_tables = sorted((ROOT / "tests" / "cases" / "mutants").glob("*.csv"))
+        if not bad_tables:
+            raise SystemExit("no bad tables in tests/cases/mutants")
+        for path in bad_tables:
+            expected = read_expected(path)
+            print(f"bad table {path.name}:")
+            failures = judge(read_rows(path), arguments, work / "bad" / path.stem)
+            if not any(expected in verdict for _, verdict in failures):
+                raise SystemExit(f"bad table {path.name} did not fail with '{expected}'")
+            print(f"bad table {path.name}: fails as it must")
+
+    rows = read_rows(Path(arguments.table).resolve() if arguments.table else TABLE)
+    if not rows:
+        raise SystemExit("no planted bugs in the table")
+    selected = [row for row in rows if not arguments.only or row["id"] in arguments.only]
+    failures = judge(selected, arguments, work)
+    judged = len([row for row in selected if not equivalent(row)])
+    print(f"mutants: {judged - len(failures)} passed, {len(failures)} failed")
+    if failures:
+        print("failed: " + ", ".join(identifier for identifier, _ in failures))
         sys.exit(1)
 
 
@@ -280,6 +448,7 @@ def main():
     run_parser.add_argument("--work", default=str(ROOT / "build" / "mutants"))
     run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("--jobs", type=int, default=1, help="checks run side by side")
+    run_parser.add_argument("--table", help="another table, such as a bad case of tests/cases/mutants")
     run_parser.add_argument("only", nargs="*")
     run_parser.set_defaults(handler=run)
     show_parser = commands.add_parser("show")

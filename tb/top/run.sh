@@ -206,6 +206,12 @@ esac
 
 flock -u 9
 
+# TOP_BUILD_ONLY=1 stops here, for the planted bugs, which build each copy first
+if [[ ${TOP_BUILD_ONLY:-0} == 1 ]]; then
+    echo "run.sh: $name built"
+    exit 0
+fi
+
 # TOP_STAMPS=1 puts the wall-clock seconds since the start in front of every
 # line of the log, for the progress of long runs
 start=$(date +%s)

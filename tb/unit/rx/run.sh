@@ -16,6 +16,12 @@ clocks="$rtl/sync_edge_count.sv $rtl/clock_reset.sv"
 registers="$rtl/regs_rx.sv $rtl/regs_system.sv"
 bench="$models/ecp5_sim.sv $models/lvds_source.sv $here/rx_tb.sv"
 
+# Verilator build; RX_BUILD_ONLY=1 stops after it, for the planted bugs
+verilator --binary --timing -j 8 --timescale 1ns/1ps --top-module rx_tb -Mdir "$out/verilator/obj" \
+  "$here/lint.vlt" $receiver $clocks $registers $bench > "$out/verilator/build.log" 2>&1 \
+  || { tail -20 "$out/verilator/build.log"; exit 1; }
+[ "${RX_BUILD_ONLY:-0}" = 1 ] && exit 0
+
 # Lint, each top on its own
 for top in sensor_rx clock_reset regs_rx regs_system; do
   verilator --lint-only --quiet -Wall --timing --timescale 1ns/1ps "$here/lint.vlt" \
@@ -35,10 +41,7 @@ data[header + 3 * (5120 + 77)] ^= 0x40
 open(sys.argv[2], "wb").write(data)
 EOF
 
-# Verilator
-verilator --binary --timing -j 8 --timescale 1ns/1ps --top-module rx_tb -Mdir "$out/verilator/obj" \
-  "$here/lint.vlt" $receiver $clocks $registers $bench > "$out/verilator/build.log" 2>&1 \
-  || { tail -20 "$out/verilator/build.log"; exit 1; }
+# Verilator run
 "$out/verilator/obj/Vrx_tb" +page="$page" > "$out/verilator/run.log" 2>&1 \
   || { tail -20 "$out/verilator/run.log"; exit 1; }
 grep "PASS rx_tb" "$out/verilator/run.log"
