@@ -279,21 +279,37 @@ Op     Name          Header bits                                 Payload
 ====== ============= =========================================== ================
 
 Every write and read gets a reply packet. Its first payload word has the tag
-(27:20), a status (17:16: 0 done, 1 no such register, 2 timeout, 3 core in
-reset) and the address (15:0), and its second word the data read (0 for a
-write). A reply with status 3 has bit 17 of its data word set while
-``ref_clk`` is lost, and is otherwise 0. Commands are carried out one at a
-time in the order received. A flash
+(27:20), a status (18:16, below) and the address (15:0), and its second word
+the data read (0 for a write). Commands are carried out one at a time in the
+order received. A flash
 command selects the flash, sends the bytes, reads the requested number of bytes
 while sending zeros, releases the select and returns a flash packet. The host
 runs the flash protocol (erase, program, status poll) itself with these
-transactions, at most 255 bytes each way in one command. A reboot with the
-right payload drives ``programn_out`` low for 100,000 ``ft_clk`` cycles (1 ms),
-which starts a new configuration. The configuration engine loads the update
-image, or the golden image when that fails (see SPI flash and field update). A
+transactions, at most 255 bytes each way in one command. An erase or program
+that reaches the golden image is refused instead, with a reply of status 4
+and no flash packet (see Golden image protection). A reboot with the right
+payload waits until a status read shows the flash idle and then drives
+``programn_out`` low for 100,000 ``ft_clk`` cycles (1 ms), which starts a new
+configuration. The configuration engine loads the update image, or the golden
+image when that fails (see SPI flash and field update). A reboot gets no
+reply, and a wrong payload is dropped. A
 header with an unknown op is dropped, which the host can tell from the missing
 reply. The link cannot know its length, so it drops only that word, and the
 host must send no payload with it.
+
+====== ===================== ===================================================
+Status Meaning               Data word
+====== ===================== ===================================================
+0      done                  the data read, or 0 for a write
+1      no such register      0
+2      timeout               0
+3      core in reset         bit 17 set while ``ref_clk`` is lost, otherwise 0
+4      flash command refused the command's opcode (31:24) and its 24-bit
+                             address (23:0); the address field (15:0) is 0
+====== ===================== ===================================================
+
+Status 4 answers only a flash command, and statuses 0 to 3 only register
+commands. Bit 19 is 0.
 
 A register command waits for the core for at most 4,096 ``ft_clk`` cycles
 (41 us). When the core does not answer in time, or is in reset, the reply
@@ -365,6 +381,8 @@ Reg  Contents                                                      Reset
      11 to 14 PLL lock lost, 16 core restarted, 17 reference
      clock lost since configuration (read only)
 8    scratch                                                       0
+9    flash unlock, held in the host link on ``ft_clk`` (see Golden  0
+     image protection)
 12   version (0x00010000)                                          --
 13   edges of the front sensor clock in the last 1 us              --
 14   edges of the back sensor clock in the last 1 us               --
@@ -780,21 +798,31 @@ Host commands
      - registers (the timeout with the acknowledge forced low, and a late
        answer with the link's view of the acknowledge forced low and the
        bus's view of the request forced high)
-   * - Flash command while a reboot is pending
-     - A reboot command ends as soon as its key is read, and its timer holds
-       ``programn_out`` low for 100,000 ``ft_clk`` cycles on its own. A flash
-       or register command behind it starts at once and runs during the
-       pulse. On a part the new configuration takes the pins during the
-       pulse, so such a transaction is cut and its packet never comes
-       (assumed, not checked on a part).
+   * - Reboot while an erase or program runs
+     - The link reads the flash status until the busy bit is clear and only
+       then starts the 1 ms pulse, so PROGRAMN falls about 1 us after the
+       part goes idle.
+     - host_command.sv
+     - flash_reboot_busy, flash_reboot_busy_golden
+   * - Flash or register command while a reboot is pending
+     - The command waits in the queue until the busy wait and the whole
+       pulse have ended. On a part the new configuration takes the pins
+       during the pulse, so such a command is never carried out (assumed,
+       not checked on a part).
      - host_command.sv
      - none (flash_update waits for the pulse to end)
-   * - Second reboot while the first pulse runs
-     - The timer starts again, so the pulse lasts 1 ms from the second key.
+   * - Second reboot behind the first
+     - It waits until the first pulse has ended, then waits for an idle
+       flash and gives a pulse of its own.
      - host_command.sv
      - none
-   * - Flash or reboot command while the core is in reset
-     - Carried out as usual, because neither passes through the core.
+   * - Flash unlock write and a flash command
+     - Commands are carried out in order, so a flash command sent after the
+       write that unlocks is judged unlocked, and one sent before it locked.
+     - host_command.sv
+     - flash_guard
+   * - Flash, reboot or flash unlock command while the core is in reset
+     - Carried out as usual, because none of them passes through the core.
      - host_command.sv
      - none
    * - Bridge reset during a flash transaction
@@ -971,9 +999,10 @@ layout the next PROGRAMN would, we assume, load the golden image instead of a
 fresh update.
 The usercode tells the images apart (0x00010000 for the update, 0x474F4C44 for
 the golden image), and the system block's bit 15 tells the host which build
-answers. The golden image and the jump page sit in the upper half, which a
-W25Q-class part can write-protect as one block. The design sets no protection
-and this was not checked against a data sheet.
+answers. The golden image and the jump page sit in the upper half, which the
+logic guards (below). A W25Q-class part could also write-protect that half as
+one block through its status register, but the design sets no such
+protection, and this was not checked against a data sheet.
 
 ``flow/flash_image.sh`` (``make flash``) packs the committed seed of each
 build and lays out the whole part, and ``tools/flash_image.py check`` then
@@ -987,6 +1016,63 @@ that ``ecpmulti --golden`` writes, which ``make flash-test`` confirms, and in
 the same place, the last page of the part. Packed from the sixth place and
 route (runs/pnr-sixth, seed 2), the update image is 1,694,156 bytes, and the
 golden image (runs/pnr-golden, seed 1) 326,348 bytes.
+
+Golden image protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The host link refuses every erase or program that could change a byte at
+0x800000 or above, which holds the golden image and the jump page, unless the
+flash unlock register holds its key. A refused command never selects the
+flash. Its payload words are dropped, and the host gets a reply of status 4
+whose data word holds the opcode and the address, in place of the flash
+packet. The link judges a command by its first four bytes:
+
+======================== ============================================================
+Opcode                   Refused while locked when
+======================== ============================================================
+20, 52, D8 (erase 4 KB,  fewer than four bytes are sent, or the address is 0x800000
+32 KB, 64 KB)            or above
+02, 32 (page program)    fewer than four bytes are sent, the address is 0x800000 or
+                         above, or the last data byte (address plus data bytes
+                         minus 1, as if the program did not wrap) is 0x800000 or
+                         above
+60, C7 (chip erase)      always
+any other                never
+======================== ============================================================
+
+Erase blocks are aligned to their size, so an erase reaches the upper half
+exactly when its address does. A program is judged on its last byte without
+the part's wrap inside its page, so a program from 0x7FFFFE to 0x800001 is
+refused although the part would wrap it to 0x7FFF00. The refusal leaves the
+write enable latch as the host set it, so the host should send write disable
+(04) after one. A program that ends at 0x7FFFFF is carried out.
+
+================= ============================================================
+Register          Flash unlock, system block register 9 (address 0x0009)
+================= ============================================================
+Key               0x554E4C4B
+Write             the key unlocks, any other value locks; reply status 0
+Read              1 while unlocked, otherwise 0; the key never reads back
+Reset             locked by every bridge reset and at configuration
+Core reset        no effect, and status 0 even while the core is in reset
+================= ============================================================
+
+The register lives in the host link on ``ft_clk`` beside the flash engine, so
+the core never sees an access to it and the golden image has it too. It stays
+unlocked until it is written again or the bridge domain resets. A factory or
+a service tool unlocks it, writes the golden image and the jump page, and
+locks it again.
+
+Reboot and the flash busy bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reboot with the right key does not pull ``programn_out`` low at once. The
+link first reads the flash status (05, one byte) and repeats the read until
+bit 0 (busy) is clear. Each read takes about 0.9 us, and there is no limit to
+the wait, because a chip erase can keep the part busy for minutes. Commands
+behind the reboot wait in the queue until the 1 ms pulse has ended. While the
+link waits, the host sees no reply and the queue fills, so it should still
+poll the status itself before it reboots, as in the field update below.
 
 Field update
 ~~~~~~~~~~~~
@@ -1008,7 +1094,8 @@ flash_update does the same on both builds:
 5. Wait until the status shows the part idle, then send the reboot command.
 
 The host must never write from 0x800000 up, which holds the golden image and
-the jump page.
+the jump page. The link refuses such a write unless the flash unlock register
+holds its key.
 
 On PROGRAMN low the FPGA starts a new configuration from address 0. If the
 update image is corrupt, the dual-boot feature makes the engine load the
@@ -1034,7 +1121,14 @@ flash model's erase, program, page wrap, write enable latch and busy bit, the
 read back, and the PROGRAMN pulse (1 ms, exactly one pulse, flash idle and
 deselected throughout), on the whole design and on the golden build. The test
 flash_short_pulse cuts the reboot timer after one cycle and passes only if the
-pulse check reports it. Nothing here models the configuration engine, so the
+pulse check reports it. On both builds, flash_guard sends sector, block and
+chip erases and programs of 0x800000, of the jump page and from 0x7FFFFE to
+0x800001, each refused while locked, then the same erases and programs with
+the key, and flash_reboot_busy sends a reboot right after a sector erase and
+again after a page program and requires two or more busy status reads before
+PROGRAMN falls. flash_guard_forced holds the unlock register unlocked, and
+flash_reboot_idle holds the flash's data line low during the reboot, so that
+the design reads the part as idle; each must fail its own check. Nothing here models the configuration engine, so the
 jump to the golden image, the reaction to a bad image, the configuration time
 and what PROGRAMN does to the pins are not simulated. On a part the pins go to
 high impedance once configuration starts, so the pulse really ends then.

@@ -6,7 +6,10 @@
 // Each register command flips a sequence bit that the answer must echo, so
 // that an answer to a command that already timed out is never taken.
 // Every write and read gets a reply packet, a flash transaction a flash
-// packet, and a reboot with the right key holds PROGRAMN low for 1 ms.
+// packet, and a reboot with the right key holds PROGRAMN low for 1 ms once
+// a status read shows the flash idle. An erase or program that reaches the
+// golden image is refused with a reply unless the flash unlock register,
+// which lives here on ft_clk, holds its key.
 module host_command
   import guiro_pkg::*;
 (
@@ -49,14 +52,18 @@ module host_command
   localparam int          WAIT_LIMIT    = 4096;
   localparam int          REBOOT_CYCLES = 100_000;
   localparam logic [31:0] REBOOT_KEY    = 32'h5245_424F;
+  localparam logic [15:0] UNLOCK_ADDRESS = 16'h0009;
+  localparam logic [31:0] UNLOCK_KEY     = 32'h554E_4C4B;
 
   localparam logic [3:0] OP_WRITE  = 4'd1;
   localparam logic [3:0] OP_READ   = 4'd2;
   localparam logic [3:0] OP_FLASH  = 4'd3;
   localparam logic [3:0] OP_REBOOT = 4'd4;
 
-  localparam logic [1:0] STATUS_TIMEOUT  = 2'd2;
-  localparam logic [1:0] STATUS_IN_RESET = 2'd3;
+  localparam logic [2:0] STATUS_DONE     = 3'd0;
+  localparam logic [2:0] STATUS_TIMEOUT  = 3'd2;
+  localparam logic [2:0] STATUS_IN_RESET = 3'd3;
+  localparam logic [2:0] STATUS_REFUSED  = 3'd4;
 
   // Command queue. A read burst can still land four words after the port
   // sees the room go, so the room is counted with that margin.
@@ -113,7 +120,7 @@ module host_command
   // the copies have settled by then. The copies keep core_clk registers out of
   // the state logic, whose paths are then timed on clk alone.
   logic        answer_sequence;
-  logic [1:0]  answer_status;
+  logic [2:0]  answer_status;
   logic [31:0] answer_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,7 +130,7 @@ module host_command
       answer_data     <= '0;
     end else begin
       answer_sequence <= reply_sequence;
-      answer_status   <= reply_status;
+      answer_status   <= 3'(reply_status);
       answer_data     <= reply_data;
     end
   end
@@ -149,9 +156,12 @@ module host_command
     COMMAND_WAIT,
     COMMAND_RELEASE,
     COMMAND_REPLY,
+    COMMAND_FLASH_CHECK,
+    COMMAND_FLASH_DROP,
     COMMAND_FLASH,
     COMMAND_FLASH_SEND,
-    COMMAND_REBOOT
+    COMMAND_REBOOT_POLL,
+    COMMAND_REBOOT_PULSE
   } command_state_t;
 
   command_state_t state;
@@ -159,20 +169,49 @@ module host_command
   logic [7:0]     tag;
   logic [7:0]     send_bytes;
   logic [7:0]     read_bytes;
-  logic [1:0]     status;
+  logic [2:0]     status;
   logic [31:0]    result;
   logic [12:0]    timer;
   logic [6:0]     word_index;
   logic           first_word;
   logic [6:0]     flash_words;
+  logic [6:0]     drop_words;
+  logic           poll_running;
+  logic           reboot_go;
+
+  // Golden image guard. Erase blocks of 4, 32 and 64 KB are aligned, so an
+  // erase reaches 0x800000 and above exactly when its address does. A program
+  // is judged on its last byte as if it did not wrap inside its page, so one
+  // that straddles 0x800000 is refused too.
+  logic        flash_unlocked;
+  logic [31:0] flash_head;
+  logic        flash_head_taken;
+  logic [7:0]  flash_opcode;
+  logic [23:0] flash_address;
+  logic [23:0] flash_last;
+  logic        flash_guarded;
+
+  assign flash_opcode  = flash_head[7:0];
+  assign flash_address = {flash_head[15:8], flash_head[23:16], flash_head[31:24]};
+  assign flash_last    = flash_address + 24'(send_bytes) - 24'd5;
+
+  always_comb begin
+    case (flash_opcode)
+      8'h60, 8'hC7:        flash_guarded = 1'b1;
+      8'h20, 8'h52, 8'hD8: flash_guarded = send_bytes < 8'd4 || flash_address[23];
+      8'h02, 8'h32:        flash_guarded = send_bytes < 8'd4 || flash_address[23]
+                                           || (send_bytes > 8'd4 && flash_last >= 24'h80_0000);
+      default:             flash_guarded = 1'b0;
+    endcase
+  end
 
   always_comb begin
     queue_pop = 1'b0;
     case (state)
-      COMMAND_IDLE:   queue_pop = queue_valid;
-      COMMAND_DATA:   queue_pop = queue_valid;
-      COMMAND_FLASH:  queue_pop = queue_valid && flash_payload_ready;
-      COMMAND_REBOOT: queue_pop = queue_valid;
+      COMMAND_IDLE:       queue_pop = queue_valid;
+      COMMAND_DATA:       queue_pop = queue_valid;
+      COMMAND_FLASH:      queue_pop = queue_valid && flash_payload_ready;
+      COMMAND_FLASH_DROP: queue_pop = queue_valid && drop_words != '0;
       default: ;
     endcase
   end
@@ -188,7 +227,7 @@ module host_command
       local_last = word_index[1];
       case (word_index[1:0])
         2'd0:    lead_word = {PKT_REPLY, 17'd0, 11'd2};
-        2'd1:    lead_word = {4'd0, tag, 2'd0, status, command_address};
+        2'd1:    lead_word = {4'd0, tag, 1'd0, status, command_address};
         default: lead_word = result;
       endcase
     end else begin
@@ -211,8 +250,14 @@ module host_command
       word_index      <= '0;
       first_word      <= 1'b1;
       flash_words     <= '0;
+      drop_words      <= '0;
       flash_start     <= 1'b0;
       flash_index     <= '0;
+      flash_head      <= '0;
+      flash_head_taken <= 1'b0;
+      flash_unlocked  <= 1'b0;
+      poll_running    <= 1'b0;
+      reboot_go       <= 1'b0;
       request         <= 1'b0;
       command_write   <= 1'b0;
       command_address <= '0;
@@ -220,6 +265,7 @@ module host_command
       command_sequence <= 1'b0;
     end else begin
       flash_start <= 1'b0;
+      reboot_go   <= 1'b0;
 
       case (state)
         COMMAND_IDLE: begin
@@ -234,13 +280,13 @@ module host_command
             send_bytes      <= queue_head[7:0];
             read_bytes      <= queue_head[15:8];
             flash_words     <= 7'((queue_head[15:8] + 9'd3) >> 2);
+            drop_words      <= 7'((queue_head[7:0] + 9'd3) >> 2);
+            flash_head      <= '0;
+            flash_head_taken <= queue_head[7:0] == '0;
             case (queue_head[31:28])
               OP_WRITE, OP_REBOOT: state <= COMMAND_DATA;
               OP_READ:             state <= COMMAND_ISSUE;
-              OP_FLASH: begin
-                state       <= COMMAND_FLASH;
-                flash_start <= 1'b1;
-              end
+              OP_FLASH:            state <= COMMAND_FLASH_CHECK;
               default: ;
             endcase
           end
@@ -249,16 +295,29 @@ module host_command
         COMMAND_DATA: begin
           if (queue_valid) begin
             command_data <= queue_head;
-            if (op == OP_REBOOT)
-              state <= COMMAND_IDLE;
-            else
+            if (op != OP_REBOOT) begin
               state <= COMMAND_ISSUE;
+            end else if (queue_head == REBOOT_KEY) begin
+              send_bytes <= 8'd1;
+              read_bytes <= 8'd1;
+              state      <= COMMAND_REBOOT_POLL;
+            end else begin
+              state <= COMMAND_IDLE;
+            end
           end
         end
 
+        // The flash unlock register is answered here, so that it works with
+        // the core in reset and the core never sees it
         COMMAND_ISSUE: begin
           timer <= '0;
-          if (!core_running) begin
+          if (command_address == UNLOCK_ADDRESS) begin
+            if (command_write)
+              flash_unlocked <= command_data == UNLOCK_KEY;
+            status <= STATUS_DONE;
+            result <= command_write ? '0 : 32'(flash_unlocked);
+            state  <= COMMAND_REPLY;
+          end else if (!core_running) begin
             status <= STATUS_IN_RESET;
             result <= reset_result;
             state  <= COMMAND_REPLY;
@@ -305,9 +364,56 @@ module host_command
           end
         end
 
+        // The first payload word is copied before it is judged, to keep the
+        // queue's RAM read out of the guard's adder
+        COMMAND_FLASH_CHECK: begin
+          if (!flash_head_taken) begin
+            if (queue_valid) begin
+              flash_head       <= queue_head;
+              flash_head_taken <= 1'b1;
+            end
+          end else if (flash_guarded && !flash_unlocked) begin
+            status          <= STATUS_REFUSED;
+            result          <= {flash_opcode, flash_address};
+            command_address <= '0;
+            state           <= COMMAND_FLASH_DROP;
+          end else begin
+            flash_start <= 1'b1;
+            state       <= COMMAND_FLASH;
+          end
+        end
+
+        COMMAND_FLASH_DROP: begin
+          if (drop_words == '0)
+            state <= COMMAND_REPLY;
+          else if (queue_valid)
+            drop_words <= drop_words - 1'b1;
+        end
+
         COMMAND_FLASH: begin
           if (flash_done)
             state <= COMMAND_FLASH_SEND;
+        end
+
+        // Status reads (05) until the busy bit is clear, then the pulse.
+        // Commands behind the reboot wait until the pulse has ended.
+        COMMAND_REBOOT_POLL: begin
+          flash_index <= '0;
+          if (!poll_running) begin
+            flash_start  <= 1'b1;
+            poll_running <= 1'b1;
+          end else if (flash_done) begin
+            poll_running <= 1'b0;
+            if (!flash_word[0]) begin
+              reboot_go <= 1'b1;
+              state     <= COMMAND_REBOOT_PULSE;
+            end
+          end
+        end
+
+        COMMAND_REBOOT_PULSE: begin
+          if (reboot_n && !reboot_go)
+            state <= COMMAND_IDLE;
         end
 
         // The buffer index trails the word index by one, because the header
@@ -332,9 +438,9 @@ module host_command
     .send_bytes    (send_bytes),
     .read_bytes    (read_bytes),
     .done          (flash_done),
-    .payload_valid (queue_valid && state == COMMAND_FLASH),
+    .payload_valid (state == COMMAND_REBOOT_POLL || (queue_valid && state == COMMAND_FLASH)),
     .payload_ready (flash_payload_ready),
-    .payload_word  (queue_head),
+    .payload_word  (state == COMMAND_REBOOT_POLL ? 32'h0000_0005 : queue_head),
     .buffer_index  (flash_index),
     .buffer_word   (flash_word),
     .sck           (flash_sck),
@@ -350,7 +456,7 @@ module host_command
     if (!rst_n) begin
       reboot_n     <= 1'b1;
       reboot_timer <= '0;
-    end else if (state == COMMAND_DATA && op == OP_REBOOT && queue_valid && queue_head == REBOOT_KEY) begin
+    end else if (reboot_go) begin
       reboot_n     <= 1'b0;
       reboot_timer <= 17'(REBOOT_CYCLES - 1);
     end else if (reboot_timer != '0) begin

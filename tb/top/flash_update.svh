@@ -194,6 +194,16 @@
     string       problem;
     string       build_name;
 
+    // Golden image guard, and a reboot behind a busy flash
+    if ($test$plusargs("flash_guard")) begin
+      flash_guard();
+      return;
+    end
+    if ($test$plusargs("reboot_busy")) begin
+      flash_reboot_busy();
+      return;
+    end
+
     // With +short_pulse the reboot timer is cut after one cycle, and the
     // pulse check must catch it
     if ($test$plusargs("short_pulse")) begin
@@ -269,3 +279,5 @@
       fail($sformatf("the flash model saw %0d protocol errors", flash.errors));
     $display("tb_top: flash update and reboot done, %0d erases, %0d programs", flash.erases, flash.programs);
   endtask
+
+`include "flash_guard.svh"
