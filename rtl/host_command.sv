@@ -179,28 +179,29 @@ module host_command
   logic           poll_running;
   logic           reboot_go;
 
-  // Golden image guard. Erase blocks of 4, 32 and 64 KB are aligned, so an
-  // erase reaches 0x800000 and above exactly when its address does. A program
-  // is judged on its last byte as if it did not wrap inside its page, so one
-  // that straddles 0x800000 is refused too.
+  // Golden image guard, on the first payload word, which is held in
+  // command_data. Erase blocks of 4, 32 and 64 KB are aligned, so an erase
+  // reaches 0x800000 and above exactly when its address does. A program is
+  // judged on its last byte as if it did not wrap inside its page, and only a
+  // program that starts in the page below 0x800000 can straddle it.
   logic        flash_unlocked;
-  logic [31:0] flash_head;
   logic        flash_head_taken;
   logic [7:0]  flash_opcode;
   logic [23:0] flash_address;
-  logic [23:0] flash_last;
+  logic        flash_page_end;
   logic        flash_guarded;
 
-  assign flash_opcode  = flash_head[7:0];
-  assign flash_address = {flash_head[15:8], flash_head[23:16], flash_head[31:24]};
-  assign flash_last    = flash_address + 24'(send_bytes) - 24'd5;
+  assign flash_opcode   = command_data[7:0];
+  assign flash_address  = {command_data[15:8], command_data[23:16], command_data[31:24]};
+  assign flash_page_end = 9'({1'b0, flash_address[7:0]} + 9'(send_bytes) - 9'd5) >= 9'd256;
 
   always_comb begin
     case (flash_opcode)
       8'h60, 8'hC7:        flash_guarded = 1'b1;
       8'h20, 8'h52, 8'hD8: flash_guarded = send_bytes < 8'd4 || flash_address[23];
       8'h02, 8'h32:        flash_guarded = send_bytes < 8'd4 || flash_address[23]
-                                           || (send_bytes > 8'd4 && flash_last >= 24'h80_0000);
+                                           || (send_bytes > 8'd4 && flash_address[23:8] == 16'h7FFF
+                                               && flash_page_end);
       default:             flash_guarded = 1'b0;
     endcase
   end
@@ -253,7 +254,6 @@ module host_command
       drop_words      <= '0;
       flash_start     <= 1'b0;
       flash_index     <= '0;
-      flash_head      <= '0;
       flash_head_taken <= 1'b0;
       flash_unlocked  <= 1'b0;
       poll_running    <= 1'b0;
@@ -281,7 +281,6 @@ module host_command
             read_bytes      <= queue_head[15:8];
             flash_words     <= 7'((queue_head[15:8] + 9'd3) >> 2);
             drop_words      <= 7'((queue_head[7:0] + 9'd3) >> 2);
-            flash_head      <= '0;
             flash_head_taken <= queue_head[7:0] == '0;
             case (queue_head[31:28])
               OP_WRITE, OP_REBOOT: state <= COMMAND_DATA;
@@ -369,7 +368,7 @@ module host_command
         COMMAND_FLASH_CHECK: begin
           if (!flash_head_taken) begin
             if (queue_valid) begin
-              flash_head       <= queue_head;
+              command_data     <= queue_head;
               flash_head_taken <= 1'b1;
             end
           end else if (flash_guarded && !flash_unlocked) begin
@@ -431,6 +430,7 @@ module host_command
     end
   end
 
+  // A status poll sends one byte, so only the low byte of its word is set
   flash_spi flash (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -440,7 +440,7 @@ module host_command
     .done          (flash_done),
     .payload_valid (state == COMMAND_REBOOT_POLL || (queue_valid && state == COMMAND_FLASH)),
     .payload_ready (flash_payload_ready),
-    .payload_word  (state == COMMAND_REBOOT_POLL ? 32'h0000_0005 : queue_head),
+    .payload_word  ({queue_head[31:8], state == COMMAND_REBOOT_POLL ? 8'h05 : queue_head[7:0]}),
     .buffer_index  (flash_index),
     .buffer_word   (flash_word),
     .sck           (flash_sck),
