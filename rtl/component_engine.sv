@@ -6,14 +6,16 @@
 // decides the closes), and the write-out of the hold. All table work goes
 // through the merge loop one operation a cycle, and the vote, the ticket
 // pools and the output queues hang off it.
+//
+// The extractor and the ticket lookups run on the core clock, everything
+// from the run FIFO's read side to the output queues on the loop clock.
+// Every port is on the core clock, and the crossings are all inside.
 module component_engine
   import guiro_pkg::*;
   import component_pkg::*;
 (
   input  logic              clk,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              loop_clk,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              rst_n,
 
   input  logic              window_valid,
@@ -82,55 +84,153 @@ module component_engine
   logic        page_end;
   logic        pool_ready;
   logic        walk_busy;
-  logic [7:0]  refused_held;
   logic        skipping;
+  logic        head_end, head_abort, head_overrun_abort;
+  logic        abort_now, abort_from_engine, abort_drop;
+  logic [1:0][14:0] read_line_loop;
+  logic [13:0] peak_hold_loop;
 
   // ---------------------------------------------------------------------------
-  // Runs
+  // Resets: asserted in both domains at once, released by two flops of each
 
-  logic        run_push;
-  run_entry_t  run_entry;
-  logic        fifo_pop, fifo_overflow;
-  logic        head_valid;
-  run_entry_t  head, lower_head;
-  logic [2:0]  head_tag;
-  entry_kind_t head_kind;
-  logic [10:0] fifo_level;
-  logic        discarding;
-  logic        dropped_end;
+  logic core_rst_n, loop_rst_n;
+
+  sync_reset core_reset (.clk, .request_n(rst_n), .rst_n(core_rst_n));
+  sync_reset loop_reset (.clk(loop_clk), .request_n(rst_n), .rst_n(loop_rst_n));
+
+  // ---------------------------------------------------------------------------
+  // Runs, on the core clock
+
+  localparam int BODY = $bits(run_entry_t) - 3;
+  localparam int WORD = BODY + 11;
+
+  logic            run_push;
+  run_entry_t      run_entry;
+  logic [5:0]      run_vote_high;
+  logic            run_refused;
 
   component_runs runs (
-    .clk, .rst_n,
+    .clk,
+    .rst_n (core_rst_n),
     .window_valid,
     .window,
-    .push (run_push),
-    .entry(run_entry)
+    .vote_cfg,
+    .vote_min_edge,
+    .vote_max_edge,
+    .vote_dot_pixels,
+    .page_refused,
+    .push     (run_push),
+    .entry    (run_entry),
+    .vote_high(run_vote_high),
+    .refused  (run_refused)
   );
 
-  // After an overflow every entry is dropped up to the page's end or abort
-  logic run_end_of_page;
-  assign run_end_of_page = run_entry.kind == ENTRY_PAGE_END || run_entry.kind == ENTRY_PAGE_ABORT;
+  // Run FIFO word: kind, overrun mark, refused page, high voting bits, body
+  logic            fifo_push, fifo_room, fifo_spare;
+  logic [WORD-1:0] fifo_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Occupancy figures for the testbench
+  logic [10:0]     fifo_level;
+  logic            fifo_read_empty;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) discarding <= 1'b0;
-    else if (fifo_overflow) discarding <= !run_end_of_page;
-    else if (discarding && run_push && run_end_of_page) discarding <= 1'b0;
+  // Overrun. A run FIFO without room for an entry has its page dropped up
+  // to the page's end, and an abort entry marked as overrun takes the spare
+  // place. A page that starts while the FIFO is still full is owed as a
+  // page start and an overrun abort, both written once there is a place, so
+  // the controller counts every page the window stream starts.
+  logic       discarding, owed_abort;
+  logic [2:0] owed_pages;
+  logic [3:0] owed_refused;
+  logic       run_ends_page, run_starts_page, blocked, marker;
+
+  assign run_ends_page   = run_entry.kind == ENTRY_PAGE_END || run_entry.kind == ENTRY_PAGE_ABORT;
+  assign run_starts_page = run_entry.kind == ENTRY_PAGE_START;
+  assign blocked         = owed_abort || owed_pages != '0;
+  assign marker          = blocked && fifo_spare;
+
+  always_comb begin
+    fifo_push = marker || (run_push && !discarding && !blocked && fifo_room);
+    fifo_word = {run_entry.kind, 1'b0, run_refused, run_vote_high, BODY'(run_entry)};
+    if (owed_abort)
+      fifo_word = {ENTRY_PAGE_ABORT, 1'b1, 1'b0, 6'd0, BODY'({13'(ERR_OVERRUN), 102'd0})};
+    else if (blocked)
+      fifo_word = {ENTRY_PAGE_START, 1'b0, owed_refused[0], 6'd0, BODY'(0)};
   end
 
-  component_fifo #(.DEPTH(1024), .WIDTH($bits(run_entry_t))) run_fifo (
-    .clk, .rst_n,
-    .push        (run_push && !discarding),
-    .push_data   (run_entry),
-    .overflow    (fifo_overflow),
-    .level       (fifo_level),
-    .pop         (fifo_pop),
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      discarding   <= 1'b0;
+      owed_abort   <= 1'b0;
+      owed_pages   <= '0;
+      owed_refused <= '0;
+    end else begin
+      if (marker) begin
+        if (owed_abort) begin
+          owed_abort <= 1'b0;
+        end else begin
+          owed_abort   <= 1'b1;
+          owed_pages   <= owed_pages - 1'b1;
+          owed_refused <= owed_refused >> 1;
+        end
+      end
+
+      if (run_push) begin
+        if (discarding) begin
+          if (run_ends_page) discarding <= 1'b0;
+        end else if (run_starts_page) begin
+          if (blocked || !fifo_room) begin
+            discarding <= 1'b1;
+            owed_pages <= owed_pages + 1'b1 - 3'(marker && !owed_abort);
+            owed_refused[2'(owed_pages - 3'(marker && !owed_abort))] <= run_refused;
+          end
+        end else if (!blocked && !fifo_room) begin
+          owed_abort <= 1'b1;
+          discarding <= !run_ends_page;
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (run_push && !discarding && run_starts_page && owed_pages == 3'd4)
+      $fatal(1, "assertion: a fifth page owed to a full run FIFO");
+  end
+`endif
+
+  logic            fifo_pop;
+  logic            head_valid;
+  logic [WORD-1:0] head_word;
+  run_entry_t      head, lower_head;
+  logic [2:0]      head_tag;
+  entry_kind_t     head_kind;
+  logic            head_overrun, head_refused;
+  logic [120:0]    head_vote;
+
+  component_fifo #(.DEPTH(1024), .WIDTH(WORD)) run_fifo (
+    .write_clk  (clk),
+    .write_rst_n(core_rst_n),
+    .push       (fifo_push),
+    .push_data  (fifo_word),
+    .room       (fifo_room),
+    .spare      (fifo_spare),
+    .level      (fifo_level),
+    .read_clk   (loop_clk),
+    .read_rst_n (loop_rst_n),
+    .pop        (fifo_pop),
     .head_valid,
-    .head,
-    .head_tag
+    .head       (head_word),
+    .head_tag,
+    .read_empty (fifo_read_empty)
   );
 
   // The kind comes from its own register in the FIFO
-  assign head_kind = entry_kind_t'(head_tag);
+  assign head_kind    = entry_kind_t'(head_tag);
+  assign head_overrun = head_word[WORD-4];
+  assign head_refused = head_word[WORD-5];
+  assign head_vote    = head_word[120:0];
+  assign head         = {head_word[WORD-1 -: 3], head_word[BODY-1:0]};
 
   always_comb begin
     lower_head      = head;
@@ -160,7 +260,7 @@ module component_engine
   assign hold_read_address = write_hold_read ? write_hold_address : scan_hold_address;
 
   component_ram #(.DEPTH(8192), .WIDTH($bits(label_t))) hold (
-    .clk,
+    .clk(loop_clk),
     .write_enable (label_valid),
     .write_address(hold_tail + 13'(label_index)),
     .write_data   (label),
@@ -178,7 +278,7 @@ module component_engine
   logic [25:0] ring_write_data, ring_read_data;
 
   component_ram #(.DEPTH(RING), .WIDTH(26)) run_ring (
-    .clk,
+    .clk(loop_clk),
     .write_enable (ring_write),
     .write_address(ring_write_address),
     .write_data   (ring_write_data),
@@ -202,7 +302,7 @@ module component_engine
   logic [12:0] upper_hold;
 
   component_scan scan (
-    .clk, .rst_n, .clear,
+    .clk(loop_clk), .rst_n(loop_rst_n), .clear,
     .start             (scan_start),
     .final_line        (state == ST_FINAL_SCAN),
     .upper_ring,
@@ -237,7 +337,7 @@ module component_engine
   logic        forced_fetch;
 
   component_ram #(.DEPTH(1024), .WIDTH(10)) forced_queue (
-    .clk,
+    .clk(loop_clk),
     .write_enable (forced_push),
     .write_address(forced_count[9:0]),
     .write_data   (forced_slot),
@@ -256,7 +356,7 @@ module component_engine
   loop_op_t   control_op;
 
   component_queue #(.WIDTH($bits(loop_op_t)), .DEPTH(16)) op_queue (
-    .clk, .rst_n, .clear,
+    .clk(loop_clk), .rst_n(loop_rst_n), .clear,
     .push      (queue_push),
     .push_data (queue_in),
     .pop       (queue_pop),
@@ -266,8 +366,8 @@ module component_engine
   );
 
   logic write_reading;
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) op_room <= 1'b0;
+  always_ff @(posedge loop_clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) op_room <= 1'b0;
     else op_room <= queue_count <= 5'd11;
   end
 
@@ -284,8 +384,8 @@ module component_engine
   logic [9:0] forced_arrived_slot;
   label_t     write_arrived_label;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge loop_clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
       forced_arrived <= 1'b0;
       write_arrived  <= 1'b0;
     end else if (clear) begin
@@ -297,7 +397,7 @@ module component_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loop_clk) begin
     forced_arrived_slot <= forced_read_slot;
     write_arrived_label <= hold_read_data;
     written_last        <= write_last;
@@ -360,7 +460,7 @@ module component_engine
   assign final_phase = state == ST_FINAL_SCAN || state == ST_FINAL_FLUSH || state == ST_FINAL_WRITE;
 
   component_merge merge (
-    .clk, .rst_n, .clear,
+    .clk(loop_clk), .rst_n(loop_rst_n), .clear,
     .init_start,
     .init_busy,
     .page_start,
@@ -408,7 +508,7 @@ module component_engine
   logic [6:0] dot_pixels_sampled;
 
   vote_pipeline vote (
-    .clk, .rst_n, .clear,
+    .clk(loop_clk), .rst_n(loop_rst_n), .clear,
     .cfg      (vote_sampled),
     .min_edge (min_edge_sampled),
     .max_edge (max_edge_sampled),
@@ -437,7 +537,9 @@ module component_engine
   end
 
   ticket_pools tickets (
-    .clk, .rst_n, .clear,
+    .clk(loop_clk), .rst_n(loop_rst_n), .clear,
+    .lookup_clk  (clk),
+    .lookup_rst_n(core_rst_n),
     .page_start,
     .page_end,
     .pool          (sequence_number[0]),
@@ -456,7 +558,7 @@ module component_engine
     .writes_idle,
     .return_start,
     .line,
-    .read_line,
+    .read_line   (read_line_loop),
     .return_busy,
     .return_late,
     .tres_req_valid,
@@ -468,44 +570,49 @@ module component_engine
   );
 
   // ---------------------------------------------------------------------------
-  // Output queues
+  // Output queues, from the loop clock to the core clock
 
   logic [4:0] code_count, record_count;
-  logic       code_queue_valid, record_queue_valid;
+  logic       outputs_empty;
 
-  component_queue #(.WIDTH($bits(code_beat_t)), .DEPTH(16)) code_queue (
-    .clk, .rst_n, .clear,
-    .push      (merge_code_valid),
-    .push_data ({sequence_number[0], merge_code_line, merge_code_last, merge_code_empty, merge_code}),
-    .pop       (code_ready),
-    .head_valid(code_queue_valid),
-    .head      (code_beat),
-    .count     (code_count)
+  component_cross_queue #(.WIDTH($bits(code_beat_t)), .DEPTH(16)) code_queue (
+    .write_clk  (loop_clk),
+    .write_rst_n(loop_rst_n),
+    .push       (merge_code_valid),
+    .push_data  ({sequence_number[0], merge_code_line, merge_code_last, merge_code_empty, merge_code}),
+    .count      (code_count),
+    .read_clk   (clk),
+    .read_rst_n (core_rst_n),
+    .pop        (code_ready),
+    .head_valid (code_valid),
+    .head       (code_beat)
   );
 
-  assign code_valid = code_queue_valid;
-  assign code_room  = code_count <= 5'd12;
+  assign code_room = code_count <= 5'd12;
 
-  component_queue #(.WIDTH($bits(record_t) + 1), .DEPTH(16)) record_queue (
-    .clk, .rst_n, .clear,
-    .push      (vote_valid && vote_keep),
-    .push_data ({sequence_number[0], vote_record}),
-    .pop       (rec_ready),
-    .head_valid(record_queue_valid),
-    .head      ({rec_page_odd, rec}),
-    .count     (record_count)
+  component_cross_queue #(.WIDTH($bits(record_t) + 1), .DEPTH(16)) record_queue (
+    .write_clk  (loop_clk),
+    .write_rst_n(loop_rst_n),
+    .push       (vote_valid && vote_keep),
+    .push_data  ({sequence_number[0], vote_record}),
+    .count      (record_count),
+    .read_clk   (clk),
+    .read_rst_n (core_rst_n),
+    .pop        (rec_ready),
+    .head_valid (rec_valid),
+    .head       ({rec_page_odd, rec})
   );
 
-  assign rec_valid   = record_queue_valid;
-  assign record_free = 5'd16 - record_count;
+  assign record_free   = 5'd16 - record_count;
+  assign outputs_empty = code_count == '0 && record_count == '0;
 
   // ---------------------------------------------------------------------------
   // Page counters
 
   logic [31:0] decided_count, kept_count, forced_count_page, early_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge loop_clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
       decided_count     <= '0;
       kept_count        <= '0;
       forced_count_page <= '0;
@@ -523,10 +630,169 @@ module component_engine
     end
   end
 
-  assign page_counters = {sequence_number, peak_tickets, 5'd0, peak_slots, overflows, early_count,
-                          forced_count_page, kept_count, decided_count, 18'd0, line};
+  // The counters and the peak of the hold stay still from the page done
+  // request until its answer, and the band reads them only in between
+  assign page_counters  = {sequence_number, peak_tickets, 5'd0, peak_slots, overflows, early_count,
+                           forced_count_page, kept_count, decided_count, 18'd0, line};
+  assign peak_hold_runs = peak_hold_loop;
 
-  assign eng_page_odd = sequence_number[0];
+  // ---------------------------------------------------------------------------
+  // Engine to band: release line with its page, page done, engine abort
+  //
+  // One handshake carries them in the order the controller makes them. A
+  // page done is answered only once the band has taken it.
+
+  logic        status_request, status_answer, status_idle;
+  logic        sent_parity, sent_done, sent_abort;
+  logic [14:0] sent_release;
+  logic [3:0]  sent_code;
+  logic        abort_owed, abort_owed_parity;
+  logic [3:0]  abort_owed_code;
+  logic        send_abort, send_done, send_release;
+  logic        done_ready_to_send;
+  logic [14:0] release_loop;
+  logic        page_done_loop;
+
+  assign status_idle  = status_request == status_answer;
+  assign send_abort   = status_idle && abort_owed && outputs_empty;
+  assign send_done    = status_idle && !abort_owed && done_ready_to_send;
+  assign send_release = status_idle && !abort_owed && !done_ready_to_send && !page_done_loop && writes_idle
+                     && (sent_parity != sequence_number[0] || sent_release != release_loop);
+
+  always_ff @(posedge loop_clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
+      status_request <= 1'b0;
+      sent_parity    <= 1'b0;
+      sent_release   <= '0;
+      sent_done      <= 1'b0;
+      sent_abort     <= 1'b0;
+      sent_code      <= ERR_STALL;
+      abort_owed     <= 1'b0;
+    end else begin
+      if (send_abort || send_done || send_release) status_request <= !status_request;
+      if (send_abort) begin
+        sent_parity <= abort_owed_parity;
+        sent_done   <= 1'b0;
+        sent_abort  <= 1'b1;
+        sent_code   <= abort_owed_code;
+        abort_owed  <= 1'b0;
+      end else if (send_done || send_release) begin
+        sent_parity  <= sequence_number[0];
+        sent_release <= send_done ? {1'b0, line} : release_loop;
+        sent_done    <= send_done;
+        sent_abort   <= 1'b0;
+      end
+
+      // The page's abort, sent once the band has taken every code and record
+      if (abort_now && abort_from_engine) begin
+        abort_owed        <= 1'b1;
+        abort_owed_parity <= sequence_number[0];
+        abort_owed_code   <= head_overrun_abort ? ERR_OVERRUN : ERR_STALL;
+      end
+    end
+  end
+
+  logic status_request_core, status_seen;
+
+  sync_level status_to_core (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .level (status_request),
+    .synced(status_request_core)
+  );
+
+  sync_level status_to_loop (
+    .clk   (loop_clk),
+    .rst_n (loop_rst_n),
+    .level (status_seen),
+    .synced(status_answer)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_seen     <= 1'b0;
+      eng_page_odd    <= 1'b0;
+      release_line    <= '0;
+      page_done_valid <= 1'b0;
+      eng_abort_valid <= 1'b0;
+      eng_abort_code  <= ERR_STALL;
+    end else begin
+      eng_abort_valid <= 1'b0;
+      if (page_done_valid) begin
+        if (page_done_ready) begin
+          page_done_valid <= 1'b0;
+          status_seen     <= status_request_core;
+        end
+      end else if (status_request_core != status_seen) begin
+        eng_page_odd <= sent_parity;
+        if (sent_abort) begin
+          eng_abort_valid <= 1'b1;
+          eng_abort_code  <= sent_code;
+        end else begin
+          release_line <= sent_release;
+        end
+        if (sent_done) page_done_valid <= 1'b1;
+        else status_seen <= status_request_core;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Band to engine: read lines, and a band abort with the page it is for
+
+  logic                band_request, band_answer, band_request_loop, band_seen;
+  logic [1:0][14:0]    band_read_line;
+  logic                band_abort_held, band_abort_parity, band_abort_pending, band_abort_pending_parity;
+  logic                band_abort_loop;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      band_request       <= 1'b0;
+      band_read_line     <= '0;
+      band_abort_held    <= 1'b0;
+      band_abort_parity  <= 1'b0;
+      band_abort_pending <= 1'b0;
+      band_abort_pending_parity <= 1'b0;
+    end else if (band_request == band_answer) begin
+      band_request       <= !band_request;
+      band_read_line     <= read_line;
+      band_abort_held    <= band_abort_pending || band_abort;
+      band_abort_parity  <= band_abort ? eng_page_odd : band_abort_pending_parity;
+      band_abort_pending <= 1'b0;
+    end else if (band_abort) begin
+      band_abort_pending        <= 1'b1;
+      band_abort_pending_parity <= eng_page_odd;
+    end
+  end
+
+  sync_level band_to_loop (
+    .clk   (loop_clk),
+    .rst_n (loop_rst_n),
+    .level (band_request),
+    .synced(band_request_loop)
+  );
+
+  sync_level band_to_core (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .level (band_seen),
+    .synced(band_answer)
+  );
+
+  always_ff @(posedge loop_clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
+      band_seen       <= 1'b0;
+      read_line_loop  <= '0;
+      band_abort_loop <= 1'b0;
+    end else begin
+      band_abort_loop <= 1'b0;
+      if (band_request_loop != band_seen) begin
+        band_seen       <= band_request_loop;
+        read_line_loop  <= band_read_line;
+        band_abort_loop <= band_abort_held && band_abort_parity == sequence_number[0];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Controller
@@ -537,21 +803,20 @@ module component_engine
                 && !control_op_valid;
 
   logic [13:0] line_min_y0;
-  logic        head_end, head_abort;
-  logic        abort_now, abort_from_engine, abort_drop;
   logic        page_open, before_end;
   logic [13:0] written_limit;
   logic [14:0] release_next;
 
   assign head_end   = head_valid && head_kind == ENTRY_PAGE_END;
   assign head_abort = head_valid && head_kind == ENTRY_PAGE_ABORT;
+  assign head_overrun_abort = head_abort && head_overrun;
   assign page_open  = state != ST_INIT && state != ST_IDLE && state != ST_ABORT && state != ST_DROP;
   assign before_end = page_open && !final_phase && state != ST_DONE;
 
   // Hold write-out rule of step 5, registered: its inputs change only between
   // drains of the loop, which take longer than a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) write_due <= 1'b0;
+  always_ff @(posedge loop_clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) write_due <= 1'b0;
     else write_due <= hold_lines != '0
                    && (final_phase || {1'b0, hold_line[hold_first]} + 15'd12 <= {1'b0, line}
                        || hold_runs > 14'(HOLD_RUNS - MAX_RUNS));
@@ -559,10 +824,10 @@ module component_engine
 
   assign written_limit = hold_lines != '0 ? hold_line[hold_first] : line;
 
-  // Engine errors: a late ticket, or a full run FIFO (the engine has fallen
-  // behind the pixels), each with its own code
-  assign abort_from_engine = page_open && (return_late || fifo_overflow);
-  assign abort_now = page_open && (band_abort || abort_from_engine || (head_abort && before_end));
+  // Engine errors: a late ticket, or the run FIFO's overrun entry (the engine
+  // has fallen behind the pixels), each with its own code
+  assign abort_from_engine = page_open && (return_late || (head_overrun_abort && before_end));
+  assign abort_now = page_open && (band_abort_loop || abort_from_engine || (head_abort && before_end));
 
   // Whether the rest of the page still has to be taken out of the run FIFO
   assign abort_drop = before_end && !head_abort;
@@ -574,8 +839,8 @@ module component_engine
                  || (abort_now && head_abort && before_end)
                  || (state == ST_DROP && head_valid);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge loop_clk or negedge loop_rst_n) begin
+    if (!loop_rst_n) begin
       state            <= ST_INIT;
       sequence_number  <= '0;
       line             <= '0;
@@ -587,8 +852,7 @@ module component_engine
       slot_return      <= 1'b0;
       release_all      <= 1'b0;
       control_op_valid <= 1'b0;
-      page_done_valid  <= 1'b0;
-      eng_abort_valid  <= 1'b0;
+      page_done_loop   <= 1'b0;
       hold_lines       <= '0;
       hold_runs        <= '0;
       hold_first       <= '0;
@@ -602,14 +866,12 @@ module component_engine
       write_active     <= 1'b0;
       write_reading    <= 1'b0;
       write_settle     <= 1'b0;
-      release_line     <= '0;
-      peak_hold_runs   <= '0;
+      release_loop     <= '0;
+      peak_hold_loop   <= '0;
       label_index      <= '0;
       line_min_y0      <= '1;
-      refused_held     <= '0;
       skipping         <= 1'b0;
     end else begin
-      refused_held     <= page_refused;
       clear            <= 1'b0;
       init_start       <= 1'b0;
       page_start       <= 1'b0;
@@ -618,7 +880,6 @@ module component_engine
       slot_return      <= 1'b0;
       release_all      <= 1'b0;
       control_op_valid <= 1'b0;
-      eng_abort_valid  <= 1'b0;
       forced_reading   <= forced_fetch;
       write_reading    <= 1'b0;
 
@@ -630,8 +891,7 @@ module component_engine
       if (abort_now) begin
         state            <= ST_ABORT;
         clear            <= 1'b1;
-        page_done_valid  <= 1'b0;
-        eng_abort_valid  <= abort_from_engine;
+        page_done_loop   <= 1'b0;
         write_active     <= 1'b0;
         forced_count     <= '0;
         forced_issued    <= '0;
@@ -641,15 +901,12 @@ module component_engine
         case (state)
           ST_INIT: if (!init_busy && !init_start) state <= ST_IDLE;
 
-          // The voting block is sampled and the page state cleared in every
-          // idle cycle, so the page start keeps the values of its own cycle.
-          // A page start waits while the page two before still resolves the
-          // verdicts of the same pool.
+          // The page state is cleared in every idle cycle, and the voting
+          // block comes with the page start entry. A page start waits while
+          // the page two before still resolves the verdicts of the same pool.
           ST_IDLE: begin
-            vote_sampled     <= vote_cfg;
-            min_edge_sampled <= vote_min_edge;
-            max_edge_sampled <= vote_max_edge;
-            dot_pixels_sampled <= vote_dot_pixels;
+            if (head_valid && head_kind == ENTRY_PAGE_START)
+              {vote_sampled, min_edge_sampled, max_edge_sampled, dot_pixels_sampled} <= head_vote;
             line             <= '0;
             hold_lines       <= '0;
             hold_runs        <= '0;
@@ -663,7 +920,7 @@ module component_engine
             // untouched. Its start would clear the done flag of a verdict
             // table that an older page still reads.
             if (head_valid && head_kind == ENTRY_PAGE_START && pool_ready) begin
-              if (refused_held[sequence_number[2:0]]) begin
+              if (head_refused) begin
                 skipping <= 1'b1;
                 state    <= ST_DROP;
               end else begin
@@ -676,8 +933,8 @@ module component_engine
           ST_LINE_WAIT: begin
             // The last page's figures stay until the next page has started
             if (page_start) begin
-              release_line   <= '0;
-              peak_hold_runs <= '0;
+              release_loop   <= '0;
+              peak_hold_loop <= '0;
             end
             if (head_valid && head_kind == ENTRY_LINE_START) state <= ST_RETURNS;
             else if (head_end) begin
@@ -731,8 +988,8 @@ module component_engine
                 upper_hold  <= hold_tail;
                 hold_runs  <= hold_runs + 14'(lower_count);
                 hold_tail  <= hold_tail + 13'(lower_count);
-                if (hold_runs + 14'(lower_count) > peak_hold_runs)
-                  peak_hold_runs <= hold_runs + 14'(lower_count);
+                if (hold_runs + 14'(lower_count) > peak_hold_loop)
+                  peak_hold_loop <= hold_runs + 14'(lower_count);
                 upper_ring <= lower_ring;
                 state <= ST_WRITE;
               end else begin
@@ -788,32 +1045,37 @@ module component_engine
           end
 
           // A record that the band has not taken yet keeps its bottom line
-          // unreleased, so the release waits for an empty record queue
+          // unreleased, so the release waits for an empty record queue. Its
+          // count on this side lags the band, so empty means taken.
           ST_LINE_END: begin
-            if (!record_queue_valid) release_line <= release_next;
+            if (record_count == '0) release_loop <= release_next;
             line         <= line + 1'b1;
             state        <= ST_LINE_WAIT;
           end
 
-          // Page done waits for the page's last union table writes and for
-          // the walk of the page before, so that the walk of this page can
-          // start at once
+          // Page done waits until the band has taken the page's codes and
+          // records, for the page's last union table writes and for the walk
+          // of the page before, so that the walk of this page can start at
+          // once. Its answer comes once the band has taken it.
           ST_DONE: begin
-            if (!page_done_valid && !release_all && !code_queue_valid && !record_queue_valid && writes_idle
-                && !walk_busy) begin
-              release_line    <= {1'b0, line};
-              page_done_valid <= 1'b1;
-            end else if (page_done_valid && page_done_ready) begin
-              page_done_valid <= 1'b0;
+            if (send_done) begin
+              release_loop   <= {1'b0, line};
+              page_done_loop <= 1'b1;
+            end else if (page_done_loop && status_idle) begin
+              page_done_loop  <= 1'b0;
               sequence_number <= sequence_number + 1'b1;
               state           <= ST_IDLE;
             end
           end
 
+          // The output queues cannot be cleared from this side, so an abort
+          // waits until the band has taken what they hold and has the abort
           ST_ABORT: begin
-            init_start      <= 1'b1;
-            sequence_number <= sequence_number + 1'b1;
-            state           <= ST_INIT;
+            if (outputs_empty && !abort_owed && status_idle) begin
+              init_start      <= 1'b1;
+              sequence_number <= sequence_number + 1'b1;
+              state           <= ST_INIT;
+            end
           end
 
           // Take the rest of an aborted or refused page out of the run FIFO
@@ -826,9 +1088,6 @@ module component_engine
               end else begin
                 state <= ST_ABORT;
               end
-            end else if (!head_valid && !discarding && fifo_level == '0 && dropped_end) begin
-              skipping <= 1'b0;
-              state    <= ST_ABORT;
             end
           end
 
@@ -838,27 +1097,17 @@ module component_engine
     end
   end
 
-  // An overflow loses the page's end entry, which the drop must not wait for
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) dropped_end <= 1'b0;
-    else if (state == ST_ABORT) dropped_end <= 1'b0;
-    else if (discarding && run_push && run_end_of_page) dropped_end <= 1'b1;
-  end
-
   assign line_done = state == ST_LINE_END && !abort_now;
-  assign page_end  = state == ST_DONE && page_done_valid && page_done_ready && !abort_now;
+  assign page_end  = state == ST_DONE && page_done_loop && status_idle && !abort_now;
 
-  // Release candidate and abort code, registered every cycle. Their inputs
-  // are stable for more than a cycle before the line end or the abort that
-  // takes them, and the registers keep the compare and the overflow out of
-  // those enables.
-  always_ff @(posedge clk) begin
+  assign done_ready_to_send = state == ST_DONE && !page_done_loop && !release_all && outputs_empty && writes_idle
+                           && !walk_busy && !abort_now;
+
+  // Release candidate, registered every cycle. Its inputs are stable for
+  // more than a cycle before the line end that takes it, and the register
+  // keeps the compare out of that enable.
+  always_ff @(posedge loop_clk) begin
     release_next <= {1'b0, written_limit < line_min_y0 ? written_limit : line_min_y0};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) eng_abort_code <= ERR_STALL;
-    else eng_abort_code <= fifo_overflow ? ERR_OVERRUN : ERR_STALL;
   end
 
   // Reads of the forced queue and of the hold for the write-out

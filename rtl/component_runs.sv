@@ -1,4 +1,7 @@
 // Run extractor: cuts each line of the window stream into runs with their sums
+//
+// A page start entry carries the page's voting block instead of run fields,
+// sampled as the page start beat passes, and whether the band refused the page.
 module component_runs
   import guiro_pkg::*;
   import component_pkg::*;
@@ -12,9 +15,29 @@ module component_runs
   input  window_beat_t window,
   /* verilator lint_on UNUSEDSIGNAL */
 
+  input  vote_cfg_t    vote_cfg,
+  input  logic [7:0]   vote_min_edge,
+  input  logic [8:0]   vote_max_edge,
+  input  logic [6:0]   vote_dot_pixels,
+  input  logic [7:0]   page_refused,
+
   output logic         push,
-  output run_entry_t   entry
+  output run_entry_t   entry,
+  output logic [5:0]   vote_high,
+  output logic         refused
 );
+
+  // Voting block, 121 bits: 115 in the run fields and 6 beside them
+  logic [120:0] vote_block;
+  assign vote_block = {vote_cfg, vote_min_edge, vote_max_edge, vote_dot_pixels};
+
+  // Page starts seen, the band's index of its refused pages
+  logic [2:0] page_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) page_count <= '0;
+    else if (window_valid && window.kind == BEAT_PAGE_START) page_count <= page_count + 1'b1;
+  end
 
   logic [12:0] column;
   logic        open;
@@ -67,11 +90,18 @@ module component_runs
 
   always_ff @(posedge clk) begin
     if (window_valid && window.kind != BEAT_PIXEL) begin
-      entry      <= '0;
-      if (window.kind == BEAT_PAGE_START) entry.kind <= ENTRY_PAGE_START;
-      else if (window.kind == BEAT_PAGE_END) entry.kind <= ENTRY_PAGE_END;
-      else entry.kind <= ENTRY_PAGE_ABORT;
-      entry.x0   <= {9'd0, window.rgb565[3:0]};
+      entry     <= '0;
+      vote_high <= '0;
+      refused   <= 1'b0;
+      if (window.kind == BEAT_PAGE_START) begin
+        entry.kind                <= ENTRY_PAGE_START;
+        {vote_high, entry.x0, entry.x1, entry.sums} <= vote_block;
+        refused                   <= page_refused[page_count];
+      end else begin
+        if (window.kind == BEAT_PAGE_END) entry.kind <= ENTRY_PAGE_END;
+        else entry.kind <= ENTRY_PAGE_ABORT;
+        entry.x0 <= {9'd0, window.rgb565[3:0]};
+      end
     end else if (pixel) begin
       if (window.fg) begin
         sums <= added;

@@ -11,7 +11,9 @@
 // ticket on it that is still out at the root. When a page ends, port B
 // resolves each of its tickets still out into a keep bit in the page's
 // verdict table, and from then on the page's lookups read that table, so the
-// pool is free for the page two after while this page is still read.
+// pool is free for the page two after while this page is still read. The
+// lookups, the walk and the verdict tables run on the core clock, everything
+// else on the loop clock, and page starts and walks cross by toggles.
 module ticket_pools
   import guiro_pkg::*;
   import component_pkg::*;
@@ -19,6 +21,8 @@ module ticket_pools
   input  logic              clk,
   input  logic              rst_n,
   input  logic              clear,
+  input  logic              lookup_clk,
+  input  logic              lookup_rst_n,
 
   input  logic              page_start,
   input  logic              page_end,
@@ -125,12 +129,16 @@ module ticket_pools
   assign oldest_write = queue[0];
   assign a_address    = drain ? {oldest_write.pool, oldest_write.number} : {pool, walk_address};
 
+  logic b_used;
+
   ticket_union_ram union_table (
-    .clk,
+    .a_clk       (clk),
     .a_write     (drain || shortcut_write),
     .a_address,
     .a_write_data(drain ? oldest_write.entry : shortcut),
     .a_read_data (a_read),
+    .b_clk       (lookup_clk),
+    .b_read      (b_used),
     .b_address,
     .b_read_data (b_read)
   );
@@ -158,6 +166,7 @@ module ticket_pools
   logic [11:0]   parent_address;
   logic          parent_lap;
   logic          still_out;
+  logic          shorten_open;
 
   // Table outputs go through a register before any logic
   always_ff @(posedge clk) walked <= a_read;
@@ -166,6 +175,11 @@ module ticket_pools
   always_ff @(posedge clk) latest <= line - 14'd1152;
   assign old_enough  = line >= 14'd1152 && walked.line <= latest;
   assign return_busy = return_state != RETURN_IDLE;
+  // A chain is shortened only while its root is open or once the reader has
+  // passed the root's decision line. Otherwise a lookup of a released line
+  // may read the entry on the other clock while it is rewritten.
+  assign shorten_open = !walked.decided || read_line[pool] > {1'b0, walked.line};
+
   assign give_back   = return_state == RETURN_EVALUATE
                     && (walked.lap != walk_lap || (walked.root && walked.decided && old_enough));
 
@@ -246,7 +260,7 @@ module ticket_pools
             end
 
             // Down the chain again from its start
-            if (walk_deep) begin
+            if (walk_deep && shorten_open) begin
               walk_address <= chain_start[11:0];
               walk_lap     <= chain_start[12];
               return_state <= SHORTEN_READ;
@@ -335,49 +349,103 @@ module ticket_pools
   logic [1:0]   verdict_word;
   logic [1:0]   verdict;
 
-  assign walk_busy       = walk_pending;
   assign tres_req_ready  = b_state == B_IDLE && !walk_pending;
   assign b_address       = b_state == B_IDLE ? {tres_page[0], tres_ticket} : {b_pool, b_next};
   assign verdict_address = b_state == B_IDLE ? {tres_page, tres_ticket} : {b_page, b_next};
   assign verdict_write   = b_state == B_CLEAR || (b_state == B_MARK && (b_next == walk_stop || fetched == 2'd2));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     if (verdict_write) verdicts[verdict_address] <= b_state == B_CLEAR ? 2'b00 : {1'b1, walk_keep};
     verdict_word <= verdicts[verdict_address];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     looked  <= b_read;
     verdict <= verdict_word;
   end
 
-  // Whether the engine's pool is free, registered, because it gates the
-  // engine's run FIFO pop. It rises a cycle late after a walk, and a walk
-  // only starts for the pool that the page end is leaving, so it is never
-  // early.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) pool_ready <= 1'b1;
-    else pool_ready <= !(walk_pending && walk_pool == pool);
-  end
+  // Port B reads whose data is used, for the union table's collision check
+  assign b_used = (b_state == B_IDLE && tres_req_valid && !walk_pending && !resolved[tres_page])
+               || b_state == B_LOOK || b_state == B_FIND || b_state == B_MARK;
+
+  // Page starts and page ends cross to the core clock as toggles, each with
+  // its data held until the other side answers. A page start carries its
+  // page, a page end the pool's two counters for the walk.
+  logic        start_request, start_seen, start_answer;
+  logic [1:0]  start_page;
+  logic        walk_request, walk_seen, walk_answer, walk_done;
+  logic        walk_held_pool;
+  logic [1:0]  walk_held_page;
+  logic [12:0] walk_held_first, walk_held_end;
+  logic        start_request_core, walk_request_core;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_request <= 1'b0;
+      walk_request  <= 1'b0;
+    end else begin
+      if (page_start) begin
+        start_request <= !start_request;
+        start_page    <= page;
+      end
+      if (page_end) begin
+        walk_request    <= !walk_request;
+        walk_held_pool  <= pool;
+        walk_held_page  <= page;
+        walk_held_first <= oldest[pool];
+        walk_held_end   <= next[pool];
+      end
+    end
+  end
+
+  sync_level #(.WIDTH(2)) requests_to_core (
+    .clk   (lookup_clk),
+    .rst_n (lookup_rst_n),
+    .level ({start_request, walk_request}),
+    .synced({start_request_core, walk_request_core})
+  );
+
+  sync_level #(.WIDTH(2)) answers_to_loop (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .level ({start_seen, walk_done}),
+    .synced({start_answer, walk_answer})
+  );
+
+  // The walk runs from the page end until its done toggle is back. A page
+  // start waits for the answer to the last one and for the walk of its pool.
+  assign walk_busy = walk_request != walk_answer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pool_ready <= 1'b1;
+    else pool_ready <= !(walk_busy && walk_held_pool == pool) && start_request == start_answer;
+  end
+
+  always_ff @(posedge lookup_clk or negedge lookup_rst_n) begin
+    if (!lookup_rst_n) begin
       b_state        <= B_IDLE;
       fetched        <= '0;
       tres_rsp_valid <= 1'b0;
       walk_pending   <= 1'b0;
       resolved       <= '0;
+      start_seen     <= 1'b0;
+      walk_seen      <= 1'b0;
+      walk_done      <= 1'b0;
     end else begin
       tres_rsp_valid <= 1'b0;
 
       // A page's lookups read the union table until its walk has ended
-      if (page_start) resolved[page] <= 1'b0;
-      if (page_end) begin
+      if (start_request_core != start_seen) begin
+        start_seen           <= start_request_core;
+        resolved[start_page] <= 1'b0;
+      end
+      if (walk_request_core != walk_seen) begin
+        walk_seen    <= walk_request_core;
         walk_pending <= 1'b1;
-        walk_pool    <= pool;
-        walk_page    <= page;
-        walk_ticket  <= oldest[pool];
-        walk_end     <= next[pool];
+        walk_pool    <= walk_held_pool;
+        walk_page    <= walk_held_page;
+        walk_ticket  <= walk_held_first;
+        walk_end     <= walk_held_end;
       end
 
       case (b_state)
@@ -424,6 +492,7 @@ module ticket_pools
         B_NEXT: begin
           if (walk_ticket == walk_end) begin
             walk_pending        <= 1'b0;
+            walk_done           <= !walk_done;
             resolved[walk_page] <= 1'b1;
             b_state             <= B_IDLE;
           end else begin

@@ -20,11 +20,15 @@ BUILD = ROOT / "build" / "engine"
 MODEL = ROOT / "build" / "model" / "guiro_model"
 
 RTL = ["guiro_pkg.sv", "component_pkg.sv", "component_ram.sv", "component_fifo.sv", "component_queue.sv",
-       "component_runs.sv", "component_scan.sv", "component_merge.sv", "vote_pipeline.sv",
+       "component_cross_queue.sv", "sync_reset.sv", "sync_level.sv", "component_runs.sv", "component_scan.sv", "component_merge.sv", "vote_pipeline.sv",
        "ticket_union_ram.sv", "ticket_pools.sv", "component_engine.sv"]
 TESTBENCH = "tb_component_engine.sv"
 
 VOTE_BLOCK = 0x15
+
+# Clock modes of the testbench: loop_clk drifting against core_clk, both on
+# one VCO grid at exactly 8 to 7, or loop_clk tied to core_clk
+CLOCKS = ("drift", "exact", "same")
 
 SUMMARY_KEYS = ["lines", "decided", "kept", "forced", "early", "slot_overflows"]
 
@@ -60,6 +64,12 @@ def read_cases(path):
         elif rest[:1] == ["ladder"] and len(rest) >= 3:
             case["source"] = ("ladder", (int(rest[1]), int(rest[2])))
             rest = rest[3:]
+        elif rest[:1] == ["wide"] and len(rest) >= 2:
+            case["source"] = ("wide", int(rest[1]))
+            rest = rest[2:]
+        elif rest[:1] == ["g8"]:
+            case["source"] = ("g8", None)
+            rest = rest[1:]
         elif rest[:1] == ["murphi"] and len(rest) >= 2:
             case["source"] = ("murphi", rest[1])
             rest = rest[2:]
@@ -77,7 +87,16 @@ def read_cases(path):
             if option.startswith(("error=", "lag=")) and option.split("=")[1].isdigit():
                 case[option.split("=")[0]] = int(option.split("=")[1])
                 continue
-            if option not in ("pace", "stall", "drain", "probe", "fault"):
+            if key == "clocks" and value in CLOCKS:
+                case["clocks"] = value
+                continue
+            if key == "sweep" and ":" in value:
+                ticket, lines = value.split(":", 1)
+                first, _, last = lines.partition("-")
+                if ticket.isdigit() and first.isdigit() and last.isdigit():
+                    case["sweep"] = (int(ticket), int(first), int(last))
+                    continue
+            if option not in ("pace", "stall", "drain", "probe", "fault", "holdoff", "second"):
                 raise RunError(f"{where}: unknown option {option!r}")
             case["options"].add(option)
         cases.append(case)
@@ -108,7 +127,8 @@ def build_verilator(rtl=ROOT / "rtl", out=BUILD / "verilator"):
         return binary
     # Verilator gives a bit selected outside its vector a value where the
     # language gives x, so such a select could pass here: it stops the build
-    run(["verilator", "--binary", "--timing", "-O3", "-Wno-fatal", "-Werror-SELRANGE", "-j", "3", "--top-module",
+    run(["verilator", "--binary", "--timing", "-O3", "-Wno-fatal", "-Werror-SELRANGE", "-j", "3",
+         "--timescale", "1ps/1ps", "--top-module",
          "tb_component_engine", "-Mdir", str(out), str(HERE / "lint.vlt")] + [str(path) for path in sources],
         log=out.parent / "verilator.log")
     return binary
@@ -257,9 +277,52 @@ def write_ladder(page, height, dots, blocks):
             out.write(chain_page.render(runs))
 
 
+def g8_rows(height):
+    """Rows of the page of design review finding G8.
+
+    A bar four columns wide on lines 0 to 999 takes ticket 0 and is decided
+    at line 1,000, so it returns at line 2,152. Three strokes start at lines
+    2,080, 2,085 and 2,090, each left of the one before, and take tickets 1 to
+    3. Line 2,113 joins the middle stroke to the first (ticket 1 joins ticket
+    2) and line 2,114 the left one to both (ticket 2 joins ticket 3). The
+    component closes at line 2,120. When ticket 0 returns at line 2,152, the
+    return engine walks ticket 1 through ticket 2 to its root, ticket 3.
+    """
+    rows = []
+    for y in range(height):
+        runs = []
+        if y < 1000:
+            runs.append((1000, 1003))
+        if 2090 <= y < 2113:
+            runs.append((100, 103))
+        if 2085 <= y < 2113:
+            runs.append((200, 203))
+        if 2080 <= y < 2113:
+            runs.append((300, 303))
+        if y == 2113:
+            runs = [(100, 103), (200, 303)]
+        if 2114 <= y < 2120:
+            runs = [(100, 303)]
+        rows.append(sorted(runs))
+    return rows
+
+
 def make_page(case, folder):
     kind, name = case["source"]
     page = folder / "page.ppm"
+    if kind in ("g8", "wide"):
+        if kind == "g8":
+            rows = g8_rows(case["height"])
+        else:
+            # A one-pixel checkerboard over the first 2 x N columns, N runs a line
+            if not 1 <= name <= 2560:
+                raise RunError("a wide page has 1 to 2,560 runs a line")
+            rows = [[(2 * i + y % 2, 2 * i + y % 2) for i in range(name)] for y in range(2)]
+        with open(page, "wb") as out:
+            out.write(b"P6\n%d %d\n255\n" % (5120, case["height"]))
+            for y in range(case["height"]):
+                out.write(chain_page.render(rows[y % len(rows)]))
+        return page
     if kind == "murphi":
         murphi_page(name, case["height"], page)
         return page
@@ -380,22 +443,46 @@ def corrupt_codes(path):
     raise RunError("no code to corrupt")
 
 
-def run_case(case, simulator, binary, corrupt, folder=None):
-    folder = folder or BUILD / case["name"]
-    folder.mkdir(parents=True, exist_ok=True)
-    page = make_page(case, folder)
+# The page that follows an errored page in the cases with "second"
+SECOND_PAGE = ("t1_report", 40)
 
+
+def model_page(case, page, folder, sequence=0):
+    """Runs the model on a page and writes the testbench's dump files into folder."""
     command = [str(MODEL), "--page", str(page), "--packets", str(folder / "packets.bin"),
                "--dump-window", str(folder / "window.bin"), "--dump-codes", str(folder / "codes.txt"),
-               "--dump-records", str(folder / "records.txt"), "--summary"]
+               "--dump-records", str(folder / "records.txt"), "--summary", "--sequence", str(sequence)]
     if case["regs"] is not None:
         command += ["--regs", str(case["regs"])]
     summary = run(command, log=folder / "model.log")
     counters, figures = expected_counters(summary)
     (folder / "counters.txt").write_text(" ".join(f"{word:x}" for word in counters) + "\n")
-    (folder / "vote.txt").write_text(" ".join(f"{word:x}" for word in vote_words(case["regs"])) + "\n")
     keeps = ticket_keeps(folder, int(figures["tickets_handed_out"]))
     (folder / "tickets.txt").write_text("".join(f"{ticket:x} {keep}\n" for ticket, keep in sorted(keeps.items())))
+    return figures
+
+
+def run_case(case, simulator, binary, corrupt, folder=None, clocks=None):
+    folder = folder or BUILD / case["name"]
+    folder.mkdir(parents=True, exist_ok=True)
+    page = make_page(case, folder)
+    figures = model_page(case, page, folder)
+    (folder / "vote.txt").write_text(" ".join(f"{word:x}" for word in vote_words(case["regs"])) + "\n")
+
+    extra = []
+    if "second" in case["options"]:
+        second = folder / "second"
+        second.mkdir(exist_ok=True)
+        name, height = SECOND_PAGE
+        run([sys.executable, "-m", "tools.pages", "make", "--name", name, "--out", str(second),
+             "--height", str(height)])
+        model_page(case, second / f"{name}.ppm", second, sequence=1)
+        extra += [f"+second={second}/", f"+second_height={height}"]
+    if "sweep" in case:
+        ticket, first, last = case["sweep"]
+        extra += [f"+sweep_ticket={ticket}", f"+sweep_from={first}", f"+sweep_to={last}"]
+    if "holdoff" in case["options"]:
+        extra.append("+holdoff=1")
     if corrupt:
         corrupt_codes(folder / "codes.txt")
 
@@ -410,7 +497,8 @@ def run_case(case, simulator, binary, corrupt, folder=None):
                  f"+probe={1 if 'probe' in case['options'] else 0}",
                  f"+hold_from={case.get('hold', (-1, -1))[0]}", f"+hold_to={case.get('hold', (-1, -1))[1]}",
                  f"+records_from={case.get('records', (-1, -1))[0]}",
-                 f"+records_to={case.get('records', (-1, -1))[1]}"]
+                 f"+records_to={case.get('records', (-1, -1))[1]}",
+                 f"+clocks={clocks or case.get('clocks', 'drift')}"] + extra
     start = time.perf_counter()
     if simulator == "icarus":
         result = subprocess.run(["vvp", "-n", str(binary)] + arguments, capture_output=True, text=True)
@@ -421,7 +509,8 @@ def run_case(case, simulator, binary, corrupt, folder=None):
     (folder / f"{simulator}.log").write_text(output)
     passed = result.returncode == 0 and "PASS:" in output
     lines = [text for text in output.splitlines()
-             if text.startswith(("PASS:", "FAIL:", "work:", "walk:", "run FIFO", "link table", "assertion"))
+             if text.startswith(("PASS:", "FAIL:", "work:", "walk:", "run FIFO", "link table", "assertion", "sweep:",
+                                 "second page:", "code intake"))
              or "assertion:" in text]
     model_figures = (f"model: {figures['decided']} decided, {figures['kept']} kept, {figures['forced']} forced, "
                      f"{figures['early']} early, {figures['slot_overflows']} slot overflows, "
@@ -434,6 +523,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to run (default: all)")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--clocks", choices=CLOCKS,
+                        help="clock mode for every case (default: each case's own, drift unless it names one)")
     parser.add_argument("--corrupt", action="store_true",
                         help="flip a bit of the model's first code, which the run must catch")
     parser.add_argument("--faults", action="store_true",
@@ -465,7 +556,8 @@ def main():
     failed = 0
     for case in selected:
         try:
-            passed, lines, _ = run_case(case, arguments.simulator, binary, arguments.corrupt)
+            passed, lines, _ = run_case(case, arguments.simulator, binary, arguments.corrupt,
+                                        clocks=arguments.clocks)
         except RunError as error:
             passed, lines = False, [f"error: {error}"]
         failed += not passed

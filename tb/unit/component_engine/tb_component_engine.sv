@@ -4,6 +4,7 @@ module tb_component_engine;
 
   localparam int WIDTH        = 5120;
   localparam int LINE_CYCLES  = 11664;
+  localparam int LOOP_CYCLES  = 10206;
 
   // Controller states that count as work on a line (order of state_t)
   localparam int ST_IDLE     = 1;
@@ -11,10 +12,49 @@ module tb_component_engine;
   localparam int ST_RETURNS  = 3;
   localparam int ST_LINE_END = 9;
   localparam int ST_SCAN     = 6;
+  localparam int ST_FINAL_SCAN = 10;
+  localparam int ST_DONE     = 13;
+  localparam int ST_ABORT    = 14;
+  localparam int ST_DROP     = 15;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  always #5 clk = !clk;
+  // Clocks, in picoseconds. With +clocks=exact both come from one VCO period
+  // grid of 1,587 ps, core_clk at 7 and loop_clk at 8 periods, so their
+  // rising edges meet every 88,872 ps. With +clocks=drift (the default) the
+  // loop period is 12,703 ps against 11,111 ps, so the phase between the
+  // clocks slips by 7 ps a loop cycle through every value. With +clocks=same
+  // loop_clk is core_clk.
+  logic   clk = 1'b0;
+  logic   loop_tick = 1'b0;
+  logic   loop_clk;
+  logic   rst_n = 1'b0;
+  string  clock_mode;
+  int     same_clock;
+  longint core_period, loop_period;
+
+  initial begin
+    if (!$value$plusargs("clocks=%s", clock_mode)) clock_mode = "drift";
+    same_clock  = clock_mode == "same";
+    core_period = clock_mode == "exact" ? 7 * 1587 : 11111;
+    loop_period = clock_mode == "exact" ? 8 * 1587 : 12703;
+    if (clock_mode != "exact" && clock_mode != "drift" && clock_mode != "same")
+      $fatal(1, "+clocks= takes exact, drift or same");
+  end
+
+  always begin
+    #(core_period - core_period / 2);
+    clk = 1'b1;
+    #(core_period / 2);
+    clk = 1'b0;
+  end
+
+  always begin
+    #(loop_period - loop_period / 2);
+    loop_tick = 1'b1;
+    #(loop_period / 2);
+    loop_tick = 1'b0;
+  end
+
+  assign loop_clk = same_clock != 0 ? clk : loop_tick;
 
   // With +error=N the page must end with error N from the engine, after
   // output that is a prefix of the model's
@@ -56,7 +96,7 @@ module tb_component_engine;
   assign counter_bits = page_counters;
 
   component_engine dut (
-    .clk, .loop_clk(clk), .rst_n,
+    .clk, .loop_clk, .rst_n,
     .window_valid, .window, .vote_cfg, .vote_min_edge, .vote_max_edge, .vote_dot_pixels,
     .code_valid, .code_ready, .code_beat,
     .rec_valid, .rec_ready, .rec, .rec_page_odd,
@@ -79,9 +119,10 @@ module tb_component_engine;
   string window_name, codes_name, records_name, counters_name, vote_name, report_name, tickets_name;
   int    height, pace, stall, drain, hold_from, hold_to, feeding, records_from, records_to;
   int    window_file, codes_file, records_file, counters_file, report_file;
-  longint cycle = 0;
+  longint cycle = 0, loop_cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge loop_clk) loop_cycle <= loop_cycle + 1;
 
   task automatic fail(input string message);
     $display("FAIL: %s (cycle %0d)", message, cycle);
@@ -139,22 +180,39 @@ module tb_component_engine;
     vote_dot_pixels       = words[2][31:25];
   end
 
-  // Window beats, at the line rate of 5,120 pixels in 11,664 cycles when paced
+  // Window beats, at the line rate of 5,120 pixels in 11,664 cycles when
+  // paced. Inputs change 1 ps after the clock edge. Verilator did not
+  // always carry an input written at the edge through the engine's
+  // combinational logic before the next edge once the testbench had two
+  // clocks, and the first pixel of a line was lost.
   task automatic beat(input beat_kind_t kind, input logic last, input logic [7:0] flags,
                       input logic [7:0] contrast, input logic [15:0] rgb565);
-    window_valid    <= 1'b1;
-    window.kind     <= kind;
-    window.last     <= last;
-    window.fg       <= flags[0];
-    window.stroke   <= flags[1];
-    window.paper    <= flags[2];
-    window.contrast <= contrast;
-    window.rgb565   <= rgb565;
+    #1;
+    window_valid    = 1'b1;
+    window.kind     = kind;
+    window.last     = last;
+    window.fg       = flags[0];
+    window.stroke   = flags[1];
+    window.paper    = flags[2];
+    window.contrast = contrast;
+    window.rgb565   = rgb565;
     @(posedge clk);
-    window_valid <= 1'b0;
+    #1;
+    window_valid = 1'b0;
   endtask
 
   logic stream_done = 1'b0;
+  logic second_done = 1'b0;
+
+  // Second page
+  string second_prefix;
+  int    second_height = 0, second_window_file, page_index = 0;
+  initial begin
+    if ($value$plusargs("second=%s", second_prefix)) begin
+      if (!$value$plusargs("second_height=%d", second_height)) $fatal(1, "+second_height= is needed");
+      second_window_file = open_file({second_prefix, "window.bin"}, "rb");
+    end
+  end
 
   initial begin
     longint line_start;
@@ -173,7 +231,8 @@ module tb_component_engine;
       // With +drain each line waits until the engine has finished the last,
       // so that a line over its budget is measured without filling the FIFO
       if (drain != 0 && y > 0)
-        while (int'(dut.state) != ST_LINE_WAIT || dut.head_valid || dut.fifo_level != '0) @(posedge clk);
+        while (int'(dut.state) != ST_LINE_WAIT || dut.head_valid || dut.fifo_level != '0 || !dut.fifo_read_empty)
+          @(posedge clk);
       line_start = cycle;
       feeding    = y;
       for (int x = 0; x < WIDTH; x++) begin
@@ -193,15 +252,60 @@ module tb_component_engine;
     feeding = height;
     repeat (20000) @(posedge clk);
     feeding = height + 1;
+
+    // With +second the errored page is followed, once the engine has ended
+    // it and after four line periods, by a page that must come out whole
+    if (second_height > 0) begin
+      while (error_events == 0 || int'(dut.state) != ST_IDLE) @(posedge clk);
+      repeat (4 * LINE_CYCLES) @(posedge clk);
+      beat(BEAT_PAGE_START, 1'b0, 8'd0, 8'd0, 16'd0);
+      for (int y = 0; y < second_height; y++) begin
+        line_start = cycle;
+        for (int x = 0; x < WIDTH; x++) begin
+          for (int b = 0; b < 5; b++) begin
+            bytes[b] = $fgetc(second_window_file);
+            if (bytes[b] < 0) fail($sformatf("second window dump ends at line %0d", y));
+          end
+          while (cycle < line_start + longint'(x) * 9 / 4) @(posedge clk);
+          beat(BEAT_PIXEL, x == WIDTH - 1, 8'(bytes[0]), 8'(bytes[1]), {8'(bytes[3]), 8'(bytes[2])});
+        end
+        while (cycle < line_start + LINE_CYCLES) @(posedge clk);
+      end
+      beat(BEAT_PAGE_END, 1'b0, 8'd0, 8'd0, 16'd0);
+      second_done = 1'b1;
+    end
   end
 
   // Band side: take codes and records, with random holds when asked. With
   // +hold_from and +hold_to the codes wait while those lines arrive, so that
   // S2 stalls on its full code queue and the lines behind wait in the run
   // FIFO, from which the scan then takes them back to back.
+  // With +holdoff the band holds its code intake for 100 ns (nine core
+  // cycles) as the page end reaches the engine, at the page done and at an
+  // abort
+  int     holdoff, holdoffs = 0;
+  longint holdoff_until = 0;
+  int     state_seen = 0;
+  logic   stream_seen = 1'b0;
+  initial if (!$value$plusargs("holdoff=%d", holdoff)) holdoff = 0;
+
+  always @(posedge clk) begin
+    if (holdoff != 0 && rst_n) begin
+      if ((stream_done && !stream_seen)
+          || (int'(dut.state) != state_seen && (int'(dut.state) == ST_FINAL_SCAN || int'(dut.state) == ST_DONE
+                                               || int'(dut.state) == ST_ABORT || int'(dut.state) == ST_DROP))) begin
+        holdoff_until = cycle + 9;
+        holdoffs      = holdoffs + 1;
+      end
+      stream_seen = stream_done;
+      state_seen  = int'(dut.state);
+    end
+  end
+
   initial feeding = -1;
   always @(posedge clk) begin
-    code_ready      <= (stall == 0 || ($urandom % 8) != 0) && !(feeding >= hold_from && feeding < hold_to);
+    #1;
+    code_ready      <= cycle < holdoff_until ? 1'b0 : (stall == 0 || ($urandom % 8) != 0) && !(feeding >= hold_from && feeding < hold_to);
     rec_ready       <= (stall == 0 || ($urandom % 4) != 0) && !(feeding >= records_from && feeding < records_to);
     page_done_ready <= 1'b1;
   end
@@ -340,8 +444,11 @@ module tb_component_engine;
   logic   in_line = 1'b0;
 
   always @(posedge clk) begin
+    if (rst_n && int'(dut.fifo_level) > fifo_peak) fifo_peak = int'(dut.fifo_level);
+  end
+
+  always @(posedge loop_clk) begin
     if (rst_n) begin
-      if (int'(dut.fifo_level) > fifo_peak) fifo_peak = int'(dut.fifo_level);
       if (int'(dut.state) == ST_RETURNS && !in_line) begin
         in_line = 1'b1;
         work    = 0;
@@ -372,14 +479,12 @@ module tb_component_engine;
   logic looking;
   assign looking = int'(dut.tickets.b_state) != 0;
 
-  // Reads that meet a write to the same address in the same cycle
-  longint link_collisions = 0, hop_collisions = 0, union_collisions = 0;
-  always @(posedge clk) begin
+  // Link table reads that meet a write to the same address in the same cycle
+  longint link_collisions = 0, hop_collisions = 0;
+  always @(posedge loop_clk) begin
     if (rst_n) begin
-      link_collisions  = link_collisions + longint'(dut.merge.collided_1);
-      hop_collisions   = hop_collisions + longint'(dut.merge.hop_collided_1);
-      union_collisions = union_collisions + longint'(dut.tickets.drain && (tres_req_valid || looking)
-                                                      && dut.tickets.a_address == dut.tickets.b_address);
+      link_collisions = link_collisions + longint'(dut.merge.collided_1);
+      hop_collisions  = hop_collisions + longint'(dut.merge.hop_collided_1);
     end
   end
 
@@ -387,14 +492,59 @@ module tb_component_engine;
   // table's port A writes, at the entry being written, so that port B reads
   // meet writes to the same address. Their answers are not checked.
   int          probe;
+  int          sweep_from, sweep_to, sweep_ticket, sweep_keep = -1, sweeps = 0;
+  logic        sweeping = 1'b0, sweep_valid = 1'b0;
   logic        probing;
   logic        lookup_valid;
   logic [11:0] lookup_ticket;
   initial if (!$value$plusargs("probe=%d", probe)) probe = 0;
 
-  assign tres_req_valid = probing ? dut.tickets.drain && !looking : lookup_valid;
-  assign tres_ticket    = probing ? dut.tickets.a_address[11:0] : lookup_ticket;
-  assign tres_page      = probing ? {1'b0, dut.tickets.a_address[12]} : 2'd0;
+  assign tres_req_valid = probing ? dut.tickets.drain && !looking : sweeping ? sweep_valid : lookup_valid;
+  assign tres_ticket    = probing ? dut.tickets.a_address[11:0] : sweeping ? 12'(sweep_ticket) : lookup_ticket;
+  assign tres_page      = probing ? {1'b0, dut.tickets.a_address[12]} : sweeping ? 2'd0 : 2'(page_index);
+
+  // With +sweep_from and +sweep_to, ticket +sweep_ticket of page 0 is looked
+  // up back to back while the engine works on those lines, with a gap that
+  // steps from 0 to 8 cycles. During the line's returns no lookup starts,
+  // except when the return engine starts to shorten a chain, which gets one
+  // at once, so that its port B reads fall on the shortening's port A write
+  // if there is one. Every answer must be the model's keep bit.
+  initial begin
+    int tickets_file, ticket, keep, gap;
+    if (!$value$plusargs("sweep_from=%d", sweep_from)) sweep_from = -1;
+    if (!$value$plusargs("sweep_to=%d", sweep_to)) sweep_to = -1;
+    if (!$value$plusargs("sweep_ticket=%d", sweep_ticket)) sweep_ticket = 0;
+    if (sweep_from >= 0) begin
+      tickets_file = open_file(tickets_name, "r");
+      while ($fscanf(tickets_file, "%h %d", ticket, keep) == 2)
+        if (ticket == sweep_ticket) sweep_keep = keep;
+      if (sweep_keep < 0) fail($sformatf("the model names no ticket %0d", sweep_ticket));
+      while (int'(dut.line) < sweep_from || int'(dut.state) == ST_IDLE) @(posedge clk);
+      sweeping = 1'b1;
+      gap      = 0;
+      while (int'(dut.line) < sweep_to && !page_done) begin
+        if (dut.tickets.return_busy && int'(dut.tickets.return_state) != 5) begin
+          @(posedge clk);
+          continue;
+        end
+        #1;
+        sweep_valid = 1'b1;
+        @(posedge clk);
+        while (!tres_req_ready) @(posedge clk);
+        #1;
+        sweep_valid = 1'b0;
+        while (!tres_rsp_valid) @(posedge clk);
+        if (tres_keep != sweep_keep[0])
+          fail($sformatf("swept lookup of ticket %0d gave keep %0d, model %0d", sweep_ticket, tres_keep, sweep_keep));
+        sweeps = sweeps + 1;
+        repeat (gap) @(posedge clk);
+        gap = (gap + 1) % 9;
+      end
+      sweeping = 1'b0;
+      $display("sweep: %0d lookups of ticket %0d during lines %0d to %0d", sweeps, sweep_ticket, sweep_from,
+               sweep_to - 1);
+    end
+  end
 
   // After the page, every ticket that the model resolved and that is still
   // out is looked up once. The lookups wait for the page-end walk and then
@@ -408,9 +558,9 @@ module tb_component_engine;
     probing       = probe != 0;
     lookup_valid  = 1'b0;
     lookup_ticket = '0;
-    if (error_code != 0) begin
+    if (error_code != 0 && second_height == 0) begin
       wait (stream_done);
-      while (int'(dut.state) != ST_IDLE || dut.fifo_level != '0) @(posedge clk);
+      while (int'(dut.state) != ST_IDLE || dut.fifo_level != '0 || !dut.fifo_read_empty) @(posedge clk);
       repeat (100) @(posedge clk);
       if (error_events != 1) fail($sformatf("%0d errors from the engine, not 1", error_events));
       $display("PASS: page ended with error %0d after %0d code beats and %0d records equal to the model's",
@@ -421,7 +571,7 @@ module tb_component_engine;
     wait (page_done);
     probing    = 1'b0;
     walk_start = cycle;
-    while (!dut.tickets.resolved[0]) @(posedge clk);
+    while (!dut.tickets.resolved[page_index]) @(posedge clk);
     $display("walk: %0d tickets out resolved in %0d cycles", 13'(out_end - out_first), cycle - walk_start);
     tickets_file = open_file(tickets_name, "r");
     looked_up = 0;
@@ -429,11 +579,13 @@ module tb_component_engine;
       if (12'(ticket - out_first[11:0]) >= 12'(out_end - out_first) && out_end - out_first != 13'd4096)
         continue;
       @(posedge clk);
-      lookup_valid  <= 1'b1;
-      lookup_ticket <= ticket;
+      #1;
+      lookup_valid  = 1'b1;
+      lookup_ticket = ticket;
       @(posedge clk);
       while (!tres_req_ready) @(posedge clk);
-      lookup_valid <= 1'b0;
+      #1;
+      lookup_valid = 1'b0;
       while (!tres_rsp_valid) @(posedge clk);
       if (tres_keep != keep[0])
         fail($sformatf("ticket %0d resolves to keep %0d, model %0d", ticket, tres_keep, keep));
@@ -446,12 +598,13 @@ module tb_component_engine;
   end
 
   task automatic report_figures();
-    $display("work: worst %0d cycles on line %0d, worst span %0d cycles on line %0d, budget %0d",
-             worst_work, worst_line, worst_span, worst_span_line, LINE_CYCLES);
-    $display("run FIFO peak %0d entries, page took %0d cycles, %0d released tickets found decided",
+    $display("work: worst %0d loop cycles on line %0d, worst span %0d loop cycles on line %0d, budget %0d (%s clocks)",
+             worst_work, worst_line, worst_span, worst_span_line, same_clock != 0 ? LINE_CYCLES : LOOP_CYCLES,
+             clock_mode);
+    $display("run FIFO peak %0d entries, page took %0d core cycles, %0d released tickets found decided",
              fifo_peak, cycle, tickets_checked);
-    $display("link table collisions: %0d reads, %0d hops, all overridden; union table lookups: %0d, all bypassed",
-             link_collisions, hop_collisions, union_collisions);
+    $display("link table collisions: %0d reads, %0d hops, all overridden", link_collisions, hop_collisions);
+    if (holdoff != 0) $display("code intake held off %0d times", holdoffs);
     if (report_name != "") $fclose(report_file);
   endtask
 
@@ -471,19 +624,34 @@ module tb_component_engine;
       if (32'(peak_hold_runs) != expected[8])
         fail($sformatf("peak runs in the hold %0d, model %0d", peak_hold_runs, expected[8]));
       if (expected_index != 0) fail("page done inside a line of codes");
-      out_first = dut.tickets.oldest[0];
-      out_end   = dut.tickets.next[0];
+      out_first = dut.tickets.oldest[page_index];
+      out_end   = dut.tickets.next[page_index];
       if ($fscanf(codes_file, "%d %d", extra_line, extra_count) == 2)
         fail($sformatf("model wrote line %0d, the engine did not", extra_line));
       if ($fscanf(records_file, "%h", extra) == 1) fail("model has more records than the engine sent");
       page_done = 1'b1;
     end
-    if (error_code == 0 && eng_abort_valid) fail($sformatf("engine ended the page with error %0d", eng_abort_code));
-    if (error_code != 0) begin
+    if ((error_code == 0 || page_index != 0) && eng_abort_valid)
+      fail($sformatf("engine ended the page with error %0d", eng_abort_code));
+    if (error_code != 0 && page_index == 0) begin
       if (page_done_valid) fail($sformatf("page done on a page that must end with error %0d", error_code));
       if (eng_abort_valid && eng_abort_code != 4'(error_code))
         fail($sformatf("page ended with error %0d", eng_abort_code));
       if (eng_abort_valid) error_events = error_events + 1;
+
+      // The band has taken every code and record of the errored page when
+      // the abort arrives, so what follows belongs to the second page
+      if (eng_abort_valid && second_height > 0) begin
+        $display("second page: first page ended with error %0d after %0d code beats and %0d records",
+                 eng_abort_code, codes_seen, records_seen);
+        page_index     = 1;
+        expected_index = 0;
+        codes_file     = open_file({second_prefix, "codes.txt"}, "r");
+        records_file   = open_file({second_prefix, "records.txt"}, "r");
+        counters_file  = open_file({second_prefix, "counters.txt"}, "r");
+        tickets_name   = {second_prefix, "tickets.txt"};
+        height         = second_height;
+      end
     end
   end
 
@@ -491,7 +659,11 @@ module tb_component_engine;
   initial begin
     longint limit;
     #1;
-    limit = (longint'(height) + 40) * LINE_CYCLES * 3 + 200000;
+    limit = (longint'(height) + longint'(second_height) + 40) * LINE_CYCLES * 3 + 200000;
+    // An overrun is seen when its abort entry reaches the head of the run
+    // FIFO, after the work queued ahead of it, which on a chain page takes
+    // more than a million cycles
+    if (error_code != 0) limit = limit + 8_000_000;
     if (drain != 0) limit = longint'(height) * 100_000_000;
     while (cycle < limit) @(posedge clk);
     fail("time-out: no page done");
