@@ -836,7 +836,7 @@ module component_engine
                  || (state == ST_IDLE && head_valid && (head_kind != ENTRY_PAGE_START || pool_ready))
                  || (state == ST_LINE_WAIT && head_valid
                      && (head_kind == ENTRY_LINE_START || head_kind == ENTRY_PAGE_END))
-                 || (abort_now && head_abort && before_end)
+                 || (head_abort && before_end)
                  || (state == ST_DROP && head_valid);
 
   always_ff @(posedge loop_clk or negedge loop_rst_n) begin

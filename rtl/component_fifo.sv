@@ -92,9 +92,10 @@ module component_fifo #(
     if (push) memory[write_binary[ADDRESS_BITS-1:0]] <= push_data;
   end
 
-  always_ff @(posedge read_clk) begin
-    if (fetch) read_data <= memory[read_binary[ADDRESS_BITS-1:0]];
-  end
+  // The read port reads the read pointer's entry in every cycle, and only a
+  // fetch keeps the word. A read enable from fetch put the controller's pop
+  // decision on the long route to the block RAMs' clock enables.
+  always_ff @(posedge read_clk) read_data <= memory[read_binary[ADDRESS_BITS-1:0]];
 
   // Write side
   logic [BITS-1:0] write_gray, read_gray;

@@ -96,7 +96,7 @@ def read_cases(path):
                 if ticket.isdigit() and first.isdigit() and last.isdigit():
                     case["sweep"] = (int(ticket), int(first), int(last))
                     continue
-            if option not in ("pace", "stall", "drain", "probe", "fault", "holdoff", "second"):
+            if option not in ("pace", "stall", "drain", "probe", "fault", "holdoff", "second", "extra"):
                 raise RunError(f"{where}: unknown option {option!r}")
             case["options"].add(option)
         cases.append(case)
@@ -523,6 +523,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to run (default: all)")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--all", action="store_true", help="run the extra cases too")
     parser.add_argument("--clocks", choices=CLOCKS,
                         help="clock mode for every case (default: each case's own, drift unless it names one)")
     parser.add_argument("--corrupt", action="store_true",
@@ -540,9 +541,11 @@ def main():
         unknown = [name for name in arguments.names if name not in known]
         if not arguments.faults and unknown:
             raise RunError(f"unknown case {', '.join(unknown)}")
-        # Cases marked "fault" only serve the broken copies
+        # Cases marked "fault" only serve the broken copies, and those marked
+        # "extra" run only by name or with --all
         selected = [case for case in cases if case["name"] in arguments.names
-                    or (not arguments.names and "fault" not in case["options"])]
+                    or (not arguments.names and "fault" not in case["options"]
+                        and (arguments.all or "extra" not in case["options"]))]
         BUILD.mkdir(parents=True, exist_ok=True)
         build_model()
         binary = build_icarus() if arguments.simulator == "icarus" else build_verilator()
