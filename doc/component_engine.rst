@@ -10,6 +10,12 @@ through the five steps of the procedure in order, and all table work of steps
 cycle. The extractor runs ahead of the controller, so a line is labeled while
 the next one arrives.
 
+The extractor runs on ``core_clk``, and everything from the run FIFO's read
+side to the output queues runs on ``loop_clk``, 78.75 MHz at grade 7 (the
+Grade 7 document, The component engine on its own clock). Every port stays
+on ``core_clk``, and the crossings are all inside the engine. In the top
+level ``loop_clk`` is still tied to ``core_clk``.
+
 Each step is a stream of operations into the loop:
 
 ========== ======================================== =========================================
@@ -48,12 +54,17 @@ Ticket resolution) and the following:
 ================== ===== ================ ==========================================
 Port               Dir   Width            Meaning
 ================== ===== ================ ==========================================
-clk, rst_n         in    1                ``core_clk`` and its reset
+clk, rst_n         in    1                ``core_clk`` and the engine's reset
+loop_clk           in    1                the clock of the line work
 window_valid       in    1                valid-only window stream
 window             in    window_beat_t    fg, stroke, contrast, rgb565, page beats
-vote_cfg           in    vote_cfg_t       voting block, sampled at page start
-vote_min_edge      in    8                ``VOTE_MIN_EDGE``, sampled at page start
-peak_hold_runs     out   14               peak runs in the hold, last page
+vote_cfg           in    vote_cfg_t       voting block, sampled as the page start
+                                          beat passes the extractor
+vote_min_edge,     in    8, 9, 7          ``VOTE_MIN_EDGE``, ``VOTE_MAX_EDGE``,
+vote_max_edge,                            ``VOTE_DOT_PIXELS``, sampled with the
+vote_dot_pixels                           voting block
+peak_hold_runs     out   14               peak runs in the hold, last page, valid
+                                          while ``page_done_valid`` is set
 ================== ===== ================ ==========================================
 
 Run extractor
@@ -82,14 +93,30 @@ ends. The extractor pushes at most one entry a cycle, because a run never
 ends on the first pixel and a run ending on the last pixel carries the line
 end itself.
 
-The FIFO holds 1,024 entries and shows its oldest entry from a ring of four
-registers. When it is full and an entry must be pushed, the engine ends the
-page with ``ERR_OVERRUN`` (error 11), sets bit 0 of the component status
-block's error register and drops entries up to the page's end. This is the
-engine's line overrun. It happens when lines take more than their 11,664
-cycles for long enough to fill the FIFO (see Cycle budget), or when the band
-holds ``code_ready`` or ``rec_ready`` low for long. A late ticket return still
-ends the page with ``ERR_STALL`` and sets the band's late-ticket bit.
+A page start entry carries no run. Its run fields and 6 more bits hold the
+voting block (121 bits), sampled from the ports as the page start beat
+passes, and one more bit tells whether the band refused the page
+(``page_refused``, indexed by the extractor's own count of page starts, as
+the band indexes it). A last bit marks the overrun abort below, so an entry
+is 126 bits wide.
+
+The run FIFO holds 1,024 entries and crosses from ``core_clk`` to
+``loop_clk``. Its pointers cross in Gray code through two flops each way,
+its read side shows the oldest entry from a ring of four registers, and
+either reset clears both sides (``component_fifo``). The write side reports
+room while two places are free. An entry that finds no room is dropped
+with the rest of its page, and an abort entry with the overrun mark and
+``ERR_OVERRUN`` (error 11) is written into the spare place. The controller
+ends the page when that entry reaches the head, sets bit 0 of the component
+status block's error register through the band, and drops nothing more,
+because the write side has already dropped the page. A page start that
+finds the FIFO full is owed and written later as a page start followed by
+an overrun abort, so the controller counts every page the window stream
+starts. This is the engine's line overrun. It happens when lines take more
+than their 10,206 loop cycles (11,664 at 90 MHz) for long enough to fill
+the FIFO (see Cycle budget), or when the band holds ``code_ready`` or
+``rec_ready`` low for long. A late ticket return still ends the page with
+``ERR_STALL`` and sets the band's late-ticket bit.
 
 Merge loop
 ----------
@@ -354,6 +381,27 @@ layer builder. A record in the queue was decided after the last release was
 set, so its bottom line is above that release. Page done likewise waits until
 both output queues are empty.
 
+The output queues are FIFOs from ``loop_clk`` to ``core_clk`` of 16
+entries in distributed RAM (``component_cross_queue``). Their head is read
+straight from the RAM, so the read pointer moves only when the band takes
+an entry, and the write side's count, which the stall conditions and the
+two rules above read, lags the band's pops and is never too low. An empty
+count therefore means that the band has taken everything.
+
+The release line with its page parity, page done and the engine's aborts
+reach the band through one handshake, in the order the controller makes
+them. The controller sends a new release line and parity whenever they
+change and the union write queue is empty. Page done is answered only once
+the band has taken it, and the engine then moves to the next page. The page
+counters and ``peak_hold_runs`` stay still from the request until the
+answer, and the band reads them only while ``page_done_valid`` is set. An
+abort waits in ``ST_ABORT`` until the band has taken every code and record
+of the output queues, which cannot be cleared from the engine's side, and
+an engine abort (error 4 or 11) crosses only then. The band's abort and its
+read lines cross the other way by a second handshake. The band abort
+carries the parity of the page it is meant for, and the engine ignores it
+when it is on another page by then.
+
 Slots and free ring
 -------------------
 
@@ -409,7 +457,15 @@ the second pass the return engine walked the whole chain for every ticket
 that returned and, while the oldest ticket's component stayed open, once
 every line. The chained case below shows both.
 
-Port B serves the layer builder: one request at a time is walked to its root,
+The second pass rewrites an entry only while the root is open or once the
+pool's read line has passed the root's decision line (``shorten_open``).
+Port B reads on the other clock, and a read of an entry that port A
+rewrites would return undefined data (design review finding G8). While the
+root is open, no line that names the chain is released, and once the
+reader has passed the decision line, no such line is read any more. In
+between the chain is left as it is and walked again at the next line.
+
+Port B serves the layer builder on ``core_clk``: one request at a time is walked to its root,
 three cycles a step, and answered with the keep bit. When a page ends, port B
 first resolves the page's tickets still out into its verdict table (a done
 and a keep bit a ticket, one table for each of the four pages that the band
@@ -421,6 +477,13 @@ a keep bit of 0, because no line that names it is read any more. After the
 walk, the page's lookups take three cycles in the verdict table, and its
 pool is free for the page two after. A page start waits while the walk of
 its pool runs, and page done waits for the walk of the page before.
+
+The page start and the page end reach port B as toggles with held data.
+A page start carries its page, and port B clears the page's resolved flag
+so that its lookups go to the union table again (design review finding
+G9). A page end carries the pool, the page and the pool's ``oldest`` and
+``next``, which stay still until the walk's done toggle comes back, and
+until then the engine counts the walk as busy.
 
 A page that the band refused at its start (``page_refused``, specification,
 Band buffer, Page list) is not started. The controller goes from ``ST_IDLE``
@@ -480,7 +543,7 @@ free ring       1,024 x 10         1024x18          1
 forced queue    1,024 x 10         1024x18          1
 hold            8,192 x 11         8192x2, 6 wide   6
 run ring        3,072 x 26         mixed            5
-run FIFO        1,024 x 118        1024x18, 7 wide  7
+run FIFO        1,024 x 126        1024x18, 7 wide  7
 union tables    2 x 4,096 x 18     8192x2, 9 wide   9
 verdict tables  4 x 4,096 x 2      16384x1, 2 wide  2
 total                                               46
@@ -518,7 +581,7 @@ phase changes                 about 12 cycles each, four a line
 
 The one-pixel checkerboard has 2,560 runs and 5,119 touches a line, every
 upper run is touched, and the hold limit writes out 2,560 runs a line. That
-is about 7,700 cycles, against 11,664.
+is about 7,700 cycles, against 11,664 at 90 MHz and 10,206 at 78.75 MHz.
 
 Every row of the table is bounded by the runs of a few lines except the hops,
 and the hops have no bound, as follows. An absorbed slot points at the root
@@ -655,28 +718,37 @@ Assertion                          Condition
 link read met a write              a link read issued in the cycle of a write to the
                                    same slot arrives with its override set
 hop read met a write               the same for a hop of the find output
-union table port B read met a      a port B read of an entry written in the same
-write                              cycle returns the written entry
+union table port B read of an      a port B read whose data is used falls within two
+entry before or after a port A     ``core_clk`` cycles of a port A write to the same
+write                              entry, in either order
+push into a full crossing queue    no code or record is pushed while the write side's
+                                   count is 16
+fifth page owed to a full run      at most four page starts wait for places in a full
+FIFO                               run FIFO
 page start while tickets return    no page start while the return engine is busy or
                                    a ticket is handed out, because the page start
                                    clears the pool's counters and would lose both
 ================================== ==================================================
 
-The testbench also counts these collisions. In the cases above the link
-table saw read collisions only in specks (26) and hop collisions in text (3)
-and levels (16). A port B lookup met a write only in the probe case, which
-starts a lookup at every entry that port A writes (111 times). A page start
-never met a return, because the controller starts pages only when idle and
-the return engine runs only in step 1 of a line.
+The testbench also counts the link table's collisions. In the cases above
+the link table saw read collisions only in specks (26) and hop collisions
+in text (3) and levels (16), on one clock at grade 8. The probe case starts
+a lookup at every entry that port A writes, which the two clocks no longer
+allow, so it now only serves the broken copies and must trip the union
+table's check. A page start never met a return, because the controller
+starts pages only when idle and the return engine runs only in step 1 of a
+line.
 
 ``tests/cases/engine/faults.txt`` lists broken copies of the engine, and
 ``run.py --faults`` (part of ``make unit-engine``) builds each and expects its
-case to fail with the text given. Four disable what the assertions check and
+case to fail with the text given. Three disable what the assertions check and
 are caught by the assertions, eight plant the faults of the protocol model
 counterexamples (see the protocol models document) and are caught by the
 model comparison or the release checks, one runs the overrun expectation
-on a page that does not overrun, and one turns off the return engine's second
-pass.
+on a page that does not overrun, one turns off the return engine's second
+pass, one runs the probe case, and one (``no_g8_gate``) shortens chains
+without the rule of G8, which the union table's check catches in the g8
+case. The port B bypass fault of grade 8 left the list with its logic.
 
 Synthesized alone (Yosys ``synth_ecp5``) the engine takes 43 DP16KD, 8
 MULT18X18D, 7,682 LUT4, 885 CCU2C, 211 distributed RAM blocks and 8,215
@@ -703,3 +775,11 @@ placer reaches 130.1, 124.8 and 131.6 MHz on seeds 1 to 3 at grade 8
 placer reaches 123.7, 128.8 and 123.8 MHz on seeds 1 to 3, against 123.5 and
 123.4 MHz on seeds 1 and 2 just before the change (runs/ooc, return engine
 with path compression).
+
+On two clocks (commit aed3302) the engine takes 8,280 LUT4, 1,055 CCU2C,
+8,644 flip-flops, 46 DP16KD, 9 MULT18X18D and 204 DPR16X4, within a tenth
+of the unit baseline in every cell (doc/grade7.rst, Cost). Out of context
+at grade 7 with the heap placer, ``core_clk`` reaches 123.4, 122.0 and 123.6
+MHz against 120 and ``loop_clk`` 105.6, 104.2 and 103.6 MHz against 105 on
+seeds 1 to 3 (runs/ooc-grade7-engine). Seeds 2 and 3 end in S1, as the
+engine on one clock did.

@@ -9,9 +9,10 @@ Everything else keeps its clock. The pipelines and the layer builders run at
 90 MHz, the SDRAM controllers at 133.33 MHz, and the pins, interface clocks,
 page rate and packets are those of grade 8. To close at grade 7, the other
 units need the output register of each wide block RAM read and some cone
-splitting in the band buffer, as worked out below. None of this is built
-yet. The figures come from the out-of-context runs of runs/ooc-grade7, made
-on commit cff7fb6.
+splitting in the band buffer, as worked out below. The engine's own clock
+and its crossings are built (The component engine on its own clock), the
+changes to the other units are not. The figures of the other units come
+from the out-of-context runs of runs/ooc-grade7, made on commit cff7fb6.
 
 What grade 7 costs
 ------------------
@@ -255,18 +256,19 @@ left                                     2,492 (24%)
 ======================================== =============
 
 The 7,714 cycles are the engine testbench's figure for line 2 of the
-checkerboard case, measured again on cff7fb6 (``run.py checker``, with the
-engine on one clock). They count cycles of the engine's clock, so they hold
-at any frequency. At 90 MHz the same line takes 66% of the line. For comparison, a loop that needed two cycles per operation would need
+checkerboard case on commit 6f9c9c6, the same with the two clocks at a
+drifting ratio (``checker``), at exactly 8 to 7 (``checker_exact``) and
+with ``loop_clk`` tied to ``core_clk`` (``checker_same``). They count cycles
+of the engine's clock, so they hold at any frequency. At 90 MHz the same line takes 66% of the line. For comparison, a loop that needed two cycles per operation would need
 2 x 7,679 = 15,358 cycles, more than the 11,664 of a line at 90 MHz, which is
 design review finding R10. At 70 MHz the line would have 9,072 cycles and the
 checkerboard would take 85% of them.
 
-The run FIFO lets a slow line borrow time from the next ones as before. On
-the checkerboard it peaked at 547 of its 1,024 entries at 90 MHz. An
+The run FIFO lets a slow line borrow time from the next ones as before. An
 occupancy estimate that charges one cycle an overlap, one a written run and
-35 a line gives 545 entries at 90 MHz and 628 at 78.75 MHz. Only the
-two-clock testbench can confirm the second figure.
+35 a line gives 545 entries at 90 MHz and 628 at 78.75 MHz. The engine
+testbench measures 544 with ``loop_clk`` tied to ``core_clk`` and 627 at
+78.75 MHz, with either ratio (same cases and commit).
 
 Page end and long lines
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,6 +298,15 @@ A page that ends in lines of 2,100 runs would thus come out whole at grade
 put the grade 8 limit near 1,900 runs a line, lower than the estimate, so
 the limit at each grade has to be measured.
 
+Fed at one line a line period, as the paced flush will feed them, the
+engine keeps up with both kinds of line at either clock. The engine
+testbench's cases ``wide`` and ``wide_same`` (48 lines of a one-pixel
+checkerboard with 2,100 runs a line) need at most 6,334 loop cycles a line
+and leave the run FIFO at 509 entries at 78.75 MHz and 441 at 90 MHz, and
+the checkerboard itself 627 and 544 (commit 6f9c9c6). Neither ends with
+error 11. The pacing in the color unit and the window engine is a separate
+change, not measured here.
+
 To remove the case, the color unit and the window engine pace their flush
 at the sensor rate, four beats in nine ``core_clk`` cycles with the usual
 gap of 64 pixel times at each line end. A flushed line then takes one line
@@ -321,6 +332,13 @@ issues with its cause. The checkerboard, with the most runs a line can
 have, needs 7,714 cycles, and of the pages we have measured only the
 crafted combs need more than 10,206.
 
+The engine testbench has such a page. The chain page of 67 dots (cases
+``comb_next``, ``comb_exact`` and ``comb_same``) needs 10,645 loop cycles a
+line on average over lines 20 to 219. On two clocks it ends with error 11
+near line 223, at either ratio, and the page after it comes out whole. With
+``loop_clk`` tied to ``core_clk`` its 300 lines come out whole with the run
+FIFO at 271 entries at most (commit aed3302).
+
 At a page end the engine writes out what its hold keeps, at most 8,192
 runs. That takes 104 us at 78.75 MHz instead of 91 us at 90 MHz, which
 adds 13 us to the last line's latency.
@@ -339,57 +357,43 @@ lookup walker, the page-end walk and the verdict tables. Port B already only
 reads, and a DP16KD takes a separate clock on each port, so the union tables
 stay in their nine block RAMs.
 
-The following cross:
-
-============================ =========== ==============================================
-Signals                      Direction   Structure
-============================ =========== ==============================================
-run entries                  core, loop  the run FIFO, now with Gray pointers,
-                                         1,024 x 124 in the same 7 block RAMs
-voting settings              core, loop  in the page start entry of the run FIFO
-run codes                    loop, core  asynchronous FIFO, 16 x 33, in place of the
-                                         code queue
-records                      loop, core  asynchronous FIFO, 16 x 257, in place of the
-                                         record queue
-release line and page        loop, core  handshake
-parity, page done with
-counters, engine abort
-band abort, read lines       core, loop  handshake
-walk request, walk done      both ways   toggle, two flops, one pair per pool
-union table entries          loop, core  written on port A, read on port B
-engine reset, one a side     core, loop  asserted at once, released by two flops
-============================ =========== ==============================================
+The crossings are all inside the engine, so every port of
+``component_engine`` stays on ``core_clk`` and the band, the layer builder
+and ``side_pipeline`` see no change. Crossing table below lists them.
 
 The voting block, ``VOTE_MIN_EDGE``, ``VOTE_MAX_EDGE`` and
 ``VOTE_DOT_PIXELS`` take 121 bits. They ride in the page start entry, whose
-115 bits of run fields are unused, widened by 6 bits. That still fits the
-126 bits of the run FIFO's seven block RAMs. The extractor samples them as
+115 bits of run fields are unused, widened by 6 bits. The entry also carries
+the band's refusal of the page, read at the same beat from ``page_refused``
+(indexed by a count of page starts, as the band indexes it), and an overrun
+mark, so the run FIFO is 1,024 x 126 and fills the 126 bits of its seven
+block RAMs. The extractor samples them as
 the page start beat passes it, that is, when the window engine passes the
 page start on. This is the point at which the interface document already has
 the component engine take block 0x15 (Requests that meet, Registers), and
 it lies on ``core_clk`` ahead of the run FIFO, so the grade cannot move it.
 
-Today's RTL samples the block later, when the controller takes the page
-start entry from the run FIFO, which can be a run FIFO backlog and a
-page-end walk after that point. A register write in between reaches the
-page at grade 8 today, and the interface document gives it to the next
-page. At grade 7 the backlog takes longer, so the two moments would drift
-further apart. The plan therefore moves the sampling to the extractor at
-both grades, and both then follow the interface document. Every other
-parameter of a page is already taken on ``core_clk`` ahead of the engine.
+The grade 8 release sampled the block later, when the controller took the
+page start entry from the run FIFO, which can be a run FIFO backlog and a
+page-end walk after that point. A register write in between reached the
+page, where the interface document gives it to the next page. The engine
+now samples at the extractor at both grades, so both follow the interface
+document. Every other parameter of a page is already taken on ``core_clk``
+ahead of the engine.
 
-The two output queues become crossing FIFOs of the same depth, so the stall
+The two output queues are crossing FIFOs of the same depth
+(``component_cross_queue``), so the stall
 conditions of the merge loop keep their thresholds. They read the write
 side's count, which lags the band's pops by the pointer synchronizer and is
 never too low. ``async_fifo`` reads a word into an output register and
 moves its read pointer then, before the band has taken the word, so its
 write side can see an empty FIFO while the last entry still waits for the
 band. The two output FIFOs therefore leave out that register and show their
-head straight from their distributed RAM, as today's queues do. The read
+head straight from their distributed RAM, as the grade 8 queues did. The read
 pointer then moves only when the band takes an entry, and it is the pointer
 that goes back to the write side.
 
-Today the release line moves only while the record queue is empty, so that
+The release line moves only while the record queue is empty, so that
 the band has every record before it may hand a line to the layer builder,
 and page done leaves the engine only after both queues are empty. With
 read pointers that count only taken entries, these orders hold across the
@@ -400,14 +404,29 @@ code intake (a refresh or a full write FIFO is enough). The band already takes t
 code lines and the release line, so run codes that arrive after a release
 do no harm.
 
-At an abort the engine today clears both queues at once. The read side of a
-crossing FIFO cannot be cleared from the write side, so at grade 7 the
-engine stops writing and waits until the band has taken what is queued, at
-most 16 entries of each. Those codes and records belong to lines that the
-band has not yet handed to the layer builder, and the band must drop them
-with the rest of the aborted page. The wait ends only if the band never
-holds its intake waiting for the engine. Both points have to be shown in
-the engine and band testbench.
+At an abort the grade 8 engine cleared both queues at once. The read side
+of a crossing FIFO cannot be cleared from the write side, so the engine
+stops writing and waits in ``ST_ABORT`` until the band has taken what is
+queued, at most 16 entries of each, and only then sends its abort. Those
+codes and records belong to lines that the band has not yet handed to the
+layer builder, and the band drops them with the rest of the aborted page.
+The wait ends only if the band never holds its intake waiting for the
+engine, and the band's code intake depends only on its SDRAM side. The
+engine testbench holds the code intake for 100 ns at every page end, page
+done and abort (cases with ``holdoff``), and the wait ends in each. The band
+testbench has not been run against the new engine.
+
+An overrun is found on the write side of the run FIFO, which reports room
+only while two places are free. The entry that finds no room is dropped
+with the rest of its page, and an abort entry with the overrun mark and
+error 11 takes the spare place. The controller ends the page when that
+entry reaches the head of the FIFO, after the work queued ahead of it, so
+no signal of the overrun crosses other than through the FIFO. On the chain
+page of the ``overrun`` case the abort comes 1.5 million loop cycles later,
+after the line of bridges. A page start that finds the FIFO still full is
+owed: its page is dropped, and a page start and an overrun abort are
+written for it once there are places, so the controller still counts every
+page. Up to four owed pages are kept, and a fifth stops the simulation.
 
 The vote's decisions reach ``core_clk`` in one way only. The vote writes
 each decision, keep bit included, into the pool's union table on port A.
@@ -418,27 +437,46 @@ walk and the verdict tables are both on ``core_clk``, so the union table
 entries (rows 33 and 34 below) are the only path that carries a verdict
 between the clocks.
 
-These entries need an argument in place of the bypass. Today port B takes a
-port A write of the same cycle through a bypass in logic. With two clocks a
-block RAM gives no defined data when both ports meet one address, so the
-design must keep them apart:
+These entries need an argument in place of the bypass. At grade 8 port B
+took a port A write of the same cycle through a bypass in logic. With two
+clocks a block RAM gives no defined data when both ports meet one address,
+so the design keeps them apart, and the bypass is gone:
 
 - The layer builder looks up only tickets of released lines. Every
   component on such a line is decided before the release is set, and no
-  entry on the way from its ticket to its root is written again until the
-  ticket is returned, which waits for the reader to pass its decision line.
-  The release handshake starts only once the union write queue is empty, as
-  page done already waits today, so each decision of a released line is in
-  the block RAM. The release reaches ``core_clk`` at least two ``core_clk``
+  entry on the way from its ticket to its root is written again while the
+  reader may still name it. The release handshake starts only once the
+  union write queue is empty, so each decision of a released line is in the
+  block RAM, and the release reaches ``core_clk`` at least two ``core_clk``
   cycles after the last write.
+- The return engine's second pass rewrites joined entries of a chain whose
+  ticket is still out (design review finding G8). It does so only while the
+  chain's root is open, when no line that names the chain is released yet,
+  or once the pool's read line has passed the root's decision line, when no
+  line that names it is read any more. Otherwise it leaves the chain as it
+  is and walks it again at the next line. The read lines reach the engine
+  through a handshake and are a few cycles old, which only holds the
+  rewrite back longer.
 - The page-end walk starts on a toggle that the controller sends after its
   union write queue is empty, and the pool is not written again before the
   walk's done toggle comes back.
 
-A simulation assertion in the union table must fail when a port B read falls
-within two ``core_clk`` cycles of a port A write to the same entry, so that
-every test checks this. The read lines that the return engine compares reach
-it late, which only makes it wait longer before a return.
+A simulation assertion in the union table fails when a port B read whose
+data is used falls within two ``core_clk`` cycles of a port A write to the
+same entry, in either order, so every test checks this. The probe case,
+which looks up each entry as port A writes it, trips it on purpose
+(``union_read_meets_write`` in the engine's list of broken copies).
+
+The G8 page of the engine testbench (case ``g8``) builds the review's
+example. A bar takes ticket 0 and is decided at line 1,000, and three
+strokes take tickets 1 to 3, are joined on lines 2,113 and 2,114 (1 to 2,
+2 to 3) and close at line 2,120. The layer builder lags 40 lines, so it
+reads line 2,100 while the engine starts line 2,152, where ticket 0 returns
+and the return engine walks ticket 1 through ticket 2 to its root. Ticket 1
+is looked up back to back during lines 2,150 to 2,157, with gaps from 0 to
+8 cycles, and once more exactly when a shortening starts. With the rule
+above the page matches the model and the assertion stays quiet. The broken
+copy ``no_g8_gate``, which shortens regardless, trips the assertion.
 
 Resets
 ~~~~~~
@@ -446,37 +484,63 @@ Resets
 ``loop_clk`` has no reset of its own. Each side's engine has its own reset
 (the core reset or that side's soft reset), so there is one reset crossing a
 side. It is asserted in both domains at once and released by two flops of
-each clock. The crossing FIFOs hold both ports not ready until both sides
-are out of reset, as every crossing FIFO does today. A reset of one domain
-alone therefore does exactly what a core or soft reset does now. The loss
-of the core PLL's lock stops both clocks together.
+each clock (``sync_reset`` on each side of ``component_engine``). The
+crossing FIFOs hold both ports not ready until both sides are out of
+reset, as ``async_fifo`` does: each side is held by the AND of the two
+resets, released through two flops of its own clock, and runs only once a
+two-flop copy of the other side's reset shows it running. The toggles and
+handshakes are reset on both sides by the same engine reset, so they start
+equal. A reset of one domain alone therefore does what a core or soft reset
+did at grade 8. The loss of the core PLL's lock stops both clocks together.
+The top-level tests ``pages`` and ``soft_reset`` pass on commit 6f9c9c6
+with ``loop_clk`` still tied to ``core_clk``; no test has yet run the
+whole design on two clocks.
 
 Crossing table
 ~~~~~~~~~~~~~~
 
-These rows join the crossing table of the interface document, after its
-row 25:
+These are the crossings that the engine has on commit 6f9c9c6, numbered on
+from row 25 of the interface document's crossing table. Each has one
+structure, and every structure is inside ``component_engine``.
 
-=== ============================ ================ ====================== ====================
-#   Signals                      From, to         Structure              Bound
-=== ============================ ================ ====================== ====================
-26  front run entries and voting core, loop       async FIFO,            1 core period
-    settings                                      1,024 x 124
-27  front run codes              loop, core       async FIFO, 16 x 33    1 core period
-28  front records                loop, core       async FIFO, 16 x 257   1 core period
-29  front release line, page     loop, core       handshake              1 core period
-    done, engine abort
-30  front band abort, read lines core, loop       handshake              1 core period
-31  front walk request           loop, core       toggle, two-flop       1 core period
-32  front walk done              core, loop       toggle, two-flop       1 core period
-33  front union table entries,   loop, core       block RAM, one port    no path
-    with the keep bits                            on each clock
-34  back, as rows 26 to 33       as 26 to 33      as 26 to 33            as 26 to 33
-35  front engine reset           core, loop       async assert, two-flop 1 core period
-                                                  release
-36  back engine reset            core, loop       async assert, two-flop 1 core period
-                                                  release
-=== ============================ ================ ====================== ====================
+=== =============================== ========== ================================ =============
+#   Signals                         From, to   Structure                        Bound
+=== =============================== ========== ================================ =============
+26  front run entries, page start   core, loop run FIFO, 1,024 x 126 in 7 block 1 core period
+    with voting block and page                 RAMs, Gray pointers through two
+    refusal, overrun abort                     flops each way
+27  front run codes with page       loop, core FIFO, 16 x 33 in distributed     1 core period
+    parity                                     RAM read without a register,
+                                               Gray pointers through two flops
+28  front records with page parity  loop, core FIFO, 16 x 257, as row 27        1 core period
+29  front release line and page     loop, core handshake: request toggle        1 core period
+    parity, page done with page                through two flops, data held
+    counters and peak runs in the              until the answer toggle comes
+    hold, engine abort with code               back through two flops
+30  front band abort with page      core, loop handshake, as row 29             1 core period
+    parity, read lines
+31  front page start with page tag  loop, core toggle with held data, answered, 1 core period
+                                               two flops each way
+32  front walk request with pool,   loop, core toggle with held data, two flops 1 core period
+    page and the pool's counters
+33  front walk done                 core, loop toggle, two flops                1 core period
+34  front union table entries with  loop, core block RAM, port A on loop_clk,   no path
+    the keep bits                              port B on core_clk, collision
+                                               assertion in simulation
+35  back, as rows 26 to 34          as 26 to   as 26 to 34                      as 26 to 34
+                                    34
+36  front engine reset              core, loop asserted at once, released by    1 core period
+                                               two flops of each clock
+37  back engine reset               core, loop as row 36                        1 core period
+=== =============================== ========== ================================ =============
+
+The band's ``page_refused`` needs no row of its own. The extractor reads it
+on ``core_clk`` at the page start beat, where the band reads it too, and the
+result rides in the page start entry (row 26). The page counters and the
+hold's peak are read by the band only while ``page_done_valid`` is set, and
+the engine keeps them still from the request until the answer, so they are
+held data of row 29. Row 31 is the fix of design review finding G9, and the
+overrun abort in row 26 that of G10.
 
 Every row between the two clocks is bounded at one core period (11.11 ns),
 the shorter of the two. A Gray pointer is safe only while the skew of its
@@ -492,43 +556,30 @@ with a ``core_clk`` to ``loop_clk`` path of 12.0 ns must fail.
 Cost
 ~~~~
 
-The rule is that no unit grows by more than a tenth. The engine now takes
-7,864 LUT4 and 46 block RAMs (Yosys ``synth_ecp5`` alone, cff7fb6), so it
-may reach 8,650 LUT4 and 50 block RAMs. The queue and FIFO rows below are
-Yosys figures of today's modules and of the project's ``async_fifo`` at the
-same sizes, synthesized alone. Today's queues take 32 LUT4 each and the
-asynchronous FIFOs 59 and 58. The other rows are estimates.
+The rule is that no unit grows by more than a tenth. Synthesized alone
+(``flow/unit_synth.tcl``), the engine of commit 6f9c9c6 compares with the
+unit baseline of runs/unit-baseline (commit 278ff0b) as follows:
 
-========================================= ========= ========== =========
-Item                                      LUT4      Flip-flops Block RAM
-========================================= ========= ========== =========
-engine today                              7,864     8,500      46
-code queue to async FIFO, 16 x 33         +27       +54        0
-record queue to async FIFO, 16 x 257      +26       +54        0
-run FIFO with Gray pointers, 6 bits wider +110      +163       0
-handshakes, toggles and their registers   about 50  about 330  0
-union table port B bypass removed         about -20 0          0
-total                                     8,057     9,101      46
-growth                                    2.5%      7.1%       0
-========================================= ========= ========== =========
+========================= ========= ========= ======
+Cell                      278ff0b   6f9c9c6   Growth
+========================= ========= ========= ======
+LUT4                      7,936     8,184     3.1%
+CCU2C                     1,037     1,055     1.7%
+flip-flops                8,553     8,644     1.1%
+DP16KD                    46        46        0
+MULT18X18D                9         9         0
+DPR16X4                   204       204       0
+========================= ========= ========= ======
 
-The run FIFO row takes the whole pointer logic of a 1,024 x 124
-``async_fifo`` (107 LUT4 and 139 flip-flops, 7 block RAMs) as its bound,
-since the head ring of today's FIFO stays, and its four entries grow by
-6 bits each (24 flip-flops). The queues keep their distributed RAM (9 and 65
-DPR16X4), and the carry cells grow by about 40.
-
-The FIFO rows leave out the output registers (33 and 257 flip-flops) that
-``async_fifo`` puts behind its distributed RAM, for the ordering reason
-above. With them the total would be 9,391 (10.5%). Flip-flops are not among
-the measures of the specification's unit table, but the engine has more of
-them than LUT4, and an ECP5 slice holds two of each, so its slice count
-follows the flip-flops. We keep them inside a tenth as well. Whether the
-band's read of the distributed RAM meets ``core_clk``, and the totals
-themselves, must be measured by synthesizing the engine after the change.
-The color unit and the window engine grow by the few LUT4 of their flush
-pacing. LUT4 and block
-RAM stay well inside the rule.
+The plan had estimated 2.5% in LUT4 and 7.1% in flip-flops. The
+flip-flops grew less because the page counters and the hold's peak cross
+as held data of the page done handshake instead of through capture
+registers, the output FIFOs have no output registers, and the queue counts
+of the grade 8 engine are gone. Flip-flops are not among the measures of
+the specification's unit table, but an ECP5 slice holds two LUT4 and two
+flip-flops, so the engine's slice count follows them, and we keep them
+inside a tenth as well. The color unit and the window engine will grow by
+the few LUT4 of their flush pacing.
 
 What stays bit-exact
 ~~~~~~~~~~~~~~~~~~~~
@@ -536,11 +587,13 @@ What stays bit-exact
 Every decision of the engine depends only on the page and the registers,
 never on when an operation runs, so the codes, records and counters of
 every page that ends normally stay those of the model. The clock changes
-only when things happen. As today, timing decides only where an errored
-page stops. An overrun (error 11) or a late reader (error 4) can come at
-another line than at 90 MHz, and the testbench accepts an errored page as a
-prefix of the model's packets followed by the error. The voting settings
-are taken at the same point at both grades.
+only when things happen. As at grade 8, timing decides only where an
+errored page stops. An overrun (error 11) or a late reader (error 4) can
+come at another line than at 90 MHz, and the testbench accepts an errored
+page as a prefix of the model's packets followed by the error. The voting
+settings are taken at the same point at both grades. Every case of the
+engine testbench that passed on one clock matches the model on two clocks
+at a drifting ratio (commit 6f9c9c6).
 
 One set of pages still differs. A page whose lines need between 10,206 and
 11,664 engine cycles for long enough ends with error 11 at grade 7 and comes
@@ -549,37 +602,59 @@ out whole at grade 8 (Page end and long lines).
 Tests
 ~~~~~
 
-None of these tests exists yet. Each must be written with the change it
-covers:
+The engine testbench (``tb/unit/component_engine``) runs every case with
+two clocks by default. ``core_clk`` has a period of 11,111 ps and
+``loop_clk`` one of 12,703 ps, so their phase slips by 7 ps a loop cycle
+through every value. ``clocks=exact`` puts both on a grid of 1,587 ps, at 7
+and 8 periods, so their rising edges meet every 88,872 ps, and
+``clocks=same`` ties ``loop_clk`` to ``core_clk``. The cases added for the
+crossings are these (commit 6f9c9c6 unless a later run is named in the
+engine document):
+
+============================ ====================================================
+Case                         Shows
+============================ ====================================================
+``checker``,                 the checkerboard at 7,714 loop cycles a line
+``checker_exact``,           (design review finding R10), run FIFO peak 627 on
+``checker_same``             two clocks and 544 on one, no error 11, and in
+                             ``checker_exact`` the code intake held off at the
+                             page end and page done
+``wide``, ``wide_same``      48 lines of 2,100 runs fed one a line period, peak
+                             509 and 441, no error 11
+``overrun_next``,            the chain page overruns, ends with error 11, and the
+``overrun_exact``            next page comes out whole, at the drifting and the
+                             exact ratio (design review finding G10), the first
+                             with the code intake held off at the abort
+``g8``                       the page of design review finding G8 with ticket 1
+                             looked up across the return engine's walk, equal to
+                             the model with the union table assertion on, and
+                             tripping it without the gate (``no_g8_gate``)
+``probe``                    lookups that meet port A writes trip the assertion
+                             (``union_read_meets_write``)
+============================ ====================================================
+
+``checker_same`` and ``wide_same`` are extra cases, run by name or with
+``--all``, to keep ``make unit-engine`` near its old length. These are still
+missing:
 
 ===================================== ===================================================
 Test                                  Must show
 ===================================== ===================================================
-engine testbench, two clocks          the checkerboard's cycles a line on ``loop_clk``
-                                      (design review finding R10) and its run FIFO peak,
-                                      with a drifting ratio and with the exact 8 to 7
-                                      ratio and coincident edges, on the checkerboard and
-                                      on a page with resets
-engine testbench, page ends           pages ending in lines of 2,100 runs and of the
-                                      checkerboard, fed at the paced flush rate, end
-                                      without error 11 at both clock rates
 engine testbench, comb                a comb of 11,000 cycles a line, to measure where
                                       grade 7 overruns
-engine and band testbench             code intake held off for 100 ns at every page end
-                                      and at an abort: page-end record, written code
-                                      lines and slot contents equal to the model, and the
-                                      abort's wait ends
+band testbench, code intake held      the page-end record, the written code lines and the
+                                      slot contents equal to the model
 top-level, voting block writes        a write of block 0x15 a few cycles before and
                                       after the page start beat passes the extractor,
                                       on both grades, each page equal to the model run
                                       with the settings the interface document gives it
 top-level, sheets four line periods   the paced flush ends before the next sheet, and
 apart                                 checker_end passes on both grades
+top-level, six pages on two clocks    design review finding G9, every page equal to the
+                                      model
 crossing check test                   a ``core_clk`` to ``loop_clk`` path of 12.0 ns fails,
                                       and the routed netlist has no path between the two
-                                      clocks outside rows 26 to 36
-engine synthesis                      LUT4, flip-flops and block RAM within a tenth of the
-                                      figures above
+                                      clocks outside rows 26 to 37
 ===================================== ===================================================
 
 Open points
@@ -607,8 +682,12 @@ Open points
 - The SDRAM read window at grade 7 is derived in the I/O budget document
   but not simulated.
 - The argument that port B never meets a port A write of the same entry is
-  reasoned, not model-checked, and the merge model does not cover the
-  crossing.
+  reasoned and checked by the union table assertion in every engine test,
+  not model-checked, and the merge model does not cover the crossing.
+- The fixes of design review findings G8 to G10 are built in the engine and
+  covered by its testbench as listed under Tests. G9 also needs the
+  top-level run of six pages on two clocks, which does not exist yet. G11
+  (bounded finds) is not built.
 - The plan was reviewed from the requirements and the plan alone
   (design review, Review of the grade 7 plan). The fixes of its seven
   findings are written in above, but none is built or measured.

@@ -133,11 +133,13 @@ they were added, and netlist_smoke. The full-length run is in
 tests/cases/top/full.txt.
 
 Unit testbenches match the model bit for bit: the color unit and window
-engine (five register cases), the component engine (twenty cases, among them
+engine (five register cases), the component engine (twenty-six cases on
+two clocks at a drifting ratio, two of them at exactly 8 to 7, among them
 the checkerboard, a rule taller than 1,024 lines, ticket exhaustion, a find
 chain measured line by line, pages that must end with error 11 or error 4,
-records held back by the band, the patterns of the merge model's
-counterexamples and a chain of 4,088 joined tickets, with fourteen broken
+each error 11 case followed by a whole page, records held back by the band,
+the patterns of the merge model's counterexamples, a chain of 4,088 joined
+tickets and the page of design review finding G8, with fifteen broken
 copies of the engine that must each fail), the band buffer with the layer
 builder (fourteen cases with stalls, several pages, a saturated SDRAM and
 engine aborts in mid code line, four broken copies), a random-command test of the SDRAM controller on 20 seeds
@@ -209,7 +211,10 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. Grade 7 is planned but not built. Unchanged, the whole design of cff7fb6
+1. Grade 7 is built only in part. The component engine runs its line work
+   on loop_clk with its crossings inside (doc/grade7.rst, The component
+   engine on its own clock), but the top level still ties loop_clk to
+   core_clk, and the other units' changes are not made. Unchanged, the whole design of cff7fb6
    reaches core_clk 84.1 and 80.0 MHz against 90 at grade 7 on seeds 1 and
    2, with sdram_clk at 137.7 and 136.8 MHz, and no unit reaches its
    out-of-context target (runs/ooc-grade7). The plan (doc/grade7.rst) gives
@@ -218,7 +223,7 @@ Each item says what is missing or weak and why. Figures name their run.
    grade 7 plan) are fixed in the plan only, except part of G1: a
    page whose lines need 10,206 to 11,664 engine cycles ends with error 11
    at grade 7 and comes out whole at grade 8, because the finds are not
-   bounded. None of the plan's tests exists yet.
+   bounded. Of the plan's tests only the engine testbench's exist.
 2. core_clk has a margin of 4 to 7%: 95.8, 93.9, 95.0 and 96.1 MHz against
    90 in the second release run (runs/release-1.0-second), 91.5 MHz on the
    committed seed of the first, and seed 3 of the eighth run missed at 89.4
@@ -499,3 +504,33 @@ Each item says what is missing or weak and why. Figures name their run.
 36. All four held-out sets have now been scored, so a further retune needs
     new held-out pages. Page bytes were checked only with numpy 2.4.6 and
     Pillow 13.0.0, which tools/requirements.txt pins.
+
+**Grade 7 component engine**
+
+37. An overrun reaches the controller only when its abort entry reaches the
+    head of the run FIFO, after the work queued ahead of it. On the chain
+    page of the engine's overrun case that is 1.5 million loop cycles later,
+    and codes of the doomed page keep leaving meanwhile (all of them a
+    prefix of the model's). Up to four pages that start while the FIFO is
+    still full are owed, and each ends with error 11. A fifth would be lost
+    with its page, which only a simulation assertion reports.
+38. The engine waits at an abort until the band has taken its queued codes
+    and records. Only the engine testbench shows that wait ending (code
+    intake held for 100 ns at page ends and aborts). The band testbench was
+    not run against the two-clock engine, and no top-level test runs two
+    clocks yet, design review finding G9's six-page test among them.
+39. Out of context at grade 7 (runs/ooc-grade7-engine, aed3302) loop_clk
+    reaches 105.6, 104.2 and 103.6 MHz against 105 and core_clk 123.4 to
+    123.6 against 120. Seeds 2 and 3 end in the merge loop's S1. Seed 1
+    ends in a path through the overrun abort into the voting block's sample
+    enables, whose fix is identified and not made.
+40. With the G8 rule the return engine leaves a chain as it is while the
+    reader has not passed its decided root, and walks it again at each line
+    until then. No case measures the cost on a page with long chains and a
+    lagging reader.
+41. The engine's unit stage (make unit-engine) is longer on two clocks: the
+    default cases took 15 min 9 s on 6f9c9c6 with the machine lightly
+    loaded, against 17 to 19 minutes for both halves of the stage before,
+    and the broken copies about 10 minutes more. Cases tied to one clock
+    (checker_same, wide_same, comb_same) run only by name or with --all.
+
