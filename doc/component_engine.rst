@@ -672,6 +672,16 @@ ladder      ladder, 61 dots in 67 blocks,     1,012  22,692       34          eq
 chained     ladder, 20 dots in 67 blocks      2,400  2,635        42          equal
 =========== ================================= ====== ============ =========== ==========
 
+On two clocks at a drifting ratio (commit aed3302, ``make unit-engine``)
+every case of the table matches the model again. The worst work is counted
+in ``loop_clk`` cycles and changes only where the run FIFO's backlog moves
+the lines that reach the loop back to back: specks 2,068, absorbed 61,845
+and reloaded 61,442 (the hold's wait), and the run FIFO peaks change with
+the slower clock: dots 76, checkerboard 627, tickets 155, returns 156,
+specks 58, absorbed 433, reloaded 347, chained 38 and ladder 33. The other
+rows keep their figures. The cases added with the crossings are in the
+Grade 7 document (Tests).
+
 The checkerboard needs 7,714 cycles on its worst line, 66% of the 11,664
 available, and leaves the run FIFO at 547 of 1,024 entries. The chain case
 feeds each line only when the engine has finished the last (``drain``), so

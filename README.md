@@ -134,7 +134,7 @@ tests/cases/top/full.txt.
 
 Unit testbenches match the model bit for bit: the color unit and window
 engine (five register cases), the component engine (twenty-six cases on
-two clocks at a drifting ratio, two of them at exactly 8 to 7, among them
+two clocks at a drifting ratio, three of them at exactly 8 to 7, among them
 the checkerboard, a rule taller than 1,024 lines, ticket exhaustion, a find
 chain measured line by line, pages that must end with error 11 or error 4,
 each error 11 case followed by a whole page, records held back by the band,
@@ -528,9 +528,12 @@ Each item says what is missing or weak and why. Figures name their run.
     reader has not passed its decided root, and walks it again at each line
     until then. No case measures the cost on a page with long chains and a
     lagging reader.
-41. The engine's unit stage (make unit-engine) is longer on two clocks: the
-    default cases took 15 min 9 s on 6f9c9c6 with the machine lightly
-    loaded, against 17 to 19 minutes for both halves of the stage before,
-    and the broken copies about 10 minutes more. Cases tied to one clock
-    (checker_same, wide_same, comb_same) run only by name or with --all.
+41. The engine's unit stage (make unit-engine) is longer on two clocks,
+    against 17 to 19 minutes for both halves before. Its default cases took
+    15 min 9 s on 6f9c9c6 with the machine lightly loaded (19 cases), and
+    29 min 48 s (25 min of CPU) on aed3302 (26 cases) beside other heavy
+    work, and the fifteen broken copies 14 min 5 s. The cases added
+    for the crossings take about 4 minutes of that, the rest is the second
+    clock. Cases tied to one clock (checker_same, wide_same, comb_same) run
+    only by name or with --all. The stage was not timed on an idle machine.
 
