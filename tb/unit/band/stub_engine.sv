@@ -450,6 +450,8 @@ module stub_engine
   // page-end walk, its verdict table
   ticket_pools pools (
     .clk, .rst_n,
+    .lookup_clk    (clk),
+    .lookup_rst_n  (rst_n),
     .clear         (1'b0),
     .page_start    (pools_start),
     .page_end      (pools_end),
