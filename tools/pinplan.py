@@ -116,8 +116,8 @@ PORTS = (
         Port("ft_reset_n", "out", 1, "LVCMOS33", "bridge"),
         Port("ft_wakeup_n", "inout", 1, "LVCMOS33", "bridge"),
         Port("ft_gpio", "inout", 2, "LVCMOS33", "bridge"),
-        Port("flash_cs_n", "out", 1, "LVCMOS33", "flash", {}),
-        Port("flash_mosi", "out", 1, "LVCMOS33", "flash", {}),
+        Port("flash_cs_n", "out", 1, "LVCMOS33", "flash"),
+        Port("flash_mosi", "out", 1, "LVCMOS33", "flash"),
         Port("flash_miso", "in", 1, "LVCMOS33", "flash"),
         Port("flash_wp_n", "out", 1, "LVCMOS33", "flash", {}),
         Port("flash_hold_n", "out", 1, "LVCMOS33", "flash", {}),
@@ -338,11 +338,17 @@ def write_lpf(placement):
         ("USB FIFO bridge", [p.name for p in PORTS if p.interface == "bridge"], ["ft_clk"]),
         ("Flash and reboot", [p.name for p in PORTS if p.interface == "flash"], []),
     ]
+    notes = {
+        "Flash and reboot": [
+            "# nextpnr reads no I/O timing preference, so the flash pins have none here. Their",
+            "# logic is timed on ft_clk, and the pin timing is worked out in the I/O budget.",
+        ],
+    }
     frequency = {name: (kind, value) for kind, name, value in FREQUENCIES}
     ports = {port.name: port for port in PORTS}
     width = max(len(bit) for bit in PORT_BY_BIT) + 2
     for title, names, clocks in sections:
-        lines += ["", f"# {title}"]
+        lines += ["", f"# {title}"] + notes.get(title, [])
         for clock in clocks:
             kind, value = frequency[clock]
             lines.append(f'FREQUENCY {kind} "{clock}" {value:g} MHz;')

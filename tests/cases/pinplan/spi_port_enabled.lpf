@@ -203,8 +203,8 @@ LOCATE COMP "ft_gpio[0]"         SITE "W1";   IOBUF PORT "ft_gpio[0]"         IO
 LOCATE COMP "ft_gpio[1]"         SITE "W3";   IOBUF PORT "ft_gpio[1]"         IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 
 # Flash and reboot
-LOCATE COMP "flash_cs_n"         SITE "AB2";  IOBUF PORT "flash_cs_n"         IO_TYPE=LVCMOS33;
-LOCATE COMP "flash_mosi"         SITE "AE2";  IOBUF PORT "flash_mosi"         IO_TYPE=LVCMOS33;
+LOCATE COMP "flash_cs_n"         SITE "AB2";  IOBUF PORT "flash_cs_n"         IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
+LOCATE COMP "flash_mosi"         SITE "AE2";  IOBUF PORT "flash_mosi"         IO_TYPE=LVCMOS33 SLEWRATE=FAST DRIVE=8;
 LOCATE COMP "flash_miso"         SITE "AD2";  IOBUF PORT "flash_miso"         IO_TYPE=LVCMOS33;
 LOCATE COMP "flash_wp_n"         SITE "AF2";  IOBUF PORT "flash_wp_n"         IO_TYPE=LVCMOS33;
 LOCATE COMP "flash_hold_n"       SITE "AE1";  IOBUF PORT "flash_hold_n"       IO_TYPE=LVCMOS33;
