@@ -1,28 +1,30 @@
 I/O timing budgets
 ==================
 
-Two external interfaces are budgeted here: each side's SDR SDRAM at 133.33 MHz (7.5 ns) and the USB FIFO bridge at 100 MHz (10 ns). Both are built from registers in the I/O cells, so their pin timing is fixed by the silicon and not by placement. The LPF cannot give nextpnr input or output delays, so nextpnr never checks these paths, and the margins below are worked out by hand.
+Three external interfaces are budgeted here: each side's SDR SDRAM at 133.33 MHz (7.5 ns), the USB FIFO bridge at 100 MHz (10 ns) and the SPI flash at 25 MHz. The SDRAMs and the bridge are built from registers in the I/O cells, so their pin timing is fixed by the silicon and not by placement. The flash runs from fabric flops, and its slow clock leaves room for the routing. The LPF cannot give nextpnr input or output delays, so nextpnr never checks these paths, and the margins below are worked out by hand.
 
 A margin is what is left after the setup or hold requirement is met, and it must not be negative. Times are in ns. Where a delay has a range, setup is checked with its largest value and hold with its smallest.
 
 Figures
 -------
 
-The ECP5 I/O cell delays come from the Project Trellis timing database that is installed with nextpnr, in its ECP5 cell tables for speed grades 8 and 7. The tables were extracted from the SDF timing written by the vendor's tools, and nextpnr's ECP5 chip database is built from them, so these are the tools' own figures and not assumptions. Each entry gives a minimum, typical and maximum value in ps, and we use the minimum and the maximum. The tables have one LVCMOS33 entry whatever the drive and slew rate, and the LPF sets every SDRAM and bridge output to LVCMOS33 with fast slew and 8 mA.
+The ECP5 I/O cell delays come from the Project Trellis timing database that is installed with nextpnr, in its ECP5 cell tables for speed grades 8 and 7. The tables were extracted from the SDF timing written by the vendor's tools, and nextpnr's ECP5 chip database is built from them, so these are the tools' own figures and not assumptions. Each entry gives a minimum, typical and maximum value in ps, and we use the minimum and the maximum. The tables have one LVCMOS33 entry whatever the drive and slew rate, and the LPF sets every SDRAM and bridge output, and the flash select and data output, to LVCMOS33 with fast slew and 8 mA.
 
 =======================================  ===============================  ==============  ==============
 Figure                                   Database entry                   Grade 8         Grade 7
 =======================================  ===============================  ==============  ==============
 Output DDR cell, clock to output         IOLOGIC ODDRX1F, CLK to IOLDO    0.739 to 0.743  0.861 to 0.865
+Output register, clock to output         IOLOGIC OREG, CLK to IOLDO       1.018           1.109
 LVCMOS33 output buffer                   PIO LVCMOS33, PADDO to PAD       1.819 to 2.193  1.903 to 2.433
 LVCMOS33 output enable                   PIO LVCMOS33, PADDT to PAD       2.113 to 2.542  2.158 to 2.783
 LVCMOS33 input buffer                    PIO LVCMOS33, PAD to PADDI       0.921 to 0.970  0.956 to 1.055
 Input DDR cell, setup and hold of D      IOLOGIC IDDRX1F, DI against CLK  0.305, 0.197    0.353, 0.215
 Tristate register, clock to output       IOLOGIC TSREG, CLK to IOLTO      0.763           0.898
 Fabric flop, clock to output             SLOGICB, CLK to Q0 and Q1        0.328 to 0.395  0.378 to 0.460
+Fabric flop or LUT RAM, hold of data     SLOGICB M and DI, SDPRAME DI     0.232           0.269
 =======================================  ===============================  ==============  ==============
 
-The database has no clock network delays, no delay for the short wires between the I/O logic and its buffer, and no figures for DELAYG. Routed delays in the fabric come from nextpnr's own routed designs (see the enables below). Everything else is assumed.
+The database has no clock network delays, no delay for the short wires between the I/O logic and its buffer, and no figures for DELAYG or USRMCLK. Routed delays in the fabric come from nextpnr's own routed designs (see the enables below). Everything else is assumed.
 
 ===========================================================  ============  ============
 Assumed figure                                               Grade 8       Grade 7
@@ -198,7 +200,7 @@ Since nothing but the forwarded clock pin is clocked by ``sdram_clk_shift``, no 
 USB FIFO bridge
 ---------------
 
-``ft_clk`` comes from the bridge on PCLKT6_1 and drives the primary clock network without a PLL, because all four PLLs are in use. Every input passes an input delay cell (DELAYG in SCLK_ZEROHOLD mode) into an input DDR cell (IDDRX1F, rising-edge half only), and every output leaves from an output DDR cell (ODDRX1F with both inputs tied together), all on the rising edge of ``ft_clk``. The data bus and byte enables share one output enable, ``release_bus``, which is a fabric flop, for the reason given for the SDRAM enable. The figures that apply are the pin to pin figures of a primary clock pin, because the clock network delay is not in the timing database.
+``ft_clk`` comes from the bridge on PCLKT6_1 and drives the primary clock network without a PLL, because all four PLLs are in use. Every input passes an input delay cell (DELAYG in SCLK_ZEROHOLD mode) into an input DDR cell (IDDRX1F, rising-edge half only), all on the rising edge of ``ft_clk``. The data bus and byte enables leave from output DDR cells (ODDRX1F with both inputs tied together), and the three strobes ``ft_wr_n``, ``ft_rd_n`` and ``ft_oe_n`` from output registers with a preset (OFS1P3BX, which nextpnr packs into the I/O logic as OREG). The data bus and byte enables share one output enable, ``release_bus``, which is a fabric flop, for the reason given for the SDRAM enable. The figures that apply are the pin to pin figures of a primary clock pin, because the clock network delay is not in the timing database.
 
 Inputs
 ~~~~~~
@@ -216,10 +218,12 @@ Falling edge at 5.00, no delay, grade 8       0.0    2.7    −2.35          \
 
 The primary clock reaches the input registers late, which is the 2.7 of hold, and the bridge's data changes 0.80 after the edge, so the plain input register fails hold. The falling edge does not help, because it lies 2.20 before the word becomes valid. The RTL captures on the rising edge behind DELAYG, which trades the hold requirement for 1.2 of setup.
 
+Every figure of this table is assumed. A pin to pin setup or hold is the data path (input buffer, DELAYG and the IDDRX1F setup or hold) against the clock path (the clock pin's input buffer and the primary clock network). The speed 7 tables give the input buffer (0.956 to 1.055) and the IDDRX1F setup and hold (0.353 and 0.215), but nothing for DELAYG or the clock network, so the two parts cannot be combined into a pin figure. The grade 7 row therefore takes the grade 6 end of the data sheet summary.
+
 Outputs
 ~~~~~~~
 
-Data launched at a rising edge of ``ft_clk`` reaches the bridge after the clock's flight from the bridge, the FPGA's clock to pad time and the data's flight back. The bridge takes it at its next clock edge. At the latest that is 0.5 + 5.4 + 0.5 = 6.40 (7.80 at the grade 7 bound). At the earliest, the clock to pad time is at least the clock pin's input buffer, the ODDRX1F and the output buffer from the database, 0.921 + 0.739 + 1.819 = 3.48 at grade 8 and 3.72 at grade 7, with nothing counted for the clock network. The earliest arrival is thus 0.2 + 3.48 + 0.2 = 3.88 (4.12 at grade 7).
+Data launched at a rising edge of ``ft_clk`` reaches the bridge after the clock's flight from the bridge, the FPGA's clock to pad time and the data's flight back. The bridge takes it at its next clock edge. At the latest that is 0.5 + 5.4 + 0.5 = 6.40 (7.80 at the grade 7 bound). At the earliest, the clock to pad time is at least the clock pin's input buffer, the ODDRX1F and the output buffer from the database, 0.921 + 0.739 + 1.819 = 3.48 at grade 8 and 0.956 + 0.861 + 1.903 = 3.72 at grade 7, with nothing counted for the clock network. The earliest arrival is thus 0.2 + 3.48 + 0.2 = 3.88 (4.12 at grade 7). The strobes leave from OREG, whose clock to output is 0.28 ns longer than that of ODDRX1F at grade 8 and 0.25 at grade 7, so their earliest arrival is later and the data bus sets the hold margin.
 
 ==========================================  =======  =============
 Margin                                      Grade 8  Grade 7 bound
@@ -228,6 +232,8 @@ Setup, 10.00 − latest arrival − 1.0 − 0.15  2.45     1.05
 Hold, earliest arrival − 0.0 − 0.15         3.73     3.97
 ==========================================  =======  =============
 
+The setup column rests on the assumed clock to pad time (5.4, and 6.8 at grade 7), and the hold column on the speed 8 and speed 7 tables.
+
 Bus enable
 ~~~~~~~~~~
 
@@ -235,19 +241,163 @@ The link turns the bus around with idle cycles. ``release_bus`` falls at the edg
 
 In the packed netlist ``release_bus`` is a TRELLIS_FF that drives the T inputs of all 36 pads directly. With a cycle of lead, the enable reaches the pads well before the first word, and the routed delay must stay below the following bound.
 
-===========================================================  =======  =============
-Term                                                         Grade 8  Grade 7 bound
-===========================================================  =======  =============
+===========================================================  =======  =======
+Term                                                         Grade 8  Grade 7
+===========================================================  =======  =======
 Earliest data change, 10.00 + ODDRX1F + PADDO to PAD min     12.56    12.76
 ``release_bus`` clock to output, max                         0.40     0.46
 PADDT to PAD, max                                            2.54     2.78
 Clock skew between the flop and the I/O cells                0.15     0.15
 Largest routed delay from ``release_bus`` to a pad           9.47     9.37
-===========================================================  =======  =============
+===========================================================  =======  =======
 
-The sixth place and route gave 0.63 to 2.84, 0.46 to 3.00, 0.78 to 2.87 and 0.79 to 3.04 on seeds 1 to 4 (runs/io-budget), which leaves at least 6.43 at grade 8. The first word therefore has the output margins above, 2.45 of setup at grade 8 and 1.05 at the grade 7 bound. The grade 7 figures use the grade 8 routed delays.
+The first three rows come from the speed 8 and speed 7 tables and the skew is assumed. The sixth place and route gave 0.63 to 2.84, 0.46 to 3.00, 0.78 to 2.87 and 0.79 to 3.04 on seeds 1 to 4 (runs/io-budget), which leaves at least 6.43 at grade 8. The first word therefore has the output margins above, 2.45 of setup at grade 8 and 1.05 at the grade 7 bound. Those routes were measured at grade 8 only. The speed 7 interconnect table is slower than the speed 8 one for most wires but not for all, so the grade 7 routes are assumed, and the largest of them could grow by 6.33 before it reached the grade 7 bound.
 
-The cost is time for the bridge to let go of the bus. ``ft_oe_n`` rises at the edge after the last read cycle of the drain, and the FPGA now drives one cycle after that edge instead of two. ``ft_oe_n`` reaches the bridge at most 5.4 + 0.5 = 5.90 after the edge (7.30 at the grade 7 bound). The FPGA's drive reaches the bridge at least 10.00 + 0.33 + 0.46 + 2.11 + 0.2 = 13.10 after it (13.20 at grade 7), with the smallest clock to output, the smallest routed delay measured, the smallest PADDT to PAD and nothing for the clock network. The bridge must therefore release its data within 7.20 of seeing ``ft_oe_n`` high, or 5.90 at the grade 7 bound. Its release time is not among our figures, so this is assumed.
+Bus release
+~~~~~~~~~~~
+
+The cost of the early enable is time for the bridge to let go of the bus. ``ft_oe_n`` rises at the edge after the last read cycle of the drain, and the FPGA now drives one cycle after that edge instead of two. The bridge sees ``ft_oe_n`` high at the latest after the assumed clock to pad time and the flight. The FPGA's drive reaches the bridge at the earliest after the edge that follows, with the smallest clock to output of ``release_bus``, the smallest routed delay measured, the smallest PADDT to PAD and the shorter flight, and with nothing counted for the clock pin and clock network. Times are from the edge at which ``ft_oe_n`` rises.
+
+==================================================================  =======  =======  ==============================
+Term                                                                Grade 8  Grade 7  Source
+==================================================================  =======  =======  ==============================
+Clock to pad of ``ft_oe_n``, max                                    5.40     6.80     assumed (data sheet summary)
+Flight to the bridge, max                                           0.50     0.50     assumed
+``ft_oe_n`` high at the bridge, latest                              5.90     7.30
+Next edge                                                           10.00    10.00
+``release_bus`` clock to output, min                                0.33     0.38     SLOGICB
+Routed delay from ``release_bus`` to a pad, min                     0.46     0.46     runs/io-budget, grade 8 routes
+PADDT to PAD, min                                                   2.11     2.16     PIO LVCMOS33
+Flight to the bridge, min                                           0.20     0.20     assumed
+FPGA drive at the bridge, earliest                                  13.10    13.20
+Time in which the bridge must release the bus after ``ft_oe_n``     7.20     5.90
+==================================================================  =======  =======  ==============================
+
+The bridge must therefore release its data within 7.20 of seeing ``ft_oe_n`` high at grade 8 and within 5.90 at grade 7. The bridge's release time is not among our figures, so whether it does so is assumed. The grade 7 figure is pessimistic in two ways. The clock to pad time is the grade 6 end of the summary, and the clock pin's input buffer (0.956 at the least in the speed 7 table) is not counted on the FPGA's side. It rests on the grade 8 routed minimum as well, which a grade 7 route of the same placement could undercut.
+
+Grade 7 figures
+~~~~~~~~~~~~~~~
+
+Every grade 7 figure of this section and its source is listed below. The speed 7 entries were read from the speed 7 cell table of the installed Trellis database, and each agrees with the value used above.
+
+=============================================  =====================  ==================================================
+Figure                                         Grade 7                Source
+=============================================  =====================  ==================================================
+LVCMOS33 input buffer, PAD to PADDI            0.956 to 1.055         speed 7 table, read
+IDDRX1F setup and hold of D                    0.353, 0.215           speed 7 table, read, not used in a margin
+ODDRX1F, CLK to IOLDO                          0.861 to 0.865         speed 7 table, read
+OREG, CLK to IOLDO                             1.109                  speed 7 table, read
+LVCMOS33 output buffer, PADDO to PAD           1.903 to 2.433         speed 7 table, read
+LVCMOS33 output enable, PADDT to PAD           2.158 to 2.783         speed 7 table, read
+Fabric flop, CLK to Q                          0.378 to 0.460         speed 7 table, read
+Input setup and hold with DELAYG               1.46, 0.0              assumed, grade 6 end of the data sheet summary
+Clock to pad from a primary clock pin, max     6.8                    assumed, grade 6 end of the data sheet summary
+DELAYG delay, primary clock network delay      none                   not in the tables, not read anywhere
+Routed delay of ``release_bus``                0.46 to 3.04           grade 8 routes (runs/io-budget), not measured at 7
+Bridge clock to output, setup, hold            1.0 to 7.0, 1.0, 0.0   assumed, FT601 class
+Bridge release time after ``ft_oe_n``          at most 5.90           assumed
+Board flight, mismatch, skew at the I/O cells  0.2 to 0.5, 0.2, 0.15  assumed
+=============================================  =====================  ==================================================
+
+SPI flash
+---------
+
+The configuration flash is the 128 Mbit W25Q-class serial NOR part of the interface document (SPI flash and field update). After configuration ``flash_spi`` drives it in SPI mode 0 from fabric flops on ``ft_clk``, four cycles a bit, so SCK runs at 25 MHz. No flash pin has an I/O register. The select and the data output go through the fabric's routing to their LVCMOS33 output buffers, SCK goes through USRMCLK to the configuration clock pin (MCLK), and MISO comes from its input buffer through routing and a few LUTs into the shift register and the read buffer (LUT RAM). All these flops share the primary clock network, so its delay cancels, and only the skew between two of them counts.
+
+Bit timing
+~~~~~~~~~~
+
+A bit takes four ``ft_clk`` cycles, counted from the edge at which the data output takes the bit.
+
+====  ========================================================================
+Edge  ``flash_spi``
+====  ========================================================================
+0     MOSI takes the next bit
+1     SCK rises, and the flash takes MOSI
+3     SCK falls, and the FPGA samples MISO
+4     MOSI takes the next bit, or at edge 5 after the last bit of a byte
+====  ========================================================================
+
+The flash drives each new MISO bit after a falling edge of SCK, and the FPGA samples it at the edge that launches the next falling edge, so MISO has four cycles from one falling edge to its sample. The select falls seven cycles before the first rising edge of SCK, rises three cycles after the last one, and stays high for at least 17 cycles between two commands. SCK is high for two cycles and low for two, or three at a byte boundary.
+
+Figures
+~~~~~~~
+
+The FPGA's figures come from the Trellis tables where the tables have them. The routed delays are those of a probe design that holds ``flash_spi``, USRMCLK and the flash pins of the LPF, placed and routed at both grades (runs/io-flash). The whole design's flash routes have not been measured.
+
+==========================================================  =================  ==============  ==============
+Term                                                        Source             Grade 8         Grade 7
+==========================================================  =================  ==============  ==============
+Fabric flop, clock to output                                SLOGICB            0.33 to 0.40    0.38 to 0.46
+Route to the select's output buffer                         probe              1.14 to 1.38    1.13 to 1.40
+Route to the data output's buffer                           probe              0.85 to 1.07    0.74 to 0.95
+Route to USRMCLK                                            probe              0.82 to 1.02    0.85 to 1.08
+LVCMOS33 output buffer, PADDO to PAD                        PIO LVCMOS33       1.82 to 2.19    1.90 to 2.43
+USRMCLK to the MCLK pin                                     assumed            1.0 to 5.0      1.0 to 5.0
+LVCMOS33 input buffer, PAD to PADDI                         PIO LVCMOS33       0.92 to 0.97    0.96 to 1.06
+MISO from its buffer to a register, with LUTs and setup     probe              1.22 to 3.94    1.11 to 4.11
+Data hold of a fabric flop or LUT RAM                       SLOGICB, SDPRAME   0.23            0.27
+Skew between two flops of ``ft_clk``                        assumed            0.30            0.30
+Duty-cycle distortion of SCK at the flash                   assumed            1.0             1.0
+Board flight of one net                                     assumed            0.2 to 0.5      0.2 to 0.5
+SCK at the flash after its launching edge                                      2.34 to 6.91    2.43 to 7.04
+MOSI at the flash after its launching edge                                     3.20 to 4.16    3.22 to 4.35
+Select at the flash after its launching edge                                   3.49 to 4.47    3.61 to 4.80
+==========================================================  =================  ==============  ==============
+
+No table or document at hand gives the delay of USRMCLK, so we give it a wide range. The skew is the figure that the hold check after place and route assumes for one global clock. The last three rows are sums of the rows above: flop, route, buffer or USRMCLK, and flight.
+
+The flash figures are assumed W25Q-class figures for a 3.3 V supply, not read in a data sheet. They are the same at both grades.
+
+==========================================================  =======
+Flash figure                                                Value
+==========================================================  =======
+SCK rate for Read Data (03h), max                           50 MHz
+SCK high or low time for Read Data (03h), min               8.0
+Select setup to the first SCK rising edge (tSLCH)           5.0
+Select hold after the last SCK rising edge (tCHSH)          5.0
+Select high between commands (tSHSL), erase and program     50.0
+MOSI setup to SCK rising (tDVCH)                            2.0
+MOSI hold after SCK rising (tCHDX)                          5.0
+MISO valid after SCK falling (tCLQV), max                   7.0
+MISO hold after SCK falling (tCLQX), min                    1.5
+==========================================================  =======
+
+Margins
+~~~~~~~
+
+Times are from the edge that launches the first event. Setup takes the late end of a range and hold the early end, and each check loses the skew.
+
+==============================  ===================================================================  =======  =======
+Check                           Margin                                                               Grade 8  Grade 7
+==============================  ===================================================================  =======  =======
+MOSI setup                      10.00 + SCK min − MOSI max − tDVCH − skew                            5.88     5.78
+MOSI hold                       30.00 + MOSI min − SCK max − tCHDX − skew                            20.99    20.89
+Select setup                    70.00 + SCK min − select max − tSLCH − skew                          62.57    62.33
+Select hold                     30.00 + select min − SCK max − tCHSH − skew                          21.28    21.27
+Select high                     170.00 − (select max − select min) − tSHSL − skew                    118.72   118.52
+MISO setup                      40.00 − SCK max − tCLQV − flight − input buffer − MISO max − skew    20.38    20.00
+MISO hold                       SCK min + tCLQX + flight + input buffer + MISO min − hold − skew     5.65     5.62
+SCK high or low time            20.00 − duty-cycle distortion − 8.0                                  11.00    11.00
+==============================  ===================================================================  =======  =======
+
+Every margin is at least 5.6 at both grades, and SCK runs at half the part's rate for Read Data, so the flash needs no change for grade 7. The two smallest margins have plenty in hand. MOSI setup shrinks one for one when the data output's route grows longer than the route to USRMCLK, so the whole design's routes could be 5.7 longer than the probe's. MISO hold would still be 4.6 with no USRMCLK delay at all. A slower USRMCLK than assumed costs the MOSI hold and the MISO setup, which leave room for about 20 more.
+
+Constraints
+~~~~~~~~~~~
+
+nextpnr-ecp5 0.11.1 acts on four statements of an LPF: LOCATE, IOBUF, FREQUENCY and SYSCONFIG. In the probe it skipped BLOCK ASYNCPATHS and Lattice's INPUT_SETUP, CLOCK_TO_OUT and MAXDELAY preferences without a warning, and its ``--sdc`` option stops at ``set_input_delay`` and ``set_max_delay`` as unsupported commands. nextpnr therefore cannot time any path to or from a flash pin, and it reports them only as unconstrained paths of ``<async>``. The LPF gives the flash pins what nextpnr does read.
+
+=====================================  ====================================================================
+LPF statement                          Effect
+=====================================  ====================================================================
+LOCATE and ``IO_TYPE=LVCMOS33``        pin and standard on every flash port
+``SLEWRATE=FAST DRIVE=8``              on ``flash_cs_n`` and ``flash_mosi``, as the buffer figure assumes
+``SYSCONFIG MASTER_SPI_PORT=DISABLE``  frees MCLK for USRMCLK and bank 8 for user I/O
+``FREQUENCY PORT "ft_clk"``            times the flash logic inside the FPGA
+=====================================  ====================================================================
+
+A FREQUENCY on the SCK net would be accepted and would time nothing, because that net clocks no register in the FPGA (probe). The budget of this section is therefore documentation only, and the pin plan check holds the LPF statements above (``tests/cases/pinplan/flash_slow.lpf`` is an LPF whose data output lost its settings). The routes are not checked after place and route, so a whole-design route more than 5.7 longer than the probe's would go unnoticed.
 
 Results
 -------
@@ -262,8 +412,11 @@ SDRAM read DQ                               1.03           1.14          0.53   
 Bridge inputs, DELAYG                       1.45           0.65          1.19           0.65
 Bridge outputs, enable on                   2.45           3.73          1.05           3.97
 Bridge data, first word                     2.45           3.73          1.05           3.97
+Flash MOSI                                  5.88           20.99         5.78           20.89
+Flash select                                62.57          21.28         62.33          21.27
+Flash MISO                                  20.38          5.65          20.00          5.62
 ==========================================  =============  ============  =============  ============
 
-Every margin is positive at both grades with the SDRAM clock 45 degrees early, and the SDRAM write setup of 0.46 is the smallest. The first word of a write run has the margins of the others as long as the routed delay from each enable flop to its pads stays below 6.87 on the SDRAMs and 9.37 on the bridge, which the sixth place and route meets with 5.06 and 3.04 at most, and as long as the bridge releases its data within 5.90 of ``ft_oe_n`` rising. The grade 7 bridge margins use the grade 6 end of the data sheet summary and are pessimistic.
+Every margin is positive at both grades with the SDRAM clock 45 degrees early, and the SDRAM write setup of 0.46 is the smallest. The first word of a write run has the margins of the others as long as the routed delay from each enable flop to its pads stays below 6.87 on the SDRAMs and 9.37 on the bridge, which the sixth place and route meets with 5.06 and 3.04 at most, and as long as the bridge releases its data within 7.20 of ``ft_oe_n`` rising at grade 8 and 5.90 at grade 7. The grade 7 bridge margins use the grade 6 end of the data sheet summary and are pessimistic. The flash margins rest on the routes of a probe design and an assumed USRMCLK delay, and the smallest of them is 5.62.
 
-The sensor receivers align their own sampling phase, and the flash runs far below these rates, so neither is budgeted here.
+The sensor receivers align their own sampling phase, so they are not budgeted here.
