@@ -232,7 +232,7 @@ Setup, 10.00 − latest arrival − 1.0 − 0.15  2.45     1.05
 Hold, earliest arrival − 0.0 − 0.15         3.73     3.97
 ==========================================  =======  =============
 
-The setup column rests on the assumed clock to pad time (5.4, and 6.8 at grade 7), and the hold column on the speed 8 and speed 7 tables.
+The setup column rests on the assumed clock to pad time (5.4, and 6.8 at grade 7), and the hold column on the speed 8 and speed 7 tables and the assumed flights.
 
 Bus enable
 ~~~~~~~~~~
