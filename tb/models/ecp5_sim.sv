@@ -467,8 +467,14 @@ module DELAYG #(
 );
   localparam real TAP = 0.025;
 
-  always @(A)
-    Z <= #(TAP * DEL_VALUE) A;
+  // No delay for zero taps, because a build without the standard's zero
+  // delay scheduling stops on a #0 at run time
+  if (DEL_VALUE == 0) begin : g_direct
+    assign Z = A;
+  end else begin : g_delayed
+    always @(A)
+      Z <= #(TAP * DEL_VALUE) A;
+  end
 endmodule
 
 // Dynamic input delay: LOADN reloads DEL_VALUE, each MOVE rising edge steps

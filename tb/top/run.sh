@@ -143,6 +143,14 @@ case "$simulator" in
             model=$simulator-coverage
             options+=(--coverage-line tb/top/coverage.vlt)
         fi
+        # TOP_ZERO_DELAY=0 builds without the standard's scheduling of zero
+        # delays. Verilator cannot prove the models' computed delays nonzero,
+        # and with that scheduling on it evaluates nearly all clocked logic in
+        # the active region, which takes about 60% of the run time.
+        if [[ ${TOP_ZERO_DELAY:-1} == 0 ]]; then
+            model=$model-nozero
+            options+=(--no-sched-zero-delay)
+        fi
         binary=$build/$model/Vtb_top
         if [[ ! -x $binary || -n $(stamp "$binary") ]]; then
             echo "run.sh: building the Verilator model ($simulator)"
