@@ -468,9 +468,11 @@ module DELAYG #(
   localparam real TAP = 0.025;
 
   // No delay for zero taps, because a build without the standard's zero
-  // delay scheduling stops on a #0 at run time
+  // delay scheduling stops on a #0 at run time. The output still follows
+  // changes of A only, as with the delay.
   if (DEL_VALUE == 0) begin : g_direct
-    assign Z = A;
+    always @(A)
+      Z <= A;
   end else begin : g_delayed
     always @(A)
       Z <= #(TAP * DEL_VALUE) A;
