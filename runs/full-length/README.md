@@ -48,8 +48,68 @@ about 13.1 s of wall time for each simulated millisecond, about 1.2 scanned
 lines a wall second with both sides running (0.6 a side). A 6,600-line page
 a side therefore takes about 3 hours, and the two pages of
 `make full-length` about 6.7 hours. The target of 1 to 2 hours a page is not
-met. What is left is the scheduler's cost per clock edge, which only a
-testbench that drives the clocks from C++ without `--timing` would remove.
+met.
+
+## Zero delay scheduling
+
+The profile above showed `eval_act` as one flat run of trigger tests, not
+as the work of a few blocks, and the generated code explained why: the
+sequential logic of the whole design (the band buffer, the component
+engine, the window engine and the rest) was evaluated in the active region,
+with only the commit of its nonblocking assignments left to the NBA region.
+Verilator's statistics (`--stats`) gave the sizes:
+
+| Build | Active region | NBA region | Pre triggers |
+|---|---|---|---|
+| `--timing`, as in CI | 98,326 | 18,138 | 67 |
+| `--timing --no-sched-zero-delay` | 2,519 | 127,901 | 4 |
+
+Verilator 5.046 schedules `#0` delays as the standard asks, and it does so
+for every delay that it cannot prove nonzero. The PLL model's
+`#(next - $realtime)`, the LVDS source's `#(slot)` and the input delay
+model's `Z <= #(TAP * DEL_VALUE) A` are such delays. We found the cause by
+verilating the design alone: with the PLL outputs reduced to fixed
+toggles the active region held 218 nodes, with the model's own output
+process it held 87,062. Every time step then walks the whole active region's
+trigger tests two or three times.
+
+`TOP_ZERO_DELAY=0` builds the testbench with `--no-sched-zero-delay`, in a
+folder of its own (`verilator-nozero`), and `make full-length` uses it. No
+delay of the full-length run is zero. A zero delay that does run stops the
+simulation with `%Error-ZERODLY`, which is how we found the one in the input
+delay model (`DELAYG` with no taps, on every bridge input). That model now
+updates its output without a delay when it has no taps, still only on a
+change of its input. The soft_walk test has a `#0` of its own by default
+(`walk_delay_us`), so the CI list cannot move to this build without a change
+there.
+
+Both builds side by side on the same machine (load average 13 to 30 on 15
+cores, from other jobs), the earlier build from the sources of d6ad088:
+
+| Test | `--timing` | `--no-sched-zero-delay` | Packets |
+|---|---|---|---|
+| speed (64 lines a side, 12.8 ms) | 215 s | 126 s | both pass against the model |
+| pages (two pages a side, 5.5 ms) | 102 s | 47 s | identical, byte for byte (`+dump_packets`) |
+| stalls (the same pages, a third of the bridge cycles refused) | 391 s | 227 s | identical, byte for byte |
+| pages again, committed input delay model, 6ecc91f | 113 s | 76 s | identical, byte for byte |
+
+The link's first restart packet reaches the host at 23.3 us in the new
+build and at 47.7 us in the old one, so every later time moves a little
+(pages ends at 5,524,220 against 5,526,580 ns, stalls at 20,113,353 against
+20,217,666 ns), while the packets stay the same. We did not trace the
+difference to a signal. It is the same with either form of the input delay
+change (pages rerun with the committed model, 76 s, identical end time),
+so it comes from the scheduling itself. The first three pairs ran with the first
+form, an assignment that followed its input from time zero.
+The full-length run of commit 6ecc91f was started with `make full-length`
+and was still running when this record was written.
+
+The profile of the new build on the test `speed` has
+`eval_triggers_vec__act` at 25%, `eval_nba` at 15%, the coroutine
+scheduling (`VlTriggerScheduler`, `timing_resume`, `timing_ready`) at about
+13% and `eval_act` at 3%. The trigger vector (190 triggers) is now the
+largest single cost. About a quarter of it watches signals that tests
+force, and the edge count per simulated microsecond is unchanged.
 
 ## Worst-case page-end drain
 
@@ -141,3 +201,10 @@ its end) followed:
 Both first pages thus kept up with the sensor and met 150 ms with room to
 spare. The second pages had not ended when this record was written. At this rate the run ends about 6.7 hours after its
 start. The log is build/full/full_length/sim.log.
+
+The run of commit 6ecc91f (`make full-length`, simulator built without zero
+delay scheduling, log in build/full/full_length/sim.log) was started on the
+same machine under a load average near 16. It had not printed its first
+progress line when this record was written, so its rate is not measured.
+The side-by-side pairs above (1.7 to 2.2 times faster) put the whole run at
+about 3 to 4 hours.
