@@ -218,11 +218,13 @@ module color_unit
   logic [8:0][11:0]   matrix;
   logic [2:0][8:0]    offset;
 
-  assign matrix = page_cfg.matrix;
   assign offset = page_cfg.offset;
 
+  // The coefficients get a register of their own beside the multipliers. They
+  // change only at a page start, a cycle ahead of the page's first pixel.
   always_ff @(posedge clk) begin
-    rgb_1 <= rx_beat.rgb;
+    matrix <= page_cfg.matrix;
+    rgb_1  <= rx_beat.rgb;
     rgb_2 <= rgb_1;
     rgb_3 <= rgb_2;
 
@@ -262,7 +264,8 @@ module color_unit
     .write_enable  (valid[4] && step[4].pixel),
     .write_address (step[4].column),
     .write_data    ({lines_4[23:0], corrected_4}),
-    .read_address  (step[2].column),
+    .read_enable   (valid[1] && step[1].pixel),
+    .read_address  (step[1].column),
     .read_data     (lines_4)
   );
 

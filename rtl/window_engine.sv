@@ -70,7 +70,7 @@ module window_engine
   // Page sequencer. The depth counts the lines of the page up to 4, and the
   // flush numbers the replayed lines.
   sequence_state_t state;
-  logic [12:0]     column;
+  logic [12:0]     column, column_next;
   logic [2:0]      depth;
   logic [1:0]      flush;
   logic            enable;
@@ -80,6 +80,8 @@ module window_engine
   logic [7:0]      contrast_min;
   logic [7:0]      floor_level;
   logic [4:0]      radius;
+  logic [5:0]      factor;
+  logic [12:0]     head_column, far_column;
   logic [7:0]      area;
   logic            near_rows;
   logic            far_rows;
@@ -107,11 +109,11 @@ module window_engine
     step_in.emit       = column >= 13'(LAG) ? depth >= 3'd2 : depth >= 3'd3;
     step_in.first      = column == 13'(LAG);
     step_in.last       = column == 13'(LAG - 1);
-    step_in.head_start = column == 13'(LAG) - 13'(radius);
-    step_in.head_run   = column >= 13'(LAG) - 13'(radius);
-    step_in.head_far   = column >= 13'(LAG + 1) + 13'(radius);
+    step_in.head_start = column == head_column;
+    step_in.head_run   = column >= head_column;
+    step_in.head_far   = column >= far_column;
     step_in.tail_run   = column < 13'(LAG);
-    step_in.tail_near  = column + 13'(radius) <= 13'(LAG - 1);
+    step_in.tail_near  = column < head_column;
     step_in.handover   = column == 13'd0;
     step_in.line_end   = column == 13'(WIDTH - 1);
 
@@ -157,10 +159,48 @@ module window_engine
     endcase
   end
 
+  // Next column, also the read address of the line buffers, whose words
+  // arrive a cycle after the beat they belong to would have read them
+  always_comb begin
+    column_next = column;
+    case (state)
+      REPLAY:
+        if ((flush == 2'd3 && column == 13'(LAG - 1)) || column == 13'(WIDTH - 1))
+          column_next = '0;
+        else
+          column_next = column + 13'd1;
+
+      CLOSE:
+        column_next = column;
+
+      default:
+        if (accept) begin
+          case (color_beat.kind)
+            BEAT_PAGE_START:
+              column_next = '0;
+            BEAT_PAGE_END:
+              if (state == RECEIVE)
+                column_next = '0;
+            BEAT_PIXEL:
+              if (state == RECEIVE)
+                column_next = column == 13'(WIDTH - 1) ? '0 : column + 13'd1;
+            default:
+              column_next = column;
+          endcase
+        end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      column <= '0;
+    else
+      column <= column_next;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state  <= IDLE;
-      column <= '0;
       depth  <= '0;
       flush  <= '0;
       line   <= '0;
@@ -170,15 +210,11 @@ module window_engine
       case (state)
         REPLAY: begin
           if (flush == 2'd3 && column == 13'(LAG - 1)) begin
-            column <= '0;
-            state  <= CLOSE;
+            state <= CLOSE;
           end else if (column == 13'(WIDTH - 1)) begin
-            column <= '0;
-            flush  <= flush + 2'd1;
+            flush <= flush + 2'd1;
             if (depth != 3'd4)
               depth <= depth + 3'd1;
-          end else begin
-            column <= column + 13'd1;
           end
         end
 
@@ -191,29 +227,22 @@ module window_engine
           if (accept) begin
             case (color_beat.kind)
               BEAT_PAGE_START: begin
-                state  <= RECEIVE;
-                column <= '0;
-                depth  <= '0;
-                line   <= '0;
+                state <= RECEIVE;
+                depth <= '0;
+                line  <= '0;
               end
 
               BEAT_PIXEL: begin
-                if (state == RECEIVE) begin
-                  if (column == 13'(WIDTH - 1)) begin
-                    column <= '0;
-                    line   <= line + 14'd1;
-                    if (depth != 3'd4)
-                      depth <= depth + 3'd1;
-                  end else begin
-                    column <= column + 13'd1;
-                  end
+                if (state == RECEIVE && column == 13'(WIDTH - 1)) begin
+                  line <= line + 14'd1;
+                  if (depth != 3'd4)
+                    depth <= depth + 3'd1;
                 end
               end
 
               BEAT_PAGE_END: begin
                 if (state == RECEIVE) begin
                   height <= line;
-                  column <= '0;
                   flush  <= 2'd1;
                   if (depth == 3'd0) begin
                     state <= IDLE;
@@ -242,7 +271,15 @@ module window_engine
       sobel_min      <= cfg.sobel_min;
       contrast_min   <= cfg.contrast_min;
       floor_level    <= cfg.floor_level;
+
       radius         <= cfg.k[5:1];
+      factor         <= {cfg.k[5:1], 1'b1};
+
+      // Window edges in columns, so that no carry chain from the width
+      // reaches the sequencer's compares
+      head_column    <= 13'(LAG) - 13'(cfg.k[5:1]);
+      far_column     <= 13'(LAG + 1) + 13'(cfg.k[5:1]);
+
       case (cfg.h)
         3'd5: begin
           area      <= 8'(cfg.k) + {cfg.k, 2'b00};
@@ -315,8 +352,8 @@ module window_engine
   // Line buffers. Luminance and paper of ages 1 and 2 take nine bits each
   // from bit 0, then the luminance of ages 3 and 4. The color of ages 1 and
   // 2 takes sixteen bits each. Both are read every cycle at the sequencer's
-  // column, which is the address of the beat entering stage 1, so the words
-  // arrive with that beat in stage 2.
+  // next column, which is the address of the beat entering stage 1 in the
+  // cycle after, so the words arrive with that beat in stage 2.
   logic [33:0] luma_lines_2;
   logic [31:0] color_lines_2;
 
@@ -328,7 +365,8 @@ module window_engine
     .write_enable  (pixel_2),
     .write_address (step[2].column),
     .write_data    ({luma_lines_2[25:18], luma_lines_2[16:9], luma_lines_2[8:0], sample_2}),
-    .read_address  (column),
+    .read_enable   (state == RECEIVE || state == REPLAY),
+    .read_address  (column_next),
     .read_data     (luma_lines_2)
   );
 
@@ -340,7 +378,8 @@ module window_engine
     .write_enable  (pixel_2),
     .write_address (step[2].column),
     .write_data    ({color_lines_2[15:0], rgb565_2}),
-    .read_address  (column),
+    .read_enable   (state == RECEIVE || state == REPLAY),
+    .read_address  (column_next),
     .read_data     (color_lines_2)
   );
 
@@ -421,16 +460,37 @@ module window_engine
   // column 0.
   logic [10:0] near_sum_5, far_sum_5;
   logic [10:0] first_sum, last_sum;
+  logic [10:0] start_tap;
   logic [15:0] start_sum;
   logic [15:0] head_step_6, tail_step_6;
 
-  assign near_sum_5 = sum_tap[6'(LAG) - 6'(radius)];
-  assign far_sum_5  = sum_tap[6'(LAG + 1) + 6'(radius)];
+  // Taps of the window edges, selected by the radius itself. An index
+  // computed from it put a carry chain ahead of the running sum steps.
+  logic [10:0] near_taps [LAG + 1];
+  logic [10:0] far_taps [LAG + 1];
+
+  always_comb begin
+    for (int r = 0; r <= LAG; r++) begin
+      near_taps[r] = sum_tap[LAG - r];
+      far_taps[r]  = sum_tap[LAG + 1 + r];
+    end
+  end
+
+  assign near_sum_5 = near_taps[radius];
+  assign far_sum_5  = far_taps[radius];
+
+  // The start multiplier reads a copy of tap 0 taken only at the handover, so
+  // that the multiplier and its registers can sit together away from the
+  // shift registers and the running sums.
+  always_ff @(posedge clk) begin
+    if (valid[4] && step[4].pixel && step[4].handover)
+      start_tap <= column_sum_4;
+  end
 
   always_ff @(posedge clk) begin
     if (pixel_5 && step[5].handover) begin
       first_sum <= sum_tap[0];
-      start_sum <= 16'({radius, 1'b1}) * 16'(sum_tap[0]);
+      start_sum <= 16'(factor) * 16'(start_tap);
     end
     if (pixel_5 && step[5].line_end)
       last_sum <= sum_tap[0];

@@ -3,6 +3,7 @@
 lint_off -rule UNUSEDPARAM -file "*guiro_pkg.sv"
 // Port-only primitive stand-ins, not part of the design
 lint_off -file "*tb/top/ecp5_lint.sv"
+lint_off -file "*tb/models/ecp5_ram_sim.sv"
 // Status outputs of the small FIFOs that the band does not need are left open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/band_buffer.sv"
 // The bridge reset is also a level that the core samples through a two-flop synchronizer

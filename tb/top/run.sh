@@ -115,7 +115,8 @@ sources=(rtl/guiro_pkg.sv rtl/component_pkg.sv)
 for file in rtl/*.sv; do
     [[ $file == *_pkg.sv ]] || sources+=("$file")
 done
-sources+=(tb/models/ecp5_sim.sv tb/models/lvds_source.sv tb/models/sdram_model.sv
+rtl=("${sources[@]}")
+sources+=(tb/models/ecp5_sim.sv tb/models/ecp5_ram_sim.sv tb/models/lvds_source.sv tb/models/sdram_model.sv
           tb/models/ft_bridge_model.sv tb/top/spi_flash_model.sv)
 stamp() { find "${sources[@]}" tb/top/*.sv tb/top/*.svh tb/top/*.vlt tb/top/run.sh -newer "$1" | head -1; }
 
@@ -123,9 +124,8 @@ log=$work/sim.log
 case "$simulator" in
     lint)
         # The golden build leaves the pipelines' clocks and sensor pins unused
-        rtl=("${sources[@]:0:$(( ${#sources[@]} - 5 ))}")
         lint=(verilator --lint-only -Wall --timescale 1ns/1ps --top-module guiro_mrc_top
-              tb/top/lint.vlt "${rtl[@]}" tb/top/ecp5_lint.sv)
+              tb/top/lint.vlt "${rtl[@]}" tb/top/ecp5_lint.sv tb/models/ecp5_ram_sim.sv)
         status=0
         { "${lint[@]}" && "${lint[@]}" -GGOLDEN=1 -Wno-UNUSEDSIGNAL; } > "$log" 2>&1 || status=$?
         grep "^%" "$log" | head -20 || true
@@ -170,7 +170,8 @@ case "$simulator" in
         [[ -z $newer ]] || { echo "run.sh: $netlist is older than $newer (make synth writes it)"; exit 1; }
         cells=$(yosys-config --datdir)/ecp5
         netlist_sources=(rtl/guiro_pkg.sv rtl/component_pkg.sv "$cells/common_sim.vh" "$cells/ccu2c_sim.vh"
-                         tb/models/ecp5_sim.sv tb/models/ecp5_netlist_sim.sv "${sources[@]: -4}"
+                         tb/models/ecp5_sim.sv tb/models/ecp5_ram_sim.sv tb/models/ecp5_netlist_sim.sv
+                         "${sources[@]: -4}"
                          "$build/netlist.v")
         binary=$build/verilator-netlist/Vtb_top
         if [[ ! -x $binary || -n $(stamp "$binary") || $netlist -nt $binary ]]; then

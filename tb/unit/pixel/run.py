@@ -24,6 +24,7 @@ ABORT_CODE = 2
 RTL = ["guiro_pkg.sv", "line_buffer.sv", "color_unit.sv", "window_engine.sv", "regs_color.sv",
        "regs_descreen.sv", "regs_threshold.sv", "regs_stroke.sv"]
 TESTBENCH = ["pixel_checker.sv", "tb_pixel.sv"]
+MODELS = [ROOT / "tb" / "models" / "ecp5_ram_sim.sv"]
 
 
 class RunError(Exception):
@@ -266,13 +267,15 @@ def corrupt(directory, which):
 
 
 def compile_simulator(simulator, work):
-    sources = [str(ROOT / "rtl" / name) for name in RTL] + [str(HERE / name) for name in TESTBENCH]
+    sources = ([str(ROOT / "rtl" / name) for name in RTL] + [str(path) for path in MODELS]
+               + [str(HERE / name) for name in TESTBENCH])
     directory = work / simulator
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)
     if simulator == "verilator":
-        command = ["verilator", "--binary", "--timing", "-O2", "-j", "4", "--top-module", "tb_pixel",
+        command = ["verilator", "--binary", "--timing", "-O2", "-j", "4", "--timescale", "1ns/1ps",
+                   "--top-module", "tb_pixel",
                    "-Wno-fatal", "--Mdir", str(directory), "-o", "tb_pixel",
                    str(HERE / "lint.vlt")] + sources
         binary = [str(directory / "tb_pixel")]
@@ -292,9 +295,10 @@ def lint(work):
     for block in ("regs_color", "regs_descreen", "regs_threshold", "regs_stroke"):
         tops += [(block, ["-GSIDE=0"]), (block, ["-GSIDE=1"])]
     for unit, parameters in tops:
-        command = ["verilator", "--lint-only", "-Wall", "--top-module", unit, *parameters,
+        command = ["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps", "--top-module", unit,
+                   *parameters,
                    str(HERE / "lint.vlt")]
-        command += [str(ROOT / "rtl" / name) for name in RTL]
+        command += [str(ROOT / "rtl" / name) for name in RTL] + [str(path) for path in MODELS]
         log = directory / f"{unit}{''.join(parameters)}.log"
         if run(command, log, 300) != 0:
             raise RunError(f"lint of {unit} failed (log {log})")
