@@ -6,7 +6,9 @@
 // horizontally two beats behind the input, so the last two pixels of a line
 // leave with the first two beats of the next one. After a page end we replay
 // the last line from the buffer with the line below replicated, push its tail
-// out with two more beats and then pass the end beat on.
+// out with two more beats and then pass the end beat on. The replay runs at
+// the sensor's pixel rate with its line-end gap, so the units behind us see
+// the flushed line arrive like a scanned one.
 module color_unit
   import guiro_pkg::*;
 (
@@ -28,6 +30,7 @@ module color_unit
 );
 
   localparam int WIDTH  = LINE_WIDTH;
+  localparam int PERIOD = LINE_PERIOD;
   localparam int STAGES = 12;
 
   typedef struct packed {
@@ -65,6 +68,21 @@ module color_unit
   logic            accept;
   logic            page_start;
 
+  // Replay pacing: a beat slot in four of every nine cycles, 40 MHz of 90 MHz
+  logic [3:0]      pace;
+  logic            slot;
+
+  assign slot = !pace[0] && pace != 4'd8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pace <= '0;
+    else if (state != REPLAY || pace == 4'd8)
+      pace <= '0;
+    else
+      pace <= pace + 4'd1;
+  end
+
   // Beats that arrive during a replay are dropped. The front end leaves page
   // valid low for several line periods between sheets, which covers it.
   assign accept     = rx_valid && (state == IDLE || state == RECEIVE);
@@ -83,8 +101,9 @@ module color_unit
     step_in_valid       = 1'b0;
 
     case (state)
+      // Slots past the last column are the line-end gap
       REPLAY: begin
-        step_in_valid  = 1'b1;
+        step_in_valid  = slot && (tail || column < 13'(WIDTH));
         step_in.pixel  = 1'b1;
         step_in.bottom = 1'b1;
       end
@@ -125,14 +144,16 @@ module color_unit
     end else begin
       case (state)
         REPLAY: begin
-          if (column == 13'(WIDTH - 1) || (tail && column == 13'd1)) begin
-            column <= '0;
-            tail   <= 1'b1;
-            depth  <= 2'd2;
-            if (tail)
-              state <= CLOSE;
-          end else begin
-            column <= column + 13'd1;
+          if (slot) begin
+            if (column == 13'(PERIOD - 1) || (tail && column == 13'd1)) begin
+              column <= '0;
+              tail   <= 1'b1;
+              depth  <= 2'd2;
+              if (tail)
+                state <= CLOSE;
+            end else begin
+              column <= column + 13'd1;
+            end
           end
         end
 
@@ -222,9 +243,11 @@ module color_unit
 
   // The coefficients get a register of their own beside the multipliers. They
   // change only at a page start, a cycle ahead of the page's first pixel.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     matrix <= page_cfg.matrix;
-    rgb_1  <= rx_beat.rgb;
+
+  always_ff @(posedge clk) begin
+    rgb_1 <= rx_beat.rgb;
     rgb_2 <= rgb_1;
     rgb_3 <= rgb_2;
 

@@ -6,7 +6,8 @@
 // sums slide the window width across it, one for the line in progress and one
 // finishing the line before. Output runs 16 beats behind the input, so the last
 // 16 pixels of a line leave with the first 16 beats of the next. After a page
-// end we replay two lines from the buffers and then push the last tail out.
+// end we replay two lines from the buffers and then push the last tail out,
+// at the sensor's pixel rate with its line-end gap.
 module window_engine
   import guiro_pkg::*;
 (
@@ -33,6 +34,7 @@ module window_engine
 );
 
   localparam int WIDTH  = LINE_WIDTH;
+  localparam int PERIOD = LINE_PERIOD;
   localparam int LAG    = 16;
   localparam int STAGES = 9;
 
@@ -90,6 +92,21 @@ module window_engine
   logic            step_in_valid;
   logic            accept;
 
+  // Replay pacing: a beat slot in four of every nine cycles, 40 MHz of 90 MHz
+  logic [3:0]      pace;
+  logic            slot;
+
+  assign slot = !pace[0] && pace != 4'd8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pace <= '0;
+    else if (state != REPLAY || pace == 4'd8)
+      pace <= '0;
+    else
+      pace <= pace + 4'd1;
+  end
+
   // Beats that arrive during a replay are dropped. The front end leaves page
   // valid low for several line periods between sheets, which covers it.
   assign accept     = color_valid && (state == IDLE || state == RECEIVE);
@@ -130,8 +147,9 @@ module window_engine
 
     step_in_valid = 1'b0;
     case (state)
+      // Slots past the last column are the line-end gap
       REPLAY: begin
-        step_in_valid = 1'b1;
+        step_in_valid = slot && column < 13'(WIDTH);
         step_in.pixel = 1'b1;
       end
 
@@ -165,10 +183,12 @@ module window_engine
     column_next = column;
     case (state)
       REPLAY:
-        if ((flush == 2'd3 && column == 13'(LAG - 1)) || column == 13'(WIDTH - 1))
-          column_next = '0;
-        else
-          column_next = column + 13'd1;
+        if (slot) begin
+          if ((flush == 2'd3 && column == 13'(LAG - 1)) || column == 13'(PERIOD - 1))
+            column_next = '0;
+          else
+            column_next = column + 13'd1;
+        end
 
       CLOSE:
         column_next = column;
@@ -209,12 +229,14 @@ module window_engine
     end else begin
       case (state)
         REPLAY: begin
-          if (flush == 2'd3 && column == 13'(LAG - 1)) begin
-            state <= CLOSE;
-          end else if (column == 13'(WIDTH - 1)) begin
-            flush <= flush + 2'd1;
-            if (depth != 3'd4)
-              depth <= depth + 3'd1;
+          if (slot) begin
+            if (flush == 2'd3 && column == 13'(LAG - 1)) begin
+              state <= CLOSE;
+            end else if (column == 13'(PERIOD - 1)) begin
+              flush <= flush + 2'd1;
+              if (depth != 3'd4)
+                depth <= depth + 3'd1;
+            end
           end
         end
 

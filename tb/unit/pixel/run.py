@@ -16,14 +16,16 @@ HERE = Path(__file__).resolve().parent
 CASES = ROOT / "tests" / "cases" / "pixel"
 
 WIDTH = 5120
-FLUSH_CYCLES = 2 * WIDTH + 64
+# A flushed line takes a line period of 5,184 sensor clocks, 11,664 cycles
+LINE_CYCLES = 5184 * 9 // 4
+FLUSH_CYCLES = 2 * LINE_CYCLES + 100
 NO_BEAT = 4
 PIXEL, START, END, ABORT = 0, 1, 2, 3
 ABORT_CODE = 2
 
 RTL = ["guiro_pkg.sv", "line_buffer.sv", "color_unit.sv", "window_engine.sv", "regs_color.sv",
        "regs_descreen.sv", "regs_threshold.sv", "regs_stroke.sv"]
-TESTBENCH = ["pixel_checker.sv", "tb_pixel.sv"]
+TESTBENCH = ["pixel_checker.sv", "flush_monitor.sv", "tb_pixel.sv"]
 MODELS = [ROOT / "tb" / "models" / "ecp5_ram_sim.sv"]
 
 
@@ -47,6 +49,10 @@ def read_cases(path):
             current.append(("regs", CASES / words[1]))
         elif words[0] == "read" and len(words) == 3:
             current.append(("read", int(words[1], 16), int(words[2], 16)))
+        elif words[0] == "flush_cycles" and len(words) == 2:
+            current.append(("plusarg", f"+flush_cycles={int(words[1])}"))
+        elif words[0] == "fails" and len(words) >= 2:
+            current.append(("fails", " ".join(text.split("#", 1)[0].split()[1:])))
         elif words[0] == "page" and len(words) >= 3:
             page = {"name": words[1], "height": int(words[2]), "gaps": False, "abort": None}
             rest = words[3:]
@@ -216,6 +222,7 @@ def build_case(name, steps, model, work):
     directory.mkdir(parents=True, exist_ok=True)
     generator = random.Random(name)
     stimulus, expect_color, expect_window = [], [], []
+    plusargs, failure = [], None
     regs_files = []
     finished_pages = 0
     pixel_count = 0
@@ -226,6 +233,10 @@ def build_case(name, steps, model, work):
             stimulus += register_lines(step[1])
         elif step[0] == "read":
             stimulus.append(f"2 {step[1]:x} {step[2]:x}")
+        elif step[0] == "plusarg":
+            plusargs.append(step[1])
+        elif step[0] == "fails":
+            failure = step[1]
         else:
             page = step[1]
             ppm = make_page(work, page["name"], page["height"])
@@ -251,7 +262,7 @@ def build_case(name, steps, model, work):
     (directory / "stimulus.txt").write_text("\n".join(stimulus) + "\n")
     (directory / "expect_color.txt").write_text("\n".join(expect_color) + "\n")
     (directory / "expect_window.txt").write_text("\n".join(expect_window) + "\n")
-    return directory, pixel_count
+    return directory, pixel_count, plusargs, failure
 
 
 def corrupt(directory, which):
@@ -308,8 +319,8 @@ def lint(work):
     print(f"lint: {len(tops)} tops clean")
 
 
-def simulate(binary, directory, log_name, limit):
-    arguments = [f"+stimulus={directory / 'stimulus.txt'}",
+def simulate(binary, directory, log_name, limit, plusargs=()):
+    arguments = [*plusargs, f"+stimulus={directory / 'stimulus.txt'}",
                  f"+expect_color={directory / 'expect_color.txt'}",
                  f"+expect_window={directory / 'expect_window.txt'}",
                  f"+cycles={limit}"]
@@ -350,7 +361,7 @@ def main(argv=None):
 
         failures = 0
         for name in names:
-            directory, pixels = build_case(name, cases[name], model, work)
+            directory, pixels, plusargs, failure = build_case(name, cases[name], model, work)
             limit = 20 * max(pixels, WIDTH) + 1_000_000
             if arguments.corrupt:
                 line = corrupt(directory, arguments.corrupt)
@@ -364,7 +375,17 @@ def main(argv=None):
                     print(f"{name}: corrupted {arguments.corrupt} line {line} caught: {message[0]}")
                 continue
 
-            passed, text, seconds = simulate(binary, directory, f"{arguments.simulator}.log", limit)
+            passed, text, seconds = simulate(binary, directory, f"{arguments.simulator}.log", limit,
+                                             plusargs)
+            if failure is not None:
+                # A bad case passes only when the testbench fails with the expected message
+                message = [row for row in text.splitlines() if row.startswith("FAIL")]
+                caught = not passed and message and failure in message[0]
+                print(f"{name}: {'caught' if caught else 'NOT CAUGHT'}: "
+                      f"{message[0] if message else 'no FAIL line'}")
+                if not caught:
+                    failures += 1
+                continue
             figures = [row for row in text.splitlines()
                        if row.startswith(("color unit:", "window engine:", "FAIL"))]
             print(f"{name}: {'pass' if passed else 'FAIL'} in {seconds:.0f} s")

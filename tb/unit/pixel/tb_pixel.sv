@@ -122,6 +122,7 @@ module tb_pixel;
   // (kind 4 is no beat), 1 register write, 2 register read with its expected
   // data, 3 idle cycles, 9 end.
   int          stimulus, color_expect, window_expect;
+  longint      line_cycles;
   int          stimulus_line;
   longint      cycle;
   logic        finished;
@@ -255,6 +256,10 @@ module tb_pixel;
     $display("window engine: %0d beats, %0d lines, %0d to %0d cycles per line",
              window_checker.beats, window_checker.lines, window_checker.fastest,
              window_checker.slowest);
+    $display("color unit flush: %0d lines of %0d cycles, at most %0d beats in 9 cycles",
+             color_flush.lines, line_cycles, color_flush.busiest);
+    $display("window engine flush: %0d lines of %0d cycles, at most %0d beats in 9 cycles",
+             window_flush.lines, line_cycles, window_flush.busiest);
     $display("PASS");
     $finish;
   end
@@ -282,6 +287,35 @@ module tb_pixel;
     .last     (window_beat.last),
     .data     ({window_beat.paper, window_beat.stroke, window_beat.fg, window_beat.contrast,
                 window_beat.rgb565})
+  );
+
+  // Flush rate: each flushed line takes one line period of 5,184 sensor
+  // clocks at 40 MHz, 11,664 cycles at 90 MHz, with at most four beats in
+  // any nine cycles. State 2 of both sequencers is the replay, and a beat
+  // leaves 13 and 10 cycles after it enters, one more than each pipeline's
+  // stages.
+  initial
+    if (!$value$plusargs("flush_cycles=%d", line_cycles))
+      line_cycles = 64'd11_664;
+
+  flush_monitor #(.LATENCY(13), .NAME("color unit")) color_flush (
+    .clk         (clk),
+    .cycle       (cycle),
+    .line_cycles (line_cycles),
+    .replay      (color_unit.state == 2'd2),
+    .valid       (color_valid),
+    .pixel       (color_beat.kind == BEAT_PIXEL),
+    .last        (color_beat.last)
+  );
+
+  flush_monitor #(.LATENCY(10), .NAME("window engine")) window_flush (
+    .clk         (clk),
+    .cycle       (cycle),
+    .line_cycles (line_cycles),
+    .replay      (window_engine.state == 2'd2),
+    .valid       (window_valid),
+    .pixel       (window_beat.kind == BEAT_PIXEL),
+    .last        (window_beat.last)
   );
 
   initial begin
