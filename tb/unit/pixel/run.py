@@ -54,14 +54,16 @@ def read_cases(path):
         elif words[0] == "fails" and len(words) >= 2:
             current.append(("fails", " ".join(text.split("#", 1)[0].split()[1:])))
         elif words[0] == "page" and len(words) >= 3:
-            page = {"name": words[1], "height": int(words[2]), "gaps": False, "abort": None}
+            page = {"name": words[1], "height": int(words[2]), "gaps": False, "abort": None,
+                    "cut": False}
             rest = words[3:]
             while rest:
                 if rest[0] == "gaps":
                     page["gaps"] = True
                     rest = rest[1:]
-                elif rest[0] == "abort" and len(rest) >= 3:
+                elif rest[0] in ("abort", "cut") and len(rest) >= 3:
                     page["abort"] = (int(rest[1]), int(rest[2]))
+                    page["cut"] = rest[0] == "cut"
                     rest = rest[3:]
                 else:
                     raise RunError(f"{where}: bad page option {rest[0]!r}")
@@ -159,8 +161,9 @@ def page_streams(page, raster, color_dump, window_dump, height, generator):
         rx.append((PIXEL, last | blue << 16 | green << 8 | red))
         red, green, blue, luma, paper = color_dump[5 * index:5 * index + 5]
         feed.append((PIXEL, last << 9 | blue << 25 | green << 17 | red << 9 | luma << 1 | paper))
-    rx.append((ABORT, ABORT_CODE) if page["abort"] else (END, 0))
-    feed.append((ABORT, ABORT_CODE << 9) if page["abort"] else (END, 0))
+    if not page["cut"]:
+        rx.append((ABORT, ABORT_CODE) if page["abort"] else (END, 0))
+        feed.append((ABORT, ABORT_CODE << 9) if page["abort"] else (END, 0))
 
     expect_color = ["1 0 0"]
     expect_window = ["1 0 0"]
@@ -200,7 +203,8 @@ def page_streams(page, raster, color_dump, window_dump, height, generator):
         rx_beat = slot[0] or (NO_BEAT, 0)
         feed_beat = slot[1] or (NO_BEAT, 0)
         lines.append(f"0 {rx_beat[0]} {rx_beat[1]:x} {feed_beat[0]} {feed_beat[1]:x}")
-    lines.append(f"3 {FLUSH_CYCLES}")
+    if not page["cut"]:
+        lines.append(f"3 {FLUSH_CYCLES}")
     return lines, expect_color, expect_window
 
 
@@ -378,11 +382,12 @@ def main(argv=None):
             passed, text, seconds = simulate(binary, directory, f"{arguments.simulator}.log", limit,
                                              plusargs)
             if failure is not None:
-                # A bad case passes only when the testbench fails with the expected message
-                message = [row for row in text.splitlines() if row.startswith("FAIL")]
-                caught = not passed and message and failure in message[0]
+                # A bad case passes only when the testbench fails with the
+                # expected message, from a check or an assertion
+                message = [row for row in text.splitlines() if failure in row]
+                caught = not passed and bool(message)
                 print(f"{name}: {'caught' if caught else 'NOT CAUGHT'}: "
-                      f"{message[0] if message else 'no FAIL line'}")
+                      f"{message[0].strip() if message else 'no such message'}")
                 if not caught:
                     failures += 1
                 continue
