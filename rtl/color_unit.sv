@@ -243,13 +243,11 @@ module color_unit
 
   // The coefficients get a register of their own beside the multipliers. They
   // change only at a page start, a cycle ahead of the page's first pixel.
-  always_ff @(posedge clk)
-    matrix <= page_cfg.matrix;
-
   always_ff @(posedge clk) begin
-    rgb_1 <= rx_beat.rgb;
-    rgb_2 <= rgb_1;
-    rgb_3 <= rgb_2;
+    matrix <= page_cfg.matrix;
+    rgb_1  <= rx_beat.rgb;
+    rgb_2  <= rgb_1;
+    rgb_3  <= rgb_2;
 
     for (int i = 0; i < 9; i++)
       product_2[i] <= 21'($signed(matrix[i])) * 21'($signed({1'b0, rgb_1[8*(i%3) +: 8]}));
