@@ -9,9 +9,10 @@ Everything else keeps its clock. The pipelines and the layer builders run at
 90 MHz, the SDRAM controllers at 133.33 MHz, and the pins, interface clocks,
 page rate and packets are those of grade 8. To close at grade 7, the other
 units need the output register of each wide block RAM read and some cone
-splitting in the band buffer, as worked out below. None of this is built
-yet. The figures come from the out-of-context runs of runs/ooc-grade7, made
-on commit cff7fb6.
+splitting in the band buffer, as worked out below. Only the changes to the
+color unit and the window engine are built (runs/ooc-grade7-pixel). The
+other figures come from the out-of-context runs of runs/ooc-grade7, made on
+commit cff7fb6.
 
 What grade 7 costs
 ------------------
@@ -103,9 +104,9 @@ What each unit needs
 Unit               Change                                                 Growth
 ================== ====================================================== =========================
 component engine   its own clock, below                                   below
-window engine,     the line buffers' block RAMs with their output         to be measured
-color unit         registers, ahead of the bank multiplexer, and in the
-                   window engine the ``radius`` carry chain and registers
+window engine,     the line buffers' block RAMs with their output         built, LUT4 -1.8% and
+color unit         registers, ahead of the bank multiplexer, and in the   -3.7%, block RAM and
+                   window engine the ``radius`` carry chain and registers multipliers unchanged
                    around the ``start_sum`` multiplier
 layer builder      the same for the background RAM                        to be measured
 band, core_clk     split the remaining push decisions from the page       a few percent of LUT4
@@ -119,17 +120,41 @@ host link          the queue's block RAM with its output register, the    a few 
 
 A DP16KD has its own output register (REGMODE OUTREG), which cuts the
 clock to output from 5.05 to 0.86 ns at grade 7. Yosys maps every block RAM
-of the design without it (all DP16KD cells of these netlists have NOREG), so
-the line buffer would instantiate its banks itself. A line of 5,120 pixels
-is five banks of 1,024 in the window engine and the color unit, and the
-background RAM has five banks as well. The read then takes three cycles
-instead of two: the block RAM, its output register, and the bank multiplexer
-into ``read_data``, with the bank select delayed to match. The path into
-``read_data`` shrinks from about 9 ns to under 5 ns. The users present the
+of the design without it (all DP16KD cells of these netlists have NOREG).
+Its ECP5 memory library (Yosys 0.69) offers the DP16KD with no register
+option and hard-wires NOREG in its mapping, so a registered read becomes a
+NOREG block RAM followed by fabric flip-flops. The line buffer therefore
+instantiates its banks itself. A line of 5,120 pixels is five banks of
+1,024 in the window engine and the color unit, and the background RAM has
+five banks as well. The read now takes three cycles instead of two: the
+block RAM, its output register, and the bank multiplexer into
+``read_data``, with the bank select delayed to match. The users present the
 read address one cycle earlier, so the data and the output do not change.
-A hand-made instance also leaves a read that meets a write of the same
-address to the block RAM itself, so the users must be shown never to do
-that in one cycle.
+The color unit reads at the column of stage 1 instead of stage 2, and the
+window engine reads at the column that its sequencer will hold in the next
+cycle. A hand-made instance also leaves a read that meets a write of the
+same address to the block RAM itself, which then returns an undefined
+word. A simulation assertion in the line buffer fails when a read whose
+word can be used meets a write of the same address, and the pixel unit
+testbench and the top-level tests run with it. The flows read only Yosys's
+black box library, which lacks the DP16KD, so the line buffer declares the
+black box for synthesis, and the testbenches take the project's block RAM
+model, which now has the output register.
+
+Built this way, the units met 120 MHz at grade 7 on seeds 1 to 3: the color
+unit at 127.3, 128.0 and 128.5 MHz, and the window engine at 124.8, 130.4
+and 126.7 MHz. Besides the line buffers, the color matrix's coefficients
+get a register of their own beside the multipliers, the window engine takes
+its two window-edge taps by the radius itself instead of through an index
+computed from it, its sequencer compares columns with edges computed at the
+page start, and the ``start_sum`` multiplier reads a copy of tap 0 that is
+taken only at the handover. No register could go behind that multiplier,
+because with a window 33 wide the head sum starts on the handover beat
+itself, one cycle after the product is taken. The color unit's worst path
+is now a descreen multiplier fed from ``page_cfg`` (7.8 ns), and the window
+engine's the read address of the line buffers, from the input beat through
+six LUTs of the sequencer into the block RAMs' address (7.7 to 8.0 ns, three
+quarters routing).
 
 We tried the same read with fabric registers behind each bank in place of
 the output register, on a copy of the line buffer in the build folder (the
@@ -161,9 +186,9 @@ the arbiter's grant. A registered lookup sees an abort one cycle late, which
 moves where an aborted line stops, and that must be shown harmless in the
 band's unit testbench.
 
-None of these changes has been made or measured. Even when they are, an
-out-of-context figure only shows that a unit may close, and the full device
-is the real test (see Open points).
+Apart from the pixel units, none of these changes has been made or
+measured. An out-of-context figure only shows that a unit may close, and
+the full device is the real test (see Open points).
 
 The component engine on its own clock
 -------------------------------------
@@ -301,11 +326,16 @@ at the sensor rate, four beats in nine ``core_clk`` cycles with the usual
 gap of 64 pixel times at each line end. A flushed line then takes one line
 period like a scanned one, and the run FIFO sees a page end as ordinary
 lines (628 entries at most by the estimate). Both units are the same at
-both grades, so the pacing comes to grade 8 as well, where it should end
-the checker_end overflow. The flush of the three lines takes 389 us instead
-of 173 us. That fits in the four line periods (518 us) that the front end
-is assumed to leave between sheets, and it adds 216 us to the last line's
-latency. The change is a counter and a few LUT4 in each unit.
+both grades, so the pacing comes to grade 8 as well. It is built, and the
+pixel unit testbench holds every flushed line to 11,664 cycles and at most
+four beats in any nine cycles. With it checker_end passes at 90 MHz on one
+clock. It has not yet been run with the engine on ``loop_clk``. The flush
+of the three lines takes 389 us instead of 173 us. That fits in the four
+line periods (518 us) that the front end is assumed to leave between
+sheets, and it adds 216 us to the last line's latency. A sheet that comes
+sooner loses its page start in the unit that is still flushing (the
+specification, Page-end flush). The change is a counter in each unit, and
+both units came out smaller in LUT4 with it and the cuts above.
 
 The finds stay unbounded (the comb of the Cycle budget section of the
 component engine document). A page whose lines need between 10,206 and
@@ -526,9 +556,9 @@ them than LUT4, and an ECP5 slice holds two of each, so its slice count
 follows the flip-flops. We keep them inside a tenth as well. Whether the
 band's read of the distributed RAM meets ``core_clk``, and the totals
 themselves, must be measured by synthesizing the engine after the change.
-The color unit and the window engine grow by the few LUT4 of their flush
-pacing. LUT4 and block
-RAM stay well inside the rule.
+The color unit and the window engine, with their flush pacing and line
+buffer changes, came out at 1,371 and 1,441 LUT4 against 1,423 and 1,467
+before, with the same block RAM and multipliers (runs/ooc-grade7-pixel).
 
 What stays bit-exact
 ~~~~~~~~~~~~~~~~~~~~

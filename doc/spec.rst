@@ -149,6 +149,25 @@ The engine outputs line ``y`` with ``fg``, ``stroke``, ``contrast`` and the
 color ``F`` of each pixel when line ``y+2`` has arrived, and flushes the last
 two lines after the page end. The delay is two lines for every ``h``.
 
+Page-end flush
+~~~~~~~~~~~~~~
+
+After a page end the color unit sends its last line again from its line
+buffer, and then the window engine its last two. Both send these lines at
+the sensor's pixel rate, four beats in every nine ``core_clk`` cycles (40 of
+90 MHz), with a gap of 64 pixel times after each line. A flushed line
+therefore takes one line period of 5,184 sensor clocks, 11,664 cycles, like
+a scanned line, and the component engine sees no burst of runs at a page
+end. The flush takes 129.6 us in the color unit and 259.2 us in the window
+engine, 389 us in all, and the page end beat follows it.
+
+A unit drops whatever reaches it while it flushes, so the front end must
+leave page valid low for at least four line periods (518 us) between sheets
+(assumed). A sheet whose page start reaches the color unit within 129.6 us
+of the previous page end, or the window engine within 389 us, loses its
+page start there. The unit then ignores the sheet's pixels and passes its
+page end on alone, so the sheet gives no packets and no error record.
+
 Components
 ----------
 
@@ -880,7 +899,7 @@ to the worst-case drain. The extra cycle that the reader spends on each
 fetched record adds 0.4 ms.
 
 The last line of a page leaves the color unit and the window engine as they
-flush, well under a millisecond after the last scanned line, and its packets
+flush, about 0.4 ms after the last scanned line, and its packets
 reach the host within microseconds, because a draining side sends about 56
 MB/s (4.61 MB in 82.6 ms in drain_worst), so both sides use about 110 MB/s
 of the link's 400 MB/s. The last mask line therefore
