@@ -166,7 +166,9 @@ leave page valid low for at least four line periods (518 us) between sheets
 (assumed). A sheet whose page start reaches the color unit within 129.6 us
 of the previous page end, or the window engine within 389 us, loses its
 page start there. The unit then ignores the sheet's pixels and passes its
-page end on alone, so the sheet gives no packets and no error record.
+page end on alone. The band takes no page end outside a page, so the sheet
+gives the host no packets and no error record. This is read from the RTL,
+and no test builds such a sheet.
 
 Components
 ----------
