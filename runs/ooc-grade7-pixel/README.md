@@ -29,8 +29,11 @@ Both units now meet 120 MHz on every seed.
 | window_engine, baseline 278ff0b | 1,467 | 282 | 2,412 | 20 | 2 |
 | window_engine, 2cfe473 | 1,441 | 275 | 2,298 | 20 | 2 |
 
-`tools/unit_table.py` against runs/unit-baseline gives LUT4 -3.7% and
--1.8%, with block RAM and multipliers unchanged.
+Every unit of the unit table synthesized alone at 1b9b493 (the commands of
+`flow/unit_table.sh`, one unit at a time) and compared with runs/unit-baseline
+passes the growth check: LUT4 -3.7% and -1.8% for these two units, block
+RAM and multipliers unchanged, and the other units as in the baseline
+(the component engine 0.8% below it).
 
 ## Causes and fixes
 
@@ -89,7 +92,8 @@ was paced. The top-level lint, pages, custom and checker_end passed on the
 working tree just before b13a475, which lacked only the block RAM model's
 changes for Icarus, and xcheck and checker_end passed at b13a475 (checker_end
 with no error packet and its last mask line 5.6 ms after the last scanned
-line). The unit
+line). five_short, whose pages come four line periods apart, passed at
+1b9b493, so the paced flush ends before the next sheet. The unit
 testbench reports every flushed line at 11,664 cycles and at most 4 beats
 in 9 cycles, for example
 
