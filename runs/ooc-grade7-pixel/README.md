@@ -104,6 +104,25 @@ flush_bad: caught: FAIL: color unit flush: flushed line took 11664 cycles at cyc
 collision_bad: caught: ... line buffer tb_pixel.window_engine.luma_lines read and wrote address 0 in one cycle
 ```
 
+## Failed
+
+`make synth` passed at 1b9b493 (70 DP16KD with `REGMODE_B` OUTREG, the
+side and divided clock checks clean), but the netlist smoke test
+(`bash tb/top/run.sh netlist_smoke` on that netlist) failed:
+
+```
+tb_top: FAIL at 1274870 ns: side 1 packet 3 (header 38000780) word 384: 000000ff, model ffffffff
+```
+
+That is the back side's first background row, at pixel 512. The pixel
+units' outputs go into the band and the layer builder before any packet, so
+the fault may lie in the line buffers, in the block RAM model (which now
+returns an undefined word where a read meets a write of the same word, and
+before returned the old word), or in a Yosys-mapped memory that reads a
+word as it is written. The netlist smoke test was not run on the commit
+before these changes, so we do not know whether it passed there. The cause
+is not found.
+
 ## Not run
 
 The whole design was not placed and routed with these changes, the static
