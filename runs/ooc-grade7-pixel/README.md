@@ -114,14 +114,18 @@ side and divided clock checks clean), but the netlist smoke test
 tb_top: FAIL at 1274870 ns: side 1 packet 3 (header 38000780) word 384: 000000ff, model ffffffff
 ```
 
-That is the back side's first background row, at pixel 512. The pixel
-units' outputs go into the band and the layer builder before any packet, so
-the fault may lie in the line buffers, in the block RAM model (which now
-returns an undefined word where a read meets a write of the same word, and
-before returned the old word), or in a Yosys-mapped memory that reads a
-word as it is written. The netlist smoke test was not run on the commit
-before these changes, so we do not know whether it passed there. The cause
-is not found.
+That is the back side's first background row, at pixel 512. A second run
+with a copy of the block RAM model in the working tree (not committed) that
+returns the old word at a collision, as the model did before, and prints the
+first collisions of each block RAM, passed. It printed collisions in the
+component engine's Yosys-mapped memories (`hold`, `merge.stats_table`,
+`merge.link_table`, `run_fifo.storage`, `run_ring`) and in bank 0 of the
+color unit's line buffer. The line buffer's are reads that no beat uses (its
+assertion stays silent). The engine's show that its netlist reads words as
+they are written on the other port, which the block RAM does not define, so
+either those reads are unused or the engine relies on a behaviour the part
+does not give. That was not worked out. Until it is, the committed model's
+undefined word makes the netlist smoke test fail.
 
 ## Not run
 
