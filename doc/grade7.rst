@@ -10,9 +10,11 @@ Everything else keeps its clock. The pipelines and the layer builders run at
 page rate and packets are those of grade 8. To close at grade 7, the other
 units need the output register of each wide block RAM read and some cone
 splitting in the band buffer, as worked out below. The engine's own clock
-and its crossings are built (The component engine on its own clock), the
-changes to the other units are not. The figures of the other units come
-from the out-of-context runs of runs/ooc-grade7, made on commit cff7fb6.
+and its crossings are built (The component engine on its own clock), and so
+are the changes to the other units, each measured out of context at grade 7
+in its own run record (runs/ooc-grade7-pixel, runs/ooc-grade7-layer,
+runs/ooc-grade7-band, runs/ooc-grade7-link). The figures of the table of
+units below come from runs/ooc-grade7, made on commit cff7fb6 before them.
 
 What grade 7 costs
 ------------------
@@ -108,9 +110,9 @@ What each unit needs
 Unit               Change                                                 Growth
 ================== ====================================================== =========================
 component engine   its own clock, below                                   below
-window engine,     the line buffers' block RAMs with their output         to be measured
-color unit         registers, ahead of the bank multiplexer, and in the
-                   window engine the ``radius`` carry chain and registers
+window engine,     the line buffers' block RAMs with their output         built, LUT4 -1.8% and
+color unit         registers, ahead of the bank multiplexer, and in the   -3.7%, block RAM and
+                   window engine the ``radius`` carry chain and registers multipliers unchanged
                    around the ``start_sum`` multiplier
 layer builder      built: five background banks behind their output       -91 LUT4, block RAM and
                    registers, the three-pixel products and the bank       multipliers unchanged
@@ -128,17 +130,41 @@ host link          built: a fabric register straight behind each          3.1% L
 
 A DP16KD has its own output register (REGMODE OUTREG), which cuts the
 clock to output from 5.05 to 0.86 ns at grade 7. Yosys maps every block RAM
-of the design without it (all DP16KD cells of these netlists have NOREG), so
-the line buffer would instantiate its banks itself. A line of 5,120 pixels
-is five banks of 1,024 in the window engine and the color unit, and the
-background RAM has five banks as well. The read then takes three cycles
-instead of two: the block RAM, its output register, and the bank multiplexer
-into ``read_data``, with the bank select delayed to match. The path into
-``read_data`` shrinks from about 9 ns to under 5 ns. The users present the
+of the design without it (all DP16KD cells of these netlists have NOREG).
+Its ECP5 memory library (Yosys 0.69) offers the DP16KD with no register
+option and hard-wires NOREG in its mapping, so a registered read becomes a
+NOREG block RAM followed by fabric flip-flops. The line buffer therefore
+instantiates its banks itself. A line of 5,120 pixels is five banks of
+1,024 in the window engine and the color unit, and the background RAM has
+five banks as well. The read now takes three cycles instead of two: the
+block RAM, its output register, and the bank multiplexer into
+``read_data``, with the bank select delayed to match. The users present the
 read address one cycle earlier, so the data and the output do not change.
-A hand-made instance also leaves a read that meets a write of the same
-address to the block RAM itself, so the users must be shown never to do
-that in one cycle.
+The color unit reads at the column of stage 1 instead of stage 2, and the
+window engine reads at the column that its sequencer will hold in the next
+cycle. A hand-made instance also leaves a read that meets a write of the
+same address to the block RAM itself, which then returns an undefined
+word. A simulation assertion in the line buffer fails when a read whose
+word can be used meets a write of the same address, and the pixel unit
+testbench and the top-level tests run with it. The flows read only Yosys's
+black box library, which lacks the DP16KD, so the line buffer declares the
+black box for synthesis, and the testbenches take the project's block RAM
+model, which now has the output register.
+
+Built this way, the units met 120 MHz at grade 7 on seeds 1 to 3: the color
+unit at 127.3, 128.0 and 128.5 MHz, and the window engine at 124.8, 130.4
+and 126.7 MHz. Besides the line buffers, the color matrix's coefficients
+get a register of their own beside the multipliers, the window engine takes
+its two window-edge taps by the radius itself instead of through an index
+computed from it, its sequencer compares columns with edges computed at the
+page start, and the ``start_sum`` multiplier reads a copy of tap 0 that is
+taken only at the handover. No register could go behind that multiplier,
+because with a window 33 wide the head sum starts on the handover beat
+itself, one cycle after the product is taken. The color unit's worst path
+is now a descreen multiplier fed from ``page_cfg`` (7.8 ns), and the window
+engine's the read address of the line buffers, from the input beat through
+six LUTs of the sequencer into the block RAMs' address (7.7 to 8.0 ns, three
+quarters routing).
 
 We tried the same read with fabric registers behind each bank in place of
 the output register, on a copy of the line buffer in the build folder (the
@@ -179,9 +205,9 @@ arbiter's word into the write FIFO's block RAM, the line allocation and the
 record path, three quarters routing each. The LUT4 count grew by 8.1% over
 the unit baseline, inside the band's ABC noise of 5 to 19%.
 
-Apart from the band buffer's, none of these changes has been made or
-measured. Even when they are, an out-of-context figure only shows that a
-unit may close, and the full device is the real test (see Open points).
+Every change of the table above is built. An out-of-context figure only
+shows that a unit may close, and the full device is the real test (see Open
+points).
 
 The component engine on its own clock
 -------------------------------------
@@ -329,11 +355,16 @@ at the sensor rate, four beats in nine ``core_clk`` cycles with the usual
 gap of 64 pixel times at each line end. A flushed line then takes one line
 period like a scanned one, and the run FIFO sees a page end as ordinary
 lines (628 entries at most by the estimate). Both units are the same at
-both grades, so the pacing comes to grade 8 as well, where it should end
-the checker_end overflow. The flush of the three lines takes 389 us instead
-of 173 us. That fits in the four line periods (518 us) that the front end
-is assumed to leave between sheets, and it adds 216 us to the last line's
-latency. The change is a counter and a few LUT4 in each unit.
+both grades, so the pacing comes to grade 8 as well. It is built, and the
+pixel unit testbench holds every flushed line to 11,664 cycles and at most
+four beats in any nine cycles. With it checker_end passes at 90 MHz on one
+clock. It has not yet been run with the engine on ``loop_clk``. The flush
+of the three lines takes 389 us instead of 173 us. That fits in the four
+line periods (518 us) that the front end is assumed to leave between
+sheets, and it adds 216 us to the last line's latency. A sheet that comes
+sooner loses its page start in the unit that is still flushing (the
+specification, Page-end flush). The change is a counter in each unit, and
+both units came out smaller in LUT4 with it and the cuts above.
 
 The finds stay unbounded (the comb of the Cycle budget section of the
 component engine document). A page whose lines need between 10,206 and
@@ -595,8 +626,10 @@ registers, the output FIFOs have no output registers, and the queue counts
 of the grade 8 engine are gone. Flip-flops are not among the measures of
 the specification's unit table, but an ECP5 slice holds two LUT4 and two
 flip-flops, so the engine's slice count follows them, and we keep them
-inside a tenth as well. The color unit and the window engine will grow by
-the few LUT4 of their flush pacing.
+inside a tenth as well. The color unit and the window engine, with their
+flush pacing and line buffer changes, came out at 1,371 and 1,441 LUT4
+against 1,423 and 1,467 before, with the same block RAM and multipliers
+(runs/ooc-grade7-pixel).
 
 What stays bit-exact
 ~~~~~~~~~~~~~~~~~~~~

@@ -16,14 +16,17 @@ HERE = Path(__file__).resolve().parent
 CASES = ROOT / "tests" / "cases" / "pixel"
 
 WIDTH = 5120
-FLUSH_CYCLES = 2 * WIDTH + 64
+# A flushed line takes a line period of 5,184 sensor clocks, 11,664 cycles
+LINE_CYCLES = 5184 * 9 // 4
+FLUSH_CYCLES = 2 * LINE_CYCLES + 100
 NO_BEAT = 4
 PIXEL, START, END, ABORT = 0, 1, 2, 3
 ABORT_CODE = 2
 
 RTL = ["guiro_pkg.sv", "line_buffer.sv", "color_unit.sv", "window_engine.sv", "regs_color.sv",
        "regs_descreen.sv", "regs_threshold.sv", "regs_stroke.sv"]
-TESTBENCH = ["pixel_checker.sv", "tb_pixel.sv"]
+TESTBENCH = ["pixel_checker.sv", "flush_monitor.sv", "tb_pixel.sv"]
+MODELS = [ROOT / "tb" / "models" / "ecp5_ram_sim.sv"]
 
 
 class RunError(Exception):
@@ -46,15 +49,21 @@ def read_cases(path):
             current.append(("regs", CASES / words[1]))
         elif words[0] == "read" and len(words) == 3:
             current.append(("read", int(words[1], 16), int(words[2], 16)))
+        elif words[0] == "flush_cycles" and len(words) == 2:
+            current.append(("plusarg", f"+flush_cycles={int(words[1])}"))
+        elif words[0] == "fails" and len(words) >= 2:
+            current.append(("fails", " ".join(text.split("#", 1)[0].split()[1:])))
         elif words[0] == "page" and len(words) >= 3:
-            page = {"name": words[1], "height": int(words[2]), "gaps": False, "abort": None}
+            page = {"name": words[1], "height": int(words[2]), "gaps": False, "abort": None,
+                    "cut": False}
             rest = words[3:]
             while rest:
                 if rest[0] == "gaps":
                     page["gaps"] = True
                     rest = rest[1:]
-                elif rest[0] == "abort" and len(rest) >= 3:
+                elif rest[0] in ("abort", "cut") and len(rest) >= 3:
                     page["abort"] = (int(rest[1]), int(rest[2]))
+                    page["cut"] = rest[0] == "cut"
                     rest = rest[3:]
                 else:
                     raise RunError(f"{where}: bad page option {rest[0]!r}")
@@ -152,8 +161,9 @@ def page_streams(page, raster, color_dump, window_dump, height, generator):
         rx.append((PIXEL, last | blue << 16 | green << 8 | red))
         red, green, blue, luma, paper = color_dump[5 * index:5 * index + 5]
         feed.append((PIXEL, last << 9 | blue << 25 | green << 17 | red << 9 | luma << 1 | paper))
-    rx.append((ABORT, ABORT_CODE) if page["abort"] else (END, 0))
-    feed.append((ABORT, ABORT_CODE << 9) if page["abort"] else (END, 0))
+    if not page["cut"]:
+        rx.append((ABORT, ABORT_CODE) if page["abort"] else (END, 0))
+        feed.append((ABORT, ABORT_CODE << 9) if page["abort"] else (END, 0))
 
     expect_color = ["1 0 0"]
     expect_window = ["1 0 0"]
@@ -193,7 +203,8 @@ def page_streams(page, raster, color_dump, window_dump, height, generator):
         rx_beat = slot[0] or (NO_BEAT, 0)
         feed_beat = slot[1] or (NO_BEAT, 0)
         lines.append(f"0 {rx_beat[0]} {rx_beat[1]:x} {feed_beat[0]} {feed_beat[1]:x}")
-    lines.append(f"3 {FLUSH_CYCLES}")
+    if not page["cut"]:
+        lines.append(f"3 {FLUSH_CYCLES}")
     return lines, expect_color, expect_window
 
 
@@ -215,6 +226,7 @@ def build_case(name, steps, model, work):
     directory.mkdir(parents=True, exist_ok=True)
     generator = random.Random(name)
     stimulus, expect_color, expect_window = [], [], []
+    plusargs, failure = [], None
     regs_files = []
     finished_pages = 0
     pixel_count = 0
@@ -225,6 +237,10 @@ def build_case(name, steps, model, work):
             stimulus += register_lines(step[1])
         elif step[0] == "read":
             stimulus.append(f"2 {step[1]:x} {step[2]:x}")
+        elif step[0] == "plusarg":
+            plusargs.append(step[1])
+        elif step[0] == "fails":
+            failure = step[1]
         else:
             page = step[1]
             ppm = make_page(work, page["name"], page["height"])
@@ -250,7 +266,7 @@ def build_case(name, steps, model, work):
     (directory / "stimulus.txt").write_text("\n".join(stimulus) + "\n")
     (directory / "expect_color.txt").write_text("\n".join(expect_color) + "\n")
     (directory / "expect_window.txt").write_text("\n".join(expect_window) + "\n")
-    return directory, pixel_count
+    return directory, pixel_count, plusargs, failure
 
 
 def corrupt(directory, which):
@@ -266,13 +282,15 @@ def corrupt(directory, which):
 
 
 def compile_simulator(simulator, work):
-    sources = [str(ROOT / "rtl" / name) for name in RTL] + [str(HERE / name) for name in TESTBENCH]
+    sources = ([str(ROOT / "rtl" / name) for name in RTL] + [str(path) for path in MODELS]
+               + [str(HERE / name) for name in TESTBENCH])
     directory = work / simulator
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)
     if simulator == "verilator":
-        command = ["verilator", "--binary", "--timing", "-O2", "-j", "4", "--top-module", "tb_pixel",
+        command = ["verilator", "--binary", "--timing", "-O2", "-j", "4", "--timescale", "1ns/1ps",
+                   "--top-module", "tb_pixel",
                    "-Wno-fatal", "--Mdir", str(directory), "-o", "tb_pixel",
                    str(HERE / "lint.vlt")] + sources
         binary = [str(directory / "tb_pixel")]
@@ -292,9 +310,10 @@ def lint(work):
     for block in ("regs_color", "regs_descreen", "regs_threshold", "regs_stroke"):
         tops += [(block, ["-GSIDE=0"]), (block, ["-GSIDE=1"])]
     for unit, parameters in tops:
-        command = ["verilator", "--lint-only", "-Wall", "--top-module", unit, *parameters,
+        command = ["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps", "--top-module", unit,
+                   *parameters,
                    str(HERE / "lint.vlt")]
-        command += [str(ROOT / "rtl" / name) for name in RTL]
+        command += [str(ROOT / "rtl" / name) for name in RTL] + [str(path) for path in MODELS]
         log = directory / f"{unit}{''.join(parameters)}.log"
         if run(command, log, 300) != 0:
             raise RunError(f"lint of {unit} failed (log {log})")
@@ -304,8 +323,8 @@ def lint(work):
     print(f"lint: {len(tops)} tops clean")
 
 
-def simulate(binary, directory, log_name, limit):
-    arguments = [f"+stimulus={directory / 'stimulus.txt'}",
+def simulate(binary, directory, log_name, limit, plusargs=()):
+    arguments = [*plusargs, f"+stimulus={directory / 'stimulus.txt'}",
                  f"+expect_color={directory / 'expect_color.txt'}",
                  f"+expect_window={directory / 'expect_window.txt'}",
                  f"+cycles={limit}"]
@@ -346,7 +365,7 @@ def main(argv=None):
 
         failures = 0
         for name in names:
-            directory, pixels = build_case(name, cases[name], model, work)
+            directory, pixels, plusargs, failure = build_case(name, cases[name], model, work)
             limit = 20 * max(pixels, WIDTH) + 1_000_000
             if arguments.corrupt:
                 line = corrupt(directory, arguments.corrupt)
@@ -360,7 +379,18 @@ def main(argv=None):
                     print(f"{name}: corrupted {arguments.corrupt} line {line} caught: {message[0]}")
                 continue
 
-            passed, text, seconds = simulate(binary, directory, f"{arguments.simulator}.log", limit)
+            passed, text, seconds = simulate(binary, directory, f"{arguments.simulator}.log", limit,
+                                             plusargs)
+            if failure is not None:
+                # A bad case passes only when the testbench fails with the
+                # expected message, from a check or an assertion
+                message = [row for row in text.splitlines() if failure in row]
+                caught = not passed and bool(message)
+                print(f"{name}: {'caught' if caught else 'NOT CAUGHT'}: "
+                      f"{message[0].strip() if message else 'no such message'}")
+                if not caught:
+                    failures += 1
+                continue
             figures = [row for row in text.splitlines()
                        if row.startswith(("color unit:", "window engine:", "FAIL"))]
             print(f"{name}: {'pass' if passed else 'FAIL'} in {seconds:.0f} s")
