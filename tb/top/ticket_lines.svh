@@ -8,23 +8,23 @@
   int     line_lookups;
   longint line_begin_time;
   longint line_cycles_worst = 0;
-  longint core_cycle = 0;
+  longint layer_cycle = 0;
 
   initial if (!$value$plusargs("ticketed_lines=%d", ticketed_wanted)) ticketed_wanted = 0;
 
 `ifdef DUT_PIPELINES
   always @(posedge dut.core_clk) begin
-    core_cycle <= core_cycle + 1;
+    layer_cycle <= layer_cycle + 1;
     if (dut.g_sides.front.layer.line_begin) begin
       line_lookups    <= 0;
-      line_begin_time <= core_cycle;
+      line_begin_time <= layer_cycle;
     end else if (dut.g_sides.front.tres_req_valid && dut.g_sides.front.tres_req_ready) begin
       line_lookups <= line_lookups + 1;
     end
     if (dut.g_sides.front.layer.line_done && line_lookups == MAX_RUNS) begin
       ticketed_lines[int'(dut.g_sides.front.layer.page_number)]++;
-      if (core_cycle - line_begin_time > line_cycles_worst)
-        line_cycles_worst <= core_cycle - line_begin_time;
+      if (layer_cycle - line_begin_time > line_cycles_worst)
+        line_cycles_worst <= layer_cycle - line_begin_time;
     end
   end
 `endif
