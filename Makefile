@@ -109,6 +109,8 @@ units:
 units-test:
 	! $(PYTHON) tools/unit_table.py --baseline tests/cases/units/baseline.csv tests/cases/units/grown.stat > /dev/null
 	! $(PYTHON) tools/unit_table.py tests/cases/units/empty.stat > /dev/null 2>&1
+	$(PYTHON) tools/unit_table.py --baseline tests/cases/units/baseline.csv --misses tests/cases/units/misses.txt tests/cases/units/grown.stat > /dev/null
+	! $(PYTHON) tools/unit_table.py --baseline tests/cases/units/baseline.csv --misses tests/cases/units/misses.txt tests/cases/units/within/grown.stat > /dev/null
 
 # Planted bugs must each be caught
 mutants: model-build

@@ -775,3 +775,64 @@ built.
        flip-flops, so the estimate is 9,101 (7.1%) and 8,057 LUT4 (2.5%).
      - none yet. The engine must be synthesized after the change and its
        LUT4, flip-flops and block RAM compared with the grade 8 figures.
+   * - G8
+     - The return engine's chain shortening writes union table entries on
+       port A while their tickets are still out. Tickets 1 to 3 chain on
+       lines 2,113 and 2,114, their root is decided at line 2,120, and line
+       2,100 is read by the layer builder during engine line 2,152, when
+       ticket 0 returns and the walk shortens entry 1. With two clocks a port
+       B read that meets the write returns undefined data, and a keep bit can
+       be wrong with no error.
+     - high
+     - The return engine shortens a chain only while its root is open, or
+       once the pool's read line has passed the root's decision line
+       (``shorten_open``). Port B moved to ``core_clk`` without its bypass,
+       and a simulation check in the union table fails on a port B read within
+       two ``core_clk`` cycles of a port A write to the same entry.
+     - Engine case g8 on two clocks, with 2,924 lookups of ticket 1 swept
+       across lines 2,150 to 2,157, passes, and the broken copy no_g8_gate
+       trips the union table check in it (``make unit-engine``).
+   * - G9
+     - The page start happens on ``loop_clk``, but the lookup walker's
+       ``resolved`` flags are on ``core_clk`` and no crossing carried a
+       started page. From the fifth page on, lookups with page tag 0 read
+       page 0's verdict table and return old verdicts.
+     - high
+     - Each page start crosses to ``core_clk`` as a toggle with its page tag
+       held until answered, and clears the page's flag there (crossing row
+       31 of the Grade 7 document). A page start waits for the answer.
+     - Top-level test page_tags (six 13-line pages a side with ticketed
+       components, each equal to the model), in CI; page_tags_bad must fail.
+       The routed crossing check of the whole design at grade 7 is open.
+   * - G10
+     - Overrun was detected on the run FIFO's write side and aborted the
+       controller in the same cycle. On two clocks the pulse can fall between
+       ``loop_clk`` edges, the page end is lost, and the next page starts
+       mid-scan without an error record. ``page_refused`` and the walk's pool
+       values had no crossing row.
+     - medium
+     - The run FIFO reports full one entry early, and an overrun writes an
+       abort entry with error 11 into the spare place, which the controller
+       acts on when it reaches the head. The page refusal rides in the page
+       start entry, and the walk's values are held data of the walk toggle.
+       Every signal between the clocks has a row in the interface document's
+       crossing table.
+     - Engine cases overrun_next and overrun_exact (error 11, then a whole
+       page, at a drifting and at the exact 8 to 7 ratio), and the two-clock
+       mode of every engine case (``make unit-engine``).
+   * - G11
+     - A 300-run text page with one bridge line of about 48,000 cycles
+       builds about 930 entries of backlog at 90 MHz and about 1,110 at
+       78.75 MHz, so it is whole on grade 8 and ends with error 11 on grade 7.
+     - medium
+     - The finds are bounded: the slot of a root that already has a run on
+       the line survives a merge, and a relink pass after each scan points
+       every waiting absorbed slot at its root. A scan find walks at most
+       three hops. The derived line bound (about 62,500 cycles) is still
+       above what the run FIFO absorbs at 78.75 MHz, so the class is not
+       removed by proof, and a three-level lookahead find that would bound a
+       line at its operations is proposed in the component engine document.
+     - Engine case g11 (whole on two clocks, 1,206 cycles on its worst
+       line), rake, chain_rate and comb_next, and the broken copies
+       no_outer_survivor and no_relink_pass (``make unit-engine``).
+

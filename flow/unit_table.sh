@@ -14,5 +14,5 @@ for unit in $units; do
 done
 wait
 
-python3 tools/unit_table.py --baseline "$baseline" --out "$out/units.csv" \
+python3 tools/unit_table.py --baseline "$baseline" --misses runs/unit-baseline/misses.txt --out "$out/units.csv" \
     $(for unit in $units; do echo "$out/$unit.stat"; done)

@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--baseline")
     parser.add_argument("--out")
+    parser.add_argument("--misses", help="listed growth over a tenth: unit, cell and reason a line")
     parser.add_argument("stats", nargs="+")
     args = parser.parse_args()
 
@@ -62,6 +63,19 @@ def main():
             for row in csv.DictReader(handle):
                 base[row["unit"]] = {key: int(row[key]) for key in CELLS}
 
+    # A listed miss must still miss, so the list is kept current
+    listed = {}
+    if args.misses:
+        for text in open(args.misses):
+            text = text.split("#")[0].strip()
+            if not text:
+                continue
+            unit, key, *reason = text.split()
+            if key not in RULED or not reason:
+                print(f"FAIL {args.misses}: cannot read '{text}'")
+                return 1
+            listed[(unit, key)] = " ".join(reason)
+
     failed = False
     print("| Unit | " + " | ".join(CELLS[key] for key in CELLS) + " | Growth |")
     print("|---|" + "---|" * (len(CELLS) + 1))
@@ -73,7 +87,14 @@ def main():
                 return 1
             for key in RULED:
                 old, new = base[unit][key], counts[key]
-                if old and (new - old) / old > LIMIT:
+                grown = (old and (new - old) / old > LIMIT) or (not old and new)
+                if (unit, key) in listed:
+                    if grown:
+                        notes.append(f"{CELLS[key]} {'+' + format(100 * (new - old) / old, '.1f') + '%' if old else 'from 0'}, a listed miss")
+                    else:
+                        notes.append(f"{CELLS[key]} listed as a miss but within a tenth")
+                        failed = True
+                elif old and (new - old) / old > LIMIT:
                     notes.append(f"{CELLS[key]} +{100 * (new - old) / old:.1f}%")
                     failed = True
                 elif not old and new:
@@ -84,7 +105,7 @@ def main():
         cells = " | ".join(f"{counts[key]:,}" for key in CELLS)
         print(f"| {unit} | {cells} | {', '.join(notes)} |")
     if failed:
-        print("FAIL a unit grew by more than a tenth")
+        print("FAIL a unit grew by more than a tenth, or a listed miss no longer misses")
     return 1 if failed else 0
 
 

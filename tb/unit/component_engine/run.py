@@ -2,6 +2,8 @@
 """Runs the component engine against the model on the cases of tests/cases/engine."""
 
 import argparse
+import concurrent.futures
+import os
 import array
 import shutil
 import subprocess
@@ -547,6 +549,8 @@ def main():
                         help="flip a bit of the model's first code, which the run must catch")
     parser.add_argument("--faults", action="store_true",
                         help="run the broken copies of tests/cases/engine/faults.txt, each of which must fail")
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("ENGINE_JOBS", "4")),
+                        help="cases or broken copies run side by side (default 4, or ENGINE_JOBS)")
     arguments = parser.parse_args()
 
     try:
@@ -571,25 +575,30 @@ def main():
         return 2
 
     if arguments.faults:
-        return run_faults(cases, arguments.names, binary)
+        return run_faults(cases, arguments.names, binary, arguments.jobs)
 
-    failed = 0
-    for case in selected:
+    def one(case):
         try:
             passed, lines, _ = run_case(case, arguments.simulator, binary, arguments.corrupt,
                                         clocks=arguments.clocks)
         except RunError as error:
             passed, lines = False, [f"error: {error}"]
-        failed += not passed
-        print(f"{case['name']}: {'pass' if passed else 'FAIL'}")
-        for text in lines:
-            print(f"  {text}")
-        sys.stdout.flush()
+        return passed, lines
+
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max(1, arguments.jobs)) as pool:
+        results = pool.map(one, selected)
+        for case, (passed, lines) in zip(selected, results):
+            failed += not passed
+            print(f"{case['name']}: {'pass' if passed else 'FAIL'}")
+            for text in lines:
+                print(f"  {text}")
+            sys.stdout.flush()
     print(f"{len(selected) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
-def run_faults(cases, names, binary):
+def run_faults(cases, names, binary, jobs):
     """Each fault must make its case fail with its expected text; a fault without changes runs the RTL as it is."""
     try:
         faults = read_faults(CASES / "faults.txt")
@@ -598,8 +607,7 @@ def run_faults(cases, names, binary):
         return 2
     by_name = {case["name"]: case for case in cases}
     selected = [fault for fault in faults if not names or fault["name"] in names]
-    missed = 0
-    for fault in selected:
+    def one(fault):
         folder = BUILD / f"fault-{fault['name']}"
         try:
             if fault["case"] not in by_name:
@@ -615,11 +623,16 @@ def run_faults(cases, names, binary):
                      or "assertion:" in text]
         except RunError as error:
             caught, shown = False, [f"error: {error}"]
-        missed += not caught
-        print(f"{fault['name']}: {'caught' if caught else 'MISSED'} by {fault['case']}")
-        for text in shown[:2]:
-            print(f"  {text}")
-        sys.stdout.flush()
+        return caught, shown
+
+    missed = 0
+    with concurrent.futures.ThreadPoolExecutor(max(1, jobs)) as pool:
+        for fault, (caught, shown) in zip(selected, pool.map(one, selected)):
+            missed += not caught
+            print(f"{fault['name']}: {'caught' if caught else 'MISSED'} by {fault['case']}")
+            for text in shown[:2]:
+                print(f"  {text}")
+            sys.stdout.flush()
     print(f"{len(selected) - missed} caught, {missed} missed")
     return 1 if missed or not selected else 0
 
