@@ -407,6 +407,15 @@ module tb_component_engine;
       release_limit.push_back(int'(release_line));
     end
     if (rst_n) release_seen = int'(release_line);
+    // An aborted page's tickets are cleared with it, so its named lines are
+    // never released
+    if (rst_n && eng_abort_valid) begin
+      named_line.delete();
+      named_ticket.delete();
+      named_pool.delete();
+      release_due.delete();
+      release_limit.delete();
+    end
     if (release_due.size() != 0 && cycle >= release_due[0]) begin
       while (named_line.size() != 0 && named_line[0] < release_limit[0]) begin
         if (!ticket_decided(named_pool[0], 12'(named_ticket[0])))
