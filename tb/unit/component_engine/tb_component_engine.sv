@@ -504,7 +504,7 @@ module tb_component_engine;
   // table's port A writes, at the entry being written, so that port B reads
   // meet writes to the same address. Their answers are not checked.
   int          probe;
-  int          sweep_from, sweep_to, sweep_ticket, sweep_keep = -1, sweeps = 0;
+  int          sweep_from, sweep_to, sweep_ticket, sweep_keep = -1, sweeps = 0, outstanding = 0;
   logic        sweeping = 1'b0, sweep_valid = 1'b0;
   logic        probing;
   logic        lookup_valid;
@@ -516,13 +516,12 @@ module tb_component_engine;
   assign tres_page      = probing ? {1'b0, dut.tickets.a_address[12]} : sweeping ? 2'd0 : 2'(page_index);
 
   // With +sweep_from and +sweep_to, ticket +sweep_ticket of page 0 is looked
-  // up back to back while the engine works on those lines, with a gap that
-  // steps from 0 to 8 cycles. During the line's returns no lookup starts,
-  // except when the return engine starts to shorten a chain, which gets one
-  // at once, so that its port B reads fall on the shortening's port A write
-  // if there is one. Every answer must be the model's keep bit.
+  // up while the engine works on those lines, one offered every cycle.
+  // During the line's returns no lookup starts, except while the return
+  // engine shortens a chain, so that port B reads fall on the shortening's
+  // port A write if there is one. Every answer must be the model's keep bit.
   initial begin
-    int tickets_file, ticket, keep, gap;
+    int tickets_file, ticket, keep;
     if (!$value$plusargs("sweep_from=%d", sweep_from)) sweep_from = -1;
     if (!$value$plusargs("sweep_to=%d", sweep_to)) sweep_to = -1;
     if (!$value$plusargs("sweep_ticket=%d", sweep_ticket)) sweep_ticket = 0;
@@ -533,24 +532,28 @@ module tb_component_engine;
       if (sweep_keep < 0) fail($sformatf("the model names no ticket %0d", sweep_ticket));
       while (int'(dut.line) < sweep_from || int'(dut.state) == ST_IDLE) @(posedge clk);
       sweeping = 1'b1;
-      gap      = 0;
       while (int'(dut.line) < sweep_to && !page_done) begin
-        if (dut.tickets.return_busy && int'(dut.tickets.return_state) != 5) begin
-          @(posedge clk);
-          continue;
-        end
         #1;
-        sweep_valid = 1'b1;
+        sweep_valid = !(dut.tickets.return_busy && int'(dut.tickets.return_state) != 5);
         @(posedge clk);
-        while (!tres_req_ready) @(posedge clk);
-        #1;
-        sweep_valid = 1'b0;
-        while (!tres_rsp_valid) @(posedge clk);
-        if (tres_keep != sweep_keep[0])
-          fail($sformatf("swept lookup of ticket %0d gave keep %0d, model %0d", sweep_ticket, tres_keep, sweep_keep));
-        sweeps = sweeps + 1;
-        repeat (gap) @(posedge clk);
-        gap = (gap + 1) % 9;
+        if (sweep_valid && tres_req_ready) outstanding++;
+        if (tres_rsp_valid) begin
+          if (tres_keep != sweep_keep[0])
+            fail($sformatf("swept lookup of ticket %0d gave keep %0d, model %0d", sweep_ticket, tres_keep, sweep_keep));
+          sweeps = sweeps + 1;
+          outstanding--;
+        end
+      end
+      #1;
+      sweep_valid = 1'b0;
+      while (outstanding > 0) begin
+        @(posedge clk);
+        if (tres_rsp_valid) begin
+          if (tres_keep != sweep_keep[0])
+            fail($sformatf("swept lookup of ticket %0d gave keep %0d, model %0d", sweep_ticket, tres_keep, sweep_keep));
+          sweeps = sweeps + 1;
+          outstanding--;
+        end
       end
       sweeping = 1'b0;
       $display("sweep: %0d lookups of ticket %0d during lines %0d to %0d", sweeps, sweep_ticket, sweep_from,
