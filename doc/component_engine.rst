@@ -749,7 +749,7 @@ named below for the others), and "after" is the engine of commit 0b4a2e8.
 Both come from ``tb/unit/component_engine/run.py``. A result is "equal" when
 every output matches the model, or the error that ends the page.
 
-============= ====================================================== ===== ====== ====================== ===============
+============= ====================================================== ===== ====== ====================== ======================
 Case          Page                                                   Lines Period Before: work,          After: work,
                                                                                   FIFO, result           FIFO, result
 ============= ====================================================== ===== ====== ====================== ======================
@@ -782,6 +782,11 @@ g11_slow      the same                                               660   10,20
 rake          rake of 1,279 teeth whose root moves every third line  200   11,664 10,285, 985, equal     2,616, 133, equal
 rake_slow     the same                                               200   10,206 error 11               2,616, 154, equal
 ============= ====================================================== ===== ====== ====================== ======================
+
+These figures were measured with the engine on one clock, a line fed every
+11,664 or 10,206 engine cycles. With the engine on ``loop_clk`` every case
+runs at 78.75 MHz by default, so the rows marked 10,206 left the case list
+when the two changes were merged, and g11_same runs g11 at 90 MHz by name.
 
 The chain case feeds each line only when the engine has finished the last
 (``drain``), so that its line of bridges is measured whole. It needed

@@ -7,33 +7,32 @@ background with the text filled in, and a record for each kept component to
 the host over a 32-bit USB FIFO bridge, bit-exact with the project's own C++
 model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
-Unless a row names another run, the figures below come from the second
-release run, of commit cff7fb6, made with `make release` on a clean clone
-(runs/release-1.0-second). Four function fixes followed the release:
+The head of main holds the grade 7 design: one RTL and one netlist for both
+speed grades, with the component engine's line work on its own clock,
+`loop_clk` at 78.75 MHz from the core PLL's second output. The section
+below gives its state, each figure with the run and commit that made it.
+The release 1.0 section keeps the figures of the grade 8 release, commit
+cff7fb6, which no longer describe the head.
 
-- The bridge domain keeps running while ref_clk is lost (design review D1).
-- A soft reset gives error 9 to every started page of the side (D4 and W2).
-  soft_tail, a listed miss at the release commit, now passes.
-- The ticket return engine shortens the chains of joined tickets that it
-  walks (W3).
-- A page that finds its band page entry still held ends at its start with
-  error 4 and leaves the older page alone (W1). At the release commit such a
-  page spoiled the older page's mask with no error (five_pages,
-  runs/walk-review).
+## Grade 7 design
 
-The design with the first three, commit ddb6138, meets every clock and the
-hold check on four of four seeds, and so does its golden image
-(runs/pnr-ninth). With the fourth fix as well (the RTL of d5e4c56), the
-committed seed missed core_clk at 88.9 MHz (runs/pnr-tenth), on the front
-side's unregistered soft reset request into the host link. Commit eafa9c5
-registers the read line that the band gives the engine. With it, every clock
-and the hold check are met on four of four seeds, core_clk 99.1, 95.1, 92.4
-and 94.2 MHz (runs/pnr-eleventh), so the grade 8 release rule is met again.
-That register does not touch the tenth run's limiting path, so seed 1 passes
-on a changed placement, and known issue 2 keeps the path. The golden image's
-RTL has not changed since ddb6138. CI passed on a clean clone of eafa9c5 in
-1,236 s.
-The other release items were not run after the release commit.
+What was built, against the plan of doc/grade7.rst and its review (design
+review G1 to G11):
+
+| Item | State | Run or test |
+|---|---|---|
+| Unit table before any grade 7 change | each unit synthesized alone from 278ff0b; CI compares every unit with it | runs/unit-baseline, `make units` |
+| Growth of a tenth at most | engine +7.1% LUT4 and +4.3% block RAM, band +8.1%, color unit -3.7%, window engine -1.8%, layer builder -2.8%; the host link grows 12.3% in LUT4, a listed miss (known issue 44) | `make units` at 08c6408 |
+| Engine on loop_clk | run FIFO with Gray pointers and an overrun entry, two-clock output FIFOs, handshakes and toggles inside the engine, G8 gate, page tags to core_clk (G9), overrun as an entry (G10), voting block taken at the extractor at both grades | `make unit-engine`: 29 cases on two clocks and 17 broken copies caught at 8121b3c; top-level page_tags, vote_before, vote_after |
+| Bounded finds | a scan find walks at most three hops; the comb's worst line falls from 1,500,406 to 3,026 cycles and the G11 page is whole at 78.75 MHz; the derived line bound (about 62,500 cycles) does not fit the run FIFO at 78.75 MHz, so the class is not removed by proof | doc/component_engine.rst, Cycle budget; runs/ooc-grade7-finds; known issue 10 |
+| Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before) | band testbench case checker_tickets; ticket_drain at the top level has not run to its end (known issue 11) |
+| Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
+| Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
+| Whole design at grade 7 | see Place and route at grade 7 below | runs/pnr-grade7-first |
+| Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
+| Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
+| I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings | doc/io_budget.rst, runs/io-flash |
+| Full-length run | a build without zero-delay scheduling runs the top-level tests 1.7 to 2.2 times faster; the full run is projected at 3 to 4 hours and has not finished | runs/full-length, known issue 24 |
 
 ## Release 1.0
 
@@ -220,27 +219,14 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. Grade 7 is built only in part. The component engine runs its line work
-   on loop_clk with its crossings inside (doc/grade7.rst, The component
-   engine on its own clock), but the top level still ties loop_clk to
-   core_clk, and the other units' changes are not made. Unchanged, the whole design of cff7fb6
-   reaches core_clk 84.1 and 80.0 MHz against 90 at grade 7 on seeds 1 and
-   2, with sdram_clk at 137.7 and 136.8 MHz, and no unit reaches its
-   out-of-context target (runs/ooc-grade7). The plan (doc/grade7.rst) gives
-   the component engine's loop its own 78.75 MHz clock. It was reviewed,
-   and the seven findings (G1 to G7 in doc/design_review.rst, Review of the
-   grade 7 plan) are fixed in the plan only, except part of G1: a
-   page whose lines need 10,206 to 11,664 engine cycles ends with error 11
-   at grade 7 and comes out whole at grade 8, because the finds are not
-   bounded. The core PLL now drives loop_clk at 78.75 MHz, with its LPF
-   line, crossing rows, checks and top-level tests, but the component engine
-   does not run on it yet. On 434562a loop_clk clocks no register, so
-   `make pack` promotes eight global clocks, and `make pnr` would report
-   loop_clk as missing and the rule as not met (not run). A copy of that
-   packed netlist with 64 flip-flops on loop_clk, made in the build folder
-   and not kept, promoted nine. The layer builder's part of
-   the plan is built, and it reaches 120.2, 121.4 and 123.2 MHz out of
-   context at grade 7 on seeds 1 to 3 (runs/ooc-grade7-layer).
+1. Grade 7 is built but not closed. Every change of doc/grade7.rst is in
+   the RTL, and the units meet their out-of-context targets at grade 7
+   except the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9
+   to 166.2 against 175, runs/ooc-grade7-band) and loop_clk of the engine
+   on seeds 2 and 3 (104.2 and 103.6 against 105). The whole design's place
+   and route at grade 7 is recorded in runs/pnr-grade7-first. The grade 8
+   routing of the same netlist, the golden image at grade 7 and the crossing
+   and hold checks of a routed grade 7 design are not run.
 2. core_clk has a margin of 4 to 7%: 95.8, 93.9, 95.0 and 96.1 MHz against
    90 in the second release run (runs/release-1.0-second), 91.5 MHz on the
    committed seed of the first, and seed 3 of the eighth run missed at 89.4
@@ -257,7 +243,10 @@ Each item says what is missing or weak and why. Figures name their run.
    write data, 9.10 ns of routing. That path is still unregistered. The next
    commit registered the band's read line instead, on a guess made before the
    path was read, and all four seeds meet again with core_clk at 99.1, 95.1,
-   92.4 and 94.2 MHz (runs/pnr-eleventh), seed 1 on a changed placement.
+   92.4 and 94.2 MHz (runs/pnr-eleventh), seed 1 on a changed placement. The soft
+   reset request is now registered in the side pipeline (one cycle later,
+   both the hold and the link writer see the registered request), but no
+   whole design has been routed at grade 8 since.
 3. nextpnr's static placer does not finish the whole design, the layer
    builder, or most seeds of the color unit and window engine: block RAM
    overlap stays at 20 to 43%. The flow uses the heap placer. Region
@@ -292,17 +281,25 @@ Each item says what is missing or weak and why. Figures name their run.
    transfer inside the IDDR71B gearboxes is timed by no tool; only its
    netlist boundary is checked (tools/divided_clock_check.py).
 6. The ECP5 I/O cell and flop delays in doc/io_budget.rst come from the
-   Trellis timing tables. The clock network, delay cells, board and all
-   SDRAM, bridge and flash figures are assumed. With the SDRAM clock 45
-   degrees early, SDRAM write setup (0.46 ns) is the smallest margin. The
-   bridge must release the bus within 7.20 ns (5.90 ns at grade 7) of
-   ft_oe_n rising, an assumed figure. The SPI flash has no timing budget
-   and no LPF constraint.
+   Trellis timing tables at speeds 8 and 7. The clock network, delay cells,
+   USRMCLK, board and all SDRAM, bridge and flash figures are assumed, and so
+   are the bridge's pin-to-pin input and clock to pad figures, which the
+   tables cannot give. With the SDRAM clock 45 degrees early, SDRAM write
+   setup (0.46 ns) is the smallest margin. The bridge must release the bus
+   within 7.20 ns (5.90 ns at grade 7) of ft_oe_n rising, an assumed figure
+   that rests on bus enable routes measured at grade 8 only. The SPI flash
+   keeps at least 5.62 ns at both grades, but its routes come from a probe
+   design (runs/io-flash). nextpnr cannot time flash pin paths, so the LPF
+   gives those pins only their standard and settings, and nothing checks the
+   whole design's flash routes after place and route.
 7. `READ_LATENCY` (8) accepts a board round trip of 2.73 to 6.13 ns at grade
-   8 and 2.75 to 6.08 ns at grade 7. The controller test runs the grade 8
-   window's ends and just outside each in CI; the grade 7 window is not
-   simulated, and the top-level tests run only the SDRAM model's default
-   loop delay of 4.5 ns.
+   8 and 2.75 to 6.08 ns at grade 7. The controller test runs each window's
+   ends and just outside each in CI (the grade 7 window passes from 2.753 to
+   6.084 ns in 1 ps steps on one seed), and the top-level tests run only the
+   SDRAM model's default loop delay of 4.5 ns. The write FIFO's output
+   register in the 36-bit mode assumes that port B's clock and enable drive
+   all 36 bits, as nextpnr's timing model implies; it was not checked on a
+   part.
 8. The early bridge bus enable relies on the port's two idle cycles after a
    read. If that count changes, the bridge model's first-word check fails.
 9. Several timing fixes rely on Yosys keeping registers duplicated in their
@@ -315,17 +312,21 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Function and design limits**
 
-10. The component engine does not bound its finds: an absorbed slot keeps
-    pointing at the root that absorbed it and no find compresses its path,
-    so a crafted comb with 1,000 dots needs 1,500,406 cycles on one line and
-    at the line rate the page ends with error 11 (doc/component_engine.rst,
-    Cycle budget). A fix (the survivor is the root that already has a run on
-    the line, and a walk after each scan points the line's absorbed slots at
-    their roots) was built and tested apart from this design (the comb's worst line
-    falls to 3,027 cycles), but it bounds a line only at about 76,000
-    cycles, its merge model was not updated, it cost the engine 5 to 19 MHz
-    out of context (111.5 to 125.0 MHz against 120), and it was not
-    reviewed, so it is not in this design.
+10. The component engine bounds its finds: the slot of a root that already
+    has a run on the line survives a merge, and a relink pass after each scan
+    points every waiting absorbed slot at its root. A scan find walks at most
+    three hops and any other find one (doc/component_engine.rst, Cycle
+    budget). At three cycles a hop the derived line bound is about 62,500
+    cycles, above what the run FIFO can absorb at 78.75 MHz, so the
+    derivation does not show that every page whole at 90 MHz is whole at
+    grade 7. Every measured page is whole at both rates: the crafted comb's
+    worst line went from 1,500,406 to 3,026 cycles, and the G11 page is whole
+    at 78.75 MHz. A three-level lookahead find that would make a line cost
+    its operations alone (8,760 cycles) is proposed in that document and not
+    built. The pass raises the checkerboard's run FIFO peak at 78.75 MHz from
+    630 to 890 of 1,024 entries in the one-clock measurement. The return
+    engine's walk of a long, never-walked chain of joined tickets is not
+    bounded below about 37,000 cycles on one line.
 11. The ticket pools take a layer builder lookup every cycle and answer in
     order, so a fully ticketed line of a one-pixel checkerboard takes 8,024
     to 8,037 core cycles in the band and layer builder testbench (case
@@ -336,22 +337,18 @@ Each item says what is missing or weak and why. Figures name their run.
     four in checker_chains). The page-end walk holds every lookup while it
     runs, up to 49,152 cycles once a page, so the line read meanwhile takes
     that much longer. The walk also starts only once the lookups in flight
-    are answered. A page whose last lines have more than about 1,900 runs
-    each overflows the engine's run FIFO at the page end, when the window
-    engine flushes its two delayed lines at one pixel a cycle (checker_end,
-    a listed miss). The top-level test ticket_drain, whose 1,039-line
-    checkerboard page ends that way, must therefore be expected to fail at
-    that page end until the window engine paces its flush, and it gives no
-    drain figure yet. Its one run (the lookups of 1950acd, before the
-    background banks) was cut by the one-hour default timeout of
-    tb/top/run.sh before its first page ended; `make top-long` allows three
-    hours. The specification's estimate for its drain is
-    about 107 ms, set by the SDRAM. The model's checkerboard also gives fewer
-    fully ticketed lines than the specification's worst case: its first
-    component is decided on the 1,024-line horizon, the lines near its
+    are answered. With the paced flush, checker_end (a checkerboard page end)
+    and sheet_gap (2,000 runs a line, the next sheet four line periods
+    later) pass on two clocks. The top-level test ticket_drain (a 1,039-line
+    checkerboard page drained while the next page writes, in the long list)
+    has not run to its end, so the 150 ms drain of such a page is shown only
+    by the specification's estimate, about 107 ms, set by the SDRAM. Its
+    one run was cut by run.sh's one-hour default timeout before its first
+    page ended, on the lookups of 1950acd. The model's checkerboard gives
+    fewer fully ticketed lines than the specification's worst case: its
+    first component is decided on the 1,024-line horizon, the lines near its
     first line and near that decision carry partly resolved codes, and a
-    page of 1,039 lines has 994 lines whose 2,560 runs all carry tickets. Pages of 2,000 runs a line end with error 11 as
-    well (sheet_gap, a listed miss, on 434562a).
+    page of 1,039 lines has 994 lines whose 2,560 runs all carry tickets.
 12. The page-end ticket walk of eb12455 (design review T1) makes short
     documents come out whole, and its review found four cases (W1 to W4 in
     doc/design_review.rst). W1 is fixed by the full page list rule
@@ -410,14 +407,18 @@ Each item says what is missing or weak and why. Figures name their run.
     so what a real PLL's drifting outputs do to the core and the SDRAMs in
     the 1.4 to 2.5 us before the watch calls the clock lost is not
     simulated. reference_lost has one open page a side and no stall.
-15. A reboot goes ahead while the flash is busy, commands queued behind it
-    still run, and nothing in the logic stops an erase or program of the
-    golden image or the jump page at 0x800000 and above; both are host
-    rules in the interface document (design review D2). The PROGRAMN pulse
-    ends when configuration takes the pin. What the configuration engine
-    does with a bad update image (preamble, IDCODE, CRC, erased flash) and
-    the 55 ns PROGRAMN minimum are assumed, not read in Lattice's own
-    guide, and nothing simulates the configuration engine.
+15. The golden image and the jump page (0x800000 and above) are guarded in
+    the logic: an erase or program that reaches them is refused with reply
+    status 4 unless system register 9 holds the factory key, and a reboot
+    polls the flash's busy bit before it pulls PROGRAMN (flash_guard,
+    flash_reboot_busy, both builds). The guard knows only the opcodes listed
+    in doc/interface.rst, a refusal leaves the flash's write enable latch
+    set, and the reboot wait has no limit, so a data line stuck high would
+    block it. The flash model has no 52, D8, 60 or C7 opcode, so unlocked
+    block and chip erases are not simulated. The PROGRAMN pulse ends when
+    configuration takes the pin. What the configuration engine does with a
+    bad update image and the 55 ns PROGRAMN minimum are assumed, not read in
+    Lattice's own guide, and nothing simulates the configuration engine.
 16. The engine moves its release line only at a line end that finds its
     record queue empty, so a page that leaves a record queued at every line
     end for longer than the band's spare slots would end with error 4
@@ -426,9 +427,13 @@ Each item says what is missing or weak and why. Figures name their run.
     fills the record ring and ends with the host-stall error without a
     stall. The run FIFO also overflows when the band holds its readies low
     for long, and that gives error 11, not the host-stall error.
-18. The color and window units ignore input while they flush their delayed
-    lines at a page end, so the front end must leave at least four line
-    periods between sheets (assumed).
+18. The color and window units flush their delayed lines at the sensor rate
+    at a page end, one line period each, 389 us for the three lines, and
+    ignore input meanwhile. The front end must leave at least four line
+    periods (518 us) between sheets (assumed). A sheet that comes sooner
+    loses its page start in the unit still flushing, and the band ignores
+    the lone page end that follows, so the host gets no packet and no error
+    record for it (read in the RTL, no test).
 19. A sheet whose page valid rises before its receiver has locked again
     after a sensor or reference reset (about 205 us) gives no packet at
     all, and a page whose first line reaches the band before the SDRAM is
@@ -467,12 +472,13 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Verification**
 
-24. The full-length run (two 6,600-line pages a side) takes about 6.7 hours
-    of simulation, about 1.2 scanned lines a wall second with both sides,
-    and has not finished within a session; only its first pages were seen
-    (runs/full-length). The time goes to Verilator's scheduling of the many
-    clock edges; C++ at -O2 (2%), threads (slower) and a source that wakes
-    only on pin changes (no gain) did not change that.
+24. The full-length run (two 6,600-line pages a side) took about 6.7 hours
+    and has never finished within a session. It now uses a build without
+    Verilator's zero-delay scheduling (runs/full-length), which ran the
+    top-level tests 1.7 to 2.2 times faster with the same packets, so the
+    run is projected at 3 to 4 hours. Its rate was not measured and it has
+    not finished. CI keeps the old build, because soft_walk executes a #0
+    that stops the new one.
 25. The drain budget's worst case (2,560 runs and 32 records a line on the
     draining page, about 135 ms) rests on the SDRAM share measured in
     drain_worst (71.2%), which had no records, and on estimated record fetch
@@ -543,16 +549,22 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Grade 7 changes**
 
-37. The layer builder instantiates its five background banks as DP16KD
-    cells with REGMODE OUTREG under `SYNTHESIS`, with a black box
-    declaration of DP16KD in the same file, because read_slang does not read
-    the cell library and Yosys maps no block RAM with its output register.
-    Simulation uses a behavioral model of the same two-cycle read with an
-    assertion against a read of a word in its write cycle. Only nextpnr's
-    acceptance of the cell was checked, not its behaviour: the netlist
-    model of tb/models/ecp5_netlist_sim.sv stops on any output register, so
-    `make netlist-smoke` fails until that model has one. A second black box
-    declaration of DP16KD elsewhere in rtl/ would clash with this one.
+37. The line buffers, the background banks, the band's write FIFO and the
+    host link's queues read their block RAMs through a register behind each.
+    Yosys maps no DP16KD output register, so the line buffers, background
+    banks and write FIFO instantiate DP16KD with REGMODE OUTREG under
+    `SYNTHESIS` (one port list for Yosys in rtl/ecp5_block_ram.sv), and the
+    host link uses a fabric flop placed behind the RAM. Only nextpnr's
+    acceptance of these cells was checked, not their behaviour on a part.
+    The netlist model (tb/models/ecp5_ram_sim.sv) returns an undefined word
+    when a read meets a write of the same word, and with it `make
+    netlist-smoke` fails on the back side's first background row (word 384,
+    000000ff against ffffffff). With a model that returns the old word it
+    passed, and it then printed collisions in the engine's Yosys-mapped
+    memories, whose transparent reads Yosys bypasses, so we expect those
+    reads to be unused, but which read gives the wrong word was not found.
+    The line buffer's collision assertion also flags reads whose word is
+    unused (collision_bad).
 38. The pipelined lookups cost the component engine 318 LUT4 and 62
     flip-flops (8,187 and 8,615 against 7,869 and 8,553 for dd6509e,
     synthesized alone), 4.0% of its baseline, which the engine's own grade 7
@@ -566,9 +578,9 @@ Each item says what is missing or weak and why. Figures name their run.
     with its page, which only a simulation assertion reports.
 40. The engine waits at an abort until the band has taken its queued codes
     and records. Only the engine testbench shows that wait ending (code
-    intake held for 100 ns at page ends and aborts). The band testbench was
-    not run against the two-clock engine, and no top-level test runs two
-    clocks yet, design review finding G9's six-page test among them.
+    intake held for 100 ns at page ends and aborts). The band testbench runs
+    the engine's ticket pools with both of their clocks tied together, not
+    the two-clock engine.
 41. Out of context at grade 7 (runs/ooc-grade7-engine, aed3302) loop_clk
     reaches 105.6, 104.2 and 103.6 MHz against 105 and core_clk 123.4 to
     123.6 against 120. Seeds 2 and 3 end in the merge loop's S1. Seed 1
@@ -579,11 +591,30 @@ Each item says what is missing or weak and why. Figures name their run.
     until then. No case measures the cost on a page with long chains and a
     lagging reader.
 43. The engine's unit stage (make unit-engine) is longer on two clocks,
-    against 17 to 19 minutes for both halves before. Its default cases took
-    15 min 9 s on 6f9c9c6 with the machine lightly loaded (19 cases), and
-    29 min 48 s (25 min of CPU) on aed3302 (26 cases) beside other heavy
-    work, and the fifteen broken copies 14 min 5 s. The cases added
-    for the crossings take about 4 minutes of that, the rest is the second
-    clock. Cases tied to one clock (checker_same, wide_same, comb_same) run
-    only by name or with --all. The stage was not timed on an idle machine.
+    against 17 to 19 minutes for both halves before on one clock. Its cases
+    and broken copies now run five side by side (`--jobs`). Cases tied to
+    one clock (checker_same, wide_same, comb_same, g11_same) run only by
+    name or with --all, so the 90 MHz rate of those pages is measured only
+    by name. The chain case has no cycle limit in the testbench, so a broken
+    engine can hang it until the stage's time-out.
+44. The host link grew by 12.3% in LUT4 over the unit baseline (2,160
+    against 1,924 at 08c6408), more than the specification's tenth: 3.1%
+    for the grade 7 cuts and about 7% for the golden image guard and the
+    reboot wait, which a first version had at 11% alone. It is a listed miss
+    of the unit check (runs/unit-baseline/misses.txt). A split of the
+    scheduler's word cone was tried for ft_clk and not kept, because Yosys
+    then mapped the flattened link for four LUT levels and grew it by up to
+    15%.
+45. Out of context at grade 7 the host link's ft_clk keeps only 1.8 to 3.3%
+    above 133 MHz (135.4 to 137.4), limited in the command unit's flash
+    buffer paths, and the band misses both of its targets after two
+    attempts on each clock, not three: core_clk 104.0 to 110.5 MHz against
+    120 (the arbiter's word into the write FIFO's block RAM and the line
+    allocation, three quarters routing), sdram_clk 152.9 to 166.2 against
+    175 (the controller's word decision into its command entries' load
+    enables). Registering the arbiter word made core_clk worse (96.3 to
+    106.7) and was reverted (runs/ooc-grade7-band).
+46. Planted bug row 11's check was narrowed to the engine's text case after
+    its first run, because with the fault the full engine run hung in the
+    chain case. The fault and its line are the drawn ones.
 
