@@ -91,7 +91,7 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 47 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 53 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
@@ -110,17 +110,21 @@ mid-page, D1), the link cut tests cut_header, cut_payload,
 cut_boundary, cut_zeros and cut_nested (the bridge clock stopped after the
 header, inside the payload or after the last word of each packet type, on
 all-zero payloads and inside the restart zeros), and flash_update and
-flash_update_golden, vote_before (a voting block write 5 core_clk cycles
-ahead of the engine page start takes effect on that page) and page_tags (six
-13-line ticketed pages a side, across the reuse of page tags, design review
-G9). Every Verilator test also checks that loop_clk and core_clk keep their
-edges on one VCO grid. Nine tests must fail with their own message, because
-they feed a check a bad input: too_long_bad, cut_no_drop, latency_check,
-soft_walk_late, reference_lost_hidden (the lost level kept from the
-link), loop_grid_bad, vote_unchanged_bad, vote_aim_bad and page_tags_bad.
-flash_short_pulse cuts the reboot pulse and passes only when the
-pulse check reports it. Three are listed misses: checker_end and sheet_gap
-(known issue 11) and vote_after (known issue 19).
+flash_update_golden, flash_guard and flash_reboot_busy on both builds (an
+erase or program of the golden image refused without the factory key, and a
+reboot that waits for the flash to be idle), vote_before and vote_after (a
+voting block write a few core_clk cycles before or after the engine page
+start takes effect on that page or on the next, as the interface document
+says), page_tags (six 13-line ticketed pages a side, across the reuse of
+page tags, design review G9), checker_end (a checkerboard page end) and
+sheet_gap (pages of 2,000 runs a line four line periods apart). Every Verilator test also checks that loop_clk and core_clk keep their
+edges on one VCO grid. Eleven tests must fail with their own message,
+because they feed a check a bad input: too_long_bad, cut_no_drop,
+latency_check, soft_walk_late, reference_lost_hidden (the lost level kept
+from the link), loop_grid_bad, vote_unchanged_bad, vote_aim_bad,
+page_tags_bad, flash_guard_forced and flash_reboot_idle. flash_short_pulse
+cuts the reboot pulse and passes only when the pulse check reports it. No
+test of the list is a listed miss.
 
 The long list (tests/cases/top/long.txt, `make top-long`) has tall_rule,
 upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
@@ -440,14 +444,12 @@ Each item says what is missing or weak and why. Figures name their run.
     initialized again (about 200 us after an SDRAM reset) ends with error 6.
     The host must read the lock and SDRAM-initialized bits before it lets a
     sheet start. A page start refused by the pixel FIFO after a core or soft
-    reset is retried for 15 sensor clocks only. The component engine takes
-    its voting settings when its controller takes the page start from the
-    run FIFO, later than the register table of doc/interface.rst says, so a
-    write shortly after a page start can still reach that page; the host
-    must change a side's settings only between sheets. With an empty run
-    FIFO a write that lands 1 core_clk cycle after the window engine's page
-    start still reaches that page (vote_after, a listed miss), and one that
-    lands 5 cycles after does not (vote_after_late, in the long list).
+    reset is retried for 15 sensor clocks only. The run extractor takes the
+    voting settings as the page start passes it, as the register table of
+    doc/interface.rst says (vote_before, vote_after). The aimed writes of
+    those tests land within a few core_clk cycles of where they are aimed,
+    because the bridge and core clocks drift, so a write in the same cycle
+    as the page start is not tested.
 20. A sensor clock that was never connected raises no lost-clock bit, and
     the power-on core reset does not set the core-restarted flag. After a
     core reset that meets a bridge reset, a side whose error 7 already went
