@@ -667,8 +667,8 @@ Review of the grade 7 plan
 --------------------------
 
 The grade 7 plan was reviewed from the requirements and the plan alone, and
-the findings are cases worked through the plan, since nothing of it is
-built.
+the findings are cases worked through the plan. G1 to G7 were found before
+anything was built, and G8 to G11 by a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -695,10 +695,12 @@ built.
        The finds stay unbounded, so a page whose lines need 10,206 to 11,664
        engine cycles still ends with error 11 at grade 7 and not at grade 8.
        The plan does not meet grade 8 there, and the range is a known issue.
-     - none yet. Two-clock engine testbench cases must be written: page ends
-       of 2,100-run lines and of the checkerboard at the paced rate without
-       error 11, and a comb of 11,000 cycles a line to measure where grade 7
-       overruns. checker_end must pass on both grades.
+     - Engine cases wide (2,100 runs a line) and checker_exact, fed a line a
+       line period, end without error 11 on two clocks, and comb_next and
+       comb_exact, a comb of about 10,600 loop cycles a line before the
+       finds were bounded, now come out whole (``make unit-engine``). The
+       top-level tests checker_end and sheet_gap pass on two clocks in CI.
+       With the finds bounded, G11 covers the pages of long lines.
    * - G2
      - The plan moves the sampling of the voting block from the controller's
        take of the page start entry to the extractor. A load 30 us after the
@@ -712,9 +714,10 @@ built.
        ``core_clk`` ahead of the run FIFO, so the grade cannot move it.
        Today's RTL takes the block later, and the interface document now
        says so.
-     - none yet. A top-level test must write block 0x15 a few cycles before
-       and after that point, on both grades, and compare each page with the
-       model run with the settings that the interface document gives it.
+     - Top-level tests vote_before and vote_after (CI) and vote_after_late
+       (long list), each page equal to the model run with the settings that
+       the interface document gives it. The RTL is one for both grades, so
+       the tests cover both.
    * - G3
      - ``async_fifo`` moves its read pointer when a word enters its output
        register. The last code of a page sits there while the band holds its
@@ -727,10 +730,10 @@ built.
        both FIFOs are empty by that pointer. At an abort the engine stops
        writing and waits for at most 16 entries of each, which the band must
        drop with the page.
-     - none yet. An engine and band testbench must hold off code intake for
-       100 ns at every page end and at an abort, and check the page-end
-       record, the written code lines, the slot contents and the end of the
-       abort's wait.
+     - Engine cases checker_exact, wide and overrun_next hold the code intake
+       off for 100 ns at every page end and at the abort, and the abort's
+       wait ends in each (``make unit-engine``). The band testbench does not
+       run the two-clock engine.
    * - G4
      - The run FIFO's write pointer is launched by ``core_clk`` (11.11 ns)
        but bounded at one loop period (12.70 ns). Bits routed at 12.0 ns and
@@ -740,8 +743,9 @@ built.
      - Every row between ``core_clk`` and ``loop_clk`` is bounded at one core
        period (11.11 ns), and the crossing rows are numbered 26 to 36 after
        the interface document's 25.
-     - none yet. A case of the crossing check's test with a ``core_clk`` to
-       ``loop_clk`` path of 12.0 ns must be written and must fail.
+     - tests/pnr_crossings_test.py: a ``core_clk`` to ``loop_clk`` path of
+       12.0 ns fails against 11.11 ns, and one within bound passes
+       (``make docs-check``).
    * - G5
      - The vote moves to ``loop_clk`` and the verdict tables stay on
        ``core_clk``, and no listed crossing carries a verdict. The engine
@@ -752,9 +756,9 @@ built.
        and the walk writes the verdict tables on ``core_clk``. The release
        handshake waits for an empty union write queue, as page done does.
        The engine reset has a row a side (35 and 36).
-     - none yet. The crossing check of the routed grade 7 design must find
-       no path between the two clocks outside rows 26 to 36, and the union
-       table's assertion must run in every test.
+     - The union table's check runs in every engine and top-level test, and
+       no_g8_gate trips it. The crossing check of a routed grade 7 design has
+       not run (the interface document's rows are numbered 26 to 41).
    * - G6
      - The plan says the two clocks' edges come no closer than 1.59 ns. Both
        fall on whole VCO periods, so they coincide every 88.9 ns, and a
@@ -762,9 +766,10 @@ built.
      - low
      - The statement is corrected. The engine testbench also runs with the
        exact 8 to 7 ratio and coincident edges.
-     - none yet. The two-clock engine testbench must run locked clocks at
-       phase 0 on the checkerboard and on a page with resets, beside the
-       drifting run.
+     - Engine cases checker_exact, overrun_exact and comb_exact run the exact
+       8 to 7 ratio with coincident edges, and every other case a drifting
+       ratio; every top-level test checks that the two clocks keep their
+       edges on one VCO grid (loop_grid_bad must fail).
    * - G7
      - The run FIFO row adds 80 flip-flops against its own bound of 139. With
        139 the engine's flip-flops reach 9,367, 10.2% above 8,500, and its
@@ -773,8 +778,9 @@ built.
      - Recounted with the bound and the wider head ring (+163). The output
        FIFOs leave out their output registers for G3, which saves 290
        flip-flops, so the estimate is 9,101 (7.1%) and 8,057 LUT4 (2.5%).
-     - none yet. The engine must be synthesized after the change and its
-       LUT4, flip-flops and block RAM compared with the grade 8 figures.
+     - ``make units`` (in CI): at 08c6408 the engine takes 8,497 LUT4 (+7.1%),
+       8,865 flip-flops (+3.6%) and 48 block RAMs (+4.3%) against the unit
+       baseline, with the bounded finds and the pipelined lookups included.
    * - G8
      - The return engine's chain shortening writes union table entries on
        port A while their tickets are still out. Tickets 1 to 3 chain on
