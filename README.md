@@ -230,7 +230,11 @@ Each item says what is missing or weak and why. Figures name their run.
    on seeds 2 and 3 (104.2 and 103.6 against 105). The whole design's place
    and route at grade 7 is recorded in runs/pnr-grade7-first. The grade 8
    routing of the same netlist, the golden image at grade 7 and the crossing
-   and hold checks of a routed grade 7 design are not run.
+   and hold checks of a routed grade 7 design are not run. The crossing rows of
+   doc/interface.rst (26 to 41) were written from the plan and number the
+   engine's crossings otherwise than doc/grade7.rst (26 to 37, as built).
+   Both give each crossing a structure and a bound of 11.11 ns, and the
+   check reads them by clock pair.
 2. core_clk has a margin of 4 to 7%: 95.8, 93.9, 95.0 and 96.1 MHz against
    90 in the second release run (runs/release-1.0-second), 91.5 MHz on the
    committed seed of the first, and seed 3 of the eighth run missed at 89.4
