@@ -914,6 +914,7 @@ module tb_top #(
 `include "reference_lost.svh"
 `include "loop_clock.svh"
 `include "page_settings.svh"
+`include "page_list.svh"
 
   // Register file numbers are decimal, or hexadecimal after 0x, as the model
   // reads them. We convert them here because $sscanf with %h would take a
@@ -1905,6 +1906,7 @@ module tb_top #(
           fail($sformatf("error %0d gives %0d lines, not %0d", error_codes[i], error_lines[i], lines_wanted));
     if (forced_records[0] < forced_wanted)
       fail($sformatf("%0d front records with the forced flag, not %0d", forced_records[0], forced_wanted));
+    list_final();
 
     // Ticket reuse within one page
 `ifdef DUT_PIPELINES
