@@ -749,6 +749,77 @@ with error 4 and the first four come out whole. The refusal needs no host
 stall, so pages of a few lines each behind a page that drains long can meet
 it. It counts as a host-stall error in the band's counter.
 
+A page's entry frees when the band's reader has handed the page end counters
+to the layer builder. That comes after the last mask line, once the reader
+has also passed on the last line's pixels for the background row and the
+records of that line, which takes less than one line period (52 us in
+list_limit_short below). The specification's latency limit puts the last
+mask line within 150 ms of the page's last scanned line, that is 1,157.4 line
+periods at 7,716 lines/s, so with a host that keeps up every entry frees
+within 1,158.4 line periods. The band looks at the entry in the cycle in which
+a page start reaches its color writer, less than a microsecond after page
+valid rises at the sensor, because the receiver's framer and pixel FIFO and
+the color unit's twelve stages pass a page start on at once. With sheets of
+``L`` lines and gaps of ``G`` line periods with page valid low, page valid of
+page ``n+4`` rises 3L + 4G line periods after the end of the last line period
+of page ``n``, so page ``n+4`` is never refused when
+
+.. code-block:: text
+
+   3L + 4G >= 1,159
+
+The rule rests only on the latency limit, so it holds whatever the pages
+contain, and it holds for every page of a run, because each page frees its
+own entry within the same time. The case that comes nearest is a page held to
+its end, which leaves 1,024 lines (1,039 with the skew) to drain, and the
+drain estimates below (see Page-end drain and latency) stay inside the limit.
+A page whose drain misses the limit, such as one that ends in fully ticketed
+lines, moves the bound by as much as it misses.
+
+The shortest gap is the four line periods that the color unit and the window
+engine need to replay their delayed lines between sheets. At that gap the
+shortest sheet is 381 lines (3 x 381 + 16 = 1,159), 0.64 inch at 600 dpi.
+Shorter sheets need a longer gap, ``G >= (1,159 - 3L) / 4`` rounded up, for
+example 272 line periods (35 ms) for sheets of 24 lines. The shortest
+document of the product is a business card fed with its 2-inch side along the
+paper path, 1,200 lines, which gives 3,616 line periods at the shortest gap.
+Four entries therefore cover every document from a business card up, and the
+page list need not grow.
+
+Below the limit the outcome is still defined. A page that finds its entry
+held ends at its start with error 4 and 0 lines, and every other page comes
+out whole, the held page and the three behind it included.
+
+A simulation can show the limit sharply only at a page's real drain, which is
+much shorter than 150 ms, so the tests use the measured drain of their held
+page and the guaranteed rule above uses the 150 ms bound. The top-level tests
+list_limit and list_below hold a 1,024-line page of t8_mixed, cropped from
+line 400, beside its full-height rule, and follow it with four sheets of
+t1_report at the shortest gap. Each times the fifth page's start against the
+cycle in which the first page's entry frees. list_limit_short and
+list_below_short do the same behind a 200-line page. All four run with ``make
+top-long``. Each was run with ``tb/top/run.sh`` on the RTL of 8d24200 and
+the testbench of d38fe44, and gave these times in line periods after the
+end of the held page's last line period:
+
+================ === ======= =========== ====== ===========================================
+Test             L   3L + 16 Entry freed Margin Fifth page
+================ === ======= =========== ====== ===========================================
+list_limit       182 562.0   496.8       +65.2  whole, like the four before it
+list_below       155 481.0   496.4       -15.4  error 4 with 0 lines, the four before whole
+list_limit_short 28  100.0   99.1        +0.9   whole, like the four before it
+list_below_short 27  97.0    99.1        -2.0   error 4 with 0 lines, the four before whole
+================ === ======= =========== ====== ===========================================
+
+The fifth page's start reached the band 4.8 to 5.0 us after 3L + 16 line
+periods, which is the few words with page valid high around each sheet in
+the testbench. The 200-line page drains at about 2.0 lines a line period,
+the layer builder's pace for text, and the 1,024-line page at 2.06. One line
+less on each sheet moves the fifth page's start by three line periods, so the
+200-line pair brackets its drain as closely as sheets at the shortest gap
+can. The sheets of the 1,024-line pair were chosen before its drain was
+measured, and they bracket it by 65.2 and 15.4 line periods.
+
 A soft reset holds the band's core side but not the SDRAM controller, which
 finishes the read jobs that it has already taken, up to 512 words. The band
 drops every word that arrives with no read outstanding, so these words never
