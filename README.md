@@ -133,7 +133,9 @@ ticket_reuse_page (tickets handed out twice within one 1,280-line page) and
 five_pages (a 400-line page held to its end and four 24-line pages, design
 review W1, whose fifth page must end with error 4 and 0 lines) and
 ticket_drain (a 1,039-line checkerboard page held to its end and drained
-while the next page writes, known issue 11). The others passed at
+while the next page writes, known issue 11), vote_after_late, and the page
+list tests list_limit, list_below, list_limit_short and list_below_short
+(known issue 12), with list_window_bad, which must fail. The others passed at
 the commit that added each; short_docs and ticket_hold
 passed again on the merged design at 84747a7 and with the full page list
 rule at 79a85a4, and short_docs failed on the design before the page-end
@@ -361,13 +363,24 @@ Each item says what is missing or weak and why. Figures name their run.
     documents come out whole, and its review found four cases (W1 to W4 in
     doc/design_review.rst). W1 is fixed by the full page list rule
     (specification, Band buffer, Page list). The band holds four pages, so
-    a page that starts while the page four before is still being sent ends
-    at its start with error 4 and 0 lines, with no host stall. In five_pages
-    (a 400-line page held to its end, then four 24-line pages, no stall) the
-    fifth front page ends this way and the first four are whole. A user will
-    see this error on runs of short sheets behind one that drains long. We
-    did not build the alternative of holding the page back until an entry
-    frees. The refused page's own receiver errors are not reported, since
+    a page that starts while the page four before it is still being sent
+    ends at its start with error 4 and 0 lines, with no host stall. With a
+    host that keeps up and pages that meet the 150 ms latency limit, no page
+    is refused when the three sheets and four gaps before it add up to
+    3L + 4G >= 1,159 line periods (specification, Band buffer, Page list).
+    At the four-line-period gap that is 381-line sheets (0.64 inch), well
+    below a 2-inch business card (1,200 lines), a document length that the
+    specification states and no other document gives. Below that limit, as
+    in five_pages, the fifth page ends with error 4 and the others are
+    whole. list_limit and list_below show this behind a held 1,024-line page
+    whose entry freed 496.8 line periods after its end, bracketing it only
+    loosely, by +65.2 and -15.4 line periods, and list_limit_short and
+    list_below_short bracket a held 200-line page's 99.1 within +0.9 and
+    -2.0 (long list, each run once on the RTL of 8d24200). The bound relies
+    on the latency limit, so a page ending in fully ticketed lines (item 11)
+    and the unassured worst case (item 25) move it by as much as they miss.
+    We did not build the alternative of holding the page back until an
+    entry frees. The refused page's own receiver errors are not reported, since
     error 4 replaces them. The engine learns of a refusal from flags reused
     every eight pages, which holds while it is fewer than eight page starts
     behind the color stream. A simulation assertion checks only that each
@@ -525,14 +538,16 @@ Each item says what is missing or weak and why. Figures name their run.
 32. Planted bug 7 (`beat_same` in the band) is caught only by the band's
     simulation assertion, not in the data, because no case built like the
     engine holds a cut line's beat beside a line of the same number.
-33. CI took 925 s on a clean clone of 4d5e0e9 with the machine otherwise
-    idle, 1,322 s on a clean clone of ddb6138 beside a place and route run,
-    and 57 minutes in the second release run, which ran every release item
-    at once. The longest stages are the planted bugs (each rebuilding a
-    simulator), the top-level list of 38 tests (39 with five_short, which ran for
-    241 s in CI at 79a85a4) and the engine testbench with
-    its fourteen broken copies, 17 to 19 minutes each side by side on
-    ddb6138.
+33. CI has grown past its aim of about 20 minutes. A clean clone of 8121b3c
+    took 2,555 s (43 minutes) beside four place and route seeds and another
+    worker's long simulations, with the top-level list of 53 tests the
+    longest stage (2,443 s), then the planted bugs (1,447 s) and the engine
+    testbench on two clocks (960 s with five cases side by side). It failed
+    two stages, both fixed in the next commits: a malformed table in the
+    engine document and sheet_gap, listed as a miss, which passed. The idle
+    machine's figure at the head was not measured. Earlier: 925 s on
+    4d5e0e9 with the machine idle, 1,322 s on ddb6138 beside a place and
+    route run.
 
 **Quality**
 

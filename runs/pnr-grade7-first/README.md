@@ -14,12 +14,12 @@ MHz after routing, from each seed's nextpnr log:
 
 | Clock | Target | seed1 | seed2 | seed3 | seed4 |
 |---|---|---|---|---|---|
-| core_clk | 90.0 | SEED1_CORE | 83.8 FAIL | SEED3_CORE | 83.4 FAIL |
-| loop_clk | 78.75 | SEED1_LOOP | 96.2 | SEED3_LOOP | 93.8 |
-| sdram_clk | 133.33 | SEED1_SDRAM | 140.3 | SEED3_SDRAM | 141.2 |
-| ft_clk | 100.0 | SEED1_FT | 124.8 | SEED3_FT | 113.6 |
-| front_sclk, back_sclk | 40.0 | SEED1_SENSOR | 131.0, 121.6 | SEED3_SENSOR | 115.7, 109.7 |
-| ref_clk | 25.0 | SEED1_REF | 103.0 | SEED3_REF | 103.9 |
+| core_clk | 90.0 | SEED1_CORE | 83.8 FAIL | 86.3 FAIL | 83.4 FAIL |
+| loop_clk | 78.75 | SEED1_LOOP | 96.2 | 93.4 | 93.8 |
+| sdram_clk | 133.33 | SEED1_SDRAM | 140.3 | 136.7 | 141.2 |
+| ft_clk | 100.0 | SEED1_FT | 124.8 | 127.2 | 113.6 |
+| front_sclk, back_sclk | 40.0 | SEED1_SENSOR | 131.0, 121.6 | 129.9, 113.2 | 115.7, 109.7 |
+| ref_clk | 25.0 | SEED1_REF | 103.0 | 98.9 | 103.9 |
 
 Every clock but core_clk meets its target on the seeds that routed. An
 earlier trial of a partial merge (the engine on loop_clk, the pixel and band
@@ -31,7 +31,7 @@ path from the top of the list.
 
 ## What limits core_clk
 
-On both seeds the worst path is a multiplier whose site nextpnr put far from
+On all three seeds the worst path is a multiplier whose site nextpnr put far from
 both its operand register and its product's sink, with no register at
 either end:
 
@@ -40,6 +40,8 @@ seed 2: 0.46 clk-to-q  g_sides.front.window.factor
         4.17 routing   factor[3] (31,85) -> (49,34)
         3.50 logic     g_sides.front.window.start_tap_MULT18X18D ... P7
         11.93 ns in all, 3.96 ns logic, 7.97 ns routing
+seed 3: the same path as seed 2, factor[3] (38,85) -> (35,34), 3.86 ns,
+        and the product (35,34) -> (33,78), 3.77 ns; 11.59 ns in all
 seed 4: 0.46 clk-to-q  g_sides.front.color.matrix
         4.08 routing   matrix[65] (14,52) -> (31,10)
         3.50 logic     g_sides.front.color.product_2 MULT18X18D ... P4
