@@ -23,12 +23,12 @@ review G1 to G11):
 |---|---|---|
 | Unit table before any grade 7 change | each unit synthesized alone from 278ff0b; CI compares every unit with it | runs/unit-baseline, `make units` |
 | Growth of a tenth at most | engine +7.1% LUT4 and +4.3% block RAM, band +8.1%, color unit -3.7%, window engine -1.8%, layer builder -2.8%; the host link grows 12.3% in LUT4, a listed miss (known issue 44) | `make units` at 08c6408 |
-| Engine on loop_clk | run FIFO with Gray pointers and an overrun entry, two-clock output FIFOs, handshakes and toggles inside the engine, G8 gate, page tags to core_clk (G9), overrun as an entry (G10), voting block taken at the extractor at both grades | `make unit-engine`: 29 cases on two clocks and 17 broken copies caught at 8121b3c; top-level page_tags, vote_before, vote_after |
+| Engine on loop_clk | run FIFO with Gray pointers and an overrun entry, two-clock output FIFOs, handshakes and toggles inside the engine, G8 gate, page tags to core_clk (G9), overrun as an entry (G10), voting block taken at the extractor at both grades | `make unit-engine` in CI on a clean clone of 8121b3c: 29 cases on two clocks pass and 17 broken copies are caught; top-level page_tags, vote_before, vote_after |
 | Bounded finds | a scan find walks at most three hops; the comb's worst line falls from 1,500,406 to 3,026 cycles and the G11 page is whole at 78.75 MHz; the derived line bound (about 62,500 cycles) does not fit the run FIFO at 78.75 MHz, so the class is not removed by proof | doc/component_engine.rst, Cycle budget; runs/ooc-grade7-finds; known issue 10 |
 | Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before) | band testbench case checker_tickets; ticket_drain at the top level has not run to its end (known issue 11) |
 | Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
 | Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
-| Whole design at grade 7 | see Place and route at grade 7 below | runs/pnr-grade7-first |
+| Whole design at grade 7 | core_clk 83.8, 86.3 and 83.4 MHz against 90 on seeds 2 to 4, every other clock met; the committed seed 1 had not finished routing; limited by unregistered multipliers placed far from their page-constant operands | runs/pnr-grade7-first, 56592d6; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings | doc/io_budget.rst, runs/io-flash |
@@ -170,8 +170,9 @@ It runs the document check, the pin plan checker, the hold and crossing
 checks on small routed designs, the page generator tests, the flash image
 test, the framing rule test, the coverage report's test, the model's unit
 tests, the unit testbenches, the top-level CI list with its listed outcomes,
-synthesis and packing of the whole design and of the golden build, and the
-planted bugs. The quick checks run first and the rest side by side. Each
+synthesis and packing of the whole design and of the golden build, each
+unit synthesized alone against the unit baseline with its listed misses,
+and the planted bugs, each built before its check. The quick checks run first and the rest side by side. Each
 stage's log is in build/ci.
 
 Outside CI:
@@ -182,7 +183,9 @@ Outside CI:
 | `make model` | the two Murphi models (needs Debian's rumur) |
 | `make quality` | the model on the newest held-out page set (heldout4.txt) at full size, scored against the three bars |
 | `make top-long` | the long top-level tests of tests/cases/top/long.txt |
-| `make full-length` | two full letter pages a side at the rated line rate, each page's rate and latency printed (about 7 hours) |
+| `make full-length` | two full letter pages a side at the rated line rate, each page's rate and latency printed, in a build without zero-delay scheduling (projected at 3 to 4 hours, not yet finished) |
+| `make units` | each unit synthesized alone and compared with runs/unit-baseline (also in CI) |
+| `flow/ooc.sh` | a unit out of context on several seeds, each clock against its own target |
 | `make pnr` | place and route of the whole design on four heap-placer seeds side by side, each judged on every clock, the hold check, every crossing endpoint and the bus enable routes; the first seed is the committed one |
 | `make pnr-golden` | the same for the golden build |
 | `make flash` | the SPI flash image from the committed seed of each build, checked |
@@ -229,10 +232,19 @@ Each item says what is missing or weak and why. Figures name their run.
    the RTL, and the units meet their out-of-context targets at grade 7
    except the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9
    to 166.2 against 175, runs/ooc-grade7-band) and loop_clk of the engine
-   on seeds 2 and 3 (104.2 and 103.6 against 105). The whole design's place
-   and route at grade 7 is recorded in runs/pnr-grade7-first. The grade 8
-   routing of the same netlist, the golden image at grade 7 and the crossing
-   and hold checks of a routed grade 7 design are not run. The crossing rows of
+   on seeds 2 and 3 (104.2 and 103.6 against 105). The whole design of
+   56592d6 at grade 7 (runs/pnr-grade7-first) misses core_clk on every seed
+   that routed, 83.8, 86.3 and 83.4 MHz against 90 on seeds 2 to 4, and
+   meets loop_clk (93.4 to 96.2), sdram_clk (136.7 to 141.2), ft_clk and the
+   sensor clocks. The committed seed 1 was still routing, with about 450
+   overused wires, when the session's runs ended. Each core_clk miss is a
+   multiplier without registers (the window engine's start_sum, a color
+   matrix product) that nextpnr placed about 50 rows from both its
+   page-constant operand and its sink. This is one attempt of the three
+   that the rule asks for; a register copy of each operand beside its
+   multiplier is the next. The grade 8 routing of the same netlist, the
+   golden image at grade 7 and the hold and crossing checks of a routed
+   grade 7 design did not finish. The crossing rows of
    doc/interface.rst (26 to 41) were written from the plan and number the
    engine's crossings otherwise than doc/grade7.rst (26 to 37, as built).
    Both give each crossing a structure and a bound of 11.11 ns, and the
