@@ -725,9 +725,19 @@ Open points
   ``bg_write_data`` (12.51 ns, 7.99 ns routing), the path that already
   limited some grade 8 runs (runs/pnr-eighth), so it needs a register where
   it crosses the die. The layer builder now registers the multipliers'
-  products and the background writes (runs/ooc-grade7-layer), which is not
-  yet routed in the whole design. The whole design must be routed again once the
-  changes above are in.
+  products and the background writes (runs/ooc-grade7-layer).
+- With every change above (commit 56592d6, runs/pnr-grade7-first) the whole
+  design misses ``core_clk`` at grade 7 on every seed that routed, 83.8,
+  86.3 and 83.4 MHz against 90 on seeds 2 to 4, while ``loop_clk`` (93.4 to
+  96.2 MHz), the SDRAM clock (136.7 to 141.2), ``ft_clk`` and the sensor
+  clocks meet their targets. The layer builder's path is gone from the top.
+  The limit is again a multiplier without registers placed about 50 rows
+  from both ends: the window engine's ``start_sum`` on seeds 2 and 3, fed
+  from ``factor``, and a color matrix product on seed 4, fed from
+  ``matrix``. Both operands hold a page's settings, so a copy of each in a
+  register beside its multiplier, loaded a cycle later, would give the long
+  route a cycle of its own, provided no pixel uses the multiplier in the
+  cycle after a page start loads new settings. That is not built.
 - The receivers were not run out of context at grade 7. At grade 8 they
   reached 164 to 169 MHz against 40 MHz, and 140 to 146 MHz on their
   ``core_clk`` side, so they are not expected to limit.
