@@ -727,12 +727,12 @@ Open points
   it crosses the die. The layer builder now registers the multipliers'
   products and the background writes (runs/ooc-grade7-layer).
 - With every change above (commit 56592d6, runs/pnr-grade7-first) the whole
-  design misses ``core_clk`` at grade 7 on every seed that routed, 83.8,
-  86.3 and 83.4 MHz against 90 on seeds 2 to 4, while ``loop_clk`` (93.4 to
-  96.2 MHz), the SDRAM clock (136.7 to 141.2), ``ft_clk`` and the sensor
+  design misses ``core_clk`` at grade 7 on every seed, 85.4, 83.8, 86.3 and
+  83.4 MHz against 90 on seeds 1 to 4, while ``loop_clk`` (93.4 to
+  100.9 MHz), the SDRAM clock (136.7 to 141.2), ``ft_clk`` and the sensor
   clocks meet their targets. The layer builder's path is gone from the top.
   The limit is again a multiplier without registers placed about 50 rows
-  from both ends: the window engine's ``start_sum`` on seeds 2 and 3, fed
+  from both ends: the window engine's ``start_sum`` on seeds 1 to 3, fed
   from ``factor``, and a color matrix product on seed 4, fed from
   ``matrix``. Both operands hold a page's settings, so a copy of each in a
   register beside its multiplier, loaded a cycle later, would give the long

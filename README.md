@@ -28,7 +28,7 @@ review G1 to G11):
 | Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before) | band testbench case checker_tickets; ticket_drain at the top level has not run to its end (known issue 11) |
 | Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
 | Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
-| Whole design at grade 7 | core_clk 83.8, 86.3 and 83.4 MHz against 90 on seeds 2 to 4, every other clock met; the committed seed 1 had not finished routing; limited by unregistered multipliers placed far from their page-constant operands | runs/pnr-grade7-first, 56592d6; known issue 1 |
+| Whole design at grade 7 | core_clk 85.4, 83.8, 86.3 and 83.4 MHz against 90 on seeds 1 to 4, every other clock met; limited by unregistered multipliers placed far from their page-constant operands | runs/pnr-grade7-first, 56592d6; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings | doc/io_budget.rst, runs/io-flash |
@@ -233,18 +233,23 @@ Each item says what is missing or weak and why. Figures name their run.
    except the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9
    to 166.2 against 175, runs/ooc-grade7-band) and loop_clk of the engine
    on seeds 2 and 3 (104.2 and 103.6 against 105). The whole design of
-   56592d6 at grade 7 (runs/pnr-grade7-first) misses core_clk on every seed
-   that routed, 83.8, 86.3 and 83.4 MHz against 90 on seeds 2 to 4, and
-   meets loop_clk (93.4 to 96.2), sdram_clk (136.7 to 141.2), ft_clk and the
-   sensor clocks. The committed seed 1 was still routing, with about 450
-   overused wires, when the session's runs ended. Each core_clk miss is a
+   56592d6 at grade 7 (runs/pnr-grade7-first) misses core_clk on every
+   seed, 85.4, 83.8, 86.3 and 83.4 MHz against 90 on seeds 1 to 4, and
+   meets loop_clk (93.4 to 100.9), sdram_clk (136.7 to 141.2), ft_clk and
+   the sensor clocks. Each core_clk miss is a
    multiplier without registers (the window engine's start_sum, a color
    matrix product) that nextpnr placed about 50 rows from both its
    page-constant operand and its sink. This is one attempt of the three
    that the rule asks for; a register copy of each operand beside its
-   multiplier is the next. The grade 8 routing of the same netlist, the
-   golden image at grade 7 and the hold and crossing checks of a routed
-   grade 7 design did not finish. The crossing rows of
+   multiplier is the next. Seed 3 misses the hold check by 63 ps (path not
+   read), and the crossing check fails on every seed at endpoints that more
+   than one clock reaches, which it holds to the smallest bound into
+   core_clk, 7.50 ns: the front engine's walk pool register on seeds 1 to 3
+   (8.34 to 8.76 ns, held data of the walk toggle taken through shared
+   LUTs) and the back pixel FIFO's reset synchronizer on seed 4 (8.35 ns).
+   Every loop_clk to core_clk path is within 11.11 ns. The grade 8 routing
+   of the same netlist and the golden image at grade 7 did not finish or
+   were not run. The crossing rows of
    doc/interface.rst (26 to 41) were written from the plan and number the
    engine's crossings otherwise than doc/grade7.rst (26 to 37, as built).
    Both give each crossing a structure and a bound of 11.11 ns, and the

@@ -14,14 +14,14 @@ MHz after routing, from each seed's nextpnr log:
 
 | Clock | Target | seed1 | seed2 | seed3 | seed4 |
 |---|---|---|---|---|---|
-| core_clk | 90.0 | SEED1_CORE | 83.8 FAIL | 86.3 FAIL | 83.4 FAIL |
-| loop_clk | 78.75 | SEED1_LOOP | 96.2 | 93.4 | 93.8 |
-| sdram_clk | 133.33 | SEED1_SDRAM | 140.3 | 136.7 | 141.2 |
-| ft_clk | 100.0 | SEED1_FT | 124.8 | 127.2 | 113.6 |
-| front_sclk, back_sclk | 40.0 | SEED1_SENSOR | 131.0, 121.6 | 129.9, 113.2 | 115.7, 109.7 |
-| ref_clk | 25.0 | SEED1_REF | 103.0 | 98.9 | 103.9 |
+| core_clk | 90.0 | 85.4 FAIL | 83.8 FAIL | 86.3 FAIL | 83.4 FAIL |
+| loop_clk | 78.75 | 100.9 | 96.2 | 93.4 | 93.8 |
+| sdram_clk | 133.33 | 139.4 | 140.3 | 136.7 | 141.2 |
+| ft_clk | 100.0 | 115.3 | 124.8 | 127.2 | 113.6 |
+| front_sclk, back_sclk | 40.0 | 90.6, 137.6 | 131.0, 121.6 | 129.9, 113.2 | 115.7, 109.7 |
+| ref_clk | 25.0 | 100.6 | 103.0 | 98.9 | 103.9 |
 
-Every clock but core_clk meets its target on the seeds that routed. An
+Every clock but core_clk meets its target on all four seeds. An
 earlier trial of a partial merge (the engine on loop_clk, the pixel and band
 cuts, without the layer builder's register stage) gave core_clk 84.8 and
 79.1 MHz on two seeds, limited by the layer builder's background path from
@@ -31,11 +31,13 @@ path from the top of the list.
 
 ## What limits core_clk
 
-On all three seeds the worst path is a multiplier whose site nextpnr put far from
+On all four seeds the worst path is a multiplier whose site nextpnr put far from
 both its operand register and its product's sink, with no register at
 either end:
 
 ```
+seed 1: factor[1] (39,85) -> (49,34), 4.04 ns, and the product
+        (49,34) -> (39,80), 3.71 ns; 11.71 ns in all
 seed 2: 0.46 clk-to-q  g_sides.front.window.factor
         4.17 routing   factor[3] (31,85) -> (49,34)
         3.50 logic     g_sides.front.window.start_tap_MULT18X18D ... P7
@@ -63,9 +65,36 @@ made or run.
 The worst `loop_clk` path on seed 2 is the engine's write-out total into the
 hold (10.4 ns, 8.3 ns routing), with 27% to spare.
 
-## Not run or not read
+## Hold, crossings and pad enables
 
-The hold check, the crossing check and the pad enable check of pnr.sh read
-all four seeds, and their summary is SUMMARY_STATE. The golden image was not
-routed at grade 7. Seeds 1 and 2 of the same netlist at grade 8 are in
-GRADE8_STATE.
+From pnr.sh's summary:
+
+```
+| worst hold slack (ns), tools/pnr_hold.py | 0 | 0.015 | 0.015 | -0.063 | 0.015 |
+crossings: FAIL seed1: endpoint g_sides.front.engine.tickets.walk_pool_..._TRELLIS_FF_Q.DI,
+  reached from several clocks, takes 8.76 ns, over the smallest bound into core_clk of 7.50 ns
+crossings: FAIL seed4: endpoint g_sides.back.receiver.pixel_fifo.read_sync_rst_TRELLIS_FF_Q.LSR,
+  reached from several clocks, takes 8.35 ns, over the smallest bound into core_clk of 7.50 ns
+| core_clk | loop_clk | 26 to 41 | 11.11 | 5.50 | 5.29 | 5.93 | 5.63 |
+pad_enables: 4 of 4 routed designs pass
+Seeds meeting every clock and hold: none
+pnr: NOT met
+```
+
+Seed 3 misses the hold check by 63 ps; the path was not read. Every path
+between ``loop_clk`` and ``core_clk`` is within its 11.11 ns bound (5.29 to
+5.93 ns at worst). The crossing check fails on all four seeds at endpoints
+that more than one clock reaches, where it holds the path to the smallest
+bound into core_clk (7.50 ns, the SDRAM rows). On seeds 1 to 3 that is the
+page-end walk's pool register of the front engine's ticket pools, which
+takes the held data of the walk toggle from ``loop_clk`` through LUTs that
+also carry core_clk logic (8.34 to 8.76 ns). Its data is held until the
+toggle is answered, so its own row bound is 11.11 ns. The check cannot tell
+the sources apart, so the fix is to capture the held data in a register
+with no logic in front of it. On seed 4 it is the back receiver's pixel FIFO
+reset synchronizer (8.35 ns), which the grade 8 runs kept under 7.5 ns.
+
+## Not run
+
+The golden image was not routed at grade 7. Seeds 1 and 2 of the same
+netlist at grade 8 were still routing when the session's runs ended.
