@@ -247,9 +247,11 @@ Each item says what is missing or weak and why. Figures name their run.
    core_clk, 7.50 ns: the front engine's walk pool register on seeds 1 to 3
    (8.34 to 8.76 ns, held data of the walk toggle taken through shared
    LUTs) and the back pixel FIFO's reset synchronizer on seed 4 (8.35 ns).
-   Every loop_clk to core_clk path is within 11.11 ns. The grade 8 routing
-   of the same netlist and the golden image at grade 7 did not finish or
-   were not run. The crossing rows of
+   Every loop_clk to core_clk path is within 11.11 ns. The same netlist at
+   grade 8 meets every clock and the hold check on seeds 1 and 2 (core_clk
+   96.8 and 95.8 MHz) and fails the same crossing check (7.91 and 8.03 ns),
+   so the head does not meet the grade 8 release rule either. The golden
+   image was not routed at grade 7. The crossing rows of
    doc/interface.rst (26 to 41) were written from the plan and number the
    engine's crossings otherwise than doc/grade7.rst (26 to 37, as built).
    Both give each crossing a structure and a bound of 11.11 ns, and the

@@ -96,5 +96,24 @@ reset synchronizer (8.35 ns), which the grade 8 runs kept under 7.5 ns.
 
 ## Not run
 
-The golden image was not routed at grade 7. Seeds 1 and 2 of the same
-netlist at grade 8 were still routing when the session's runs ended.
+The golden image was not routed at grade 7, and seeds 3 and 4 of the
+netlist were not routed at grade 8.
+
+## The same netlist at grade 8
+
+Seeds 1 and 2 at speed 8, side by side with the grade 7 runs:
+
+| Clock | Target | seed1 | seed2 |
+|---|---|---|---|
+| core_clk | 90.0 | 96.8 | 95.8 |
+| loop_clk | 78.75 | 107.8 | 108.0 |
+| sdram_clk | 133.33 | 158.4 | 163.9 |
+| ft_clk | 100.0 | 141.7 | 145.6 |
+| worst hold slack (ns) | 0 | 0.042 | 0.027 |
+
+Both seeds meet every clock and the hold check, but the crossing check fails
+on the same kind of endpoint as at grade 7: the back pixel FIFO's reset
+synchronizer on seed 1 (7.91 ns) and the front walk pool register on seed 2
+(8.03 ns), each against the 7.50 ns bound that the check takes for an
+endpoint reached from several clocks. So the grade 8 release rule is not met
+by this netlist either.
