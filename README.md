@@ -563,8 +563,11 @@ Each item says what is missing or weak and why. Figures name their run.
     longest stage (2,443 s), then the planted bugs (1,447 s) and the engine
     testbench on two clocks (960 s with five cases side by side). It failed
     two stages, both fixed in the next commits: a malformed table in the
-    engine document and sheet_gap, listed as a miss, which passed. The idle
-    machine's figure at the head was not measured. Earlier: 925 s on
+    engine document and sheet_gap, listed as a miss, which passed. A clean
+    clone of ad8310c then passed all 20 stages in 2,199 s beside two place
+    and route seeds, the top-level list taking 2,089 s. The commits after it
+    change only documents and run records. The idle machine's figure at the
+    head was not measured. Earlier: 925 s on
     4d5e0e9 with the machine idle, 1,322 s on ddb6138 beside a place and
     route run.
 
