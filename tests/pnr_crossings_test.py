@@ -42,8 +42,8 @@ BAD_TABLES = {
 # Reports with nextpnr's detailed net timings, the clock latencies read with each, and the message
 LATENCY = os.path.join("run", "seed1", "clock_latency.json")
 BAD_DETAIL = {
-    ("detail_several.json", LATENCY): "endpoint sdram.sync_TRELLIS_FF_Q.M, reached from several clocks, "
-                                      "takes 7.70 ns, over the smallest bound into sdram_clk of 7.50 ns",
+    ("detail_several.json", LATENCY): "1 endpoints reached from several clocks are not checked, because the "
+                                      "routed netlist " + os.path.join(CASES, "routed.json") + " is missing",
     ("detail_unparsed.json", LATENCY): "net entry 0: unparsed entry",
     ("good.json", LATENCY): "no detailed_net_timings section",
     (os.path.join("run", "seed1", "report.json"), "latency_unknown_type.json"): "no setup and hold figures for cell type EXTREFB",
@@ -51,6 +51,19 @@ BAD_DETAIL = {
     (os.path.join("run", "seed1", "report.json"), "missing.json"): "cannot read clock latencies",
     (os.path.join("run", "seed2", "report.json"), os.path.join("run", "seed2", "clock_latency.json")):
         "endpoint sdram.sync_TRELLIS_FF_Q.M, core_clk -> sdram_clk takes 7.60 ns, over its bound of 7.50 ns",
+}
+
+# Routed netlists traced back from an endpoint that two clocks reach, and the message of each bad one
+TRACE = os.path.join(CASES, "trace")
+BAD_TRACE = {
+    "routed_over.json": "endpoint engine.walk_TRELLIS_FF_Q.DI, launched from core_clk, sdram_clk, takes 8.50 ns, "
+                        "over its bound into core_clk of 7.50 ns (rows 5, 6, 7, 9, 20)",
+    "routed_unlisted.json": "endpoint engine.walk_TRELLIS_FF_Q.DI, launched from core_clk, sdram_clk_shift: "
+                            "sdram_clk_shift -> core_clk (8.50 ns) is not in the crossing table",
+    "routed_unknown.json": "cell type ALU54B (engine.walk_LUT4_Z, output F) is on the path, and which clocks launch "
+                           "through it is not known (so 1 endpoints reached from several clocks are not checked)",
+    "routed_cycle.json": "combinational loop through net engine.walk_next",
+    "routed_missing.json": "1 endpoints reached from several clocks are not checked, because the routed netlist",
 }
 
 # Bad inputs of the hold check, and the message of each
@@ -178,6 +191,33 @@ class Endpoints(unittest.TestCase):
                      "--latency", os.path.join(CASES, LATENCY))
         self.assertEqual(result.returncode, 1)
         self.assertIn("give one --latency per report", result.stdout)
+
+
+class Traced(unittest.TestCase):
+    def trace(self, routed):
+        return run(os.path.join(TRACE, "report.json"), "--latency", os.path.join(TRACE, "clock_latency.json"),
+                   "--routed", os.path.join(TRACE, routed))
+
+    def test_larger_bound_of_real_launch_clocks(self):
+        # Held to the smallest bound into core_clk (7.50 ns) this endpoint would fail
+        result = self.trace("routed_within.json")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("| trace | core_clk, loop_clk | core_clk | 26, 27, 28, 29, 30, 31, 33, 34, 37, 40, 41, period "
+                      "| 11.11 | 8.50 | engine.walk_TRELLIS_FF_Q.DI (worst of 1) |", result.stdout)
+
+    def test_bad(self):
+        for routed, message in BAD_TRACE.items():
+            with self.subTest(routed=routed):
+                result = self.trace(routed)
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+                self.assertIn(message, result.stdout)
+                self.assertEqual(result.stderr, "")
+
+    def test_routed_count(self):
+        result = run(os.path.join(TRACE, "report.json"), "--routed", os.path.join(TRACE, "routed_within.json"),
+                     "--routed", os.path.join(TRACE, "routed_over.json"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("give one --routed per report", result.stdout)
 
 
 class Hold(unittest.TestCase):

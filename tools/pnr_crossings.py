@@ -204,6 +204,118 @@ def net_clock(net, periods, where):
     return name
 
 
+# Inputs of a TRELLIS_COMB that reach each of its outputs
+COMB_INPUTS = {
+    "F": ("A", "B", "C", "D", "FCI"),
+    "FCO": ("A", "B", "C", "D", "FCI"),
+    "OFX": ("A", "B", "C", "D", "FCI", "M", "F1", "FXA", "FXB"),
+}
+COMB_MODES = (None, "LOGIC", "CCU2", "DPRAM")
+
+
+class Netlist:
+    """Drivers of a routed nextpnr netlist, traced back from a register input to the clocks that launch it."""
+
+    def __init__(self, path):
+        data = pnr_hold.read_json(path, "routed netlist")
+        try:
+            module = next(iter(data["modules"].values()))
+            self.cells = module["cells"]
+            self.names = {net["bits"][0]: name for name, net in module["netnames"].items() if len(net["bits"]) == 1}
+            self.drivers = {}
+            for name, cell in self.cells.items():
+                for port, bits in cell["connections"].items():
+                    if cell["port_directions"].get(port) == "output":
+                        for bit in bits:
+                            self.drivers[bit] = (name, port)
+        except (KeyError, TypeError, AttributeError, StopIteration) as error:
+            raise CheckError(f"{path}: unparsed routed netlist ({error!r})")
+        self.path = path
+        self.launches = {}
+
+    def port_bits(self, name, port, where):
+        cell = self.cells.get(name)
+        if cell is None:
+            raise CheckError(f"{where}: cell {name} is not in {self.path}")
+        return [bit for bit in cell["connections"].get(port, []) if isinstance(bit, int)]
+
+    def step(self, bit, where):
+        """Clock nets that launch the net directly, and the nets to trace through."""
+        if bit not in self.drivers:
+            raise CheckError(f"{where}: net {self.names.get(bit, bit)} of {self.path} has no driver")
+        name, port = self.drivers[bit]
+        cell = self.cells[name]
+        kind = cell["type"]
+
+        def inputs(ports):
+            return [bit for input in ports for bit in self.port_bits(name, input, where)]
+
+        def clock(input):
+            bits = self.port_bits(name, input, where)
+            if not bits:
+                raise CheckError(f"{where}: {kind} {name} drives the path, but its {input} is not connected")
+            return bits
+
+        if kind == "TRELLIS_FF" and port == "Q":
+            return clock("CLK"), []
+        if kind == "TRELLIS_COMB" and port in COMB_INPUTS:
+            mode = cell["parameters"].get("MODE")
+            if mode not in COMB_MODES:
+                raise CheckError(f"{where}: TRELLIS_COMB {name} in mode {mode} is on the path, and its timing is not known")
+            # A distributed RAM read also returns data written on its write clock
+            return (clock("WCK") if mode == "DPRAM" else []), inputs(COMB_INPUTS[port])
+        if kind == "TRELLIS_RAMW" and re.fullmatch(r"WA?DO\d", port):
+            return [], inputs(input for input in cell["connections"] if cell["port_directions"][input] == "input")
+        if kind == "DP16KD" and re.fullmatch(r"DO[AB]\d+", port):
+            return clock("CLK" + port[2]), []
+        if kind == "MULT18X18D" and re.fullmatch(r"P\d+", port):
+            registers = {value for key, value in cell["parameters"].items()
+                         if re.fullmatch(r"REG_\w+_CLK", key) and value.strip() != "NONE"}
+            data = [input for input, direction in cell["port_directions"].items()
+                    if direction == "input" and not re.fullmatch(r"(CLK|CE|RST)\d", input)]
+            # Data inputs are traced unless the output is registered. For a partly
+            # registered multiplier that can only add clocks, never lose one.
+            if "REG_OUTPUT_CLK" in {key for key, value in cell["parameters"].items() if value.strip() != "NONE"}:
+                data = []
+            return [bit for register in sorted(registers) for bit in clock(register)], inputs(data)
+        if kind in ("IOLOGIC", "SIOLOGIC") and re.fullmatch(r"RXDATA\d|INFF", port):
+            return clock("CLK"), []
+        if kind in ("IOLOGIC", "SIOLOGIC") and port == "INDD":
+            return [], []
+        if kind == "TRELLIS_IO" and port == "O":
+            return [], []
+        if kind == "EHXPLLL" and port in ("LOCK", "INTLOCK"):
+            return [], []
+        raise CheckError(f"{where}: cell type {kind} ({name}, output {port}) is on the path, "
+                         "and which clocks launch through it is not known")
+
+    def clock_nets(self, cell, port, where):
+        """Clock nets that launch a path into the port of the cell."""
+        found = set()
+        for start in self.port_bits(cell, port, where):
+            self.trace(start, where)
+            found |= self.launches[start]
+        return found
+
+    def trace(self, start, where):
+        # Depth first without recursion, because a cone can be thousands of cells deep
+        pending = {}
+        stack = [(start, False)]
+        while stack:
+            bit, expanded = stack.pop()
+            if bit in self.launches:
+                continue
+            if expanded:
+                clocks, inputs = pending.pop(bit)
+                self.launches[bit] = set(clocks).union(*(self.launches[input] for input in inputs))
+                continue
+            if bit in pending:
+                raise CheckError(f"{where}: combinational loop through net {self.names.get(bit, bit)}")
+            pending[bit] = self.step(bit, where)
+            stack.append((bit, True))
+            stack += [(input, False) for input in pending[bit][1] if input not in self.launches]
+
+
 def read_report(path, periods):
     """Largest delay per pair of different clocks, and the pin paths, from one report.json."""
     try:
@@ -233,8 +345,8 @@ def read_report(path, periods):
 def read_endpoints(path, latency_path, periods, speed):
     """Largest arrival plus setup per pair of different clocks, from nextpnr's detailed net timings.
 
-    Returns the worst endpoint of each pair, and the endpoints whose launch clock
-    nextpnr does not name, each with the clock that captures it."""
+    Returns the worst endpoint of each pair, and the arrival plus setup of every
+    endpoint whose launch clock nextpnr does not name, keyed by cell, port and capture clock net."""
     clocks = pnr_hold.read_latency(latency_path)
     report = pnr_hold.read_json(path, "report")
     pairs = {}
@@ -247,8 +359,7 @@ def read_endpoints(path, latency_path, periods, speed):
         sink = net_clock(capture, periods, where)
         delay = arrival + setup
         if not known:
-            if delay > unnamed.get(sink, (0.0, None))[0]:
-                unnamed[sink] = (delay, f"{cell}.{port}")
+            unnamed[(cell, port, capture)] = max(delay, unnamed.get((cell, port, capture), 0.0))
             continue
         source = net_clock(launch, periods, where)
         if source != sink and delay > pairs.get((source, sink), (0.0, None))[0]:
@@ -256,13 +367,98 @@ def read_endpoints(path, latency_path, periods, speed):
     return pairs, unnamed
 
 
-def check_endpoints(reports, latencies, crossings, periods, speed):
-    """Every endpoint of every crossing against its bound; prints a table and returns the failures."""
+def traced_bound(launches, sink, crossings, periods):
+    """Bound of an endpoint that several clocks reach: the smallest over its launch clocks.
+
+    Returns the bound or None, the rows used, and the launch clocks that the table does not list or forbids."""
+    bounds = []
+    rows = []
+    unlisted = []
+    forbidden = []
+    for source in launches:
+        if source == sink:
+            bounds.append(periods[sink])
+            continue
+        bound, used = pair_bound(source, sink, crossings, periods)
+        rows += [number for number in used if number not in rows]
+        if bound is None:
+            unlisted.append(source)
+        elif bound == 0.0:
+            forbidden.append(source)
+        else:
+            bounds.append(bound)
+    rows.sort(key=lambda number: int(number) if number.isdigit() else 0)
+    return (min(bounds) if bounds else None), rows, unlisted, forbidden
+
+
+def check_traced(path, routed, unnamed, crossings, periods, label):
+    """Endpoints that several clocks reach, each against the bound of the clocks that really launch it."""
     failures = []
-    print("\nEvery endpoint, from nextpnr's detailed net timings: largest arrival plus setup per pair, in ns:\n")
+    if routed is None or not Path(routed).exists():
+        failures.append(f"{path}: {len(unnamed)} endpoints reached from several clocks are not checked, "
+                        f"because the routed netlist {routed} is missing")
+        print(f"| {label} | several | -- | -- | -- | NOT TRACED | {len(unnamed)} endpoints, no routed netlist |")
+        return failures
+    try:
+        netlist = Netlist(routed)
+        launched = {}
+        for (cell, port, capture), delay in unnamed.items():
+            where = f"{path}: {cell}.{port}"
+            sink = net_clock(capture, periods, where)
+            nets = netlist.clock_nets(cell, port, where)
+            launches = tuple(sorted({net_clock(net, periods, where) for net in
+                                     (netlist.names.get(bit, str(bit)) for bit in nets)}))
+            if not launches:
+                raise CheckError(f"{where}: nextpnr lists it more than once, but no clock launches a path into it")
+            launched[(cell, port, sink)] = (launches, delay)
+    except (CheckError, pnr_hold.CheckError) as error:
+        failures.append(f"{error} (so {len(unnamed)} endpoints reached from several clocks are not checked)")
+        print(f"| {label} | several | -- | -- | -- | NOT TRACED | {len(unnamed)} endpoints, see the failure |")
+        return failures
+
+    # Endpoints with the same launch clocks and capture clock share a bound, so one row shows the worst
+    groups = {}
+    for (cell, port, sink), (launches, delay) in sorted(launched.items()):
+        bound, rows, unlisted, forbidden = traced_bound(launches, sink, crossings, periods)
+        where = f"{cell}.{port}"
+        text = ", ".join(launches)
+        verdict = ""
+        if unlisted:
+            verdict = " UNLISTED"
+            failures.append(f"{path}: endpoint {where}, launched from {text}: "
+                            f"{', '.join(unlisted)} -> {sink} ({delay:.2f} ns) is not in the crossing table")
+        elif forbidden:
+            verdict = " FORBIDDEN"
+            failures.append(f"{path}: endpoint {where}, launched from {text}: {', '.join(forbidden)} -> {sink} "
+                            f"has a path of {delay:.2f} ns, and the table allows none")
+        elif delay > bound:
+            verdict = " OVER"
+            failures.append(f"{path}: endpoint {where}, launched from {text}, takes {delay:.2f} ns, "
+                            f"over its bound into {sink} of {bound:.2f} ns (rows {', '.join(rows) or 'none'})")
+        group = groups.setdefault((launches, sink), {"count": 0, "worst": None})
+        group["count"] += 1
+        group.update(bound=bound, rows=rows)
+        if group["worst"] is None or delay > group["worst"][0]:
+            group["worst"] = (delay, verdict, where)
+    for (launches, sink), group in sorted(groups.items()):
+        delay, verdict, where = group["worst"]
+        shown = "--" if group["bound"] is None else f"{group['bound']:.2f}"
+        rows = ", ".join(group["rows"] + (["period"] if sink in launches else [])) or "--"
+        print(f"| {label} | {', '.join(launches)} | {sink} | {rows} | {shown} | {delay:.2f}{verdict} | "
+              f"{where} (worst of {group['count']}) |")
+    return failures
+
+
+def check_endpoints(reports, latencies, crossings, periods, speed, routed=None):
+    """Every endpoint of every crossing against its bound; prints a table and returns the failures.
+
+    An endpoint that several clocks reach is traced in the routed netlist of its report."""
+    failures = []
+    print("\nEvery endpoint, from nextpnr's detailed net timings: largest arrival plus setup per pair, in ns. "
+          "Endpoints that several clocks reach are grouped by the clocks traced back from them.\n")
     print("| Report | From | To | Rows | Bound | Worst | At |")
     print("|---|---|---|---|---|---|---|")
-    for path, latency in zip(reports, latencies):
+    for index, (path, latency) in enumerate(zip(reports, latencies)):
         pairs, unnamed = read_endpoints(path, latency, periods, speed)
         label = Path(path).parent.name if Path(path).name == "report.json" else Path(path).name
         for (source, sink), (delay, where) in sorted(pairs.items()):
@@ -281,25 +477,17 @@ def check_endpoints(reports, latencies, crossings, periods, speed):
                                 f"over its bound of {bound:.2f} ns (rows {', '.join(rows)})")
             shown = "--" if bound is None else f"{bound:.2f}"
             print(f"| {label} | {source} | {sink} | {', '.join(rows) or '--'} | {shown} | {delay:.2f}{verdict} | {where} |")
-
-        # Several clocks reach these endpoints, so each is held to the smallest bound into its clock
-        for sink, (delay, where) in sorted(unnamed.items()):
-            bounds = [pair_bound(source, sink, crossings, periods)[0] for source in periods if source != sink]
-            bounds = [bound for bound in bounds if bound]
-            bound = min(bounds + [periods[sink]])
-            verdict = ""
-            if delay > bound:
-                verdict = " OVER"
-                failures.append(f"{path}: endpoint {where}, reached from several clocks, takes {delay:.2f} ns, "
-                                f"over the smallest bound into {sink} of {bound:.2f} ns")
-            print(f"| {label} | several | {sink} | any | {bound:.2f} | {delay:.2f}{verdict} | {where} |")
+        if unnamed:
+            failures += check_traced(path, routed[index] if routed else None, unnamed, crossings, periods, label)
     return failures
 
 
-def check(reports, interface=INTERFACE, latencies=None, speed="8"):
+def check(reports, interface=INTERFACE, latencies=None, speed="8", routed=None):
     """Prints the table of clock pairs and returns the list of failures.
 
-    With the clock latencies of each report, every endpoint is checked too."""
+    With the clock latencies of each report, every endpoint is checked too, and
+    the routed netlist of each report (routed.json beside it unless given) is
+    traced for the endpoints that several clocks reach."""
     crossings, periods = read_crossings(interface)
     results = [(path, *read_report(path, periods)) for path in reports]
     failures = []
@@ -345,7 +533,8 @@ def check(reports, interface=INTERFACE, latencies=None, speed="8"):
             print(f"- {pair[0]} -> {pair[1]}: " + ", ".join(figures))
     if latencies:
         try:
-            failures += check_endpoints(reports, latencies, crossings, periods, speed)
+            routed = routed or [Path(path).parent / "routed.json" for path in reports]
+            failures += check_endpoints(reports, latencies, crossings, periods, speed, routed)
         except pnr_hold.CheckError as error:
             raise CheckError(str(error))
     return failures
@@ -357,13 +546,20 @@ def main():
     parser.add_argument("--interface", default=str(INTERFACE), help="document with the crossing table")
     parser.add_argument("--latency", action="append", default=[],
                         help="clock latencies of flow/clock_latency.py, one per report: checks every endpoint")
+    parser.add_argument("--routed", action="append", default=[],
+                        help="routed netlist of nextpnr, one per report, traced for the endpoints that several "
+                             "clocks reach (default: routed.json beside each report)")
     parser.add_argument("--speed", default="8")
     arguments = parser.parse_args()
     if arguments.latency and len(arguments.latency) != len(arguments.reports):
         print("crossings: ERROR give one --latency per report")
         return 1
+    if arguments.routed and len(arguments.routed) != len(arguments.reports):
+        print("crossings: ERROR give one --routed per report")
+        return 1
     try:
-        failures = check(arguments.reports, arguments.interface, arguments.latency, arguments.speed)
+        failures = check(arguments.reports, arguments.interface, arguments.latency, arguments.speed,
+                         arguments.routed)
     except CheckError as error:
         print(f"crossings: ERROR {error}")
         return 1

@@ -54,10 +54,11 @@ def read_run(folder):
     routed = "Routing complete" in text or "Router2 time" in text or "Finished routing" in text
     report = folder / "report.json"
     latency = folder / "clock_latency.json"
+    routed = folder / "routed.json"
     return {
         "name": folder.name, "status": status, "clocks": clocks, "holds": holds[-1] if holds else None,
         "hold_errors": hold_errors, "utilisation": utilisation, "routed": routed,
-        "report": report if report.exists() else None, "latency": latency,
+        "report": report if report.exists() else None, "latency": latency, "routed": routed,
     }
 
 
@@ -144,7 +145,8 @@ def main():
         try:
             reported = [run for run in runs if run["report"]]
             failures = pnr_crossings.check([run["report"] for run in reported],
-                                           latencies=[run["latency"] for run in reported], speed=arguments.speed)
+                                           latencies=[run["latency"] for run in reported], speed=arguments.speed,
+                                           routed=[run["routed"] for run in reported])
             crossings_met = not any(failure.startswith(str(first["report"])) for failure in failures)
             for failure in failures:
                 print(f"crossings: FAIL {failure}")
