@@ -627,9 +627,9 @@ Soft reset bit set while a page drains    The draining page ends with error 9, a
 Reboot while pages are open               The reboot goes ahead. Open pages get no record.
 Reboot queued behind a flash command      The reboot waits for the transaction to end, so the
                                           flash is deselected for the whole PROGRAMN pulse.
-Reboot while the flash is busy            The reboot goes ahead and the configuration engine
-                                          reads a busy part, which fails in an unknown way.
-                                          The host must poll until the busy bit clears.
+Reboot while the flash is busy            The reboot waits until a status read shows the
+                                          flash idle, then pulls PROGRAMN (see Reboot and
+                                          the flash busy bit).
 ========================================= ===================================================
 
 The tables below go through the RTL for every other place where two
@@ -681,16 +681,14 @@ Every rule below follows from that.
        that lands between the page starts of two units therefore applies to
        the page in the later units only. The host should change the settings
        of a side only between sheets. The span between the first and the last
-       unit's page start has not been measured. The component engine
-       takes block 0x15 later than this, when its controller takes the page
-       start from the run FIFO, so a write that comes up to a run FIFO
-       backlog and a page-end walk after the window engine's page start
-       still reaches that page. The grade 7 plan (Grade 7, section Where
-       the clock boundary lies) moves the take to the point given here at
-       both grades.
-     - color_unit.sv, window_engine.sv, component_engine.sv, regs_layer.sv,
+       unit's page start has not been measured. The component engine's run
+       extractor samples block 0x15 on ``core_clk`` as the page start beat
+       passes it, ahead of the run FIFO, so the point is the same at both
+       speed grades.
+     - color_unit.sv, window_engine.sv, component_runs.sv, regs_layer.sv,
        side_pipeline.sv
-     - none (custom writes only before its first page)
+     - vote_before and vote_after for block 0x15, within a few ``core_clk``
+       cycles of the page start; none for the other blocks
    * - Threshold load pulse in the cycle of a page start
      - The page start takes a load that was armed before that cycle, and the
        new pulse arms the next page start. A load armed while values of k, C
@@ -1136,80 +1134,120 @@ high impedance once configuration starts, so the pulse really ends then.
 Clocks
 ------
 
-=============== ========== ============================ ===============================
-Clock           Frequency  Source                       Used by
-=============== ========== ============================ ===============================
-ref_clk         25 MHz     board oscillator             reset sequencer, clock monitors
-front_eclk      140 MHz    front_rx_clk into the UL PLL front IDDR71B edge clock
-front_sclk      40 MHz     CLKDIVF of front_eclk by 3.5 front receiver
-back_eclk       140 MHz    back_rx_clk into the UR PLL  back IDDR71B edge clock
-back_sclk       40 MHz     CLKDIVF of back_eclk by 3.5  back receiver
-core_clk        90 MHz     LL PLL from ref_clk          both pipelines, registers
-loop_clk        78.75 MHz  LL PLL CLKOS, same VCO       line work of both component
-                                                        engines
-sdram_clk       133.33 MHz LR PLL from ref_clk          both SDRAM controllers
-sdram_clk_shift 133.33 MHz LR PLL, 45 degrees early     forwarded SDRAM clock pins
-ft_clk          100 MHz    the bridge                   host link, flash transactions
-osc_clk         9.7 MHz    OSCG, 310 MHz divided by 32  reference clock watch
-=============== ========== ============================ ===============================
+``ref_clk``, ``ft_clk`` and the two sensor clock pairs come in on pins, the
+four PLLs make the other clocks from them, and the internal oscillator runs
+the watch of ``ref_clk``. One netlist serves both speed grades, so the
+clocks below are those of either part.
 
-The oscillator's frequency is assumed to lie within 15% of nominal, so the LPF
-gives ``osc_clk`` 11.2 MHz. nextpnr-ecp5 0.11 replaces that with the 9.7 MHz
-that it derives from the divider (pack log of ``make pack``). No place and
-route has been run with the watch yet.
+=============== ========== ======== ================================ ========================================
+Clock           Frequency  Period   Source                           Used by
+=============== ========== ======== ================================ ========================================
+ref_clk         25 MHz     40.0 ns  board oscillator, pin W25        power-on count, reset sequencer, clock
+                                                                     monitors, receiver edge clock start-up
+front_eclk      140 MHz    7.14 ns  UL PLL CLKOS from front_rx_clk,  front IDDR71B gearboxes and CLKDIVF
+                                    through an ECLKSYNCB
+front_sclk      40 MHz     25.0 ns  CLKDIVF of front_eclk by 3.5     front receiver, write side of its
+                                                                     pixel FIFO
+back_eclk       140 MHz    7.14 ns  UR PLL CLKOS from back_rx_clk,   back IDDR71B gearboxes and CLKDIVF
+                                    through an ECLKSYNCB
+back_sclk       40 MHz     25.0 ns  CLKDIVF of back_eclk by 3.5      back receiver, write side of its
+                                                                     pixel FIFO
+core_clk        90 MHz     11.11 ns LL PLL CLKOP from ref_clk        color units, window engines, the
+                                                                     component engines' run extractors and
+                                                                     ticket lookups, core side of the band
+                                                                     buffers, layer builders, host link core
+                                                                     side, register bus and blocks
+loop_clk        78.75 MHz  12.70 ns LL PLL CLKOS, same VCO           component engines from the run FIFO's
+                                                                     read side to the output queues:
+                                                                     controller, hold, scan, merge loop,
+                                                                     vote, ticket pools' port A and return
+                                                                     engine
+sdram_clk       133.33 MHz 7.50 ns  LR PLL CLKOP from ref_clk        SDRAM controllers and the SDRAM side of
+                                                                     the band buffers' FIFOs, read capture
+sdram_clk_shift 133.33 MHz 7.50 ns  LR PLL CLKOS, 0.94 ns ahead of   output DDR cells of the two forwarded
+                                    sdram_clk                        SDRAM clock pins only
+ft_clk          100 MHz    10.0 ns  the bridge, pin H3               host link bridge side, bridge pins,
+                                                                     commands, flash transactions, flash
+                                                                     unlock register
+osc_clk         9.7 MHz    103 ns   OSCG, 310 MHz divided by 32      watch of ref_clk
+=============== ========== ======== ================================ ========================================
 
-================ ======= ========= ========= ========= ========
-PLL              Input   CLKI_DIV  CLKFB_DIV CLKOP_DIV VCO
-================ ======= ========= ========= ========= ========
-UL (front)       40 MHz  2         7         4         560 MHz
-UR (back)        40 MHz  2         7         4         560 MHz
-LL (core)        25 MHz  5         18        7         630 MHz
-LR (SDRAM)       25 MHz  3         16        5         667 MHz
-================ ======= ========= ========= ========= ========
+Each PLL is fixed to its corner by a BEL attribute in ``rtl/clock_reset.sv``.
+Every PLL feeds back from CLKOP (``FEEDBK_PATH`` CLKOP), and its ``RST``,
+``STDBY`` and phase-step inputs are tied off, so a PLL relocks only by
+itself.
 
-The LR PLL also drives ``sdram_clk_shift`` from CLKOS, with the same divider
-of 5 at CPHASE 3 and FPHASE 3 against CLKOP's CPHASE 4. That is one VCO cycle
-earlier and three eighths of one later, a lead of 0.9375 ns (45 degrees).
+========== ========= ======= ======== ========= ========= ========= ========
+PLL        Site      Input   CLKI_DIV CLKFB_DIV CLKOP_DIV CLKOS_DIV VCO
+========== ========= ======= ======== ========= ========= ========= ========
+UL, front  X1/Y4     40 MHz  2        7         4         4         560 MHz
+UR, back   X125/Y4   40 MHz  2        7         4         4         560 MHz
+LL, core   X2/Y94    25 MHz  5        18        7         8         630 MHz
+LR, SDRAM  X124/Y94  25 MHz  3        16        5         5         667 MHz
+========== ========= ======= ======== ========= ========= ========= ========
 
-The LL PLL drives ``loop_clk`` from CLKOS, 630 MHz divided by 8 at CPHASE 7
-and FPHASE 0. Both of its outputs have their phase setting at the divider
-less one, so they start on the same VCO edge, and 8 ``core_clk`` periods and
-7 ``loop_clk`` periods both take 88.9 ns. Their rising edges meet once in
-that span, and between meetings the distance from an edge of one to the
-next edge of the other takes every multiple of the 1.59 ns VCO period. We do
-not time the two as related clocks. Every signal between them goes through
-a crossing of the table below. The top-level testbench checks in every test
-that its PLL model keeps both outputs on that grid (tb/top/loop_clock.svh).
+The sensor PLLs use CLKOP (140 MHz) only as feedback. Their CLKOS has the
+same divider at CPHASE 4 against CLKOP's CPHASE 3, one VCO cycle (1.79 ns, 90
+degrees of 140 MHz) later, so that the gearboxes sample each bit near its
+middle. The LR PLL drives ``sdram_clk_shift`` from CLKOS at CPHASE 3 and
+FPHASE 3 against CLKOP's CPHASE 4. That is one VCO cycle earlier and three
+eighths of one later, a lead of 0.9375 ns (45 degrees).
 
-With ``loop_clk`` the design needs nine global clocks of the device's
-sixteen: ``ref_clk``, ``core_clk``, ``loop_clk``, ``sdram_clk``,
-``sdram_clk_shift``, ``ft_clk``, ``osc_clk`` and the two sensor clocks. The
-edge clocks run on the banks' edge clock trees. nextpnr promotes a clock to a
-global network only once it clocks registers, and the pack log of ``make
-pack`` names each one that it promotes ("promoting clock net").
+The LL PLL makes ``core_clk`` on CLKOP (630 MHz divided by 7, CPHASE 6) and
+``loop_clk`` on CLKOS (divided by 8, CPHASE 7, FPHASE 0). Both outputs have
+their phase setting at the divider less one, so they start on the same VCO
+edge, and 8 ``core_clk`` periods and 7 ``loop_clk`` periods both take
+88.9 ns. Their rising edges meet once in that span, and between meetings the
+distance from an edge of one to the next edge of the other takes every
+multiple of the 1.59 ns VCO period. We do not time the two as related
+clocks. Every signal between them goes through a crossing of the table
+below, and the crossing check holds it to its bound. The top-level testbench
+checks in every test that its PLL model keeps both outputs on that grid
+(tb/top/loop_clock.svh).
+
+Nine clocks use the global network, nine of the device's sixteen global
+clocks: ``ref_clk``, ``core_clk``, ``loop_clk``, ``sdram_clk``,
+``sdram_clk_shift``, ``ft_clk``, ``osc_clk`` and the two sensor clocks.
+Four of them are PLL outputs (CLKOP and CLKOS of the LL and LR PLLs), two
+come from pins, two from the dividers and one from the oscillator, each
+through a DCCA. We counted them in the routed design of commit 56592d6
+(``flow/pnr.sh`` at speed 7, seed 1 of runs/pnr-grade7-first), whose
+nextpnr log promotes exactly these nine ("promoting clock net") and uses 9
+of 56 DCCA and 4 of 4 EHXPLLL. The edge clocks run on the edge clock trees
+of banks 7 and 2, and the sensor PLLs' CLKOP stays on their feedback path.
+nextpnr promotes a clock only once it clocks registers, so the pack log of
+``make pack`` is the place to check the count after a change.
+
+The LPF (``constr/guiro_mrc.lpf``) has a ``FREQUENCY`` line for every clock of
+the table, and for the two sensor clock pins at 40 MHz, with the figures of
+the table, except ``osc_clk``. The oscillator's frequency is assumed to lie
+within 15% of nominal, so the LPF gives ``osc_clk`` 11.2 MHz, and the watch's
+paths are timed at the fastest the oscillator may run. In the same run
+nextpnr warns that a user constraint overrides the one that it derives from
+the divider, and then times the net at 11.2 MHz ("PASS at 11.20 MHz").
 
 Clock crossings
 ~~~~~~~~~~~~~~~
 
 Every crossing is one of three structures: an asynchronous FIFO with
-Gray-coded pointers, a request and acknowledge handshake, or a two-flop
-synchronizer for a level. The bound on the routed delay is for the data
-and pointer paths from the launching register to the first capturing
-register. The row of a FIFO or a handshake also covers its return path (the
-read pointer or the acknowledge), which is bounded by one period of the clock
-that it returns to. No path may take more than one period of its launching
-clock either, so that a Gray-coded pointer or count never has two changes in
-flight. After place and route, the largest routed delay of each
-pair of clocks, and of every register input that the pair reaches, is held to
-the smallest bound of the rows that cover the pair, and a pair with a path but
-no row fails (see Checks after place and route below). A "no path" row
-forbids a pair only when no other row bounds it.
+Gray-coded pointers, a request and acknowledge handshake (or a toggle with
+held data), or a two-flop synchronizer for a level. The bound on the routed
+delay is for the data and pointer paths from the launching register to the
+first capturing register. The row of a FIFO or a handshake also covers its
+return path (the read pointer or the acknowledge), which is bounded by one
+period of the clock that it returns to. No path may take more than one
+period of its launching clock either, so that a Gray-coded pointer or count
+never has two changes in flight. After place and route, the largest routed
+delay of each pair of clocks, and of every register input that the pair
+reaches, is held to the smallest bound of the rows that cover the pair, and
+a pair with a path but no row fails (see Checks after place and route
+below). A "no path" row forbids a pair only when no other row bounds it.
 
 === ============================ ================ ====================== ====================
 #   Signals                      From, to         Structure              Bound
 === ============================ ================ ====================== ====================
-1   front pixel stream           front_sclk, core async FIFO, 512 x 30   1 core period
-2   back pixel stream            back_sclk, core  async FIFO, 512 x 30   1 core period
+1   front pixel stream           front_sclk, core async FIFO, 512 x 27   1 core period
+2   back pixel stream            back_sclk, core  async FIFO, 512 x 27   1 core period
 3   front lock, page open,       front_sclk, core two-flop               1 core period
     sensor reset, bit slot
 4   back lock, page open,        back_sclk, core  two-flop               1 core period
@@ -1242,50 +1280,87 @@ forbids a pair only when no other row bounds it.
 23  reference clock lost flag    osc_clk, core    two-flop               1 core period
 24  bridge reset, link up        ft_clk, core     two-flop               1 core period
 25  reference clock lost         osc_clk, ft_clk  two-flop               1 ft_clk period
-26  front run entries and voting core, loop       async FIFO,            1 core period
-    settings                                      1,024 x 124
-27  front run codes              loop, core       async FIFO, 16 x 33    1 core period
-28  front records                loop, core       async FIFO, 16 x 257   1 core period
-29  front release line, page     loop, core       handshake              1 core period
-    done, engine abort
-30  front band abort, read lines core, loop       handshake              1 core period
-31  front walk request           loop, core       toggle, two-flop       1 core period
-32  front walk done              core, loop       toggle, two-flop       1 core period
-33  front union table entries,   loop, core       block RAM, one port    no path
-    with the keep bits                            on each clock
+26  front run entries: runs,     core, loop       async FIFO, 1,024 x    1 core period
+    page starts with the voting                   126 in 7 block RAMs,
+    block and the band's                          Gray pointers
+    refusal, page ends, aborts,
+    overrun abort (error 11)
+27  front run codes with page    loop, core       async FIFO, 16 x 33 in 1 core period
+    parity                                        distributed RAM, head
+                                                  read without a
+                                                  register
+28  front records with page      loop, core       async FIFO, 16 x 257,  1 core period
+    parity                                        as row 27
+29  front release line, page     loop, core       handshake, request     1 core period
+    done with page counters and                   toggle with held data,
+    hold peak, engine abort with                  answer toggle
+    its code, each with page
+    parity
+30  front read lines, band abort core, loop       handshake, as row 29   1 core period
+    with page parity
+31  front page-end walk request  loop, core       toggle with held data  1 core period
+    with pool, page and the
+    pool's two counters
+32  front walk done              core, loop       toggle                 1 core period
+33  front union table entries    loop, core       block RAM, port A on   no path
+    with the keep bits                            loop_clk, port B on
+                                                  core_clk
 34  back, as rows 26 to 33       as 26 to 33      as 26 to 33            as 26 to 33
 35  front engine reset           core, loop       async assert, two-flop 1 core period
                                                   release
 36  back engine reset            core, loop       async assert, two-flop 1 core period
                                                   release
-37  front page start with its    loop, core       toggle, two-flop, held 1 core period
-    page tag                                      data
-38  front overrun abort entry,   core, loop       in the run FIFO of 26  1 core period
-    error 11
-39  front page_refused flags     core, loop       two-flop               1 core period
-40  front page-end walk pool     loop, core       held with the walk     1 core period
-    values                                        request of 31
+37  front page start with its    loop, core       toggle with held data  1 core period
+    page tag
+38  front page start answer      core, loop       toggle                 1 core period
+39  front engine FIFO peer       core, loop       async assert, two-flop 1 core period
+    resets, running flags                         release
+40  front engine FIFO peer       loop, core       async assert, two-flop 1 core period
+    resets, running flags                         release
 41  back, as rows 37 to 40       as 37 to 40      as 37 to 40            as 37 to 40
 === ============================ ================ ====================== ====================
 
 Rows 26 to 41 carry the component engine's line work to ``loop_clk`` and
-back. Every one of them is bounded at one ``core_clk`` period (11.11 ns), the
-shorter of the two periods, because a Gray pointer that ``core_clk``
-launches, such as the run FIFO's write pointer, is safe only while the skew
-of its bits stays below that period. A row that names other rows (34 and 41)
-stands for the same pairs of clocks, structures and bounds on the back side.
-The page start reaches ``core_clk`` with its page tag, so that the layer
-builder's lookups clear the verdicts of the page that last had that tag
-(design review G9). An overrun is reported one entry early and travels as an
-abort entry with error 11 in the run FIFO's spare place, so the controller
-aborts in order with the runs (G10). The ``page_refused`` flags are set long
-before the engine reads them, and the pool values of a page-end walk are held
-from the walk request until its done toggle returns. The union table entries
-of row 33 have no timing path, because port A of the block RAM is written on
-``loop_clk`` and port B read on ``core_clk``. Their safety rests on the order
-of the release and walk handshakes instead (Grade 7, section Where the clock
-boundary lies). The "no path" of row 33 does not forbid the pair, which the
-other rows bound.
+back, and all of them are inside ``component_engine``, so every port of the
+engine stays on ``core_clk``. A row that names other rows (34 and 41) stands
+for the same pairs of clocks, structures and bounds on the back side. Every
+row between the two clocks is bounded at one ``core_clk`` period (11.11 ns),
+the shorter of the two periods. A Gray pointer is safe only while the skew of
+its bits stays below the period of the clock that launches it. The run
+FIFO's write pointer is launched by ``core_clk``, and with a bound of one
+``loop_clk`` period (12.70 ns) a bit routed at 12.0 ns beside one at 0.5 ns
+would pass and could show the reader a pointer two entries ahead.
+
+Some signals cross as part of another row:
+
+- The run FIFO's entries carry everything from the run extractor. The voting
+  block and the band's refusal of the page are sampled on ``core_clk`` as the
+  page start passes the extractor and ride in the page start entry, so
+  ``page_refused`` needs no synchronizer. An overrun is reported one entry
+  early and is written as an abort entry with error 11 into the spare place,
+  so the controller aborts in order with the runs (design review G10).
+- The page counters and the hold's peak (component status register 15) are
+  held from the page done request of row 29 until its answer, and the band
+  and the status block read them only in between. The pool values of a
+  page-end walk are held in the same way from the walk request of row 31
+  until its done toggle (row 32) returns.
+- The page start reaches ``core_clk`` with its page tag (row 37), so that
+  the lookups clear the verdicts of the page that last had that tag (design
+  review G9). The engine starts no further page until the answer (row 38)
+  is back.
+- Each crossing FIFO of the engine clears both its sides from the AND of the
+  two engine resets and releases each side through two flops of its own
+  clock. A side runs only once a two-flop copy of the other side's reset
+  shows it running (rows 39 and 40, as rows 19 and 20 for the band).
+
+The union table entries of row 33 have no timing path, because port A of the
+block RAM is written on ``loop_clk`` and port B read on ``core_clk``. They are
+the only way that a verdict reaches ``core_clk``. A read meeting a write of
+the same entry would return undefined data, so the design keeps them apart
+by the order of the release and walk handshakes and by the return engine's
+rule for shortening chains (Grade 7, section Where the clock boundary lies),
+and a simulation assertion in the union table checks it in every test. The
+"no path" of row 33 does not forbid the pair, which the other rows bound.
 
 The receivers' ``IDDR71B`` cells move data from the edge clock to the divided
 clock themselves. Row 18 is kept for the two SDRAM clocks, which are outputs
@@ -1325,8 +1400,9 @@ unless every gearbox meets these rules:
 - every register that a gearbox output reaches through LUTs before any other
   register is clocked by that gearbox's ``SCLK`` net, on either edge.
 
-On the netlist of the sixth place and route the word of each of the eight
-gearboxes reaches 14 registers first, all on its own sensor clock. Three
+On the synthesized netlist of commit 56592d6 the word of each of the eight
+gearboxes reaches 14 registers first, all on its own sensor clock, as on the
+netlists of the grade 8 release. Three
 hand-written netlists in tests/cases/synth must fail it: a word taken on the
 edge clock, a divider fed from another clock, and a fabric register on the
 edge clock.
@@ -1357,7 +1433,8 @@ capture clocks share a root, the hold slack as::
 
 nextpnr's least arrival already holds the launch clock's last hop. The hold
 time is that of the input's pin in the installed Trellis timing tables for the
-speed grade (0.232 ns for a flip-flop's data input at grade 8), or the largest
+speed grade (0.232 ns for a flip-flop's data input at grade 8 and 0.268 ns
+at grade 7), or the largest
 of the cell's kind for a pin that the tables do not list. The 0.30 ns is an
 assumed skew between two pins of one global clock, because neither nextpnr nor
 the Trellis tables give the global network a delay. A path between opposite
@@ -1376,10 +1453,18 @@ detailed report and holds its largest arrival plus its pin's setup time to the
 bound of its pair. The report names only the first launch clock of a net, so a
 register input that several clocks reach is held to the smallest bound of any
 row into its clock instead, which is never more than that clock's period.
-These are mostly reset and flag inputs behind a LUT that joins two domains,
-and on seed 1 of the sixth run they carry the worst path of several pairs (for
-example core_clk to back_sclk, runs/pnr-detail). Paths from or to pins are
-listed but not bounded here, because the I/O budgets cover them.
+These are mostly reset and flag inputs behind a LUT that joins two domains.
+In the first grade 7 run (runs/pnr-grade7-first, commit 56592d6) this rule
+fails every seed at such inputs against the 7.50 ns of the SDRAM rows: the
+front engine's page-end walk pool register, whose held data of row 31 shares
+its LUTs with ``core_clk`` logic (8.34 to 8.76 ns on seeds 1 to 3), and the
+back pixel FIFO's reset synchronizer (8.35 ns on seed 4). The same netlist
+routed at grade 8 fails at the same two inputs (7.91 and 8.03 ns on seeds 1
+and 2). The intended check
+traces each such input's fan-in in the routed netlist back to the registers
+that launch into it, and holds it to the bounds of the rows of those clocks
+only. Paths from or to pins are listed but not bounded here, because the I/O
+budgets cover them.
 
 The checks are seen to fail in ``make pnr-check`` (tests/pnr_small_test.sh),
 which routes five small designs in a few seconds. ``late_capture`` and
@@ -1395,32 +1480,56 @@ both tools, and a missing Trellis table fails the hold check.
 Resets
 ~~~~~~
 
-============ ============================================ ===========================
-Domain reset Asserted by                                  Released
-============ ============================================ ===========================
-ref          power-on counter after configuration, or     after 16 ref cycles
-             ref_clk lost (oscillator watch)
-front sensor ref reset, UL PLL unlocked, front clock lost sync to front_sclk
-back sensor  ref reset, UR PLL unlocked, back clock lost  sync to back_sclk
-core         ref reset, LL PLL unlocked                   sync to core_clk
-sdram        ref reset, LR PLL unlocked                   sync to sdram_clk, per side
-bridge       configuration, bridge clock lost while       sync to ft_clk
-             ref_clk runs
-============ ============================================ ===========================
+Every domain has its own reset, asserted asynchronously and released through
+two flops of its own clock. The reset sequencer in ``ref_clk`` keeps a hold
+register for each domain and asserts the domain's reset as soon as that
+register falls. The table gives, for each reset, what a reset of it alone
+does to the rest of the design. The effect on pages and error records is the
+specification's (Resets of one domain, and Lost reference clock for a lost
+``ref_clk``).
 
-Every reset is asserted asynchronously and released through two flops in its
-own clock. ``loop_clk`` has no domain reset of its own. Each side's
-component engine is reset by the core reset or by that side's soft reset
-hold, and this engine reset is asserted in ``core_clk`` and ``loop_clk`` at
-once and released through two flops of each clock (crossings 35 and 36).
-The crossing FIFOs between the two clocks keep both their ports not ready
-until both sides are out of reset. A loss of the LL PLL's lock stops both
-clocks together and resets the core domain, and with it both engines. The effects of each reset alone are in the specification under
-Resets of one domain, and the watch of ``ref_clk`` under Lost reference
-clock. A lost ``ref_clk`` resets every domain but the bridge. The host
-link's restart count and page records, the bridge domain's hold register,
-the core-restarted flag and the bridge's reset pin follow a reset of their
-own that only configuration asserts.
+============= ============================ ========================== ==========================================
+Reset         Asserted by                  Released by                A reset of it alone
+============= ============================ ========================== ==========================================
+ref           power-on count after         the power-on count of 16   asserts the core, SDRAM and sensor
+              configuration, ``ref_clk``   ``ref_clk`` cycles         resets through their hold registers,
+              lost (oscillator watch)                                 so everything but the bridge domain
+                                                                      restarts
+front sensor  ref reset, UL PLL unlocked,  two ``front_sclk`` flops   ends the front side's open page, and
+              front clock lost                                        clears the pixel FIFO on both sides. The
+                                                                      core and the back side run on.
+back sensor   ref reset, UR PLL unlocked,  two ``back_sclk`` flops    as the front sensor, for the back side
+              back clock lost
+core          ref reset, LL PLL unlocked   two ``core_clk`` flops     restarts both sides' units, both
+                                                                      component engines on both clocks and the
+                                                                      register bus. The band FIFOs and the
+                                                                      link's queues are cleared on both sides,
+                                                                      while the SDRAM and bridge domains stay
+                                                                      out of reset.
+engine, one   core reset, or that side's   two flops of ``core_clk``  never asserted alone. With a soft reset
+a side        soft reset hold              and two of ``loop_clk``    it resets that side's engine on both
+                                           inside the engine          clocks with the side's other units, and
+                                                                      the other side runs on.
+sdram         ref reset, LR PLL unlocked   two ``sdram_clk`` flops    loses both bands, because both SDRAMs
+                                           in each band buffer        run from the LR PLL. The band FIFOs are
+                                                                      cleared on both sides, and the core
+                                                                      runs on.
+bridge        configuration, bridge clock  two ``ft_clk`` flops       drops the link's queues, cleared on both
+              lost while ``ref_clk`` runs                             sides. The core and the sides run on.
+power         configuration only           two ``ft_clk`` flops for   never asserted alone
+                                           the link's part
+============= ============================ ========================== ==========================================
+
+``loop_clk`` has no domain reset of its own. Each side's component engine
+takes the core reset or its side's soft reset hold as one request, asserts
+it in ``core_clk`` and ``loop_clk`` at once and releases it through two flops
+of each clock (crossings 35 and 36). The crossing FIFOs between the two
+clocks then keep both their ports not ready until both sides are out of
+reset (crossings 39 and 40). A loss of the LL PLL's lock stops both clocks
+together and resets the core domain, and with it both engines. The power
+reset keeps what must live through a bridge reset or a lost ``ref_clk``: the
+host link's restart count and page records, the bridge domain's hold
+register, the core-restarted flag and the bridge's reset pin.
 
 The SDRAM reset leaves the reset sequencer as a ref_clk level, and each band
 buffer releases it through its own two flops beside its controller, so no
@@ -1436,18 +1545,10 @@ Reset release and clock start-up
 
 This subsection was checked against ``rtl/clock_reset.sv``,
 ``rtl/sync_reset.sv``, ``rtl/guiro_mrc_top.sv``, ``rtl/side_pipeline.sv``,
-``rtl/band_buffer.sv``, ``rtl/sdram_controller.sv`` and the LPF. The PLL
-dividers in the table above are those of the RTL, and every PLL output frequency
-is that of the LPF.
-
-Besides the dividers, the PLLs set these phases. Each sensor PLL feeds back
-from CLKOP (CPHASE 3) and sends the edge clock from CLKOS with the same
-divider at CPHASE 4, one VCO cycle (1.79 ns, 90 degrees of 140 MHz) later, so
-that the gearboxes sample each bit near its middle. The core PLL feeds back
-from CLKOP (CPHASE 6) and drives ``loop_clk`` from CLKOS (divider 8, CPHASE
-7). Every PLL has ``FEEDBK_PATH`` CLKOP, and its ``RST``,
-``STDBY`` and phase-step inputs are tied off, so a PLL relocks only by
-itself.
+``rtl/component_engine.sv``, ``rtl/band_buffer.sv``,
+``rtl/sdram_controller.sv`` and the LPF. The PLL dividers and phases under
+Clocks are those of the RTL, and every PLL output frequency is that of the
+LPF.
 
 A domain reset is released in steps after its cause has gone. A PLL lock
 passes two ``ref_clk`` flops and a clock-good flag is set at the end of a
@@ -1460,8 +1561,10 @@ Domain       Held until                               Release after the cause ha
 ============ ======================================== ==============================================
 ref          the watch sees ``ref_clk``, power-on     2 ``ref_clk`` edges for the watch, then the
              count done                               power-on count of 16 ``ref_clk`` cycles
-core         LL PLL locked                            3 ``ref_clk`` edges, then 2 ``core_clk`` edges,
-                                                      and 2 ``loop_clk`` edges for the engines
+core         LL PLL locked                            3 ``ref_clk`` edges, then 2 ``core_clk`` edges.
+                                                      Each engine follows after 2 edges of each of
+                                                      its clocks, and its crossing FIFOs run after
+                                                      up to 4 more edges of each side's clock.
 sdram        LR PLL locked                            3 ``ref_clk`` edges, then 2 ``sdram_clk`` edges
                                                       in each band buffer, then 26,700 cycles
                                                       (200 us) of SDRAM initialization before the
