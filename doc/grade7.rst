@@ -238,39 +238,20 @@ figures and pass.
 Clock
 ~~~~~
 
-The core PLL runs its VCO at 630 MHz. ``ref_clk`` of 25 MHz divided by
-``CLKI_DIV`` 5 gives 5 MHz at the phase detector, and the feedback from
-``CLKOP`` (divided by 7, 90 MHz) with ``CLKFB_DIV`` 18 locks 5 x 18 = 90 MHz,
-so the VCO runs at 90 x 7 = 630 MHz, inside the range of 400 to 800 MHz. Its
-``CLKOS`` output is unused. With ``CLKOS_DIV`` 8 (``CLKOS_CPHASE`` 7,
-``CLKOS_FPHASE`` 0) it gives 630 / 8 = 78.75 MHz, a period of 12.70 ns, with
-no change to the VCO or to ``core_clk``. The other three PLLs stay as they
-are, and no fifth is needed.
-
-============= ======= ======================= =================
-Output        Divider Frequency               Used for
-============= ======= ======================= =================
-CLKOP         7       90 MHz                  ``core_clk``, feedback
-CLKOS         8       78.75 MHz               ``loop_clk``
-============= ======= ======================= =================
-
+The core PLL already runs its VCO at 630 MHz for ``core_clk`` (CLKOP divided
+by 7). Its unused CLKOS, divided by 8, gives 78.75 MHz, a period of 12.70 ns,
+with no change to the VCO or to ``core_clk``, and no fifth PLL is needed.
 Other dividers of the same VCO give 70 MHz (9) and 63 MHz (10). The SDRAM
 PLL's VCO of 666.67 MHz would give 83.33 MHz (8), which needs 111.1 MHz out
 of context, and only one seed reaches it. It would also tie the engine to the
 SDRAM PLL's lock and reset.
 
-The two clocks come from one VCO, so 8 cycles of ``core_clk`` and 7 of
-``loop_clk`` take exactly 88.9 ns. Every edge of either clock falls on a whole
-VCO period (1.59 ns), and the distance from an edge of one to an edge of the
-other takes every multiple of 1.59 ns, zero included. The edges therefore
-coincide once every 88.9 ns, whatever the phase setting of ``CLKOS``. We do
-not time them as related clocks. Every path between them goes through one
-of the crossing structures, as for unrelated clocks, and the crossing check
-holds it to its bound, so no timing argument rests on the phase. The hold
-check after place and route already treats two PLL outputs as separate
-roots, so it leaves these paths to the crossing table as well. The LPF gets
-a ``FREQUENCY`` line of 78.75 MHz for ``loop_clk``, and ``loop_clk`` takes
-one more global clock, nine of the device's sixteen.
+The two clocks come from one VCO, so their edges coincide once every
+88.9 ns whatever the phase setting of CLKOS. We do not time them as related
+clocks, so no timing argument rests on the phase. The hold check after place
+and route already treats two PLL outputs as separate roots and leaves these
+paths to the crossing table. The PLL settings, the phase, the LPF line and
+the global clock count are in the interface document (section Clocks).
 
 The phase does matter in simulation. With coincident edges the order of
 same-time events can hide a race in the crossing logic, and a testbench
@@ -529,77 +510,29 @@ copy ``no_g8_gate``, which shortens regardless, trips the assertion.
 Resets
 ~~~~~~
 
-``loop_clk`` has no reset of its own. Each side's engine has its own reset
-(the core reset or that side's soft reset), so there is one reset crossing a
-side. It is asserted in both domains at once and released by two flops of
-each clock (``sync_reset`` on each side of ``component_engine``). The
-crossing FIFOs hold both ports not ready until both sides are out of
-reset, as ``async_fifo`` does: each side is held by the AND of the two
-resets, released through two flops of its own clock, and runs only once a
-two-flop copy of the other side's reset shows it running. The toggles and
-handshakes are reset on both sides by the same engine reset, so they start
-equal. A reset of one domain alone therefore does what a core or soft reset
-did at grade 8. The loss of the core PLL's lock stops both clocks together.
-The top-level tests ``pages`` and ``soft_reset`` pass on commit 6f9c9c6
-with ``loop_clk`` still tied to ``core_clk``; no test has yet run the
-whole design on two clocks.
+``loop_clk`` has no reset of its own. Each side's engine reset is asserted
+in both clocks at once and released by two flops of each, and the crossing
+FIFOs hold both ports not ready until both sides run, so a reset of one
+domain alone does what a core or soft reset did at grade 8. The reset table
+and the release order are in the interface document (sections Resets, and
+Reset release and clock start-up). The top-level tests ``pages`` and
+``soft_reset`` passed on commit 6f9c9c6 with ``loop_clk`` still tied to
+``core_clk``. With the engine on ``loop_clk``, ``core_reset``,
+``soft_reset`` and the domain tests of CI's top-level list passed on a clean
+clone of commit ad8310c.
 
 Crossing table
 ~~~~~~~~~~~~~~
 
-These are the crossings that the engine has on commit 6f9c9c6, numbered on
-from row 25 of the interface document's crossing table. Each has one
-structure, and every structure is inside ``component_engine``.
-
-=== =============================== ========== ================================ =============
-#   Signals                         From, to   Structure                        Bound
-=== =============================== ========== ================================ =============
-26  front run entries, page start   core, loop run FIFO, 1,024 x 126 in 7 block 1 core period
-    with voting block and page                 RAMs, Gray pointers through two
-    refusal, overrun abort                     flops each way
-27  front run codes with page       loop, core FIFO, 16 x 33 in distributed     1 core period
-    parity                                     RAM read without a register,
-                                               Gray pointers through two flops
-28  front records with page parity  loop, core FIFO, 16 x 257, as row 27        1 core period
-29  front release line and page     loop, core handshake: request toggle        1 core period
-    parity, page done with page                through two flops, data held
-    counters and peak runs in the              until the answer toggle comes
-    hold, engine abort with code               back through two flops
-30  front band abort with page      core, loop handshake, as row 29             1 core period
-    parity, read lines
-31  front page start with page tag  loop, core toggle with held data, answered, 1 core period
-                                               two flops each way
-32  front walk request with pool,   loop, core toggle with held data, two flops 1 core period
-    page and the pool's counters
-33  front walk done                 core, loop toggle, two flops                1 core period
-34  front union table entries with  loop, core block RAM, port A on loop_clk,   no path
-    the keep bits                              port B on core_clk, collision
-                                               assertion in simulation
-35  back, as rows 26 to 34          as 26 to   as 26 to 34                      as 26 to 34
-                                    34
-36  front engine reset              core, loop asserted at once, released by    1 core period
-                                               two flops of each clock
-37  back engine reset               core, loop as row 36                        1 core period
-=== =============================== ========== ================================ =============
-
-The band's ``page_refused`` needs no row of its own. The extractor reads it
-on ``core_clk`` at the page start beat, where the band reads it too, and the
-result rides in the page start entry (row 26). The page counters and the
-hold's peak are read by the band only while ``page_done_valid`` is set, and
-the engine keeps them still from the request until the answer, so they are
-held data of row 29. Row 31 is the fix of design review finding G9, and the
-overrun abort in row 26 that of G10.
-
-Every row between the two clocks is bounded at one core period (11.11 ns),
-the shorter of the two. A Gray pointer is safe only while the skew of its
-bits stays below the period of the clock that launches it. The run FIFO's
-write pointer is launched by ``core_clk``, and with a bound of one loop
-period (12.70 ns) a bit routed at 12.0 ns beside one at 0.5 ns would pass
-and could show the reader a pointer two entries ahead. The crossing check
-takes the smallest bound of the rows that cover a pair of clocks, so both
-directions are then held to 11.11 ns. It needs no change beyond the new
-clock, its short name ``loop`` and the rows, and a case of its own test
-with a ``core_clk`` to ``loop_clk`` path of 12.0 ns must fail.
+Every crossing that the engine adds is inside ``component_engine``, and the
+interface document's crossing table lists them as rows 26 to 41, with their
+signals, structures and bounds (section Clock crossings). Every row between
+the two clocks is bounded at one core period (11.11 ns), the shorter of the
+two, because a Gray pointer is safe only while the skew of its bits stays
+below the period of the clock that launches it. The crossing check takes the
+smallest bound of the rows that cover a pair of clocks, so both directions
+are held to 11.11 ns, and a case of its own test with a ``core_clk`` to
+``loop_clk`` path of 12.0 ns must fail.
 
 Cost
 ~~~~
@@ -737,7 +670,10 @@ Open points
   ``matrix``. Both operands hold a page's settings, so a copy of each in a
   register beside its multiplier, loaded a cycle later, would give the long
   route a cycle of its own, provided no pixel uses the multiplier in the
-  cycle after a page start loads new settings. That is not built.
+  cycle after a page start loads new settings. That is not built. Seed 3
+  also misses the hold check by 63 ps, and the crossing check fails on every
+  seed at endpoints that several clocks reach (interface document, Checks
+  after place and route).
 - The receivers were not run out of context at grade 7. At grade 8 they
   reached 164 to 169 MHz against 40 MHz, and 140 to 146 MHz on their
   ``core_clk`` side, so they are not expected to limit.
@@ -749,9 +685,12 @@ Open points
   reasoned and checked by the union table assertion in every engine test,
   not model-checked, and the merge model does not cover the crossing.
 - The fixes of design review findings G8 to G10 are built in the engine and
-  covered by its testbench as listed under Tests. G9 also needs the
-  top-level run of six pages on two clocks, which does not exist yet. G11
-  (bounded finds) is not built.
+  covered by its testbench as listed under Tests, and G9 also by the
+  top-level test ``page_tags`` (six 13-line ticketed pages a side) in CI's
+  list. The finds are bounded (G11), a scan find walking at most three
+  links, but the derived line bound does not fit the run FIFO at 78.75 MHz,
+  so the class is not removed by proof (component engine document, Cycle
+  budget).
 - The plan was reviewed from the requirements and the plan alone
-  (design review, Review of the grade 7 plan). The fixes of its seven
-  findings are written in above, but none is built or measured.
+  (design review, Review of the grade 7 plan). The review table names the
+  test or run that covers each of its findings G1 to G11.
