@@ -1460,11 +1460,10 @@ front engine's page-end walk pool register, whose held data of row 31 shares
 its LUTs with ``core_clk`` logic (8.34 to 8.76 ns on seeds 1 to 3), and the
 back pixel FIFO's reset synchronizer (8.35 ns on seed 4). The same netlist
 routed at grade 8 fails at the same two inputs (7.91 and 8.03 ns on seeds 1
-and 2). The intended check
-traces each such input's fan-in in the routed netlist back to the registers
-that launch into it, and holds it to the bounds of the rows of those clocks
-only. Paths from or to pins are listed but not bounded here, because the I/O
-budgets cover them.
+and 2). The intended check traces each such input's fan-in in the routed
+netlist back to the registers that launch into it, and holds it to the
+bounds of the rows of those clocks only. Paths from or to pins are listed but
+not bounded here, because the I/O budgets cover them.
 
 The checks are seen to fail in ``make pnr-check`` (tests/pnr_small_test.sh),
 which routes five small designs in a few seconds. ``late_capture`` and
