@@ -241,19 +241,26 @@ module color_unit
 
   assign offset = page_cfg.offset;
 
-  // The coefficients get a register of their own beside the multipliers. They
-  // change only at a page start, a cycle ahead of the page's first pixel.
+  // The coefficients get a register of their own. They change only at a page
+  // start, a cycle ahead of the page's first pixel.
   always_ff @(posedge clk) begin
     matrix <= page_cfg.matrix;
     rgb_1  <= rx_beat.rgb;
     rgb_2  <= rgb_1;
     rgb_3  <= rgb_2;
 
-    for (int i = 0; i < 9; i++)
-      product_2[i] <= 21'($signed(matrix[i])) * 21'($signed({1'b0, rgb_1[8*(i%3) +: 8]}));
-
     for (int c = 0; c < 3; c++)
       total_3[c] <= 23'(product_2[3*c]) + 23'(product_2[3*c+1]) + 23'(product_2[3*c+2]) + 23'sd512;
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : g_matrix
+    product_register #(.A_WIDTH(12), .B_WIDTH(9), .P_WIDTH(21), .SIGNED(1'b1)) matrix_product (
+      .clk     (clk),
+      .enable  (1'b1),
+      .a       (matrix[i]),
+      .b       ({1'b0, rgb_1[8*(i%3) +: 8]}),
+      .product (product_2[i])
+    );
   end
 
   always_comb begin
@@ -305,11 +312,26 @@ module color_unit
   always_ff @(posedge clk) begin
     center_5 <= center_4;
     center_6 <= center_5;
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < 3; c++)
       pair_5[c] <= 9'(above_4[8*c +: 8]) + 9'(below_4[8*c +: 8]);
-      near_6[c] <= 16'(page_cfg.v0) * 16'(center_5[8*c +: 8]);
-      far_6[c]  <= 17'(page_cfg.v1) * 17'(pair_5[c]);
-    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_vertical
+    product_register #(.A_WIDTH(8), .B_WIDTH(8), .P_WIDTH(16)) near (
+      .clk     (clk),
+      .enable  (1'b1),
+      .a       (page_cfg.v0),
+      .b       (center_5[8*c +: 8]),
+      .product (near_6[c])
+    );
+
+    product_register #(.A_WIDTH(8), .B_WIDTH(9), .P_WIDTH(17)) far (
+      .clk     (clk),
+      .enable  (1'b1),
+      .a       (page_cfg.v1),
+      .b       (pair_5[c]),
+      .product (far_6[c])
+    );
   end
 
   always_comb begin
@@ -374,10 +396,33 @@ module color_unit
       middle_8[c] <= vertical_tap[2][10*c +: 10];
       inner_8[c]  <= 11'(near_left_7[10*c +: 10]) + 11'(near_right_7[10*c +: 10]);
       outer_8[c]  <= 11'(far_left_7[10*c +: 10]) + 11'(far_right_7[10*c +: 10]);
-      middle_9[c] <= 18'(page_cfg.h0) * 18'(middle_8[c]);
-      inner_9[c]  <= 19'(page_cfg.h1) * 19'(inner_8[c]);
-      outer_9[c]  <= 19'(page_cfg.h2) * 19'(outer_8[c]);
     end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_horizontal
+    product_register #(.A_WIDTH(8), .B_WIDTH(10), .P_WIDTH(18)) middle (
+      .clk     (clk),
+      .enable  (1'b1),
+      .a       (page_cfg.h0),
+      .b       (middle_8[c]),
+      .product (middle_9[c])
+    );
+
+    product_register #(.A_WIDTH(8), .B_WIDTH(11), .P_WIDTH(19)) inner (
+      .clk     (clk),
+      .enable  (1'b1),
+      .a       (page_cfg.h1),
+      .b       (inner_8[c]),
+      .product (inner_9[c])
+    );
+
+    product_register #(.A_WIDTH(8), .B_WIDTH(11), .P_WIDTH(19)) outer (
+      .clk     (clk),
+      .enable  (1'b1),
+      .a       (page_cfg.h2),
+      .b       (outer_8[c]),
+      .product (outer_9[c])
+    );
   end
 
   always_comb begin
@@ -410,11 +455,18 @@ module color_unit
   assign scaled_11 = 12'((26'(weighted_11[0]) + 26'(weighted_11[1]) + 26'(weighted_11[2])
                         + 26'd8192) >> 14);
 
+  for (genvar c = 0; c < 3; c++) begin : g_luma
+    product_register #(.A_WIDTH(16), .B_WIDTH(8), .P_WIDTH(24)) weight (
+      .clk     (clk),
+      .enable  (1'b1),
+      .a       (c == 0 ? page_cfg.kr : c == 1 ? page_cfg.kg : page_cfg.kb),
+      .b       (filtered_10[8*c +: 8]),
+      .product (weighted_11[c])
+    );
+  end
+
   always_ff @(posedge clk) begin
     color_11       <= filtered_10;
-    weighted_11[0] <= 24'(page_cfg.kr) * 24'(red_10);
-    weighted_11[1] <= 24'(page_cfg.kg) * 24'(green_10);
-    weighted_11[2] <= 24'(page_cfg.kb) * 24'(blue_10);
     highest_11     <= red_10 > green_10 ? (red_10 > blue_10 ? red_10 : blue_10)
                                         : (green_10 > blue_10 ? green_10 : blue_10);
     lowest_11      <= red_10 < green_10 ? (red_10 < blue_10 ? red_10 : blue_10)

@@ -509,11 +509,17 @@ module window_engine
       start_tap <= column_sum_4;
   end
 
+  product_register #(.A_WIDTH(6), .B_WIDTH(11), .P_WIDTH(16)) start_product (
+    .clk     (clk),
+    .enable  (pixel_5 && step[5].handover),
+    .a       (factor),
+    .b       (start_tap),
+    .product (start_sum)
+  );
+
   always_ff @(posedge clk) begin
-    if (pixel_5 && step[5].handover) begin
+    if (pixel_5 && step[5].handover)
       first_sum <= sum_tap[0];
-      start_sum <= 16'(factor) * 16'(start_tap);
-    end
     if (pixel_5 && step[5].line_end)
       last_sum <= sum_tap[0];
 
@@ -606,8 +612,15 @@ module window_engine
   logic               paper_8;
   logic [15:0]        rgb565_8;
 
+  product_register #(.A_WIDTH(8), .B_WIDTH(9), .P_WIDTH(17)) limit_product (
+    .clk     (clk),
+    .enable  (1'b1),
+    .a       (area),
+    .b       (level_7),
+    .product (limit_8)
+  );
+
   always_ff @(posedge clk) begin
-    limit_8      <= 17'(area) * 17'(level_7);
     gradient_x_8 <= $signed(11'(right_weight_7)) - $signed(11'(left_weight_7));
     gradient_y_8 <= $signed(11'(bottom_weight_7)) - $signed(11'(top_weight_7));
     high_8       <= high_7[0] > high_7[1] ? (high_7[0] > high_7[2] ? high_7[0] : high_7[2])

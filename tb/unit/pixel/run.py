@@ -23,8 +23,8 @@ NO_BEAT = 4
 PIXEL, START, END, ABORT = 0, 1, 2, 3
 ABORT_CODE = 2
 
-RTL = ["guiro_pkg.sv", "line_buffer.sv", "color_unit.sv", "window_engine.sv", "regs_color.sv",
-       "regs_descreen.sv", "regs_threshold.sv", "regs_stroke.sv"]
+RTL = ["guiro_pkg.sv", "line_buffer.sv", "product_register.sv", "color_unit.sv", "window_engine.sv",
+       "regs_color.sv", "regs_descreen.sv", "regs_threshold.sv", "regs_stroke.sv"]
 TESTBENCH = ["pixel_checker.sv", "flush_monitor.sv", "tb_pixel.sv"]
 MODELS = [ROOT / "tb" / "models" / "ecp5_ram_sim.sv"]
 
