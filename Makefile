@@ -141,16 +141,19 @@ netlist-smoke: model-build
 quality: model-build
 	$(PYTHON) tools/quality.py --set tests/cases/pages/heldout4.txt --build $(BUILD)/quality
 
+# One netlist for both speed grades; SPEED=8 routes it for the faster part
+SPEED ?= 7
+
 pnr: synth
-	bash flow/pnr.sh $(BUILD)/synth/guiro_mrc.json $(BUILD)/pnr
+	bash flow/pnr.sh $(BUILD)/synth/guiro_mrc.json $(BUILD)/pnr$(SPEED) $(SPEED)
 
 pnr-golden: synth-golden
-	GOLDEN=1 bash flow/pnr.sh $(BUILD)/synth-golden/guiro_mrc.json $(BUILD)/pnr-golden
+	GOLDEN=1 bash flow/pnr.sh $(BUILD)/synth-golden/guiro_mrc.json $(BUILD)/pnr-golden$(SPEED) $(SPEED)
 
 # Flash image from the committed seed of each build
 flash:
-	bash flow/flash_image.sh $(BUILD)/pnr/seed1/guiro_mrc.config $(BUILD)/pnr-golden/seed1/guiro_mrc.config \
-	    $(BUILD)/flash
+	bash flow/flash_image.sh $(BUILD)/pnr$(SPEED)/seed1/guiro_mrc.config \
+	    $(BUILD)/pnr-golden$(SPEED)/seed1/guiro_mrc.config $(BUILD)/flash$(SPEED)
 
 # Every release item from this checkout, side by side (tools/release.sh)
 release:

@@ -15,16 +15,23 @@ run_stage() {
 }
 
 # Place and route takes longest, so its netlists come first, in a folder of
-# their own that CI's synthesis stage does not touch
+# their own that CI's synthesis stage does not touch. One netlist of each
+# image is routed at grade 7, the product's part, and then at grade 8.
 images() {
     run_stage synth make --no-print-directory BUILD=$out synth || return
-    run_stage pnr bash flow/pnr.sh $out/synth/guiro_mrc.json $out/pnr &
     run_stage netlist-smoke env NETLIST=$out/synth/guiro_mrc.v bash tb/top/run.sh netlist_smoke &
-    { run_stage synth-golden make --no-print-directory BUILD=$out synth-golden \
-        && run_stage pnr-golden env GOLDEN=1 bash flow/pnr.sh $out/synth-golden/guiro_mrc.json $out/pnr-golden; } &
+    run_stage synth-golden make --no-print-directory BUILD=$out synth-golden &
+    local golden_job=$!
+    run_stage pnr7 bash flow/pnr.sh $out/synth/guiro_mrc.json $out/pnr7 7
+    run_stage pnr8 bash flow/pnr.sh $out/synth/guiro_mrc.json $out/pnr8 8 &
+    wait $golden_job
+    if [[ $(cut -d' ' -f1 $out/synth-golden.status) == 0 ]]; then
+        run_stage pnr-golden7 env GOLDEN=1 bash flow/pnr.sh $out/synth-golden/guiro_mrc.json $out/pnr-golden7 7 &
+        run_stage pnr-golden8 env GOLDEN=1 bash flow/pnr.sh $out/synth-golden/guiro_mrc.json $out/pnr-golden8 8 &
+    fi
     wait
-    run_stage flash bash flow/flash_image.sh $out/pnr/seed1/guiro_mrc.config \
-        $out/pnr-golden/seed1/guiro_mrc.config $out/flash
+    run_stage flash bash flow/flash_image.sh $out/pnr7/seed1/guiro_mrc.config \
+        $out/pnr-golden7/seed1/guiro_mrc.config $out/flash
 }
 
 # RELEASE_SKIP names items left out of this run, which the summary lists as
@@ -35,13 +42,26 @@ started() { [[ $skip != *" $1 "* ]]; }
 # The model is built once here, so that the stages never build it at the same time
 run_stage model-build make --no-print-directory model-build || exit 1
 
+# The full-length run is the longest item and runs on one core, so it gets a
+# priority above the rest (the run needs root for that, or it keeps its own).
+# CI's test list and the coverage run wait for the grade 7 seeds, so that
+# fewer processes than cores share the machine while those route.
 images &
-for stage in test model quality top-long full-length coverage; do
+images_job=$!
+started full-length && run_stage full-length nice -n -5 make --no-print-directory -o model-build full-length &
+for stage in model quality top-long; do
+    started "$stage" && run_stage "$stage" make --no-print-directory -o model-build "$stage" &
+done
+while [[ ! -f $out/pnr7.status ]] && kill -0 $images_job 2>/dev/null; do
+    sleep 60
+done
+for stage in test coverage; do
     started "$stage" && run_stage "$stage" make --no-print-directory -o model-build "$stage" &
 done
 wait
 
-stages=(test model quality synth pnr synth-golden pnr-golden flash netlist-smoke top-long full-length coverage)
+stages=(test model quality synth pnr7 pnr8 synth-golden pnr-golden7 pnr-golden8 flash netlist-smoke top-long
+        full-length coverage)
 failed=0
 {
     echo "# Release run of commit $(git rev-parse --short HEAD)"
