@@ -383,7 +383,7 @@ Reg  Contents                                                      Reset
 8    scratch                                                       0
 9    flash unlock, held in the host link on ``ft_clk`` (see Golden  0
      image protection)
-12   version (0x00010000)                                          --
+12   version (0x00020000)                                          --
 13   edges of the front sensor clock in the last 1 us              --
 14   edges of the back sensor clock in the last 1 us               --
 15   edges of the bridge clock in the last 1 us                    --
@@ -483,7 +483,7 @@ Reg  Contents                                                      Reset
 9    k, window width, odd, 1 to 33                                 33
 10   C, offset (7:0)                                               see below
 11   h, window height, 1, 3 or 5                                   5
-12   version (0x00010000), read only                               --
+12   version (0x00020000), read only                               --
 13   current k (7:0), current h (15:8), read only                  --
 14   current C, read only                                          --
 15   K, the largest k (33), read only                              --
@@ -995,7 +995,7 @@ after PROGRAMN, starts at address 0. ``ecpmulti`` turns multi-boot on and
 points each image's next boot address at the image after it, so with its
 layout the next PROGRAMN would, we assume, load the golden image instead of a
 fresh update.
-The usercode tells the images apart (0x00010000 for the update, 0x474F4C44 for
+The usercode tells the images apart (0x00020000 for the update, 0x474F4C44 for
 the golden image), and the system block's bit 15 tells the host which build
 answers. The golden image and the jump page sit in the upper half, which the
 logic guards (below). A W25Q-class part could also write-protect that half as

@@ -16,7 +16,7 @@ done
 # update, ASCII GOLD for the golden image. Neither sets --bootaddr, because
 # multi-boot would send the next PROGRAMN to the golden image instead of
 # address 0.
-update_usercode=0x00010000
+update_usercode=0x00020000
 golden_usercode=0x474F4C44
 ecppack --compress --usercode $((update_usercode)) "$update_config" "$out/update.bit"
 ecppack --compress --usercode $((golden_usercode)) "$golden_config" "$out/golden.bit"

@@ -23,7 +23,7 @@ module regs_system
 );
 
   localparam logic [7:0]  BLOCK   = 8'h00;
-  localparam logic [31:0] VERSION = 32'h0001_0000;
+  localparam logic [31:0] VERSION = 32'h0002_0000;
 
   logic       hit;
   logic [3:0] index;

@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests/cases/flash"
 BUILD = ROOT / "build/flash-test"
 TOOL = [sys.executable, str(ROOT / "tools/flash_image.py")]
-UPDATE_USERCODE = "0x00010000"
+UPDATE_USERCODE = "0x00020000"
 GOLDEN_USERCODE = "0x474F4C44"
 
 results = {"passed": 0, "failed": 0}

@@ -221,7 +221,7 @@
     build_name = GOLDEN ? "golden" : "whole";
     $display("tb_top: the %s build answers", build_name);
     expect_read(16'h000C, 2'd0, value);
-    if (value != 32'h0001_0000)
+    if (value != 32'h0002_0000)
       fail($sformatf("version reads %h", value));
 
     flash_transfer({8'h9F}, 3, data);

@@ -891,7 +891,7 @@ module tb_top #(
         found = 1'b0;
         for (int r = 0; r + 1 < replies.size(); r += 2)
           if (replies[r][27:20] == cut_tags[index])
-            found = replies[r + 1] == 32'h0001_0000;
+            found = replies[r + 1] == 32'h0002_0000;
         if (found != cut_whole[index])
           fail($sformatf("reply %0d reached the host: %0d, whole: %0d", cut_tags[index], found,
                          cut_whole[index]));
@@ -1210,7 +1210,7 @@ module tb_top #(
     wait_reply(read_tag, read_status, value);
     // After a lost ref_clk the core may still be waiting for its PLL
     if (!(read_status == 2'd0 || (domain == "reference" && read_status == 2'd3))
-        || (read_status == 2'd0 && value != 32'h0001_0000))
+        || (read_status == 2'd0 && value != 32'h0002_0000))
       fail($sformatf("read in the first cycle after the %s reset: status %0d, data %h", domain, read_status,
                      value));
     $display("tb_top: read after the %s reset: status %0d", domain, read_status);
@@ -1557,10 +1557,10 @@ module tb_top #(
             $display("tb_top: link out of reset at %0t, register read sent", $realtime);
             wait (restarts > 1);
             wait_reply(early_tag, status, value);
-            if (status != 2'd0 || value != 32'h0001_0000)
+            if (status != 2'd0 || value != 32'h0002_0000)
               fail($sformatf("read waiting through the bridge reset: status %0d, data %h", status, value));
             wait_reply(late_tag, status, value);
-            if (status != 2'd0 || value != 32'h0001_0000)
+            if (status != 2'd0 || value != 32'h0002_0000)
               fail($sformatf("read in the first cycle after the bridge reset: status %0d, data %h", status,
                              value));
             $display("tb_top: both reads around the bridge reset answered");
@@ -1615,7 +1615,7 @@ module tb_top #(
       "registers": begin
         logic [31:0] value;
         expect_read(16'h000C, 2'd0, value);
-        if (value != 32'h0001_0000)
+        if (value != 32'h0002_0000)
           fail($sformatf("version reads %h", value));
         host_write(16'h0008, 32'hA5C3_0F1E, status);
         expect_read(16'h0008, 2'd0, value);

@@ -443,7 +443,7 @@ module rx_tb;
     passed++;
 
     wait_locked("first lock", 2000.0);
-    expect_register("version", 12'h00C, 32'hFFFF_FFFF, 32'h0001_0000);
+    expect_register("version", 12'h00C, 32'hFFFF_FFFF, 32'h0002_0000);
     expect_register("front clock and PLL good", 12'h001, 32'h0000_2100, 32'h0000_2100);
     register_read(12'h00D, data);
     if (data < 32'd38 || data > 32'd42)
