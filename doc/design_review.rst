@@ -741,7 +741,7 @@ anything was built, and G8 to G11 by a second reading of the plan.
        pointer two entries ahead of what was written.
      - low
      - Every row between ``core_clk`` and ``loop_clk`` is bounded at one core
-       period (11.11 ns), and the crossing rows are numbered 26 to 36 after
+       period (11.11 ns), and the crossing rows are numbered 26 to 41 after
        the interface document's 25.
      - tests/pnr_crossings_test.py: a ``core_clk`` to ``loop_clk`` path of
        12.0 ns fails against 11.11 ns, and one within bound passes

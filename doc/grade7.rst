@@ -463,7 +463,7 @@ The layer builder's lookup walker reads the keep bit of a released line's
 ticket on port B, and at a page end the page-end walk reads the page's
 tickets still out on port B and writes the verdict tables from them. The
 walk and the verdict tables are both on ``core_clk``, so the union table
-entries (rows 33 and 34 below) are the only path that carries a verdict
+entries (rows 33 and 34 of the interface document's crossing table) are the only path that carries a verdict
 between the clocks.
 
 These entries need an argument in place of the bypass. At grade 8 port B
@@ -637,7 +637,7 @@ top-level, six pages on two clocks    design review finding G9, every page equal
                                       model
 crossing check test                   a ``core_clk`` to ``loop_clk`` path of 12.0 ns fails,
                                       and the routed netlist has no path between the two
-                                      clocks outside rows 26 to 37
+                                      clocks outside rows 26 to 41
 ===================================== ===================================================
 
 Open points

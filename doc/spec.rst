@@ -510,12 +510,14 @@ Code         Cause                                              Seen by
              behind the pixels
 ============ ================================================== ================
 
-The component engine has 11,664 core cycles for each line on average, and
-its run FIFO of 1,024 entries absorbs lines that take longer. When the FIFO is
-full as a run arrives, the engine has fallen too far behind, and the page ends
-with error 11. Most pages stay far inside the budget, but the engine does not
-bound the work of a line (see the component engine document, Cycle budget),
-so a page built to defeat its finds can end this way. Error 11 is not a host
+The component engine has 10,206 ``loop_clk`` cycles for each line on
+average, and its run FIFO of 1,024 entries absorbs lines that take longer.
+When the FIFO is full as a run arrives, the engine has fallen too far behind,
+and the page ends with error 11. Most pages stay far inside the budget. A
+find walks at most three links, but the bound that this gives a line (about
+62,500 cycles, see the component engine document, Cycle budget) is more than
+the run FIFO can absorb, so a page built to defeat the finds can still end
+this way. Error 11 is not a host
 stall, and the band's host-stall counter does not count it.
 
 A soft reset bit takes effect at the next packet boundary of the side's
