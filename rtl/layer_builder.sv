@@ -1017,39 +1017,47 @@ module layer_builder
   end
 
   // Stage 4: the mean of three pixels. Division by 6 is a multiply by
-  // 683/4096, which is exact for every sum of three pixels. The products get
-  // a register stage of their own because the multipliers sit in their own
-  // column of the die, away from the rest of the pipeline.
+  // 683/4096, which is exact for every sum of three pixels. The products are
+  // registered inside the multipliers, which sit in their own column of the
+  // die, away from the rest of the pipeline. Their registers have no reset,
+  // and the mean is read only behind third_valid.
   logic        third_valid;
   logic [11:0] third_block;
   logic [2:0]  third_count;
   logic [9:0]  third_sum [3];
+  logic [20:0] third_scaled [3];
   logic [7:0]  third_mean [3];
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Only the quotient bits of each intermediate are kept
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       third_valid <= 1'b0;
       third_block <= '0;
       third_count <= '0;
-      for (int c = 0; c < 3; c++) begin
+      for (int c = 0; c < 3; c++)
         third_sum[c] <= '0;
-        third_mean[c] <= '0;
-      end
     end else begin
       third_valid <= s3_valid && !line_abort;
       if (s3_valid) begin
         third_block <= s3_block;
         third_count <= s3_count;
-        for (int c = 0; c < 3; c++) begin
-          logic [20:0] scaled;
-          scaled       = 21'(s3_odd[c]) * 21'd683;
+        for (int c = 0; c < 3; c++)
           third_sum[c] <= s3_sum[c];
-          third_mean[c] <= scaled[19:12];
-        end
       end
     end
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the quotient bits of each product are kept
+  for (genvar c = 0; c < 3; c++) begin : g_third
+    product_register #(.A_WIDTH(11), .B_WIDTH(10), .P_WIDTH(21)) scale (
+      .clk     (clk),
+      .enable  (s3_valid),
+      .a       (s3_odd[c]),
+      .b       (10'd683),
+      .product (third_scaled[c])
+    );
+
+    assign third_mean[c] = third_scaled[c][19:12];
   end
 
   // Stages 5 and 6: rounded mean, then the block to the left or the first

@@ -18,13 +18,13 @@ WIDTH = 5120
 MAX_LINES = 64
 
 RTL = ["guiro_pkg.sv", "component_pkg.sv", "sync_level.sv", "ticket_union_ram.sv", "ticket_pools.sv", "async_fifo.sv", "sdram_write_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv", "sdram_controller.sv",
-       "sdram_phy.sv", "band_buffer.sv", "layer_builder.sv", "regs_band.sv", "regs_layer.sv"]
+       "sdram_phy.sv", "band_buffer.sv", "product_register.sv", "layer_builder.sv", "regs_band.sv", "regs_layer.sv"]
 TESTBENCH = [ROOT / "tb" / "models" / "ecp5_sim.sv", ROOT / "tb" / "models" / "sdram_model.sv",
              HERE / "stub_engine.sv", HERE / "tb_band.sv"]
 UNITS = {
     "band_buffer": ["guiro_pkg.sv", "async_fifo.sv", "sdram_write_fifo.sv", "sdram_stage_fifo.sv", "stream_slice.sv",
                     "sdram_controller.sv", "sdram_phy.sv", "band_buffer.sv"],
-    "layer_builder": ["guiro_pkg.sv", "stream_slice.sv", "layer_builder.sv"],
+    "layer_builder": ["guiro_pkg.sv", "stream_slice.sv", "product_register.sv", "layer_builder.sv"],
     "ticket_pools": ["guiro_pkg.sv", "component_pkg.sv", "sync_level.sv", "ticket_union_ram.sv", "ticket_pools.sv"],
     "stream_slice": ["stream_slice.sv"],
     "sdram_controller": ["sdram_controller.sv"],
