@@ -1450,19 +1450,23 @@ input with the least setup slack, which for unrelated clocks is the one with
 the largest arrival plus setup, so every other path of that pair is shorter.
 ``tools/pnr_crossings.py`` also goes through every register input of the
 detailed report and holds its largest arrival plus its pin's setup time to the
-bound of its pair. The report names only the first launch clock of a net, so a
-register input that several clocks reach is held to the smallest bound of any
-row into its clock instead, which is never more than that clock's period.
-These are mostly reset and flag inputs behind a LUT that joins two domains.
-In the first grade 7 run (runs/pnr-grade7-first, commit 56592d6) this rule
-fails every seed at such inputs against the 7.50 ns of the SDRAM rows: the
-front engine's page-end walk pool register, whose held data of row 31 shares
-its LUTs with ``core_clk`` logic (8.34 to 8.76 ns on seeds 1 to 3), and the
-back pixel FIFO's reset synchronizer (8.35 ns on seed 4). The same netlist
-routed at grade 8 fails at the same two inputs (7.91 and 8.03 ns on seeds 1
-and 2). The intended check traces each such input's fan-in in the routed
-netlist back to the registers that launch into it, and holds it to the
-bounds of the rows of those clocks only. Paths from or to pins are listed but
+bound of its pair. The report names only the first launch clock of a net, so
+a register input that several clocks reach (mostly reset and flag inputs
+behind a LUT that joins two domains) has no launch clock in it. For each such
+input the check traces the fan-in through the routed netlist (``routed.json``
+beside the report) back to the registers, block RAMs, registered multipliers
+and I/O registers that launch into it, and holds it to the smallest bound of
+the rows of those clocks, or to the capture clock's period when that clock
+launches too. A missing netlist or a cell type that the trace does not know
+fails the seed. An earlier rule held such inputs to the smallest bound of any
+row into their clock, and in the first grade 7 run (runs/pnr-grade7-first,
+commit 56592d6) it failed every seed at inputs whose real rows allow one core
+period: the front engine's page-end walk pool register, whose held data of row
+31 shares its LUTs with ``core_clk`` logic (8.34 to 8.76 ns against the
+7.50 ns of the SDRAM rows on seeds 1 to 3), and the back pixel FIFO's reset
+synchronizer (8.35 ns on seed 4). Traced, every such input of those four
+seeds and of the two grade 8 seeds is within its bound (at most 8.76 ns
+against 11.11). Paths from or to pins are listed but
 not bounded here, because the I/O budgets cover them.
 
 The checks are seen to fail in ``make pnr-check`` (tests/pnr_small_test.sh),

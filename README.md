@@ -179,16 +179,16 @@ Outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make release` | every release item below side by side, with a summary in build/release (tools/release.sh); `RELEASE_SKIP` leaves items out and lists them as skipped |
+| `make release` | every release item below, with a summary in build/release (tools/release.sh): both images routed at grade 7 and then at grade 8, the full-length run at a raised priority, CI's list and coverage once the grade 7 seeds are done; `RELEASE_SKIP` leaves items out and lists them as skipped |
 | `make model` | the two Murphi models (needs Debian's rumur) |
 | `make quality` | the model on the newest held-out page set (heldout4.txt) at full size, scored against the three bars |
 | `make top-long` | the long top-level tests of tests/cases/top/long.txt |
 | `make full-length` | two full letter pages a side at the rated line rate, each page's rate and latency printed, in a build without zero-delay scheduling (projected at 3 to 4 hours, not yet finished) |
 | `make units` | each unit synthesized alone and compared with runs/unit-baseline (also in CI) |
 | `flow/ooc.sh` | a unit out of context on several seeds, each clock against its own target |
-| `make pnr` | place and route of the whole design on four heap-placer seeds side by side, each judged on every clock, the hold check, every crossing endpoint and the bus enable routes; the first seed is the committed one |
-| `make pnr-golden` | the same for the golden build |
-| `make flash` | the SPI flash image from the committed seed of each build, checked |
+| `make pnr` | place and route of the whole design on four heap-placer seeds side by side at grade 7 (`SPEED=8` for grade 8, into build/pnr7 or build/pnr8), each judged on every clock, the hold check, every crossing endpoint and the bus enable routes; the first seed is the committed one |
+| `make pnr-golden` | the same for the golden build (`SPEED` as for `make pnr`) |
+| `make flash` | the SPI flash image from the committed seed of each build at `SPEED`, checked |
 | `make coverage` | the CI list's Verilator tests with line coverage of rtl/, reported by file and unit, failing below 90% |
 | `make netlist-smoke` | the synthesized netlist in the top-level testbench on a 4-line page a side |
 

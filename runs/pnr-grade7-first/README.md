@@ -81,7 +81,19 @@ Seeds meeting every clock and hold: none
 pnr: NOT met
 ```
 
-Seed 3 misses the hold check by 63 ps; the path was not read. Every path
+Seed 3 misses the hold check by 63 ps. tools/pnr_hold.py names the input:
+
+```
+hold: FAIL -0.063 ns g_sides.back.band.read_fifo.memory.0.0.DIB1 on $glbnet$sdram_clk,
+  net g_sides.back.band.ctrl_read_data[19], launch $glbnet$sdram_clk: least arrival 0.465 ns
+```
+
+The SDRAM controller's read data register was placed beside the read FIFO's
+block RAM, and the RAM's data input needs 0.228 ns of hold at grade 7, so
+with the assumed 0.30 ns of global skew the 0.465 ns arrival is 63 ps short.
+The other three seeds meet the hold check, each with its worst slack of
+0.015 ns elsewhere, so this input's arrival depends on where the placer puts
+the register, and the check has to catch it seed by seed. Every path
 between ``loop_clk`` and ``core_clk`` is within its 11.11 ns bound (5.29 to
 5.93 ns at worst). The crossing check fails on all four seeds at endpoints
 that more than one clock reaches, where it holds the path to the smallest
@@ -117,3 +129,21 @@ synchronizer on seed 1 (7.91 ns) and the front walk pool register on seed 2
 (8.03 ns), each against the 7.50 ns bound that the check takes for an
 endpoint reached from several clocks. So the grade 8 release rule is not met
 by this netlist either.
+
+## The crossing check re-read with traced launch clocks
+
+tools/pnr_crossings.py now traces each register input that several clocks
+reach back through the routed netlist to the clocks that launch into it, and
+holds it to their rows' bounds. Run again on the reports and routed netlists
+of this record (`python3 tools/pnr_report.py --speed 7` on the four grade 7
+seeds, `--speed 8` on the two grade 8 seeds), every one of the 370 such
+inputs of each seed is within its bound. The largest, in ns, with the bound
+of 11.11 ns that their rows give:
+
+| Launch clocks | Capture | g7 s1 | g7 s2 | g7 s3 | g7 s4 | g8 s1 | g8 s2 |
+|---|---|---|---|---|---|---|---|
+| core_clk, loop_clk | core_clk | 8.76 | 8.50 | 8.34 | 7.79 | 7.03 | 8.03 |
+| back_sclk, core_clk | core_clk | 8.08 | 7.63 | 8.04 | 8.35 | 7.91 | 7.28 |
+
+With it, the grade 8 seeds 1 and 2 meet the release rule. The grade 7 seeds
+still miss core_clk, and seed 3 hold.
