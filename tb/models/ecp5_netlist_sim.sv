@@ -12,7 +12,24 @@ module MULT18X18D #(
   parameter string REG_OUTPUT_RST    = "RST0",
   parameter string GSR               = "ENABLED",
   parameter string SOURCEB_MODE      = "B_SHIFT",
-  parameter string RESETMODE         = "SYNC"
+  parameter string RESETMODE         = "SYNC",
+
+  // Settings that a hand-made instance lists in full, none of them used here
+  parameter string REG_INPUTA_CE     = "CE0",
+  parameter string REG_INPUTA_RST    = "RST0",
+  parameter string REG_INPUTB_CE     = "CE0",
+  parameter string REG_INPUTB_RST    = "RST0",
+  parameter string REG_INPUTC_CE     = "CE0",
+  parameter string REG_INPUTC_RST    = "RST0",
+  parameter string REG_PIPELINE_CE   = "CE0",
+  parameter string REG_PIPELINE_RST  = "RST0",
+  parameter string CLK0_DIV          = "ENABLED",
+  parameter string CLK1_DIV          = "ENABLED",
+  parameter string CLK2_DIV          = "ENABLED",
+  parameter string CLK3_DIV          = "ENABLED",
+  parameter string HIGHSPEED_CLK     = "NONE",
+  parameter string CAS_MATCH_REG     = "FALSE",
+  parameter string MULT_BYPASS       = "DISABLED"
 ) (
   input  logic A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
   input  logic B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
@@ -29,7 +46,8 @@ module MULT18X18D #(
   initial
     if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE"
         || REG_PIPELINE_CLK != "NONE" || !(REG_OUTPUT_CLK inside {"NONE", "CLK0"})
-        || REG_OUTPUT_CE != "CE0" || REG_OUTPUT_RST != "RST0" || RESETMODE != "SYNC")
+        || REG_OUTPUT_CE != "CE0" || REG_OUTPUT_RST != "RST0" || RESETMODE != "SYNC"
+        || MULT_BYPASS != "DISABLED" || CAS_MATCH_REG != "FALSE")
       $fatal(1, "MULT18X18D %m: register settings that are not modelled");
 
   assign a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
