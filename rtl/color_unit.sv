@@ -455,11 +455,15 @@ module color_unit
   assign scaled_11 = 12'((26'(weighted_11[0]) + 26'(weighted_11[1]) + 26'(weighted_11[2])
                         + 26'd8192) >> 14);
 
+  logic [2:0][15:0] weights;
+
+  assign weights = {page_cfg.kb, page_cfg.kg, page_cfg.kr};
+
   for (genvar c = 0; c < 3; c++) begin : g_luma
     product_register #(.A_WIDTH(16), .B_WIDTH(8), .P_WIDTH(24)) weight (
       .clk     (clk),
       .enable  (1'b1),
-      .a       (c == 0 ? page_cfg.kr : c == 1 ? page_cfg.kg : page_cfg.kb),
+      .a       (weights[c]),
       .b       (filtered_10[8*c +: 8]),
       .product (weighted_11[c])
     );
