@@ -36,16 +36,17 @@ module reg_bus
     BUS_HELD
   } bus_state_t;
 
-  // A block answers one cycle after it sees the request, and a side's
-  // blocks see it one cycle late and answer one cycle late
-  localparam int ANSWER_CYCLES = 3;
+  // A block answers one cycle after it sees the request, a side's blocks see
+  // it one cycle late and answer one cycle late, and the side's voting and
+  // status blocks see it one more cycle late
+  localparam int ANSWER_CYCLES = 4;
 
   bus_state_t state;
   logic       request_seen;
   logic       sequence_taken;
   reg_rsp_t   gathered;
   reg_rsp_t   answer;
-  logic [1:0] wait_count;
+  logic [2:0] wait_count;
 
   assign answer = gathered | (rsp.ack ? rsp : '0);
 
@@ -101,8 +102,8 @@ module reg_bus
         BUS_WAIT: begin
           if (!req.valid) begin
             gathered   <= answer;
-            wait_count <= wait_count + 2'd1;
-            if (wait_count == 2'(ANSWER_CYCLES - 1)) begin
+            wait_count <= wait_count + 3'd1;
+            if (wait_count == 3'(ANSWER_CYCLES - 1)) begin
               reply_sequence <= sequence_taken;
               reply_status   <= answer.ack && !answer.error ? 2'd0 : 2'd1;
               reply_data     <= answer.rdata;

@@ -508,11 +508,23 @@ module side_pipeline
   logic [13:0]    last_hold_runs;
   logic           overrun_error;
 
+  // The voting and status blocks sit by the engine, far from the other
+  // register blocks, so they take the bus a cycle later from a copy of their
+  // own. They answer a cycle later too, within the bus's answer window.
+  reg_req_t    engine_req;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      engine_req <= '0;
+    else
+      engine_req <= side_req;
+  end
+
   assign vote_block   = BLOCK_BASE + 8'h05;
   assign status_block = BLOCK_BASE + 8'h06;
-  assign vote_index   = side_req.addr[3:0];
-  assign vote_hit     = side_req.valid && side_req.addr[11:4] == vote_block;
-  assign status_hit   = side_req.valid && side_req.addr[11:4] == status_block;
+  assign vote_index   = engine_req.addr[3:0];
+  assign vote_hit     = engine_req.valid && engine_req.addr[11:4] == vote_block;
+  assign status_hit   = engine_req.valid && engine_req.addr[11:4] == status_block;
   assign soft_bits[5] = vote_control[0];
   assign soft_bits[6] = status_control[0];
 
@@ -548,27 +560,27 @@ module side_pipeline
       done_pages     <= '0;
       engine_line    <= '0;
     end else begin
-      if (vote_hit && side_req.write) begin
+      if (vote_hit && engine_req.write) begin
         case (vote_index)
-          4'd0:    vote_control <= side_req.wdata[1:0];
+          4'd0:    vote_control <= engine_req.wdata[1:0];
           4'd8: begin
-            vote_pixels   <= side_req.wdata[22:0];
-            vote_max_edge <= side_req.wdata[31:23];
+            vote_pixels   <= engine_req.wdata[22:0];
+            vote_max_edge <= engine_req.wdata[31:23];
           end
-          4'd9:    vote_size    <= {side_req.wdata[26:16], 3'd0, side_req.wdata[12:0]};
-          4'd10:   vote_levels  <= side_req.wdata;
+          4'd9:    vote_size    <= {engine_req.wdata[26:16], 3'd0, engine_req.wdata[12:0]};
+          4'd10:   vote_levels  <= engine_req.wdata;
           4'd11: begin
-            vote_area     <= side_req.wdata[23:0];
-            vote_min_edge <= side_req.wdata[31:24];
+            vote_area     <= engine_req.wdata[23:0];
+            vote_min_edge <= engine_req.wdata[31:24];
           end
           default: ;
         endcase
       end
-      if (status_hit && side_req.write && vote_index == 4'd0)
-        status_control <= side_req.wdata[1:0];
+      if (status_hit && engine_req.write && vote_index == 4'd0)
+        status_control <= engine_req.wdata[1:0];
 
       // Sticky line overrun, cleared by writing one
-      if (status_hit && side_req.write && vote_index == 4'd2 && side_req.wdata[0])
+      if (status_hit && engine_req.write && vote_index == 4'd2 && engine_req.wdata[0])
         overrun_error <= 1'b0;
       if (eng_abort_valid && eng_abort_code == ERR_OVERRUN)
         overrun_error <= 1'b1;
@@ -632,10 +644,10 @@ module side_pipeline
     end else begin
       vote_rsp.ack     <= vote_hit;
       vote_rsp.error   <= vote_hit && !engine_known;
-      vote_rsp.rdata   <= vote_hit && !side_req.write ? engine_data : '0;
+      vote_rsp.rdata   <= vote_hit && !engine_req.write ? engine_data : '0;
       status_rsp.ack   <= status_hit;
       status_rsp.error <= status_hit && !engine_known;
-      status_rsp.rdata <= status_hit && !side_req.write ? engine_data : '0;
+      status_rsp.rdata <= status_hit && !engine_req.write ? engine_data : '0;
     end
   end
 

@@ -498,8 +498,38 @@ module window_engine
     end
   end
 
-  assign near_sum_5 = near_taps[radius];
-  assign far_sum_5  = far_taps[radius];
+  // The edge taps are picked as the columns shift in, a cycle before the
+  // running sums read them, so that the wide radius select has a cycle of its
+  // own. The radius changes only at a page start, several shifts ahead of the
+  // page's first pixel, so the held taps always equal the selected ones; the
+  // simulation checks it on every pixel.
+  logic [10:0] near_shifted [LAG + 1];
+  logic [10:0] far_shifted [LAG + 1];
+  logic [10:0] near_held, far_held;
+
+  always_comb begin
+    near_shifted[LAG] = column_sum_4;
+    for (int r = 0; r < LAG; r++)
+      near_shifted[r] = sum_tap[LAG - 1 - r];
+    for (int r = 0; r <= LAG; r++)
+      far_shifted[r] = sum_tap[LAG + r];
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_4[0]) begin
+      near_held <= near_shifted[radius];
+      far_held  <= far_shifted[radius];
+    end
+  end
+
+  assign near_sum_5 = near_held;
+  assign far_sum_5  = far_held;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (pixel_5 && (near_held != near_taps[radius] || far_held != far_taps[radius]))
+      $fatal(1, "%m: held window edge taps differ from the taps of radius %0d", radius);
+`endif
 
   // The start multiplier reads a copy of tap 0 taken only at the handover, so
   // that the multiplier and its registers can sit together away from the

@@ -148,11 +148,11 @@
       engine_starts[0].push_back(core_cycle);
     if (dut.g_sides.back.window_valid && dut.g_sides.back.window_beat.kind == BEAT_PAGE_START)
       engine_starts[1].push_back(core_cycle);
-    if (dut.g_sides.front.side_req.valid && dut.g_sides.front.side_req.write
-        && dut.g_sides.front.side_req.addr[11:4] == 8'h15)
+    if (dut.g_sides.front.engine_req.valid && dut.g_sides.front.engine_req.write
+        && dut.g_sides.front.engine_req.addr[11:4] == 8'h15)
       vote_writes[0].push_back(core_cycle);
-    if (dut.g_sides.back.side_req.valid && dut.g_sides.back.side_req.write
-        && dut.g_sides.back.side_req.addr[11:4] == 8'h25)
+    if (dut.g_sides.back.engine_req.valid && dut.g_sides.back.engine_req.write
+        && dut.g_sides.back.engine_req.addr[11:4] == 8'h25)
       vote_writes[1].push_back(core_cycle);
     core_cycle++;
   end
