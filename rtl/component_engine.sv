@@ -905,8 +905,6 @@ module component_engine
           // block comes with the page start entry. A page start waits while
           // the page two before still resolves the verdicts of the same pool.
           ST_IDLE: begin
-            if (head_valid && head_kind == ENTRY_PAGE_START)
-              {vote_sampled, min_edge_sampled, max_edge_sampled, dot_pixels_sampled} <= head_vote;
             line             <= '0;
             hold_lines       <= '0;
             hold_runs        <= '0;
@@ -1095,6 +1093,14 @@ module component_engine
         endcase
       end
     end
+  end
+
+  // Voting block of the next page, loaded in a process of its own. abort_now
+  // is never set in ST_IDLE (page_open is low there), so leaving it out of
+  // these enables changes nothing and takes it off their path.
+  always_ff @(posedge loop_clk) begin
+    if (state == ST_IDLE && head_valid && head_kind == ENTRY_PAGE_START)
+      {vote_sampled, min_edge_sampled, max_edge_sampled, dot_pixels_sampled} <= head_vote;
   end
 
   assign line_done = state == ST_LINE_END && !abort_now;
