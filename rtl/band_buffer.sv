@@ -384,8 +384,6 @@ module band_buffer
   logic [10:0] in_use_added;
   logic [10:0] release_freed;
   logic [10:0] release_rolled;
-  logic        in_use_full;
-  logic        release_none;
   logic [15:0] ring_records;
   logic        record_taken;
   logic [10:0] color_held;
@@ -517,7 +515,7 @@ module band_buffer
         color_abort        = 1'b1;
         color_abort_code   = ERR_SDRAM_RST;
         color_abort_notify = 1'b1;
-      end else if (in_use_full && release_none) begin
+      end else if (in_use == 11'(RING_SLOTS) && release_freed == '0 && release_rolled == '0) begin
         color_abort        = 1'b1;
         color_abort_code   = ERR_STALL;
         color_abort_notify = 1'b1;
@@ -1088,33 +1086,24 @@ module band_buffer
   // --------------------------------------------------------------------------
   // Records and page done
 
-  // Records enter through a one-entry slice, so the ready that the engine's
+  // Records enter through a register slice, so the ready that the engine's
   // record queue pops on is a flop here. A record waits in the slice for at
   // least a cycle and is moved in eight, so the slice takes a record only
-  // when it is empty. Its data loads in every empty cycle: a full slice holds
-  // it, and nothing reads it while the slice is empty. The 257 enables then
-  // hang off record_valid alone, not off the arbiter's decision that empties
-  // the slice.
+  // when it is empty.
   logic        record_valid;
   logic        record_ready;
   record_t     record;
   logic        record_odd;
 
-  assign rec_ready = !record_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      record_valid <= 1'b0;
-    else if (!record_valid)
-      record_valid <= rec_valid;
-    else if (record_ready)
-      record_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!record_valid)
-      {record_odd, record} <= {rec_page_odd, rec};
-  end
+  stream_slice #(.WIDTH($bits(record_t) + 1), .SPARE(1'b0)) record_slice (
+    .clk, .rst_n,
+    .in_valid (rec_valid),
+    .in_ready (rec_ready),
+    .in_data  ({rec_page_odd, rec}),
+    .out_valid(record_valid),
+    .out_ready(record_ready),
+    .out_data ({record_odd, record})
+  );
 
   logic [2:0]  record_seq;
   logic [1:0]  record_entry;
@@ -1216,38 +1205,6 @@ module band_buffer
   logic           writer_command_done;
   logic [36:0]    writer_command_word;
 
-  // The record's next word is picked a cycle ahead, so the word into the block
-  // RAM is one multiplexer of stage heads and registers. Outside a move it is
-  // word 0, and each push steps it on. The record cannot change meanwhile,
-  // because a record that the arbiter moves stays valid until its command is
-  // done.
-  logic [31:0] record_word;
-
-  always_ff @(posedge clk) begin
-    if (arbiter_state != ARBITER_MOVE)
-      record_word <= record[31:0];
-    else if (data_push)
-      record_word <= word_of(record, moved[2:0] + 3'd1);
-  end
-
-`ifndef SYNTHESIS
-  // Checks of registers that stand for a decision, from the first cycle after reset
-  logic checks_on;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      checks_on <= 1'b0;
-    else
-      checks_on <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (checks_on && arbiter_state == ARBITER_MOVE && source == SOURCE_RECORD && record_word != word_of(record, moved[2:0]))
-      $fatal(1, "assertion: record word %08h for word %0d of the record, expected %08h", record_word, moved[2:0],
-             word_of(record, moved[2:0]));
-  end
-`endif
-
   // The word does not wait for the push decision
   always_comb begin
     case (source)
@@ -1255,7 +1212,7 @@ module band_buffer
       SOURCE_FG:    data_word = fg_stage_head;
       SOURCE_PAPER: data_word = paper_stage_head;
       SOURCE_CODE:  data_word = code_stage_head;
-      default:      data_word = record_word;
+      default:      data_word = word_of(record, moved[2:0]);
     endcase
   end
 
@@ -1302,36 +1259,27 @@ module band_buffer
       code_chunk_pop  <= 1'b0;
 
       case (arbiter_state)
-        // The source and its chunk are picked in every idle cycle, and only
-        // the move waits for room and a record's decision. Neither is read
-        // while the arbiter is idle.
         ARBITER_IDLE: begin
           moved <= '0;
-          if (!color_chunk_empty) begin
-            source <= SOURCE_COLOR;
-            chunk  <= color_chunk_head;
-          end else if (!plane_chunk_empty) begin
-            source         <= SOURCE_FG;
-            chunk          <= plane_chunk_head;
-            chunk.line_end <= 1'b0;
-          end else if (!code_chunk_empty) begin
-            source <= SOURCE_CODE;
-            chunk  <= code_chunk_head;
-          end else begin
-            source <= SOURCE_RECORD;
-            chunk  <= make_chunk({5'd0, record_write[14:0], 3'd0}, 6'd8, 1'b0, record_entry);
-          end
-
           if (data_free >= 10'd32 && !color_chunk_pop && !plane_chunk_pop && !code_chunk_pop) begin
             if (!color_chunk_empty) begin
+              source          <= SOURCE_COLOR;
+              chunk           <= color_chunk_head;
               color_chunk_pop <= 1'b1;
               arbiter_state   <= ARBITER_MOVE;
             end else if (!plane_chunk_empty) begin
+              source        <= SOURCE_FG;
+              chunk         <= plane_chunk_head;
+              chunk.line_end <= 1'b0;
               arbiter_state <= ARBITER_MOVE;
             end else if (!code_chunk_empty) begin
+              source         <= SOURCE_CODE;
+              chunk          <= code_chunk_head;
               code_chunk_pop <= 1'b1;
               arbiter_state  <= ARBITER_MOVE;
             end else if (record_request) begin
+              source        <= SOURCE_RECORD;
+              chunk         <= make_chunk({5'd0, record_write[14:0], 3'd0}, 6'd8, 1'b0, record_entry);
               arbiter_state <= ARBITER_MOVE;
             end
           end
@@ -1456,7 +1404,7 @@ module band_buffer
   // codes, and a line's codes can only be staged after its planes and color,
   // so a line whose codes are written has all its words in the SDRAM.
   // Both limits are registered before the compare, so the reader sees a
-  // release three cycles late, one of them in the page table.
+  // release two cycles late.
   logic [14:0] read_release;
   logic [14:0] read_code_lines;
   logic [14:0] released;
@@ -1928,26 +1876,6 @@ module band_buffer
     end
   end
 
-  // The engine's release line reaches the page table through a register, so
-  // that the engine's page lookup drives three flops and not the enables of
-  // every page's release. The reader sees a release a cycle later. A record
-  // still in the slice may lie below the release line, so none is taken then.
-  logic        release_valid;
-  logic [1:0]  release_entry;
-  logic [14:0] release_value;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_valid <= 1'b0;
-      release_entry <= '0;
-      release_value <= '0;
-    end else begin
-      release_valid <= engine_valid && !page_done[engine_entry] && !record_valid;
-      release_entry <= engine_entry;
-      release_value <= release_line;
-    end
-  end
-
   assign record_abort = record_valid && record_seen && !record_drop && record_full;
   assign engine_abort = eng_abort_valid && engine_valid;
 
@@ -1962,10 +1890,8 @@ module band_buffer
       abort_pending    <= '0;
       alloc_slot       <= 14'(FIRST_BLOCK);
       in_use           <= '0;
-      in_use_full      <= 1'b0;
       release_freed    <= '0;
       release_rolled   <= '0;
-      release_none     <= 1'b1;
       ring_records     <= '0;
       record_taken     <= 1'b0;
       color_held       <= '0;
@@ -2014,10 +1940,6 @@ module band_buffer
       for (int e = 0; e < 4; e++)
         abort_code[e] = ERR_NONE;
 
-      // A page start that takes the same entry comes below and wins
-      if (release_valid)
-        page_release[release_entry] <= release_value;
-
       // Page start on the color stream
       if (color_valid && color_beat.kind == BEAT_PAGE_START) begin
         if (color_start) begin
@@ -2064,6 +1986,9 @@ module band_buffer
       end
 
       // Engine progress
+      // A record still in the slice may lie below the engine's release line
+      if (engine_valid && !page_done[engine_entry] && !record_valid)
+        page_release[engine_entry] <= release_line;
       if (done_finish)
         page_done[done_entry] <= 1'b1;
 
@@ -2153,19 +2078,14 @@ module band_buffer
 
       // Slots given back count a cycle later, which only delays the next page;
       // a line start sees the ring as full only with nothing on its way back.
-      // The ring's full test at a line start is taken from flags kept beside
-      // the counts, so that it is not a compare of three counts there
       if (sdram_lost)
         in_use <= '0;
       else if (color_allocate)
         in_use <= in_use_added;
       else
         in_use <= in_use_kept;
-      in_use_full     <= !sdram_lost && (color_allocate ? in_use_added == 11'(RING_SLOTS)
-                                                        : in_use_kept == 11'(RING_SLOTS));
       release_freed   <= freed;
       release_rolled  <= rollback ? held : '0;
-      release_none    <= freed == '0 && (!rollback || held == '0);
       ring_records    <= record_write - record_read;
       record_taken    <= sdram_lost || (page_finish && page_records[read_entry])
                          || (read_state == READ_RECORD_EMIT && read_fifo_pop && read_index == 9'd7);
@@ -2176,15 +2096,6 @@ module band_buffer
       finish_free <= sdram_lost ? '0 : 11'(page_lines[read_entry] - read_line_index);
     end
   end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (checks_on && (in_use_full != (in_use == 11'(RING_SLOTS))
-                  || release_none != (release_freed == '0 && release_rolled == '0)))
-      $fatal(1, "assertion: ring flags full %0d none %0d for %0d slots in use, %0d freed, %0d rolled back",
-             in_use_full, release_none, in_use, release_freed, release_rolled);
-  end
-`endif
 
   // Each page's next read count is ready before the finished line's page is
   // known

@@ -278,15 +278,8 @@ module sdram_controller #(
   // --------------------------------------------------------------------------
   // Word path
 
-  // The four word flags are also kept as their AND, worked out from the same
-  // next values, so that the word decision waits on one flag and not on four
-  logic hit_next;
-  logic stale_next;
-  logic ready_next;
-  logic blocked_next;
-  logic word_go;
-
-  assign issue_word = current_valid && word_go && (!current_write || (data_valid && turn_wait.ok));
+  assign issue_word = current_valid && current_hit && !stale && current_ready && !word_blocked
+                      && (!current_write || (data_valid && turn_wait.ok));
   assign row_end    = &current_address[8:0];
   assign load       = in_run && head_valid
                       && (!current_valid || (issue_word && current_last));
@@ -394,13 +387,6 @@ module sdram_controller #(
   logic [22:0] word_next;
   logic        init_go;
 
-  assign hit_next     = bank_open[current_bank] && bank_row[current_bank] == current_row;
-  assign ready_next   = rcd_wait[current_bank].soon && !slow_activate[current_bank];
-  assign blocked_next = !in_run || (decide && !slow_valid) || refresh_due
-                        || (in_run && refresh_timer == 11'(REFRESH_INTERVAL));
-  assign stale_next   = slow_valid || (issue_word && row_end)
-                        || (load && head_command[34:21] != current_address[22:9]);
-
   // An init command goes when its wait is over, the same test as its decision
   assign init_go = init_done && !slow_valid;
   assign run_go  = in_run && candidate_stable && !slow_valid;
@@ -432,7 +418,6 @@ module sdram_controller #(
       current_ready  <= 1'b0;
       word_blocked   <= 1'b1;
       stale          <= 1'b1;
-      word_go        <= 1'b0;
       current_small  <= 1'b0;
       after_row      <= '0;
       crossing       <= 1'b0;
@@ -641,16 +626,18 @@ module sdram_controller #(
       // which is one past the last word once a command is done. A stale hit
       // on the way to another bank can at worst ask for an early PRECHARGE,
       // which tRAS holds back until the hit has caught up.
-      current_hit <= hit_next;
+      current_hit <= bank_open[current_bank] && bank_row[current_bank] == current_row;
       next_hit    <= bank_open[next_block[1:0]] && bank_row[next_block[1:0]] == next_block[13:2];
       head_hit    <= bank_open[head_command[22:21]] && bank_row[head_command[22:21]] == head_command[34:23];
       head_fresh  <= !load;
 
       // Flags of the word path for the next cycle
-      current_ready <= ready_next;
-      word_blocked  <= blocked_next;
-      stale         <= stale_next;
-      word_go       <= hit_next && !stale_next && ready_next && !blocked_next;
+      current_ready <= rcd_wait[current_bank].soon
+                       && !slow_activate[current_bank];
+      word_blocked  <= !in_run || (decide && !slow_valid) || refresh_due
+                       || (in_run && refresh_timer == 11'(REFRESH_INTERVAL));
+      stale       <= slow_valid || (issue_word && row_end)
+                     || (load && head_command[34:21] != current_address[22:9]);
 
       // Refresh timer
       if (in_run) begin
@@ -719,9 +706,6 @@ module sdram_controller #(
       end
       expect_refresh <= decide && !slow_valid && decide_command == CMD_REFRESH;
       expect_mode    <= decide && !slow_valid && decide_command == CMD_MODE;
-      if (expect_known && word_go != (current_hit && !stale && current_ready && !word_blocked))
-        $fatal(1, "assertion: word flag %0d, flags hit %0d stale %0d ready %0d blocked %0d", word_go, current_hit,
-               stale, current_ready, word_blocked);
       if (expect_known && (slow_activate != expect_activate || slow_close != expect_close
                            || slow_refresh != expect_refresh || slow_mode != expect_mode))
         $fatal(1, "assertion: slow command flags %b %b %b %b, decision %b %b %b %b", slow_activate, slow_close,
