@@ -180,3 +180,97 @@ Icarus runs of the band cases were not run.
 
 The static placer, a fourth seed and a whole-design place and route with
 these changes were not run.
+
+## Third attempt, a5 (cfc1ffc, not kept)
+
+A fresh run of the head (4907cd3, the RTL of 6c740a8 for the band) with the
+committed stand-in gave exactly the a3 figures, so the runs repeat. For every
+`core_clk` register input within 0.6 ns of the worst one we read the arrival
+from nextpnr's detailed report and traced its fan-in cone through the
+synthesized netlist. The worst inputs fell into a few groups on every seed:
+
+| Group (head, seeds 1 to 3) | Worst arrival, ns | Inputs | What drives them |
+|---|---|---|---|
+| write FIFO block RAM data (DIA, DIB) | 8.85, 9.42, 8.85 | 9 to 18 | the arbiter's source mux of four stage heads and the record's word, five LUTs deep |
+| page table registers | 8.51, 9.00, 8.77 | 76 to 117 | the engine's page lookup (`eng_page_odd`, `parity_seq`, `page_used`, `page_tag`, `page_refused`) into the enables of `page_release`, the ring counts (`in_use` compared with the ring size) into `color_allocate`, and `line_finish` |
+| arbiter registers (enables) | 8.18, 8.96, under 8.2 | 13 to 26 | `record_request` through `ring_records`, `data_free` and the chunk FIFO counts |
+| record slice (257 enables) | 8.32, under 8.3, 8.45 | 257 | `record_ready`, which waits on the command FIFO's slot |
+| `alloc_slot` enables | 8.13, 8.03, 9.17 | 14 | `color_allocate` and the rollback lookups by `color_entry` |
+
+On `sdram_clk` every seed ended in the controller's word decision
+(`issue_word`, `load`) into the enables of the command entries and of the
+current command, six LUTs with two thirds routing, as in a3.
+
+We changed, each with a simulation assertion or an argument for the
+register standing in for the decision:
+
+- The record slice's data loads in every cycle in which the slice is empty,
+  so its 257 enables come from `record_valid` alone. Nothing reads the data
+  while the slice is empty, and a full slice holds it.
+- The record's next word is a register (`record_word`), word 0 outside a
+  move and stepped on each push, so the block RAM's data is one multiplexer
+  of stage heads and registers. Asserted against `word_of(record, moved)`.
+- The arbiter picks its source and chunk in every idle cycle; only the move
+  waits for room and the record's decision. Neither is read while idle.
+- `in_use_full` and `release_none` are kept beside the ring counts from the
+  same next values and replace the three compares at a line start. Asserted
+  every cycle.
+- The engine's release line reaches `page_release` through a register, so
+  the engine's page lookup drives three flops. The reader sees a release one
+  cycle later.
+- In the controller, `word_go` keeps the AND of the four word flags
+  (`current_hit`, `stale`, `current_ready`, `word_blocked`), worked out from
+  their next values, so `issue_word` waits on one flag. Asserted every cycle.
+
+MHz after routing, heap seeds 1 to 3, the same commands, three seeds side by
+side on a machine loaded by other work (a 1-minute load of 20 to 60):
+
+| Run | RTL | core_clk (120) | sdram_clk (175) |
+|---|---|---|---|
+| head | 4907cd3 (6c740a8) | 110.46, 103.97, 109.03 | 153.99, 152.93, 166.17 |
+| a5 first form, seeds 1 and 2 | record word from the next count, without the release register | 101.77, 101.70 | 159.13, 168.63 |
+| a5 | cfc1ffc | 99.30, 100.68, 101.61 | 158.50, 166.36, 155.21 |
+
+`core_clk` fell on every seed. The block RAM data path left the top of the
+list, but the page table's lookups did not get shorter where it mattered.
+In a5 each seed ends in three or four page table registers (the abort and
+notify flags of the engine's page, `abort_pending` and `band_abort`), whose
+cone is still the engine's page lookup and the color writer's page start:
+
+```
+clk-to-q  0.46  0.46 Source color_next_seq_TRELLIS_FF_Q_2.Q
+routing   2.17  2.63 Net color_next_seq[1]
+routing   1.64  5.34 ...
+routing   1.77  7.32 ...
+setup     0.00 10.07 ... (page table, abort flags)
+2.08 ns logic, 7.99 ns routing
+```
+
+In the first form the record word took its index from the arbiter's next
+count, and with it the write FIFO's ready, so it became a six-LUT path of
+its own (9.47 ns on seed 2). On `sdram_clk` the controller's limit moved
+into `word_go`'s own input (6.01 to 6.44 ns): the row compare behind
+`current_hit` plus the AND is as long as the path it replaced, and the
+seeds stayed within the spread that placement alone gives (a2 against a3).
+
+The band testbench passed on cfc1ffc (`--lint --loop-window 2`: lint,
+both loop windows as listed, all 35 cases) and none of the new assertions
+fired. `--faults` was not run on it. Because neither clock gained, the
+attempt is not kept: commit 8d22ba6 returns band_buffer.sv and
+sdram_controller.sv to the head's RTL, so the band testbench results above
+for 6c740a8 stand for the branch. Synthesis of cfc1ffc without the stand-in
+gave 5,253 LUT4 (-2.3% against the baseline's 5,379), 529 CCU2C, 3,227
+flip-flops, 2 DP16KD and 140 DPR16X4, against 5,813 LUT4 at 6c740a8.
+
+This is the third attempt on each clock, so both targets stay missed with
+their best figures, a3's (core_clk 104.0 to 110.5 MHz, sdram_clk 152.9 to
+166.2 MHz). What the cones show for a further try: on `core_clk` every
+group meets in the page table's lookups by an entry that the same cycle
+works out (`engine_entry` from `eng_page_odd`, `color_entry` and
+`color_next_seq` at a page start, `read_entry` with the `record_read`
+compare of `line_finish`), so a lookup table per stream, updated beside the
+page table as the abort flags already are (`color_aborted`), rather than
+more registers on single paths; on `sdram_clk` the word decision itself
+would have to be taken a cycle earlier with its own row compare, which
+changes the controller's command timing and needs the controller test's
+model checks again. Neither was tried.

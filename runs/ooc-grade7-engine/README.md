@@ -83,3 +83,64 @@ on 6f9c9c6.
 The whole design was not placed and routed with the new engine, and no
 crossing check was run on a routed netlist with two clocks. No hold check
 was run.
+
+## Voting block enables (91c7738)
+
+The voting block's sample registers now load in a process of their own, on
+`state == ST_IDLE` and the head entry's kind, the same condition as before.
+`abort_now` is never set in `ST_IDLE` because `page_open` is low there, so
+the registers load in exactly the same cycles and the path from the run
+FIFO's head through `head_overrun_abort` and `abort_now` no longer reaches
+their enables. The head of the branch, 4907cd3, has the bounded finds and the
+relink pass since aed3302, so it was run again as the before column. The same
+commands as above, three seeds side by side, on a machine with a load of 13
+to 20 from other work:
+
+| Seed | clk, 4907cd3 | clk, 91c7738 | loop_clk, 4907cd3 | loop_clk, 91c7738 |
+|---|---|---|---|---|
+| 1 | 122.52 | 118.32 | 100.51 | 110.17 |
+| 2 | 114.76 | 134.41 | 103.09 | 104.62 |
+| 3 | 106.35 | 129.35 | 108.75 | 102.72 |
+
+At 4907cd3 the overrun abort path was no longer the worst one on any seed:
+seed 1 ended in the merge loop's S2 (`match_last` into the last link write,
+9.95 ns), seed 2 in the scan's lower window (from the run FIFO's head tag,
+9.70 ns, 8.05 ns of it routing), seed 3 in the merge's mark table. The
+voting block's own `stroke_limit_1` product (a multiplier from the sampled
+`min_stroke`) was within 0.8 ns of the limit on seeds 1 and 3. `clk` missed
+on seeds 2 and 3 at 4907cd3, in the ticket pools (seed 3: `b_next` through
+`walk_request_core` into the verdict table's write enable, 9.40 ns with a
+3.85 ns last route).
+
+After the change `loop_clk` meets 105 MHz on seed 1 only, and `clk` misses
+on seed 1. The seeds' spread (up to 28 MHz on `clk` between seeds of one
+netlist) is much larger than anything the change moves, so the table says
+little about the change itself. What limits each seed now:
+
+```
+seed 1 loop_clk 9.08 ns (2.35 logic): scan.fetched -> 11 LUTs of the fetch test -> scan.fetched CE
+seed 2 loop_clk 9.56 ns (2.48 logic): merge.match_last -> entry select, absorb and swap -> link write entry -> merge.last_entry DI
+seed 3 loop_clk 9.73 ns (2.14 logic): merge free ring and op queue state -> drained -> upper_ring CE (ST_FLUSH)
+seed 1 clk      8.45 ns (5.05 logic): union table port B block RAM DOB0 -> tickets.looked
+```
+
+Neither of the `loop_clk` misses is in S1. Seed 2 is S2's decision in one
+cycle: `match_last` and `match_survivor` pick the entry among the survivor,
+the last write and the held entry, its kind gives `open_root`, that gives
+`absorb`, `take_survivor` and `decide`, `swap` reads the entry's mark, and
+the link write entry is a multiplexer of all of these (eight LUTs). The fix
+we would make is to work out the decision flags for each of the three
+candidate entries side by side from registers and let `cached` and
+`match_last` pick the result last, as the S2 compares already are; that is
+a change of the merge loop's forwarding and was not made. Seed 3 is the
+controller's `drained`, an AND of about a dozen idle flags from the merge,
+the queues, the writes and the returns, into the enables of the hold
+bookkeeping in `ST_FLUSH`. A registered `drained` cannot simply replace it,
+because the flush operation is issued in the cycle that enters `ST_FLUSH`
+and a flag from the cycle before would miss it; it would need an extra
+settle cycle in each state that waits on it, which changes the engine's
+cycle count and the merge model's schedule. Neither was made.
+
+Synthesis at 91c7738: 8,390 LUT4 (+5.7% over the unit baseline), 1,077
+CCU2C, 8,865 flip-flops, 48 DP16KD, 9 MULT18X18D, 204 DPR16X4; 4907cd3 gave
+8,497 LUT4 and the same other cells.
