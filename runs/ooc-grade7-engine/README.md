@@ -144,3 +144,8 @@ cycle count and the merge model's schedule. Neither was made.
 Synthesis at 91c7738: 8,390 LUT4 (+5.7% over the unit baseline), 1,077
 CCU2C, 8,865 flip-flops, 48 DP16KD, 9 MULT18X18D, 204 DPR16X4; 4907cd3 gave
 8,497 LUT4 and the same other cells.
+
+On 91c7738, `tb/unit/component_engine/run.py` passed its 29 cases and
+`--faults` caught all 17 broken copies (three side by side,
+`ENGINE_JOBS=3`). The cases run only by name or with `--all`, the top-level
+tests and a whole-design place and route were not run with the change.
