@@ -223,7 +223,7 @@ register standing in for the decision:
   their next values, so `issue_word` waits on one flag. Asserted every cycle.
 
 MHz after routing, heap seeds 1 to 3, the same commands, three seeds side by
-side on a machine loaded by other work (a 1-minute load of 20 to 60):
+side on a machine loaded by other work (a 1-minute load of 13 to 70):
 
 | Run | RTL | core_clk (120) | sdram_clk (175) |
 |---|---|---|---|
