@@ -633,6 +633,41 @@ class Checker(Block):
             view.photo(view.slices(*box), reflectance, HALFTONE)
 
 
+
+class Combs(Block):
+    """Lanes of small combs: a solid bar over two rows of one-pixel teeth, then a blank row.
+
+    Each lane starts its combs one row after the lane to its left, so that the
+    same number of combs ends on every line.
+    """
+
+    kind = "combs"
+
+    def __init__(self, rect, width=33, stride=34, period=4):
+        super().__init__(rect)
+        self.width = width
+        self.stride = stride
+        self.period = period
+
+    def describe(self):
+        return {**super().describe(), "width": self.width, "stride": self.stride, "period": self.period}
+
+    def render(self, view):
+        box = view.clip(self.rect)
+        if box:
+            top, bottom, left, right = box
+            rows = np.arange(top, bottom)[:, None] - self.rect[1]
+            columns = np.arange(left, right)[None, :] - self.rect[0]
+            phase = (columns // self.stride) % self.period
+            offset = columns % self.stride
+            row = (rows - phase) % self.period
+            # No cut comb at the top of the block
+            ink = (rows >= phase) & (offset < self.width) & (
+                (row == 0) | ((row < self.period - 1) & (offset % 2 == 0)))
+            area = view.slices(*box)
+            view.image[area] *= np.where(ink, 0, 1).astype(np.float32)[..., None]
+            view.truth[area][ink] = GLYPH
+
 class Solid(Block):
     kind = "solid"
 

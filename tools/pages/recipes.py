@@ -2,7 +2,7 @@
 
 from . import fonts
 from .blocks import (BLACK, CONTONE, DARK, GLYPH, HALFTONE, LINE_ART, MID, SPECK, TINTS,
-                     Checker, Diagram, Halftone, Photo, Plot, Rules, Solid, Specks, Table,
+                     Checker, Combs, Diagram, Halftone, Photo, Plot, Rules, Solid, Specks, Table,
                      Text, Tint)
 
 RECIPES = {}
@@ -421,6 +421,16 @@ def checker_band(layout):
     layout.scan = None
     layout.add(Checker((0, 0, 4000, layout.height)))
 
+
+
+@recipe("comb_lanes", GLYPH, HALFTONE, stress=True)
+def comb_lanes(layout):
+    # A one-pixel checkerboard over the left 767 columns, one component as
+    # tall as the page, beside 128 lanes of combs, 32 of which end on a line
+    layout.scan = None
+    layout.add(Checker((0, 0, 767, layout.height)))
+    layout.add(Combs((768, 0, 128 * 34, layout.height)))
+    layout.focus = (512, layout.width // 2)
 
 @recipe("tall", LINE_ART, stress=True)
 def tall(layout):
