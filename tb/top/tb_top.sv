@@ -327,6 +327,7 @@ module tb_top #(
     scan_end[side].push_back($realtime);
     scan_end_words[side].push_back(memory_words(side));
     scan_end_cycles[side].push_back(memory_cycles(side));
+    reader_scan_end(side);
   endtask
 
   task automatic page_figures(input int side, input int lines);
@@ -349,6 +350,7 @@ module tb_top #(
       cycles = memory_cycles(side) - scan_end_cycles[side][page];
       $display("tb_top: side %0d page %0d: last mask line %0.3f ms after the last scanned line, the SDRAM moving %0d words in %0d cycles (%0.1f%%) meanwhile",
                side, page, latency_ms, words, cycles, cycles > 0 ? 100.0 * real'(words) / real'(cycles) : 0.0);
+      reader_figures(side, page);
       if (latency_limit_ms > 0 && latency_ms > real'(latency_limit_ms))
         fail($sformatf("side %0d page %0d: last mask line %0.3f ms after the last scanned line, over %0d ms",
                        side, page, latency_ms, latency_limit_ms));
@@ -916,6 +918,7 @@ module tb_top #(
 `include "page_settings.svh"
 `include "ticket_lines.svh"
 `include "page_list.svh"
+`include "record_fetch.svh"
 
   // Register file numbers are decimal, or hexadecimal after 0x, as the model
   // reads them. We convert them here because $sscanf with %h would take a
@@ -1958,6 +1961,7 @@ module tb_top #(
                        pool_overlaps[side], side ? "back" : "front", overlap_wanted[side]));
 `endif
     ticketed_lines_check();
+    records_fetched_check();
     for (int side = 0; side < 2; side++)
       $display("tb_top: %s layer builder held by the link for %0d, %0d, %0d and %0d core cycles on its first pages",
                side ? "back" : "front", held_cycles[side][0], held_cycles[side][1], held_cycles[side][2],
