@@ -18,7 +18,8 @@
   longint reader_cycles [2] = '{0, 0};
   longint reader_bottom [2] = '{0, 0};
   longint reader_emit [2] = '{0, 0};
-  longint reader_mark [2][$][5];
+  longint reader_held [2] = '{0, 0};
+  longint reader_mark [2][$][6];
 
   initial if (!$value$plusargs("records_fetched=%d", fetched_wanted)) fetched_wanted = 0;
 
@@ -34,6 +35,8 @@
       reader_bottom[SIDE] <= reader_bottom[SIDE] + 1; \
     if (PATH.read_state == READER_RECORD_EMIT) \
       reader_emit[SIDE] <= reader_emit[SIDE] + 1; \
+    if (PATH.read_state == READER_RECORD_EMIT && PATH.read_fifo_valid && !PATH.out_room) \
+      reader_held[SIDE] <= reader_held[SIDE] + 1; \
     if (PATH.out_push && PATH.out_data[35:32] == 4'd5) begin \
       reader_words[SIDE] <= reader_words[SIDE] + 1; \
       if (PATH.read_state != READER_RECORD_EMIT) \
@@ -48,7 +51,7 @@
 
   task automatic reader_scan_end(input int side);
     reader_mark[side].push_back('{reader_words[side], reader_lines[side], reader_cycles[side], reader_bottom[side],
-                                  reader_emit[side]});
+                                  reader_emit[side], reader_held[side]});
   endtask
 
   task automatic reader_figures(input int side, input int page);
@@ -60,10 +63,11 @@
       records = (reader_words[side] - reader_mark[side][page][0]) / 8;
       lines   = reader_lines[side] - reader_mark[side][page][1];
       cycles  = reader_cycles[side] - reader_mark[side][page][2];
-      $display("tb_top: side %0d page %0d: the band reader fetched %0d records on %0d lines in %0d core cycles meanwhile, %0.1f a record (%0.1f in bottom reads, %0.1f in record reads)",
+      $display("tb_top: side %0d page %0d: the band reader fetched %0d records on %0d lines in %0d core cycles meanwhile, %0.1f a record (%0.1f in bottom reads, %0.1f in record reads, %0.1f of them with a word held by the layer builder)",
                side, page, records, lines, cycles, records > 0 ? real'(cycles) / real'(records) : 0.0,
                records > 0 ? real'(reader_bottom[side] - reader_mark[side][page][3]) / real'(records) : 0.0,
-               records > 0 ? real'(reader_emit[side] - reader_mark[side][page][4]) / real'(records) : 0.0);
+               records > 0 ? real'(reader_emit[side] - reader_mark[side][page][4]) / real'(records) : 0.0,
+               records > 0 ? real'(reader_held[side] - reader_mark[side][page][5]) / real'(records) : 0.0);
     end
 `endif
   endtask
