@@ -942,21 +942,28 @@ of the layer builder and the SDRAM, and the band's reader adds the wait for
 each record.
 
 The layer builder takes a line's 321 plane and count words at one a cycle,
-then one run code a cycle, then the 5,120 pixels at one a cycle, and eight
-words for each record. A code that carries a ticket is looked up in the
-ticket pools, which take a lookup every cycle and answer in request order, so
-a ticket at its root costs no more than a resolved code. Each hop from a
-joined ticket to its parent adds 3 cycles. The layer builder starts a line
-only once the pixels of the line before have left its pipeline, so a line of
-``R`` runs with ``H`` hops in all and ``K`` records costs about 5,441 + ``R``
-+ 3 ``H`` + 8 ``K`` core cycles. A line period of 11,664 core cycles holds
-this many lines without hops:
+then one run code a cycle, then the 5,120 pixels at one a cycle. A code that
+carries a ticket is looked up in the ticket pools, which take a lookup every
+cycle and answer in request order, so a ticket at its root costs no more than
+a resolved code. Each hop from a joined ticket to its parent adds 3 cycles.
+The layer builder starts a line only once the pixels of the line before have
+left its pipeline, and it takes the line's records only then. The band's
+reader fetches each record in two reads, its bottom line first and then its
+eight words, and each read waits for the one before, so records are fetched
+one at a time after the line's pixels. In record_drain (below) a record took
+92.4 core cycles of the reader: 23.0 for the bottom line, 66.4 for the eight
+words, of which about 39 waiting for the layer builder to take a word, and 3
+in the checks between. A line of ``R`` runs with ``H`` hops in all and ``K``
+records therefore costs about 5,441 + ``R`` + 3 ``H`` + 92 ``K`` core
+cycles. A line period of 11,664 core cycles holds this many lines without
+hops:
 
 ============================ ====== ======= =========== ==================
 Line                         Runs   Records Core cycles Lines a line period
 ============================ ====== ======= =========== ==================
-Text page                    300    3       5,765       2.02
-Worst case                   2,560  32      8,257       1.41
+Text page                    300    3       6,018       1.94
+record_drain's first page    1,504  32      9,902       1.18
+Worst case                   2,560  32      10,958      1.06
 ============================ ====== ======= =========== ==================
 
 The SDRAM carries the next page's writes and the reads of the draining page.
@@ -974,29 +981,35 @@ close to the flat 70% above, and the budget uses the measured figure.
 
 At 71.2% a line period moves 12,300 words. For text the next page writes
 4,335 of them, and the 7,965 left read 1.84 lines of 4,335 words, fewer than
-the layer builder's 2.02, so the SDRAM sets the pace and 1,039 lines drain in
-73 ms. In the worst case the next page writes 5,697 words, the 6,603 left
-read 1.16 lines of 5,697 words, and 1,039 lines drain in 116 ms.
-
-The reader fetches a record in two reads, its bottom line first and then its
-eight words, and each read waits for the one before. A read takes about 20
-core cycles from command to data when the SDRAM is free and longer behind
-write chunks (our estimate, not measured alone). With 32 records a line the
-fetches take at least 1,600 core cycles, which the 512 words in the read
-FIFO hide only in part, and they add up to 1,039 x 1,600 / 90 MHz = 18 ms
-to the worst-case drain. The extra cycle that the reader spends on each
-fetched record adds 0.4 ms.
+the layer builder's 1.94, so the SDRAM sets the pace and 1,039 lines drain in
+73 ms. In the worst case the next page writes 5,697 words, and the 6,603 left
+would read 1.15 lines of 5,729 words (the records' bottom lines included).
+The reader and layer builder take only 1.06, so they set the pace, and
+1,039 lines drain in 976 line periods, 126.5 ms. At that pace the SDRAM
+moves 68.3% of its cycles, below the 71.2% of drain_worst but above the
+66.3% that record_drain moved, which was paced by the reader as well, so no
+run has shown the SDRAM at 68% with 64 short reads a line.
 
 The last line of a page leaves the color unit and the window engine as they
 flush, about 0.4 ms after the last scanned line, and its packets
 reach the host within microseconds, because a draining side sends about 56
 MB/s (4.61 MB in 82.6 ms in drain_worst), so both sides use about 110 MB/s
-of the link's 400 MB/s. The last mask line therefore
-reaches the host about 74 ms after the last scanned line for text and about
-116 + 18 + 1 = 135 ms in the worst case, a margin of 15 ms to 150 ms. Note
-that the 71.2% was measured with 5,441 write words a line and no records.
-The worst case adds 32 write commands of eight words and 64 short reads a
-line, which lower the SDRAM's share further, so its margin is not assured.
+of the link's 400 MB/s. record_drain came out 0.9% slower than its line in
+the table above (9,994 core cycles a line). With that added, the last mask
+line reaches the host about 74 ms after the last scanned line for text and
+about 127.7 + 0.4 = 128 ms in the worst case, a margin of 22 ms to 150 ms.
+
+The worst case is not a legal page. A line of 2,560 runs is all one-pixel
+runs a pixel apart, and every one of them touches a run of the next such
+line, so no component can end on a line of 2,560 runs. With ``R`` runs a
+line the hold keeps only the lines that fit in 5,632 runs (two lines at
+2,560), and a component that is still open when its top line leaves the
+hold takes a ticket, of which a page has 4,096. So most of 32 kept
+components a line must end within the hold, and no component that the vote
+keeps fits in two lines of one-pixel runs. The test page l1_combs of
+record_drain comes as close as we found: combs of three lines that end 32 a
+line beside a checkerboard that holds the page, 1,503 or 1,504 runs a line
+(the test's comment in the top-level test list gives its design).
 
 drain_worst itself drains 1,024 held lines of 4,311 words (about 294 runs
 and 0.4 records a line) while a one-pixel checkerboard page writes 5,441
@@ -1005,6 +1018,16 @@ and 83.4 ms for the drain. With the front side alone the test measured
 82.6 ms from the last scanned line to the last mask line, and 0.28 ms to the
 first. With both sides draining at once it measured 82.7 ms on each side. Because the 71.2% comes
 from the same run, the match checks the arithmetic, not the share.
+
+record_drain drains the 1,024 held lines of l1_combs, 5,201 words a line
+with the records and their bottom lines, while the checkerboard page writes
+5,441 words a line, on both sides at once. Its 32,672 records a side came
+out with every packet equal to the model's, and the last mask line reached
+the host 114.2 ms after the last scanned line on the front side and 114.3 ms
+on the back, against 113.1 ms from the table. The SDRAM moved 66.3% of its
+cycles meanwhile, and the reader spent 2,948 core cycles a line on records.
+The 92.4 cycles a record come from this run, so the match checks the line
+cost, not the record time.
 
 A one-pixel checkerboard is one open component, so once its first lines
 have merged, each of its 2,560 runs a line carries the component's ticket.
@@ -1017,7 +1040,10 @@ so 1,039 such lines would have needed 151 ms. Now the SDRAM sets the pace
 here as well. With the next page writing 5,441 words a line, 6,859 words a
 line period are left for reading, 1.26 lines of 5,441 words, and 1,039 held
 lines drain in about 107 ms. The long top-level test ticket_drain checks this
-on a 1,039-line checkerboard page and has not yet run to its end.
+on a 1,039-line checkerboard page and has not yet run to its end. The
+second page of record_drain is 1,024 lines of the checkerboard, 994 of them
+fully ticketed, held to its end with no page after it, and its last mask
+line reached the host 92.0 ms after its last scanned line on both sides.
 
 The page-end walk holds the lookups while it runs, at most 49,152 cycles
 (0.55 ms), once a page. The line being read at that time takes that much

@@ -170,6 +170,60 @@ the link (3,551 s of wall time):
 The shared link added 0.02 ms to the front side's drain. Not covered: no page
 had 32 kept components a line.
 
+## Page-end drain with 32 records a line
+
+drain_worst had about 0.4 records a line, so the record fetch times of the
+drain budget were estimates. We looked for a page with 2,560 runs and 32 kept
+components a line and found none that is legal. No component can end on a
+line of 2,560 one-pixel runs, the hold keeps two such lines, and a kept
+component that outlives the hold takes one of the page's 4,096 tickets. The
+page l1_combs (recipe comb_lanes) gets 32 records a line with the most runs
+we could fit: a one-pixel checkerboard over the left 767 columns holds every
+line in the band, and 128 lanes of three-line combs end 32 a line. The
+model, with the descreen filter off, gives 1,503 or 1,504 runs a line
+(1,120 kept, 383 or 384 with the checkerboard's ticket), 32 decisions a
+line, 32,672 records, one ticket, 832 slots at the peak and no early or
+overflow case.
+
+The test record_drain holds its 1,024 lines on both sides and follows them
+with 1,024 lines of the checkerboard. Its 48-line version passed first, and
+the same with one record more than the page has failed as it should. The
+run used the simulator built without zero-delay scheduling, from a3c51f8
+(`TOP_BUILD=build/drain TOP_ZERO_DELAY=0 TOP_TIMEOUT=10800 TOP_STAMPS=1 bash
+tb/top/run.sh record_drain`), 6,001 s of wall time beside the release run's
+simulations:
+
+    tb_top: side 0 page 0: 1024 mask lines at 9005 lines/s, 5.77 MB at 23.37 MB/s
+    tb_top: side 0 page 0: last mask line 114.195 ms after the last scanned line, the SDRAM moving 10091534 words in 15229753 cycles (66.3%) meanwhile
+    tb_top: side 0 page 0: the band reader fetched 32672 records on 1024 lines in 3018616 core cycles meanwhile, 92.4 a record (23.0 in bottom reads, 66.4 in record reads)
+    tb_top: side 1 page 0: last mask line 114.265 ms after the last scanned line, the SDRAM moving 10099506 words in 15239166 cycles (66.3%) meanwhile
+    tb_top: side 0 page 1: last mask line 91.970 ms after the last scanned line, the SDRAM moving 5584134 words in 12266538 cycles (45.5%) meanwhile
+    tb_top: front 2 pages, 0 errored; back 2 pages, 0 errored
+    tb_top: PASS pages at 358282052 ns
+
+Both pages came out whole on both sides, every packet equal to the model's.
+The record fetches, not the SDRAM, set the pace. The layer builder takes a
+line's records only after the line's pixels, and the reader fetches them one
+at a time, two dependent reads each, so 32 records add 2,948 core cycles to
+a line of about 7,046. The 48-line version, rerun with a count of the cycles
+in which the layer builder held a record word back (be0fa70),
+gave 38.9 of the 66.3 cycles of a record read on the front side. The
+SDRAM moved only 66.3% of its cycles, against 71.2% in drain_worst.
+
+| Figure | Budget before | Budget now | Measured |
+|---|---|---|---|
+| Record fetch, core cycles a record | about 50 (two reads of about 20, estimated) | 92.4, from this run | 92.4 |
+| Drain of l1_combs, last mask line after the last scanned line | | 113.1 ms | 114.2 and 114.3 ms |
+| Worst case (2,560 runs, 32 records), last mask line | about 135 ms, set by the SDRAM | about 128 ms, set by the reader | not a legal page |
+| Worst case, SDRAM cycles moving words | 71.2% assumed | 68.3% needed | 66.3% with records, 71.2% without |
+
+The worst case now rests on the reader's pace, 5,441 + 2,560 + 32 x 92.4
+core cycles a line with this run's 0.9% added, and on the SDRAM moving
+68.3% of its cycles with 64 short reads a line, which no run has shown. The
+second page, 994 fully ticketed checkerboard lines with no page after them,
+drained in 92.0 ms, which the ticketed drain estimate does not cover because
+no page wrote meanwhile. Not run: a drain with records on a stalled link.
+
 ## Full-length run
 
 `make full-length` runs two full 6,600-line pages a side: t8_mixed (the
