@@ -169,14 +169,38 @@ module DP16KD #(
 
   assign wide_in = {data_in_b, data_in_a};
 
+  // Diagnosis of collisions. +ram_collisions lists each one, and
+  // +ram_undefined=TEXT keeps the undefined word only in the instances whose
+  // path contains TEXT, the others returning the old word. Verilator has two
+  // states and reads the undefined word as zeros, so +ram_collision_ones
+  // makes it all ones, and a used read that hits a zero word still shows.
+  bit report_collisions = 1'b0;
+  bit undefined_word    = 1'b1;
+  bit undefined_ones    = 1'b0;
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string part;
+    report_collisions = $test$plusargs("ram_collisions");
+    undefined_ones    = $test$plusargs("ram_collision_ones");
+    if ($value$plusargs("ram_undefined=%s", part))
+      undefined_word = contains($sformatf("%m"), part);
+  end
+
   // Output of each port: the read latch, or the output register behind it
   logic [17:0] latch_a, latch_b, register_a, register_b;
   logic [35:0] wide_latch, wide_register;
   logic        collision_a, collision_b;
 
-  assign latch_a    = collision_a ? 'x : data_out_a;
-  assign latch_b    = collision_b ? 'x : data_out_b;
-  assign wide_latch = collision_b ? 'x : wide_out;
+  assign latch_a    = collision_a && undefined_word ? (undefined_ones ? '1 : 'x) : data_out_a;
+  assign latch_b    = collision_b && undefined_word ? (undefined_ones ? '1 : 'x) : data_out_b;
+  assign wide_latch = collision_b && undefined_word ? (undefined_ones ? '1 : 'x) : wide_out;
 
   logic [17:0] port_a_out, port_b_out;
 
@@ -283,34 +307,79 @@ module DP16KD #(
     return DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36 ? {address[13:5], 1'b0} : address[13:4];
   endfunction
 
-  // Last write and read of each port, with the time of its edge
+  // Collisions. Each port keeps the time and word of its last read and
+  // write. At an edge that both ports share, the port whose block runs
+  // second sees the other's access, so either order of the two blocks finds
+  // the collision. The flags are nonblocking, like the latch they qualify,
+  // so the output register still takes the previous read's flag.
   realtime     write_time_a = -1.0, write_time_b = -1.0, read_time_a = -2.0, read_time_b = -2.0;
   logic [9:0]  write_row_a = '0, write_row_b = '0, read_row_a = '0, read_row_b = '0;
+  int unsigned reads_a = 0, reads_b = 0;
+  int unsigned latched_read_a = 0, latched_read_b = 0;
+  int unsigned met_read_a = '1, met_read_b = '1;
+  bit          met_write_a = 1'b0, met_write_b = 1'b0;
 
-  always @* begin
-    collision_a = read_time_a == write_time_b && read_row_a == write_row_b;
-    collision_b = read_time_b == write_time_a && read_row_b == write_row_a;
-  end
+  assign collision_a = met_write_a || met_read_a == latched_read_a;
+  assign collision_b = met_write_b || met_read_b == latched_read_b;
+
+  function automatic bit port_reads(input int width, input bit write,
+                                    input bit read_before_write, input bit write_through);
+    return width == 36 ? !write : !write || read_before_write || write_through;
+  endfunction
 
   always @(posedge clock_a) begin
-    if (CEA && !RSTA) begin
+    if (RSTA) begin
+      latched_read_a <= 0;
+      met_write_a    <= 1'b0;
+    end else if (CEA) begin
+      if (DATA_WIDTH_A != 36 && port_reads(DATA_WIDTH_A, WEA, read_before_write_a, write_through_a)) begin
+        reads_a++;
+        read_time_a = $realtime;
+        read_row_a  = row(address_a);
+        latched_read_a <= reads_a;
+        met_write_a    <= write_time_b == $realtime && write_row_b == read_row_a;
+        if (report_collisions && write_time_b == $realtime && write_row_b == read_row_a)
+          $display("DP16KD %m: collision at %0.3f ns, port A reads word %0d as port B writes it",
+                   $realtime, read_row_a);
+      end
       if (WEA) begin
         write_time_a = $realtime;
         write_row_a  = row(address_a);
+        if (read_time_b == $realtime && read_row_b == write_row_a) begin
+          met_read_b <= reads_b;
+          if (report_collisions)
+            $display("DP16KD %m: collision at %0.3f ns, port B reads word %0d as port A writes it",
+                     $realtime, read_row_b);
+        end
       end
-      read_time_a = $realtime;
-      read_row_a  = row(address_a);
     end
   end
 
   always @(posedge clock_b) begin
-    if (CEB && !RSTB) begin
-      if (WEB) begin
+    if (RSTB) begin
+      latched_read_b <= 0;
+      met_write_b    <= 1'b0;
+    end else if (CEB) begin
+      if (port_reads(DATA_WIDTH_B, WEB, read_before_write_b, write_through_b)) begin
+        reads_b++;
+        read_time_b = $realtime;
+        read_row_b  = row(address_b);
+        latched_read_b <= reads_b;
+        met_write_b    <= write_time_a == $realtime && write_row_a == read_row_b;
+        if (report_collisions && write_time_a == $realtime && write_row_a == read_row_b)
+          $display("DP16KD %m: collision at %0.3f ns, port B reads word %0d as port A writes it",
+                   $realtime, read_row_b);
+      end
+      if (WEB && DATA_WIDTH_B != 36) begin
         write_time_b = $realtime;
         write_row_b  = row(address_b);
+        if (read_time_a == $realtime && read_row_a == write_row_b) begin
+          met_read_a <= reads_a;
+          if (report_collisions)
+            $display("DP16KD %m: collision at %0.3f ns, port A reads word %0d as port B writes it",
+                     $realtime, read_row_a);
+        end
       end
-      read_time_b = $realtime;
-      read_row_b  = row(address_b);
     end
   end
 
