@@ -7,7 +7,7 @@ MUTANT_JOBS ?= 2
 .PHONY: test model-build model-test pages-test pins-test docs-check pnr-check flash-test coverage-test \
         framing-test unit unit-pixel unit-engine unit-band unit-rx synth pack synth-golden pack-golden top-test \
         top-long full-length mutants model quality pnr pnr-golden flash coverage netlist-smoke release clean \
-        units units-test
+        units units-test ram-model-test
 
 # CI checks, in the order of the README
 test:
@@ -54,6 +54,10 @@ coverage-test:
 # Host framing rule against the link's guarantees
 framing-test:
 	$(PYTHON) tests/framing_test.py
+
+# Block RAM model's collisions under both simulators, and two copies that miss them
+ram-model-test:
+	bash tests/ram_model_test.sh $(BUILD)/ram-model
 
 # Unit testbenches against the model
 unit: unit-pixel unit-engine unit-band unit-rx
