@@ -224,7 +224,8 @@ case "$simulator" in
             touch "$binary"
             echo "run.sh: netlist model built in $(( $(date +%s) - start )) s"
         fi
-        run=("$binary" "+dir=$root/$work" "${plusargs[@]}" "${extra[@]}")
+        # The log lists every block RAM collision, for a look at which reads meet a write
+        run=("$binary" "+dir=$root/$work" +ram_collisions "${plusargs[@]}" "${extra[@]}")
         ;;
     icarus)
         # Icarus runs the four-state testbench, which needs no packet checker
