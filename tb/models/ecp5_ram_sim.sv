@@ -322,6 +322,12 @@ module DP16KD #(
   assign collision_a = met_write_a || met_read_a == latched_read_a;
   assign collision_b = met_write_b || met_read_b == latched_read_b;
 
+  // A write with every byte enable low leaves the word alone, and Yosys
+  // decodes the block of a deep memory on the byte enables of a 36-bit port
+  function automatic bit writes_bytes(input int width, input logic [13:0] address);
+    return width == 36 ? |address[3:0] : width == 18 ? |address[1:0] : 1'b1;
+  endfunction
+
   function automatic bit port_reads(input int width, input bit write,
                                     input bit read_before_write, input bit write_through);
     return width == 36 ? !write : !write || read_before_write || write_through;
@@ -342,7 +348,7 @@ module DP16KD #(
           $display("DP16KD %m: collision at %0.3f ns, port A reads word %0d as port B writes it",
                    $realtime, read_row_a);
       end
-      if (WEA) begin
+      if (WEA && writes_bytes(DATA_WIDTH_A, address_a)) begin
         write_time_a = $realtime;
         write_row_a  = row(address_a);
         if (read_time_b == $realtime && read_row_b == write_row_a) begin
@@ -370,7 +376,7 @@ module DP16KD #(
           $display("DP16KD %m: collision at %0.3f ns, port B reads word %0d as port A writes it",
                    $realtime, read_row_b);
       end
-      if (WEB && DATA_WIDTH_B != 36) begin
+      if (WEB && DATA_WIDTH_B != 36 && writes_bytes(DATA_WIDTH_B, address_b)) begin
         write_time_b = $realtime;
         write_row_b  = row(address_b);
         if (read_time_a == $realtime && read_row_a == write_row_b) begin
