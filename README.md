@@ -32,6 +32,7 @@ review G1 to G11):
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings | doc/io_budget.rst, runs/io-flash |
+| Netlist smoke test | the netlist of 2742e50 gives the model's packets on a 4-line page a side, with every block RAM collision read as zeros and as ones; no used read meets a write | runs/netlist-smoke, `make netlist-smoke`, `make ram-model-test` |
 | Full-length run | a build without zero-delay scheduling runs the top-level tests 1.7 to 2.2 times faster; the full run is projected at 3 to 4 hours and has not finished | runs/full-length, known issue 24 |
 
 ## Release 1.0
@@ -553,7 +554,13 @@ Each item says what is missing or weak and why. Figures name their run.
 31. The netlist smoke test runs one 4-line page a side with no stall, error
     or reset, and checks only what the host receives. Its block RAM and
     multiplier models are the project's, written from the modes that Yosys
-    maps to, and not checked against a part.
+    maps to, and not checked against a part. Verilator reads the block RAM
+    model's undefined word as zeros, so a used read that meets a write of a
+    word that should be zero shows only in a second run with
+    `+ram_collision_ones`, which `make netlist-smoke` does not make. The
+    model makes the whole 18-bit word undefined where Yosys's read-first
+    bypass assumes that only the written bits change; what a DP16KD does to
+    the unwritten byte of such a word is not documented in anything at hand.
 32. Planted bug 7 (`beat_same` in the band) is caught only by the band's
     simulation assertion, not in the data, because no case built like the
     engine holds a cut line's beat beside a line of the same number.
@@ -600,12 +607,17 @@ Each item says what is missing or weak and why. Figures name their run.
     host link uses a fabric flop placed behind the RAM. Only nextpnr's
     acceptance of these cells was checked, not their behaviour on a part.
     The netlist model (tb/models/ecp5_ram_sim.sv) returns an undefined word
-    when a read meets a write of the same word, and with it `make
-    netlist-smoke` fails on the back side's first background row (word 384,
-    000000ff against ffffffff). With a model that returns the old word it
-    passed, and it then printed collisions in the engine's Yosys-mapped
-    memories, whose transparent reads Yosys bypasses, so we expect those
-    reads to be unused, but which read gives the wrong word was not found.
+    when a read meets a write of the same word. With it `make
+    netlist-smoke` failed on the netlist of 1b9b493 (back side's first
+    background row, word 384, 000000ff against ffffffff). On the netlist
+    of 2742e50 it passes with the undefined word read as zeros and as ones
+    (`+ram_collision_ones`), and each of its 371 collisions reads a word
+    that is not used (runs/netlist-smoke). The failure of 1b9b493 came from
+    the model: Yosys mapped that background RAM on five 36-bit DP16KD with
+    CEA and WEA tied high and the block chosen on the byte enables, and the
+    model took every block as written in every cycle. It now ignores a
+    write whose byte enables are all low. The 1b9b493 netlist was not rerun
+    with that fix.
     The line buffer's collision assertion also flags reads whose word is
     unused (collision_bad).
 38. The pipelined lookups cost the component engine 318 LUT4 and 62
