@@ -138,7 +138,7 @@ therefore saw a write in every cycle, and the model took each read of the
 write address's word in any block as a collision: 2,042 collisions against
 371 at 2742e50, and the used read of word 0 of block 1 (pixel 512) came back
 undefined. The model now counts a write only when a byte enable is set
-(commit after 2be1b84). The 1b9b493 netlist was not rerun with that fix,
+(66f4720). The 1b9b493 netlist was not rerun with that fix,
 and the 2742e50 netlist, whose hand-made banks tie the byte enables high,
 was not rerun either.
 
