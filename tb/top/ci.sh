@@ -6,7 +6,8 @@ list=${1:-tests/cases/top/ci.txt}
 [[ -f $list ]] || { echo "top: missing list $list"; exit 1; }
 build=${TOP_BUILD:-build/top}
 mkdir -p "$build"
-jobs=${TOP_JOBS:-6}
+durations=${TOP_DURATIONS:-tests/cases/top/durations.txt}
+[[ -f $durations ]] || { echo "top: missing duration list $durations"; exit 1; }
 
 names=()
 expected=()
@@ -21,11 +22,112 @@ while read -r name outcome reason; do
 done < "$list"
 (( ${#names[@]} )) || { echo "top: $list lists no test"; exit 1; }
 
-# The first test builds the simulators while the others wait on the build lock
+# Simulator of each test
+declare -A simulator
+while read -r name tool; do
+    simulator[$name]=$tool
+done < <(sed -n 's/^test \([^ ]*\) \([^ ]*\).*/\1 \2/p' tests/cases/top/tests.txt)
 for name in "${names[@]}"; do
-    while (( $(jobs -rp | wc -l) >= jobs )); do
-        wait -n
+    [[ -n ${simulator[$name]:-} ]] || { echo "top: no test $name in tests/cases/top/tests.txt"; exit 1; }
+done
+
+# Longest first, by the seconds of an earlier run. A test without a figure
+# goes first, because it may be long.
+declare -A seconds
+while read -r name time; do
+    [[ -z "$name" || "$name" == \#* ]] && continue
+    [[ $time =~ ^[0-9]+$ ]] || { echo "top: $durations: cannot read '$name $time'"; exit 1; }
+    seconds[$name]=$time
+done < "$durations"
+order=()
+while read -r _ index; do
+    order+=("$index")
+done < <(for index in "${!names[@]}"; do
+             echo "${seconds[${names[$index]}]:-999999} $index"
+         done | sort -k1,1nr -k2,2n)
+
+# Jobs: TOP_JOBS, or else the machine's cores less the jobs that the stages
+# running beside this one declare in TOP_BESIDE/*.jobs, read again before
+# every start, so that the list takes the cores that those stages give back
+slots() {
+    local free count file
+    if [[ -n ${TOP_JOBS:-} ]]; then
+        echo "$TOP_JOBS"
+        return
+    fi
+    free=$(nproc)
+    for file in "${TOP_BESIDE:-/nonexistent}"/*.jobs; do
+        [[ -f $file ]] && read -r count < "$file" && [[ $count =~ ^[0-9]+$ ]] && free=$((free - count))
     done
+    echo $(( free < 4 ? 4 : free ))
+}
+
+# One build per simulator, all side by side before any test. A test starts
+# only once its simulator is built, and a failed build fails its tests
+# without running them.
+declare -A built
+for index in "${order[@]}"; do
+    name=${names[$index]}
+    tool=${simulator[$name]}
+    [[ $tool == lint || -n ${built[$tool]:-} ]] && continue
+    built[$tool]=running
+    rm -f "$build/ci_build_$tool.status"
+    ( TOP_BUILD_ONLY=1 bash tb/top/run.sh "$name" > "$build/ci_build_$tool.log" 2>&1
+      echo $? > "$build/ci_build_$tool.status" ) &
+done
+start=$SECONDS
+
+waiting=("${order[@]}")
+while (( ${#waiting[@]} )); do
+    for tool in "${!built[@]}"; do
+        [[ ${built[$tool]} == running && -f $build/ci_build_$tool.status ]] || continue
+        if [[ $(cat "$build/ci_build_$tool.status") == 0 ]]; then
+            built[$tool]=done
+        else
+            built[$tool]=failed
+            echo "top: the $tool build failed (log $build/ci_build_$tool.log)"
+            tail -5 "$build/ci_build_$tool.log"
+        fi
+    done
+
+    # First waiting test whose simulator is ready
+    next=""
+    for position in "${!waiting[@]}"; do
+        index=${waiting[$position]}
+        state=${built[${simulator[${names[$index]}]}]:-done}
+        if [[ $state == failed ]]; then
+            name=${names[$index]}
+            echo 1 > "$build/ci_$name.status"
+            echo "run.sh: $name not run, because its simulator did not build" > "$build/ci_$name.log"
+            unset "waiting[$position]"
+        elif [[ $state == done && -z $next ]]; then
+            next=$position
+        fi
+    done
+    waiting=("${waiting[@]}")
+    if [[ -z $next ]]; then
+        (( ${#waiting[@]} )) || break
+        if [[ -z $(jobs -rp) ]]; then
+            for tool in "${!built[@]}"; do
+                if [[ ${built[$tool]} == running ]]; then
+                    built[$tool]=failed
+                    echo "top: the $tool build ended without a status (log $build/ci_build_$tool.log)"
+                fi
+            done
+        fi
+        wait -n
+        continue
+    fi
+
+    running=$(jobs -rp | wc -l)
+    if (( running >= $(slots) )); then
+        wait -n
+        continue
+    fi
+    index=${waiting[$next]}
+    unset "waiting[$next]"
+    waiting=("${waiting[@]}")
+    name=${names[$index]}
     rm -f "$build/ci_$name.status"
     ( bash tb/top/run.sh "$name" > "$build/ci_$name.log" 2>&1; echo $? > "$build/ci_$name.status" ) &
 done
@@ -34,6 +136,7 @@ wait
 passed=0
 failed=0
 misses=()
+: > "$build/durations.txt"
 for index in "${!names[@]}"; do
     name=${names[$index]}
     log=$build/ci_$name.log
@@ -51,6 +154,7 @@ for index in "${!names[@]}"; do
         outcome="broken (status $status)"
     fi
     grep -h -E "finished in|lines/s|MB/s|after the last scanned line|lines a wall second" "$log" | sed "s/^run.sh:/top:/"
+    sed -n "s/^run.sh: $name finished in \([0-9]*\) s.*/$name \1/p" "$log" >> "$build/durations.txt"
     if [[ $outcome == "${expected[$index]}" ]]; then
         passed=$((passed + 1))
         [[ $outcome == miss ]] && misses+=("$name")
@@ -62,5 +166,6 @@ for index in "${!names[@]}"; do
     fi
 done
 (( ${#misses[@]} )) && echo "top: listed misses still failing: ${misses[*]}"
-echo "top: $passed passed, $failed failed"
+echo "top: $passed passed, $failed failed, $((SECONDS - start)) s after the builds started"
+echo "top: each test's seconds are in $build/durations.txt, in the form of $durations"
 (( failed == 0 ))

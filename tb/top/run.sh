@@ -73,17 +73,17 @@ if [[ -n "$regs" ]]; then
 fi
 cat "$work/front.regs" "$work/back.regs" > "$work/regs.txt"
 
-# One test at a time builds the model, pages and simulator in the shared build folder
-exec 9> "$build/build.lock"
+# Model, built by one test at a time. Each page and each simulator below has
+# a lock of its own, so that a test waits only for what it uses.
+exec 9> "$build/model.lock"
 flock 9
-
-# Model
 model=build/model/guiro_model
 if [[ ! -x $model || -n $(find model -newer $model -type f | head -1) ]]; then
     cmake -S model -B build/model -DCMAKE_BUILD_TYPE=Release > "$build/model_cmake.log" 2>&1
     cmake --build build/model -j4 >> "$build/model_cmake.log" 2>&1 \
         || { echo "run.sh: model build failed (log $build/model_cmake.log)"; exit 1; }
 fi
+flock -u 9
 
 # Pages and the model's packets, one side at a time
 side_pages() {
@@ -106,11 +106,14 @@ side_pages() {
         fi
         local folder=$build/page_images/${page_name}_$lines${top:+_$top}
         mkdir -p "$build/page_images"
+        exec 8> "$folder.lock"
+        flock 8
         if [[ ! -f $folder/$page_name.ppm ]]; then
             python3 -m tools.pages make --name "$page_name" --out "$folder" --height "$lines" \
                 ${top:+--top "$top"} \
                 > "$folder.log" 2>&1 || { echo "run.sh: page generator failed (log $folder.log)"; exit 1; }
         fi
+        flock -u 8
         local model_args=(--page "$folder/$page_name.ppm" --side "$side" --sequence "$sequence"
                           --packets "$work/${label}_$index.bin" --summary)
         if [[ -s $work/${label}_settings.regs ]]; then
@@ -178,8 +181,11 @@ case "$simulator" in
             options+=(--no-sched-zero-delay)
         fi
         binary=$build/$model/Vtb_top
+        exec 9> "$build/$model.lock"
+        flock 9
         if [[ ! -x $binary || -n $(stamp "$binary") ]]; then
             echo "run.sh: building the Verilator model ($simulator)"
+            start=$(date +%s)
             # The C++ is built with -O2 rather than Verilator's default -Os,
             # which ran the test speed 2% faster, both side by side
             verilator --binary --timing -O3 -j "${JOBS:-8}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -189,6 +195,7 @@ case "$simulator" in
                 || { tail -20 "$build/$model.log"; echo "run.sh: Verilator build failed"; exit 1; }
             # make leaves the binary alone when no generated file changed
             touch "$binary"
+            echo "run.sh: Verilator model ($simulator) built in $(( $(date +%s) - start )) s"
         fi
         run=("$binary" "+dir=$root/$work" "${plusargs[@]}" "${extra[@]}")
         [[ ${COVERAGE:-0} == 1 ]] && run+=("+verilator+coverage+file+$root/$work/coverage.dat")
@@ -208,6 +215,8 @@ case "$simulator" in
                          "${sources[@]: -4}"
                          "$build/netlist.v")
         binary=$build/verilator-netlist/Vtb_top
+        exec 9> "$build/verilator-netlist.lock"
+        flock 9
         if [[ ! -x $binary || -n $(stamp "$binary") || $netlist -nt $binary ]]; then
             echo "run.sh: building the Verilator model of the netlist"
             start=$(date +%s)
@@ -229,6 +238,8 @@ case "$simulator" in
     icarus)
         # Icarus runs the four-state testbench, which needs no packet checker
         binary=$build/icarus/tb_xcheck.vvp
+        exec 9> "$build/icarus.lock"
+        flock 9
         if [[ ! -f $binary || -n $(stamp "$binary") ]]; then
             mkdir -p "$build/icarus"
             iverilog -g2012 -o "$binary" -s tb_xcheck "${sources[@]}" tb/top/tb_xcheck.sv > "$build/icarus.log" 2>&1 \
