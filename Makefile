@@ -62,8 +62,7 @@ unit-pixel: model-build
 	$(PYTHON) tb/unit/pixel/run.py --lint --work $(BUILD)/unit/pixel
 
 unit-engine: model-build
-	$(PYTHON) tb/unit/component_engine/run.py
-	$(PYTHON) tb/unit/component_engine/run.py --faults
+	$(PYTHON) tb/unit/component_engine/run.py --and-faults
 
 unit-band: model-build
 	$(PYTHON) tb/unit/band/run.py --lint --loop-window 2 --work $(BUILD)/unit/band
@@ -72,8 +71,11 @@ unit-band: model-build
 unit-rx:
 	bash tb/unit/rx/run.sh
 
-# Top-level testbench through the pins, with its listed misses
+# Top-level testbench through the pins, with its listed misses, longest
+# test first; the list runner refuses a bad duration list or an unknown test
 top-test: model-build
+	TOP_DURATIONS=tests/cases/top/durations_malformed.txt bash tb/top/ci.sh | grep -q "durations_malformed.txt: cannot read"
+	bash tb/top/ci.sh tests/cases/top/unknown_test.txt | grep -q "no test no_such_test in"
 	bash tb/top/ci.sh
 
 # Whole design through synthesis and packing

@@ -321,7 +321,7 @@ def judge(rows, arguments, work):
         print(f"mutant {row['id']}: {verdict}")
         failures.append((row["id"], verdict))
 
-    # Build every copy
+    # Build a copy, then check it when it builds
     def build(row):
         copy = make_copy(f"mutant_{row['id']}")
         target = copy / row["file"]
@@ -332,28 +332,16 @@ def judge(rows, arguments, work):
             shutil.rmtree(copy)
         return row, number, status, output, seconds
 
-    built = []
-    with ThreadPoolExecutor(arguments.jobs) as pool:
-        for row, number, status, output, seconds in pool.map(build, active):
-            row["where"] = f"{row['operator']} at {row['file']}:{number}"
-            row["build_seconds"] = seconds
-            if status == 0 and not_building(row):
-                fail(row, f"{row['where']} builds in {seconds:.0f} s, but the table lists it as not "
-                          "building, so no check judges its fault")
-            elif status == 0:
-                built.append(row)
-            elif status is None:
-                fail(row, f"{row['where']}: build timed out after {seconds:.0f} s")
-            else:
-                lines = [text.strip() for text in output.splitlines() if text.strip()]
-                errors = [text for text in lines if text.startswith("%Error")] or lines[-1:]
-                message = f" ({errors[0][:160]})" if errors else ""
-                if not_building(row):
-                    print(f"mutant {row['id']}: {row['where']} does not build, as listed, "
-                          f"in {seconds:.0f} s{message}")
-                else:
-                    fail(row, f"{row['where']} does not build in {seconds:.0f} s, and the table does not "
-                              f"list it as not building{message}")
+    def check(row):
+        copy = work / f"mutant_{row['id']}"
+        status, output, seconds = timed(row["check"], copy, work / f"mutant_{row['id']}.log")
+        shutil.rmtree(copy)
+        return row, status, seconds
+
+    def build_and_check(row):
+        built_row = build(row)
+        status = built_row[2]
+        return built_row, check(row) if status == 0 and not not_building(row) else None
 
     # Each check must pass on the unchanged design, or a catch means nothing
     def baseline(index, check):
@@ -362,30 +350,63 @@ def judge(rows, arguments, work):
         shutil.rmtree(copy)
         return check, status, output, seconds
 
-    checks = sorted({row["check"] for row in built})
+    # Every build, check and baseline goes to one pool, each check's baseline
+    # just ahead of its copies, so that a long check and its baseline run side
+    # by side. The verdicts are given afterwards in the order of the stages:
+    # builds, baselines, checks.
+    checks = sorted({row["check"] for row in active if not not_building(row)})
     with ThreadPoolExecutor(arguments.jobs) as pool:
-        for check, status, output, seconds in pool.map(baseline, range(len(checks)), checks):
-            if status != 0:
-                print(output[-4000:])
-                raise SystemExit(f"baseline fails for '{check}': a planted bug could not be judged")
-            print(f"baseline passes: '{check}' in {seconds:.0f} s")
+        chains = {row["id"]: pool.submit(build_and_check, row) for row in active if not_building(row)}
+        baselines = []
+        for index, command in enumerate(checks):
+            baselines.append(pool.submit(baseline, index, command))
+            for row in active:
+                if row["check"] == command and not not_building(row):
+                    chains[row["id"]] = pool.submit(build_and_check, row)
 
-    # Check every copy that builds
-    def check(row):
-        copy = work / f"mutant_{row['id']}"
-        status, output, seconds = timed(row["check"], copy, work / f"mutant_{row['id']}.log")
-        shutil.rmtree(copy)
-        return row, status, seconds
-
-    with ThreadPoolExecutor(arguments.jobs) as pool:
-        for row, status, seconds in pool.map(check, built):
-            times = f"built in {row['build_seconds']:.0f} s, checked in {seconds:.0f} s"
-            if status is None:
-                fail(row, f"{row['where']}: '{row['check']}' timed out, {times}")
-            elif status == 0:
-                fail(row, f"{row['where']}: MISSED by '{row['check']}', {times}")
+    built = []
+    checked = {}
+    for row in active:
+        (row, number, status, output, seconds), result = chains[row["id"]].result()
+        row["where"] = f"{row['operator']} at {row['file']}:{number}"
+        row["build_seconds"] = seconds
+        if status == 0 and not_building(row):
+            fail(row, f"{row['where']} builds in {seconds:.0f} s, but the table lists it as not "
+                      "building, so no check judges its fault")
+        elif status == 0:
+            built.append(row)
+            checked[row["id"]] = result
+        elif status is None:
+            fail(row, f"{row['where']}: build timed out after {seconds:.0f} s")
+        else:
+            lines = [text.strip() for text in output.splitlines() if text.strip()]
+            errors = [text for text in lines if text.startswith("%Error")] or lines[-1:]
+            message = f" ({errors[0][:160]})" if errors else ""
+            if not_building(row):
+                print(f"mutant {row['id']}: {row['where']} does not build, as listed, "
+                      f"in {seconds:.0f} s{message}")
             else:
-                print(f"mutant {row['id']}: {row['where']}: caught by '{row['check']}', {times}")
+                fail(row, f"{row['where']} does not build in {seconds:.0f} s, and the table does not "
+                          f"list it as not building{message}")
+
+    for future in baselines:
+        check, status, output, seconds = future.result()
+        if not any(row["check"] == check for row in built):
+            continue
+        if status != 0:
+            print(output[-4000:])
+            raise SystemExit(f"baseline fails for '{check}': a planted bug could not be judged")
+        print(f"baseline passes: '{check}' in {seconds:.0f} s")
+
+    for row in built:
+        row, status, seconds = checked[row["id"]]
+        times = f"built in {row['build_seconds']:.0f} s, checked in {seconds:.0f} s"
+        if status is None:
+            fail(row, f"{row['where']}: '{row['check']}' timed out, {times}")
+        elif status == 0:
+            fail(row, f"{row['where']}: MISSED by '{row['check']}', {times}")
+        else:
+            print(f"mutant {row['id']}: {row['where']}: caught by '{row['check']}', {times}")
     return failures
 
 
@@ -447,7 +468,7 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--work", default=str(ROOT / "build" / "mutants"))
     run_parser.add_argument("--timeout", type=int, default=1800)
-    run_parser.add_argument("--jobs", type=int, default=1, help="checks run side by side")
+    run_parser.add_argument("--jobs", type=int, default=1, help="builds, checks and baselines run side by side")
     run_parser.add_argument("--table", help="another table, such as a bad case of tests/cases/mutants")
     run_parser.add_argument("only", nargs="*")
     run_parser.set_defaults(handler=run)

@@ -2,6 +2,7 @@
 """Runs the band buffer, layer builder and SDRAM controller against the model's packets."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -350,19 +351,27 @@ def break_copy(fault, folder):
     return rtl
 
 
-def run_faults(cases, names, model, work):
+def run_faults(cases, names, model, work, jobs=1):
     """Each fault of tests/cases/band/faults.txt must make its case fail with its expected text."""
     faults = read_faults(CASES / "faults.txt")
     selected = [fault for fault in faults if not names or fault["name"] in names]
-    missed = 0
+
+    # Case files first, one at a time, because cases share pages; the
+    # broken copies then build and run side by side
+    directories = {}
     for fault in selected:
+        name = fault["case"]
+        if name in cases and name not in directories:
+            directories[name], _ = build_case(name, cases[name], model, work)
+
+    def one(fault):
         folder = work / "faults" / fault["name"]
         try:
             if fault["case"] not in cases:
                 raise RunError(f"unknown case {fault['case']}")
             case = cases[fault["case"]]
             binary = compile_simulator("verilator", case["params"], folder, break_copy(fault, folder))
-            directory, _ = build_case(fault["case"], case, model, work)
+            directory = directories[fault["case"]]
             lines = sum(height for _, height in case["pages"])
             limit = 40_000 * (lines + 8 * len(case["pages"])) + 2_000_000
             passed, text, _ = simulate(binary, directory, case["options"], f"fault_{fault['name']}.log", limit)
@@ -370,16 +379,21 @@ def run_faults(cases, names, model, work):
             shown = [row for row in text.splitlines() if row.startswith("FAIL")][:1]
         except RunError as error:
             caught, shown = False, [f"error: {error}"]
-        missed += not caught
-        print(f"{fault['name']}: {'caught' if caught else 'MISSED'} by {fault['case']}")
-        for row in shown:
-            print(f"  {row}")
-        sys.stdout.flush()
+        return caught, shown
+
+    missed = 0
+    with concurrent.futures.ThreadPoolExecutor(max(1, jobs)) as pool:
+        for fault, (caught, shown) in zip(selected, pool.map(one, selected)):
+            missed += not caught
+            print(f"{fault['name']}: {'caught' if caught else 'MISSED'} by {fault['case']}")
+            for row in shown:
+                print(f"  {row}")
+            sys.stdout.flush()
     print(f"{len(selected) - missed} caught, {missed} missed")
     return 1 if missed or not selected else 0
 
 
-def loop_window(work, seeds):
+def loop_window(work, seeds, jobs=1):
     """The random controller test at the loop delays of tests/cases/band/loop.txt (grade 8) and loop7.txt
     (grade 7). A delay listed as pass must pass on every seed, and one listed as fail must end on every
     seed in a wrong read word."""
@@ -402,16 +416,18 @@ def loop_window(work, seeds):
             raise RunError(f"{path.name} lists no loop delay")
         directory = compile_controller(work, grade)
         print(f"loop, grade {grade}: forwarded clock lead {forward_lead():.4f} ns")
-        for delay, expected in delays:
-            for seed in range(1, seeds + 1):
-                passed, verdict = controller_run(directory, seed, delay, f"loop{delay}_")
-                if expected == "pass":
-                    good = passed
-                else:
-                    good = not passed and verdict.startswith("FAIL: read word")
-                print(f"loop {delay} ns grade {grade} seed {seed}: {'pass' if passed else 'fail'}, listed as "
-                      f"{expected}{'' if good else ' (WRONG)'}: {verdict}")
-                failures += not good
+        runs = [(delay, expected, seed) for delay, expected in delays for seed in range(1, seeds + 1)]
+        with concurrent.futures.ThreadPoolExecutor(max(1, jobs)) as pool:
+            verdicts = list(pool.map(lambda run: controller_run(directory, run[2], run[0], f"loop{run[0]}_"),
+                                     runs))
+        for (delay, expected, seed), (passed, verdict) in zip(runs, verdicts):
+            if expected == "pass":
+                good = passed
+            else:
+                good = not passed and verdict.startswith("FAIL: read word")
+            print(f"loop {delay} ns grade {grade} seed {seed}: {'pass' if passed else 'fail'}, listed as "
+                  f"{expected}{'' if good else ' (WRONG)'}: {verdict}")
+            failures += not good
     return failures
 
 
@@ -444,6 +460,8 @@ def main(argv=None):
                         help="round trip of the SDRAM read loop in ns (default: the SDRAM model's)")
     parser.add_argument("--loop-window", type=int, metavar="SEEDS", default=0,
                         help="run the controller test at the loop delays of tests/cases/band/loop.txt first")
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("BAND_JOBS", "1")),
+                        help="simulations and broken copies run side by side (default 1, or BAND_JOBS)")
     arguments = parser.parse_args(argv)
 
     model = Path(arguments.model)
@@ -458,52 +476,65 @@ def main(argv=None):
                 raise RunError(f"unknown case {name!r}; known: {', '.join(cases)}")
         work.mkdir(parents=True, exist_ok=True)
         if arguments.faults is not None:
-            return run_faults(cases, arguments.faults, model, work)
+            return run_faults(cases, arguments.faults, model, work, arguments.jobs)
         if arguments.lint:
             lint(work)
         if arguments.loop_window:
-            if loop_window(work, arguments.loop_window):
+            if loop_window(work, arguments.loop_window, arguments.jobs):
                 raise RunError("the loop delay window test failed")
         if arguments.controller:
             if controller_test(work, arguments.controller, arguments.loop):
                 raise RunError("the controller test failed")
 
-        binaries = {}
         failures = 0
         stem = arguments.simulator + (f"_loop{arguments.loop}" if arguments.loop is not None else "")
-        for name in names:
-            case = cases[name]
-            params = case["params"]
-            options = case["options"] + ([f"sdram_loop={arguments.loop}"] if arguments.loop is not None else [])
-            key = tuple(params)
-            if key not in binaries:
-                binaries[key] = compile_simulator(arguments.simulator, params, work)
-            directory, words = build_case(name, case, model, work)
-            lines = sum(height for _, height in case["pages"])
-            limit = 40_000 * (lines + 8 * len(case["pages"])) + 2_000_000
-            if arguments.corrupt:
+        options = {name: cases[name]["options"] + ([f"sdram_loop={arguments.loop}"] if arguments.loop is not None
+                                                   else []) for name in names}
+        limits = {name: 40_000 * (sum(height for _, height in cases[name]["pages"]) + 8 * len(cases[name]["pages"]))
+                  + 2_000_000 for name in names}
+
+        # One simulator for each set of parameters, built side by side
+        keys = list(dict.fromkeys(tuple(cases[name]["params"]) for name in names))
+        with concurrent.futures.ThreadPoolExecutor(max(1, arguments.jobs)) as pool:
+            binaries = dict(zip(keys, pool.map(lambda key: compile_simulator(arguments.simulator, list(key), work),
+                                               keys)))
+
+        # Case files one at a time, because cases share pages
+        prepared = {name: build_case(name, cases[name], model, work) for name in names}
+
+        if arguments.corrupt:
+            for name in names:
+                directory, _ = prepared[name]
                 index = corrupt(directory)
-                passed, text, seconds = simulate(binaries[key], directory, options,
-                                                 f"{stem}_bad.log", limit)
+                passed, text, seconds = simulate(binaries[tuple(cases[name]["params"])], directory, options[name],
+                                                 f"{stem}_bad.log", limits[name])
                 message = [row for row in text.splitlines() if row.startswith("FAIL")]
                 if passed or not message or "expected word" not in message[0]:
                     print(f"{name}: corrupted expected word {index} was not caught")
                     failures += 1
                 else:
                     print(f"{name}: corrupted expected word {index} caught: {message[0]}")
-                continue
+            print(f"{len(names) - failures} of {len(names)} cases passed")
+            return 1 if failures else 0
 
-            passed, text, seconds = simulate(binaries[key], directory, options,
-                                             f"{stem}.log", limit)
-            figures = [row for row in text.splitlines()
-                       if row.startswith(("band:", "layer builder:", "tb_band:", "FAIL", "sdram_model"))]
-            print(f"{name}: {'pass' if passed else 'FAIL'} in {seconds:.0f} s ({words} words)")
-            for row in figures:
-                print(f"  {row}")
-            if not passed:
-                failures += 1
-                if not figures:
-                    print(f"  no verdict, see {directory / (stem + '.log')}")
+        def one(name):
+            directory, _ = prepared[name]
+            return simulate(binaries[tuple(cases[name]["params"])], directory, options[name], f"{stem}.log",
+                            limits[name])
+
+        with concurrent.futures.ThreadPoolExecutor(max(1, arguments.jobs)) as pool:
+            for name, (passed, text, seconds) in zip(names, pool.map(one, names)):
+                directory, words = prepared[name]
+                figures = [row for row in text.splitlines()
+                           if row.startswith(("band:", "layer builder:", "tb_band:", "FAIL", "sdram_model"))]
+                print(f"{name}: {'pass' if passed else 'FAIL'} in {seconds:.0f} s ({words} words)")
+                for row in figures:
+                    print(f"  {row}")
+                if not passed:
+                    failures += 1
+                    if not figures:
+                        print(f"  no verdict, see {directory / (stem + '.log')}")
+                sys.stdout.flush()
         print(f"{len(names) - failures} of {len(names)} cases passed")
         return 1 if failures else 0
     except RunError as error:

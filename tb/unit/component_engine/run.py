@@ -549,6 +549,8 @@ def main():
                         help="flip a bit of the model's first code, which the run must catch")
     parser.add_argument("--faults", action="store_true",
                         help="run the broken copies of tests/cases/engine/faults.txt, each of which must fail")
+    parser.add_argument("--and-faults", action="store_true",
+                        help="run the broken copies too, side by side with the cases")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("ENGINE_JOBS", "4")),
                         help="cases or broken copies run side by side (default 4, or ENGINE_JOBS)")
     arguments = parser.parse_args()
@@ -575,7 +577,12 @@ def main():
         return 2
 
     if arguments.faults:
-        return run_faults(cases, arguments.names, binary, arguments.jobs)
+        try:
+            with concurrent.futures.ThreadPoolExecutor(max(1, arguments.jobs)) as pool:
+                return report_faults(submit_faults(cases, arguments.names, binary, pool))
+        except RunError as error:
+            print(f"error: {error}", file=sys.stderr)
+            return 2
 
     def one(case):
         try:
@@ -585,28 +592,36 @@ def main():
             passed, lines = False, [f"error: {error}"]
         return passed, lines
 
+    # With --and-faults the broken copies share the pool with the cases,
+    # after them, and report after them
     failed = 0
+    faults_status = 0
     with concurrent.futures.ThreadPoolExecutor(max(1, arguments.jobs)) as pool:
-        results = pool.map(one, selected)
-        for case, (passed, lines) in zip(selected, results):
+        results = [pool.submit(one, case) for case in selected]
+        try:
+            submitted = submit_faults(cases, [], binary, pool) if arguments.and_faults else None
+        except RunError as error:
+            print(f"error: {error}", file=sys.stderr)
+            submitted, faults_status = None, 2
+        for case, result in zip(selected, results):
+            passed, lines = result.result()
             failed += not passed
             print(f"{case['name']}: {'pass' if passed else 'FAIL'}")
             for text in lines:
                 print(f"  {text}")
             sys.stdout.flush()
-    print(f"{len(selected) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+        print(f"{len(selected) - failed} passed, {failed} failed")
+        if submitted is not None:
+            faults_status = report_faults(submitted)
+    return 1 if failed else faults_status
 
 
-def run_faults(cases, names, binary, jobs):
+def submit_faults(cases, names, binary, pool):
     """Each fault must make its case fail with its expected text; a fault without changes runs the RTL as it is."""
-    try:
-        faults = read_faults(CASES / "faults.txt")
-    except RunError as error:
-        print(f"error: {error}", file=sys.stderr)
-        return 2
+    faults = read_faults(CASES / "faults.txt")
     by_name = {case["name"]: case for case in cases}
     selected = [fault for fault in faults if not names or fault["name"] in names]
+
     def one(fault):
         folder = BUILD / f"fault-{fault['name']}"
         try:
@@ -625,16 +640,20 @@ def run_faults(cases, names, binary, jobs):
             caught, shown = False, [f"error: {error}"]
         return caught, shown
 
+    return [(fault, pool.submit(one, fault)) for fault in selected]
+
+
+def report_faults(submitted):
     missed = 0
-    with concurrent.futures.ThreadPoolExecutor(max(1, jobs)) as pool:
-        for fault, (caught, shown) in zip(selected, pool.map(one, selected)):
-            missed += not caught
-            print(f"{fault['name']}: {'caught' if caught else 'MISSED'} by {fault['case']}")
-            for text in shown[:2]:
-                print(f"  {text}")
-            sys.stdout.flush()
-    print(f"{len(selected) - missed} caught, {missed} missed")
-    return 1 if missed or not selected else 0
+    for fault, future in submitted:
+        caught, shown = future.result()
+        missed += not caught
+        print(f"{fault['name']}: {'caught' if caught else 'MISSED'} by {fault['case']}")
+        for text in shown[:2]:
+            print(f"  {text}")
+        sys.stdout.flush()
+    print(f"{len(submitted) - missed} caught, {missed} missed")
+    return 1 if missed or not submitted else 0
 
 
 if __name__ == "__main__":
