@@ -25,7 +25,7 @@ import shutil
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import FIRST_COMPLETED, ThreadPoolExecutor, wait
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -338,11 +338,6 @@ def judge(rows, arguments, work):
         shutil.rmtree(copy)
         return row, status, seconds
 
-    def build_and_check(row):
-        built_row = build(row)
-        status = built_row[2]
-        return built_row, check(row) if status == 0 and not not_building(row) else None
-
     # Each check must pass on the unchanged design, or a catch means nothing
     def baseline(index, check):
         copy = make_copy(f"baseline_{index}")
@@ -350,24 +345,35 @@ def judge(rows, arguments, work):
         shutil.rmtree(copy)
         return check, status, output, seconds
 
-    # Every build, check and baseline goes to one pool, each check's baseline
-    # just ahead of its copies, so that a long check and its baseline run side
-    # by side. The verdicts are given afterwards in the order of the stages:
+    # Builds, checks and baselines share one pool. A copy's check starts as
+    # soon as it has built, and a check's baseline as soon as the first of
+    # its copies has built, so that a long check and its baseline run side by
+    # side. The verdicts are given afterwards in the order of the stages:
     # builds, baselines, checks.
-    checks = sorted({row["check"] for row in active if not not_building(row)})
-    with ThreadPoolExecutor(arguments.jobs) as pool:
-        chains = {row["id"]: pool.submit(build_and_check, row) for row in active if not_building(row)}
-        baselines = []
-        for index, command in enumerate(checks):
-            baselines.append(pool.submit(baseline, index, command))
-            for row in active:
-                if row["check"] == command and not not_building(row):
-                    chains[row["id"]] = pool.submit(build_and_check, row)
+    pool = ThreadPoolExecutor(arguments.jobs)
+    builds = {pool.submit(build, row): row for row in active}
+    results = {}
+    checks = {}
+    baselines = {}
+    pending = set(builds)
+    while pending:
+        done, pending = wait(pending, return_when=FIRST_COMPLETED)
+        for future in done:
+            if future not in builds:
+                continue
+            row = builds[future]
+            results[row["id"]] = future.result()
+            if results[row["id"]][2] == 0 and not not_building(row):
+                if row["check"] not in baselines:
+                    baselines[row["check"]] = pool.submit(baseline, len(baselines), row["check"])
+                    pending.add(baselines[row["check"]])
+                checks[row["id"]] = pool.submit(check, row)
+                pending.add(checks[row["id"]])
+    pool.shutdown()
 
     built = []
-    checked = {}
     for row in active:
-        (row, number, status, output, seconds), result = chains[row["id"]].result()
+        row, number, status, output, seconds = results[row["id"]]
         row["where"] = f"{row['operator']} at {row['file']}:{number}"
         row["build_seconds"] = seconds
         if status == 0 and not_building(row):
@@ -375,7 +381,6 @@ def judge(rows, arguments, work):
                       "building, so no check judges its fault")
         elif status == 0:
             built.append(row)
-            checked[row["id"]] = result
         elif status is None:
             fail(row, f"{row['where']}: build timed out after {seconds:.0f} s")
         else:
@@ -389,17 +394,15 @@ def judge(rows, arguments, work):
                 fail(row, f"{row['where']} does not build in {seconds:.0f} s, and the table does not "
                           f"list it as not building{message}")
 
-    for future in baselines:
-        check, status, output, seconds = future.result()
-        if not any(row["check"] == check for row in built):
-            continue
+    for command in sorted(baselines):
+        _, status, output, seconds = baselines[command].result()
         if status != 0:
             print(output[-4000:])
-            raise SystemExit(f"baseline fails for '{check}': a planted bug could not be judged")
-        print(f"baseline passes: '{check}' in {seconds:.0f} s")
+            raise SystemExit(f"baseline fails for '{command}': a planted bug could not be judged")
+        print(f"baseline passes: '{command}' in {seconds:.0f} s")
 
     for row in built:
-        row, status, seconds = checked[row["id"]]
+        row, status, seconds = checks[row["id"]].result()
         times = f"built in {row['build_seconds']:.0f} s, checked in {seconds:.0f} s"
         if status is None:
             fail(row, f"{row['where']}: '{row['check']}' timed out, {times}")
