@@ -136,7 +136,10 @@ review W1, whose fifth page must end with error 4 and 0 lines) and
 ticket_drain (a 1,039-line checkerboard page held to its end and drained
 while the next page writes, known issue 11), vote_after_late, and the page
 list tests list_limit, list_below, list_limit_short and list_below_short
-(known issue 12), with list_window_bad, which must fail. The others passed at
+(known issue 12), with list_window_bad, which must fail, and record_drain (a
+page of 1,504 runs and 32 kept components a line held to its end and drained
+while the next page writes, known issue 25), record_drain_short and
+record_drain_bad, which must fail. The others passed at
 the commit that added each; short_docs and ticket_hold
 passed again on the merged design at 84747a7 and with the full page list
 rule at 79a85a4, and short_docs failed on the design before the page-end
@@ -169,12 +172,16 @@ The test command, which CI runs after `.ci/run` has installed its packages:
 
 It runs the document check, the pin plan checker, the hold and crossing
 checks on small routed designs, the page generator tests, the flash image
-test, the framing rule test, the coverage report's test, the model's unit
-tests, the unit testbenches, the top-level CI list with its listed outcomes,
-synthesis and packing of the whole design and of the golden build, each
-unit synthesized alone against the unit baseline with its listed misses,
-and the planted bugs, each built before its check. The quick checks run first and the rest side by side. Each
-stage's log is in build/ci.
+test, the framing rule test, the coverage report's test, the block RAM
+model's test, the model's unit tests, the unit testbenches, the top-level CI
+list with its listed outcomes, synthesis and packing of the whole design and
+of the golden build, each unit synthesized alone against the unit baseline
+with its listed misses, and the planted bugs, each built before its check.
+After the model is built, every chain of stages runs side by side, the
+longest first, and the quick checks form one chain. Each stage declares the
+jobs it runs in build/ci, and the top-level list takes the cores that are
+left, starting its tests longest first from tests/cases/top/durations.txt.
+Each stage's log is in build/ci.
 
 Outside CI:
 
@@ -518,12 +525,23 @@ Each item says what is missing or weak and why. Figures name their run.
     run is projected at 3 to 4 hours. Its rate was not measured and it has
     not finished. CI keeps the old build, because soft_walk executes a #0
     that stops the new one.
-25. The drain budget's worst case (2,560 runs and 32 records a line on the
-    draining page, about 135 ms) rests on the SDRAM share measured in
-    drain_worst (71.2%), which had no records, and on estimated record fetch
-    times, so its 15 ms margin is not assured. It is not simulated: no
-    generated page has 32 kept components a line, and a checkerboard page
-    end overflows the run FIFO (item 11).
+25. The specification's worst drain (2,560 runs and 32 kept records a line
+    on the draining page) is not a legal page as far as we can tell: a line
+    of 2,560 runs ends no component, and no kept component fits in the two
+    lines of one-pixel runs that the hold keeps, so the records must come
+    with fewer runs (reasoning checked against the model, not a proof; the
+    specification's drain budget gives it). The nearest page we built,
+    l1_combs (1,504 runs and 32 records a line, all 1,024 lines held to the
+    page end), drains in 114.2 and 114.3 ms on the two sides while the next
+    page writes the checkerboard (record_drain, a3c51f8, runs/full-length).
+    The drain is then set by the band reader's record fetches, 92.4 core
+    cycles a record, fetched one at a time after each line's pixels, not by
+    the SDRAM. With that figure the stated worst case comes to about 128 ms,
+    a margin of 22 ms, which also needs the SDRAM to move 68.3% of its
+    cycles beside 64 short reads a line; record_drain moved 66.3%. Fetching
+    records ahead in the reader would remove most of the 2,948 cycles a line
+    that 32 records cost; it was not built. l1_combs peaks at 832 of the
+    1,024 statistics slots.
 26. The model has no clock, so it never reports a full record ring or any
     host-stall error. The top-level checker accepts an errored page as a
     prefix of the model's packets followed by the error packet. The model's
@@ -564,19 +582,25 @@ Each item says what is missing or weak and why. Figures name their run.
 32. Planted bug 7 (`beat_same` in the band) is caught only by the band's
     simulation assertion, not in the data, because no case built like the
     engine holds a cut line's beat beside a line of the same number.
-33. CI has grown past its aim of about 20 minutes. A clean clone of 8121b3c
-    took 2,555 s (43 minutes) beside four place and route seeds and another
-    worker's long simulations, with the top-level list of 53 tests the
-    longest stage (2,443 s), then the planted bugs (1,447 s) and the engine
-    testbench on two clocks (960 s with five cases side by side). It failed
-    two stages, both fixed in the next commits: a malformed table in the
-    engine document and sheet_gap, listed as a miss, which passed. A clean
-    clone of ad8310c then passed all 20 stages in 2,199 s beside two place
-    and route seeds, the top-level list taking 2,089 s. The commits after it
-    change only documents and run records. The idle machine's figure at the
-    head was not measured. Earlier: 925 s on
-    4d5e0e9 with the machine idle, 1,322 s on ddb6138 beside a place and
-    route run.
+33. CI has grown past its aim of about 20 minutes, and the idle machine's
+    figure at the head is not measured. CI now runs every chain side by
+    side with the top-level list on the cores that the other stages leave,
+    longest test first; before, the list ran six tests at a time. The list
+    alone at six jobs took 2,515 s (82ec996, load 16 to 35), within about 3%
+    of the ideal for six jobs, and a clean `make test` at 0a45be8 passed all
+    20 stages in 2,848 s at a load of 42 to 76 beside a release run, so the
+    gain of the extra jobs is not shown. The job counts are declared by each
+    stage, not measured (a Verilator build runs eight compile jobs in one
+    slot), and tests/cases/top/durations.txt must be refreshed when tests
+    change. The top-level Verilator build (167 s idle, 680 to 900 s loaded)
+    is on the critical path. Two of the longest tests could be shorter:
+    ticket_reuse scans 136 lines on the front (902 s alone), and stalls
+    refuses about 88% of the bridge's cycles, not a third (873 s alone), so
+    its page-end drain lasts 8.6 to 14.5 ms. Neither was changed, because
+    what they check would change. Compiling the testbench's largest file at
+    -O1 shortened the build by 71 s and slowed the tests by 5 to 8%, and was
+    not kept. Earlier: 2,199 s on a clean clone of ad8310c beside two place
+    and route seeds, 925 s on 4d5e0e9 with the machine idle.
 
 **Quality**
 
@@ -636,11 +660,18 @@ Each item says what is missing or weak and why. Figures name their run.
     intake held for 100 ns at page ends and aborts). The band testbench runs
     the engine's ticket pools with both of their clocks tied together, not
     the two-clock engine.
-41. Out of context at grade 7 (runs/ooc-grade7-engine, aed3302) loop_clk
-    reaches 105.6, 104.2 and 103.6 MHz against 105 and core_clk 123.4 to
-    123.6 against 120. Seeds 2 and 3 end in the merge loop's S1. Seed 1
-    ends in a path through the overrun abort into the voting block's sample
-    enables, whose fix is identified and not made.
+41. Out of context at grade 7 the engine's loop_clk misses its target of
+    105 MHz after three attempts (runs/ooc-grade7-engine): 110.2, 104.6 and
+    102.7 MHz on seeds 1 to 3 with the voting block's sample registers in a
+    process of their own (91c7738), against 100.5, 103.1 and 108.8 at
+    4907cd3 and 105.6, 104.2 and 103.6 at aed3302. Seed 2 now ends in the
+    merge loop's S2 (match_last through the entry select into last_entry,
+    eight LUTs), seed 3 in the controller's drained flag into the hold
+    enables. Working out the S2 flags of the three candidate entries side by
+    side, or registering drained with a settle cycle, would be the next
+    changes; neither is made. core_clk of the unit alone reaches 118.3,
+    134.4 and 129.4 MHz (seed 1 limited by the union table's block RAM
+    output). The whole design meets loop_clk with 9 to 20% to spare.
 42. With the G8 rule the return engine leaves a chain as it is while the
     reader has not passed its decided root, and walks it again at each line
     until then. No case measures the cost on a page with long chains and a
@@ -662,13 +693,16 @@ Each item says what is missing or weak and why. Figures name their run.
     15%.
 45. Out of context at grade 7 the host link's ft_clk keeps only 1.8 to 3.3%
     above 133 MHz (135.4 to 137.4), limited in the command unit's flash
-    buffer paths, and the band misses both of its targets after two
-    attempts on each clock, not three: core_clk 104.0 to 110.5 MHz against
-    120 (the arbiter's word into the write FIFO's block RAM and the line
-    allocation, three quarters routing), sdram_clk 152.9 to 166.2 against
-    175 (the controller's word decision into its command entries' load
-    enables). Registering the arbiter word made core_clk worse (96.3 to
-    106.7) and was reverted (runs/ooc-grade7-band).
+    buffer paths, and the band misses both of its targets after three
+    attempts on each clock: core_clk 104.0 to 110.5 MHz against 120,
+    sdram_clk 152.9 to 166.2 against 175, the figures of attempt a3
+    (6c740a8, runs/ooc-grade7-band). Registering the arbiter word (a4) made
+    core_clk worse (96.3 to 106.7), and a fifth attempt that registered six
+    decisions of the record slice, arbiter, ring flags, release line and
+    word flags (cfc1ffc, each with an assertion) gave 99.3 to 101.6 and
+    155.2 to 166.4, so both were reverted. What limits core_clk is the page
+    table's abort flags, fed by page lookups by an entry worked out in the
+    same cycle, and sdram_clk the controller's word decision.
 46. Planted bug row 11's check was narrowed to the engine's text case after
     its first run, because with the fault the full engine run hung in the
     chain case. The fault and its line are the drawn ones.
