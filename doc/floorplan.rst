@@ -135,8 +135,14 @@ flash logic green, and the rest grey.
 .. image:: ../runs/pnr-grade7-first/placement-seed2.png
    :alt: Placement of seed 2 of the first grade 7 run
 
-**To be filled in at the grade 7 release:** the placement picture of the
-release run's committed seed, with its run folder and commit, goes here.
+The committed seed of the release 2.0 run (seed 1 at grade 7, commit
+4907cd3, runs/release-2.0) keeps the same split. The front side takes the
+left half and the back side the right half, each engine in the middle rows of
+its half, and the host link mostly in the lower left corner by the bridge
+pins, with a small group in the middle of the die.
+
+.. image:: ../runs/release-2.0/placement-grade7-seed1.png
+   :alt: Placement of seed 1 of the release 2.0 run at grade 7
 
 Pre-place constraints
 ---------------------
