@@ -143,6 +143,7 @@ coverage: model-build
 netlist-smoke: model-build
 	test -f $(BUILD)/synth/guiro_mrc.v || $(MAKE) synth
 	bash tb/top/run.sh netlist_smoke
+	bash tb/top/run.sh netlist_smoke +ram_collision_ones
 
 quality: model-build
 	$(PYTHON) tools/quality.py --set tests/cases/pages/heldout4.txt --build $(BUILD)/quality

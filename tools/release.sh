@@ -19,7 +19,10 @@ run_stage() {
 # image is routed at grade 7, the product's part, and then at grade 8.
 images() {
     run_stage synth make --no-print-directory BUILD=$out synth || return
-    run_stage netlist-smoke env NETLIST=$out/synth/guiro_mrc.v bash tb/top/run.sh netlist_smoke &
+    # Block RAM reads that meet a write read zeros, then ones
+    { run_stage netlist-smoke env NETLIST=$out/synth/guiro_mrc.v bash tb/top/run.sh netlist_smoke \
+        && run_stage netlist-smoke-ones env NETLIST=$out/synth/guiro_mrc.v bash tb/top/run.sh netlist_smoke \
+            +ram_collision_ones; } &
     run_stage synth-golden make --no-print-directory BUILD=$out synth-golden &
     local golden_job=$!
     run_stage pnr7 bash flow/pnr.sh $out/synth/guiro_mrc.json $out/pnr7 7
@@ -60,8 +63,8 @@ for stage in test coverage; do
 done
 wait
 
-stages=(test model quality synth pnr7 pnr8 synth-golden pnr-golden7 pnr-golden8 flash netlist-smoke top-long
-        full-length coverage)
+stages=(test model quality synth pnr7 pnr8 synth-golden pnr-golden7 pnr-golden8 flash netlist-smoke
+        netlist-smoke-ones top-long full-length coverage)
 failed=0
 {
     echo "# Release run of commit $(git rev-parse --short HEAD)"
