@@ -15,8 +15,8 @@ UNITS = [
     ("receiver", ["sensor_rx", "sensor_align", "sensor_framer", "sensor_reader", "regs_rx"]),
     ("color unit", ["color_unit", "regs_color", "regs_descreen", "line_buffer"]),
     ("window engine", ["window_engine", "regs_threshold", "regs_stroke"]),
-    ("component engine", ["component_engine", "component_fifo", "component_merge", "component_queue",
-                          "component_ram", "component_runs", "component_scan", "ticket_pools",
+    ("component engine", ["component_engine", "component_cross_queue", "component_fifo", "component_merge",
+                          "component_queue", "component_ram", "component_runs", "component_scan", "ticket_pools",
                           "ticket_union_ram", "vote_pipeline"]),
     ("band buffer and SDRAM", ["band_buffer", "sdram_controller", "sdram_phy", "sdram_stage_fifo", "sdram_write_fifo",
                                "stream_slice", "regs_band"]),
@@ -26,6 +26,7 @@ UNITS = [
     ("clocks, reset and top", ["clock_reset", "sync_reset", "sync_level", "sync_edge_count",
                                "regs_system", "guiro_mrc_top", "side_pipeline"]),
     ("clock crossing FIFO", ["async_fifo"]),
+    ("multipliers", ["product_register"]),
 ]
 
 
