@@ -9,10 +9,52 @@ model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 
 The head of main holds the grade 7 design: one RTL and one netlist for both
 speed grades, with the component engine's line work on its own clock,
-`loop_clk` at 78.75 MHz from the core PLL's second output. The section
-below gives its state, each figure with the run and commit that made it.
-The release 1.0 section keeps the figures of the grade 8 release, commit
-cff7fb6, which no longer describe the head.
+`loop_clk` at 78.75 MHz from the core PLL's second output. The release 2.0
+section gives the release run of commit 4907cd3 and the later runs of the
+head, each figure with the run and commit that made it. Grade 7 is not
+closed: core_clk misses 90 MHz on the committed seed after three attempts
+(known issue 1). The release 1.0 section keeps the figures of the grade 8
+release, commit cff7fb6, which no longer describe the head.
+
+## Release 2.0
+
+`make release` ran from a clean clone of 4907cd3 beside other work, at a
+load of 20 to 57 on 15 cores (runs/release-2.0). It routed one netlist at
+grade 7 and at grade 8 on four seeds each and the golden image at both
+grades. Several items failed for causes that later commits fix, and those
+items were run again on the head's netlist or data, as the tables say. The
+committed seed is seed 1 at both grades. CI passed on a clean clone of
+ea6a9ed, 21 of 21 stages in 2,661 s beside the release run; the commits
+after it change the coverage report's unit table, run records and this
+README.
+
+### Met
+
+| Requirement | Figure | Run |
+|---|---|---|
+| Every clock and hold at grade 8 | seeds 2, 3 and 4 meet every clock and the hold check: core_clk 97.2, 102.4 and 98.7 MHz, loop_clk 103.4 to 112.8, sdram_clk 155.9 to 157.8, ft_clk 138.6 to 149.5, worst hold slack 0.027 to 0.042 ns; the committed seed 1 was still routing when the session ended, so the grade 8 release rule is not shown | release run, pnr8, 4907cd3 |
+| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 163.8 to 182.5 MHz at grade 7 and 191.9 to 205.9 at grade 8, ft_clk 134.0 to 168.0 | release run, pnr-golden7, pnr-golden8 |
+| Clock crossings, routed, grade 7 | every crossing endpoint of all four seeds within its bound of the crossing table, rows 1 to 41, inputs reached from several clocks traced to their launch clocks | release run, pnr7 (tools/pnr_crossings.py) |
+| Hold at grade 7 | four of four seeds, worst slack 0.015 ns with an assumed 0.30 ns of global skew | release run, pnr7 |
+| Bus enables to their pads | four of four seeds at grade 7 pass; bridge bus enable 0.93 to 3.62 ns against 9.37 | release run, pnr7 |
+| Synthesis | 42,717 LUT4, 5,324 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 40,440 flip-flops | release run, synth |
+| Rated rate at full size, grade 7 clocks | the first 6,600-line page of each side: back (t9_listing) 7,733 lines/s and 34.69 MB/s, last mask line 1.184 ms after its last scanned line, 11,825 packets equal to the model's; front (t8_mixed, a rule over its full height) 33.41 MB/s, last mask line 34.3 ms after its last scanned line | release run, full-length (second pages not reached, known issue 24) |
+| Line coverage of rtl/ by the CI list | 95.4% (bar 90%) | release run's merged coverage, read again by the coverage report of the head (the run's own report stopped on two files it had no unit for) |
+| Netlist smoke test | the netlist of 97aa139 gives the model's packets on a 4-line page a side with colliding block RAM reads taken as zeros and as ones | `make netlist-smoke` on build/g7-a3 (the release run's own model did not build, fixed in 7ac9eed) |
+| Protocol models | band ordering and merge loop pass, each planted fault caught | release run, model |
+| CI list at the release commit | 18 of 20 stages; the four-state run did not elaborate under Icarus (fixed in 1e10389) and the planted-bug stage's link_reset baseline timed out at 1,800 s under the load | release run, test; CI on a clean clone of ea6a9ed passed all 21 stages |
+| Long top-level tests | ten of 15 as listed: upper_rows, ticket_hold, flash_update_typical, short_docs, ticket_reuse_page, five_pages, vote_after_late, list_limit_short, list_below_short and list_window_bad (which must fail) | release run, top-long |
+| Drain at 32 records a line | 114.2 and 114.3 ms on a page of 1,504 runs and 32 kept records a line held to its end | record_drain, a3c51f8 (known issue 25) |
+
+### Not met
+
+| Requirement | Best figure | Cause |
+|---|---|---|
+| Every clock at grade 7 on the committed seed and one other | core_clk 92.8 MHz on seed 3 of the third attempt, which meets every clock and hold; the committed seed reaches 87.2 MHz against 90 | the band buffer's color writer cone, about 80% routing, after three attempts (known issue 1, runs/pnr-grade7-third) |
+| Full-length run within 4 hours | about 18 to 23 s of wall time for each simulated millisecond under the release run's load, about 9 hours for the run | Verilator's scheduling of the testbench's timed clocks (known issue 24) |
+| Five long top-level tests | tall_rule, drain_worst, ticket_drain, list_limit and list_below timed out at 10,800 s | the release run's load; they passed when they were added and were not run again |
+| Photo bar on held-out pages | 0.823% against 0.5% on heldout4, as at release 1.0 | known issue 34 |
+| Units out of context at grade 7 | the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9 to 166.2 against 175) and the engine's loop_clk (102.7 on one seed against 105) after three attempts each | known issues 41 and 45 |
 
 ## Grade 7 design
 
@@ -28,12 +70,12 @@ review G1 to G11):
 | Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before) | band testbench case checker_tickets; ticket_drain at the top level has not run to its end (known issue 11) |
 | Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
 | Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
-| Whole design at grade 7 | core_clk 85.4, 83.8, 86.3 and 83.4 MHz against 90 on seeds 1 to 4, every other clock met; limited by unregistered multipliers placed far from their page-constant operands | runs/pnr-grade7-first, 56592d6; known issue 1 |
+| Whole design at grade 7 | three attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; now limited by the band's color writer | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings | doc/io_budget.rst, runs/io-flash |
-| Netlist smoke test | the netlist of 2742e50 gives the model's packets on a 4-line page a side, with every block RAM collision read as zeros and as ones; no used read meets a write | runs/netlist-smoke, `make netlist-smoke`, `make ram-model-test` |
-| Full-length run | a build without zero-delay scheduling runs the top-level tests 1.7 to 2.2 times faster; the full run is projected at 3 to 4 hours and has not finished | runs/full-length, known issue 24 |
+| Netlist smoke test | the netlists of 2742e50 and 97aa139 give the model's packets on a 4-line page a side, with every block RAM collision read as zeros and as ones; no used read meets a write | runs/netlist-smoke, `make netlist-smoke`, `make ram-model-test` |
+| Full-length run | a build without zero-delay scheduling runs the top-level tests 1.7 to 2.2 times faster; in the release run the first page of each side came out whole at the line rate (34.69 and 33.41 MB/s, last mask lines 1.2 and 34.3 ms after the last scanned lines), and the whole run would take about 9 hours at that load | runs/full-length, runs/release-2.0, known issue 24 |
 
 ## Release 1.0
 
@@ -236,36 +278,29 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. Grade 7 is built but not closed. Every change of doc/grade7.rst is in
-   the RTL, and the units meet their out-of-context targets at grade 7
-   except the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9
-   to 166.2 against 175, runs/ooc-grade7-band) and loop_clk of the engine
-   on seeds 2 and 3 (104.2 and 103.6 against 105). The whole design of
-   56592d6 at grade 7 (runs/pnr-grade7-first) misses core_clk on every
-   seed, 85.4, 83.8, 86.3 and 83.4 MHz against 90 on seeds 1 to 4, and
-   meets loop_clk (93.4 to 100.9), sdram_clk (136.7 to 141.2), ft_clk and
-   the sensor clocks. Each core_clk miss is a
-   multiplier without registers (the window engine's start_sum, a color
-   matrix product) that nextpnr placed about 50 rows from both its
-   page-constant operand and its sink. This is one attempt of the three
-   that the rule asks for; a register copy of each operand beside its
-   multiplier is the next. Seed 3 misses the hold check by 63 ps (path not
-   read), and the crossing check fails on every seed at endpoints that more
-   than one clock reaches, which it holds to the smallest bound into
-   core_clk, 7.50 ns: the front engine's walk pool register on seeds 1 to 3
-   (8.34 to 8.76 ns, held data of the walk toggle taken through shared
-   LUTs) and the back pixel FIFO's reset synchronizer on seed 4 (8.35 ns).
-   Every loop_clk to core_clk path is within 11.11 ns. The same netlist at
-   grade 8 meets every clock and the hold check on seeds 1 and 2 (core_clk
-   96.8 and 95.8 MHz) and fails the same crossing check (7.91 and 8.03 ns),
-   so the head does not meet the grade 8 release rule either. The golden
-   image was not routed at grade 7. The crossing rows of
-   doc/interface.rst (26 to 41) were written from the plan and number the
-   engine's crossings otherwise than doc/grade7.rst (26 to 37, as built).
-   Both give each crossing a structure and a bound of 11.11 ns, and the
-   check reads them by clock pair.
-2. core_clk has a margin of 4 to 7%: 95.8, 93.9, 95.0 and 96.1 MHz against
-   90 in the second release run (runs/release-1.0-second), 91.5 MHz on the
+1. Grade 7 is not closed: core_clk misses on the committed seed after three
+   attempts on the whole design, so the grade 7 release rule is not met.
+   The best figure is 92.8 MHz on seed 3 of the third attempt, whose
+   committed seed reaches 87.2 MHz against 90 (runs/pnr-grade7-third, 97aa139).
+   The attempts, seeds 1 to 4:
+
+   | Attempt | Commit | core_clk MHz | Limit |
+   |---|---|---|---|
+   | first | 56592d6 | 85.4, 83.8, 86.3, 83.4 | multipliers without registers placed about 50 rows from their operands and sinks |
+   | second, the release run | 4907cd3 | 88.0, 85.8, 83.1, 87.5 | the layer builder's divide-by-six multiplier, the window's line buffer address and edge tap select, the voting block's register reads |
+   | third | 97aa139 | 87.2, 85.6, 92.8, seed 4 still routing at the session's end | the band's color writer: from the color beat through the push decision, the stage write pointer and the band-full check to the chunk push data, nine LUTs and about 80% routing |
+
+   Every other clock, the hold check, every crossing endpoint and the bus
+   enables are met on every seed of the second attempt. The band is the unit
+   that misses its own out-of-context target after three attempts (item
+   45), and its color writer is the limit of the third attempt. The golden
+   image meets every clock and hold at grade 7 and grade 8 on four of four
+   seeds (runs/release-2.0).
+2. At grade 8 the release 2.0 netlist (4907cd3) reaches core_clk 97.2,
+   102.4 and 98.7 MHz on seeds 2 to 4 (runs/release-2.0), a margin of 8 to
+   14%; its committed seed was still routing when the session ended. Release 1.0 had a margin of 4 to 7%:
+   95.8, 93.9, 95.0 and 96.1 MHz against
+   90 in the second release 1.0 run (runs/release-1.0-second), 91.5 MHz on the
    committed seed of the first, and seed 3 of the eighth run missed at 89.4
    MHz. The committed seed is limited by the front layer builder's
    background path, from its odd-row stage through a multiplier to the
@@ -309,8 +344,11 @@ Each item says what is missing or weak and why. Figures name their run.
    opposite clock edges get no half-period credit.
 5. The per-endpoint crossing check reads nextpnr's detailed report, which
    names only the first launch clock of a net. A register input that several
-   clocks reach is therefore held to the smallest bound into its clock (378
-   such inputs on seed 1 of the sixth run). Each path is also held to one
+   clocks reach (about 370 a seed) is traced back through the routed netlist
+   to the clocks that launch into it and held to their rows' bounds. The
+   trace counts an inverted clock at its full period (six DP16KD ports), does
+   not follow an asynchronous set or reset through a launching flop, and
+   leaves paths from pads and PLL lock outputs to the I/O budgets. Each path is also held to one
    period of its launching clock since c37433c, which the second release
    run's four seeds pass when checked again; before, a pointer launched on a
    faster clock than its reader's was held only to the reader's period. The
@@ -518,13 +556,17 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Verification**
 
-24. The full-length run (two 6,600-line pages a side) took about 6.7 hours
-    and has never finished within a session. It now uses a build without
-    Verilator's zero-delay scheduling (runs/full-length), which ran the
-    top-level tests 1.7 to 2.2 times faster with the same packets, so the
-    run is projected at 3 to 4 hours. Its rate was not measured and it has
-    not finished. CI keeps the old build, because soft_walk executes a #0
-    that stops the new one.
+24. The full-length run (two 6,600-line pages a side) does not finish within
+    4 hours, the target, or within a session. It uses a build without
+    Verilator's zero-delay scheduling, which ran the top-level tests 1.7 to
+    2.2 times faster with the same packets (runs/full-length). In the release
+    2.0 run, beside place and route and CI at a load of 20 to 57, it took
+    17.7 to 22.9 s of wall time for each simulated millisecond, about 9
+    hours for the whole run. The first page of each side came out whole
+    after 16,577 s (back) and 17,147 s (front), and the run was stopped with
+    the session before the second pages ended (runs/release-2.0). Driving the clocks from C++ without `--timing`, as the
+    profile suggests, was not tried. CI keeps the old build, because
+    soft_walk executes a #0 that stops the new one.
 25. The specification's worst drain (2,560 runs and 32 kept records a line
     on the draining page) is not a legal page as far as we can tell: a line
     of 2,560 runs ends no component, and no kept component fits in the two

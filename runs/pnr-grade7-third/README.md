@@ -31,7 +31,7 @@ MHz after routing, from tools/pnr_report.py on the routed seeds:
 
 | Clock | Target | seed1 | seed2 | seed3 | seed4 |
 |---|---|---|---|---|---|
-| core_clk | 90.0 | 87.2 FAIL | 85.6 FAIL | 92.8 PASS | SEED4 |
+| core_clk | 90.0 | 87.2 FAIL | 85.6 FAIL | 92.8 PASS | still routing |
 | core_clk, second attempt | 90.0 | 88.0 | 85.8 | 83.1 | 87.5 |
 | loop_clk | 78.75 | 96.4 | 91.3 | 97.3 | |
 | sdram_clk | 133.33 | 135.4 | 144.7 | 138.6 | |
@@ -65,6 +65,6 @@ set the whole design's limit.
 ## Not run
 
 The grade 8 routing of this netlist and the golden image of this commit.
-SEED4NOTE
+Seed 4 was still routing (overuse 38 after 429,000 iterations) when the session ended, so it has no figures and pnr.sh wrote no summary; the table comes from tools/pnr_report.py on seeds 1 to 3.
 
 placement-seed3.png is seed 3, drawn by tools/placement_png.py.

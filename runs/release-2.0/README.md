@@ -10,16 +10,16 @@ that checkout, with the cause of each failure read from its log.
 |---|---|---|---|
 | synth | pass: 42,717 LUT4, 5,324 CCU2C, 188 DP16KD, 82 MULT18X18D, 40,440 flip-flops | 12 | |
 | pnr7 | FAILED: core_clk misses on every seed, everything else met | 98 | see below |
-| pnr8 | PENDING | | |
+| pnr8 | seeds 2 to 4 meet every clock and the hold check (core_clk 97.2, 102.4 and 98.7 MHz, hold 0.027 to 0.042 ns), crossings within bounds; seed 1 was still routing (overuse 36 after 435,000 iterations) when the session ended, so pnr8 has no summary | | read with tools/pnr_report.py on the routed seeds |
 | synth-golden, pnr-golden7, pnr-golden8 | pass: every clock and the hold check on four of four seeds at each grade | 1, 10, 10 | |
-| flash | PENDING | | |
+| flash | not run when this record was written: it waits for every seed | | |
 | netlist-smoke | FAILED: the netlist model did not build | 1 | the multiplier model lacked parameters that a hand-made MULT18X18D lists; fixed in 7ac9eed |
 | model | pass: both Murphi models and their planted faults | 16 | |
 | quality | FAILED: photo bar missed on heldout4 (0.823% against 0.5%), as in release 1.0 | 1 | known issue 34 |
-| top-long | PENDING | | |
-| full-length | PENDING | | |
-| test | PENDING | | |
-| coverage | PENDING | | |
+| top-long | FAILED: 10 of 15 as listed; tall_rule, drain_worst, ticket_drain, list_limit and list_below timed out at 10,800 s | 278 | the load |
+| full-length | first page of each side whole, second pages not reached | | see below |
+| test | FAILED: 18 of 20 stages | 104 | xcheck did not elaborate under Icarus (a port expression chose the luminance weights by index, fixed in 1e10389); the planted-bug stage's link_reset baseline timed out at 1,800 s under the load |
+| coverage | FAILED: the report stopped on rtl/component_cross_queue.sv and rtl/product_register.sv, which its unit table lacked; the head's report reads the run's merged data as 95.4% of rtl/ lines | 112 | unit table fixed after the run |
 
 ## Grade 7, second attempt
 
@@ -63,3 +63,22 @@ placer spreads over 40 to 50 columns. The third attempt (runs/pnr-grade7-third)
 registers the layer builder's products in their DSP blocks, gives the
 voting and status register blocks a registered copy of the bus, and picks
 the window's edge taps a cycle ahead as the columns shift in.
+
+## Full-length run
+
+`make full-length` at a raised priority, the simulator built without
+zero-delay scheduling, on the grade 7 clocks (loop_clk 78.75 MHz):
+
+```
+16577 s: tb_top: side 1 page 0: 6600 mask lines at 7733 lines/s, 29.68 MB at 34.69 MB/s
+16577 s: tb_top: side 1 page 0: last mask line 1.184 ms after the last scanned line, the SDRAM moving 84771 words in 161925 cycles (52.4%) meanwhile
+16680 s: tb_top: side 1 page 0 complete, 6600 lines, 11825 packets checked
+17147 s: tb_top: side 0 page 0: 6600 mask lines at 8725 lines/s, 29.73 MB at 33.41 MB/s
+17147 s: tb_top: side 0 page 0: last mask line 34.308 ms after the last scanned line, the SDRAM moving 3409352 words in 4578236 cycles (74.5%) meanwhile
+```
+
+The front page's rule holds up to 1,024 lines in the band at its end, so its
+last lines drain faster than the line rate once the scan has stopped. The
+simulation took 17.7 to 22.9 s of wall time a simulated millisecond at a load
+of 20 to 57, so the two pages a side would take about 9 hours, and the run
+was stopped with the session.
