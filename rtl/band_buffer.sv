@@ -465,6 +465,10 @@ module band_buffer
   chunk_t      color_chunk_head;
   logic        color_chunk_empty;
   logic [2:0]  color_chunk_count;
+  logic        stage_write;
+  logic [31:0] stage_write_word;
+  logic        chunk_write;
+  chunk_t      chunk_write_data;
 
   // Events for the page table
   logic        color_start;
@@ -481,12 +485,30 @@ module band_buffer
   logic [23:0] rgb;
   logic        color_aborted;
 
-  assign pixel      = color_valid && color_beat.kind == BEAT_PIXEL && color_in_page && !color_lost;
-  assign line_start = pixel && color_x_first;
-  assign stage_room = color_stage_count <= 7'd63 && color_chunk_count <= 3'd2;
-  assign rgb        = color_beat.rgb;
+  // Color beats are registered on entry, because the color unit is placed
+  // far from the writer and the push decision fans out wide
+  logic        color_reg_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  color_beat_t color_reg;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign color_start        = color_valid && color_beat.kind == BEAT_PAGE_START
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      color_reg_valid <= 1'b0;
+    else
+      color_reg_valid <= color_valid;
+  end
+
+  always_ff @(posedge clk)
+    color_reg <= color_beat;
+
+  assign pixel      = color_reg_valid && color_reg.kind == BEAT_PIXEL && color_in_page && !color_lost;
+  assign line_start = pixel && color_x_first;
+  assign stage_room = (stage_write ? color_stage_count <= 7'd62 : color_stage_count <= 7'd63)
+                      && (chunk_write ? color_chunk_count <= 3'd1 : color_chunk_count <= 3'd2);
+  assign rgb        = color_reg.rgb;
+
+  assign color_start        = color_reg_valid && color_reg.kind == BEAT_PAGE_START
                               && !page_used[color_next_seq[1:0]];
 
   // A line stops early on an abort from anywhere, or when staging is full
@@ -500,11 +522,11 @@ module band_buffer
     color_chunk_push   = 1'b0;
     stop_line          = 1'b0;
 
-    if (color_valid && color_in_page && !color_lost
-        && (color_beat.kind == BEAT_PAGE_END || color_beat.kind == BEAT_PAGE_ABORT)) begin
+    if (color_reg_valid && color_in_page && !color_lost
+        && (color_reg.kind == BEAT_PAGE_END || color_reg.kind == BEAT_PAGE_ABORT)) begin
       color_end = 1'b1;
       stop_line = color_active;
-      if (color_beat.kind == BEAT_PAGE_ABORT) begin
+      if (color_reg.kind == BEAT_PAGE_ABORT) begin
         color_abort      = 1'b1;
         color_abort_code = rgb[3:0];
       end
@@ -577,14 +599,14 @@ module band_buffer
       // The page's abort flag as the page table will hold it next cycle,
       // from the abort requests already registered for it. An SDRAM loss
       // reaches it a cycle late, when sdram_ready is already low.
-      if (color_valid && color_beat.kind == BEAT_PAGE_START)
+      if (color_reg_valid && color_reg.kind == BEAT_PAGE_START)
         color_aborted <= 1'b0;
       else
         color_aborted <= page_aborted[color_entry] || (abort_held[color_entry] && page_used[color_entry]);
 
       // A page that finds its entry still held is refused. Only its sequence
       // number is kept, and the reader sends it as a page start and error 4.
-      if (color_valid && color_beat.kind == BEAT_PAGE_START) begin
+      if (color_reg_valid && color_reg.kind == BEAT_PAGE_START) begin
         color_in_page  <= 1'b1;
         color_lost     <= page_used[color_next_seq[1:0]];
         color_entry    <= color_next_seq[1:0];
@@ -645,17 +667,34 @@ module band_buffer
     end
   end
 
-  assign page_start     = color_valid && color_beat.kind == BEAT_PAGE_START;
+  assign page_start     = color_reg_valid && color_reg.kind == BEAT_PAGE_START;
   assign page_start_odd = color_next_seq[0];
   assign color_line     = color_x_first ? 14'(page_lines[color_entry]) : 14'(page_lines[color_entry] - 15'd1);
 
+  // Staging writes land a cycle after their decision, so that the wide write
+  // enables start at flops. The room check above counts the write in flight.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_write <= 1'b0;
+      chunk_write <= 1'b0;
+    end else begin
+      stage_write <= color_stage_push && !sdram_lost_color;
+      chunk_write <= color_chunk_push && !sdram_lost_color;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_write_word <= color_stage_word;
+    chunk_write_data <= color_chunk;
+  end
+
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(6)) color_stage (
-    .clk, .rst_n, .clear(sdram_lost_color), .push(color_stage_push), .push_data(color_stage_word),
+    .clk, .rst_n, .clear(sdram_lost_color), .push(stage_write), .push_data(stage_write_word),
     .pop(color_stage_pop), .head(color_stage_head), .empty(), .count(color_stage_count)
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) color_chunks (
-    .clk, .rst_n, .clear(sdram_lost_color), .push(color_chunk_push), .push_data(color_chunk),
+    .clk, .rst_n, .clear(sdram_lost_color), .push(chunk_write), .push_data(chunk_write_data),
     .pop(color_chunk_pop), .head(color_chunk_head), .empty(color_chunk_empty), .count(color_chunk_count)
   );
 
@@ -1941,7 +1980,7 @@ module band_buffer
         abort_code[e] = ERR_NONE;
 
       // Page start on the color stream
-      if (color_valid && color_beat.kind == BEAT_PAGE_START) begin
+      if (color_reg_valid && color_reg.kind == BEAT_PAGE_START) begin
         if (color_start) begin
           page_used[color_next_seq[1:0]]        <= 1'b1;
           page_tag[color_next_seq[1:0]]         <= color_next_seq[2];

@@ -178,45 +178,76 @@ module window_engine
   end
 
   // Next column, also the read address of the line buffers, whose words
-  // arrive a cycle after the beat they belong to would have read them
+  // arrive a cycle after the beat they belong to would have read them. The
+  // column's compares are registered with it, so that the address is one
+  // multiplexer behind the sequencer's decision.
+  logic column_lag_end;
+  logic column_width_end;
+  logic column_period_end;
+  logic column_step;
+  logic column_clear;
+
   always_comb begin
-    column_next = column;
+    column_step  = 1'b0;
+    column_clear = 1'b0;
     case (state)
       REPLAY:
         if (slot) begin
-          if ((flush == 2'd3 && column == 13'(LAG - 1)) || column == 13'(PERIOD - 1))
-            column_next = '0;
+          if ((flush == 2'd3 && column_lag_end) || column_period_end)
+            column_clear = 1'b1;
           else
-            column_next = column + 13'd1;
+            column_step = 1'b1;
         end
 
-      CLOSE:
-        column_next = column;
+      CLOSE: ;
 
       default:
         if (accept) begin
           case (color_beat.kind)
             BEAT_PAGE_START:
-              column_next = '0;
+              column_clear = 1'b1;
             BEAT_PAGE_END:
-              if (state == RECEIVE)
-                column_next = '0;
+              column_clear = state == RECEIVE;
             BEAT_PIXEL:
-              if (state == RECEIVE)
-                column_next = column == 13'(WIDTH - 1) ? '0 : column + 13'd1;
-            default:
-              column_next = column;
+              if (state == RECEIVE) begin
+                column_clear = column_width_end;
+                column_step  = !column_width_end;
+              end
+            default: ;
           endcase
         end
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      column <= '0;
+  always_comb begin
+    if (column_clear)
+      column_next = '0;
+    else if (column_step)
+      column_next = column + 13'd1;
     else
-      column <= column_next;
+      column_next = column;
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column            <= '0;
+      column_lag_end    <= 1'b0;
+      column_width_end  <= 1'b0;
+      column_period_end <= 1'b0;
+    end else begin
+      column            <= column_next;
+      column_lag_end    <= column_next == 13'(LAG - 1);
+      column_width_end  <= column_next == 13'(WIDTH - 1);
+      column_period_end <= column_next == 13'(PERIOD - 1);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (column_lag_end != (column == 13'(LAG - 1)) || column_width_end != (column == 13'(WIDTH - 1))
+        || column_period_end != (column == 13'(PERIOD - 1)))
+      $fatal(1, "%m: registered column compares differ from column %0d", column);
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,9 +261,9 @@ module window_engine
       case (state)
         REPLAY: begin
           if (slot) begin
-            if (flush == 2'd3 && column == 13'(LAG - 1)) begin
+            if (flush == 2'd3 && column_lag_end) begin
               state <= CLOSE;
-            end else if (column == 13'(PERIOD - 1)) begin
+            end else if (column_period_end) begin
               flush <= flush + 2'd1;
               if (depth != 3'd4)
                 depth <= depth + 3'd1;
@@ -255,7 +286,7 @@ module window_engine
               end
 
               BEAT_PIXEL: begin
-                if (state == RECEIVE && column == 13'(WIDTH - 1)) begin
+                if (state == RECEIVE && column_width_end) begin
                   line <= line + 14'd1;
                   if (depth != 3'd4)
                     depth <= depth + 3'd1;

@@ -57,7 +57,7 @@
     list_used_before = dut.g_sides.front.band.page_used;
 
     // Page starts on the color stream
-    if (dut.g_sides.front.band.color_valid && dut.g_sides.front.band.color_beat.kind == BEAT_PAGE_START) begin
+    if (dut.g_sides.front.band.color_reg_valid && dut.g_sides.front.band.color_reg.kind == BEAT_PAGE_START) begin
       number = dut.g_sides.front.band.color_next_seq;
       entry  = number[1:0];
       if (number >= 4) begin
