@@ -797,7 +797,7 @@ periods at 7,716 lines/s, so with a host that keeps up every entry frees
 within 1,158.4 line periods. The band looks at the entry in the cycle in which
 a page start reaches its color writer, less than a microsecond after page
 valid rises at the sensor, because the receiver's framer and pixel FIFO and
-the color unit's twelve stages pass a page start on at once. With sheets of
+the color unit's fourteen stages pass a page start on at once. With sheets of
 ``L`` lines and gaps of ``G`` line periods with page valid low, page valid of
 page ``n+4`` rises 3L + 4G line periods after the end of the last line period
 of page ``n``, so page ``n+4`` is never refused when

@@ -731,23 +731,45 @@ module band_buffer
   logic [31:0] fg_next;
   logic [31:0] paper_next;
   logic [3:0]  plane_chunk_words;
+  logic        plane_write;
+  logic [31:0] fg_write_word;
+  logic [31:0] paper_write_word;
+  logic        plane_chunk_write;
+  chunk_t      plane_chunk_data;
 
-  assign window_pixel      = window_valid && window_beat.kind == BEAT_PIXEL && window_in_page;
+  // Window beats are registered on entry for the same reason as color beats
+  logic         window_reg_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  window_beat_t window_reg;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      window_reg_valid <= 1'b0;
+    else
+      window_reg_valid <= window_valid;
+  end
+
+  always_ff @(posedge clk)
+    window_reg <= window_beat;
+
+  assign window_pixel      = window_reg_valid && window_reg.kind == BEAT_PIXEL && window_in_page;
   assign plane_chunk_words = window_x[8:5];
 
   // Pixels shift in from the top, so pixel x lands in bit x % 32 of its word
-  assign fg_next    = {window_beat.fg, fg_word};
-  assign paper_next = {window_beat.paper, paper_word};
+  assign fg_next    = {window_reg.fg, fg_word};
+  assign paper_next = {window_reg.paper, paper_word};
 
   always_comb begin
     plane_push       = 1'b0;
     plane_chunk_push = 1'b0;
     plane_abort      = 1'b0;
     plane_stop       = window_active && (page_aborted[window_entry] || sdram_lost_plane
-                       || (window_valid && window_beat.kind != BEAT_PIXEL));
+                       || (window_reg_valid && window_reg.kind != BEAT_PIXEL));
 
     if (window_pixel && window_active && !plane_stop && window_x[4:0] == 5'd31) begin
-      if (fg_stage_count >= 6'd32 || plane_chunk_count >= 3'd3) begin
+      if ((plane_write ? fg_stage_count >= 6'd31 : fg_stage_count >= 6'd32)
+          || (plane_chunk_write ? plane_chunk_count >= 3'd2 : plane_chunk_count >= 3'd3)) begin
         plane_abort = 1'b1;
         plane_stop  = 1'b1;
       end else begin
@@ -769,7 +791,7 @@ module band_buffer
 
   always_comb begin
     parity_seq_next = parity_seq;
-    if (window_valid && window_beat.kind == BEAT_PAGE_START) begin
+    if (window_reg_valid && window_reg.kind == BEAT_PAGE_START) begin
       parity_seq_next[window_next_seq[0]]  = window_next_seq;
       parity_seq_next[!window_next_seq[0]] = window_next_seq - 3'd1;
     end
@@ -793,7 +815,7 @@ module band_buffer
     end else begin
       parity_seq <= parity_seq_next;
 
-      if (window_valid && window_beat.kind == BEAT_PAGE_START) begin
+      if (window_reg_valid && window_reg.kind == BEAT_PAGE_START) begin
         window_in_page     <= 1'b1;
         window_entry       <= window_next_seq[1:0];
         window_entry_valid <= page_used[window_next_seq[1:0]]
@@ -803,7 +825,7 @@ module band_buffer
         window_next_seq    <= window_next_seq + 3'd1;
         window_x           <= '0;
         window_line        <= '0;
-      end else if (window_valid && window_beat.kind != BEAT_PIXEL) begin
+      end else if (window_reg_valid && window_reg.kind != BEAT_PIXEL) begin
         window_in_page <= 1'b0;
         window_x       <= '0;
       end
@@ -837,23 +859,40 @@ module band_buffer
   // The engine takes a page's refused flag as the page start leaves its run
   // FIFO, so the color stream must have started the page first
   always_ff @(posedge clk) begin
-    if (window_valid && window_beat.kind == BEAT_PAGE_START && window_next_seq == color_next_seq[2:0])
+    if (window_reg_valid && window_reg.kind == BEAT_PAGE_START && window_next_seq == color_next_seq[2:0])
       $fatal(1, "assertion: window page start of sequence %0d before its color page start", window_next_seq);
   end
 `endif
 
+  // Staging writes land a cycle after their decision, as in the color writer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_write       <= 1'b0;
+      plane_chunk_write <= 1'b0;
+    end else begin
+      plane_write       <= plane_push && !sdram_lost_plane;
+      plane_chunk_write <= plane_chunk_push && !sdram_lost_plane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fg_write_word    <= fg_next;
+    paper_write_word <= paper_next;
+    plane_chunk_data <= plane_chunk;
+  end
+
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) fg_stage (
-    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_push), .push_data(fg_next),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_write), .push_data(fg_write_word),
     .pop(fg_stage_pop), .head(fg_stage_head), .empty(), .count(fg_stage_count)
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) paper_stage (
-    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_push), .push_data(paper_next),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_write), .push_data(paper_write_word),
     .pop(paper_stage_pop), .head(paper_stage_head), .empty(), .count()
   );
 
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) plane_chunks (
-    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_chunk_push), .push_data(plane_chunk),
+    .clk, .rst_n, .clear(sdram_lost_plane), .push(plane_chunk_write), .push_data(plane_chunk_data),
     .pop(plane_chunk_pop), .head(plane_chunk_head), .empty(plane_chunk_empty), .count(plane_chunk_count)
   );
 
@@ -889,6 +928,8 @@ module band_buffer
 
   logic        code_stage_push;
   logic [31:0] code_stage_word;
+  logic        code_stage_write;
+  logic [31:0] code_write_word;
   logic        code_stage_pop;
   logic [31:0] code_stage_head;
   logic [5:0]  code_stage_count;
@@ -916,10 +957,11 @@ module band_buffer
   logic        beat_word;
   logic [11:0] beat_count;
 
-  // Chunks reach their FIFO a cycle late, through a register
+  // Chunks and words reach their FIFOs a cycle late, through registers
   assign chunk_room = code_chunk_push ? code_chunk_count <= 3'd1 : code_chunk_count <= 3'd2;
   assign code_cut   = beat_valid && code_in_line && !code_continues && code_chunk_words != '0;
-  assign beat_ready = !count_pending && !code_cut && code_stage_count <= 6'd30 && chunk_room && !sdram_lost_code;
+  assign beat_ready = !count_pending && !code_cut && chunk_room && !sdram_lost_code
+                      && (code_stage_write ? code_stage_count <= 6'd29 : code_stage_count <= 6'd30);
   assign code_take  = beat_valid && beat_ready;
 
   assign code_ready = !beat_second_valid && !sdram_lost_code;
@@ -1104,16 +1146,21 @@ module band_buffer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      code_chunk_push <= 1'b0;
-      code_chunk      <= '0;
+      code_chunk_push  <= 1'b0;
+      code_chunk       <= '0;
+      code_stage_write <= 1'b0;
     end else begin
-      code_chunk_push <= chunk_out_push && !sdram_lost_code;
-      code_chunk      <= chunk_out;
+      code_chunk_push  <= chunk_out_push && !sdram_lost_code;
+      code_chunk       <= chunk_out;
+      code_stage_write <= code_stage_push && !sdram_lost_code;
     end
   end
 
+  always_ff @(posedge clk)
+    code_write_word <= code_stage_word;
+
   sdram_stage_fifo #(.WIDTH(32), .DEPTH_LOG2(5)) code_stage (
-    .clk, .rst_n, .clear(sdram_lost_code), .push(code_stage_push), .push_data(code_stage_word),
+    .clk, .rst_n, .clear(sdram_lost_code), .push(code_stage_write), .push_data(code_write_word),
     .pop(code_stage_pop), .head(code_stage_head), .empty(), .count(code_stage_count)
   );
 

@@ -31,7 +31,7 @@ module color_unit
 
   localparam int WIDTH  = LINE_WIDTH;
   localparam int PERIOD = LINE_PERIOD;
-  localparam int STAGES = 12;
+  localparam int STAGES = 14;
 
   typedef struct packed {
     beat_kind_t  kind;
@@ -379,8 +379,12 @@ module color_unit
   logic [17:0] middle_9 [3];
   logic [18:0] inner_9 [3];
   logic [18:0] outer_9 [3];
-  logic [19:0] sum_9 [3];
-  logic [23:0] filtered_10;
+  logic [17:0] middle_10 [3];
+  logic [18:0] inner_10 [3];
+  logic [18:0] outer_10 [3];
+  logic [23:0] plain_10;
+  logic [19:0] sum_10 [3];
+  logic [23:0] filtered_11;
 
   assign far_left_7   = step[7].first ? vertical_tap[2] :
                         step[7].second ? vertical_tap[3] : vertical_tap[4];
@@ -425,35 +429,46 @@ module color_unit
     );
   end
 
+  // The products are registered again in the fabric, because the
+  // multipliers are often placed far from the adders
+  always_ff @(posedge clk) begin
+    middle_10 <= middle_9;
+    inner_10  <= inner_9;
+    outer_10  <= outer_9;
+    plain_10  <= plain_9;
+  end
+
   always_comb begin
     for (int c = 0; c < 3; c++)
-      sum_9[c] = 20'(middle_9[c]) + 20'(inner_9[c]) + 20'(outer_9[c]) + 20'd128;
+      sum_10[c] = 20'(middle_10[c]) + 20'(inner_10[c]) + 20'(outer_10[c]) + 20'd128;
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       if (!page_cfg.descreen_enable)
-        filtered_10[8*c +: 8] <= plain_9[8*c +: 8];
-      else if (sum_9[c][19:16] != 4'd0)
-        filtered_10[8*c +: 8] <= 8'd255;
+        filtered_11[8*c +: 8] <= plain_10[8*c +: 8];
+      else if (sum_10[c][19:16] != 4'd0)
+        filtered_11[8*c +: 8] <= 8'd255;
       else
-        filtered_10[8*c +: 8] <= sum_9[c][15:8];
+        filtered_11[8*c +: 8] <= sum_10[c][15:8];
     end
   end
 
-  // Luminance and chroma spread
-  logic [7:0]  red_10, green_10, blue_10;
-  logic [23:0] color_11, color_12;
-  logic [23:0] weighted_11 [3];
-  logic [7:0]  highest_11, lowest_11;
-  logic [11:0] scaled_11;
-  logic [7:0]  luma_12, spread_12;
+  // Luminance and chroma spread, with the products registered again as above
+  logic [7:0]  red_11, green_11, blue_11;
+  logic [23:0] color_12, color_13, color_14;
+  logic [23:0] weighted_12 [3];
+  logic [23:0] weighted_13 [3];
+  logic [7:0]  highest_12, lowest_12;
+  logic [11:0] scaled_13;
+  logic [7:0]  spread_13;
+  logic [7:0]  luma_14, spread_14;
 
-  assign red_10   = filtered_10[7:0];
-  assign green_10 = filtered_10[15:8];
-  assign blue_10  = filtered_10[23:16];
-  assign scaled_11 = 12'((26'(weighted_11[0]) + 26'(weighted_11[1]) + 26'(weighted_11[2])
-                        + 26'd8192) >> 14);
+  assign red_11    = filtered_11[7:0];
+  assign green_11  = filtered_11[15:8];
+  assign blue_11   = filtered_11[23:16];
+  assign scaled_13 = 12'((26'(weighted_13[0]) + 26'(weighted_13[1]) + 26'(weighted_13[2])
+                         + 26'd8192) >> 14);
 
   logic [2:0][15:0] weights;
 
@@ -464,21 +479,25 @@ module color_unit
       .clk     (clk),
       .enable  (1'b1),
       .a       (weights[c]),
-      .b       (filtered_10[8*c +: 8]),
-      .product (weighted_11[c])
+      .b       (filtered_11[8*c +: 8]),
+      .product (weighted_12[c])
     );
   end
 
   always_ff @(posedge clk) begin
-    color_11       <= filtered_10;
-    highest_11     <= red_10 > green_10 ? (red_10 > blue_10 ? red_10 : blue_10)
-                                        : (green_10 > blue_10 ? green_10 : blue_10);
-    lowest_11      <= red_10 < green_10 ? (red_10 < blue_10 ? red_10 : blue_10)
-                                        : (green_10 < blue_10 ? green_10 : blue_10);
+    color_12    <= filtered_11;
+    highest_12  <= red_11 > green_11 ? (red_11 > blue_11 ? red_11 : blue_11)
+                                     : (green_11 > blue_11 ? green_11 : blue_11);
+    lowest_12   <= red_11 < green_11 ? (red_11 < blue_11 ? red_11 : blue_11)
+                                     : (green_11 < blue_11 ? green_11 : blue_11);
 
-    color_12  <= color_11;
-    luma_12   <= scaled_11[11:8] != 4'd0 ? 8'd255 : scaled_11[7:0];
-    spread_12 <= highest_11 - lowest_11;
+    weighted_13 <= weighted_12;
+    color_13    <= color_12;
+    spread_13   <= highest_12 - lowest_12;
+
+    color_14    <= color_13;
+    luma_14     <= scaled_13[11:8] != 4'd0 ? 8'd255 : scaled_13[7:0];
+    spread_14   <= spread_13;
   end
 
   // Output
@@ -493,9 +512,9 @@ module color_unit
     color_beat.kind <= step[STAGES].kind;
     color_beat.last <= step[STAGES].kind == BEAT_PIXEL && step[STAGES].last;
     if (step[STAGES].kind == BEAT_PIXEL) begin
-      color_beat.rgb   <= color_12;
-      color_beat.luma  <= luma_12;
-      color_beat.paper <= luma_12 >= page_cfg.paper_level && spread_12 <= page_cfg.paper_chroma;
+      color_beat.rgb   <= color_14;
+      color_beat.luma  <= luma_14;
+      color_beat.paper <= luma_14 >= page_cfg.paper_level && spread_14 <= page_cfg.paper_chroma;
     end else begin
       color_beat.rgb   <= {20'd0, step[STAGES].code};
       color_beat.luma  <= '0;

@@ -292,13 +292,13 @@ module tb_pixel;
   // Flush rate: each flushed line takes one line period of 5,184 sensor
   // clocks at 40 MHz, 11,664 cycles at 90 MHz, with at most four beats in
   // any nine cycles. State 2 of both sequencers is the replay, and a beat
-  // leaves 13 and 10 cycles after it enters, one more than each pipeline's
+  // leaves 15 and 10 cycles after it enters, one more than each pipeline's
   // stages.
   initial
     if (!$value$plusargs("flush_cycles=%d", line_cycles))
       line_cycles = 64'd11_664;
 
-  flush_monitor #(.LATENCY(13), .NAME("color unit")) color_flush (
+  flush_monitor #(.LATENCY(15), .NAME("color unit")) color_flush (
     .clk         (clk),
     .cycle       (cycle),
     .line_cycles (line_cycles),
