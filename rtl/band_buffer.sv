@@ -157,6 +157,9 @@ module band_buffer
   logic        read_fifo_pop;
   logic        read_fifo_drop;
   logic [31:0] read_fifo_word;
+  logic        read_raw_valid;
+  logic        read_raw_ready;
+  logic [31:0] read_raw_word;
 
   logic        ctrl_command_valid;
   logic        ctrl_command_ready;
@@ -223,8 +226,20 @@ module band_buffer
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(9)) read_fifo (
     .write_clk(sdram_clk), .write_rst_n(sdram_local_rst_n), .write_valid(ctrl_read_valid),
     .write_ready(ctrl_read_ready), .write_data(ctrl_read_data), .write_free(),
-    .read_clk(clk), .read_rst_n(fifo_rst_n), .read_valid(read_fifo_valid), .read_ready(read_fifo_pop || read_fifo_drop),
-    .read_data(read_fifo_word), .read_running(read_running)
+    .read_clk(clk), .read_rst_n(fifo_rst_n), .read_valid(read_raw_valid), .read_ready(read_raw_ready),
+    .read_data(read_raw_word), .read_running(read_running)
+  );
+
+  // The read FIFO's block RAM is often placed far from the reader, so its
+  // read enable follows a slice's registered ready, not the reader's decision
+  stream_slice #(.WIDTH(32)) read_slice (
+    .clk, .rst_n(fifo_rst_n),
+    .in_valid  (read_raw_valid),
+    .in_ready  (read_raw_ready),
+    .in_data   (read_raw_word),
+    .out_valid (read_fifo_valid),
+    .out_ready (read_fifo_pop || read_fifo_drop),
+    .out_data  (read_fifo_word)
   );
 
   // Controller and pins

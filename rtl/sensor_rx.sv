@@ -159,11 +159,26 @@ module sensor_rx
     end
   end
 
+  // The FIFO's block RAM output is registered once more in the fabric,
+  // because the RAM is often placed far from the reader
+  logic     reader_valid;
+  rx_beat_t reader_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reader_valid <= 1'b0;
+    else
+      reader_valid <= fifo_valid;
+  end
+
+  always_ff @(posedge clk)
+    reader_beat <= fifo_beat;
+
   sensor_reader reader (
     .clk          (clk),
     .rst_n        (rst_n),
-    .fifo_valid   (fifo_valid),
-    .fifo_beat    (fifo_beat),
+    .fifo_valid   (reader_valid),
+    .fifo_beat    (reader_beat),
     .clock_fault  (clock_fault_seen),
     .sensor_reset (sensor_reset_seen),
     .enable       (enable),
