@@ -1828,7 +1828,10 @@ module tb_top #(
           begin
             wait (dut.g_sides.front.engine.tickets.walk_pending
                   && dut.g_sides.front.engine.tickets.walk_page == 2'(walk_page));
-            #(real'(walk_delay_us) * 1000.0);
+            // A build without zero-delay scheduling stops on a #0 at run
+            // time, so the default of no delay skips the statement
+            if (walk_delay_us > 0)
+              #(real'(walk_delay_us) * 1000.0);
             host_write(16'h0100, 32'h3, status);
             wait (error_codes.size() >= 1);
             host_write(16'h0100, 32'h2, status);
