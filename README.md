@@ -167,7 +167,12 @@ latency_check, soft_walk_late, reference_lost_hidden (the lost level kept
 from the link), loop_grid_bad, vote_unchanged_bad, vote_aim_bad,
 page_tags_bad, flash_guard_forced and flash_reboot_idle. flash_short_pulse
 cuts the reboot pulse and passes only when the pulse check reports it. No
-test of the list is a listed miss.
+test of the list is a listed miss. `make top-test` runs the list's Verilator
+tests on the build without zero-delay scheduling (`TOP_ZERO_DELAY=0`), which
+gave the same outcomes and logs as the standard build in about half the time
+(runs/full-length). A zero delay that runs in that build stops its test with
+`%Error-ZERODLY`. `TOP_ZERO_DELAY=1 make top-test` runs the list on the
+standard build.
 
 The long list (tests/cases/top/long.txt, `make top-long`) has tall_rule,
 upper_rows, ticket_hold, drain_worst (R6), flash_update_typical, short_docs
@@ -216,7 +221,8 @@ It runs the document check, the pin plan checker, the hold and crossing
 checks on small routed designs, the page generator tests, the flash image
 test, the framing rule test, the coverage report's test, the block RAM
 model's test, the model's unit tests, the unit testbenches, the top-level CI
-list with its listed outcomes, synthesis and packing of the whole design and
+list with its listed outcomes (its Verilator tests on the build without
+zero-delay scheduling), synthesis and packing of the whole design and
 of the golden build, each unit synthesized alone against the unit baseline
 with its listed misses, and the planted bugs, each built before its check.
 After the model is built, every chain of stages runs side by side, the
@@ -239,7 +245,7 @@ Outside CI:
 | `make pnr` | place and route of the whole design on four heap-placer seeds side by side at grade 7 (`SPEED=8` for grade 8, into build/pnr7 or build/pnr8), each judged on every clock, the hold check, every crossing endpoint and the bus enable routes; the first seed is the committed one |
 | `make pnr-golden` | the same for the golden build (`SPEED` as for `make pnr`) |
 | `make flash` | the SPI flash image from the committed seed of each build at `SPEED`, checked |
-| `make coverage` | the CI list's Verilator tests with line coverage of rtl/, reported by file and unit, failing below 90% |
+| `make coverage` | the CI list's Verilator tests on the standard build with line coverage of rtl/, reported by file and unit, failing below 90% |
 | `make netlist-smoke` | the synthesized netlist in the top-level testbench on a 4-line page a side |
 
 ## Documents

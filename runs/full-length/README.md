@@ -79,9 +79,7 @@ delay of the full-length run is zero. A zero delay that does run stops the
 simulation with `%Error-ZERODLY`, which is how we found the one in the input
 delay model (`DELAYG` with no taps, on every bridge input). That model now
 updates its output without a delay when it has no taps, still only on a
-change of its input. The soft_walk test has a `#0` of its own by default
-(`walk_delay_us`), so the CI list cannot move to this build without a change
-there.
+change of its input.
 
 Both builds side by side on the same machine (load average 13 to 30 on 15
 cores, from other jobs), the earlier build from the sources of d6ad088:
@@ -110,6 +108,34 @@ scheduling (`VlTriggerScheduler`, `timing_resume`, `timing_ready`) at about
 13% and `eval_act` at 3%. The trigger vector (190 triggers) is now the
 largest single cost. About a quarter of it watches signals that tests
 force, and the edge count per simulated microsecond is unchanged.
+
+The CI list moved to this build at f26176f. soft_walk had a `#0` of its own
+by default (`walk_delay_us`), and it now skips its delay statement when the
+delay is zero. No other delay of the list's tests can be zero with the
+arguments that the list gives. Both lists ran from scratch side by side, each
+in a folder of its own (`TOP_JOBS=4 TOP_ZERO_DELAY=1 bash tb/top/ci.sh` and
+the same with `TOP_ZERO_DELAY=0`), at a load of 17 to 66 from other work.
+Every test gave its listed outcome in both builds (42 pass, 11 fail with
+their own message), and each test's sim.log was the same apart from
+Verilator's closing lines of wall and CPU time. Every timed message and end
+time therefore agree, and the first restart packet reaches the host at
+23,340 ns in both, where the pairs above differed. We did not look for the
+commit that removed that difference. The packets of soft_walk, cut_payload,
+link_reset and core_alone (`+dump_packets`) were identical byte for byte.
+core_alone with `+reset_us=0` stopped at its domain reset with
+`%Error-ZERODLY` and failed, as a test would with a zero delay added later.
+
+| Figure | `--timing` | `--no-sched-zero-delay` |
+|---|---|---|
+| List, wall time from the start of the builds | 3,922 s | 2,019 s |
+| Testbench build, golden build | 330 s, 256 s | 271 s, 218 s |
+| Sum of the tests' wall times | 14,365 s | 7,010 s |
+| CPU time of the 40 tests that print it | 11,794 s | 5,377 s |
+
+The standard list ran its last 32 minutes beside two packet dumps instead of
+the other list, so its wall time is if anything low. `TOP_JOBS=4 make
+top-test` then ran alone at 69f9d13, at a load of 8 to 19, in 1,474 s with
+the same outcomes and logs. tests/cases/top/durations.txt holds its seconds.
 
 ## Worst-case page-end drain
 
