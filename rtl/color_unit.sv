@@ -432,10 +432,12 @@ module color_unit
   // The products are registered again in the fabric, because the
   // multipliers are often placed far from the adders
   always_ff @(posedge clk) begin
-    middle_10 <= middle_9;
-    inner_10  <= inner_9;
-    outer_10  <= outer_9;
-    plain_10  <= plain_9;
+    for (int c = 0; c < 3; c++) begin
+      middle_10[c] <= middle_9[c];
+      inner_10[c]  <= inner_9[c];
+      outer_10[c]  <= outer_9[c];
+    end
+    plain_10 <= plain_9;
   end
 
   always_comb begin
@@ -491,7 +493,8 @@ module color_unit
     lowest_12   <= red_11 < green_11 ? (red_11 < blue_11 ? red_11 : blue_11)
                                      : (green_11 < blue_11 ? green_11 : blue_11);
 
-    weighted_13 <= weighted_12;
+    for (int c = 0; c < 3; c++)
+      weighted_13[c] <= weighted_12[c];
     color_13    <= color_12;
     spread_13   <= highest_12 - lowest_12;
 
