@@ -11,9 +11,10 @@ The head of main holds the grade 7 design: one RTL and one netlist for both
 speed grades, with the component engine's line work on its own clock,
 `loop_clk` at 78.75 MHz from the core PLL's second output. The release 2.0
 section gives the release run of commit 4907cd3 and the later runs of the
-head, each figure with the run and commit that made it. Grade 7 is not
-closed: core_clk misses 90 MHz on the committed seed after three attempts
-(known issue 1). The release 1.0 section keeps the figures of the grade 8
+head, each figure with the run and commit that made it. Grade 7 is closed
+on the netlist of 9a3ddb4: every clock and the hold check on the committed
+seed and two others at grade 7, and on all four seeds at grade 8
+(runs/pnr-grade7-sixth). The release target has not run again on it. The release 1.0 section keeps the figures of the grade 8
 release, commit cff7fb6, which no longer describe the head.
 
 ## Release 2.0
@@ -23,16 +24,24 @@ load of 20 to 57 on 15 cores (runs/release-2.0). It routed one netlist at
 grade 7 and at grade 8 on four seeds each and the golden image at both
 grades. Several items failed for causes that later commits fix, and those
 items were run again on the head's netlist or data, as the tables say. The
-committed seed is seed 1 at both grades. CI passed on a clean clone of
-ea6a9ed, 21 of 21 stages in 2,661 s beside the release run; the commits
-after it change the coverage report's unit table, run records and this
-README.
+committed seed is seed 1 at both grades. After the release run, three more
+attempts on the whole design closed grade 7: the netlist of 9a3ddb4 meets
+every clock and the hold check on the committed seed and two others at grade
+7 and on all four seeds at grade 8 (runs/pnr-grade7-sixth). Its commits
+register the band's stream inputs and staging writes, the color unit's
+products and the receiver's FIFO output. The release target itself has not
+run again on that commit. The five long tests that timed out in the release
+run passed when run again on 8870c15. CI passed on a clean clone of a859b0e
+except the four-state run, which 737029e fixes (the four-state run passes on it).
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock and hold at grade 8 | seeds 2, 3 and 4 meet every clock and the hold check: core_clk 97.2, 102.4 and 98.7 MHz, loop_clk 103.4 to 112.8, sdram_clk 155.9 to 157.8, ft_clk 138.6 to 149.5, worst hold slack 0.027 to 0.042 ns; the committed seed 1 was still routing when the session ended, so the grade 8 release rule is not shown | release run, pnr8, 4907cd3 |
+| Every clock and hold at grade 7 | the committed seed 1 and seeds 3 and 4 meet every clock and the hold check: core_clk 97.2, 97.8 and 95.9 MHz (seed 2 87.9), loop_clk 89.1 to 95.3, sdram_clk 136.7 to 147.3, ft_clk 114.4 to 124.7, worst hold slack 0.015 ns; every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds; bitstream packed | runs/pnr-grade7-sixth, 9a3ddb4 |
+| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 104.1, 106.1, 99.1 and 98.9 MHz, worst hold slack 0.027 to 0.042 ns, crossings and pad enables within bounds | runs/pnr-grade7-sixth, 9a3ddb4 |
+| Long top-level tests that timed out in the release run | tall_rule, drain_worst, ticket_drain, list_limit and list_below pass on the build without zero-delay scheduling; ticket_drain's last mask line 92.1 ms after its page's last scanned line, drain_worst's 67.6 and 92.0 ms | `bash tb/top/ci.sh` with `TOP_ZERO_DELAY=0` on 8870c15, 11,811 s |
+| Every clock and hold at grade 8, release netlist | seeds 2, 3 and 4 meet every clock and the hold check: core_clk 97.2, 102.4 and 98.7 MHz, loop_clk 103.4 to 112.8, sdram_clk 155.9 to 157.8, ft_clk 138.6 to 149.5, worst hold slack 0.027 to 0.042 ns; the committed seed 1 was still routing when the session ended, so the grade 8 release rule is not shown | release run, pnr8, 4907cd3 |
 | Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 163.8 to 182.5 MHz at grade 7 and 191.9 to 205.9 at grade 8, ft_clk 134.0 to 168.0 | release run, pnr-golden7, pnr-golden8 |
 | Clock crossings, routed, grade 7 | every crossing endpoint of all four seeds within its bound of the crossing table, rows 1 to 41, inputs reached from several clocks traced to their launch clocks | release run, pnr7 (tools/pnr_crossings.py) |
 | Hold at grade 7 | four of four seeds, worst slack 0.015 ns with an assumed 0.30 ns of global skew | release run, pnr7 |
@@ -50,9 +59,8 @@ README.
 
 | Requirement | Best figure | Cause |
 |---|---|---|
-| Every clock at grade 7 on the committed seed and one other | core_clk 92.8 MHz on seed 3 of the third attempt, which meets every clock and hold; the committed seed reaches 87.2 MHz against 90 | the band buffer's color writer cone, about 80% routing, after three attempts (known issue 1, runs/pnr-grade7-third) |
 | Full-length run within 4 hours | about 18 to 23 s of wall time for each simulated millisecond under the release run's load, about 9 hours for the run | Verilator's scheduling of the testbench's timed clocks (known issue 24) |
-| Five long top-level tests | tall_rule, drain_worst, ticket_drain, list_limit and list_below timed out at 10,800 s | the release run's load; they passed when they were added and were not run again |
+| Release target on the closing commit | not run; the release run is of 4907cd3 | the run needs about 10 hours at the load that it puts on the machine |
 | Photo bar on held-out pages | 0.823% against 0.5% on heldout4, as at release 1.0 | known issue 34 |
 | Units out of context at grade 7 | the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9 to 166.2 against 175) and the engine's loop_clk (102.7 on one seed against 105) after three attempts each | known issues 41 and 45 |
 
@@ -70,7 +78,7 @@ review G1 to G11):
 | Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before) | band testbench case checker_tickets; ticket_drain at the top level has not run to its end (known issue 11) |
 | Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
 | Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
-| Whole design at grade 7 | three attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; now limited by the band's color writer | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third; known issue 1 |
+| Whole design at grade 7 | closed by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; now limited by the band's page start lookup | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings | doc/io_budget.rst, runs/io-flash |
@@ -284,17 +292,22 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. Grade 7 is not closed: core_clk misses on the committed seed after three
-   attempts on the whole design, so the grade 7 release rule is not met.
-   The best figure is 92.8 MHz on seed 3 of the third attempt, whose
-   committed seed reaches 87.2 MHz against 90 (runs/pnr-grade7-third, 97aa139).
-   The attempts, seeds 1 to 4:
+1. Grade 7 closed on the sixth attempt on the whole design (9a3ddb4,
+   runs/pnr-grade7-sixth): seeds 1, 3 and 4 meet every clock and hold, seed
+   2 reaches core_clk 87.9 MHz. The margin is small on the committed seed
+   (97.2 MHz against 90, 8%), the limit is now the band's page start lookup
+   from the color sequence number, and the release target has not run on
+   this netlist. The golden image was not routed again. The attempts, seeds
+   1 to 4:
 
    | Attempt | Commit | core_clk MHz | Limit |
    |---|---|---|---|
    | first | 56592d6 | 85.4, 83.8, 86.3, 83.4 | multipliers without registers placed about 50 rows from their operands and sinks |
    | second, the release run | 4907cd3 | 88.0, 85.8, 83.1, 87.5 | the layer builder's divide-by-six multiplier, the window's line buffer address and edge tap select, the voting block's register reads |
    | third | 97aa139 | 87.2, 85.6, 92.8, seed 4 still routing at the session's end | the band's color writer: from the color beat through the push decision, the stage write pointer and the band-full check to the chunk push data, nine LUTs and about 80% routing |
+   | fourth | 8870c15 | 83.3, 84.8, 87.0, 90.0 | the band's plane and code writers, a color unit product 5.3 ns from its adders; seed 3 misses hold by 63 ps at two block RAM data inputs |
+   | fifth | 4c33a9f | 86.7, 88.6, 87.6, 92.2 | the receiver's pixel FIFO output, the band reader's read FIFO enable |
+   | sixth | 9a3ddb4 | 97.2, 87.9, 97.8, 95.9 | met on seeds 1, 3 and 4; the band's page start lookup |
 
    Every other clock, the hold check, every crossing endpoint and the bus
    enables are met on every seed of the second attempt. The band is the unit
@@ -422,10 +435,12 @@ Each item says what is missing or weak and why. Figures name their run.
     and sheet_gap (2,000 runs a line, the next sheet four line periods
     later) pass on two clocks. The top-level test ticket_drain (a 1,039-line
     checkerboard page drained while the next page writes, in the long list)
-    has not run to its end, so the 150 ms drain of such a page is shown only
-    by the specification's estimate, about 107 ms, set by the SDRAM. Its
-    one run was cut by run.sh's one-hour default timeout before its first
-    page ended, on the lookups of 1950acd. The model's checkerboard gives
+    ran to its end on 8870c15 (build without zero-delay scheduling, 10,560
+    s): the last mask line came 92.1 ms after the page's last scanned line,
+    within 150 ms. The same run reports 12,151 core cycles for the front
+    layer builder's worst fully ticketed line at the top level, over the
+    10,500 of the target, against 8,037 in the band testbench. The
+    difference was not traced. The model's checkerboard gives
     fewer fully ticketed lines than the specification's worst case: its
     first component is decided on the 1,024-line horizon, the lines near its
     first line and near that decision carry partly resolved codes, and a
@@ -571,8 +586,10 @@ Each item says what is missing or weak and why. Figures name their run.
     hours for the whole run. The first page of each side came out whole
     after 16,577 s (back) and 17,147 s (front), and the run was stopped with
     the session before the second pages ended (runs/release-2.0). Driving the clocks from C++ without `--timing`, as the
-    profile suggests, was not tried. CI keeps the old build, because
-    soft_walk executes a #0 that stops the new one.
+    profile suggests, was not tried. A run at a load of about 20 in this
+    session ran at 16 to 19 s a simulated millisecond and was stopped. CI's
+    top-level list now runs on the build without zero-delay scheduling,
+    since soft_walk skips its zero delay (runs/full-length).
 25. The specification's worst drain (2,560 runs and 32 kept records a line
     on the draining page) is not a legal page as far as we can tell: a line
     of 2,560 runs ends no component, and no kept component fits in the two
