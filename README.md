@@ -647,8 +647,11 @@ Each item says what is missing or weak and why. Figures name their run.
 32. Planted bug 7 (`beat_same` in the band) is caught only by the band's
     simulation assertion, not in the data, because no case built like the
     engine holds a cut line's beat beside a line of the same number.
-33. CI has grown past its aim of about 20 minutes, and the idle machine's
-    figure at the head is not measured. CI now runs every chain side by
+33. CI's time is back near its aim of about 20 minutes since the top-level
+    list moved to the build without zero-delay scheduling: a clean clone of
+    a859b0e ran `.ci/run` in 1,007 s with a load of about 2 at its start,
+    20 of 21 stages passing (the four-state run's build failure, fixed in
+    737029e). The history below is of the older build. CI now runs every chain side by
     side with the top-level list on the cores that the other stages leave,
     longest test first; before, the list ran six tests at a time. The list
     alone at six jobs took 2,515 s (82ec996, load 16 to 35), within about 3%
