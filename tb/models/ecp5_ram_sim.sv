@@ -133,21 +133,19 @@ module DP16KD #(
     return width == 1 || width == 2 || width == 4 || width == 9 || width == 18 || width == 36;
   endfunction
 
-  // Modes
-  bit invert_a, invert_b, async_reset, output_register_a, output_register_b;
-  bit read_before_write_a, read_before_write_b, write_through_a, write_through_b;
-
-  initial begin
-    invert_a            = CLKAMUX == "INV";
-    invert_b            = CLKBMUX == "INV";
-    async_reset         = RESETMODE == "ASYNC";
-    output_register_a   = REGMODE_A == "OUTREG";
-    output_register_b   = REGMODE_B == "OUTREG";
-    read_before_write_a = WRITEMODE_A == "READBEFOREWRITE";
-    read_before_write_b = WRITEMODE_B == "READBEFOREWRITE";
-    write_through_a     = WRITEMODE_A == "WRITETHROUGH";
-    write_through_b     = WRITEMODE_B == "WRITETHROUGH";
-  end
+  // Modes are constants, so that Verilator folds the clock inversion away.
+  // A port clock computed at run time is a clock of its own with its own
+  // trigger, and the 140 line buffer RAMs gave 140 of the top-level
+  // testbench's 364 triggers.
+  localparam bit INVERT_A            = CLKAMUX == "INV";
+  localparam bit INVERT_B            = CLKBMUX == "INV";
+  localparam bit ASYNC_RESET         = RESETMODE == "ASYNC";
+  localparam bit OUTPUT_REGISTER_A   = REGMODE_A == "OUTREG";
+  localparam bit OUTPUT_REGISTER_B   = REGMODE_B == "OUTREG";
+  localparam bit READ_BEFORE_WRITE_A = WRITEMODE_A == "READBEFOREWRITE";
+  localparam bit READ_BEFORE_WRITE_B = WRITEMODE_B == "READBEFOREWRITE";
+  localparam bit WRITE_THROUGH_A     = WRITEMODE_A == "WRITETHROUGH";
+  localparam bit WRITE_THROUGH_B     = WRITEMODE_B == "WRITETHROUGH";
 
   logic [17:0] memory [1024];
   logic [17:0] data_in_a, data_in_b, data_out_a, data_out_b;
@@ -160,8 +158,8 @@ module DP16KD #(
                       DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
   assign address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   assign address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
-  assign clock_a   = invert_a ? !CLKA : CLKA;
-  assign clock_b   = invert_b ? !CLKB : CLKB;
+  assign clock_a   = INVERT_A ? !CLKA : CLKA;
+  assign clock_b   = INVERT_B ? !CLKB : CLKB;
 
   // In 36-bit mode port A writes and port B reads all 36 bits
   logic [35:0] wide_in;
@@ -206,11 +204,11 @@ module DP16KD #(
 
   always @* begin
     if (DATA_WIDTH_B == 36) begin
-      port_a_out = output_register_b ? wide_register[17:0] : wide_latch[17:0];
-      port_b_out = output_register_b ? wide_register[35:18] : wide_latch[35:18];
+      port_a_out = OUTPUT_REGISTER_B ? wide_register[17:0] : wide_latch[17:0];
+      port_b_out = OUTPUT_REGISTER_B ? wide_register[35:18] : wide_latch[35:18];
     end else begin
-      port_a_out = output_register_a ? register_a : latch_a;
-      port_b_out = output_register_b ? register_b : latch_b;
+      port_a_out = OUTPUT_REGISTER_A ? register_a : latch_a;
+      port_b_out = OUTPUT_REGISTER_B ? register_b : latch_b;
     end
   end
 
@@ -298,8 +296,8 @@ module DP16KD #(
   // Ports
   logic reset_a, reset_b;
 
-  assign reset_a = async_reset && RSTA;
-  assign reset_b = async_reset && RSTB;
+  assign reset_a = ASYNC_RESET && RSTA;
+  assign reset_b = ASYNC_RESET && RSTB;
 
   // Word of the array that an address touches, a pair of words if either
   // port is 36 bits wide
@@ -338,7 +336,7 @@ module DP16KD #(
       latched_read_a <= 0;
       met_write_a    <= 1'b0;
     end else if (CEA) begin
-      if (DATA_WIDTH_A != 36 && port_reads(DATA_WIDTH_A, WEA, read_before_write_a, write_through_a)) begin
+      if (DATA_WIDTH_A != 36 && port_reads(DATA_WIDTH_A, WEA, READ_BEFORE_WRITE_A, WRITE_THROUGH_A)) begin
         reads_a++;
         read_time_a = $realtime;
         read_row_a  = row(address_a);
@@ -366,7 +364,7 @@ module DP16KD #(
       latched_read_b <= 0;
       met_write_b    <= 1'b0;
     end else if (CEB) begin
-      if (port_reads(DATA_WIDTH_B, WEB, read_before_write_b, write_through_b)) begin
+      if (port_reads(DATA_WIDTH_B, WEB, READ_BEFORE_WRITE_B, WRITE_THROUGH_B)) begin
         reads_b++;
         read_time_b = $realtime;
         read_row_b  = row(address_b);
@@ -397,9 +395,9 @@ module DP16KD #(
         if (WEA)
           write_word(36, address_a, wide_in);
       end else begin
-        if (!WEA || read_before_write_a)
+        if (!WEA || READ_BEFORE_WRITE_A)
           data_out_a <= 18'(read_word(DATA_WIDTH_A, address_a));
-        else if (write_through_a)
+        else if (WRITE_THROUGH_A)
           data_out_a <= 18'(written_word(DATA_WIDTH_A, address_a, {18'd0, data_in_a}));
         if (WEA)
           write_word(DATA_WIDTH_A, address_a, {18'd0, data_in_a});
@@ -415,9 +413,9 @@ module DP16KD #(
       if (DATA_WIDTH_B == 36) begin
         wide_out <= read_word(36, address_b);
       end else begin
-        if (!WEB || read_before_write_b)
+        if (!WEB || READ_BEFORE_WRITE_B)
           data_out_b <= 18'(read_word(DATA_WIDTH_B, address_b));
-        else if (write_through_b)
+        else if (WRITE_THROUGH_B)
           data_out_b <= 18'(written_word(DATA_WIDTH_B, address_b, {18'd0, data_in_b}));
         if (WEB)
           write_word(DATA_WIDTH_B, address_b, {18'd0, data_in_b});
