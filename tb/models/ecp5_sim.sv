@@ -481,11 +481,18 @@ module DELAYG #(
   localparam real TAP = 0.025;
 
   // No delay for zero taps, because a build without the standard's zero
-  // delay scheduling stops on a #0 at run time. The output still follows
+  // delay scheduling stops on a #0 at run time. Elsewhere the output follows
   // changes of A only, as with the delay.
   if (DEL_VALUE == 0) begin : g_direct
+`ifdef VERILATOR
+    // Under Verilator each always block on its own pin is a trigger of its
+    // own, 34 of them on the bridge pins, tested at every time step. An input
+    // register sees the same value through a plain assignment.
+    assign Z = A;
+`else
     always @(A)
       Z <= A;
+`endif
   end else begin : g_delayed
     always @(A)
       Z <= #(TAP * DEL_VALUE) A;
