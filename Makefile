@@ -128,9 +128,10 @@ top-long: model-build
 
 # Two full letter pages a side at the rated line rate, with the wall-clock
 # time on every log line, in a simulator of its own that is built without
-# the standard's zero delay scheduling (about 2.5 hours instead of 6.7)
+# the standard's zero delay scheduling and with gcc's profile of its first
+# 5 ms (runs/full-length)
 full-length: model-build
-	TOP_BUILD=$(BUILD)/full TOP_ZERO_DELAY=0 TOP_STAMPS=1 TOP_TIMEOUT=172800 bash tb/top/ci.sh tests/cases/top/full.txt
+	TOP_BUILD=$(BUILD)/full TOP_ZERO_DELAY=0 TOP_PGO=1 TOP_STAMPS=1 TOP_TIMEOUT=172800 bash tb/top/ci.sh tests/cases/top/full.txt
 
 model:
 	bash formal/murphi/run.sh $(BUILD)/murphi

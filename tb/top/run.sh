@@ -180,19 +180,54 @@ case "$simulator" in
             model=$model-nozero
             options+=(--no-sched-zero-delay)
         fi
+        # TOP_PGO=1 compiles the C++ twice, the second time with gcc's profile
+        # of a run of this test to TOP_PGO_MS simulated milliseconds (5 by
+        # default), which ran the test speed 1.6 times faster
+        profile=""
+        if [[ ${TOP_PGO:-0} == 1 ]]; then
+            model=$model-pgo
+            profile="-fprofile-generate -fprofile-update=single"
+            [[ ${TOP_PGO_MS:-5} =~ ^[1-9][0-9]*$ ]] || { echo "run.sh: cannot read TOP_PGO_MS=$TOP_PGO_MS"; exit 1; }
+        fi
         binary=$build/$model/Vtb_top
         exec 9> "$build/$model.lock"
         flock 9
         if [[ ! -x $binary || -n $(stamp "$binary") ]]; then
             echo "run.sh: building the Verilator model ($simulator)"
             start=$(date +%s)
+            # make keeps objects compiled with other flags, so a profiled
+            # build starts from none
+            [[ ${TOP_PGO:-0} == 1 ]] && rm -f "$build/$model"/*.o "$build/$model"/*.a "$build/$model"/*.gch \
+                "$build/$model"/*.gcda "$binary"
+
             # The C++ is built with -O2 rather than Verilator's default -Os,
-            # which ran the test speed 2% faster, both side by side
+            # which ran the test speed 2% faster, both side by side. The
+            # profile flags reach make through the environment, because
+            # -MAKEFLAGS splits a value at its spaces.
+            CXXFLAGS=$profile LDFLAGS=$profile \
             verilator --binary --timing -O3 -j "${JOBS:-8}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                 -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2 OPT_SLOW=-O1" \
                 "${options[@]}" --top-module tb_top -Itb/top -Mdir "$build/$model" "${sources[@]}" tb/top/tb_top.sv \
                 > "$build/$model.log" 2>&1 \
                 || { tail -20 "$build/$model.log"; echo "run.sh: Verilator build failed"; exit 1; }
+
+            # Profile and second compile. The first +limit_ms is the one
+            # that the testbench reads, and a run that stops there still
+            # writes its profile.
+            if [[ ${TOP_PGO:-0} == 1 ]]; then
+                training=$build/$model-training.log
+                timeout "${TOP_TIMEOUT:-3600}" "$binary" "+dir=$root/$work" "+limit_ms=${TOP_PGO_MS:-5}" "${plusargs[@]}" \
+                    > "$training" 2>&1 || true
+                grep -q -E "tb_top: (PASS|FAIL at [0-9]+ ns: simulation limit of ${TOP_PGO_MS:-5} ms)" "$training" \
+                    || { tail -5 "$training"; echo "run.sh: the profile run did not reach its limit (log $training)"; exit 1; }
+                compgen -G "$build/$model/*.gcda" > /dev/null \
+                    || { echo "run.sh: the profile run wrote no profile (log $training)"; exit 1; }
+                rm -f "$build/$model"/*.o "$build/$model"/*.a "$build/$model"/*.gch "$binary"
+                CXXFLAGS="-fprofile-use -fprofile-correction -Wno-missing-profile" \
+                make -C "$build/$model" -f Vtb_top.mk -j "${JOBS:-8}" OPT_FAST=-O2 OPT_GLOBAL=-O2 OPT_SLOW=-O1 \
+                    >> "$build/$model.log" 2>&1 \
+                    || { tail -20 "$build/$model.log"; echo "run.sh: profiled C++ build failed"; exit 1; }
+            fi
             # make leaves the binary alone when no generated file changed
             touch "$binary"
             echo "run.sh: Verilator model ($simulator) built in $(( $(date +%s) - start )) s"
