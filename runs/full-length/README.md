@@ -111,6 +111,85 @@ scheduling (`VlTriggerScheduler`, `timing_resume`, `timing_ready`) at about
 largest single cost. About a quarter of it watches signals that tests
 force, and the edge count per simulated microsecond is unchanged.
 
+## Triggers, block RAM clocks and a profiled build
+
+Once the component engine had its own clock, the no-zero-delay build ran at
+16 to 19 s of wall time for each simulated millisecond. We profiled it with
+`perf record` on the first 4 ms of the test `speed` (build from d9ff096) and
+counted calls with uprobes over the first 1 and 2 ms:
+
+| Function | Share of samples |
+|---|---|
+| `eval_nba` | 31% |
+| `eval_triggers_vec__act` | 27% |
+| `act_comb__TOP__0` | 4% |
+| coroutine scheduling (`VlTriggerScheduler`, `timing_resume`, the delay queue) | about 12% |
+
+Each simulated millisecond had 2.15 million time steps, 8.5 million trigger
+evaluations and 2.4 million calls of `eval_nba`. The time steps are the clock
+edges themselves (sensor bits and edge clocks about half, the SDRAM clock and
+its shifted copy a quarter), so the cost lies in what every step pays: four
+evaluations of all 364 triggers and about 400 trigger tests in `eval_nba`.
+The design's own logic is spread thinly over those tests. We found three
+causes and fixed each:
+
+- 140 of the 364 triggers were the port clocks of the line buffers' block
+  RAM models. The model set its clock inversion in an `initial` block, so
+  Verilator could not fold `clock_a` into `core_clk` and gave each port a
+  trigger and a line of `act_comb__TOP__0`. The modes are now localparams.
+- 34 triggers were the input delay models on the bridge pins, one
+  `always @(A)` each. Under Verilator the model without taps is now a plain
+  assignment. Icarus keeps the old block, so the four-state run is unchanged.
+- gcc's profile-guided optimization suits the long chains of trigger tests.
+  `TOP_PGO=1` in tb/top/run.sh compiles the C++ with `-fprofile-generate`,
+  runs the test to `TOP_PGO_MS` (5 ms), and compiles it again with
+  `-fprofile-use`. `make full-length` uses it, and the build then takes about
+  7 minutes instead of 4. The build fails if the profile run does not reach
+  its limit or writes no profile (shown once with a 20 s timeout).
+
+Each change ran against the build before it, both side by side, on the test
+`speed` (both pass against the model, and the received packets of both sides
+are identical with `+dump_packets`, 72,166 and 72,238 words):
+
+| Change | Before | After | Load (1 min) | Triggers |
+|---|---|---|---|---|
+| block RAM modes as constants, 157b071 | 274.7 s | 204.4 s | 20 | 364 to 224 |
+| input delay without taps, 0cb92a0 | 147.5 s | 122.9 s | 11 | 224 to 190 |
+| profiled build, 778c03e | 162.9 s | 114.2 s | 2 to 55 | 190 |
+
+The absolute times move with the machine (the first build of the second pair
+took 147.5 s at a load of 11 and 178.2 s at a load of 3 in another pair), so
+only the pairs compare. The final build against the one before these changes,
+also side by side, with identical packets on both sides:
+
+| Test | d9ff096 | 778c03e |
+|---|---|---|
+| pages | 103.4 s | 69.9 s |
+| stalls | 324.2 s | 161.6 s |
+
+Two ideas were measured and dropped. Stopping the sensor PLLs' CLKOP, which
+drives only their feedback input, removed 0.4% of the time steps, because its
+edges fall on the picosecond of the sensor's own bit boundaries. The waits of
+the tests (about 20 triggers and 40 trigger queues walked at every step) and
+the 44 triggers of forced signals were not changed. `--threads` and
+`--x-assign fast` were not tried again on this build.
+
+The full-length run of 778c03e (`make full-length`, started beside other
+work at a load between 1 and 55) printed, against the run before these
+changes:
+
+| Stamp | Before | 778c03e |
+|---|---|---|
+| side 1 mask line 512 at 74.1 ms | 1,705 s | 514 s |
+| side 1 mask line 1024 at 138.3 ms | 2,946 s | 995 s |
+| side 0 mask line 1024 at 196.6 ms | 3,939 s | 1,438 s |
+| side 0 mask line 3072 at 462.7 ms | | 3,246 s |
+
+From 74.1 to 462.7 ms it ran at 7.0 s for each simulated millisecond, which
+puts the whole run of about 1,850 ms at about 3.6 hours. It had not ended
+when this record was written, so the page figures of this run and its end
+are not measured.
+
 ## Worst-case page-end drain
 
 The review case R6 asks for the last mask line of a page whose lines the
