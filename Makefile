@@ -125,9 +125,11 @@ units-test:
 mutants: model-build
 	$(PYTHON) tools/mutants.py run --work $(BUILD)/mutants --jobs $(MUTANT_JOBS)
 
-# Outside CI: full-height top-level pages, protocol models, quality run, place and route
+# Outside CI: full-height top-level pages, protocol models, quality run, place
+# and route. The long list runs on the build without zero-delay scheduling,
+# compiled with gcc's profile of its first test's first 5 ms, as full-length does.
 top-long: model-build
-	TOP_TIMEOUT=10800 bash tb/top/ci.sh tests/cases/top/long.txt
+	TOP_ZERO_DELAY=$(TOP_ZERO_DELAY) TOP_PGO=1 TOP_TIMEOUT=10800 bash tb/top/ci.sh tests/cases/top/long.txt
 
 # Two full letter pages a side at the rated line rate, with the wall-clock
 # time on every log line, in a simulator of its own that is built without

@@ -52,9 +52,13 @@ run_stage model-build make --no-print-directory model-build || exit 1
 images &
 images_job=$!
 started full-length && run_stage full-length nice -n -5 make --no-print-directory -o model-build full-length &
-for stage in model quality top-long; do
+for stage in model quality; do
     started "$stage" && run_stage "$stage" make --no-print-directory -o model-build "$stage" &
 done
+# The long list takes six cores (RELEASE_TOP_JOBS), its five longest tests
+# and one for the rest, so that the seeds and the full-length run keep theirs
+started top-long && run_stage top-long env TOP_JOBS="${RELEASE_TOP_JOBS:-6}" \
+    make --no-print-directory -o model-build top-long &
 while [[ ! -f $out/pnr7.status ]] && kill -0 $images_job 2>/dev/null; do
     sleep 60
 done
