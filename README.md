@@ -439,8 +439,15 @@ Each item says what is missing or weak and why. Figures name their run.
     s): the last mask line came 92.1 ms after the page's last scanned line,
     within 150 ms. The same run reports 12,151 core cycles for the front
     layer builder's worst fully ticketed line at the top level, over the
-    10,500 of the target, against 8,037 in the band testbench. The
-    difference was not traced. The model's checkerboard gives
+    10,500 of the target, against 8,037 in the band testbench. A run of
+    ticket_drain at b646295, which counts where each line's cycles go,
+    traced it: of 2,034 fully ticketed lines the average takes 8,070 core
+    cycles and one takes more than 10,500, line 109 of the second page
+    (12,148 cycles), whose lookups were held for 4,111 cycles while that
+    page's end walk ran (4,115 cycles). The band holds 1,024 lines, so the
+    layer builder reads a page's early lines while the engine walks its end.
+    That line waited 28 cycles for the band's stream and none for the
+    output. The last mask line came 92.2 ms after the last scanned line. The model's checkerboard gives
     fewer fully ticketed lines than the specification's worst case: its
     first component is decided on the 1,024-line horizon, the lines near its
     first line and near that decision carry partly resolved codes, and a
