@@ -45,13 +45,15 @@ started() { [[ $skip != *" $1 "* ]]; }
 # The model is built once here, so that the stages never build it at the same time
 run_stage model-build make --no-print-directory model-build || exit 1
 
-# The full-length run is the longest item and runs on one core, so it gets a
-# priority above the rest (the run needs root for that, or it keeps its own).
+# The full-length run is the longest item and runs on one core, so it gets the
+# highest priority but one (the run needs root for that, or it keeps its own):
+# at -5 the scheduler weighs it only about three times a process at 0, and
+# the release run reached a load of 57 on 15 cores.
 # CI's test list and the coverage run wait for the grade 7 seeds, so that
 # fewer processes than cores share the machine while those route.
 images &
 images_job=$!
-started full-length && run_stage full-length nice -n -5 make --no-print-directory -o model-build full-length &
+started full-length && run_stage full-length nice -n -19 make --no-print-directory -o model-build full-length &
 for stage in model quality; do
     started "$stage" && run_stage "$stage" make --no-print-directory -o model-build "$stage" &
 done
