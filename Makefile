@@ -76,13 +76,15 @@ unit-rx:
 	bash tb/unit/rx/run.sh
 
 # Top-level testbench through the pins, with its listed misses, longest
-# test first; the list runner refuses a bad duration list or an unknown test.
+# test first; the list runner refuses a bad duration list or an unknown test,
+# and run.sh a bad thread count.
 # The Verilator tests run on the build without zero-delay scheduling, and
 # TOP_ZERO_DELAY=1 runs them on the standard build.
 TOP_ZERO_DELAY ?= 0
 top-test: model-build
 	TOP_DURATIONS=tests/cases/top/durations_malformed.txt bash tb/top/ci.sh | grep -q "durations_malformed.txt: cannot read"
 	bash tb/top/ci.sh tests/cases/top/unknown_test.txt | grep -q "no test no_such_test in"
+	TOP_THREADS=1 bash tb/top/run.sh speed | grep -q "cannot read TOP_THREADS=1"
 	TOP_ZERO_DELAY=$(TOP_ZERO_DELAY) bash tb/top/ci.sh
 
 # Whole design through synthesis and packing

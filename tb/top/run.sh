@@ -21,6 +21,14 @@ for tool in verilator iverilog python3 cmake; do
     command -v "$tool" >/dev/null || { echo "run.sh: missing tool $tool"; exit 1; }
 done
 
+# TOP_THREADS=N builds the Verilator model with --threads N, from 2 up to the
+# machine's cores, and checks its value here, ahead of the pages and builds
+threads=${TOP_THREADS:-}
+if [[ -n $threads ]]; then
+    [[ $threads =~ ^[1-9][0-9]*$ ]] && (( threads >= 2 && threads <= $(nproc) )) \
+        || { echo "run.sh: cannot read TOP_THREADS=$threads (2 to $(nproc) threads)"; exit 1; }
+fi
+
 # Test description
 simulator=""
 plusargs=()
@@ -180,13 +188,20 @@ case "$simulator" in
             model=$model-nozero
             options+=(--no-sched-zero-delay)
         fi
+        if [[ -n $threads ]]; then
+            model=$model-threads$threads
+            options+=(--threads "$threads")
+        fi
         # TOP_PGO=1 compiles the C++ twice, the second time with gcc's profile
         # of a run of this test to TOP_PGO_MS simulated milliseconds (5 by
         # default), which ran the test speed 1.6 times faster
         profile=""
         if [[ ${TOP_PGO:-0} == 1 ]]; then
             model=$model-pgo
-            profile="-fprofile-generate -fprofile-update=single"
+            # A threaded model updates the counters from several threads
+            update=single
+            [[ -n $threads ]] && update=atomic
+            profile="-fprofile-generate -fprofile-update=$update"
             [[ ${TOP_PGO_MS:-5} =~ ^[1-9][0-9]*$ ]] || { echo "run.sh: cannot read TOP_PGO_MS=$TOP_PGO_MS"; exit 1; }
         fi
         binary=$build/$model/Vtb_top
