@@ -81,9 +81,11 @@ if [[ -n "$regs" ]]; then
 fi
 cat "$work/front.regs" "$work/back.regs" > "$work/regs.txt"
 
-# Model, built by one test at a time. Each page and each simulator below has
-# a lock of its own, so that a test waits only for what it uses.
-exec 9> "$build/model.lock"
+# Model, built by one test at a time. Its folder serves every TOP_BUILD, and
+# so does its lock. Each page and each simulator below has a lock of its own,
+# so that a test waits only for what it uses.
+mkdir -p build
+exec 9> build/model.lock
 flock 9
 model=build/model/guiro_model
 if [[ ! -x $model || -n $(find model -newer $model -type f | head -1) ]]; then
