@@ -197,8 +197,9 @@ Two ideas were measured and dropped. Stopping the sensor PLLs' CLKOP, which
 drives only their feedback input, removed 0.4% of the time steps, because its
 edges fall on the picosecond of the sensor's own bit boundaries. The waits of
 the tests (about 20 triggers and 40 trigger queues walked at every step) and
-the 44 triggers of forced signals were not changed. `--threads` and
-`--x-assign fast` were not tried again on this build.
+the 44 triggers of forced signals were not changed. `--x-assign fast` was
+not tried again on this build, and `--threads` is measured in the next
+section.
 
 The full-length run of 778c03e (`make full-length`, started beside other
 work at a load between 1 and 55) printed, against the run before these
@@ -215,6 +216,65 @@ From 74.1 to 462.7 ms it ran at 7.0 s for each simulated millisecond, which
 puts the whole run of about 1,850 ms at about 3.6 hours. It had not ended
 when this record was written, so the page figures of this run and its end
 are not measured.
+
+## Threads on the build without zero-delay scheduling
+
+`TOP_THREADS=N` in tb/top/run.sh builds the Verilator model with
+`--threads N` in a folder of its own (`verilator-nozero-threads2` for two
+threads without zero-delay scheduling, with `-pgo` after it for a profiled
+build). Only 2 up to the machine's core count is accepted, and any other
+value stops the script before the pages and builds:
+
+    run.sh: cannot read TOP_THREADS=1 (2 to 15 threads)
+
+`make top-test` checks that message. Verilator 5.046 took `--threads 2`
+together with `--timing` and `--no-sched-zero-delay` without a warning, and
+the build took 242 s against 246 s for the single-threaded one. The binary
+is run as before, because the main program that `--binary` writes sets up
+the thread pool itself.
+
+Both simulators ran the test `speed` with `+dump_packets`, started together
+on the sources of efb62b4 without the profile (`TOP_BUILD=build/base
+TOP_ZERO_DELAY=0 bash tb/top/run.sh speed +dump_packets` and the same with
+`TOP_BUILD=build/thr2 TOP_THREADS=2`). The load average (1 minute) was 3.2
+at the start, 4.3 a minute in and 4.1 at the end, with a release
+simulation and a place and route of other work running beside the pair:
+
+| Build | Wall time | CPU time | Outcome |
+|---|---|---|---|
+| `--no-sched-zero-delay` | 184 s | 183.5 s | pass, 72,166 front and 72,238 back words received |
+| the same with `--threads 2` | 504 s | 1,006.4 s | pass, received words identical to the first build's byte for byte on both sides |
+
+    - Verilator: $finish at 13ms; walltime 183.584 s; speed 70.565 us/s
+    - Verilator: cpu 183.531 s on 1 threads; allocated 76 MB
+    - Verilator: $finish at 13ms; walltime 503.268 s; speed 12.869 us/s
+    - Verilator: cpu 1006.362 s on 2 threads; allocated 211 MB
+
+Two threads ran 2.7 times slower and used twice the CPU time of their wall
+time. Only the NBA region is split. The generated `eval_nba` hands 10 of
+its 19 tasks to the worker thread, runs the other 9 and waits for the
+worker. Ten waits for a task of the other thread lie between them, each a
+hand-off from one core to the other. The trigger evaluation stays on one
+thread. With about 2.4 million calls of `eval_nba` a simulated millisecond,
+each with little logic to do, the hand-offs cost far more than the halves
+save. Between calls the worker spins for up to 50,000 pauses before it
+sleeps, which is where the second core's CPU time goes. That cause is read
+from the generated code, Verilator's thread pool and the CPU time, not from
+a profile. It agrees with the earlier pair
+on the `--timing` build (193.0 s against 277.6 s).
+
+Because two threads lost, four threads and a profiled pair with threads
+were not run, and the full-length target stays single-threaded. Not
+measured either: a threaded build on an idle machine, and the NUMA
+assignment that Verilator gives a model of three or more threads.
+
+The first attempt to build both simulators at once broke the reference
+model's build, because run.sh took the model's lock in the `TOP_BUILD`
+folder while every folder builds the one model in build/model:
+
+    gmake[2]: *** No rule to make target 'tests/libguiro_model_reference.a', needed by 'tests/test_luminance'.  Stop.
+
+The lock is now in build/ as well (efb62b4).
 
 ## Worst-case page-end drain
 
