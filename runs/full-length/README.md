@@ -264,7 +264,10 @@ a profile. It agrees with the earlier pair
 on the `--timing` build (193.0 s against 277.6 s).
 
 Because two threads lost, four threads and a profiled pair with threads
-were not run, and the full-length target stays single-threaded. Not
+were not run, and the full-length target stays single-threaded. The
+profiled build with two threads (`TOP_THREADS=2 TOP_PGO=1`, counters
+updated atomically) was built once to try that path, in 1,075 s, most of it
+the 5 ms profile run on two threads, and was not timed on a test. Not
 measured either: a threaded build on an idle machine, and the NUMA
 assignment that Verilator gives a model of three or more threads.
 
