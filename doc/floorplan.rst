@@ -135,14 +135,16 @@ flash logic green, and the rest grey.
 .. image:: ../runs/pnr-grade7-first/placement-seed2.png
    :alt: Placement of seed 2 of the first grade 7 run
 
-The committed seed of the release 2.0 run (seed 1 at grade 7, commit
-4907cd3, runs/release-2.0) keeps the same split. The front side takes the
-left half and the back side the right half, each engine in the middle rows of
-its half, and the host link mostly in the lower left corner by the bridge
-pins, with a small group in the middle of the die.
+The committed seed of the second release 2.0 run (seed 1 at grade 7, commit
+2ed10d1, runs/release-2.0-second), which meets every clock and the hold
+check, keeps the same split. The front side takes the left half and the back
+side the right half, each engine in the middle rows of its half, and the host
+link mostly in the lower left corner by the bridge pins, with a small group
+in the middle of the die. The first release 2.0 run (commit 4907cd3,
+runs/release-2.0) placed its committed seed the same way.
 
-.. image:: ../runs/release-2.0/placement-grade7-seed1.png
-   :alt: Placement of seed 1 of the release 2.0 run at grade 7
+.. image:: ../runs/release-2.0-second/placement-grade7-seed1.png
+   :alt: Placement of seed 1 of the second release 2.0 run at grade 7
 
 Pre-place constraints
 ---------------------
