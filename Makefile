@@ -6,7 +6,7 @@ MUTANT_JOBS ?= 2
 
 .PHONY: test model-build model-test pages-test pins-test docs-check pnr-check flash-test coverage-test \
         framing-test unit unit-pixel unit-engine unit-band unit-rx synth pack synth-golden pack-golden top-test \
-        top-long full-length mutants model quality pnr pnr-golden flash coverage netlist-smoke release clean \
+        top-long full-length mutants model quality pnr pnr-golden flash coverage netlist-smoke release release-test clean \
         units units-test ram-model-test
 
 # CI checks, in the order of the README
@@ -173,6 +173,12 @@ flash:
 # Every release item from this checkout, side by side (tools/release.sh)
 release:
 	bash tools/release.sh
+
+# The release summary fails on a failed, missing or unreadable item
+release-test:
+	RELEASE_OUT=tests/cases/release/passed bash tools/release.sh --summary > /dev/null
+	! RELEASE_OUT=tests/cases/release/failed bash tools/release.sh --summary > /dev/null
+	! RELEASE_OUT=tests/cases/release/unreadable bash tools/release.sh --summary > /dev/null
 
 clean:
 	rm -rf $(BUILD)/*

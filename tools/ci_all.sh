@@ -26,7 +26,7 @@ run_stage() {
 # The model is built once here, so that the other stages never build it at
 # the same time. The chains follow side by side, longest first.
 run_stage model-test
-quick=(docs-check pins-test pnr-check pages-test flash-test framing-test coverage-test units-test ram-model-test)
+quick=(docs-check pins-test pnr-check pages-test flash-test framing-test coverage-test units-test release-test ram-model-test)
 long=(top-test mutants unit-engine unit-band "synth pack" units unit-rx unit-pixel "synth-golden pack-golden")
 
 # The quick checks run one after another, each whatever the last gave

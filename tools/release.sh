@@ -2,9 +2,7 @@
 # Release run: every release item from this checkout side by side, logs and a summary in build/release
 set -uo pipefail
 cd "$(dirname "$0")/.."
-out=build/release
-mkdir -p "$out"
-rm -f "$out"/*.status
+out=${RELEASE_OUT:-build/release}
 
 run_stage() {
     local stage=$1 start=$SECONDS status=0
@@ -42,6 +40,56 @@ images() {
 skip=" ${RELEASE_SKIP:-} "
 started() { [[ $skip != *" $1 "* ]]; }
 
+stages=(test model quality synth pnr7 pnr8 synth-golden pnr-golden7 pnr-golden8 flash netlist-smoke
+        netlist-smoke-ones top-long full-length coverage)
+
+# Summary of the status files, and the count of items that failed or did not
+# run. The table goes to a file first, because a loop inside a pipeline runs
+# in a subshell and would lose the count.
+summary() {
+    local stage status seconds result
+    failed=0
+    {
+        echo "# Release run of commit $(git rev-parse --short HEAD)"
+        echo
+        echo "| Item | Result | Minutes | Log |"
+        echo "|---|---|---|---|"
+    } > "$summary_file"
+    for stage in "${stages[@]}"; do
+        if [[ ! -f $out/$stage.status ]]; then
+            started "$stage" && echo "| $stage | not run | | |" || echo "| $stage | skipped (RELEASE_SKIP) | | |"
+            failed=$((failed + 1))
+            continue
+        fi
+        if ! read -r status seconds < "$out/$stage.status" || [[ ! $status =~ ^[0-9]+$ || ! $seconds =~ ^[0-9]+$ ]]; then
+            echo "| $stage | unreadable status | | $out/$stage.status |"
+            failed=$((failed + 1))
+            continue
+        fi
+        if (( status == 0 )); then
+            result=pass
+        else
+            result="FAILED ($status)"
+            failed=$((failed + 1))
+        fi
+        echo "| $stage | $result | $((seconds / 60)) | $out/$stage.log |"
+    done >> "$summary_file"
+    cat "$summary_file"
+    (( failed == 0 ))
+}
+
+# --summary prints the summary of an earlier run's status files and stops
+summary_file=$out/summary.md
+if [[ ${1:-} == --summary ]]; then
+    summary_file=$(mktemp)
+    summary
+    status=$?
+    rm -f "$summary_file"
+    exit $status
+fi
+mkdir -p "$out"
+rm -f "$out"/*.status
+
 # The model is built once here, so that the stages never build it at the same time
 run_stage model-build make --no-print-directory model-build || exit 1
 
@@ -69,28 +117,4 @@ for stage in test coverage; do
 done
 wait
 
-stages=(test model quality synth pnr7 pnr8 synth-golden pnr-golden7 pnr-golden8 flash netlist-smoke
-        netlist-smoke-ones top-long full-length coverage)
-failed=0
-{
-    echo "# Release run of commit $(git rev-parse --short HEAD)"
-    echo
-    echo "| Item | Result | Minutes | Log |"
-    echo "|---|---|---|---|"
-    for stage in "${stages[@]}"; do
-        if [[ ! -f $out/$stage.status ]]; then
-            started "$stage" && echo "| $stage | not run | | |" || echo "| $stage | skipped (RELEASE_SKIP) | | |"
-            failed=$((failed + 1))
-            continue
-        fi
-        read -r status seconds < "$out/$stage.status"
-        if (( status == 0 )); then
-            result=pass
-        else
-            result="FAILED ($status)"
-            failed=$((failed + 1))
-        fi
-        echo "| $stage | $result | $((seconds / 60)) | $out/$stage.log |"
-    done
-} | tee "$out/summary.md"
-(( failed == 0 ))
+summary
