@@ -10,57 +10,49 @@ model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 The head of main holds the grade 7 design: one RTL and one netlist for both
 speed grades, with the component engine's line work on its own clock,
 `loop_clk` at 78.75 MHz from the core PLL's second output. The release 2.0
-section gives the release run of commit 4907cd3 and the later runs of the
-head, each figure with the run and commit that made it. Grade 7 is closed
-on the netlist of 9a3ddb4: every clock and the hold check on the committed
-seed and two others at grade 7, and on all four seeds at grade 8
-(runs/pnr-grade7-sixth). The release target has not run again on it. The release 1.0 section keeps the figures of the grade 8
-release, commit cff7fb6, which no longer describe the head.
+section gives the release run of commit 2ed10d1 from a clean clone
+(runs/release-2.0-second), each figure with the run that made it. The
+release 1.0 section keeps the figures of the grade 8 release, commit
+cff7fb6, which no longer describe the head.
 
 ## Release 2.0
 
-`make release` ran from a clean clone of 4907cd3 beside other work, at a
-load of 20 to 57 on 15 cores (runs/release-2.0). It routed one netlist at
-grade 7 and at grade 8 on four seeds each and the golden image at both
-grades. Several items failed for causes that later commits fix, and those
-items were run again on the head's netlist or data, as the tables say. The
-committed seed is seed 1 at both grades. After the release run, three more
-attempts on the whole design closed grade 7: the netlist of 9a3ddb4 meets
-every clock and the hold check on the committed seed and two others at grade
-7 and on all four seeds at grade 8 (runs/pnr-grade7-sixth). Its commits
-register the band's stream inputs and staging writes, the color unit's
-products and the receiver's FIFO output. The release target itself has not
-run again on that commit. The five long tests that timed out in the release
-run passed when run again on 8870c15. CI passed on a clean clone of a859b0e
-except the four-state run, which 737029e fixes (the four-state run passes on it).
+`make release` ran from a clean clone of 2ed10d1 with the Python packages in
+a fresh environment (runs/release-2.0-second). It synthesized one netlist,
+routed it at grade 7 and at grade 8 on four seeds each, routed the golden
+image at both grades, built the flash image, and ran CI's list, the long
+top-level list, the netlist smoke test, line coverage, the protocol models,
+the quality run and the full-length run side by side. The committed seed is
+seed 1 at both grades. Commits after 2ed10d1 change only the testbench's
+reports and scripts, the release script's summary and the documents. The
+whole run took 4 hours from its start at 12:58. The first release 2.0 run, of
+4907cd3 (runs/release-2.0), missed core_clk at grade 7 on every seed, and
+the attempts of known issue 1 closed it.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock and hold at grade 7 | the committed seed 1 and seeds 3 and 4 meet every clock and the hold check: core_clk 97.2, 97.8 and 95.9 MHz (seed 2 87.9), loop_clk 89.1 to 95.3, sdram_clk 136.7 to 147.3, ft_clk 114.4 to 124.7, worst hold slack 0.015 ns; every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds; bitstream packed | runs/pnr-grade7-sixth, 9a3ddb4 |
-| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 104.1, 106.1, 99.1 and 98.9 MHz, worst hold slack 0.027 to 0.042 ns, crossings and pad enables within bounds | runs/pnr-grade7-sixth, 9a3ddb4 |
-| Long top-level tests that timed out in the release run | tall_rule, drain_worst, ticket_drain, list_limit and list_below pass on the build without zero-delay scheduling; ticket_drain's last mask line 92.1 ms after its page's last scanned line, drain_worst's 67.6 and 92.0 ms | `bash tb/top/ci.sh` with `TOP_ZERO_DELAY=0` on 8870c15, 11,811 s |
-| Every clock and hold at grade 8, release netlist | seeds 2, 3 and 4 meet every clock and the hold check: core_clk 97.2, 102.4 and 98.7 MHz, loop_clk 103.4 to 112.8, sdram_clk 155.9 to 157.8, ft_clk 138.6 to 149.5, worst hold slack 0.027 to 0.042 ns; the committed seed 1 was still routing when the session ended, so the grade 8 release rule is not shown | release run, pnr8, 4907cd3 |
-| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 163.8 to 182.5 MHz at grade 7 and 191.9 to 205.9 at grade 8, ft_clk 134.0 to 168.0 | release run, pnr-golden7, pnr-golden8 |
-| Clock crossings, routed, grade 7 | every crossing endpoint of all four seeds within its bound of the crossing table, rows 1 to 41, inputs reached from several clocks traced to their launch clocks | release run, pnr7 (tools/pnr_crossings.py) |
-| Hold at grade 7 | four of four seeds, worst slack 0.015 ns with an assumed 0.30 ns of global skew | release run, pnr7 |
-| Bus enables to their pads | four of four seeds at grade 7 pass; bridge bus enable 0.93 to 3.62 ns against 9.37 | release run, pnr7 |
-| Synthesis | 42,717 LUT4, 5,324 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 40,440 flip-flops | release run, synth |
-| Rated rate at full size, grade 7 clocks | the first 6,600-line page of each side: back (t9_listing) 7,733 lines/s and 34.69 MB/s, last mask line 1.184 ms after its last scanned line, 11,825 packets equal to the model's; front (t8_mixed, a rule over its full height) 33.41 MB/s, last mask line 34.3 ms after its last scanned line | release run, full-length (second pages not reached, known issue 24) |
-| Line coverage of rtl/ by the CI list | 95.4% (bar 90%) | release run's merged coverage, read again by the coverage report of the head (the run's own report stopped on two files it had no unit for) |
-| Netlist smoke test | the netlist of 97aa139 gives the model's packets on a 4-line page a side with colliding block RAM reads taken as zeros and as ones | `make netlist-smoke` on build/g7-a3 (the release run's own model did not build, fixed in 7ac9eed) |
-| Protocol models | band ordering and merge loop pass, each planted fault caught | release run, model |
-| CI list at the release commit | 18 of 20 stages; the four-state run did not elaborate under Icarus (fixed in 1e10389) and the planted-bug stage's link_reset baseline timed out at 1,800 s under the load | release run, test; CI on a clean clone of ea6a9ed passed all 21 stages |
-| Long top-level tests | ten of 15 as listed: upper_rows, ticket_hold, flash_update_typical, short_docs, ticket_reuse_page, five_pages, vote_after_late, list_limit_short, list_below_short and list_window_bad (which must fail) | release run, top-long |
-| Drain at 32 records a line | 114.2 and 114.3 ms on a page of 1,504 runs and 32 kept records a line held to its end | record_drain, a3c51f8 (known issue 25) |
+| Every clock and hold at grade 7 | the committed seed 1 and seed 4 meet every clock and the hold check: core_clk 91.9 and 100.3 MHz, loop_clk 96.2 and 91.0, sdram_clk 152.3 and 149.9, ft_clk 118.2 and 122.3, worst hold slack 0.015 ns; seed 2 misses core_clk (88.5) and seed 3 sdram_clk (133.3) and hold (-0.063 ns); every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds; bitstream packed | release run, pnr7 |
+| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 107.5, 117.0, 103.6 and 103.0 MHz, loop_clk 104.9 to 110.3, sdram_clk 155.7 to 164.9, ft_clk 136.6 to 142.7, worst hold slack 0.027 to 0.042 ns; crossings of the committed seed and pad enables of all four within bounds; bitstream packed | release run, pnr8 |
+| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 163.4 to 176.0 MHz at grade 7 and 184.3 to 208.2 at grade 8, ft_clk 133.3 to 165.2 | release run, pnr-golden7, pnr-golden8 |
+| Synthesis | 42,951 LUT4, 5,332 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 41,731 flip-flops | release run, synth |
+| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,724 and 8,020 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 1.206, 34.337 and 1.184 ms after the last scanned lines | release run, full-length |
+| Drain within 150 ms | drain_worst 92.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes; ticket_drain 92.2 ms on a page whose last 1,039 lines are a checkerboard; record_drain 114.9 ms at 32 kept records a line | release run, top-long |
+| Long top-level tests | 18 of 18 with their listed outcomes, list_window_bad and record_drain_bad failing as they must | release run, top-long (six jobs, 105 minutes) |
+| CI list | 21 of 21 stages | release run, test |
+| Line coverage of rtl/ by the CI list | 95.4% (bar 90%) | release run, coverage |
+| Netlist smoke test | the release netlist gives the model's packets on a 4-line page a side, with block RAM collisions read as zeros and as ones | release run, netlist-smoke and netlist-smoke-ones |
+| Protocol models | band ordering and merge loop pass, each planted fault caught, 17 of 17 | release run, model |
+| Flash image | update image at 0, golden image at 0x800000, jump page at 0xFFFF00, checked | release run, flash |
+| Glyph and line-art bars | 99.91% of glyph pixels and 100.00% of line-art pixels kept on heldout4 (bars 95%) | release run, quality |
 
 ### Not met
 
 | Requirement | Best figure | Cause |
 |---|---|---|
-| Full-length run within 4 hours | about 18 to 23 s of wall time for each simulated millisecond under the release run's load, about 9 hours for the run | Verilator's scheduling of the testbench's timed clocks (known issue 24) |
-| Release target on the closing commit | not run; the release run is of 4907cd3 | the run needs about 10 hours at the load that it puts on the machine |
+| Full-length run within 4 hours | 14,417 s with its build, 17 s over 4 hours: 369 s to build and profile, 13,986 s to simulate (8.2 s a simulated millisecond), beside the release's other items at a load of up to 57 | known issue 24 |
+| Release run's own verdict | `make release` exited 0 although the quality item failed; the summary lost its failure count in a subshell (fixed in fa029de, CI's release-test) | runs/release-2.0-second |
 | Photo bar on held-out pages | 0.823% against 0.5% on heldout4, as at release 1.0 | known issue 34 |
 | Units out of context at grade 7 | the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9 to 166.2 against 175) and the engine's loop_clk (102.7 on one seed against 105) after three attempts each | known issues 41 and 45 |
 
@@ -75,15 +67,15 @@ review G1 to G11):
 | Growth of a tenth at most | engine +7.1% LUT4 and +4.3% block RAM, band +8.1%, color unit -3.7%, window engine -1.8%, layer builder -2.8%; the host link grows 12.3% in LUT4, a listed miss (known issue 44) | `make units` at 08c6408 |
 | Engine on loop_clk | run FIFO with Gray pointers and an overrun entry, two-clock output FIFOs, handshakes and toggles inside the engine, G8 gate, page tags to core_clk (G9), overrun as an entry (G10), voting block taken at the extractor at both grades | `make unit-engine` in CI on a clean clone of 8121b3c: 29 cases on two clocks pass and 17 broken copies are caught; top-level page_tags, vote_before, vote_after |
 | Bounded finds | a scan find walks at most three hops; the comb's worst line falls from 1,500,406 to 3,026 cycles and the G11 page is whole at 78.75 MHz; the derived line bound (about 62,500 cycles) does not fit the run FIFO at 78.75 MHz, so the class is not removed by proof | doc/component_engine.rst, Cycle budget; runs/ooc-grade7-finds; known issue 10 |
-| Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before) | band testbench case checker_tickets; ticket_drain at the top level has not run to its end (known issue 11) |
+| Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before); at the top level 8,070 on average over 2,034 such lines, and 12,148 on the one line read while its page's end walk held the lookups; the page drains in 92.2 ms | band testbench case checker_tickets; ticket_drain at b646295 (known issue 11) and in the release run |
 | Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
 | Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
-| Whole design at grade 7 | closed by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; now limited by the band's page start lookup | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth; known issue 1 |
+| Whole design at grade 7 | met in the second release run (2ed10d1): seeds 1 and 4 meet every clock and hold, core_clk 91.9 and 100.3 MHz; closed first by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; in the release run limited by the window's line buffer address from the page start, the SDRAM write FIFO enable and a block RAM hold | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth, runs/release-2.0-second; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings | doc/io_budget.rst, runs/io-flash |
 | Netlist smoke test | the netlists of 2742e50 and 97aa139 give the model's packets on a 4-line page a side, with every block RAM collision read as zeros and as ones; no used read meets a write | runs/netlist-smoke, `make netlist-smoke`, `make ram-model-test` |
-| Full-length run | a build without zero-delay scheduling runs the top-level tests 1.7 to 2.2 times faster; in the release run the first page of each side came out whole at the line rate (34.69 and 33.41 MB/s, last mask lines 1.2 and 34.3 ms after the last scanned lines), and the whole run would take about 9 hours at that load | runs/full-length, runs/release-2.0, known issue 24 |
+| Full-length run | a build without zero-delay scheduling and with gcc's profile, block RAM model modes as constants and input delays as assignments; the run's two pages a side came out whole at the line rate in 14,417 s with the build, 17 s over the 4 hours | runs/full-length, runs/release-2.0-second, known issue 24 |
 
 ## Release 1.0
 
@@ -227,7 +219,8 @@ The test command, which CI runs after `.ci/run` has installed its packages:
 
 It runs the document check, the pin plan checker, the hold and crossing
 checks on small routed designs, the page generator tests, the flash image
-test, the framing rule test, the coverage report's test, the block RAM
+test, the framing rule test, the coverage report's test, the release
+summary's test, the block RAM
 model's test, the model's unit tests, the unit testbenches, the top-level CI
 list with its listed outcomes (its Verilator tests on the build without
 zero-delay scheduling), synthesis and packing of the whole design and
@@ -243,11 +236,11 @@ Outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make release` | every release item below, with a summary in build/release (tools/release.sh): both images routed at grade 7 and then at grade 8, the full-length run at a raised priority, CI's list and coverage once the grade 7 seeds are done; `RELEASE_SKIP` leaves items out and lists them as skipped |
+| `make release` | every release item below, with a summary in build/release (tools/release.sh): both images routed at grade 7 and then at grade 8, the full-length run at a raised priority, CI's list and coverage once the grade 7 seeds are done; `RELEASE_SKIP` leaves items out and lists them as skipped, and `tools/release.sh --summary` prints the summary of an earlier run; the run fails when an item failed, did not run or was skipped (4 hours for the run of 2ed10d1) |
 | `make model` | the two Murphi models (needs Debian's rumur) |
 | `make quality` | the model on the newest held-out page set (heldout4.txt) at full size, scored against the three bars |
-| `make top-long` | the long top-level tests of tests/cases/top/long.txt |
-| `make full-length` | two full letter pages a side at the rated line rate, each page's rate and latency printed, in a build without zero-delay scheduling (projected at 3 to 4 hours, not yet finished) |
+| `make top-long` | the long top-level tests of tests/cases/top/long.txt, on the build without zero-delay scheduling with gcc's profile |
+| `make full-length` | two full letter pages a side at the rated line rate, each page's rate and latency printed, in a build without zero-delay scheduling with gcc's profile (14,417 s in the release run of 2ed10d1) |
 | `make units` | each unit synthesized alone and compared with runs/unit-baseline (also in CI) |
 | `flow/ooc.sh` | a unit out of context on several seeds, each clock against its own target |
 | `make pnr` | place and route of the whole design on four heap-placer seeds side by side at grade 7 (`SPEED=8` for grade 8, into build/pnr7 or build/pnr8), each judged on every clock, the hold check, every crossing endpoint and the bus enable routes; the first seed is the committed one |
@@ -294,11 +287,17 @@ Each item says what is missing or weak and why. Figures name their run.
 
 1. Grade 7 closed on the sixth attempt on the whole design (9a3ddb4,
    runs/pnr-grade7-sixth): seeds 1, 3 and 4 meet every clock and hold, seed
-   2 reaches core_clk 87.9 MHz. The margin is small on the committed seed
-   (97.2 MHz against 90, 8%), the limit is now the band's page start lookup
-   from the color sequence number, and the release target has not run on
-   this netlist. The golden image was not routed again. The attempts, seeds
-   1 to 4:
+   2 reaches core_clk 87.9 MHz. The second release run (2ed10d1,
+   runs/release-2.0-second) meets the rule again, on seeds 1 and 4, but
+   with less margin: its netlist differs from the sixth attempt's only by
+   the color unit's array copies written element by element, which ABC
+   mapped to 58 more LUT4, and the committed seed then reaches 91.9 MHz
+   instead of 97.2 (2%). Closure at grade 7 thus rests on a margin that a
+   change of no logic can move by several MHz. The limits are the window's
+   line buffer address reached from the page start (seed 2), the SDRAM
+   controller's write FIFO enable (seed 3, sdram_clk 133.3 MHz) and a block
+   RAM data input's hold (seed 3, -63 ps), and in the sixth attempt the
+   band's page start lookup. The attempts, seeds 1 to 4:
 
    | Attempt | Commit | core_clk MHz | Limit |
    |---|---|---|---|
@@ -308,16 +307,20 @@ Each item says what is missing or weak and why. Figures name their run.
    | fourth | 8870c15 | 83.3, 84.8, 87.0, 90.0 | the band's plane and code writers, a color unit product 5.3 ns from its adders; seed 3 misses hold by 63 ps at two block RAM data inputs |
    | fifth | 4c33a9f | 86.7, 88.6, 87.6, 92.2 | the receiver's pixel FIFO output, the band reader's read FIFO enable |
    | sixth | 9a3ddb4 | 97.2, 87.9, 97.8, 95.9 | met on seeds 1, 3 and 4; the band's page start lookup |
+   | second release run | 2ed10d1 | 91.9, 88.5, 95.6, 100.3 | met on seeds 1 and 4; the window's line buffer address, the SDRAM write FIFO enable, a block RAM hold |
 
    Every other clock, the hold check, every crossing endpoint and the bus
    enables are met on every seed of the second attempt. The band is the unit
    that misses its own out-of-context target after three attempts (item
    45), and its color writer is the limit of the third attempt. The golden
    image meets every clock and hold at grade 7 and grade 8 on four of four
-   seeds (runs/release-2.0).
-2. At grade 8 the release 2.0 netlist (4907cd3) reaches core_clk 97.2,
-   102.4 and 98.7 MHz on seeds 2 to 4 (runs/release-2.0), a margin of 8 to
-   14%; its committed seed was still routing when the session ended. Release 1.0 had a margin of 4 to 7%:
+   seeds in both release runs.
+2. At grade 8 the netlist of the second release 2.0 run (2ed10d1) meets
+   every clock and the hold check on four of four seeds, core_clk 103.0 to
+   117.0 MHz, a margin of 14 to 30%, but one seed took 147 minutes to
+   route (runs/release-2.0-second). The first release 2.0 netlist (4907cd3)
+   reached 97.2, 102.4 and 98.7 MHz on seeds 2 to 4 (runs/release-2.0),
+   and its committed seed was still routing when the session ended. Release 1.0 had a margin of 4 to 7%:
    95.8, 93.9, 95.0 and 96.1 MHz against
    90 in the second release 1.0 run (runs/release-1.0-second), 91.5 MHz on the
    committed seed of the first, and seed 3 of the eighth run missed at 89.4
@@ -584,19 +587,22 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Verification**
 
-24. The full-length run (two 6,600-line pages a side) does not finish within
-    4 hours, the target, or within a session. It uses a build without
-    Verilator's zero-delay scheduling, which ran the top-level tests 1.7 to
-    2.2 times faster with the same packets (runs/full-length). In the release
-    2.0 run, beside place and route and CI at a load of 20 to 57, it took
-    17.7 to 22.9 s of wall time for each simulated millisecond, about 9
-    hours for the whole run. The first page of each side came out whole
-    after 16,577 s (back) and 17,147 s (front), and the run was stopped with
-    the session before the second pages ended (runs/release-2.0). Driving the clocks from C++ without `--timing`, as the
-    profile suggests, was not tried. A run at a load of about 20 in this
-    session ran at 16 to 19 s a simulated millisecond and was stopped. CI's
-    top-level list now runs on the build without zero-delay scheduling,
-    since soft_walk skips its zero delay (runs/full-length).
+24. The full-length run (two 6,600-line pages a side) finished in the
+    second release 2.0 run for the first time, with every page whole and
+    equal to the model, but it took 14,417 s, 17 s over the target of 4
+    hours: 369 s to build and profile the simulator and 13,986 s to simulate
+    1,712.6 ms, beside the release's other items at a load of up to 57
+    (runs/release-2.0-second). Three changes brought it from about 6.7 hours
+    to this (runs/full-length): a build without Verilator's zero-delay
+    scheduling (1.7 to 2.2 times faster), the block RAM model's modes as
+    constants and the input delay model as an assignment (364 triggers down
+    to 190), and gcc's profile-guided build (1.4 times faster). `--threads 2`
+    ran 2.7 times slower. The second pages ran at 8.1 to 9.5 s a simulated
+    millisecond against 7.0 on the first, also at a load of 3 to 5, which
+    was not profiled, and the run was not repeated alone. Driving the clocks
+    from C++ without `--timing`, as the profile suggests, was not tried.
+    The same changes brought the long top-level list from timing out at
+    10,800 s to 105 minutes on six jobs.
 25. The specification's worst drain (2,560 runs and 32 kept records a line
     on the draining page) is not a legal page as far as we can tell: a line
     of 2,560 runs ends no component, and no kept component fits in the two

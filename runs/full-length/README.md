@@ -430,3 +430,25 @@ same machine under a load average near 16. It had not printed its first
 progress line when this record was written, so its rate is not measured.
 The side-by-side pairs above (1.7 to 2.2 times faster) put the whole run at
 about 3 to 4 hours.
+
+## Full-length run in the second release 2.0 run
+
+`make full-length` ran inside `make release` from a clean clone of 2ed10d1
+(runs/release-2.0-second), with the three changes above and the profiled
+build. It finished for the first time: both pages of both sides came out
+whole, every packet equal to the model's and to the layer builders' output,
+in 14,417 s with the build (369 s) and 13,986 s of simulation for 1,712.6
+simulated ms. That is 17 s over the target of 4 hours. The stamps of the
+first pages match the run of 778c03e (mask line 1024 of side 1 at 958 s
+against 995 s), and the second pages ran slower:
+
+| Span, simulated | Wall time | s a simulated ms | Load (1 min) |
+|---|---|---|---|
+| 74.1 to 462.8 ms | 513 to 3,253 s | 7.0 | 4 to 28 |
+| 598.7 to 798.1 ms | 4,370 to 6,267 s | 9.5 | up to 57 |
+| 939.2 to 1,064.3 ms | 7,609 to 8,657 s | 8.4 | about 5 |
+| 1,194.8 to 1,590.6 ms | 9,712 to 13,067 s | 8.5 | 1 to 4 |
+
+The late spans ran at a load of 1 to 5, so content rather than load slowed
+them. Which part of the design or testbench costs more on the second pages
+was not profiled.
