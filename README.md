@@ -662,9 +662,10 @@ Each item says what is missing or weak and why. Figures name their run.
     engine holds a cut line's beat beside a line of the same number.
 33. CI's time is back near its aim of about 20 minutes since the top-level
     list moved to the build without zero-delay scheduling: a clean clone of
-    a859b0e ran `.ci/run` in 1,007 s with a load of about 2 at its start,
-    20 of 21 stages passing (the four-state run's build failure, fixed in
-    737029e). The history below is of the older build. CI now runs every chain side by
+    fa029de ran `.ci/run` in 993 s, all 22 stages passing, with the machine
+    otherwise idle, and one of 9f3b2da (21 stages) in 963 s beside the
+    release run's full-length simulation and one grade 8 seed. A clean clone of
+    a859b0e took 1,007 s. The history below is of the older build. CI now runs every chain side by
     side with the top-level list on the cores that the other stages leave,
     longest test first; before, the list ran six tests at a time. The list
     alone at six jobs took 2,515 s (82ec996, load 16 to 35), within about 3%
