@@ -95,16 +95,17 @@ module async_fifo #(
   logic                full;
   logic                push;
 
-  // The pointer seen next cycle is decoded and compared a cycle early, from
-  // the first synchronizer flop, so that full and the free count leave
-  // registers and push only picks between results.
+  // The pointer is decoded and compared from the second synchronizer flop
+  // into registers, so that full and the free count leave registers and
+  // push only picks between results. The first flop drives only the second,
+  // which gives it a whole cycle to settle.
   always_comb begin
-    read_binary_decoded[DEPTH_LOG2] = read_gray_sync[0][DEPTH_LOG2];
+    read_binary_decoded[DEPTH_LOG2] = read_gray_sync[1][DEPTH_LOG2];
     for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-      read_binary_decoded[i] = read_binary_decoded[i + 1] ^ read_gray_sync[0][i];
+      read_binary_decoded[i] = read_binary_decoded[i + 1] ^ read_gray_sync[1][i];
   end
 
-  assign read_gray_full  = {~read_gray_sync[0][DEPTH_LOG2 -: 2], read_gray_sync[0][DEPTH_LOG2-2:0]};
+  assign read_gray_full  = {~read_gray_sync[1][DEPTH_LOG2 -: 2], read_gray_sync[1][DEPTH_LOG2-2:0]};
   assign write_ready     = write_peer[1] && !full;
   assign push            = write_valid && write_ready;
 
@@ -158,8 +159,8 @@ module async_fifo #(
   logic                stored;
   logic                fetch;
 
-  // stored is compared a cycle early in the same way, so that the block
-  // RAM's read enable is one LUT from registers and read_ready
+  // stored is compared from the second flop in the same way, so that the
+  // block RAM's read enable is one LUT from registers and read_ready
   assign fetch        = read_peer[1] && stored && (!read_valid || read_ready);
   assign read_running = read_peer[1];
 
@@ -181,10 +182,10 @@ module async_fifo #(
         read_binary_plus <= read_binary_plus + 1'b1;
         read_gray        <= read_gray_plus;
         read_gray_plus   <= gray_of(read_binary_plus + 1'b1);
-        stored           <= read_gray_plus != write_gray_sync[0];
+        stored           <= read_gray_plus != write_gray_sync[1];
         read_valid       <= 1'b1;
       end else begin
-        stored <= read_gray != write_gray_sync[0];
+        stored <= read_gray != write_gray_sync[1];
         if (read_ready)
           read_valid <= 1'b0;
       end

@@ -282,7 +282,7 @@ module band_buffer
 
   // SDRAM state in core_clk (crossing 9 and the domain reset)
   logic [1:0] initialized_sync;
-  logic [1:0] sdram_reset_sync;
+  logic [2:0] sdram_reset_sync;
   logic       sdram_lost;
   logic       sdram_lost_color;
   logic       sdram_lost_plane;
@@ -299,22 +299,24 @@ module band_buffer
       sdram_reset_sync <= '0;
     end else begin
       initialized_sync <= {initialized_sync[0], ctrl_initialized};
-      sdram_reset_sync <= {sdram_reset_sync[0], sdram_rst_n};
+      sdram_reset_sync <= {sdram_reset_sync[1:0], sdram_rst_n};
     end
   end
   /* verilator lint_on SYNCASYNCNET */
 
 
-  // The loss of the SDRAM is a register, set one cycle after the sampled
-  // reset request falls, and it starts set as the core leaves reset. It has
-  // several hundred loads, so each group of loads gets its own copy, each in
-  // a kept process so that Yosys does not merge the copies back into one.
+  // The loss of the SDRAM is a register, set in the cycle after the sampled
+  // reset request falls in the second flop, together with sdram_ready, and
+  // it starts set as the core leaves reset. The edge is taken behind the
+  // first flop, which drives only the second. It has several hundred loads,
+  // so each group of loads gets its own copy, each in a kept process so
+  // that Yosys does not merge the copies back into one.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       sdram_lost <= 1'b1;
     else
-      sdram_lost <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+      sdram_lost <= sdram_reset_sync[2] && !sdram_reset_sync[1];
   end
 
   (* keep *)
@@ -322,7 +324,7 @@ module band_buffer
     if (!rst_n)
       sdram_lost_color <= 1'b1;
     else
-      sdram_lost_color <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+      sdram_lost_color <= sdram_reset_sync[2] && !sdram_reset_sync[1];
   end
 
   (* keep *)
@@ -330,7 +332,7 @@ module band_buffer
     if (!rst_n)
       sdram_lost_plane <= 1'b1;
     else
-      sdram_lost_plane <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+      sdram_lost_plane <= sdram_reset_sync[2] && !sdram_reset_sync[1];
   end
 
   (* keep *)
@@ -338,7 +340,7 @@ module band_buffer
     if (!rst_n)
       sdram_lost_code <= 1'b1;
     else
-      sdram_lost_code <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+      sdram_lost_code <= sdram_reset_sync[2] && !sdram_reset_sync[1];
   end
 
   (* keep *)
@@ -346,7 +348,7 @@ module band_buffer
     if (!rst_n)
       sdram_lost_arbiter <= 1'b1;
     else
-      sdram_lost_arbiter <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+      sdram_lost_arbiter <= sdram_reset_sync[2] && !sdram_reset_sync[1];
   end
 
   (* keep *)
@@ -354,9 +356,9 @@ module band_buffer
     if (!rst_n)
       sdram_lost_reader <= 1'b1;
     else
-      sdram_lost_reader <= sdram_reset_sync[1] && !sdram_reset_sync[0];
+      sdram_lost_reader <= sdram_reset_sync[2] && !sdram_reset_sync[1];
   end
-  assign sdram_ready       = initialized_sync[1] && sdram_reset_sync[1] && read_running;
+  assign sdram_ready       = initialized_sync[1] && sdram_reset_sync[2] && read_running;
   assign sdram_initialized = sdram_ready;
 
   // --------------------------------------------------------------------------

@@ -91,12 +91,12 @@ module sdram_write_fifo (
   logic                push;
 
   always_comb begin
-    read_binary_decoded[DEPTH_LOG2] = read_gray_sync[0][DEPTH_LOG2];
+    read_binary_decoded[DEPTH_LOG2] = read_gray_sync[1][DEPTH_LOG2];
     for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-      read_binary_decoded[i] = read_binary_decoded[i + 1] ^ read_gray_sync[0][i];
+      read_binary_decoded[i] = read_binary_decoded[i + 1] ^ read_gray_sync[1][i];
   end
 
-  assign read_gray_full  = {~read_gray_sync[0][DEPTH_LOG2 -: 2], read_gray_sync[0][DEPTH_LOG2-2:0]};
+  assign read_gray_full  = {~read_gray_sync[1][DEPTH_LOG2 -: 2], read_gray_sync[1][DEPTH_LOG2-2:0]};
   assign write_ready     = write_peer[1] && !full;
   assign push            = write_valid && write_ready;
 
@@ -174,9 +174,9 @@ module sdram_write_fifo (
         read_binary_plus <= read_binary_plus + 1'b1;
         read_gray        <= read_gray_plus;
         read_gray_plus   <= gray_of(read_binary_plus + 1'b1);
-        stored           <= read_gray_plus != write_gray_sync[0];
+        stored           <= read_gray_plus != write_gray_sync[1];
       end else begin
-        stored <= read_gray != write_gray_sync[0];
+        stored <= read_gray != write_gray_sync[1];
       end
       if (fetch)
         staged <= 1'b1;
