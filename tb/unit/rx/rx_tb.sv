@@ -143,6 +143,7 @@ module rx_tb;
     .sensor_rst_n (sensor_rst_n),
     .clk          (core_clk),
     .rst_n        (rx_rst_n),
+    .status_rst_n (rx_rst_n),
     .clock_fault  (front_fault),
     .enable       (enable),
     .rx_valid     (rx_valid),
