@@ -101,7 +101,8 @@ Bits      Field   Meaning
 10:0      length  payload words that follow
 ========= ======= ================================================
 
-The word 0x00000000 is a filler, which the host skips where it expects a
+The side, page and line fields of reply and flash headers are 0. The word
+0x00000000 is a filler, which the host skips where it expects a
 header. The link sends fillers only in the restart sequence (see Framing and
 link restarts). The sides share the link by round robin, one whole packet at
 a time, so a packet is never interleaved with another.
@@ -118,7 +119,7 @@ Type   Name        Length  Payload
 6      error       2       error code, lines of the page received
 7      reply       2       answer to a register command, below
 8      restart     1       link restart count
-9      flash       n       bytes read in a flash transaction, four to a word
+9      flash       n       bytes read in a flash transaction, four to a word, first byte in bits 7:0
 10     sync        0       header word 0xA0000000 only
 ====== =========== ======= ===================================================
 
@@ -159,7 +160,9 @@ Word   Contents
 The error packet's line field and its second payload word give the lines of
 the page received when the error was seen. For errors 7 and 8 these are the
 mask lines that reached the host, and for the others the lines that the
-band had taken. The color unit holds a line back for its descreen window,
+band had begun, a line cut by the error included. An error in the middle of
+line ``y`` (counted from 1) therefore gives ``y``, with no mask line of that
+line sent. The color unit holds a line back for its descreen window,
 so error 10 on a page cut after line ``n`` gives ``n - 1``. Its codes are listed in the
 specification under Page and error handling. A page whose start packet was
 never sent can still end with an error packet, for example error 9 for a page
@@ -274,14 +277,24 @@ Op     Name          Header bits                                 Payload
 1      write         31:28 op, 27:20 tag, 15:0 register address  data word
 2      read          31:28 op, 27:20 tag, 15:0 register address  none
 3      flash         31:28 op, 27:20 tag, 15:8 bytes to read,    bytes to send,
-                     7:0 bytes to send                           four to a word
+                     7:0 bytes to send                           four to a word,
+                                                                 first byte in
+                                                                 bits 7:0
 4      reboot        31:28 op, 27:20 tag                         0x5245424F
 ====== ============= =========================================== ================
 
 Every write and read gets a reply packet. Its first payload word has the tag
 (27:20), a status (18:16, below) and the address (15:0), and its second word
 the data read (0 for a write). Commands are carried out one at a time in the
-order received. A flash
+order received. The link reads the bridge only when it has no word that it
+can send, or after 63 words written, and a command waits until the reply of
+the one before has been handed to the packet scheduler, which takes it only
+at a packet boundary, so while the host takes no words its commands wait
+too, and a write has taken effect only once its reply has arrived. A sheet
+whose page valid rises while a soft reset bit is still set is ignored with
+no packet, even when the write that clears the bit was sent earlier, so the
+host waits for the reply of a write that clears a soft reset bit or sets a
+receiver enable before it lets the next sheet start. A flash
 command selects the flash, sends the bytes, reads the requested number of bytes
 while sending zeros, releases the select and returns a flash packet. The host
 runs the flash protocol (erase, program, status poll) itself with these
@@ -330,7 +343,8 @@ Reg   Name        Meaning
 2     error       sticky error bits by block, write 1 to clear
 3     width       5,120, read only
 4     height      lines of the side's last finished page, read only
-5     pages       pages finished since reset, read only
+5     pages       pages finished since reset, an error page not counted,
+                  read only
 6     column      0, because every unit works on whole lines
 7     row         line the unit is working on, read only
 8-15  block       configuration or status, by block
@@ -344,8 +358,10 @@ reset. A write to a read-only register or
 field is ignored. A read from a register that is not listed returns 0 with
 status 1.
 
-Configuration registers are sampled at each page start of their side, and a
-page runs with the values it started with. The threshold block instead takes
+Configuration registers, the enable bit of register 0 included, are sampled
+at each page start of their side, and a page runs with the values it started
+with. Every unit takes its enable bit with its block at its page start, the
+threshold block's without a load pulse. The threshold block instead takes
 new values only after its load bit has been pulsed, as in the thesis.
 
 ====== ========================== ==========================
@@ -425,7 +441,8 @@ Reg  Contents                                                      Reset
 2    bit 0 lock lost in a page, bit 1 short or long line, bit 2    0
      clock lost in a page, bit 3 page too long
 12   alignment: bit slot of the word boundary (2:0)                --
-13   lines received in the current page                            --
+13   lines received in the open page, or in the last page until    --
+     the next one starts
 14   short or long lines since reset                               0
 15   lock losses since reset                                       0
 ==== ============================================================= ==========
@@ -436,8 +453,9 @@ Color matrix block (0x11)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Registers 8 to 13 hold two signed fields each, in bits 15:0 and 31:16. A
-coefficient uses the low 12 bits of its field and an offset the low 9 bits,
-sign-extended.
+register keeps only the low 12 bits of a coefficient field and the low 9 bits
+of an offset field, sign-extended in use, and its other bits read as 0 (M00
+written as 0xFFFF reads back 0x0FFF).
 
 ==== ========================= ============
 Reg  Bits 15:0, bits 31:16      Reset
@@ -483,7 +501,7 @@ Reg  Contents                                                      Reset
 9    k, window width, odd, 1 to 33                                 33
 10   C, offset (7:0)                                               see below
 11   h, window height, 1, 3 or 5                                   5
-12   version (0x00020000), read only                               --
+12   version (0x00010000), read only                               --
 13   current k (7:0), current h (15:8), read only                  --
 14   current C, read only                                          --
 15   K, the largest k (33), read only                              --
@@ -493,8 +511,8 @@ New values of k, C and h are written to registers 9 to 11, and then bit 3 of
 register 8 is set and cleared. The values are taken at the next page start of
 the side. A value out of range at that point (k even, 0 or above 33, h not 1, 3
 or 5) sets error bit 0, and the old values stay. Output select 0 is the only
-one supported, and any other value sets error bit 1 at the load and is taken
-as 0. Enable clear makes every pixel background.
+one supported, and any other value in register 8 at the page start that
+takes the load sets error bit 1 and is taken as 0. Enable clear makes every pixel background.
 
 Stroke block (0x14)
 ~~~~~~~~~~~~~~~~~~~
@@ -832,8 +850,8 @@ Host commands
      - flash_spi.sv
      - none
    * - Bridge reset during the PROGRAMN pulse
-     - The pulse ends when the bridge reset is asserted, 1 to 2 us after
-       ``ft_clk`` stops, because the reboot timer runs on ``ft_clk``. That is
+     - The pulse ends when the bridge reset is asserted, about 0.2 to 1.2 us
+       after ``ft_clk`` stops, because the reboot timer runs on ``ft_clk``. That is
        still far longer than the assumed 55 ns minimum.
      - host_command.sv
      - none
@@ -997,7 +1015,9 @@ layout the next PROGRAMN would, we assume, load the golden image instead of a
 fresh update.
 The usercode tells the images apart (0x00020000 for the update, 0x474F4C44 for
 the golden image), and the system block's bit 15 tells the host which build
-answers. The golden image and the jump page sit in the upper half, which the
+answers. The golden image has no side pipelines. Only its system and host
+link blocks answer, every side block answers status 1, its SDRAM pins idle
+with the parts deselected, and system register 1 bits 8 and 9 read 0. The golden image and the jump page sit in the upper half, which the
 logic guards (below). A W25Q-class part could also write-protect that half as
 one block through its status register, but the design sets no such
 protection, and this was not checked against a data sheet.
@@ -1596,8 +1616,9 @@ outputs have no clock either, and enter ``ref_clk`` through two flops.
 A sensor reset is asserted one ``ref_clk`` cycle after the side's fault (lost
 clock or unlocked PLL) is set, so the core sees the fault before the reset.
 A lost sensor or bridge clock is seen at the end of the 1 us window in which
-its count left the range, so that reset comes 1 to 2 us after the clock
-stops. A lost PLL lock asserts its domain's reset three ``ref_clk`` edges after
+its count left the range, 0.05 to 1.05 us after the clock stops, and the
+reset follows about 0.15 us later through the sample and hold registers, so
+it comes about 0.2 to 1.2 us after the clock stops. A lost PLL lock asserts its domain's reset three ``ref_clk`` edges after
 ``LOCK`` falls.
 
 Three resets inside the core domain act on part of it:

@@ -502,7 +502,8 @@ Code         Cause                                              Seen by
 4 STALL      band full, page list full, late ticket return       band, engine
 5 SENSOR_RST the sensor domain was reset during a page            core
 6 SDRAM_RST  the SDRAM domain was reset                          core
-7 LINK_RST   the bridge domain was reset with lines undelivered  host link
+7 LINK_RST   the bridge domain was reset before a page's end     host link
+             reached the host
 8 CORE_RST   the core domain was reset                           host link
 9 SOFT_RST   the side's soft reset bit was set                   core
 10 TOO_LONG  the page passed 16,383 lines                         receiver
@@ -573,8 +574,9 @@ SDRAM (one side)     The band is lost, so every page of that side with lines in
                      error 6. So does a page whose first line reaches the band
                      before the SDRAM has been initialized again.
 bridge               The host link's queues are dropped. After the link
-                     restarts, every page with undelivered lines ends with
-                     error 7, and the link sends the restart sequence.
+                     restarts, every page that the reset cut or dropped
+                     before its page end reached the host ends with error 7,
+                     and the link sends the restart sequence.
 core                 Everything but the reference domain restarts. The
                      reference domain keeps a core-restarted flag, and once
                      the link runs again, each side sends error 8, which ends
@@ -602,8 +604,10 @@ bit.
 Errors 7 and 8 give in their line fields the mask lines that reached the
 host, so a mask packet that the reset cut off is not counted. When a bridge
 reset and a core restart meet, and error 7 for a page has not been sent
-yet, error 8 takes its place with its page and line count. If error 7 has already gone out, the side's error 8 names the
-next page number with 0 lines.
+yet, error 8 takes its place with its page and line count. If error 7 has
+already gone out, the side's error 8 gives 0 lines and one above the side's
+last page that the link sent since the previous core restart (0 when it sent
+none).
 
 Every crossing FIFO is cleared on both sides when either of its domains
 resets. Both its ports stay not ready until both sides are out of reset, and
@@ -638,9 +642,10 @@ is that the host learns of the loss from the link alone:
   after a core reset. The 2,048 zeros take 20.5 us when the bridge takes
   every word, so the errors reach the host about 23 us after the clock
   stops (22.5 us in the reference_lost test at commit a8e771d). Each error
-  gives the side's open page and the mask lines that reached the host, or
-  the next page number with 0 lines when no page was open. As after a core
-  reset, it ends that page and every later page of the side whose start the
+  gives the side's open page and the mask lines that reached the host or,
+  when no page was open, 0 lines and one above the side's last page that the
+  link sent since the previous core restart (0 when it sent none). As after
+  a core reset, it ends that page and every later page of the side whose start the
   link has not sent, and no packet of those pages follows.
 * Every register command is answered by the link with status 3 and no
   access, and the data word of such a reply has bit 17 set while
