@@ -1242,6 +1242,8 @@ delay of each pair of clocks, and of every register input that the pair
 reaches, is held to the smallest bound of the rows that cover the pair, and
 a pair with a path but no row fails (see Checks after place and route
 below). A "no path" row forbids a pair only when no other row bounds it.
+A row that names several clocks on one side, joined by "or", stands for
+the pair of each of them with the clock on the other side.
 
 === ============================ ================ ====================== ====================
 #   Signals                      From, to         Structure              Bound
@@ -1266,9 +1268,13 @@ below). A "no path" row forbids a pair only when no other row bounds it.
     core restarted, SDRAM reset
 14  core restarted flag          ref, ft_clk      two-flop               1 ft_clk period
 15  core restart acknowledged    ft_clk, ref      two-flop               1 ref period
-16  sensor, bridge edge counts   each, ref        Gray counter sampled   1 ref period
-17  resets                       ref, each        async assert, two-flop 1 destination period
-                                                  release
+16  sensor, bridge edge counts   front_sclk or    Gray counter sampled   1 ref period
+                                 back_sclk or
+                                 ft_clk, ref
+17  resets                       ref, core or     async assert, two-flop 1 destination period
+                                 sdram or ft_clk  release
+                                 or front_sclk or
+                                 back_sclk
 18  read data, after capture     shifted, sdram   same PLL, fixed phase  no path
 19  band FIFO peer reset         core, sdram      async assert, two-flop 1 destination period
                                                   release

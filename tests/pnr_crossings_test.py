@@ -19,6 +19,7 @@ BAD_REPORTS = {
     "reverse_over.json": "core_clk -> front_sclk takes 12.00 ns, over its bound of 11.11 ns",
     "loop_over.json": "core_clk -> loop_clk takes 12.00 ns, over its bound of 11.11 ns",
     "unlisted.json": "front_sclk -> back_sclk (3.20 ns) is not in the crossing table",
+    "unlisted_ref.json": "loop_clk -> ref_clk (2.90 ns) is not in the crossing table",
     "shifted.json": "sdram_clk_shift -> sdram_clk has a path of 1.40 ns, and the table allows none",
     "no_section.json": "no critical_paths section",
     "no_crossing.json": "no path between different clocks, but the table lists",
@@ -36,6 +37,8 @@ BAD_TABLES = {
     "dangling.rst": "crossing 5: bound refers to row 3, which is not listed",
     "dangling_copy.rst": "crossing 8: 'as 5 to 7' names rows that are not listed",
     "missing.rst": "cannot read",
+    "wildcard.rst": "crossing 17: unknown clock 'each'",
+    "both_sides.rst": "crossing 17: ref_clk is on both sides",
 }
 
 
@@ -90,7 +93,12 @@ class CrossingTable(unittest.TestCase):
         self.assertAlmostEqual(periods["loop_clk"], 1000 / 78.75, places=3)
         by_number = {crossing["number"]: crossing for crossing in crossings}
         self.assertEqual((by_number["8"]["source"], by_number["8"]["structure"]), ("core_clk", "as 5 to 7"))
-        self.assertEqual(by_number["16"]["source"], "each")
+        pairs = {}
+        for crossing in crossings:
+            pairs.setdefault(crossing["number"], []).append((crossing["source"], crossing["sink"]))
+        self.assertEqual(pairs["16"], [("front_sclk", "ref_clk"), ("back_sclk", "ref_clk"), ("ft_clk", "ref_clk")])
+        self.assertEqual(pairs["17"], [("ref_clk", "core_clk"), ("ref_clk", "sdram_clk"), ("ref_clk", "ft_clk"),
+                                       ("ref_clk", "front_sclk"), ("ref_clk", "back_sclk")])
         self.assertEqual(by_number["18"]["source"], "sdram_clk_shift")
         self.assertEqual((by_number["24"]["source"], by_number["24"]["sink"]), ("ft_clk", "core_clk"))
         self.assertEqual((by_number["25"]["source"], by_number["25"]["sink"]), ("osc_clk", "ft_clk"))
@@ -130,6 +138,14 @@ class CrossingTable(unittest.TestCase):
         self.assertEqual(pnr_crossings.pair_bound("sdram_clk_shift", "sdram_clk", crossings, periods), (0.0, ["18"]))
         self.assertEqual(pnr_crossings.pair_bound("loop_clk", "sdram_clk", crossings, periods), (None, []))
 
+        # Rows 16 and 17 name their clocks, so ref_clk has no bound with a clock that they leave out
+        for source, sink in [("core_clk", "ref_clk"), ("loop_clk", "ref_clk"), ("sdram_clk", "ref_clk"),
+                             ("ref_clk", "loop_clk"), ("ref_clk", "sdram_clk_shift")]:
+            self.assertEqual(pnr_crossings.pair_bound(source, sink, crossings, periods), (None, []),
+                             msg=f"{source} -> {sink}")
+        self.assertEqual(pnr_crossings.pair_bound("ref_clk", "sdram_clk", crossings, periods)[1], ["17"])
+        self.assertEqual(pnr_crossings.pair_bound("back_sclk", "ref_clk", crossings, periods), (25.0, ["16"]))
+
 
 class Reports(unittest.TestCase):
     def test_good_report(self):
@@ -155,6 +171,14 @@ class Reports(unittest.TestCase):
                 self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
                 self.assertIn(message, result.stdout)
                 self.assertEqual(result.stderr, "")
+
+    def test_ref_clock_pairs(self):
+        # The listed edge count passes beside the two pairs that rows 16 and 17 do not name
+        result = run(os.path.join(CASES, "unlisted_ref.json"))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("| ft_clk | ref_clk | 15, 16 | 10.00 | 1.70 |", result.stdout)
+        self.assertIn("ref_clk -> loop_clk (2.30 ns) is not in the crossing table", result.stdout)
+        self.assertIn("crossings: 2 failure(s)", result.stdout)
 
     def test_one_bad_report_of_two(self):
         result = run(os.path.join(CASES, "good.json"), os.path.join(CASES, "over_bound.json"))

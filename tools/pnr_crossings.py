@@ -14,7 +14,6 @@ INTERFACE = ROOT / "doc" / "interface.rst"
 
 # Short clock names used in the crossing table
 ALIASES = {"core": "core_clk", "loop": "loop_clk", "sdram": "sdram_clk", "ref": "ref_clk", "shifted": "sdram_clk_shift"}
-ANY_CLOCK = "each"
 
 # A FIFO or a handshake also has a path back, the read pointer or the acknowledge
 TWO_WAY = ("async fifo", "handshake")
@@ -76,15 +75,19 @@ def read_clocks(text):
     return periods
 
 
-def clock_of(name, periods, where):
-    name = ALIASES.get(name, name)
-    if name != ANY_CLOCK and name not in periods:
-        raise CheckError(f"{where}: unknown clock '{name}'")
-    return name
+def clocks_of(end, periods, where):
+    """Clocks of one end of a row, such as "front_sclk or back_sclk"."""
+    names = [ALIASES.get(name, name) for name in re.split(r"\s+or\s+", end)]
+    for name in names:
+        if name not in periods:
+            raise CheckError(f"{where}: unknown clock '{name}'")
+    return names
 
 
 def read_crossings(path=INTERFACE):
-    """Rows of the crossing table as dicts: number, source, sink, structure, bound text."""
+    """Rows of the crossing table as dicts: number, source, sink, structure, bound text.
+
+    A row that names several clocks on one side gives one dict for each pair, all with its number."""
     try:
         text = Path(path).read_text()
     except OSError as error:
@@ -106,19 +109,24 @@ def read_crossings(path=INTERFACE):
         ends = [part.strip() for part in row[columns["From, to"]].split(",")]
         if len(ends) != 2:
             raise CheckError(f"crossing {number}: '{row[columns['From, to']]}' is not 'from, to'")
-        crossings.append({
-            "number": number,
-            "source": clock_of(ends[0], periods, f"crossing {number}"),
-            "sink": clock_of(ends[1], periods, f"crossing {number}"),
-            "structure": row[columns["Structure"]],
-            "bound": row[columns["Bound"]],
-            "copy_of": None,
-        })
+        where = f"crossing {number}"
+        for source in clocks_of(ends[0], periods, where):
+            for sink in clocks_of(ends[1], periods, where):
+                if source == sink:
+                    raise CheckError(f"{where}: {source} is on both sides")
+                crossings.append({
+                    "number": number,
+                    "source": source,
+                    "sink": sink,
+                    "structure": row[columns["Structure"]],
+                    "bound": row[columns["Bound"]],
+                    "copy_of": None,
+                })
     for number, text in copies:
         first, last = (int(value) for value in (re.findall(r"\d+", text) * 2)[:2])
         found = [crossing for crossing in crossings if crossing["number"].isdigit()
                  and first <= int(crossing["number"]) <= last and crossing["copy_of"] is None]
-        if len(found) != last - first + 1:
+        if {int(crossing["number"]) for crossing in found} != set(range(first, last + 1)):
             raise CheckError(f"crossing {number}: '{text}' names rows that are not listed")
         crossings += [{**crossing, "number": number, "copy_of": crossing["number"]} for crossing in found]
     if not crossings:
@@ -127,8 +135,7 @@ def read_crossings(path=INTERFACE):
     # Every bound must read, not only those of pairs that have a path
     numbers = [crossing["number"] for crossing in crossings]
     for crossing in crossings:
-        sink = next(iter(periods)) if crossing["sink"] == ANY_CLOCK else crossing["sink"]
-        bound_of(crossing, sink, periods)
+        bound_of(crossing, crossing["sink"], periods)
         for reference in re.findall(r"\d+", crossing["bound"]) if crossing["bound"].startswith("as ") else []:
             if reference not in numbers:
                 raise CheckError(f"crossing {crossing['number']}: bound refers to row {reference}, which is not listed")
@@ -154,12 +161,8 @@ def bound_of(crossing, sink, periods):
     raise CheckError(f"crossing {crossing['number']}: bound '{text}' is not understood")
 
 
-def covers(end, clock):
-    return end == ANY_CLOCK or end == clock
-
-
 def pair_bound(source, sink, crossings, periods):
-    """Smallest bound of any row that covers the pair, with the rows used; None when no row does.
+    """Smallest bound of the rows that name the pair, with the rows used; None when no row does.
 
     A "no path" row gives 0, which forbids the pair, only when no other row bounds it."""
     bound = None
@@ -167,10 +170,10 @@ def pair_bound(source, sink, crossings, periods):
     rows = []
     for crossing in crossings:
         candidates = []
-        if covers(crossing["source"], source) and covers(crossing["sink"], sink):
+        if (crossing["source"], crossing["sink"]) == (source, sink):
             candidates.append(bound_of(crossing, sink, periods))
         two_way = any(word in crossing["structure"].lower() for word in TWO_WAY)
-        if two_way and covers(crossing["sink"], source) and covers(crossing["source"], sink):
+        if two_way and (crossing["sink"], crossing["source"]) == (source, sink):
             forward = bound_of(crossing, source, periods)
             candidates.append(forward if not forward else periods[sink])
         for candidate in candidates:
