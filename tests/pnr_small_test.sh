@@ -40,6 +40,8 @@ route late_launch $designs/one_clock.lpf || failures=$((failures + 1))
 route gated_capture $designs/gated_capture.lpf || failures=$((failures + 1))
 route two_clocks $designs/two_clocks.lpf || failures=$((failures + 1))
 route pll_outputs $designs/pll_outputs.lpf || failures=$((failures + 1))
+route ref_listed $designs/ref_clock.lpf || failures=$((failures + 1))
+route ref_unlisted $designs/ref_clock.lpf || failures=$((failures + 1))
 
 # nextpnr's own verdicts are shown, not required: it misses the first and flags the second, which has none
 for name in late_capture late_launch gated_capture; do
@@ -71,8 +73,21 @@ expect 0 "two PLL outputs within their crossing table" \
     python3 tools/pnr_crossings.py --interface $designs/pll_outputs.rst "$work/pll_outputs/report.json" \
     --latency "$work/pll_outputs/clock_latency.json"
 
+# ref_clk against the project's own table (guiro-mrc interface, Clock
+# crossings): its listed crossings pass, and a loop_clk register taken into
+# ref_clk and back, which no row names, fails
+expect 0 "ref_clk crossings of rows 13 to 17 within the project's crossing table" \
+    python3 tools/pnr_crossings.py "$work/ref_listed/report.json" --latency "$work/ref_listed/clock_latency.json"
+unlisted=$work/ref_unlisted/crossings.txt
+expect 0 "loop_clk into ref_clk and back, in no row of the project's crossing table, fails" \
+    bash -c "! python3 tools/pnr_crossings.py $work/ref_unlisted/report.json \
+                 --latency $work/ref_unlisted/clock_latency.json > $unlisted \
+             && grep -q 'FAIL .*: loop_clk -> ref_clk (.* ns) is not in the crossing table' $unlisted \
+             && grep -q 'FAIL .*: ref_clk -> loop_clk (.* ns) is not in the crossing table' $unlisted \
+             || { cat $unlisted; exit 1; }"
+
 if (( failures )); then
     echo "pnr_small: $failures FAILED"
     exit 1
 fi
-echo "pnr_small: 8 cases passed"
+echo "pnr_small: 10 cases passed"
