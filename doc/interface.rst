@@ -1188,8 +1188,10 @@ LR, SDRAM  X124/Y94  25 MHz  3        16        5         5         667 MHz
 
 The sensor PLLs use CLKOP (140 MHz) only as feedback. Their CLKOS has the
 same divider at CPHASE 4 against CLKOP's CPHASE 3, one VCO cycle (1.79 ns, 90
-degrees of 140 MHz) later, so that the gearboxes sample each bit near its
-middle. The LR PLL drives ``sdram_clk_shift`` from CLKOS at CPHASE 3 and
+degrees of 140 MHz) later, which puts its edges in the middle of each bit as
+the PLL sees the clock. Where the gearboxes sample depends as well on the
+edge clock's path and the data's, which the feedback does not compensate (I/O
+timing budgets, section Sensor links). The LR PLL drives ``sdram_clk_shift`` from CLKOS at CPHASE 3 and
 FPHASE 3 against CLKOP's CPHASE 4. That is one VCO cycle earlier and three
 eighths of one later, a lead of 0.9375 ns (45 degrees).
 
@@ -1386,8 +1388,10 @@ describes for such gearboxes (section High-Speed I/O Interface Building
 Blocks, and its Edge Clocks). The one edge clock timing left is at the pins,
 where the note specifies a receive aligned interface by the data sheet's data
 valid figures rather than by routed delays (section Receive Aligned
-Interface). That window belongs to the receiver's phase search and the board,
-not to the fabric.
+Interface). The receiver has no phase search. It samples at the fixed phase
+that the PLL settings put in the bitstream, and the I/O timing budgets
+(section Sensor links) work out that window against the front end and the
+board.
 
 What we do check is the boundary. In ``make synth``,
 ``tools/divided_clock_check.py`` reads the synthesized netlist and fails

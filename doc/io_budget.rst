@@ -1,7 +1,7 @@
 I/O timing budgets
 ==================
 
-Three external interfaces are budgeted here: each side's SDR SDRAM at 133.33 MHz (7.5 ns), the USB FIFO bridge at 100 MHz (10 ns) and the SPI flash at 25 MHz. The SDRAMs and the bridge are built from registers in the I/O cells, so their pin timing is fixed by the silicon and not by placement. The flash runs from fabric flops, and its slow clock leaves room for the routing. The LPF cannot give nextpnr input or output delays, so nextpnr never checks these paths, and the margins below are worked out by hand.
+Four external interfaces are budgeted here: each side's SDR SDRAM at 133.33 MHz (7.5 ns), the USB FIFO bridge at 100 MHz (10 ns), the SPI flash at 25 MHz and each side's 7:1 sensor link at 280 Mb/s (3.571 ns a bit). The SDRAMs, the bridge and the sensor links are built from registers in the I/O cells, so their pin timing is fixed by the silicon and not by placement. The flash runs from fabric flops, and its slow clock leaves room for the routing. The LPF cannot give nextpnr input or output delays, so nextpnr never checks these paths, and the margins below are worked out by hand.
 
 A margin is what is left after the setup or hold requirement is met, and it must not be negative. Times are in ns. Where a delay has a range, setup is checked with its largest value and hold with its smallest.
 
@@ -10,21 +10,23 @@ Figures
 
 The ECP5 I/O cell delays come from the Project Trellis timing database that is installed with nextpnr, in its ECP5 cell tables for speed grades 8 and 7. The tables were extracted from the SDF timing written by the vendor's tools, and nextpnr's ECP5 chip database is built from them, so these are the tools' own figures and not assumptions. Each entry gives a minimum, typical and maximum value in ps, and we use the minimum and the maximum. The tables have one LVCMOS33 entry whatever the drive and slew rate, and the LPF sets every SDRAM and bridge output, and the flash select and data output, to LVCMOS33 with fast slew and 8 mA.
 
-=======================================  ===============================  ==============  ==============
-Figure                                   Database entry                   Grade 8         Grade 7
-=======================================  ===============================  ==============  ==============
-Output DDR cell, clock to output         IOLOGIC ODDRX1F, CLK to IOLDO    0.739 to 0.743  0.861 to 0.865
-Output register, clock to output         IOLOGIC OREG, CLK to IOLDO       1.018           1.109
-LVCMOS33 output buffer                   PIO LVCMOS33, PADDO to PAD       1.819 to 2.193  1.903 to 2.433
-LVCMOS33 output enable                   PIO LVCMOS33, PADDT to PAD       2.113 to 2.542  2.158 to 2.783
-LVCMOS33 input buffer                    PIO LVCMOS33, PAD to PADDI       0.921 to 0.970  0.956 to 1.055
-Input DDR cell, setup and hold of D      IOLOGIC IDDRX1F, DI against CLK  0.305, 0.197    0.353, 0.215
-Tristate register, clock to output       IOLOGIC TSREG, CLK to IOLTO      0.763           0.898
-Fabric flop, clock to output             SLOGICB, CLK to Q0 and Q1        0.328 to 0.395  0.378 to 0.460
-Fabric flop or LUT RAM, hold of data     SLOGICB M and DI, SDPRAME DI     0.232           0.269
-=======================================  ===============================  ==============  ==============
+=======================================  ================================  ==============  ==============
+Figure                                   Database entry                    Grade 8         Grade 7
+=======================================  ================================  ==============  ==============
+Output DDR cell, clock to output         IOLOGIC ODDRX1F, CLK to IOLDO     0.739 to 0.743  0.861 to 0.865
+Output register, clock to output         IOLOGIC OREG, CLK to IOLDO        1.018           1.109
+LVCMOS33 output buffer                   PIO LVCMOS33, PADDO to PAD        1.819 to 2.193  1.903 to 2.433
+LVCMOS33 output enable                   PIO LVCMOS33, PADDT to PAD        2.113 to 2.542  2.158 to 2.783
+LVCMOS33 input buffer                    PIO LVCMOS33, PAD to PADDI        0.921 to 0.970  0.956 to 1.055
+Input DDR cell, setup and hold of D      IOLOGIC IDDRX1F, DI against CLK   0.305, 0.197    0.353, 0.215
+Edge clock input cell, setup and hold    IOLOGIC IDDRX2F, DI against ECLK  0.284, 0.098    0.365, 0.055
+LVDS input buffer                        PIO LVDS, PAD to PADDI            0.437           0.465 to 0.467
+Tristate register, clock to output       IOLOGIC TSREG, CLK to IOLTO       0.763           0.898
+Fabric flop, clock to output             SLOGICB, CLK to Q0 and Q1         0.328 to 0.395  0.378 to 0.460
+Fabric flop or LUT RAM, hold of data     SLOGICB M and DI, SDPRAME DI      0.232           0.269
+=======================================  ================================  ==============  ==============
 
-The database has no clock network delays, no delay for the short wires between the I/O logic and its buffer, and no figures for DELAYG or USRMCLK. Routed delays in the fabric come from nextpnr's own routed designs (see the enables below). Everything else is assumed.
+The database has no clock network delays, no delay for the short wires between the I/O logic and its buffer, and no figures for DELAYG, USRMCLK, the PLLs, ECLKSYNCB or IDDR71B. Routed delays in the fabric come from nextpnr's own routed designs (see the enables below). Everything else is assumed.
 
 ===========================================================  ============  ============
 Assumed figure                                               Grade 8       Grade 7
@@ -410,6 +412,60 @@ LOCATE and ``IO_TYPE=LVCMOS33``        pin and standard on every flash port
 
 A FREQUENCY on the SCK net would be accepted and would time nothing, because that net clocks no register in the FPGA (probe). The budget of this section is therefore documentation only, and the pin plan check holds the LPF statements above (``tests/cases/pinplan/flash_slow.lpf`` is an LPF whose data output lost its settings). The routes are not checked after place and route, so a whole-design route more than 5.7 longer than the probe's would go unnoticed.
 
+Sensor links
+------------
+
+Each sensor sends seven bits on each of its four data pairs in every period of its 40 MHz clock, so a bit lasts 25/7 = 3.571 ns. The clock's edges fall on bit boundaries, which makes the link an aligned receive interface in the terms of the "ECP5 and ECP5-5G High-Speed I/O Interface" technical note (section Receive Aligned Interface). The data pairs go from their LVDS input buffers straight into the IDDR71B gearboxes, with no delay cell. The clock pair drives the side's PLL, whose CLKOS becomes the 140 MHz edge clock through an ECLKSYNCB, and the gearboxes sample on both of its edges.
+
+Sampling point
+~~~~~~~~~~~~~~
+
+The receiver samples at a fixed phase that the PLL settings put in the bitstream, and nothing searches for another. The PLL's dynamic phase inputs are tied low, the data pins have no DELAYF, ALIGNWD is tied low, and the word aligner only chooses among the seven bit slips. The VCO runs at 560 MHz (1.786 ns). CLKOP is the feedback, so the PLL holds its edges on the clock pin's edges, and because 140 MHz is 3.5 times 40 MHz, every rising or falling edge of CLKOP marks a bit boundary. CLKOS has CPHASE 4 against CLKOP's CPHASE 3, one VCO cycle later, so its edges come 1.786 after each boundary, in the middle of the bit.
+
+That is the middle of the bit at the gearbox only if the clock takes as long to reach the gearbox as the data does, and nothing makes it so. The feedback balances the clock pin's way into the PLL against the route from CLKOP back to CLKFB, which is general routing. It does not compensate the way from CLKOS through ECLKSYNCB and the bank's edge clock tree to the gearboxes, nor the data pin's way to its gearbox. We call what is left Δ, so the sampling point lies 1.786 + Δ after the start of a bit at the pins, and a positive Δ moves it later. The LVDS input buffer is the same cell on the clock pin and the data pins and cancels. For the rest we have no figure at either grade. The Trellis tables have no PLL, ECLKSYNCB, edge clock tree or IDDR71B entry, and nextpnr's routed delays cover only the general routing of the feedback. Δ is therefore assumed to lie within 0.50 of zero at grade 8 and within 0.60 at grade 7. The grade 7 spread is that of grade 8 made 15% wider and rounded up, because the speed 7 tables are about that much slower than the speed 8 ones for the I/O logic (ODDRX1F 0.863 against 0.741, IDDRX1F setup 0.353 against 0.305).
+
+Figures
+~~~~~~~
+
+The gearbox's setup and hold are those of IDDRX2F, the two-to-one gearbox that samples its pin on the same edge clock, because the tables have no IDDR71B entry. Taking them for IDDR71B is an assumption. The front end's own document is not at hand, so its figures are those of a Channel Link transmitter that sends 28 bits at 40 MHz, the pulse positions TPPos0 to TPPos6 of the DS90CR285 data sheet (section Transmitter Switching Characteristics). Against its ideal place, n/7 of a clock period after the clock's rising edge, bit n may start up to 0.46 late (bit 2) and the next bit may start up to 0.64 early (bit 2 again, which ends bit 1). The positions are measured against the transmitter's clock output, so they include its clock-to-data skew.
+
+====================================================  ==============  ==============  ===========================================
+Figure                                                Grade 8         Grade 7         Source
+====================================================  ==============  ==============  ===========================================
+Bit period                                            3.571           3.571           40 MHz clock, 7 bits a pair
+Sampling point after the start of a bit, at the PLL   1.786           1.786           CLKOS CPHASE 4 against CLKOP CPHASE 3
+Edge clock path against data path (Δ)                 −0.50 to 0.50   −0.60 to 0.60   assumed, no figure at hand
+Gearbox setup and hold against the edge clock         0.284, 0.098    0.365, 0.055    IDDRX2F entry, assumed to hold for IDDR71B
+Front end, latest bit start and earliest bit end      0.46, 0.64      0.46, 0.64      assumed, Channel Link transmitter at 40 MHz
+Board and cable skew, clock pair against a data pair  0.20            0.20            assumed
+PLL static phase error and jitter                     0.15            0.15            assumed
+Duty-cycle error of the edge clock                    0.10            0.10            assumed
+====================================================  ==============  ==============  ===========================================
+
+Margins
+~~~~~~~
+
+The same sampling point serves all seven bits, so each side is checked against the worst bit on that side. Setup runs from the latest start of a bit to the sampling point and hold from the sampling point to the earliest end of the bit.
+
+================================================  ==========  ==========  ==========  ==========
+Term                                              Setup       Hold        Setup       Hold
+                                                  grade 8     grade 8     grade 7     grade 7
+================================================  ==========  ==========  ==========  ==========
+Sampling point from the start or to the end       1.79        1.79        1.79        1.79
+Front end                                         −0.46       −0.64       −0.46       −0.64
+Board and cable skew                              −0.20       −0.20       −0.20       −0.20
+PLL static phase error and jitter                 −0.15       −0.15       −0.15       −0.15
+Duty-cycle error                                  −0.10       −0.10       −0.10       −0.10
+Gearbox setup or hold                             −0.28       −0.10       −0.37       −0.06
+Margin before Δ                                   0.60        0.60        0.51        0.64
+Δ at its worst for the side                       −0.50       −0.50       −0.60       −0.60
+Margin                                            0.10        0.10        −0.09       0.04
+================================================  ==========  ==========  ==========  ==========
+
+The budget is not shown to be met at either grade. Everything but Δ leaves a window 1.19 wide for Δ at grade 8 (from −0.60 to 0.60) and 1.15 at grade 7 (from −0.51 to 0.64). With the assumed spread of Δ that leaves 0.10 on each side at grade 8 and misses setup by 0.09 at grade 7. Δ is the largest term of the budget and rests on no figure, so even the grade 8 result is a guess. Δ belongs to the part, its voltage and temperature and the routed feedback, not to the board, so a Δ outside the window would fail many boards at once, and only a new bitstream could mend it. On a board it would show as a receiver that never locks, or that locks and then drops lock or passes pixel bit errors, because the aligner checks only bits 27:26.
+
+No other fixed setting does better. An FPHASE step of CLKOS moves the sampling point by an eighth of a VCO cycle (0.223), more than the 0.06 by which the grade 7 window's centre lies after the present point, and a DELAYG on the data pins moves it by an amount that no table gives. Both shift the window and none widens it, so neither helps while Δ is unknown. What takes Δ out of the budget is a phase search at start-up, as in the technical note's 7:1 receiver (section BW_ALIGN), which steps the edge clock through the PLL's dynamic phase shift and keeps the phase furthest from the clock word's transitions. Here the search would have to judge the phases on the data pairs, because the clock pad cannot also feed a gearbox (pin and bank plan, Probe run). It is not built.
+
 Results
 -------
 
@@ -426,8 +482,9 @@ Bridge data, first word                     2.45           3.73          1.05   
 Flash MOSI                                  5.88           20.99         5.78           20.89
 Flash select                                62.57          21.28         62.33          21.27
 Flash MISO                                  20.38          5.65          20.00          5.62
+Sensor data, fixed phase, Δ assumed         0.10           0.10          −0.09          0.04
 ==========================================  =============  ============  =============  ============
 
-Every margin is positive at both grades with the SDRAM clock 45 degrees early, and the SDRAM write setup of 0.46 is the smallest. The first word of a write run has the margins of the others as long as the routed delay from each enable flop to its pads stays below 6.87 on the SDRAMs and 9.37 on the bridge, which the sixth place and route meets with 5.06 and 3.04 at most, and as long as the bridge releases its data within 7.20 of ``ft_oe_n`` rising at grade 8 and 5.90 at grade 7. The grade 7 bridge margins use the grade 6 end of the data sheet summary and are pessimistic. The flash margins rest on the routes of a probe design and an assumed USRMCLK delay, and the smallest of them is 5.62.
+Every margin of the SDRAMs, the bridge and the flash is positive at both grades with the SDRAM clock 45 degrees early, and the SDRAM write setup of 0.46 is the smallest of them. The first word of a write run has the margins of the others as long as the routed delay from each enable flop to its pads stays below 6.87 on the SDRAMs and 9.37 on the bridge, which the sixth place and route meets with 5.06 and 3.04 at most, and as long as the bridge releases its data within 7.20 of ``ft_oe_n`` rising at grade 8 and 5.90 at grade 7. The grade 7 bridge margins use the grade 6 end of the data sheet summary and are pessimistic. The flash margins rest on the routes of a probe design and an assumed USRMCLK delay, and the smallest of them is 5.62.
 
-The sensor receivers align their own sampling phase, so they are not budgeted here.
+The sensor links are not shown to meet their budget. They sample at a fixed phase whose place in the bit depends on Δ, for which no figure is at hand. With the assumed spread of Δ, grade 8 keeps 0.10 on each side and grade 7 misses setup by 0.09.
