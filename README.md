@@ -54,6 +54,7 @@ the attempts of known issue 1 closed it.
 | Full-length run within 4 hours | 14,417 s with its build, 17 s over 4 hours: 369 s to build and profile, 13,986 s to simulate (8.2 s a simulated millisecond), beside the release's other items at a load of up to 57 | known issue 24 |
 | Release run's own verdict | `make release` exited 0 although the quality item failed; the summary lost its failure count in a subshell (fixed in fa029de, CI's release-test) | runs/release-2.0-second |
 | Photo bar on held-out pages | 0.823% against 0.5% on heldout4, as at release 1.0 | known issue 34 |
+| 7:1 sensor inputs within their timing budget | not shown at either grade: the receiver samples at a fixed phase, and with the uncompensated edge clock path assumed within ±0.50 ns (±0.60 at grade 7) the budget keeps 0.10 ns a side at grade 8 and misses setup by 0.09 ns at grade 7 | known issue 47 |
 | Units out of context at grade 7 | the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9 to 166.2 against 175) and the engine's loop_clk (102.7 on one seed against 105) after three attempts each | known issues 41 and 45 |
 
 ## Grade 7 design
@@ -73,7 +74,7 @@ review G1 to G11):
 | Whole design at grade 7 | met in the second release run (2ed10d1): seeds 1 and 4 meet every clock and hold, core_clk 91.9 and 100.3 MHz; closed first by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; in the release run limited by the window's line buffer address from the page start, the SDRAM write FIFO enable and a block RAM hold | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth, runs/release-2.0-second; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
-| I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings | doc/io_budget.rst, runs/io-flash |
+| I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings; 7:1 sensor inputs not shown to meet their budget (known issue 47) | doc/io_budget.rst, runs/io-flash |
 | Netlist smoke test | the netlists of 2742e50 and 97aa139 give the model's packets on a 4-line page a side, with every block RAM collision read as zeros and as ones; no used read meets a write | runs/netlist-smoke, `make netlist-smoke`, `make ram-model-test` |
 | Full-length run | a build without zero-delay scheduling and with gcc's profile, block RAM model modes as constants and input delays as assignments; the run's two pages a side came out whole at the line rate in 14,417 s with the build, 17 s over the 4 hours | runs/full-length, runs/release-2.0-second, known issue 24 |
 
@@ -788,4 +789,29 @@ Each item says what is missing or weak and why. Figures name their run.
 46. Planted bug row 11's check was narrowed to the engine's text case after
     its first run, because with the fault the full engine run hung in the
     chain case. The fault and its line are the drawn ones.
+
+**I/O timing**
+
+47. The 7:1 sensor inputs are not shown to meet their timing budget at
+    either grade (doc/io_budget.rst, Sensor links). The receiver samples at
+    a fixed phase, one VCO cycle (1.786 ns, half a bit) after the PLL's
+    CLKOP, and has no phase search: the PLL's dynamic phase inputs, the
+    gearboxes' ALIGNWD and any delay on the data pins are unused. Where
+    that point falls in the bit at the gearbox depends on the difference
+    between the edge clock's path (CLKOS, ECLKSYNCB and the edge clock
+    tree) and the data pins' path, which the PLL's feedback does not
+    compensate and for which no table or document at hand gives a figure.
+    Everything else leaves that difference a window from -0.60 to 0.60 ns
+    at grade 8 and from -0.51 to 0.64 ns at grade 7, on assumed figures
+    for the front end (a Channel Link transmitter at 40 MHz), the board,
+    the PLL's jitter and the gearbox's setup and hold (those of IDDRX2F).
+    With the difference assumed within 0.50 ns of zero (0.60 at grade 7),
+    grade 8 keeps 0.10 ns on each side and grade 7 misses setup by
+    0.09 ns. No fixed CLKOS phase or data delay widens the window. A board
+    outside it would show as a receiver that never locks, or that passes
+    pixel bit errors, and only a new design could mend it. A phase search
+    at start-up through the PLL's dynamic phase shift, as in the 7:1
+    receiver of the "ECP5 and ECP5-5G High-Speed I/O Interface" technical
+    note (section BW_ALIGN), would take the difference out of the budget.
+    It is not built.
 
