@@ -78,7 +78,7 @@ module clock_reset (
   logic back_lock;
 
   // The sensor edge clock comes from CLKOS one VCO cycle (90 degrees, half a
-  // bit) after CLKOP, so the gearbox samples each bit in its middle.
+  // bit) after CLKOP, a fixed sampling phase with no search behind it.
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .CLKI_DIV     (2),
