@@ -1500,13 +1500,16 @@ against 11.11). Paths from or to pins are listed but
 not bounded here, because the I/O budgets cover them.
 
 The checks are seen to fail in ``make pnr-check`` (tests/pnr_small_test.sh),
-which routes five small designs in a few seconds. ``late_capture`` and
+which routes seven small designs in a few seconds. ``late_capture`` and
 ``gated_capture`` (a clock gated by a LUT with a registered enable, about 0.2
 ns short) must fail hold, and nextpnr prints neither. ``late_launch`` must
 pass it. A two-clock design must pass its crossing table and fail a 2 ns
 bound. A design with the LL PLL's two outputs must pass hold with the paths
 between them left to the crossing table, because ``flow/clock_latency.py``
-takes each PLL output as a root of its own, and must pass its table. Bad
+takes each PLL output as a root of its own, and must pass its table. Two
+designs with ``ref_clk`` are checked against this document's table: one with
+a Gray count, a reset and a level on listed rows must pass, and one that adds
+paths between ``loop_clk`` and ``ref_clk``, which no row names, must fail. Bad
 reports and latency files in tests/cases/pnr fail the unit tests of
 both tools, and a missing Trellis table fails the hold check.
 

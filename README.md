@@ -98,7 +98,7 @@ run again, and the photo bar is missed.
 | Hold at grade 8 | four of four seeds meet the hold check, worst slack 0.027, 0.042, 0.042 and 0.042 ns with an assumed 0.30 ns of global skew | release run, tools/pnr_hold.py |
 | Release rule | the committed seed and the three others meet every clock and the hold check | release run, `make pnr` |
 | Golden image at grade 8 | four of four seeds meet every clock and the hold check: core_clk 184.5 to 203.1 MHz, ft_clk 165.5 to 182.2, ref_clk 223.4 to 257.0; crossings within bounds | release run, `make pnr-golden` |
-| Clock crossings, routed | every crossing endpoint of the committed seed within its bound of the crossing table, rows 1 to 24 | release run, tools/pnr_crossings.py |
+| Clock crossings, routed | every crossing endpoint of the committed seed within its bound of the crossing table | release run, tools/pnr_crossings.py |
 | Bus enables to their pads | DQ lane enables at most 4.84 ns against 6.87, bridge bus enable at most 1.95 ns against 9.37, four of four seeds | release run, tools/pad_enables.py |
 | Whole design synthesizes and packs | 41,299 LUT4, 5,183 CCU2C, 184 of 208 EBR, 82 of 156 MULT18, 4 of 4 PLL, 178 I/O; packed | release run, `make synth pack` |
 | No logic shared between the sides | no net of one side's pipeline reaches the other's | `make synth` (tools/side_check.py) |
