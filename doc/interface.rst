@@ -980,8 +980,15 @@ USB FIFO bridge
 
 The bridge is a 32-bit synchronous FIFO bridge of the FT601 class in its
 single-channel 245 mode, at 100 MHz. Its timing figures are assumed and given
-in the I/O budget. The device writes a word when ``ft_txe_n`` is low by
-driving ``ft_data``, ``ft_be`` = 1111 and ``ft_wr_n`` low in the same cycle.
+in the I/O budget. The device writes a word by driving ``ft_data``,
+``ft_be`` = 1111 and ``ft_wr_n`` low in the same cycle, on the ``ft_txe_n``
+that it saw two cycles earlier. The bridge takes a word at each rising edge
+at which ``ft_wr_n`` and ``ft_txe_n`` are both low, and a word put out while
+``ft_txe_n`` is high is sent again. The link assumes, as of an FT601-class
+bridge, that ``ft_txe_n`` once high stays high for at least three cycles, and
+once low stays low until the bridge has taken a word (both assumed). A bridge
+that breaks this gets nothing, for example one that drops ``ft_txe_n`` for
+three cycles in a hundred and takes no word in them.
 It reads by driving ``ft_oe_n`` low when ``ft_rxf_n`` is low, then ``ft_rd_n``
 low, and takes one word each cycle in which ``ft_rd_n`` and ``ft_rxf_n`` were
 both low on the edge before. The bus turns around with one idle cycle each
