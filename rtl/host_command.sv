@@ -115,23 +115,29 @@ module host_command
     .synced (acknowledge_seen)
   );
 
-  // Answer fields, copied every cycle. The core holds them from the cycle it
-  // raises the acknowledge, which the state machine sees two cycles later, so
-  // the copies have settled by then. The copies keep core_clk registers out of
-  // the state logic, whose paths are then timed on clk alone.
+  // Answer fields, taken while the acknowledge is seen. The core holds them
+  // from the cycle it raises the acknowledge until its next reply, so they
+  // are still when taken, and the state machine reads them a cycle later.
+  // The copies keep core_clk registers out of the state logic, whose paths
+  // are then timed on clk alone.
+  logic        acknowledge_before;
   logic        answer_sequence;
   logic [2:0]  answer_status;
   logic [31:0] answer_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      answer_sequence <= 1'b0;
-      answer_status   <= '0;
-      answer_data     <= '0;
+      acknowledge_before <= 1'b0;
+      answer_sequence    <= 1'b0;
+      answer_status      <= '0;
+      answer_data        <= '0;
     end else begin
-      answer_sequence <= reply_sequence;
-      answer_status   <= 3'(reply_status);
-      answer_data     <= reply_data;
+      acknowledge_before <= acknowledge_seen;
+      if (acknowledge_seen) begin
+        answer_sequence <= reply_sequence;
+        answer_status   <= 3'(reply_status);
+        answer_data     <= reply_data;
+      end
     end
   end
 
@@ -331,7 +337,7 @@ module host_command
 
         COMMAND_WAIT: begin
           timer <= timer + 1'b1;
-          if (acknowledge_seen && answer_sequence == command_sequence) begin
+          if (acknowledge_before && answer_sequence == command_sequence) begin
             status  <= answer_status;
             result  <= answer_data;
             request <= 1'b0;
