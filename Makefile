@@ -100,6 +100,17 @@ synth:
 	$(PYTHON) tools/divided_clock_check.py tests/cases/synth/gearbox_eclk.json | grep -q "FAIL .* takes the word on CLK"
 	$(PYTHON) tools/divided_clock_check.py tests/cases/synth/gearbox_divider.json | grep -q "FAIL .* divides another clock"
 	$(PYTHON) tools/divided_clock_check.py tests/cases/synth/gearbox_fabric_eclk.json | grep -q "FAIL .* edge clock also reaches"
+	mkdir -p $(BUILD)/synth/cases
+	for name in sync_good sync_first_logic sync_gray_first sync_reset_shared; do \
+	  yosys -q -p "read_verilog tests/cases/synth/$$name.v; synth_ecp5 -top $$name -json $(BUILD)/synth/cases/$$name.json" || exit 1; \
+	done
+	$(PYTHON) tools/sync_check.py $(BUILD)/synth/cases/sync_good.json > /dev/null
+	! $(PYTHON) tools/sync_check.py $(BUILD)/synth/cases/sync_first_logic.json > /dev/null
+	$(PYTHON) tools/sync_check.py $(BUILD)/synth/cases/sync_first_logic.json | grep -q "FAIL level (write_clk) into read_clk as level_sync\[0\].* drives 2: .*LUT4"
+	$(PYTHON) tools/sync_check.py $(BUILD)/synth/cases/sync_gray_first.json | grep -q "FAIL gray\[3\] (write_clk) into read_clk"
+	$(PYTHON) tools/sync_check.py $(BUILD)/synth/cases/sync_reset_shared.json | grep -q "FAIL reset release (pin or PLL lock) into clk as reset_sync\[0\]"
+	$(PYTHON) tools/sync_check.py tests/cases/synth/gearbox_good.json | grep -q "ERROR .* no synchronizer"
+	$(PYTHON) tools/sync_check.py $(BUILD)/synth/guiro_mrc.json
 
 pack:
 	bash flow/pack.sh $(BUILD)/synth/guiro_mrc.json

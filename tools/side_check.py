@@ -25,8 +25,10 @@ def is_design_module(module):
     return module.get("cells") and not any(name in attributes for name in LIBRARY)
 
 
-def flatten(modules, top):
-    """Cells of the top module with every kept submodule expanded, named by their instance path."""
+def flatten(modules, top, names=None):
+    """Cells of the top module with every kept submodule expanded, named by their instance path.
+
+    With a dict for names, each net bit also gets the list of its (hidden, path) names."""
     cells = {}
     next_bit = [1 << 40]
 
@@ -52,7 +54,18 @@ def flatten(modules, top):
                 expand(cell["type"], prefix + name + ".", connections)
             else:
                 cells[prefix + name] = {"type": cell["type"], "connections": connections,
-                                        "port_directions": cell.get("port_directions", {})}
+                                        "port_directions": cell.get("port_directions", {}),
+                                        "parameters": cell.get("parameters", {}),
+                                        "attributes": cell.get("attributes", {})}
+        if names is not None:
+            for net, info in module.get("netnames", {}).items():
+                bits = info["bits"]
+                offset = info.get("offset", 0)
+                for index, bit in enumerate(bits):
+                    if not isinstance(bit, str):
+                        number = offset + (len(bits) - 1 - index if info.get("upto") else index)
+                        label = prefix + net + (f"[{number}]" if len(bits) > 1 else "")
+                        names.setdefault(mapped(bit), []).append((info.get("hide_name", 0), label))
 
     top_ports = {port: info["bits"] for port, info in modules[top].get("ports", {}).items()}
     expand(top, "", top_ports)
