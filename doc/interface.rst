@@ -1370,6 +1370,31 @@ pin, whose inputs are constant, so no path may run between the two. A reset
 request is bounded like any other synchronizer input, because its release is
 taken by two flops in the target domain.
 
+A synchronizer's first flop must drive the D input of its second flop and
+nothing else, so that it has a whole period of its clock to settle before
+any logic sees it. The rule covers level and toggle synchronizers, Gray
+pointers and counts, whose decoding and compares must read the second flop
+or a later one, and reset synchronizers. In ``make synth``,
+``tools/sync_check.py`` finds every first flop in the synthesized netlist
+and fails unless its only load is the D input of one flop on the same clock
+and edge. It takes as a first flop:
+
+- a flop whose D input comes straight from a register of another clock, an
+  input pin or a PLL lock, with no clock enable and no synchronous clear;
+- a flop with a constant D input whose asynchronous reset is released from
+  another clock (a reset synchronizer).
+
+Registers that take held data under an enable once its toggle or request has
+been seen (rows 11 and 29 to 31) are not synchronizers, and neither is a
+block RAM word. The host link's copies of the register reply (row 12) are
+taken in every cycle and read only after the acknowledge has passed its two
+flops. In the netlist such a copy looks exactly like a first flop whose
+second flop synthesis removed, so the check knows the copies by the reply
+signals that they take. Four small designs in tests/cases/synth are
+synthesized in the same target: one with a flop chain of each kind must pass,
+and an edge taken from the first flop, a Gray pointer decoded from it and a
+reset synchronizer whose first flop also clears a register must each fail.
+
 Edge clocks
 ~~~~~~~~~~~
 
