@@ -1420,12 +1420,10 @@ and edge. It takes as a first flop:
   another clock (a reset synchronizer).
 
 Registers that take held data under an enable once its toggle or request has
-been seen (rows 11 and 29 to 31) are not synchronizers, and neither is a
-block RAM word. The host link's copies of the register reply (row 12) are
-taken in every cycle and read only after the acknowledge has passed its two
-flops. In the netlist such a copy looks exactly like a first flop whose
-second flop synthesis removed, so the check knows the copies by the reply
-signals that they take. Four small designs in tests/cases/synth are
+been seen (rows 11, 12 and 29 to 31) are not synchronizers, and neither is a
+block RAM word. The host link takes the register reply (row 12) only while
+its acknowledge is seen, because a copy taken in every cycle would look
+exactly like a first flop whose second flop synthesis removed. Four small designs in tests/cases/synth are
 synthesized in the same target: one with a flop chain of each kind must pass,
 and an edge taken from the first flop, a Gray pointer decoded from it and a
 reset synchronizer whose first flop also clears a register must each fail.

@@ -34,12 +34,6 @@ REGISTERS = {
 ASYNCHRONOUS = {"EHXPLLL": ("LOCK", "INTLOCK"), "IB": ("O",), "BB": ("O",), "TRELLIS_IO": ("O",)}
 PIN = "pin or PLL lock"
 
-# Registers that copy held data in every cycle and are read only after the
-# handshake's control has passed its own two flops. In the netlist such a copy
-# is a first flop without a second one, just like a synchronizer whose second
-# flop synthesis removed, so the copies are known by the data they take.
-HELD_COPIES = re.compile(r"(^|\.)reply_(data|status|sequence)(\[\d+\])?$")
-
 # Yosys names a net that lost its own name after the cell and port that it joins (as in x_LUT4_Z_C)
 GENERATED = re.compile(r"_(LUT4|TRELLIS_FF|PFUMX|L6MUX21|CCU2C|TRELLIS_DPR16X4|DP16KD|MULT18X18D)_")
 
@@ -174,7 +168,7 @@ class Netlist:
 def check(netlist):
     """Every first flop with what it takes and what it drives, whether it passes, and counts for the summary."""
     firsts = []
-    counts = {"flops": 0, "captures": 0, "copies": 0}
+    counts = {"flops": 0, "captures": 0}
     for name, cell in netlist.cells.items():
         if cell["type"] != "TRELLIS_FF":
             continue
@@ -203,9 +197,6 @@ def check(netlist):
         # Held data is taken under an enable, or beside a synchronous clear, once its toggle has been seen
         if enabled or (reset is not None and not asynchronous):
             counts["captures"] += 1
-            continue
-        if HELD_COPIES.search(netlist.name(data)):
-            counts["copies"] += 1
             continue
         firsts.append((name, clock, f"{netlist.name(data)} ({source if source == PIN else netlist.name(source)})"))
 
@@ -257,8 +248,8 @@ def main():
         print(f"sync_check: {'ok' if result['good'] else 'FAIL'} {result['source']} into {result['clock']}{register}"
               f"{line}, cell {result['cell']}, drives {len(loads)}: {shown or 'nothing'}")
     print(f"sync_check: {len(results)} first synchronizer flops on {counts['clocks']} clocks among "
-          f"{counts['flops']} flops ({counts['captures']} captures under an enable and {counts['copies']} "
-          f"copies of held replies left out), {len(failures)} drive something other than their second flop alone")
+          f"{counts['flops']} flops ({counts['captures']} captures under an enable "
+          f"left out), {len(failures)} drive something other than their second flop alone")
     return 1 if failures else 0
 
 
