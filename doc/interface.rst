@@ -1669,7 +1669,9 @@ Three resets inside the core domain act on part of it:
 - A side's units are reset while its soft reset is held, but not its
   register blocks or the page counts that the receiver, color and window
   units keep for them (height, pages, line and the stroke block's counts),
-  which stay on the core reset. The OR of the side's soft reset bits is registered once, and
+  which stay on the core reset. The band's and the layer builder's row
+  registers show copies that keep the last row until the side's next page
+  start. The OR of the side's soft reset bits is registered once, and
   both the link writer and the hold see only that request. The hold is set
   in the cycle after the first packet boundary of the writer at which the
   request is up, and clears two ``core_clk`` cycles after the last bit is

@@ -361,6 +361,31 @@ module side_pipeline
     .current_line    (layer_line)
   );
 
+  // Row registers of the band and the layer builder. Those units lose their
+  // row in a soft reset, so the blocks keep showing the last row until the
+  // side's next page start, as the other blocks do.
+  logic        rows_kept;
+  logic [13:0] band_row;
+  logic [13:0] layer_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_kept <= 1'b0;
+      band_row  <= '0;
+      layer_row <= '0;
+    end else begin
+      if (soft_held)
+        rows_kept <= 1'b1;
+      else if (page_taken)
+        rows_kept <= 1'b0;
+
+      if (!soft_held && !rows_kept) begin
+        band_row  <= band_line;
+        layer_row <= layer_line;
+      end
+    end
+  end
+
   // Register blocks
   // The bus comes from the link at the far corner of the die, so each side
   // takes it into a register first and the link waits for the extra cycles
@@ -466,7 +491,7 @@ module side_pipeline
     .stall_event         (stall_event),
     .page_finished       (page_finished),
     .page_finished_lines (page_finished_lines),
-    .current_line        (band_line),
+    .current_line        (band_row),
     .slots_in_use        (slots_in_use),
     .records_in_ring     (records_in_ring)
   );
@@ -486,7 +511,7 @@ module side_pipeline
     .record_sent     (record_sent),
     .page_end_sent   (page_end_sent),
     .page_end_lines  (page_end_lines),
-    .current_line    (layer_line)
+    .current_line    (layer_row)
   );
 
   // Voting (block 5) and component status (block 6) have no module of their
