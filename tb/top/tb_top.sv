@@ -919,6 +919,7 @@ module tb_top #(
 `include "ticket_lines.svh"
 `include "page_list.svh"
 `include "record_fetch.svh"
+`include "soft_keep.svh"
 
   // Register file numbers are decimal, or hexadecimal after 0x, as the model
   // reads them. We convert them here because $sscanf with %h would take a
@@ -1817,6 +1818,11 @@ module tb_top #(
       end
 
 `ifdef DUT_PIPELINES
+      // Soft reset of the front side between pages, which every front
+      // register must keep
+      "soft_keep":
+        soft_keep();
+
       // Soft reset of the front side while the page-end walk of front page
       // walk_page runs, with the page before still draining. walk_delay_us
       // sets the bit that much later, so that the check of the cut walk can
