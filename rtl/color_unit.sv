@@ -14,6 +14,7 @@ module color_unit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
 
   input  color_cfg_t  cfg,
   output logic [13:0] line,
@@ -138,9 +139,6 @@ module color_unit
       column <= '0;
       depth  <= '0;
       tail   <= 1'b0;
-      line   <= '0;
-      height <= '0;
-      pages  <= '0;
     end else begin
       case (state)
         REPLAY: begin
@@ -157,10 +155,8 @@ module color_unit
           end
         end
 
-        CLOSE: begin
+        CLOSE:
           state <= IDLE;
-          pages <= pages + 32'd1;
-        end
 
         default: begin
           if (accept) begin
@@ -169,14 +165,12 @@ module color_unit
                 state  <= RECEIVE;
                 column <= '0;
                 depth  <= '0;
-                line   <= '0;
               end
 
               BEAT_PIXEL: begin
                 if (state == RECEIVE) begin
                   if (column == 13'(WIDTH - 1)) begin
                     column <= '0;
-                    line   <= line + 14'd1;
                     if (depth != 2'd2)
                       depth <= depth + 2'd1;
                   end else begin
@@ -187,15 +181,9 @@ module color_unit
 
               BEAT_PAGE_END: begin
                 if (state == RECEIVE) begin
-                  height <= line;
                   column <= '0;
                   tail   <= 1'b0;
-                  if (depth == 2'd0) begin
-                    state <= IDLE;
-                    pages <= pages + 32'd1;
-                  end else begin
-                    state <= REPLAY;
-                  end
+                  state  <= depth == 2'd0 ? IDLE : REPLAY;
                 end
               end
 
@@ -211,6 +199,27 @@ module color_unit
   always_ff @(posedge clk) begin
     if (page_start)
       page_cfg <= cfg;
+  end
+
+  // Page counts, on the core reset so that they keep the last page through
+  // a soft reset of the side
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      line   <= '0;
+      height <= '0;
+      pages  <= '0;
+    end else begin
+      if (page_start)
+        line <= '0;
+      else if (accept && rx_beat.kind == BEAT_PIXEL && state == RECEIVE && column == 13'(WIDTH - 1))
+        line <= line + 14'd1;
+
+      if (accept && rx_beat.kind == BEAT_PAGE_END && state == RECEIVE)
+        height <= line;
+
+      if (state == CLOSE || (accept && rx_beat.kind == BEAT_PAGE_END && state == RECEIVE && depth == 2'd0))
+        pages <= pages + 32'd1;
+    end
   end
 
   // Control pipeline

@@ -9,6 +9,7 @@ module sensor_reader
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
 
   input  logic        fifo_valid,
   input  rx_beat_t    fifo_beat,
@@ -35,9 +36,6 @@ module sensor_reader
     if (!rst_n) begin
       rx_valid     <= 1'b0;
       page_open    <= 1'b0;
-      line         <= '0;
-      height       <= '0;
-      pages        <= '0;
       page_aborted <= 1'b0;
       abort_code   <= '0;
     end else begin
@@ -55,21 +53,14 @@ module sensor_reader
             if (!page_open && enable) begin
               rx_valid  <= 1'b1;
               page_open <= 1'b1;
-              line      <= '0;
             end
           end
           BEAT_PIXEL: begin
             rx_valid <= page_open;
-            if (page_open && fifo_beat.last)
-              line <= line + 1'b1;
           end
           BEAT_PAGE_END: begin
             rx_valid  <= page_open;
             page_open <= 1'b0;
-            if (page_open) begin
-              height <= line;
-              pages  <= pages + 1'b1;
-            end
           end
           default: begin
             rx_valid     <= page_open;
@@ -79,6 +70,35 @@ module sensor_reader
           end
         endcase
       end
+    end
+  end
+
+  // Page counts. They run on the core reset, so that the last page's
+  // figures stay readable through a soft reset of the side.
+  logic beat_taken;
+
+  assign beat_taken = fifo_valid && !broken;
+
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      line   <= '0;
+      height <= '0;
+      pages  <= '0;
+    end else if (beat_taken) begin
+      case (fifo_beat.kind)
+        BEAT_PAGE_START:
+          if (!page_open && enable)
+            line <= '0;
+        BEAT_PIXEL:
+          if (page_open && fifo_beat.last)
+            line <= line + 1'b1;
+        BEAT_PAGE_END:
+          if (page_open) begin
+            height <= line;
+            pages  <= pages + 1'b1;
+          end
+        default: ;
+      endcase
     end
   end
 

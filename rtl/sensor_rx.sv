@@ -25,6 +25,7 @@ module sensor_rx
   // Core domain
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
   input  logic        clock_fault,
   input  logic        enable,
 
@@ -177,6 +178,7 @@ module sensor_rx
   sensor_reader reader (
     .clk          (clk),
     .rst_n        (rst_n),
+    .status_rst_n (status_rst_n),
     .fifo_valid   (reader_valid),
     .fifo_beat    (reader_beat),
     .clock_fault  (clock_fault_seen),

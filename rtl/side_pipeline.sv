@@ -103,6 +103,7 @@ module side_pipeline
     .sensor_rst_n (sensor_rst_n),
     .clk          (clk),
     .rst_n        (unit_rst_n),
+    .status_rst_n (rst_n),
     .clock_fault  (clock_fault),
     .enable       (rx_enable),
     .rx_valid     (rx_valid),
@@ -137,8 +138,9 @@ module side_pipeline
   logic [31:0] color_pages;
 
   color_unit color (
-    .clk         (clk),
-    .rst_n       (unit_rst_n),
+    .clk          (clk),
+    .rst_n        (unit_rst_n),
+    .status_rst_n (rst_n),
     .cfg         (matrix_cfg | descreen_cfg),
     .line        (color_line),
     .height      (color_height),
@@ -165,6 +167,7 @@ module side_pipeline
   window_engine window (
     .clk           (clk),
     .rst_n         (unit_rst_n),
+    .status_rst_n  (rst_n),
     .cfg           (threshold_cfg | stroke_cfg),
     .stroke_enable (stroke_enable),
     .page_start    (window_page_start),

@@ -13,6 +13,7 @@ module window_engine
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         status_rst_n,
 
   input  window_cfg_t  cfg,
   input  logic         stroke_enable,
@@ -254,9 +255,6 @@ module window_engine
       state  <= IDLE;
       depth  <= '0;
       flush  <= '0;
-      line   <= '0;
-      height <= '0;
-      pages  <= '0;
     end else begin
       case (state)
         REPLAY: begin
@@ -271,10 +269,8 @@ module window_engine
           end
         end
 
-        CLOSE: begin
+        CLOSE:
           state <= IDLE;
-          pages <= pages + 32'd1;
-        end
 
         default: begin
           if (accept) begin
@@ -282,27 +278,17 @@ module window_engine
               BEAT_PAGE_START: begin
                 state <= RECEIVE;
                 depth <= '0;
-                line  <= '0;
               end
 
               BEAT_PIXEL: begin
-                if (state == RECEIVE && column_width_end) begin
-                  line <= line + 14'd1;
-                  if (depth != 3'd4)
-                    depth <= depth + 3'd1;
-                end
+                if (state == RECEIVE && column_width_end && depth != 3'd4)
+                  depth <= depth + 3'd1;
               end
 
               BEAT_PAGE_END: begin
                 if (state == RECEIVE) begin
-                  height <= line;
-                  flush  <= 2'd1;
-                  if (depth == 3'd0) begin
-                    state <= IDLE;
-                    pages <= pages + 32'd1;
-                  end else begin
-                    state <= REPLAY;
-                  end
+                  flush <= 2'd1;
+                  state <= depth == 3'd0 ? IDLE : REPLAY;
                 end
               end
 
@@ -312,6 +298,27 @@ module window_engine
           end
         end
       endcase
+    end
+  end
+
+  // Page counts, on the core reset so that they keep the last page through
+  // a soft reset of the side
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      line   <= '0;
+      height <= '0;
+      pages  <= '0;
+    end else begin
+      if (page_start)
+        line <= '0;
+      else if (accept && color_beat.kind == BEAT_PIXEL && state == RECEIVE && column_width_end)
+        line <= line + 14'd1;
+
+      if (accept && color_beat.kind == BEAT_PAGE_END && state == RECEIVE)
+        height <= line;
+
+      if (state == CLOSE || (accept && color_beat.kind == BEAT_PAGE_END && state == RECEIVE && depth == 3'd0))
+        pages <= pages + 32'd1;
     end
   end
 
@@ -748,19 +755,23 @@ module window_engine
   // Page counts
   logic [31:0] foreground_count, stroke_count;
 
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      foreground <= '0;
+      strokes    <= '0;
+    end else if (valid[STAGES] && step[STAGES].kind == BEAT_PAGE_END) begin
+      foreground <= foreground_count;
+      strokes    <= stroke_count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       foreground_count <= '0;
       stroke_count     <= '0;
-      foreground       <= '0;
-      strokes          <= '0;
     end else if (valid[STAGES] && step[STAGES].kind != BEAT_PIXEL) begin
       foreground_count <= '0;
       stroke_count     <= '0;
-      if (step[STAGES].kind == BEAT_PAGE_END) begin
-        foreground <= foreground_count;
-        strokes    <= stroke_count;
-      end
     end else if (emit_9) begin
       // The flags enable the counts rather than feed their adders, which
       // keeps the stroke compares out of the 32-bit carry chain

@@ -88,8 +88,9 @@ module tb_pixel;
   );
 
   color_unit color_unit (
-    .clk         (clk),
-    .rst_n       (rst_n),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .status_rst_n (rst_n),
     .cfg         (color_cfg),
     .line        (color_line),
     .height      (color_height),
@@ -104,6 +105,7 @@ module tb_pixel;
   window_engine window_engine (
     .clk           (clk),
     .rst_n         (rst_n),
+    .status_rst_n  (rst_n),
     .cfg           (window_cfg),
     .stroke_enable (stroke_enable),
     .page_start    (window_page_start),

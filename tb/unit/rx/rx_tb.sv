@@ -143,6 +143,7 @@ module rx_tb;
     .sensor_rst_n (sensor_rst_n),
     .clk          (core_clk),
     .rst_n        (rx_rst_n),
+    .status_rst_n (rx_rst_n),
     .clock_fault  (front_fault),
     .enable       (enable),
     .rx_valid     (rx_valid),
@@ -168,6 +169,7 @@ module rx_tb;
   regs_rx #(.SIDE(0)) rx_registers (
     .clk          (core_clk),
     .rst_n        (rx_rst_n),
+    .status_rst_n (rx_rst_n),
     .req          (req),
     .rsp          (rx_rsp),
     .soft_reset   (soft_reset),
