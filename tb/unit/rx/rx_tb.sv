@@ -169,7 +169,6 @@ module rx_tb;
   regs_rx #(.SIDE(0)) rx_registers (
     .clk          (core_clk),
     .rst_n        (rx_rst_n),
-    .status_rst_n (rx_rst_n),
     .req          (req),
     .rsp          (rx_rsp),
     .soft_reset   (soft_reset),
