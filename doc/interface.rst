@@ -1602,8 +1602,10 @@ stops. A lost PLL lock asserts its domain's reset three ``ref_clk`` edges after
 
 Three resets inside the core domain act on part of it:
 
-- A side's units (but not its register blocks) are reset while its soft reset
-  is held. The OR of the side's soft reset bits is registered once, and
+- A side's units are reset while its soft reset is held, but not its
+  register blocks or the page counts that the receiver, color and window
+  units keep for them (height, pages, line and the stroke block's counts),
+  which stay on the core reset. The OR of the side's soft reset bits is registered once, and
   both the link writer and the hold see only that request. The hold is set
   in the cycle after the first packet boundary of the writer at which the
   request is up, and clears two ``core_clk`` cycles after the last bit is
