@@ -50,7 +50,8 @@
       end
     if (changed != 0)
       fail($sformatf("%0d front registers changed across the soft reset", changed));
-    $display("tb_top: every front register of blocks 0x10 to 0x18 reads as before the soft reset");
+    else
+      $display("tb_top: every front register of blocks 0x10 to 0x18 reads as before the soft reset");
   endtask
 
   // After the next page every block gives its height and one more page
