@@ -134,7 +134,7 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 53 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 55 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
 answer), the four-state run under Icarus, pages, stalls, custom (settings
@@ -142,7 +142,9 @@ away from reset on every block), clock_loss, clock_gap (a 1.5 us stop in
 mid-line, R7), core_reset, soft_reset, soft_pulse (a soft reset bit cleared
 while error 9 waits for room), soft_tail (a soft reset while one page drains
 and the next is in the band, D4), soft_walk (a soft reset during the next
-page's page-end walk, W2), link_reset, link_reset_late, link_page_end,
+page's page-end walk, W2), soft_keep (a soft reset between pages, after
+which every front register must read as before and the next page come out
+whole), link_reset, link_reset_late, link_page_end,
 drain_error (R8), ticket_reuse (R3), too_long (error 10), five_short (a
 72-line page held to its end and four 4-line pages, whose fifth page finds
 the band's page list full and must end with error 4 and 0 lines), the domain tests
@@ -161,13 +163,14 @@ start takes effect on that page or on the next, as the interface document
 says), page_tags (six 13-line ticketed pages a side, across the reuse of
 page tags, design review G9), checker_end (a checkerboard page end) and
 sheet_gap (pages of 2,000 runs a line four line periods apart). Every Verilator test also checks that loop_clk and core_clk keep their
-edges on one VCO grid. Eleven tests must fail with their own message,
+edges on one VCO grid. Twelve tests must fail with their own message,
 because they feed a check a bad input: too_long_bad, cut_no_drop,
-latency_check, soft_walk_late, reference_lost_hidden (the lost level kept
+latency_check, soft_walk_late, soft_keep_bad (a register written between
+the two reads), reference_lost_hidden (the lost level kept
 from the link), loop_grid_bad, vote_unchanged_bad, vote_aim_bad,
 page_tags_bad, flash_guard_forced and flash_reboot_idle. flash_short_pulse
-cuts the reboot pulse and passes only when the pulse check reports it. No
-test of the list is a listed miss. `make top-test` runs the list's Verilator
+cuts the reboot pulse and passes only when the pulse check reports it.
+soft_keep is a listed miss (known issue 47). `make top-test` runs the list's Verilator
 tests on the build without zero-delay scheduling (`TOP_ZERO_DELAY=0`), which
 gave the same outcomes and logs as the standard build in about half the time
 (runs/full-length). A zero delay that runs in that build stops its test with
@@ -789,3 +792,16 @@ Each item says what is missing or weak and why. Figures name their run.
     its first run, because with the fault the full engine run hung in the
     chain case. The fault and its line are the drawn ones.
 
+**Registers**
+
+47. A soft reset clears register 7 (row) of the band and layer builder
+    blocks, which the interface document's rule that registers keep their
+    values through a soft reset does not allow. After a whole 2-line front
+    page and a soft reset with no page open, soft_keep reads band register
+    7 as 0 where it read 2, and layer builder register 7 as 0 where it read
+    1. The band buffer's `color_line` and the layer builder's `line_number`
+    sit in units that the soft reset hold resets. Every other register of
+    blocks 0x10 to 0x18 reads as before, and the next page comes out whole
+    with every block counting it as the second page. soft_keep compares all
+    but the receiver's lock bit and word alignment, which follow the sensor
+    link.
