@@ -965,8 +965,10 @@ single-channel 245 mode, at 100 MHz. Its timing figures are assumed and given
 in the I/O budget. The device writes a word when ``ft_txe_n`` is low by
 driving ``ft_data``, ``ft_be`` = 1111 and ``ft_wr_n`` low in the same cycle.
 It reads by driving ``ft_oe_n`` low when ``ft_rxf_n`` is low, then ``ft_rd_n``
-low, and takes one word each cycle in which ``ft_rd_n`` and ``ft_rxf_n`` were
-both low on the edge before. The bus turns around with one idle cycle each
+low. The bridge drives the head word of its queue from the cycle after it sees
+``ft_oe_n`` low, and the link takes the word that is on the bus at each rising
+edge at which ``ft_rd_n`` and ``ft_rxf_n`` are both low, after which the bridge
+drives the next word. The bus turns around with one idle cycle each
 way. While the bridge domain is in reset, ``ft_wr_n``, ``ft_rd_n`` and
 ``ft_oe_n`` are held high by their output registers' preset and the bus is
 released, so the bridge can take no word when its clock returns.

@@ -32,6 +32,7 @@ module ft_bridge_model #(
   longint      words_in = 0;
   longint      words_out = 0;
   longint      refused = 0;
+  longint      read_turns = 0;
   int          errors = 0;
 
   // Clock
@@ -43,15 +44,32 @@ module ft_bridge_model #(
     end
   end
 
-  // Bus
+  // Bus. The bridge turns its drivers on in the cycle after it sees ft_oe_n
+  // low at an edge, and lets go as soon as ft_oe_n rises.
   logic [31:0] data_out = '0;
+  bit          oe_seen = 1'b0;
   logic        stalled = 1'b1;
   int          stall_left = 8;
   bit          refused_before = 1'b0;
   bit          host_drove = 1'b0;
 
-  assign ft_data = !ft_oe_n ? data_out : 'z;
-  assign ft_be   = !ft_oe_n ? 4'hF : 'z;
+  assign ft_data = !ft_oe_n && oe_seen ? data_out : 'z;
+  assign ft_be   = !ft_oe_n && oe_seen ? 4'hF : 'z;
+
+  // With no word for the device the bus carries junk from our own generator,
+  // so that the stall sequence of $urandom stays as it was. Op 15 is no
+  // command, so a word taken at the wrong edge shows as a lost or corrupted
+  // command.
+  logic [31:0] junk_state = '0;
+
+  function automatic logic [31:0] next_junk();
+    if (junk_state == '0)
+      junk_state = 32'(seed) ^ 32'h9E37_79B9;
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 17;
+    junk_state ^= junk_state << 5;
+    return {4'hF, junk_state[27:0]};
+  endfunction
 
   initial begin
     ft_txe_n = 1'b1;
@@ -94,11 +112,14 @@ module ft_bridge_model #(
         refused_before = 1'b0;
       end
 
-      // Read by the device
+      // Read by the device. The word handed over is the head, which is on
+      // the bus at this edge (first-word fall-through).
       if (ft_rd_n === 1'b0 && !ft_rxf_n) begin
         if (ft_oe_n)
           fail("ft_rd_n low without ft_oe_n");
-        data_out <= to_send.pop_front();
+        else if (!oe_seen)
+          fail("ft_rd_n low before the bridge drove the bus");
+        void'(to_send.pop_front());
         words_out++;
       end
 
@@ -111,7 +132,11 @@ module ft_bridge_model #(
       stalled  = stall_left > 0;
       ft_txe_n <= stalled;
       ft_rxf_n <= to_send.size() == 0;
+      data_out <= to_send.size() != 0 ? to_send[0] : next_junk();
     end
+    if (ft_oe_n === 1'b0 && !oe_seen)
+      read_turns++;
+    oe_seen <= ft_oe_n === 1'b0;
     // The device drives its byte enables as 1111 exactly when it drives the
     // data, which shows its drive in a two-state simulator too
     host_drove = ft_oe_n === 1'b1 && ft_be === 4'hF;
