@@ -919,6 +919,7 @@ module tb_top #(
 `include "ticket_lines.svh"
 `include "page_list.svh"
 `include "record_fetch.svh"
+`include "command_burst.svh"
 
   // Register file numbers are decimal, or hexadecimal after 0x, as the model
   // reads them. We convert them here because $sscanf with %h would take a
@@ -1494,6 +1495,10 @@ module tb_top #(
 
     // Link start: the restart sequence comes first
     wait (restarts > 0);
+
+    // The command test takes the link's first commands, ahead of the polls below
+    if (test == "command_burst")
+      command_burst();
     apply_registers({dir, "/regs.txt"});
     // The golden build has neither SDRAM controllers nor receivers
     if (!GOLDEN) begin
@@ -1734,6 +1739,9 @@ module tb_top #(
 
       "flash_update":
         flash_update();
+
+      // Ran at the link start
+      "command_burst": ;
 
 `ifdef DUT_PIPELINES
       "settings": begin
