@@ -113,16 +113,17 @@ module host_port #(
     end
   end
 
-  // Reads: a word arrives four cycles after ft_rd_n was put out low, when
-  // ft_rxf_n was low at the edge that it met
-  logic [3:0] read_stage;
-  logic       rxf_before;
+  // Reads. ft_rd_n put out low in cycle t meets the bridge at edge t + 2,
+  // and the input registers show that edge's ft_rxf_n and the word on the
+  // bus at it in cycle t + 3, which is the word handed over when both were
+  // low (first-word fall-through)
+  logic [2:0] read_stage;
   logic       read_low;
 
   // Writes get at least 63 words between two read bursts
   assign turn_wanted = !pin_rxf_n && rx_room && (send == fill || written_full);
   assign read_low    = state == BUS_READ && oe_settled && !pin_rxf_n && rx_room && burst != '1;
-  assign rx_valid    = read_stage[3] && !rxf_before;
+  assign rx_valid    = read_stage[2] && !pin_rxf_n;
   assign rx_word     = pin_data_in;
 
   assign commit_valid = accepted;
@@ -147,7 +148,6 @@ module host_port #(
       written_full <= 1'b0;
       oe_settled   <= 1'b0;
       read_stage   <= '0;
-      rxf_before   <= 1'b1;
     end else begin
       if (tx_valid && tx_ready)
         fill <= fill + 1'b1;
@@ -161,8 +161,7 @@ module host_port #(
       if (refused)
         send <= sent_index[2];
 
-      read_stage <= {read_stage[2:0], read_low};
-      rxf_before <= pin_rxf_n;
+      read_stage <= {read_stage[1:0], read_low};
 
       // Turnaround
       case (state)
