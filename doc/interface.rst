@@ -990,8 +990,10 @@ once low stays low until the bridge has taken a word (both assumed). A bridge
 that breaks this gets nothing, for example one that drops ``ft_txe_n`` for
 three cycles in a hundred and takes no word in them.
 It reads by driving ``ft_oe_n`` low when ``ft_rxf_n`` is low, then ``ft_rd_n``
-low, and takes one word each cycle in which ``ft_rd_n`` and ``ft_rxf_n`` were
-both low on the edge before. The bus turns around with one idle cycle each
+low. The bridge drives the head word of its queue from the cycle after it sees
+``ft_oe_n`` low, and the link takes the word that is on the bus at each rising
+edge at which ``ft_rd_n`` and ``ft_rxf_n`` are both low, after which the bridge
+drives the next word. The bus turns around with one idle cycle each
 way. While the bridge domain is in reset, ``ft_wr_n``, ``ft_rd_n`` and
 ``ft_oe_n`` are held high by their output registers' preset and the bus is
 released, so the bridge can take no word when its clock returns.
