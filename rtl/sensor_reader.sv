@@ -73,30 +73,25 @@ module sensor_reader
     end
   end
 
-  // Page counts. They run on the core reset, so that the last page's
-  // figures stay readable through a soft reset of the side.
-  logic beat_taken;
-
-  assign beat_taken = fifo_valid && !broken;
-
+  // Page counts, from the beats passed on. They run on the core reset, so
+  // that the last page's figures stay readable through a soft reset of the
+  // side.
   always_ff @(posedge clk or negedge status_rst_n) begin
     if (!status_rst_n) begin
       line   <= '0;
       height <= '0;
       pages  <= '0;
-    end else if (beat_taken) begin
-      case (fifo_beat.kind)
+    end else if (rx_valid) begin
+      case (rx_beat.kind)
         BEAT_PAGE_START:
-          if (!page_open && enable)
-            line <= '0;
+          line <= '0;
         BEAT_PIXEL:
-          if (page_open && fifo_beat.last)
+          if (rx_beat.last)
             line <= line + 1'b1;
-        BEAT_PAGE_END:
-          if (page_open) begin
-            height <= line;
-            pages  <= pages + 1'b1;
-          end
+        BEAT_PAGE_END: begin
+          height <= line;
+          pages  <= pages + 1'b1;
+        end
         default: ;
       endcase
     end

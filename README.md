@@ -65,7 +65,7 @@ review G1 to G11):
 | Item | State | Run or test |
 |---|---|---|
 | Unit table before any grade 7 change | each unit synthesized alone from 278ff0b; CI compares every unit with it | runs/unit-baseline, `make units` |
-| Growth of a tenth at most | engine +7.1% LUT4 and +4.3% block RAM, band +8.1%, color unit -3.7%, window engine -1.8%, layer builder -2.8%; the host link grows 12.3% in LUT4, a listed miss (known issue 44) | `make units` at 08c6408 |
+| Growth of a tenth at most | host link +9.8% LUT4, engine +5.7% LUT4 and +4.3% block RAM, layer builder +4.6%, receiver +2.7%, band +0.2%, color unit -3.7%, window engine -10.6% | `make units`, CI |
 | Engine on loop_clk | run FIFO with Gray pointers and an overrun entry, two-clock output FIFOs, handshakes and toggles inside the engine, G8 gate, page tags to core_clk (G9), overrun as an entry (G10), voting block taken at the extractor at both grades | `make unit-engine` in CI on a clean clone of 8121b3c: 29 cases on two clocks pass and 17 broken copies are caught; top-level page_tags, vote_before, vote_after |
 | Bounded finds | a scan find walks at most three hops; the comb's worst line falls from 1,500,406 to 3,026 cycles and the G11 page is whole at 78.75 MHz; the derived line bound (about 62,500 cycles) does not fit the run FIFO at 78.75 MHz, so the class is not removed by proof | doc/component_engine.rst, Cycle budget; runs/ooc-grade7-finds; known issue 10 |
 | Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before); at the top level 8,070 on average over 2,034 such lines, and 12,148 on the one line read while its page's end walk held the lookups; the page drains in 92.2 ms | band testbench case checker_tickets; ticket_drain at b646295 (known issue 11) and in the release run |
@@ -769,14 +769,14 @@ Each item says what is missing or weak and why. Figures name their run.
     name or with --all, so the 90 MHz rate of those pages is measured only
     by name. The chain case has no cycle limit in the testbench, so a broken
     engine can hang it until the stage's time-out.
-44. The host link grew by 12.3% in LUT4 over the unit baseline (2,160
-    against 1,924 at 08c6408), more than the specification's tenth: 3.1%
-    for the grade 7 cuts and about 7% for the golden image guard and the
-    reboot wait, which a first version had at 11% alone. It is a listed miss
-    of the unit check (runs/unit-baseline/misses.txt). A split of the
-    scheduler's word cone was tried for ft_clk and not kept, because Yosys
-    then mapped the flattened link for four LUT levels and grew it by up to
-    15%.
+44. The host link is within the tenth by 0.2%: 2,112 LUT4 against 1,924 in
+    the unit baseline (+9.8%). It grew 3.1% for the grade 7 cuts and about
+    7% for the golden image guard and the reboot wait, and stood at 12.3%
+    (2,160) as a listed miss until the host port's read and the register
+    reply changed. Yosys and ABC map small changes tens of LUTs apart (the
+    receiver ranged from 439 to 491 LUT4 over small rewrites of its page
+    counts and FIFO compares), so a later change can take the link past the
+    tenth again, which `make units` would fail.
 45. Out of context at grade 7 the host link's ft_clk keeps only 1.8 to 3.3%
     above 133 MHz (135.4 to 137.4), limited in the command unit's flash
     buffer paths, and the band misses both of its targets after three
