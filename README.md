@@ -134,10 +134,11 @@ sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
 lead, a bridge model that stalls, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 53 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 54 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
-answer), the four-state run under Icarus, pages, stalls, custom (settings
+answer), command_burst (one read alone in the bridge, then nineteen commands
+queued at once, each answered in order), the four-state run under Icarus, pages, stalls, custom (settings
 away from reset on every block), clock_loss, clock_gap (a 1.5 us stop in
 mid-line, R7), core_reset, soft_reset, soft_pulse (a soft reset bit cleared
 while error 9 waits for room), soft_tail (a soft reset while one page drains
