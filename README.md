@@ -133,12 +133,14 @@ run again, and the photo bar is missed.
 The top-level testbench drives the real top level through its pins: LVDS
 sources with drifting clocks that stream pages of any height, two SDRAM
 models that check the part's timing, bus contention and the write enable's
-lead, a bridge model that stalls, and a host driver that finds packets from
+lead, a bridge model of the FT601 class that stalls and hands over the word
+on the bus at each read edge, and a host driver that finds packets from
 the bridge's words alone. Every test compares each packet with the model's,
-bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 55 tests)
+bit for bit, on both sides. The CI list (tests/cases/top/ci.txt, 56 tests)
 runs lint of the whole design and of the golden build, registers (error
 replies with a stopped sensor clock, with the core in reset, and a late
-answer), the four-state run under Icarus, pages, stalls, custom (settings
+answer), command_burst (one read alone in the bridge, then nineteen commands
+queued at once, each answered in order), the four-state run under Icarus, pages, stalls, custom (settings
 away from reset on every block), clock_loss, clock_gap (a 1.5 us stop in
 mid-line, R7), core_reset, soft_reset, soft_pulse (a soft reset bit cleared
 while error 9 waits for room), soft_tail (a soft reset while one page drains
@@ -818,3 +820,13 @@ Each item says what is missing or weak and why. Figures name their run.
     note (section BW_ALIGN), would take the difference out of the budget.
     It is not built.
 
+**Testbench**
+
+48. Two weaknesses of the host side of the testbench. The four-state run
+    (xcheck) checks the control outputs and the words sent but not the
+    reply to its register read, so it passed on a host port that lost the
+    first word of every read burst, which command_burst and every test
+    with commands caught. And the bridge model drives junk of op 15 while
+    it has no word, which the link drops as an unknown op without a reply,
+    so a junk word wrongly taken as a header shows only through a lost or
+    changed command.
