@@ -183,7 +183,10 @@ module color_unit
                 if (state == RECEIVE) begin
                   column <= '0;
                   tail   <= 1'b0;
-                  state  <= depth == 2'd0 ? IDLE : REPLAY;
+                  if (depth == 2'd0)
+                    state <= IDLE;
+                  else
+                    state <= REPLAY;
                 end
               end
 

@@ -288,7 +288,10 @@ module window_engine
               BEAT_PAGE_END: begin
                 if (state == RECEIVE) begin
                   flush <= 2'd1;
-                  state <= depth == 3'd0 ? IDLE : REPLAY;
+                  if (depth == 3'd0)
+                    state <= IDLE;
+                  else
+                    state <= REPLAY;
                 end
               end
 
