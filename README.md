@@ -829,4 +829,5 @@ Each item says what is missing or weak and why. Figures name their run.
     with commands caught. And the bridge model drives junk of op 15 while
     it has no word, which the link drops as an unknown op without a reply,
     so a junk word wrongly taken as a header shows only through a lost or
-    changed command.
+    changed command. soft_keep reads the front side's registers only, and
+    the back side's blocks are not compared across a soft reset.
