@@ -10,38 +10,39 @@ model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 The head of main holds the grade 7 design: one RTL and one netlist for both
 speed grades, with the component engine's line work on its own clock,
 `loop_clk` at 78.75 MHz from the core PLL's second output. The release 2.0
-section gives the release run of commit 2ed10d1 from a clean clone
-(runs/release-2.0-second), each figure with the run that made it. The
+section gives the release run of commit 91e610f from a clean clone
+(runs/release-2.0-third), each figure with the run that made it. The
 release 1.0 section keeps the figures of the grade 8 release, commit
 cff7fb6, which no longer describe the head.
 
 ## Release 2.0
 
-`make release` ran from a clean clone of 2ed10d1 with the Python packages in
-a fresh environment (runs/release-2.0-second). It synthesized one netlist,
+`make release` ran from a clean clone of 91e610f with the Python packages in
+a fresh environment (runs/release-2.0-third). It synthesized one netlist,
 routed it at grade 7 and at grade 8 on four seeds each, routed the golden
 image at both grades, built the flash image, and ran CI's list, the long
 top-level list, the netlist smoke test, line coverage, the protocol models,
 the quality run and the full-length run side by side. The committed seed is
-seed 1 at both grades. Commits after 2ed10d1 change only the testbench's
-reports and scripts, the release script's summary and the documents. The
-whole run took 4 hours from its start at 12:58. The first release 2.0 run, of
-4907cd3 (runs/release-2.0), missed core_clk at grade 7 on every seed, and
-the attempts of known issue 1 closed it.
+seed 1 at both grades. The netlist carries the host port's read edge, the
+synchronizers' first flops, the status registers that a soft reset kept
+clearing and the host link's reply capture, mended together and laid out
+once. Commits after 91e610f change only the long list's outcomes, the run
+record and the documents. The second release 2.0 run, of 2ed10d1
+(runs/release-2.0-second), met the grade 7 rule on seeds 1 and 4 with the
+host port's read fault in its netlist.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock and hold at grade 7 | the committed seed 1 and seed 4 meet every clock and the hold check: core_clk 91.9 and 100.3 MHz, loop_clk 96.2 and 91.0, sdram_clk 152.3 and 149.9, ft_clk 118.2 and 122.3, worst hold slack 0.015 ns; seed 2 misses core_clk (88.5) and seed 3 sdram_clk (133.3) and hold (-0.063 ns); every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds; bitstream packed | release run, pnr7 |
-| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 107.5, 117.0, 103.6 and 103.0 MHz, loop_clk 104.9 to 110.3, sdram_clk 155.7 to 164.9, ft_clk 136.6 to 142.7, worst hold slack 0.027 to 0.042 ns; crossings of the committed seed and pad enables of all four within bounds; bitstream packed | release run, pnr8 |
-| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 163.4 to 176.0 MHz at grade 7 and 184.3 to 208.2 at grade 8, ft_clk 133.3 to 165.2 | release run, pnr-golden7, pnr-golden8 |
-| Synthesis | 42,951 LUT4, 5,332 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 41,731 flip-flops | release run, synth |
-| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,724 and 8,020 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 1.206, 34.337 and 1.184 ms after the last scanned lines | release run, full-length |
-| Drain within 150 ms | drain_worst 92.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes; ticket_drain 92.2 ms on a page whose last 1,039 lines are a checkerboard; record_drain 114.9 ms at 32 kept records a line | release run, top-long |
-| Long top-level tests | 18 of 18 with their listed outcomes, list_window_bad and record_drain_bad failing as they must | release run, top-long (six jobs, 105 minutes) |
-| CI list | 21 of 21 stages | release run, test |
-| Line coverage of rtl/ by the CI list | 95.4% (bar 90%) | release run, coverage |
+| Every clock at grade 7 | four of four seeds: core_clk 98.7, 101.4, 97.0 and 98.7 MHz, loop_clk 91.6 to 96.4, sdram_clk 139.2 to 150.2, ft_clk 116.2 to 124.2; hold met on seeds 2 to 4 (worst slack 0.015 ns); every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds | release run, pnr7 |
+| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 107.4, 110.1, 113.9 and 107.5 MHz, loop_clk 100.8 to 111.7, sdram_clk 156.9 to 162.0, ft_clk 140.8 to 151.3, worst hold slack 0.027 to 0.042 ns; crossings of the committed seed and pad enables of all four within bounds; bitstream packed | release run, pnr8 |
+| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 146.5 to 169.6 MHz at grade 7 and 174.5 to 196.4 at grade 8, ft_clk 140.8 to 163.6 | release run, pnr-golden7, pnr-golden8 |
+| Synthesis | 42,742 LUT4, 5,354 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 41,972 flip-flops; every synchronizer's first flop drives only its second (402 found) | release run, synth |
+| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,723 and 8,021 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 34.446, 1.206 and 1.185 ms after the last scanned lines | release run, full-length |
+| Drain within 150 ms | drain_worst 92.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes; ticket_drain 92.3 ms on a page whose last 1,039 lines are a checkerboard (worst fully ticketed line 11,666 core cycles, 8,075 on average); record_drain 116.1 ms at 32 kept records a line | release run, top-long |
+| CI list | 22 of 22 stages | release run, test |
+| Line coverage of rtl/ by the CI list | 96.4% (bar 90%) | release run, coverage |
 | Netlist smoke test | the release netlist gives the model's packets on a 4-line page a side, with block RAM collisions read as zeros and as ones | release run, netlist-smoke and netlist-smoke-ones |
 | Protocol models | band ordering and merge loop pass, each planted fault caught, 17 of 17 | release run, model |
 | Flash image | update image at 0, golden image at 0x800000, jump page at 0xFFFF00, checked | release run, flash |
@@ -51,8 +52,9 @@ the attempts of known issue 1 closed it.
 
 | Requirement | Best figure | Cause |
 |---|---|---|
-| Full-length run within 4 hours | 14,417 s with its build, 17 s over 4 hours: 369 s to build and profile, 13,986 s to simulate (8.2 s a simulated millisecond), beside the release's other items at a load of up to 57 | known issue 24 |
-| Release run's own verdict | `make release` exited 0 although the quality item failed; the summary lost its failure count in a subshell (fixed in fa029de, CI's release-test) | runs/release-2.0-second |
+| Hold at grade 7 on the committed seed | seed 1 misses by 63 ps at one block RAM data input (back layer builder's mask RAM, port B), so pnr7 failed and its bitstream was packed by hand; seeds 2 to 4 meet | known issue 1 |
+| Long top-level list as listed | 17 of 18: list_below_short's fifth page starts 404.8 us before its band entry frees, 4.8 us beyond its 400 us window; now a listed miss | known issue 12 |
+| Full-length run within 4 hours | 14,652 s with its build, 252 s over 4 hours, beside the release's other items | known issue 24 |
 | Photo bar on held-out pages | 0.823% against 0.5% on heldout4, as at release 1.0 | known issue 34 |
 | 7:1 sensor inputs within their timing budget | not shown at either grade: the receiver samples at a fixed phase, and with the uncompensated edge clock path assumed within ±0.50 ns (±0.60 at grade 7) the budget keeps 0.10 ns a side at grade 8 and misses setup by 0.09 ns at grade 7 | known issue 47 |
 | Units out of context at grade 7 | the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9 to 166.2 against 175) and the engine's loop_clk (102.7 on one seed against 105) after three attempts each | known issues 41 and 45 |
@@ -71,7 +73,7 @@ review G1 to G11):
 | Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before); at the top level 8,070 on average over 2,034 such lines, and 12,148 on the one line read while its page's end walk held the lookups; the page drains in 92.2 ms | band testbench case checker_tickets; ticket_drain at b646295 (known issue 11) and in the release run |
 | Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
 | Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
-| Whole design at grade 7 | met in the second release run (2ed10d1): seeds 1 and 4 meet every clock and hold, core_clk 91.9 and 100.3 MHz; closed first by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; in the release run limited by the window's line buffer address from the page start, the SDRAM write FIFO enable and a block RAM hold | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth, runs/release-2.0-second; known issue 1 |
+| Whole design at grade 7 | third release run (91e610f): every clock on four of four seeds, core_clk 97.0 to 101.4 MHz, hold met on seeds 2 to 4 and missed by 63 ps on the committed seed 1 (known issue 1); met in the second release run (2ed10d1): seeds 1 and 4 meet every clock and hold, core_clk 91.9 and 100.3 MHz; closed first by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; in the release run limited by the window's line buffer address from the page start, the SDRAM write FIFO enable and a block RAM hold | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth, runs/release-2.0-second, runs/release-2.0-third; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings; 7:1 sensor inputs not shown to meet their budget (known issue 47) | doc/io_budget.rst, runs/io-flash |
@@ -291,18 +293,35 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. Grade 7 closed on the sixth attempt on the whole design (9a3ddb4,
+1. The committed seed misses the hold check at grade 7 in the third
+   release run (91e610f, runs/release-2.0-third), so that run does not meet
+   the release rule at grade 7 although every clock closes on every seed
+   (core_clk 97.0 to 101.4 MHz) and seeds 2 to 4 meet hold. Seed 1 misses
+   by 63 ps at one data input of the back layer builder's mask RAM, a
+   512 x 32 memory in one DP16KD whose bits 18 and up enter on port B. The
+   Trellis tables give port B's data inputs a hold of 0.228 ns at grade 7
+   (0.028 ns on port A), and a flop placed beside the block RAM arrives
+   0.465 ns after the clock, which leaves 0.237 ns against the 0.30 ns of
+   skew that tools/pnr_hold.py assumes on a global clock. With 0.20 ns every
+   seed passes, and no other block RAM input of the four seeds comes within
+   0.10 ns. The same -63 ps hit the plane RAM on seed 3 of the second
+   release run and of the fourth attempt. nextpnr has no hold repair, and
+   the flow has no mend for this class: writing the wide RAMs through port
+   A alone costs block RAM, and a delay cell on the data would need a kept
+   LUT, neither of them built or run. The release ran once, as the RTL
+   changes that it carries asked, so no second layout was made. Grade 7
+   first closed on the sixth attempt on the whole design (9a3ddb4,
    runs/pnr-grade7-sixth): seeds 1, 3 and 4 meet every clock and hold, seed
    2 reaches core_clk 87.9 MHz. The second release run (2ed10d1,
-   runs/release-2.0-second) meets the rule again, on seeds 1 and 4, but
-   with less margin: its netlist differs from the sixth attempt's only by
-   the color unit's array copies written element by element, which ABC
-   mapped to 58 more LUT4, and the committed seed then reaches 91.9 MHz
-   instead of 97.2 (2%). Closure at grade 7 thus rests on a margin that a
-   change of no logic can move by several MHz. The limits are the window's
-   line buffer address reached from the page start (seed 2), the SDRAM
-   controller's write FIFO enable (seed 3, sdram_clk 133.3 MHz) and a block
-   RAM data input's hold (seed 3, -63 ps), and in the sixth attempt the
+   runs/release-2.0-second) met the rule on seeds 1 and 4 with the
+   committed seed at 91.9 MHz: its netlist differed from the sixth
+   attempt's only by the color unit's array copies written element by
+   element, which ABC mapped to 58 more LUT4, so a change of no logic moves
+   closure by several MHz. The third run's netlist reaches 97 MHz or more
+   on every seed. The limits of the earlier runs are the window's line
+   buffer address reached from the page start, the SDRAM controller's
+   write FIFO enable, the block RAM data input's hold above, and in the
+   sixth attempt the
    band's page start lookup. The attempts, seeds 1 to 4:
 
    | Attempt | Commit | core_clk MHz | Limit |
@@ -314,17 +333,20 @@ Each item says what is missing or weak and why. Figures name their run.
    | fifth | 4c33a9f | 86.7, 88.6, 87.6, 92.2 | the receiver's pixel FIFO output, the band reader's read FIFO enable |
    | sixth | 9a3ddb4 | 97.2, 87.9, 97.8, 95.9 | met on seeds 1, 3 and 4; the band's page start lookup |
    | second release run | 2ed10d1 | 91.9, 88.5, 95.6, 100.3 | met on seeds 1 and 4; the window's line buffer address, the SDRAM write FIFO enable, a block RAM hold |
+   | third release run | 91e610f | 98.7, 101.4, 97.0, 98.7 | every clock on every seed; hold met on seeds 2 to 4, seed 1 misses it by 63 ps at a block RAM's port B data input |
 
    Every other clock, the hold check, every crossing endpoint and the bus
    enables are met on every seed of the second attempt. The band is the unit
    that misses its own out-of-context target after three attempts (item
    45), and its color writer is the limit of the third attempt. The golden
    image meets every clock and hold at grade 7 and grade 8 on four of four
-   seeds in both release runs.
-2. At grade 8 the netlist of the second release 2.0 run (2ed10d1) meets
-   every clock and the hold check on four of four seeds, core_clk 103.0 to
-   117.0 MHz, a margin of 14 to 30%, but one seed took 147 minutes to
-   route (runs/release-2.0-second). The first release 2.0 netlist (4907cd3)
+   seeds in all three release runs.
+2. At grade 8 the netlist of the third release 2.0 run (91e610f) meets
+   every clock and the hold check on four of four seeds, core_clk 107.4 to
+   113.9 MHz, a margin of 19 to 27% (runs/release-2.0-third), and pnr8 took
+   97 minutes. The second run's netlist (2ed10d1) met on four of four
+   seeds too, core_clk 103.0 to 117.0 MHz, but one seed took 147 minutes
+   to route (runs/release-2.0-second). The first release 2.0 netlist (4907cd3)
    reached 97.2, 102.4 and 98.7 MHz on seeds 2 to 4 (runs/release-2.0),
    and its committed seed was still routing when the session ended. Release 1.0 had a margin of 4 to 7%:
    95.8, 93.9, 95.0 and 96.1 MHz against
@@ -477,8 +499,19 @@ Each item says what is missing or weak and why. Figures name their run.
     whole. list_limit and list_below show this behind a held 1,024-line page
     whose entry freed 496.8 line periods after its end, bracketing it only
     loosely, by +65.2 and -15.4 line periods, and list_limit_short and
-    list_below_short bracket a held 200-line page's 99.1 within +0.9 and
-    -2.0 (long list, each run once on the RTL of 8d24200). The bound relies
+    list_below_short bracket a held 200-line page's entry within about a
+    line period on one side and three on the other. On the RTL of 91e610f
+    (runs/release-2.0-third) that entry freed 99.8 and 100.2 line periods
+    after the page's end, against 99.1 on the RTL of 8d24200, and
+    list_below_short is a listed miss of the long list: its fifth page
+    still ends with error 4 and the other four come out whole, but it
+    starts 404.8 us before the release, 4.8 us beyond the test's window of
+    400 us (3.1 line periods). Its neighbour list_limit_short passes at
+    +34.6 us. The later release was not traced. In the same run
+    record_drain's last mask line came 116.1 ms after its last scanned line
+    against 114.9 ms before, so the drain of a held page is about 1% slower.
+    Of the changes in between, the extra synchronizer cycle on every FIFO
+    pointer is the one on the drain's path. The bound relies
     on the latency limit, so a page ending in fully ticketed lines (item 11)
     and the unassured worst case (item 25) move it by as much as they miss.
     We did not build the alternative of holding the page back until an
