@@ -626,10 +626,10 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Verification**
 
-24. The full-length run (two 6,600-line pages a side) finished in the
-    second release 2.0 run for the first time, with every page whole and
-    equal to the model, but it took 14,417 s, 17 s over the target of 4
-    hours: 369 s to build and profile the simulator and 13,986 s to simulate
+24. The full-length run (two 6,600-line pages a side) misses its 4-hour
+    target: in the third release 2.0 run it took 14,652 s, 252 s over, with
+    every page whole and equal to the model (runs/release-2.0-third). In
+    the second run it took 14,417 s, 17 s over: 369 s to build and profile the simulator and 13,986 s to simulate
     1,712.6 ms, beside the release's other items at a load of up to 57
     (runs/release-2.0-second). Three changes brought it from about 6.7 hours
     to this (runs/full-length): a build without Verilator's zero-delay
