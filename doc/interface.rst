@@ -1507,6 +1507,27 @@ false one of the mirror case. It does not cover paths from or to pins, which
 belong to the I/O budgets, or register inputs launched from an unrelated
 clock, which belong to the crossing table.
 
+nextpnr has no hold repair, so a hold time that the shortest route from a
+flop cannot meet has to be dealt with in the netlist. The least arrival at a
+block RAM input from a flop is 0.465 ns at grade 7 and 0.413 ns at grade 8
+(the least over every DP16KD input of the four seeds of each grade in
+runs/release-2.0-third), and four DP16KD pins hold longer than that leaves
+with the assumed skew: the port B data inputs (0.228 ns at grade 7, 0.197 ns
+at grade 8), write enable and chip select, and port A's chip select. A
+memory 32 bits wide takes a DP16KD in its 36-bit mode, whose bits 18 and up
+enter on port B, so every such memory written straight from its flops had
+these paths, and one of them missed by 63 ps at grade 7. After ``synth_ecp5``,
+``tools/hold_delay.py`` therefore puts a LUT4 wired as a buffer between the
+flop and every input of those four kinds that a flop drives directly, one
+LUT4 per flop shared by the inputs it drives. The inputs are picked from the
+Trellis tables of both grades, a pin being picked when its hold and the skew
+come within 0.02 ns of the least arrival. The netlist has 53 such LUT4s a
+side, 97 data inputs of the layer builder's and the band read FIFO's block
+RAMs (the write enables and chip selects are constant). A flop that reaches a
+block RAM through another module's port cannot be judged, so the tool then
+stops with an error. The buffer adds about a LUT and a route, which put the
+test case below at 1.60 ns.
+
 nextpnr names the worst path of each pair of clocks. It picks the register
 input with the least setup slack, which for unrelated clocks is the one with
 the largest arrival plus setup, so every other path of that pair is shorter.
@@ -1532,7 +1553,7 @@ against 11.11). Paths from or to pins are listed but
 not bounded here, because the I/O budgets cover them.
 
 The checks are seen to fail in ``make pnr-check`` (tests/pnr_small_test.sh),
-which routes seven small designs in a few seconds. ``late_capture`` and
+which routes eight small designs in under a minute. ``late_capture`` and
 ``gated_capture`` (a clock gated by a LUT with a registered enable, about 0.2
 ns short) must fail hold, and nextpnr prints neither. ``late_launch`` must
 pass it. A two-clock design must pass its crossing table and fail a 2 ns
@@ -1541,7 +1562,14 @@ between them left to the crossing table, because ``flow/clock_latency.py``
 takes each PLL output as a root of its own, and must pass its table. Two
 designs with ``ref_clk`` are checked against this document's table: one with
 a Gray count, a reset and a level on listed rows must pass, and one that adds
-paths between ``loop_clk`` and ``ref_clk``, which no row names, must fail. Bad
+paths between ``loop_clk`` and ``ref_clk``, which no row names, must fail.
+``ram_port_b`` is a 512 x 32 block RAM whose flop for data bit 31 is placed
+where the release run found the shortest route into port B
+(``ram_port_b.py``, a pre-place script that keeps the other logic away). From
+``synth_ecp5`` alone it must fail hold at grade 7 at that input, at a least
+arrival of 0.465 ns, and with the delays of ``tools/hold_delay.py`` it must
+pass. ``tools/hold_delay.py`` must refuse ``ram_port_b_hier``, whose data
+flops sit in the module above the RAM. Bad
 reports and latency files in tests/cases/pnr fail the unit tests of
 both tools, and a missing Trellis table fails the hold check.
 

@@ -19,7 +19,12 @@ yosys read_slang -v $cells/cells_bb.v -G GOLDEN=$golden --top guiro_mrc_top {*}$
 set keep [expr {[info exists ::env(KEEP_HIERARCHY)] ? $::env(KEEP_HIERARCHY) : "side_pipeline*"}]
 yosys hierarchy -top guiro_mrc_top
 yosys setattr -mod -set keep_hierarchy 1 {*}$keep
-yosys synth_ecp5 -top guiro_mrc_top -json $out.json
+yosys synth_ecp5 -top guiro_mrc_top -json $out.synth.json
+
+# Block RAM inputs with a long hold get a LUT4 after their flop
+exec python3 tools/hold_delay.py $out.synth.json $out.json >@ stdout
+yosys design -reset
+yosys read_json $out.json
 yosys tee -o $out.stat stat
 
 # Netlist for the gate-level smoke test (make netlist-smoke), never committed

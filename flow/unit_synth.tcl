@@ -12,5 +12,10 @@ set cells [exec yosys-config --datdir]/ecp5
 yosys read_verilog -lib $cells/cells_ff.vh $cells/cells_io.vh
 yosys read_slang -v $cells/cells_bb.v --top $unit {*}$sources {*}$extra
 yosys hierarchy -top $unit
-yosys synth_ecp5 -top $unit -json $out.json
+yosys synth_ecp5 -top $unit -json $out.synth.json
+
+# Block RAM inputs with a long hold get a LUT4 after their flop
+exec python3 tools/hold_delay.py $out.synth.json $out.json >@ stdout
+yosys design -reset
+yosys read_json $out.json
 yosys tee -o $out.stat stat

@@ -35,6 +35,32 @@ expect() {
     fi
 }
 
+# A flop beside a block RAM drives port B data bit 13 by the shortest route
+# seen in the design (the pre-place script), plain from synthesis and with the
+# delays of tools/hold_delay.py, at grade 7
+route_ram() {
+    local name=$1 speed=$2 netlist=$3 run=$work/$1
+    mkdir -p "$run"
+    rm -f "$run"/*.json
+    nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf $designs/one_clock.lpf --json "$netlist" --seed 1 \
+        --pre-place $designs/ram_port_b.py --report "$run/report.json" --detailed-timing-report \
+        --write "$run/routed.json" --log "$run/nextpnr.log" > /dev/null 2>&1
+    echo $? > "$run/status"
+    CLOCK_LATENCY_OUT="$run/clock_latency.json" CLOCK_LATENCY_SPEED="$speed" nextpnr-ecp5 --85k --package CABGA554 \
+        --speed "$speed" --lpf $designs/one_clock.lpf --json "$run/routed.json" --run flow/clock_latency.py \
+        > "$run/clock_latency.log" 2>&1
+}
+
+ram=$work/ram_port_b
+mkdir -p "$ram"
+rm -f "$ram"/*.json
+yosys -q -p "read_verilog -sv $designs/ram_port_b.sv; synth_ecp5 -top ram_port_b -json $ram/plain.json" \
+    && python3 tools/hold_delay.py "$ram/plain.json" "$ram/mended.json" > "$ram/hold_delay.log" \
+    || failures=$((failures + 1))
+route_ram ram_plain 7 "$ram/plain.json" &
+route_ram ram_mended 7 "$ram/mended.json" &
+wait
+
 route late_capture $designs/one_clock.lpf || failures=$((failures + 1))
 route late_launch $designs/one_clock.lpf || failures=$((failures + 1))
 route gated_capture $designs/gated_capture.lpf || failures=$((failures + 1))
@@ -86,8 +112,25 @@ expect 0 "loop_clk into ref_clk and back, in no row of the project's crossing ta
              && grep -q 'FAIL .*: ref_clk -> loop_clk (.* ns) is not in the crossing table' $unlisted \
              || { cat $unlisted; exit 1; }"
 
+# Port B data of a block RAM holds 0.228 ns at grade 7, more than this
+# route leaves with the assumed skew (at grade 8 the same route is slower)
+expect 0 "flop into block RAM port B by the shortest route fails hold at grade 7" \
+    bash -c "! python3 tools/pnr_hold.py --speed 7 $work/ram_plain/report.json \
+                 $work/ram_plain/clock_latency.json > $work/ram_plain/hold.txt \
+             && grep -q 'hold: FAIL .* memory.0.0.DIB13 ' $work/ram_plain/hold.txt \
+             || { cat $work/ram_plain/hold.txt; exit 1; }"
+expect 0 "the same with a LUT4 delay meets hold at grade 7" \
+    python3 tools/pnr_hold.py --speed 7 "$work/ram_mended/report.json" "$work/ram_mended/clock_latency.json"
+
+# The delay tool refuses a RAM whose data comes in through a port of its module
+yosys -q -p "read_verilog -sv $designs/ram_port_b_hier.sv; synth_ecp5 -top ram_port_b_hier -json $ram/hier.json" \
+    || failures=$((failures + 1))
+expect 0 "the delay tool refuses port B data from another module" \
+    bash -c "! python3 tools/hold_delay.py $ram/hier.json $ram/hier_out.json > $ram/hier.txt \
+             && grep -q 'ERROR ram_port_b_memory: memory.0.0.DIB0 is driven through port data' $ram/hier.txt"
+
 if (( failures )); then
     echo "pnr_small: $failures FAILED"
     exit 1
 fi
-echo "pnr_small: 10 cases passed"
+echo "pnr_small: 13 cases passed"
