@@ -350,6 +350,8 @@ Reg   Name        Meaning
 8-15  block       configuration or status, by block
 ===== =========== =========================================================
 
+The system and host link blocks read 0 in registers 4 to 7.
+
 Setting the soft reset bit in any block of a side holds that side's whole
 pipeline in reset until every such bit is clear again. Every page of that
 side that has started and not yet ended then ends with error 9, even when the
