@@ -1517,8 +1517,8 @@ runs/release-2.0-third), and four DP16KD pins hold longer than that leaves
 with the assumed skew: the port B data inputs (0.228 ns at grade 7, 0.197 ns
 at grade 8), write enable and chip select, and port A's chip select. A
 memory 32 bits wide takes a DP16KD in its 36-bit mode, whose bits 18 and up
-enter on port B, so every such memory written straight from its flops had
-these paths, and one of them missed by 63 ps at grade 7. After ``synth_ecp5``,
+enter on port B, so every such memory written straight from its flops has
+these paths. After ``synth_ecp5``,
 ``tools/hold_delay.py`` therefore puts a LUT4 wired as a buffer between the
 flop and every input of those four kinds that a flop drives directly, one
 LUT4 per flop shared by the inputs it drives. The inputs are picked from the
@@ -1527,8 +1527,10 @@ come within 0.02 ns of the least arrival. The netlist has 53 such LUT4s a
 side, 97 data inputs of the layer builder's and the band read FIFO's block
 RAMs (the write enables and chip selects are constant). A flop that reaches a
 block RAM through another module's port cannot be judged, so the tool then
-stops with an error. The buffer adds about a LUT and a route, which put the
-test case below at 1.60 ns.
+stops with an error. The buffer adds about a LUT and a route: the test case
+below arrives at 1.60 ns, and the port B data inputs of the fourth release
+2.0 run (runs/release-2.0-fourth) at 1.278 ns or later on every seed of both
+grades.
 
 nextpnr names the worst path of each pair of clocks. It picks the register
 input with the least setup slack, which for unrelated clocks is the one with

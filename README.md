@@ -10,51 +10,51 @@ model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
 The head of main holds the grade 7 design: one RTL and one netlist for both
 speed grades, with the component engine's line work on its own clock,
 `loop_clk` at 78.75 MHz from the core PLL's second output. The release 2.0
-section gives the release run of commit 91e610f from a clean clone
-(runs/release-2.0-third), each figure with the run that made it. The
+section gives the release run of commit 5ae855b from a clean clone
+(runs/release-2.0-fourth), each figure with the run that made it. The
 release 1.0 section keeps the figures of the grade 8 release, commit
 cff7fb6, which no longer describe the head.
 
 ## Release 2.0
 
-`make release` ran from a clean clone of 91e610f with the Python packages in
-a fresh environment (runs/release-2.0-third). It synthesized one netlist,
+`make release` ran from a clean clone of 5ae855b with the Python packages in
+a fresh environment (runs/release-2.0-fourth). It synthesized one netlist,
 routed it at grade 7 and at grade 8 on four seeds each, routed the golden
-image at both grades, built the flash image, and ran CI's list, the long
-top-level list, the netlist smoke test, line coverage, the protocol models,
-the quality run and the full-length run side by side. The committed seed is
-seed 1 at both grades. The netlist carries the host port's read edge, the
-synchronizers' first flops, the status registers that a soft reset kept
-clearing and the host link's reply capture, mended together and laid out
-once. Commits after 91e610f change only the long list's outcomes, the run
-record and the documents. The second release 2.0 run, of 2ed10d1
-(runs/release-2.0-second), met the grade 7 rule on seeds 1 and 4 with the
-host port's read fault in its netlist.
+image at both grades, built the flash image, and ran CI's list, the netlist
+smoke test, line coverage, the protocol models and the quality run side by
+side. The committed seed is seed 1 at both grades. The netlist is that of
+the third run (91e610f, runs/release-2.0-third) with a LUT4 delay after
+every flop that drives a block RAM input with a long hold (tools/hold_delay.py
+in synthesis). The RTL, the testbench and the model are unchanged since
+91e610f, so the full-length run and the long top-level list were left out
+of this run (`RELEASE_SKIP`), and their figures below are those of the third
+run. Commits after 5ae855b change only the run record and the documents.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock at grade 7 | four of four seeds: core_clk 98.7, 101.4, 97.0 and 98.7 MHz, loop_clk 91.6 to 96.4, sdram_clk 139.2 to 150.2, ft_clk 116.2 to 124.2; hold met on seeds 2 to 4 (worst slack 0.015 ns); every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds | release run, pnr7 |
-| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 107.4, 110.1, 113.9 and 107.5 MHz, loop_clk 100.8 to 111.7, sdram_clk 156.9 to 162.0, ft_clk 140.8 to 151.3, worst hold slack 0.027 to 0.042 ns; crossings of the committed seed and pad enables of all four within bounds; bitstream packed | release run, pnr8 |
-| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 146.5 to 169.6 MHz at grade 7 and 174.5 to 196.4 at grade 8, ft_clk 140.8 to 163.6 | release run, pnr-golden7, pnr-golden8 |
-| Synthesis | 42,742 LUT4, 5,354 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 41,972 flip-flops; every synchronizer's first flop drives only its second (402 found) | release run, synth |
-| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,723 and 8,021 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 34.446, 1.206 and 1.185 ms after the last scanned lines | release run, full-length |
-| Drain within 150 ms | drain_worst 92.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes; ticket_drain 92.3 ms on a page whose last 1,039 lines are a checkerboard (worst fully ticketed line 11,666 core cycles, 8,075 on average); record_drain 116.1 ms at 32 kept records a line | release run, top-long |
-| CI list | 22 of 22 stages | release run, test |
+| Hold at grade 7 | four of four seeds meet the hold check, worst slack 0.015 ns at the bridge's ft_txe_n input register; block RAM port B data inputs arrive at least 1.562 ns after the clock against 0.528 ns needed | release run, pnr7 |
+| Every clock at grade 7 on three other seeds | seeds 2 to 4: core_clk 95.0, 93.0 and 95.9 MHz, loop_clk 88.1 to 94.2, sdram_clk 136.9 to 140.6, ft_clk 110.1 to 129.1; every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds | release run, pnr7 |
+| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 104.0, 115.8, 113.7 and 107.0 MHz, loop_clk 101.4 to 105.8, sdram_clk 158.6 to 170.6, ft_clk 135.7 to 152.5, worst hold slack 0.027 to 0.042 ns, block RAM port B data inputs at 1.278 ns or later; crossings of the committed seed and pad enables of all four within bounds; bitstream packed | release run, pnr8 |
+| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 146.5 to 169.6 MHz at grade 7 and 174.5 to 196.4 at grade 8, ft_clk 140.8 to 163.6; the netlist has no hold delays and routes as in the third run | release run, pnr-golden7, pnr-golden8 |
+| Synthesis | 42,848 LUT4 (106 of them hold delays), 5,354 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 41,972 flip-flops; every synchronizer's first flop drives only its second (402 found) | release run, synth |
+| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,723 and 8,021 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 34.446, 1.206 and 1.185 ms after the last scanned lines | third release run (same RTL), full-length |
+| Drain within 150 ms | drain_worst 92.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes; ticket_drain 92.3 ms on a page whose last 1,039 lines are a checkerboard (worst fully ticketed line 11,666 core cycles, 8,075 on average); record_drain 116.1 ms at 32 kept records a line | third release run (same RTL), top-long |
+| CI list | 22 of 22 stages, pnr-check's block RAM port B case among them | release run, test |
 | Line coverage of rtl/ by the CI list | 96.4% (bar 90%) | release run, coverage |
-| Netlist smoke test | the release netlist gives the model's packets on a 4-line page a side, with block RAM collisions read as zeros and as ones | release run, netlist-smoke and netlist-smoke-ones |
+| Netlist smoke test | the release netlist, delays included, gives the model's packets on a 4-line page a side, with block RAM collisions read as zeros and as ones | release run, netlist-smoke and netlist-smoke-ones |
 | Protocol models | band ordering and merge loop pass, each planted fault caught, 17 of 17 | release run, model |
-| Flash image | update image at 0, golden image at 0x800000, jump page at 0xFFFF00, checked | release run, flash |
+| Flash image | update image at 0, golden image at 0x800000, jump page at 0xFFFF00, checked; the update image is packed from the grade 7 committed seed, which misses sdram_clk | release run, flash |
 | Glyph and line-art bars | 99.91% of glyph pixels and 100.00% of line-art pixels kept on heldout4 (bars 95%) | release run, quality |
 
 ### Not met
 
 | Requirement | Best figure | Cause |
 |---|---|---|
-| Hold at grade 7 on the committed seed | seed 1 misses by 63 ps at one block RAM data input (back layer builder's mask RAM, port B), so pnr7 failed and its bitstream was packed by hand; seeds 2 to 4 meet | known issue 1 |
-| Long top-level list as listed | 17 of 18: list_below_short's fifth page starts 404.8 us before its band entry frees, 4.8 us beyond its 400 us window; now a listed miss | known issue 12 |
-| Full-length run within 4 hours | 14,652 s with its build, 252 s over 4 hours, beside the release's other items | known issue 24 |
+| Every clock at grade 7 on the committed seed | seed 1 reaches sdram_clk 126.2 MHz against 133.33 in the front SDRAM controller's slow-command decision, so pnr7 failed and flow/pnr.sh packed no bitstream of it (the flash stage still packs its configuration as the update image); its other clocks meet (core_clk 98.0 MHz) | known issue 1 |
+| Long top-level list as listed | 17 of 18 in the third release run: list_below_short's fifth page starts 404.8 us before its band entry frees, 4.8 us beyond its 400 us window; a listed miss | known issue 12 |
+| Full-length run within 4 hours | 14,652 s with its build in the third release run, 252 s over 4 hours, beside the release's other items | known issue 24 |
 | Photo bar on held-out pages | 0.823% against 0.5% on heldout4, as at release 1.0 | known issue 34 |
 | 7:1 sensor inputs within their timing budget | not shown at either grade: the receiver samples at a fixed phase, and with the uncompensated edge clock path assumed within ±0.50 ns (±0.60 at grade 7) the budget keeps 0.10 ns a side at grade 8 and misses setup by 0.09 ns at grade 7 | known issue 47 |
 | Units out of context at grade 7 | the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9 to 166.2 against 175) and the engine's loop_clk (102.7 on one seed against 105) after three attempts each | known issues 41 and 45 |
@@ -67,13 +67,13 @@ review G1 to G11):
 | Item | State | Run or test |
 |---|---|---|
 | Unit table before any grade 7 change | each unit synthesized alone from 278ff0b; CI compares every unit with it | runs/unit-baseline, `make units` |
-| Growth of a tenth at most | host link +9.8% LUT4, engine +5.7% LUT4 and +4.3% block RAM, layer builder +4.6%, receiver +2.7%, band +0.2%, color unit -3.7%, window engine -10.6% | `make units`, CI |
+| Growth of a tenth at most | host link +9.8% LUT4, engine +5.7% LUT4 and +4.3% block RAM, layer builder +6.2%, receiver +2.7%, band +0.5%, color unit -3.4%, window engine -10.4%, hold delays included | `make units` at 720f9fa, CI |
 | Engine on loop_clk | run FIFO with Gray pointers and an overrun entry, two-clock output FIFOs, handshakes and toggles inside the engine, G8 gate, page tags to core_clk (G9), overrun as an entry (G10), voting block taken at the extractor at both grades | `make unit-engine` in CI on a clean clone of 8121b3c: 29 cases on two clocks pass and 17 broken copies are caught; top-level page_tags, vote_before, vote_after |
 | Bounded finds | a scan find walks at most three hops; the comb's worst line falls from 1,500,406 to 3,026 cycles and the G11 page is whole at 78.75 MHz; the derived line bound (about 62,500 cycles) does not fit the run FIFO at 78.75 MHz, so the class is not removed by proof | doc/component_engine.rst, Cycle budget; runs/ooc-grade7-finds; known issue 10 |
 | Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before); at the top level 8,070 on average over 2,034 such lines, and 12,148 on the one line read while its page's end walk held the lookups; the page drains in 92.2 ms | band testbench case checker_tickets; ticket_drain at b646295 (known issue 11) and in the release run |
 | Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
 | Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
-| Whole design at grade 7 | third release run (91e610f): every clock on four of four seeds, core_clk 97.0 to 101.4 MHz, hold met on seeds 2 to 4 and missed by 63 ps on the committed seed 1 (known issue 1); met in the second release run (2ed10d1): seeds 1 and 4 meet every clock and hold, core_clk 91.9 and 100.3 MHz; closed first by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; in the release run limited by the window's line buffer address from the page start, the SDRAM write FIFO enable and a block RAM hold | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth, runs/release-2.0-second, runs/release-2.0-third; known issue 1 |
+| Whole design at grade 7 | fourth release run (5ae855b): hold met on four of four seeds, every clock on seeds 2 to 4 (core_clk 93.0 to 95.9 MHz), the committed seed 1 at sdram_clk 126.2 MHz (known issue 1); third release run (91e610f): every clock on four of four seeds, core_clk 97.0 to 101.4 MHz, hold missed by 63 ps at a block RAM port B input on seed 1; met in the second release run (2ed10d1): seeds 1 and 4 meet every clock and hold, core_clk 91.9 and 100.3 MHz; closed first by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; in the release run limited by the window's line buffer address from the page start, the SDRAM write FIFO enable and a block RAM hold | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth, runs/release-2.0-second, runs/release-2.0-third, runs/release-2.0-fourth; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings; 7:1 sensor inputs not shown to meet their budget (known issue 47) | doc/io_budget.rst, runs/io-flash |
@@ -293,36 +293,32 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. The committed seed misses the hold check at grade 7 in the third
-   release run (91e610f, runs/release-2.0-third), so that run does not meet
-   the release rule at grade 7 although every clock closes on every seed
-   (core_clk 97.0 to 101.4 MHz) and seeds 2 to 4 meet hold. Seed 1 misses
-   by 63 ps at one data input of the back layer builder's mask RAM, a
-   512 x 32 memory in one DP16KD whose bits 18 and up enter on port B. The
-   Trellis tables give port B's data inputs a hold of 0.228 ns at grade 7
-   (0.028 ns on port A), and a flop placed beside the block RAM arrives
-   0.465 ns after the clock, which leaves 0.237 ns against the 0.30 ns of
-   skew that tools/pnr_hold.py assumes on a global clock. With 0.20 ns every
-   seed passes, and no other block RAM input of the four seeds comes within
-   0.10 ns. The same -63 ps hit the plane RAM on seed 3 of the second
-   release run and of the fourth attempt. nextpnr has no hold repair, and
-   the flow has no mend for this class: writing the wide RAMs through port
-   A alone costs block RAM, and a delay cell on the data would need a kept
-   LUT, neither of them built or run. The release ran once, as the RTL
-   changes that it carries asked, so no second layout was made. Grade 7
-   first closed on the sixth attempt on the whole design (9a3ddb4,
-   runs/pnr-grade7-sixth): seeds 1, 3 and 4 meet every clock and hold, seed
-   2 reaches core_clk 87.9 MHz. The second release run (2ed10d1,
-   runs/release-2.0-second) met the rule on seeds 1 and 4 with the
-   committed seed at 91.9 MHz: its netlist differed from the sixth
-   attempt's only by the color unit's array copies written element by
+1. The committed seed misses sdram_clk at grade 7 in the fourth release
+   run (5ae855b, runs/release-2.0-fourth), so that run does not meet the
+   release rule at grade 7. Seed 1 reaches 126.2 MHz against 133.33 and
+   meets every other clock (core_clk 98.0 MHz). Seeds 2 to 4 meet every
+   clock, and all four meet the hold check. The limit is the front SDRAM
+   controller's slow-command decision at the top left corner of the die,
+   seven LUT and mux stages between two of its flops, 7.92 ns of which 5.97
+   ns is routing. The third run's committed seed was limited by the same
+   logic on the back side at 139.2 MHz, so the controller keeps only about
+   4% at grade 7, and the 106 hold delays of tools/hold_delay.py, none of
+   them on this path, moved it by 10% through the placement. The band is
+   also the unit that misses its out-of-context targets (item 45). A
+   shallower decision in the controller was not tried, and no second layout
+   of this netlist was made. The block RAM inputs that missed the hold
+   check in the third run now meet it by construction (interface document,
+   Checks after place and route). Grade 7 first closed on the sixth attempt
+   on the whole design (9a3ddb4, runs/pnr-grade7-sixth): seeds 1, 3 and 4
+   meet every clock and hold, seed 2 reaches core_clk 87.9 MHz. The second
+   release run (2ed10d1, runs/release-2.0-second) met the rule on seeds 1
+   and 4 with the committed seed at 91.9 MHz: its netlist differed from the
+   sixth attempt's only by the color unit's array copies written element by
    element, which ABC mapped to 58 more LUT4, so a change of no logic moves
-   closure by several MHz. The third run's netlist reaches 97 MHz or more
-   on every seed. The limits of the earlier runs are the window's line
-   buffer address reached from the page start, the SDRAM controller's
-   write FIFO enable, the block RAM data input's hold above, and in the
-   sixth attempt the
-   band's page start lookup. The attempts, seeds 1 to 4:
+   closure by several MHz. The limits of the earlier runs are the window's
+   line buffer address reached from the page start, the SDRAM controller's
+   write FIFO enable, a block RAM data input's hold, and in the sixth
+   attempt the band's page start lookup. The attempts, seeds 1 to 4:
 
    | Attempt | Commit | core_clk MHz | Limit |
    |---|---|---|---|
@@ -334,17 +330,19 @@ Each item says what is missing or weak and why. Figures name their run.
    | sixth | 9a3ddb4 | 97.2, 87.9, 97.8, 95.9 | met on seeds 1, 3 and 4; the band's page start lookup |
    | second release run | 2ed10d1 | 91.9, 88.5, 95.6, 100.3 | met on seeds 1 and 4; the window's line buffer address, the SDRAM write FIFO enable, a block RAM hold |
    | third release run | 91e610f | 98.7, 101.4, 97.0, 98.7 | every clock on every seed; hold met on seeds 2 to 4, seed 1 misses it by 63 ps at a block RAM's port B data input |
+   | fourth release run | 5ae855b | 98.0, 95.0, 93.0, 95.9 | hold met on every seed; sdram_clk 126.2 MHz on seed 1, the front SDRAM controller's slow-command decision |
 
    Every other clock, the hold check, every crossing endpoint and the bus
    enables are met on every seed of the second attempt. The band is the unit
    that misses its own out-of-context target after three attempts (item
    45), and its color writer is the limit of the third attempt. The golden
    image meets every clock and hold at grade 7 and grade 8 on four of four
-   seeds in all three release runs.
-2. At grade 8 the netlist of the third release 2.0 run (91e610f) meets
-   every clock and the hold check on four of four seeds, core_clk 107.4 to
-   113.9 MHz, a margin of 19 to 27% (runs/release-2.0-third), and pnr8 took
-   97 minutes. The second run's netlist (2ed10d1) met on four of four
+   seeds in all four release runs.
+2. At grade 8 the netlist of the fourth release 2.0 run (5ae855b) meets
+   every clock and the hold check on four of four seeds, core_clk 104.0 to
+   115.8 MHz, a margin of 16 to 29% (runs/release-2.0-fourth), and pnr8 took
+   101 minutes. The third run's netlist (91e610f) met on four of four seeds
+   with core_clk 107.4 to 113.9 MHz (runs/release-2.0-third). The second run's netlist (2ed10d1) met on four of four
    seeds too, core_clk 103.0 to 117.0 MHz, but one seed took 147 minutes
    to route (runs/release-2.0-second). The first release 2.0 netlist (4907cd3)
    reached 97.2, 102.4 and 98.7 MHz on seeds 2 to 4 (runs/release-2.0),
@@ -864,3 +862,20 @@ Each item says what is missing or weak and why. Figures name their run.
     so a junk word wrongly taken as a header shows only through a lost or
     changed command. soft_keep reads the front side's registers only, and
     the back side's blocks are not compared across a soft reset.
+
+**Flow**
+
+49. `flow/floorplan.py`, the region script kept for trials, does not run on
+    the installed nextpnr. It unpacks the items of `ctx.cells` as pairs,
+    and this nextpnr's Python binding gives key and value objects
+    (`.first` and `.second`), which `tests/cases/pnr/designs/ram_port_b.py`
+    uses. The committed flow does not run it, and it was not changed.
+50. tools/hold_delay.py picks its pins from the least arrival at a DP16KD
+    input measured over the eight routed designs of the third release run
+    (0.465 ns at grade 7, 0.413 ns at grade 8), not from the routing graph,
+    so a route shorter than any seen there is not allowed for. The hold
+    check after routing would still fail on it. The tool judges a driver
+    only inside its own module: a flop that reaches a block RAM through a
+    module port stops it with an error. No module of the design does that
+    today, because the side pipelines keep their hierarchy and feed their
+    block RAMs from inside.
