@@ -298,9 +298,10 @@ Each item says what is missing or weak and why. Figures name their run.
    release rule at grade 7. Seed 1 reaches 126.2 MHz against 133.33 and
    meets every other clock (core_clk 98.0 MHz). Seeds 2 to 4 meet every
    clock, and all four meet the hold check. The limit is the front SDRAM
-   controller's slow-command decision at the top left corner of the die,
-   seven LUT and mux stages between two of its flops, 7.92 ns of which 5.97
-   ns is routing. The third run's committed seed was limited by the same
+   controller's slow-command decision at the top left corner of the die
+   (the nets on the path are named after decide_bank, prepare_row_next and
+   refresh_due), seven LUT and mux stages between two of its flops, 7.92 ns
+   of which 5.97 ns is routing. The third run's committed seed was limited by the same
    logic on the back side at 139.2 MHz, so the controller keeps only about
    4% at grade 7, and the 106 hold delays of tools/hold_delay.py, none of
    them on this path, moved it by 10% through the placement. The band is

@@ -60,7 +60,10 @@ input at 0.072 ns.
 The committed seed misses sdram_clk instead. Its worst path is in the front
 SDRAM controller at the top left corner of the die: from a flop of the
 slow-command decision through seven LUT and mux stages to another of its
-flops, 7.92 ns of which 5.97 ns is routing. The third run's committed seed
+flops, 7.92 ns of which 5.97 ns is routing. Yosys names the path's nets
+after decide_bank, prepare_row_next and refresh_due, and the flops at both
+ends come from the controller's state process; the RTL signals behind them
+were not traced further. The third run's committed seed
 was limited by the same decision logic on the back side at 7.18 ns (139.2
 MHz), so the controller has about 4% of margin at grade 7, and the 106
 delay cells, none of them on this path, were enough to move it by 10%.
