@@ -255,6 +255,12 @@ module band_buffer
   logic        pin_dq_oe;
   logic [31:0] pin_dq_in;
 
+  // The controller's read data is the PHY's, passed straight through. The
+  // read FIFO takes it from the PHY, so that its block RAM sees the PHY's
+  // flops, for the hold delays after synthesis (tools/hold_delay.py), and not
+  // the controller, which synthesis keeps as a module of its own.
+  assign ctrl_read_data = pin_dq_in;
+
   // A FIFO whose core side is in reset shows nothing to the controller, and
   // the controller drops what it took from the FIFOs before, so that a
   // command cut short by the reset never takes the next page's words
@@ -264,7 +270,7 @@ module band_buffer
     .command(ctrl_command),
     .write_valid(ctrl_write_valid), .write_ready(ctrl_write_ready),
     .write_data(ctrl_write_data),
-    .read_valid(ctrl_read_valid), .read_data(ctrl_read_data), .read_ready(ctrl_read_ready),
+    .read_valid(ctrl_read_valid), .read_data(), .read_ready(ctrl_read_ready),
     .initialized(ctrl_initialized), .overflow(),
     .pin_cke(pin_cke), .pin_cs_n(pin_cs_n), .pin_ras_n(pin_ras_n), .pin_cas_n(pin_cas_n),
     .pin_we_n(pin_we_n), .pin_ba(pin_ba), .pin_a(pin_a), .pin_dqm(pin_dqm),

@@ -77,34 +77,47 @@ module sdram_controller #(
   localparam logic [3:0] CMD_MODE      = 4'b0000;
 
   // Countdown of a timing rule: ok when a command may go this cycle, soon
-  // when it may go next cycle
+  // when it may go next cycle, later when it may go the cycle after. Each
+  // flag is registered, so the flags of the next cycle are the registered
+  // flags one step on and no compare on the count lies on a decision path.
   typedef struct packed {
     logic [3:0] count;
     logic       ok;
     logic       soon;
+    logic       later;
   } wait_t;
 
   function automatic wait_t wait_start(input int cycles);
     wait_t value;
-    value.count = 4'(cycles - 1);
+    value.count = cycles == 0 ? 4'd0 : 4'(cycles - 1);
     value.ok    = cycles <= 1;
     value.soon  = cycles <= 2;
+    value.later = cycles <= 3;
     return value;
   endfunction
 
-  // The flags come from the count before the step, so no compare waits on
-  // the decrement
-  function automatic wait_t wait_step(input logic [3:0] count);
+  // One cycle on: ok is count 0, soon count 1 or less, later count 2 or less,
+  // so each flag of the next cycle is the flag one step further out now, and
+  // the ok flag of now is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic wait_t wait_step(input wait_t value);
     wait_t next;
-    next.count = count == '0 ? '0 : count - 4'd1;
-    next.ok    = count <= 4'd1;
-    next.soon  = count <= 4'd2;
+    next.count = value.count == '0 ? '0 : value.count - 4'd1;
+    next.ok    = value.soon;
+    next.soon  = value.later;
+    next.later = value.count <= 4'd3;
     return next;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // The row after the current one is needed when the words left run past it
   function automatic logic row_crossing(input logic [12:0] words_after);
     return !words_after[12] && words_after != '0;
+  endfunction
+
+  // One flag a bank
+  function automatic logic [3:0] bank_select(input logic [1:0] bank);
+    return 4'b0001 << bank;
   endfunction
 
   // Init
@@ -154,6 +167,14 @@ module sdram_controller #(
   wait_t       turn_wait;
   wait_t       command_wait;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Which banks hold a row
+  function automatic logic [3:0] row_matches(input logic [11:0] row);
+    logic [3:0] match;
+    for (int b = 0; b < 4; b++)
+      match[b] = bank_row[b] == row;
+    return match;
+  endfunction
 
   // Refresh
   logic [10:0] refresh_timer;
@@ -471,15 +492,15 @@ module sdram_controller #(
       wait_t       write_wait;
 
       // Timing rules run down
-      rrd_next     = wait_step(rrd_wait.count);
-      turn_next    = wait_step(turn_wait.count);
-      command_next = wait_step(command_wait.count);
+      rrd_next     = wait_step(rrd_wait);
+      turn_next    = wait_step(turn_wait);
+      command_next = wait_step(command_wait);
       for (int b = 0; b < 4; b++) begin
-        rcd_next[b] = wait_step(rcd_wait[b].count);
-        ras_next[b] = wait_step(ras_wait[b].count);
-        rc_next[b]  = wait_step(rc_wait[b].count);
-        rp_next[b]  = wait_step(rp_wait[b].count);
-        wr_next[b]  = wait_step(wr_wait[b].count);
+        rcd_next[b] = wait_step(rcd_wait[b]);
+        ras_next[b] = wait_step(ras_wait[b]);
+        rc_next[b]  = wait_step(rc_wait[b]);
+        rp_next[b]  = wait_step(rp_wait[b]);
+        wr_next[b]  = wait_step(wr_wait[b]);
       end
 
       // The slow command of this cycle
@@ -507,13 +528,14 @@ module sdram_controller #(
       end
       if (slow_mode)
         command_next = wait_start(T_MRD);
-      // A write keeps the soon flag of its bank. With tWR of two cycles the
-      // count it starts is one that soon already covers, and this keeps the
-      // PRECHARGE flags below off the word decision.
+      // A write keeps the soon and later flags of its bank. With tWR of two
+      // cycles the count it starts is one that both flags already cover, and
+      // this keeps the PRECHARGE flags below off the word decision.
       if (issue_word) begin
         if (current_write) begin
           write_wait            = wait_start(T_WR);
           write_wait.soon       = write_wait.soon && wr_next[current_bank].soon;
+          write_wait.later      = write_wait.later && wr_next[current_bank].later;
           wr_next[current_bank] = write_wait;
         end else begin
           turn_next = wait_start(READ_TO_WRITE);
@@ -626,9 +648,11 @@ module sdram_controller #(
       // which is one past the last word once a command is done. A stale hit
       // on the way to another bank can at worst ask for an early PRECHARGE,
       // which tRAS holds back until the hit has caught up.
-      current_hit <= bank_open[current_bank] && bank_row[current_bank] == current_row;
-      next_hit    <= bank_open[next_block[1:0]] && bank_row[next_block[1:0]] == next_block[13:2];
-      head_hit    <= bank_open[head_command[22:21]] && bank_row[head_command[22:21]] == head_command[34:23];
+      // Each row is compared with every bank's row at once, and the bank
+      // then picks its compare, so no row passes a bank mux first
+      current_hit <= |(bank_open & bank_select(current_bank) & row_matches(current_row));
+      next_hit    <= |(bank_open & bank_select(next_block[1:0]) & row_matches(next_block[13:2]));
+      head_hit    <= |(bank_open & bank_select(head_command[22:21]) & row_matches(head_command[34:23]));
       head_fresh  <= !load;
 
       // Flags of the word path for the next cycle
@@ -710,6 +734,32 @@ module sdram_controller #(
                            || slow_refresh != expect_refresh || slow_mode != expect_mode))
         $fatal(1, "assertion: slow command flags %b %b %b %b, decision %b %b %b %b", slow_activate, slow_close,
                slow_refresh, slow_mode, expect_activate, expect_close, expect_refresh, expect_mode);
+    end
+  end
+
+  // Each wait's registered flags must be those of its count, since the next
+  // cycle's flags are taken from them and not from the count. The check
+  // starts a cycle after reset, as the one above does.
+  function automatic logic wait_consistent(input wait_t value);
+    return value.ok == (value.count == '0) && value.soon == (value.count <= 4'd1)
+           && value.later == (value.count <= 4'd2);
+  endfunction
+
+  logic wait_checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_checked <= 1'b0;
+    end else begin
+      wait_checked <= 1'b1;
+      if (wait_checked && (!wait_consistent(rrd_wait) || !wait_consistent(turn_wait) || !wait_consistent(command_wait)))
+        $fatal(1, "assertion: wait flags off their count: rrd %h turn %h command %h", rrd_wait, turn_wait,
+               command_wait);
+      for (int b = 0; b < 4; b++)
+        if (wait_checked && (!wait_consistent(rcd_wait[b]) || !wait_consistent(ras_wait[b]) || !wait_consistent(rc_wait[b])
+            || !wait_consistent(rp_wait[b]) || !wait_consistent(wr_wait[b])))
+          $fatal(1, "assertion: wait flags off their count in bank %0d: rcd %h ras %h rc %h rp %h wr %h", b,
+                 rcd_wait[b], ras_wait[b], rc_wait[b], rp_wait[b], wr_wait[b]);
     end
   end
 `endif

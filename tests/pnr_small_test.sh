@@ -22,9 +22,11 @@ route() {
         --json "$run/routed.json" --run flow/clock_latency.py > "$run/clock_latency.log" 2>&1
 }
 
+cases=0
 expect() {
     local want=$1 what=$2 got=0
     shift 2
+    cases=$((cases + 1))
     "$@" > "$work/last.log" 2>&1 || got=1
     if [[ $got == "$want" ]]; then
         echo "pnr_small: ok, $what"
@@ -129,8 +131,15 @@ expect 0 "the delay tool refuses port B data from another module" \
     bash -c "! python3 tools/hold_delay.py $ram/hier.json $ram/hier_out.json > $ram/hier.txt \
              && grep -q 'ERROR ram_port_b_memory: memory.0.0.DIB0 is driven through port data' $ram/hier.txt"
 
+# and one whose data comes from a submodule kept apart
+yosys -q -p "read_verilog -sv $designs/ram_port_b_sub.sv; synth_ecp5 -top ram_port_b_sub -json $ram/sub.json" \
+    || failures=$((failures + 1))
+expect 0 "the delay tool refuses port B data from a submodule" \
+    bash -c "! python3 tools/hold_delay.py $ram/sub.json $ram/sub_out.json > $ram/sub.txt \
+             && grep -q 'ERROR ram_port_b_sub: memory.0.0.DIB0 is driven by submodule shift' $ram/sub.txt"
+
 if (( failures )); then
     echo "pnr_small: $failures FAILED"
     exit 1
 fi
-echo "pnr_small: 13 cases passed"
+echo "pnr_small: $cases cases passed"

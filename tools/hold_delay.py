@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 from pnr_hold import GLOBAL_SKEW, CheckError, cell_timing, pin_group
+from side_check import is_design_module
 
 # Least arrival at a DP16KD input from a flop, ns, per speed grade: clock to
 # Q and the shortest route into the block RAM tile. Both are the least over
@@ -92,6 +93,9 @@ def insert(netlist, groups):
                         raise CheckError(f"{module_name}: {cell_name}.{port} has no driver")
                     if driver[1] == "port":
                         raise CheckError(f"{module_name}: {cell_name}.{port} is driven through port {driver[0]}, "
+                                         "so whether a flop drives it is not known here")
+                    if driver[1] in modules and is_design_module(modules[driver[1]]):
+                        raise CheckError(f"{module_name}: {cell_name}.{port} is driven by submodule {driver[0]}, "
                                          "so whether a flop drives it is not known here")
                     if driver[1] != "TRELLIS_FF":
                         continue
