@@ -135,18 +135,18 @@ flash logic green, and the rest grey.
 .. image:: ../runs/pnr-grade7-first/placement-seed2.png
    :alt: Placement of seed 2 of the first grade 7 run
 
-The committed seed of the fourth release 2.0 run (seed 1 at grade 7, commit
-5ae855b, runs/release-2.0-fourth), which meets the hold check and every
-clock but sdram_clk, keeps the same split. The front side takes the left
-half and the back side the right half, each engine in the middle rows of its
-half, and the host link mostly in the lower left corner by the bridge pins,
-with a small group in the middle of the die. The front SDRAM controller, whose
-slow-command decision limits sdram_clk on this seed, sits in the top left
-corner by its pins. The earlier release 2.0 runs placed their committed seeds
-the same way.
+The committed seed of the fifth release 2.0 run (seed 1 at grade 7, commit
+c77fbcb, runs/release-2.0-fifth), which meets the hold check and every
+clock, keeps the same split. The front side takes the left half and the back
+side the right half, each engine in the middle rows of its half, and the
+host link mostly in the lower left corner by the bridge pins, with a small
+group in the middle of the die. The front SDRAM controller sits along the
+top left edge by its pins, and its DQ enable into the PHY's flops is the
+path that limits sdram_clk on this seed. The earlier release 2.0 runs placed
+their committed seeds the same way.
 
-.. image:: ../runs/release-2.0-fourth/placement-grade7-seed1.png
-   :alt: Placement of seed 1 of the fourth release 2.0 run at grade 7
+.. image:: ../runs/release-2.0-fifth/placement-grade7-seed1.png
+   :alt: Placement of seed 1 of the fifth release 2.0 run at grade 7
 
 Pre-place constraints
 ---------------------

@@ -205,6 +205,25 @@ arbiter's word into the write FIFO's block RAM, the line allocation and the
 record path, three quarters routing each. The LUT4 count grew by 8.1% over
 the unit baseline, inside the band's ABC noise of 5 to 19%.
 
+The SDRAM controller is now mapped on its own (``flow/synth_map.tcl``).
+Flattened into the band or the side pipeline, ABC let its paths grow to the
+depth of the deepest path there, and with the wide LUT multiplexers that
+cost little in the delay model of ``synth_ecp5`` its row hit registers came
+out as three LUTs and six multiplexers even alone. The controller is read
+first so that it stays a module, and ABC maps it alone with four-input LUTs
+and 800 ps a net, the mean of the nets on the grade 7 ``sdram_clk`` path of
+the fourth release 2.0 run. Its deepest register input is then five LUT
+levels and every other one four or less. Each wait of a timing rule also
+carries a third registered flag, so that the next cycle's flags are the
+registered flags one step on and no count compare lies on a decision path.
+Out of context at commit c77fbcb ``sdram_clk`` reached 165.6, 152.1 and
+143.5 MHz on seeds 1 to 3 against 152.5, 141.8 and 150.5 at 4accfcc, and
+``core_clk`` 108.1, 114.0 and 114.5 against 115.9, 111.1 and 106.9. The
+limit moved out of the controller's decisions to the DQ enable, which
+leaves the controller unregistered and crosses the die to the PHY's flops
+in the out-of-context wrapper. The band is 2.0% over the unit baseline in
+LUT4.
+
 Every change of the table above is built. An out-of-context figure only
 shows that a unit may close, and the full device is the real test (see Open
 points).

@@ -1526,10 +1526,13 @@ Trellis tables of both grades, a pin being picked when its hold and the skew
 come within 0.02 ns of the least arrival. The netlist has 53 such LUT4s a
 side, 97 data inputs of the layer builder's and the band read FIFO's block
 RAMs (the write enables and chip selects are constant). A flop that reaches a
-block RAM through another module's port cannot be judged, so the tool then
-stops with an error. The buffer adds about a LUT and a route: the test case
-below arrives at 1.60 ns, and the port B data inputs of the fourth release
-2.0 run (runs/release-2.0-fourth) at 1.278 ns or later on every seed of both
+block RAM through another module's port, or from inside a submodule kept
+apart, cannot be judged, so the tool then stops with an error. The SDRAM
+controller is such a submodule (flow/synth_map.tcl), so the band's read FIFO
+takes the read data straight from the PHY's flops and not through the
+controller's pass-through port. The buffer adds about a LUT and a route: the test case
+below arrives at 1.60 ns, and the port B data inputs of the fifth release
+2.0 run (runs/release-2.0-fifth) at 1.303 ns or later on every seed of both
 grades.
 
 nextpnr names the worst path of each pair of clocks. It picks the register
@@ -1573,7 +1576,8 @@ where the release run found the shortest route into port B
 ``synth_ecp5`` alone it must fail hold at grade 7 at that input, at a least
 arrival of 0.465 ns, and with the delays of ``tools/hold_delay.py`` it must
 pass. ``tools/hold_delay.py`` must refuse ``ram_port_b_hier``, whose data
-flops sit in the module above the RAM. Bad
+flops sit in the module above the RAM, and ``ram_port_b_sub``, whose data
+flops sit in a submodule kept apart. Bad
 reports and latency files in tests/cases/pnr fail the unit tests of
 both tools, and a missing Trellis table fails the hold check.
 

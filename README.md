@@ -5,55 +5,51 @@ segmenter on one LFE5U-85F in CABGA554. Each side of the sheet takes 24-bit
 RGB at 40 Mpixel/s over 7:1 LVDS and sends a 600 dpi text mask, a 300 dpi
 background with the text filled in, and a record for each kept component to
 the host over a 32-bit USB FIFO bridge, bit-exact with the project's own C++
-model. The flow is Yosys (`synth_ecp5`), nextpnr-ecp5 and ecppack.
+model. The flow is Yosys (`synth_ecp5`, with the SDRAM controller mapped
+apart in four-input LUTs by flow/synth_map.tcl), nextpnr-ecp5 and ecppack.
 
 The head of main holds the grade 7 design: one RTL and one netlist for both
 speed grades, with the component engine's line work on its own clock,
 `loop_clk` at 78.75 MHz from the core PLL's second output. The release 2.0
-section gives the release run of commit 5ae855b from a clean clone
-(runs/release-2.0-fourth), each figure with the run that made it. The
+section gives the release run of commit c77fbcb from a clean clone
+(runs/release-2.0-fifth), each figure with the run that made it. The
 release 1.0 section keeps the figures of the grade 8 release, commit
 cff7fb6, which no longer describe the head.
 
 ## Release 2.0
 
-`make release` ran from a clean clone of 5ae855b with the Python packages in
-a fresh environment (runs/release-2.0-fourth). It synthesized one netlist,
-routed it at grade 7 and at grade 8 on four seeds each, routed the golden
-image at both grades, built the flash image, and ran CI's list, the netlist
-smoke test, line coverage, the protocol models and the quality run side by
-side. The committed seed is seed 1 at both grades. The netlist is that of
-the third run (91e610f, runs/release-2.0-third) with a LUT4 delay after
-every flop that drives a block RAM input with a long hold (tools/hold_delay.py
-in synthesis). The RTL, the testbench and the model are unchanged since
-91e610f, so the full-length run and the long top-level list were left out
-of this run (`RELEASE_SKIP`), and their figures below are those of the third
-run. Commits after 5ae855b change only the run record and the documents.
+`make release` ran from a clean clone of c77fbcb with the Python packages in
+a fresh environment (runs/release-2.0-fifth), with nothing skipped. It
+synthesized one netlist, routed it at grade 7 and at grade 8 on four seeds
+each, routed the golden image at both grades, built the flash image, and
+ran CI's list, the netlist smoke test, line coverage, the protocol models,
+the quality run, the long top-level list and the full-length run side by
+side. The committed seed is seed 1 at both grades. Commits after c77fbcb
+change only the run records and the documents.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Hold at grade 7 | four of four seeds meet the hold check, worst slack 0.015 ns at the bridge's ft_txe_n input register; block RAM port B data inputs arrive at least 1.562 ns after the clock against 0.528 ns needed | release run, pnr7 |
-| Every clock at grade 7 on three other seeds | seeds 2 to 4: core_clk 95.0, 93.0 and 95.9 MHz, loop_clk 88.1 to 94.2, sdram_clk 136.9 to 140.6, ft_clk 110.1 to 129.1; every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds | release run, pnr7 |
-| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 104.0, 115.8, 113.7 and 107.0 MHz, loop_clk 101.4 to 105.8, sdram_clk 158.6 to 170.6, ft_clk 135.7 to 152.5, worst hold slack 0.027 to 0.042 ns, block RAM port B data inputs at 1.278 ns or later; crossings of the committed seed and pad enables of all four within bounds; bitstream packed | release run, pnr8 |
-| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 146.5 to 169.6 MHz at grade 7 and 174.5 to 196.4 at grade 8, ft_clk 140.8 to 163.6; the netlist has no hold delays and routes as in the third run | release run, pnr-golden7, pnr-golden8 |
-| Synthesis | 42,848 LUT4 (106 of them hold delays), 5,354 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 41,972 flip-flops; every synchronizer's first flop drives only its second (402 found) | release run, synth |
-| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,723 and 8,021 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 34.446, 1.206 and 1.185 ms after the last scanned lines | third release run (same RTL), full-length |
-| Drain within 150 ms | drain_worst 92.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes; ticket_drain 92.3 ms on a page whose last 1,039 lines are a checkerboard (worst fully ticketed line 11,666 core cycles, 8,075 on average); record_drain 116.1 ms at 32 kept records a line | third release run (same RTL), top-long |
-| CI list | 22 of 22 stages, pnr-check's block RAM port B case among them | release run, test |
-| Line coverage of rtl/ by the CI list | 96.4% (bar 90%) | release run, coverage |
+| Every clock and hold at grade 7 on the committed seed and another | seeds 1 and 4: core_clk 91.4 and 101.7 MHz, loop_clk 96.5 and 92.4, sdram_clk 139.7 and 136.2, ft_clk 123.0 and 124.8; hold met on four of four seeds (worst slack 0.015 ns, the bridge's ft_txe_n input register), block RAM port B data inputs at 1.548 ns or later against 0.528 ns needed; every crossing endpoint of the committed seed within its bound; pad enables of all four seeds within their bounds; seed 1 packed by flow/pnr.sh | release run, pnr7 |
+| Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 105.3, 106.8, 106.5 and 107.2 MHz, loop_clk 100.2 to 111.8, sdram_clk 137.9 to 157.6, ft_clk 135.2 to 144.3, worst hold slack 0.027 to 0.042 ns, block RAM port B data inputs at 1.303 ns or later; crossings of the committed seed and pad enables of all four within bounds; bitstream packed | release run, pnr8 |
+| Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 163.4 to 180.9 MHz at grade 7 and 187.1 to 203.2 at grade 8, ft_clk 141.3 to 172.1 | release run, pnr-golden7, pnr-golden8 |
+| Synthesis | 43,065 LUT4 (106 of them hold delays, 765 a side in the SDRAM controller), 5,358 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 42,022 flip-flops; every synchronizer's first flop drives only its second (402 found) | release run, synth |
+| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,723 and 8,021 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 34.446, 1.206 and 1.185 ms after the last scanned lines | third release run, full-length; this run's full-length was on its second pages when this was written, its first pages at the same figures (7,733 and 8,723 lines/s, 1.185 and 34.446 ms) |
+| Drain within 150 ms | drain_worst 92.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes; ticket_drain 92.3 ms on a page whose last 1,039 lines are a checkerboard (worst fully ticketed line 11,666 core cycles, 8,075 on average); record_drain 116.1 ms at 32 kept records a line | release run, top-long |
+| CI list | 22 of 22 stages | release run, test |
+| Line coverage of rtl/ by the CI list | 96.5% (bar 90%) | release run, coverage |
 | Netlist smoke test | the release netlist, delays included, gives the model's packets on a 4-line page a side, with block RAM collisions read as zeros and as ones | release run, netlist-smoke and netlist-smoke-ones |
-| Protocol models | band ordering and merge loop pass, each planted fault caught, 17 of 17 | release run, model |
-| Flash image | update image at 0, golden image at 0x800000, jump page at 0xFFFF00, checked; the update image is packed from the grade 7 committed seed, which misses sdram_clk | release run, flash |
+| Protocol models | band ordering and merge loop pass, each planted fault caught, 17 of 17, on a second run in the release checkout: in the release run band.pages and band.tickets reached their 300 s limit under the run's load | release run, model (known issue 51) |
+| Flash image | update image at 0 packed from the grade 7 committed seed, golden image at 0x800000, jump page at 0xFFFF00, checked | release run, flash |
 | Glyph and line-art bars | 99.91% of glyph pixels and 100.00% of line-art pixels kept on heldout4 (bars 95%) | release run, quality |
 
 ### Not met
 
 | Requirement | Best figure | Cause |
 |---|---|---|
-| Every clock at grade 7 on the committed seed | seed 1 reaches sdram_clk 126.2 MHz against 133.33 in the front SDRAM controller's slow-command decision, so pnr7 failed and flow/pnr.sh packed no bitstream of it (the flash stage still packs its configuration as the update image); its other clocks meet (core_clk 98.0 MHz) | known issue 1 |
-| Long top-level list as listed | 17 of 18 in the third release run: list_below_short's fifth page starts 404.8 us before its band entry frees, 4.8 us beyond its 400 us window; a listed miss | known issue 12 |
+| Every clock at grade 7 on every seed, with margin | seeds 2 and 3 miss sdram_clk (130.1 and 128.7 MHz) on the SDRAM controller's reset and DQ enable, seed 2 also core_clk (87.7 MHz); the committed seed keeps 4.8% on sdram_clk and 1.5% on core_clk | known issue 1 |
+| Long top-level list as listed | 17 of 18 in this release run: list_below_short's fifth page starts 404.8 us before its band entry frees, 4.8 us beyond its 400 us window; a listed miss | known issue 12 |
 | Full-length run within 4 hours | 14,652 s with its build in the third release run, 252 s over 4 hours, beside the release's other items | known issue 24 |
 | Photo bar on held-out pages | 0.823% against 0.5% on heldout4, as at release 1.0 | known issue 34 |
 | 7:1 sensor inputs within their timing budget | not shown at either grade: the receiver samples at a fixed phase, and with the uncompensated edge clock path assumed within ±0.50 ns (±0.60 at grade 7) the budget keeps 0.10 ns a side at grade 8 and misses setup by 0.09 ns at grade 7 | known issue 47 |
@@ -67,13 +63,13 @@ review G1 to G11):
 | Item | State | Run or test |
 |---|---|---|
 | Unit table before any grade 7 change | each unit synthesized alone from 278ff0b; CI compares every unit with it | runs/unit-baseline, `make units` |
-| Growth of a tenth at most | host link +9.8% LUT4, engine +5.7% LUT4 and +4.3% block RAM, layer builder +6.2%, receiver +2.7%, band +0.5%, color unit -3.4%, window engine -10.4%, hold delays included | `make units` at 720f9fa, CI |
+| Growth of a tenth at most | host link +9.8% LUT4, engine +5.7% LUT4 and +4.3% block RAM, layer builder +6.2%, receiver +2.7%, band +2.0%, color unit -3.4%, window engine -10.4%, hold delays included | `make units` in CI of c77fbcb |
 | Engine on loop_clk | run FIFO with Gray pointers and an overrun entry, two-clock output FIFOs, handshakes and toggles inside the engine, G8 gate, page tags to core_clk (G9), overrun as an entry (G10), voting block taken at the extractor at both grades | `make unit-engine` in CI on a clean clone of 8121b3c: 29 cases on two clocks pass and 17 broken copies are caught; top-level page_tags, vote_before, vote_after |
 | Bounded finds | a scan find walks at most three hops; the comb's worst line falls from 1,500,406 to 3,026 cycles and the G11 page is whole at 78.75 MHz; the derived line bound (about 62,500 cycles) does not fit the run FIFO at 78.75 MHz, so the class is not removed by proof | doc/component_engine.rst, Cycle budget; runs/ooc-grade7-finds; known issue 10 |
 | Layer builder at the line rate | a fully ticketed line takes 8,024 to 8,037 core cycles against 10,500 (13,142 before); at the top level 8,070 on average over 2,034 such lines, and 12,148 on the one line read while its page's end walk held the lookups; the page drains in 92.2 ms | band testbench case checker_tickets; ticket_drain at b646295 (known issue 11) and in the release run |
 | Paced flush | flushed lines take a line period; checker_end and sheet_gap pass on two clocks | pixel testbench flush monitor, checker_end, sheet_gap |
 | Units out of context at grade 7, seeds 1 to 3 | color unit 127.3 to 128.5 MHz and window engine 124.8 to 130.4 against 120; layer builder 120.2 to 123.2; host link core_clk 139.9 to 148.2 and ft_clk 135.4 to 137.4 against 133; engine core_clk 122.0 to 123.6 and loop_clk 103.6 to 105.6 against 105; band core_clk 104.0 to 110.5 against 120 and sdram_clk 152.9 to 166.2 against 175 | runs/ooc-grade7-pixel, -layer, -link, -engine, -finds, -band |
-| Whole design at grade 7 | fourth release run (5ae855b): hold met on four of four seeds, every clock on seeds 2 to 4 (core_clk 93.0 to 95.9 MHz), the committed seed 1 at sdram_clk 126.2 MHz (known issue 1); third release run (91e610f): every clock on four of four seeds, core_clk 97.0 to 101.4 MHz, hold missed by 63 ps at a block RAM port B input on seed 1; met in the second release run (2ed10d1): seeds 1 and 4 meet every clock and hold, core_clk 91.9 and 100.3 MHz; closed first by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; in the release run limited by the window's line buffer address from the page start, the SDRAM write FIFO enable and a block RAM hold | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth, runs/release-2.0-second, runs/release-2.0-third, runs/release-2.0-fourth; known issue 1 |
+| Whole design at grade 7 | fifth release run (c77fbcb): seeds 1 and 4 meet every clock and hold (core_clk 91.4 and 101.7 MHz, sdram_clk 139.7 and 136.2), seeds 2 and 3 miss sdram_clk at 130.1 and 128.7 MHz on the SDRAM controller's reset and DQ enable, hold met on four of four (known issue 1); fourth release run (5ae855b): hold met on four of four seeds, every clock on seeds 2 to 4 (core_clk 93.0 to 95.9 MHz), the committed seed 1 at sdram_clk 126.2 MHz (known issue 1); third release run (91e610f): every clock on four of four seeds, core_clk 97.0 to 101.4 MHz, hold missed by 63 ps at a block RAM port B input on seed 1; met in the second release run (2ed10d1): seeds 1 and 4 meet every clock and hold, core_clk 91.9 and 100.3 MHz; closed first by the sixth attempt (9a3ddb4): seeds 1, 3 and 4 meet every clock and hold, core_clk 97.2, 97.8 and 95.9 MHz; the fourth (8870c15) and fifth (4c33a9f) reached 90.0 and 92.2 MHz on seed 4 only. Earlier attempts: core_clk 85.4 to 86.3 MHz (56592d6), 83.1 to 88.0 (4907cd3, the release run) and 85.6 to 92.8 (97aa139, seed 3 meets every clock and hold) against 90; every other clock, hold and every crossing met; in the release run limited by the window's line buffer address from the page start, the SDRAM write FIFO enable and a block RAM hold | runs/pnr-grade7-first, runs/release-2.0, runs/pnr-grade7-third, -fourth, -sixth, runs/release-2.0-second, runs/release-2.0-third, runs/release-2.0-fourth, runs/release-2.0-fifth; known issue 1 |
 | Golden image guard, reboot after an idle flash | refused with reply status 4 without the factory key; reboot polls the flash's busy bit | flash_guard, flash_reboot_busy and their golden builds |
 | Planted bugs built first | a copy that does not build fails the run unless listed so; row 6 is listed as not building, row 11 drawn | `make mutants` |
 | I/O budgets at grade 7 | SDRAM read window simulated at 2.753 to 6.084 ns; bridge bus release 5.90 ns derived; SPI flash budget and pin settings; 7:1 sensor inputs not shown to meet their budget (known issue 47) | doc/io_budget.rst, runs/io-flash |
@@ -213,9 +209,10 @@ each error 11 case followed by a whole page, records held back by the band,
 the patterns of the merge model's counterexamples, a chain of 4,088 joined
 tickets and the page of design review finding G8, with fifteen broken
 copies of the engine that must each fail), the band buffer with the layer
-builder (sixteen cases with stalls, several pages, a saturated SDRAM,
-engine aborts in mid code line and fully ticketed checkerboard lines, whose
-lookups the engine's own ticket pools answer, six broken copies), a random-command test of the SDRAM controller on 20 seeds
+builder (35 cases with stalls, several pages, a saturated SDRAM,
+engine aborts at nineteen points of a color line and in mid code line, and
+fully ticketed checkerboard lines, whose lookups the engine's own ticket
+pools answer; eight broken copies), a random-command test of the SDRAM controller on 20 seeds
 and at both ends of the read loop window and just outside each, and the
 receiver against its source pages (44 checks).
 
@@ -293,23 +290,33 @@ Each item says what is missing or weak and why. Figures name their run.
 
 **Timing and place and route**
 
-1. The committed seed misses sdram_clk at grade 7 in the fourth release
-   run (5ae855b, runs/release-2.0-fourth), so that run does not meet the
-   release rule at grade 7. Seed 1 reaches 126.2 MHz against 133.33 and
-   meets every other clock (core_clk 98.0 MHz). Seeds 2 to 4 meet every
-   clock, and all four meet the hold check. The limit is the front SDRAM
-   controller's slow-command decision at the top left corner of the die
-   (the nets on the path are named after decide_bank, prepare_row_next and
-   refresh_due), seven LUT and mux stages between two of its flops, 7.92 ns
-   of which 5.97 ns is routing. The third run's committed seed was limited by the same
-   logic on the back side at 139.2 MHz, so the controller keeps only about
-   4% at grade 7, and the 106 hold delays of tools/hold_delay.py, none of
-   them on this path, moved it by 10% through the placement. The band is
-   also the unit that misses its out-of-context targets (item 45). A
-   shallower decision in the controller was not tried, and no second layout
-   of this netlist was made. The block RAM inputs that missed the hold
-   check in the third run now meet it by construction (interface document,
-   Checks after place and route). Grade 7 first closed on the sixth attempt
+1. Grade 7 keeps little margin. In the fifth release 2.0 run (c77fbcb,
+   runs/release-2.0-fifth) the committed seed meets every clock and the
+   hold check, with sdram_clk at 139.7 MHz (4.8% over 133.33) and core_clk
+   at 91.4 MHz (1.5% over 90), and so does seed 4 (136.2 and 101.7 MHz),
+   so the release rule is met at grade 7. Seeds 2 and 3 miss sdram_clk
+   (130.1 and 128.7 MHz), and seed 2 also misses core_clk (87.7 MHz). The
+   SDRAM controller's own decisions, which limited the fourth run's
+   committed seed at 126.2 MHz (5ae855b, runs/release-2.0-fourth: seven LUT
+   and mux stages into one of its row hit registers), limit no seed now:
+   the controller is mapped apart in four-input LUTs, at most five levels
+   deep (flow/synth_map.tcl). Two paths out of it limit sdram_clk instead.
+   The DQ enable leaves the controller unregistered after three LUTs of the
+   word decision and runs along the top edge to the PHY's flop beside each
+   lane's pads (7.16 ns on seed 1 and 7.77 ns on seed 3, with one route of
+   2.6 to 3.1 ns). The controller's reset runs from the band's reset flop
+   through one inverting LUT to the LSR input of every controller flop
+   (7.69 ns on seed 2 and 7.34 ns on seed 4, two routes of 3.1 to 3.5 ns
+   across the top of the die). Neither was changed here. The enable would
+   have to be decided a cycle earlier to leave from a register, which moves
+   the write data timing and needs the SDRAM model's checks again, and the
+   reset would need a register tree of its own beside the controller.
+   core_clk is limited, as in earlier runs, by the band's line and page
+   logic, about 85% routing. The fourth run met hold on every seed but
+   missed sdram_clk on the committed seed, and the third run (91e610f) met
+   every clock on every seed but missed hold on seed 1 by 63 ps at a block
+   RAM input, which the LUT4 delays of tools/hold_delay.py now prevent
+   (interface document, Checks after place and route). Grade 7 first closed on the sixth attempt
    on the whole design (9a3ddb4, runs/pnr-grade7-sixth): seeds 1, 3 and 4
    meet every clock and hold, seed 2 reaches core_clk 87.9 MHz. The second
    release run (2ed10d1, runs/release-2.0-second) met the rule on seeds 1
@@ -332,17 +339,20 @@ Each item says what is missing or weak and why. Figures name their run.
    | second release run | 2ed10d1 | 91.9, 88.5, 95.6, 100.3 | met on seeds 1 and 4; the window's line buffer address, the SDRAM write FIFO enable, a block RAM hold |
    | third release run | 91e610f | 98.7, 101.4, 97.0, 98.7 | every clock on every seed; hold met on seeds 2 to 4, seed 1 misses it by 63 ps at a block RAM's port B data input |
    | fourth release run | 5ae855b | 98.0, 95.0, 93.0, 95.9 | hold met on every seed; sdram_clk 126.2 MHz on seed 1, the front SDRAM controller's slow-command decision |
+   | fifth release run | c77fbcb | 91.4, 87.7, 94.9, 101.7 | met on seeds 1 and 4; sdram_clk 130.1 and 128.7 MHz on seeds 2 and 3, the SDRAM controller's reset and DQ enable; core_clk on seed 2, the band's line logic |
 
    Every other clock, the hold check, every crossing endpoint and the bus
    enables are met on every seed of the second attempt. The band is the unit
    that misses its own out-of-context target after three attempts (item
    45), and its color writer is the limit of the third attempt. The golden
    image meets every clock and hold at grade 7 and grade 8 on four of four
-   seeds in all four release runs.
-2. At grade 8 the netlist of the fourth release 2.0 run (5ae855b) meets
-   every clock and the hold check on four of four seeds, core_clk 104.0 to
-   115.8 MHz, a margin of 16 to 29% (runs/release-2.0-fourth), and pnr8 took
-   101 minutes. The third run's netlist (91e610f) met on four of four seeds
+   seeds in all five release runs.
+2. At grade 8 the netlist of the fifth release 2.0 run (c77fbcb) meets
+   every clock and the hold check on four of four seeds, core_clk 105.3 to
+   107.2 MHz, a margin of 17 to 19% (runs/release-2.0-fifth), and pnr8 took
+   102 minutes, seed 4 finishing 5 to 11 minutes after the others. The
+   fourth run's netlist (5ae855b) met on four of four seeds with core_clk
+   104.0 to 115.8 MHz (runs/release-2.0-fourth). The third run's netlist (91e610f) met on four of four seeds
    with core_clk 107.4 to 113.9 MHz (runs/release-2.0-third). The second run's netlist (2ed10d1) met on four of four
    seeds too, core_clk 103.0 to 117.0 MHz, but one seed took 147 minutes
    to route (runs/release-2.0-second). The first release 2.0 netlist (4907cd3)
@@ -822,7 +832,11 @@ Each item says what is missing or weak and why. Figures name their run.
     word flags (cfc1ffc, each with an assertion) gave 99.3 to 101.6 and
     155.2 to 166.4, so both were reverted. What limits core_clk is the page
     table's abort flags, fed by page lookups by an entry worked out in the
-    same cycle, and sdram_clk the controller's word decision.
+    same cycle. With the SDRAM controller mapped apart (c77fbcb), sdram_clk
+    reached 165.6, 152.1 and 143.5 MHz and core_clk 108.1 to 114.5, and
+    sdram_clk now ends on every seed in the DQ enable, which leaves the
+    controller unregistered and crosses to the PHY's stand-in flops of the
+    out-of-context wrapper, no longer in the controller's decisions.
 46. Planted bug row 11's check was narrowed to the engine's text case after
     its first run, because with the fault the full engine run hung in the
     chain case. The fault and its line are the drawn ones.
@@ -877,6 +891,28 @@ Each item says what is missing or weak and why. Figures name their run.
     so a route shorter than any seen there is not allowed for. The hold
     check after routing would still fail on it. The tool judges a driver
     only inside its own module: a flop that reaches a block RAM through a
-    module port stops it with an error. No module of the design does that
-    today, because the side pipelines keep their hierarchy and feed their
-    block RAMs from inside.
+    module port or from inside a submodule kept apart stops it with an
+    error. No block RAM of the design is fed that way today: the side
+    pipelines feed theirs from inside, and the band's read FIFO takes the
+    SDRAM read data from the PHY, not through the SDRAM controller, which
+    is kept apart. Until c77fbcb the tool passed a block RAM input driven
+    by a submodule without a delay or an error.
+51. Each Murphi check has a time limit of 300 s (formal/murphi/run.sh).
+    band.pages took 118 to 172 s in earlier release runs, and in the fifth
+    release run band.pages and band.tickets reached the limit while the
+    release's CI list, coverage run and grade 7 seeds loaded the machine
+    (a load of up to 42 on 15 cores). Run again in the same checkout once
+    those had ended, all 17 checks passed (band.pages in 126.6 s). The
+    limit was not raised.
+52. flow/synth_map.tcl maps the SDRAM controller with ABC's wire delay set
+    to 800 ps, the mean of the nets on one routed path (the fourth run's
+    failing seed), and its level counts (five at most) were taken on the
+    controller synthesized alone, not read back from the whole netlist.
+    Kept apart, the controller is not optimized across its ports. The
+    whole design's LUT4 count moved by 217 (0.5%) with the change, most of
+    it in the rest of the design, because reading the controller first
+    changes the names Yosys makes up and with them ABC's mapping; the golden
+    build, which has no controller, moved by 16. flow/unit_synth.tcl
+    elaborates each unit once more in a separate Yosys process to find
+    whether it holds the controller, so that units without it keep the
+    mapping they had.

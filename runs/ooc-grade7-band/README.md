@@ -274,3 +274,45 @@ more registers on single paths; on `sdram_clk` the word decision itself
 would have to be taken a cycle earlier with its own row compare, which
 changes the controller's command timing and needs the controller test's
 model checks again. Neither was tried.
+
+## Controller mapped alone (c77fbcb)
+
+The grade 7 layout of 5ae855b (runs/release-2.0-fourth) missed `sdram_clk`
+on its committed seed in one of the controller's row hit registers, seven
+LUT and mux stages. In the synthesized controller alone, ABC had mapped
+`current_hit` as three LUTs and six PFUMX and L6MUX21 muxes and `head_hit`
+as two and six, because a module's paths may grow to the delay of its
+deepest one and the wide muxes cost little in `synth_ecp5`'s delay model.
+Commit c77fbcb maps the controller as a module of its own, with four-input
+LUTs and 800 ps a net (flow/synth_map.tcl), and registers a third flag of
+each timing rule's wait so that no count compare lies on a decision path.
+Counted on the controller alone, its deepest register input is five LUT
+levels (one of them) and every other one four or less.
+
+The same commands as above, heap seeds 1 to 3, three seeds side by side
+while a release run loaded the machine:
+
+| Run | RTL | core_clk (120) | sdram_clk (175) |
+|---|---|---|---|
+| before | 4accfcc | 115.90, 111.05, 106.88 | 152.51, 141.84, 150.47 |
+| controller alone | c77fbcb | 108.05, 113.95, 114.52 | 165.56, 152.14, 143.51 |
+
+On every seed of c77fbcb `sdram_clk` now ends outside the controller's
+decisions, on the DQ enable: from a controller flop through three LUTs of
+the word path and the enable's OR, out of the controller unregistered, and
+through a LUT of the PHY into the wrapper's `released` flop (6.04 to
+6.97 ns, 1.50 ns of logic; 1.45 to 2.79 ns on the longest route, which
+crosses to the stand-in flops). Before, every seed ended in the controller's
+own entries and registers. `core_clk` ends in the write FIFO's block RAM
+data inputs from the record path, as before. Neither target is met, and
+the band's out-of-context figures stay those of a3 in the README. The
+whole-design layout of c77fbcb is the check that counts
+(runs/release-2.0-fifth).
+
+`flow/unit_synth.tcl` without the stand-in: 5,489 LUT4 (+2.0% over the
+baseline; 5,406 at 4accfcc), 533 CCU2C, 3,545 flip-flops, 2 DP16KD, 140
+DPR16X4. The band testbench (`make unit-band`) passed lint, both loop
+windows as listed, all 35 cases, and caught all eight broken copies, among
+them `wait_flag_not_stepped`, a wait whose soon flag is not stepped, caught
+by the new assertion in the short case. The random controller test gave the
+same words, cycles and refreshes as 4accfcc on seeds 1 to 8.
