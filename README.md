@@ -35,7 +35,7 @@ change only the run records and the documents.
 | Every clock and hold at grade 8, same netlist | four of four seeds: core_clk 105.3, 106.8, 106.5 and 107.2 MHz, loop_clk 100.2 to 111.8, sdram_clk 137.9 to 157.6, ft_clk 135.2 to 144.3, worst hold slack 0.027 to 0.042 ns, block RAM port B data inputs at 1.303 ns or later; crossings of the committed seed and pad enables of all four within bounds; bitstream packed | release run, pnr8 |
 | Golden image at grade 7 and grade 8 | four of four seeds at each grade meet every clock and the hold check: core_clk 163.4 to 180.9 MHz at grade 7 and 187.1 to 203.2 at grade 8, ft_clk 141.3 to 172.1 | release run, pnr-golden7, pnr-golden8 |
 | Synthesis | 43,065 LUT4 (106 of them hold delays, 765 a side in the SDRAM controller), 5,358 CCU2C, 188 of 208 EBR, 82 of 156 MULT18, 42,022 flip-flops; every synchronizer's first flop drives only its second (402 found) | release run, synth |
-| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,723 and 8,021 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 34.446, 1.206 and 1.185 ms after the last scanned lines | third release run, full-length; this run's full-length was on its second pages when this was written, its first pages at the same figures (7,733 and 8,723 lines/s, 1.185 and 34.446 ms) |
+| Rated rate at full size, grade 7 clocks | two 6,600-line pages a side, whole and equal to the model: back 7,733 mask lines/s on both pages (34.69 and 34.71 MB/s), front 8,723 and 8,021 (33.41 and 36.14 MB/s), 34.72 and 34.70 MB/s a side over the run; last mask lines 1.185, 34.446, 1.206 and 1.185 ms after the last scanned lines, the same figures as the third run | release run, full-length |
 | Drain within 150 ms | drain_worst 92.0 ms with 1,024 lines held at the page end on both sides while a checkerboard page writes; ticket_drain 92.3 ms on a page whose last 1,039 lines are a checkerboard (worst fully ticketed line 11,666 core cycles, 8,075 on average); record_drain 116.1 ms at 32 kept records a line | release run, top-long |
 | CI list | 22 of 22 stages | release run, test |
 | Line coverage of rtl/ by the CI list | 96.5% (bar 90%) | release run, coverage |
@@ -50,7 +50,7 @@ change only the run records and the documents.
 |---|---|---|
 | Every clock at grade 7 on every seed, with margin | seeds 2 and 3 miss sdram_clk (130.1 and 128.7 MHz) on the SDRAM controller's reset and DQ enable, seed 2 also core_clk (87.7 MHz); the committed seed keeps 4.8% on sdram_clk and 1.5% on core_clk | known issue 1 |
 | Long top-level list as listed | 17 of 18 in this release run: list_below_short's fifth page starts 404.8 us before its band entry frees, 4.8 us beyond its 400 us window; a listed miss | known issue 12 |
-| Full-length run within 4 hours | 14,652 s with its build in the third release run, 252 s over 4 hours, beside the release's other items | known issue 24 |
+| Full-length run within 4 hours | 16,790 s with its build in this release run, 2,390 s over 4 hours, beside the release's other items and a CI run; 14,652 s in the third release run | known issue 24 |
 | Photo bar on held-out pages | 0.823% against 0.5% on heldout4, as at release 1.0 | known issue 34 |
 | 7:1 sensor inputs within their timing budget | not shown at either grade: the receiver samples at a fixed phase, and with the uncompensated edge clock path assumed within ±0.50 ns (±0.60 at grade 7) the budget keeps 0.10 ns a side at grade 8 and misses setup by 0.09 ns at grade 7 | known issue 47 |
 | Units out of context at grade 7 | the band (core_clk 104.0 to 110.5 MHz against 120, sdram_clk 152.9 to 166.2 against 175) and the engine's loop_clk (102.7 on one seed against 105) after three attempts each | known issues 41 and 45 |
@@ -636,8 +636,12 @@ Each item says what is missing or weak and why. Figures name their run.
 **Verification**
 
 24. The full-length run (two 6,600-line pages a side) misses its 4-hour
-    target: in the third release 2.0 run it took 14,652 s, 252 s over, with
-    every page whole and equal to the model (runs/release-2.0-third). In
+    target: in the fifth release 2.0 run it took 16,790 s with its build,
+    2,390 s over, with every page whole and equal to the model, while CI's
+    own run of the same commit took the machine for its first 25 minutes
+    and the release's CI list, coverage and seeds loaded it to 42 on 15
+    cores (runs/release-2.0-fifth). In the third run it took 14,652 s, 252
+    s over (runs/release-2.0-third). In
     the second run it took 14,417 s, 17 s over: 369 s to build and profile the simulator and 13,986 s to simulate
     1,712.6 ms, beside the release's other items at a load of up to 57
     (runs/release-2.0-second). Three changes brought it from about 6.7 hours

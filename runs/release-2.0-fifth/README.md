@@ -3,7 +3,8 @@
 `make release` (tools/release.sh) from a clean clone of commit c77fbcb,
 with the Python packages of tools/requirements.txt in a fresh environment
 and nothing skipped, started at 22:57. CI's own run of the same commit on
-another clean clone ran beside it for its first 25 minutes. c77fbcb maps
+another clean clone ran beside it for its first 25 minutes, and CI of the
+record commit caea55b for 18 minutes near its end. c77fbcb maps
 the SDRAM controller apart from the rest of the design (flow/synth_map.tcl)
 and registers a third flag of each timing rule's wait in the controller,
 to mend the fourth run's grade 7 miss (runs/release-2.0-fourth: the
@@ -22,7 +23,7 @@ failure read from its log.
 | model | FAILED in the run, then pass: band.pages and band.tickets ran into their 300 s limit while the release's CI list and seeds loaded the machine (a load of up to 42 on 15 cores); run again in the same checkout after the list and coverage had ended, 17 of 17 (band.pages 126.6 s, band.tickets 83.7 s) | 26, then 12 | the models do not read the RTL; the first log is kept as model-first.log |
 | quality | FAILED: photo bar missed on heldout4, 0.823% against 0.5% | 3 | known issue 34, the model is unchanged |
 | top-long | pass: 18 of 18 as listed, list_below_short still the listed miss (its fifth page finds its band entry 404.8 us early) | 160 | |
-| full-length | running when this record was written: first pages of both sides whole, back 7,733 lines/s (34.69 MB/s), front 8,723 (33.41 MB/s), last mask lines 1.185 and 34.446 ms after their last scanned lines, as in the third run | | |
+| full-length | pass: two 6,600-line pages a side whole and equal to the model, back 7,733 lines/s on both pages, front 8,723 and 8,021, 34.72 and 34.70 MB/s a side over the run, last mask lines 1.185, 34.446, 1.206 and 1.185 ms after the last scanned lines, the same figures as the third run; 16,005 s of simulation | 279 | over the 4-hour target, known issue 24 |
 | test | pass: 22 of 22 stages | 36 | |
 | coverage | pass: 96.5% of rtl/ lines (bar 90%) | 36 | |
 
@@ -100,6 +101,12 @@ line 11,666 core cycles, 8,075 on average over 2,034 lines), record_drain's
 116.1 ms, all as in the third run, since the controller's command timing
 did not change. list_below_short is the listed miss, as before.
 
+
+The full-length run gave the third run's figures exactly, as the
+controller's command timing is unchanged.
+
+`make release` failed on quality alone in its summary. The model item in
+the summary is the second run described above.
 
 ## Not run or not checked
 
